@@ -1,0 +1,381 @@
+// Top-level testbench of kva_top
+module kva_tb;
+  import kva_tb_pkg::*;
+  import kva_tb_tests::*;
+
+  // Ports of the design
+  logic         clk_eng;
+  logic         clk_cxl;
+  logic         clk_mc [8];
+  logic         clk_scan;
+  logic         clk_cfg_out;
+  logic         rst_eng_n;
+  logic         rst_cxl_n;
+  logic [7:0]   rst_mc_n;
+  logic         cxl_req_ready;
+  logic         cxl_req0_valid;
+  logic [151:0] cxl_req0_data;
+  logic         cxl_req1_valid;
+  logic [151:0] cxl_req1_data;
+  logic         cxl_rsp0_valid;
+  logic         cxl_rsp0_ready;
+  logic [87:0]  cxl_rsp0_data;
+  logic         cxl_rsp1_valid;
+  logic         cxl_rsp1_ready;
+  logic [87:0]  cxl_rsp1_data;
+  logic         mc_req_valid [8];
+  logic         mc_req_ready [8];
+  logic         mc_req_write [8];
+  logic         mc_req_last [8];
+  logic [33:0]  mc_req_addr [8];
+  logic [255:0] mc_req_data [8];
+  logic         mc_rsp_valid [8];
+  logic         mc_rsp_ready [8];
+  logic [255:0] mc_rsp_data [8];
+  logic         mc_rsp_last [8];
+  logic         axi_awvalid;
+  logic         axi_awready;
+  logic [11:0]  axi_awaddr;
+  logic         axi_wvalid;
+  logic         axi_wready;
+  logic [31:0]  axi_wdata;
+  logic [3:0]   axi_wstrb;
+  logic         axi_bvalid;
+  logic         axi_bready;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [11:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [31:0]  axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [71:0]  scan_in;
+  logic [71:0]  scan_out;
+
+  kva_top dut (
+    .clk_eng          (clk_eng),
+    .clk_cxl          (clk_cxl),
+    .clk_mc0          (clk_mc[0]),
+    .clk_mc1          (clk_mc[1]),
+    .clk_mc2          (clk_mc[2]),
+    .clk_mc3          (clk_mc[3]),
+    .clk_mc4          (clk_mc[4]),
+    .clk_mc5          (clk_mc[5]),
+    .clk_mc6          (clk_mc[6]),
+    .clk_mc7          (clk_mc[7]),
+    .clk_scan         (clk_scan),
+    .clk_cfg_out      (clk_cfg_out),
+    .rst_eng_n        (rst_eng_n),
+    .rst_cxl_n        (rst_cxl_n),
+    .rst_mc0_n        (rst_mc_n[0]),
+    .rst_mc1_n        (rst_mc_n[1]),
+    .rst_mc2_n        (rst_mc_n[2]),
+    .rst_mc3_n        (rst_mc_n[3]),
+    .rst_mc4_n        (rst_mc_n[4]),
+    .rst_mc5_n        (rst_mc_n[5]),
+    .rst_mc6_n        (rst_mc_n[6]),
+    .rst_mc7_n        (rst_mc_n[7]),
+    .cxl_req_ready    (cxl_req_ready),
+    .cxl_req0_valid   (cxl_req0_valid),
+    .cxl_req0_data    (cxl_req0_data),
+    .cxl_req1_valid   (cxl_req1_valid),
+    .cxl_req1_data    (cxl_req1_data),
+    .cxl_rsp0_valid   (cxl_rsp0_valid),
+    .cxl_rsp0_ready   (cxl_rsp0_ready),
+    .cxl_rsp0_data    (cxl_rsp0_data),
+    .cxl_rsp1_valid   (cxl_rsp1_valid),
+    .cxl_rsp1_ready   (cxl_rsp1_ready),
+    .cxl_rsp1_data    (cxl_rsp1_data),
+    .mc0_req_valid    (mc_req_valid[0]),
+    .mc0_req_ready    (mc_req_ready[0]),
+    .mc0_req_write    (mc_req_write[0]),
+    .mc0_req_last     (mc_req_last[0]),
+    .mc0_req_addr     (mc_req_addr[0]),
+    .mc0_req_data     (mc_req_data[0]),
+    .mc0_rsp_valid    (mc_rsp_valid[0]),
+    .mc0_rsp_ready    (mc_rsp_ready[0]),
+    .mc0_rsp_data     (mc_rsp_data[0]),
+    .mc0_rsp_last     (mc_rsp_last[0]),
+    .mc1_req_valid    (mc_req_valid[1]),
+    .mc1_req_ready    (mc_req_ready[1]),
+    .mc1_req_write    (mc_req_write[1]),
+    .mc1_req_last     (mc_req_last[1]),
+    .mc1_req_addr     (mc_req_addr[1]),
+    .mc1_req_data     (mc_req_data[1]),
+    .mc1_rsp_valid    (mc_rsp_valid[1]),
+    .mc1_rsp_ready    (mc_rsp_ready[1]),
+    .mc1_rsp_data     (mc_rsp_data[1]),
+    .mc1_rsp_last     (mc_rsp_last[1]),
+    .mc2_req_valid    (mc_req_valid[2]),
+    .mc2_req_ready    (mc_req_ready[2]),
+    .mc2_req_write    (mc_req_write[2]),
+    .mc2_req_last     (mc_req_last[2]),
+    .mc2_req_addr     (mc_req_addr[2]),
+    .mc2_req_data     (mc_req_data[2]),
+    .mc2_rsp_valid    (mc_rsp_valid[2]),
+    .mc2_rsp_ready    (mc_rsp_ready[2]),
+    .mc2_rsp_data     (mc_rsp_data[2]),
+    .mc2_rsp_last     (mc_rsp_last[2]),
+    .mc3_req_valid    (mc_req_valid[3]),
+    .mc3_req_ready    (mc_req_ready[3]),
+    .mc3_req_write    (mc_req_write[3]),
+    .mc3_req_last     (mc_req_last[3]),
+    .mc3_req_addr     (mc_req_addr[3]),
+    .mc3_req_data     (mc_req_data[3]),
+    .mc3_rsp_valid    (mc_rsp_valid[3]),
+    .mc3_rsp_ready    (mc_rsp_ready[3]),
+    .mc3_rsp_data     (mc_rsp_data[3]),
+    .mc3_rsp_last     (mc_rsp_last[3]),
+    .mc4_req_valid    (mc_req_valid[4]),
+    .mc4_req_ready    (mc_req_ready[4]),
+    .mc4_req_write    (mc_req_write[4]),
+    .mc4_req_last     (mc_req_last[4]),
+    .mc4_req_addr     (mc_req_addr[4]),
+    .mc4_req_data     (mc_req_data[4]),
+    .mc4_rsp_valid    (mc_rsp_valid[4]),
+    .mc4_rsp_ready    (mc_rsp_ready[4]),
+    .mc4_rsp_data     (mc_rsp_data[4]),
+    .mc4_rsp_last     (mc_rsp_last[4]),
+    .mc5_req_valid    (mc_req_valid[5]),
+    .mc5_req_ready    (mc_req_ready[5]),
+    .mc5_req_write    (mc_req_write[5]),
+    .mc5_req_last     (mc_req_last[5]),
+    .mc5_req_addr     (mc_req_addr[5]),
+    .mc5_req_data     (mc_req_data[5]),
+    .mc5_rsp_valid    (mc_rsp_valid[5]),
+    .mc5_rsp_ready    (mc_rsp_ready[5]),
+    .mc5_rsp_data     (mc_rsp_data[5]),
+    .mc5_rsp_last     (mc_rsp_last[5]),
+    .mc6_req_valid    (mc_req_valid[6]),
+    .mc6_req_ready    (mc_req_ready[6]),
+    .mc6_req_write    (mc_req_write[6]),
+    .mc6_req_last     (mc_req_last[6]),
+    .mc6_req_addr     (mc_req_addr[6]),
+    .mc6_req_data     (mc_req_data[6]),
+    .mc6_rsp_valid    (mc_rsp_valid[6]),
+    .mc6_rsp_ready    (mc_rsp_ready[6]),
+    .mc6_rsp_data     (mc_rsp_data[6]),
+    .mc6_rsp_last     (mc_rsp_last[6]),
+    .mc7_req_valid    (mc_req_valid[7]),
+    .mc7_req_ready    (mc_req_ready[7]),
+    .mc7_req_write    (mc_req_write[7]),
+    .mc7_req_last     (mc_req_last[7]),
+    .mc7_req_addr     (mc_req_addr[7]),
+    .mc7_req_data     (mc_req_data[7]),
+    .mc7_rsp_valid    (mc_rsp_valid[7]),
+    .mc7_rsp_ready    (mc_rsp_ready[7]),
+    .mc7_rsp_data     (mc_rsp_data[7]),
+    .mc7_rsp_last     (mc_rsp_last[7]),
+    .axi_awvalid      (axi_awvalid),
+    .axi_awready      (axi_awready),
+    .axi_awaddr       (axi_awaddr),
+    .axi_wvalid       (axi_wvalid),
+    .axi_wready       (axi_wready),
+    .axi_wdata        (axi_wdata),
+    .axi_wstrb        (axi_wstrb),
+    .axi_bvalid       (axi_bvalid),
+    .axi_bready       (axi_bready),
+    .axi_bresp        (axi_bresp),
+    .axi_arvalid      (axi_arvalid),
+    .axi_arready      (axi_arready),
+    .axi_araddr       (axi_araddr),
+    .axi_rvalid       (axi_rvalid),
+    .axi_rready       (axi_rready),
+    .axi_rdata        (axi_rdata),
+    .axi_rresp        (axi_rresp),
+    .scan_mode        (scan_mode),
+    .scan_en          (scan_en),
+    .scan_in          (scan_in),
+    .scan_out         (scan_out)
+
+  );
+
+  // Models around the design
+
+  kva_tb_cxl u_cxl (
+    .clock          (clk_cxl),
+    .cxl_reset_n    (rst_cxl_n),
+    .engine_reset_n (rst_eng_n),
+    .check_unknown  (check_outputs),
+    .req_ready  (cxl_req_ready),
+    .req0_valid (cxl_req0_valid),
+    .req0_data  (cxl_req0_data),
+    .req1_valid (cxl_req1_valid),
+    .req1_data  (cxl_req1_data),
+    .rsp0_valid (cxl_rsp0_valid),
+    .rsp0_ready (cxl_rsp0_ready),
+    .rsp0_data  (cxl_rsp0_data),
+    .rsp1_valid (cxl_rsp1_valid),
+    .rsp1_ready (cxl_rsp1_ready),
+    .rsp1_data  (cxl_rsp1_data)
+  );
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_channel
+    kva_tb_channel #(
+      .INDEX (channel)
+    ) u_channel (
+      .clock           (clk_mc[channel]),
+      .channel_reset_n (rst_mc_n[channel]),
+      .engine_reset_n  (rst_eng_n),
+      .check_unknown   (check_outputs),
+      .req_valid (mc_req_valid[channel]),
+      .req_ready (mc_req_ready[channel]),
+      .req_write (mc_req_write[channel]),
+      .req_last  (mc_req_last[channel]),
+      .req_addr  (mc_req_addr[channel]),
+      .req_data  (mc_req_data[channel]),
+      .rsp_valid (mc_rsp_valid[channel]),
+      .rsp_ready (mc_rsp_ready[channel]),
+      .rsp_data  (mc_rsp_data[channel]),
+      .rsp_last  (mc_rsp_last[channel])
+    );
+  end
+
+  // AXI4-Lite master
+  kva_tb_axi u_axi (
+    .clock          (clk_cfg_out),
+    .engine_reset_n (rst_eng_n),
+    .check_unknown  (check_outputs),
+    .awvalid        (axi_awvalid),
+    .awready        (axi_awready),
+    .awaddr         (axi_awaddr),
+    .wvalid         (axi_wvalid),
+    .wready         (axi_wready),
+    .wdata          (axi_wdata),
+    .wstrb          (axi_wstrb),
+    .bvalid         (axi_bvalid),
+    .bready         (axi_bready),
+    .bresp          (axi_bresp),
+    .arvalid        (axi_arvalid),
+    .arready        (axi_arready),
+    .araddr         (axi_araddr),
+    .rvalid         (axi_rvalid),
+    .rready         (axi_rready),
+    .rdata          (axi_rdata),
+    .rresp          (axi_rresp)
+  );
+
+  // Clocks, started once the test has chosen the periods
+  initial begin
+    clk_eng = 1'b0;
+    wait (clocks_configured);
+    forever begin
+      #(eng_half_ps / 1000.0) clk_eng = 1'b1;
+      #(eng_half_ps / 1000.0) clk_eng = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_cxl = 1'b0;
+    wait (clocks_configured);
+    #0.25;
+    forever begin
+      #(cxl_half_ps / 1000.0) clk_cxl = 1'b1;
+      #(cxl_half_ps / 1000.0) clk_cxl = 1'b0;
+    end
+  end
+
+  initial begin
+    clk_scan = 1'b0;
+    wait (clocks_configured);
+    #1.0;
+    forever begin
+      #(scan_half_ps / 1000.0) clk_scan = 1'b1;
+      #(scan_half_ps / 1000.0) clk_scan = 1'b0;
+    end
+  end
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_clock
+    initial begin
+      clk_mc[channel] = 1'b0;
+      wait (clocks_configured);
+      #(mc_phase_ps[channel] / 1000.0);
+      forever begin
+        #(mc_half_ps[channel] / 1000.0) clk_mc[channel] = 1'b1;
+        #(mc_half_ps[channel] / 1000.0) clk_mc[channel] = 1'b0;
+      end
+    end
+  end
+
+  // Levels from the test tasks to the ports, and outputs back to them
+  initial begin
+    reset_engine_n = 1'b0;
+    reset_cxl_n = 1'b0;
+    reset_channel_n = '0;
+    rst_eng_n = 1'b0;
+    rst_cxl_n = 1'b0;
+    rst_mc_n = '0;
+    scan_mode = 1'b0;
+    scan_en = 1'b0;
+    scan_in = '0;
+  end
+
+  logic check_outputs = 1'b0;
+
+  // The test tasks announce every change of these levels with an event, because the
+  // simulator does not wake a process on a variable written from a class
+  always @(levels_changed) begin
+    rst_eng_n = reset_engine_n;
+    rst_cxl_n = reset_cxl_n;
+    rst_mc_n = reset_channel_n;
+    check_outputs = xcheck;
+  end
+
+  // Copies for the test tasks, procedural so that they wake the tasks
+  always @(clk_eng)
+    engine_clock = clk_eng;
+
+  always @(clk_cxl)
+    cxl_clock = clk_cxl;
+
+  always @(clk_cfg_out)
+    config_clock = clk_cfg_out;
+
+  always @(cxl_req_ready)
+    request_ready = cxl_req_ready;
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_view
+    always @(mc_req_valid[channel])
+      channel_request_valid[channel] = mc_req_valid[channel];
+  end
+
+  // clk_cfg_out: low in reset, first rise at the third clk_eng edge after release, then
+  // a toggle at every clk_eng edge; the AXI readies low in reset
+  int unsigned edges_since_release;
+
+  always @(negedge rst_eng_n)
+    edges_since_release = 0;
+
+  always @(posedge clk_eng) begin
+    logic level_before;
+    logic level_after;
+    level_before = clk_cfg_out;
+    #0.001;
+    level_after = clk_cfg_out;
+    if (!rst_eng_n) begin
+      if (level_after !== 1'b0)
+        fail("clk_cfg_out not low while rst_eng_n is asserted");
+      if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
+        fail("an AXI ready is high while rst_eng_n is asserted");
+    end else begin
+      edges_since_release++;
+      if (check_outputs && $isunknown(level_after))
+        fail("clk_cfg_out unknown");
+      if (check_outputs && $isunknown(scan_out))
+        fail($sformatf("scan_out unknown: %h", scan_out));
+      if (edges_since_release < 3 && level_after !== 1'b0)
+        fail($sformatf("clk_cfg_out high at clk_eng edge %0d after the reset release", edges_since_release));
+      else if (edges_since_release == 3 && level_after !== 1'b1)
+        fail("clk_cfg_out did not rise at the third clk_eng edge after the reset release");
+      else if (edges_since_release > 3 && level_after === level_before)
+        fail("clk_cfg_out did not toggle at a clk_eng edge");
+    end
+  end
+
+  initial
+    kva_tb_test::main();
+
+endmodule

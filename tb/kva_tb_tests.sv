@@ -1,0 +1,1557 @@
+// Test programs of the top-level testbench
+package kva_tb_tests;
+  import kva_tb_pkg::*;
+
+  // Run settings
+  string test_name;
+  int unsigned run_seed;
+  real period_ns;
+  real watchdog_ns;
+
+  // Clock periods, in picoseconds with even halves, so that every clock edge falls on an
+  // even picosecond and asynchronous resets, placed on odd ones, never meet an edge
+  int unsigned eng_half_ps;
+  int unsigned cxl_half_ps;
+  int unsigned scan_half_ps;
+  int unsigned mc_half_ps [8];
+  int unsigned mc_phase_ps [8];
+
+  function automatic int unsigned even_half(real period);
+    return 2 * $rtoi(period * 1000.0 / 4.0 + 0.5);
+  endfunction
+
+  function automatic real eng_period();
+    return 2.0 * eng_half_ps / 1000.0;
+  endfunction
+
+  // Resets
+
+  int unsigned engine_resets;
+  real reset_asserted_ns;
+  real reset_start_ns;
+
+  function automatic void assert_resets(bit engine, bit cxl, logic [7:0] channels);
+    if (engine)
+      reset_engine_n = 1'b0;
+    if (cxl)
+      reset_cxl_n = 1'b0;
+    reset_channel_n = reset_channel_n & ~channels;
+    -> levels_changed;
+    if (engine || cxl)
+      lose_outstanding();
+    if (engine) begin
+      reset_registers();
+      engine_resets++;
+    end
+    for (int channel = 0; channel < 8; channel++)
+      if (channels[channel])
+        allow_channel_errors(channel, 1.0e12);
+    reset_start_ns = $realtime;
+  endfunction
+
+  function automatic void release_resets(bit engine, bit cxl, logic [7:0] channels);
+    if (engine)
+      reset_engine_n = 1'b1;
+    if (cxl)
+      reset_cxl_n = 1'b1;
+    reset_channel_n = reset_channel_n | channels;
+    -> levels_changed;
+    for (int channel = 0; channel < 8; channel++)
+      if (channels[channel])
+        error_until[channel] = $realtime + 100.0;
+    reset_asserted_ns += $realtime - reset_start_ns;
+  endfunction
+
+  localparam logic [11:0] SEED_LO = 12'h000;
+  localparam logic [11:0] SEED_HI = 12'h004;
+  localparam logic [11:0] PROBE_LIMIT = 12'h008;
+  localparam logic [11:0] IDLE_DELAY = 12'h00C;
+  localparam logic [11:0] FLUSH = 12'h010;
+  localparam logic [11:0] ERROR_BITS = 12'h014;
+  localparam logic [11:0] GATE = 12'h018;
+
+  function automatic logic [11:0] host_register(int unsigned host, int unsigned field);
+    return 12'h100 + 12'(16 * host) + 12'(field);
+  endfunction
+
+  // Every host's table gets its own 4 GiB window, so the same bucket of hosts with equal
+  // sizes lands in lines that differ only in address bits 26 and up
+  function automatic logic [39:0] window_of(int unsigned host);
+    return 40'(host + 1) << 32;
+  endfunction
+
+  word_t run_hash_seed;
+  bit programmed [16];
+
+  // Keys
+
+  word_t search_cursor = 64'h1000;
+
+  function automatic word_t key_where(int unsigned host, int slice, int lane);
+    line_t line;
+    forever begin
+      search_cursor++;
+      line = home_line(host, search_cursor);
+      if ((slice < 0 || line[5:3] == slice[2:0]) && (lane < 0 || line[6] == lane[0]))
+        return search_cursor;
+    end
+  endfunction
+
+  function automatic word_t key_at(int unsigned host, line_t line);
+    forever begin
+      search_cursor++;
+      if (home_line(host, search_cursor) == line)
+        return search_cursor;
+    end
+  endfunction
+
+  function automatic line_t bucket_line(int unsigned host, word_t bucket);
+    word_t sum;
+    sum = {30'd0, table_base[host][39:6]} + bucket;
+    return sum[33:0];
+  endfunction
+
+  function automatic word_t random_key();
+    word_t key;
+    do
+      key = random64();
+    while (key == 0);
+    return key;
+  endfunction
+
+  function automatic void send(int unsigned host, int unsigned opcode, word_t key, word_t operand,
+                               bit paired = 1'b0);
+    void'(queue_request(host, opcode, key, operand, paired));
+  endfunction
+
+  function automatic void send_random(int unsigned host, word_t keys [$]);
+    word_t key;
+    key = keys[random_below(keys.size())];
+    send(host, random_below(4) == 0 ? 1 : 0, key, chance(10) ? random64() : random_below(1000));
+  endfunction
+
+  // Hash vectors from the reference model against the bench's own hash
+
+  logic [319:0] hash_vectors [0:255];
+
+  // Directed sequences from the reference model, one access at a time
+
+  logic [255:0] sequence_words [0:1023];
+
+  // Figures and the verdict
+
+  function automatic void figure(string name, real value);
+    $display("FIGURE %s %0.3f", name, value);
+  endfunction
+
+  // Clock-domain steady-state rate: clk_eng cycles per response over a stream
+  function automatic real cycles_per_response(int unsigned first, int unsigned last);
+    return (response_times[last] - response_times[first]) / eng_period() / real'(last - first);
+  endfunction
+
+  // Misses on a table far larger than the caches, and eviction hazards
+
+  int unsigned hazard_bucket = 3;
+
+  function automatic word_t next_hazard_bucket();
+    hazard_bucket += 37;
+    return word_t'(hazard_bucket % 1024);
+  endfunction
+
+  // Error responses and register errors
+
+  function automatic void send_error(word_t keys [$]);
+    case (random_below(4))
+      0: send(0, random_below(2), 0, random64());
+      1: send(0, 2 + random_below(2), keys[random_below(keys.size())], random64());
+      2: send(2 + random_below(14), random_below(2), random_key(), random64());
+      default: send(1, 2 + random_below(2), random_key(), random64());
+    endcase
+  endfunction
+
+  logic [151:0] saved_requests [$];
+  bit saved_paired [$];
+
+  function automatic void hold_queue(int unsigned keep);
+    saved_requests = request_queue;
+    saved_paired = request_paired;
+    request_queue.delete();
+    request_paired.delete();
+    while (request_queue.size() < keep && saved_requests.size() > 0) begin
+      request_queue.push_back(saved_requests.pop_front());
+      request_paired.push_back(saved_paired.pop_front());
+    end
+  endfunction
+
+  function automatic void resume_queue();
+    foreach (saved_requests[index]) begin
+      request_queue.push_back(saved_requests[index]);
+      request_paired.push_back(saved_paired[index]);
+    end
+    saved_requests.delete();
+    saved_paired.delete();
+  endfunction
+
+  // New requests reuse the tags that a reset dropped, ahead of the waiting queue
+  function automatic void reuse_lost_tags(int unsigned host, word_t keys [$], int unsigned count);
+    saved_requests = request_queue;
+    saved_paired = request_paired;
+    request_queue.delete();
+    request_paired.delete();
+    if (lost_tags.size() > 0)
+      next_tag = 16'(lost_tags[0]);
+    for (int index = 0; index < count; index++)
+      send_random(host, keys);
+    resume_queue();
+  endfunction
+
+  function automatic word_t bucket_on_slice(int unsigned slice);
+    word_t bucket;
+    bucket = next_hazard_bucket();
+    bucket[5:3] = slice[2:0];
+    return bucket;
+  endfunction
+
+  // One bucket index in the tables of hosts 8 to 11: four lines of one cache set
+  word_t set_keys [4];
+
+  function automatic void pick_set_keys(word_t bucket);
+    for (int index = 0; index < 4; index++)
+      set_keys[index] = key_at(8 + index, bucket_line(8 + index, bucket));
+  endfunction
+
+  // Tasks live in a class so that the simulator keeps each as one routine
+  class kva_tb_test;
+
+    static task odd_picosecond();
+      longint unsigned now_ps;
+      now_ps = longint'($realtime * 1000.0);
+      if (now_ps % 2 == 0)
+        #0.001;
+    endtask
+
+    static task reset_pulse(bit engine, bit cxl, logic [7:0] channels, real length_ns);
+      odd_picosecond();
+      assert_resets(engine, cxl, channels);
+      #(length_ns);
+      release_resets(engine, cxl, channels);
+    endtask
+
+    static task axi_access(bit write, logic [11:0] address, logic [31:0] data, output int response,
+                           output logic [31:0] read_data);
+      int unsigned ticket;
+      real start;
+      ticket = axi_issued;
+      axi_issued++;
+      axi_commands.push_back({write, address, data});
+      start = $realtime;
+      while (axi_completed <= ticket && $realtime - start <= 2000.0)
+        @(posedge engine_clock);
+      if (axi_completed <= ticket)
+        fail($sformatf("AXI access to %h never started", address));
+      response = axi_responses.exists(ticket) ? axi_responses[ticket] : -1;
+      read_data = axi_read_data.exists(ticket) ? axi_read_data[ticket] : '0;
+    endtask
+
+    static task axi_write(logic [11:0] address, logic [31:0] data, output logic [1:0] response);
+      int answer;
+      logic [31:0] unused;
+      axi_access(1'b1, address, data, answer, unused);
+      response = answer < 0 ? 2'b01 : 2'(answer);
+    endtask
+
+    static task axi_read(logic [11:0] address, output logic [31:0] data, output logic [1:0] response);
+      int answer;
+      axi_access(1'b0, address, '0, answer, data);
+      response = answer < 0 ? 2'b01 : 2'(answer);
+    endtask
+
+    static task write_register(logic [11:0] address, logic [31:0] data);
+      logic [1:0] response;
+      axi_write(address, data, response);
+      if (response != 2'b00)
+        fail($sformatf("AXI write of %h to %h answered %0d", data, address, response));
+    endtask
+
+    static task read_register(logic [11:0] address, output logic [31:0] data);
+      logic [1:0] response;
+      axi_read(address, data, response);
+      if (response != 2'b00)
+        fail($sformatf("AXI read of %h answered %0d", address, response));
+    endtask
+
+    static task program_seed(word_t value);
+      write_register(SEED_LO, value[31:0]);
+      write_register(SEED_HI, value[63:32]);
+    endtask
+
+    static task program_host(int unsigned host, logic [39:0] base, int unsigned size);
+      write_register(host_register(host, 'h0), base[31:0]);
+      write_register(host_register(host, 'h4), {24'd0, base[39:32]});
+      write_register(host_register(host, 'h8), size);
+      write_register(host_register(host, 'hC), 1);
+    endtask
+
+    static task program_tables();
+      program_seed(run_hash_seed);
+      for (int host = 0; host < 16; host++)
+        if (programmed[host])
+          program_host(host, table_base[host], table_size[host]);
+    endtask
+
+    static task use_table(int unsigned host, int unsigned size);
+      programmed[host] = 1'b1;
+      program_host(host, window_of(host), size);
+    endtask
+
+  // Waiting
+
+    static task cxl_cycles_wait(int unsigned count);
+      repeat (count) @(posedge cxl_clock);
+    endtask
+
+    static task eng_cycles_wait(int unsigned count);
+      repeat (count) @(posedge engine_clock);
+    endtask
+
+    static task wait_responses(real timeout_ns = 20000.0);
+      real start;
+      start = $realtime;
+      while (request_queue.size() > 0 || lanes_loaded > 0 || outstanding > 0) begin
+        @(posedge cxl_clock);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("%0d responses missing and %0d requests not taken after %0.0f ns", outstanding,
+                         request_queue.size(), timeout_ns));
+          return;
+        end
+      end
+    endtask
+
+    static task wait_accepted(int unsigned count, real timeout_ns = 20000.0);
+      real start;
+      start = $realtime;
+      while (accepted_total < count) begin
+        @(posedge cxl_clock);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("only %0d of %0d requests taken after %0.0f ns", accepted_total, count, timeout_ns));
+          return;
+        end
+      end
+    endtask
+
+    static task wait_ready(int unsigned limit_cycles, string what);
+      int unsigned cycles = 0;
+      while (request_ready !== 1'b1) begin
+        @(posedge cxl_clock);
+        cycles++;
+        if (cycles > limit_cycles) begin
+          fail($sformatf("cxl_req_ready still low %0d clk_cxl cycles after %s", limit_cycles, what));
+          return;
+        end
+      end
+    endtask
+
+  // The write-backs of every channel have gone out and no fill is open
+    static task wait_channels_quiet(real timeout_ns = 5000.0);
+      real start;
+      bit busy;
+      start = $realtime;
+      do begin
+        busy = 1'b0;
+        for (int channel = 0; channel < 8; channel++)
+          if (channel_request_valid[channel] === 1'b1 || channel_fills_open[channel] > 0 || channel_held_pending[channel])
+            busy = 1'b1;
+        if (busy) begin
+          eng_cycles_wait(4);
+          if ($realtime - start > timeout_ns) begin
+            fail("channel ports still busy");
+            return;
+          end
+        end
+      end while (busy);
+    endtask
+
+    static task flush_engine(real timeout_ns = 20000.0);
+      logic [31:0] data;
+      real start;
+      write_register(FLUSH, 1);
+      start = $realtime;
+      do begin
+        read_register(FLUSH, data);
+        if ($realtime - start > timeout_ns) begin
+          fail("FLUSH still reads 1");
+          return;
+        end
+      end while (data[0]);
+    endtask
+
+    static task wait_gates_closed(logic [7:0] slices, real timeout_ns = 5000.0);
+      logic [31:0] data;
+      real start;
+      start = $realtime;
+      do begin
+        read_register(GATE, data);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("GATE still reads %h", data[7:0]));
+          return;
+        end
+      end while ((data[7:0] & slices) != 0);
+    endtask
+
+  // Quiet, flush and compare the whole memory image with the model
+    static task settle_and_compare();
+      wait_responses();
+      flush_engine();
+      wait_channels_quiet();
+      compare_memory(1.0e12, 1'b1);
+    endtask
+
+  // Engine reset recovery: registers again, the held write-backs out, the model from memory
+    static task recover_engine();
+      wait_ready(64, "the engine reset");
+      wait_channels_quiet();
+      program_tables();
+      resynchronize();
+    endtask
+
+    static task check_hash_vectors();
+      int unsigned count = 0;
+      $readmemh("tests/cases/hash_vectors.hex", hash_vectors);
+      for (int index = 0; index < 256; index++) begin
+        logic [319:0] vector;
+        line_t line;
+        vector = hash_vectors[index];
+        if ($isunknown(vector) || vector[191:128] == 0)
+          break;
+        line = line_from(vector[319:256], vector[255:192], int'(vector[191:128]), vector[103:64]);
+        if (line != vector[33:0])
+          fail($sformatf("hash of key %h seed %h size %0d base %h gives line %h, the model %h",
+                         vector[255:192], vector[319:256], vector[191:128], vector[103:64], line, vector[33:0]));
+        count++;
+      end
+      if (count < 16)
+        fail($sformatf("only %0d hash vectors read from tests/cases/hash_vectors.hex", count));
+    endtask
+
+    // Loops that wait use a condition and no break, because the simulator loses the
+    // loop's variable updates when a break leaves a loop that has waited
+    static task run_sequence(string path);
+      int unsigned count;
+      bit more;
+      count = 0;
+      more = 1'b1;
+      $readmemh(path, sequence_words);
+      while (more && count < 1024) begin
+        logic [255:0] entry;
+        logic [31:0] data;
+        logic [1:0] response;
+        int unsigned tag;
+        int unsigned index;
+        index = count;
+        entry = sequence_words[index];
+        more = !($isunknown(entry) || entry[255:248] == 0);
+        if (more)
+          count++;
+        if (more) begin
+          case (entry[255:248])
+            8'd1: begin
+              axi_write(entry[43:32], entry[31:0], response);
+              if (response != entry[49:48])
+                fail($sformatf("%s entry %0d: write of %h to %h answered %0d, expected %0d", path, index,
+                               entry[31:0], entry[43:32], response, entry[49:48]));
+            end
+            8'd2: begin
+              axi_read(entry[43:32], data, response);
+              if (response != entry[49:48] || ((data ^ entry[31:0]) & entry[95:64]) != 0)
+                fail($sformatf("%s entry %0d: read of %h gave %h/%0d, expected %h/%0d", path, index,
+                               entry[43:32], data, response, entry[31:0], entry[49:48]));
+            end
+            default: begin
+              tag = queue_request(entry[147:144], entry[149:148], entry[127:64], entry[63:0]);
+              request_queue[request_queue.size() - 1][151:150] = entry[151:150];
+              wait_responses();
+              if (op_status[tag] != entry[155:152] || op_value[tag] != entry[223:160])
+                fail($sformatf("%s entry %0d: response %0d/%h, the model gives %0d/%h", path, index,
+                               op_status[tag], op_value[tag], entry[155:152], entry[223:160]));
+            end
+          endcase
+        end
+      end
+      if (count < 8)
+        fail($sformatf("only %0d entries read from %s", count, path));
+      note($sformatf("%s: %0d entries", path, count));
+    endtask
+
+  // Bring-up: every reset asserted from time zero, released in a random order
+
+    static task bring_up();
+      logic [7:0] order;
+      #(40.0 + random_below(8000) / 1000.0);
+      odd_picosecond();
+      fork
+        begin
+          #(random_below(3000) / 1000.0 * 2.0);
+          reset_engine_n = 1'b1;
+          -> levels_changed;
+        end
+        begin
+          #(random_below(3000) / 1000.0 * 2.0);
+          reset_cxl_n = 1'b1;
+          -> levels_changed;
+        end
+        for (int channel = 0; channel < 8; channel++) begin
+          fork
+            automatic int index = channel;
+            begin
+              #(random_below(3000) / 1000.0 * 2.0);
+              reset_channel_n[index] = 1'b1;
+              -> levels_changed;
+            end
+          join_none
+        end
+      join
+      #7.0;
+      reset_asserted_ns += $realtime;
+      wait_ready(64, "bring-up");
+      eng_cycles_wait(8);
+      xcheck = 1'b1;
+      -> levels_changed;
+    endtask
+
+    static task finish_run();
+      wait_responses();
+      for (int channel = 0; channel < 8; channel++) begin
+        if (channel_held_pending[channel])
+          fail($sformatf("channel %0d: write-back held at the engine reset never went out", channel));
+        if (channel_resend_pending[channel])
+          fail($sformatf("channel %0d: write-back cut by the channel reset never resent", channel));
+      end
+      note($sformatf("%0d requests, %0d responses, %0d checks, %0d ambiguous outcomes, %0d keys relearned, %0d fills, %0d write-backs",
+                     accepted_total, responses_total, checks, ambiguous_outcomes, resynchronized_keys,
+                     reads_total, writes_total));
+      note($sformatf("resets held %0.1f of %0.1f ns", reset_asserted_ns, $realtime));
+      if (failures > 0)
+        $display("BENCH FAIL: %0d failures", failures);
+      else
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+  // Test helpers
+
+    static task wait_taken(int unsigned tag, real timeout_ns = 5000.0);
+      real start;
+      start = $realtime;
+      while (op_busy[tag] && !op_accepted[tag]) begin
+        @(posedge cxl_clock);
+        if ($realtime - start > timeout_ns) begin
+          fail($sformatf("request with tag %h not taken", tag));
+          return;
+        end
+      end
+    endtask
+
+  // Two requests a given number of clk_cxl beats apart, zero meaning one beat
+    static task send_apart(int unsigned host_a, word_t key_a, word_t operand_a, int unsigned opcode_a,
+                              int unsigned host_b, word_t key_b, word_t operand_b, int unsigned opcode_b,
+                              int unsigned beats);
+      int unsigned tag;
+      if (beats == 0) begin
+        send(host_a, opcode_a, key_a, operand_a, 1'b1);
+        send(host_b, opcode_b, key_b, operand_b);
+      end else begin
+        tag = queue_request(host_a, opcode_a, key_a, operand_a);
+        wait_taken(tag);
+        cxl_cycles_wait(beats - 1);
+        send(host_b, opcode_b, key_b, operand_b);
+      end
+    endtask
+
+    static task stream(int unsigned host, word_t keys [$], int unsigned count);
+      for (int index = 0; index < count; index++)
+        send(host, 0, keys[index % keys.size()], 1);
+    endtask
+
+  // Workload
+
+    static task test_workload();
+      word_t lane_keys [$];
+      word_t one_probe [$];
+      word_t four_probes [$];
+      word_t load_keys [$];
+      bit taken [line_t];
+      real cycles_one;
+      real cycles_four;
+      real load_start;
+      real load_end;
+      int unsigned accepted_start;
+      int unsigned cycles_start;
+      real rate;
+      real idle_start;
+      real idle_end;
+      logic [31:0] gate;
+
+      fill_latency_min = 30;
+      fill_latency_max = 50;
+      program_seed(run_hash_seed);
+      use_table(0, 10);
+      use_table(1, 10);
+      use_table(2, 11);
+
+      // One lane: 32 keys of slice 2 lane 1, each in a bucket of its own, warmed
+      while (lane_keys.size() < 32) begin
+        word_t key;
+        key = key_where(0, 2, 1);
+        if (!taken.exists(home_line(0, key))) begin
+          taken[home_line(0, key)] = 1'b1;
+          lane_keys.push_back(key);
+          void'(preload(0, key, random_below(1000)));
+        end
+      end
+      stream(0, lane_keys, 32);
+      wait_responses();
+      response_times.delete();
+      record_response_times = 1'b1;
+      stream(0, lane_keys, 640);
+      wait_responses();
+      cycles_one = cycles_per_response(128, 576);
+      figure("lane_cycles_per_update", cycles_one);
+
+      // Probe chains on slice 5 lane 0: three full buckets ahead of the key, or none
+      for (int chain = 0; chain < 16; chain++) begin
+        word_t first;
+        first = word_t'(chain / 2) << 7 | 64'd5 << 3 | word_t'((chain % 2) * 4);
+        for (int probe = 0; probe < 3; probe++)
+          repeat (4)
+            void'(preload(1, key_at(1, bucket_line(1, first + probe)), random_below(1000)));
+        four_probes.push_back(key_at(1, bucket_line(1, first)));
+        void'(preload(1, four_probes[chain], random_below(1000)));
+        one_probe.push_back(key_at(1, bucket_line(1, first + 3)));
+        void'(preload(1, one_probe[chain], random_below(1000)));
+      end
+      stream(1, four_probes, 16);
+      stream(1, one_probe, 16);
+      wait_responses();
+      response_times.delete();
+      stream(1, one_probe, 480);
+      wait_responses();
+      cycles_one = cycles_per_response(96, 416);
+      response_times.delete();
+      stream(1, four_probes, 480);
+      wait_responses();
+      cycles_four = cycles_per_response(96, 416);
+      record_response_times = 1'b0;
+      note($sformatf("one probe %0.3f, four probes %0.3f clk_eng cycles per update", cycles_one, cycles_four));
+      figure("extra_probe_cycles", (cycles_four - cycles_one) / 3.0);
+
+      // Full load on a warmed table that fits the caches
+      for (int index = 0; index < 1024; index++)
+        load_keys.push_back(random_key());
+      foreach (load_keys[index])
+        send(2, 0, load_keys[index], 1);
+      wait_responses();
+      accepted_start = accepted_total;
+      for (int index = 0; index < 6000; index++)
+        send_random(2, load_keys);
+      wait_accepted(accepted_start + 600);
+      load_start = $realtime;
+      cycles_start = cxl_cycles;
+      accepted_start = accepted_total;
+      wait_accepted(accepted_start + 4800);
+      load_end = $realtime;
+      rate = real'(accepted_total - accepted_start) / real'(cxl_cycles - cycles_start);
+      figure("cxl_requests_per_cycle", rate);
+      figure("load_start_ns", load_start);
+      figure("load_end_ns", load_end);
+      wait_responses();
+
+      // Idle: every regional gate closed
+      wait_gates_closed(8'hFF);
+      idle_start = $realtime;
+      #1000.0;
+      idle_end = $realtime;
+      read_register(GATE, gate);
+      if (gate[7:0] != 0)
+        fail($sformatf("GATE reads %h in the idle window", gate[7:0]));
+      figure("idle_start_ns", idle_start);
+      figure("idle_end_ns", idle_end);
+
+      settle_and_compare();
+    endtask
+
+  // Two operations on one clean bucket, the first filling its last slot, then two fills
+  // into the same set and a read-back of the new key through a miss
+    static task hazard_last_slot(int unsigned beats);
+      word_t bucket;
+      word_t keys [$];
+      bucket = next_hazard_bucket();
+      repeat (4)
+        keys.push_back(key_at(8, bucket_line(8, bucket)));
+      for (int index = 0; index < 3; index++)
+        void'(preload(8, keys[index], 100 + index));
+      send(8, 0, keys[0], 1);
+      wait_responses();
+      flush_engine();
+      send_apart(8, keys[3], 7, 0, 8, keys[1], 2, 0, beats);
+      wait_responses();
+      send(9, 0, key_at(9, bucket_line(9, bucket)), 1);
+      wait_responses();
+      send(10, 0, key_at(10, bucket_line(10, bucket)), 1);
+      wait_responses();
+      send(11, 0, key_at(11, bucket_line(11, bucket)), 1);
+      wait_responses();
+      send(8, 0, keys[3], 1);
+      send(8, 0, keys[1], 1);
+      wait_responses();
+    endtask
+
+  // A clean least-recently-used line gets an update while a miss to the same set
+  // follows a few cycles behind; the update must survive and read back through a miss
+    static task hazard_victim(int unsigned beats);
+      word_t bucket;
+      word_t key_x;
+      word_t key_y;
+      word_t key_z;
+      word_t key_w;
+      bucket = next_hazard_bucket();
+      key_x = key_at(8, bucket_line(8, bucket));
+      key_y = key_at(9, bucket_line(9, bucket));
+      key_z = key_at(10, bucket_line(10, bucket));
+      key_w = key_at(11, bucket_line(11, bucket));
+      send(8, 0, key_x, 3);
+      wait_responses();
+      send(9, 0, key_y, 3);
+      wait_responses();
+      flush_engine();
+      send(9, 0, key_y, 1);
+      wait_responses();
+      send_apart(8, key_x, 5, 0, 10, key_z, 1, 0, beats);
+      wait_responses();
+      send(11, 0, key_w, 1);
+      wait_responses();
+      send(9, 0, key_y, 1);
+      wait_responses();
+      send(10, 0, key_z, 1);
+      wait_responses();
+      send(8, 0, key_x, 1);
+      wait_responses();
+    endtask
+
+    static task test_misses();
+      word_t keys [$];
+      int unsigned accepted_start;
+      int unsigned reads_start;
+      real start;
+      real rate;
+
+      fill_latency_min = 40;
+      fill_latency_max = 120;
+      program_seed(run_hash_seed);
+      use_table(5, 16);
+      for (int index = 0; index < 12000; index++)
+        keys.push_back(random_key());
+
+      // Sustained rate with every request a likely miss
+      accepted_start = accepted_total;
+      for (int index = 0; index < 2000; index++)
+        send_random(5, keys);
+      wait_accepted(accepted_start + 300);
+      start = $realtime;
+      accepted_start = accepted_total;
+      reads_start = reads_total;
+      wait_accepted(accepted_start + 1400);
+      rate = real'(accepted_total - accepted_start) / (($realtime - start) / eng_period());
+      figure("miss_ops_per_cycle", rate);
+      figure("fills_per_operation", real'(reads_total - reads_start) / real'(accepted_total - accepted_start));
+      wait_responses();
+
+      // The same with back-pressure and gaps on every channel
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 40 + random_below(50);
+      fill_gap_percent = 30;
+      request_valid_percent = 70;
+      response_ready_percent = 70;
+      for (int index = 0; index < 800; index++)
+        send_random(5, keys);
+      wait_responses();
+      channels_default();
+      request_valid_percent = 100;
+      response_ready_percent = 100;
+
+      // Eviction hazards on one set, with the second operation zero to three beats behind
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      for (int beats = 0; beats < 4; beats++) begin
+        hazard_last_slot(beats);
+        hazard_victim(beats);
+      end
+
+      settle_and_compare();
+    endtask
+
+  // Probe limits and full buckets
+
+    static task test_probes();
+      word_t keys [$];
+      int unsigned limits [7] = '{8, 3, 1, 5, 2, 8, 4};
+
+      run_sequence("tests/cases/table_sequence.hex");
+      run_hash_seed = seed;
+
+      // Concurrent traffic on a small table until buckets fill, under several limits
+      use_table(6, 7);
+      for (int index = 0; index < 700; index++)
+        keys.push_back(random_key());
+      fill_latency_min = 10;
+      fill_latency_max = 80;
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 70;
+      request_valid_percent = 80;
+      response_ready_percent = 80;
+      foreach (limits[index]) begin
+        write_register(PROBE_LIMIT, limits[index]);
+        for (int count = 0; count < 250; count++)
+          send_random(6, keys);
+        wait_responses();
+      end
+      settle_and_compare();
+    endtask
+
+    static task register_refusals();
+      logic [1:0] response;
+      logic [31:0] data;
+      axi_write(PROBE_LIMIT, 0, response);
+      if (response != 2'b10)
+        fail($sformatf("PROBE_LIMIT 0 answered %0d", response));
+      axi_write(PROBE_LIMIT, 9, response);
+      if (response != 2'b10)
+        fail($sformatf("PROBE_LIMIT 9 answered %0d", response));
+      axi_write(IDLE_DELAY, 3, response);
+      if (response != 2'b10)
+        fail($sformatf("IDLE_DELAY 3 answered %0d", response));
+      axi_write(host_register(1, 'h8), 28, response);
+      if (response != 2'b10)
+        fail($sformatf("SIZE 28 answered %0d", response));
+      axi_write(12'h020, 5, response);
+      if (response != 2'b11)
+        fail($sformatf("write outside the map answered %0d", response));
+      axi_read(12'h300, data, response);
+      if (response != 2'b11 || data != 0)
+        fail($sformatf("read outside the map gave %h/%0d", data, response));
+      read_register(PROBE_LIMIT, data);
+      if (data != probe_limit)
+        fail($sformatf("PROBE_LIMIT reads %0d after refused writes", data));
+      read_register(host_register(1, 'h8), data);
+      if (data != host_size[1])
+        fail($sformatf("SIZE reads %0d after a refused write", data));
+    endtask
+
+    static task test_errors();
+      word_t keys [$];
+      int unsigned reads_start;
+      int unsigned writes_start;
+
+      run_sequence("tests/cases/register_sequence.hex");
+      program_seed(run_hash_seed);
+      use_table(0, 12);
+      use_table(1, 9);
+      for (int index = 0; index < 600; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 300; index++)
+        send_random(0, keys);
+      wait_responses();
+      wait_channels_quiet();
+
+      // Errors alone touch no memory
+      reads_start = reads_total;
+      writes_start = writes_total;
+      for (int index = 0; index < 64; index++)
+        send_error(keys);
+      wait_responses();
+      eng_cycles_wait(100);
+      if (reads_total != reads_start || writes_total != writes_start)
+        fail($sformatf("error requests caused %0d fills and %0d write-backs", reads_total - reads_start,
+                       writes_total - writes_start));
+
+      // Errors mixed into traffic, with refused register writes meanwhile
+      request_valid_percent = 80;
+      response_ready_percent = 80;
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 70;
+      for (int index = 0; index < 1200; index++) begin
+        if (chance(15))
+          send_error(keys);
+        else
+          send_random(random_below(2), keys);
+      end
+      register_refusals();
+      wait_responses();
+
+      // A table disabled and enabled again
+      write_register(host_register(1, 'hC), 0);
+      for (int index = 0; index < 40; index++)
+        send_random(1, keys);
+      wait_responses();
+      write_register(host_register(1, 'hC), 1);
+      for (int index = 0; index < 40; index++)
+        send_random(1, keys);
+      wait_responses();
+      settle_and_compare();
+    endtask
+
+  // Back-pressure on every port
+
+    static task test_backpressure();
+      word_t keys [$];
+      word_t far_keys [$];
+      int unsigned accepted_start;
+      int unsigned low_start;
+      int unsigned responses_start;
+
+      program_seed(run_hash_seed);
+      use_table(0, 11);
+      use_table(1, 16);
+      for (int index = 0; index < 1024; index++) begin
+        keys.push_back(random_key());
+        void'(preload(0, keys[index], random_below(1000)));
+      end
+      foreach (keys[index])
+        send(0, 0, keys[index], 1);
+      wait_responses();
+
+      // Response lanes held low for 2,000 cycles under full load
+      accepted_start = accepted_total;
+      for (int index = 0; index < 5000; index++)
+        send_random(0, keys);
+      wait_accepted(accepted_start + 400);
+      response_hold[0] = 1'b1;
+      response_hold[1] = 1'b1;
+      cxl_cycles_wait(1);
+      low_start = cxl_ready_low_cycles;
+      responses_start = responses_total;
+      cxl_cycles_wait(2000);
+      if (cxl_ready_low_cycles == low_start)
+        fail("cxl_req_ready never fell while both response lanes were held");
+      if (request_ready !== 1'b0)
+        fail("cxl_req_ready high after 2,000 cycles without a response taken");
+      if (responses_total != responses_start)
+        fail("a response was taken while both lanes were held");
+      note($sformatf("cxl_req_ready low for %0d of 2000 cycles with responses held",
+                     cxl_ready_low_cycles - low_start));
+      response_hold[0] = 1'b0;
+      response_hold[1] = 1'b0;
+      cxl_cycles_wait(300);
+      response_hold[0] = 1'b1;
+      cxl_cycles_wait(800);
+      response_hold[0] = 1'b0;
+      response_hold[1] = 1'b1;
+      cxl_cycles_wait(500);
+      response_hold[1] = 1'b0;
+      wait_responses();
+
+      // Channel stalls under misses
+      for (int index = 0; index < 3000; index++)
+        far_keys.push_back(random_key());
+      for (int index = 0; index < 1200; index++)
+        send_random(1, far_keys);
+      wait_accepted(accepted_total + 100);
+      for (int channel = 0; channel < 8; channel++)
+        channel_hold_ready[channel] = 1'b1;
+      cxl_cycles_wait(1500);
+      for (int channel = 0; channel < 8; channel++) begin
+        channel_hold_ready[channel] = 1'b0;
+        channel_hold_fill[channel] = 1'b1;
+      end
+      cxl_cycles_wait(1000);
+      for (int channel = 0; channel < 8; channel++) begin
+        channel_hold_fill[channel] = 1'b0;
+        channel_ready_percent[channel] = 30;
+      end
+      fill_gap_percent = 50;
+      wait_responses(60000.0);
+      channels_default();
+      settle_and_compare();
+    endtask
+
+  // Flush
+
+    static task test_flush();
+      word_t keys [$];
+      word_t near_keys [$];
+      int unsigned writes_start;
+      int unsigned reads_start;
+      real flush_time;
+      logic [31:0] data;
+      logic [1:0] response;
+
+      program_seed(run_hash_seed);
+      use_table(0, 12);
+      use_table(1, 9);
+      for (int index = 0; index < 1500; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 150; index++)
+        near_keys.push_back(random_key());
+      request_valid_percent = 80;
+      for (int index = 0; index < 1500; index++)
+        send_random(0, keys);
+      wait_responses();
+      foreach (near_keys[index])
+        send(1, 0, near_keys[index], 1);
+      wait_responses();
+
+      // Flush once every gate has closed, then the image must match
+      wait_gates_closed(8'hFF);
+      writes_start = writes_total;
+      flush_engine();
+      wait_channels_quiet();
+      compare_memory(1.0e12, 1'b1);
+      note($sformatf("flush wrote %0d lines", writes_total - writes_start));
+      if (writes_total == writes_start)
+        fail("flush after the gates closed wrote nothing back");
+
+      // A second flush finds every line clean, and the lines stay valid
+      writes_start = writes_total;
+      flush_engine();
+      wait_channels_quiet();
+      if (writes_total != writes_start)
+        fail($sformatf("second flush wrote %0d lines", writes_total - writes_start));
+      reads_start = reads_total;
+      foreach (near_keys[index])
+        send(1, 0, near_keys[index], 1);
+      wait_responses();
+      if (reads_total != reads_start)
+        fail($sformatf("%0d fills after a flush for lines that were cached", reads_total - reads_start));
+
+      // Flush during traffic: every update answered before the FLUSH write is in memory
+      request_valid_percent = 100;
+      for (int index = 0; index < 1500; index++)
+        send_random(0, keys);
+      wait_accepted(accepted_total + 400);
+      flush_time = $realtime;
+      write_register(FLUSH, 1);
+      axi_write(FLUSH, 1, response);
+      do
+        read_register(FLUSH, data);
+      while (data[0]);
+      compare_memory(flush_time, 1'b0);
+      wait_responses();
+      settle_and_compare();
+    endtask
+
+  // Resets
+
+  // cxl_req_ready must rise within 64 clk_cxl cycles of the last reset's end, unless an
+  // operation from before a CXL reset may still be waiting on memory
+    static task check_ready_rise(string what);
+      int unsigned cycles = 0;
+      bit memory_busy = 1'b0;
+      while (request_ready !== 1'b1) begin
+        @(posedge cxl_clock);
+        cycles++;
+        if (fills_open() > 0)
+          memory_busy = 1'b1;
+        for (int channel = 0; channel < 8; channel++)
+          if (channel_request_valid[channel] === 1'b1 || channel_hold_fill[channel])
+            memory_busy = 1'b1;
+        if (cycles > 64 && !memory_busy) begin
+          fail($sformatf("cxl_req_ready still low 64 clk_cxl cycles after %s", what));
+          return;
+        end
+        if (cycles > 20000) begin
+          fail($sformatf("cxl_req_ready still low 20,000 clk_cxl cycles after %s", what));
+          return;
+        end
+      end
+    endtask
+
+    static task check_error_bits(logic [7:0] expected);
+      logic [31:0] data;
+      read_register(ERROR_BITS, data);
+      if (data[7:0] != expected)
+        fail($sformatf("ERROR reads %h, expected %h", data[7:0], expected));
+      write_register(ERROR_BITS, {24'd0, expected});
+      read_register(ERROR_BITS, data);
+      if (data[7:0] != 0)
+        fail($sformatf("ERROR reads %h after writing ones to clear it", data[7:0]));
+    endtask
+
+  // Lines X and Y of one set made dirty, then misses Z and W into that set
+    static task dirty_then_evict(word_t bucket, bit wait_for_misses);
+      pick_set_keys(bucket);
+      send(8, 0, set_keys[0], 10);
+      send(9, 0, set_keys[1], 10);
+      wait_responses();
+      send(10, 0, set_keys[2], 1);
+      send(11, 0, set_keys[3], 1);
+      if (wait_for_misses)
+        wait_responses();
+    endtask
+
+    static task test_reset_cxl();
+      word_t keys [$];
+      word_t far_keys [$];
+      int unsigned accepted_start;
+
+      fill_latency_min = 30;
+      fill_latency_max = 150;
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 80;
+      program_seed(run_hash_seed);
+      use_table(0, 11);
+      use_table(1, 14);
+      for (int index = 0; index < 800; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 2000; index++)
+        far_keys.push_back(random_key());
+
+      // CXL reset alone in mid-traffic; requests stay offered, so one comes in the first cycle
+      accepted_start = accepted_total;
+      for (int index = 0; index < 2500; index++)
+        if (chance(50))
+          send_random(0, keys);
+        else
+          send_random(1, far_keys);
+      wait_accepted(accepted_start + 800);
+      reset_pulse(1'b0, 1'b1, 8'h00, 16.0 + random_below(24000) / 1000.0);
+      reuse_lost_tags(0, keys, 64);
+      check_ready_rise("the CXL reset");
+      wait_responses();
+
+      // Two CXL resets of minimum length while a fill of slice 3 is held back
+      channel_hold_fill[3] = 1'b1;
+      for (int index = 0; index < 4; index++)
+        send(1, 0, key_where(1, 3, -1), 1);
+      for (int index = 0; index < 100; index++)
+        send_random(0, keys);
+      begin
+        real start;
+        start = $realtime;
+        while (channel_fills_open[3] == 0 && $realtime - start < 3000.0)
+          eng_cycles_wait(1);
+        if (channel_fills_open[3] == 0)
+          fail("no fill reached channel 3");
+      end
+      eng_cycles_wait(30);
+      reset_pulse(1'b0, 1'b1, 8'h00, 16.0);
+      #5.0;
+      reset_pulse(1'b0, 1'b1, 8'h00, 16.0);
+      reuse_lost_tags(0, keys, 40);
+      begin
+        bit rose;
+        rose = 1'b0;
+        repeat (300) begin
+          @(posedge cxl_clock);
+          rose |= request_ready === 1'b1;
+        end
+        if (rose)
+          fail("cxl_req_ready rose while an operation from before the CXL reset waits on a fill");
+      end
+      channel_hold_fill[3] = 1'b0;
+      check_ready_rise("the held fill was released");
+      wait_responses();
+      channels_default();
+      settle_and_compare();
+    endtask
+
+    static task test_reset_eng();
+      word_t keys [$];
+      int unsigned accepted_start;
+      int unsigned writes_start;
+      real taken_time;
+      int unsigned delay;
+      logic [31:0] data;
+
+      program_seed(run_hash_seed);
+      use_table(0, 11);
+      use_table(1, 13);
+      for (int index = 0; index < 1500; index++)
+        keys.push_back(random_key());
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 75;
+
+      // Engine reset in mid-traffic, with a request and an AXI read in the first cycle after it
+      accepted_start = accepted_total;
+      for (int index = 0; index < 2000; index++)
+        send_random(random_below(2), keys);
+      wait_accepted(accepted_start + 700);
+      hold_queue(2);
+      reset_pulse(1'b1, 1'b0, 8'h00, 16.0 + random_below(24000) / 1000.0);
+      read_register(PROBE_LIMIT, data);
+      if (data != 8)
+        fail($sformatf("PROBE_LIMIT reads %0d after the engine reset", data));
+      wait_responses();
+      recover_engine();
+      resume_queue();
+      wait_responses();
+
+      // Engine reset in each clk_eng cycle of a write-back, from the miss that causes it
+      // until the channel has both beats
+      programmed[0] = 1'b0;
+      programmed[1] = 1'b0;
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      channel_ready_percent[6] = 100;
+      writes_start = channel_writes[6];
+      dirty_then_evict(bucket_on_slice(6), 1'b0);
+      wait_taken(next_tag - 16'd1);
+      taken_time = $realtime;
+      while (channel_writes[6] < writes_start + 2 && $realtime - taken_time < 3000.0)
+        eng_cycles_wait(1);
+      delay = $rtoi(($realtime - taken_time) / eng_period()) + 4;
+      wait_responses();
+      note($sformatf("write-backs done %0d clk_eng cycles after the evicting miss", delay));
+      channel_ready_percent[6] = 60;
+      for (int step = 0; step <= delay; step++) begin
+        dirty_then_evict(bucket_on_slice(6), 1'b0);
+        wait_taken(next_tag - 16'd1);
+        #(step * eng_period());
+        reset_pulse(1'b1, 1'b0, 8'h00, 16.0);
+        recover_engine();
+      end
+      channels_default();
+      settle_and_compare();
+    endtask
+
+    static task test_reset_mc();
+      word_t keys [$];
+      int unsigned accepted_start;
+
+      program_seed(run_hash_seed);
+      use_table(0, 12);
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      for (int index = 0; index < 1500; index++)
+        keys.push_back(random_key());
+      fill_latency_min = 20;
+      fill_latency_max = 100;
+
+      // Channel reset alone in mid-traffic
+      accepted_start = accepted_total;
+      for (int index = 0; index < 1500; index++)
+        send_random(0, keys);
+      wait_accepted(accepted_start + 500);
+      reset_pulse(1'b0, 1'b0, 8'h08, 16.0 + random_below(24000) / 1000.0);
+      wait_responses();
+      check_error_bits(8'h08);
+
+      // Dirty lines evicted while channel 5 holds its ready low, then a channel reset: the
+      // write-backs go out again and the next increments of those keys include the updates
+      pick_set_keys(bucket_on_slice(5));
+      send(8, 0, set_keys[0], 10);
+      send(9, 0, set_keys[1], 10);
+      wait_responses();
+      channel_hold_ready[5] = 1'b1;
+      send(10, 0, set_keys[2], 1);
+      send(11, 0, set_keys[3], 1);
+      begin
+        real start;
+        start = $realtime;
+        while (!channel_writeback_offered[5] && $realtime - start < 3000.0)
+          eng_cycles_wait(1);
+        if (!channel_writeback_offered[5])
+          fail("no write-back offered on channel 5");
+      end
+      eng_cycles_wait(40);
+      odd_picosecond();
+      assert_resets(1'b0, 1'b0, 8'h20);
+      #20.0;
+      channel_hold_ready[5] = 1'b0;
+      release_resets(1'b0, 1'b0, 8'h20);
+      wait_responses();
+      send(8, 0, set_keys[0], 1);
+      send(9, 0, set_keys[1], 1);
+      wait_responses();
+      check_error_bits(8'h20);
+
+      // Each channel reset alone in mid-traffic
+      for (int channel = 0; channel < 8; channel++) begin
+        accepted_start = accepted_total;
+        for (int index = 0; index < 200; index++)
+          send_random(0, keys);
+        wait_accepted(accepted_start + 20 + random_below(100));
+        reset_pulse(1'b0, 1'b0, 8'(1 << channel), 16.0 + random_below(8000) / 1000.0);
+        wait_responses();
+        check_error_bits(8'(1 << channel));
+      end
+      settle_and_compare();
+    endtask
+
+  // Minimum-length resets, alone and together, and swept across transfers between clocks
+
+    static task sweep_request(bit engine, bit cxl, word_t key, real from_ns, real to_ns);
+      int unsigned tag;
+      if (from_ns < 0.001)
+        from_ns = 0.001;
+      for (real offset = from_ns; offset <= to_ns; offset += eng_period()) begin
+        tag = queue_request(0, 0, key, 1);
+        wait_taken(tag);
+        #(offset);
+        reset_pulse(engine, cxl, 8'h00, 16.0);
+        if (engine) begin
+          wait_responses();
+          recover_engine();
+        end else begin
+          check_ready_rise("a minimum CXL reset");
+        end
+        send(0, 0, key, 1);
+        wait_responses();
+      end
+    endtask
+
+    static task test_resets_min();
+      word_t keys [$];
+      word_t key;
+      int unsigned tag;
+      int unsigned accepted_start;
+      real latency;
+      real fill_time;
+      int unsigned fills_start;
+
+      program_seed(run_hash_seed);
+      use_table(0, 12);
+      for (int index = 0; index < 1500; index++)
+        keys.push_back(random_key());
+      fill_latency_min = 20;
+      fill_latency_max = 90;
+      for (int channel = 0; channel < 8; channel++)
+        channel_ready_percent[channel] = 70;
+
+      // Each reset alone, then all together, from a random state of traffic
+      for (int which = 0; which < 11; which++) begin
+        bit engine;
+        bit cxl;
+        logic [7:0] channels;
+        engine = which == 1 || which == 10;
+        cxl = which == 0 || which == 10;
+        channels = which >= 2 && which <= 9 ? 8'(1 << (which - 2)) : which == 10 ? 8'hFF : 8'h00;
+        accepted_start = accepted_total;
+        for (int index = 0; index < 300; index++)
+          send_random(0, keys);
+        wait_accepted(accepted_start + 20 + random_below(150));
+        if (engine)
+          hold_queue(2);
+        reset_pulse(engine, cxl, channels, 16.0);
+        if (engine) begin
+          wait_responses();
+          recover_engine();
+          resume_queue();
+        end else begin
+          check_ready_rise("a minimum-length reset");
+        end
+        wait_responses();
+        if (!engine && channels != 0)
+          check_error_bits(channels);
+        if (engine)
+          write_register(ERROR_BITS, 8'hFF);
+      end
+      channels_default();
+      fill_latency_min = 30;
+      fill_latency_max = 30;
+
+      // A hit across clk_cxl and clk_eng: CXL and engine resets at each cycle of its way in
+      // and of its response's way out
+      key = keys[0];
+      send(0, 0, key, 1);
+      wait_responses();
+      tag = queue_request(0, 0, key, 1);
+      wait_taken(tag);
+      latency = $realtime;
+      wait_responses();
+      latency = $realtime - latency;
+      note($sformatf("hit answered %0.1f ns after it was taken", latency));
+      sweep_request(1'b0, 1'b1, key, 0.001, 12.0);
+      sweep_request(1'b0, 1'b1, key, latency - 12.0, latency + 1.0);
+      sweep_request(1'b1, 1'b0, key, 0.001, 12.0);
+
+      // A fill across clk_mc and clk_eng: channel resets at each cycle around its return
+      use_table(3, 20);
+      for (int step = 0; step < 18; step++) begin
+        key = key_where(3, 2, -1);
+        fills_start = channel_reads[2];
+        tag = queue_request(3, 0, key, 1);
+        wait_taken(tag);
+        fill_time = $realtime;
+        while (channel_reads[2] == fills_start && $realtime - fill_time < 1000.0)
+          eng_cycles_wait(1);
+        if (channel_reads[2] == fills_start) begin
+          note("request for a new line caused no fill; step skipped");
+          wait_responses();
+          continue;
+        end
+        #(30 * 2.0 * mc_half_ps[2] / 1000.0 - 6.0 * eng_period() + step * eng_period());
+        reset_pulse(1'b0, 1'b0, 8'h04, 16.0);
+        wait_responses();
+        check_error_bits(8'h04);
+      end
+      settle_and_compare();
+    endtask
+
+  // Regional gates
+
+    static task gated_pairs_and_singles(word_t keys [$], int unsigned delay, int unsigned round_trip);
+      int unsigned first;
+      first = delay > round_trip + 8 ? delay - round_trip - 8 : 0;
+      write_register(IDLE_DELAY, delay);
+      for (int unsigned gap = first; gap <= delay + 8; gap++) begin
+        send(0, 0, keys[random_below(keys.size())], 1);
+        wait_responses();
+        eng_cycles_wait(gap);
+        send(0, 0, keys[random_below(keys.size())], 1, 1'b1);
+        send(0, 0, keys[random_below(keys.size())], 1);
+        wait_responses();
+        eng_cycles_wait(gap);
+      end
+    endtask
+
+    static task held_writeback_across_engine_reset(int unsigned slice, real hold_after_ns,
+                                                      real pause_ns);
+      real start;
+      pick_set_keys(bucket_on_slice(slice));
+      send(8, 0, set_keys[0], 10);
+      send(9, 0, set_keys[1], 10);
+      wait_responses();
+      channel_hold_ready[slice] = 1'b1;
+      send(10, 0, set_keys[2], 1);
+      send(11, 0, set_keys[3], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      if (!channel_writeback_offered[slice])
+        fail($sformatf("no write-back offered on channel %0d", slice));
+      eng_cycles_wait(20);
+      reset_pulse(1'b1, 1'b0, 8'h00, 20.0);
+      #(hold_after_ns);
+      channel_hold_ready[slice] = 1'b0;
+      #(pause_ns);
+      if (channel_held_pending[slice])
+        fail($sformatf("channel %0d: the write-back held at the engine reset has not gone out", slice));
+      recover_engine();
+      for (int host = 8; host < 12; host++)
+        send(host, 0, set_keys[host - 8], 1);
+      for (int index = 0; index < 40; index++)
+        send(8, 0, key_where(8, slice, -1), 1);
+      wait_responses();
+    endtask
+
+    static task test_gating();
+      word_t keys [$];
+      int unsigned tag;
+      real round_trip;
+      int unsigned delays [4] = '{4, 16, 40, 100};
+
+      program_seed(run_hash_seed);
+      use_table(0, 10);
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      for (int index = 0; index < 64; index++) begin
+        keys.push_back(key_where(0, 4, -1));
+        void'(preload(0, keys[index], index));
+      end
+      foreach (keys[index])
+        send(0, 0, keys[index], 1);
+      wait_responses();
+      write_register(IDLE_DELAY, 4);
+
+      // Pairs to a slice whose gate has been closed a long time
+      for (int round = 0; round < 8; round++) begin
+        wait_gates_closed(8'h10);
+        #(50.0 + 150.0 * round);
+        send(0, 0, keys[random_below(64)], 1, 1'b1);
+        send(0, 0, keys[random_below(64)], 1);
+        wait_responses();
+      end
+
+      // Single requests and pairs at every gap around each idle delay
+      tag = queue_request(0, 0, keys[0], 1);
+      wait_taken(tag);
+      round_trip = $realtime;
+      wait_responses();
+      round_trip = ($realtime - round_trip) / eng_period();
+      foreach (delays[index])
+        gated_pairs_and_singles(keys, delays[index], $rtoi(round_trip));
+      write_register(IDLE_DELAY, 16);
+
+      // Engine reset while channel 7 holds back a write-back, then a long pause
+      held_writeback_across_engine_reset(7, 2000.0, 300.0);
+      held_writeback_across_engine_reset(6, 50.0, 2000.0);
+      settle_and_compare();
+    endtask
+
+  // Short run for the four-state check
+    static task test_xcheck();
+      word_t keys [$];
+      logic [31:0] data;
+      program_seed(run_hash_seed);
+      use_table(0, 10);
+      for (int index = 0; index < 200; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 400; index++)
+        send_random(0, keys);
+      wait_responses();
+      read_register(GATE, data);
+      settle_and_compare();
+    endtask
+
+    static task main();
+      xcheck = 1'b0;
+      -> levels_changed;
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      if (!$value$plusargs("seed=%d", run_seed))
+        run_seed = 1;
+      if (!$value$plusargs("period_ns=%f", period_ns))
+        period_ns = 0.833;
+      random_seed(run_seed);
+      reset_registers();
+      channels_default();
+      run_hash_seed = random64();
+
+      eng_half_ps = even_half(period_ns);
+      cxl_half_ps = even_half(1.0);
+      scan_half_ps = even_half(10.0);
+      for (int channel = 0; channel < 8; channel++) begin
+        mc_half_ps[channel] = even_half(0.833);
+        mc_phase_ps[channel] = 2 * random_below(400);
+      end
+      if (test_name inside {"misses", "reset_mc", "resets_min", "gating", "reset_eng", "reset_cxl"}) begin
+        // Channel clocks a little off the engine clock, each its own
+        for (int channel = 0; channel < 8; channel++)
+          mc_half_ps[channel] = 2 * (200 + random_range(0, 16));
+      end
+      note($sformatf("test %s seed %0d: clk_eng %0d ps, clk_cxl %0d ps, clk_mc %0d to %0d ps", test_name,
+                     run_seed, 2 * eng_half_ps, 2 * cxl_half_ps, 4 * 200, 4 * 216));
+      clocks_configured = 1'b1;
+      check_hash_vectors();
+
+      watchdog_ns = 60000.0;
+      fork
+        begin
+          #(watchdog_ns);
+          fail($sformatf("watchdog: run still going after %0.0f ns", watchdog_ns));
+          $display("BENCH FAIL: watchdog");
+          $finish;
+        end
+      join_none
+
+      bring_up();
+      case (test_name)
+        "workload": test_workload();
+        "misses": test_misses();
+        "probes": test_probes();
+        "errors": test_errors();
+        "backpressure": test_backpressure();
+        "flush": test_flush();
+        "reset_cxl": test_reset_cxl();
+        "reset_eng": test_reset_eng();
+        "reset_mc": test_reset_mc();
+        "resets_min": test_resets_min();
+        "gating": test_gating();
+        "xcheck": test_xcheck();
+        default: fail($sformatf("no test named %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+endpackage
