@@ -1,0 +1,41 @@
+# gatesyn: one level from RTL to a flat netlist at the slow corner
+# Words: top, file list, constraints, output folder
+
+lassign $argv top file_list constraints out_dir
+
+source $::env(FLOW_ROOT)/flow/common/kit.tcl
+
+set_thread_count $::env(THREADS)
+
+# Libraries, the first gives the units and the macros come last
+foreach lib [kit_cell_libs SS] {
+  read_liberty $lib
+}
+foreach lib $kit_macro_libs {
+  read_liberty $lib
+}
+read_lef $kit_tech_lef
+read_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
+
+set_dont_use $kit_dont_use
+set_tie_cells -low $kit_tie_low -high $kit_tie_high
+
+# Registers as written
+# Kept registers let the sign-off check pair every register of the RTL with the netlist.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+set_clock_gating -cells $kit_clock_gate -min_bits 8
+
+# Design
+set sources [split [string trim [read [open $file_list]]] \n]
+read_rtl -top $top {*}$sources
+read_sdc -read_dir /opt/signoff $constraints
+
+synthesize -stages $out_dir/stages
+
+report_results > $out_dir/synth_results.txt
+report_estimate > $out_dir/synth_estimate.txt
+report_cell_usage > $out_dir/synth_cells.txt
+write_netlist $out_dir/synth.v

@@ -1,0 +1,18 @@
+# Commands of the tools, for the root Makefile and the level fragments
+
+# Synthesis
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
+synth_run = $(SYNTH) $(SYNTH_SCRIPT)
+
+# Place and route; runs repeat exactly only at a fixed thread count
+PNR := laypnr
+PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
+pnr_run = $(PNR) -no_splash -exit -threads $(THREADS)
+
+# Sign-off
+SIGNOFF := signoff
+
+# Pictures come from plain OpenROAD, which draws what the layout tool does not
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
