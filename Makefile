@@ -1,0 +1,33 @@
+# Paragonite-KVA build: synthesis and layout of the slice and the top
+
+export FLOW_ROOT := $(CURDIR)
+export FLOW_HOME ?= /opt/orfs/flow
+export THREADS := 4
+
+include tools/tools.mk
+
+# A stage runs again only when the sha256 of its inputs and settings differs from the one in
+# its stamp, or an output is missing. Arguments: stamp, input files, settings, outputs, command.
+define stage
+	@mkdir -p $(dir $(1))
+	@sum=$$( { sha256sum $(2); echo "$(3)"; } | sha256sum | cut -c1-64 ); \
+	if [ -f $(1) ] && [ "$$(cat $(1))" = "$$sum" ] && ls $(4) >/dev/null 2>&1; then \
+	  echo "$(notdir $(1:.sha256=)): inputs unchanged"; \
+	else \
+	  rm -f $(1); \
+	  echo "$(notdir $(1:.sha256=)): running"; \
+	  ( $(5) ) && echo $$sum > $(1); \
+	fi; \
+	test -f $(1)
+endef
+
+COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+
+include flow/kva_slice/kva_slice.mk
+-include flow/kva_top/kva_top.mk
+
+.PHONY: synth place check early
+synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
+place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
+check: check-slice
+early: early-slice

@@ -1,0 +1,345 @@
+# Floorplan and scan targets of a placed level, held against the numbers of its check file.
+# The level's check file sets the dict 'targets' and sources this one in a session that has
+# read the libraries and the database. Every check prints PASS, FAIL or OPEN and the run exits
+# 1 if any check fails or cannot run.
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set failures 0
+
+proc verdict {name passed detail} {
+  global failures
+  if {$passed} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc microns {dbu} {
+  return [ord::dbu_to_microns $dbu]
+}
+
+proc box_area {box} {
+  expr {[microns [$box dx]] * [microns [$box dy]]}
+}
+
+proc overlaps {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc run_check {name body} {
+  if {[catch {uplevel 1 $body} message]} {
+    verdict $name 0 "could not run: $message"
+  }
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set macros {}
+set cells {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros $inst
+  } else {
+    lappend cells $inst
+  }
+}
+
+# Outline
+run_check outline {
+  set width [microns [$die dx]]
+  set height [microns [$die dy]]
+  set wanted [dict get $targets width_um]
+  set slack [dict get $targets width_tolerance_um]
+  verdict outline [expr {abs($width - $wanted) <= $slack}] \
+    [format "die %.3f x %.3f um, width %.1f +- %.1f um wanted" $width $height $wanted $slack]
+}
+
+# Utilization of the core that the macros leave free, taps and buffers included
+run_check utilization {
+  set macro_area 0.0
+  foreach inst $macros {
+    set box [$inst getBBox]
+    set macro_area [expr {$macro_area + [box_area $box]}]
+  }
+  set cell_area 0.0
+  set unplaced 0
+  foreach inst $cells {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set free [expr {[box_area $core] - $macro_area}]
+  set percent [expr {100.0 * $cell_area / $free}]
+  set limit [dict get $targets utilization_max_pct]
+  verdict utilization [expr {$percent <= $limit && $unplaced == 0}] \
+    [format "%.1f%% of %.0f um2 free core (limit %.1f%%), %d cells unplaced" $percent $free $limit $unplaced]
+}
+
+# No cell within the keep-out around each macro
+run_check keepout {
+  set keepout [ord::microns_to_dbu [dict get $targets macro_keepout_um]]
+  set zones {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    lappend zones [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] \
+      [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+  }
+  set intruders {}
+  foreach inst $cells {
+    set box [$inst getBBox]
+    set cell_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    foreach zone $zones {
+      if {[overlaps $cell_box $zone]} {
+        lappend intruders [$inst getName]
+        break
+      }
+    }
+  }
+  verdict keepout [expr {[llength $intruders] == 0}] \
+    "[llength $intruders] cells within [dict get $targets macro_keepout_um] um of a macro [lrange $intruders 0 4]"
+}
+
+# Spine band: an M6 routing blockage over the full width along the inner edge
+run_check spine_band {
+  set band [ord::microns_to_dbu [dict get $targets spine_band_um]]
+  set layer [$tech findLayer [dict get $targets spine_band_layer]]
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $layer} continue
+    if {[$box xMin] <= [$die xMin] && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax] \
+        && [$box yMin] <= [$die yMax] - $band} {
+      set covered 1
+    }
+  }
+  set band_bottom [expr {[$die yMax] - $band}]
+  set shapes 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      foreach wire [$net getSWires] {
+        foreach box [$wire getWires] {
+          if {[$box isVia]} continue
+          if {[$box getTechLayer] eq $layer && [$box yMax] > $band_bottom} {
+            incr shapes
+          }
+        }
+      }
+    }
+  }
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] eq $layer && [$box yMax] > $band_bottom} {
+          incr shapes
+        }
+      }
+    }
+  }
+  verdict spine_band [expr {$covered && $shapes == 0}] \
+    "blockage over the band: [expr {$covered ? {yes} : {no}}], $shapes supply wires or pins on [$layer getName] inside it"
+}
+
+# Pins on the edges and layers of the plan
+run_check pin_sides {
+  set misplaced {}
+  set placed 0
+  foreach term [$block getBTerms] {
+    set type [$term getSigType]
+    if {$type eq "POWER" || $type eq "GROUND"} continue
+    set name [$term getName]
+    set edge ""
+    dict for {pattern wanted} [dict get $targets pin_edges] {
+      if {[string match $pattern $name]} {
+        set edge $wanted
+        break
+      }
+    }
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        incr placed
+        set layer [[$box getTechLayer] getName]
+        set side other
+        if {[$box yMax] == [$die yMax]} { set side north }
+        if {[$box yMin] == [$die yMin]} { set side south }
+        if {[$box xMin] == [$die xMin]} { set side west }
+        if {[$box xMax] == [$die xMax]} { set side east }
+        if {$side ne $edge || $layer ni [dict get $targets pin_layers]} {
+          lappend misplaced "$name ($side, $layer)"
+        }
+      }
+    }
+    if {![llength [$term getBPins]]} {
+      lappend misplaced "$name (no pin)"
+    }
+  }
+  verdict pin_sides [expr {[llength $misplaced] == 0 && $placed > 0}] \
+    "$placed pin shapes, [llength $misplaced] off their edge or layer [lrange $misplaced 0 4]"
+}
+
+# Supply pins on the top layer of the level only
+run_check supply_pins {
+  set wrong 0
+  set count 0
+  foreach term [$block getBTerms] {
+    set type [$term getSigType]
+    if {$type ne "POWER" && $type ne "GROUND"} continue
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        incr count
+        if {[[$box getTechLayer] getName] ne [dict get $targets supply_pin_layer]} {
+          incr wrong
+        }
+      }
+    }
+  }
+  verdict supply_pins [expr {$count > 0 && $wrong == 0}] "$count supply pin shapes, $wrong off [dict get $targets supply_pin_layer]"
+}
+
+# Macros: every pin edge faces its lane's compare column, tags nearest the inner edge
+run_check macro_orientation {
+  set faults {}
+  set half [expr {([$core xMin] + [$core xMax]) / 2}]
+  foreach lane {west east} {
+    set facing_east {}
+    set facing_west {}
+    foreach inst $macros {
+      if {[[$inst getMaster] getName] ne [dict get $targets data_macro]} continue
+      set box [$inst getBBox]
+      set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+      if {($lane eq "west") != ($centre < $half)} continue
+      # The fakeram pins lie on the left edge, so R0 faces west and MY faces east.
+      switch [$inst getOrient] {
+        R0 { lappend facing_west [$box xMin] }
+        MY { lappend facing_east [$box xMax] }
+        default { lappend faults "[$inst getName] [$inst getOrient]" }
+      }
+    }
+    if {[llength $facing_east] != 2 || [llength $facing_west] != 2} {
+      lappend faults "$lane lane: [llength $facing_east] facing east, [llength $facing_west] facing west"
+    } elseif {[tcl::mathfunc::max {*}$facing_east] >= [tcl::mathfunc::min {*}$facing_west]} {
+      lappend faults "$lane lane: pin edges do not face one column"
+    }
+  }
+  set inner_limit [expr {[$core yMax] - [ord::microns_to_dbu [dict get $targets tag_from_inner_edge_um]]}]
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne [dict get $targets tag_macro]} continue
+    set box [$inst getBBox]
+    if {[$box yMin] < $inner_limit} {
+      lappend faults "[$inst getName] far from the inner edge"
+    }
+    foreach data $macros {
+      if {[[$data getMaster] getName] ne [dict get $targets data_macro]} continue
+      if {[[$data getBBox] yMax] > [$box yMin]} {
+        lappend faults "[$inst getName] not above [$data getName]"
+        break
+      }
+    }
+  }
+  verdict macro_orientation [expr {[llength $faults] == 0}] "[llength $macros] macros, faults: [lrange $faults 0 4]"
+}
+
+# Routing layers: the range set for the router and every wire already drawn
+run_check routing_layers {
+  set top [$tech findLayer [dict get $targets top_routing_layer]]
+  set top_level [$top getRoutingLevel]
+  set range_ok [expr {[$block getMaxRoutingLayer] == $top_level}]
+  set above 0
+  foreach net [$block getNets] {
+    foreach wire [$net getSWires] {
+      foreach box [$wire getWires] {
+        if {[$box isVia]} continue
+        set layer [$box getTechLayer]
+        if {[$layer getRoutingLevel] > $top_level} {
+          incr above
+        }
+      }
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set shapes [odb::dbWireShapeItr]
+      $shapes begin $wire
+      set shape [odb::dbShape]
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} continue
+        if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
+          incr above
+        }
+      }
+    }
+  }
+  verdict routing_layers [expr {$range_ok && $above == 0}] \
+    "router's top layer level [$block getMaxRoutingLayer] (wanted $top_level), $above shapes above [$top getName]"
+}
+
+# Scan: every flop outside the synchronizers is a scan flop on the scan enable
+run_check scan_flops {
+  set plain {}
+  set scan 0
+  set open_inputs 0
+  set off_enable {}
+  set enable_port [dict get $targets scan_enable]
+  foreach inst $cells {
+    set master [[$inst getMaster] getName]
+    set name [$inst getName]
+    if {[regexp [dict get $targets plain_flop_masters] $master]} {
+      if {![regexp [dict get $targets plain_flop_names] $name]} {
+        lappend plain $name
+      }
+      continue
+    }
+    if {![regexp [dict get $targets scan_flop_masters] $master]} continue
+    incr scan
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_inputs
+    }
+    # Walk back through the enable's tree of buffers and inverter pairs to the port.
+    set net [[$inst findITerm SE] getNet]
+    set reached 0
+    set inverted 0
+    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+      if {$enable_port in [lmap term [$net getBTerms] { $term getName }]} {
+        set reached [expr {!$inverted}]
+        break
+      }
+      set driver NULL
+      foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} {
+          set driver $term
+        }
+      }
+      if {$driver eq "NULL"} break
+      set source [$driver getInst]
+      set source_master [[$source getMaster] getName]
+      if {[string match INV* $source_master]} {
+        set inverted [expr {!$inverted}]
+      } elseif {![string match BUF* $source_master]} {
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+    if {!$reached} {
+      lappend off_enable $name
+    }
+  }
+  verdict scan_flops [expr {[llength $plain] == 0 && [llength $off_enable] == 0 && $scan > 0}] \
+    "$scan scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 4], [llength $off_enable] not on $enable_port [lrange $off_enable 0 4]"
+  if {$open_inputs == $scan} {
+    puts "OPEN scan_chains: not stitched yet, all $scan scan inputs open; lengths are checked once chains exist"
+  } elseif {$open_inputs > 0} {
+    verdict scan_chains 0 "$open_inputs of $scan scan inputs open in stitched chains"
+  } else {
+    puts "PASS scan_chains: every scan input is driven"
+  }
+}
+
+puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures checks failed"
+if {$failures} {
+  exit 1
+}

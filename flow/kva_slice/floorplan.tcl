@@ -1,0 +1,128 @@
+# kva_slice floorplan: outline, macros, taps, pins, grid and scan flops
+
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build_dir/synth.v
+link_design kva_slice
+read_sdc $constraints
+source $flow_root/flow/common/parasitics.tcl
+
+# Outline
+# The core is 3664 sites wide (197.856 um), so the slice with its margins is 200.016 um wide
+# and fits the top's columns. The rows follow from the first synthesis (see the slice's run
+# record): standard cells with scan flops, plus 16% for tree, repair and hold buffers, must
+# fill 62% of the core that the macros leave free.
+set site_width 0.054
+set row_height 0.270
+set core_sites 3664
+set core_rows 480
+set core_margin 1.08
+
+initialize_floorplan -site $kit_site -sites $core_sites -rows $core_rows -core_space $core_margin
+source $kit_dir/openRoad/make_tracks.tcl
+align_tracks
+
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_bottom [ord::dbu_to_microns [$core yMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set die [$block getDieArea]
+set die_top [ord::dbu_to_microns [$die yMax]]
+
+# Macros
+# Each lane owns half of the width. Its four data macros stand as two facing pairs around the
+# lane's compare and merge column: the west pair in MY and the east pair in R0, so that every
+# pin edge faces the column. The outer macro of each side routes its pins over the inner one on
+# M5 and M6, through a gap that holds no rows. The tag macro sits in the north strip, nearest
+# the request registers at the inner edge, with its pins toward the same column.
+set macro_halo 1.08
+set pair_gap 3.24
+set north_strip 30.24
+set lane_width [expr {($core_right - $core_left) / 2.0}]
+
+proc macro_size {inst} {
+  set master [$inst getMaster]
+  list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
+}
+
+proc lane_of {name} {
+  if {![regexp {lane\D*([0-9]+)} $name -> lane]} {
+    error "no lane index in macro $name"
+  }
+  return $lane
+}
+
+set data_macros [dict create]
+set tag_macros [dict create]
+foreach inst [$block getInsts] {
+  set master_name [[$inst getMaster] getName]
+  if {$master_name eq "fakeram_256x128"} {
+    dict lappend data_macros [lane_of [$inst getName]] $inst
+  } elseif {$master_name eq "fakeram7_128x64"} {
+    dict set tag_macros [lane_of [$inst getName]] $inst
+  }
+}
+
+set band_top [expr {$core_top - $north_strip}]
+dict for {lane macros} $data_macros {
+  set macros [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
+  if {[llength $macros] != 4} {
+    error "lane $lane has [llength $macros] data macros"
+  }
+  lassign [macro_size [lindex $macros 0]] data_width data_height
+  set lane_left [expr {$core_left + $lane * $lane_width}]
+  set lane_right [expr {$lane_left + $lane_width}]
+  set bottom [expr {$band_top - $macro_halo - $data_height}]
+  set west_outer [expr {$lane_left + $macro_halo}]
+  set west_inner [expr {$west_outer + $data_width + $pair_gap}]
+  set east_outer [expr {$lane_right - $macro_halo - $data_width}]
+  set east_inner [expr {$east_outer - $pair_gap - $data_width}]
+  foreach inst $macros x [list $west_outer $west_inner $east_inner $east_outer] orient {MY MY R0 R0} {
+    place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orient
+  }
+
+  set tag [dict get $tag_macros $lane]
+  lassign [macro_size $tag] tag_width tag_height
+  set tag_bottom [expr {$band_top + $macro_halo}]
+  place_macro -macro_name [$tag getName] -location [list $east_inner $tag_bottom] -orientation R0
+}
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Taps
+# Rows stop one halo short of every macro, and the gaps between the macros of a pair lose
+# their rows entirely. Taps every 25 um keep every cell within the kit's 30 um.
+tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Routing layers
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# The top routes its spine buses on M6 over a 16 um band along the inner edge.
+set spine_band 16.0
+set tech [ord::get_db_tech]
+odb::dbObstruction_create $block [$tech findLayer M6] \
+  [$die xMin] [to_dbu [expr {$die_top - $spine_band}]] [$die xMax] [$die yMax]
+
+# Pins
+# Spine ports on the inner (north) edge, channel ports on the outer (south) edge, all on M5.
+set_io_pin_constraint -region top:* -pin_names {clk_eng rst_eng_n req_valid* req_data0* req_data1* req_flush
+  rsp_valid rsp_data* idle_state idle_flush_done scan_mode scan_en scan_in* scan_out*}
+set_io_pin_constraint -region bottom:* -pin_names {clk_mc rst_mc_n mc_*}
+place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
+
+source [file dirname [info script]]/pdn.tcl
+
+# Scan flops
+# Synchronizer stages and reset synchronizers stay plain flops.
+lassign [swap_scan_flops scan_en {sync_stage|reset_stage}] swapped kept gates
+puts "scan flops: $swapped swapped, $kept kept plain, $gates clock gates on the scan enable"
+
+report_stage floorplan
+save_stage floorplan

@@ -1,0 +1,27 @@
+# kva_slice placement: timing-driven global placement, design repair, legal placement
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/floorplan.odb
+read_sdc $constraints
+source $flow_root/flow/common/parasitics.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+# Cells end at 53% of the free core before the tree and repair buffers; a density a little
+# above that leaves them room to gather around the macro pins and the ports.
+set placement_density 0.65
+
+global_placement -timing_driven -density $placement_density
+
+estimate_parasitics -placement
+buffer_ports
+# The scan enable is held low in functional mode, and its port net still needs a buffer tree.
+repair_design -case_ports
+
+detailed_placement
+improve_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage placed
+save_stage placed
