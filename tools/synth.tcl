@@ -1,7 +1,7 @@
 # gatesyn: one level from RTL to a flat netlist at the slow corner
-# Words: top, file list, constraints, output folder
+# Words: top, file list, constraints, output folder, and "by_module" for a count by module only
 
-lassign $argv top file_list constraints out_dir
+lassign $argv top file_list constraints out_dir count_only
 
 source $::env(FLOW_ROOT)/flow/common/kit.tcl
 
@@ -28,10 +28,21 @@ set_design_rules -same_polarity
 
 set_clock_gating -cells $kit_clock_gate -min_bits 8
 
+# A count by module keeps every module apart, which the layout never uses.
+if {$count_only eq "by_module"} {
+  set_keep_hierarchy -all
+}
+
 # Design
 set sources [split [string trim [read [open $file_list]]] \n]
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
+
+if {$count_only eq "by_module"} {
+  synthesize
+  report_cell_usage > $out_dir/synth_modules.txt
+  exit 0
+}
 
 synthesize -stages $out_dir/stages
 
