@@ -6,7 +6,7 @@ SLICE_SDC := constraints/kva_slice.func.sdc constraints/kva_slice.shift.sdc
 SLICE_TCL := $(addprefix flow/kva_slice/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
-.PHONY: synth-slice floorplan-slice place-slice check-slice early-slice picture-slice
+.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice
 
 synth-slice:
 	$(call stage,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth.v,\
@@ -29,5 +29,13 @@ check-slice: place-slice
 early-slice: place-slice
 	$(SIGNOFF) run $(SLICE_TOML) --early $(SLICE)/placed.def
 
+# Picture of the placed slice, small enough for a run record
 picture-slice: place-slice
-	PICTURE_DEF=$(SLICE)/placed.def PICTURE_PNG=$(SLICE)/placed.png $(PICTURE) flow/common/picture.tcl
+	PICTURE_DEF=$(SLICE)/placed.def PICTURE_PNG=$(SLICE)/placed_full.png $(PICTURE) flow/common/picture.tcl
+	python3 flow/common/shrink_png.py $(SLICE)/placed_full.png $(SLICE)/placed.png
+
+# Cells by module, from a build that keeps the modules apart
+counts-slice:
+	$(call stage,$(SLICE)/modules.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth_modules.txt,\
+	  printf '%s\n' $(SLICE_RTL) > $(SLICE)/sources.f && \
+	  $(synth_run) kva_slice $(SLICE)/sources.f constraints/kva_slice.func.sdc $(SLICE) by_module > $(SLICE)/modules.log 2>&1)
