@@ -66,20 +66,27 @@ proc swap_scan_flops {scan_enable keep_plain} {
   return [list $swapped $kept $gates]
 }
 
-# Cell count, area and threshold mix of the standard cells
+# Cell count, area, threshold mix and flops of the standard cells
 proc cell_summary {} {
   set counts [dict create L 0 SL 0 R 0]
+  set flops [dict create scan 0 plain 0 reset 0]
   set area 0.0
   set cells 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
-    if {![regexp {_ASAP7_75t_(\w+)$} [$master getName] -> flavour]} continue
+    set master_name [$master getName]
+    if {![regexp {_ASAP7_75t_(\w+)$} $master_name -> flavour]} continue
     incr cells
     dict incr counts $flavour
     set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    switch -glob $master_name {
+      SDF* { dict incr flops scan }
+      DFFASR* { dict incr flops reset }
+      DFF* { dict incr flops plain }
+    }
   }
-  return [list cells $cells area $area flavours $counts]
+  return [list cells $cells area $area flavours $counts flops $flops]
 }
 
 # Utilization of the core area that the macros leave free
@@ -111,15 +118,22 @@ proc report_stage {name} {
   dict for {flavour count} [dict get $summary flavours] {
     puts $out [format "flavour_%s %d %.1f%%" $flavour $count [expr {100.0 * $count / max($cells, 1)}]]
   }
+  dict for {kind count} [dict get $summary flops] {
+    puts $out "flops_$kind $count"
+  }
   foreach clock [all_clocks] {
     set clock_name [get_name $clock]
     set paths [find_timing_paths -path_group $clock_name -group_path_count 1 -sort_by_slack]
     if {[llength $paths]} {
       puts $out [format "setup_wns_%s_ps %.1f" $clock_name [get_property [lindex $paths 0] slack]]
     }
+    set clock_report $::build_dir/reports/${name}_$clock_name.txt
+    report_checks -path_delay max -path_group $clock_name -group_path_count 50 -endpoint_path_count 1 \
+      -format end > $clock_report
+    report_checks -path_delay max -path_group $clock_name -group_path_count 3 -fields {fanout cap slew} \
+      -digits 1 >> $clock_report
   }
   close $out
-  report_checks -path_delay max -group_path_count 5 -fields {fanout cap slew} -digits 1 > $::build_dir/reports/${name}_setup.txt
   report_tns > $::build_dir/reports/${name}_tns.txt
   report_worst_slack -max >> $::build_dir/reports/${name}_tns.txt
 }

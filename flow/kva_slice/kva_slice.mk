@@ -1,7 +1,7 @@
 # kva_slice stages
 
 SLICE := build/kva_slice
-SLICE_RTL ?= rtl/kva_pkg.sv $(filter-out rtl/kva_pkg.sv,$(sort $(wildcard rtl/kva_*.sv)))
+SLICE_RTL ?= $(shell tclsh flow/common/rtl_files.tcl kva_slice)
 SLICE_SDC := constraints/kva_slice.func.sdc constraints/kva_slice.shift.sdc
 SLICE_TCL := $(addprefix flow/kva_slice/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
 SLICE_TOML := signoff/kva_slice.toml
