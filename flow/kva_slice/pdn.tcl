@@ -20,3 +20,9 @@ define_pdn_grid -name macros -macro -default -orient {R0 MY MX R180} -halo {1.08
 add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
+
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "the $net grid is not connected"
+  }
+}
