@@ -104,6 +104,40 @@ proc free_utilization {} {
   return [expr {100.0 * $cell_area / ($core_area - $macro_area)}]
 }
 
+# The RTL instance that holds a register or port, from its flat name
+proc owner_of {name} {
+  regsub {/[^/.]*$} $name {} name
+  set parts [split [string map {"\\." "\x01"} $name] .]
+  if {[llength $parts] < 2} {
+    return "(top)"
+  }
+  return [string map {"\x01" "\\."} [join [lrange $parts 0 end-1] .]]
+}
+
+# Failing setup endpoints of one clock, grouped by the instances that the paths start and end in
+proc report_failing_modules {clock_name file} {
+  set groups [dict create]
+  foreach path [find_timing_paths -path_group $clock_name -group_path_count 100000 -endpoint_path_count 1 \
+      -slack_max 0 -sort_by_slack] {
+    set slack [get_property $path slack]
+    set from [owner_of [get_full_name [get_property $path startpoint]]]
+    set to [owner_of [get_full_name [get_property $path endpoint]]]
+    set key "$from -> $to"
+    if {![dict exists $groups $key]} {
+      dict set groups $key [list 0 $slack [get_full_name [get_property $path startpoint]] \
+        [get_full_name [get_property $path endpoint]]]
+    }
+    dict set groups $key [lreplace [dict get $groups $key] 0 0 [expr {[lindex [dict get $groups $key] 0] + 1}]]
+  }
+  set out [open $file w]
+  puts $out [format "%-8s %-9s %s" endpoints worst_ps "from -> to (worst path)"]
+  dict for {key value} $groups {
+    lassign $value count slack start end
+    puts $out [format "%-8d %-9.1f %s\n                   %s -> %s" $count $slack $key $start $end]
+  }
+  close $out
+}
+
 # Timing and size at the end of a stage, one file each
 proc report_stage {name} {
   set file $::build_dir/reports/$name.txt
@@ -132,6 +166,7 @@ proc report_stage {name} {
       -format end > $clock_report
     report_checks -path_delay max -path_group $clock_name -group_path_count 3 -fields {fanout cap slew} \
       -digits 1 >> $clock_report
+    report_failing_modules $clock_name $::build_dir/reports/${name}_${clock_name}_modules.txt
   }
   close $out
   report_tns > $::build_dir/reports/${name}_tns.txt
