@@ -19,5 +19,3 @@ foreach lib $kit_macro_libs {
   read_liberty -corner slow $lib
   read_liberty -corner fast $lib
 }
-
-set_dont_use $kit_dont_use

@@ -5,6 +5,7 @@ source [file dirname [info script]]/setup.tcl
 read_verilog $build_dir/synth.v
 link_design kva_slice
 read_sdc $constraints
+set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 
 # Outline
@@ -15,12 +16,15 @@ source $flow_root/flow/common/parasitics.tcl
 set site_width 0.054
 set row_height 0.270
 set core_sites 3664
-set core_rows 480
+set core_rows 684
 set core_margin 1.08
 
-initialize_floorplan -site $kit_site -sites $core_sites -rows $core_rows -core_space $core_margin
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
+initialize_floorplan -site $kit_site \
+  -die_area [list 0 0 [expr {$core_width + 2 * $core_margin}] [expr {$core_height + 2 * $core_margin}]] \
+  -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $kit_dir/openRoad/make_tracks.tcl
-align_tracks
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]

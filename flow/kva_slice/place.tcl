@@ -4,6 +4,7 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $constraints
+set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 
@@ -15,8 +16,11 @@ global_placement -timing_driven -density $placement_density
 
 estimate_parasitics -placement
 buffer_ports
-# The scan enable is held low in functional mode, and its port net still needs a buffer tree.
-repair_design -case_ports
+# Case analysis holds the scan enable low, which hides its net from repair. Lift it for the
+# repair so that the enable gets its buffer tree.
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 improve_placement
