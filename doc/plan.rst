@@ -113,11 +113,11 @@ clk_mc0..7   1.2 GHz   channel controller N          line port of slice N (clk_m
 clk_scan     100 MHz   test controller               all flops in shift mode
 ============ ========= ============================= =========================================
 
-clk_eng runs at 1.2 GHz because a DDR5-4800 channel moves 64 bits at 4,800
-MT/s, which is 38.4 GB/s, and a 256-bit beat per 1.2 GHz cycle carries the same.
+clk_eng runs at 1.2 GHz because a DDR5-4800 channel moves 64 bits at 4,800 MT/s,
+which is 38.4 GB/s, and a 256-bit beat per 1.2 GHz cycle carries the same.
 clk_cxl and the eight clk_mc clocks are asynchronous to clk_eng and to each
-other. clk_cfg is synchronous to clk_eng, so paths between them are timed as
-ordinary two-to-one paths and need no synchronizer.
+other. clk_cfg is synchronous to clk_eng. Paths between them are timed as
+synchronous paths and need no synchronizer.
 
 The divider for clk_cfg stands at the trunk root, and the generated clock is
 defined on the buffer after it. A divide-by-two may start on either edge of
@@ -125,17 +125,17 @@ clk_eng, and a fabric that sees only clk_eng could not tell which. clk_cfg is
 therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the fabric
 launches and captures on its edges, and the AXI4-Lite port delays are set
 against it. The divider is held in reset while rst_eng_n is asserted, which
-fixes its phase after the release. The forwarded clock is taken
-from the clk_cfg tree at the latency of the AXI4-Lite flops, so the 900 ps
-budget is not eaten by a latency difference between the pin and the flops.
+fixes its phase after the release. The forwarded clock is taken from the clk_cfg
+tree at the latency of the AXI4-Lite flops, to avoid a latency difference
+between the pin and the flops.
 
-There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode``
-high) all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock
-mux at the trunk root puts it on the trunk, which carries it to the slices.
-Inside a slice a clock mux puts the clk_mc domain on the clk_eng pin, and at the
-top the clk_cxl and clk_cfg domains are muxed the same way. The clock gates are
-forced open by their test enables, and the reset synchronizers pass their reset
-input straight through, so resets are under test control.
+There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode`` high)
+all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock mux at
+the trunk root puts it on the trunk, which carries it to the slices. Inside a
+slice a clock mux puts the clk_mc domain on the clk_eng pin, and at the top the
+clk_cxl and clk_cfg domains are muxed the same way. The clock gates are forced
+open by their test enables, and the reset synchronizers pass their reset input
+straight through, which puts resets under test control.
 
 Data path
 ---------
@@ -186,13 +186,13 @@ Edge  Place                Register
 ===== ==================== ================================================================
 
 Edge 4 to edge 5 is the longest single-cycle path of the design. The two
-broadcast request buses leave the dispatch register at the east edge of the
-west region and run the length of the spine, about 840 um to the far end of
-slice 3. Of the 833 ps period, 25 ps go to uncertainty, up to 120 ps to skew
-between the levels, about 55 ps to on-chip variation on the clock paths, which
-split near the root, and about 90 ps to clock-to-output and setup. That leaves
-about 540 ps, so the buses need repeated wire at about 65 ps per 100 um or
-better, with the eight slice loads on the way.
+broadcast request buses leave the dispatch register at the east edge of the west
+region and run the length of the spine, about 840 um to the far end of slice 3.
+Of the 833 ps period, 25 ps go to uncertainty, up to 120 ps to skew between the
+levels, about 55 ps to on-chip variation on the clock paths, which split near
+the root, and about 90 ps to clock-to-output and setup. That leaves about 540
+ps. The buses need repeated wire at about 65 ps per 100 um or better, with the
+eight slice loads on the way.
 
 Credits
 ~~~~~~~
@@ -209,12 +209,11 @@ response queue entry             16 per column stop       the response leaves th
 egress FIFO entry                128, one per FIFO pair   the clk_cxl side reads the pair
 ================================ ======================== ===========================================
 
-The 16 request queue entries cover the credit loop of a slice taking one
-request per cycle. On a hit that loop is about 13 cycles: the request register
-at edge 5, the queue, stages I to W, the response register, the stop, and the
-credit's way back to the west region. The same 16 match the eight in-flight
-entries of each of its two lanes, so a slice can park all its waiting
-operations.
+The 16 request queue entries cover the credit loop of a slice taking one request
+per cycle. On a hit that loop is about 13 cycles: the request register at edge
+5, the queue, stages I to W, the response register, the stop, and the credit's
+way back to the west region. The same 16 match the eight in-flight entries of
+each of its two lanes, and a slice can park all its waiting operations.
 
 A column stop serves two slices and keeps one queue of 16 responses for both.
 The queue is needed because the chain may pass the stop full, and the credit
@@ -242,7 +241,7 @@ operation had just set. The tag macro is written only when a fill installs a
 line.
 
 A lane issues one operation every two cycles. The data macros are read on even
-cycles and written on odd cycles, so each single-port macro sees one access per
+cycles and written on odd cycles, and each single-port macro sees one access per
 cycle.
 
 ===== ===== ======================================================================
@@ -257,22 +256,22 @@ W     5     write of one slot, dirty and LRU update, response
 ===== ===== ======================================================================
 
 An operation on the same bucket two cycles behind reads the macros at its R
-while the one ahead is still in C2, so its read is stale. It takes the line
-from C2 in its C1 instead. Forward mux, compare, add and merge therefore form a
-loop of two cycles, which is what the two-cycle same-bucket limit allows. An
+while the one ahead is still in C2, so its read is stale. It takes the line from
+C2 in its C1 instead. Forward mux, compare, add and merge therefore form a loop
+of two cycles, which is what the two-cycle same-bucket limit allows. An
 operation four cycles behind reads after the write and needs no forward. Each
-slot's key compare needs only its macro, so the compares sit at their
+slot's key compare needs only its macro. The compares therefore sit at their
 macros' pin edges and only the hit slot's value and the slot flags cross the
 lane. Each extra probe takes the lane's next issue slot, two cycles later.
 
 Misses, fills and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has an in-flight table of eight entries. An operation parks there
-when it misses, or when it meets an earlier operation on the same bucket that is
+Each lane has an in-flight table of eight entries. An operation parks there when
+it misses, or when it meets an earlier operation on the same bucket that is
 parked. Hits to other buckets go on past it. The table keeps each operation's
 place in the request queue, not a copy of it, because the queue keeps the
-request until its response anyway. A set has at most one fill outstanding, so a
+request until its response anyway. A set has at most one fill outstanding, and a
 second miss to the set parks behind the first. When the table is full, the lane
 takes no new request.
 
@@ -280,8 +279,8 @@ A miss writes back its victim if the victim is dirty, sends one read request
 for the line, and waits for the fill's two beats. The fill enters the pipeline
 at I like an operation and is forwarded like one. It writes all four data
 macros in the write cycle of its W, writes the tag word and sets the valid
-bit. The parked operations of that line
-then replay in arrival order, ahead of new requests, and hit.
+bit. The parked operations of that line then replay in arrival order, ahead of
+new requests, and hit.
 
 A flush walks all sets of both lanes, writes back each dirty line and leaves it
 valid and clean. It uses the lanes' issue slots and finishes when the channel
@@ -293,11 +292,12 @@ Victim rule
 
 A victim is chosen only when no older operation on that set is between T and
 W. The miss makes this check at its T, where all operations ahead of it in the
-pipeline are older. If one is on the same set, the miss parks and tries
-again on replay. When the set is clear, the victim (an invalid way if there is
-one, else the LRU way) has its valid bit cleared in that cycle, and only then
-is its line read for write-back, in the miss's R. Any later operation on
-that line sees it invalid at T and parks behind the fill.
+pipeline are older. If one of them is on the same set, the miss parks and
+issues again once that operation has passed W. When the set is clear, the
+victim (an invalid way if there is one, else the LRU way) has its valid bit
+cleared in that cycle, and only then is its line read for write-back, in the
+miss's R. Any later operation on that line sees it invalid at T and parks
+behind the fill.
 
 Without the rule, a miss could pick a line whose update was still in C2. The
 write-back would carry the old line, and the update, already answered, would be
@@ -328,21 +328,21 @@ Merge chain and egress
 Responses return on a chain of four column stops in the spine. Each stop
 forwards two response slots a cycle westward and fills empty slots from its
 queue. The west region acts as a fifth stop for error answers. The chain offers
-2.4 responses per ns against at most 2.0 in the long run, so on average at least
-one slot in six passes each stop empty and all queues drain.
+2.4 responses per ns against at most 2.0 in the long run. On average at least
+one slot in six passes each stop empty, and all queues drain.
 
-The egress FIFO has two ``fakeregfile_128x64`` macros per response lane (128 bits
-for an 88-bit response), and the west end writes both lanes at one address as a
-pair. The clk_cxl side reads one pair per cycle, which is 2.0 responses per ns,
-and can offer either response of a pair on either lane, so one stalled lane
-does not stop the other.
+The egress FIFO has two ``fakeregfile_128x64`` macros per response lane (128
+bits for an 88-bit response), and the west end writes both lanes at one address
+as a pair. The clk_cxl side reads one pair per cycle, which is 2.0 responses per
+ns, and can offer either response of a pair on either lane. One stalled lane
+therefore does not stop the other.
 
-That read rate equals the offered request rate, so under load the pairs must
-be full. A response that reaches the west end alone waits there for the next
-one. It is written alone only when the egress FIFO is empty as seen from
-clk_eng, so a last response is not held back. One egress credit is reserved per
-request because in the worst case each response travels alone. When two
-responses share a pair, one reservation comes back at the write.
+That read rate equals the offered request rate, and under load the pairs must be
+full. A response that reaches the west end alone waits there for the next one.
+It is written alone only when the egress FIFO is empty as seen from clk_eng, to
+avoid holding back a last response. One egress credit is reserved per request
+because in the worst case each response travels alone. When two responses share
+a pair, one reservation comes back at the write.
 
 This is the design's only throughput figure without margin. Any steady loss of
 pairing at the west end shows up as a CXL rate below 2.0 in the workload run.
@@ -367,8 +367,8 @@ seen. The slice keeps ``idle_state`` low while it owes a write-back.
 All gates are forced open in these cases:
 
 * while rst_eng_n is asserted, and for the idle delay after its release, which
-  gives each slice at least four edges, two more than its reset synchronizer
-  needs,
+  gives each slice 16 edges (the reset value of IDLE_DELAY) where its reset
+  synchronizer needs two,
 * while a flush runs, until all slices report their flush done,
 * while scan_mode is high.
 
@@ -376,13 +376,13 @@ Regional gates and enable timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each regional gate stands at its column's tap and sees the tap's clock. Its
-output feeds the slice tree, so the gate works about 250 ps ahead of the sinks
-around it. An enable flop on the tap net would be clocked that early too,
-outside the 120 ps skew window. The enable flop therefore stands beside the gate
-on a branch delayed to the common sink latency. Its path to the gate is short
-and gets the period less the 250 ps, about 580 ps before uncertainty. Hold at
-the gate is easy because the new enable leaves the flop well after the edge at
-the gate.
+output feeds the slice tree, and the gate therefore works about 250 ps ahead of
+the sinks around it. An enable flop on the tap net would be clocked that early
+too, outside the 120 ps skew window. The enable flop therefore stands beside the
+gate on a branch delayed to the common sink latency. Its path to the gate is
+short and gets the period less the 250 ps, about 580 ps before uncertainty. Hold
+at the gate is easy because the new enable leaves the flop well after the edge
+at the gate.
 
 The wake leaves the edge-3 register in the west region and has a full cycle to
 cross the spine to the enable flop, up to about 740 um. The enable flop takes it
@@ -426,8 +426,8 @@ clock. The crossing FIFOs keep these rules:
 * Each side has a clear request flop that its reset sets and that stays set
   until the other side acknowledges. The other side sees the request through a
   two-stage synchronizer, stops transfers, clears its pointers on its clock and
-  acknowledges. Transfers resume when both flags have dropped, and no
-  port accepts a transfer before that.
+  acknowledges. Transfers resume when both flags have dropped, and no port
+  accepts a transfer before that.
 * A Gray pointer that resets jumps to zero in one step, which the other side
   can sample as any value. The pointer synchronizers therefore have three
   stages, one more than the clear request's, so the other side always sees the
@@ -437,11 +437,12 @@ The effects at the ports are given in *Paragonite-KVA interface*, Resets. Each
 is carried out as below.
 
 CXL reset
-   Both FIFOs are emptied. The engine side enters a discard mode in which
-   responses reaching the west end are dropped and their credits returned. The
-   egress credit count tells when the last operation from before the reset has
-   completed, and only then is the clear acknowledged and cxl_req_ready allowed
-   to rise.
+   Both FIFOs are emptied. Requests already read from the ingress FIFO are
+   dispatched as usual. The engine side enters a discard mode in which
+   responses reaching the west end are dropped and their credits returned.
+   When the hash stages are empty and all egress credits are back, the last
+   operation from before the reset has completed. Only then is the clear
+   acknowledged and cxl_req_ready allowed to rise.
 
 Engine reset
    Everything on clk_eng and clk_cfg is cleared, and the CXL side with it. Each
@@ -482,10 +483,10 @@ total, against the 650 ps limit                       590
 
 Each tap is about 940 um of trunk from the corner (148 um north to the spine,
 473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
-so the 300 ps asks for about 30 ps per 100 um including the root. The slice
-tree covers at most 100 + 136 = 236 um from the pin at the middle of the inner
-edge to a far corner. A stock tree of this size on this kit comes out at 260 to
-300 ps, which would take the total past 650 ps, so the slice tree is designed
+so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
+covers at most 100 + 136 = 236 um from the pin at the middle of the inner edge
+to a far corner. A stock tree of this size on this kit comes out at 260 to 300
+ps, which would take the total past 650 ps. The slice tree is therefore designed
 and not left to defaults.
 
 Skew is held to 60 ps inside a slice and 120 ps across the hierarchy. The top's
@@ -499,8 +500,8 @@ between covers the divider and its buffer.
 
 Each slice builds its clk_mc tree from clk_mc at its outer edge, with at most
 380 ps insertion and 60 ps skew. The channel outputs bind it more tightly (see
-Timing), so the tree aims at about 300 ps. clk_cxl clocks only the CXL ports and
-the CXL side of the FIFOs in the west region and stays short.
+Timing), and the tree aims at about 300 ps. clk_cxl clocks only the CXL ports
+and the CXL side of the FIFOs in the west region and stays short.
 
 The trunk report gives each slice's insertion delay and the clk_eng skew within
 and across the levels, from extracted parasitics at SS and FF.
@@ -611,7 +612,7 @@ In 12 um the spine has about 266 M2 tracks (six per 0.27 um row), 250 on M4 and
 and the pin access of the stops. That is not enough. Each slice therefore keeps
 M6 free in a 16 um band along its inner edge, and the top routes the spine buses
 on M6 over the bands as well. Each band adds 250 M6 tracks, and two bands give
-about 400 usable, so the corridor has about 900 usable tracks for 740 wires.
+about 400 usable. The corridor then has about 900 usable tracks for 740 wires.
 The slices' M6 power straps stop at the band's edge.
 
 Inside a slice
@@ -628,10 +629,11 @@ Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is the placed standard-cell area, taps and buffers included, over
-the core area that the macro outlines leave free. Macro halos count as free
-area, so they cost utilization. The slice outline is set at the first synthesis
-so that the routed slice reaches 62%, taking the synthesized area with scan
-flops and adding about 16% for the clock tree, repair and hold buffers.
+the core area that the macro outlines leave free. Macro halos count as free area
+although no cell can stand in them. The rows outside the halos therefore run
+denser than the figure. The slice outline is set at the first synthesis so that
+the routed slice reaches 62%, taking the synthesized area with scan flops and
+adding about 16% for the clock tree, repair and hold buffers.
 
 For the planned outline the arithmetic is:
 
@@ -640,9 +642,10 @@ For the planned outline the arithmetic is:
 * free area 15,240 um2, which at 62% holds 9,450 um2 of placed cells,
 * so the synthesized area with scan flops may be up to 9,450 / 1.16 = 8,150 um2.
 
-Our estimate is about 14,500 scan flops at 0.36 um2 and 23,500 other cells at
-about 0.1 um2, which is 7,600 um2, so the planned outline should have a few
-percent in hand. The first synthesis replaces these figures.
+Our estimate is about 14,250 scan flops at about 0.36 um2 and 23,750 other
+cells at about 0.1 um2, which is 7,600 um2. With 16% added that places at about
+58%, so the planned outline has a few percent in hand. The first synthesis
+replaces these figures.
 
 Power
 -----
@@ -700,9 +703,9 @@ With the gates closed these still toggle:
   (synchronizers, wake logic, the outstanding-read count, the gate's enable),
 * leakage everywhere.
 
-That is about 4,500 clocked flops out of about 124,000, so the flop clock power
-left is a few percent. Leakage is the largest unknown, because it does not fall
-when the gates close. The idle-power script reports it separately.
+That is about 4,500 clocked flops out of about 124,000, a few percent of the
+flop clock power. Leakage is the largest unknown, because it does not fall when
+the gates close, and the idle-power script is to report it apart.
 
 Sizes
 -----
@@ -725,8 +728,8 @@ top                                         30,000
 
 The total is about 8 x 38,000 + 30,000 = 334,000 cells at two lanes and about
 230,000 at one. These are estimates made before any RTL. The 16-entry stop
-queues alone are about 5,600 flops, so the line for dispatch and column stops is
-likely low. The table will be corrected from the first synthesis.
+queues alone are about 5,600 flops, and the line for dispatch and column stops
+is likely low. The table will be corrected from the first synthesis.
 
 Our flop estimate for a slice, which sets the scan chain length:
 
@@ -753,8 +756,8 @@ reset synchronizers. Each chain holds at most 2,000 flops, stays in one domain
 or crosses with a lockup latch, and ends on no synchronizer's first stage.
 There are 72 chains. Each slice has eight, through its inner-edge scan ports,
 and the top has eight more. With about 14,250 flops a slice needs chains of
-about 1,780, and the top's 9,800 need about 1,230, so the slices are within 11%
-of the limit. If the first synthesis shows more than 16,000 flops in a slice,
+about 1,780, and the top's 9,800 need about 1,230. That leaves the slices only
+11% below the limit. If the first synthesis shows more than 16,000 flops in a slice,
 the flop count must come down, since the scan ports are fixed. Scan ports stand
 in the RTL and are tied off until the chains are stitched.
 
@@ -797,7 +800,7 @@ cells per slice, synthesized             about 38,000   not yet measured
 cells at the top, synthesized            about 30,000   not yet measured
 flops per slice                          16,000         not yet measured
 flops at the top                         16,000         not yet measured
-slice outline                            about 200x136  not yet measured
+slice outline (um)                       about 200x136  not yet measured
 routed slice utilization                 62%            not yet measured
 SLVT share, slice and top                32%            not yet measured
 clk_eng insertion, worst slice, SS       650 ps         not yet measured
