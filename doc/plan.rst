@@ -18,7 +18,7 @@ interface* and are not repeated here. The engine is built in ASAP7 and runs at
 Levels
 ------
 
-The engine is built in two levels.
+There are two levels.
 
 =========== ===== ===========================================================
 Level       Count Contents
@@ -157,7 +157,8 @@ and lane (bit 6) are therefore known before the line add settles, which leaves
 time in stage 2 for the target decode.
 
 A request with a zero key, a reserved opcode or a disabled host is answered
-from the west region with status error and is not dispatched.
+from the west region with status error. It is not dispatched and sends no
+wake.
 
 Throughput at the CXL side works out as follows. Two requests arrive per ns,
 one pair per clk_cxl cycle. The engine side reads a pair every 0.833 ns, but
@@ -357,7 +358,9 @@ Each column stop holds the idle logic of its two slices. A request counts as
 outstanding from its wake until its response passes the stop, and each wake or
 response restarts the idle delay. A slice's regional gate closes only when its
 count is zero, its ``idle_state`` is high and IDLE_DELAY cycles have run since
-the last wake or response.
+the last wake or response. A wake is sent once per request, when the request
+enters the stage-2 register, even if dispatch then holds it for credits, and
+the count stays above zero while it waits.
 
 IDLE_DELAY is at least four because the slice's ``idle_state`` reaches the
 stop two registers late, and because no slice output may be frozen high by a
