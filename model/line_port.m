@@ -2,8 +2,8 @@
 
 const
   BucketCount: 2;
-  ValueLimit: 4;
-  OperationLimit: 4;
+  ValueLimit: 5;
+  OperationLimit: 5;
   EngineResetLimit: 2;
   ChannelResetLimit: 2;
   TableDepth: 2;
