@@ -54,7 +54,8 @@ run() {
     if [ "$status" -eq 0 ] && grep -q 'No error found' "$out/$name.log"; then
       echo "pass $name: $states"
     else
-      echo "FAIL $name: $(grep -m1 -A1 'error trace\|violated' "$out/$name.log" | tail -1 | sed 's/^[[:space:]]*//')"
+      reason=$(awk '/error trace for/ { found = 1; next } /violated/ { print; exit } found && NF { print; exit }' "$out/$name.log" | sed 's/^[[:space:]]*//')
+      echo "FAIL $name: ${reason:-exit $status}"
       failures=$((failures + 1))
     fi
   else
