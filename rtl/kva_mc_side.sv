@@ -1,7 +1,7 @@
 // Channel side of the line port, on clk_mc.
-// Request beats from the crossing FIFO are issued to the controller from an output
-// register; a write-back is offered only once both of its beats are held here, so an
-// engine reset can never cut it in half. Fill beats come in through an input register
+// Request beats from the crossing FIFO are issued to the controller from an offer
+// register with one word behind it; a write-back is offered only once both of its
+// beats are held here, so an engine reset can never cut it in half. Fill beats come in through an input register
 // and go to the crossing FIFO, except the beats of reads issued before an engine
 // reset, which are counted and dropped. Everything but the synchronizers and the
 // gate enable runs on a clock gated from the slice's synchronized idle state.
@@ -108,80 +108,171 @@ module kva_mc_side
 
   assign link_up = link_ack && request_synced;
 
-  // Request issue
-  logic                   out_stale;
-  logic                   wb_partial;
-  logic                   out_accept;
-  logic                   out_done;
-  logic                   out_free;
-  logic                   entry_write;
-  logic [LINE_ADDR_W-1:0] entry_line;
-  logic [BEAT_W-1:0]      entry_data;
-  logic [BEAT_W-1:0]      second_beat;
+  // Request issue: the offer register toward the controller and one word behind
+  // it. The pop decision looks at registers only, which keeps mc_req_ready off
+  // the FIFO pointers; the second beat of a write-back waits in the word behind.
+  logic                    offer_full;
+  logic                    offer_stale;
+  logic                    offer_accept;
+  logic                    offer_done;
+  logic                    offer_full_next;
+  logic                    offer_write_next;
+  logic                    offer_last_next;
+  logic                    next_full;
+  logic                    next_full_next;
+  logic                    offer_valid_next;
+  logic                    next_write;
+  logic [LINE_ADDR_W-1:0]  next_line;
+  logic [BEAT_W-1:0]       next_data;
+  logic                    whole_wb;
+  logic                    load_offer;
+  logic                    take_next;
+  logic                    entry_write;
+  logic [LINE_ADDR_W-1:0]  entry_line;
+  logic [BEAT_W-1:0]       entry_data;
   logic [READ_COUNT_W-1:0] reads_outstanding;
   logic [READ_COUNT_W-1:0] reads_to_drop;
-  logic                   read_room;
+  logic                    read_room;
 
   assign {entry_write, entry_line, entry_data} = request_data;
-  assign out_accept = mc_req_valid && mc_req_ready;
-  assign out_done = out_accept && mc_req_last;
-  assign out_free = (!mc_req_valid && !wb_partial) || out_done;
+  assign offer_accept = mc_req_valid && mc_req_ready;
+  assign offer_done = offer_accept && mc_req_last;
+  assign whole_wb = offer_full && mc_req_write && !mc_req_last && next_full;
 
   // Reads stop well before the counter could wrap after repeated engine resets
   assign read_room = reads_outstanding[READ_COUNT_W-1:READ_COUNT_W-2] != 2'b11;
-  assign request_read = link_up && request_valid && (wb_partial || (out_free && (entry_write || read_room)));
+  assign request_read = link_up && request_valid && !next_full && (entry_write || read_room);
+  assign load_offer = request_read && (!offer_full || offer_done);
+  assign take_next = offer_done && next_full && link_up;
+
+  // Control state after this edge, worked out for both values of mc_req_ready so
+  // that the late input only selects between the two at the registers.
+  function automatic logic [4:0] issue_state(input logic accept);
+    logic done;
+    logic full;
+    logic write;
+    logic last;
+    logic behind;
+    done = accept && mc_req_last;
+    full = offer_full;
+    write = mc_req_write;
+    last = mc_req_last;
+    if (request_read && (!offer_full || done)) begin
+      full = 1'b1;
+      write = entry_write;
+      last = !entry_write;
+    end else if (done && next_full && link_up) begin
+      full = 1'b1;
+      write = next_write;
+      last = !next_write;
+    end else if (done) begin
+      full = 1'b0;
+    end else if (accept) begin
+      last = 1'b1;
+    end else if (!link_up && !mc_req_valid) begin
+      // A lone first beat is dropped with the link, a whole write-back still goes out
+      full = 1'b0;
+    end
+
+    if (request_read && offer_full && !done) begin
+      behind = 1'b1;
+    end else if ((done && link_up) || (accept && !mc_req_last) || (!link_up && !whole_wb)) begin
+      behind = 1'b0;
+    end else begin
+      behind = next_full;
+    end
+    return {full, write, last, behind, full && (!write || last || behind)};
+  endfunction
+
+  logic [4:0] state_held;
+  logic [4:0] state_taken;
+
+  assign state_held = issue_state(1'b0);
+  assign state_taken = issue_state(mc_req_valid);
+  assign {offer_full_next, offer_write_next, offer_last_next, next_full_next, offer_valid_next}
+    = mc_req_ready ? state_taken : state_held;
 
   always_ff @(posedge clk_gated or negedge rst_n) begin
     if (!rst_n) begin
+      offer_full <= 1'b0;
+      next_full <= 1'b0;
       mc_req_valid <= 1'b0;
       mc_req_write <= 1'b0;
       mc_req_last <= 1'b0;
-      wb_partial <= 1'b0;
-      out_stale <= 1'b0;
-    end else if (request_read && wb_partial) begin
-      mc_req_valid <= 1'b1;
-      wb_partial <= 1'b0;
-    end else if (request_read) begin
-      mc_req_valid <= !entry_write;
-      mc_req_write <= entry_write;
-      mc_req_last <= !entry_write;
-      wb_partial <= entry_write;
-      out_stale <= 1'b0;
+      offer_stale <= 1'b0;
     end else begin
-      if (out_done) begin
-        mc_req_valid <= 1'b0;
-      end else if (out_accept) begin
-        mc_req_last <= 1'b1;
-      end
-      // A lone first beat is dropped with the link, a whole write-back still goes out
-      if (!link_up) begin
-        wb_partial <= 1'b0;
-        out_stale <= 1'b1;
+      offer_full <= offer_full_next;
+      next_full <= next_full_next;
+      mc_req_valid <= offer_valid_next;
+      mc_req_write <= offer_write_next;
+      mc_req_last <= offer_last_next;
+      if (load_offer || take_next) begin
+        offer_stale <= 1'b0;
+      end else if (!link_up) begin
+        offer_stale <= 1'b1;
       end
     end
   end
+
+  // Offer data: what an accepted beat would load and what a held one would load
+  // are both formed from registers, and mc_req_ready only picks one at the end
+  logic                   taken_from_fifo;
+  logic                   taken_new_line;
+  logic                   taken_load;
+  logic                   held_load;
+  logic [BEAT_W-1:0]      data_taken;
+  logic [BEAT_W-1:0]      data_held;
+  logic [LINE_ADDR_W-1:0] line_taken;
+  logic [LINE_ADDR_W-1:0] line_held;
+
+  assign held_load = request_read && !offer_full;
+  assign taken_from_fifo = request_read && mc_req_last;
+  assign taken_new_line = taken_from_fifo || (next_full && mc_req_last && link_up);
+  assign taken_load = taken_from_fifo || (next_full && (link_up || !mc_req_last));
+
+  assign data_taken = !taken_load ? mc_req_data : (taken_from_fifo ? entry_data : next_data);
+  assign data_held = held_load ? entry_data : mc_req_data;
+  assign line_taken = !taken_new_line ? mc_req_addr : (taken_from_fifo ? entry_line : next_line);
+  assign line_held = held_load ? entry_line : mc_req_addr;
 
   always_ff @(posedge clk_gated) begin
-    if (request_read && !wb_partial) begin
-      mc_req_addr <= entry_line;
-      mc_req_data <= entry_data;
-    end else if (out_accept && !mc_req_last) begin
-      mc_req_data <= second_beat;
-    end
-    if (request_read && wb_partial) begin
-      second_beat <= entry_data;
+    mc_req_data <= offer_accept ? data_taken : data_held;
+    mc_req_addr <= offer_accept ? line_taken : line_held;
+
+    // The word behind also loads when the popped word goes straight to the offer,
+    // where next_full stays low, so that mc_req_ready does not reach these enables
+    if (request_read && offer_full) begin
+      next_write <= entry_write;
+      next_line <= entry_line;
+      next_data <= entry_data;
     end
   end
 
-  // Write-back acknowledgements toward the engine side
+  // Write-back acknowledgements toward the engine side. Accepted transfers are
+  // counted a cycle later, off the path from mc_req_ready.
   logic [WB_COUNT_W-1:0] wb_count;
   logic [WB_COUNT_W-1:0] wb_count_next;
+  logic                  wb_finished;
+  logic                  read_issued;
+  logic                  read_issued_stale;
+
+  always_ff @(posedge clk_gated or negedge rst_n) begin
+    if (!rst_n) begin
+      wb_finished <= 1'b0;
+      read_issued <= 1'b0;
+      read_issued_stale <= 1'b0;
+    end else begin
+      wb_finished <= offer_done && mc_req_write && !offer_stale;
+      read_issued <= offer_accept && !mc_req_write;
+      read_issued_stale <= offer_accept && !mc_req_write && offer_stale;
+    end
+  end
 
   always_comb begin
     if (!link_up) begin
       wb_count_next = '0;
     end else begin
-      wb_count_next = wb_count + WB_COUNT_W'(out_done && mc_req_write && !out_stale);
+      wb_count_next = wb_count + WB_COUNT_W'(wb_finished);
     end
   end
 
@@ -201,7 +292,6 @@ module kva_mc_side
   logic                    rsp_accept;
   logic                    in_done;
   logic                    discard;
-  logic                    read_issued;
   logic [READ_COUNT_W-1:0] outstanding_next;
   logic [READ_COUNT_W-1:0] drop_next;
   logic [FIFO_LEVEL_W:0]   level_ahead;
@@ -210,14 +300,13 @@ module kva_mc_side
   assign in_done = in_valid && in_last;
   assign discard = !link_up || (reads_to_drop != '0);
   assign fill_write = in_valid && !discard;
-  assign read_issued = out_accept && !mc_req_write;
 
   always_comb begin
     outstanding_next = reads_outstanding + READ_COUNT_W'(read_issued) - READ_COUNT_W'(in_done);
     if (!link_up) begin
       drop_next = outstanding_next;
     end else begin
-      drop_next = reads_to_drop + READ_COUNT_W'(read_issued && out_stale)
+      drop_next = reads_to_drop + READ_COUNT_W'(read_issued_stale)
                 - READ_COUNT_W'(in_done && (reads_to_drop != '0));
     end
   end
@@ -248,7 +337,7 @@ module kva_mc_side
     end
   end
 
-  assign active = request_valid || mc_req_valid || wb_partial || in_valid || mc_rsp_ready
-               || (reads_outstanding != '0);
+  assign active = request_valid || offer_full || next_full || in_valid || mc_rsp_ready
+               || read_issued || wb_finished || (reads_outstanding != '0);
 
 endmodule
