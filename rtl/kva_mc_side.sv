@@ -230,14 +230,18 @@ module kva_mc_side
   assign taken_new_line = taken_from_fifo || (next_full && mc_req_last && link_up);
   assign taken_load = taken_from_fifo || (next_full && (link_up || !mc_req_last));
 
-  assign data_taken = !taken_load ? mc_req_data : (taken_from_fifo ? entry_data : next_data);
   assign data_held = held_load ? entry_data : mc_req_data;
-  assign line_taken = !taken_new_line ? mc_req_addr : (taken_from_fifo ? entry_line : next_line);
   assign line_held = held_load ? entry_line : mc_req_addr;
+  assign data_taken = !mc_req_valid ? data_held
+                    : !taken_load ? mc_req_data
+                    : taken_from_fifo ? entry_data : next_data;
+  assign line_taken = !mc_req_valid ? line_held
+                    : !taken_new_line ? mc_req_addr
+                    : taken_from_fifo ? entry_line : next_line;
 
   always_ff @(posedge clk_gated) begin
-    mc_req_data <= offer_accept ? data_taken : data_held;
-    mc_req_addr <= offer_accept ? line_taken : line_held;
+    mc_req_data <= mc_req_ready ? data_taken : data_held;
+    mc_req_addr <= mc_req_ready ? line_taken : line_held;
 
     // The word behind also loads when the popped word goes straight to the offer,
     // where next_full stays low, so that mc_req_ready does not reach these enables
