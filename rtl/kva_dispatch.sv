@@ -1,0 +1,210 @@
+// Dispatch of the hash stage-2 pair to the slices, the error queue and the credits
+// A request leaves against three credits: its slice's request queue entry, its
+// slice's response queue entry at the column stop, and an egress FIFO entry. Error
+// requests take an error queue entry instead of the two slice credits. Lane 0 goes
+// first, and a pair whose two requests target one slice takes two cycles. Whenever
+// part of the pair must wait, the whole pipeline behind it holds.
+module kva_dispatch
+  import kva_pkg::*;
+#(
+  parameter int SLICES = 8,
+  parameter int REQUEST_CREDITS = 16,
+  parameter int RESPONSE_CREDITS = 8,
+  parameter int ERROR_CREDITS = 4,
+  parameter int EGRESS_CREDITS = 128
+) (
+  input  logic                          clk,
+  input  logic                          rst_n,
+
+  // Hash stage-2 register of both lanes
+  input  logic [1:0]                    lane_valid,
+  input  logic [1:0]                    lane_error,
+  input  logic [1:0][2:0]               lane_slice,
+  input  logic [1:0][SREQ_W-1:0]        lane_request,
+  output logic [1:0]                    grant,
+  output logic                          advance,
+
+  // Credit returns
+  input  logic [SLICES-1:0]             request_return,
+  input  logic [SLICES-1:0]             response_return,
+  input  logic [1:0]                    error_pop,
+  input  logic [1:0]                    egress_arrival,
+  input  logic [7:0]                    egress_occupancy0,
+  input  logic [7:0]                    egress_occupancy1,
+  input  logic                          cxl_blocked,
+
+  // Dispatch register
+  output logic [SLICES-1:0][1:0]        req_valid,
+  output logic [SREQ_W-1:0]             req_data0,
+  output logic [SREQ_W-1:0]             req_data1,
+
+  // Error queue push
+  output logic [1:0]                    error_push,
+  output logic [1:0][TICKET_W-1:0]      error_ticket,
+
+  output logic                          inflight_zero
+);
+
+  localparam int RQ_W = $clog2(REQUEST_CREDITS + 1);
+  localparam int RS_W = $clog2(RESPONSE_CREDITS + 1);
+  localparam int ER_W = $clog2(ERROR_CREDITS + 1);
+
+  // Credit state
+  logic [SLICES-1:0][RQ_W-1:0] request_credit;
+  logic [SLICES-1:0][RS_W-1:0] response_credit;
+  logic [SLICES-1:0]           slice_ready;
+  logic [SLICES-1:0]           request_return_r;
+  logic [SLICES-1:0]           response_return_r;
+  logic [SLICES-1:0]           slice_take;
+  logic [ER_W-1:0]             error_credit;
+  logic [1:0]                  error_pop_r;
+  logic                        error_ready1;
+  logic                        error_ready2;
+  logic [7:0]                  inflight;
+  logic [7:0]                  outstanding;
+  logic                        egress_ready1;
+  logic                        egress_ready2;
+
+  // Arbitration
+  logic                        slice_ok0;
+  logic                        slice_ok1;
+  logic                        same_slice;
+  logic                        lane1_turn;
+  logic                        pass0;
+  logic                        pass1;
+  logic [1:0]                  dispatched;
+  logic [1:0]                  error_taken;
+  logic [ER_W:0]               error_sum;
+  logic [3:0]                  below_limit;
+
+  // Two-by-eight arbitration
+  assign slice_ok0 = slice_ready[lane_slice[0]];
+  assign slice_ok1 = slice_ready[lane_slice[1]];
+  assign same_slice = lane_slice[0] == lane_slice[1];
+
+  assign pass0 = lane_error[0] ? error_ready1 : slice_ok0;
+  assign grant[0] = lane_valid[0] && pass0 && (cxl_blocked || egress_ready1);
+
+  always_comb begin
+    if (lane_error[1]) begin
+      pass1 = (grant[0] && lane_error[0]) ? error_ready2 : error_ready1;
+    end else begin
+      pass1 = slice_ok1;
+    end
+  end
+
+  assign lane1_turn = !lane_valid[0] || (grant[0] && (lane_error[0] || lane_error[1] || !same_slice));
+  assign grant[1] = lane_valid[1] && lane1_turn && pass1 &&
+                    (cxl_blocked || (grant[0] ? egress_ready2 : egress_ready1));
+
+  assign advance = !(lane_valid[0] && !grant[0]) && !(lane_valid[1] && !grant[1]);
+
+  // Dispatch register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      req_valid <= '0;
+    end else begin
+      for (int s = 0; s < SLICES; s++) begin
+        req_valid[s][0] <= grant[0] && !lane_error[0] && (lane_slice[0] == s[2:0]);
+        req_valid[s][1] <= grant[1] && !lane_error[1] && (lane_slice[1] == s[2:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (grant[0] && !lane_error[0]) begin
+      req_data0 <= lane_request[0];
+    end
+    if (grant[1] && !lane_error[1]) begin
+      req_data1 <= lane_request[1];
+    end
+  end
+
+  assign error_taken[0] = grant[0] && lane_error[0];
+  assign error_taken[1] = grant[1] && lane_error[1];
+  assign error_push = error_taken;
+  assign error_ticket[0] = lane_request[0][SREQ_TICKET_LSB +: TICKET_W];
+  assign error_ticket[1] = lane_request[1][SREQ_TICKET_LSB +: TICKET_W];
+
+  // Slice credits
+  // Returns cross the spine, so they are registered here first. A slice takes at
+  // most one request a cycle, and its ready flag is formed for the next cycle.
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      slice_take[s] = (grant[0] && !lane_error[0] && (lane_slice[0] == s[2:0])) ||
+                      (grant[1] && !lane_error[1] && (lane_slice[1] == s[2:0]));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_return_r <= '0;
+      response_return_r <= '0;
+      for (int s = 0; s < SLICES; s++) begin
+        request_credit[s] <= RQ_W'(REQUEST_CREDITS);
+        response_credit[s] <= RS_W'(RESPONSE_CREDITS);
+      end
+      slice_ready <= '1;
+    end else begin
+      request_return_r <= request_return;
+      response_return_r <= response_return;
+      for (int s = 0; s < SLICES; s++) begin
+        request_credit[s] <= request_credit[s] + RQ_W'(request_return_r[s]) - RQ_W'(slice_take[s]);
+        response_credit[s] <= response_credit[s] + RS_W'(response_return_r[s]) - RS_W'(slice_take[s]);
+        if (slice_take[s]) begin
+          slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(2)) &&
+                            (response_credit[s] + RS_W'(response_return_r[s]) >= RS_W'(2));
+        end else begin
+          slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(1)) &&
+                            (response_credit[s] + RS_W'(response_return_r[s]) >= RS_W'(1));
+        end
+      end
+    end
+  end
+
+  // Error queue credits
+  assign error_sum = (ER_W + 1)'(error_credit) + (ER_W + 1)'(error_pop_r[0]) + (ER_W + 1)'(error_pop_r[1]) -
+                     (ER_W + 1)'(error_taken[0]) - (ER_W + 1)'(error_taken[1]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_pop_r <= '0;
+      error_credit <= ER_W'(ERROR_CREDITS);
+      error_ready1 <= 1'b1;
+      error_ready2 <= 1'b1;
+    end else begin
+      error_pop_r <= error_pop;
+      error_credit <= error_sum[ER_W-1:0];
+      error_ready1 <= error_sum >= (ER_W + 1)'(1);
+      error_ready2 <= error_sum >= (ER_W + 1)'(2);
+    end
+  end
+
+  // Egress credits
+  // Outstanding counts requests in flight plus the entries held in both egress
+  // FIFOs. The read pointers come through synchronizers and only lag, so the
+  // count errs on the safe side. While a CXL clear runs the count is not used.
+  assign dispatched = {1'b0, grant[0]} + {1'b0, grant[1]};
+  assign outstanding = inflight + egress_occupancy0 + egress_occupancy1;
+
+  // Limits are compared before the late dispatch count selects among them
+  assign below_limit[0] = outstanding <= 8'(EGRESS_CREDITS - 1);
+  assign below_limit[1] = outstanding <= 8'(EGRESS_CREDITS - 2);
+  assign below_limit[2] = outstanding <= 8'(EGRESS_CREDITS - 3);
+  assign below_limit[3] = outstanding <= 8'(EGRESS_CREDITS - 4);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inflight <= '0;
+      egress_ready1 <= 1'b1;
+      egress_ready2 <= 1'b1;
+    end else begin
+      inflight <= inflight + {6'd0, dispatched} - {7'd0, egress_arrival[0]} - {7'd0, egress_arrival[1]};
+      egress_ready1 <= below_limit[dispatched];
+      egress_ready2 <= below_limit[dispatched + 2'd1];
+    end
+  end
+
+  assign inflight_zero = inflight == '0;
+
+endmodule

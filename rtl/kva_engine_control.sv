@@ -1,0 +1,96 @@
+// Engine side of the CXL reset handshake, gate forcing and channel reset sensing
+// When the CXL side asks for a clear, the engine stops reading the ingress FIFO, lets
+// every operation already inside complete and discards its response. Once nothing is
+// left in flight it clears its FIFO pointers and acknowledges. The regional gates are
+// forced open from reset until the slices have seen its release, and during a flush.
+module kva_engine_control #(
+  parameter int SLICES = 8
+) (
+  input  logic              clk_eng,
+  input  logic              rst_eng_n,
+  input  logic              clear_request,
+  input  logic              pipeline_busy,
+  input  logic              inflight_zero,
+  input  logic              flush_busy,
+  input  logic [SLICES-1:0] rst_mc_n,
+  output logic              cxl_blocked,
+  output logic              pointer_clear,
+  output logic              engine_ack,
+  output logic              force_open,
+  output logic [SLICES-1:0] channel_reset_seen
+);
+
+  // Startup hold covers the slices' own reset synchronizers after the release
+  localparam int STARTUP_CYCLES = 15;
+
+  logic              clear_seen;
+  logic              draining;
+  logic              drained;
+  logic [3:0]        startup_count;
+  logic              startup_done;
+  logic [SLICES-1:0] channel_reset_sync_n;
+
+  kva_sync #(
+    .WIDTH       (1),
+    .RESET_VALUE (1'b1)
+  ) u_clear_sync (
+    .clk   (clk_eng),
+    .rst_n (rst_eng_n),
+    .d     (clear_request),
+    .q     (clear_seen)
+  );
+
+  // Drain, acknowledge, normal
+  // Blocking includes the raw synchronized request, so the ingress stops reading in
+  // the same cycle that the request is first seen.
+  assign drained = draining && !pipeline_busy && inflight_zero;
+  assign pointer_clear = drained;
+  assign cxl_blocked = draining || engine_ack || clear_seen;
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      draining <= 1'b1;
+      engine_ack <= 1'b0;
+    end else begin
+      if (!draining && !engine_ack && clear_seen) begin
+        draining <= 1'b1;
+      end
+      if (drained) begin
+        draining <= 1'b0;
+        engine_ack <= 1'b1;
+      end
+      if (engine_ack && !clear_seen) begin
+        engine_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Gate forcing
+  assign startup_done = startup_count == STARTUP_CYCLES[3:0];
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      startup_count <= '0;
+      force_open <= 1'b1;
+    end else begin
+      if (!startup_done) begin
+        startup_count <= startup_count + 4'd1;
+      end
+      force_open <= !startup_done || flush_busy;
+    end
+  end
+
+  // Channel resets, raw into clk_eng
+  kva_sync #(
+    .WIDTH       (SLICES),
+    .RESET_VALUE ({SLICES{1'b1}})
+  ) u_channel_reset_sync (
+    .clk   (clk_eng),
+    .rst_n (rst_eng_n),
+    .d     (rst_mc_n),
+    .q     (channel_reset_sync_n)
+  );
+
+  assign channel_reset_seen = ~channel_reset_sync_n;
+
+endmodule

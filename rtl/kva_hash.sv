@@ -1,0 +1,147 @@
+// Hash stages 1 and 2 of one request lane
+// Stage 1 mixes the key with the seed (one 64-bit add) and looks up the host's table
+// base, size and enable. Stage 2 folds the mix, masks the bucket to the table size,
+// adds the table's line base and forms the slice request. The stage-2 register holds
+// its request until dispatch takes it, and its wake register tells the target slice's
+// idle monitor one cycle ahead of the dispatch register.
+module kva_hash
+  import kva_pkg::*;
+#(
+  parameter int SLICES = 8
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  advance,
+  input  logic                  grant,
+
+  // Pair register lane
+  input  logic                  in_valid,
+  input  logic [149:0]          in_data,
+
+  // Configuration
+  input  logic [63:0]           seed,
+  input  logic [3:0]            probe_limit,
+  input  logic [HOSTS-1:0][26:0] host_base,
+  input  logic [HOSTS-1:0][4:0] host_size,
+  input  logic [HOSTS-1:0]      host_enable,
+
+  // Hash stage 2 register
+  output logic                  out_valid,
+  output logic                  out_error,
+  output logic [2:0]            out_slice,
+  output logic [SREQ_W-1:0]     out_request,
+  output logic [SLICES-1:0]     wake,
+  output logic                  busy
+);
+
+  // Request fields
+  logic [KEY_W-1:0]      in_key;
+  logic [VALUE_W-1:0]    in_operand;
+  logic [TICKET_W-1:0]   in_ticket;
+  logic [HOST_W-1:0]     in_host;
+  logic [OPCODE_W-1:0]   in_opcode;
+  logic [63:0]           mixed_key;
+  logic [63:0]           stage1_sum;
+  logic                  in_error;
+
+  // Stage 1 register
+  logic                  s1_valid;
+  logic                  s1_error;
+  logic [63:0]           s1_sum;
+  logic [KEY_W-1:0]      s1_key;
+  logic [VALUE_W-1:0]    s1_operand;
+  logic [TICKET_W-1:0]   s1_ticket;
+  logic                  s1_upsert;
+  logic [26:0]           s1_base;
+  logic [4:0]            s1_size;
+  logic [PROBE_W-1:0]    s1_probe;
+
+  // Stage 2 logic
+  logic [63:0]           folded;
+  logic [LINE_ADDR_W-1:0] bucket_mask;
+  logic [LINE_ADDR_W-1:0] bucket;
+  logic [LINE_ADDR_W-1:0] line_base;
+  logic [LINE_ADDR_W-1:0] line;
+  logic [2:0]            target_slice;
+  logic [SREQ_W-1:0]     request;
+
+  assign in_operand = in_data[REQ_OPERAND_LSB +: VALUE_W];
+  assign in_key = in_data[REQ_KEY_LSB +: KEY_W];
+  assign in_ticket = in_data[REQ_TAG_LSB +: TICKET_W];
+  assign in_host = in_data[REQ_HOST_LSB +: HOST_W];
+  assign in_opcode = in_data[REQ_OPCODE_LSB +: OPCODE_W];
+
+  // Stage 1: mix and host lookup
+  assign mixed_key = in_key ^ seed;
+  assign stage1_sum = mixed_key + (mixed_key << 21);
+  assign in_error = (in_key == '0) || in_opcode[1] || !host_enable[in_host];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_valid <= 1'b0;
+    end else if (advance) begin
+      s1_valid <= in_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && in_valid) begin
+      s1_error <= in_error;
+      s1_sum <= stage1_sum;
+      s1_key <= in_key;
+      s1_operand <= in_operand;
+      s1_ticket <= in_ticket;
+      s1_upsert <= in_opcode[0];
+      s1_base <= host_base[in_host];
+      s1_size <= host_size[in_host];
+      s1_probe <= probe_limit[PROBE_W-1:0] - 3'd1;
+    end
+  end
+
+  // Stage 2: fold, bucket and line
+  // The table base is 8 KiB aligned, so line bits 6:0 equal the bucket's and the
+  // target slice comes from the fold alone.
+  assign folded = s1_sum ^ (s1_sum >> 29);
+  assign bucket_mask = ~({LINE_ADDR_W{1'b1}} << s1_size);
+  assign bucket = folded[LINE_ADDR_W-1:0] & bucket_mask;
+  assign line_base = {s1_base, 7'd0};
+  assign line = line_base + bucket;
+  assign target_slice = folded[5:3];
+
+  always_comb begin
+    request = '0;
+    request[SREQ_OPERAND_LSB +: VALUE_W] = s1_operand;
+    request[SREQ_KEY_LSB +: KEY_W] = s1_key;
+    request[SREQ_TICKET_LSB +: TICKET_W] = s1_ticket;
+    request[SREQ_OPCODE_LSB +: OPCODE_W] = {1'b0, s1_upsert};
+    request[SREQ_PROBE_LSB +: PROBE_W] = s1_probe;
+    request[SREQ_LINE_LSB +: LINE_ADDR_W] = line;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      wake <= '0;
+    end else begin
+      if (advance) begin
+        out_valid <= s1_valid;
+      end else if (grant) begin
+        out_valid <= 1'b0;
+      end
+      for (int s = 0; s < SLICES; s++) begin
+        wake[s] <= advance && s1_valid && !s1_error && (target_slice == s[2:0]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s1_valid) begin
+      out_error <= s1_error;
+      out_slice <= target_slice;
+      out_request <= request;
+    end
+  end
+
+  assign busy = s1_valid || out_valid;
+
+endmodule

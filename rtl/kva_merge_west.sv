@@ -1,0 +1,192 @@
+// West end of the merge chain: error responses and the egress FIFO write side
+// Error tickets wait in a small queue and fill the slots that arrive empty from the
+// first column stop. The merged pair is steered onto the two egress lanes, a lone
+// response going to the emptier lane, and is written from the west register into
+// the egress macros. While a CXL clear runs the responses are counted and dropped.
+module kva_merge_west
+  import kva_pkg::*;
+#(
+  parameter int ERROR_DEPTH = 4
+) (
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     cxl_blocked,
+  input  logic                     pointer_clear,
+
+  // Slots from the first column stop
+  input  logic [1:0]               slot_valid,
+  input  logic [1:0][RSP_W-1:0]    slot_data,
+
+  // Error queue push from dispatch
+  input  logic [1:0]               error_push,
+  input  logic [1:0][TICKET_W-1:0] error_ticket,
+  output logic [1:0]               error_pop,
+
+  // Egress FIFO write side
+  output logic [1:0]               write_enable,
+  output logic [1:0][6:0]          write_address,
+  output logic [1:0][RSP_W-1:0]    write_data,
+  output logic [1:0][7:0]          write_gray,
+  input  logic [1:0][7:0]          read_gray,
+  output logic [1:0]               arrival,
+  output logic [7:0]               occupancy0,
+  output logic [7:0]               occupancy1
+);
+
+  localparam int EP_W = $clog2(ERROR_DEPTH);
+
+  // Error queue
+  logic [ERROR_DEPTH-1:0][TICKET_W-1:0] error_entry;
+  logic [EP_W-1:0]                      error_write;
+  logic [EP_W-1:0]                      error_read;
+  logic [EP_W:0]                        error_count;
+  logic [TICKET_W-1:0]                  error_head0;
+  logic [TICKET_W-1:0]                  error_head1;
+  logic [RSP_W-1:0]                     error_response0;
+  logic [RSP_W-1:0]                     error_response1;
+
+  // Merge and steer
+  logic [1:0]                           merged_valid;
+  logic [1:0][RSP_W-1:0]                merged_data;
+  logic                                 prefer_lane1;
+  logic [1:0]                           west_valid;
+  logic [1:0][RSP_W-1:0]                west_data;
+
+  // Egress pointers
+  logic [1:0][7:0]                      write_pointer;
+  logic [1:0][7:0]                      read_gray_eng;
+  logic [1:0][7:0]                      read_binary;
+  logic [1:0][7:0]                      read_seen;
+
+  // Error queue storage
+  assign error_head0 = error_entry[error_read];
+  assign error_head1 = error_entry[error_read + EP_W'(1)];
+  assign error_response0 = {error_head0[TAG_W-1:0], error_head0[TICKET_W-1:TAG_W], ST_ERROR, 64'd0};
+  assign error_response1 = {error_head1[TAG_W-1:0], error_head1[TICKET_W-1:TAG_W], ST_ERROR, 64'd0};
+
+  always_ff @(posedge clk) begin
+    if (error_push[0]) begin
+      error_entry[error_write] <= error_ticket[0];
+    end
+    if (error_push[1]) begin
+      error_entry[error_write + EP_W'(error_push[0])] <= error_ticket[1];
+    end
+  end
+
+  // Fill empty slots in order
+  always_comb begin
+    merged_valid = slot_valid;
+    merged_data = slot_data;
+    error_pop = 2'b00;
+    if (!slot_valid[0] && error_count != '0) begin
+      merged_valid[0] = 1'b1;
+      merged_data[0] = error_response0;
+      error_pop[0] = 1'b1;
+      if (!slot_valid[1] && error_count >= (EP_W + 1)'(2)) begin
+        merged_valid[1] = 1'b1;
+        merged_data[1] = error_response1;
+        error_pop[1] = 1'b1;
+      end
+    end else if (!slot_valid[1] && error_count != '0) begin
+      merged_valid[1] = 1'b1;
+      merged_data[1] = error_response0;
+      error_pop[0] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      error_write <= '0;
+      error_read <= '0;
+      error_count <= '0;
+    end else begin
+      error_write <= error_write + EP_W'(error_push[0]) + EP_W'(error_push[1]);
+      error_read <= error_read + EP_W'(error_pop[0]) + EP_W'(error_pop[1]);
+      error_count <= error_count + (EP_W + 1)'(error_push[0]) + (EP_W + 1)'(error_push[1]) -
+                     (EP_W + 1)'(error_pop[0]) - (EP_W + 1)'(error_pop[1]);
+    end
+  end
+
+  // West register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      west_valid <= '0;
+    end else begin
+      if (merged_valid == 2'b11) begin
+        west_valid <= 2'b11;
+      end else if (merged_valid != 2'b00) begin
+        west_valid <= prefer_lane1 ? 2'b10 : 2'b01;
+      end else begin
+        west_valid <= 2'b00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (merged_valid == 2'b11) begin
+      west_data[0] <= merged_data[0];
+      west_data[1] <= merged_data[1];
+    end else if (merged_valid != 2'b00) begin
+      if (prefer_lane1) begin
+        west_data[1] <= merged_valid[0] ? merged_data[0] : merged_data[1];
+      end else begin
+        west_data[0] <= merged_valid[0] ? merged_data[0] : merged_data[1];
+      end
+    end
+  end
+
+  assign arrival = west_valid;
+
+  // Egress write
+  for (genvar l = 0; l < 2; l++) begin : g_lane
+    kva_sync #(
+      .WIDTH (8)
+    ) u_read_sync (
+      .clk   (clk),
+      .rst_n (rst_n),
+      .d     (read_gray[l]),
+      .q     (read_gray_eng[l])
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : g_read_binary
+      assign read_binary[l][i] = ^read_gray_eng[l][7:i];
+    end
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_seen[l] <= '0;
+      end else begin
+        read_seen[l] <= read_binary[l];
+      end
+    end
+
+    assign write_enable[l] = west_valid[l] && !cxl_blocked;
+    assign write_address[l] = write_pointer[l][6:0];
+    assign write_data[l] = west_data[l];
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer[l] <= '0;
+        write_gray[l] <= '0;
+      end else if (pointer_clear) begin
+        write_pointer[l] <= '0;
+        write_gray[l] <= '0;
+      end else if (write_enable[l]) begin
+        write_pointer[l] <= write_pointer[l] + 8'd1;
+        write_gray[l] <= (write_pointer[l] + 8'd1) ^ ((write_pointer[l] + 8'd1) >> 1);
+      end
+    end
+  end
+
+  assign occupancy0 = write_pointer[0] - read_seen[0];
+  assign occupancy1 = write_pointer[1] - read_seen[1];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      prefer_lane1 <= 1'b0;
+    end else begin
+      prefer_lane1 <= occupancy1 < occupancy0;
+    end
+  end
+
+endmodule
