@@ -1,8 +1,9 @@
 // Column stop of the merge chain for one north and one south slice
 // Each cycle the stop passes two response slots westward. Slots that arrive empty
 // from the east are filled from the two slices' response queues, the queue that
-// waited last going first when only one slot is free. The stop also registers the
-// slices' status outputs and drives their flush request.
+// waited last going first when only one slot is free. A response that meets an empty
+// queue and a free slot goes straight into the slot, which shortens the credit loop.
+// The stop also registers the slices' status outputs and drives their flush request.
 module kva_column_stop
   import kva_pkg::*;
 #(
@@ -34,9 +35,12 @@ module kva_column_stop
   output logic [1:0]            flush_done_seen
 );
 
+  logic [1:0]             queue_valid;
+  logic [1:0][RSP_W-1:0]  queue_data;
   logic [1:0]             head_valid;
   logic [1:0][RSP_W-1:0]  head_data;
   logic [1:0]             pop;
+  logic [1:0]             push;
   logic                   south_first;
   logic                   first;
   logic                   second;
@@ -55,12 +59,17 @@ module kva_column_stop
     ) u_queue (
       .clk        (clk),
       .rst_n      (rst_n),
-      .push       (rsp_valid[q]),
+      .push       (push[q]),
       .push_data  (rsp_data[q]),
-      .pop        (pop[q]),
-      .head_valid (head_valid[q]),
-      .head_data  (head_data[q])
+      .pop        (pop[q] && queue_valid[q]),
+      .head_valid (queue_valid[q]),
+      .head_data  (queue_data[q])
     );
+
+    // Bypass of an empty queue
+    assign head_valid[q] = queue_valid[q] || rsp_valid[q];
+    assign head_data[q] = queue_valid[q] ? queue_data[q] : rsp_data[q];
+    assign push[q] = rsp_valid[q] && !(pop[q] && !queue_valid[q]);
   end
 
   // Fill order

@@ -19,7 +19,7 @@ module kva_dispatch
   // Hash stage-2 register of both lanes
   input  logic [1:0]                    lane_valid,
   input  logic [1:0]                    lane_error,
-  input  logic [1:0][2:0]               lane_slice,
+  input  logic [1:0][SLICES-1:0]        lane_target,
   input  logic [1:0][SREQ_W-1:0]        lane_request,
   output logic [1:0]                    grant,
   output logic                          advance,
@@ -29,8 +29,7 @@ module kva_dispatch
   input  logic [SLICES-1:0]             response_return,
   input  logic [1:0]                    error_pop,
   input  logic [1:0]                    egress_arrival,
-  input  logic [7:0]                    egress_occupancy0,
-  input  logic [7:0]                    egress_occupancy1,
+  input  logic [7:0]                    egress_occupancy,
   input  logic                          cxl_blocked,
 
   // Dispatch register
@@ -54,7 +53,6 @@ module kva_dispatch
   logic [SLICES-1:0][RS_W-1:0] response_credit;
   logic [SLICES-1:0]           slice_ready;
   logic [SLICES-1:0]           request_return_r;
-  logic [SLICES-1:0]           response_return_r;
   logic [SLICES-1:0]           slice_take;
   logic [ER_W-1:0]             error_credit;
   logic [1:0]                  error_pop_r;
@@ -78,9 +76,9 @@ module kva_dispatch
   logic [3:0]                  below_limit;
 
   // Two-by-eight arbitration
-  assign slice_ok0 = slice_ready[lane_slice[0]];
-  assign slice_ok1 = slice_ready[lane_slice[1]];
-  assign same_slice = lane_slice[0] == lane_slice[1];
+  assign slice_ok0 = (lane_target[0] & slice_ready) != '0;
+  assign slice_ok1 = (lane_target[1] & slice_ready) != '0;
+  assign same_slice = (lane_target[0] & lane_target[1]) != '0;
 
   assign pass0 = lane_error[0] ? error_ready1 : slice_ok0;
   assign grant[0] = lane_valid[0] && pass0 && (cxl_blocked || egress_ready1);
@@ -105,8 +103,8 @@ module kva_dispatch
       req_valid <= '0;
     end else begin
       for (int s = 0; s < SLICES; s++) begin
-        req_valid[s][0] <= grant[0] && !lane_error[0] && (lane_slice[0] == s[2:0]);
-        req_valid[s][1] <= grant[1] && !lane_error[1] && (lane_slice[1] == s[2:0]);
+        req_valid[s][0] <= grant[0] && !lane_error[0] && lane_target[0][s];
+        req_valid[s][1] <= grant[1] && !lane_error[1] && lane_target[1][s];
       end
     end
   end
@@ -127,19 +125,20 @@ module kva_dispatch
   assign error_ticket[1] = lane_request[1][SREQ_TICKET_LSB +: TICKET_W];
 
   // Slice credits
-  // Returns cross the spine, so they are registered here first. A slice takes at
-  // most one request a cycle, and its ready flag is formed for the next cycle.
+  // Request credits come back through a register here, because they are plentiful.
+  // Response credits bound the rate of a busy slice, so their return from the stop's
+  // register goes straight into the count. A slice takes at most one request a cycle,
+  // and its ready flag is formed for the next cycle.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
-      slice_take[s] = (grant[0] && !lane_error[0] && (lane_slice[0] == s[2:0])) ||
-                      (grant[1] && !lane_error[1] && (lane_slice[1] == s[2:0]));
+      slice_take[s] = (grant[0] && !lane_error[0] && lane_target[0][s]) ||
+                      (grant[1] && !lane_error[1] && lane_target[1][s]);
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_return_r <= '0;
-      response_return_r <= '0;
       for (int s = 0; s < SLICES; s++) begin
         request_credit[s] <= RQ_W'(REQUEST_CREDITS);
         response_credit[s] <= RS_W'(RESPONSE_CREDITS);
@@ -147,16 +146,15 @@ module kva_dispatch
       slice_ready <= '1;
     end else begin
       request_return_r <= request_return;
-      response_return_r <= response_return;
       for (int s = 0; s < SLICES; s++) begin
         request_credit[s] <= request_credit[s] + RQ_W'(request_return_r[s]) - RQ_W'(slice_take[s]);
-        response_credit[s] <= response_credit[s] + RS_W'(response_return_r[s]) - RS_W'(slice_take[s]);
+        response_credit[s] <= response_credit[s] + RS_W'(response_return[s]) - RS_W'(slice_take[s]);
         if (slice_take[s]) begin
           slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(2)) &&
-                            (response_credit[s] + RS_W'(response_return_r[s]) >= RS_W'(2));
+                            (response_credit[s] + RS_W'(response_return[s]) >= RS_W'(2));
         end else begin
           slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(1)) &&
-                            (response_credit[s] + RS_W'(response_return_r[s]) >= RS_W'(1));
+                            (response_credit[s] + RS_W'(response_return[s]) >= RS_W'(1));
         end
       end
     end
@@ -182,10 +180,10 @@ module kva_dispatch
 
   // Egress credits
   // Outstanding counts requests in flight plus the entries held in both egress
-  // FIFOs. The read pointers come through synchronizers and only lag, so the
-  // count errs on the safe side. While a CXL clear runs the count is not used.
+  // FIFOs. The occupancy is registered against read pointers that only lag, so
+  // the count errs on the safe side. While a CXL clear runs it is not used.
   assign dispatched = {1'b0, grant[0]} + {1'b0, grant[1]};
-  assign outstanding = inflight + egress_occupancy0 + egress_occupancy1;
+  assign outstanding = inflight + egress_occupancy;
 
   // Limits are compared before the late dispatch count selects among them
   assign below_limit[0] = outstanding <= 8'(EGRESS_CREDITS - 1);

@@ -29,6 +29,9 @@ module kva_egress_lane
   logic [RSP_W-1:0] skid_data;
   logic             take;
   logic [1:0]       held;
+  logic             available;
+  logic             read_if_held;
+  logic             read_if_taken;
 
   kva_sync #(
     .WIDTH (8)
@@ -40,9 +43,14 @@ module kva_egress_lane
   );
 
   // Read issue
+  // Both outcomes of the port's ready are formed from registers, so the ready input
+  // only selects between them.
   assign take = rsp_valid && rsp_ready;
-  assign held = {1'b0, rsp_valid} + {1'b0, skid_valid} + {1'b0, read_pending} - {1'b0, take};
-  assign read_enable = cxl_run && (write_gray_cxl != read_gray) && (held <= 2'd1);
+  assign held = {1'b0, rsp_valid} + {1'b0, skid_valid} + {1'b0, read_pending};
+  assign available = cxl_run && (write_gray_cxl != read_gray);
+  assign read_if_held = available && (held <= 2'd1);
+  assign read_if_taken = available && (held <= 2'd2);
+  assign read_enable = take ? read_if_taken : read_if_held;
   assign read_address = read_pointer[6:0];
   assign read_pointer_next = read_pointer + 8'd1;
 

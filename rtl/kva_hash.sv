@@ -28,7 +28,7 @@ module kva_hash
   // Hash stage 2 register
   output logic                  out_valid,
   output logic                  out_error,
-  output logic [2:0]            out_slice,
+  output logic [SLICES-1:0]     out_target,
   output logic [SREQ_W-1:0]     out_request,
   output logic [SLICES-1:0]     wake,
   output logic                  busy
@@ -43,6 +43,8 @@ module kva_hash
   logic [63:0]           mixed_key;
   logic [63:0]           stage1_sum;
   logic                  in_error;
+  logic [4:0]            in_size;
+  logic [19:0]           in_mask;
 
   // Stage 1 register
   logic                  s1_valid;
@@ -53,16 +55,16 @@ module kva_hash
   logic [TICKET_W-1:0]   s1_ticket;
   logic                  s1_upsert;
   logic [26:0]           s1_base;
-  logic [4:0]            s1_size;
+  logic [19:0]           s1_mask;
   logic [PROBE_W-1:0]    s1_probe;
 
   // Stage 2 logic
   logic [63:0]           folded;
-  logic [LINE_ADDR_W-1:0] bucket_mask;
   logic [LINE_ADDR_W-1:0] bucket;
   logic [LINE_ADDR_W-1:0] line_base;
   logic [LINE_ADDR_W-1:0] line;
   logic [2:0]            target_slice;
+  logic [SLICES-1:0]     target;
   logic [SREQ_W-1:0]     request;
 
   assign in_operand = in_data[REQ_OPERAND_LSB +: VALUE_W];
@@ -75,6 +77,15 @@ module kva_hash
   assign mixed_key = in_key ^ seed;
   assign stage1_sum = mixed_key + (mixed_key << 21);
   assign in_error = (in_key == '0) || in_opcode[1] || !host_enable[in_host];
+
+  // Bucket mask for bits 26:7, since a table holds 2^7 to 2^27 buckets
+  assign in_size = host_size[in_host];
+
+  always_comb begin
+    for (int i = 0; i < 20; i++) begin
+      in_mask[i] = in_size > 5'(i + 7);
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +104,7 @@ module kva_hash
       s1_ticket <= in_ticket;
       s1_upsert <= in_opcode[0];
       s1_base <= host_base[in_host];
-      s1_size <= host_size[in_host];
+      s1_mask <= in_mask;
       s1_probe <= probe_limit[PROBE_W-1:0] - 3'd1;
     end
   end
@@ -102,11 +113,16 @@ module kva_hash
   // The table base is 8 KiB aligned, so line bits 6:0 equal the bucket's and the
   // target slice comes from the fold alone.
   assign folded = s1_sum ^ (s1_sum >> 29);
-  assign bucket_mask = ~({LINE_ADDR_W{1'b1}} << s1_size);
-  assign bucket = folded[LINE_ADDR_W-1:0] & bucket_mask;
+  assign bucket = {7'd0, folded[26:7] & s1_mask, folded[6:0]};
   assign line_base = {s1_base, 7'd0};
   assign line = line_base + bucket;
   assign target_slice = folded[5:3];
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      target[s] = target_slice == s[2:0];
+    end
+  end
 
   always_comb begin
     request = '0;
@@ -128,16 +144,14 @@ module kva_hash
       end else if (grant) begin
         out_valid <= 1'b0;
       end
-      for (int s = 0; s < SLICES; s++) begin
-        wake[s] <= advance && s1_valid && !s1_error && (target_slice == s[2:0]);
-      end
+      wake <= (advance && s1_valid && !s1_error) ? target : '0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (advance && s1_valid) begin
       out_error <= s1_error;
-      out_slice <= target_slice;
+      out_target <= target;
       out_request <= request;
     end
   end

@@ -29,8 +29,7 @@ module kva_merge_west
   output logic [1:0][7:0]          write_gray,
   input  logic [1:0][7:0]          read_gray,
   output logic [1:0]               arrival,
-  output logic [7:0]               occupancy0,
-  output logic [7:0]               occupancy1
+  output logic [7:0]               occupancy
 );
 
   localparam int EP_W = $clog2(ERROR_DEPTH);
@@ -54,6 +53,8 @@ module kva_merge_west
 
   // Egress pointers
   logic [1:0][7:0]                      write_pointer;
+  logic [1:0][7:0]                      write_pointer_next;
+  logic [1:0][7:0]                      lane_occupancy;
   logic [1:0][7:0]                      read_gray_eng;
   logic [1:0][7:0]                      read_binary;
   logic [1:0][7:0]                      read_seen;
@@ -164,28 +165,35 @@ module kva_merge_west
     assign write_address[l] = write_pointer[l][6:0];
     assign write_data[l] = west_data[l];
 
+    always_comb begin
+      if (pointer_clear) begin
+        write_pointer_next[l] = '0;
+      end else begin
+        write_pointer_next[l] = write_pointer[l] + {7'd0, write_enable[l]};
+      end
+    end
+
+    assign lane_occupancy[l] = write_pointer_next[l] - read_seen[l];
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer[l] <= '0;
         write_gray[l] <= '0;
-      end else if (pointer_clear) begin
-        write_pointer[l] <= '0;
-        write_gray[l] <= '0;
-      end else if (write_enable[l]) begin
-        write_pointer[l] <= write_pointer[l] + 8'd1;
-        write_gray[l] <= (write_pointer[l] + 8'd1) ^ ((write_pointer[l] + 8'd1) >> 1);
+      end else begin
+        write_pointer[l] <= write_pointer_next[l];
+        write_gray[l] <= write_pointer_next[l] ^ (write_pointer_next[l] >> 1);
       end
     end
   end
 
-  assign occupancy0 = write_pointer[0] - read_seen[0];
-  assign occupancy1 = write_pointer[1] - read_seen[1];
-
+  // Occupancy and lane choice for the next cycle
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      occupancy <= '0;
       prefer_lane1 <= 1'b0;
     end else begin
-      prefer_lane1 <= occupancy1 < occupancy0;
+      occupancy <= lane_occupancy[0] + lane_occupancy[1];
+      prefer_lane1 <= lane_occupancy[1] < lane_occupancy[0];
     end
   end
 

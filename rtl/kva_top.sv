@@ -200,7 +200,7 @@ module kva_top
   logic [1:0] hash_busy;
   logic [1:0] lane_valid;
   logic [1:0] lane_error;
-  logic [1:0][2:0] lane_slice;
+  logic [1:0][SLICES-1:0] lane_target;
   logic [1:0][SREQ_W-1:0] lane_request;
   logic [1:0][SLICES-1:0] lane_wake;
   logic [1:0] grant;
@@ -245,8 +245,7 @@ module kva_top
 
   // Egress
   logic [1:0] arrival;
-  logic [7:0] egress_occupancy0;
-  logic [7:0] egress_occupancy1;
+  logic [7:0] egress_occupancy;
   logic [1:0] egress_write_enable;
   logic [1:0][6:0] egress_write_address;
   logic [1:0][RSP_W-1:0] egress_write_data;
@@ -336,7 +335,7 @@ module kva_top
     .host_enable (host_enable),
     .out_valid   (lane_valid[0]),
     .out_error   (lane_error[0]),
-    .out_slice   (lane_slice[0]),
+    .out_target  (lane_target[0]),
     .out_request (lane_request[0]),
     .wake        (lane_wake[0]),
     .busy        (hash_busy[0])
@@ -358,7 +357,7 @@ module kva_top
     .host_enable (host_enable),
     .out_valid   (lane_valid[1]),
     .out_error   (lane_error[1]),
-    .out_slice   (lane_slice[1]),
+    .out_target  (lane_target[1]),
     .out_request (lane_request[1]),
     .wake        (lane_wake[1]),
     .busy        (hash_busy[1])
@@ -376,7 +375,7 @@ module kva_top
     .rst_n             (rst_eng_sync_n),
     .lane_valid        (lane_valid),
     .lane_error        (lane_error),
-    .lane_slice        (lane_slice),
+    .lane_target       (lane_target),
     .lane_request      (lane_request),
     .grant             (grant),
     .advance           (advance),
@@ -384,8 +383,7 @@ module kva_top
     .response_return   (response_forwarded),
     .error_pop         (error_pop),
     .egress_arrival    (arrival),
-    .egress_occupancy0 (egress_occupancy0),
-    .egress_occupancy1 (egress_occupancy1),
+    .egress_occupancy  (egress_occupancy),
     .cxl_blocked       (cxl_blocked),
     .req_valid         (req_valid),
     .req_data0         (req_data0),
@@ -516,8 +514,7 @@ module kva_top
     .write_gray    (egress_write_gray),
     .read_gray     (egress_read_gray),
     .arrival       (arrival),
-    .occupancy0    (egress_occupancy0),
-    .occupancy1    (egress_occupancy1)
+    .occupancy     (egress_occupancy)
   );
 
   // Egress FIFO and response ports
