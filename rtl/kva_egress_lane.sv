@@ -81,14 +81,19 @@ module kva_egress_lane
     end
   end
 
-  always_ff @(posedge clk_cxl) begin
-    if (!rsp_valid || take) begin
+  always_ff @(posedge clk_cxl or negedge rst_cxl_n) begin
+    if (!rst_cxl_n) begin
+      rsp_data <= '0;
+    end else if (!rsp_valid || take) begin
       if (skid_valid) begin
         rsp_data <= skid_data;
       end else if (read_pending) begin
         rsp_data <= read_data;
       end
     end
+  end
+
+  always_ff @(posedge clk_cxl) begin
     if (read_pending && ((skid_valid && (!rsp_valid || take)) || (rsp_valid && !take))) begin
       skid_data <= read_data;
     end

@@ -1,4 +1,4 @@
-// Engine side of the CXL reset handshake, gate forcing and channel reset sensing
+// Engine side of the CXL reset handshake, gate forcing and status for the registers
 // When the CXL side asks for a clear, the engine stops reading the ingress FIFO, lets
 // every operation already inside complete and discards its response. Once nothing is
 // left in flight it clears its FIFO pointers and acknowledges. The regional gates are
@@ -13,11 +13,15 @@ module kva_engine_control #(
   input  logic              inflight_zero,
   input  logic              flush_busy,
   input  logic [SLICES-1:0] rst_mc_n,
+  input  logic [SLICES-1:0] flush_done,
+  input  logic [SLICES-1:0] gate_enable,
   output logic              cxl_blocked,
   output logic              pointer_clear,
   output logic              engine_ack,
   output logic              force_open,
-  output logic [SLICES-1:0] channel_reset_seen
+  output logic [SLICES-1:0] channel_reset_seen,
+  output logic [SLICES-1:0] flush_done_status,
+  output logic [SLICES-1:0] gate_status
 );
 
   // Startup hold covers the slices' own reset synchronizers after the release
@@ -29,6 +33,7 @@ module kva_engine_control #(
   logic [3:0]        startup_count;
   logic              startup_done;
   logic [SLICES-1:0] channel_reset_sync_n;
+  logic              cfg_phase;
 
   kva_sync #(
     .WIDTH       (1),
@@ -91,6 +96,24 @@ module kva_engine_control #(
     .q     (channel_reset_sync_n)
   );
 
-  assign channel_reset_seen = ~channel_reset_sync_n;
+  // Status toward clk_cfg
+  // These registers change only on the clk_eng edges where clk_cfg falls, so the
+  // register block never samples a value that moves at its own edge. cfg_phase
+  // follows the divider in the clock root from the same reset.
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      cfg_phase <= 1'b0;
+      channel_reset_seen <= '0;
+      flush_done_status <= '0;
+      gate_status <= '1;
+    end else begin
+      cfg_phase <= !cfg_phase;
+      if (cfg_phase) begin
+        channel_reset_seen <= ~channel_reset_sync_n;
+        flush_done_status <= flush_done;
+        gate_status <= gate_enable;
+      end
+    end
+  end
 
 endmodule

@@ -189,6 +189,8 @@ module kva_top
   logic inflight_zero;
   logic force_open;
   logic [SLICES-1:0] channel_reset_seen;
+  logic [SLICES-1:0] flush_done_status;
+  logic [SLICES-1:0] gate_status;
   logic [SLICES-1:0] rst_mc_n;
 
   // Ingress and hash
@@ -290,11 +292,15 @@ module kva_top
     .inflight_zero      (inflight_zero),
     .flush_busy         (flush_busy),
     .rst_mc_n           (rst_mc_n),
+    .flush_done         (flush_done_seen),
+    .gate_enable        (gate_enable),
     .cxl_blocked        (cxl_blocked),
     .pointer_clear      (pointer_clear),
     .engine_ack         (engine_ack),
     .force_open         (force_open),
-    .channel_reset_seen (channel_reset_seen)
+    .channel_reset_seen (channel_reset_seen),
+    .flush_done_status  (flush_done_status),
+    .gate_status        (gate_status)
   );
 
   // Ingress FIFO and pair register
@@ -437,7 +443,7 @@ module kva_top
     );
   end
 
-  assign gate_open = gate_enable | {SLICES{scan_mode}};
+  assign gate_open = gate_status | {SLICES{scan_mode}};
 
   kva_clock_gate u_gate0 (
     .clk         (clk_eng_root),
@@ -566,7 +572,7 @@ module kva_top
     .host_enable   (host_enable),
     .flush_request (flush_request),
     .flush_busy    (flush_busy),
-    .flush_done    (flush_done_seen),
+    .flush_done    (flush_done_status),
     .channel_reset (channel_reset_seen),
     .gate_open     (gate_open)
   );
