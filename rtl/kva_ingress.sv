@@ -34,6 +34,7 @@ module kva_ingress (
   logic [7:0]   write_gray;
   logic [7:0]   read_gray_cxl;
   logic [7:0]   read_binary_cxl;
+  logic [7:0]   read_seen_cxl;
   logic [7:0]   write_count;
   logic         accept;
   logic [191:0] write_word0;
@@ -74,7 +75,16 @@ module kva_ingress (
     assign read_binary_cxl[i] = ^read_gray_cxl[7:i];
   end
 
-  assign write_count = write_pointer - read_binary_cxl;
+  // The decoded pointer is registered, and a late pointer only understates the room
+  always_ff @(posedge clk_cxl or negedge rst_cxl_n) begin
+    if (!rst_cxl_n) begin
+      read_seen_cxl <= '0;
+    end else begin
+      read_seen_cxl <= read_binary_cxl;
+    end
+  end
+
+  assign write_count = write_pointer - read_seen_cxl;
 
   // Ready and write pointer
   always_ff @(posedge clk_cxl or negedge rst_cxl_n) begin

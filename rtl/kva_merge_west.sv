@@ -55,6 +55,8 @@ module kva_merge_west
   logic [1:0][7:0]                      write_pointer;
   logic [1:0][7:0]                      write_pointer_next;
   logic [1:0][7:0]                      lane_occupancy;
+  logic [7:0]                           written_total;
+  logic [7:0]                           read_total;
   logic [1:0][7:0]                      read_gray_eng;
   logic [1:0][7:0]                      read_binary;
   logic [1:0][7:0]                      read_seen;
@@ -173,7 +175,7 @@ module kva_merge_west
       end
     end
 
-    assign lane_occupancy[l] = write_pointer_next[l] - read_seen[l];
+    assign lane_occupancy[l] = write_pointer[l] - read_seen[l];
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -186,13 +188,24 @@ module kva_merge_west
     end
   end
 
-  // Occupancy and lane choice for the next cycle
+  // Occupancy for the egress credits
+  // Entries in the west register count as written even while a CXL clear drops
+  // them, and the read pointers are summed a cycle late. Both only overstate the
+  // occupancy, and it is not used during a clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      written_total <= '0;
+      read_total <= '0;
       occupancy <= '0;
       prefer_lane1 <= 1'b0;
     end else begin
-      occupancy <= lane_occupancy[0] + lane_occupancy[1];
+      if (pointer_clear) begin
+        written_total <= '0;
+      end else begin
+        written_total <= written_total + {7'd0, write_enable[0]} + {7'd0, write_enable[1]};
+      end
+      read_total <= read_seen[0] + read_seen[1];
+      occupancy <= written_total + {7'd0, west_valid[0]} + {7'd0, west_valid[1]} - read_total;
       prefer_lane1 <= lane_occupancy[1] < lane_occupancy[0];
     end
   end
