@@ -1,15 +1,16 @@
 // Dispatch of the hash stage-2 pair to the slices, the error queue and the credits
-// A request leaves against three credits: its slice's request queue entry, its
-// slice's response queue entry at the column stop, and an egress FIFO entry. Error
-// requests take an error queue entry instead of the two slice credits. Lane 0 goes
-// first, and a pair whose two requests target one slice takes two cycles. Whenever
-// part of the pair must wait, the whole pipeline behind it holds.
+// A request leaves against three credits: its slice's request queue entry, an entry
+// of its column stop's response queue, and an egress FIFO entry. Error requests take
+// an error queue entry instead of the first two. Lane 0 goes first, and a pair whose
+// two requests target one slice takes two cycles. Whenever part of the pair must
+// wait, the whole pipeline behind it holds.
 module kva_dispatch
   import kva_pkg::*;
 #(
   parameter int SLICES = 8,
+  parameter int COLUMNS = 4,
   parameter int REQUEST_CREDITS = 16,
-  parameter int RESPONSE_CREDITS = 8,
+  parameter int RESPONSE_CREDITS = 16,
   parameter int ERROR_CREDITS = 4,
   parameter int EGRESS_CREDITS = 128
 ) (
@@ -26,7 +27,7 @@ module kva_dispatch
 
   // Credit returns
   input  logic [SLICES-1:0]             request_return,
-  input  logic [SLICES-1:0]             response_return,
+  input  logic [COLUMNS-1:0]            response_return,
   input  logic [1:0]                    error_pop,
   input  logic [1:0]                    egress_arrival,
   input  logic [7:0]                    egress_occupancy,
@@ -50,7 +51,11 @@ module kva_dispatch
 
   // Credit state
   logic [SLICES-1:0][RQ_W-1:0] request_credit;
-  logic [SLICES-1:0][RS_W-1:0] response_credit;
+  logic [COLUMNS-1:0][RS_W-1:0] response_credit;
+  logic [COLUMNS-1:0]          column_ready1;
+  logic [COLUMNS-1:0]          column_ready2;
+  logic [COLUMNS-1:0][1:0]     column_take;
+  logic [COLUMNS-1:0][3:0]     column_above;
   logic [SLICES-1:0]           slice_ready;
   logic [SLICES-1:0]           request_return_r;
   logic [SLICES-1:0]           slice_take;
@@ -64,9 +69,11 @@ module kva_dispatch
   logic                        egress_ready2;
 
   // Arbitration
+  logic [1:0][COLUMNS-1:0]     lane_column;
   logic                        slice_ok0;
   logic                        slice_ok1;
   logic                        same_slice;
+  logic                        same_column;
   logic                        lane1_turn;
   logic                        pass0;
   logic                        pass1;
@@ -76,9 +83,20 @@ module kva_dispatch
   logic [3:0]                  below_limit;
 
   // Two-by-eight arbitration
-  assign slice_ok0 = (lane_target[0] & slice_ready) != '0;
-  assign slice_ok1 = (lane_target[1] & slice_ready) != '0;
+  // Slice s stands in column s mod COLUMNS.
+  assign lane_column[0] = lane_target[0][COLUMNS-1:0] | lane_target[0][SLICES-1:COLUMNS];
+  assign lane_column[1] = lane_target[1][COLUMNS-1:0] | lane_target[1][SLICES-1:COLUMNS];
   assign same_slice = (lane_target[0] & lane_target[1]) != '0;
+  assign same_column = (lane_column[0] & lane_column[1]) != '0;
+  assign slice_ok0 = ((lane_target[0] & slice_ready) != '0) && ((lane_column[0] & column_ready1) != '0);
+
+  always_comb begin
+    if (grant[0] && !lane_error[0] && same_column) begin
+      slice_ok1 = ((lane_target[1] & slice_ready) != '0) && ((lane_column[1] & column_ready2) != '0);
+    end else begin
+      slice_ok1 = ((lane_target[1] & slice_ready) != '0) && ((lane_column[1] & column_ready1) != '0);
+    end
+  end
 
   assign pass0 = lane_error[0] ? error_ready1 : slice_ok0;
   assign grant[0] = lane_valid[0] && pass0 && (cxl_blocked || egress_ready1);
@@ -124,15 +142,18 @@ module kva_dispatch
   assign error_ticket[0] = lane_request[0][SREQ_TICKET_LSB +: TICKET_W];
   assign error_ticket[1] = lane_request[1][SREQ_TICKET_LSB +: TICKET_W];
 
-  // Slice credits
+  // Slice and column credits
   // Request credits come back through a register here, because they are plentiful.
-  // Response credits bound the rate of a busy slice, so their return from the stop's
-  // register goes straight into the count. A slice takes at most one request a cycle,
-  // and its ready flag is formed for the next cycle.
+  // Response credits bound the rate of a busy column, so their return from the
+  // stop's register goes straight into the count. The ready flags are formed for
+  // the next cycle, with the late take count selecting among compares made early.
   always_comb begin
     for (int s = 0; s < SLICES; s++) begin
       slice_take[s] = (grant[0] && !lane_error[0] && lane_target[0][s]) ||
                       (grant[1] && !lane_error[1] && lane_target[1][s]);
+    end
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_take[c] = {1'b0, slice_take[c]} + {1'b0, slice_take[c + COLUMNS]};
     end
   end
 
@@ -141,21 +162,41 @@ module kva_dispatch
       request_return_r <= '0;
       for (int s = 0; s < SLICES; s++) begin
         request_credit[s] <= RQ_W'(REQUEST_CREDITS);
-        response_credit[s] <= RS_W'(RESPONSE_CREDITS);
       end
       slice_ready <= '1;
     end else begin
       request_return_r <= request_return;
       for (int s = 0; s < SLICES; s++) begin
         request_credit[s] <= request_credit[s] + RQ_W'(request_return_r[s]) - RQ_W'(slice_take[s]);
-        response_credit[s] <= response_credit[s] + RS_W'(response_return[s]) - RS_W'(slice_take[s]);
         if (slice_take[s]) begin
-          slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(2)) &&
-                            (response_credit[s] + RS_W'(response_return[s]) >= RS_W'(2));
+          slice_ready[s] <= request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(2);
         end else begin
-          slice_ready[s] <= (request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(1)) &&
-                            (response_credit[s] + RS_W'(response_return[s]) >= RS_W'(1));
+          slice_ready[s] <= request_credit[s] + RQ_W'(request_return_r[s]) >= RQ_W'(1);
         end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      for (int n = 0; n < 4; n++) begin
+        column_above[c][n] = response_credit[c] + RS_W'(response_return[c]) >= RS_W'(n + 1);
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        response_credit[c] <= RS_W'(RESPONSE_CREDITS);
+      end
+      column_ready1 <= '1;
+      column_ready2 <= '1;
+    end else begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        response_credit[c] <= response_credit[c] + RS_W'(response_return[c]) - RS_W'(column_take[c]);
+        column_ready1[c] <= column_above[c][column_take[c]];
+        column_ready2[c] <= column_above[c][column_take[c] + 2'd1];
       end
     end
   end

@@ -55,13 +55,14 @@ module kva_hash
   logic [TICKET_W-1:0]   s1_ticket;
   logic                  s1_upsert;
   logic [26:0]           s1_base;
+  logic [6:0]            s1_base_top_next;
   logic [19:0]           s1_mask;
   logic [PROBE_W-1:0]    s1_probe;
 
   // Stage 2 logic
   logic [63:0]           folded;
-  logic [LINE_ADDR_W-1:0] bucket;
-  logic [LINE_ADDR_W-1:0] line_base;
+  logic [26:0]           bucket;
+  logic [20:0]           line_low;
   logic [LINE_ADDR_W-1:0] line;
   logic [2:0]            target_slice;
   logic [SLICES-1:0]     target;
@@ -104,6 +105,7 @@ module kva_hash
       s1_ticket <= in_ticket;
       s1_upsert <= in_opcode[0];
       s1_base <= host_base[in_host];
+      s1_base_top_next <= host_base[in_host][26:20] + 7'd1;
       s1_mask <= in_mask;
       s1_probe <= probe_limit[PROBE_W-1:0] - 3'd1;
     end
@@ -113,9 +115,15 @@ module kva_hash
   // The table base is 8 KiB aligned, so line bits 6:0 equal the bucket's and the
   // target slice comes from the fold alone.
   assign folded = s1_sum ^ (s1_sum >> 29);
-  assign bucket = {7'd0, folded[26:7] & s1_mask, folded[6:0]};
-  assign line_base = {s1_base, 7'd0};
-  assign line = line_base + bucket;
+  assign bucket = {folded[26:7] & s1_mask, folded[6:0]};
+
+  // Line add, base plus bucket modulo 2^34
+  // Bits 6:0 need no add, and the top seven bits of the base take a carry from
+  // the low twenty, so their incremented value is prepared in stage 1.
+  assign line_low = {1'b0, s1_base[19:0]} + {1'b0, bucket[26:7]};
+  assign line[6:0] = bucket[6:0];
+  assign line[26:7] = line_low[19:0];
+  assign line[33:27] = line_low[20] ? s1_base_top_next : s1_base[26:20];
   assign target_slice = folded[5:3];
 
   always_comb begin

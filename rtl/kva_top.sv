@@ -169,8 +169,8 @@ module kva_top
   localparam int SLICES = 8;
   localparam int COLUMNS = 4;
 
-  // Response queue depth at the column stop, one credit per entry
-  localparam int RESPONSE_QUEUE_DEPTH = 8;
+  // Response queue depth of a column stop, one credit per entry
+  localparam int RESPONSE_QUEUE_DEPTH = 16;
 
   // Clocks and resets
   logic clk_eng_root;
@@ -239,7 +239,7 @@ module kva_top
   logic [SLICES-1:0] idle_flush_done;
   logic [SLICES-1:0] req_flush;
   logic [SLICES-1:0] response_arrived;
-  logic [SLICES-1:0] response_forwarded;
+  logic [COLUMNS-1:0] response_forwarded;
   logic [SLICES-1:0] idle_state_seen;
   logic [SLICES-1:0] flush_done_seen;
   logic [SLICES-1:0] gate_enable;
@@ -372,6 +372,7 @@ module kva_top
   // Dispatch and credits
   kva_dispatch #(
     .SLICES           (SLICES),
+    .COLUMNS          (COLUMNS),
     .REQUEST_CREDITS  (16),
     .RESPONSE_CREDITS (RESPONSE_QUEUE_DEPTH),
     .ERROR_CREDITS    (4),
@@ -420,7 +421,7 @@ module kva_top
       .flush_request      (flush_request),
       .req_flush          (column_flush[c]),
       .response_arrived   ({response_arrived[c + 4], response_arrived[c]}),
-      .response_forwarded ({response_forwarded[c + 4], response_forwarded[c]}),
+      .response_forwarded (response_forwarded[c]),
       .idle_state_seen    ({idle_state_seen[c + 4], idle_state_seen[c]}),
       .flush_done_seen    ({flush_done_seen[c + 4], flush_done_seen[c]})
     );
