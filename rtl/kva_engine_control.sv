@@ -2,7 +2,7 @@
 // When the CXL side asks for a clear, the engine stops reading the ingress FIFO, lets
 // every operation already inside complete and discards its response. Once nothing is
 // left in flight it clears its FIFO pointers and acknowledges. The regional gates are
-// forced open from reset until the slices have seen its release, and during a flush.
+// forced open during a flush, and the idle monitors hold them open after reset.
 module kva_engine_control #(
   parameter int SLICES = 8
 ) (
@@ -24,14 +24,9 @@ module kva_engine_control #(
   output logic [SLICES-1:0] gate_status
 );
 
-  // Startup hold covers the slices' own reset synchronizers after the release
-  localparam int STARTUP_CYCLES = 15;
-
   logic              clear_seen;
   logic              draining;
   logic              drained;
-  logic [3:0]        startup_count;
-  logic              startup_done;
   logic [SLICES-1:0] channel_reset_sync_n;
   logic              cfg_phase;
 
@@ -71,17 +66,11 @@ module kva_engine_control #(
   end
 
   // Gate forcing
-  assign startup_done = startup_count == STARTUP_CYCLES[3:0];
-
   always_ff @(posedge clk_eng or negedge rst_eng_n) begin
     if (!rst_eng_n) begin
-      startup_count <= '0;
       force_open <= 1'b1;
     end else begin
-      if (!startup_done) begin
-        startup_count <= startup_count + 4'd1;
-      end
-      force_open <= !startup_done || flush_busy;
+      force_open <= flush_busy;
     end
   end
 

@@ -3,6 +3,8 @@
 // column stop. The gate may close only when nothing is outstanding, the slice reports
 // idle and the programmed delay has run since the last wake or response. The wake
 // goes straight into the enable flop, because it has a whole cycle to cross the spine.
+// The delay starts from the reset value of IDLE_DELAY, so the gate stays open for
+// that many cycles after reset while the slice's own synchronizers release.
 module kva_idle_monitor (
   input  logic       clk,
   input  logic       rst_n,
@@ -21,7 +23,7 @@ module kva_idle_monitor (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       outstanding <= '0;
-      delay <= '0;
+      delay <= 8'd16;
     end else begin
       outstanding <= outstanding + {4'd0, wake[0]} + {4'd0, wake[1]} - {4'd0, response};
       if (wake != 2'b00 || response) begin
