@@ -41,6 +41,7 @@ module kva_fill_queue
   logic [CACHE_TAG_W-1:0] tag_q [RECORDS];
 
   logic [RECORDS-1:0]     set_hit;
+  logic [RECORDS-1:0]     tag_hit;
 
   assign push_id = tail_q;
   assign head_valid = live_q[head_q];
@@ -55,6 +56,7 @@ module kva_fill_queue
     lookup_id = 3'd0;
     for (int r = 0; r < RECORDS; r++) begin
       set_hit[r] = live_q[r] && set_q[r] == lookup_set && !(pop && head_q == r[2:0]);
+      tag_hit[r] = tag_q[r] == lookup_tag;
       if (set_hit[r]) begin
         lookup_id = r[2:0];
       end
@@ -62,7 +64,7 @@ module kva_fill_queue
   end
 
   assign lookup_pending = |set_hit;
-  assign lookup_same_line = lookup_pending && tag_q[lookup_id] == lookup_tag;
+  assign lookup_same_line = |(set_hit & tag_hit);
   assign lookup_ending = pop && head_set == lookup_set;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,7 @@
 // Flush walk over the sets of one lane
 // The walk stops on each set that holds a dirty line until a flush read has cleaned it, then
-// moves on. It reports done once the last set is clean and no write-back is owed.
+// moves on. It reports done once the last set is clean and no write-back is owed. The dirty bits
+// of a set are registered before they are used, so each set takes two cycles at least.
 module kva_flush_walk
   import kva_pkg::*;
 (
@@ -30,9 +31,13 @@ module kva_flush_walk
   walk_state_t      state_q;
   logic [SET_W-1:0] set_q;
   logic             reading_q;
+  logic             dirty_q;
+  logic             checked_q;
+  logic             settled;
 
   assign set = set_q;
-  assign want = state_q == WALK_SCAN && !reading_q && set_dirty;
+  assign settled = state_q == WALK_SCAN && checked_q && !reading_q;
+  assign want = settled && dirty_q;
   assign flush_done = state_q == WALK_DONE;
   assign active = state_q == WALK_SCAN || state_q == WALK_DRAIN;
 
@@ -41,7 +46,12 @@ module kva_flush_walk
       state_q <= WALK_IDLE;
       set_q <= '0;
       reading_q <= 1'b0;
+      dirty_q <= 1'b0;
+      checked_q <= 1'b0;
     end else begin
+      dirty_q <= set_dirty;
+      checked_q <= !(settled && !dirty_q) && !resolved;
+
       if (issued) begin
         reading_q <= 1'b1;
       end else if (resolved) begin
@@ -53,10 +63,11 @@ module kva_flush_walk
           if (flush_req) begin
             state_q <= WALK_SCAN;
             set_q <= '0;
+            checked_q <= 1'b0;
           end
         end
         WALK_SCAN: begin
-          if (!reading_q && !set_dirty) begin
+          if (settled && !dirty_q) begin
             if (&set_q) begin
               state_q <= WALK_DRAIN;
             end else begin

@@ -2,7 +2,9 @@
 // An entry holds an operation that missed, or that met an earlier parked operation on its
 // bucket, until it can replay. Entries keep their age across replays, so an operation that
 // misses again stays ahead of later ones on its bucket, and an entry replays only once every
-// older entry on its bucket has left or is itself back in the pipeline.
+// older entry on its bucket has left or is itself back in the pipeline. Entries change only at
+// the end of odd cycles, so the line compare of stage I and the replay candidates are registered
+// at the end of even cycles and still hold in the odd cycle that uses them.
 module kva_inflight_table
   import kva_pkg::*;
 #(
@@ -11,13 +13,20 @@ module kva_inflight_table
   input  logic                   clk,
   input  logic                   rst_n,
 
-  // operation in stage T
-  input  logic [LINE_ADDR_W-1:0] lookup_line,
+  // operation in stage I: a new one or a reprobe on probe_line, or a replay or victim fetch of
+  // the entry on read_entry
+  input  logic                   probe,
+  input  logic [LINE_ADDR_W-1:0] probe_line,
+  input  logic                   probe_replay,
+  input  logic                   probe_fetch,
+
+  // the same operation in stage T
   input  logic                   lookup_replay,
   input  logic [2:0]             lookup_entry,
   output logic                   lookup_conflict,
 
   input  logic                   park,
+  input  logic [LINE_ADDR_W-1:0] park_line,
   input  logic                   park_wait,
   input  logic                   park_fetch,
   input  logic [2:0]             park_fill,
@@ -25,7 +34,7 @@ module kva_inflight_table
   input  logic [DATA_W-1:0]      park_data,
   input  logic                   release_entry,
 
-  // fill started for the set of lookup_line
+  // fill started for the set of the line in stage T
   input  logic                   fill_start,
   input  logic [2:0]             fill_start_id,
 
@@ -34,7 +43,7 @@ module kva_inflight_table
   input  logic [2:0]             fill_end_id,
   input  logic                   fill_end_error,
 
-  // candidates for the next issue slot
+  // candidates for the issue decision, valid in odd cycles
   output logic                   replay_valid,
   output logic [2:0]             replay_entry,
   output logic                   replay_error,
@@ -74,27 +83,36 @@ module kva_inflight_table
 
   logic [ENTRIES-1:0]     used;
   logic [ENTRIES-1:0]     parked;
+  logic [ENTRIES-1:0]     probe_line_match;
+  logic [ENTRIES-1:0]     fetch_line_match;
+  logic [ENTRIES-1:0]     fetch_set_match;
+  logic                   probe_conflict;
   logic [ENTRIES-1:0]     line_match;
   logic [ENTRIES-1:0]     set_match;
+  logic [ENTRIES-1:0]     errors;
+  logic [2:0]             lowest_error;
   logic [ENTRIES-1:0]     younger [ENTRIES];
   logic [ENTRIES-1:0]     eligible;
   logic [ENTRIES-1:0]     fetching;
   logic [ENTRIES-1:0]     joining;
   logic [ENTRIES-1:0]     free;
+  logic [2:0]             oldest_eligible;
+  logic [2:0]             oldest_fetching;
   logic [2:0]             alloc_entry;
   logic                   allocate;
   logic [ENTRIES-1:0]     target;
   entry_state_t           park_state;
 
-  // Entry status and compare with the stage T line
+  // Entry status and compare with the stage I line
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       used[e] = state_q[e] != ENTRY_FREE;
       parked[e] = used[e] && state_q[e] != ENTRY_FLIGHT;
       fetching[e] = state_q[e] == ENTRY_FETCH;
-      set_match[e] = {line_q[e][10:7], line_q[e][2:0]} == {lookup_line[10:7], lookup_line[2:0]};
-      line_match[e] = set_match[e] && line_q[e][LINE_ADDR_W-1:11] == lookup_line[LINE_ADDR_W-1:11]
-                      && line_q[e][6:3] == lookup_line[6:3];
+      errors[e] = state_q[e] == ENTRY_ERROR;
+      probe_line_match[e] = line_q[e] == probe_line;
+      fetch_set_match[e] = {line_q[e][10:7], line_q[e][2:0]} == {read_line[10:7], read_line[2:0]};
+      fetch_line_match[e] = same_q[read_entry][e] || read_entry == e[2:0];
     end
   end
 
@@ -121,34 +139,60 @@ module kva_inflight_table
   end
 
   // A new operation conflicts with any entry on its line, a replay only with older ones
-  assign lookup_conflict = lookup_replay ? |(same_q[lookup_entry] & younger[lookup_entry] & used)
-                                         : |(line_match & used);
+  assign probe_conflict = probe_replay ? |(same_q[read_entry] & younger[read_entry] & used)
+                                       : |(probe_line_match & used);
+
+  always_ff @(posedge clk) begin
+    if (probe) begin
+      line_match <= probe_fetch ? fetch_line_match : probe_line_match;
+      set_match <= fetch_set_match;
+      lookup_conflict <= probe_conflict;
+    end
+  end
 
   // Replay candidates, oldest first
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      eligible[i] = state_q[i] == ENTRY_ERROR
-                    || (state_q[i] == ENTRY_READY && !(|(same_q[i] & younger[i] & parked)) && !joining[i]);
+      eligible[i] = state_q[i] == ENTRY_READY && !(|(same_q[i] & younger[i] & parked));
     end
   end
 
+  // Errors answer first, lowest entry first, since they change nothing
   always_comb begin
-    replay_entry = 3'd0;
-    fetch_entry = 3'd0;
+    oldest_eligible = 3'd0;
+    oldest_fetching = 3'd0;
+    lowest_error = 3'd0;
+    for (int i = ENTRIES - 1; i >= 0; i--) begin
+      if (errors[i]) begin
+        lowest_error = i[2:0];
+      end
+    end
     for (int i = 0; i < ENTRIES; i++) begin
       if (eligible[i] && !(|(eligible & younger[i]))) begin
-        replay_entry = i[2:0];
+        oldest_eligible = i[2:0];
       end
       if (fetching[i] && !(|(fetching & younger[i]))) begin
-        fetch_entry = i[2:0];
+        oldest_fetching = i[2:0];
       end
     end
   end
 
-  assign replay_valid = |eligible;
-  assign replay_error = state_q[replay_entry] == ENTRY_ERROR;
-  assign fetch_valid = |fetching;
-  assign fetch_set = {line_q[fetch_entry][10:7], line_q[fetch_entry][2:0]};
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      replay_valid <= 1'b0;
+      fetch_valid <= 1'b0;
+    end else begin
+      replay_valid <= |eligible || |errors;
+      fetch_valid <= |fetching;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_entry <= (|errors) ? lowest_error : oldest_eligible;
+    replay_error <= |errors;
+    fetch_entry <= oldest_fetching;
+    fetch_set <= {line_q[oldest_fetching][10:7], line_q[oldest_fetching][2:0]};
+  end
 
   assign read_line = line_q[read_entry];
   assign read_data = data_q[read_entry];
@@ -232,7 +276,7 @@ module kva_inflight_table
   // Payload
   always_ff @(posedge clk) begin
     if (allocate) begin
-      line_q[alloc_entry] <= lookup_line;
+      line_q[alloc_entry] <= park_line;
       data_q[alloc_entry] <= park_data;
     end
   end

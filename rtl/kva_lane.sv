@@ -205,6 +205,7 @@ module kva_lane
 
   logic  t_unparked;
   logic  install_want;
+  logic  replay_allowed;
   logic  fetch_ready;
   logic  fetch_clear;
   logic  flush_ready;
@@ -213,19 +214,18 @@ module kva_lane
   pick_t pick;
   logic  decide;
 
-  // A victim or flush read may only pass T when no older operation on its set is still
-  // between T and W, because its dirty and LRU bits would be stale and the data not yet written.
-  function automatic logic set_busy(input logic [SET_W-1:0] set);
-    return (t_valid_q && tr_set == set) || (c1_valid_q && c_set == set);
-  endfunction
-
   assign decide = phase_q;
   assign t_unparked = t_valid_q && tr_kind_q == KIND_OPERATION && !tr_replay_q;
   assign install_want = fill_valid && !install_busy_q;
+
+  // Ready entries on a line being fetched join that fill in this cycle, so none may replay
+  assign replay_allowed = table_replay_valid && !(t_valid_q && tr_kind_q == KIND_EVICT);
   assign fetch_ready = table_fetch_valid && !wb_busy_q && !fill_req_valid_q;
-  assign fetch_clear = !set_busy(table_fetch_set);
+  // A victim or flush read may only pass T when no older operation on its set is still
+  // between T and W, because its dirty and LRU bits would be stale and the data not yet written.
+  assign fetch_clear = !(t_valid_q && tr_set == table_fetch_set) && !(c1_valid_q && c_set == table_fetch_set);
   assign flush_ready = walk_want && !wb_busy_q;
-  assign flush_clear = !set_busy(walk_set);
+  assign flush_clear = !(t_valid_q && tr_set == walk_set) && !(c1_valid_q && c_set == walk_set);
 
   // Every operation in the pipeline without an entry must find one if it parks
   assign new_room = table_free_two || (table_free_one && !t_unparked);
@@ -237,7 +237,7 @@ module kva_lane
       pick = PICK_REPROBE;
     end else if (install_want) begin
       pick = PICK_INSTALL;
-    end else if (table_replay_valid) begin
+    end else if (replay_allowed) begin
       pick = table_replay_error ? PICK_ERROR : PICK_REPLAY;
     end else if (flush_ready && (flush_first_q || !fetch_ready)) begin
       if (flush_clear) begin
@@ -264,7 +264,7 @@ module kva_lane
 
   always_ff @(posedge clk) begin
     if (decide) begin
-      pick_entry_q <= (pick == PICK_EVICT) ? table_fetch_entry : table_replay_entry;
+      pick_entry_q <= replay_allowed ? table_replay_entry : table_fetch_entry;
     end
   end
 
@@ -289,11 +289,14 @@ module kva_lane
   logic [DATA_W-1:0]      i_data;
   logic [DATA_W-1:0]      new_data;
   logic [DATA_W-1:0]      reprobe_data;
+  logic [LINE_ADDR_W-1:0] i_line_reprobe;
+  logic [LINE_ADDR_W-1:0] probe_line;
   logic                   i_load_data;
 
   assign new_data = {op_data[SREQ_PROBE_LSB +: PROBE_W], op_data[SREQ_OPCODE_LSB],
                      op_data[SREQ_TICKET_LSB-1+TICKET_W:0]};
   assign reprobe_data = {c_data_q[DATA_PROBES_LSB +: PROBE_W] - 1'b1, c_data_q[DATA_UPSERT:0]};
+  assign i_line_reprobe = {c_line_q[LINE_ADDR_W-1:3], c_line_q[2:0] + 3'd1};
 
   always_comb begin
     i_kind = KIND_OPERATION;
@@ -303,7 +306,7 @@ module kva_lane
     i_data = new_data;
     unique case (pick_q)
       PICK_REPROBE: begin
-        i_line = {c_line_q[LINE_ADDR_W-1:3], c_line_q[2:0] + 3'd1};
+        i_line = i_line_reprobe;
         i_data = reprobe_data;
       end
       PICK_REPLAY: begin
@@ -335,6 +338,9 @@ module kva_lane
   end
 
   assign i_set = {i_line[10:7], i_line[2:0]};
+
+  // Only new operations and reprobes compare their line with the table
+  assign probe_line = (pick_q == PICK_REPROBE) ? i_line_reprobe : op_data[SREQ_LINE_LSB +: LINE_ADDR_W];
 
   assign i_load_data = pick_q == PICK_REPROBE || pick_q == PICK_NEW || pick_q == PICK_REPLAY
                        || pick_q == PICK_ERROR;
@@ -464,12 +470,14 @@ module kva_lane
   kva_line_state u_line_state (
     .clk        (clk),
     .rst_n      (rst_n),
-    .read_set   (tr_set),
+    .read       (pick_q != PICK_NONE),
+    .read_set   (i_set),
     .read_valid (set_valid),
     .read_dirty (set_dirty),
     .read_lru   (set_lru),
     .scan_set   (walk_set),
     .scan_dirty (scan_dirty),
+    .change_set (tr_set),
     .drop       (evict),
     .clean      (flush_writeback),
     .change_way (writeback_way),
@@ -484,11 +492,15 @@ module kva_lane
   ) u_table (
     .clk             (clk),
     .rst_n           (rst_n),
-    .lookup_line     (tr_line_q),
+    .probe           (pick_q != PICK_NONE),
+    .probe_line      (probe_line),
+    .probe_replay    (i_replay),
+    .probe_fetch     (pick_q == PICK_EVICT),
     .lookup_replay   (tr_replay_q),
     .lookup_entry    (tr_entry_q),
     .lookup_conflict (table_conflict),
     .park            (park),
+    .park_line       (tr_line_q),
     .park_wait       (fill_pending),
     .park_fetch      (!fill_ending && !hit),
     .park_fill       (fill_pending_id),
@@ -503,7 +515,7 @@ module kva_lane
     .replay_valid    (table_replay_valid),
     .replay_entry    (table_replay_entry),
     .replay_error    (table_replay_error),
-    .issue_replay    (decide && (pick == PICK_REPLAY || pick == PICK_ERROR)),
+    .issue_replay    (decide && !reprobe && !install_want && replay_allowed),
     .fetch_valid     (table_fetch_valid),
     .fetch_entry     (table_fetch_entry),
     .fetch_set       (table_fetch_set),
@@ -731,7 +743,7 @@ module kva_lane
   // Stage W: slot write or line install, response
 
   assign data_write = w_write_q || (w_install_q && !w_fill_error_q);
-  assign data_address = data_write ? {w_set_q, w_way_q} : {tr_set, r_way_q};
+  assign data_address = phase_q ? {w_set_q, w_way_q} : {tr_set, r_way_q};
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
@@ -755,7 +767,7 @@ module kva_lane
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       install_busy_q <= 1'b0;
-    end else if (decide && pick == PICK_INSTALL) begin
+    end else if (decide && !reprobe && install_want) begin
       install_busy_q <= 1'b1;
     end else if (w_install_q) begin
       install_busy_q <= 1'b0;
