@@ -1,10 +1,8 @@
 // In-flight table: the parked operations of one lane
-// An entry holds an operation that missed, or that met an earlier parked operation on its
-// bucket, until it can replay. Entries keep their age across replays, so an operation that
-// misses again stays ahead of later ones on its bucket, and an entry replays only once every
-// older entry on its bucket has left or is itself back in the pipeline. Entries change only at
-// the end of odd cycles, so the line compare of stage I and the replay candidates are registered
-// at the end of even cycles and still hold in the odd cycle that uses them.
+// An entry holds an operation that missed, or met an earlier parked one on its bucket, until it
+// can replay. Entries keep their age across replays, and an entry replays only once every older
+// entry on its bucket has left or is back in the pipeline. Entries change only at the end of odd
+// cycles, so the stage I compare and the replay candidates are registered at the end of even ones.
 module kva_inflight_table
   import kva_pkg::*;
 #(
