@@ -233,76 +233,135 @@ Lane pipeline
 ~~~~~~~~~~~~~
 
 Each lane serves alternate bucket groups (line bit 6). Its cache has 128 sets of
-two ways, 256 lines of 64 bytes. The four ``fakeram_256x128`` data macros hold
-one 16-byte slot each of all lines, addressed by set and way. The
-``fakeram7_128x64`` tag macro holds the 23-bit tags of both ways of a set in
-one word. Valid, dirty and LRU bits are flops beside it and are set in place,
-because a whole-word tag write would clear a dirty bit that a neighbouring
-operation had just set. The tag macro is written only when a fill installs a
-line.
+two ways, 256 lines of 64 bytes. The set of a line is made of line bits 10:7 and
+2:0, and its tag is bits 33:11 (23 bits), since bits 6:3 are the same for every
+line of the lane. The four ``fakeram_256x128`` data macros hold one 16-byte slot
+each of all lines, addressed by set and way. The ``fakeram7_128x64`` tag macro
+holds the tags of both ways of a set in one word. Valid, dirty and LRU bits are
+flops beside it and are set in place, because a whole-word tag write would clear
+a dirty bit that a neighbouring operation had just set. The tag macro is written
+only when a fill installs a line.
 
-A lane issues one operation every two cycles. The data macros are read on even
-cycles and written on odd cycles, and each single-port macro sees one access per
-cycle.
+A lane issues at most one operation every two cycles, and every issue slot
+starts on an even cycle. The data macros are therefore read on even cycles (R)
+and written on odd cycles (W), and each single-port macro sees one access per
+cycle. The tag macro is read in I and written only by an install in its T.
 
 ===== ===== ======================================================================
 Stage Cycle Work
 ===== ===== ======================================================================
-I     0     in-flight check, tag read
-T     1     tag compare with forwarded tag updates, hit way, miss
+I     0     issue pick, tag read, in-flight table compare, valid, dirty and LRU
+            read, all registered for T
+T     1     tag compare against the valid flops, hit way, park or go on
 R     2     read of the four slots of the line
-C1    3     forward mux, four 64-bit key compares, empty-slot search
+C1    3     four 64-bit key compares with the slot forwarded from W, empty-slot
+            search, re-probe decision
 C2    4     64-bit saturating add, slot merge
 W     5     write of one slot, dirty and LRU update, response
 ===== ===== ======================================================================
 
-An operation on the same bucket two cycles behind reads the macros at its R
-while the one ahead is still in C2, so its read is stale. It takes the line from
-C2 in its C1 instead. Forward mux, compare, add and merge therefore form a loop
-of two cycles, which is what the two-cycle same-bucket limit allows. An
-operation four cycles behind reads after the write and needs no forward. Each
-slot's key compare needs only its macro. The compares therefore sit at their
-macros' pin edges and only the hit slot's value and the slot flags cross the
-lane. Each extra probe takes the lane's next issue slot, two cycles later.
+There is no tag forward into T. A tag is written only by an install in its own T
+cycle and read only in I, so every operation issued after the install reads the
+new tag, and the way stays invalid until the install's W sets its valid bit.
+
+An operation on the same bucket two cycles behind reads the macros at its R one
+cycle before the one ahead writes at W, so its read is stale. In its C1 it takes
+the slot that the one ahead is writing straight from the W register, in place of
+the macro's copy. W forwards only the slot it writes, because nothing else in
+the line changes. Forward select, compare, add and merge therefore form a loop
+of two cycles from W through C1 and C2 back to W, which is what the two-cycle
+same-bucket limit allows. An operation four cycles behind reads after the write
+and needs no forward. The forwarded key is compared on registers, so only a
+one-bit select sits behind the macro outputs. Each slot's key compare needs only
+its macro, so the compares sit at their macros' pin edges and only the hit
+slot's value and the slot flags cross the lane.
+
+When C1 finds the bucket full and probes are left, the operation issues again
+on the next line of its group as a re-probe, in the lane's next issue slot.
+
+At each issue slot the lane takes, in this order: a re-probe, a fill install, a
+replay of a parked operation, a flush read or a victim step, and last a new
+operation from the request queue. Flush reads and victim steps take turns when
+both wait. A victim step or flush read that may not issue yet (see Victim rule)
+leaves the slot empty, so that its set drains.
 
 Misses, fills and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The slice's request queue holds 16 requests in one 16 x 187 payload array,
+allocated from a free mask. Each lane keeps its own list of 16 entry numbers in
+arrival order, so a stalled lane never holds up the other. A lane takes its next
+request into an operation register, which frees the payload entry. The top's
+credit still comes back only with the response, so a slice never holds more
+than 16 unanswered requests. The responses of both lanes go into a 16 x 88
+response queue with two write ports, which sends one response a cycle.
+
 Each lane has an in-flight table of eight entries. An operation parks there when
-it misses, or when it meets an earlier operation on the same bucket that is
-parked. Hits to other buckets go on past it. The table keeps each operation's
-place in the request queue, not a copy of it, because the queue keeps the
-request until its response anyway. A set has at most one fill outstanding, and a
-second miss to the set parks behind the first. When the table is full, the lane
-takes no new request.
+it misses, or when it meets an earlier parked operation on the same line. Hits
+to other lines go on past it. An entry holds a copy of the operation (its line
+and 152 bits of operand, key, ticket, opcode and probes left) together with its
+age and its same-line relations to the other entries. A set has at most one fill
+outstanding, and a later miss to the set waits for that fill. A new operation
+issues only while the table has two free entries, or one and no operation in T
+that could still park, so an operation in the pipeline always finds an entry
+when it parks.
 
-A miss writes back its victim if the victim is dirty, sends one read request
-for the line, and waits for the fill's two beats. The fill enters the pipeline
-at I like an operation and is forwarded like one. It writes all four data
-macros in the write cycle of its W, writes the tag word and sets the valid
-bit. The parked operations of that line then replay in arrival order, ahead of
-new requests, and hit.
+A miss parks and marks its entry as needing a victim. A later issue slot takes a
+victim step for it (see Victim rule), which sends the fill request and, for a
+dirty victim, reads the line for write-back. Each lane has one write-back
+buffer, and a victim step issues only while that buffer is free, so a lane sends
+a fill request only after its earlier write-backs were taken by the line port.
+Compared with a victim picked at the miss itself, the separate step costs each
+miss about four cycles.
 
-A flush walks all sets of both lanes, writes back each dirty line and leaves it
-valid and clean. It uses the lanes' issue slots and finishes when the channel
-controller has accepted the last write-back, which is when the slice raises
-``idle_flush_done``.
+The line port returns a fill as one 512-bit line register. The install takes an
+issue slot, writes the tag word in its T, and in its W writes the line from that
+register straight into all four data macros, sets valid, clears dirty and makes
+the way most recently used. Every entry that waited on this fill then becomes
+ready, including those on other lines of the set, which replay and fetch their
+own lines. Ready entries replay oldest first, and each only once every older
+entry on its line has left or is back in the pipeline. A replay that does not
+park again frees its entry in T. One that parks again goes back to waiting in
+the same entry, which keeps its age.
+
+When a channel reset abandons a fill, the line port ends it with fill_error.
+The install then writes nothing and the way stays invalid. The entries waiting
+on the filled line end with status error, and they replay ahead of all others
+because they change nothing.
+
+Operations with the same key take effect in request order, but their responses
+can leave in another order. A later one is answered first when it gets an
+error answer from the west region, or when it ends full, after the probe limit
+was lowered, at a bucket that the earlier one has passed while the earlier one
+waits on a fill further along the chain. Neither changes the table, so the
+result is still that of the serial order.
+
+A flush walks all sets of both lanes at once. The walk registers the dirty bits
+of each set before it uses them, so a set takes at least two cycles and a clean
+cache takes 256 cycles. At a set with a dirty line a flush read takes an issue
+slot, writes back one dirty way and leaves it valid and clean, and the walk stays
+on the set until it is clean. A lane is done when the walk has passed the last
+set and its write-back buffer is empty. The slice raises ``idle_flush_done``
+once both lanes are done and the line port holds no write-back that the channel
+controller has not taken.
 
 Victim rule
 ~~~~~~~~~~~
 
-A victim is chosen only when no older operation on that set is between T and
-W. The miss makes this check at its T, where all operations ahead of it in the
-pipeline are older. If one of them is on the same set, the miss parks and
-issues again once that operation has passed W. When the set is clear, the
-victim (an invalid way if there is one, else the LRU way) has its valid bit
-cleared in that cycle, and only then is its line read for write-back, in the
-miss's R. Any later operation on that line sees it invalid at T and parks
-behind the fill.
+A victim step issues only when no operation on its set is in T or C1 at the
+issue decision. Those are the older operations that would reach W after the step
+reads the set's valid, dirty and LRU bits in its I. An operation in W at the
+decision writes in that very cycle, before the read. In its T the step picks the
+victim (an invalid way if there is one, else the LRU way), clears its valid bit,
+records the fill in the lane's fill queue and raises the fill request. If the
+victim is dirty, the step reads it at R and hands the line to the write-back
+buffer after C1. Any later operation on the victim's line sees it invalid and
+parks behind a fill of its own.
 
 Without the rule, a miss could pick a line whose update was still in C2. The
 write-back would carry the old line, and the update, already answered, would be
-lost when the way is refilled.
+lost when the way is refilled. A flush read waits for its set in the same way,
+because it also reads the dirty bits in I and the line at R.
 
 Line port
 ~~~~~~~~~
