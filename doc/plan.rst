@@ -366,21 +366,42 @@ because it also reads the dirty bits in I and the line at R.
 Line port
 ~~~~~~~~~
 
-Each slice's line port runs on clk_mc. Two 8-entry flop FIFOs with Gray pointers
-cross between clk_eng and clk_mc, one in each direction, enough for one 256-bit
-beat per cycle each way. A write-back takes two entries and a read request one,
-and a lane reserves what its miss needs (three entries with a dirty victim, one
-with a clean one) before it starts.
+Each slice's line port has an engine side on clk_eng and a clk_mc side on
+clk_mc. Two 8-entry flop FIFOs with Gray pointers cross between them, enough
+for one beat per cycle each way. The request FIFO carries 291-bit entries (write
+flag, line and one beat) toward clk_mc, and the fill FIFO carries 256-bit beats
+back.
 
-The clk_mc side starts a write-back only when it holds both beats in its own
-buffer, so the second beat always follows the first. The engine side keeps a
-write-back in its FIFO entries until the clk_mc side reports that the controller
-took the last beat. Entries are therefore freed by an acknowledgement pointer
-rather than by the read pointer. This costs some rate on write-back traffic,
-because the loop through both synchronizers is about ten cycles for eight
-entries, and the misses run measures it. The port keeps request order, and the
-controller returns reads in order and completes a write before a later read of
-the same line (see *Paragonite-KVA interface*, Channel line ports).
+The engine side keeps every write-back in a ring of two lines with allocate,
+send and acknowledge pointers. The lanes' write-back buffers hand their lines to
+the ring in turn whenever a slot is free. The send pointer writes the two beats
+of each line into the request FIFO, and a line leaves the ring only when the
+acknowledgement count from the clk_mc side shows that the controller took both
+beats. No FIFO entries are reserved by the lanes. Fill requests, again taken
+from the lanes in turn, enter the request FIFO only while no write-back waits to
+be sent, so a write-back is always on the port ahead of every later fill. A
+16-entry list records the lane of each fill sent. Fill beats are paired into a
+512-bit line register and handed to that lane, which holds the register until
+its install's W.
+
+The clk_mc side moves request beats from the FIFO into an offer register toward
+the controller, with one word behind it. A write-back is offered only when its
+first beat is in the offer register and its second behind it, so the second
+beat always follows the first. Both next states of the offer are formed from
+registers, and mc_req_ready only selects between them. Fill beats pass an input
+register into the fill FIFO. mc_rsp_ready is high only while a read is
+outstanding and the FIFO has room for two more beats, because a beat taken now
+is written a cycle later. The count of outstanding reads is six bits wide, and
+no new read is taken at 48 outstanding, which leaves room for the reads that
+engine resets leave behind (see Resets and crossings).
+
+By our count a ring slot is held for about 13 cycles with an always-ready
+controller, from the hand-over through both crossings to the acknowledgement.
+Two slots therefore carry about one write-back every seven cycles per slice.
+That bounds the rate of misses with dirty victims, and the misses run measures
+it. The port keeps request order, and the controller returns reads in order and
+completes a write before a later read of the same line (see *Paragonite-KVA
+interface*, Channel line ports).
 
 Merge chain and egress
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -453,22 +474,32 @@ at edge 4 and the gate passes edge 5, which loads the slice's request register.
 Channel clock gate
 ~~~~~~~~~~~~~~~~~~
 
-Each slice gates its clk_mc logic at the outer edge, from a synchronized copy of
-the idle state. The gate closes only when the free-running clk_mc logic shows
-no buffered beat, no transfer offered and no read outstanding or to be dropped.
-The pointer synchronizers, the outstanding-read count, the wake logic and the
-gate's enable flop run on the free clock. The gate opens again as soon as the
-synchronized write pointer shows a beat waiting or the idle state falls, and it
-is open while rst_mc_n is asserted and in shift mode.
+Each slice gates its clk_mc logic at the outer edge. The gate's enable flop, the
+synchronizers of the link request and of ``idle_state``, and the synchronizers
+of the FIFO pointers run on the free clock. Everything else runs on the gated
+clock, the count of outstanding reads included. The gate is open while any of
+these holds:
 
-The rule matters after an engine reset. The engine side then looks idle at once,
-but the clk_mc side must still drop the late beats of its outstanding reads and
-send a write-back it already holds, and it can do neither with its clock
-stopped. Like the regional gates, the channel gate's enable flop sits at the
-common latency of the clk_mc tree.
+* the link to the engine side is not up,
+* the synchronized ``idle_state`` is low,
+* the request FIFO holds an entry, as its synchronized write pointer shows,
+* a request beat is held or offered, or a fill beat is in the input register,
+* any read is outstanding, including reads whose beats are to be dropped.
 
-FIFO storage and other wide registers, the stop queues included, are clocked
-through local gates driven by their write enables.
+It is also open while rst_mc_n is asserted and in shift mode. The rule matters
+after an engine reset. The link drops at once, and the clk_mc side must still
+drop the late beats of its outstanding reads and send a write-back it already
+holds, which it can do only with its clock running. Like the regional gates, the
+channel gate's enable flop sits at the common latency of the clk_mc tree.
+
+Wide registers
+~~~~~~~~~~~~~~
+
+FIFO storage and the other wide registers, the stop queues included, are
+written under enables in the RTL. Synthesis is set to turn enabled groups of
+eight bits or more into clock gates. Where it does not, they stay enable
+multiplexers, which costs area and keeps their clock pins running while the
+block idles (see Idle power).
 
 Resets and crossings
 --------------------
@@ -476,52 +507,78 @@ Resets and crossings
 Each domain has its own reset synchronizer, which asserts asynchronously and
 releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
-The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
+The slices receive the top's synchronized engine reset and synchronize it again
+on their own gated clock, which the idle delay keeps running after the release
+(see Idle monitor). The minimum reset lengths are given in *Paragonite-KVA
+interface*, Resets.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own
-clock. The crossing FIFOs keep these rules:
+clock. The crossings keep these rules:
 
 * FIFO storage, flops and macros alike, has no reset. It is written only under
   its write enable and read only through the pointers.
-* Each side's pointers and control flops reset with that side's domain.
-* Each side has a clear request flop that its reset sets and that stays set
-  until the other side acknowledges. The other side sees the request through a
-  two-stage synchronizer, stops transfers, clears its pointers on its clock and
-  acknowledges. Transfers resume when both flags have dropped, and no port
-  accepts a transfer before that.
-* A Gray pointer that resets jumps to zero in one step, which the other side
-  can sample as any value. The pointer synchronizers therefore have three
-  stages, one more than the clear request's, so the other side always sees the
-  request no later than the bad pointer and ignores it.
+* Each side's pointers and control flops reset with that side's domain, and
+  each side also holds its pointers clear on its own clock while the link
+  between the sides is down.
+* Pointer synchronizers have two stages. Where the other side's pointer can
+  jump in a reset, one more register follows, so that the reset's handshake
+  bit, which crosses in two stages, is always seen no later than the jump. This
+  applies to the write pointer of each line port FIFO at its read side, to the
+  write-back acknowledgement count at the engine side, and to the ingress write
+  pointer at clk_eng.
+* Transfers resume only after a handshake that shows both sides cleared.
+
+The line port's handshake uses three bits. The engine side drives a request
+bit. The clk_mc side drives an acknowledge bit and a fresh bit, which its reset
+sets. The engine side raises its request only when it sees acknowledge and
+fresh both low. The clk_mc side acknowledges a request that it sees while it is
+not fresh, and its link is up while it acknowledges and sees the request. The
+engine side's link is up once it sees the acknowledge. It drops the request and
+its link when it sees fresh set, or the acknowledge fall while the link is up,
+and the clk_mc side clears acknowledge and fresh when it sees the request low.
+Each side's copy of the other's bits resets to the values that keep the link
+down, so neither side starts before the other's real state has arrived.
+
+The CXL side and the engine use a request and an acknowledge. The CXL side's
+reset sets its request. The engine stops reading the ingress FIFO in the cycle
+it sees the request, drains, clears its FIFO pointers and acknowledges. The CXL
+side then drops the request and opens its ports only after it has seen the
+acknowledge fall.
 
 The effects at the ports are given in *Paragonite-KVA interface*, Resets. Each
 is carried out as below.
 
 CXL reset
    Both FIFOs are emptied. Requests already read from the ingress FIFO are
-   dispatched as usual. The engine side enters a discard mode in which
-   responses reaching the west end are dropped and their credits returned.
-   When the hash stages are empty and all egress credits are back, the last
-   operation from before the reset has completed. Only then is the clear
-   acknowledged and cxl_req_ready allowed to rise.
+   dispatched as usual, without egress credits, and responses reaching the west
+   end are dropped. When the ingress read, the pair register and both hash
+   stages are empty and every dispatched request, error answers included, has
+   reached the west end, the last operation from before the reset has
+   completed. Only then does the engine clear its FIFO pointers and
+   acknowledge, and cxl_req_ready may rise.
 
 Engine reset
-   Everything on clk_eng and clk_cfg is cleared, and the CXL side with it. Each
-   slice's clk_mc side copies its outstanding read count into a drop count and
-   takes the late fill beats of those reads without passing them on. A
-   write-back it holds whole still goes out, and one it holds in part is
-   dropped, since the engine side is gone.
+   Everything on clk_eng and clk_cfg is cleared, the CXL side with it, and each
+   slice's write-back ring is lost. Each slice's clk_mc side sees its link drop
+   at once. It copies its count of outstanding reads into a drop count and
+   takes the late fill beats of those reads without passing them on, including
+   a read that was on offer at the time. A write-back it holds whole still goes
+   out, but its acknowledgement is not counted, because the new engine state
+   owes nothing. One it holds in part is dropped. Reads left over in this way
+   count against the 48 until their beats are dropped, so back-to-back engine
+   resets cannot overflow the count.
 
 Channel reset
-   Slice N's clk_mc side is cleared. The engine side learns of it, ends the
-   operations parked on fills of channel N with status error, and keeps the
-   write-backs the channel has not acknowledged. During the clear handshake it
-   passes its acknowledgement pointer to the clk_mc side, held steady while the
-   request is up so that it crosses without a Gray code. The clk_mc side starts
-   from there, sends the kept write-backs again, skips the read requests among
-   them, and then takes new requests. The top sets ERROR bit N from a
-   synchronizer of its own on rst_mcN_n.
+   Slice N's clk_mc side is cleared. The engine side sees the link drop,
+   returns its send pointer to the acknowledge pointer and ends every fill it
+   still owes with fill_error, oldest first, before it takes a new fill. The
+   lanes end the operations waiting on the filled lines with status error (see
+   Misses, fills and replay), and fill requests not yet taken from the lanes
+   wait. Once the link is up again, the unacknowledged write-backs go out
+   first, in their order. A write-back whose acknowledgement was still crossing
+   when the reset came is written twice, with the same data. The top sets ERROR
+   bit N from a synchronizer of its own on rst_mcN_n.
 
 Clock tree
 ----------
