@@ -117,17 +117,25 @@ clk_eng runs at 1.2 GHz because a DDR5-4800 channel moves 64 bits at 4,800 MT/s,
 which is 38.4 GB/s, and a 256-bit beat per 1.2 GHz cycle carries the same.
 clk_cxl and the eight clk_mc clocks are asynchronous to clk_eng and to each
 other. clk_cfg is synchronous to clk_eng. Paths between them are timed as
-synchronous paths and need no synchronizer.
+synchronous paths and need no synchronizer. The status that the register block
+reads from clk_eng (channel resets, flush done and gate state) changes only on
+the clk_eng edges where clk_cfg falls, so it is never sampled while it moves.
 
-The divider for clk_cfg stands at the trunk root, and the generated clock is
-defined on the buffer after it. A divide-by-two may start on either edge of
-clk_eng, and a fabric that sees only clk_eng could not tell which. clk_cfg is
-therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the fabric
-launches and captures on its edges, and the AXI4-Lite port delays are set
-against it. The divider is held in reset while rst_eng_n is asserted, which
-fixes its phase after the release. The forwarded clock is taken from the clk_cfg
-tree at the latency of the AXI4-Lite flops, to avoid a latency difference
-between the pin and the flops.
+The divider for clk_cfg stands at the trunk root. It is one flop clocked by
+clk_eng after the scan mux, and the generated clock is defined on the buffer
+after it (``u_clock_root/u_cfg_buffer``). A divide-by-two may start on either
+edge of clk_eng, and a fabric that sees only clk_eng could not tell which.
+clk_cfg is therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the
+fabric launches and captures on its edges, and the AXI4-Lite port delays are set
+against it. The divider is held low by the synchronized engine reset, which
+fixes its phase. Because that synchronizer releases after two edges, the first
+rising edge of clk_cfg_out follows the third clk_eng edge after rst_eng_n is
+released.
+
+The forwarded clock is taken at the buffer output, ahead of the scan mux and
+the clk_cfg tree. The pin therefore leads the register block's flops by the
+insertion delay of that tree. AXI4-Lite inputs gain this delay and outputs lose
+it (see Timing).
 
 There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode`` high)
 all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock mux at
@@ -145,8 +153,10 @@ Ingress and hash
 
 The CXL side writes each request beat into the ingress FIFO as one entry pair,
 lane 0 and lane 1 at the same address. Each request lane has three
-``fakeregfile_128x64`` macros side by side (192 bits for a 152-bit request), so
-the FIFO holds 128 pairs. The engine side reads one pair per clk_eng cycle.
+``fakeregfile_128x64`` macros side by side (192 bits for the 152-bit request
+and its valid bit), so the FIFO holds 128 pairs. The engine side reads one pair
+per clk_eng cycle. cxl_req_ready is formed from a registered copy of the
+synchronized read pointer, which can only understate the room.
 
 The hash takes two stages with at most one 64-bit add in each. Stage 1 forms
 ``x = key ^ seed`` and the add ``x + (x << 21)``, and selects the host's base,
@@ -195,20 +205,28 @@ the root, and about 90 ps to clock-to-output and setup. That leaves about 540
 ps. The buses need repeated wire at about 65 ps per 100 um or better, with the
 eight slice loads on the way.
 
+Lane 0 of a pair goes first, and when both requests go to one slice, lane 1
+follows a cycle later. Whenever any part of the pair must wait, for a credit or
+for its turn, the whole pipeline holds from the stage-2 register back to the
+pair register, and the ingress entry in flight is read again on the next edge.
+
 Credits
 ~~~~~~~
 
 All top-to-slice and slice-to-top signals are registered at both ends, and no
 ready crosses the die in one cycle. Flow is controlled by credits instead.
-Dispatch sends a request only when it holds all three of these:
+Dispatch sends a request only when it holds the first three credits below. An
+error answer needs an error queue entry in place of the first two.
 
-================================ ======================== ===========================================
-Credit                           Count                    Returned when
-================================ ======================== ===========================================
-request queue entry              16 per slice             the slice's rsp_valid reaches its stop
-response queue entry             16 per column stop       the response leaves the stop's queue
-egress FIFO entry                128, one per FIFO pair   the clk_cxl side reads the pair
-================================ ======================== ===========================================
+================================ ========================== ==================================================
+Credit                           Count                      Returned when
+================================ ========================== ==================================================
+request queue entry              16 per slice               the slice's rsp_valid reaches its stop
+response queue entry             16 per column stop         the stop sends the response west, from its queue
+                                                            or straight from the slice
+egress FIFO entry                128 for both egress lanes  the clk_cxl side reads the entry
+error queue entry                4                          the answer fills an empty slot at the west end
+================================ ========================== ==================================================
 
 The 16 request queue entries cover the credit loop of a slice taking one request
 per cycle. On a hit that loop is about 13 cycles: the request register at edge
@@ -225,7 +243,7 @@ queue over 16 entries per slice because the per-slice version adds about 5,600
 flops to the top and takes its scan chains close to their limit.
 
 An error answer from the west region reserves an egress entry like any request.
-Because egress credits cover all responses in flight, the merge chain cannot
+It sends no wake and takes no slice or stop credit. Because egress credits cover all responses in flight, the merge chain cannot
 meet a full FIFO. When the CXL response port holds off, requests wait in the
 ingress FIFO and cxl_req_ready falls.
 
@@ -406,27 +424,34 @@ interface*, Channel line ports).
 Merge chain and egress
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Responses return on a chain of four column stops in the spine. Each stop
-forwards two response slots a cycle westward and fills empty slots from its
-queue. The west region acts as a fifth stop for error answers. The chain offers
-2.4 responses per ns against at most 2.0 in the long run. On average at least
-one slot in six passes each stop empty, and all queues drain.
+Responses return on a chain of four column stops in the spine. Column k holds
+slice k in the north row and slice k + 4 in the south row. Each stop passes two
+response slots a cycle westward and fills at most one slot that arrives empty.
+The fill comes from the stop's queue or, with the queue empty, straight from a
+slice (north first), and a response that does not pass is queued. The west
+region acts as a fifth stop, where the error queue fills up to both empty slots
+with error answers. The chain offers 2.4 slots per ns against at most 2.0
+responses in the long run. On average at least one slot in six passes each stop
+empty, and all queues drain.
 
-The egress FIFO has two ``fakeregfile_128x64`` macros per response lane (128
-bits for an 88-bit response), and the west end writes both lanes at one address
-as a pair. The clk_cxl side reads one pair per cycle, which is 2.0 responses per
-ns, and can offer either response of a pair on either lane. One stalled lane
-therefore does not stop the other.
+The west register steers the merged slots onto two egress lanes. Two responses
+go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
+by a registered compare of their occupancies. Each lane has its own FIFO of two
+``fakeregfile_128x64`` macros (128 entries, 128 bits for an 88-bit response) with
+its own pointers. Its clk_cxl side reads one entry per cycle into the response
+port through an output register and a skid register. The lanes are independent,
+so one stalled lane does not stop the other.
 
-That read rate equals the offered request rate, and under load the pairs must be
-full. A response that reaches the west end alone waits there for the next one.
-It is written alone only when the egress FIFO is empty as seen from clk_eng, to
-avoid holding back a last response. One egress credit is reserved per request
-because in the worst case each response travels alone. When two responses share
-a pair, one reservation comes back at the write.
+Dispatch holds 128 egress credits for both FIFOs together, so neither can
+overflow. It counts the requests dispatched but not yet at the west register
+and adds the entries in both FIFOs, taken from written and read totals. The read
+totals lag, so the count can only err high.
 
-This is the design's only throughput figure without margin. Any steady loss of
-pairing at the west end shows up as a CXL rate below 2.0 in the workload run.
+The two read sides together drain 2.0 responses per ns, which equals the offered
+request rate. Steering by lagging occupancies can send a short run of lone
+responses to one lane while the other idles. This is the design's only
+throughput figure without margin, and any steady imbalance shows up as a CXL
+rate below 2.0 in the workload run.
 
 Clock gating
 ------------
@@ -434,11 +459,13 @@ Clock gating
 Idle monitor
 ~~~~~~~~~~~~
 
-Each column stop holds the idle logic of its two slices. A request counts as
-outstanding from its wake until its response passes the stop, and each wake or
-response restarts the idle delay. A slice's regional gate closes only when its
-count is zero, its ``idle_state`` is high and IDLE_DELAY cycles have run since
-the last wake or response. A wake is sent once per request, when the request
+Each column stop registers the status outputs of its two slices, and beside it
+an idle monitor for each slice drives the enable flop of the slice's regional
+gate. A request counts as outstanding from its wake until the stop registers
+the slice's rsp_valid for it, and each wake or response restarts the idle delay.
+The enable flop is set by any of these: a forced opening, a wake, an
+outstanding request, the slice reporting busy (``idle_state`` low as seen at the
+stop), or the idle delay still running. A wake is sent once per request, when the request
 enters the stage-2 register, even if dispatch then holds it for credits, and
 the count stays above zero while it waits.
 
@@ -449,11 +476,13 @@ seen. The slice keeps ``idle_state`` low while it owes a write-back.
 
 All gates are forced open in these cases:
 
-* while rst_eng_n is asserted, and for the idle delay after its release, which
-  gives each slice 16 edges (the reset value of IDLE_DELAY) where its reset
-  synchronizer needs two,
-* while a flush runs, until all slices report their flush done,
-* while scan_mode is high.
+* while rst_eng_n is asserted, and after its release while the delay, which
+  starts at 16 (the reset value of IDLE_DELAY), runs out and until the slice
+  reports idle, which gives each slice's own reset synchronizer the two edges
+  it needs,
+* while a flush runs, from shortly after FLUSH is written until every slice
+  has reported its flush done and dropped it again,
+* while scan_mode is high, through the gates' test enables.
 
 Regional gates and enable timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -647,8 +676,14 @@ The channel outputs are the tight case. Their flops sit near the mean of the
 clk_mc tree, and after about 60 ps of clock-to-output and about 30 ps for the
 edge-strip buffer, a clk_mc latency of about 300 ps uses up the 388 ps. Inputs
 gain the clock latency and are easy. The CXL outputs leave room for a clk_cxl
-tree of several hundred ps, and the AXI4-Lite paths are short because the
-register block sits at its pins and clk_cfg_out is taken at the flops' latency.
+tree of several hundred ps.
+
+The register block sits at the AXI4-Lite pins, so those paths are short, but
+clk_cfg_out leaves at the divider's buffer. The AXI4-Lite outputs therefore lose
+the insertion delay of the clk_cfg tree beyond the buffer, which is most of the
+planned 590 ps, out of their 717 ps. The top's constraints must time them with
+that delay, and the clk_cfg tree may have to stay shorter than the clk_eng sinks
+it talks to.
 
 Cross-level paths are registered at both ends. Besides the request buses (see
 Dispatch), the merge chain hops about 212 um per cycle between stops and the
