@@ -32,8 +32,8 @@ kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
 
 The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
 channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
-is planned at 2 and may be set to 1, which takes about a third off the total
-cell count (about 230,000 cells instead of 334,000).
+is 2 and may be set to 1, which by the trial figures of Sizes takes about a
+fifth off the total cell count (about 390,000 cells instead of 500,000).
 
 Targets
 -------
@@ -97,8 +97,9 @@ derived later in this document, the derivation shows how much of it is used.
      - 72 chains of at most 2,000 flops, each in one domain or joined by a
        lockup latch
    * - Size (estimate)
-     - About 38,000 cells per slice and 30,000 at the top, 334,000 in all,
-       with 90 SRAM macros
+     - Planned at about 38,000 cells per slice and 30,000 at the top,
+       334,000 in all, with 90 SRAM macros. The design as built exceeds it
+       (see Sizes).
 
 Clocks and modes
 ----------------
@@ -796,10 +797,14 @@ For the planned outline the arithmetic is:
 * free area 15,240 um2, which at 62% holds 9,450 um2 of placed cells,
 * so the synthesized area with scan flops may be up to 9,450 / 1.16 = 8,150 um2.
 
-Our estimate is about 14,250 scan flops at about 0.36 um2 and 23,750 other
-cells at about 0.1 um2, which is 7,600 um2. With 16% added that places at about
-58%, so the planned outline has a few percent in hand. The first synthesis
-replaces these figures.
+Our estimate before any RTL was about 14,250 scan flops at about 0.36 um2 and
+23,750 other cells at about 0.1 um2, which is 7,600 um2, and the planned
+outline had a few percent in hand. At the trial figures (see Sizes) it does not
+hold. About 19,900 scan flops take about 7,200 um2 alone, and with about 38,000
+other cells the slice comes to about 11,000 um2 against the 8,150 um2 allowed.
+An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
+area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
+first synthesis sets the outline, and the die size follows from it.
 
 Power
 -----
@@ -853,18 +858,21 @@ With the gates closed these still toggle:
 * the trunk and the taps up to the regional gates, and the top's local trees,
 * the top's control flops on clk_eng, clk_cfg and clk_cxl (pointers,
   synchronizers, credits, idle monitors, enable flops), about 2,000,
-* in each slice the free-running clk_mc logic of a few hundred flops
-  (synchronizers, wake logic, the outstanding-read count, the gate's enable),
+* in each slice the free-running clk_mc logic, a few dozen flops (the
+  pointer, link and idle synchronizers and the gate's enable flop),
 * leakage everywhere.
 
-That is about 4,500 clocked flops out of about 124,000, a few percent of the
-flop clock power. Leakage is the largest unknown, because it does not fall when
+That is about 2,300 clocked flops out of about 169,000, a few percent of the
+flop clock power, provided that synthesis gates the clocks of the wide
+registers (see Wide registers). The top's wide registers run on the ungated
+trunk, and without those gates the four stop queues alone would add 5,600
+clocked flops. Leakage is the largest unknown, because it does not fall when
 the gates close, and the idle-power script is to report it apart.
 
 Sizes
 -----
 
-The cell estimates per unit are:
+The cell estimates per unit, made before any RTL, were these:
 
 =========================================== =======
 Unit                                        Cells
@@ -880,27 +888,51 @@ register block, idle logic, clocks          10,000
 top                                         30,000
 =========================================== =======
 
-The total is about 8 x 38,000 + 30,000 = 334,000 cells at two lanes and about
-230,000 at one. These are estimates made before any RTL. The 16-entry stop
-queues alone are about 5,600 flops, and the line for dispatch and column stops
-is likely low. The table will be corrected from the first synthesis.
+The planned total was about 8 x 38,000 + 30,000 = 334,000 cells at two lanes
+and about 230,000 at one.
 
-Our flop estimate for a slice, which sets the scan chain length:
+Trial synthesis of the RTL, before scan insertion, gives the counts below. They
+are trial figures, and the flow's first synthesis gives the counts that are
+recorded (see Figures from the implementation).
 
-============================================= ======
-Group                                         Flops
-============================================= ======
-request queue, 16 x 187                       2,992
-line port FIFOs, 2 x 8 x 256                  4,096
-clk_mc side buffers and port registers        1,060
-pipeline registers, two lanes                 4,000
-in-flight tables, two lanes                   320
-valid, dirty and LRU, two lanes               1,280
-responses, control and synchronizers          500
-total                                         14,250
-============================================= ======
+=========================================== ========= ===========================
+Unit                                        Planned   Trial synthesis
+=========================================== ========= ===========================
+lane, each, with its in-flight table        13,000    about 17,600, or 14,000
+                                                      with inferred clock gates
+slice without its lanes                     12,000    about 30,000
+slice, two lanes                            38,000    about 58,000
+top, with the slices as black boxes         30,000    about 36,000
+eight slices and the top                    334,000   about 500,000
+=========================================== ========= ===========================
 
-The top has about 9,800 flops, more than half of them in the four stop queues.
+The design as built exceeds the planned total of 334,000 cells by about half.
+The slice logic outside the lanes has grown most, because its request and
+response queues, crossing FIFOs and write-back ring are flops with wide read
+multiplexers.
+
+Flops set the scan chain length. The plan's estimate for a slice and our count
+from the RTL are these:
+
+============================================= ======== ========
+Group                                         Planned  RTL
+============================================= ======== ========
+request register, queue and operation regs    2,992    3,720
+line port FIFOs, 8 x 291 and 8 x 256          4,096    4,450
+write-back ring, fill line and fill order     none     1,670
+clk_mc side buffers and port registers        1,060    870
+pipeline registers and buffers, two lanes     4,000    2,470
+in-flight tables, two lanes                   320      3,410
+fill queues, two lanes                        none     520
+valid, dirty and LRU, two lanes               1,280    1,290
+responses, control and synchronizers          500      1,510
+total                                         14,250   19,910
+============================================= ======== ========
+
+The in-flight tables hold a copy of each parked operation, 186 bits an entry,
+where the plan kept an index into the request queue. The top has about 9,800
+flops, more than half of them in the four stop queues, and our count of its RTL
+agrees.
 
 Scan
 ----
@@ -909,11 +941,15 @@ Scan flops replace all flops except the synchronizers' first stages and the
 reset synchronizers. Each chain holds at most 2,000 flops, stays in one domain
 or crosses with a lockup latch, and ends on no synchronizer's first stage.
 There are 72 chains. Each slice has eight, through its inner-edge scan ports,
-and the top has eight more. With about 14,250 flops a slice needs chains of
-about 1,780, and the top's 9,800 need about 1,230. That leaves the slices only
-11% below the limit. If the first synthesis shows more than 16,000 flops in a slice,
-the flop count must come down, since the scan ports are fixed. Scan ports stand
-in the RTL and are tied off until the chains are stitched.
+and the top has eight more, so each level may hold at most 16,000 scan flops.
+The top's 9,800 flops need chains of about 1,230.
+
+A slice as built has about 19,900 flops and would need chains of about 2,490, a
+quarter over the limit. Because the scan ports are fixed, the slice's flop count
+must come down by about 4,000, and this is open. The largest single saving
+would be the planned queue index in place of the in-flight tables' operation
+copies, about 2,900 flops a slice. Scan ports stand in the RTL and are tied off
+until the chains are stitched.
 
 Shift mode runs at 10 ns with 4.0 ns port budgets. The clk_mc domain reaches its
 flops through a different tree from clk_eng even in shift mode, which is why
@@ -922,24 +958,72 @@ chains that cross between them need a lockup latch.
 Protocol models
 ---------------
 
-Two small Murphi models check the protocol before the lane RTL is written, at
-the smallest size at which requests collide. One models the messages between a
-lane, the line port crossings and the channel controller, and treats a message
-that a state does not expect as an error. The other models the lane pipeline
-cycle by cycle with the in-flight table, the forward from C2 and the victim
-rule, and only the stalls and bypasses given here. Both check ownership of each
-line, the data of each answered update, same-key order and deadlock. ``make
-model`` runs them outside CI.
+Two small Murphi models checked the protocol before the lane RTL was written,
+at the smallest size at which requests collide. One models the messages between
+a lane, the line port crossings and the channel controller, with engine and
+channel resets at any point, and treats a message that a state does not expect
+as an error. The other models one lane cycle by cycle with the in-flight table,
+the forward into C1 and the victim rule. Both check the data of each answered
+update, same-key order, and that the lane always drains. They are described
+with their counterexamples in *Protocol models*, and ``model/run_models.sh``
+runs them outside CI. Each broken variant there must fail with its own message,
+which shows that each check can fail.
 
-============================================== ==================
-Model                                          Result
-============================================== ==================
-line port messages                             not yet run
-lane pipeline with in-flight table             not yet run
-============================================== ==================
+============================================== ========= ====================================
+Model                                          States    Result
+============================================== ========= ====================================
+line port messages                             420,918   no error, the lane always drains
+lane pipeline with in-flight table             127,624   no error, the lane always drains
+three broken line port variants                          each fails with its expected message
+six broken lane pipeline variants                        each fails with its expected message
+============================================== ========= ====================================
 
-What the models find, what their writer had to decide and what they leave out
-will be written here, and each counterexample becomes a bench case.
+The models found these rules, which the plan lacked and the RTL has:
+
+* The victim is picked by a victim step of its own, only when no older
+  operation on its set is between T and W, and its valid bit is cleared when it
+  is picked. The plan picked it at the miss's T and left it valid, and both
+  lose an answered update.
+* The clk_mc side drops the acknowledgement of a write-back that it held whole
+  across an engine reset. The new engine state owes nothing, and a stale
+  acknowledgement could retire a later write-back before the controller took
+  it.
+* The in-flight check of a replay skips entries that are being replayed ahead
+  of it. Otherwise the second of two replays on one line parks with no fill to
+  wake it.
+* The clk_mc side takes no fill read while its count of outstanding reads is
+  full, and reads left over from an engine reset count until their beats are
+  dropped.
+
+The line port model has one way of one set, no flush, and the same value in
+both beats of a line. It assumes that the controller commits every write-back
+it has taken whole, even across rst_mc_n, and forgets its reads. The pipeline
+model keeps each key in one slot of its bucket, so insert, full, probe chains
+and re-probes are left out, and it has one lane, no tag forward, a table of two
+entries and memory as an ordered queue. The request and response queues, the
+top and the CXL reset are left to the bench.
+
+The RTL follows the rules for the clk_mc side and for channel resets. In the
+lane it departs from them in four places. We expect none of them to matter, but
+the models have not been run with them.
+
+* The victim step raises its fill request in T and hands its write-back over
+  after C1, so the fill read can reach the port before the victim's
+  write-back, where the model queues the write-back first. The two lines
+  differ, and a later read of the victim's line still follows its write-back,
+  because the next victim step waits for the lane's write-back buffer and the
+  ring sends every write-back ahead of later fills.
+* A replay that does not park again frees its entry in T, not after W.
+  Same-key order is then kept by pipeline order, and a re-probe takes a new
+  entry.
+* The I-stage check of a replay counts every older entry of its line, those in
+  flight included. It still never parks behind a replay ahead of it, because a
+  replay settles its entry in T, before the next issue slot's I.
+* The issue order puts re-probes first and replays ahead of victim steps and
+  flush reads, where the model takes the victim step before replays. An
+  install writes its tag in T rather than W, while the way is still invalid.
+
+Each counterexample of the models becomes a bench case.
 
 Figures from the implementation
 -------------------------------
@@ -950,8 +1034,8 @@ filled in as the runs land.
 ======================================== ============== ==================
 Figure                                   Limit          Measured
 ======================================== ============== ==================
-cells per slice, synthesized             about 38,000   not yet measured
-cells at the top, synthesized            about 30,000   not yet measured
+cells per slice, synthesized             38,000 planned not yet measured
+cells at the top, synthesized            30,000 planned not yet measured
 flops per slice                          16,000         not yet measured
 flops at the top                         16,000         not yet measured
 slice outline (um)                       about 200x136  not yet measured
