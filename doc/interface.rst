@@ -185,7 +185,10 @@ takes effect atomically at the last bucket it probes.
 
 * Operations with the same host and key take effect in request order (beat
   order, lane 0 first within a beat). This covers the same key in both lanes of
-  one beat and back-to-back operations on one bucket.
+  one beat and back-to-back operations on one bucket. Their responses need not
+  leave in that order. A later one that changes nothing can be answered first,
+  for example an error answer, or a full status after the probe limit was
+  lowered.
 * Operations on different buckets, including probe chains that cross each
   other, may take effect in any order. The outcome is always that of some
   serial order that keeps same-key operations in request order.
@@ -205,10 +208,14 @@ channels and signal names under the prefix ``axi_`` (``axi_awvalid``,
 ``axi_awready``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wready``,
 ``axi_wdata``, ``axi_wstrb``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp``,
 ``axi_arvalid``, ``axi_arready``, ``axi_araddr``, ``axi_rvalid``,
-``axi_rready``, ``axi_rdata``, ``axi_rresp``). Write strobes are ignored and
-every write replaces the whole register. A write of an illegal value returns
-SLVERR and changes nothing. An address outside the map returns DECERR, and a
-read there returns zero. The block takes one write and one read at a time.
+``axi_rready``, ``axi_rdata``, ``axi_rresp``). Address bits 1:0 are ignored, so
+every access is to the whole word at its address. Write strobes are ignored and
+every write replaces the whole register. Legality is judged on the register's
+own bits only, and bits outside them are ignored. A write of an illegal value
+returns SLVERR and changes nothing. A write to GATE, which is read only,
+returns OKAY and changes nothing. An address outside the map returns DECERR,
+and a read there returns zero. The block takes one write and one read at a
+time.
 
 =========== ============= ===== ======= ===============================================
 Address     Name          Bits  Reset   Description
@@ -234,8 +241,9 @@ write of 1 while a flush runs is ignored. Lines dirtied by later operations may
 or may not be written back by that flush.
 
 GATE reads 0 for a slice whose regional clock gate is closed. All gates are
-open while rst_eng_n is asserted and until every slice has left reset, while a
-flush runs, and while scan_mode is high.
+open while rst_eng_n is asserted, then for at least 16 cycles of clk_eng after
+its release and until every slice has left reset, while a flush runs, and while
+scan_mode is high.
 
 Resets
 ------
@@ -295,7 +303,7 @@ Inner edge, toward the spine (clk_eng, gated at the top)
 Port             Dir   Width Description
 ================ ===== ===== ====================================================================
 clk_eng          in    1     Regionally gated clk_eng; clk_scan in shift mode
-rst_eng_n        in    1     Engine reset, active low
+rst_eng_n        in    1     Engine reset, active low, the top's synchronized copy
 req_valid        in    2     Request on broadcast bus 0 or 1 is for this slice (at most one high)
 req_data0        in    187   Broadcast request bus 0
 req_data1        in    187   Broadcast request bus 1
@@ -323,9 +331,9 @@ probe        152:150   Probe limit minus one
 line         186:153   Line address of probe 0
 ============ ========= =============================================
 
-The top sends a request only against a free entry of the slice's request
-queue (16 entries). An entry is freed when the slice sends the request's
-response, so the top counts credits from rsp_valid. All slice outputs are
+A slice holds up to 16 requests that it has not yet answered. The top keeps one
+credit per request and gets it back when it sees rsp_valid, so it never sends a
+seventeenth. All slice outputs are
 levels or values taken from registers, and none of them may be a pulse that a
 closed clock gate freezes high: the top closes a slice's gate only after
 IDLE_DELAY cycles in which the slice sent no response.
