@@ -24,10 +24,11 @@ There are two levels.
 Level       Count Contents
 =========== ===== ===========================================================
 kva_slice   8     Two update lanes with their bucket caches, the request
-                  queue, the line port and its crossings to clk_mc
+                  and response queues, the line port and its crossings to
+                  clk_mc
 kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
                   the merge chain, the AXI4-Lite register block, the idle
-                  monitor and the clock trunk
+                  monitors and the clock trunk
 =========== ===== ===========================================================
 
 The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
@@ -230,10 +231,12 @@ error queue entry                4                          the answer fills an 
 ================================ ========================== ==================================================
 
 The 16 request queue entries cover the credit loop of a slice taking one request
-per cycle. On a hit that loop is about 13 cycles: the request register at edge
-5, the queue, stages I to W, the response register, the stop, and the credit's
-way back to the west region. The same 16 match the eight in-flight entries of
-each of its two lanes, and a slice can park all its waiting operations.
+per cycle, though only just. On a hit that loop is about 16 cycles by our count
+of the RTL: the request register at edge 5, the queue and the lane's operation
+register, stages I to W, the response queue and register, the stop, and the
+credit's way back to the west region. The same 16 match the eight in-flight
+entries of each of its two lanes, and a slice can park all its waiting
+operations.
 
 A column stop serves two slices and keeps one queue of 16 responses for both.
 The queue is needed because the chain may pass the stop full, and the credit
@@ -244,9 +247,10 @@ queue over 16 entries per slice because the per-slice version adds about 5,600
 flops to the top and takes its scan chains close to their limit.
 
 An error answer from the west region reserves an egress entry like any request.
-It sends no wake and takes no slice or stop credit. Because egress credits cover all responses in flight, the merge chain cannot
-meet a full FIFO. When the CXL response port holds off, requests wait in the
-ingress FIFO and cxl_req_ready falls.
+It sends no wake and takes no slice or stop credit. Because egress credits cover
+all responses in flight, the merge chain cannot meet a full FIFO. When the CXL
+response port holds off, requests wait in the ingress FIFO and cxl_req_ready
+falls.
 
 Lane pipeline
 ~~~~~~~~~~~~~
@@ -333,8 +337,9 @@ a fill request only after its earlier write-backs were taken by the line port.
 Compared with a victim picked at the miss itself, the separate step costs each
 miss about four cycles.
 
-The line port returns a fill as one 512-bit line register. The install takes an
-issue slot, writes the tag word in its T, and in its W writes the line from that
+The line port returns a fill in one 512-bit line register, which both lanes
+share and which is held until the install's W, so a fill for the other lane
+waits behind it. The install takes an issue slot, writes the tag word in its T, and in its W writes the line from that
 register straight into all four data macros, sets valid, clears dirty and makes
 the way most recently used. Every entry that waited on this fill then becomes
 ready, including those on other lines of the set, which replay and fetch their
@@ -345,8 +350,8 @@ the same entry, which keeps its age.
 
 When a channel reset abandons a fill, the line port ends it with fill_error.
 The install then writes nothing and the way stays invalid. The entries waiting
-on the filled line end with status error, and they replay ahead of all others
-because they change nothing.
+on the filled line end with status error, and they go ahead of the other ready
+entries because they change nothing.
 
 Operations with the same key take effect in request order, but their responses
 can leave in another order. A later one is answered first when it gets an
