@@ -277,10 +277,14 @@ rst_eng_n        Everything on clk_eng and clk_cfg is cleared: the caches, dirty
                  drops their late beats, and sends a write-back that it already holds
                  whole.
 rst_mcN_n        Slice N's clk_mc side is cleared. Fills outstanding on channel N are
-                 abandoned, and every operation waiting on one of them ends with status
-                 error. ERROR bit N is set. Write-backs that channel N had not taken
-                 completely are kept on the engine side and sent again, before any new
-                 request, once the reset ends. The caches and all other slices are kept.
+                 abandoned, and every operation waiting on the data of an abandoned fill
+                 ends with status error. Operations parked behind it on another line of
+                 the same set fetch their own line later. ERROR bit N is set. Write-backs
+                 whose acceptance the engine side had not yet seen are kept there and sent
+                 again, in order and before any new request, once the reset ends. A
+                 write-back the channel took just before the reset can therefore arrive
+                 twice with the same data, and the controller must accept the repeat.
+                 The caches and all other slices are kept.
 ================ ===============================================================================
 
 When several resets overlap, each has its own effect, and the port stays
@@ -314,8 +318,8 @@ idle_state       out   1     The slice holds no operation and owes no write-back
 idle_flush_done  out   1     The flush has finished; low again once req_flush falls
 scan_mode        in    1     Shift mode: clocks and resets under test control
 scan_en          in    1     Scan shift enable
-scan_in          in    8     Scan chain inputs
-scan_out         out   8     Scan chain outputs
+scan_in          in    12    Scan chain inputs
+scan_out         out   12    Scan chain outputs
 ================ ===== ===== ====================================================================
 
 A slice request bus carries these fields:
@@ -352,8 +356,8 @@ Port        Dir   Width Description
 =========== ===== ===== =====================================================
 scan_mode   in    1     Shift mode: every flop on clk_scan, resets bypassed
 scan_en     in    1     Shift enable
-scan_in     in    72    Chains 8s to 8s+7 run through slice s, 64 to 71 through the top
-scan_out    out   72    Chain outputs
+scan_in     in    104   Chains 12s to 12s+11 run through slice s, 96 to 103 through the top
+scan_out    out   104   Chain outputs
 =========== ===== ===== =====================================================
 
 In functional mode scan_mode and scan_en are low. Until the chains are

@@ -95,7 +95,7 @@ derived later in this document, the derivation shows how much of it is used.
    * - Routing layers
      - Slices to M6, top to M7, M8 and M9 for power
    * - Scan
-     - 72 chains of at most 2,000 flops, each in one domain or joined by a
+     - 104 chains of at most 2,000 flops, each in one domain or joined by a
        lockup latch
    * - Size (estimate)
      - Planned at about 38,000 cells per slice and 30,000 at the top,
@@ -945,16 +945,14 @@ Scan
 Scan flops replace all flops except the synchronizers' first stages and the
 reset synchronizers. Each chain holds at most 2,000 flops, stays in one domain
 or crosses with a lockup latch, and ends on no synchronizer's first stage.
-There are 72 chains. Each slice has eight, through its inner-edge scan ports,
-and the top has eight more, so each level may hold at most 16,000 scan flops.
-The top's 9,800 flops need chains of about 1,230.
-
-A slice as built has about 19,900 flops and would need chains of about 2,490, a
-quarter over the limit. Because the scan ports are fixed, the slice's flop count
-must come down by about 4,000, and this is open. The largest single saving
-would be the planned queue index in place of the in-flight tables' operation
-copies, about 2,900 flops a slice. Scan ports stand in the RTL and are tied off
-until the chains are stitched.
+There are 104 chains. Each slice has twelve, through its inner-edge scan
+ports, and the top has eight more, so a slice may hold 24,000 scan flops and
+the top 16,000. The top's 9,800 flops need chains of about 1,230, and a slice's
+19,900 (trial synthesis) chains of about 1,660, which leaves a sixth of the
+limit for the flops that repair and scan insertion add. The first plan had
+eight chains per slice, which at 16,000 flops could not hold the slice as
+built, so the ports were widened rather than the function cut. Scan ports
+stand in the RTL and are tied off until the chains are stitched.
 
 Shift mode runs at 10 ns with 4.0 ns port budgets. The clk_mc domain reaches its
 flops through a different tree from clk_eng even in shift mode, which is why

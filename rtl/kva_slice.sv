@@ -19,8 +19,8 @@ module kva_slice
   output logic                   idle_flush_done,
   input  logic                   scan_mode,
   input  logic                   scan_en,
-  input  logic [7:0]             scan_in,
-  output logic [7:0]             scan_out,
+  input  logic [11:0]            scan_in,
+  output logic [11:0]            scan_out,
 
   input  logic                   clk_mc,
   input  logic                   rst_mc_n,

@@ -162,8 +162,8 @@ module kva_top
   // Scan
   input  logic         scan_mode,
   input  logic         scan_en,
-  input  logic [71:0]  scan_in,
-  output logic [71:0]  scan_out
+  input  logic [103:0] scan_in,
+  output logic [103:0] scan_out
 );
 
   localparam int SLICES = 8;
@@ -243,7 +243,7 @@ module kva_top
   logic [SLICES-1:0] idle_state_seen;
   logic [SLICES-1:0] flush_done_seen;
   logic [SLICES-1:0] gate_enable;
-  logic [SLICES-1:0][7:0] slice_scan_out;
+  logic [SLICES-1:0][11:0] slice_scan_out;
 
   // Egress
   logic [1:0] arrival;
@@ -592,7 +592,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[0]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[7:0]),
+    .scan_in         (scan_in[11:0]),
     .scan_out        (slice_scan_out[0]),
     .clk_mc          (clk_mc0),
     .rst_mc_n        (rst_mc0_n),
@@ -621,7 +621,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[1]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[15:8]),
+    .scan_in         (scan_in[23:12]),
     .scan_out        (slice_scan_out[1]),
     .clk_mc          (clk_mc1),
     .rst_mc_n        (rst_mc1_n),
@@ -650,7 +650,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[2]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[23:16]),
+    .scan_in         (scan_in[35:24]),
     .scan_out        (slice_scan_out[2]),
     .clk_mc          (clk_mc2),
     .rst_mc_n        (rst_mc2_n),
@@ -679,7 +679,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[3]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[31:24]),
+    .scan_in         (scan_in[47:36]),
     .scan_out        (slice_scan_out[3]),
     .clk_mc          (clk_mc3),
     .rst_mc_n        (rst_mc3_n),
@@ -708,7 +708,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[4]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[39:32]),
+    .scan_in         (scan_in[59:48]),
     .scan_out        (slice_scan_out[4]),
     .clk_mc          (clk_mc4),
     .rst_mc_n        (rst_mc4_n),
@@ -737,7 +737,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[5]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[47:40]),
+    .scan_in         (scan_in[71:60]),
     .scan_out        (slice_scan_out[5]),
     .clk_mc          (clk_mc5),
     .rst_mc_n        (rst_mc5_n),
@@ -766,7 +766,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[6]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[55:48]),
+    .scan_in         (scan_in[83:72]),
     .scan_out        (slice_scan_out[6]),
     .clk_mc          (clk_mc6),
     .rst_mc_n        (rst_mc6_n),
@@ -795,7 +795,7 @@ module kva_top
     .idle_flush_done (idle_flush_done[7]),
     .scan_mode       (scan_mode),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[63:56]),
+    .scan_in         (scan_in[95:84]),
     .scan_out        (slice_scan_out[7]),
     .clk_mc          (clk_mc7),
     .rst_mc_n        (rst_mc7_n),
