@@ -77,7 +77,7 @@ module kva_lane
   // Stage registers, declared ahead of the decision that reads them
   pick_t                  pick_q;
   logic [2:0]             pick_entry_q;
-  logic [3:0]             lane_bits_q;
+  logic [2:0]             slice_bits_q;
 
   logic                   t_valid_q;
   kind_t                  tr_kind_q;
@@ -132,7 +132,7 @@ module kva_lane
   logic [SET_W-1:0]       c_set;
 
   assign tr_set = {tr_line_q[10:7], tr_line_q[2:0]};
-  assign tr_tag = tr_line_q[LINE_ADDR_W-1:11];
+  assign tr_tag = {tr_line_q[LINE_ADDR_W-1:11], tr_line_q[6]};
   assign c_set = {c_line_q[10:7], c_line_q[2:0]};
 
   // Macro outputs
@@ -326,11 +326,12 @@ module kva_lane
       end
       PICK_INSTALL: begin
         i_kind = KIND_INSTALL;
-        i_line = {fill_head_tag, fill_head_set[6:3], lane_bits_q, fill_head_set[2:0]};
+        i_line = {fill_head_tag[CACHE_TAG_W-1:1], fill_head_set[6:3], fill_head_tag[0], slice_bits_q,
+                  fill_head_set[2:0]};
       end
       PICK_FLUSH: begin
         i_kind = KIND_FLUSH;
-        i_line = {{CACHE_TAG_W{1'b0}}, walk_set[6:3], lane_bits_q, walk_set[2:0]};
+        i_line = {{(CACHE_TAG_W-1){1'b0}}, walk_set[6:3], 1'b0, slice_bits_q, walk_set[2:0]};
       end
       default: begin
       end
@@ -345,10 +346,10 @@ module kva_lane
   assign i_load_data = pick_q == PICK_REPROBE || pick_q == PICK_NEW || pick_q == PICK_REPLAY
                        || pick_q == PICK_ERROR;
 
-  // Slice and lane bits of this lane, for the line address of write-backs
+  // Slice bits of this lane, for the line address of write-backs
   always_ff @(posedge clk) begin
     if (op_ready) begin
-      lane_bits_q <= op_data[SREQ_LINE_LSB+3 +: 4];
+      slice_bits_q <= op_data[SREQ_LINE_LSB+3 +: 3];
     end
   end
 
@@ -386,8 +387,8 @@ module kva_lane
   assign tag_write = t_valid_q && tr_kind_q == KIND_INSTALL && !tr_fill_error_q;
   assign tag_enable = (pick_q != PICK_NONE && pick_q != PICK_ERROR) || tag_write;
   assign tag_address = tag_write ? tr_set : i_set;
-  assign tag_write_data = tr_way_q ? {9'd0, tr_tag, tag_read[31:0]}
-                                   : {tag_read[63:32], 9'd0, tr_tag};
+  assign tag_write_data = tr_way_q ? {8'd0, tr_tag, tag_read[31:0]}
+                                   : {tag_read[63:32], 8'd0, tr_tag};
 
   kva_sram_tag u_tag (
     .clk          (clk),
@@ -402,6 +403,7 @@ module kva_lane
 
   logic [CACHE_TAG_W-1:0] way0_tag;
   logic [CACHE_TAG_W-1:0] way1_tag;
+  logic [CACHE_TAG_W-1:0] writeback_tag;
   logic                   hit0;
   logic                   hit1;
   logic                   hit;
@@ -451,6 +453,7 @@ module kva_lane
   end
 
   assign writeback_way = evict ? victim : flush_way;
+  assign writeback_tag = writeback_way ? way1_tag : way0_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -583,7 +586,8 @@ module kva_lane
 
   always_ff @(posedge clk) begin
     if (evict_writeback || flush_writeback) begin
-      wb_line_q <= {writeback_way ? way1_tag : way0_tag, tr_line_q[10:7], lane_bits_q, tr_line_q[2:0]};
+      wb_line_q <= {writeback_tag[CACHE_TAG_W-1:1], tr_line_q[10:7], writeback_tag[0], slice_bits_q,
+                    tr_line_q[2:0]};
     end
   end
 

@@ -54,6 +54,7 @@ package kva_pkg;
   // Lane cache geometry
   localparam int SETS = 128;
   localparam int SET_W = 7;
-  localparam int CACHE_TAG_W = 23;
+  // Line bits 33:11 and bit 6, which a lane of a one-lane slice needs to tell its lines apart
+  localparam int CACHE_TAG_W = 24;
 
 endpackage
