@@ -788,6 +788,10 @@ module kva_lane
 
   // Checks on the miss path
   assert property (@(posedge clk) evict |-> !hit);
+
+  // Installs and write-backs rebuild the line from set, tag and slice bits, which must lose nothing
+  assert property (@(posedge clk) evict |-> {tr_tag[CACHE_TAG_W-1:1], tr_set[6:3], tr_tag[0], slice_bits_q,
+                                             tr_set[2:0]} == tr_line_q);
   assert property (@(posedge clk) decide && pick == PICK_INSTALL |-> fill_head_valid);
 
 endmodule
