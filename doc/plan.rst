@@ -257,8 +257,9 @@ Lane pipeline
 
 Each lane serves alternate bucket groups (line bit 6). Its cache has 128 sets of
 two ways, 256 lines of 64 bytes. The set of a line is made of line bits 10:7 and
-2:0, and its tag is bits 33:11 (23 bits), since bits 6:3 are the same for every
-line of the lane. The four ``fakeram_256x128`` data macros hold one 16-byte slot
+2:0, and its tag is bits 33:11 with bit 6 (24 bits). Bits 5:3 are the same for
+every line of the slice. Bit 6 is the same for every line of a lane when a slice
+has two lanes, but a one-lane slice serves both values, so the tag keeps it. The four ``fakeram_256x128`` data macros hold one 16-byte slot
 each of all lines, addressed by set and way. The ``fakeram7_128x64`` tag macro
 holds the tags of both ways of a set in one word. Valid, dirty and LRU bits are
 flops beside it and are set in place, because a whole-word tag write would clear
