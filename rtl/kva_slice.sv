@@ -5,7 +5,7 @@
 module kva_slice
   import kva_pkg::*;
 #(
-  parameter int LANES = 2
+  parameter int LANES = 1
 ) (
   input  logic                   clk_eng,
   input  logic                   rst_eng_n,
