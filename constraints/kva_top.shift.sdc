@@ -1,0 +1,37 @@
+# kva_top, scan shift mode (ps, fF)
+
+# clk_scan
+# The root's clock muxes put clk_scan on the clk_eng, clk_cfg and clk_cxl trees, and each
+# slice puts its clk_mc domain on its clk_eng pin, so every flop shifts on this one clock.
+create_clock -name clk_scan -period 10000 [get_ports clk_scan]
+set_clock_uncertainty -setup 50 [get_clocks clk_scan]
+set_clock_uncertainty -hold 8 [get_clocks clk_scan]
+
+# Shift mode: the clock muxes select clk_scan and the reset synchronizers pass their inputs.
+set_case_analysis 1 [get_ports scan_mode]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The FIFO macros have a typical view only, so they get twice the derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+
+# Every port, against clk_scan
+# The test controller takes 40% of the shift period on each side. The functional clock ports
+# carry no clock in this mode and are timed as plain inputs.
+set outside [at_mean_arrival clk_scan]
+set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_scan]]
+set_input_delay {*}$outside -max 4000 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 4000 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
