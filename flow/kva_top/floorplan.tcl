@@ -1,0 +1,135 @@
+# kva_top floorplan: slices in two rows of four, the west region, pins and grid
+
+source $::env(FLOW_ROOT)/flow/kva_top/setup.tcl
+
+# Plan sizes in um
+set west_width 52.0
+set column_channel 12.0
+set spine_width 12.0
+set edge_strip 6.0
+set slice_halo 0.5
+set port_strip 8.0
+set fifo_pin_channel 10.0
+set fifo_gap 1.08
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set site [$lib findSite $kit_site]
+  if {$site ne "NULL"} break
+}
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set site_width [expr {double([$site getWidth]) / $dbu}]
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc instances_of {block master_name} {
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found $inst
+    }
+  }
+  lsort -dictionary -command {apply {{a b} {string compare -nocase [$a getName] [$b getName]}}} $found
+}
+
+proc port_names {patterns} {
+  lmap port [get_ports $patterns] { get_name $port }
+}
+
+# Slice outline from its abstract
+set slices [instances_of $block kva_slice]
+if {[llength $slices] != 8} {
+  error "expected eight slices, found [llength $slices]"
+}
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
+set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
+
+# Die from the slice array, rows and sites kept whole
+set column_x {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend column_x [snap_up [expr {$west_width + $column * ($slice_width + $column_channel)}] $site_width]
+}
+set south_y [snap_up $edge_strip $row_height]
+set north_y [snap_up [expr {$south_y + $slice_height + $spine_width}] $row_height]
+set die_width [snap_up [expr {[lindex $column_x 3] + $slice_width + $edge_strip}] $site_width]
+set die_height [snap_up [expr {$north_y + $slice_height + $edge_strip}] $row_height]
+puts "die $die_width x $die_height um, slice $slice_width x $slice_height um"
+
+initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $kit_site
+source $kit_dir/openRoad/make_tracks.tcl
+
+# Slices
+# Slices 0 to 3 stand in the north row and 4 to 7 mirrored in the south row, so that every
+# inner edge faces the spine and every outer edge its channel's pins.
+foreach inst $slices {
+  regexp {(\d+)$} [$inst getName] -> index
+  set x [lindex $column_x [expr {$index % 4}]]
+  if {$index < 4} {
+    place_macro -macro_name [$inst getName] -location "$x $north_y" -orientation R0 -exact
+  } else {
+    place_macro -macro_name [$inst getName] -location "$x $south_y" -orientation MX -exact
+  }
+  $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  create_blockage -region [list \
+    [expr {max(0.0, double([$box xMin]) / $dbu - $slice_halo)}] \
+    [expr {max(0.0, double([$box yMin]) / $dbu - $slice_halo)}] \
+    [expr {min($die_width, double([$box xMax]) / $dbu + $slice_halo)}] \
+    [expr {min($die_height, double([$box yMax]) / $dbu + $slice_halo)}]]
+}
+
+# FIFO macros
+# Two columns in the west region, stacked down from the north strip, with their pins turned
+# east toward the logic: the west column faces a pin channel, the east one the hash and dispatch.
+set fifos [instances_of $block fakeregfile_128x64]
+set fifo_master [[lindex $fifos 0] getMaster]
+set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
+set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
+set fifo_rows [expr {([llength $fifos] + 1) / 2}]
+set fifo_column_x [list \
+  [snap_up [expr {$port_strip + $fifo_width + $fifo_pin_channel}] $site_width] \
+  [snap_up $port_strip $site_width]]
+set fifo_top [expr {$north_y + $slice_height}]
+set fifo_pitch [snap_up [expr {$fifo_height + $fifo_gap}] $row_height]
+set position 0
+foreach inst $fifos {
+  set x [lindex $fifo_column_x [expr {$position / $fifo_rows}]]
+  set row [expr {$position % $fifo_rows}]
+  set y [expr {floor(($fifo_top - $fifo_height - $row * $fifo_pitch) / $row_height) * $row_height}]
+  place_macro -macro_name [$inst getName] -location "$x $y" -orientation MY -exact
+  $inst setPlacementStatus FIRM
+  incr position
+}
+
+# Rows and taps
+tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
+  -halo_width_x $slice_halo -halo_width_y $slice_halo
+
+# Pins
+# CXL on the west edge, the engine and scan clocks and the scan ports beside the southwest
+# corner, AXI and the forwarded clk_cfg on the south edge of the west region, and each
+# channel's port on the die edge right outside its slice's outer edge.
+set corner_span 30.0
+set_io_pin_constraint -region "left:1-$corner_span" \
+  -pin_names [port_names {clk_eng clk_scan rst_eng_n scan_*}]
+set_io_pin_constraint -region "left:[expr {$corner_span + 4}]-[expr {$die_height - 1}]" \
+  -pin_names [port_names {cxl_* clk_cxl rst_cxl_n}]
+set_io_pin_constraint -region "bottom:1-[expr {$west_width - 1}]" \
+  -pin_names [port_names {axi_* clk_cfg_out}]
+foreach inst $slices {
+  regexp {(\d+)$} [$inst getName] -> index
+  set x [lindex $column_x [expr {$index % 4}]]
+  set edge [expr {$index < 4 ? "top" : "bottom"}]
+  set_io_pin_constraint -region "$edge:$x-[expr {$x + $slice_width}]" \
+    -pin_names [port_names "mc${index}_* clk_mc$index rst_mc${index}_n"]
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5
+
+source $::env(FLOW_ROOT)/flow/kva_top/pdn.tcl
+
+write_db $out_dir/floorplan.odb
+write_def $out_dir/floorplan.def
