@@ -1,0 +1,45 @@
+# kva_slice views for the top: the abstract LEF and the timing model of one corner
+#
+# Run once for each corner (CORNER is SS, TT or FF). With several corners loaded the fast view
+# would take the slow clock-to-output and hide hold misses at the top.
+
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+source $::env(KIT_TCL)
+
+set_thread_count $::env(THREADS)
+
+# Liberty of this corner; the memories have a typical view only
+foreach lib [kit_cell_libs $corner] {
+  read_liberty $lib
+}
+foreach lib $kit_macro_libs {
+  read_liberty $lib
+}
+
+read_db $::env(SLICE_DB)
+
+# Constraints without the port drivers
+# write_timing_model counts a port's driving cell into every arc, so the model is written from
+# a copy of the slice's SDC without set_driving_cell, and the top adds its own drivers.
+file mkdir $views_dir
+set source_sdc [open $::env(SLICE_SDC)]
+set views_sdc [open $views_dir/kva_slice_$corner.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} continue
+  puts $views_sdc $line
+}
+close $source_sdc
+close $views_sdc
+read_sdc $views_dir/kva_slice_$corner.sdc
+
+
+source $::env(RC_TCL)
+estimate_parasitics -placement
+
+write_timing_model -library_name kva_slice_$corner -cell_name kva_slice $views_dir/kva_slice_$corner.lib
+
+# The outline, pins and obstructions are the same at every corner.
+if {$corner eq "SS"} {
+  write_abstract_lef $views_dir/kva_slice.lef
+}
