@@ -87,7 +87,7 @@ set_output_delay {*}$outside -max 333 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Crossings between clk_cxl and clk_eng
-set first_stages [get_cells -hierarchical *sync_stage1*]
+set first_stages [get_pins -hierarchical *sync_stage1*/D]
 
 # The FIFO pointers are Gray-coded and sampled by two-stage synchronizers. Their skew must stay under
 # one clk_eng period so that the far side never sees two bits change at once, and hold is meaningless
@@ -99,7 +99,7 @@ set_false_path -hold -from [get_clocks clk_eng] -to $first_stages
 
 # Reset and channel-reset inputs
 set reset_ports [get_ports {rst_eng_n rst_cxl_n rst_mc*_n}]
-set reset_stages [concat [get_cells -hierarchical *reset_stage*] [get_pins -hierarchical *sync_stage1*/D]]
+set reset_stages [concat [get_cells -hierarchical *reset_stage*] $first_stages]
 
 # Resets assert asynchronously and release through a synchronizer in each domain, and each channel
 # reset reaches its ERROR bit through a synchronizer. Bound the wires into those synchronizers to

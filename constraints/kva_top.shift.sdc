@@ -9,6 +9,9 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
 # Shift mode: the clock muxes select clk_scan and the reset synchronizers pass their inputs.
 set_case_analysis 1 [get_ports scan_mode]
+# The tester holds the channel clocks low in shift mode. Each slice shifts its clk_mc flops on its
+# clk_eng pin, while its timing view still shows clk_mc as a clock pin, which would stay unclocked.
+set_case_analysis 0 [get_ports clk_mc*]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -3,11 +3,10 @@
 # Run once for each corner (CORNER is SS, TT or FF). With several corners loaded the fast view
 # would take the slow clock-to-output and hide hold misses at the top.
 
+set flow_root $::env(FLOW_ROOT)
 set corner $::env(CORNER)
 set views_dir $::env(VIEWS_DIR)
-source $::env(KIT_TCL)
-
-set_thread_count $::env(THREADS)
+source $flow_root/flow/common/kit.tcl
 
 # Liberty of this corner; the memories have a typical view only
 foreach lib [kit_cell_libs $corner] {
@@ -33,13 +32,21 @@ close $source_sdc
 close $views_sdc
 read_sdc $views_dir/kva_slice_$corner.sdc
 
-
-source $::env(RC_TCL)
+source $flow_root/flow/common/parasitics.tcl
 estimate_parasitics -placement
 
 write_timing_model -library_name kva_slice_$corner -cell_name kva_slice $views_dir/kva_slice_$corner.lib
 
 # The outline, pins and obstructions are the same at every corner.
+# The slice keeps its own wires off M6 over the spine band by a routing obstruction, which the
+# abstract must not pass on: the top routes its spine buses there. It is dropped in this session
+# only, before the LEF is written.
 if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
   write_abstract_lef $views_dir/kva_slice.lef
 }

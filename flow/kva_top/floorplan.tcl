@@ -1,6 +1,10 @@
 # kva_top floorplan: slices in two rows of four, the west region, pins and grid
 
-source $::env(FLOW_ROOT)/flow/kva_top/setup.tcl
+source [file dirname [info script]]/setup.tcl
+
+read_verilog $build_dir/synth.v
+link_design kva_top
+read_sdc $constraints
 
 # Plan sizes in um
 set west_width 52.0
@@ -63,15 +67,25 @@ initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Slices
-# Slices 0 to 3 stand in the north row and 4 to 7 mirrored in the south row, so that every
-# inner edge faces the spine and every outer edge its channel's pins.
+# Slices 0 to 3 stand in the north row and 4 to 7 in the south row, mirrored about the x axis,
+# so that every inner edge faces the spine and every outer edge its channel's pins. The plan
+# has the inner edge at the south of the slice's own outline (north row R0); an abstract with
+# its spine pins at the north is turned the other way round.
+set spine_pin [$slice_master findMTerm clk_eng]
+set inner_south [expr {[[$spine_pin getBBox] yMin] < [$slice_master getHeight] / 2}]
+if {$inner_south} {
+  set row_orientation {R0 MX}
+} else {
+  puts "note: the slice abstract has its spine pins on its north edge; north row MX, south row R0"
+  set row_orientation {MX R0}
+}
 foreach inst $slices {
   regexp {(\d+)$} [$inst getName] -> index
   set x [lindex $column_x [expr {$index % 4}]]
   if {$index < 4} {
-    place_macro -macro_name [$inst getName] -location "$x $north_y" -orientation R0 -exact
+    place_macro -macro_name [$inst getName] -location "$x $north_y" -orientation [lindex $row_orientation 0] -exact
   } else {
-    place_macro -macro_name [$inst getName] -location "$x $south_y" -orientation MX -exact
+    place_macro -macro_name [$inst getName] -location "$x $south_y" -orientation [lindex $row_orientation 1] -exact
   }
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]
@@ -129,7 +143,13 @@ foreach inst $slices {
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5
 
-source $::env(FLOW_ROOT)/flow/kva_top/pdn.tcl
+source [file dirname [info script]]/pdn.tcl
 
-write_db $out_dir/floorplan.odb
-write_def $out_dir/floorplan.def
+# Scan flops
+# Synchronizer first stages and reset synchronizers stay plain, and so do flops with an
+# asynchronous reset, which the kit's scan flops lack.
+lassign [swap_scan_flops scan_en {sync_stage|reset_stage}] swapped kept gates
+puts "scan flops: $swapped swapped, $kept kept plain, $gates clock gates on the scan enable"
+
+report_stage floorplan
+save_stage floorplan

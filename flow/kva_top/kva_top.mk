@@ -1,102 +1,47 @@
-# kva_top: slice views, synthesis, floorplan and placement
-#
-# Included by the root Makefile after tools/tools.mk, which gives SYNTH (the synthesis command
-# that runs a Tcl script) and PNR (the layout command that runs a Tcl script and exits).
+# kva_top stages, with the slices as their abstract and timing views
 
-TOP_DIR := build/kva_top
-TOP_THREADS := 4
-TOP_KIT_TCL ?= flow/common/kit.tcl
-TOP_RC_TCL ?= flow/common/rc.tcl
-OPENROAD ?= openroad
+TOP := build/kva_top
+TOP_RTL ?= $(shell tclsh flow/common/rtl_files.tcl kva_top)
+TOP_SDC := constraints/kva_top.func.sdc constraints/kva_top.shift.sdc
+TOP_TCL := $(addprefix flow/kva_top/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
+TOP_TOML := signoff/kva_top.toml
 
-# Slice views, from the slice's placed database
-SLICE_PLACED ?= build/kva_slice/placed.odb
-SLICE_SDC := constraints/kva_slice.func.sdc
 SLICE_VIEWS := build/kva_slice/views
-SLICE_LEF ?= $(SLICE_VIEWS)/kva_slice.lef
-SLICE_LIB ?= $(SLICE_VIEWS)/kva_slice_SS.lib
+SLICE_VIEW_FILES := $(SLICE_VIEWS)/kva_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_$(corner).lib)
+TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
-# A stage reruns when the sha256 of its inputs or settings changes, whatever the files' dates.
-# The stamp is rewritten only then, so make sees a new date on it only then.
-define top_stamp
-	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
+.PHONY: views-slice synth-top floorplan-top place-top early-top picture-top
 
-TOP_ENV = FLOW_ROOT=$(CURDIR) OUT_DIR=$(CURDIR)/$(TOP_DIR) THREADS=$(TOP_THREADS) \
-  KIT_TCL=$(CURDIR)/$(TOP_KIT_TCL) RC_TCL=$(CURDIR)/$(TOP_RC_TCL)
+# Slice views from the placed slice, one session for each corner
+views-slice: place-slice
+	$(call stage,$(SLICE_VIEWS)/views.sha256,build/kva_slice/placed.sha256 constraints/kva_slice.func.sdc flow/kva_slice/abstract.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
+	  for corner in SS TT FF; do \
+	    SLICE_DB=$(CURDIR)/build/kva_slice/placed.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.func.sdc \
+	    VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) CORNER=$$corner \
+	    $(pnr_run) flow/kva_slice/abstract.tcl > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
+	  done)
 
-.PHONY: kva-top-always slice-views synth-top floorplan-top place-top picture-top
-kva-top-always:
+# The slice comes in as its timing view, which takes the place of its RTL.
+synth-top: views-slice
+	$(call stage,$(TOP)/synth.sha256,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl $(SLICE_VIEWS)/views.sha256,$(SYNTH_VERSION) $(TOP_RTL),$(TOP)/synth.v,\
+	  printf '%s\n' $(TOP_RTL) > $(TOP)/sources.f && \
+	  SYNTH_BLOCK_LIBS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice_SS.lib SYNTH_BLOCK_LEFS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef \
+	  $(synth_run) kva_top $(TOP)/sources.f constraints/kva_top.func.sdc $(TOP) > $(TOP)/synth.log 2>&1)
 
-# Slice views
-SLICE_VIEW_INPUTS = $(SLICE_PLACED) $(SLICE_SDC) flow/kva_slice/abstract.tcl $(TOP_KIT_TCL) $(TOP_RC_TCL)
+floorplan-top: synth-top
+	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def,\
+	  $(TOP_ENV) $(pnr_run) flow/kva_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
-$(SLICE_VIEWS)/views.stamp: kva-top-always $(SLICE_PLACED)
-	$(call top_stamp,$(SLICE_VIEW_INPUTS),$(TOP_THREADS))
+place-top: floorplan-top
+	$(call stage,$(TOP)/placed.sha256,$(TOP)/floorplan.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/placed.odb $(TOP)/placed.def,\
+	  $(TOP_ENV) $(pnr_run) flow/kva_top/place.tcl > $(TOP)/place.log 2>&1)
 
-$(SLICE_VIEWS)/kva_slice_%.lib: $(SLICE_VIEWS)/views.stamp
-	cd $(SLICE_VIEWS) && $(TOP_ENV) CORNER=$* VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) \
-	  SLICE_DB=$(CURDIR)/$(SLICE_PLACED) SLICE_SDC=$(CURDIR)/$(SLICE_SDC) \
-	  $(PNR) $(CURDIR)/flow/kva_slice/abstract.tcl > abstract_$*.log 2>&1 || { tail -20 abstract_$*.log; exit 1; }
+# Constraints and taps before routing
+early-top: place-top
+	$(SIGNOFF) run $(TOP_TOML) --early $(TOP)/placed.def
 
-$(SLICE_VIEWS)/kva_slice.lef: $(SLICE_VIEWS)/kva_slice_SS.lib
-
-slice-views: $(SLICE_VIEWS)/kva_slice_SS.lib $(SLICE_VIEWS)/kva_slice_TT.lib $(SLICE_VIEWS)/kva_slice_FF.lib
-
-# Synthesis, with the slices as their timing view
-TOP_SOURCES = $(sort $(wildcard rtl/*.sv))
-TOP_SYNTH_SCRIPT ?= tools/synth.tcl
-TOP_SYNTH_INPUTS = $(TOP_SOURCES) constraints/kva_top.func.sdc $(TOP_SYNTH_SCRIPT) $(TOP_KIT_TCL) $(SLICE_LIB) $(SLICE_LEF)
-
-$(TOP_DIR)/synth.stamp: kva-top-always $(SLICE_LIB) $(SLICE_LEF)
-	$(call top_stamp,$(TOP_SYNTH_INPUTS),$(TOP_THREADS))
-
-$(TOP_DIR)/synth.v: $(TOP_DIR)/synth.stamp
-	printf '%s\n' rtl/kva_pkg.sv $(filter-out rtl/kva_pkg.sv,$(TOP_SOURCES)) > $(TOP_DIR)/sources.f
-	$(TOP_ENV) SYNTH_EXTRA_LIBS=$(CURDIR)/$(SLICE_LIB) SYNTH_EXTRA_LEFS=$(CURDIR)/$(SLICE_LEF) \
-	  $(SYNTH) $(TOP_SYNTH_SCRIPT) kva_top $(TOP_DIR)/sources.f constraints/kva_top.func.sdc $(TOP_DIR) \
-	  > $(TOP_DIR)/synth.log 2>&1 || { tail -20 $(TOP_DIR)/synth.log; exit 1; }
-
-synth-top: $(TOP_DIR)/synth.v
-
-# Floorplan and grid
-TOP_FLOORPLAN_INPUTS = $(TOP_DIR)/synth.v constraints/kva_top.func.sdc $(SLICE_LEF) $(SLICE_LIB) $(TOP_KIT_TCL) \
-  $(TOP_RC_TCL) flow/kva_top/setup.tcl flow/kva_top/floorplan.tcl flow/kva_top/pdn.tcl
-
-$(TOP_DIR)/floorplan.stamp: kva-top-always $(TOP_DIR)/synth.v
-	$(call top_stamp,$(TOP_FLOORPLAN_INPUTS),$(TOP_THREADS))
-
-$(TOP_DIR)/floorplan.odb: $(TOP_DIR)/floorplan.stamp
-	cd $(TOP_DIR) && $(TOP_ENV) NETLIST=$(CURDIR)/$(TOP_DIR)/synth.v \
-	  SLICE_LEF=$(CURDIR)/$(SLICE_LEF) SLICE_LIB=$(CURDIR)/$(SLICE_LIB) \
-	  $(PNR) $(CURDIR)/flow/kva_top/floorplan.tcl > floorplan.log 2>&1 || { tail -20 floorplan.log; exit 1; }
-
-floorplan-top: $(TOP_DIR)/floorplan.odb
-
-# Placement
-TOP_PLACE_INPUTS = $(TOP_DIR)/floorplan.odb constraints/kva_top.func.sdc $(SLICE_LIB) $(TOP_KIT_TCL) $(TOP_RC_TCL) \
-  flow/kva_top/setup.tcl flow/kva_top/place.tcl
-
-$(TOP_DIR)/place.stamp: kva-top-always $(TOP_DIR)/floorplan.odb
-	$(call top_stamp,$(TOP_PLACE_INPUTS),$(TOP_THREADS))
-
-$(TOP_DIR)/placed.odb: $(TOP_DIR)/place.stamp
-	cd $(TOP_DIR) && $(TOP_ENV) SLICE_LIB=$(CURDIR)/$(SLICE_LIB) \
-	  $(PNR) $(CURDIR)/flow/kva_top/place.tcl > place.log 2>&1 || { tail -20 place.log; exit 1; }
-
-$(TOP_DIR)/placed.def: $(TOP_DIR)/placed.odb
-
-place-top: $(TOP_DIR)/placed.def
-
-# Picture of the placed top
-TOP_PICTURE_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
-  $(foreach flavour,L SL R,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
-  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $(CURDIR)/$(SLICE_LEF)
-
-$(TOP_DIR)/placed.png: $(TOP_DIR)/placed.def flow/kva_top/picture.tcl
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_PICTURE_LEFS)" DEF_FILE=$(CURDIR)/$< IMAGE=$(CURDIR)/$@ \
-	  $(OPENROAD) -exit flow/kva_top/picture.tcl > $(TOP_DIR)/picture.log 2>&1 || { tail -20 $(TOP_DIR)/picture.log; exit 1; }
-
-picture-top: $(TOP_DIR)/placed.png
+# Picture of the placed top, small enough for a run record
+picture-top: place-top
+	LEF_FILES="$(SLICE_VIEWS)/kva_slice.lef" DEF_FILE=$(TOP)/placed.def IMAGE=$(TOP)/placed_full.png \
+	  $(PICTURE) flow/kva_top/picture.tcl
+	python3 flow/common/shrink_png.py $(TOP)/placed_full.png $(TOP)/placed.png

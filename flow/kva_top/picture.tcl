@@ -1,13 +1,17 @@
-# Picture of a saved layout: DEF_FILE, LEF_FILES and IMAGE from the environment
+# Picture of a saved top: cells, macros and slices, without the grid and wires
+# Environment: DEF_FILE, IMAGE, and LEF_FILES for the slice abstract
 
-foreach lef $::env(LEF_FILES) {
+source $::env(FLOW_ROOT)/flow/common/kit.tcl
+
+read_lef $kit_tech_lef
+foreach lef [concat $kit_cell_lefs $kit_macro_lefs $::env(LEF_FILES)] {
   read_lef $lef
 }
 read_def $::env(DEF_FILE)
 
-save_image -resolution 0.6 \
-  -display_option [list Nets/Power false] \
-  -display_option [list Nets/Ground false] \
-  -display_option [list "Shape Types/Pins" false] \
-  -display_option [list Misc/Instances/Names false] \
+save_image -resolution 0.25 \
+  -display_option {Layers/* false} \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Instances/Physical/* false} \
   $::env(IMAGE)

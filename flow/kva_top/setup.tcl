@@ -1,41 +1,21 @@
-# kva_top: libraries, design and constraints at the slow corner
+# kva_top session set-up, shared by its stages
 
 set flow_root $::env(FLOW_ROOT)
-set out_dir $::env(OUT_DIR)
-source $::env(KIT_TCL)
+set build_dir $::env(BUILD_DIR)
+set slice_views $::env(SLICE_VIEWS)
+set constraints $flow_root/constraints/kva_top.func.sdc
 
-set_thread_count $::env(THREADS)
+source $flow_root/flow/common/libraries.tcl
+source $flow_root/flow/common/procs.tcl
 
-# Liberty
-foreach lib [kit_cell_libs SS] {
-  read_liberty $lib
-}
-read_liberty $kit_dir/lib/NLDM/fakeregfile_128x64.lib
-if {$::env(SLICE_LIB) ne ""} {
-  read_liberty $::env(SLICE_LIB)
-}
+# Slice abstract and its timing views
+read_lef $slice_views/kva_slice.lef
+read_liberty -corner slow $slice_views/kva_slice_SS.lib
+read_liberty -corner fast $slice_views/kva_slice_FF.lib
 
-# Layout and netlist, fresh or from an earlier stage
-if {[info exists start_db]} {
-  read_db $start_db
-} else {
-  read_lef $kit_tech_lef
-  foreach lef $kit_cell_lefs {
-    read_lef $lef
-  }
-  read_lef $kit_dir/lef/fakeregfile_128x64.lef
-  read_lef $::env(SLICE_LEF)
-  read_verilog $::env(NETLIST)
-  link_design kva_top
-}
-
-read_sdc $flow_root/constraints/kva_top.func.sdc
-
-# Parasitics
-source $::env(RC_TCL)
+# Wires
+source $flow_root/flow/common/parasitics.tcl
 
 # M8 and M9 carry only the grid, and the kit gives them no resistance, which stops drop analysis.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
-
-set_dont_use $kit_dont_use
