@@ -144,6 +144,8 @@ foreach inst $slices {
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5
 
 source [file dirname [info script]]/pdn.tcl
+source [file dirname [info script]]/bumps.tcl
+write_bump_sources $build_dir/power_sources.toml
 
 # Scan flops
 # Synchronizer first stages and reset synchronizers stay plain, and so do flops with an

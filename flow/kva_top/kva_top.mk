@@ -3,7 +3,7 @@
 TOP := build/kva_top
 TOP_RTL ?= $(shell tclsh flow/common/rtl_files.tcl kva_top)
 TOP_SDC := constraints/kva_top.func.sdc constraints/kva_top.shift.sdc
-TOP_TCL := $(addprefix flow/kva_top/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
+TOP_TCL := $(addprefix flow/kva_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl place.tcl)
 TOP_TOML := signoff/kva_top.toml
 
 SLICE_VIEWS := build/kva_slice/views
@@ -29,7 +29,7 @@ synth-top: views-slice
 	  $(synth_run) kva_top $(TOP)/sources.f constraints/kva_top.func.sdc $(TOP) > $(TOP)/synth.log 2>&1)
 
 floorplan-top: synth-top
-	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def,\
+	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/power_sources.toml,\
 	  $(TOP_ENV) $(pnr_run) flow/kva_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
 place-top: floorplan-top

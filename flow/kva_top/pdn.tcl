@@ -34,3 +34,9 @@ define_pdn_grid -name fifos -macro -cells fakeregfile_128x64 -voltage_domains CO
 add_pdn_connect -grid fifos -layers {M4 M5}
 
 pdngen
+
+foreach net {VDD VSS} {
+  if {![check_power_grid -net $net]} {
+    error "the $net grid is not connected"
+  }
+}
