@@ -1,10 +1,14 @@
 # kva_top, functional mode (ps, fF)
 
+set engine_period 833
+set cxl_period 1000
+set channel_period 833
+
 # Clock root
 set clock_root_buffer [get_pins -hierarchical *u_clock_root*u_cfg_buf*/Y]
 
 # clk_eng
-create_clock -name clk_eng -period 833 [get_ports clk_eng]
+create_clock -name clk_eng -period $engine_period [get_ports clk_eng]
 set_clock_uncertainty -setup 25 [get_clocks clk_eng]
 set_clock_uncertainty -hold 8 [get_clocks clk_eng]
 
@@ -15,13 +19,13 @@ set_clock_uncertainty -setup 50 [get_clocks {clk_cfg clk_cfg_out}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_cfg clk_cfg_out}]
 
 # clk_cxl
-create_clock -name clk_cxl -period 1000 [get_ports clk_cxl]
+create_clock -name clk_cxl -period $cxl_period [get_ports clk_cxl]
 set_clock_uncertainty -setup 30 [get_clocks clk_cxl]
 set_clock_uncertainty -hold 8 [get_clocks clk_cxl]
 
 # clk_mc0 to clk_mc7, each only passing through to its slice
 for {set channel 0} {$channel < 8} {incr channel} {
-  create_clock -name clk_mc$channel -period 833 [get_ports clk_mc$channel]
+  create_clock -name clk_mc$channel -period $channel_period [get_ports clk_mc$channel]
 }
 set_clock_uncertainty -setup 25 [get_clocks clk_mc*]
 set_clock_uncertainty -hold 8 [get_clocks clk_mc*]
@@ -80,21 +84,23 @@ set_output_delay {*}$outside -min 0 $axi_outputs
 # Scan chain ports
 # They carry nothing in functional mode but stay timed, against clk_eng with the test
 # controller's 40% of the period, as in shift mode.
+set scan_budget [expr {round(0.4 * $engine_period)}]
 set outside [at_mean_arrival clk_eng]
-set_input_delay {*}$outside -max 333 [get_ports scan_in*]
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 333 [get_ports scan_out*]
+set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Crossings between clk_cxl and clk_eng
 set first_stages [get_pins -hierarchical *sync_stage1*/D]
 
-# The FIFO pointers are Gray-coded and sampled by two-stage synchronizers. Their skew must stay under
-# one clk_eng period so that the far side never sees two bits change at once, and hold is meaningless
-# between unrelated edges.
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_cxl] -to $first_stages
+# Every path between the two clocks ends on a two-stage synchronizer: the Gray-coded FIFO pointers
+# and the levels of the CXL reset handshake. The skew of a pointer's bits must stay under one
+# clk_eng period, so that the far side never sees two of them change at once, and hold has no
+# meaning between unrelated edges.
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks clk_cxl] -to $first_stages
 set_false_path -hold -from [get_clocks clk_cxl] -to $first_stages
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_eng] -to $first_stages
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks clk_eng] -to $first_stages
 set_false_path -hold -from [get_clocks clk_eng] -to $first_stages
 
 # Reset and channel-reset inputs
@@ -105,7 +111,7 @@ set reset_stages [concat [get_cells -hierarchical *reset_stage*] $first_stages]
 # reset reaches its ERROR bit through a synchronizer. Bound the wires into those synchronizers to
 # one clk_eng period and drop hold, since the release is sampled again there. Elsewhere a reset
 # port passes only through the scan bypass of the synchronizers, which functional mode does not use.
-set_max_delay -ignore_clock_latency 833 -from $reset_ports -to $reset_stages
+set_max_delay -ignore_clock_latency $engine_period -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
 
 # Slice reset pins
@@ -115,5 +121,5 @@ set slice_channel_resets [get_pins -hierarchical u_slice*/rst_mc_n]
 # Each slice releases both of its resets through its own synchronizers, so the top bounds the
 # wires to its reset pins to one period instead of timing them to an edge. The engine reset
 # keeps its hold check against the slice's clk_eng.
-set_max_delay -ignore_clock_latency 833 -from [get_clocks clk_eng] -to $slice_engine_resets
-set_max_delay -ignore_clock_latency 833 -to $slice_channel_resets
+set_max_delay -ignore_clock_latency $engine_period -from [get_clocks clk_eng] -to $slice_engine_resets
+set_max_delay -ignore_clock_latency $channel_period -to $slice_channel_resets

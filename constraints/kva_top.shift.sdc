@@ -7,6 +7,7 @@ create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 50 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 
+# Mode
 # Shift mode: the clock muxes select clk_scan and the reset synchronizers pass their inputs.
 set_case_analysis 1 [get_ports scan_mode]
 # The tester holds the channel clocks low in shift mode. Each slice shifts its clk_mc flops on its
@@ -33,7 +34,7 @@ source /opt/signoff/sdc.tcl
 # The test controller takes 40% of the shift period on each side. The functional clock ports
 # carry no clock in this mode and are timed as plain inputs.
 set outside [at_mean_arrival clk_scan]
-set inputs [lsearch -all -inline -not -exact [all_inputs] [get_ports clk_scan]]
+set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 4000 [all_outputs]

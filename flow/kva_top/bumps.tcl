@@ -3,7 +3,7 @@
 # The top is fed as a flip-chip block: each rail has a bump every 50 um both ways, and the two
 # rails' arrays are offset by half a pitch. A bump is a 16 um pad, modelled as points along the
 # M9 straps of its net under the pad rather than one point, because M9 is thin enough that the
-# pad's width changes the drop. Writes [power] sources for the sign-off configuration to FILE.
+# pad's width changes the drop. The grid must put two straps of each rail under every pad. Writes [power] sources for the sign-off configuration to FILE.
 
 proc write_bump_sources {file} {
   set bump_pitch 50.0
@@ -44,11 +44,11 @@ proc write_bump_sources {file} {
             set point_y [expr {$y + $offset}]
             if {$point_y < $y_low || $point_y > $y_high} continue
             lappend points [format {["M9", %.3f, %.3f]} $centre $point_y]
-            set covered 1
           }
+          incr covered
         }
-        if {!$covered} {
-          error "the $net bump at $x $y um has no M9 strap of its net under its pad"
+        if {$covered < 2} {
+          error "the $net bump at $x $y um has $covered M9 straps of its net under its pad, not two"
         }
         incr bumps
       }

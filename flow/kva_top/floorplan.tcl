@@ -5,14 +5,18 @@ source [file dirname [info script]]/setup.tcl
 read_verilog $build_dir/synth.v
 link_design kva_top
 read_sdc $constraints
+set_dont_use $kit_dont_use
+source $flow_root/flow/common/parasitics.tcl
 
 # Plan sizes in um
+set side_margin 3.0
 set west_width 52.0
 set column_channel 12.0
 set spine_width 12.0
 set edge_strip 6.0
 set slice_halo 0.5
-set port_strip 8.0
+set core_margin 1.08
+set port_strip 6.0
 set fifo_pin_channel 10.0
 set fifo_gap 1.08
 
@@ -27,6 +31,10 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 
 proc snap_up {value step} {
   expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
 }
 
 proc instances_of {block master_name} {
@@ -53,17 +61,21 @@ set slice_width [expr {double([$slice_master getWidth]) / $dbu}]
 set slice_height [expr {double([$slice_master getHeight]) / $dbu}]
 
 # Die from the slice array, rows and sites kept whole
+# Channels and the spine are rounded down to whole sites and rows, so they never exceed their width.
+set column_pitch [expr {$slice_width + [snap_down $column_channel $site_width]}]
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-  lappend column_x [snap_up [expr {$west_width + $column * ($slice_width + $column_channel)}] $site_width]
+  lappend column_x [expr {[snap_up [expr {$side_margin + $west_width}] $site_width] + $column * $column_pitch}]
 }
 set south_y [snap_up $edge_strip $row_height]
-set north_y [snap_up [expr {$south_y + $slice_height + $spine_width}] $row_height]
-set die_width [snap_up [expr {[lindex $column_x 3] + $slice_width + $edge_strip}] $site_width]
+set north_y [expr {$south_y + $slice_height + [snap_down $spine_width $row_height]}]
+set die_width [snap_up [expr {[lindex $column_x 3] + $slice_width + $side_margin}] $site_width]
 set die_height [snap_up [expr {$north_y + $slice_height + $edge_strip}] $row_height]
 puts "die $die_width x $die_height um, slice $slice_width x $slice_height um"
 
-initialize_floorplan -die_area "0 0 $die_width $die_height" -core_area "0 0 $die_width $die_height" -site $kit_site
+# The core stops short of the die edge, so that the rails of the outer rows lie inside the die.
+initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
 # Slices
@@ -97,23 +109,24 @@ foreach inst $slices {
 }
 
 # FIFO macros
-# Two columns in the west region, stacked down from the north strip, with their pins turned
-# east toward the logic: the west column faces a pin channel, the east one the hash and dispatch.
+# Two columns of five in the west region, centred on the spine, with their pins turned east
+# toward the logic: the west column faces a pin channel, the east one the hash and dispatch.
 set fifos [instances_of $block fakeregfile_128x64]
 set fifo_master [[lindex $fifos 0] getMaster]
 set fifo_width [expr {double([$fifo_master getWidth]) / $dbu}]
 set fifo_height [expr {double([$fifo_master getHeight]) / $dbu}]
 set fifo_rows [expr {([llength $fifos] + 1) / 2}]
+set fifo_west_x [snap_up [expr {$side_margin + $port_strip}] $site_width]
 set fifo_column_x [list \
-  [snap_up [expr {$port_strip + $fifo_width + $fifo_pin_channel}] $site_width] \
-  [snap_up $port_strip $site_width]]
-set fifo_top [expr {$north_y + $slice_height}]
+  [snap_up [expr {$fifo_west_x + $fifo_width + $fifo_pin_channel}] $site_width] $fifo_west_x]
 set fifo_pitch [snap_up [expr {$fifo_height + $fifo_gap}] $row_height]
+set spine_centre [expr {($south_y + $slice_height + $north_y) / 2.0}]
+set fifo_top [expr {$spine_centre + ($fifo_rows * $fifo_pitch - $fifo_gap) / 2.0}]
 set position 0
 foreach inst $fifos {
   set x [lindex $fifo_column_x [expr {$position / $fifo_rows}]]
   set row [expr {$position % $fifo_rows}]
-  set y [expr {floor(($fifo_top - $fifo_height - $row * $fifo_pitch) / $row_height) * $row_height}]
+  set y [snap_down [expr {$fifo_top - $fifo_height - $row * $fifo_pitch}] $row_height]
   place_macro -macro_name [$inst getName] -location "$x $y" -orientation MY -exact
   $inst setPlacementStatus FIRM
   incr position
@@ -124,16 +137,17 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell 
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # Pins
-# CXL on the west edge, the engine and scan clocks and the scan ports beside the southwest
-# corner, AXI and the forwarded clk_cfg on the south edge of the west region, and each
-# channel's port on the die edge right outside its slice's outer edge.
-set corner_span 30.0
-set_io_pin_constraint -region "left:1-$corner_span" \
+# CXL on the west edge; the engine and scan clocks and the scan ports on the south edge beside
+# the southwest corner, AXI and the forwarded clk_cfg on the rest of the west region's south
+# edge; each channel's port on the die edge right outside its slice's outer edge.
+set corner_span 24.0
+set west_end [lindex $column_x 0]
+set_io_pin_constraint -region "bottom:1-$corner_span" \
   -pin_names [port_names {clk_eng clk_scan rst_eng_n scan_*}]
-set_io_pin_constraint -region "left:[expr {$corner_span + 4}]-[expr {$die_height - 1}]" \
-  -pin_names [port_names {cxl_* clk_cxl rst_cxl_n}]
-set_io_pin_constraint -region "bottom:1-[expr {$west_width - 1}]" \
+set_io_pin_constraint -region "bottom:[expr {$corner_span + 1}]-[expr {$west_end - 1}]" \
   -pin_names [port_names {axi_* clk_cfg_out}]
+set_io_pin_constraint -region "left:[expr {$south_y}]-[expr {$die_height - $edge_strip}]" \
+  -pin_names [port_names {cxl_* clk_cxl rst_cxl_n}]
 foreach inst $slices {
   regexp {(\d+)$} [$inst getName] -> index
   set x [lindex $column_x [expr {$index % 4}]]

@@ -9,14 +9,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Top grid
 # The M6-M7 and M8-M9 cut pitches are wider than the defaults, whose via arrays break the
 # kit's via spacing rules above M6.
-define_pdn_grid -name top -voltage_domains CORE
+# The M9 straps are the top's supply pins, where the bumps land.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+# Two M9 straps of each rail pass under every 16 um bump pad.
+add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 8.0 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}

@@ -4,6 +4,8 @@ source [file dirname [info script]]/setup.tcl
 
 read_db $build_dir/floorplan.odb
 read_sdc $constraints
+set_dont_use $kit_dont_use
+source $flow_root/flow/common/parasitics.tcl
 
 set place_density 0.60
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -14,13 +16,22 @@ global_placement -timing_driven -density $place_density
 # Port buffers, electrical and timing repair
 estimate_parasitics -placement
 buffer_ports
-# scan_mode and scan_en are held low in functional mode, and their port nets still need a buffer tree.
-repair_design -case_ports
+# Case analysis holds scan_mode and scan_en low, which hides their nets from repair. Lift it for
+# the repair so that both get their buffer trees across the die.
+set scan_controls [get_ports {scan_mode scan_en}]
+unset_case_analysis $scan_controls
+repair_design
+set_case_analysis 0 $scan_controls
 repair_timing -setup
 
 # Legalisation
+# Legalising moves some repair buffers far from their loads in the crowded spine, so the slew
+# limits are repaired once more and the new buffers legalised.
 detailed_placement
 improve_placement
+estimate_parasitics -placement
+repair_design
+detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement

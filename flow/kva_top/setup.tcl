@@ -12,10 +12,3 @@ source $flow_root/flow/common/procs.tcl
 read_lef $slice_views/kva_slice.lef
 read_liberty -corner slow $slice_views/kva_slice_SS.lib
 read_liberty -corner fast $slice_views/kva_slice_FF.lib
-
-# Wires
-source $flow_root/flow/common/parasitics.tcl
-
-# M8 and M9 carry only the grid, and the kit gives them no resistance, which stops drop analysis.
-set_layer_rc -layer M8 -resistance 8.4e-3
-set_layer_rc -layer M9 -resistance 8.9e-3
