@@ -185,7 +185,10 @@ takes effect atomically at the last bucket it probes.
 
 * Operations with the same host and key take effect in request order (beat
   order, lane 0 first within a beat). This covers the same key in both lanes of
-  one beat and back-to-back operations on one bucket.
+  one beat and back-to-back operations on one bucket. Their responses need not
+  leave in that order. A later one that changes nothing can be answered first,
+  for example an error answer, or a full status after the probe limit was
+  lowered.
 * Operations on different buckets, including probe chains that cross each
   other, may take effect in any order. The outcome is always that of some
   serial order that keeps same-key operations in request order.
@@ -205,10 +208,14 @@ channels and signal names under the prefix ``axi_`` (``axi_awvalid``,
 ``axi_awready``, ``axi_awaddr``, ``axi_wvalid``, ``axi_wready``,
 ``axi_wdata``, ``axi_wstrb``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp``,
 ``axi_arvalid``, ``axi_arready``, ``axi_araddr``, ``axi_rvalid``,
-``axi_rready``, ``axi_rdata``, ``axi_rresp``). Write strobes are ignored and
-every write replaces the whole register. A write of an illegal value returns
-SLVERR and changes nothing. An address outside the map returns DECERR, and a
-read there returns zero. The block takes one write and one read at a time.
+``axi_rready``, ``axi_rdata``, ``axi_rresp``). Address bits 1:0 are ignored, so
+every access is to the whole word at its address. Write strobes are ignored and
+every write replaces the whole register. Legality is judged on the register's
+own bits only, and bits outside them are ignored. A write of an illegal value
+returns SLVERR and changes nothing. A write to GATE, which is read only,
+returns OKAY and changes nothing. An address outside the map returns DECERR,
+and a read there returns zero. The block takes one write and one read at a
+time.
 
 =========== ============= ===== ======= ===============================================
 Address     Name          Bits  Reset   Description
@@ -234,8 +241,9 @@ write of 1 while a flush runs is ignored. Lines dirtied by later operations may
 or may not be written back by that flush.
 
 GATE reads 0 for a slice whose regional clock gate is closed. All gates are
-open while rst_eng_n is asserted and until every slice has left reset, while a
-flush runs, and while scan_mode is high.
+open while rst_eng_n is asserted, then for at least 16 cycles of clk_eng after
+its release and until every slice has left reset, while a flush runs, and while
+scan_mode is high.
 
 Resets
 ------
@@ -269,10 +277,14 @@ rst_eng_n        Everything on clk_eng and clk_cfg is cleared: the caches, dirty
                  drops their late beats, and sends a write-back that it already holds
                  whole.
 rst_mcN_n        Slice N's clk_mc side is cleared. Fills outstanding on channel N are
-                 abandoned, and every operation waiting on one of them ends with status
-                 error. ERROR bit N is set. Write-backs that channel N had not taken
-                 completely are kept on the engine side and sent again, before any new
-                 request, once the reset ends. The caches and all other slices are kept.
+                 abandoned, and every operation waiting on the data of an abandoned fill
+                 ends with status error. Operations parked behind it on another line of
+                 the same set fetch their own line later. ERROR bit N is set. Write-backs
+                 whose acceptance the engine side had not yet seen are kept there and sent
+                 again, in order and before any new request, once the reset ends. A
+                 write-back the channel took just before the reset can therefore arrive
+                 twice with the same data, and the controller must accept the repeat.
+                 The caches and all other slices are kept.
 ================ ===============================================================================
 
 When several resets overlap, each has its own effect, and the port stays
@@ -295,7 +307,7 @@ Inner edge, toward the spine (clk_eng, gated at the top)
 Port             Dir   Width Description
 ================ ===== ===== ====================================================================
 clk_eng          in    1     Regionally gated clk_eng; clk_scan in shift mode
-rst_eng_n        in    1     Engine reset, active low
+rst_eng_n        in    1     Engine reset, active low, the top's synchronized copy
 req_valid        in    2     Request on broadcast bus 0 or 1 is for this slice (at most one high)
 req_data0        in    187   Broadcast request bus 0
 req_data1        in    187   Broadcast request bus 1
@@ -306,8 +318,8 @@ idle_state       out   1     The slice holds no operation and owes no write-back
 idle_flush_done  out   1     The flush has finished; low again once req_flush falls
 scan_mode        in    1     Shift mode: clocks and resets under test control
 scan_en          in    1     Scan shift enable
-scan_in          in    8     Scan chain inputs
-scan_out         out   8     Scan chain outputs
+scan_in          in    12    Scan chain inputs
+scan_out         out   12    Scan chain outputs
 ================ ===== ===== ====================================================================
 
 A slice request bus carries these fields:
@@ -323,9 +335,9 @@ probe        152:150   Probe limit minus one
 line         186:153   Line address of probe 0
 ============ ========= =============================================
 
-The top sends a request only against a free entry of the slice's request
-queue (16 entries). An entry is freed when the slice sends the request's
-response, so the top counts credits from rsp_valid. All slice outputs are
+A slice holds up to 16 requests that it has not yet answered. The top keeps one
+credit per request and gets it back when it sees rsp_valid, so it never sends a
+seventeenth. All slice outputs are
 levels or values taken from registers, and none of them may be a pulse that a
 closed clock gate freezes high: the top closes a slice's gate only after
 IDLE_DELAY cycles in which the slice sent no response.
@@ -344,8 +356,8 @@ Port        Dir   Width Description
 =========== ===== ===== =====================================================
 scan_mode   in    1     Shift mode: every flop on clk_scan, resets bypassed
 scan_en     in    1     Shift enable
-scan_in     in    72    Chains 8s to 8s+7 run through slice s, 64 to 71 through the top
-scan_out    out   72    Chain outputs
+scan_in     in    104   Chains 12s to 12s+11 run through slice s, 96 to 103 through the top
+scan_out    out   104   Chain outputs
 =========== ===== ===== =====================================================
 
 In functional mode scan_mode and scan_en are low. Until the chains are

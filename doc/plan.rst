@@ -24,16 +24,17 @@ There are two levels.
 Level       Count Contents
 =========== ===== ===========================================================
 kva_slice   8     Two update lanes with their bucket caches, the request
-                  queue, the line port and its crossings to clk_mc
+                  and response queues, the line port and its crossings to
+                  clk_mc
 kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
                   the merge chain, the AXI4-Lite register block, the idle
-                  monitor and the clock trunk
+                  monitors and the clock trunk
 =========== ===== ===========================================================
 
 The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
 channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
-is planned at 2 and may be set to 1, which takes about a third off the total
-cell count (about 230,000 cells instead of 334,000).
+is 2 and may be set to 1, which by the trial figures of Sizes takes about a
+fifth off the total cell count (about 390,000 cells instead of 500,000).
 
 Targets
 -------
@@ -94,11 +95,12 @@ derived later in this document, the derivation shows how much of it is used.
    * - Routing layers
      - Slices to M6, top to M7, M8 and M9 for power
    * - Scan
-     - 72 chains of at most 2,000 flops, each in one domain or joined by a
+     - 104 chains of at most 2,000 flops, each in one domain or joined by a
        lockup latch
    * - Size (estimate)
-     - About 38,000 cells per slice and 30,000 at the top, 334,000 in all,
-       with 90 SRAM macros
+     - Planned at about 38,000 cells per slice and 30,000 at the top,
+       334,000 in all, with 90 SRAM macros. The design as built exceeds it
+       (see Sizes).
 
 Clocks and modes
 ----------------
@@ -117,17 +119,25 @@ clk_eng runs at 1.2 GHz because a DDR5-4800 channel moves 64 bits at 4,800 MT/s,
 which is 38.4 GB/s, and a 256-bit beat per 1.2 GHz cycle carries the same.
 clk_cxl and the eight clk_mc clocks are asynchronous to clk_eng and to each
 other. clk_cfg is synchronous to clk_eng. Paths between them are timed as
-synchronous paths and need no synchronizer.
+synchronous paths and need no synchronizer. The status that the register block
+reads from clk_eng (channel resets, flush done and gate state) changes only on
+the clk_eng edges where clk_cfg falls, so it is never sampled while it moves.
 
-The divider for clk_cfg stands at the trunk root, and the generated clock is
-defined on the buffer after it. A divide-by-two may start on either edge of
-clk_eng, and a fabric that sees only clk_eng could not tell which. clk_cfg is
-therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the fabric
-launches and captures on its edges, and the AXI4-Lite port delays are set
-against it. The divider is held in reset while rst_eng_n is asserted, which
-fixes its phase after the release. The forwarded clock is taken from the clk_cfg
-tree at the latency of the AXI4-Lite flops, to avoid a latency difference
-between the pin and the flops.
+The divider for clk_cfg stands at the trunk root. It is one flop clocked by
+clk_eng after the scan mux, and the generated clock is defined on the buffer
+after it (``u_clock_root/u_cfg_buffer``). A divide-by-two may start on either
+edge of clk_eng, and a fabric that sees only clk_eng could not tell which.
+clk_cfg is therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the
+fabric launches and captures on its edges, and the AXI4-Lite port delays are set
+against it. The divider is held low by the synchronized engine reset, which
+fixes its phase. Because that synchronizer releases after two edges, the first
+rising edge of clk_cfg_out follows the third clk_eng edge after rst_eng_n is
+released.
+
+The forwarded clock is taken at the buffer output, ahead of the scan mux and
+the clk_cfg tree. The pin therefore leads the register block's flops by the
+insertion delay of that tree. AXI4-Lite inputs gain this delay and outputs lose
+it (see Timing).
 
 There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode`` high)
 all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock mux at
@@ -145,8 +155,10 @@ Ingress and hash
 
 The CXL side writes each request beat into the ingress FIFO as one entry pair,
 lane 0 and lane 1 at the same address. Each request lane has three
-``fakeregfile_128x64`` macros side by side (192 bits for a 152-bit request), so
-the FIFO holds 128 pairs. The engine side reads one pair per clk_eng cycle.
+``fakeregfile_128x64`` macros side by side (192 bits for the 152-bit request
+and its valid bit), so the FIFO holds 128 pairs. The engine side reads one pair
+per clk_eng cycle. cxl_req_ready is formed from a registered copy of the
+synchronized read pointer, which can only understate the room.
 
 The hash takes two stages with at most one 64-bit add in each. Stage 1 forms
 ``x = key ^ seed`` and the add ``x + (x << 21)``, and selects the host's base,
@@ -195,26 +207,36 @@ the root, and about 90 ps to clock-to-output and setup. That leaves about 540
 ps. The buses need repeated wire at about 65 ps per 100 um or better, with the
 eight slice loads on the way.
 
+Lane 0 of a pair goes first, and when both requests go to one slice, lane 1
+follows a cycle later. Whenever any part of the pair must wait, for a credit or
+for its turn, the whole pipeline holds from the stage-2 register back to the
+pair register, and the ingress entry in flight is read again on the next edge.
+
 Credits
 ~~~~~~~
 
 All top-to-slice and slice-to-top signals are registered at both ends, and no
 ready crosses the die in one cycle. Flow is controlled by credits instead.
-Dispatch sends a request only when it holds all three of these:
+Dispatch sends a request only when it holds the first three credits below. An
+error answer needs an error queue entry in place of the first two.
 
-================================ ======================== ===========================================
-Credit                           Count                    Returned when
-================================ ======================== ===========================================
-request queue entry              16 per slice             the slice's rsp_valid reaches its stop
-response queue entry             16 per column stop       the response leaves the stop's queue
-egress FIFO entry                128, one per FIFO pair   the clk_cxl side reads the pair
-================================ ======================== ===========================================
+================================ ========================== ==================================================
+Credit                           Count                      Returned when
+================================ ========================== ==================================================
+request queue entry              16 per slice               the slice's rsp_valid reaches its stop
+response queue entry             16 per column stop         the stop sends the response west, from its queue
+                                                            or straight from the slice
+egress FIFO entry                128 for both egress lanes  the clk_cxl side reads the entry
+error queue entry                4                          the answer fills an empty slot at the west end
+================================ ========================== ==================================================
 
 The 16 request queue entries cover the credit loop of a slice taking one request
-per cycle. On a hit that loop is about 13 cycles: the request register at edge
-5, the queue, stages I to W, the response register, the stop, and the credit's
-way back to the west region. The same 16 match the eight in-flight entries of
-each of its two lanes, and a slice can park all its waiting operations.
+per cycle, though only just. On a hit that loop is about 16 cycles by our count
+of the RTL: the request register at edge 5, the queue and the lane's operation
+register, stages I to W, the response queue and register, the stop, and the
+credit's way back to the west region. The same 16 match the eight in-flight
+entries of each of its two lanes, and a slice can park all its waiting
+operations.
 
 A column stop serves two slices and keeps one queue of 16 responses for both.
 The queue is needed because the chain may pass the stop full, and the credit
@@ -225,128 +247,218 @@ queue over 16 entries per slice because the per-slice version adds about 5,600
 flops to the top and takes its scan chains close to their limit.
 
 An error answer from the west region reserves an egress entry like any request.
-Because egress credits cover all responses in flight, the merge chain cannot
-meet a full FIFO. When the CXL response port holds off, requests wait in the
-ingress FIFO and cxl_req_ready falls.
+It sends no wake and takes no slice or stop credit. Because egress credits cover
+all responses in flight, the merge chain cannot meet a full FIFO. When the CXL
+response port holds off, requests wait in the ingress FIFO and cxl_req_ready
+falls.
 
 Lane pipeline
 ~~~~~~~~~~~~~
 
 Each lane serves alternate bucket groups (line bit 6). Its cache has 128 sets of
-two ways, 256 lines of 64 bytes. The four ``fakeram_256x128`` data macros hold
-one 16-byte slot each of all lines, addressed by set and way. The
-``fakeram7_128x64`` tag macro holds the 23-bit tags of both ways of a set in
-one word. Valid, dirty and LRU bits are flops beside it and are set in place,
-because a whole-word tag write would clear a dirty bit that a neighbouring
-operation had just set. The tag macro is written only when a fill installs a
-line.
+two ways, 256 lines of 64 bytes. The set of a line is made of line bits 10:7 and
+2:0, and its tag is bits 33:11 with bit 6 (24 bits). Bits 5:3 are the same for
+every line of the slice. Bit 6 is the same for every line of a lane when a slice
+has two lanes, but a one-lane slice serves both values, so the tag keeps it. The four ``fakeram_256x128`` data macros hold one 16-byte slot
+each of all lines, addressed by set and way. The ``fakeram7_128x64`` tag macro
+holds the tags of both ways of a set in one word. Valid, dirty and LRU bits are
+flops beside it and are set in place, because a whole-word tag write would clear
+a dirty bit that a neighbouring operation had just set. The tag macro is written
+only when a fill installs a line.
 
-A lane issues one operation every two cycles. The data macros are read on even
-cycles and written on odd cycles, and each single-port macro sees one access per
-cycle.
+A lane issues at most one operation every two cycles, and every issue slot
+starts on an even cycle. The data macros are therefore read on even cycles (R)
+and written on odd cycles (W), and each single-port macro sees one access per
+cycle. The tag macro is read in I and written only by an install in its T.
 
 ===== ===== ======================================================================
 Stage Cycle Work
 ===== ===== ======================================================================
-I     0     in-flight check, tag read
-T     1     tag compare with forwarded tag updates, hit way, miss
+I     0     issue pick, tag read, in-flight table compare, valid, dirty and LRU
+            read, all registered for T
+T     1     tag compare against the valid flops, hit way, park or go on
 R     2     read of the four slots of the line
-C1    3     forward mux, four 64-bit key compares, empty-slot search
+C1    3     four 64-bit key compares with the slot forwarded from W, empty-slot
+            search, re-probe decision
 C2    4     64-bit saturating add, slot merge
 W     5     write of one slot, dirty and LRU update, response
 ===== ===== ======================================================================
 
-An operation on the same bucket two cycles behind reads the macros at its R
-while the one ahead is still in C2, so its read is stale. It takes the line from
-C2 in its C1 instead. Forward mux, compare, add and merge therefore form a loop
-of two cycles, which is what the two-cycle same-bucket limit allows. An
-operation four cycles behind reads after the write and needs no forward. Each
-slot's key compare needs only its macro. The compares therefore sit at their
-macros' pin edges and only the hit slot's value and the slot flags cross the
-lane. Each extra probe takes the lane's next issue slot, two cycles later.
+There is no tag forward into T. A tag is written only by an install in its own T
+cycle and read only in I, so every operation issued after the install reads the
+new tag, and the way stays invalid until the install's W sets its valid bit.
+
+An operation on the same bucket two cycles behind reads the macros at its R one
+cycle before the one ahead writes at W, so its read is stale. In its C1 it takes
+the slot that the one ahead is writing straight from the W register, in place of
+the macro's copy. W forwards only the slot it writes, because nothing else in
+the line changes. Forward select, compare, add and merge therefore form a loop
+of two cycles from W through C1 and C2 back to W, which is what the two-cycle
+same-bucket limit allows. An operation four cycles behind reads after the write
+and needs no forward. The forwarded key is compared on registers, so only a
+one-bit select sits behind the macro outputs. Each slot's key compare needs only
+its macro, so the compares sit at their macros' pin edges and only the hit
+slot's value and the slot flags cross the lane.
+
+When C1 finds the bucket full and probes are left, the operation issues again
+on the next line of its group as a re-probe, in the lane's next issue slot.
+
+At each issue slot the lane takes, in this order: a re-probe, a fill install, a
+replay of a parked operation, a flush read or a victim step, and last a new
+operation from the request queue. Flush reads and victim steps take turns when
+both wait. A victim step or flush read that may not issue yet (see Victim rule)
+leaves the slot empty, so that its set drains.
 
 Misses, fills and replay
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
+The slice's request queue holds 16 requests in one 16 x 187 payload array,
+allocated from a free mask. Each lane keeps its own list of 16 entry numbers in
+arrival order, so a stalled lane never holds up the other. A lane takes its next
+request into an operation register, which frees the payload entry. The top's
+credit still comes back only with the response, so a slice never holds more
+than 16 unanswered requests. The responses of both lanes go into a 16 x 88
+response queue with two write ports, which sends one response a cycle.
+
 Each lane has an in-flight table of eight entries. An operation parks there when
-it misses, or when it meets an earlier operation on the same bucket that is
-parked. Hits to other buckets go on past it. The table keeps each operation's
-place in the request queue, not a copy of it, because the queue keeps the
-request until its response anyway. A set has at most one fill outstanding, and a
-second miss to the set parks behind the first. When the table is full, the lane
-takes no new request.
+it misses, or when it meets an earlier parked operation on the same line. Hits
+to other lines go on past it. An entry holds a copy of the operation (its line
+and 152 bits of operand, key, ticket, opcode and probes left) together with its
+age and its same-line relations to the other entries. A set has at most one fill
+outstanding, and a later miss to the set waits for that fill. A new operation
+issues only while the table has two free entries, or one and no operation in T
+that could still park, so an operation in the pipeline always finds an entry
+when it parks.
 
-A miss writes back its victim if the victim is dirty, sends one read request
-for the line, and waits for the fill's two beats. The fill enters the pipeline
-at I like an operation and is forwarded like one. It writes all four data
-macros in the write cycle of its W, writes the tag word and sets the valid
-bit. The parked operations of that line then replay in arrival order, ahead of
-new requests, and hit.
+A miss parks and marks its entry as needing a victim. A later issue slot takes a
+victim step for it (see Victim rule), which sends the fill request and, for a
+dirty victim, reads the line for write-back. Each lane has one write-back
+buffer, and a victim step issues only while that buffer is free, so a lane sends
+a fill request only after its earlier write-backs were taken by the line port.
+Compared with a victim picked at the miss itself, the separate step costs each
+miss about four cycles.
 
-A flush walks all sets of both lanes, writes back each dirty line and leaves it
-valid and clean. It uses the lanes' issue slots and finishes when the channel
-controller has accepted the last write-back, which is when the slice raises
-``idle_flush_done``.
+The line port returns a fill in one 512-bit line register, which both lanes
+share and which is held until the install's W, so a fill for the other lane
+waits behind it. The install takes an issue slot, writes the tag word in its T, and in its W writes the line from that
+register straight into all four data macros, sets valid, clears dirty and makes
+the way most recently used. Every entry that waited on this fill then becomes
+ready, including those on other lines of the set, which replay and fetch their
+own lines. Ready entries replay oldest first, and each only once every older
+entry on its line has left or is back in the pipeline. A replay that does not
+park again frees its entry in T. One that parks again goes back to waiting in
+the same entry, which keeps its age.
+
+When a channel reset abandons a fill, the line port ends it with fill_error.
+The install then writes nothing and the way stays invalid. The entries waiting
+on the filled line end with status error, and they go ahead of the other ready
+entries because they change nothing.
+
+Operations with the same key take effect in request order, but their responses
+can leave in another order. A later one is answered first when it gets an
+error answer from the west region, or when it ends full, after the probe limit
+was lowered, at a bucket that the earlier one has passed while the earlier one
+waits on a fill further along the chain. Neither changes the table, so the
+result is still that of the serial order.
+
+A flush walks all sets of both lanes at once. The walk registers the dirty bits
+of each set before it uses them, so a set takes at least two cycles and a clean
+cache takes 256 cycles. At a set with a dirty line a flush read takes an issue
+slot, writes back one dirty way and leaves it valid and clean, and the walk stays
+on the set until it is clean. A lane is done when the walk has passed the last
+set and its write-back buffer is empty. The slice raises ``idle_flush_done``
+once both lanes are done and the line port holds no write-back that the channel
+controller has not taken.
 
 Victim rule
 ~~~~~~~~~~~
 
-A victim is chosen only when no older operation on that set is between T and
-W. The miss makes this check at its T, where all operations ahead of it in the
-pipeline are older. If one of them is on the same set, the miss parks and
-issues again once that operation has passed W. When the set is clear, the
-victim (an invalid way if there is one, else the LRU way) has its valid bit
-cleared in that cycle, and only then is its line read for write-back, in the
-miss's R. Any later operation on that line sees it invalid at T and parks
-behind the fill.
+A victim step issues only when no operation on its set is in T or C1 at the
+issue decision. Those are the older operations that would reach W after the step
+reads the set's valid, dirty and LRU bits in its I. An operation in W at the
+decision writes in that very cycle, before the read. In its T the step picks the
+victim (an invalid way if there is one, else the LRU way), clears its valid bit,
+records the fill in the lane's fill queue and raises the fill request. If the
+victim is dirty, the step reads it at R and hands the line to the write-back
+buffer after C1. Any later operation on the victim's line sees it invalid and
+parks behind a fill of its own.
 
 Without the rule, a miss could pick a line whose update was still in C2. The
 write-back would carry the old line, and the update, already answered, would be
-lost when the way is refilled.
+lost when the way is refilled. A flush read waits for its set in the same way,
+because it also reads the dirty bits in I and the line at R.
 
 Line port
 ~~~~~~~~~
 
-Each slice's line port runs on clk_mc. Two 8-entry flop FIFOs with Gray pointers
-cross between clk_eng and clk_mc, one in each direction, enough for one 256-bit
-beat per cycle each way. A write-back takes two entries and a read request one,
-and a lane reserves what its miss needs (three entries with a dirty victim, one
-with a clean one) before it starts.
+Each slice's line port has an engine side on clk_eng and a clk_mc side on
+clk_mc. Two 8-entry flop FIFOs with Gray pointers cross between them, enough
+for one beat per cycle each way. The request FIFO carries 291-bit entries (write
+flag, line and one beat) toward clk_mc, and the fill FIFO carries 256-bit beats
+back.
 
-The clk_mc side starts a write-back only when it holds both beats in its own
-buffer, so the second beat always follows the first. The engine side keeps a
-write-back in its FIFO entries until the clk_mc side reports that the controller
-took the last beat. Entries are therefore freed by an acknowledgement pointer
-rather than by the read pointer. This costs some rate on write-back traffic,
-because the loop through both synchronizers is about ten cycles for eight
-entries, and the misses run measures it. The port keeps request order, and the
-controller returns reads in order and completes a write before a later read of
-the same line (see *Paragonite-KVA interface*, Channel line ports).
+The engine side keeps every write-back in a ring of two lines with allocate,
+send and acknowledge pointers. The lanes' write-back buffers hand their lines to
+the ring in turn whenever a slot is free. The send pointer writes the two beats
+of each line into the request FIFO, and a line leaves the ring only when the
+acknowledgement count from the clk_mc side shows that the controller took both
+beats. No FIFO entries are reserved by the lanes. Fill requests, again taken
+from the lanes in turn, enter the request FIFO only while no write-back waits to
+be sent, so a write-back is always on the port ahead of every later fill. A
+16-entry list records the lane of each fill sent. Fill beats are paired into a
+512-bit line register and handed to that lane, which holds the register until
+its install's W.
+
+The clk_mc side moves request beats from the FIFO into an offer register toward
+the controller, with one word behind it. A write-back is offered only when its
+first beat is in the offer register and its second behind it, so the second
+beat always follows the first. Both next states of the offer are formed from
+registers, and mc_req_ready only selects between them. Fill beats pass an input
+register into the fill FIFO. mc_rsp_ready is high only while a read is
+outstanding and the FIFO has room for two more beats, because a beat taken now
+is written a cycle later. The count of outstanding reads is six bits wide, and
+no new read is taken at 48 outstanding, which leaves room for the reads that
+engine resets leave behind (see Resets and crossings).
+
+By our count a ring slot is held for about 13 cycles with an always-ready
+controller, from the hand-over through both crossings to the acknowledgement.
+Two slots therefore carry about one write-back every seven cycles per slice.
+That bounds the rate of misses with dirty victims, and the misses run measures
+it. The port keeps request order, and the controller returns reads in order and
+completes a write before a later read of the same line (see *Paragonite-KVA
+interface*, Channel line ports).
 
 Merge chain and egress
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Responses return on a chain of four column stops in the spine. Each stop
-forwards two response slots a cycle westward and fills empty slots from its
-queue. The west region acts as a fifth stop for error answers. The chain offers
-2.4 responses per ns against at most 2.0 in the long run. On average at least
-one slot in six passes each stop empty, and all queues drain.
+Responses return on a chain of four column stops in the spine. Column k holds
+slice k in the north row and slice k + 4 in the south row. Each stop passes two
+response slots a cycle westward and fills at most one slot that arrives empty.
+The fill comes from the stop's queue or, with the queue empty, straight from a
+slice (north first), and a response that does not pass is queued. The west
+region acts as a fifth stop, where the error queue fills up to both empty slots
+with error answers. The chain offers 2.4 slots per ns against at most 2.0
+responses in the long run. On average at least one slot in six passes each stop
+empty, and all queues drain.
 
-The egress FIFO has two ``fakeregfile_128x64`` macros per response lane (128
-bits for an 88-bit response), and the west end writes both lanes at one address
-as a pair. The clk_cxl side reads one pair per cycle, which is 2.0 responses per
-ns, and can offer either response of a pair on either lane. One stalled lane
-therefore does not stop the other.
+The west register steers the merged slots onto two egress lanes. Two responses
+go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
+by a registered compare of their occupancies. Each lane has its own FIFO of two
+``fakeregfile_128x64`` macros (128 entries, 128 bits for an 88-bit response) with
+its own pointers. Its clk_cxl side reads one entry per cycle into the response
+port through an output register and a skid register. The lanes are independent,
+so one stalled lane does not stop the other.
 
-That read rate equals the offered request rate, and under load the pairs must be
-full. A response that reaches the west end alone waits there for the next one.
-It is written alone only when the egress FIFO is empty as seen from clk_eng, to
-avoid holding back a last response. One egress credit is reserved per request
-because in the worst case each response travels alone. When two responses share
-a pair, one reservation comes back at the write.
+Dispatch holds 128 egress credits for both FIFOs together, so neither can
+overflow. It counts the requests dispatched but not yet at the west register
+and adds the entries in both FIFOs, taken from written and read totals. The read
+totals lag, so the count can only err high.
 
-This is the design's only throughput figure without margin. Any steady loss of
-pairing at the west end shows up as a CXL rate below 2.0 in the workload run.
+The two read sides together drain 2.0 responses per ns, which equals the offered
+request rate. Steering by lagging occupancies can send a short run of lone
+responses to one lane while the other idles. This is the design's only
+throughput figure without margin, and any steady imbalance shows up as a CXL
+rate below 2.0 in the workload run.
 
 Clock gating
 ------------
@@ -354,11 +466,13 @@ Clock gating
 Idle monitor
 ~~~~~~~~~~~~
 
-Each column stop holds the idle logic of its two slices. A request counts as
-outstanding from its wake until its response passes the stop, and each wake or
-response restarts the idle delay. A slice's regional gate closes only when its
-count is zero, its ``idle_state`` is high and IDLE_DELAY cycles have run since
-the last wake or response. A wake is sent once per request, when the request
+Each column stop registers the status outputs of its two slices, and beside it
+an idle monitor for each slice drives the enable flop of the slice's regional
+gate. A request counts as outstanding from its wake until the stop registers
+the slice's rsp_valid for it, and each wake or response restarts the idle delay.
+The enable flop is set by any of these: a forced opening, a wake, an
+outstanding request, the slice reporting busy (``idle_state`` low as seen at the
+stop), or the idle delay still running. A wake is sent once per request, when the request
 enters the stage-2 register, even if dispatch then holds it for credits, and
 the count stays above zero while it waits.
 
@@ -369,11 +483,13 @@ seen. The slice keeps ``idle_state`` low while it owes a write-back.
 
 All gates are forced open in these cases:
 
-* while rst_eng_n is asserted, and for the idle delay after its release, which
-  gives each slice 16 edges (the reset value of IDLE_DELAY) where its reset
-  synchronizer needs two,
-* while a flush runs, until all slices report their flush done,
-* while scan_mode is high.
+* while rst_eng_n is asserted, and after its release while the delay, which
+  starts at 16 (the reset value of IDLE_DELAY), runs out and until the slice
+  reports idle, which gives each slice's own reset synchronizer the two edges
+  it needs,
+* while a flush runs, from shortly after FLUSH is written until every slice
+  has reported its flush done and dropped it again,
+* while scan_mode is high, through the gates' test enables.
 
 Regional gates and enable timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -394,22 +510,32 @@ at edge 4 and the gate passes edge 5, which loads the slice's request register.
 Channel clock gate
 ~~~~~~~~~~~~~~~~~~
 
-Each slice gates its clk_mc logic at the outer edge, from a synchronized copy of
-the idle state. The gate closes only when the free-running clk_mc logic shows
-no buffered beat, no transfer offered and no read outstanding or to be dropped.
-The pointer synchronizers, the outstanding-read count, the wake logic and the
-gate's enable flop run on the free clock. The gate opens again as soon as the
-synchronized write pointer shows a beat waiting or the idle state falls, and it
-is open while rst_mc_n is asserted and in shift mode.
+Each slice gates its clk_mc logic at the outer edge. The gate's enable flop, the
+synchronizers of the link request and of ``idle_state``, and the synchronizers
+of the FIFO pointers run on the free clock. Everything else runs on the gated
+clock, the count of outstanding reads included. The gate is open while any of
+these holds:
 
-The rule matters after an engine reset. The engine side then looks idle at once,
-but the clk_mc side must still drop the late beats of its outstanding reads and
-send a write-back it already holds, and it can do neither with its clock
-stopped. Like the regional gates, the channel gate's enable flop sits at the
-common latency of the clk_mc tree.
+* the link to the engine side is not up,
+* the synchronized ``idle_state`` is low,
+* the request FIFO holds an entry, as its synchronized write pointer shows,
+* a request beat is held or offered, or a fill beat is in the input register,
+* any read is outstanding, including reads whose beats are to be dropped.
 
-FIFO storage and other wide registers, the stop queues included, are clocked
-through local gates driven by their write enables.
+It is also open while rst_mc_n is asserted and in shift mode. The rule matters
+after an engine reset. The link drops at once, and the clk_mc side must still
+drop the late beats of its outstanding reads and send a write-back it already
+holds, which it can do only with its clock running. Like the regional gates, the
+channel gate's enable flop sits at the common latency of the clk_mc tree.
+
+Wide registers
+~~~~~~~~~~~~~~
+
+FIFO storage and the other wide registers, the stop queues included, are
+written under enables in the RTL. Synthesis is set to turn enabled groups of
+eight bits or more into clock gates. Where it does not, they stay enable
+multiplexers, which costs area and keeps their clock pins running while the
+block idles (see Idle power).
 
 Resets and crossings
 --------------------
@@ -417,52 +543,78 @@ Resets and crossings
 Each domain has its own reset synchronizer, which asserts asynchronously and
 releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
-The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
+The slices receive the top's synchronized engine reset and synchronize it again
+on their own gated clock, which the idle delay keeps running after the release
+(see Idle monitor). The minimum reset lengths are given in *Paragonite-KVA
+interface*, Resets.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own
-clock. The crossing FIFOs keep these rules:
+clock. The crossings keep these rules:
 
 * FIFO storage, flops and macros alike, has no reset. It is written only under
   its write enable and read only through the pointers.
-* Each side's pointers and control flops reset with that side's domain.
-* Each side has a clear request flop that its reset sets and that stays set
-  until the other side acknowledges. The other side sees the request through a
-  two-stage synchronizer, stops transfers, clears its pointers on its clock and
-  acknowledges. Transfers resume when both flags have dropped, and no port
-  accepts a transfer before that.
-* A Gray pointer that resets jumps to zero in one step, which the other side
-  can sample as any value. The pointer synchronizers therefore have three
-  stages, one more than the clear request's, so the other side always sees the
-  request no later than the bad pointer and ignores it.
+* Each side's pointers and control flops reset with that side's domain, and
+  each side also holds its pointers clear on its own clock while the link
+  between the sides is down.
+* Pointer synchronizers have two stages. Where the other side's pointer can
+  jump in a reset, one more register follows, so that the reset's handshake
+  bit, which crosses in two stages, is always seen no later than the jump. This
+  applies to the write pointer of each line port FIFO at its read side, to the
+  write-back acknowledgement count at the engine side, and to the ingress write
+  pointer at clk_eng.
+* Transfers resume only after a handshake that shows both sides cleared.
+
+The line port's handshake uses three bits. The engine side drives a request
+bit. The clk_mc side drives an acknowledge bit and a fresh bit, which its reset
+sets. The engine side raises its request only when it sees acknowledge and
+fresh both low. The clk_mc side acknowledges a request that it sees while it is
+not fresh, and its link is up while it acknowledges and sees the request. The
+engine side's link is up once it sees the acknowledge. It drops the request and
+its link when it sees fresh set, or the acknowledge fall while the link is up,
+and the clk_mc side clears acknowledge and fresh when it sees the request low.
+Each side's copy of the other's bits resets to the values that keep the link
+down, so neither side starts before the other's real state has arrived.
+
+The CXL side and the engine use a request and an acknowledge. The CXL side's
+reset sets its request. The engine stops reading the ingress FIFO in the cycle
+it sees the request, drains, clears its FIFO pointers and acknowledges. The CXL
+side then drops the request and opens its ports only after it has seen the
+acknowledge fall.
 
 The effects at the ports are given in *Paragonite-KVA interface*, Resets. Each
 is carried out as below.
 
 CXL reset
    Both FIFOs are emptied. Requests already read from the ingress FIFO are
-   dispatched as usual. The engine side enters a discard mode in which
-   responses reaching the west end are dropped and their credits returned.
-   When the hash stages are empty and all egress credits are back, the last
-   operation from before the reset has completed. Only then is the clear
-   acknowledged and cxl_req_ready allowed to rise.
+   dispatched as usual, without egress credits, and responses reaching the west
+   end are dropped. When the ingress read, the pair register and both hash
+   stages are empty and every dispatched request, error answers included, has
+   reached the west end, the last operation from before the reset has
+   completed. Only then does the engine clear its FIFO pointers and
+   acknowledge, and cxl_req_ready may rise.
 
 Engine reset
-   Everything on clk_eng and clk_cfg is cleared, and the CXL side with it. Each
-   slice's clk_mc side copies its outstanding read count into a drop count and
-   takes the late fill beats of those reads without passing them on. A
-   write-back it holds whole still goes out, and one it holds in part is
-   dropped, since the engine side is gone.
+   Everything on clk_eng and clk_cfg is cleared, the CXL side with it, and each
+   slice's write-back ring is lost. Each slice's clk_mc side sees its link drop
+   at once. It copies its count of outstanding reads into a drop count and
+   takes the late fill beats of those reads without passing them on, including
+   a read that was on offer at the time. A write-back it holds whole still goes
+   out, but its acknowledgement is not counted, because the new engine state
+   owes nothing. One it holds in part is dropped. Reads left over in this way
+   count against the 48 until their beats are dropped, so back-to-back engine
+   resets cannot overflow the count.
 
 Channel reset
-   Slice N's clk_mc side is cleared. The engine side learns of it, ends the
-   operations parked on fills of channel N with status error, and keeps the
-   write-backs the channel has not acknowledged. During the clear handshake it
-   passes its acknowledgement pointer to the clk_mc side, held steady while the
-   request is up so that it crosses without a Gray code. The clk_mc side starts
-   from there, sends the kept write-backs again, skips the read requests among
-   them, and then takes new requests. The top sets ERROR bit N from a
-   synchronizer of its own on rst_mcN_n.
+   Slice N's clk_mc side is cleared. The engine side sees the link drop,
+   returns its send pointer to the acknowledge pointer and ends every fill it
+   still owes with fill_error, oldest first, before it takes a new fill. The
+   lanes end the operations waiting on the filled lines with status error (see
+   Misses, fills and replay), and fill requests not yet taken from the lanes
+   wait. Once the link is up again, the unacknowledged write-backs go out
+   first, in their order. A write-back whose acknowledgement was still crossing
+   when the reset came is written twice, with the same data. The top sets ERROR
+   bit N from a synchronizer of its own on rst_mcN_n.
 
 Clock tree
 ----------
@@ -531,8 +683,14 @@ The channel outputs are the tight case. Their flops sit near the mean of the
 clk_mc tree, and after about 60 ps of clock-to-output and about 30 ps for the
 edge-strip buffer, a clk_mc latency of about 300 ps uses up the 388 ps. Inputs
 gain the clock latency and are easy. The CXL outputs leave room for a clk_cxl
-tree of several hundred ps, and the AXI4-Lite paths are short because the
-register block sits at its pins and clk_cfg_out is taken at the flops' latency.
+tree of several hundred ps.
+
+The register block sits at the AXI4-Lite pins, so those paths are short, but
+clk_cfg_out leaves at the divider's buffer. The AXI4-Lite outputs therefore lose
+the insertion delay of the clk_cfg tree beyond the buffer, which is most of the
+planned 590 ps, out of their 717 ps. The top's constraints must time them with
+that delay, and the clk_cfg tree may have to stay shorter than the clk_eng sinks
+it talks to.
 
 Cross-level paths are registered at both ends. Besides the request buses (see
 Dispatch), the merge chain hops about 212 um per cycle between stops and the
@@ -645,10 +803,14 @@ For the planned outline the arithmetic is:
 * free area 15,240 um2, which at 62% holds 9,450 um2 of placed cells,
 * so the synthesized area with scan flops may be up to 9,450 / 1.16 = 8,150 um2.
 
-Our estimate is about 14,250 scan flops at about 0.36 um2 and 23,750 other
-cells at about 0.1 um2, which is 7,600 um2. With 16% added that places at about
-58%, so the planned outline has a few percent in hand. The first synthesis
-replaces these figures.
+Our estimate before any RTL was about 14,250 scan flops at about 0.36 um2 and
+23,750 other cells at about 0.1 um2, which is 7,600 um2, and the planned
+outline had a few percent in hand. At the trial figures (see Sizes) it does not
+hold. About 19,900 scan flops take about 7,200 um2 alone, and with about 38,000
+other cells the slice comes to about 11,000 um2 against the 8,150 um2 allowed.
+An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
+area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
+first synthesis sets the outline, and the die size follows from it.
 
 Power
 -----
@@ -702,18 +864,21 @@ With the gates closed these still toggle:
 * the trunk and the taps up to the regional gates, and the top's local trees,
 * the top's control flops on clk_eng, clk_cfg and clk_cxl (pointers,
   synchronizers, credits, idle monitors, enable flops), about 2,000,
-* in each slice the free-running clk_mc logic of a few hundred flops
-  (synchronizers, wake logic, the outstanding-read count, the gate's enable),
+* in each slice the free-running clk_mc logic, a few dozen flops (the
+  pointer, link and idle synchronizers and the gate's enable flop),
 * leakage everywhere.
 
-That is about 4,500 clocked flops out of about 124,000, a few percent of the
-flop clock power. Leakage is the largest unknown, because it does not fall when
+That is about 2,300 clocked flops out of about 169,000, a few percent of the
+flop clock power, provided that synthesis gates the clocks of the wide
+registers (see Wide registers). The top's wide registers run on the ungated
+trunk, and without those gates the four stop queues alone would add 5,600
+clocked flops. Leakage is the largest unknown, because it does not fall when
 the gates close, and the idle-power script is to report it apart.
 
 Sizes
 -----
 
-The cell estimates per unit are:
+The cell estimates per unit, made before any RTL, were these:
 
 =========================================== =======
 Unit                                        Cells
@@ -729,27 +894,51 @@ register block, idle logic, clocks          10,000
 top                                         30,000
 =========================================== =======
 
-The total is about 8 x 38,000 + 30,000 = 334,000 cells at two lanes and about
-230,000 at one. These are estimates made before any RTL. The 16-entry stop
-queues alone are about 5,600 flops, and the line for dispatch and column stops
-is likely low. The table will be corrected from the first synthesis.
+The planned total was about 8 x 38,000 + 30,000 = 334,000 cells at two lanes
+and about 230,000 at one.
 
-Our flop estimate for a slice, which sets the scan chain length:
+Trial synthesis of the RTL, before scan insertion, gives the counts below. They
+are trial figures, and the flow's first synthesis gives the counts that are
+recorded (see Figures from the implementation).
 
-============================================= ======
-Group                                         Flops
-============================================= ======
-request queue, 16 x 187                       2,992
-line port FIFOs, 2 x 8 x 256                  4,096
-clk_mc side buffers and port registers        1,060
-pipeline registers, two lanes                 4,000
-in-flight tables, two lanes                   320
-valid, dirty and LRU, two lanes               1,280
-responses, control and synchronizers          500
-total                                         14,250
-============================================= ======
+=========================================== ========= ===========================
+Unit                                        Planned   Trial synthesis
+=========================================== ========= ===========================
+lane, each, with its in-flight table        13,000    about 17,600, or 14,000
+                                                      with inferred clock gates
+slice without its lanes                     12,000    about 30,000
+slice, two lanes                            38,000    about 58,000
+top, with the slices as black boxes         30,000    about 36,000
+eight slices and the top                    334,000   about 500,000
+=========================================== ========= ===========================
 
-The top has about 9,800 flops, more than half of them in the four stop queues.
+The design as built exceeds the planned total of 334,000 cells by about half.
+The slice logic outside the lanes has grown most, because its request and
+response queues, crossing FIFOs and write-back ring are flops with wide read
+multiplexers.
+
+Flops set the scan chain length. The plan's estimate for a slice and our count
+from the RTL are these:
+
+============================================= ======== ========
+Group                                         Planned  RTL
+============================================= ======== ========
+request register, queue and operation regs    2,992    3,720
+line port FIFOs, 8 x 291 and 8 x 256          4,096    4,450
+write-back ring, fill line and fill order     none     1,670
+clk_mc side buffers and port registers        1,060    870
+pipeline registers and buffers, two lanes     4,000    2,470
+in-flight tables, two lanes                   320      3,410
+fill queues, two lanes                        none     520
+valid, dirty and LRU, two lanes               1,280    1,290
+responses, control and synchronizers          500      1,510
+total                                         14,250   19,910
+============================================= ======== ========
+
+The in-flight tables hold a copy of each parked operation, 186 bits an entry,
+where the plan kept an index into the request queue. The top has about 9,800
+flops, more than half of them in the four stop queues, and our count of its RTL
+agrees.
 
 Scan
 ----
@@ -757,12 +946,14 @@ Scan
 Scan flops replace all flops except the synchronizers' first stages and the
 reset synchronizers. Each chain holds at most 2,000 flops, stays in one domain
 or crosses with a lockup latch, and ends on no synchronizer's first stage.
-There are 72 chains. Each slice has eight, through its inner-edge scan ports,
-and the top has eight more. With about 14,250 flops a slice needs chains of
-about 1,780, and the top's 9,800 need about 1,230. That leaves the slices only
-11% below the limit. If the first synthesis shows more than 16,000 flops in a slice,
-the flop count must come down, since the scan ports are fixed. Scan ports stand
-in the RTL and are tied off until the chains are stitched.
+There are 104 chains. Each slice has twelve, through its inner-edge scan
+ports, and the top has eight more, so a slice may hold 24,000 scan flops and
+the top 16,000. The top's 9,800 flops need chains of about 1,230, and a slice's
+19,900 (trial synthesis) chains of about 1,660, which leaves a sixth of the
+limit for the flops that repair and scan insertion add. The first plan had
+eight chains per slice, which at 16,000 flops could not hold the slice as
+built, so the ports were widened rather than the function cut. Scan ports
+stand in the RTL and are tied off until the chains are stitched.
 
 Shift mode runs at 10 ns with 4.0 ns port budgets. The clk_mc domain reaches its
 flops through a different tree from clk_eng even in shift mode, which is why
@@ -771,24 +962,72 @@ chains that cross between them need a lockup latch.
 Protocol models
 ---------------
 
-Two small Murphi models check the protocol before the lane RTL is written, at
-the smallest size at which requests collide. One models the messages between a
-lane, the line port crossings and the channel controller, and treats a message
-that a state does not expect as an error. The other models the lane pipeline
-cycle by cycle with the in-flight table, the forward from C2 and the victim
-rule, and only the stalls and bypasses given here. Both check ownership of each
-line, the data of each answered update, same-key order and deadlock. ``make
-model`` runs them outside CI.
+Two small Murphi models checked the protocol before the lane RTL was written,
+at the smallest size at which requests collide. One models the messages between
+a lane, the line port crossings and the channel controller, with engine and
+channel resets at any point, and treats a message that a state does not expect
+as an error. The other models one lane cycle by cycle with the in-flight table,
+the forward into C1 and the victim rule. Both check the data of each answered
+update, same-key order, and that the lane always drains. They are described
+with their counterexamples in *Protocol models*, and ``model/run_models.sh``
+runs them outside CI. Each broken variant there must fail with its own message,
+which shows that each check can fail.
 
-============================================== ==================
-Model                                          Result
-============================================== ==================
-line port messages                             not yet run
-lane pipeline with in-flight table             not yet run
-============================================== ==================
+============================================== ========= ====================================
+Model                                          States    Result
+============================================== ========= ====================================
+line port messages                             420,918   no error, the lane always drains
+lane pipeline with in-flight table             127,624   no error, the lane always drains
+three broken line port variants                          each fails with its expected message
+six broken lane pipeline variants                        each fails with its expected message
+============================================== ========= ====================================
 
-What the models find, what their writer had to decide and what they leave out
-will be written here, and each counterexample becomes a bench case.
+The models found these rules, which the plan lacked and the RTL has:
+
+* The victim is picked by a victim step of its own, only when no older
+  operation on its set is between T and W, and its valid bit is cleared when it
+  is picked. The plan picked it at the miss's T and left it valid, and both
+  lose an answered update.
+* The clk_mc side drops the acknowledgement of a write-back that it held whole
+  across an engine reset. The new engine state owes nothing, and a stale
+  acknowledgement could retire a later write-back before the controller took
+  it.
+* The in-flight check of a replay skips entries that are being replayed ahead
+  of it. Otherwise the second of two replays on one line parks with no fill to
+  wake it.
+* The clk_mc side takes no fill read while its count of outstanding reads is
+  full, and reads left over from an engine reset count until their beats are
+  dropped.
+
+The line port model has one way of one set, no flush, and the same value in
+both beats of a line. It assumes that the controller commits every write-back
+it has taken whole, even across rst_mc_n, and forgets its reads. The pipeline
+model keeps each key in one slot of its bucket, so insert, full, probe chains
+and re-probes are left out, and it has one lane, no tag forward, a table of two
+entries and memory as an ordered queue. The request and response queues, the
+top and the CXL reset are left to the bench.
+
+The RTL follows the rules for the clk_mc side and for channel resets. In the
+lane it departs from them in four places. We expect none of them to matter, but
+the models have not been run with them.
+
+* The victim step raises its fill request in T and hands its write-back over
+  after C1, so the fill read can reach the port before the victim's
+  write-back, where the model queues the write-back first. The two lines
+  differ, and a later read of the victim's line still follows its write-back,
+  because the next victim step waits for the lane's write-back buffer and the
+  ring sends every write-back ahead of later fills.
+* A replay that does not park again frees its entry in T, not after W.
+  Same-key order is then kept by pipeline order, and a re-probe takes a new
+  entry.
+* The I-stage check of a replay counts every older entry of its line, those in
+  flight included. It still never parks behind a replay ahead of it, because a
+  replay settles its entry in T, before the next issue slot's I.
+* The issue order puts re-probes first and replays ahead of victim steps and
+  flush reads, where the model takes the victim step before replays. An
+  install writes its tag in T rather than W, while the way is still invalid.
+
+Each counterexample of the models becomes a bench case.
 
 Figures from the implementation
 -------------------------------
@@ -799,8 +1038,8 @@ filled in as the runs land.
 ======================================== ============== ==================
 Figure                                   Limit          Measured
 ======================================== ============== ==================
-cells per slice, synthesized             about 38,000   not yet measured
-cells at the top, synthesized            about 30,000   not yet measured
+cells per slice, synthesized             38,000 planned not yet measured
+cells at the top, synthesized            30,000 planned not yet measured
 flops per slice                          16,000         not yet measured
 flops at the top                         16,000         not yet measured
 slice outline (um)                       about 200x136  not yet measured
