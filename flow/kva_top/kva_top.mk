@@ -21,8 +21,10 @@ views-slice: place-slice
 	    $(pnr_run) flow/kva_slice/abstract.tcl > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  done)
 
-# The slice comes in as its timing view, which takes the place of its RTL.
+# The slice comes in as its timing view, which takes the place of its RTL. A synthesis script that
+# does not read the views would build the slices flat into the top, so that stops the stage.
 synth-top: views-slice
+	@grep -q SYNTH_BLOCK_LIBS $(SYNTH_SCRIPT) || { echo "synth-top: $(SYNTH_SCRIPT) does not read SYNTH_BLOCK_LIBS and SYNTH_BLOCK_LEFS"; exit 1; }
 	$(call stage,$(TOP)/synth.sha256,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl $(SLICE_VIEWS)/views.sha256,$(SYNTH_VERSION) $(TOP_RTL),$(TOP)/synth.v,\
 	  printf '%s\n' $(TOP_RTL) > $(TOP)/sources.f && \
 	  SYNTH_BLOCK_LIBS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice_SS.lib SYNTH_BLOCK_LEFS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef \
