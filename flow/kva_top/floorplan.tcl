@@ -81,14 +81,14 @@ source $kit_dir/openRoad/make_tracks.tcl
 # Slices
 # Slices 0 to 3 stand in the north row and 4 to 7 in the south row, mirrored about the x axis,
 # so that every inner edge faces the spine and every outer edge its channel's pins. The plan
-# has the inner edge at the south of the slice's own outline (north row R0); an abstract with
-# its spine pins at the north is turned the other way round.
+# has the inner edge at the south of the slice's own outline, which puts the north row in R0.
+# An abstract with its spine pins at the north is turned the other way round.
 set spine_pin [$slice_master findMTerm clk_eng]
 set inner_south [expr {[[$spine_pin getBBox] yMin] < [$slice_master getHeight] / 2}]
 if {$inner_south} {
   set row_orientation {R0 MX}
 } else {
-  puts "note: the slice abstract has its spine pins on its north edge; north row MX, south row R0"
+  puts "note: the slice abstract has its spine pins on its north edge, so the north row is MX and the south row R0"
   set row_orientation {MX R0}
 }
 foreach inst $slices {
@@ -137,9 +137,9 @@ tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell 
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
 # Pins
-# CXL on the west edge; the engine and scan clocks and the scan ports on the south edge beside
-# the southwest corner, AXI and the forwarded clk_cfg on the rest of the west region's south
-# edge; each channel's port on the die edge right outside its slice's outer edge.
+# CXL goes on the west edge. The engine and scan clocks and the scan ports sit on the south edge
+# beside the southwest corner, with AXI and the forwarded clk_cfg on the rest of the west region's
+# south edge. Each channel's port lies on the die edge right outside its slice's outer edge.
 set corner_span 24.0
 set west_end [lindex $column_x 0]
 set_io_pin_constraint -region "bottom:1-$corner_span" \
