@@ -8,6 +8,7 @@ module kva_reset_sync (
 
   logic reset_stage1;
   logic reset_stage2;
+  logic scan_mode_n;
 
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
@@ -19,7 +20,19 @@ module kva_reset_sync (
     end
   end
 
-  // Scan shift must not see a reset from the synchronizer flops
-  assign rst_out_n = scan_mode ? rst_in_n : reset_stage2;
+  // Scan bypass as kit cells, so that case analysis on scan_mode cuts the
+  // raw reset path; a synthesized mux gets folded into the reset logic.
+  INVx1_ASAP7_75t_R u_bypass_inv (
+    .A  (scan_mode),
+    .Y  (scan_mode_n)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass_mux (
+    .A1 (reset_stage2),
+    .A2 (scan_mode_n),
+    .B1 (rst_in_n),
+    .B2 (scan_mode),
+    .Y  (rst_out_n)
+  );
 
 endmodule
