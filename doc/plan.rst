@@ -1,0 +1,1059 @@
+Paragonite-KVA specification
+============================
+
+The key-value atomic engine sits between the CXL.mem controller of the
+memory-pooling expander and its eight DDR5-4800 channel controllers. Hosts send
+it increment and insert-or-update requests on keys kept in hash tables in
+expander memory. The engine hashes each key to a bucket of the host's table and
+sends the request to the slice that serves the bucket's channel. That slice
+runs the atomic on the 64-byte line in its bucket cache, fetching and writing
+back lines over its line port, and returns one response with the value after
+the operation.
+
+Ports, request and response formats, the hash, the table format, ordering, the
+register map and the effect of each reset are specified in *Paragonite-KVA
+interface* and are not repeated here. The engine is built in ASAP7 and runs at
+1.2 GHz.
+
+Levels
+------
+
+There are two levels.
+
+=========== ===== ===========================================================
+Level       Count Contents
+=========== ===== ===========================================================
+kva_slice   8     Two update lanes with their bucket caches, the request
+                  and response queues, the line port and its crossings to
+                  clk_mc
+kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
+                  the merge chain, the AXI4-Lite register block, the idle
+                  monitors and the clock trunk
+=========== ===== ===========================================================
+
+The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
+channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
+is 2 and may be set to 1, which by the trial figures of Sizes takes about a
+fifth off the total cell count (about 390,000 cells instead of 500,000).
+
+Targets
+-------
+
+These are the limits the design is signed off against. Where a figure is
+derived later in this document, the derivation shows how much of it is used.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Limit
+   * - Functional clock
+     - clk_eng at 1.2 GHz (0.833 ns)
+   * - Setup
+     - SS, 0.63 V, 100 C, with 5% on-chip variation
+   * - Hold
+     - SS and FF (0.77 V, 0 C), with 5% on-chip variation
+   * - Setup uncertainty
+     - 25 ps on clk_eng and clk_mc, 30 ps on clk_cxl, 50 ps on clk_cfg and clk_scan
+   * - Hold uncertainty
+     - 8 ps on all clocks
+   * - Port delays, input and output
+     - 400 ps on CXL ports, 420 ps on channel ports, 900 ps on AXI4-Lite
+       (against clk_cfg_out), 4.0 ns on all ports in shift mode
+   * - Dispatch latency
+     - At most 5 clk_eng cycles from the ingress FIFO read to a slice's
+       request register
+   * - Same-bucket follow-on
+     - A second operation on a bucket may issue on its lane 2 cycles after
+       the first
+   * - Lane throughput
+     - One update every 2 clk_eng cycles on a hit with the bucket free, and
+       2 more cycles for each extra probe
+   * - CXL throughput
+     - 2 requests accepted per clk_cxl cycle, sustained, with both lanes
+       offered every cycle
+   * - clk_eng insertion and skew
+     - At most 650 ps to each flop and macro, skew at most 60 ps within a
+       slice and 120 ps across the hierarchy
+   * - clk_cfg insertion
+     - At most 770 ps
+   * - clk_mc insertion and skew
+     - At most 380 ps, skew at most 60 ps
+   * - Gate enables
+     - Setup and hold met at both corners
+   * - Idle power
+     - Standard-cell power with all regional gates closed at most 15% of
+       the full-load figure
+   * - Threshold voltage mix
+     - SLVT at most 32% of the cells of each level, LVT unrestricted
+   * - Utilization
+     - 62% in the routed slice, top channels at most 12 um wide
+   * - Static IR drop
+     - At most 3% per rail over both levels, shared as 0.5% in a slice and
+       2.5% at the top
+   * - Routing layers
+     - Slices to M6, top to M7, M8 and M9 for power
+   * - Scan
+     - 104 chains of at most 2,000 flops, each in one domain or joined by a
+       lockup latch
+   * - Size (estimate)
+     - Planned at about 38,000 cells per slice and 30,000 at the top,
+       334,000 in all, with 90 SRAM macros. The design as built exceeds it
+       (see Sizes).
+
+Clocks and modes
+----------------
+
+============ ========= ============================= =========================================
+Clock        Frequency Source                        Clocks
+============ ========= ============================= =========================================
+clk_eng      1.2 GHz   core PLL, southwest corner    lanes, dispatch, hash, merge chain
+clk_cfg      600 MHz   clk_eng divided by two        register block and AXI4-Lite
+clk_cxl      1.0 GHz   CXL controller                CXL ports and the CXL side of the FIFOs
+clk_mc0..7   1.2 GHz   channel controller N          line port of slice N (clk_mc in a slice)
+clk_scan     100 MHz   test controller               all flops in shift mode
+============ ========= ============================= =========================================
+
+clk_eng runs at 1.2 GHz because a DDR5-4800 channel moves 64 bits at 4,800 MT/s,
+which is 38.4 GB/s, and a 256-bit beat per 1.2 GHz cycle carries the same.
+clk_cxl and the eight clk_mc clocks are asynchronous to clk_eng and to each
+other. clk_cfg is synchronous to clk_eng. Paths between them are timed as
+synchronous paths and need no synchronizer. The status that the register block
+reads from clk_eng (channel resets, flush done and gate state) changes only on
+the clk_eng edges where clk_cfg falls, so it is never sampled while it moves.
+
+The divider for clk_cfg stands at the trunk root. It is one flop clocked by
+clk_eng after the scan mux, and the generated clock is defined on the buffer
+after it (``u_clock_root/u_cfg_buffer``). A divide-by-two may start on either
+edge of clk_eng, and a fabric that sees only clk_eng could not tell which.
+clk_cfg is therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the
+fabric launches and captures on its edges, and the AXI4-Lite port delays are set
+against it. The divider is held low by the synchronized engine reset, which
+fixes its phase. Because that synchronizer releases after two edges, the first
+rising edge of clk_cfg_out follows the third clk_eng edge after rst_eng_n is
+released.
+
+The forwarded clock is taken at the buffer output, ahead of the scan mux and
+the clk_cfg tree. The pin therefore leads the register block's flops by the
+insertion delay of that tree. AXI4-Lite inputs gain this delay and outputs lose
+it (see Timing).
+
+There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode`` high)
+all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock mux at
+the trunk root puts it on the trunk, which carries it to the slices. Inside a
+slice a clock mux puts the clk_mc domain on the clk_eng pin, and at the top the
+clk_cxl and clk_cfg domains are muxed the same way. The clock gates are forced
+open by their test enables, and the reset synchronizers pass their reset input
+straight through, which puts resets under test control.
+
+Data path
+---------
+
+Ingress and hash
+~~~~~~~~~~~~~~~~
+
+The CXL side writes each request beat into the ingress FIFO as one entry pair,
+lane 0 and lane 1 at the same address. Each request lane has three
+``fakeregfile_128x64`` macros side by side (192 bits for the 152-bit request
+and its valid bit), so the FIFO holds 128 pairs. The engine side reads one pair
+per clk_eng cycle. cxl_req_ready is formed from a registered copy of the
+synchronized read pointer, which can only understate the room.
+
+The hash takes two stages with at most one 64-bit add in each. Stage 1 forms
+``x = key ^ seed`` and the add ``x + (x << 21)``, and selects the host's base,
+size and enable. Stage 2 does the shift and XOR, masks the bucket and adds the
+34-bit line base. Because the base is aligned to 8 KiB and a table has at least
+128 buckets, line bits 6:0 equal the hash bits 6:0. The target slice (bits 5:3)
+and lane (bit 6) are therefore known before the line add settles, which leaves
+time in stage 2 for the target decode.
+
+A request with a zero key, a reserved opcode or a disabled host is answered
+from the west region with status error. It is not dispatched and sends no
+wake.
+
+Throughput at the CXL side works out as follows. Two requests arrive per ns,
+one pair per clk_cxl cycle. The engine side reads a pair every 0.833 ns, but
+when both requests of a pair go to one slice, lane 0's request goes first and
+the pair takes two cycles. At random spread that happens to one pair in eight,
+so a pair takes 1.125 cycles on average, and the engine side handles
+1.2 / 1.125 = 1.07 pairs per ns against the 1.0 offered.
+
+Dispatch
+~~~~~~~~
+
+Dispatch meets the five-cycle limit as below. Edge n is the clk_eng edge that
+loads the register named beside it, counted from the read of the ingress FIFO.
+
+===== ==================== ================================================================
+Edge  Place                Register
+===== ==================== ================================================================
+0     west region          read address of one entry pair into the ingress FIFO macros
+1     west region          pair register, from the macro outputs
+2     west region          hash stage 1, with the host's base, size and enable
+3     west region          hash stage 2, with bucket, line, target slice and lane (the
+                           wake for the target slice leaves this register)
+4     west region and tap  dispatch register after 2-by-8 arbitration against credits,
+                           and the gate enable flop at the target's tap
+5     slice                request register at the slice's inner edge
+===== ==================== ================================================================
+
+Edge 4 to edge 5 is the longest single-cycle path of the design. The two
+broadcast request buses leave the dispatch register at the east edge of the west
+region and run the length of the spine, about 840 um to the far end of slice 3.
+Of the 833 ps period, 25 ps go to uncertainty, up to 120 ps to skew between the
+levels, about 55 ps to on-chip variation on the clock paths, which split near
+the root, and about 90 ps to clock-to-output and setup. That leaves about 540
+ps. The buses need repeated wire at about 65 ps per 100 um or better, with the
+eight slice loads on the way.
+
+Lane 0 of a pair goes first, and when both requests go to one slice, lane 1
+follows a cycle later. Whenever any part of the pair must wait, for a credit or
+for its turn, the whole pipeline holds from the stage-2 register back to the
+pair register, and the ingress entry in flight is read again on the next edge.
+
+Credits
+~~~~~~~
+
+All top-to-slice and slice-to-top signals are registered at both ends, and no
+ready crosses the die in one cycle. Flow is controlled by credits instead.
+Dispatch sends a request only when it holds the first three credits below. An
+error answer needs an error queue entry in place of the first two.
+
+================================ ========================== ==================================================
+Credit                           Count                      Returned when
+================================ ========================== ==================================================
+request queue entry              16 per slice               the slice's rsp_valid reaches its stop
+response queue entry             16 per column stop         the stop sends the response west, from its queue
+                                                            or straight from the slice
+egress FIFO entry                128 for both egress lanes  the clk_cxl side reads the entry
+error queue entry                4                          the answer fills an empty slot at the west end
+================================ ========================== ==================================================
+
+The 16 request queue entries cover the credit loop of a slice taking one request
+per cycle, though only just. On a hit that loop is about 16 cycles by our count
+of the RTL: the request register at edge 5, the queue and the lane's operation
+register, stages I to W, the response queue and register, the stop, and the
+credit's way back to the west region. The same 16 match the eight in-flight
+entries of each of its two lanes, and a slice can park all its waiting
+operations.
+
+A column stop serves two slices and keeps one queue of 16 responses for both.
+The queue is needed because the chain may pass the stop full, and the credit
+makes it impossible to overfill. A column's two slices therefore share 16
+outstanding requests. That binds only when misses keep many requests waiting
+on memory, and the misses run measures the rate it gives. We chose a shared
+queue over 16 entries per slice because the per-slice version adds about 5,600
+flops to the top and takes its scan chains close to their limit.
+
+An error answer from the west region reserves an egress entry like any request.
+It sends no wake and takes no slice or stop credit. Because egress credits cover
+all responses in flight, the merge chain cannot meet a full FIFO. When the CXL
+response port holds off, requests wait in the ingress FIFO and cxl_req_ready
+falls.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+Each lane serves alternate bucket groups (line bit 6). Its cache has 128 sets of
+two ways, 256 lines of 64 bytes. The set of a line is made of line bits 10:7 and
+2:0, and its tag is bits 33:11 with bit 6 (24 bits). Bits 5:3 are the same for
+every line of the slice. Bit 6 is the same for every line of a lane when a slice
+has two lanes, but a one-lane slice serves both values, so the tag keeps it. The four ``fakeram_256x128`` data macros hold one 16-byte slot
+each of all lines, addressed by set and way. The ``fakeram7_128x64`` tag macro
+holds the tags of both ways of a set in one word. Valid, dirty and LRU bits are
+flops beside it and are set in place, because a whole-word tag write would clear
+a dirty bit that a neighbouring operation had just set. The tag macro is written
+only when a fill installs a line.
+
+A lane issues at most one operation every two cycles, and every issue slot
+starts on an even cycle. The data macros are therefore read on even cycles (R)
+and written on odd cycles (W), and each single-port macro sees one access per
+cycle. The tag macro is read in I and written only by an install in its T.
+
+===== ===== ======================================================================
+Stage Cycle Work
+===== ===== ======================================================================
+I     0     issue pick, tag read, in-flight table compare, valid, dirty and LRU
+            read, all registered for T
+T     1     tag compare against the valid flops, hit way, park or go on
+R     2     read of the four slots of the line
+C1    3     four 64-bit key compares with the slot forwarded from W, empty-slot
+            search, re-probe decision
+C2    4     64-bit saturating add, slot merge
+W     5     write of one slot, dirty and LRU update, response
+===== ===== ======================================================================
+
+There is no tag forward into T. A tag is written only by an install in its own T
+cycle and read only in I, so every operation issued after the install reads the
+new tag, and the way stays invalid until the install's W sets its valid bit.
+
+An operation on the same bucket two cycles behind reads the macros at its R one
+cycle before the one ahead writes at W, so its read is stale. In its C1 it takes
+the slot that the one ahead is writing straight from the W register, in place of
+the macro's copy. W forwards only the slot it writes, because nothing else in
+the line changes. Forward select, compare, add and merge therefore form a loop
+of two cycles from W through C1 and C2 back to W, which is what the two-cycle
+same-bucket limit allows. An operation four cycles behind reads after the write
+and needs no forward. The forwarded key is compared on registers, so only a
+one-bit select sits behind the macro outputs. Each slot's key compare needs only
+its macro, so the compares sit at their macros' pin edges and only the hit
+slot's value and the slot flags cross the lane.
+
+When C1 finds the bucket full and probes are left, the operation issues again
+on the next line of its group as a re-probe, in the lane's next issue slot.
+
+At each issue slot the lane takes, in this order: a re-probe, a fill install, a
+replay of a parked operation, a flush read or a victim step, and last a new
+operation from the request queue. Flush reads and victim steps take turns when
+both wait. A victim step or flush read that may not issue yet (see Victim rule)
+leaves the slot empty, so that its set drains.
+
+Misses, fills and replay
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's request queue holds 16 requests in one 16 x 187 payload array,
+allocated from a free mask. Each lane keeps its own list of 16 entry numbers in
+arrival order, so a stalled lane never holds up the other. A lane takes its next
+request into an operation register, which frees the payload entry. The top's
+credit still comes back only with the response, so a slice never holds more
+than 16 unanswered requests. The responses of both lanes go into a 16 x 88
+response queue with two write ports, which sends one response a cycle.
+
+Each lane has an in-flight table of eight entries. An operation parks there when
+it misses, or when it meets an earlier parked operation on the same line. Hits
+to other lines go on past it. An entry holds a copy of the operation (its line
+and 152 bits of operand, key, ticket, opcode and probes left) together with its
+age and its same-line relations to the other entries. A set has at most one fill
+outstanding, and a later miss to the set waits for that fill. A new operation
+issues only while the table has two free entries, or one and no operation in T
+that could still park, so an operation in the pipeline always finds an entry
+when it parks.
+
+A miss parks and marks its entry as needing a victim. A later issue slot takes a
+victim step for it (see Victim rule), which sends the fill request and, for a
+dirty victim, reads the line for write-back. Each lane has one write-back
+buffer, and a victim step issues only while that buffer is free, so a lane sends
+a fill request only after its earlier write-backs were taken by the line port.
+Compared with a victim picked at the miss itself, the separate step costs each
+miss about four cycles.
+
+The line port returns a fill in one 512-bit line register, which both lanes
+share and which is held until the install's W, so a fill for the other lane
+waits behind it. The install takes an issue slot, writes the tag word in its T, and in its W writes the line from that
+register straight into all four data macros, sets valid, clears dirty and makes
+the way most recently used. Every entry that waited on this fill then becomes
+ready, including those on other lines of the set, which replay and fetch their
+own lines. Ready entries replay oldest first, and each only once every older
+entry on its line has left or is back in the pipeline. A replay that does not
+park again frees its entry in T. One that parks again goes back to waiting in
+the same entry, which keeps its age.
+
+When a channel reset abandons a fill, the line port ends it with fill_error.
+The install then writes nothing and the way stays invalid. The entries waiting
+on the filled line end with status error, and they go ahead of the other ready
+entries because they change nothing.
+
+Operations with the same key take effect in request order, but their responses
+can leave in another order. A later one is answered first when it gets an
+error answer from the west region, or when it ends full, after the probe limit
+was lowered, at a bucket that the earlier one has passed while the earlier one
+waits on a fill further along the chain. Neither changes the table, so the
+result is still that of the serial order.
+
+A flush walks all sets of both lanes at once. The walk registers the dirty bits
+of each set before it uses them, so a set takes at least two cycles and a clean
+cache takes 256 cycles. At a set with a dirty line a flush read takes an issue
+slot, writes back one dirty way and leaves it valid and clean, and the walk stays
+on the set until it is clean. A lane is done when the walk has passed the last
+set and its write-back buffer is empty. The slice raises ``idle_flush_done``
+once both lanes are done and the line port holds no write-back that the channel
+controller has not taken.
+
+Victim rule
+~~~~~~~~~~~
+
+A victim step issues only when no operation on its set is in T or C1 at the
+issue decision. Those are the older operations that would reach W after the step
+reads the set's valid, dirty and LRU bits in its I. An operation in W at the
+decision writes in that very cycle, before the read. In its T the step picks the
+victim (an invalid way if there is one, else the LRU way), clears its valid bit,
+records the fill in the lane's fill queue and raises the fill request. If the
+victim is dirty, the step reads it at R and hands the line to the write-back
+buffer after C1. Any later operation on the victim's line sees it invalid and
+parks behind a fill of its own.
+
+Without the rule, a miss could pick a line whose update was still in C2. The
+write-back would carry the old line, and the update, already answered, would be
+lost when the way is refilled. A flush read waits for its set in the same way,
+because it also reads the dirty bits in I and the line at R.
+
+Line port
+~~~~~~~~~
+
+Each slice's line port has an engine side on clk_eng and a clk_mc side on
+clk_mc. Two 8-entry flop FIFOs with Gray pointers cross between them, enough
+for one beat per cycle each way. The request FIFO carries 291-bit entries (write
+flag, line and one beat) toward clk_mc, and the fill FIFO carries 256-bit beats
+back.
+
+The engine side keeps every write-back in a ring of two lines with allocate,
+send and acknowledge pointers. The lanes' write-back buffers hand their lines to
+the ring in turn whenever a slot is free. The send pointer writes the two beats
+of each line into the request FIFO, and a line leaves the ring only when the
+acknowledgement count from the clk_mc side shows that the controller took both
+beats. No FIFO entries are reserved by the lanes. Fill requests, again taken
+from the lanes in turn, enter the request FIFO only while no write-back waits to
+be sent, so a write-back is always on the port ahead of every later fill. A
+16-entry list records the lane of each fill sent. Fill beats are paired into a
+512-bit line register and handed to that lane, which holds the register until
+its install's W.
+
+The clk_mc side moves request beats from the FIFO into an offer register toward
+the controller, with one word behind it. A write-back is offered only when its
+first beat is in the offer register and its second behind it, so the second
+beat always follows the first. Both next states of the offer are formed from
+registers, and mc_req_ready only selects between them. Fill beats pass an input
+register into the fill FIFO. mc_rsp_ready is high only while a read is
+outstanding and the FIFO has room for two more beats, because a beat taken now
+is written a cycle later. The count of outstanding reads is six bits wide, and
+no new read is taken at 48 outstanding, which leaves room for the reads that
+engine resets leave behind (see Resets and crossings).
+
+By our count a ring slot is held for about 13 cycles with an always-ready
+controller, from the hand-over through both crossings to the acknowledgement.
+Two slots therefore carry about one write-back every seven cycles per slice.
+That bounds the rate of misses with dirty victims, and the misses run measures
+it. The port keeps request order, and the controller returns reads in order and
+completes a write before a later read of the same line (see *Paragonite-KVA
+interface*, Channel line ports).
+
+Merge chain and egress
+~~~~~~~~~~~~~~~~~~~~~~
+
+Responses return on a chain of four column stops in the spine. Column k holds
+slice k in the north row and slice k + 4 in the south row. Each stop passes two
+response slots a cycle westward and fills at most one slot that arrives empty.
+The fill comes from the stop's queue or, with the queue empty, straight from a
+slice (north first), and a response that does not pass is queued. The west
+region acts as a fifth stop, where the error queue fills up to both empty slots
+with error answers. The chain offers 2.4 slots per ns against at most 2.0
+responses in the long run. On average at least one slot in six passes each stop
+empty, and all queues drain.
+
+The west register steers the merged slots onto two egress lanes. Two responses
+go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
+by a registered compare of their occupancies. Each lane has its own FIFO of two
+``fakeregfile_128x64`` macros (128 entries, 128 bits for an 88-bit response) with
+its own pointers. Its clk_cxl side reads one entry per cycle into the response
+port through an output register and a skid register. The lanes are independent,
+so one stalled lane does not stop the other.
+
+Dispatch holds 128 egress credits for both FIFOs together, so neither can
+overflow. It counts the requests dispatched but not yet at the west register
+and adds the entries in both FIFOs, taken from written and read totals. The read
+totals lag, so the count can only err high.
+
+The two read sides together drain 2.0 responses per ns, which equals the offered
+request rate. Steering by lagging occupancies can send a short run of lone
+responses to one lane while the other idles. This is the design's only
+throughput figure without margin, and any steady imbalance shows up as a CXL
+rate below 2.0 in the workload run.
+
+Clock gating
+------------
+
+Idle monitor
+~~~~~~~~~~~~
+
+Each column stop registers the status outputs of its two slices, and beside it
+an idle monitor for each slice drives the enable flop of the slice's regional
+gate. A request counts as outstanding from its wake until the stop registers
+the slice's rsp_valid for it, and each wake or response restarts the idle delay.
+The enable flop is set by any of these: a forced opening, a wake, an
+outstanding request, the slice reporting busy (``idle_state`` low as seen at the
+stop), or the idle delay still running. A wake is sent once per request, when the request
+enters the stage-2 register, even if dispatch then holds it for credits, and
+the count stays above zero while it waits.
+
+IDLE_DELAY is at least four because the slice's ``idle_state`` reaches the
+stop two registers late, and because no slice output may be frozen high by a
+closing gate. After four quiet cycles the last rsp_valid has fallen and been
+seen. The slice keeps ``idle_state`` low while it owes a write-back.
+
+All gates are forced open in these cases:
+
+* while rst_eng_n is asserted, and after its release while the delay, which
+  starts at 16 (the reset value of IDLE_DELAY), runs out and until the slice
+  reports idle, which gives each slice's own reset synchronizer the two edges
+  it needs,
+* while a flush runs, from shortly after FLUSH is written until every slice
+  has reported its flush done and dropped it again,
+* while scan_mode is high, through the gates' test enables.
+
+Regional gates and enable timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each regional gate stands at its column's tap and sees the tap's clock. Its
+output feeds the slice tree, and the gate therefore works about 250 ps ahead of
+the sinks around it. An enable flop on the tap net would be clocked that early
+too, outside the 120 ps skew window. The enable flop therefore stands beside the
+gate on a branch delayed to the common sink latency. Its path to the gate is
+short and gets the period less the 250 ps, about 580 ps before uncertainty. Hold
+at the gate is easy because the new enable leaves the flop well after the edge
+at the gate.
+
+The wake leaves the edge-3 register in the west region and has a full cycle to
+cross the spine to the enable flop, up to about 740 um. The enable flop takes it
+at edge 4 and the gate passes edge 5, which loads the slice's request register.
+
+Channel clock gate
+~~~~~~~~~~~~~~~~~~
+
+Each slice gates its clk_mc logic at the outer edge. The gate's enable flop, the
+synchronizers of the link request and of ``idle_state``, and the synchronizers
+of the FIFO pointers run on the free clock. Everything else runs on the gated
+clock, the count of outstanding reads included. The gate is open while any of
+these holds:
+
+* the link to the engine side is not up,
+* the synchronized ``idle_state`` is low,
+* the request FIFO holds an entry, as its synchronized write pointer shows,
+* a request beat is held or offered, or a fill beat is in the input register,
+* any read is outstanding, including reads whose beats are to be dropped.
+
+It is also open while rst_mc_n is asserted and in shift mode. The rule matters
+after an engine reset. The link drops at once, and the clk_mc side must still
+drop the late beats of its outstanding reads and send a write-back it already
+holds, which it can do only with its clock running. Like the regional gates, the
+channel gate's enable flop sits at the common latency of the clk_mc tree.
+
+Wide registers
+~~~~~~~~~~~~~~
+
+FIFO storage and the other wide registers, the stop queues included, are
+written under enables in the RTL. Synthesis is set to turn enabled groups of
+eight bits or more into clock gates. Where it does not, they stay enable
+multiplexers, which costs area and keeps their clock pins running while the
+block idles (see Idle power).
+
+Resets and crossings
+--------------------
+
+Each domain has its own reset synchronizer, which asserts asynchronously and
+releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
+rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
+The slices receive the top's synchronized engine reset and synchronize it again
+on their own gated clock, which the idle delay keeps running after the release
+(see Idle monitor). The minimum reset lengths are given in *Paragonite-KVA
+interface*, Resets.
+
+Each reset clears only its own domain asynchronously. The other domains learn
+of it through a synchronizer and clear what they share with it on their own
+clock. The crossings keep these rules:
+
+* FIFO storage, flops and macros alike, has no reset. It is written only under
+  its write enable and read only through the pointers.
+* Each side's pointers and control flops reset with that side's domain, and
+  each side also holds its pointers clear on its own clock while the link
+  between the sides is down.
+* Pointer synchronizers have two stages. Where the other side's pointer can
+  jump in a reset, one more register follows, so that the reset's handshake
+  bit, which crosses in two stages, is always seen no later than the jump. This
+  applies to the write pointer of each line port FIFO at its read side, to the
+  write-back acknowledgement count at the engine side, and to the ingress write
+  pointer at clk_eng.
+* Transfers resume only after a handshake that shows both sides cleared.
+
+The line port's handshake uses three bits. The engine side drives a request
+bit. The clk_mc side drives an acknowledge bit and a fresh bit, which its reset
+sets. The engine side raises its request only when it sees acknowledge and
+fresh both low. The clk_mc side acknowledges a request that it sees while it is
+not fresh, and its link is up while it acknowledges and sees the request. The
+engine side's link is up once it sees the acknowledge. It drops the request and
+its link when it sees fresh set, or the acknowledge fall while the link is up,
+and the clk_mc side clears acknowledge and fresh when it sees the request low.
+Each side's copy of the other's bits resets to the values that keep the link
+down, so neither side starts before the other's real state has arrived.
+
+The CXL side and the engine use a request and an acknowledge. The CXL side's
+reset sets its request. The engine stops reading the ingress FIFO in the cycle
+it sees the request, drains, clears its FIFO pointers and acknowledges. The CXL
+side then drops the request and opens its ports only after it has seen the
+acknowledge fall.
+
+The effects at the ports are given in *Paragonite-KVA interface*, Resets. Each
+is carried out as below.
+
+CXL reset
+   Both FIFOs are emptied. Requests already read from the ingress FIFO are
+   dispatched as usual, without egress credits, and responses reaching the west
+   end are dropped. When the ingress read, the pair register and both hash
+   stages are empty and every dispatched request, error answers included, has
+   reached the west end, the last operation from before the reset has
+   completed. Only then does the engine clear its FIFO pointers and
+   acknowledge, and cxl_req_ready may rise.
+
+Engine reset
+   Everything on clk_eng and clk_cfg is cleared, the CXL side with it, and each
+   slice's write-back ring is lost. Each slice's clk_mc side sees its link drop
+   at once. It copies its count of outstanding reads into a drop count and
+   takes the late fill beats of those reads without passing them on, including
+   a read that was on offer at the time. A write-back it holds whole still goes
+   out, but its acknowledgement is not counted, because the new engine state
+   owes nothing. One it holds in part is dropped. Reads left over in this way
+   count against the 48 until their beats are dropped, so back-to-back engine
+   resets cannot overflow the count.
+
+Channel reset
+   Slice N's clk_mc side is cleared. The engine side sees the link drop,
+   returns its send pointer to the acknowledge pointer and ends every fill it
+   still owes with fill_error, oldest first, before it takes a new fill. The
+   lanes end the operations waiting on the filled lines with status error (see
+   Misses, fills and replay), and fill requests not yet taken from the lanes
+   wait. Once the link is up again, the unacknowledged write-backs go out
+   first, in their order. A write-back whose acknowledgement was still crossing
+   when the reset came is written twice, with the same data. The top sets ERROR
+   bit N from a synchronizer of its own on rst_mcN_n.
+
+Clock tree
+----------
+
+clk_eng enters at the southwest corner. The root holds the scan mux and the
+clk_cfg divider. A planned trunk runs north through the west region to the
+spine, east along the spine to its midpoint, and then splits as a two-level
+H-tree to the four column taps. Each tap drives the two regional gates of its
+column and the column stop's local tree. Horizontal runs use M6 and vertical
+runs M7, at double width and spacing. The west region's tree taps the trunk
+where its delay matches the taps.
+
+===================================================== =======
+Budget at SS                                          ps
+===================================================== =======
+root, feed and H-tree to the farthest tap             300
+regional gate                                         40
+slice tree, a short H-tree from the clk_eng pin       250
+total, against the 650 ps limit                       590
+===================================================== =======
+
+Each tap is about 940 um of trunk from the corner (148 um north to the spine,
+473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
+so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
+covers at most 100 + 136 = 236 um from the pin at the middle of the inner edge
+to a far corner. A stock tree of this size on this kit comes out at 260 to 300
+ps, which would take the total past 650 ps. The slice tree is therefore designed
+and not left to defaults.
+
+Skew is held to 60 ps inside a slice and 120 ps across the hierarchy. The top's
+local trees are built to the slices' measured latency, not to their own
+minimum, because most top flops talk to slices. The 60 ps left under the 650 ps
+limit is the margin for extraction and on-chip variation.
+
+clk_cfg sinks sit in the west region and are built to the latency of the
+clk_eng sinks they talk to, about 590 ps, against their 770 ps limit. The 180 ps
+between covers the divider and its buffer.
+
+Each slice builds its clk_mc tree from clk_mc at its outer edge, with at most
+380 ps insertion and 60 ps skew. The channel outputs bind it more tightly (see
+Timing), and the tree aims at about 300 ps. clk_cxl clocks only the CXL ports
+and the CXL side of the FIFOs in the west region and stays short.
+
+The trunk report gives each slice's insertion delay and the clk_eng skew within
+and across the levels, from extracted parasitics at SS and FF.
+
+Timing
+------
+
+Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
+with 5% on-chip variation and the uncertainties of the targets. Flat timing
+across the hierarchy, with the slices' parasitics read in, checks the paths
+that cross the slice boundary.
+
+The port delays leave this much of each period inside the design:
+
+============= ======== ======== =========== =======
+Ports         Period   Delay    Uncertainty Inside
+============= ======== ======== =========== =======
+CXL           1000 ps  400 ps   30 ps       570 ps
+channel       833 ps   420 ps   25 ps       388 ps
+AXI4-Lite     1667 ps  900 ps   50 ps       717 ps
+============= ======== ======== =========== =======
+
+The channel outputs are the tight case. Their flops sit near the mean of the
+clk_mc tree, and after about 60 ps of clock-to-output and about 30 ps for the
+edge-strip buffer, a clk_mc latency of about 300 ps uses up the 388 ps. Inputs
+gain the clock latency and are easy. The CXL outputs leave room for a clk_cxl
+tree of several hundred ps.
+
+The register block sits at the AXI4-Lite pins, so those paths are short, but
+clk_cfg_out leaves at the divider's buffer. The AXI4-Lite outputs therefore lose
+the insertion delay of the clk_cfg tree beyond the buffer, which is most of the
+planned 590 ps, out of their 717 ps. The top's constraints must time them with
+that delay, and the clk_cfg tree may have to stay shorter than the clk_eng sinks
+it talks to.
+
+Cross-level paths are registered at both ends. Besides the request buses (see
+Dispatch), the merge chain hops about 212 um per cycle between stops and the
+wake crosses up to 740 um in a cycle. Hold needs care on the short paths between
+a stop and its two slices, where the skew between the levels can reach 120 ps.
+
+Threshold voltage mix
+~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis maps to LVT, and timing repair moves cells to SLVT only on failing
+paths. The expected users are the C1 and C2 loop, the SRAM read into C1, the
+hash adders and the cross-die buses. SLVT is held to 32% of the cells of each
+level. SLVT also leaks most, and leakage counts against the idle-power limit, so
+the share should stay well below the limit.
+
+Floorplan
+---------
+
+The die is about 894 by 296 um, close to 3 to 1. The slices are about 200 by
+136 um and stand in two rows of four, the south row mirrored about the x axis,
+with 12 um channels between the columns and a 12 um spine between the rows.
+Across, a 52 um west region, four slices and three channels take
+52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each side makes 894 um.
+Up, two slices and the spine take 2 x 136 + 12 = 284 um, and a 6 um strip along
+the north and south edges makes 296 um.
+
+Planned regions, from the southwest corner (x east, y north, in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 18 44
+
+   * - Region
+     - x
+     - y
+     - Holds
+   * - west region
+     - 3 to 55
+     - 6 to 290
+     - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
+       the register block (south) and the trunk root (southwest corner)
+   * - slice column k (0 to 3)
+     - 55 + 212k to 255 + 212k
+     - 6 to 142 and 154 to 290
+     - slice 4+k in the south row (mirrored) and slice k in the north row
+   * - channels (k = 0 to 2)
+     - 255 + 212k to 267 + 212k
+     - 6 to 290
+     - spacing between columns, trunk branches
+   * - spine
+     - 55 to 891
+     - 142 to 154
+     - column stops, request and response buses, clock taps
+   * - edge strips
+     - 55 to 891
+     - 0 to 6 and 290 to 296
+     - buffers of the channel ports above and below each slice
+
+The CXL ports are on the west edge, where the controller abuts. The channel
+ports of slices 0 to 3 are on the north edge and those of slices 4 to 7 on the
+south edge, each above or below its slice. AXI4-Lite and the scan ports are on
+the south edge of the west region, the scan ports beside the clk_eng corner.
+Each slice has its channel pins on its outer edge and its spine pins on its
+inner edge, on M5 along those horizontal edges.
+
+The ten FIFO macros (8.36 by 33.6 um) stand in two columns of five in the west
+region, 168 um tall, mirrored so that their pins face east toward the engine
+logic and centred on the spine.
+
+Spine wiring
+~~~~~~~~~~~~
+
+The spine has to carry the two broadcast request buses (374 wires and two valid
+bits per slice), the two response slots (2 x 89 = 178 wires), about 50 control
+wires (wakes, credits, flush and gate status) and, at its west end, the 128 scan
+wires of the slices. That is about 740 wires at the west end.
+
+In 12 um the spine has about 266 M2 tracks (six per 0.27 um row), 250 on M4 and
+187 on M6, about 700 in all, of which about 500 are usable after rails, straps
+and the pin access of the stops. That is not enough. Each slice therefore keeps
+M6 free in a 16 um band along its inner edge, and the top routes the spine buses
+on M6 over the bands as well. Each band adds 250 M6 tracks, and two bands give
+about 400 usable. The corridor then has about 900 usable tracks for 740 wires.
+The slices' M6 power straps stop at the band's edge.
+
+Inside a slice
+~~~~~~~~~~~~~~
+
+Lane 0 takes the west half of the slice and lane 1 the east half. Each lane's
+four data macros (16.72 by 84 um, pins on one long side) stand as two facing
+pairs with their pin edges toward the compare and merge logic between them. The
+tag macro (16.72 by 21.6 um) sits nearest the request entry at the inner edge.
+The request and response registers and the request queue lie along the inner
+edge, and the line port and its crossings along the outer edge.
+
+Utilization and outline
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Utilization is the placed standard-cell area, taps and buffers included, over
+the core area that the macro outlines leave free. Macro halos count as free area
+although no cell can stand in them. The rows outside the halos therefore run
+denser than the figure. The slice outline is set at the first synthesis so that
+the routed slice reaches 62%, taking the synthesized area with scan flops and
+adding about 16% for the clock tree, repair and hold buffers.
+
+For the planned outline the arithmetic is:
+
+* outline 200 x 136 = 27,200 um2,
+* macros 8 x 16.72 x 84 + 2 x 16.72 x 21.6 = 11,960 um2 (44%),
+* free area 15,240 um2, which at 62% holds 9,450 um2 of placed cells,
+* so the synthesized area with scan flops may be up to 9,450 / 1.16 = 8,150 um2.
+
+Our estimate before any RTL was about 14,250 scan flops at about 0.36 um2 and
+23,750 other cells at about 0.1 um2, which is 7,600 um2, and the planned
+outline had a few percent in hand. At the trial figures (see Sizes) it does not
+hold. About 19,900 scan flops take about 7,200 um2 alone, and with about 38,000
+other cells the slice comes to about 11,000 um2 against the 8,150 um2 allowed.
+An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
+area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
+first synthesis sets the outline, and the die size follows from it.
+
+Power
+-----
+
+Layers and grid
+~~~~~~~~~~~~~~~
+
+Slices route on M1 to M6 and the top on M1 to M7. M8 and M9 carry power only. A
+slice's grid uses the M1 and M2 rails with M5 and M6 straps, and its power pins
+are its M6 straps outside the band. The top adds M8 and M9 straps over the whole
+die and drops to the slices' M6 pins through M7 vias only.
+
+IR drop
+~~~~~~~
+
+The static drop is limited to 3% per rail over both levels, since their drops
+add. It is shared as 0.5% in a slice and 2.5% at the top, which at the 0.7 V of
+the power corner is 3.5 mV and 17.5 mV. The slice gets the small share because
+its current runs only from the nearest M7 drop through the slice's straps and
+rails. The top carries the whole die's current sideways from the bumps.
+
+The top is fed as a flip-chip block would be. Each rail has a bump array at
+about 50 um pitch, the two rails offset by half a pitch, which is about 18 by 6,
+or about 100 bumps per rail. Each bump is modelled as feed points along the M9
+straps of its rail that pass under its 16 um pad, and the M9 straps are pitched
+so that at least two of each rail pass under each pad. One feed point per bump
+would overstate the drop around the bumps.
+
+SRAM power for IR analysis, per instance:
+
+==================== ======= ===== ======
+Macro                mW      Count Level
+==================== ======= ===== ======
+fakeram_256x128      3.5     64    slice
+fakeram7_128x64      1.5     16    slice
+fakeregfile_128x64   2.0     10    top
+==================== ======= ===== ======
+
+That is 31 mW per slice and 20 mW at the top.
+
+Idle power
+~~~~~~~~~~
+
+The idle-power figure is the standard-cell power of both levels with all
+regional gates closed, divided by the standard-cell power under the sustained
+workload, both at the typical corner with the workload's activity. It must be
+at most 15%.
+
+With the gates closed these still toggle:
+
+* the trunk and the taps up to the regional gates, and the top's local trees,
+* the top's control flops on clk_eng, clk_cfg and clk_cxl (pointers,
+  synchronizers, credits, idle monitors, enable flops), about 2,000,
+* in each slice the free-running clk_mc logic, a few dozen flops (the
+  pointer, link and idle synchronizers and the gate's enable flop),
+* leakage everywhere.
+
+That is about 2,300 clocked flops out of about 169,000, a few percent of the
+flop clock power, provided that synthesis gates the clocks of the wide
+registers (see Wide registers). The top's wide registers run on the ungated
+trunk, and without those gates the four stop queues alone would add 5,600
+clocked flops. Leakage is the largest unknown, because it does not fall when
+the gates close, and the idle-power script is to report it apart.
+
+Sizes
+-----
+
+The cell estimates per unit, made before any RTL, were these:
+
+=========================================== =======
+Unit                                        Cells
+=========================================== =======
+lane, each, with its in-flight table        13,000
+line port and crossings                     7,000
+slice inner-edge logic                      5,000
+slice, two lanes                            38,000
+ingress, FIFOs and egress                   6,000
+hash, two lanes                             5,000
+dispatch and column stops                   9,000
+register block, idle logic, clocks          10,000
+top                                         30,000
+=========================================== =======
+
+The planned total was about 8 x 38,000 + 30,000 = 334,000 cells at two lanes
+and about 230,000 at one.
+
+Trial synthesis of the RTL, before scan insertion, gives the counts below. They
+are trial figures, and the flow's first synthesis gives the counts that are
+recorded (see Figures from the implementation).
+
+=========================================== ========= ===========================
+Unit                                        Planned   Trial synthesis
+=========================================== ========= ===========================
+lane, each, with its in-flight table        13,000    about 17,600, or 14,000
+                                                      with inferred clock gates
+slice without its lanes                     12,000    about 30,000
+slice, two lanes                            38,000    about 58,000
+top, with the slices as black boxes         30,000    about 36,000
+eight slices and the top                    334,000   about 500,000
+=========================================== ========= ===========================
+
+The design as built exceeds the planned total of 334,000 cells by about half.
+The slice logic outside the lanes has grown most, because its request and
+response queues, crossing FIFOs and write-back ring are flops with wide read
+multiplexers.
+
+Flops set the scan chain length. The plan's estimate for a slice and our count
+from the RTL are these:
+
+============================================= ======== ========
+Group                                         Planned  RTL
+============================================= ======== ========
+request register, queue and operation regs    2,992    3,720
+line port FIFOs, 8 x 291 and 8 x 256          4,096    4,450
+write-back ring, fill line and fill order     none     1,670
+clk_mc side buffers and port registers        1,060    870
+pipeline registers and buffers, two lanes     4,000    2,470
+in-flight tables, two lanes                   320      3,410
+fill queues, two lanes                        none     520
+valid, dirty and LRU, two lanes               1,280    1,290
+responses, control and synchronizers          500      1,510
+total                                         14,250   19,910
+============================================= ======== ========
+
+The in-flight tables hold a copy of each parked operation, 186 bits an entry,
+where the plan kept an index into the request queue. The top has about 9,800
+flops, more than half of them in the four stop queues, and our count of its RTL
+agrees.
+
+Scan
+----
+
+Scan flops replace all flops except the synchronizers' first stages and the
+reset synchronizers. Each chain holds at most 2,000 flops, stays in one domain
+or crosses with a lockup latch, and ends on no synchronizer's first stage.
+There are 104 chains. Each slice has twelve, through its inner-edge scan
+ports, and the top has eight more, so a slice may hold 24,000 scan flops and
+the top 16,000. The top's 9,800 flops need chains of about 1,230, and a slice's
+19,900 (trial synthesis) chains of about 1,660, which leaves a sixth of the
+limit for the flops that repair and scan insertion add. The first plan had
+eight chains per slice, which at 16,000 flops could not hold the slice as
+built, so the ports were widened rather than the function cut. Scan ports
+stand in the RTL and are tied off until the chains are stitched.
+
+Shift mode runs at 10 ns with 4.0 ns port budgets. The clk_mc domain reaches its
+flops through a different tree from clk_eng even in shift mode, which is why
+chains that cross between them need a lockup latch.
+
+Protocol models
+---------------
+
+Two small Murphi models checked the protocol before the lane RTL was written,
+at the smallest size at which requests collide. One models the messages between
+a lane, the line port crossings and the channel controller, with engine and
+channel resets at any point, and treats a message that a state does not expect
+as an error. The other models one lane cycle by cycle with the in-flight table,
+the forward into C1 and the victim rule. Both check the data of each answered
+update, same-key order, and that the lane always drains. They are described
+with their counterexamples in *Protocol models*, and ``model/run_models.sh``
+runs them outside CI. Each broken variant there must fail with its own message,
+which shows that each check can fail.
+
+============================================== ========= ====================================
+Model                                          States    Result
+============================================== ========= ====================================
+line port messages                             420,918   no error, the lane always drains
+lane pipeline with in-flight table             127,624   no error, the lane always drains
+three broken line port variants                          each fails with its expected message
+six broken lane pipeline variants                        each fails with its expected message
+============================================== ========= ====================================
+
+The models found these rules, which the plan lacked and the RTL has:
+
+* The victim is picked by a victim step of its own, only when no older
+  operation on its set is between T and W, and its valid bit is cleared when it
+  is picked. The plan picked it at the miss's T and left it valid, and both
+  lose an answered update.
+* The clk_mc side drops the acknowledgement of a write-back that it held whole
+  across an engine reset. The new engine state owes nothing, and a stale
+  acknowledgement could retire a later write-back before the controller took
+  it.
+* The in-flight check of a replay skips entries that are being replayed ahead
+  of it. Otherwise the second of two replays on one line parks with no fill to
+  wake it.
+* The clk_mc side takes no fill read while its count of outstanding reads is
+  full, and reads left over from an engine reset count until their beats are
+  dropped.
+
+The line port model has one way of one set, no flush, and the same value in
+both beats of a line. It assumes that the controller commits every write-back
+it has taken whole, even across rst_mc_n, and forgets its reads. The pipeline
+model keeps each key in one slot of its bucket, so insert, full, probe chains
+and re-probes are left out, and it has one lane, no tag forward, a table of two
+entries and memory as an ordered queue. The request and response queues, the
+top and the CXL reset are left to the bench.
+
+The RTL follows the rules for the clk_mc side and for channel resets. In the
+lane it departs from them in four places. We expect none of them to matter, but
+the models have not been run with them.
+
+* The victim step raises its fill request in T and hands its write-back over
+  after C1, so the fill read can reach the port before the victim's
+  write-back, where the model queues the write-back first. The two lines
+  differ, and a later read of the victim's line still follows its write-back,
+  because the next victim step waits for the lane's write-back buffer and the
+  ring sends every write-back ahead of later fills.
+* A replay that does not park again frees its entry in T, not after W.
+  Same-key order is then kept by pipeline order, and a re-probe takes a new
+  entry.
+* The I-stage check of a replay counts every older entry of its line, those in
+  flight included. It still never parks behind a replay ahead of it, because a
+  replay settles its entry in T, before the next issue slot's I.
+* The issue order puts re-probes first and replays ahead of victim steps and
+  flush reads, where the model takes the victim step before replays. An
+  install writes its tag in T rather than W, while the way is still invalid.
+
+Each counterexample of the models becomes a bench case.
+
+Figures from the implementation
+-------------------------------
+
+These figures come from the first synthesis, placement and routing and will be
+filled in as the runs land.
+
+======================================== ============== ==================
+Figure                                   Limit          Measured
+======================================== ============== ==================
+cells per slice, synthesized             38,000 planned not yet measured
+cells at the top, synthesized            30,000 planned not yet measured
+flops per slice                          16,000         not yet measured
+flops at the top                         16,000         not yet measured
+slice outline (um)                       about 200x136  not yet measured
+routed slice utilization                 62%            not yet measured
+SLVT share, slice and top                32%            not yet measured
+clk_eng insertion, worst slice, SS       650 ps         not yet measured
+clk_eng skew within a slice              60 ps          not yet measured
+clk_eng skew across the hierarchy        120 ps         not yet measured
+clk_cfg insertion                        770 ps         not yet measured
+clk_mc insertion and skew                380 / 60 ps    not yet measured
+worst setup slack, flat, SS              0 ps           not yet measured
+worst hold slack, flat, SS and FF        0 ps           not yet measured
+static IR drop, slice                    0.5%           not yet measured
+static IR drop, top                      2.5%           not yet measured
+idle power over full load                15%            not yet measured
+CXL requests per clk_cxl cycle           2.0            not yet measured
+======================================== ============== ==================

@@ -1,0 +1,52 @@
+# kva_slice views for the top: the abstract LEF and the timing model of one corner
+#
+# Run once for each corner (CORNER is SS, TT or FF). With several corners loaded the fast view
+# would take the slow clock-to-output and hide hold misses at the top.
+
+set flow_root $::env(FLOW_ROOT)
+set corner $::env(CORNER)
+set views_dir $::env(VIEWS_DIR)
+source $flow_root/flow/common/kit.tcl
+
+# Liberty of this corner; the memories have a typical view only
+foreach lib [kit_cell_libs $corner] {
+  read_liberty $lib
+}
+foreach lib $kit_macro_libs {
+  read_liberty $lib
+}
+
+read_db $::env(SLICE_DB)
+
+# Constraints without the port drivers
+# write_timing_model counts a port's driving cell into every arc, so the model is written from
+# a copy of the slice's SDC without set_driving_cell, and the top adds its own drivers.
+file mkdir $views_dir
+set source_sdc [open $::env(SLICE_SDC)]
+set views_sdc [open $views_dir/kva_slice_$corner.sdc w]
+foreach line [split [read $source_sdc] \n] {
+  if {[regexp {^\s*set_driving_cell\M} $line]} continue
+  puts $views_sdc $line
+}
+close $source_sdc
+close $views_sdc
+read_sdc $views_dir/kva_slice_$corner.sdc
+
+source $flow_root/flow/common/parasitics.tcl
+estimate_parasitics -placement
+
+write_timing_model -library_name kva_slice_$corner -cell_name kva_slice $views_dir/kva_slice_$corner.lib
+
+# The outline, pins and obstructions are the same at every corner.
+# The slice keeps its own wires off M6 over the spine band by a routing obstruction, which the
+# abstract must not pass on: the top routes its spine buses there. It is dropped in this session
+# only, before the LEF is written.
+if {$corner eq "SS"} {
+  set block [ord::get_db_block]
+  foreach obstruction [$block getObstructions] {
+    if {[[[$obstruction getBBox] getTechLayer] getName] eq "M6"} {
+      odb::dbObstruction_destroy $obstruction
+    }
+  }
+  write_abstract_lef $views_dir/kva_slice.lef
+}
