@@ -17,6 +17,16 @@ foreach lib $kit_macro_libs {
 read_lef $kit_tech_lef
 read_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
 
+# Hardened blocks as their timing views and abstracts
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach lib $::env(SYNTH_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(SYNTH_BLOCK_LEFS) {
+    read_lef $lef
+  }
+}
+
 set_dont_use $kit_dont_use
 set_tie_cells -low $kit_tie_low -high $kit_tie_high
 
