@@ -10,13 +10,14 @@ source $flow_root/flow/common/parasitics.tcl
 
 # Outline
 # The core is 3664 sites wide (197.856 um), so the slice with its margins is 200.016 um wide
-# and fits the top's columns. The rows follow from the first synthesis (see the slice's run
-# record): standard cells with scan flops, plus 16% for tree, repair and hold buffers, must
-# fill 62% of the core that the macros leave free.
+# and fits the top's columns. The first synthesis gave 11,899 um2 of standard cells, and the
+# swap of 18,281 flops for scan flops adds 1,333 um2. With 16% on top for the tree, repair
+# and hold buffers, 15,348 um2 of cells must fill 62% of the free core, which is 24,756 um2.
+# The macros take another 11,958 um2, so the core needs 36,714 um2, or 688 rows.
 set site_width 0.054
 set row_height 0.270
 set core_sites 3664
-set core_rows 684
+set core_rows 688
 set core_margin 1.08
 
 set core_width [expr {$core_sites * $site_width}]
