@@ -21,7 +21,7 @@ define stage
 	test -f $(1)
 endef
 
-COMMON_TCL := $(sort $(wildcard flow/common/*.tcl))
+COMMON_TCL := $(addprefix flow/common/,kit.tcl libraries.tcl parasitics.tcl procs.tcl)
 
 include flow/kva_slice/kva_slice.mk
 -include flow/kva_top/kva_top.mk
