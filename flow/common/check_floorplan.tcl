@@ -202,18 +202,36 @@ run_check supply_pins {
   verdict supply_pins [expr {$count > 0 && $wrong == 0}] "$count supply pin shapes, $wrong off [dict get $targets supply_pin_layer]"
 }
 
-# Macros: every pin edge faces its lane's compare column, tags nearest the inner edge
+# Macros: in each lane's share of the width two data macros face east and two face west, all
+# pin edges toward one column, and the tag macro stands in that column at the inner edge.
 run_check macro_orientation {
   set faults {}
-  set half [expr {([$core xMin] + [$core xMax]) / 2}]
-  foreach lane {west east} {
+  set data {}
+  set tags {}
+  foreach inst $macros {
+    set master_name [[$inst getMaster] getName]
+    if {$master_name eq [dict get $targets data_macro]} {
+      lappend data $inst
+    } elseif {$master_name eq [dict get $targets tag_macro]} {
+      lappend tags $inst
+    }
+  }
+  set lanes [expr {[llength $data] / 4}]
+  if {$lanes == 0 || [llength $data] != 4 * $lanes || [llength $tags] != $lanes} {
+    lappend faults "[llength $data] data and [llength $tags] tag macros do not make whole lanes"
+    set lanes 0
+  }
+  set share [expr {$lanes ? [$core dx] / $lanes : 1}]
+  set inner_limit [expr {[$core yMax] - [ord::microns_to_dbu [dict get $targets tag_from_inner_edge_um]]}]
+  for {set lane 0} {$lane < $lanes} {incr lane} {
+    set left [expr {[$core xMin] + $lane * $share}]
+    set right [expr {$left + $share}]
     set facing_east {}
     set facing_west {}
-    foreach inst $macros {
-      if {[[$inst getMaster] getName] ne [dict get $targets data_macro]} continue
+    foreach inst $data {
       set box [$inst getBBox]
       set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-      if {($lane eq "west") != ($centre < $half)} continue
+      if {$centre < $left || $centre >= $right} continue
       # The fakeram pins lie on the left edge, so R0 faces west and MY faces east.
       switch [$inst getOrient] {
         R0 { lappend facing_west [$box xMin] }
@@ -222,27 +240,30 @@ run_check macro_orientation {
       }
     }
     if {[llength $facing_east] != 2 || [llength $facing_west] != 2} {
-      lappend faults "$lane lane: [llength $facing_east] facing east, [llength $facing_west] facing west"
-    } elseif {[tcl::mathfunc::max {*}$facing_east] >= [tcl::mathfunc::min {*}$facing_west]} {
-      lappend faults "$lane lane: pin edges do not face one column"
+      lappend faults "lane $lane: [llength $facing_east] facing east, [llength $facing_west] facing west"
+      continue
     }
-  }
-  set inner_limit [expr {[$core yMax] - [ord::microns_to_dbu [dict get $targets tag_from_inner_edge_um]]}]
-  foreach inst $macros {
-    if {[[$inst getMaster] getName] ne [dict get $targets tag_macro]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] < $inner_limit} {
-      lappend faults "[$inst getName] far from the inner edge"
+    set column_left [tcl::mathfunc::max {*}$facing_east]
+    set column_right [tcl::mathfunc::min {*}$facing_west]
+    if {$column_left >= $column_right} {
+      lappend faults "lane $lane: pin edges do not face one column"
+      continue
     }
-    foreach data $macros {
-      if {[[$data getMaster] getName] ne [dict get $targets data_macro]} continue
-      if {[[$data getBBox] yMax] > [$box yMin]} {
-        lappend faults "[$inst getName] not above [$data getName]"
-        break
+    set placed 0
+    foreach tag $tags {
+      set box [$tag getBBox]
+      if {[$box xMin] < $column_left || [$box xMax] > $column_right} continue
+      incr placed
+      if {[$box yMin] < $inner_limit || [$tag getOrient] ni {R0 MY}} {
+        lappend faults "[$tag getName] [$tag getOrient] away from the inner edge"
       }
     }
+    if {$placed != 1} {
+      lappend faults "lane $lane: $placed tag macros in its column"
+    }
   }
-  verdict macro_orientation [expr {[llength $faults] == 0}] "[llength $macros] macros, faults: [lrange $faults 0 4]"
+  verdict macro_orientation [expr {[llength $faults] == 0}] \
+    "[llength $macros] macros in $lanes lanes, faults: [lrange $faults 0 4]"
 }
 
 # Routing layers: the range set for the router and every wire already drawn

@@ -10,14 +10,14 @@ source $flow_root/flow/common/parasitics.tcl
 
 # Outline
 # The core is 3664 sites wide (197.856 um), so the slice with its margins is 200.016 um wide
-# and fits the top's columns. The first synthesis gave 11,899 um2 of standard cells, and the
-# swap of 18,281 flops for scan flops adds 1,333 um2. With 16% on top for the tree, repair
-# and hold buffers, 15,348 um2 of cells must fill 62% of the free core, which is 24,756 um2.
-# The macros take another 11,958 um2, so the core needs 36,714 um2, or 688 rows.
+# and fits the top's columns. The first synthesis at one lane gave 8,779 um2 of standard
+# cells, and the swap of 14,885 flops for scan flops adds 1,085 um2. With 16% on top for the
+# tree, repair and hold buffers, 11,442 um2 of cells must fill 62% of the free core, which is
+# 18,455 um2. The macros take another 5,979 um2, so the core needs 24,434 um2, or 458 rows.
 set site_width 0.054
 set row_height 0.270
 set core_sites 3664
-set core_rows 688
+set core_rows 458
 set core_margin 1.08
 
 set core_width [expr {$core_sites * $site_width}]
@@ -37,15 +37,15 @@ set die [$block getDieArea]
 set die_top [ord::dbu_to_microns [$die yMax]]
 
 # Macros
-# Each lane owns half of the width. Its four data macros stand as two facing pairs around the
-# lane's compare and merge column: the west pair in MY and the east pair in R0, so that every
-# pin edge faces the column. The outer macro of each side routes its pins over the inner one on
-# M5 and M6, through a gap that holds no rows. The tag macro sits in the north strip, nearest
-# the request registers at the inner edge, with its pins toward the same column.
+# Each lane owns an equal share of the width. Its four data macros stand as two facing pairs
+# at the edges of its share, the west pair in MY and the east pair in R0, so that every pin edge
+# faces the lane's column between them, where the compare and merge logic, the request queue and
+# the line port stand. The outer macro of each side routes its pins over the inner one on M5 and
+# M6, through a gap that holds no rows. The band of data macros is centred in height, so that
+# rows run above and below it along the inner and outer edges. The tag macro sits at the top of
+# the column, nearest the request registers at the inner edge.
 set macro_halo 1.08
 set pair_gap 3.24
-set north_strip 30.24
-set lane_width [expr {($core_right - $core_left) / 2.0}]
 
 proc macro_size {inst} {
   set master [$inst getMaster]
@@ -59,6 +59,11 @@ proc lane_of {name} {
   return $lane
 }
 
+# Macro corners go on the site and row grid of the core, so that the cut rows lose nothing.
+proc on_grid {value origin step} {
+  expr {$origin + round(($value - $origin) / $step) * $step}
+}
+
 set data_macros [dict create]
 set tag_macros [dict create]
 foreach inst [$block getInsts] {
@@ -70,7 +75,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-set band_top [expr {$core_top - $north_strip}]
+set lane_width [expr {($core_right - $core_left) / [dict size $data_macros]}]
 dict for {lane macros} $data_macros {
   set macros [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros]
   if {[llength $macros] != 4} {
@@ -79,19 +84,23 @@ dict for {lane macros} $data_macros {
   lassign [macro_size [lindex $macros 0]] data_width data_height
   set lane_left [expr {$core_left + $lane * $lane_width}]
   set lane_right [expr {$lane_left + $lane_width}]
-  set bottom [expr {$band_top - $macro_halo - $data_height}]
-  set west_outer [expr {$lane_left + $macro_halo}]
-  set west_inner [expr {$west_outer + $data_width + $pair_gap}]
-  set east_outer [expr {$lane_right - $macro_halo - $data_width}]
-  set east_inner [expr {$east_outer - $pair_gap - $data_width}]
+  set bottom [on_grid [expr {($core_bottom + $core_top - $data_height) / 2.0}] $core_bottom $row_height]
+  set west_outer [on_grid [expr {$lane_left + $macro_halo}] $core_left $site_width]
+  set west_inner [on_grid [expr {$west_outer + $data_width + $pair_gap}] $core_left $site_width]
+  set east_outer [on_grid [expr {$lane_right - $macro_halo - $data_width}] $core_left $site_width]
+  set east_inner [on_grid [expr {$east_outer - $pair_gap - $data_width}] $core_left $site_width]
   foreach inst $macros x [list $west_outer $west_inner $east_inner $east_outer] orient {MY MY R0 R0} {
     place_macro -macro_name [$inst getName] -location [list $x $bottom] -orientation $orient
   }
 
   set tag [dict get $tag_macros $lane]
   lassign [macro_size $tag] tag_width tag_height
-  set tag_bottom [expr {$band_top + $macro_halo}]
-  place_macro -macro_name [$tag getName] -location [list $east_inner $tag_bottom] -orientation R0
+  set tag_left [on_grid [expr {($lane_left + $lane_right - $tag_width) / 2.0}] $core_left $site_width]
+  set tag_bottom [on_grid [expr {$core_top - $macro_halo - $tag_height}] $core_bottom $row_height]
+  if {$tag_bottom + $tag_height > $core_top - $macro_halo} {
+    set tag_bottom [expr {$tag_bottom - $row_height}]
+  }
+  place_macro -macro_name [$tag getName] -location [list $tag_left $tag_bottom] -orientation R0
 }
 
 foreach inst [$block getInsts] {
