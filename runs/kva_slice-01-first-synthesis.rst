@@ -1,4 +1,15 @@
-kva_slice 01: first synthesis and the outline
+kva_slice 01: first synthesis at two lanes
+==========================================
+
+This is the first synthesis of the slice RTL with both lanes (``make
+synth-slice``, then ``make counts-slice`` for the count by module). Its size is one reason
+the slice went to one lane, and kva_slice 03 replaces the outline set here.
+Synthesis maps at SS on LVT, SLVT and RVT cells with the functional
+constraints, keeps every register and infers clock gates.
+
+Size
+----
+
 ================================ ============ ===============
 Figure                           Planned      First synthesis
 ================================ ============ ===============

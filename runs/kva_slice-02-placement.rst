@@ -3,8 +3,9 @@ kva_slice 02: floorplan and placement at full size
 
 .. image:: kva_slice-02.png
 
-This run takes the first synthesis (kva_slice 01) through the floorplan and
-placement (``make place-slice``). The outline is 200.016 x 187.920 um. Each
+This run takes the two-lane synthesis (kva_slice 01) through the floorplan and
+placement. The slice has had one lane since, and kva_slice 03 places that; the
+long paths below are still those of the lane and the request queue. The outline is 200.016 x 187.920 um. Each
 lane's four data macros stand as two facing pairs around its compare column,
 the tag macros sit in the north strip at the inner edge, M6 is blocked in a
 16 um band along the inner edge, spine ports are on the north edge and channel

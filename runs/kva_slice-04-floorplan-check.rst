@@ -1,12 +1,12 @@
-kva_slice 03: the floorplan check on a spoiled slice
+kva_slice 04: the floorplan check on a spoiled slice
 ====================================================
 
 The floorplan check (``flow/common/check_floorplan.tcl`` with the slice's
 targets in ``flow/kva_slice/check.tcl``) holds a placed slice to its outline
 width, utilization, macro keep-outs, the M6 spine band, pin sides and layers,
 supply pins, macro orientation, routing layers and scan flops. To see it fail,
-we took the placed slice of kva_slice 02 and, in a scratch session, turned
-the west outer data macro of lane 0 from MY to R0, moved ``req_flush`` to the
+we took the placed one-lane slice of kva_slice 03 and, in a scratch session,
+turned the west outer data macro from MY to R0, moved ``req_flush`` to the
 south edge and removed the M6 blockage over the spine band.
 
 ============================ ========= =========
@@ -27,10 +27,10 @@ exit code                     0         1
 
 Lines from the spoiled run::
 
-    FAIL keepout: 866 cells within 1.0 um of a macro _082211_ _082222_ ...
+    FAIL keepout: 682 cells within 1.0 um of a macro _061944_ _061946_ ...
     FAIL spine_band: blockage over the band: no, 0 supply wires or pins on M6 inside it
     FAIL pin_sides: 1051 pin shapes, 1 off their edge or layer {req_flush (south, M5)}
-    FAIL macro_orientation: 10 macros, faults: {west lane: 1 facing east, 3 facing west}
+    FAIL macro_orientation: 5 macros in 1 lanes, faults: {lane 0: 1 facing east, 3 facing west}
     FAIL: 4 checks failed
 
 The turned macro moved over its neighbours' rows, which the keep-out check
