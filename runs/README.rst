@@ -8,8 +8,8 @@ reach that figure.
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
 Run   Level        Stage      WNS      TNS     Hold WNS  Overflow   DRC   Area (um2)   Record
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
-S01   kva_slice    synthesis  -37      -501    --        --         --    23,581       slice-01-first-synthesis.rst (LANES = 2)
-S01   kva_slice    synthesis  -109     -6,475  --        --         --    14,614       slice-01-first-synthesis.rst (LANES = 1)
+S01   kva_slice    synthesis  -37      -501    --        --         --    23,581       kva_slice-01-lanes-choice.rst (LANES = 2)
+S01   kva_slice    synthesis  -109     -6,475  --        --         --    14,614       kva_slice-01-lanes-choice.rst (LANES = 1)
 S02   kva_slice    placement  -92      -10,652 --        0.098      --    14,144       kva_slice-02-placement.rst
 S03   kva_slice    synthesis  -3       --      --        --         --    14,626       kva_slice-03-one-lane.rst
 S03   kva_slice    placement  -32      -352    --        0.100      --    10,353       kva_slice-03-one-lane.rst

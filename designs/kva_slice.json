@@ -1,0 +1,116 @@
+{
+ "top": "kva_slice",
+ "files": [
+  "rtl/kva_pkg.sv",
+  "rtl/kva_clock_gate.sv",
+  "rtl/kva_clock_mux.sv",
+  "rtl/kva_sync.sv",
+  "rtl/kva_reset_sync.sv",
+  "rtl/kva_sram_data.sv",
+  "rtl/kva_sram_tag.sv",
+  "rtl/kva_slice.sv",
+  "rtl/kva_slice_request_queue.sv",
+  "rtl/kva_slice_response_queue.sv",
+  "rtl/kva_line_port.sv",
+  "rtl/kva_gray_fifo.sv",
+  "rtl/kva_mc_side.sv",
+  "rtl/kva_lane.sv",
+  "rtl/kva_fill_queue.sv",
+  "rtl/kva_flush_walk.sv",
+  "rtl/kva_inflight_table.sv",
+  "rtl/kva_key_compare.sv",
+  "rtl/kva_line_state.sv",
+  "rtl/kva_saturating_add.sv"
+ ],
+ "inc": [],
+ "clocks": [
+  {
+   "port": "clk_eng",
+   "period_ns": 0.833,
+   "target_ns": 0.833
+  },
+  {
+   "port": "clk_mc",
+   "period_ns": 0.833,
+   "target_ns": 0.833
+  }
+ ],
+ "reset": {
+  "port": "rst_eng_n",
+  "active": "low",
+  "sync": false
+ },
+ "more_resets": [
+  {
+   "port": "rst_mc_n",
+   "active": "low",
+   "sync": false
+  }
+ ],
+ "bench": {
+  "top": "kva_tb",
+  "files": [
+   "rtl/kva_axi_regs.sv",
+   "rtl/kva_clock_root.sv",
+   "rtl/kva_column_stop.sv",
+   "rtl/kva_cxl_control.sv",
+   "rtl/kva_dispatch.sv",
+   "rtl/kva_egress.sv",
+   "rtl/kva_egress_lane.sv",
+   "rtl/kva_engine_control.sv",
+   "rtl/kva_fifo_ram.sv",
+   "rtl/kva_hash.sv",
+   "rtl/kva_idle_monitor.sv",
+   "rtl/kva_ingress.sv",
+   "rtl/kva_merge_west.sv",
+   "rtl/kva_response_queue.sv",
+   "rtl/kva_top.sv",
+   "macros/fakeram_256x128.sv",
+   "macros/fakeram7_128x64.sv",
+   "macros/fakeregfile_128x64.sv",
+   "tb/kva_tb_pkg.sv",
+   "tb/kva_tb_axi.sv",
+   "tb/kva_tb_channel.sv",
+   "tb/kva_tb_cxl.sv",
+   "tb/kva_tb_tests.sv",
+   "tb/kva_tb.sv"
+  ],
+  "inc": [],
+  "data": [
+   "tests/cases"
+  ],
+  "seconds": 40,
+  "instance": "dut.u_slice0",
+  "plusargs": [
+   "+test=workload",
+   "+test=misses",
+   "+test=probes",
+   "+test=errors",
+   "+test=backpressure",
+   "+test=flush",
+   "+test=reset_cxl",
+   "+test=reset_eng",
+   "+test=reset_mc",
+   "+test=resets_min",
+   "+test=gating"
+  ]
+ },
+ "spec": "doc/interface.rst",
+ "model": "model/kva_model.py",
+ "macros": [
+  "fakeram_256x128",
+  "fakeram7_128x64"
+ ],
+ "platform": "asap7",
+ "flow": {
+  "config": "Makefile",
+  "sdc": [
+   "constraints/kva_slice.func.sdc"
+  ]
+ },
+ "goal": null,
+ "lineage": {
+  "kind": "own",
+  "documents": []
+ }
+}
