@@ -26,8 +26,17 @@ COMMON_TCL := $(addprefix flow/common/,kit.tcl libraries.tcl parasitics.tcl proc
 include flow/kva_slice/kva_slice.mk
 -include flow/kva_top/kva_top.mk
 
-.PHONY: synth place check early
+.PHONY: synth place check early bench
 synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
-check: check-slice
-early: early-slice
+early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
+
+# Landing checks: lock, design and testbench at both levels, the flow at full
+# size as far as it goes, the floorplan check and the early sign-off
+check: bench place check-slice early
+
+bench:
+	$(SIGNOFF) run signoff/kva_slice.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/kva_top.toml --only lock,design,bench
+
+include model/model.mk

@@ -184,7 +184,8 @@
  "macros": [
   "fakeram_256x128",
   "fakeram7_128x64",
-  "fakeregfile_128x64"
+  "fakeregfile_128x64",
+  "kva_slice"
  ],
  "platform": "asap7",
  "flow": {
