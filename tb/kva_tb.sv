@@ -52,8 +52,8 @@ module kva_tb;
   logic [1:0]   axi_rresp;
   logic         scan_mode;
   logic         scan_en;
-  logic [71:0]  scan_in;
-  logic [71:0]  scan_out;
+  logic [103:0] scan_in;
+  logic [103:0] scan_out;
 
   kva_top dut (
     .clk_eng          (clk_eng),
@@ -301,16 +301,28 @@ module kva_tb;
   end
 
   // Levels from the test tasks to the ports, and outputs back to them
+  bit powered = 1'b0;
+
   initial begin
     reset_engine_n = 1'b0;
     reset_cxl_n = 1'b0;
     reset_channel_n = '0;
-    rst_eng_n = 1'b0;
-    rst_cxl_n = 1'b0;
-    rst_mc_n = '0;
+    rst_eng_n = 1'b1;
+    rst_cxl_n = 1'b1;
+    rst_mc_n = '1;
     scan_mode = 1'b0;
     scan_en = 1'b0;
     scan_in = '0;
+
+    // The simulator has no level-sensitive reset: a flop on a clock that is
+    // stopped in reset (clk_cfg, a closed clk_mc gate) clears only on a falling
+    // edge of its reset. So every reset starts high and falls once the
+    // synchronizers have had a few cycles to rise.
+    #6.0;
+    powered = 1'b1;
+    rst_eng_n = reset_engine_n;
+    rst_cxl_n = reset_cxl_n;
+    rst_mc_n = reset_channel_n;
   end
 
   logic check_outputs = 1'b0;
@@ -318,9 +330,11 @@ module kva_tb;
   // The test tasks announce every change of these levels with an event, because the
   // simulator does not wake a process on a variable written from a class
   always @(levels_changed) begin
-    rst_eng_n = reset_engine_n;
-    rst_cxl_n = reset_cxl_n;
-    rst_mc_n = reset_channel_n;
+    if (powered) begin
+      rst_eng_n = reset_engine_n;
+      rst_cxl_n = reset_cxl_n;
+      rst_mc_n = reset_channel_n;
+    end
     check_outputs = xcheck;
   end
 

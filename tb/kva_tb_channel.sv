@@ -49,8 +49,14 @@ module kva_tb_channel
   bit resend_pending;
   line_t resend_line;
 
+  // A controller holding writes refuses write beats and still takes reads, so a
+  // write-back can be held offered behind the fill reads that precede it
+  logic ready_draw;
+  bit hold_writes;
+  assign req_ready = ready_draw && !(hold_writes && req_write === 1'b1);
+
   initial begin
-    req_ready = 1'b0;
+    ready_draw = 1'b0;
     rsp_valid = 1'b0;
     rsp_data = '0;
     rsp_last = 1'b0;
@@ -97,7 +103,7 @@ module kva_tb_channel
       writeback_open = 1'b0;
       stalled = 1'b0;
       channel_fills_open[INDEX] = 0;
-      req_ready <= 1'b0;
+      ready_draw <= 1'b0;
       rsp_valid <= 1'b0;
       rsp_last <= 1'b0;
     end else begin
@@ -195,7 +201,8 @@ module kva_tb_channel
         end
       end
 
-      req_ready <= !channel_hold_ready[INDEX] && chance(channel_ready_percent[INDEX]);
+      ready_draw <= !channel_hold_ready[INDEX] && chance(channel_ready_percent[INDEX]);
+      hold_writes <= channel_hold_writes[INDEX];
     end
   end
 

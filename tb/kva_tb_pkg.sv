@@ -202,6 +202,7 @@ package kva_tb_pkg;
 
   int unsigned channel_ready_percent [8];
   bit channel_hold_ready [8];
+  bit channel_hold_writes [8];
   bit channel_hold_fill [8];
   int unsigned fill_latency_min = 20;
   int unsigned fill_latency_max = 60;
@@ -219,6 +220,7 @@ package kva_tb_pkg;
     for (int channel = 0; channel < 8; channel++) begin
       channel_ready_percent[channel] = 100;
       channel_hold_ready[channel] = 1'b0;
+      channel_hold_writes[channel] = 1'b0;
       channel_hold_fill[channel] = 1'b0;
     end
     fill_latency_min = 20;
