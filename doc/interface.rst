@@ -233,7 +233,10 @@ Address     Name          Bits  Reset   Description
 0x10C+16h   ENABLE[h]     0     0       Table of host h enabled
 =========== ============= ===== ======= ===============================================
 
-Unused register bits read as zero. A flush writes back every dirty line of
+Unused register bits read as zero. An ERROR bit is set by a channel reset that
+is asserted while the engine runs. A channel reset that is still asserted when
+rst_eng_n ends (as at power-up, where the resets may end in any order) sets no
+bit, because the engine reset has already ended every operation. A flush writes back every dirty line of
 every slice and leaves the lines valid and clean. FLUSH reads 0 again once
 every such write-back has been accepted by its channel controller. Every update
 whose response left the CXL port before the FLUSH write is then in memory. A

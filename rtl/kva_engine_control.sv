@@ -28,6 +28,7 @@ module kva_engine_control #(
   logic              draining;
   logic              drained;
   logic [SLICES-1:0] channel_reset_sync_n;
+  logic [SLICES-1:0] channel_running;
   logic              cfg_phase;
 
   kva_sync #(
@@ -75,15 +76,26 @@ module kva_engine_control #(
   end
 
   // Channel resets, raw into clk_eng
+  // A channel counts as running once it has been seen out of reset since the
+  // engine reset. A channel reset that outlasts rst_eng_n, as at power-up, then
+  // sets no ERROR bit, since the engine reset has already ended every operation.
   kva_sync #(
     .WIDTH       (SLICES),
-    .RESET_VALUE ({SLICES{1'b1}})
+    .RESET_VALUE ({SLICES{1'b0}})
   ) u_channel_reset_sync (
     .clk   (clk_eng),
     .rst_n (rst_eng_n),
     .d     (rst_mc_n),
     .q     (channel_reset_sync_n)
   );
+
+  always_ff @(posedge clk_eng or negedge rst_eng_n) begin
+    if (!rst_eng_n) begin
+      channel_running <= '0;
+    end else begin
+      channel_running <= channel_running | channel_reset_sync_n;
+    end
+  end
 
   // Status toward clk_cfg
   // These registers change only on the clk_eng edges where clk_cfg falls, so the
@@ -98,7 +110,7 @@ module kva_engine_control #(
     end else begin
       cfg_phase <= !cfg_phase;
       if (cfg_phase) begin
-        channel_reset_seen <= ~channel_reset_sync_n;
+        channel_reset_seen <= channel_running & ~channel_reset_sync_n;
         flush_done_status <= flush_done;
         gate_status <= gate_enable;
       end
