@@ -22,3 +22,28 @@ model = ["macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+
+# Port budgets from the top's timing (see the constraints): inner-edge ports get
+# 60% of the clk_eng period, the channel ports the top's DRAM budget on clk_mc
+[[timing.port]]
+name = ["req_*", "rsp_*", "idle_*", "scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = ["mc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
