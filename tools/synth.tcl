@@ -17,6 +17,19 @@ foreach lib $kit_macro_libs {
 read_lef $kit_tech_lef
 read_lef {*}$kit_cell_lefs {*}$kit_macro_lefs
 
+# Hardened blocks, such as the slices in the top, come in as their timing and abstract views.
+# Each LEF names its block, whose RTL then stays an instance of the view.
+set blocks {}
+if {[info exists ::env(SYNTH_BLOCK_LIBS)]} {
+  foreach lib $::env(SYNTH_BLOCK_LIBS) {
+    read_liberty $lib
+  }
+  foreach lef $::env(SYNTH_BLOCK_LEFS) {
+    read_lef $lef
+    lappend blocks [file rootname [file tail $lef]]
+  }
+}
+
 set_dont_use $kit_dont_use
 set_tie_cells -low $kit_tie_low -high $kit_tie_high
 
@@ -35,6 +48,9 @@ if {$count_only eq "by_module"} {
 
 # Design
 set sources [split [string trim [read [open $file_list]]] \n]
+foreach block $blocks {
+  read_rtl -blackbox $block
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
