@@ -103,6 +103,18 @@ on every target with the scan chains still open. ``signoff run --early`` on
 constrained and sdc passed, run with a scratch configuration because the
 integrator's configuration was not on main yet.
 
+Clock gating
+------------
+
+Synthesis inferred 16 clock gates for only 186 bits and left 2,467 enabled
+bits with their multiplexers, which it counts as late or untimed enables. We
+tried, each alone: gates that the reset shuts, free trees behind the gates,
+no gate cell named and sets from two bits, no kept registers, a 1.2 ns period,
+the constraints without the reset and crossing bounds, and no rule on unknown
+values. None changed the count, so the cause is still open. The wide queue and
+FIFO storage therefore keeps its multiplexers, which costs area and the idle
+power that the plan meant to save with write-enable gates.
+
 Not checked
 -----------
 
