@@ -100,8 +100,33 @@ compare logic, about 90 um away in the middle of the column. The SRAM's
 clock-to-output takes 242 ps with its 10% derate. The floorplan check passes
 on every target with the scan chains still open. ``signoff run --early`` on
 ``placed.def`` gave SIGNOFF PARTIAL with lock, placement (taps), exceptions,
-constrained and sdc passed, run with a scratch configuration because the
-integrator's configuration was not on main yet.
+constrained and sdc passed, with a configuration that adds the port entries
+below. The configuration now on main has no port entries, so there the sdc
+check fails on every port (no input_ns, output_ns, driver or load_ff given)
+until these are added::
+
+    [[timing.port]]
+    name = ["req_*", "rsp_*", "idle_*", "scan_in*", "scan_out*"]
+    modes = ["func"]
+    input_ns = [0.0, 0.500]
+    output_ns = [0.0, 0.500]
+
+    [[timing.port]]
+    name = ["mc_*"]
+    modes = ["func"]
+    input_ns = [0.0, 0.420]
+    output_ns = [0.0, 0.420]
+
+    [[timing.port]]
+    name = ["*"]
+    modes = ["shift"]
+    input_ns = [0.0, 4.0]
+    output_ns = [0.0, 4.0]
+
+    [[timing.port]]
+    name = ["*"]
+    driver = "BUFx2_ASAP7_75t_R"
+    load_ff = 5.0
 
 Clock gating
 ------------
