@@ -16,3 +16,6 @@ SIGNOFF := signoff
 
 # Pictures come from plain OpenROAD, which draws what the layout tool does not
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# Equivalence of a level's layout netlist against its RTL
+equiv_run = tools/equiv.sh
