@@ -6,7 +6,7 @@ SLICE_SDC := constraints/kva_slice.func.sdc constraints/kva_slice.shift.sdc
 SLICE_TCL := $(addprefix flow/kva_slice/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
-.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice
+.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice
 
 synth-slice:
 	$(call stage,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth.v,\
@@ -28,6 +28,10 @@ check-slice: place-slice
 # Constraints and taps before routing
 early-slice: place-slice
 	$(SIGNOFF) run $(SLICE_TOML) --early $(SLICE)/placed.def
+
+# Placed netlist against the RTL
+equiv-slice: place-slice
+	$(equiv_run) $(SLICE) kva_slice $(SLICE)/placed.odb "clk_eng clk_mc"
 
 # Picture of the placed slice, small enough for a run record
 picture-slice: place-slice

@@ -10,7 +10,7 @@ SLICE_VIEWS := build/kva_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/kva_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_$(corner).lib)
 TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
-.PHONY: views-slice synth-top floorplan-top place-top early-top picture-top
+.PHONY: views-slice synth-top floorplan-top place-top early-top picture-top equiv-top
 
 # Slice views from the placed slice, one session for each corner
 views-slice: place-slice
@@ -41,6 +41,10 @@ place-top: floorplan-top
 # Constraints and taps before routing
 early-top: place-top
 	$(SIGNOFF) run $(TOP_TOML) --early $(TOP)/placed.def
+
+# Placed netlist against the RTL, with the slices as black boxes
+equiv-top: place-top
+	$(equiv_run) $(TOP) kva_top $(TOP)/placed.odb "clk_eng clk_cxl $(foreach slice,0 1 2 3 4 5 6 7,clk_mc$(slice)) clk_scan" $(SLICE_VIEWS)/kva_slice_SS.lib
 
 # Picture of the placed top, small enough for a run record
 picture-top: place-top
