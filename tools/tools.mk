@@ -19,3 +19,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Equivalence of a level's layout netlist against its RTL
 equiv_run = tools/equiv.sh
+
+# Checks read other engineers' databases beside their runs, so they keep to two threads
+CHECK_THREADS := 2
+pnr_check = $(PNR) -no_splash -exit -threads $(CHECK_THREADS)
