@@ -40,3 +40,4 @@ bench:
 	$(SIGNOFF) run signoff/kva_top.toml --only lock,design,bench
 
 include model/model.mk
+include flow/common/checks.mk
