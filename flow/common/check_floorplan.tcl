@@ -31,7 +31,12 @@ proc overlaps {a b} {
   expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
 }
 
+# A level's check file may name the checks that apply to it in the target 'checks'.
 proc run_check {name body} {
+  global targets
+  if {[dict exists $targets checks] && $name ni [dict get $targets checks]} {
+    return
+  }
   if {[catch {uplevel 1 $body} message]} {
     verdict $name 0 "could not run: $message"
   }
@@ -57,6 +62,51 @@ run_check outline {
   set slack [dict get $targets width_tolerance_um]
   verdict outline [expr {abs($width - $wanted) <= $slack}] \
     [format "die %.3f x %.3f um, width %.1f +- %.1f um wanted" $width $height $wanted $slack]
+}
+
+# Channels between hardened blocks: the gap from each block to its nearest neighbour on the right
+# whose rows it shares, and to the one above whose columns it shares. Only a level with hardened
+# blocks names a channel limit.
+if {[dict exists $targets channel_max_um]} {
+run_check channels {
+  set limit [dict get $targets channel_max_um]
+  set blocks [lsearch -all -inline -exact -index 1 \
+    [lmap inst $macros { list $inst [[$inst getMaster] getName] }] [dict get $targets block_master]]
+  set blocks [lmap pair $blocks { lindex $pair 0 }]
+  set widest {across 0.0 up 0.0}
+  set faults {}
+  foreach inst $blocks {
+    set box [$inst getBBox]
+    set right {}
+    set above {}
+    foreach other $blocks {
+      set other_box [$other getBBox]
+      if {[$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax] && [$other_box xMin] >= [$box xMax]} {
+        lappend right [microns [expr {[$other_box xMin] - [$box xMax]}]]
+      }
+      if {[$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] && [$other_box yMin] >= [$box yMax]} {
+        lappend above [microns [expr {[$other_box yMin] - [$box yMax]}]]
+      }
+      if {$other ne $inst && [$other_box xMin] < [$box xMax] && [$box xMin] < [$other_box xMax] \
+          && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+        lappend faults "[$inst getName] overlaps [$other getName]"
+      }
+    }
+    foreach {direction gaps} [list across $right up $above] {
+      if {![llength $gaps]} continue
+      set gap [tcl::mathfunc::min {*}$gaps]
+      if {$gap > [dict get $widest $direction]} {
+        dict set widest $direction $gap
+      }
+      if {$gap > $limit} {
+        lappend faults [format "%s %.3f um %s" [$inst getName] $gap $direction]
+      }
+    }
+  }
+  verdict channels [expr {[llength $blocks] > 1 && [llength $faults] == 0}] \
+    [format "%d blocks, widest channel %.3f um across and %.3f um up (limit %.1f um), faults: %s" \
+      [llength $blocks] [dict get $widest across] [dict get $widest up] $limit [lrange $faults 0 4]]
+}
 }
 
 # Utilization of the core that the macros leave free, taps and buffers included

@@ -1,0 +1,10 @@
+# kva_top floorplan targets
+
+set targets [dict create \
+  checks {channels} \
+  block_master kva_slice \
+  channel_max_um 12.0]
+
+read_db $::env(CHECK_DB)
+
+source $::env(FLOW_ROOT)/flow/common/check_floorplan.tcl
