@@ -9,21 +9,7 @@ set input $::env(VT_INPUT)
 set limit $::env(VT_LIMIT_PCT)
 set macros {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64 kva_slice}
 set physical {^(TAPCELL|FILLER|DECAP)}
-set failures 0
-
-proc verdict {name passed detail} {
-  global failures
-  puts "[expr {$passed ? {PASS} : {FAIL}}] $name: $detail"
-  if {!$passed} {
-    incr failures
-  }
-}
-
-proc finish {} {
-  global failures
-  puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures checks failed"
-  exit [expr {$failures ? 1 : 0}]
-}
+source $::env(FLOW_ROOT)/flow/common/check_procs.tcl
 
 # Masters of the instances
 set masters {}

@@ -56,3 +56,52 @@ flat-timing: flat-netlists $(if $(filter estimated,$(FLAT_PARASITICS)),flat-esti
 	  grep -E '^(PASS|FAIL|NOTE)' $(FLAT)/$$mode.log; \
 	  grep -Eq '^(PASS|FAIL): ' $(FLAT)/$$mode.log || { echo "FAIL $$mode: stopped before its verdict"; tail -1 $(FLAT)/$$mode.log; }; \
 	done; exit $$status
+
+# Clock insertion and skew against the plan, at SS and FF, with clock slew in both modes. trunk-report
+# reads the flat design of flat-timing and needs the clock trees of both levels; trunk-slice reads
+# one slice database with its tree.
+TRUNK_RUN = for corner in SS FF; do for mode in func shift; do \
+	  TRUNK_CORNER=$$corner FLAT_MODE=$$mode $(1) $(pnr_check) flow/common/trunk_report.tcl > $(2)_$${corner}_$$mode.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(2)_$${corner}_$$mode.log; \
+	  grep -Eq '^(PASS|FAIL): ' $(2)_$${corner}_$$mode.log || { echo "FAIL $$corner $$mode: stopped before its verdict"; tail -1 $(2)_$${corner}_$$mode.log; }; \
+	done; done
+
+.PHONY: trunk-report trunk-slice
+
+trunk-report: flat-netlists $(if $(filter estimated,$(FLAT_PARASITICS)),flat-estimates)
+	@status=0; $(call TRUNK_RUN,TRUNK_SOURCE=flat $(FLAT_ENV),$(FLAT)/trunk); exit $$status
+
+trunk-slice:
+	@mkdir -p $(FLAT)
+	@status=0; $(call TRUNK_RUN,TRUNK_SOURCE=slice TRUNK_DB=$(CHECK_SLICE_DB) TRUNK_SPEF=$(TRUNK_SPEF),$(FLAT)/trunk_slice); exit $$status
+
+# Idle power: the workload's activity in its full-load and idle windows, from the RTL in the
+# simulator (power-dump, a step of its own), on the placed netlist of each level at TT
+POWER_DUMP := build/power_dump
+POWER := build/power
+POWER_LIMIT_PCT := 15
+POWER_SCOPE := kva_power_tb/tb/dut
+SLICE_INSTANCES := $(foreach index,0 1 2 3 4 5 6 7,u_slice$(index))
+
+.PHONY: power-dump idle-power
+
+power-dump:
+	flow/common/power_dump.sh $(POWER_DUMP)
+
+idle-power:
+	@status=0; for window in load idle; do \
+	  line=$$(grep "^$$window " $(POWER_DUMP)/windows.txt) || { echo "FAIL $$window: no window, run power-dump first"; exit 1; }; \
+	  set -- $$line; \
+	  python3 flow/common/saif_registers.py $(POWER_DUMP)/$$window.saif $(POWER_SCOPE) $$2 $$3 $(POWER)/$$window || exit 1; \
+	  POWER_DB=$(CHECK_TOP_DB) POWER_SDC=constraints/kva_top.func.sdc POWER_VIEWS=$(SLICE_VIEWS)/kva_slice_TT.lib \
+	    POWER_ACTIVITY=$(POWER)/$$window/top.act POWER_RESULT=$(POWER)/$$window/top.result POWER_NAME="$$window top" \
+	    $(pnr_check) flow/common/window_power.tcl > $(POWER)/$$window/top.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE) ' $(POWER)/$$window/top.log; \
+	  for slice in $(SLICE_INSTANCES); do \
+	    POWER_DB=$(CHECK_SLICE_DB) POWER_SDC=constraints/kva_slice.func.sdc POWER_VIEWS= \
+	      POWER_ACTIVITY=$(POWER)/$$window/$$slice.act POWER_RESULT=$(POWER)/$$window/$$slice.result POWER_NAME="$$window $$slice" \
+	      $(pnr_check) flow/common/window_power.tcl > $(POWER)/$$window/$$slice.log 2>&1 || status=1; \
+	    grep -E '^(PASS|FAIL|NOTE) ' $(POWER)/$$window/$$slice.log; \
+	  done; \
+	done; \
+	tclsh flow/common/power_sum.tcl $(POWER) $(POWER_LIMIT_PCT) || status=1; exit $$status

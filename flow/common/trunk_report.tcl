@@ -1,0 +1,219 @@
+# Clock insertion, skew and clock slew at one corner in one mode
+#
+# TRUNK_CORNER is SS or FF and FLAT_MODE func or shift. TRUNK_SOURCE is flat, for the top with
+# its eight slices as flat_setup.tcl reads them, or slice, for one slice database alone
+# (TRUNK_DB, with parasitics estimated from its placement or read from TRUNK_SPEF, and its own
+# constraints unless TRUNK_SDC names others). The clocks
+# must have their trees. Insertion is the latency from the clock's port to each register and
+# macro clock pin, early and late, without the on-chip variation derates. Skew is the latest late
+# latency less the earliest early one, as report_clock_latency gives it.
+
+set flow_root $::env(FLOW_ROOT)
+source $flow_root/flow/common/check_procs.tcl
+source $flow_root/flow/common/kit.tcl
+
+set kit_corner $::env(TRUNK_CORNER)
+set corner [dict get {SS slow FF fast} $kit_corner]
+set source $::env(TRUNK_SOURCE)
+
+# Limits of the clock tree, in ps
+set engine_insertion 650.0
+set engine_skew_slice 60.0
+set engine_skew_flat 120.0
+set config_insertion 770.0
+set channel_insertion 380.0
+set channel_skew 60.0
+
+# Design of one corner, clocks through their trees
+switch $source {
+  flat {
+    set ::env(FLAT_CLOCK_TREES) 1
+    set flat_corners [list $corner $kit_corner]
+    source $flow_root/flow/common/flat_setup.tcl
+    set sdc_file $flow_root/constraints/kva_top.$mode.sdc
+  }
+  slice {
+    set mode $::env(FLAT_MODE)
+    set inputs [input_files TRUNK_DB]
+    foreach lib [concat [kit_cell_libs $kit_corner] $kit_macro_libs] {
+      read_liberty $lib
+    }
+    read_db [dict get $inputs TRUNK_DB]
+    set ::clock_tree_built 1
+    set sdc_file $flow_root/constraints/kva_slice.$mode.sdc
+    if {[info exists ::env(TRUNK_SDC)] && $::env(TRUNK_SDC) ne ""} {
+      set sdc_file [dict get [input_files TRUNK_SDC] TRUNK_SDC]
+    }
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
+      read_spef [dict get [input_files TRUNK_SPEF] TRUNK_SPEF]
+    } else {
+      source $flow_root/flow/common/parasitics.tcl
+      estimate_parasitics -placement
+      puts "NOTE parasitics: estimated from placement, not extracted; every figure below is an estimate until the slice is routed"
+    }
+  }
+  default {
+    verdict inputs 0 "TRUNK_SOURCE is $source, neither flat nor slice"
+    finish
+  }
+}
+unset_timing_derate
+puts "NOTE $kit_corner $mode: latencies without the on-chip variation derates"
+
+# Sinks by clock and by level
+# Clock gates and dividers drive clocks of their own and are no sinks. A sink is named after the
+# slice that holds it, or top.
+set sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set drives_clock 0
+  foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+    if {[get_property $output is_clock]} {
+      set drives_clock 1
+    }
+  }
+  if {$drives_clock} continue
+  set name [get_full_name $pin]
+  set level top
+  if {$source eq "flat" && [regexp {^(u_slice[0-7])/} $name -> slice]} {
+    set level $slice
+  } elseif {$source eq "slice"} {
+    set level slice
+  }
+  foreach clock [get_property $pin clocks] {
+    dict lappend sinks [get_name $clock] $level \
+      [list [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] $name]
+  }
+}
+if {![dict size $sinks]} {
+  verdict "$kit_corner $mode sinks" 0 "no register clock pin has a clock"
+  finish
+}
+
+# A tree's leaf buffers drive a few dozen sinks each, so a net with more is a clock without its tree.
+set largest 0
+set largest_net ""
+set net_sinks [dict create]
+foreach pin [all_registers -clock_pins] {
+  set net [get_full_name [get_nets -of_objects $pin]]
+  dict incr net_sinks $net
+  if {[dict get $net_sinks $net] > $largest} {
+    set largest [dict get $net_sinks $net]
+    set largest_net $net
+  }
+}
+if {$largest > 64} {
+  verdict "$kit_corner $mode clock trees" 0 "net $largest_net drives $largest register clock pins, so a clock has no tree yet"
+  finish
+}
+
+# Earliest early and latest late latency of a list of {early late pin}
+proc spread {entries} {
+  set first [lindex [lsort -real -index 0 $entries] 0]
+  set last [lindex [lsort -real -index 1 $entries] end]
+  return [list [lindex $first 0] [lindex $last 1] [lindex $last 2]]
+}
+
+proc judge_tree {name entries insertion_limit skew_limit} {
+  lassign [spread $entries] earliest latest latest_pin
+  set skew [expr {$latest - $earliest}]
+  set passed [expr {$latest <= $insertion_limit && ($skew_limit eq "" || $skew <= $skew_limit)}]
+  set limits [format "limit %.0f ps" $insertion_limit]
+  if {$skew_limit ne ""} {
+    append limits [format ", skew %.0f ps" $skew_limit]
+  }
+  verdict $name $passed [format "%d sinks, insertion %.1f to %.1f ps, skew %.1f ps (%s); latest %s" \
+    [llength $entries] $earliest $latest $skew $limits $latest_pin]
+}
+
+proc sinks_of {clock level} {
+  global sinks
+  set found {}
+  if {[dict exists $sinks $clock]} {
+    foreach {sink_level entry} [dict get $sinks $clock] {
+      if {$level eq "" || $sink_level eq $level} {
+        lappend found $entry
+      }
+    }
+  }
+  return $found
+}
+
+# Insertion and skew of the functional clocks
+if {$mode eq "func"} {
+  set levels [expr {$source eq "flat" ? $slices : {slice}}]
+  foreach level $levels {
+    set entries [sinks_of clk_eng $level]
+    if {![llength $entries]} {
+      verdict "$kit_corner clk_eng $level" 0 "no sinks found"
+      continue
+    }
+    judge_tree "$kit_corner clk_eng $level" $entries $engine_insertion $engine_skew_slice
+  }
+  set channel_clocks [expr {$source eq "flat" ? [lmap index {0 1 2 3 4 5 6 7} { string cat clk_mc $index }] : {clk_mc}}]
+  foreach clock $channel_clocks level $levels {
+    set entries [sinks_of $clock $level]
+    if {![llength $entries]} {
+      verdict "$kit_corner $clock $level" 0 "no sinks found"
+      continue
+    }
+    judge_tree "$kit_corner $clock $level" $entries $channel_insertion $channel_skew
+  }
+  if {$source eq "flat"} {
+    set entries [sinks_of clk_eng top]
+    if {![llength $entries]} {
+      verdict "$kit_corner clk_eng top" 0 "no sinks found"
+    } else {
+      judge_tree "$kit_corner clk_eng top" $entries $engine_insertion ""
+    }
+    judge_tree "$kit_corner clk_eng across the hierarchy" [sinks_of clk_eng ""] $engine_insertion $engine_skew_flat
+    set entries [sinks_of clk_cfg top]
+    if {![llength $entries]} {
+      verdict "$kit_corner clk_cfg" 0 "no sinks found"
+    } else {
+      judge_tree "$kit_corner clk_cfg" $entries $config_insertion ""
+    }
+    set entries [sinks_of clk_cxl top]
+    if {[llength $entries]} {
+      lassign [spread $entries] earliest latest
+      puts [format "NOTE %s clk_cxl: %d sinks, insertion %.1f to %.1f ps, no limit in the plan" \
+        $kit_corner [llength $entries] $earliest $latest]
+    }
+  } else {
+    puts "NOTE $kit_corner: the slice alone gives its own tree from its clock pins; the top's trunk and gates come on top of clk_eng in the flat run"
+  }
+}
+
+# Clock slew against the limit that the mode's constraints set on clock paths, if any
+set slew_limit ""
+set channel [open $sdc_file]
+foreach line [split [read $channel] \n] {
+  if {[regexp {^\s*set_max_transition\M} $line] && [string match *-clock_path* $line]} {
+    regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> slew_limit
+  }
+}
+close $channel
+if {$slew_limit eq ""} {
+  puts "NOTE $kit_corner $mode slew: the mode's constraints set no clock-path slew limit, so clock slew is not judged here"
+} else {
+  set over {}
+  set worst 0.0
+  set count 0
+  foreach pin [get_pins -hierarchical *] {
+    if {![llength [get_property $pin clocks]] || [get_property $pin is_hierarchical]} continue
+    incr count
+    set slew [get_property $pin slew_max]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+    if {$slew > $slew_limit} {
+      lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+    }
+  }
+  verdict "$kit_corner $mode clock slew" [expr {$count > 0 && [llength $over] == 0}] \
+    [format "%d clock pins, worst %.1f ps (limit %s ps), %d over %s" $count $worst $slew_limit [llength $over] [lrange $over 0 4]]
+}
+
+finish
