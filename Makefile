@@ -32,8 +32,12 @@ place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
 # Landing checks: lock, design and testbench at both levels, the flow at full
-# size as far as it goes, the floorplan check and the early sign-off
-check: bench place check-slice early
+# size as far as it goes, the floorplan check, equivalence of each placed level
+# and the early sign-off
+check: bench place check-slice equiv early
+
+.PHONY: equiv
+equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
 
 bench:
 	$(SIGNOFF) run signoff/kva_slice.toml --only lock,design,bench

@@ -33,8 +33,9 @@ kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
 
 The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
 channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
-is 2 and may be set to 1, which by the trial figures of Sizes takes about a
-fifth off the total cell count (about 390,000 cells instead of 500,000).
+is set to 1. At two lanes the first synthesis gave 78,713 cells a slice, about
+667,000 in all, and at one lane 56,667, about 491,000 in all, which is the
+nearest to the planned total (see Sizes).
 
 Targets
 -------
@@ -98,9 +99,11 @@ derived later in this document, the derivation shows how much of it is used.
      - 104 chains of at most 2,000 flops, each in one domain or joined by a
        lockup latch
    * - Size (estimate)
-     - Planned at about 38,000 cells per slice and 30,000 at the top,
-       334,000 in all, with 90 SRAM macros. The design as built exceeds it
-       (see Sizes).
+     - First planned at about 38,000 cells per slice and 30,000 at the top,
+       334,000 in all, with 90 SRAM macros at two lanes. Corrected to the
+       design as built with one lane: about 56,700 cells per slice and 37,400
+       at the top, about 491,000 in all, with 50 SRAM macros (five per slice
+       and ten at the top). See Sizes.
 
 Clocks and modes
 ----------------
@@ -639,7 +642,7 @@ total, against the 650 ps limit                       590
 Each tap is about 940 um of trunk from the corner (148 um north to the spine,
 473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
 so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
-covers at most 100 + 136 = 236 um from the pin at the middle of the inner edge
+covers at most 100 + 126 = 226 um from the pin at the middle of the inner edge
 to a far corner. A stock tree of this size on this kit comes out at 260 to 300
 ps, which would take the total past 650 ps. The slice tree is therefore designed
 and not left to defaults.
@@ -709,13 +712,15 @@ the share should stay well below the limit.
 Floorplan
 ---------
 
-The die is about 894 by 296 um, close to 3 to 1. The slices are about 200 by
-136 um and stand in two rows of four, the south row mirrored about the x axis,
-with 12 um channels between the columns and a 12 um spine between the rows.
-Across, a 52 um west region, four slices and three channels take
-52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each side makes 894 um.
-Up, two slices and the spine take 2 x 136 + 12 = 284 um, and a 6 um strip along
-the north and south edges makes 296 um.
+The die is 894.078 by 275.94 um, a little over 3 to 1. The one-lane slices are
+200.016 by 125.82 um and stand in two rows of four, with 12 um channels between
+the columns and a 12 um spine between the rows. A slice has its spine pins on
+the north edge of its own outline, so the south row stands R0 and the north row
+is mirrored about the x axis (MX). Across, a 52 um west region, four slices and
+three channels take 52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each
+side makes 894 um. Up, two slices and the spine take 2 x 125.82 + 11.88 =
+263.5 um (the spine is cut to whole rows), and a 6 um strip along the north and
+south edges, rounded to rows, makes 275.94 um.
 
 Planned regions, from the southwest corner (x east, y north, in um):
 
@@ -729,24 +734,24 @@ Planned regions, from the southwest corner (x east, y north, in um):
      - Holds
    * - west region
      - 3 to 55
-     - 6 to 290
+     - 6 to 270
      - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
        the register block (south) and the trunk root (southwest corner)
    * - slice column k (0 to 3)
      - 55 + 212k to 255 + 212k
-     - 6 to 142 and 154 to 290
-     - slice 4+k in the south row (mirrored) and slice k in the north row
+     - 6.2 to 132 and 143.9 to 269.7
+     - slice 4+k in the south row and slice k in the north row (mirrored)
    * - channels (k = 0 to 2)
      - 255 + 212k to 267 + 212k
-     - 6 to 290
+     - 6 to 270
      - spacing between columns, trunk branches
    * - spine
      - 55 to 891
-     - 142 to 154
+     - 132 to 143.9
      - column stops, request and response buses, clock taps
    * - edge strips
      - 55 to 891
-     - 0 to 6 and 290 to 296
+     - 0 to 6.2 and 269.7 to 275.9
      - buffers of the channel ports above and below each slice
 
 The CXL ports are on the west edge, where the controller abuts. The channel
@@ -779,12 +784,15 @@ The slices' M6 power straps stop at the band's edge.
 Inside a slice
 ~~~~~~~~~~~~~~
 
-Lane 0 takes the west half of the slice and lane 1 the east half. Each lane's
-four data macros (16.72 by 84 um, pins on one long side) stand as two facing
-pairs with their pin edges toward the compare and merge logic between them. The
-tag macro (16.72 by 21.6 um) sits nearest the request entry at the inner edge.
-The request and response registers and the request queue lie along the inner
-edge, and the line port and its crossings along the outer edge.
+With one lane, the lane owns the whole width of the slice. Its four data
+macros (16.72 by 84 um, pins on one long side) stand at the west and east edges
+as two facing pairs (MY on the west, R0 on the east), with their pin edges
+toward the compare and merge logic in the column between them. The band of data
+macros is centred in height. The tag macro (16.72 by 21.6 um) sits at the top
+of the column, nearest the request entry at the inner edge. The request and
+response registers and the request queue lie along the inner edge, and the line
+port and its crossings along the outer edge. With two lanes (``LANES`` = 2),
+lane 0 would take the west half and lane 1 the east half.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,6 +819,14 @@ other cells the slice comes to about 11,000 um2 against the 8,150 um2 allowed.
 An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
 area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
 first synthesis sets the outline, and the die size follows from it.
+
+At one lane the first synthesis (run kva_slice 03) gives 8,779 um2 of cells.
+Scan flops add 14,885 x 0.0729 = 1,085 um2 and the tree, repair and hold
+buffers about 16% (1,578 um2), so the routed slice holds about 11,442 um2. At
+62% that needs 18,455 um2 of free core, and with the five macros (5,979 um2)
+a core of 24,434 um2. At a core width of 197.856 um (3,664 sites) that is 458
+rows, a core of 123.66 um, and with 1.08 um margins the outline is 200.016 by
+125.82 um.
 
 Power
 -----
@@ -913,6 +929,11 @@ eight slices and the top                    334,000   about 500,000
 =========================================== ========= ===========================
 
 The design as built exceeds the planned total of 334,000 cells by about half.
+With one lane a slice holds 56,667 cells (run kva_slice 03) and the top 37,445
+with the slices as views, about 491,000 cells in all, and 50 SRAM macros
+instead of 90: four data macros and one tag macro in each slice, and the six
+ingress and four egress FIFO macros at the top. These are the corrected sizes
+of the plan.
 The slice logic outside the lanes has grown most, because its request and
 response queues, crossing FIFOs and write-back ring are flops with wide read
 multiplexers.
@@ -1038,11 +1059,11 @@ filled in as the runs land.
 ======================================== ============== ==================
 Figure                                   Limit          Measured
 ======================================== ============== ==================
-cells per slice, synthesized             38,000 planned not yet measured
+cells per slice, synthesized             56,700 (1 lane) 56,667 (kva_slice 03)
 cells at the top, synthesized            30,000 planned not yet measured
-flops per slice                          16,000         not yet measured
+flops per slice                          16,000         15,781 (kva_slice 03)
 flops at the top                         16,000         not yet measured
-slice outline (um)                       about 200x136  not yet measured
+slice outline (um)                       about 200x136  200.016 x 125.82 (kva_slice 03)
 routed slice utilization                 62%            not yet measured
 SLVT share, slice and top                32%            not yet measured
 clk_eng insertion, worst slice, SS       650 ps         not yet measured
