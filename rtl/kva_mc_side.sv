@@ -187,8 +187,13 @@ module kva_mc_side
   logic [4:0] state_held;
   logic [4:0] state_taken;
 
-  assign state_held = issue_state(1'b0);
-  assign state_taken = issue_state(mc_req_valid);
+  // always_comb, because the function reads module signals that a continuous
+  // assignment would not wake on in an event-driven simulator
+  always_comb begin
+    state_held = issue_state(1'b0);
+    state_taken = issue_state(mc_req_valid);
+  end
+
   assign {offer_full_next, offer_write_next, offer_last_next, next_full_next, offer_valid_next}
     = mc_req_ready ? state_taken : state_held;
 
