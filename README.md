@@ -25,7 +25,7 @@ done yet. RTL freeze is not declared.
 | clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -32 ps | runs/kva_slice-03-one-lane.rst |
 | clk_eng setup at placement, top | about -42 ps | -360 ps (open) | runs/kva_top-03-placement.rst |
 | Slice utilization | 62% routed | 56% placed | runs/kva_slice-03-one-lane.rst |
-| Cells, total | plan 334,000 | about 489,000 at LANES = 1 (estimate from synthesis) | runs/kva_slice-01-lanes-choice.rst |
+| Cells, total | plan 334,000, corrected to about 491,000 at LANES = 1 | 8 x 56,667 + 37,445 (synthesis, estimate before scan and repair) | runs/kva_slice-03-one-lane.rst |
 | Clock insertion, skew, IR drop, idle power, Vt mix | see doc/plan.rst | not yet measured | |
 
 ## Test command
@@ -33,8 +33,9 @@ done yet. RTL freeze is not declared.
     make check
 
 It runs `signoff run --only lock,design,bench` at both levels, the flow at full
-size through placement, the slice's floorplan check and `signoff run --early` on
-each placed level. Open items stand in `signoff/pending`. `make model` runs the
+size through placement, the slice's floorplan check, the equivalence checker
+on each placed level against its RTL, and `signoff run --early` on each placed
+level. Open items stand in `signoff/pending`. `make model` runs the
 protocol models (outside CI).
 
 ## What the project needs
@@ -56,9 +57,7 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
-- Three testbench runs fail (errors, reset_mc, gating) and are listed in
-  `signoff/pending`.
 - The top misses clk_eng at placement by about 360 ps in the column stops and
-  the dispatch to the far column; RTL fixes are in progress.
-- Equivalence of the placed netlists, mutants, coverage, routing and every
-  layout, power and timing check of the whole sign-off are not run yet.
+  the dispatch to the far column; RTL and floorplan fixes are in progress.
+- Mutants, coverage, clock trees, scan stitching, routing and every layout,
+  power and timing check of the whole sign-off are not run yet.
