@@ -11,6 +11,11 @@ PNR := laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 pnr_run = $(PNR) -no_splash -exit -threads $(THREADS)
 
+# Netlist simulation of the scan shift test
+SIM := poppy
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+scan_sim_run = tools/scan_sim.sh
+
 # Sign-off
 SIGNOFF := signoff
 
