@@ -25,6 +25,7 @@ COMMON_TCL := $(addprefix flow/common/,kit.tcl libraries.tcl parasitics.tcl proc
 
 include flow/kva_slice/kva_slice.mk
 -include flow/kva_top/kva_top.mk
+include flow/common/scan.mk
 
 .PHONY: synth place check early bench
 synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
