@@ -181,8 +181,9 @@ apply {{} {
   }
 
   # Order along the curve
-  # The curve's start and end edge is the port side, so the first and last chains of a clock
-  # begin and end near the ports.
+  # The curve starts and ends on the port side, so the first and last chains of a clock lie
+  # along that edge. Where the ports sit at a corner, as at the top, the far end of the edge
+  # still needs long wires to them.
   set order 12
   set grid [expr {(1 << $order) - 1}]
   set span [expr {max([$die dx], [$die dy])}]
@@ -443,8 +444,12 @@ apply {{} {
   set scan_wire_by_name_um [ord::dbu_to_microns $wire_by_name]
 
   # Chain list
-  # A scan flop of the kit has only QN, so every link inverts. A flop holds the bit it was given
-  # at the chain's scan input when its place in the chain is odd (+), its complement when even (-).
+  # Each chain is a chain line (bit, clock, length), its scan input, its flops in shift order and
+  # its scan output, closed by an end line. A scan flop of the kit has only QN, so every link
+  # inverts. A flop holds the bit it was given at the chain's scan input when its place in the
+  # chain is odd (+), its complement when even (-), and the out line gives the polarity at the
+  # port. A pass line gives a scan bit that runs through a block: level input, block instance,
+  # block input and output, level output.
   set file [open $::build_dir/scan_chains.txt w]
   puts $file "level $scan_level"
   puts $file "left_out asynchronous_reset $reset_flops"
