@@ -203,6 +203,41 @@ apply {{} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
   }
 
+  # Entry and exit
+  # A piece of the curve begins and ends where its neighbours do, often far from the ports. The
+  # piece is closed into a loop and opened again at the link that gives the shortest way from
+  # scan_in round the loop to scan_out.
+  proc scan_open_loop {members in_point out_point} {
+    set count [llength $members]
+    set best ""
+    for {set k 0} {$k < $count} {incr k} {
+      set next [expr {($k + 1) % $count}]
+      set a [lrange [lindex $members $k] 1 2]
+      set b [lrange [lindex $members $next] 1 2]
+      set link [scan_distance $a $b]
+      set forward [expr {[scan_distance $in_point $b] + [scan_distance $a $out_point] - $link}]
+      set backward [expr {[scan_distance $in_point $a] + [scan_distance $b $out_point] - $link}]
+      if {$best eq "" || $forward < $best} {
+        set best $forward
+        set cut [list $next 0]
+      }
+      if {$backward < $best} {
+        set best $backward
+        set cut [list $next 1]
+      }
+    }
+    lassign $cut next reversed
+    set loop [concat [lrange $members $next end] [lrange $members 0 [expr {$next - 1}]]]
+    if {$reversed} {
+      set loop [lreverse $loop]
+    }
+    return $loop
+  }
+
+  proc scan_distance {a b} {
+    expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+  }
+
   # Crossings along the curve
   # Two links i and j of a chain, no more than a window apart, are swapped for the links i-j and
   # i+1-j+1 when that is shorter, which reverses the flops between them. The ends stay in place.
@@ -252,8 +287,10 @@ apply {{} {
       set end [expr {($chain + 1) * $total / $count}]
       set members [lrange $ordered $start [expr {$end - 1}]]
       set start $end
-      set members [scan_untangle $members [scan_point [$block findBTerm "${scan_in_port}\[$bit\]"]] \
-        [scan_point [$block findBTerm "${scan_out_port}\[$bit\]"]] 300]
+      set in_point [scan_point [$block findBTerm "${scan_in_port}\[$bit\]"]]
+      set out_point [scan_point [$block findBTerm "${scan_out_port}\[$bit\]"]]
+      set members [scan_open_loop $members $in_point $out_point]
+      set members [scan_untangle $members $in_point $out_point 300]
 
       # A chain never ends on a synchronizer's first stage, where the tester would sample a
       # metastable output. Such a flop moves one place up the chain.
