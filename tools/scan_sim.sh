@@ -2,4 +2,4 @@
 # Netlist simulation of the scan shift test, from the file list and includes in folder $1
 set -e
 cd "$1"
-exec poppy sim -nospecify --threads 2 --cache cache +incdir+. -f files.f --top kva_scan_tb
+exec poppy sim -nospecify --threads 2 +incdir+. -f files.f --top kva_scan_tb
