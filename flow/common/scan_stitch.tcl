@@ -293,15 +293,15 @@ apply {{} {
       set members [scan_untangle $members $in_point $out_point 300]
 
       # A chain never ends on a synchronizer's first stage, where the tester would sample a
-      # metastable output. Such a flop moves one place up the chain.
+      # metastable output. The nearest other flop moves to the end instead.
       set last [expr {[llength $members] - 1}]
-      while {$last > 0 && [regexp $scan_first_stage [[lindex $members $last 0] getName]]} {
-        set members [linsert [lreplace $members $last $last] [expr {$last - 1}] [lindex $members $last]]
+      while {$last >= 0 && [regexp $scan_first_stage [[lindex $members $last 0] getName]]} {
         incr last -1
       }
-      if {[regexp $scan_first_stage [[lindex $members end 0] getName]]} {
-        error "scan: chain $bit ends on the synchronizer [scan_verilog_name [[lindex $members end 0] getName]]"
+      if {$last < 0} {
+        error "scan: chain $bit holds only synchronizer first stages"
       }
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
       if {[llength $members] > $scan_max_length} {
         error "scan: chain $bit has [llength $members] flops, over $scan_max_length"
       }
