@@ -1,4 +1,4 @@
-# Verdict lines of the checks: every check prints PASS or FAIL, and the run exits 1 on any FAIL
+# Verdict lines of the checks
 
 set failures 0
 

@@ -1,9 +1,4 @@
-# Threshold voltage mix of one level, from a saved database or a netlist
-#
-# VT_INPUT names the database (.odb) or netlist (.v), VT_LIMIT_PCT the largest SLVT share. Cells
-# are counted by master name. Physical-only cells (taps, fill, decaps), macros and hardened blocks
-# are no standard cells of the level and are left out. A netlist line that is not understood
-# fails the check, so that a cell cannot go uncounted.
+# SLVT share of the standard cells of one level, from a database or a netlist
 
 set input $::env(VT_INPUT)
 set limit $::env(VT_LIMIT_PCT)
@@ -26,6 +21,7 @@ switch -glob $input {
     }
   }
   *.v {
+    # A line that is not understood fails the check, so that no cell goes uncounted.
     set channel [open $input]
     set state outside
     set number 0
@@ -85,7 +81,7 @@ switch -glob $input {
 verdict vt_parse [expr {[llength $unparsed] == 0}] \
   "[llength $masters] instances read from $input, [llength $unparsed] lines not understood [lrange $unparsed 0 4]"
 
-# Cells by flavour
+# Cells by flavour, without physical-only cells, macros and hardened blocks
 set counts [dict create L 0 SL 0 R 0]
 set unknown {}
 foreach master $masters {

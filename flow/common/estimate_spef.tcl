@@ -1,5 +1,4 @@
-# Parasitics estimated from placement, one SPEF for each corner, for checks that read a level's
-# netlist before it is routed and extracted
+# Parasitics estimated from placement, one SPEF for each corner
 
 source $::env(FLOW_ROOT)/flow/common/libraries.tcl
 if {[info exists ::env(SPEF_BLOCK_LIBS)]} {

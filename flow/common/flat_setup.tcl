@@ -1,11 +1,4 @@
-# The top linked with a slice netlist under each slice instance, with parasitics and the
-# constraints of one mode, for the checks that look across the hierarchy
-#
-# The caller sets flat_corners to pairs of a corner name and its kit corner (slow SS, fast FF).
-# FLAT_MODE is func or shift. FLAT_TOP_V and FLAT_SLICE_V are the netlists of the levels, and
-# FLAT_TOP_SPEF_SLOW, FLAT_TOP_SPEF_FAST, FLAT_SLICE_SPEF_SLOW and FLAT_SLICE_SPEF_FAST their
-# parasitics by corner. FLAT_PARASITICS says whether these are extracted or estimated.
-# FLAT_CLOCK_TREES = 1 times the clocks as propagated through their trees.
+# The top with a slice netlist under each slice instance, parasitics by corner and one mode
 
 set mode $::env(FLAT_MODE)
 set slices {u_slice0 u_slice1 u_slice2 u_slice3 u_slice4 u_slice5 u_slice6 u_slice7}

@@ -1,6 +1,4 @@
-# Flat timing of the top with the netlists and parasitics of its eight slices, in one mode
-#
-# The inputs are those of flat_setup.tcl. Reports go to FLAT_REPORTS.
+# Flat timing of the top and its eight slices in one mode
 
 set flow_root $::env(FLOW_ROOT)
 set reports $::env(FLAT_REPORTS)

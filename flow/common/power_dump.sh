@@ -1,6 +1,5 @@
 #!/bin/sh
-# Activity of the workload test in its full-load and idle windows, one SAIF each.
-# Usage: power_dump.sh BUILD_DIR
+# Activity of the workload test in its full-load and idle windows, one SAIF each
 set -eu
 
 build=$1

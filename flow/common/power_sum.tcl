@@ -1,5 +1,4 @@
-# Idle power over full-load power of the standard cells of both levels, from the results of
-# window_power.tcl for the top and every slice in each window. Usage: tclsh power_sum.tcl DIR LIMIT_PCT
+# Idle over full-load power of the standard cells of both levels
 
 lassign $argv directory limit
 source [file dirname [info script]]/check_procs.tcl

@@ -1,11 +1,5 @@
 #!/usr/bin/env python3
-"""Toggles and high time of every RTL signal bit in a window, from the simulator's SAIF.
-
-Writes one table per level under SCOPE: LEVEL.act for the top (everything outside the slices)
-and u_sliceN.act for each slice, with lines 'name toggles high_ps', where name is the bit's
-dotted path inside its level as synthesis names its register (gen_lane[0].u_lane.state_q[3]).
-Usage: saif_registers.py SAIF SCOPE START_NS END_NS OUT_DIR
-"""
+"""Toggles and high time of every RTL signal bit in a window, one table per level instance"""
 
 import re
 import sys
@@ -79,6 +73,8 @@ def main():
     if duration != end_ps:
         print(f"FAIL saif: the dump runs to {duration} ps, the window to {end_ps} ps")
         sys.exit(1)
+    # Names are dotted paths inside the level, as synthesis names registers
+    # (gen_lane[0].u_lane.state_q[3]).
     for level, rows in sorted(tables.items()):
         (out / f"{level}.act").write_text(f"window_ps {window_ps}\n" + "".join(rows))
         print(f"PASS saif {level}: {len(rows)} signal bits")

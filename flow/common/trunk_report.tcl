@@ -1,12 +1,4 @@
 # Clock insertion, skew and clock slew at one corner in one mode
-#
-# TRUNK_CORNER is SS or FF and FLAT_MODE func or shift. TRUNK_SOURCE is flat, for the top with
-# its eight slices as flat_setup.tcl reads them, or slice, for one slice database alone
-# (TRUNK_DB, with parasitics estimated from its placement or read from TRUNK_SPEF, and its own
-# constraints unless TRUNK_SDC names others). The clocks
-# must have their trees. Insertion is the latency from the clock's port to each register and
-# macro clock pin, early and late, without the on-chip variation derates. Skew is the latest late
-# latency less the earliest early one, as report_clock_latency gives it.
 
 set flow_root $::env(FLOW_ROOT)
 source $flow_root/flow/common/check_procs.tcl
@@ -63,6 +55,8 @@ unset_timing_derate
 puts "NOTE $kit_corner $mode: latencies without the on-chip variation derates"
 
 # Sinks by clock and by level
+# Insertion is the latency from the clock's port to a register or macro clock pin, early and late,
+# and skew the latest late latency less the earliest early one, as report_clock_latency has it.
 # Clock gates and dividers drive clocks of their own and are no sinks. A sink is named after the
 # slice that holds it, or top.
 set sinks [dict create]

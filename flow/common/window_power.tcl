@@ -1,11 +1,4 @@
-# Standard-cell power of one level in one window of the workload, at the typical corner
-#
-# POWER_DB is the level's database, POWER_SDC its functional constraints and POWER_ACTIVITY the
-# table of RTL signal activity of one instance of the level in the window (saif_registers.py).
-# POWER_VIEWS lists the typical timing views of hardened blocks inside the level. The activity
-# is written as a SAIF in the netlist's own names, each register's output pin with its RTL
-# register's toggles, and read with read_saif; the tool carries it through the logic. The
-# figures go to POWER_RESULT.
+# Standard-cell power of one level instance in one workload window, at TT
 
 set flow_root $::env(FLOW_ROOT)
 source $flow_root/flow/common/check_procs.tcl
@@ -60,6 +53,8 @@ foreach clock [all_clocks] {
 }
 
 # SAIF in the netlist's names
+# The dump names RTL registers, which keep their names in the netlist, so each register's output
+# gets its RTL register's activity and the tool carries it through the logic.
 set block [ord::get_db_block]
 set saif_file [file rootname $result].saif
 set saif [open $saif_file w]
