@@ -59,7 +59,8 @@ flat-timing: flat-netlists $(if $(filter estimated,$(FLAT_PARASITICS)),flat-esti
 
 # Clock insertion and skew against the plan, at SS and FF, with clock slew in both modes. trunk-report
 # reads the flat design of flat-timing and needs the clock trees of both levels; trunk-slice reads
-# one slice database with its tree.
+# one slice database with its tree, and its SPEF by corner when TRUNK_SPEF_SS and TRUNK_SPEF_FF
+# are given.
 TRUNK_RUN = for corner in SS FF; do for mode in func shift; do \
 	  TRUNK_CORNER=$$corner FLAT_MODE=$$mode $(1) $(pnr_check) flow/common/trunk_report.tcl > $(2)_$${corner}_$$mode.log 2>&1 || status=1; \
 	  grep -E '^(PASS|FAIL|NOTE)' $(2)_$${corner}_$$mode.log; \
@@ -73,7 +74,7 @@ trunk-report: flat-netlists $(if $(filter estimated,$(FLAT_PARASITICS)),flat-est
 
 trunk-slice:
 	@mkdir -p $(FLAT)
-	@status=0; $(call TRUNK_RUN,TRUNK_SOURCE=slice TRUNK_DB=$(CHECK_SLICE_DB) TRUNK_SPEF=$(TRUNK_SPEF),$(FLAT)/trunk_slice); exit $$status
+	@status=0; $(call TRUNK_RUN,TRUNK_SOURCE=slice TRUNK_DB=$(CHECK_SLICE_DB) TRUNK_SPEF_SS=$(TRUNK_SPEF_SS) TRUNK_SPEF_FF=$(TRUNK_SPEF_FF),$(FLAT)/trunk_slice); exit $$status
 
 # Idle power: the workload's activity in its full-load and idle windows, from the RTL in the
 # simulator (power-dump, a step of its own), on the placed netlist of each level at TT

@@ -38,8 +38,9 @@ switch $source {
     }
     read_sdc $sdc_file
     set_propagated_clock [all_clocks]
-    if {[info exists ::env(TRUNK_SPEF)] && $::env(TRUNK_SPEF) ne ""} {
-      read_spef [dict get [input_files TRUNK_SPEF] TRUNK_SPEF]
+    set spef TRUNK_SPEF_$kit_corner
+    if {[info exists ::env($spef)] && $::env($spef) ne ""} {
+      read_spef [dict get [input_files $spef] $spef]
     } else {
       source $flow_root/flow/common/parasitics.tcl
       estimate_parasitics -placement
