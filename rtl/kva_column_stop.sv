@@ -1,7 +1,8 @@
 // Column stop of the merge chain for one north and one south slice
 // Each cycle the stop passes two response slots westward and fills at most one slot
-// that arrives empty from the east. The fill comes from the stop's queue, which both
-// slices share, or straight from a slice when the queue is empty, which shortens the
+// that arrives empty from the east. The slices' responses are registered at the stop
+// first. The fill comes from the head of the stop's queue, which both slices share, or
+// straight from the response registers when the queue is empty, which shortens the
 // credit loop. The stop also registers the slices' status outputs and drives their
 // flush request.
 module kva_column_stop
@@ -35,48 +36,69 @@ module kva_column_stop
   output logic [1:0]            flush_done_seen
 );
 
-  logic                  queue_valid;
-  logic [RSP_W-1:0]      queue_data;
+  logic [1:0]            response_valid;
+  logic [1:0][RSP_W-1:0] response_data;
+  logic                  head_valid;
+  logic [RSP_W-1:0]      head_data;
   logic                  slot_free;
   logic                  fill_valid;
   logic [RSP_W-1:0]      fill_data;
-  logic [1:0]            bypass;
-  logic [1:0]            push;
-  logic                  pop;
+  logic                  take;
   logic [1:0]            out_valid;
   logic [1:0][RSP_W-1:0] out_data;
 
+  // Slice responses, registered beside the slices
+  // A response counts as arrived for the request credit and the idle monitor here.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid <= '0;
+    end else begin
+      response_valid <= rsp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (rsp_valid[i]) begin
+        response_data[i] <= rsp_data[i];
+      end
+    end
+  end
+
+  assign response_arrived = response_valid;
+
+  // Queue and head register
+  // The queue's head goes first. With the head empty a registered north response
+  // passes straight through, else a south one, and whatever does not pass is queued.
+  // The response credits of the column cover the registered responses, the head and
+  // the storage together, so the storage needs one entry fewer than there are credits.
   kva_response_queue #(
-    .DEPTH (QUEUE_DEPTH)
+    .DEPTH (QUEUE_DEPTH - 1)
   ) u_queue (
     .clk        (clk),
     .rst_n      (rst_n),
-    .push       (push),
-    .push_data  (rsp_data),
-    .pop        (pop),
-    .head_valid (queue_valid),
-    .head_data  (queue_data)
+    .push       (response_valid),
+    .push_data  (response_data),
+    .take       (take),
+    .head_valid (head_valid),
+    .head_data  (head_data)
   );
 
-  // Fill source
-  // The queue goes first. With the queue empty a north response passes straight
-  // through, else a south one, and whatever does not pass is queued.
-  assign slot_free = !east_valid[0] || !east_valid[1];
-  assign pop = slot_free && queue_valid;
-  assign bypass[0] = slot_free && !queue_valid && rsp_valid[0];
-  assign bypass[1] = slot_free && !queue_valid && !rsp_valid[0] && rsp_valid[1];
-  assign push = rsp_valid & ~bypass;
-  assign fill_valid = queue_valid || (rsp_valid != 2'b00);
+  // Fill source, selected by registers of the stop alone
+  assign fill_valid = head_valid || (response_valid != 2'b00);
 
   always_comb begin
-    if (queue_valid) begin
-      fill_data = queue_data;
-    end else if (rsp_valid[0]) begin
-      fill_data = rsp_data[0];
+    if (head_valid) begin
+      fill_data = head_data;
+    end else if (response_valid[0]) begin
+      fill_data = response_data[0];
     end else begin
-      fill_data = rsp_data[1];
+      fill_data = response_data[1];
     end
   end
+
+  assign slot_free = !east_valid[0] || !east_valid[1];
+  assign take = slot_free && fill_valid;
 
   // First empty slot takes the fill
   always_comb begin
@@ -94,15 +116,13 @@ module kva_column_stop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= '0;
-      response_arrived <= '0;
       response_forwarded <= 1'b0;
       idle_state_seen <= '0;
       flush_done_seen <= '0;
       req_flush <= 1'b0;
     end else begin
       west_valid <= out_valid;
-      response_arrived <= rsp_valid;
-      response_forwarded <= pop || (bypass != 2'b00);
+      response_forwarded <= take;
       idle_state_seen <= idle_state;
       flush_done_seen <= idle_flush_done;
       req_flush <= flush_request;

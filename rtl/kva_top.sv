@@ -169,8 +169,10 @@ module kva_top
   localparam int SLICES = 8;
   localparam int COLUMNS = 4;
 
-  // Response queue depth of a column stop, one credit per entry
-  localparam int RESPONSE_QUEUE_DEPTH = 16;
+  // Responses a column stop can hold, one credit each
+  // The response registers at the stop lengthen the credit loop by one cycle, so the
+  // column gets one credit more than the 16 that its two slices could hold unanswered.
+  localparam int RESPONSE_QUEUE_DEPTH = 17;
 
   // Clocks and resets
   logic clk_eng_root;
