@@ -1,8 +1,9 @@
 // West end of the merge chain: error responses and the egress FIFO write side
 // Error tickets wait in a small queue and fill the slots that arrive empty from the
-// first column stop. The merged pair is steered onto the two egress lanes, a lone
-// response going to the emptier lane, and is written from the west register into
-// the egress macros. While a CXL clear runs the responses are counted and dropped.
+// first column stop, into the merge register. From there the pair is steered onto the
+// two egress lanes, a lone response going to the emptier lane, and is written from the
+// west register into the egress macros. While a CXL clear runs the responses are
+// counted and dropped.
 module kva_merge_west
   import kva_pkg::*;
 #(
@@ -39,6 +40,9 @@ module kva_merge_west
   logic [EP_W-1:0]                      error_write;
   logic [EP_W-1:0]                      error_read;
   logic [EP_W:0]                        error_count;
+  logic [EP_W:0]                        error_count_next;
+  logic                                 error_one;
+  logic                                 error_two;
   logic [TICKET_W-1:0]                  error_head0;
   logic [TICKET_W-1:0]                  error_head1;
   logic [RSP_W-1:0]                     error_response0;
@@ -47,6 +51,8 @@ module kva_merge_west
   // Merge and steer
   logic [1:0]                           merged_valid;
   logic [1:0][RSP_W-1:0]                merged_data;
+  logic [1:0]                           merge_valid;
+  logic [1:0][RSP_W-1:0]                merge_data;
   logic                                 prefer_lane1;
   logic [1:0]                           west_valid;
   logic [1:0][RSP_W-1:0]                west_data;
@@ -77,36 +83,63 @@ module kva_merge_west
   end
 
   // Fill empty slots in order
+  // The error counts are decoded into flags a cycle ahead, so that only the slot
+  // valids from the column stop arrive late at the fill select.
   always_comb begin
     merged_valid = slot_valid;
     merged_data = slot_data;
     error_pop = 2'b00;
-    if (!slot_valid[0] && error_count != '0) begin
+    if (!slot_valid[0] && error_one) begin
       merged_valid[0] = 1'b1;
       merged_data[0] = error_response0;
       error_pop[0] = 1'b1;
-      if (!slot_valid[1] && error_count >= (EP_W + 1)'(2)) begin
+      if (!slot_valid[1] && error_two) begin
         merged_valid[1] = 1'b1;
         merged_data[1] = error_response1;
         error_pop[1] = 1'b1;
       end
-    end else if (!slot_valid[1] && error_count != '0) begin
+    end else if (!slot_valid[1] && error_one) begin
       merged_valid[1] = 1'b1;
       merged_data[1] = error_response0;
       error_pop[0] = 1'b1;
     end
   end
 
+  assign error_count_next = error_count + (EP_W + 1)'(error_push[0]) + (EP_W + 1)'(error_push[1]) -
+                            (EP_W + 1)'(error_pop[0]) - (EP_W + 1)'(error_pop[1]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_write <= '0;
       error_read <= '0;
       error_count <= '0;
+      error_one <= 1'b0;
+      error_two <= 1'b0;
     end else begin
       error_write <= error_write + EP_W'(error_push[0]) + EP_W'(error_push[1]);
       error_read <= error_read + EP_W'(error_pop[0]) + EP_W'(error_pop[1]);
-      error_count <= error_count + (EP_W + 1)'(error_push[0]) + (EP_W + 1)'(error_push[1]) -
-                     (EP_W + 1)'(error_pop[0]) - (EP_W + 1)'(error_pop[1]);
+      error_count <= error_count_next;
+      error_one <= error_count_next >= (EP_W + 1)'(1);
+      error_two <= error_count_next >= (EP_W + 1)'(2);
+    end
+  end
+
+  // Merge register
+  // The steer below sees only registers, and the pair crosses from the chain's end
+  // to the egress macros in two cycles.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid <= '0;
+    end else begin
+      merge_valid <= merged_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 2; i++) begin
+      if (merged_valid[i]) begin
+        merge_data[i] <= merged_data[i];
+      end
     end
   end
 
@@ -115,9 +148,9 @@ module kva_merge_west
     if (!rst_n) begin
       west_valid <= '0;
     end else begin
-      if (merged_valid == 2'b11) begin
+      if (merge_valid == 2'b11) begin
         west_valid <= 2'b11;
-      end else if (merged_valid != 2'b00) begin
+      end else if (merge_valid != 2'b00) begin
         west_valid <= prefer_lane1 ? 2'b10 : 2'b01;
       end else begin
         west_valid <= 2'b00;
@@ -126,14 +159,14 @@ module kva_merge_west
   end
 
   always_ff @(posedge clk) begin
-    if (merged_valid == 2'b11) begin
-      west_data[0] <= merged_data[0];
-      west_data[1] <= merged_data[1];
-    end else if (merged_valid != 2'b00) begin
+    if (merge_valid == 2'b11) begin
+      west_data[0] <= merge_data[0];
+      west_data[1] <= merge_data[1];
+    end else if (merge_valid != 2'b00) begin
       if (prefer_lane1) begin
-        west_data[1] <= merged_valid[0] ? merged_data[0] : merged_data[1];
+        west_data[1] <= merge_valid[0] ? merge_data[0] : merge_data[1];
       end else begin
-        west_data[0] <= merged_valid[0] ? merged_data[0] : merged_data[1];
+        west_data[0] <= merge_valid[0] ? merge_data[0] : merge_data[1];
       end
     end
   end
