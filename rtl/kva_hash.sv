@@ -40,6 +40,7 @@ module kva_hash
   logic [TICKET_W-1:0]   in_ticket;
   logic [HOST_W-1:0]     in_host;
   logic [OPCODE_W-1:0]   in_opcode;
+  logic [63:0]           seed_copy;
   logic [63:0]           mixed_key;
   logic [63:0]           stage1_sum;
   logic                  in_error;
@@ -74,8 +75,19 @@ module kva_hash
   assign in_host = in_data[REQ_HOST_LSB +: HOST_W];
   assign in_opcode = in_data[REQ_OPCODE_LSB +: OPCODE_W];
 
+  // Seed copy beside the adder
+  // The seed is static during traffic. A write takes effect for requests that reach
+  // the hash after its response, which is many cycles after this register follows it.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      seed_copy <= '0;
+    end else begin
+      seed_copy <= seed;
+    end
+  end
+
   // Stage 1: mix and host lookup
-  assign mixed_key = in_key ^ seed;
+  assign mixed_key = in_key ^ seed_copy;
   assign stage1_sum = mixed_key + (mixed_key << 21);
   assign in_error = (in_key == '0) || in_opcode[1] || !host_enable[in_host];
 
