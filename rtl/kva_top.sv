@@ -180,6 +180,7 @@ module kva_top
   logic clk_cfg;
   logic rst_eng_sync_n;
   logic rst_cxl_sync_n;
+  logic [COLUMNS-1:0] column_reset_n;
 
   // CXL reset handshake
   logic clear_request;
@@ -406,12 +407,30 @@ module kva_top
   assign chain_valid[COLUMNS] = '0;
   assign chain_data[COLUMNS] = '0;
 
+  // Each column releases the engine reset through a synchronizer of its own, near its
+  // stop and slices. Assertion stays asynchronous everywhere, so only the release can
+  // differ, by an edge or two, from the west region's. Nothing crosses into a column in
+  // those edges: its gates are held open, every credit and chain slot is idle, and the
+  // first request can reach a stop only after the CXL clear handshake and the five
+  // dispatch stages, well over a dozen cycles after the west region's release.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    kva_reset_sync u_reset_sync (
+      .clk       (clk_eng_root),
+      .rst_in_n  (rst_eng_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (column_reset_n[c])
+    );
+
+    column_quiet_in_reset : assert property (@(posedge clk_eng_root) disable iff (!rst_eng_sync_n)
+                                             !column_reset_n[c] |-> req_valid[c] == 2'b00 && req_valid[c + 4] == 2'b00 &&
+                                             !lane_wake[0][c] && !lane_wake[0][c + 4] &&
+                                             !lane_wake[1][c] && !lane_wake[1][c + 4]);
+
     kva_column_stop #(
       .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
     ) u_stop (
       .clk                (clk_eng_root),
-      .rst_n              (rst_eng_sync_n),
+      .rst_n              (column_reset_n[c]),
       .east_valid         (chain_valid[c + 1]),
       .east_data          (chain_data[c + 1]),
       .west_valid         (chain_valid[c]),
@@ -436,7 +455,7 @@ module kva_top
   for (genvar s = 0; s < SLICES; s++) begin : g_idle
     kva_idle_monitor u_idle (
       .clk         (clk_eng_root),
-      .rst_n       (rst_eng_sync_n),
+      .rst_n       (column_reset_n[s % COLUMNS]),
       .wake        ({lane_wake[1][s], lane_wake[0][s]}),
       .response    (response_arrived[s]),
       .idle_state  (idle_state_seen[s]),
@@ -583,7 +602,7 @@ module kva_top
   // Slices
   kva_slice u_slice0 (
     .clk_eng         (slice_clk[0]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[0]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -612,7 +631,7 @@ module kva_top
 
   kva_slice u_slice1 (
     .clk_eng         (slice_clk[1]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[1]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -641,7 +660,7 @@ module kva_top
 
   kva_slice u_slice2 (
     .clk_eng         (slice_clk[2]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[2]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -670,7 +689,7 @@ module kva_top
 
   kva_slice u_slice3 (
     .clk_eng         (slice_clk[3]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[3]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -699,7 +718,7 @@ module kva_top
 
   kva_slice u_slice4 (
     .clk_eng         (slice_clk[4]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[4]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -728,7 +747,7 @@ module kva_top
 
   kva_slice u_slice5 (
     .clk_eng         (slice_clk[5]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[5]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -757,7 +776,7 @@ module kva_top
 
   kva_slice u_slice6 (
     .clk_eng         (slice_clk[6]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[6]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -786,7 +805,7 @@ module kva_top
 
   kva_slice u_slice7 (
     .clk_eng         (slice_clk[7]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[7]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
