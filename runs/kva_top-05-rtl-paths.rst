@@ -63,13 +63,14 @@ The paths from the slices, from the neighbouring stop and from error_count are
 gone. What is left in the stops is the storage read into the head register,
 a 16-to-1 select of 88 bits whose entries spread along the spine, and the
 fill select from the response registers, which still takes two long wire
-hops of about 150 ps each to reach all 176 west_data flops. Both now start and end at registers of one stop, so a one-hot read
-pointer and duplicated select registers are the next step.
+hops of about 150 ps each to reach all 176 west_data flops. Both now start
+and end at registers of one stop, so a one-hot read pointer and duplicated
+select registers are the next step.
 
 The recovery misses now end at the stops' req_flush flops, which are placed
-far from their column's synchronizer. Placement pulls each column's synchronizer toward the rst_eng_n
-port to meet the one-period bound on the raw reset, so its output still
-travels far. The slice reset pins, bounded to one period from the
+far from their column's synchronizer. We believe placement pulls each
+synchronizer toward the rst_eng_n port to meet the one-period bound on the raw
+reset, so its output still travels far. The slice reset pins, bounded to one period from the
 synchronizer, got worse for the same reason.
 
 Dispatch to the far column was measured but not changed. On this placement the
