@@ -70,8 +70,8 @@ select registers are the next step.
 The recovery misses now end at the stops' req_flush flops, which are placed
 far from their column's synchronizer. We believe placement pulls each
 synchronizer toward the rst_eng_n port to meet the one-period bound on the raw
-reset, so its output still travels far. The slice reset pins, bounded to one period from the
-synchronizer, got worse for the same reason.
+reset, so its output still travels far. The slice reset pins, bounded to one
+period from the synchronizer, got worse for the same reason.
 
 Dispatch to the far column was measured but not changed. On this placement the
 path from hash stage 2 to the dispatch register has 166 ps of slack, and the
