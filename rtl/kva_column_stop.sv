@@ -8,7 +8,8 @@
 module kva_column_stop
   import kva_pkg::*;
 #(
-  parameter int QUEUE_DEPTH = 16
+  parameter int QUEUE_DEPTH = 16,
+  parameter int COPIES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -36,24 +37,30 @@ module kva_column_stop
   output logic [1:0]            flush_done_seen
 );
 
+  localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
+
   logic [1:0]            response_valid;
+  logic [COPIES-1:0]     north_select;
   logic [1:0][RSP_W-1:0] response_data;
   logic                  head_valid;
+  logic [COPIES-1:0]     head_select;
   logic [RSP_W-1:0]      head_data;
   logic                  slot_free;
   logic                  fill_valid;
   logic [RSP_W-1:0]      fill_data;
   logic                  take;
   logic [1:0]            out_valid;
-  logic [1:0][RSP_W-1:0] out_data;
 
   // Slice responses, registered beside the slices
   // A response counts as arrived for the request credit and the idle monitor here.
+  // The fill select takes its own copies of the north valid, one for each group of bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= '0;
+      north_select <= '0;
     end else begin
       response_valid <= rsp_valid;
+      north_select <= {COPIES{rsp_valid[0]}};
     end
   end
 
@@ -73,27 +80,31 @@ module kva_column_stop
   // The response credits of the column cover the registered responses, the head and
   // the storage together, so the storage needs one entry fewer than there are credits.
   kva_response_queue #(
-    .DEPTH (QUEUE_DEPTH - 1)
+    .DEPTH  (QUEUE_DEPTH - 1),
+    .COPIES (COPIES)
   ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (response_valid),
-    .push_data  (response_data),
-    .take       (take),
-    .head_valid (head_valid),
-    .head_data  (head_data)
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .push        (response_valid),
+    .push_data   (response_data),
+    .take        (take),
+    .head_valid  (head_valid),
+    .head_select (head_select),
+    .head_data   (head_data)
   );
 
   // Fill source, selected by registers of the stop alone
   assign fill_valid = head_valid || (response_valid != 2'b00);
 
   always_comb begin
-    if (head_valid) begin
-      fill_data = head_data;
-    end else if (response_valid[0]) begin
-      fill_data = response_data[0];
-    end else begin
-      fill_data = response_data[1];
+    for (int b = 0; b < RSP_W; b++) begin
+      if (head_select[b / GROUP]) begin
+        fill_data[b] = head_data[b];
+      end else if (north_select[b / GROUP]) begin
+        fill_data[b] = response_data[0][b];
+      end else begin
+        fill_data[b] = response_data[1][b];
+      end
     end
   end
 
@@ -101,17 +112,8 @@ module kva_column_stop
   assign take = slot_free && fill_valid;
 
   // First empty slot takes the fill
-  always_comb begin
-    out_valid = east_valid;
-    out_data = east_data;
-    if (!east_valid[0]) begin
-      out_valid[0] = fill_valid;
-      out_data[0] = fill_data;
-    end else if (!east_valid[1]) begin
-      out_valid[1] = fill_valid;
-      out_data[1] = fill_data;
-    end
-  end
+  assign out_valid[0] = east_valid[0] || fill_valid;
+  assign out_valid[1] = east_valid[1] || (east_valid[0] && fill_valid);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -129,12 +131,11 @@ module kva_column_stop
     end
   end
 
+  // West data loads every cycle, so that no enable fans out over its 176 flops. A slot
+  // that goes west empty carries whatever was selected, and nobody reads it.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (out_valid[i]) begin
-        west_data[i] <= out_data[i];
-      end
-    end
+    west_data[0] <= east_valid[0] ? east_data[0] : fill_data;
+    west_data[1] <= (east_valid[0] && !east_valid[1]) ? fill_data : east_data[1];
   end
 
 endmodule

@@ -7,7 +7,8 @@
 module kva_merge_west
   import kva_pkg::*;
 #(
-  parameter int ERROR_DEPTH = 4
+  parameter int ERROR_DEPTH = 4,
+  parameter int COPIES = 2
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
@@ -34,6 +35,7 @@ module kva_merge_west
 );
 
   localparam int EP_W = $clog2(ERROR_DEPTH);
+  localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
 
   // Error queue
   logic [ERROR_DEPTH-1:0][TICKET_W-1:0] error_entry;
@@ -53,6 +55,7 @@ module kva_merge_west
   logic [1:0][RSP_W-1:0]                merged_data;
   logic [1:0]                           merge_valid;
   logic [1:0][RSP_W-1:0]                merge_data;
+  logic [1:0][COPIES-1:0]               first_select;
   logic                                 prefer_lane1;
   logic [1:0]                           west_valid;
   logic [1:0][RSP_W-1:0]                west_data;
@@ -126,12 +129,17 @@ module kva_merge_west
 
   // Merge register
   // The steer below sees only registers, and the pair crosses from the chain's end
-  // to the egress macros in two cycles.
+  // to the egress macros in two cycles. Each egress lane's data select is decoded here
+  // as well, in one copy for each group of its bits: lane 0 takes the first slot
+  // whenever it is valid, and lane 1 takes it only when it comes alone.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       merge_valid <= '0;
+      first_select <= '0;
     end else begin
       merge_valid <= merged_valid;
+      first_select[0] <= {COPIES{merged_valid[0]}};
+      first_select[1] <= {COPIES{merged_valid[0] && !merged_valid[1]}};
     end
   end
 
@@ -144,6 +152,8 @@ module kva_merge_west
   end
 
   // West register
+  // A lone response goes to the emptier lane. Both lanes load their data every cycle,
+  // and the lane that stays empty is not written into its FIFO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= '0;
@@ -159,14 +169,9 @@ module kva_merge_west
   end
 
   always_ff @(posedge clk) begin
-    if (merge_valid == 2'b11) begin
-      west_data[0] <= merge_data[0];
-      west_data[1] <= merge_data[1];
-    end else if (merge_valid != 2'b00) begin
-      if (prefer_lane1) begin
-        west_data[1] <= merge_valid[0] ? merge_data[0] : merge_data[1];
-      end else begin
-        west_data[0] <= merge_valid[0] ? merge_data[0] : merge_data[1];
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < RSP_W; b++) begin
+        west_data[l][b] <= first_select[l][b / GROUP] ? merge_data[0][b] : merge_data[1][b];
       end
     end
   end

@@ -1,12 +1,14 @@
 // Shared response queue of one column stop, with its oldest response in a head register
 // Every registered slice response is written into storage, and the pointers decide
 // whether it stays there, moves into the head register or leaves at once as the fill.
-// The stop fills from the head register, or from the slice responses while the head is
-// empty, so the storage read and the pointers never drive the stop's west register.
+// The pointers are one-hot and kept in one copy for each group of response bits, so the
+// storage read into the head register is an AND-OR of registers with no decode, and
+// each pointer flop drives only its own group of the spread-out storage.
 module kva_response_queue
   import kva_pkg::*;
 #(
-  parameter int DEPTH = 15
+  parameter int DEPTH = 16,
+  parameter int COPIES = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -14,40 +16,57 @@ module kva_response_queue
   input  logic [1:0][RSP_W-1:0] push_data,
   input  logic                  take,
   output logic                  head_valid,
+  output logic [COPIES-1:0]     head_select,
   output logic [RSP_W-1:0]      head_data
 );
 
-  localparam int P_W = $clog2(DEPTH);
+  localparam int C_W = $clog2(DEPTH + 1);
+  localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
 
-  logic [DEPTH-1:0][RSP_W-1:0] entry;
-  logic [P_W-1:0]              write_index;
-  logic [P_W-1:0]              second_index;
-  logic [P_W-1:0]              read_index;
-  logic [P_W:0]                count;
-  logic                        stored;
-  logic [1:0]                  push_count;
-  logic                        head_next;
-  logic                        head_load;
-  logic [1:0]                  leave;
-  logic [P_W:0]                count_next;
-  logic [RSP_W-1:0]            first_push;
-  logic [RSP_W-1:0]            head_source;
+  logic [DEPTH-1:0][RSP_W-1:0]  entry;
+  logic [COPIES-1:0][DEPTH-1:0] write_slot;
+  logic [COPIES-1:0][DEPTH-1:0] read_slot;
+  logic [C_W-1:0]               count;
+  logic                         stored;
+  logic [1:0]                   push_count;
+  logic                         head_next;
+  logic                         head_load;
+  logic [1:0]                   leave;
+  logic [C_W-1:0]               count_next;
+  logic [RSP_W-1:0]             first_push;
+  logic [RSP_W-1:0]             stored_data;
+  logic [RSP_W-1:0]             head_source;
 
-  function automatic logic [P_W-1:0] wrap(logic [P_W:0] index);
-    return (index >= (P_W + 1)'(DEPTH)) ? P_W'(index - (P_W + 1)'(DEPTH)) : P_W'(index);
+  function automatic logic [DEPTH-1:0] advance(logic [DEPTH-1:0] slot, logic [1:0] steps);
+    case (steps)
+      2'd0: return slot;
+      2'd1: return {slot[DEPTH-2:0], slot[DEPTH-1]};
+      default: return {slot[DEPTH-3:0], slot[DEPTH-1:DEPTH-2]};
+    endcase
   endfunction
 
   // Storage write, two a cycle
   // Responses are written whether or not they stay, so that the write enables do not
-  // wait for the stop's decision.
-  assign second_index = wrap({1'b0, write_index} + (P_W + 1)'(push[0]));
-
+  // wait for the stop's decision. The second push goes one slot on when the first is there.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
-      if (push[0] && write_index == P_W'(e)) begin
-        entry[e] <= push_data[0];
-      end else if (push[1] && second_index == P_W'(e)) begin
-        entry[e] <= push_data[1];
+      for (int b = 0; b < RSP_W; b++) begin
+        if (push[0] && write_slot[b / GROUP][e]) begin
+          entry[e][b] <= push_data[0][b];
+        end else if (push[1] && (push[0] ? write_slot[b / GROUP][(e + DEPTH - 1) % DEPTH]
+                                         : write_slot[b / GROUP][e])) begin
+          entry[e][b] <= push_data[1][b];
+        end
+      end
+    end
+  end
+
+  // Storage read at the oldest slot
+  always_comb begin
+    for (int b = 0; b < RSP_W; b++) begin
+      stored_data[b] = 1'b0;
+      for (int e = 0; e < DEPTH; e++) begin
+        stored_data[b] = stored_data[b] | (read_slot[b / GROUP][e] & entry[e][b]);
       end
     end
   end
@@ -69,12 +88,12 @@ module kva_response_queue
 
   assign head_load = head_next && (take || !head_valid);
   assign leave = {1'b0, take && !head_valid} + {1'b0, head_load};
-  assign count_next = count + (P_W + 1)'(push_count) - (P_W + 1)'(leave);
+  assign count_next = count + C_W'(push_count) - C_W'(leave);
 
   // An empty head that fills from the pushes while the first push leaves takes the second
   always_comb begin
     if (stored) begin
-      head_source = entry[read_index];
+      head_source = stored_data;
     end else if (take && !head_valid) begin
       head_source = push_data[1];
     end else begin
@@ -90,17 +109,23 @@ module kva_response_queue
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      write_index <= '0;
-      read_index <= '0;
+      for (int c = 0; c < COPIES; c++) begin
+        write_slot[c] <= DEPTH'(1);
+        read_slot[c] <= DEPTH'(1);
+      end
       count <= '0;
       stored <= 1'b0;
       head_valid <= 1'b0;
+      head_select <= '0;
     end else begin
-      write_index <= wrap({1'b0, write_index} + (P_W + 1)'(push_count));
-      read_index <= wrap({1'b0, read_index} + (P_W + 1)'(leave));
+      for (int c = 0; c < COPIES; c++) begin
+        write_slot[c] <= advance(write_slot[c], push_count);
+        read_slot[c] <= advance(read_slot[c], leave);
+      end
       count <= count_next;
       stored <= count_next != '0;
       head_valid <= head_next;
+      head_select <= {COPIES{head_next}};
     end
   end
 
@@ -108,6 +133,8 @@ module kva_response_queue
   // it from overflowing (see the depth in the column stop).
   head_before_storage : assert property (@(posedge clk) disable iff (!rst_n) stored |-> head_valid);
   storage_has_room : assert property (@(posedge clk) disable iff (!rst_n)
-                                      count + (P_W + 1)'(push_count) <= (P_W + 1)'(DEPTH));
+                                      count + C_W'(push_count) <= C_W'(DEPTH));
+  pointers_one_hot : assert property (@(posedge clk) disable iff (!rst_n)
+                                      $onehot(write_slot[0]) && $onehot(read_slot[0]));
 
 endmodule

@@ -407,12 +407,12 @@ module kva_top
   assign chain_valid[COLUMNS] = '0;
   assign chain_data[COLUMNS] = '0;
 
-  // Each column releases the engine reset through a synchronizer of its own, near its
-  // stop and slices. Assertion stays asynchronous everywhere, so only the release can
+  // Each column releases the engine reset through a synchronizer of its own, placed at
+  // its stop and slices. Assertion stays asynchronous everywhere, so only the release can
   // differ, by an edge or two, from the west region's. Nothing crosses into a column in
-  // those edges: its gates are held open, every credit and chain slot is idle, and the
-  // first request can reach a stop only after the CXL clear handshake and the five
-  // dispatch stages, well over a dozen cycles after the west region's release.
+  // those edges: every credit and chain slot is idle, and the first request can reach a
+  // stop only after the CXL clear handshake and the five dispatch stages, well over a
+  // dozen cycles after the west region's release.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
     kva_reset_sync u_reset_sync (
       .clk       (clk_eng_root),
@@ -452,10 +452,12 @@ module kva_top
   end
 
   // Idle monitors and regional gates
+  // The monitors stand in the west region beside the hash and take its reset. Their
+  // gates stay open for 16 cycles after the release, which covers the columns' later one.
   for (genvar s = 0; s < SLICES; s++) begin : g_idle
     kva_idle_monitor u_idle (
       .clk         (clk_eng_root),
-      .rst_n       (column_reset_n[s % COLUMNS]),
+      .rst_n       (rst_eng_sync_n),
       .wake        ({lane_wake[1][s], lane_wake[0][s]}),
       .response    (response_arrived[s]),
       .idle_state  (idle_state_seen[s]),
