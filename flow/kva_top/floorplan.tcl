@@ -136,6 +136,65 @@ foreach inst $fifos {
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
+# Column reset synchronizers
+# Each column's synchronizer is fixed in the spine row at its slices' reset pins, beside
+# its stop, so that the release reaches the stop and both slices well within a period.
+# Left to the placer, it was pulled toward the reset port. The raw reset has a whole
+# period to come from the southwest corner, on the upper layers.
+set reset_pin_x [expr {double([[[$slice_master findMTerm rst_eng_n] getBBox] xMin]) / $dbu}]
+set spine_y [snap_down $spine_centre $row_height]
+foreach inst $slices {
+  regexp {(\d+)$} [$inst getName] -> index
+  if {$index >= 4} continue
+  set target_x [expr {[lindex $column_x $index] + $reset_pin_x}]
+  set row NULL
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {abs(double([$box yMin]) / $dbu - $spine_y) < 1e-3 && [$box xMin] <= $target_x * $dbu && [$box xMax] > $target_x * $dbu} {
+      set row $candidate
+    }
+  }
+  if {$row eq "NULL"} {
+    error "no spine row at x $target_x for column $index"
+  }
+  set row_box [$row getBBox]
+  set occupied {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend occupied [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [expr {round([snap_down $target_x $site_width] * $dbu)}]
+  set site_step [expr {round($site_width * $dbu)}]
+  set placed 0
+  foreach sync_inst [$block getInsts] {
+    if {![string match "g_column?\\\[$index?\\\].u_reset_sync.*" [$sync_inst getName]]} continue
+    set width [[$sync_inst getMaster] getWidth]
+    set free 0
+    while {!$free} {
+      set free 1
+      foreach span $occupied {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          set x [lindex $span 1]
+          break
+        }
+      }
+    }
+    $sync_inst setOrient [$row getOrient]
+    $sync_inst setLocation $x [$row_box yMin]
+    $sync_inst setPlacementStatus FIRM
+    lappend occupied [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+    incr placed
+  }
+  if {$placed == 0} {
+    error "no reset synchronizer cells found for column $index"
+  }
+  puts "column $index: $placed reset synchronizer cells fixed at x [format %.2f $target_x] um"
+}
+
 # Pins
 # CXL goes on the west edge. The engine and scan clocks and the scan ports sit on the south edge
 # beside the southwest corner, with AXI and the forwarded clk_cfg on the rest of the west region's

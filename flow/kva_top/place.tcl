@@ -10,12 +10,39 @@ source $flow_root/flow/common/parasitics.tcl
 set place_density 0.60
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Long wires on the upper layers
+# The request buses and flush lines run along the spine to the far slices, and the raw engine
+# reset crosses the die to each column's synchronizer. They go on M6 and M7, whose resistance
+# is about a third of the average that the estimate otherwise takes, and the repeaters that
+# repair puts on them inherit the layers.
+set bus_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_slice*] -filter "name =~ req_*"]]
+set reset_net [get_nets -of_objects [get_ports rst_eng_n]]
+set_net_routing -layers M6-M7 [concat $bus_nets $reset_net]
+puts "upper layers for [llength [lsort -unique [get_full_name $bus_nets]]] request nets and the engine reset"
+
 # Global placement
 global_placement -timing_driven -density $place_density
 
 # Port buffers, electrical and timing repair
 estimate_parasitics -placement
 buffer_ports
+
+# The channel ports wire straight to their slice's outer edge, 6 um away, and the slice takes
+# the whole channel budget for its own logic. A port buffer would only add its delay there.
+set channel_nets [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]]
+set channel_buffers {}
+foreach net $channel_nets {
+  foreach pin [get_pins -of_objects $net] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
+      lappend channel_buffers $cell
+    }
+  }
+}
+remove_buffers $channel_buffers
+set channel_nets [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]]
+set_dont_touch $channel_nets
+puts "channel ports: [llength $channel_buffers] port buffers removed"
 # Case analysis holds scan_mode and scan_en low, which hides their nets from repair. Lift it for
 # the repair so that both get their buffer trees across the die.
 set scan_controls [get_ports {scan_mode scan_en}]
