@@ -310,7 +310,7 @@ Inner edge, toward the spine (clk_eng, gated at the top)
 Port             Dir   Width Description
 ================ ===== ===== ====================================================================
 clk_eng          in    1     Regionally gated clk_eng; clk_scan in shift mode
-rst_eng_n        in    1     Engine reset, active low, the top's synchronized copy
+rst_eng_n        in    1     Engine reset, active low, from its column's synchronizer at the top
 req_valid        in    2     Request on broadcast bus 0 or 1 is for this slice (at most one high)
 req_data0        in    187   Broadcast request bus 0
 req_data1        in    187   Broadcast request bus 1

@@ -224,27 +224,36 @@ error answer needs an error queue entry in place of the first two.
 Credit                           Count                      Returned when
 ================================ ========================== ==================================================
 request queue entry              16 per slice               the slice's rsp_valid reaches its stop
-response queue entry             16 per column stop         the stop sends the response west, from its queue
-                                                            or straight from the slice
+response queue entry             17 per column stop         the stop sends the response west, from its queue
+                                                            or straight from its response register
 egress FIFO entry                128 for both egress lanes  the clk_cxl side reads the entry
 error queue entry                4                          the answer fills an empty slot at the west end
 ================================ ========================== ==================================================
 
-The 16 request queue entries cover the credit loop of a slice taking one request
-per cycle, though only just. On a hit that loop is about 16 cycles by our count
-of the RTL: the request register at edge 5, the queue and the lane's operation
-register, stages I to W, the response queue and register, the stop, and the
-credit's way back to the west region. The same 16 match the eight in-flight
-entries of each of its two lanes, and a slice can park all its waiting
-operations.
+The 16 request queue entries match the eight in-flight entries of each of the
+slice's two lanes, so a slice can park all its waiting operations. On a hit the
+credit loop is about 17 cycles by our count of the RTL: the request register at
+edge 5, the queue and the lane's operation register, stages I to W, the
+response queue and register, the stop's response register, and the credit's way
+back to the west region. A slice fed one request every cycle would therefore
+run dry of credits for one cycle in 17. Two lanes issue at most one update per
+cycle between them, and the workload spreads requests over eight slices, so
+this binds only on a run of hits to one slice.
 
-A column stop serves two slices and keeps one queue of 16 responses for both.
-The queue is needed because the chain may pass the stop full, and the credit
-makes it impossible to overfill. A column's two slices therefore share 16
-outstanding requests. That binds only when misses keep many requests waiting
-on memory, and the misses run measures the rate it gives. We chose a shared
-queue over 16 entries per slice because the per-slice version adds about 5,600
-flops to the top and takes its scan chains close to their limit.
+A column stop serves two slices and keeps one queue for both. The stop
+registers each slice's rsp_valid and rsp_data first, and every registered
+response is written into the queue's storage of 16 entries, ahead of which the
+oldest response waits in a head register. The queue is needed because the
+chain may pass the stop full, and the credit makes it impossible to overfill.
+The stop can hold 17 responses (the head register and the storage), so a
+column has 17 response credits, one more than the 16 that a column had before
+the response registers were added. The extra credit pays for the extra cycle
+that the response register adds to the credit loop, so a busy column keeps its
+rate. A column's two slices therefore share 17 outstanding requests. That binds
+only when misses keep many requests waiting on memory, and the misses run
+measures the rate it gives. We chose a shared queue over 16 entries per slice
+because the per-slice version adds about 5,600 flops to the top and takes its
+scan chains close to their limit.
 
 An error answer from the west region reserves an egress entry like any request.
 It sends no wake and takes no slice or stop credit. Because egress credits cover
@@ -434,12 +443,45 @@ Merge chain and egress
 Responses return on a chain of four column stops in the spine. Column k holds
 slice k in the north row and slice k + 4 in the south row. Each stop passes two
 response slots a cycle westward and fills at most one slot that arrives empty.
-The fill comes from the stop's queue or, with the queue empty, straight from a
-slice (north first), and a response that does not pass is queued. The west
-region acts as a fifth stop, where the error queue fills up to both empty slots
-with error answers. The chain offers 2.4 slots per ns against at most 2.0
-responses in the long run. On average at least one slot in six passes each stop
-empty, and all queues drain.
+The fill comes from the head of the stop's queue or, with the queue empty,
+straight from the stop's response registers (north first), and a response that
+does not pass stays queued. The west region acts as a fifth stop, where the
+error queue fills up to both empty slots with error answers. The chain offers
+2.4 slots per ns against at most 2.0 responses in the long run. On average at
+least one slot in six passes each stop empty, and all queues drain.
+
+A response passes these registers on its way to the egress FIFO. Every step is
+one clk_eng cycle, and each register is loaded only from registers of its own
+stop or of the stop east of it.
+
+========================= ================= =============================================
+Register                  Place             Loaded from
+========================= ================= =============================================
+response register         column stop       the slice's rsp_valid and rsp_data
+head register             column stop       the queue storage, or the response registers
+                                            while the queue is empty
+west register             column stop       the slots from the east, or the fill
+west register             each stop further the slots from the east, or that stop's fill
+                          west
+merge register            west region       the slots of column 0, or error answers
+west register             west region       the merge register, steered onto a lane
+egress FIFO entry         west region       the west register of its lane
+========================= ================= =============================================
+
+The response register at the stops and the merge register at the west end were
+added to meet timing. Without them the fill select reached into the slices, and
+the error fill and the steer onto the egress lanes shared one cycle. Each adds
+one clk_eng cycle,
+so a response reaches the CXL response port two clk_eng cycles (1.7 ns) later
+than it would without them. With the queue empty a response goes west
+straight from its response register, so the head register adds no cycle of its
+own. In the testbench a hit with every queue empty is answered
+at the CXL response port 25 ns after its request was taken.
+
+A stop's queue pointers are one-hot and kept in four copies, one for each
+quarter of the response bits, and the selects of the fill and of the west
+registers are copied in the same way, so no single flop drives a select across
+all 88 or 176 bits of a register that is spread along the spine.
 
 The west register steers the merged slots onto two egress lanes. Two responses
 go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
@@ -535,7 +577,10 @@ FIFO storage and the other wide registers, the stop queues included, are
 written under enables in the RTL. Synthesis is set to turn enabled groups of
 eight bits or more into clock gates. Where it does not, they stay enable
 multiplexers, which costs area and keeps their clock pins running while the
-block idles (see Idle power).
+block idles (see Idle power). The west registers of the stops and of the west
+region are the exception. They load every cycle, because an enable would have
+to reach all 176 flops in the cycle that the slot valids arrive, and a slot
+that goes west empty carries data that nobody reads.
 
 Resets and crossings
 --------------------
@@ -543,10 +588,29 @@ Resets and crossings
 Each domain has its own reset synchronizer, which asserts asynchronously and
 releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
-The slices receive the top's synchronized engine reset and synchronize it again
-on their own gated clock, which the idle delay keeps running after the release
-(see Idle monitor). The minimum reset lengths are given in *Paragonite-KVA
-interface*, Resets.
+The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
+
+On clk_eng the west region, the register block and the idle monitors take the
+engine reset from the synchronizer at the trunk root. Each column has a
+synchronizer of its own, which takes the raw rst_eng_n and is fixed in the
+spine at its slices' reset pins. It resets the column's stop and its two
+slices, which synchronize it again on their own gated clock. A synchronizer at
+the root would have to carry the release to the far column and to both of its
+slices' reset pins within one period, about 840 um away, and the placed top
+missed that by up to 370 ps. The raw reset instead has a whole period to reach
+each column's synchronizer, and each release then travels only across its own
+column.
+
+Assertion is asynchronous everywhere, so the columns differ from the west
+region only in when they release, by an edge or two either way. Nothing
+crosses into a column in that time. Every request and response credit and every
+chain slot is idle while the engine is in reset, and the first request can reach
+a stop only after the CXL clear handshake and the five dispatch stages, well
+over a dozen cycles after the west region's release. The regional gates stay
+open for at least 16 cycles after the release (see Idle monitor), which covers
+the columns' release and the slices' own synchronizers. An assertion in the
+top RTL checks that no request or wake goes to a column while its reset is
+still held.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own
