@@ -41,6 +41,7 @@ module kva_column_stop
 
   logic [1:0]            response_valid;
   logic [COPIES-1:0]     north_select;
+  logic [COPIES-1:0][1:0] push_select;
   logic [1:0][RSP_W-1:0] response_data;
   logic                  head_valid;
   logic [COPIES-1:0]     head_select;
@@ -53,14 +54,17 @@ module kva_column_stop
 
   // Slice responses, registered beside the slices
   // A response counts as arrived for the request credit and the idle monitor here.
-  // The fill select takes its own copies of the north valid, one for each group of bits.
+  // The fill select and the queue's storage take their own copies of the valids, one for
+  // each group of bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       response_valid <= '0;
       north_select <= '0;
+      push_select <= '0;
     end else begin
       response_valid <= rsp_valid;
       north_select <= {COPIES{rsp_valid[0]}};
+      push_select <= {COPIES{rsp_valid}};
     end
   end
 
@@ -86,6 +90,7 @@ module kva_column_stop
     .clk         (clk),
     .rst_n       (rst_n),
     .push        (response_valid),
+    .push_select (push_select),
     .push_data   (response_data),
     .take        (take),
     .head_valid  (head_valid),
