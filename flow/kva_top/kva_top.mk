@@ -8,9 +8,9 @@ TOP_TOML := signoff/kva_top.toml
 
 SLICE_VIEWS := build/kva_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/kva_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_$(corner).lib)
-TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
+TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
 
-.PHONY: views-slice synth-top floorplan-top place-top early-top picture-top equiv-top
+.PHONY: views-slice synth-top floorplan-top place-top check-top early-top picture-top equiv-top
 
 # Slice views from the placed slice, one session for each corner
 views-slice: place-slice
@@ -35,8 +35,12 @@ floorplan-top: synth-top
 	  $(TOP_ENV) $(pnr_run) flow/kva_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
 place-top: floorplan-top
-	$(call stage,$(TOP)/placed.sha256,$(TOP)/floorplan.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/placed.odb $(TOP)/placed.def,\
+	$(call stage,$(TOP)/placed.sha256,$(TOP)/floorplan.sha256 $(TOP_SDC) $(TOP_TCL) $(TOP_PLACE_HOOK) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/placed.odb $(TOP)/placed.def,\
 	  $(TOP_ENV) $(pnr_run) flow/kva_top/place.tcl > $(TOP)/place.log 2>&1)
+
+# Floorplan and scan targets on the placed top
+check-top: place-top
+	CHECK_DB=$(TOP)/placed.odb SLICE_LEF=$(SLICE_VIEWS)/kva_slice.lef $(pnr_run) flow/kva_top/check.tcl
 
 # Constraints and taps before routing
 early-top: place-top

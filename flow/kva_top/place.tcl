@@ -10,15 +10,10 @@ source $flow_root/flow/common/parasitics.tcl
 set place_density 0.60
 set_routing_layers -signal M2-M7 -clock M4-M7
 
-# Long wires on the upper layers
-# The request buses and flush lines run along the spine to the far slices, and the raw engine
-# reset crosses the die to each column's synchronizer. They go on M6 and M7, whose resistance
-# is about a third of the average that the estimate otherwise takes, and the repeaters that
-# repair puts on them inherit the layers.
-set bus_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_slice*] -filter "name =~ req_*"]]
-set reset_net [get_nets -of_objects [get_ports rst_eng_n]]
-set_net_routing -layers M6-M7 [concat $bus_nets $reset_net]
-puts "upper layers for [llength [lsort -unique [get_full_name $bus_nets]]] request nets and the engine reset"
+# Tool settings before placement
+# The layout tool's own settings for this stage, such as the routing layers of the long
+# request buses, stand with the tool's other files and come in through PLACE_HOOK.
+source $::env(PLACE_HOOK)
 
 # Global placement
 global_placement -timing_driven -density $place_density
