@@ -10,6 +10,7 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 pnr_run = $(PNR) -no_splash -exit -threads $(THREADS)
+TOP_PLACE_HOOK := tools/place_top.tcl
 
 # Sign-off
 SIGNOFF := signoff
