@@ -14,12 +14,14 @@ module kva_column_stop
   input  logic                  clk,
   input  logic                  rst_n,
 
-  // Slots from the east
+  // Slots from the east, with copies of their valids for the data selects
   input  logic [1:0]            east_valid,
+  input  logic [COPIES-1:0][1:0] east_select,
   input  logic [1:0][RSP_W-1:0] east_data,
 
   // Slots to the west
   output logic [1:0]            west_valid,
+  output logic [COPIES-1:0][1:0] west_select,
   output logic [1:0][RSP_W-1:0] west_data,
 
   // Slices, north at index 0 and south at index 1
@@ -123,12 +125,14 @@ module kva_column_stop
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= '0;
+      west_select <= '0;
       response_forwarded <= 1'b0;
       idle_state_seen <= '0;
       flush_done_seen <= '0;
       req_flush <= 1'b0;
     end else begin
       west_valid <= out_valid;
+      west_select <= {COPIES{out_valid}};
       response_forwarded <= take;
       idle_state_seen <= idle_state;
       flush_done_seen <= idle_flush_done;
@@ -137,10 +141,13 @@ module kva_column_stop
   end
 
   // West data loads every cycle, so that no enable fans out over its 176 flops. A slot
-  // that goes west empty carries whatever was selected, and nobody reads it.
+  // that goes west empty carries whatever was selected, and nobody reads it. The east
+  // stop sends its valids in one copy for each group of bits, for these selects alone.
   always_ff @(posedge clk) begin
-    west_data[0] <= east_valid[0] ? east_data[0] : fill_data;
-    west_data[1] <= (east_valid[0] && !east_valid[1]) ? fill_data : east_data[1];
+    for (int b = 0; b < RSP_W; b++) begin
+      west_data[0][b] <= east_select[b / GROUP][0] ? east_data[0][b] : fill_data[b];
+      west_data[1][b] <= (east_select[b / GROUP][0] && !east_select[b / GROUP][1]) ? fill_data[b] : east_data[1][b];
+    end
   end
 
 endmodule

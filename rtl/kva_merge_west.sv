@@ -8,15 +8,17 @@ module kva_merge_west
   import kva_pkg::*;
 #(
   parameter int ERROR_DEPTH = 4,
-  parameter int COPIES = 2
+  parameter int COPIES = 2,
+  parameter int SLOT_COPIES = 4
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     cxl_blocked,
   input  logic                     pointer_clear,
 
-  // Slots from the first column stop
+  // Slots from the first column stop, with copies of their valids for the data selects
   input  logic [1:0]               slot_valid,
+  input  logic [SLOT_COPIES-1:0][1:0] slot_select,
   input  logic [1:0][RSP_W-1:0]    slot_data,
 
   // Error queue push from dispatch
@@ -36,6 +38,7 @@ module kva_merge_west
 
   localparam int EP_W = $clog2(ERROR_DEPTH);
   localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
+  localparam int SLOT_GROUP = (RSP_W + SLOT_COPIES - 1) / SLOT_COPIES;
 
   // Error queue
   logic [ERROR_DEPTH-1:0][TICKET_W-1:0] error_entry;
@@ -52,7 +55,6 @@ module kva_merge_west
 
   // Merge and steer
   logic [1:0]                           merged_valid;
-  logic [1:0][RSP_W-1:0]                merged_data;
   logic [1:0]                           merge_valid;
   logic [1:0][RSP_W-1:0]                merge_data;
   logic [1:0][COPIES-1:0]               first_select;
@@ -90,20 +92,16 @@ module kva_merge_west
   // valids from the column stop arrive late at the fill select.
   always_comb begin
     merged_valid = slot_valid;
-    merged_data = slot_data;
     error_pop = 2'b00;
     if (!slot_valid[0] && error_one) begin
       merged_valid[0] = 1'b1;
-      merged_data[0] = error_response0;
       error_pop[0] = 1'b1;
       if (!slot_valid[1] && error_two) begin
         merged_valid[1] = 1'b1;
-        merged_data[1] = error_response1;
         error_pop[1] = 1'b1;
       end
     end else if (!slot_valid[1] && error_one) begin
       merged_valid[1] = 1'b1;
-      merged_data[1] = error_response0;
       error_pop[0] = 1'b1;
     end
   end
@@ -143,10 +141,17 @@ module kva_merge_west
     end
   end
 
+  // Merge data loads every cycle. An error answer takes the first empty slot, so the
+  // second slot carries the second answer only when the first slot is empty too.
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (merged_valid[i]) begin
-        merge_data[i] <= merged_data[i];
+    for (int b = 0; b < RSP_W; b++) begin
+      merge_data[0][b] <= slot_select[b / SLOT_GROUP][0] ? slot_data[0][b] : error_response0[b];
+      if (slot_select[b / SLOT_GROUP][1]) begin
+        merge_data[1][b] <= slot_data[1][b];
+      end else if (slot_select[b / SLOT_GROUP][0]) begin
+        merge_data[1][b] <= error_response0[b];
+      end else begin
+        merge_data[1][b] <= error_response1[b];
       end
     end
   end

@@ -174,6 +174,9 @@ module kva_top
   // column gets one credit more than the 16 that its two slices could hold unanswered.
   localparam int RESPONSE_QUEUE_DEPTH = 17;
 
+  // Copies of a stop's select registers, one for each quarter of the response bits
+  localparam int STOP_COPIES = 4;
+
   // Clocks and resets
   logic clk_eng_root;
   logic clk_cxl_root;
@@ -231,6 +234,7 @@ module kva_top
 
   // Merge chain, index COLUMNS is the empty east end
   logic [COLUMNS:0][1:0] chain_valid;
+  logic [COLUMNS:0][STOP_COPIES-1:0][1:0] chain_select;
   logic [COLUMNS:0][1:0][RSP_W-1:0] chain_data;
   logic [COLUMNS-1:0] column_flush;
 
@@ -405,6 +409,7 @@ module kva_top
 
   // Column stops, column c holds slices c and c + 4
   assign chain_valid[COLUMNS] = '0;
+  assign chain_select[COLUMNS] = '0;
   assign chain_data[COLUMNS] = '0;
 
   // Each column releases the engine reset through a synchronizer of its own, placed at
@@ -427,13 +432,16 @@ module kva_top
                                              !lane_wake[1][c] && !lane_wake[1][c + 4]);
 
     kva_column_stop #(
-      .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
+      .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH),
+      .COPIES      (STOP_COPIES)
     ) u_stop (
       .clk                (clk_eng_root),
       .rst_n              (column_reset_n[c]),
       .east_valid         (chain_valid[c + 1]),
+      .east_select        (chain_select[c + 1]),
       .east_data          (chain_data[c + 1]),
       .west_valid         (chain_valid[c]),
+      .west_select        (chain_select[c]),
       .west_data          (chain_data[c]),
       .rsp_valid          ({rsp_valid[c + 4], rsp_valid[c]}),
       .rsp_data           ({rsp_data[c + 4], rsp_data[c]}),
@@ -527,13 +535,15 @@ module kva_top
 
   // West end of the merge chain
   kva_merge_west #(
-    .ERROR_DEPTH (4)
+    .ERROR_DEPTH (4),
+    .SLOT_COPIES (STOP_COPIES)
   ) u_merge_west (
     .clk           (clk_eng_root),
     .rst_n         (rst_eng_sync_n),
     .cxl_blocked   (cxl_blocked),
     .pointer_clear (pointer_clear),
     .slot_valid    (chain_valid[0]),
+    .slot_select   (chain_select[0]),
     .slot_data     (chain_data[0]),
     .error_push    (error_push),
     .error_ticket  (error_ticket),
