@@ -9,3 +9,12 @@ set bus_nets [get_nets -of_objects [get_pins -of_objects [get_cells u_slice*] -f
 set reset_net [get_nets -of_objects [get_ports rst_eng_n]]
 set_net_routing -layers M6-M7 [concat $bus_nets $reset_net]
 puts "upper layers for [llength [lsort -unique [lmap net $bus_nets {get_full_name $net}]]] request nets and the engine reset"
+
+# The release of a column reaches its stop's pointer flops through a repeater chain of some
+# 700 um wherever the placer draws the stop away from its column, and missed recovery by
+# 18 ps on the lower layers. The column resets go on M6 and M7 as well.
+set column_resets [get_nets -of_objects [get_pins -hierarchical *g_column*u_reset_sync*u_bypass_mux/Y]]
+if {[llength $column_resets] != 4} {
+  error "expected four column reset nets, found [llength $column_resets]"
+}
+set_net_routing -layers M6-M7 $column_resets
