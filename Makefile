@@ -33,7 +33,7 @@ early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
 # Landing checks: lock, design and testbench at both levels, the flow at full
 # size as far as it goes, the floorplan check and the early sign-off
-check: bench place check-slice early
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early
 
 bench:
 	$(SIGNOFF) run signoff/kva_slice.toml --only lock,design,bench
