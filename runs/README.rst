@@ -14,4 +14,7 @@ S02   kva_slice    placement  -92      -10,652 --        0.098      --    14,144
 S03   kva_slice    synthesis  -3       --      --        --         --    14,626       kva_slice-03-one-lane.rst
 S03   kva_slice    placement  -32      -352    --        0.100      --    10,353       kva_slice-03-one-lane.rst
 S04   kva_slice    check      --       --      --        --         --    --           kva_slice-04-floorplan-check.rst
+T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
+T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
+T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
