@@ -136,26 +136,20 @@ foreach inst $fifos {
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
-# Column reset synchronizers
-# Each column's synchronizer is fixed in the spine row at its slices' reset pins, beside
-# its stop, so that the release reaches the stop and both slices well within a period.
-# Left to the placer, it was pulled toward the reset port. The raw reset has a whole
-# period to come from the southwest corner, on the upper layers.
-set reset_pin_x [expr {double([[[$slice_master findMTerm rst_eng_n] getBBox] xMin]) / $dbu}]
-set spine_y [snap_down $spine_centre $row_height]
-foreach inst $slices {
-  regexp {(\d+)$} [$inst getName] -> index
-  if {$index >= 4} continue
-  set target_x [expr {[lindex $column_x $index] + $reset_pin_x}]
+# Cells fixed in the spine
+# Cells go side by side along the row at row_y from target_x eastward, past the taps and
+# whatever else stands there, in the row's orientation and fixed.
+proc fix_in_row {cells target_x row_y} {
+  global block dbu site_width
   set row NULL
   foreach candidate [$block getRows] {
     set box [$candidate getBBox]
-    if {abs(double([$box yMin]) / $dbu - $spine_y) < 1e-3 && [$box xMin] <= $target_x * $dbu && [$box xMax] > $target_x * $dbu} {
+    if {abs(double([$box yMin]) / $dbu - $row_y) < 1e-3 && [$box xMin] <= $target_x * $dbu && [$box xMax] > $target_x * $dbu} {
       set row $candidate
     }
   }
   if {$row eq "NULL"} {
-    error "no spine row at x $target_x for column $index"
+    error "no row at x $target_x, y $row_y"
   }
   set row_box [$row getBBox]
   set occupied {}
@@ -166,11 +160,8 @@ foreach inst $slices {
     }
   }
   set x [expr {round([snap_down $target_x $site_width] * $dbu)}]
-  set site_step [expr {round($site_width * $dbu)}]
-  set placed 0
-  foreach sync_inst [$block getInsts] {
-    if {![string match "g_column?\\\[$index?\\\].u_reset_sync.*" [$sync_inst getName]]} continue
-    set width [[$sync_inst getMaster] getWidth]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
     set free 0
     while {!$free} {
       set free 1
@@ -182,17 +173,42 @@ foreach inst $slices {
         }
       }
     }
-    $sync_inst setOrient [$row getOrient]
-    $sync_inst setLocation $x [$row_box yMin]
-    $sync_inst setPlacementStatus FIRM
+    if {$x + $width > [$row_box xMax]} {
+      error "row at y $row_y is full at x [expr {double($x) / $dbu}]"
+    }
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [$row_box yMin]
+    $cell setPlacementStatus FIRM
     lappend occupied [list $x [expr {$x + $width}]]
     set x [expr {$x + $width}]
-    incr placed
   }
-  if {$placed == 0} {
-    error "no reset synchronizer cells found for column $index"
+}
+
+proc column_cells {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
   }
-  puts "column $index: $placed reset synchronizer cells fixed at x [format %.2f $target_x] um"
+  return $found
+}
+
+# Column reset synchronizers
+# Each column's synchronizer is fixed in the spine row at its slices' reset pins, so that
+# the release reaches both slices and the column's stop well within a period. Left to the
+# placer, it was pulled toward the reset port. The raw reset has a whole period to come
+# from the southwest corner, on the upper layers.
+set reset_pin_x [expr {double([[[$slice_master findMTerm rst_eng_n] getBBox] xMin]) / $dbu}]
+set spine_y [snap_down $spine_centre $row_height]
+for {set column 0} {$column < 4} {incr column} {
+  set cells [column_cells "^g_column\\\[$column\\\]\\.u_reset_sync\\."]
+  if {[llength $cells] == 0} {
+    error "no reset synchronizer cells found for column $column"
+  }
+  fix_in_row $cells [expr {[lindex $column_x $column] + $reset_pin_x}] $spine_y
+  puts "column $column: [llength $cells] reset synchronizer cells fixed at x [format %.2f [expr {[lindex $column_x $column] + $reset_pin_x}]] um"
 }
 
 # Pins
