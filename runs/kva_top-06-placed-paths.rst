@@ -65,6 +65,45 @@ dispatch budget was needed. The worst paths left on clk_eng::
     g_column[1].u_stop.west_data[5]$_DFF_P_/D      741.84  720.06   21.78 (MET)
     u_slice3/req_valid[0] (kva_slice)     564.03  535.24   28.79 (MET)
 
+How the layers are treated was measured on the way. The placement estimate
+takes the platform's one average value per um for every signal net (about
+32 ohm and 0.17 fF), which set_wire_rc gives and set_routing_layers does not
+change. Only a layer range given to a net changes its estimate, to the values of
+those layers, and that is what moved the far req_valid path by 103 ps. Global
+routing is a different matter. We routed run E globally in a trial session, once
+with the layer ranges given again to every net of the bus repeater chains and
+once without. The nets that reach slice 3's req_data0 pins got nearly the same
+guides both times, about 14,000 um of guide on M6 and M7 against 8,600 um on M2
+and M4. Global routing does not follow the range, and it puts most of the long
+wire up on its own. Congestion was no problem (5.9% of the
+tracks used, one gcell edge over). But the hops between bus repeaters step down
+from the spine to the slices' M6 bands and back, and on the global routes their
+wire capacitance is about twice the placement estimate (20 fF against 9 fF for a
+55 um hop). Estimated from the global routes, the far bus misses by 300 ps and
+recovery at column 3 by 158 ps::
+
+    u_slice3/req_data1[90] (kva_slice)    706.37 1006.46 -300.09 (VIOLATED)
+    g_column[3].u_stop.u_queue.read_slot[48]$_DFFE_PN1P_/SETN   804.37  963.27 -158.90 (VIOLATED)
+
+One pass of repair_timing on the global routes took the bus to -52 ps and
+recovery to +69 ps, and left column 3's response registers 295 ps short, 21
+endpoints, because they sit about 300 um west of slices 3 and 7::
+
+    21       -295.5    (top) -> g_column[3].u_stop
+                       u_slice3/rsp_data[75] -> g_column[3].u_stop.response_data[75]$_DFFE_PP_/D
+    17       -52.4     u_dispatch -> (top)
+    1        -19.9     u_axi_regs -> g_column[3].u_stop
+
+Two tries to hold the stops at their columns failed at placement, and both were
+dropped. Fixing each stop's 178 response register flops in the spine rows at
+its slices' response pins tore column 3's stop in two (-212 ps, the fill select
+between the fixed registers and the rest). A placement region for each stop,
+the spine beside its slices and the channel east of them, squeezed column 3's
+stop into a strip 11 um tall and 208 um long (-693 ps, 99,635 cells after
+repair). The stops do not fit into the 12 um spine at their own columns, and
+the single-cycle returns of the response credit and of response_arrived to the
+idle monitors pull them west as well.
+
 The channel ports miss by 3.5 ps on every clk_mc. These paths run from the port
 straight into the slice, which asks for 383.5 ps of the period after the 420 ps
 channel budget, so 4.5 ps are left for the top's wire and the port's driver. The
@@ -76,13 +115,11 @@ one-period bound, and the column releases reach every slice's reset pin with
 415 ps to spare. The worst recovery check, +54 ps, ends at the queue pointers
 of column 3's stop, which the placer put some 300 um west of its column.
 
-The picture (kva_top-06.png) shows that the stops still do not sit at their own
-columns. The placer draws all four toward channels 0 and 1, and column 3's queue
-storage lies between x = 256 and 719 um while its slices' response pins are near
-x = 780 um. Timing is met that way, but the spine east of column 3 stays almost
-empty and the channels next to slices 0, 1, 4 and 5 are full from edge to edge,
-which routing still has to take. A placement region for each stop is the
-obvious next step if routing finds those channels crowded.
+The picture (kva_top-06.png) shows where the stops went. The placer draws all
+four toward channels 0 and 1, and column 3's queue storage lies between x = 256
+and 719 um while its slices' response pins are near x = 780 um. The spine east
+of column 3 stays almost empty, and the channels next to slices 0, 1, 4 and 5
+are full from edge to edge.
 
 The copies add about 640 flops with an asynchronous reset, which the kit's scan
 flops cannot replace, so the top has 2,278 flops outside the scan chains
@@ -90,5 +127,6 @@ against 1,638 before. make check-top passes on run E. The testbench passes all
 24 runs with the RTL of run E, and the placed netlist of run E is proven equal
 to the RTL.
 
-Not checked here: hold, the clock tree, routed timing and routing congestion in
-the channels. The placed DEF is build/kva_top/placed.def.
+Not checked here: hold, the clock tree and routed timing. The global routes
+above were a trial outside the flow. The placed DEF is
+build/kva_top/placed.def.
