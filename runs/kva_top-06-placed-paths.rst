@@ -104,6 +104,18 @@ repair). The stops do not fit into the 12 um spine at their own columns, and
 the single-cycle returns of the response credit and of response_arrived to the
 idle monitors pull them west as well.
 
+A third try fixed each stop's response registers at its slices' pins and its
+west registers in four spine rows at the west end of its column, so that the
+rest of the stop lay between them. That held every stop at its column and met
+timing inside the stops, but the placement missed elsewhere: dispatch's
+request_return_r registers were drawn east toward the columns and missed
+recovery by 305 ps, the wake register of hash lane 1 missed setup by 169 ps,
+and the raw reset reached column 3's synchronizer 22 ps late. On the trial
+global routes and one repair pass the stops then met, and the far request bus
+missed by 131 ps on 411 endpoints, against 52 ps on 17 in run E. It was not
+kept, but it is the better start for routing once those three placement misses
+are mended.
+
 The channel ports miss by 3.5 ps on every clk_mc. These paths run from the port
 straight into the slice, which asks for 383.5 ps of the period after the 420 ps
 channel budget, so 4.5 ps are left for the top's wire and the port's driver. The
