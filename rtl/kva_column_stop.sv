@@ -11,48 +11,48 @@ module kva_column_stop
   parameter int QUEUE_DEPTH = 16,
   parameter int COPIES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
+  input  logic                   clk,
+  input  logic                   rst_n,
 
   // Slots from the east, with copies of their valids for the data selects
-  input  logic [1:0]            east_valid,
+  input  logic [1:0]             east_valid,
   input  logic [COPIES-1:0][1:0] east_select,
-  input  logic [1:0][RSP_W-1:0] east_data,
+  input  logic [1:0][RSP_W-1:0]  east_data,
 
   // Slots to the west
-  output logic [1:0]            west_valid,
+  output logic [1:0]             west_valid,
   output logic [COPIES-1:0][1:0] west_select,
-  output logic [1:0][RSP_W-1:0] west_data,
+  output logic [1:0][RSP_W-1:0]  west_data,
 
   // Slices, north at index 0 and south at index 1
-  input  logic [1:0]            rsp_valid,
-  input  logic [1:0][RSP_W-1:0] rsp_data,
-  input  logic [1:0]            idle_state,
-  input  logic [1:0]            idle_flush_done,
-  input  logic                  flush_request,
-  output logic                  req_flush,
+  input  logic [1:0]             rsp_valid,
+  input  logic [1:0][RSP_W-1:0]  rsp_data,
+  input  logic [1:0]             idle_state,
+  input  logic [1:0]             idle_flush_done,
+  input  logic                   flush_request,
+  output logic                   req_flush,
 
   // Registered status
-  output logic [1:0]            response_arrived,
-  output logic                  response_forwarded,
-  output logic [1:0]            idle_state_seen,
-  output logic [1:0]            flush_done_seen
+  output logic [1:0]             response_arrived,
+  output logic                   response_forwarded,
+  output logic [1:0]             idle_state_seen,
+  output logic [1:0]             flush_done_seen
 );
 
   localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
 
-  logic [1:0]            response_valid;
-  logic [COPIES-1:0]     north_select;
+  logic [1:0]             response_valid;
+  logic [COPIES-1:0]      north_select;
   logic [COPIES-1:0][1:0] push_select;
-  logic [1:0][RSP_W-1:0] response_data;
-  logic                  head_valid;
-  logic [COPIES-1:0]     head_select;
-  logic [RSP_W-1:0]      head_data;
-  logic                  slot_free;
-  logic                  fill_valid;
-  logic [RSP_W-1:0]      fill_data;
-  logic                  take;
-  logic [1:0]            out_valid;
+  logic [1:0][RSP_W-1:0]  response_data;
+  logic                   head_valid;
+  logic [COPIES-1:0]      head_select;
+  logic [RSP_W-1:0]       head_data;
+  logic                   slot_free;
+  logic                   fill_valid;
+  logic [RSP_W-1:0]       fill_data;
+  logic                   take;
+  logic [1:0]             out_valid;
 
   // Slice responses, registered beside the slices
   // A response counts as arrived for the request credit and the idle monitor here.

@@ -11,29 +11,29 @@ module kva_merge_west
   parameter int COPIES = 2,
   parameter int SLOT_COPIES = 4
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     cxl_blocked,
-  input  logic                     pointer_clear,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        cxl_blocked,
+  input  logic                        pointer_clear,
 
   // Slots from the first column stop, with copies of their valids for the data selects
-  input  logic [1:0]               slot_valid,
+  input  logic [1:0]                  slot_valid,
   input  logic [SLOT_COPIES-1:0][1:0] slot_select,
-  input  logic [1:0][RSP_W-1:0]    slot_data,
+  input  logic [1:0][RSP_W-1:0]       slot_data,
 
   // Error queue push from dispatch
-  input  logic [1:0]               error_push,
-  input  logic [1:0][TICKET_W-1:0] error_ticket,
-  output logic [1:0]               error_pop,
+  input  logic [1:0]                  error_push,
+  input  logic [1:0][TICKET_W-1:0]    error_ticket,
+  output logic [1:0]                  error_pop,
 
   // Egress FIFO write side
-  output logic [1:0]               write_enable,
-  output logic [1:0][6:0]          write_address,
-  output logic [1:0][RSP_W-1:0]    write_data,
-  output logic [1:0][7:0]          write_gray,
-  input  logic [1:0][7:0]          read_gray,
-  output logic [1:0]               arrival,
-  output logic [7:0]               occupancy
+  output logic [1:0]                  write_enable,
+  output logic [1:0][6:0]             write_address,
+  output logic [1:0][RSP_W-1:0]       write_data,
+  output logic [1:0][7:0]             write_gray,
+  input  logic [1:0][7:0]             read_gray,
+  output logic [1:0]                  arrival,
+  output logic [7:0]                  occupancy
 );
 
   localparam int EP_W = $clog2(ERROR_DEPTH);

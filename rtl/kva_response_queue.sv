@@ -12,15 +12,15 @@ module kva_response_queue
   parameter int DEPTH = 16,
   parameter int COPIES = 4
 ) (
-  input  logic                  clk,
-  input  logic                  rst_n,
-  input  logic [1:0]            push,
+  input  logic                   clk,
+  input  logic                   rst_n,
+  input  logic [1:0]             push,
   input  logic [COPIES-1:0][1:0] push_select,
-  input  logic [1:0][RSP_W-1:0] push_data,
-  input  logic                  take,
-  output logic                  head_valid,
-  output logic [COPIES-1:0]     head_select,
-  output logic [RSP_W-1:0]      head_data
+  input  logic [1:0][RSP_W-1:0]  push_data,
+  input  logic                   take,
+  output logic                   head_valid,
+  output logic [COPIES-1:0]      head_select,
+  output logic [RSP_W-1:0]       head_data
 );
 
   localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
