@@ -577,10 +577,10 @@ FIFO storage and the other wide registers, the stop queues included, are
 written under enables in the RTL. Synthesis is set to turn enabled groups of
 eight bits or more into clock gates. Where it does not, they stay enable
 multiplexers, which costs area and keeps their clock pins running while the
-block idles (see Idle power). The west registers of the stops and of the west
-region are the exception. They load every cycle, because an enable would have
-to reach all 176 flops in the cycle that the slot valids arrive, and a slot
-that goes west empty carries data that nobody reads.
+block idles (see Idle power). The west registers of the stops and the merge and
+west registers of the west region are the exception. They load every cycle,
+because an enable would have to reach all 176 flops in the cycle that the slot
+valids arrive, and a slot that goes west empty carries data that nobody reads.
 
 Resets and crossings
 --------------------

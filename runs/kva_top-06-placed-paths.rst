@@ -114,7 +114,7 @@ and the raw reset reached column 3's synchronizer 22 ps late. On the trial
 global routes and one repair pass the stops then met, and the far request bus
 missed by 131 ps on 411 endpoints, against 52 ps on 17 in run E. It was not
 kept. Which of the two placements is the better start for routing is still
-open: run E leaves column 3's responses 295 ps short on the global routes, and
+open. On the global routes run E leaves column 3's responses 295 ps short, and
 this one the far bus 131 ps.
 
 The channel ports miss by 3.5 ps on every clk_mc. These paths run from the port
