@@ -117,6 +117,16 @@ kept. Which of the two placements is the better start for routing is still
 open. On the global routes run E leaves column 3's responses 295 ps short, and
 this one the far bus 131 ps.
 
+Two smaller RTL tries on run E were dropped as well. With response_arrived
+taken from a register of its own rather than from the stop's response valids,
+the placement met clk_eng (+12 ps) and, on the trial global routes after one
+repair pass, left only the far bus (-85 ps) and column 3's responses (-64 ps)
+short, far better than run E there. But recovery at column 3's queue pointers
+missed by 35 ps at placement. A second synchronizer per column for the stop
+alone, left to the placer, made recovery worse (-81 ps at column 1) and clk_eng
+-14 ps. The own register for response_arrived is worth taking up again together
+with a fix for the stop's recovery.
+
 The channel ports miss by 3.5 ps on every clk_mc. These paths run from the port
 straight into the slice, which asks for 383.5 ps of the period after the 420 ps
 channel budget, so 4.5 ps are left for the top's wire and the port's driver. The
