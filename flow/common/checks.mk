@@ -15,7 +15,7 @@ vt-top:
 
 # Channel widths between the slices, by the floorplan check with the top's targets
 channels-top:
-	CHECK_DB=$(CHECK_TOP_DB) $(pnr_check) flow/kva_top/check.tcl
+	CHECK_DB=$(CHECK_TOP_DB) $(pnr_check) flow/kva_top/check_channels.tcl
 
 # Flat timing across the hierarchy, both modes at SS and FF. The netlists and the extracted
 # parasitics may be given; without SPEF files the parasitics are estimated from the databases.
