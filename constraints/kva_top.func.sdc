@@ -82,14 +82,25 @@ set_output_delay {*}$outside -max 900 $axi_outputs
 set_output_delay {*}$outside -min 0 $axi_outputs
 
 # Scan chain ports
-# They carry nothing in functional mode but stay timed, against clk_eng with the test
-# controller's 40% of the period, as in shift mode.
+# They carry nothing in functional mode but keep their budgets, against clk_eng with the
+# test controller's 40% of the period, as in shift mode.
 set scan_budget [expr {round(0.4 * $engine_period)}]
 set outside [at_mean_arrival clk_eng]
 set_input_delay {*}$outside -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan data in functional mode
+# scan_en is held at 0 here, so no scan flop selects its SI input, and the chains of clk_cxl
+# and clk_cfg would otherwise show as paths between those clocks and clk_eng at the ports.
+# The equivalence check proves each netlist equal to its RTL with scan_en at 0, and shift
+# mode times these paths. The SI pins exist only once the flops are swapped in layout.
+set scan_data_pins [get_pins -quiet -hierarchical */SI]
+if {[llength $scan_data_pins] > 0} {
+  set_false_path -to $scan_data_pins
+}
+set_false_path -to [get_ports scan_out*]
 
 # Crossings between clk_cxl and clk_eng
 set first_stages [get_pins -hierarchical *sync_stage1*/D]

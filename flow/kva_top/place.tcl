@@ -18,6 +18,17 @@ source $::env(PLACE_HOOK)
 # Global placement
 global_placement -timing_driven -density $place_density
 
+# Scan chains
+# The top's own flops take chains 96 to 103, one clock to a chain, while bits 0 to 95 pass
+# through the slices' inner-edge scan ports. Stitching now lets repair see the chain wires.
+set scan_level kva_top
+set scan_chain_count 8
+set scan_first_bit 96
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_clock_names {u_clock_root.cfg_divider* clk_cfg}
+source $flow_root/flow/common/scan_stitch.tcl
+
 # Port buffers, electrical and timing repair
 estimate_parasitics -placement
 buffer_ports
@@ -34,7 +45,10 @@ foreach net $channel_nets {
     }
   }
 }
-remove_buffers $channel_buffers
+# An empty list would take every buffer out.
+if {[llength $channel_buffers] > 0} {
+  remove_buffers {*}$channel_buffers
+}
 set channel_nets [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]]
 set_dont_touch $channel_nets
 puts "channel ports: [llength $channel_buffers] port buffers removed"
