@@ -92,13 +92,15 @@ set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Scan data in functional mode
-# scan_en is held at 0 here, so no scan flop selects its SI input, and the chains of clk_cxl
-# and clk_cfg would otherwise show as paths between those clocks and clk_eng at the ports.
-# The equivalence check proves each netlist equal to its RTL with scan_en at 0, and shift
-# mode times these paths. The SI pins exist only once the flops are swapped in layout.
+# scan_en is held at 0 here, so no scan flop selects its SI input. The chains of clk_cxl and
+# clk_cfg still meet the ports' clk_eng budgets at their ends, so the paths from the scan
+# inputs are bounded to a period like the other crossings, and the chain ends' paths to
+# scan_out are false. The equivalence check proves each netlist equal to its RTL with scan_en
+# at 0, and shift mode times all of these paths. SI pins exist once layout swaps the flops.
 set scan_data_pins [get_pins -quiet -hierarchical */SI]
 if {[llength $scan_data_pins] > 0} {
-  set_false_path -to $scan_data_pins
+  set_max_delay -ignore_clock_latency $engine_period -from [get_ports scan_in*] -to $scan_data_pins
+  set_false_path -hold -from [get_ports scan_in*] -to $scan_data_pins
 }
 set_false_path -to [get_ports scan_out*]
 
