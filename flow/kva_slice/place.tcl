@@ -14,6 +14,22 @@ set placement_density 0.65
 
 global_placement -timing_driven -density $placement_density
 
+# Scan chains
+# Twelve chains are stitched by location once the flops have their global places, so that
+# repair below already sees the chain wires. The stitcher comes with the scan flow and is
+# left out until it is there.
+set scan_stitch $flow_root/flow/common/scan_stitch.tcl
+if {[file exists $scan_stitch]} {
+  set scan_level kva_slice
+  set scan_chain_count 12
+  set scan_first_bit 0
+  set scan_in_port scan_in
+  set scan_out_port scan_out
+  source $scan_stitch
+} else {
+  puts "scan chains: $scan_stitch not found, chains left open"
+}
+
 estimate_parasitics -placement
 buffer_ports
 # Case analysis holds the scan enable low, which hides its net from repair. Lift it for the
