@@ -1,0 +1,114 @@
+# kva_slice clock trees, timing repair after them and legal placement
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/placed.odb
+read_sdc $constraints
+set_dont_use $kit_dont_use
+source $flow_root/flow/common/parasitics.tcl
+set_routing_layers -signal M2-M6 -clock M4-M6
+
+set block [ord::get_db_block]
+
+# Macro clock pins
+# The tree builder would give the memories a branch of their own, balanced apart from the
+# flops. Their clock pins come off the clock net now and go on the register tree afterwards.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} continue
+  dict set macro_clocks [$inst getName] [$net getName]
+  $pin disconnect
+}
+
+# Trees
+# clk_eng comes in at the middle of the inner edge and clk_mc at the outer edge, so each tree
+# grows from its own pin. The slice tree gets 250 ps of the clk_eng budget, clk_mc at most 380.
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+clock_tree_synthesis -buf_list $tree_buffers -root_buf BUFx16f_ASAP7_75t_SL \
+  -max_skew 50 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# Each memory joins the leaf net of its clock whose driver stands nearest its clock pin. Only
+# buffers are followed from the root, so that the leaf keeps the clock's polarity.
+proc clock_leaves {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_flops 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[$term isClocked] || [regexp {^(SDF|DFF)} $master]} {
+        set drives_flops 1
+      }
+    }
+    if {$drives_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+dict for {macro net_name} $macro_clocks {
+  set inst [$block findInst $macro]
+  set pin [$inst findITerm clk]
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    foreach term [$leaf getITerms] {
+      if {![$term isOutputSignal]} continue
+      lassign [$term getAvgXY] found x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $net_name for $macro"
+  }
+  $pin connect $best
+  puts [format "macro clock: %s on %s, driver %.1f um away" $macro [$best getName] \
+    [ord::dbu_to_microns $best_distance]]
+}
+
+# Port budgets follow the tree
+# The constraints are read again with the tree standing, so that the port delays count from
+# the mean arrival at the registers.
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Repair
+# The scan enable is freed again, so that repair buffers its net (see the placement stage).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+report_stage cts
+save_stage cts
