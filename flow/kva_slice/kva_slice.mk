@@ -4,9 +4,11 @@ SLICE := build/kva_slice
 SLICE_RTL ?= $(shell tclsh flow/common/rtl_files.tcl kva_slice)
 SLICE_SDC := constraints/kva_slice.func.sdc constraints/kva_slice.shift.sdc
 SLICE_TCL := $(addprefix flow/kva_slice/,setup.tcl floorplan.tcl pdn.tcl place.tcl)
+SLICE_SCAN := $(wildcard flow/common/scan_stitch.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
-.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice
+.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice \
+  cts-slice route-slice final-slice gds-slice
 
 synth-slice:
 	$(call stage,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth.v,\
@@ -18,8 +20,33 @@ floorplan-slice: synth-slice
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/floorplan.tcl > $(SLICE)/floorplan.log 2>&1)
 
 place-slice: floorplan-slice
-	$(call stage,$(SLICE)/placed.sha256,$(SLICE)/floorplan.sha256 $(SLICE_SDC) $(SLICE_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/placed.odb $(SLICE)/placed.def,\
+	$(call stage,$(SLICE)/placed.sha256,$(SLICE)/floorplan.sha256 $(SLICE_SDC) $(SLICE_TCL) $(SLICE_SCAN) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/placed.odb $(SLICE)/placed.def,\
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/place.tcl > $(SLICE)/place.log 2>&1)
+
+cts-slice: place-slice
+	$(call stage,$(SLICE)/cts.sha256,$(SLICE)/placed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/cts.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/cts.odb $(SLICE)/cts.def,\
+	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/cts.tcl > $(SLICE)/cts.log 2>&1)
+
+route-slice: cts-slice
+	$(call stage,$(SLICE)/routed.sha256,$(SLICE)/cts.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/route.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/routed.odb $(SLICE)/routed.def,\
+	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/route.tcl > $(SLICE)/route.log 2>&1)
+
+final-slice: route-slice
+	$(call stage,$(SLICE)/final.sha256,$(SLICE)/routed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/final.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v,\
+	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/final.tcl > $(SLICE)/final.log 2>&1)
+
+# GDS of the routed slice: the kit's cells and layouts of the memories from their LEF
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+SLICE_CELL_LEFS := $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+SLICE_CELL_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+SLICE_MACRO_GDS := $(SLICE)/macros/fakeram_256x128.gds $(SLICE)/macros/fakeram7_128x64.gds
+
+gds-slice: final-slice
+	$(call stage,$(SLICE)/gds.sha256,$(SLICE)/final.sha256 flow/common/stream_gds.py,$(SLICE_CELL_GDS) $(SLICE_MACRO_LEFS),$(SLICE)/final.gds $(SLICE_MACRO_GDS),\
+	  $(PYTHON_EXE) flow/common/stream_gds.py macros $(SLICE)/macros $(SLICE_MACRO_LEFS) > $(SLICE)/gds.log 2>&1 && \
+	  $(PYTHON_EXE) flow/common/stream_gds.py merge $(SLICE)/final.def $(SLICE)/final.gds $(SLICE_CELL_GDS) $(SLICE_MACRO_GDS) \
+	    -- $(SLICE_CELL_LEFS) $(SLICE_MACRO_LEFS) >> $(SLICE)/gds.log 2>&1)
 
 # Floorplan and scan targets on the placed slice
 check-slice: place-slice
