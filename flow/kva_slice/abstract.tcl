@@ -1,4 +1,4 @@
-# kva_slice views for the top: the abstract LEF and the timing model of one corner
+# kva_slice views for the top from the routed slice: the abstract LEF and the timing model of one corner
 #
 # Run once for each corner (CORNER is SS, TT or FF). With several corners loaded the fast view
 # would take the slow clock-to-output and hide hold misses at the top.
@@ -30,10 +30,14 @@ foreach line [split [read $source_sdc] \n] {
 }
 close $source_sdc
 close $views_sdc
+set ::clock_tree_built 1
 read_sdc $views_dir/kva_slice_$corner.sdc
+set_propagated_clock [all_clocks]
 
+# Wires as routed
 source $flow_root/flow/common/parasitics.tcl
-estimate_parasitics -placement
+set_extraction_rules_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing
 
 write_timing_model -library_name kva_slice_$corner -cell_name kva_slice $views_dir/kva_slice_$corner.lib
 

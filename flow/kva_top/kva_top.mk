@@ -12,11 +12,11 @@ TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
 
 .PHONY: views-slice synth-top floorplan-top place-top early-top picture-top equiv-top
 
-# Slice views from the placed slice, one session for each corner
-views-slice: place-slice
-	$(call stage,$(SLICE_VIEWS)/views.sha256,build/kva_slice/placed.sha256 constraints/kva_slice.func.sdc flow/kva_slice/abstract.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
+# Slice views from the routed slice, one session for each corner
+views-slice: final-slice
+	$(call stage,$(SLICE_VIEWS)/views.sha256,build/kva_slice/final.sha256 constraints/kva_slice.func.sdc flow/kva_slice/abstract.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
 	  for corner in SS TT FF; do \
-	    SLICE_DB=$(CURDIR)/build/kva_slice/placed.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.func.sdc \
+	    SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.func.sdc \
 	    VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) CORNER=$$corner \
 	    $(pnr_run) flow/kva_slice/abstract.tcl > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
 	  done)
