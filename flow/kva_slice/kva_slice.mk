@@ -24,8 +24,9 @@ place-slice: floorplan-slice
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/place.tcl > $(SLICE)/place.log 2>&1)
 
 cts-slice: place-slice
-	$(call stage,$(SLICE)/cts.sha256,$(SLICE)/placed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/cts.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/cts.odb $(SLICE)/cts.def,\
-	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/cts.tcl > $(SLICE)/cts.log 2>&1)
+	$(call stage,$(SLICE)/cts.sha256,$(SLICE)/placed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/cts.tcl flow/kva_slice/shift_hold.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/cts.odb $(SLICE)/cts.def,\
+	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/cts.tcl > $(SLICE)/cts.log 2>&1 && \
+	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/shift_hold.tcl > $(SLICE)/shift_hold.log 2>&1)
 
 route-slice: cts-slice
 	$(call stage,$(SLICE)/routed.sha256,$(SLICE)/cts.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/route.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/routed.odb $(SLICE)/routed.def,\
