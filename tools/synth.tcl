@@ -54,6 +54,24 @@ foreach block $blocks {
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
 
+# Timed resets
+# The reset synchronizers' scan bypass puts scan_mode and the reset ports on the clear of
+# every register with a reset. With scan_mode under case analysis and the reset ports under
+# exceptions, gatesyn counts that clear as untimed and keeps the enable of every register
+# behind it as a multiplexer, so that almost nothing gets a clock gate. For synthesis alone
+# these ports become plain inputs at the clock of their domain (clk_eng where no clk_DOMAIN
+# exists). Layout and sign-off read the constraints as written.
+foreach port [get_ports -quiet {rst_* scan_mode}] {
+  set name [get_name $port]
+  set clock clk_eng
+  if {[regexp {^rst_(\w+)_n$} $name -> domain] && [llength [get_clocks -quiet clk_$domain]]} {
+    set clock clk_$domain
+  }
+  unset_case_analysis $port
+  unset_path_exceptions -from $port
+  set_input_delay 0 -clock $clock $port
+}
+
 if {$count_only eq "by_module"} {
   synthesize
   report_cell_usage > $out_dir/synth_modules.txt
