@@ -36,17 +36,23 @@ case $layout in
     ;;
 esac
 
-# Scan inputs tied low in a copy
-# The chains are not stitched yet, and eqcheck refuses the open SI pins. With scan_en held
-# at 0 the scan input is never selected, so the tie changes nothing that is compared.
-perl -0pe "s/(\bSDFH\w+\s+\S+\s+\()(?![^;]*\.SI\()/\$1.SI(1'b0),\n    /g" "$out/layout.v" > "$out/netlist.v"
+# Open scan inputs tied low in a copy
+# eqcheck refuses the SI pins that no chain reaches yet. With scan_en held at 0 the scan
+# input is never selected, so the tie changes nothing that is compared.
+perl -0pe "s/(\bSDFH\w+\s+\S+\s+\()(?![^;]*\.SI\()/\$1.SI(1'b0),\n    /g" "$out/layout.v" > "$out/tied.v"
+
+# Scan outputs off both designs
+# Once the chains are stitched, scan_out carries the last flop of each chain, where the RTL
+# drives it low, so the port is taken off the reference and becomes a plain wire of the copy.
+perl -0pe 's/,(\s*)scan_out(?=[,)])//; s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$1wire$2 scan_out;/m' \
+  "$out/tied.v" > "$out/netlist.v"
 
 # Reference
 ref_options=()
 for library in $libraries; do
   ref_options+=(--lib "$library")
 done
-gatesyn ref --top "$top" "${ref_options[@]}" --threads "$THREADS" \
+gatesyn ref --top "$top" "${ref_options[@]}" --threads "$THREADS" --remove-port scan_out \
   -o "$out/ref.v" --findings "$out/ref.findings" $(cat "$work/sources.f") > "$out/ref.log" 2>&1
 
 # Job
