@@ -12,6 +12,7 @@ import klayout.db as db
 KIT = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 TECH_FILE = os.path.join(KIT, "KLayout", "asap7.lyt")
 TECH_LEF = os.path.join(KIT, "lef", "asap7_tech_1x_201209.lef")
+SUPPLY_SPACING_UM = 0.040
 
 
 def load_options(lefs):
@@ -43,12 +44,20 @@ def macro_layouts(out_dir, lefs):
             sys.exit(f"stream_gds: {lef} holds no macro {name}")
 
         # Pin metal on the drawing datatype
+        # The LEF's supply bars start 24 nm from the signal pins at the pin edge, under the
+        # 40 nm spacing of M4, so their metal is drawn back from every signal pin by the
+        # spacing. Only the bars' ends move, far from the vias of the grid.
+        spacing = int(round(SUPPLY_SPACING_UM / layout.dbu))
         for index in layout.layer_indexes():
             info = layout.get_info(index)
             if info.datatype != 251:
                 continue
+            pins = db.Region(cell.begin_shapes_rec(index))
+            supply = pins.with_bbox_width(int(round(1.0 / layout.dbu)), None, False)
+            signal = pins - supply
             drawing = layout.layer(info.layer, 0)
-            cell.shapes(drawing).insert(db.Region(cell.begin_shapes_rec(index)))
+            cell.shapes(drawing).insert(signal)
+            cell.shapes(drawing).insert(supply - signal.sized(spacing, spacing * 25))
 
         for other in [c for c in layout.each_cell() if c.cell_index() != cell.cell_index()]:
             if not other.is_top():
