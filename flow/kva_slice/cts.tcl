@@ -91,6 +91,12 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Scan inputs in functional mode
+# With scan_en held low no scan flop selects its SI pin, so the path from a scan port to the
+# first flop of a chain carries nothing here. Repair leaves it alone, because shift mode pads
+# the same path for hold and a clk_mc chain cannot meet the inner-edge input budget anyway.
+set_false_path -from [get_ports scan_in*]
+
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 

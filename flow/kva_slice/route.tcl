@@ -9,6 +9,12 @@ set_propagated_clock [all_clocks]
 set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 
+# Scan inputs in functional mode
+# With scan_en held low no scan flop selects its SI pin, so the path from a scan port to the
+# first flop of a chain carries nothing here. Repair leaves it alone, because shift mode pads
+# the same path for hold and a clk_mc chain cannot meet the inner-edge input budget anyway.
+set_false_path -from [get_ports scan_in*]
+
 # Layers
 # Signals route on M2 to M6 and the tree on M4 to M6. The M6 blockage over the spine band
 # stands in the database from the floorplan, so no slice wire enters the band.
