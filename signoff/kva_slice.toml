@@ -15,6 +15,14 @@ sdc = ["constraints/kva_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/kva_slice.shift.sdc"]
 
+# Scan flops replace the plain flops after the floorplan, and the chains are stitched by
+# location after global placement, so neither the RTL nor the synthesized netlist has them.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
