@@ -10,6 +10,11 @@ set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 estimate_parasitics -placement
 
+# The first flops of the clk_mc chains take clk_scan behind the clock mux, and their latency
+# grows by some 20 ps once the wires are routed. Paths from the scan ports are therefore
+# repaired as if they arrived 30 ps early.
+set_input_delay {*}[at_mean_arrival clk_scan] -min -30 [get_ports scan_in*]
+
 # In shift mode the reset synchronizers pass the reset ports to their flops, and the clk_mc
 # flops take clk_scan through the clock mux at the outer edge, late against the mean arrival
 # that the port budgets count from. Their removal checks get delay here.
