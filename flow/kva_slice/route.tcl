@@ -10,18 +10,19 @@ set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 
 # Scan inputs in functional mode
-# With scan_en held low no scan flop selects its SI pin, so the path from a scan port to the
-# first flop of a chain carries nothing here. Repair leaves it alone, because shift mode pads
-# the same path for hold and a clk_mc chain cannot meet the inner-edge input budget anyway.
-set_false_path -from [get_ports scan_in*]
+# With scan_en held low no scan flop selects its SI pin, so the setup of the path from a scan
+# port to the first flop of a chain means nothing here. Setup repair leaves it alone, because
+# shift mode pads the same path for hold and a clk_mc chain cannot meet the inner-edge input
+# budget anyway.
+set_false_path -setup -from [get_ports scan_in*]
 
 # Layers
 # Signals route on M2 to M6 and the tree on M4 to M6. The M6 blockage over the spine band
 # stands in the database from the floorplan, so no slice wire enters the band.
 set_routing_layers -signal M2-M6 -clock M4-M6
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M6 0.2
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.25
+set_global_routing_layer_adjustment M4-M6 0.15
 
 # Global route
 file mkdir $build_dir/reports
