@@ -16,6 +16,15 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro supply pins run on M4 and join the M5 straps above them.
+# The tag macro stands mostly under the spine band, where no M6 strap passes, so it gets M5
+# straps of its own at a fifth of the core pitch. They take its current down to the M6 straps
+# that cross its lower edge below the band.
+define_pdn_grid -name tag_macro -macro -cells fakeram7_128x64 -orient {R0 MY MX R180} \
+  -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid tag_macro -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
+add_pdn_connect -grid tag_macro -layers {M4 M5}
+add_pdn_connect -grid tag_macro -layers {M5 M6}
+
 define_pdn_grid -name macros -macro -default -orient {R0 MY MX R180} -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid macros -layers {M4 M5}
 
