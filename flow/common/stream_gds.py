@@ -57,7 +57,7 @@ def macro_layouts(out_dir, lefs):
             signal = pins - supply
             drawing = layout.layer(info.layer, 0)
             cell.shapes(drawing).insert(signal)
-            cell.shapes(drawing).insert(supply - signal.sized(spacing, spacing * 25))
+            cell.shapes(drawing).insert(supply - signal.sized(spacing, spacing * 25, 2))
 
         for other in [c for c in layout.each_cell() if c.cell_index() != cell.cell_index()]:
             if not other.is_top():
