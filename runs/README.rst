@@ -16,4 +16,9 @@ S03   kva_slice    placement  -32      -352    --        0.100      --    10,353
 S04   kva_slice    check      --       --      --        --         --    --           kva_slice-04-floorplan-check.rst
 S05   kva_slice    synthesis  -20      --      --        --         --    13,111       kva_slice-05-clock-gating.rst
 S05   kva_slice    placement  -10      -25     --        0.099      --    8,763        kva_slice-05-clock-gating.rst
+S06   kva_slice    tree       0        0       --        --         --    9,118        kva_slice-06-route.rst
+S06   kva_slice    global     +1       0       --        0          --    9,175        kva_slice-06-route.rst
+S06   kva_slice    routed     +14      0       --        --         0     9,175        kva_slice-06-route.rst
+S06   kva_slice    sign-off   -40      -75     -40       --         110   9,149        kva_slice-06-route.rst (whole run)
+S06   kva_slice    sign-off   -135     -396    +13       --         110   9,074        kva_slice-06-route.rst (final layout)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
