@@ -14,6 +14,13 @@ S02   kva_slice    placement  -92      -10,652 --        0.098      --    14,144
 S03   kva_slice    synthesis  -3       --      --        --         --    14,626       kva_slice-03-one-lane.rst
 S03   kva_slice    placement  -32      -352    --        0.100      --    10,353       kva_slice-03-one-lane.rst
 S04   kva_slice    check      --       --      --        --         --    --           kva_slice-04-floorplan-check.rst
+S05   kva_slice    synthesis  -20      --      --        --         --    13,111       kva_slice-05-clock-gating.rst
+S05   kva_slice    placement  -10      -25     --        0.099      --    8,763        kva_slice-05-clock-gating.rst
+S06   kva_slice    tree       0        0       --        --         --    9,118        kva_slice-06-route.rst
+S06   kva_slice    global     +1       0       --        0          --    9,175        kva_slice-06-route.rst
+S06   kva_slice    routed     +14      0       --        --         0     9,175        kva_slice-06-route.rst
+S06   kva_slice    sign-off   -40      -75     -40       --         110   9,149        kva_slice-06-route.rst (whole run)
+S06   kva_slice    sign-off   -135     -396    +13       --         110   9,074        kva_slice-06-route.rst (final layout)
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
