@@ -359,9 +359,12 @@ module kva_tb;
   // clk_cfg_out: low in reset, first rise at the third clk_eng edge after release, then
   // a toggle at every clk_eng edge; the AXI readies low in reset
   int unsigned edges_since_release;
+  bit engine_reset_seen;
 
-  always @(negedge rst_eng_n)
+  always @(negedge rst_eng_n) begin
+    engine_reset_seen = 1'b1;
     edges_since_release = 0;
+  end
 
   always @(posedge clk_eng) begin
     logic level_before;
@@ -369,12 +372,12 @@ module kva_tb;
     level_before = clk_cfg_out;
     #0.001;
     level_after = clk_cfg_out;
-    if (!rst_eng_n) begin
+    if (engine_reset_seen && !rst_eng_n) begin
       if (level_after !== 1'b0)
         fail("clk_cfg_out not low while rst_eng_n is asserted");
       if (axi_awready === 1'b1 || axi_wready === 1'b1 || axi_arready === 1'b1)
         fail("an AXI ready is high while rst_eng_n is asserted");
-    end else begin
+    end else if (engine_reset_seen) begin
       edges_since_release++;
       if (check_outputs && $isunknown(level_after))
         fail("clk_cfg_out unknown");

@@ -25,6 +25,7 @@ module kva_tb_axi
 );
 
   bit busy;
+  bit started;
   bit write;
   bit address_taken;
   bit data_taken;
@@ -61,6 +62,7 @@ module kva_tb_axi
 
   // An engine reset ends the access in flight without a response
   always @(negedge engine_reset_n) begin
+    started = 1'b1;
     write_stalled = 1'b0;
     read_stalled = 1'b0;
     if (busy)
@@ -72,7 +74,8 @@ module kva_tb_axi
     rready <= 1'b0;
   end
 
-  always @(posedge clock) begin
+  // Nothing is taken or judged before the first reset has acted
+  always @(posedge clock iff started) begin
     if (check_unknown && engine_reset_n && $isunknown({awready, wready, arready, bvalid, rvalid, bresp, rresp}))
       fail($sformatf("AXI output unknown: awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b",
                      awready, wready, arready, bvalid, rvalid, bresp, rresp));
@@ -84,6 +87,13 @@ module kva_tb_axi
     stalled_bresp = bresp;
     read_stalled = rvalid === 1'b1 && !rready;
     stalled_read = {rresp, rdata};
+
+    // The block takes one write and one read at a time, so no ready may rise again
+    // before the access already taken has been answered
+    if (busy && write && (address_taken && awready === 1'b1 || data_taken && wready === 1'b1))
+      fail($sformatf("AXI write to %h still open while awready %b wready %b", address, awready, wready));
+    if (busy && !write && address_taken && arready === 1'b1)
+      fail($sformatf("AXI read of %h still open while arready is high", address));
 
     if (busy && write) begin
       cycles++;

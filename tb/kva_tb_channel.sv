@@ -42,6 +42,9 @@ module kva_tb_channel
   logic [255:0] stalled_data;
   bit channel_reset_seen;
 
+  // Nothing is taken or judged before the first reset has acted
+  bit started;
+
   // Write-back held whole across an engine reset, and one to be resent after a channel reset
   bit held_pending;
   line_t held_line;
@@ -63,6 +66,7 @@ module kva_tb_channel
   end
 
   always @(negedge channel_reset_n) begin
+    started = 1'b1;
     channel_reset_seen = 1'b1;
     held_pending = 1'b0;
     channel_held_pending[INDEX] = 1'b0;
@@ -92,8 +96,8 @@ module kva_tb_channel
       fail($sformatf("mc%0d control output unknown: valid %b write %b last %b rsp_ready %b", INDEX,
                      req_valid, req_write, req_last, rsp_ready));
 
-    if (!channel_reset_n) begin
-      if (rsp_ready)
+    if (!channel_reset_n || !started) begin
+      if (!channel_reset_n && rsp_ready)
         fail($sformatf("mc%0d_rsp_ready high while rst_mc%0d_n is asserted", INDEX, INDEX));
       fill_line.delete();
       fill_data.delete();

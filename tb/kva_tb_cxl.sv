@@ -20,8 +20,13 @@ module kva_tb_cxl
 );
 
   bit reset_seen;
+  bit started;
   bit stalled [2];
   logic [87:0] stalled_data [2];
+
+  // Last response taken on each lane since the last reset
+  bit taken_known [2];
+  logic [87:0] taken_data [2];
 
   initial begin
     req0_valid = 1'b0;
@@ -32,8 +37,10 @@ module kva_tb_cxl
     rsp1_ready = 1'b0;
   end
 
-  always @(negedge cxl_reset_n or negedge engine_reset_n)
+  always @(negedge cxl_reset_n or negedge engine_reset_n) begin
+    started = 1'b1;
     reset_seen = 1'b1;
+  end
 
   function automatic void check_response_lane(int lane, logic valid, logic ready, logic [87:0] data);
     if (check_unknown && cxl_reset_n && engine_reset_n && $isunknown(valid))
@@ -46,11 +53,23 @@ module kva_tb_cxl
     end
     stalled[lane] = valid === 1'b1 && !ready;
     stalled_data[lane] = data;
-    if (valid === 1'b1 && ready)
+
+    // The response registers load only with a new response, so between responses a lane
+    // keeps showing the last one taken
+    if (reset_seen)
+      taken_known[lane] = 1'b0;
+    if (valid !== 1'b1 && taken_known[lane] && data !== taken_data[lane])
+      fail($sformatf("cxl_rsp%0d_data changed to %h with valid low after response %h", lane, data,
+                     taken_data[lane]));
+    if (valid === 1'b1 && ready) begin
+      taken_known[lane] = 1'b1;
+      taken_data[lane] = data;
       respond(data);
+    end
   endfunction
 
-  always @(posedge clock) begin
+  // Nothing is taken or judged before the first reset has acted
+  always @(posedge clock iff started) begin
     bit take0;
     bit take1;
     bit free0;

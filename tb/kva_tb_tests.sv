@@ -105,6 +105,23 @@ package kva_tb_tests;
     end
   endfunction
 
+  // A key of a given bucket straight from the inverse hash: the xorshift is undone and
+  // x + (x << 21) is a product with an odd factor, so it has an inverse modulo 2^64.
+  // The salt lands above the bucket bits and picks one of many such keys.
+  function automatic word_t key_in_bucket(int unsigned host, word_t bucket, int unsigned salt);
+    word_t factor;
+    word_t inverse;
+    word_t step2;
+    word_t step1;
+    factor = 64'd1 + (64'd1 << 21);
+    inverse = factor;
+    repeat (6)
+      inverse = inverse * (64'd2 - factor * inverse);
+    step2 = {salt, 32'd0} | bucket;
+    step1 = step2 ^ (step2 >> 29) ^ (step2 >> 58);
+    return (step1 * inverse) ^ seed;
+  endfunction
+
   function automatic line_t bucket_line(int unsigned host, word_t bucket);
     word_t sum;
     sum = {30'd0, table_base[host][39:6]} + bucket;
@@ -516,6 +533,15 @@ package kva_tb_tests;
       eng_cycles_wait(8);
       xcheck = 1'b1;
       -> levels_changed;
+
+      // The resets ended in a random order, and a channel reset that outlasted the engine
+      // reset sets no ERROR bit
+      begin
+        logic [31:0] data;
+        read_register(ERROR_BITS, data);
+        if (data[7:0] != 0)
+          fail($sformatf("ERROR reads %h after the power-up resets", data[7:0]));
+      end
     endtask
 
     static task finish_run();
@@ -737,6 +763,28 @@ package kva_tb_tests;
       wait_responses();
     endtask
 
+  // Least-recently-used victim in every set of every slice: X and Y fill the two ways of
+  // a set, X is touched again, and Z then evicts Y, so X still hits
+    static task least_recently_used();
+      int unsigned order [5] = '{0, 1, 0, 2, 0};
+      int unsigned fills [5] = '{1024, 1024, 0, 1024, 0};
+      int unsigned reads_start;
+
+      for (int host = 12; host < 15; host++)
+        use_table(host, 11);
+      foreach (order[step]) begin
+        reads_start = reads_total;
+        for (int set = 0; set < 128; set++)
+          for (int slice = 0; slice < 8; slice++)
+            send(12 + order[step], 0,
+                 key_in_bucket(12 + order[step], word_t'(set / 8 * 128 + slice * 8 + set % 8), 1), 1);
+        wait_responses();
+        if (reads_total - reads_start != fills[step])
+          fail($sformatf("least-recently-used step %0d: %0d fills for 1024 lines, expected %0d", step,
+                         reads_total - reads_start, fills[step]));
+      end
+    endtask
+
     static task test_misses();
       word_t keys [$];
       int unsigned accepted_start;
@@ -785,6 +833,7 @@ package kva_tb_tests;
         hazard_last_slot(beats);
         hazard_victim(beats);
       end
+      least_recently_used();
 
       settle_and_compare();
     endtask
@@ -901,6 +950,16 @@ package kva_tb_tests;
 
   // Back-pressure on every port
 
+  // With both response lanes stopped the engine fills the egress FIFO (128 responses) and
+  // the ingress FIFO (128 request pairs). Its copy of the read pointer is late and may hide
+  // up to three pairs of room.
+    static task check_held_requests();
+      if (outstanding < 128 + 2 * 125)
+        fail($sformatf("only %0d requests held with both response lanes stopped", outstanding));
+      else
+        note($sformatf("%0d requests held with both response lanes stopped", outstanding));
+    endtask
+
     static task test_backpressure();
       word_t keys [$];
       word_t far_keys [$];
@@ -938,6 +997,19 @@ package kva_tb_tests;
         fail("a response was taken while both lanes were held");
       note($sformatf("cxl_req_ready low for %0d of 2000 cycles with responses held",
                      cxl_ready_low_cycles - low_start));
+      check_held_requests();
+
+      // Shorter stops at other FIFO pointer positions, so that room lost at some pointer
+      // values shows as well
+      for (int stop = 0; stop < 4; stop++) begin
+        response_hold[0] = 1'b0;
+        response_hold[1] = 1'b0;
+        cxl_cycles_wait(100 + random_below(200));
+        response_hold[0] = 1'b1;
+        response_hold[1] = 1'b1;
+        cxl_cycles_wait(600);
+        check_held_requests();
+      end
       response_hold[0] = 1'b0;
       response_hold[1] = 1'b0;
       cxl_cycles_wait(300);
@@ -1021,6 +1093,17 @@ package kva_tb_tests;
       wait_responses();
       if (reads_total != reads_start)
         fail($sformatf("%0d fills after a flush for lines that were cached", reads_total - reads_start));
+
+      // Lines dirtied in the last set that the walk visited stay dirty once the flush has
+      // ended: every lane's set 127 gets one, and nothing is written back while all is quiet
+      use_table(3, 11);
+      writes_start = writes_total;
+      for (int group = 0; group < 16; group++)
+        send(3, 0, key_in_bucket(3, word_t'(12'h787 | group << 3), 1), 1);
+      wait_responses();
+      eng_cycles_wait(300);
+      if (writes_total != writes_start)
+        fail($sformatf("%0d write-backs with no flush running and no eviction", writes_total - writes_start));
 
       // Flush during traffic: every update answered before the FLUSH write is in memory
       request_valid_percent = 100;
@@ -1185,7 +1268,10 @@ package kva_tb_tests;
       wait_responses();
 
       // Engine reset in each clk_eng cycle of a write-back, from the miss that causes it
-      // until the channel has both beats
+      // until the channel has both beats. A fixed fill latency keeps every pass of the
+      // sweep on the same timeline.
+      fill_latency_min = 20;
+      fill_latency_max = 20;
       programmed[0] = 1'b0;
       programmed[1] = 1'b0;
       for (int host = 8; host < 12; host++)
@@ -1212,6 +1298,101 @@ package kva_tb_tests;
       settle_and_compare();
     endtask
 
+  // X and Y of one set made dirty, X least recently used, then a miss evicts X while the
+  // channel refuses write beats. The miss is answered, so the slice holds no operation but
+  // still owes the write-back, and it stays quiet past IDLE_DELAY before the channel reset.
+    static task writeback_across_channel_reset(int unsigned slice);
+      real start;
+      logic [31:0] data;
+      pick_set_keys(bucket_on_slice(slice));
+      send(8, 0, set_keys[0], 10);
+      wait_responses();
+      send(9, 0, set_keys[1], 10);
+      wait_responses();
+      channel_hold_writes[slice] = 1'b1;
+      send(10, 0, set_keys[2], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      if (!channel_writeback_offered[slice])
+        fail($sformatf("no write-back offered on channel %0d", slice));
+      wait_responses();
+      eng_cycles_wait(3 * idle_delay);
+      read_register(GATE, data);
+      if (!data[slice])
+        fail($sformatf("slice %0d: regional gate closed while the slice owes a write-back", slice));
+      odd_picosecond();
+      assert_resets(1'b0, 1'b0, 8'(1 << slice));
+      #20.0;
+      channel_hold_writes[slice] = 1'b0;
+      release_resets(1'b0, 1'b0, 8'(1 << slice));
+      start = $realtime;
+      while (channel_resend_pending[slice] && $realtime - start < 1000.0)
+        eng_cycles_wait(1);
+      if (channel_resend_pending[slice])
+        fail($sformatf("channel %0d: write-back cut by the channel reset not resent while the slice is quiet",
+                       slice));
+      send(8, 0, set_keys[0], 1);
+      send(9, 0, set_keys[1], 1);
+      wait_responses();
+      check_error_bits(8'(1 << slice));
+    endtask
+
+  // A fill that a channel reset abandons: the operation that asked for the line and one
+  // that parked on the same line end in error, and one parked on another line of the set
+  // fetches its own line later. Every slice takes part, and the rounds move the held fill
+  // through every record of each lane's fill queue.
+    static task abandoned_fills();
+      int unsigned tags [8][3];
+      int unsigned reads_start [8];
+      bit started;
+      real start;
+
+      use_table(12, 11);
+      use_table(13, 11);
+      for (int round = 0; round < 9; round++) begin
+        for (int slice = 0; slice < 8; slice++) begin
+          channel_hold_fill[slice] = 1'b1;
+          reads_start[slice] = channel_reads[slice];
+          tags[slice][0] = queue_request(12, 0, key_at(12, bucket_line(12, word_t'(round * 128 + slice * 8 + 7))), 1);
+        end
+
+        start = $realtime;
+        do begin
+          eng_cycles_wait(4);
+          started = 1'b1;
+          for (int slice = 0; slice < 8; slice++)
+            if (channel_reads[slice] == reads_start[slice])
+              started = 1'b0;
+        end while (!started && $realtime - start < 3000.0);
+        if (!started)
+          fail("not every slice started the fill for its first operation");
+
+        for (int slice = 0; slice < 8; slice++) begin
+          word_t bucket;
+          bucket = word_t'(round * 128 + slice * 8 + 7);
+          tags[slice][1] = queue_request(12, 0, key_at(12, bucket_line(12, bucket)), 1);
+          if (round == 8)
+            tags[slice][2] = queue_request(13, 0, key_at(13, bucket_line(13, bucket)), 1);
+        end
+        eng_cycles_wait(60);
+        reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
+        for (int slice = 0; slice < 8; slice++)
+          channel_hold_fill[slice] = 1'b0;
+        wait_responses();
+        for (int slice = 0; slice < 8; slice++) begin
+          if (op_status[tags[slice][0]] != ERROR || op_status[tags[slice][1]] != ERROR)
+            fail($sformatf("round %0d: operations on a line whose fill was abandoned answered %0d and %0d (%s)",
+                           round, op_status[tags[slice][0]], op_status[tags[slice][1]],
+                           describe(tags[slice][1])));
+          if (round == 8 && op_status[tags[slice][2]] == ERROR)
+            fail($sformatf("operation parked behind an abandoned fill of another line answered error (%s)",
+                           describe(tags[slice][2])));
+        end
+        check_error_bits(8'hFF);
+      end
+    endtask
+
     static task test_reset_mc();
       word_t keys [$];
       int unsigned accepted_start;
@@ -1234,34 +1415,25 @@ package kva_tb_tests;
       wait_responses();
       check_error_bits(8'h08);
 
-      // Dirty lines evicted while channel 5 holds its ready low, then a channel reset: the
-      // write-backs go out again and the next increments of those keys include the updates
-      pick_set_keys(bucket_on_slice(5));
-      send(8, 0, set_keys[0], 10);
-      send(9, 0, set_keys[1], 10);
-      wait_responses();
-      channel_hold_writes[5] = 1'b1;
-      send(10, 0, set_keys[2], 1);
-      send(11, 0, set_keys[3], 1);
-      begin
-        real start;
-        start = $realtime;
-        while (!channel_writeback_offered[5] && $realtime - start < 3000.0)
-          eng_cycles_wait(1);
-        if (!channel_writeback_offered[5])
-          fail("no write-back offered on channel 5");
-      end
-      eng_cycles_wait(40);
+      // Dirty lines evicted while each channel refuses write beats, then a channel reset
+      // after the slice has been quiet for longer than IDLE_DELAY: the write-backs go out
+      // again and the next increments of those keys include the updates
+      for (int slice = 0; slice < 8; slice++)
+        writeback_across_channel_reset(slice);
+      abandoned_fills();
+
+      // Channel resets that outlast an engine reset set no ERROR bit: channel 2 starts
+      // with the engine reset, channel 1 before it, and both end 30 ns after it
       odd_picosecond();
-      assert_resets(1'b0, 1'b0, 8'h20);
+      assert_resets(1'b0, 1'b0, 8'h02);
       #20.0;
-      channel_hold_writes[5] = 1'b0;
-      release_resets(1'b0, 1'b0, 8'h20);
-      wait_responses();
-      send(8, 0, set_keys[0], 1);
-      send(9, 0, set_keys[1], 1);
-      wait_responses();
-      check_error_bits(8'h20);
+      assert_resets(1'b1, 1'b0, 8'h04);
+      #16.0;
+      release_resets(1'b1, 1'b0, 8'h00);
+      #30.0;
+      release_resets(1'b0, 1'b0, 8'h06);
+      recover_engine();
+      check_error_bits(8'h00);
 
       // Each channel reset alone in mid-traffic
       for (int channel = 0; channel < 8; channel++) begin
