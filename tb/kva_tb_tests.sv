@@ -863,6 +863,14 @@ package kva_tb_tests;
           send_random(6, keys);
         wait_responses();
       end
+
+      // A table just below an 8 GiB boundary, so that the line add carries from the low
+      // twenty bits of the base into the upper ones
+      programmed[14] = 1'b1;
+      program_host(14, 40'h1_FFFF_E000, 10);
+      for (int count = 0; count < 200; count++)
+        send_random(14, keys);
+      wait_responses();
       settle_and_compare();
     endtask
 
