@@ -108,7 +108,7 @@ package kva_tb_tests;
   // A key of a given bucket straight from the inverse hash: the xorshift is undone and
   // x + (x << 21) is a product with an odd factor, so it has an inverse modulo 2^64.
   // The salt lands above the bucket bits and picks one of many such keys.
-  function automatic word_t key_in_bucket(int unsigned host, word_t bucket, int unsigned salt);
+  function automatic word_t key_in_bucket(word_t bucket, int unsigned salt);
     word_t factor;
     word_t inverse;
     word_t step2;
@@ -777,7 +777,7 @@ package kva_tb_tests;
         for (int set = 0; set < 128; set++)
           for (int slice = 0; slice < 8; slice++)
             send(12 + order[step], 0,
-                 key_in_bucket(12 + order[step], word_t'(set / 8 * 128 + slice * 8 + set % 8), 1), 1);
+                 key_in_bucket(word_t'(set / 8 * 128 + slice * 8 + set % 8), 1), 1);
         wait_responses();
         if (reads_total - reads_start != fills[step])
           fail($sformatf("least-recently-used step %0d: %0d fills for 1024 lines, expected %0d", step,
@@ -1107,7 +1107,7 @@ package kva_tb_tests;
       use_table(3, 11);
       writes_start = writes_total;
       for (int group = 0; group < 16; group++)
-        send(3, 0, key_in_bucket(3, word_t'(12'h787 | group << 3), 1), 1);
+        send(3, 0, key_in_bucket(word_t'(12'h787 | group << 3), 1), 1);
       wait_responses();
       eng_cycles_wait(300);
       if (writes_total != writes_start)
@@ -1362,7 +1362,7 @@ package kva_tb_tests;
         for (int slice = 0; slice < 8; slice++) begin
           channel_hold_fill[slice] = 1'b1;
           reads_start[slice] = channel_reads[slice];
-          tags[slice][0] = queue_request(12, 0, key_at(12, bucket_line(12, word_t'(round * 128 + slice * 8 + 7))), 1);
+          tags[slice][0] = queue_request(12, 0, key_in_bucket(word_t'(round * 128 + slice * 8 + 7), 1), 1);
         end
 
         start = $realtime;
@@ -1379,9 +1379,9 @@ package kva_tb_tests;
         for (int slice = 0; slice < 8; slice++) begin
           word_t bucket;
           bucket = word_t'(round * 128 + slice * 8 + 7);
-          tags[slice][1] = queue_request(12, 0, key_at(12, bucket_line(12, bucket)), 1);
+          tags[slice][1] = queue_request(12, 0, key_in_bucket(bucket, 2), 1);
           if (round == 8)
-            tags[slice][2] = queue_request(13, 0, key_at(13, bucket_line(13, bucket)), 1);
+            tags[slice][2] = queue_request(13, 0, key_in_bucket(bucket, 3), 1);
         end
         eng_cycles_wait(60);
         reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
