@@ -35,7 +35,7 @@ early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 # size as far as it goes, the floorplan check and the early sign-off
 check: bench place check-slice early
 
-# Testbench and its mutants at each level, about 15 minutes a level on four cores
+# Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:
 	$(SIGNOFF) run signoff/kva_slice.toml -j $(THREADS) --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only lock,design,bench,mutants

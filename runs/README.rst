@@ -14,4 +14,5 @@ S02   kva_slice    placement  -92      -10,652 --        0.098      --    14,144
 S03   kva_slice    synthesis  -3       --      --        --         --    14,626       kva_slice-03-one-lane.rst
 S03   kva_slice    placement  -32      -352    --        0.100      --    10,353       kva_slice-03-one-lane.rst
 S04   kva_slice    check      --       --      --        --         --    --           kva_slice-04-floorplan-check.rst
+B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
