@@ -25,6 +25,7 @@ COMMON_TCL := $(addprefix flow/common/,kit.tcl libraries.tcl parasitics.tcl proc
 
 include flow/kva_slice/kva_slice.mk
 -include flow/kva_top/kva_top.mk
+include flow/common/scan.mk
 
 .PHONY: synth place check early bench
 synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
@@ -32,8 +33,12 @@ place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
 # Landing checks: lock, design and testbench at both levels, the flow at full
-# size as far as it goes, the floorplan check and the early sign-off
-check: bench place check-slice early
+# size as far as it goes, the floorplan checks, equivalence of each placed
+# level and the early sign-off
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) equiv early
+
+.PHONY: equiv
+equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
 
 # Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:
@@ -41,3 +46,4 @@ bench:
 	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only lock,design,bench,mutants
 
 include model/model.mk
+include flow/common/checks.mk

@@ -33,8 +33,9 @@ kva_top     1     CXL ports and two-clock FIFOs, ingress and hash, dispatch,
 
 The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
 channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
-is 2 and may be set to 1, which by the trial figures of Sizes takes about a
-fifth off the total cell count (about 390,000 cells instead of 500,000).
+is set to 1. At two lanes the first synthesis gave 78,713 cells a slice, about
+667,000 in all, and at one lane 56,667, about 491,000 in all, which is the
+nearest to the planned total (see Sizes).
 
 Targets
 -------
@@ -98,9 +99,11 @@ derived later in this document, the derivation shows how much of it is used.
      - 104 chains of at most 2,000 flops, each in one domain or joined by a
        lockup latch
    * - Size (estimate)
-     - Planned at about 38,000 cells per slice and 30,000 at the top,
-       334,000 in all, with 90 SRAM macros. The design as built exceeds it
-       (see Sizes).
+     - First planned at about 38,000 cells per slice and 30,000 at the top,
+       334,000 in all, with 90 SRAM macros at two lanes. Corrected to the
+       design as built with one lane: about 56,700 cells per slice and 37,400
+       at the top, about 491,000 in all, with 50 SRAM macros (five per slice
+       and ten at the top). See Sizes.
 
 Clocks and modes
 ----------------
@@ -224,27 +227,36 @@ error answer needs an error queue entry in place of the first two.
 Credit                           Count                      Returned when
 ================================ ========================== ==================================================
 request queue entry              16 per slice               the slice's rsp_valid reaches its stop
-response queue entry             16 per column stop         the stop sends the response west, from its queue
-                                                            or straight from the slice
+response queue entry             17 per column stop         the stop sends the response west, from its queue
+                                                            or straight from its response register
 egress FIFO entry                128 for both egress lanes  the clk_cxl side reads the entry
 error queue entry                4                          the answer fills an empty slot at the west end
 ================================ ========================== ==================================================
 
-The 16 request queue entries cover the credit loop of a slice taking one request
-per cycle, though only just. On a hit that loop is about 16 cycles by our count
-of the RTL: the request register at edge 5, the queue and the lane's operation
-register, stages I to W, the response queue and register, the stop, and the
-credit's way back to the west region. The same 16 match the eight in-flight
-entries of each of its two lanes, and a slice can park all its waiting
-operations.
+The 16 request queue entries match the eight in-flight entries of each of the
+slice's two lanes, so a slice can park all its waiting operations. On a hit the
+credit loop is about 17 cycles by our count of the RTL: the request register at
+edge 5, the queue and the lane's operation register, stages I to W, the
+response queue and register, the stop's response register, and the credit's way
+back to the west region. A slice fed one request every cycle would therefore
+run dry of credits for one cycle in 17. Two lanes issue at most one update per
+cycle between them, and the workload spreads requests over eight slices, so
+this binds only on a run of hits to one slice.
 
-A column stop serves two slices and keeps one queue of 16 responses for both.
-The queue is needed because the chain may pass the stop full, and the credit
-makes it impossible to overfill. A column's two slices therefore share 16
-outstanding requests. That binds only when misses keep many requests waiting
-on memory, and the misses run measures the rate it gives. We chose a shared
-queue over 16 entries per slice because the per-slice version adds about 5,600
-flops to the top and takes its scan chains close to their limit.
+A column stop serves two slices and keeps one queue for both. The stop
+registers each slice's rsp_valid and rsp_data first, and every registered
+response is written into the queue's storage of 16 entries, ahead of which the
+oldest response waits in a head register. The queue is needed because the
+chain may pass the stop full, and the credit makes it impossible to overfill.
+The stop can hold 17 responses (the head register and the storage), so a
+column has 17 response credits, one more than the 16 that a column had before
+the response registers were added. The extra credit pays for the extra cycle
+that the response register adds to the credit loop, so a busy column keeps its
+rate. A column's two slices therefore share 17 outstanding requests. That binds
+only when misses keep many requests waiting on memory, and the misses run
+measures the rate it gives. We chose a shared queue over 16 entries per slice
+because the per-slice version adds about 5,600 flops to the top and takes its
+scan chains close to their limit.
 
 An error answer from the west region reserves an egress entry like any request.
 It sends no wake and takes no slice or stop credit. Because egress credits cover
@@ -434,12 +446,45 @@ Merge chain and egress
 Responses return on a chain of four column stops in the spine. Column k holds
 slice k in the north row and slice k + 4 in the south row. Each stop passes two
 response slots a cycle westward and fills at most one slot that arrives empty.
-The fill comes from the stop's queue or, with the queue empty, straight from a
-slice (north first), and a response that does not pass is queued. The west
-region acts as a fifth stop, where the error queue fills up to both empty slots
-with error answers. The chain offers 2.4 slots per ns against at most 2.0
-responses in the long run. On average at least one slot in six passes each stop
-empty, and all queues drain.
+The fill comes from the head of the stop's queue or, with the queue empty,
+straight from the stop's response registers (north first), and a response that
+does not pass stays queued. The west region acts as a fifth stop, where the
+error queue fills up to both empty slots with error answers. The chain offers
+2.4 slots per ns against at most 2.0 responses in the long run. On average at
+least one slot in six passes each stop empty, and all queues drain.
+
+A response passes these registers on its way to the egress FIFO. Every step is
+one clk_eng cycle, and each register is loaded only from registers of its own
+stop or of the stop east of it.
+
+========================= ================= =============================================
+Register                  Place             Loaded from
+========================= ================= =============================================
+response register         column stop       the slice's rsp_valid and rsp_data
+head register             column stop       the queue storage, or the response registers
+                                            while the queue is empty
+west register             column stop       the slots from the east, or the fill
+west register             each stop further the slots from the east, or that stop's fill
+                          west
+merge register            west region       the slots of column 0, or error answers
+west register             west region       the merge register, steered onto a lane
+egress FIFO entry         west region       the west register of its lane
+========================= ================= =============================================
+
+The response register at the stops and the merge register at the west end were
+added to meet timing. Without them the fill select reached into the slices, and
+the error fill and the steer onto the egress lanes shared one cycle. Each adds
+one clk_eng cycle,
+so a response reaches the CXL response port two clk_eng cycles (1.7 ns) later
+than it would without them. With the queue empty a response goes west
+straight from its response register, so the head register adds no cycle of its
+own. In the testbench a hit with every queue empty is answered
+at the CXL response port 25 ns after its request was taken.
+
+A stop's queue pointers are one-hot and kept in four copies, one for each
+quarter of the response bits, and the selects of the fill and of the west
+registers are copied in the same way, so no single flop drives a select across
+all 88 or 176 bits of a register that is spread along the spine.
 
 The west register steers the merged slots onto two egress lanes. Two responses
 go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
@@ -535,7 +580,10 @@ FIFO storage and the other wide registers, the stop queues included, are
 written under enables in the RTL. Synthesis is set to turn enabled groups of
 eight bits or more into clock gates. Where it does not, they stay enable
 multiplexers, which costs area and keeps their clock pins running while the
-block idles (see Idle power).
+block idles (see Idle power). The west registers of the stops and the merge and
+west registers of the west region are the exception. They load every cycle,
+because an enable would have to reach all 176 flops in the cycle that the slot
+valids arrive, and a slot that goes west empty carries data that nobody reads.
 
 Resets and crossings
 --------------------
@@ -543,10 +591,29 @@ Resets and crossings
 Each domain has its own reset synchronizer, which asserts asynchronously and
 releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
-The slices receive the top's synchronized engine reset and synchronize it again
-on their own gated clock, which the idle delay keeps running after the release
-(see Idle monitor). The minimum reset lengths are given in *Paragonite-KVA
-interface*, Resets.
+The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
+
+On clk_eng the west region, the register block and the idle monitors take the
+engine reset from the synchronizer at the trunk root. Each column has a
+synchronizer of its own, which takes the raw rst_eng_n and is fixed in the
+spine at its slices' reset pins. It resets the column's stop and its two
+slices, which synchronize it again on their own gated clock. A synchronizer at
+the root would have to carry the release to the far column and to both of its
+slices' reset pins within one period, about 840 um away, and the placed top
+missed that by up to 370 ps. The raw reset instead has a whole period to reach
+each column's synchronizer, and each release then travels only across its own
+column.
+
+Assertion is asynchronous everywhere, so the columns differ from the west
+region only in when they release, by an edge or two either way. Nothing
+crosses into a column in that time. Every request and response credit and every
+chain slot is idle while the engine is in reset, and the first request can reach
+a stop only after the CXL clear handshake and the five dispatch stages, well
+over a dozen cycles after the west region's release. The regional gates stay
+open for at least 16 cycles after the release (see Idle monitor), which covers
+the columns' release and the slices' own synchronizers. An assertion in the
+top RTL checks that no request or wake goes to a column while its reset is
+still held.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own
@@ -639,7 +706,7 @@ total, against the 650 ps limit                       590
 Each tap is about 940 um of trunk from the corner (148 um north to the spine,
 473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
 so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
-covers at most 100 + 136 = 236 um from the pin at the middle of the inner edge
+covers at most 100 + 126 = 226 um from the pin at the middle of the inner edge
 to a far corner. A stock tree of this size on this kit comes out at 260 to 300
 ps, which would take the total past 650 ps. The slice tree is therefore designed
 and not left to defaults.
@@ -709,13 +776,15 @@ the share should stay well below the limit.
 Floorplan
 ---------
 
-The die is about 894 by 296 um, close to 3 to 1. The slices are about 200 by
-136 um and stand in two rows of four, the south row mirrored about the x axis,
-with 12 um channels between the columns and a 12 um spine between the rows.
-Across, a 52 um west region, four slices and three channels take
-52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each side makes 894 um.
-Up, two slices and the spine take 2 x 136 + 12 = 284 um, and a 6 um strip along
-the north and south edges makes 296 um.
+The die is 894.078 by 275.94 um, a little over 3 to 1. The one-lane slices are
+200.016 by 125.82 um and stand in two rows of four, with 12 um channels between
+the columns and a 12 um spine between the rows. A slice has its spine pins on
+the north edge of its own outline, so the south row stands R0 and the north row
+is mirrored about the x axis (MX). Across, a 52 um west region, four slices and
+three channels take 52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each
+side makes 894 um. Up, two slices and the spine take 2 x 125.82 + 11.88 =
+263.5 um (the spine is cut to whole rows), and a 6 um strip along the north and
+south edges, rounded to rows, makes 275.94 um.
 
 Planned regions, from the southwest corner (x east, y north, in um):
 
@@ -729,24 +798,24 @@ Planned regions, from the southwest corner (x east, y north, in um):
      - Holds
    * - west region
      - 3 to 55
-     - 6 to 290
+     - 6 to 270
      - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
        the register block (south) and the trunk root (southwest corner)
    * - slice column k (0 to 3)
      - 55 + 212k to 255 + 212k
-     - 6 to 142 and 154 to 290
-     - slice 4+k in the south row (mirrored) and slice k in the north row
+     - 6.2 to 132 and 143.9 to 269.7
+     - slice 4+k in the south row and slice k in the north row (mirrored)
    * - channels (k = 0 to 2)
      - 255 + 212k to 267 + 212k
-     - 6 to 290
+     - 6 to 270
      - spacing between columns, trunk branches
    * - spine
      - 55 to 891
-     - 142 to 154
+     - 132 to 143.9
      - column stops, request and response buses, clock taps
    * - edge strips
      - 55 to 891
-     - 0 to 6 and 290 to 296
+     - 0 to 6.2 and 269.7 to 275.9
      - buffers of the channel ports above and below each slice
 
 The CXL ports are on the west edge, where the controller abuts. The channel
@@ -779,12 +848,15 @@ The slices' M6 power straps stop at the band's edge.
 Inside a slice
 ~~~~~~~~~~~~~~
 
-Lane 0 takes the west half of the slice and lane 1 the east half. Each lane's
-four data macros (16.72 by 84 um, pins on one long side) stand as two facing
-pairs with their pin edges toward the compare and merge logic between them. The
-tag macro (16.72 by 21.6 um) sits nearest the request entry at the inner edge.
-The request and response registers and the request queue lie along the inner
-edge, and the line port and its crossings along the outer edge.
+With one lane, the lane owns the whole width of the slice. Its four data
+macros (16.72 by 84 um, pins on one long side) stand at the west and east edges
+as two facing pairs (MY on the west, R0 on the east), with their pin edges
+toward the compare and merge logic in the column between them. The band of data
+macros is centred in height. The tag macro (16.72 by 21.6 um) sits at the top
+of the column, nearest the request entry at the inner edge. The request and
+response registers and the request queue lie along the inner edge, and the line
+port and its crossings along the outer edge. With two lanes (``LANES`` = 2),
+lane 0 would take the west half and lane 1 the east half.
 
 Utilization and outline
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -811,6 +883,14 @@ other cells the slice comes to about 11,000 um2 against the 8,150 um2 allowed.
 An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
 area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
 first synthesis sets the outline, and the die size follows from it.
+
+At one lane the first synthesis (run kva_slice 03) gives 8,779 um2 of cells.
+Scan flops add 14,885 x 0.0729 = 1,085 um2 and the tree, repair and hold
+buffers about 16% (1,578 um2), so the routed slice holds about 11,442 um2. At
+62% that needs 18,455 um2 of free core, and with the five macros (5,979 um2)
+a core of 24,434 um2. At a core width of 197.856 um (3,664 sites) that is 458
+rows, a core of 123.66 um, and with 1.08 um margins the outline is 200.016 by
+125.82 um.
 
 Power
 -----
@@ -913,6 +993,11 @@ eight slices and the top                    334,000   about 500,000
 =========================================== ========= ===========================
 
 The design as built exceeds the planned total of 334,000 cells by about half.
+With one lane a slice holds 56,667 cells (run kva_slice 03) and the top 37,445
+with the slices as views, about 491,000 cells in all, and 50 SRAM macros
+instead of 90: four data macros and one tag macro in each slice, and the six
+ingress and four egress FIFO macros at the top. These are the corrected sizes
+of the plan.
 The slice logic outside the lanes has grown most, because its request and
 response queues, crossing FIFOs and write-back ring are flops with wide read
 multiplexers.
@@ -1038,11 +1123,11 @@ filled in as the runs land.
 ======================================== ============== ==================
 Figure                                   Limit          Measured
 ======================================== ============== ==================
-cells per slice, synthesized             38,000 planned not yet measured
+cells per slice, synthesized             56,700 (1 lane) 56,667 (kva_slice 03)
 cells at the top, synthesized            30,000 planned not yet measured
-flops per slice                          16,000         not yet measured
+flops per slice                          16,000         15,781 (kva_slice 03)
 flops at the top                         16,000         not yet measured
-slice outline (um)                       about 200x136  not yet measured
+slice outline (um)                       about 200x136  200.016 x 125.82 (kva_slice 03)
 routed slice utilization                 62%            not yet measured
 SLVT share, slice and top                32%            not yet measured
 clk_eng insertion, worst slice, SS       650 ps         not yet measured

@@ -1,44 +1,53 @@
 // West end of the merge chain: error responses and the egress FIFO write side
 // Error tickets wait in a small queue and fill the slots that arrive empty from the
-// first column stop. The merged pair is steered onto the two egress lanes, a lone
-// response going to the emptier lane, and is written from the west register into
-// the egress macros. While a CXL clear runs the responses are counted and dropped.
+// first column stop, into the merge register. From there the pair is steered onto the
+// two egress lanes, a lone response going to the emptier lane, and is written from the
+// west register into the egress macros. While a CXL clear runs the responses are
+// counted and dropped.
 module kva_merge_west
   import kva_pkg::*;
 #(
-  parameter int ERROR_DEPTH = 4
+  parameter int ERROR_DEPTH = 4,
+  parameter int COPIES = 2,
+  parameter int SLOT_COPIES = 4
 ) (
-  input  logic                     clk,
-  input  logic                     rst_n,
-  input  logic                     cxl_blocked,
-  input  logic                     pointer_clear,
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        cxl_blocked,
+  input  logic                        pointer_clear,
 
-  // Slots from the first column stop
-  input  logic [1:0]               slot_valid,
-  input  logic [1:0][RSP_W-1:0]    slot_data,
+  // Slots from the first column stop, with copies of their valids for the data selects
+  input  logic [1:0]                  slot_valid,
+  input  logic [SLOT_COPIES-1:0][1:0] slot_select,
+  input  logic [1:0][RSP_W-1:0]       slot_data,
 
   // Error queue push from dispatch
-  input  logic [1:0]               error_push,
-  input  logic [1:0][TICKET_W-1:0] error_ticket,
-  output logic [1:0]               error_pop,
+  input  logic [1:0]                  error_push,
+  input  logic [1:0][TICKET_W-1:0]    error_ticket,
+  output logic [1:0]                  error_pop,
 
   // Egress FIFO write side
-  output logic [1:0]               write_enable,
-  output logic [1:0][6:0]          write_address,
-  output logic [1:0][RSP_W-1:0]    write_data,
-  output logic [1:0][7:0]          write_gray,
-  input  logic [1:0][7:0]          read_gray,
-  output logic [1:0]               arrival,
-  output logic [7:0]               occupancy
+  output logic [1:0]                  write_enable,
+  output logic [1:0][6:0]             write_address,
+  output logic [1:0][RSP_W-1:0]       write_data,
+  output logic [1:0][7:0]             write_gray,
+  input  logic [1:0][7:0]             read_gray,
+  output logic [1:0]                  arrival,
+  output logic [7:0]                  occupancy
 );
 
   localparam int EP_W = $clog2(ERROR_DEPTH);
+  localparam int GROUP = (RSP_W + COPIES - 1) / COPIES;
+  localparam int SLOT_GROUP = (RSP_W + SLOT_COPIES - 1) / SLOT_COPIES;
 
   // Error queue
   logic [ERROR_DEPTH-1:0][TICKET_W-1:0] error_entry;
   logic [EP_W-1:0]                      error_write;
   logic [EP_W-1:0]                      error_read;
   logic [EP_W:0]                        error_count;
+  logic [EP_W:0]                        error_count_next;
+  logic                                 error_one;
+  logic                                 error_two;
   logic [TICKET_W-1:0]                  error_head0;
   logic [TICKET_W-1:0]                  error_head1;
   logic [RSP_W-1:0]                     error_response0;
@@ -46,7 +55,9 @@ module kva_merge_west
 
   // Merge and steer
   logic [1:0]                           merged_valid;
-  logic [1:0][RSP_W-1:0]                merged_data;
+  logic [1:0]                           merge_valid;
+  logic [1:0][RSP_W-1:0]                merge_data;
+  logic [1:0][COPIES-1:0]               first_select;
   logic                                 prefer_lane1;
   logic [1:0]                           west_valid;
   logic [1:0][RSP_W-1:0]                west_data;
@@ -77,47 +88,84 @@ module kva_merge_west
   end
 
   // Fill empty slots in order
+  // The error counts are decoded into flags a cycle ahead, so that only the slot
+  // valids from the column stop arrive late at the fill select.
   always_comb begin
     merged_valid = slot_valid;
-    merged_data = slot_data;
     error_pop = 2'b00;
-    if (!slot_valid[0] && error_count != '0) begin
+    if (!slot_valid[0] && error_one) begin
       merged_valid[0] = 1'b1;
-      merged_data[0] = error_response0;
       error_pop[0] = 1'b1;
-      if (!slot_valid[1] && error_count >= (EP_W + 1)'(2)) begin
+      if (!slot_valid[1] && error_two) begin
         merged_valid[1] = 1'b1;
-        merged_data[1] = error_response1;
         error_pop[1] = 1'b1;
       end
-    end else if (!slot_valid[1] && error_count != '0) begin
+    end else if (!slot_valid[1] && error_one) begin
       merged_valid[1] = 1'b1;
-      merged_data[1] = error_response0;
       error_pop[0] = 1'b1;
     end
   end
+
+  assign error_count_next = error_count + (EP_W + 1)'(error_push[0]) + (EP_W + 1)'(error_push[1]) -
+                            (EP_W + 1)'(error_pop[0]) - (EP_W + 1)'(error_pop[1]);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       error_write <= '0;
       error_read <= '0;
       error_count <= '0;
+      error_one <= 1'b0;
+      error_two <= 1'b0;
     end else begin
       error_write <= error_write + EP_W'(error_push[0]) + EP_W'(error_push[1]);
       error_read <= error_read + EP_W'(error_pop[0]) + EP_W'(error_pop[1]);
-      error_count <= error_count + (EP_W + 1)'(error_push[0]) + (EP_W + 1)'(error_push[1]) -
-                     (EP_W + 1)'(error_pop[0]) - (EP_W + 1)'(error_pop[1]);
+      error_count <= error_count_next;
+      error_one <= error_count_next >= (EP_W + 1)'(1);
+      error_two <= error_count_next >= (EP_W + 1)'(2);
+    end
+  end
+
+  // Merge register
+  // The steer below sees only registers, and the pair crosses from the chain's end
+  // to the egress macros in two cycles. Each egress lane's data select is decoded here
+  // as well, in one copy for each group of its bits: lane 0 takes the first slot
+  // whenever it is valid, and lane 1 takes it only when it comes alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid <= '0;
+      first_select <= '0;
+    end else begin
+      merge_valid <= merged_valid;
+      first_select[0] <= {COPIES{merged_valid[0]}};
+      first_select[1] <= {COPIES{merged_valid[0] && !merged_valid[1]}};
+    end
+  end
+
+  // Merge data loads every cycle. An error answer takes the first empty slot, so the
+  // second slot carries the second answer only when the first slot is empty too.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < RSP_W; b++) begin
+      merge_data[0][b] <= slot_select[b / SLOT_GROUP][0] ? slot_data[0][b] : error_response0[b];
+      if (slot_select[b / SLOT_GROUP][1]) begin
+        merge_data[1][b] <= slot_data[1][b];
+      end else if (slot_select[b / SLOT_GROUP][0]) begin
+        merge_data[1][b] <= error_response0[b];
+      end else begin
+        merge_data[1][b] <= error_response1[b];
+      end
     end
   end
 
   // West register
+  // A lone response goes to the emptier lane. Both lanes load their data every cycle,
+  // and the lane that stays empty is not written into its FIFO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= '0;
     end else begin
-      if (merged_valid == 2'b11) begin
+      if (merge_valid == 2'b11) begin
         west_valid <= 2'b11;
-      end else if (merged_valid != 2'b00) begin
+      end else if (merge_valid != 2'b00) begin
         west_valid <= prefer_lane1 ? 2'b10 : 2'b01;
       end else begin
         west_valid <= 2'b00;
@@ -126,14 +174,9 @@ module kva_merge_west
   end
 
   always_ff @(posedge clk) begin
-    if (merged_valid == 2'b11) begin
-      west_data[0] <= merged_data[0];
-      west_data[1] <= merged_data[1];
-    end else if (merged_valid != 2'b00) begin
-      if (prefer_lane1) begin
-        west_data[1] <= merged_valid[0] ? merged_data[0] : merged_data[1];
-      end else begin
-        west_data[0] <= merged_valid[0] ? merged_data[0] : merged_data[1];
+    for (int l = 0; l < 2; l++) begin
+      for (int b = 0; b < RSP_W; b++) begin
+        west_data[l][b] <= first_select[l][b / GROUP] ? merge_data[0][b] : merge_data[1][b];
       end
     end
   end

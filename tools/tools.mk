@@ -10,6 +10,12 @@ synth_run = $(SYNTH) $(SYNTH_SCRIPT)
 PNR := laypnr
 PNR_VERSION := $(shell $(PNR) --version 2>/dev/null)
 pnr_run = $(PNR) -no_splash -exit -threads $(THREADS)
+TOP_PLACE_HOOK := tools/place_top.tcl
+
+# Netlist simulation of the scan shift test
+SIM := poppy
+SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
+scan_sim_run = tools/scan_sim.sh
 
 # Sign-off
 SIGNOFF := signoff
@@ -19,3 +25,7 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Equivalence of a level's layout netlist against its RTL
 equiv_run = tools/equiv.sh
+
+# Checks read other engineers' databases beside their runs, so they keep to two threads
+CHECK_THREADS := 2
+pnr_check = $(PNR) -no_splash -exit -threads $(CHECK_THREADS)

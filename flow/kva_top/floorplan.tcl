@@ -136,6 +136,81 @@ foreach inst $fifos {
 tapcell -distance 25 -tapcell_master $kit_tap_cell -endcap_master $kit_tap_cell \
   -halo_width_x $slice_halo -halo_width_y $slice_halo
 
+# Cells fixed in the spine
+# Cells go side by side along the row at row_y from target_x eastward, past the taps and
+# whatever else stands there, in the row's orientation and fixed.
+proc fix_in_row {cells target_x row_y} {
+  global block dbu site_width
+  set row NULL
+  foreach candidate [$block getRows] {
+    set box [$candidate getBBox]
+    if {abs(double([$box yMin]) / $dbu - $row_y) < 1e-3 && [$box xMin] <= $target_x * $dbu && [$box xMax] > $target_x * $dbu} {
+      set row $candidate
+    }
+  }
+  if {$row eq "NULL"} {
+    error "no row at x $target_x, y $row_y"
+  }
+  set row_box [$row getBBox]
+  set occupied {}
+  foreach other [$block getInsts] {
+    set box [$other getBBox]
+    if {[$other isPlaced] && [$box yMin] < [$row_box yMax] && [$box yMax] > [$row_box yMin]} {
+      lappend occupied [list [$box xMin] [$box xMax]]
+    }
+  }
+  set x [expr {round([snap_down $target_x $site_width] * $dbu)}]
+  foreach cell $cells {
+    set width [[$cell getMaster] getWidth]
+    set free 0
+    while {!$free} {
+      set free 1
+      foreach span $occupied {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set free 0
+          set x [lindex $span 1]
+          break
+        }
+      }
+    }
+    if {$x + $width > [$row_box xMax]} {
+      error "row at y $row_y is full at x [expr {double($x) / $dbu}]"
+    }
+    $cell setOrient [$row getOrient]
+    $cell setLocation $x [$row_box yMin]
+    $cell setPlacementStatus FIRM
+    lappend occupied [list $x [expr {$x + $width}]]
+    set x [expr {$x + $width}]
+  }
+}
+
+proc column_cells {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[regexp $pattern [string map {\\ {}} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# Column reset synchronizers
+# Each column's synchronizer is fixed in the spine row at its slices' reset pins, so that
+# the release reaches both slices and the column's stop well within a period. Left to the
+# placer, it was pulled toward the reset port. The raw reset has a whole period to come
+# from the southwest corner, on the upper layers.
+set reset_pin_x [expr {double([[[$slice_master findMTerm rst_eng_n] getBBox] xMin]) / $dbu}]
+set spine_y [snap_down $spine_centre $row_height]
+for {set column 0} {$column < 4} {incr column} {
+  set cells [column_cells "^g_column\\\[$column\\\]\\.u_reset_sync\\."]
+  if {[llength $cells] == 0} {
+    error "no reset synchronizer cells found for column $column"
+  }
+  fix_in_row $cells [expr {[lindex $column_x $column] + $reset_pin_x}] $spine_y
+  puts "column $column: [llength $cells] reset synchronizer cells fixed at x [format %.2f [expr {[lindex $column_x $column] + $reset_pin_x}]] um"
+}
+
 # Pins
 # CXL goes on the west edge. The engine and scan clocks and the scan ports sit on the south edge
 # beside the southwest corner, with AXI and the forwarded clk_cfg on the rest of the west region's
