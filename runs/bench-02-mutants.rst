@@ -160,6 +160,27 @@ The bench target of the Makefile now runs the mutants of both levels. The whole
 target took 21 minutes on four cores, of which the bench checks themselves took
 175 s at the slice and 91 s at the top.
 
+After merging main
+------------------
+
+The runs above used the RTL of main at the start of this work. Main then
+reworked the column stops and response queues, which moved the draw. We ran
+``make bench`` on the merge (22 min 41 s on four cores). All eleven runs pass at
+both levels, and both levels catch 25 of 30 mutants over all modules (83%,
+85% needed). The control draws pass.
+
+=========== ========= =====================================================================
+Level       Mutant    Change, not yet analysed
+=========== ========= =====================================================================
+kva_top     9         response queue head_valid stuck at 1 in ``!head_valid`` (new RTL)
+kva_top     97        response queue ``stored`` stuck at 0 (control, new RTL)
+kva_slice   4         line state: one way of one set counts as installed at every edge
+=========== ========= =====================================================================
+
+Slice mutant 4 probably needs a table at base zero, where a line's cache tag
+can be zero and meet a way that was never filled. Top mutants 9 and 18 (the old
+19) stay open, and the top's shortfall stands in ``tb/pending``.
+
 Not checked
 -----------
 
