@@ -40,9 +40,10 @@ check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-to
 .PHONY: equiv
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
 
+# Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:
-	$(SIGNOFF) run signoff/kva_slice.toml --only lock,design,bench
-	$(SIGNOFF) run signoff/kva_top.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/kva_slice.toml -j $(THREADS) --only lock,design,bench,mutants
+	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only lock,design,bench,mutants
 
 include model/model.mk
 include flow/common/checks.mk

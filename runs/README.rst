@@ -24,4 +24,5 @@ S06   kva_slice    sign-off   -135     -396    +13       --         110   9,074 
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
+B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
