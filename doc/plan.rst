@@ -35,7 +35,9 @@ The slices are the instances ``u_slice0`` to ``u_slice7``, and slice N serves
 channel N. The sizing parameter ``LANES`` gives the update lanes per slice. It
 is set to 1. At two lanes the first synthesis gave 78,713 cells a slice, about
 667,000 in all, and at one lane 56,667, about 491,000 in all, which is the
-nearest to the planned total (see Sizes).
+nearest to the planned total. With clock gates inferred for the enabled
+registers (run kva_slice 05) a one-lane slice has 38,477 cells and the total
+is about 349,000 (see Sizes).
 
 Targets
 -------
@@ -101,8 +103,8 @@ derived later in this document, the derivation shows how much of it is used.
    * - Size (estimate)
      - First planned at about 38,000 cells per slice and 30,000 at the top,
        334,000 in all, with 90 SRAM macros at two lanes. Corrected to the
-       design as built with one lane: about 56,700 cells per slice and 37,400
-       at the top, about 491,000 in all, with 50 SRAM macros (five per slice
+       design as built with one lane: about 38,500 cells per slice and 41,400
+       at the top, about 349,000 in all, with 50 SRAM macros (five per slice
        and ten at the top). See Sizes.
 
 Clocks and modes
@@ -993,11 +995,14 @@ eight slices and the top                    334,000   about 500,000
 =========================================== ========= ===========================
 
 The design as built exceeds the planned total of 334,000 cells by about half.
-With one lane a slice holds 56,667 cells (run kva_slice 03) and the top 37,445
-with the slices as views, about 491,000 cells in all, and 50 SRAM macros
-instead of 90: four data macros and one tag macro in each slice, and the six
-ingress and four egress FIFO macros at the top. These are the corrected sizes
-of the plan.
+With one lane a slice held 56,667 cells at first (run kva_slice 03). Once
+synthesis turned the enabled registers into clock gates (1,018 gates for
+11,752 bits), a slice holds 38,477 cells (run kva_slice 05) and the top
+41,429 with the slices as views, after the column-stop rework of run
+kva_top 06. That is about 349,000 cells in all, 4.6% over the planned
+334,000, and 50 SRAM macros instead of 90: four data macros and one tag macro
+in each slice, and the six ingress and four egress FIFO macros at the top.
+These are the corrected sizes of the plan.
 The slice logic outside the lanes has grown most, because its request and
 response queues, crossing FIFOs and write-back ring are flops with wide read
 multiplexers.
@@ -1123,8 +1128,8 @@ filled in as the runs land.
 ======================================== ============== ==================
 Figure                                   Limit          Measured
 ======================================== ============== ==================
-cells per slice, synthesized             56,700 (1 lane) 56,667 (kva_slice 03)
-cells at the top, synthesized            30,000 planned not yet measured
+cells per slice, synthesized             38,500 (1 lane) 38,477 (kva_slice 05)
+cells at the top, synthesized            41,400         41,429 (kva_top 06 RTL)
 flops per slice                          16,000         15,781 (kva_slice 03)
 flops at the top                         16,000         not yet measured
 slice outline (um)                       about 200x136  200.016 x 125.82 (kva_slice 03)
