@@ -24,3 +24,6 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
 # Equivalence of a level's layout netlist against its RTL
 equiv_run = tools/equiv.sh
+
+# laypnr settings of the top's clock trunk
+TOP_TRUNK_HOOK := tools/trunk_top.tcl
