@@ -1,0 +1,568 @@
+# kva_top clock trees: the clk_eng trunk by hand, local trees below it, repair at both corners
+
+source [file dirname [info script]]/setup.tcl
+
+read_db $build_dir/$::env(CTS_FROM)
+read_sdc $constraints
+set_dont_use $kit_dont_use
+source $flow_root/flow/common/parasitics.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+set trunk_report [open $build_dir/reports/cts_trunk.txt w]
+
+proc microns {value} {
+  expr {double($value) / $::dbu}
+}
+
+proc note {line} {
+  puts $line
+  puts $::trunk_report $line
+}
+
+proc driver_of {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return $term
+    }
+  }
+  return NULL
+}
+
+proc pin_xy {term} {
+  lassign [$term getAvgXY] found x y
+  if {!$found} {
+    set box [[$term getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  list [microns $x] [microns $y]
+}
+
+# Floorplan figures
+# The trunk follows the slices, the FIFO columns and the root mux as they stand in the database.
+set slice_pins {}
+set south_top 0.0
+set north_bottom 1e9
+set column_west 1e9
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kva_slice"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  dict set slice_pins $index [pin_xy [$inst findITerm clk_eng]]
+  set box [$inst getBBox]
+  set column_west [expr {min($column_west, [microns [$box xMin]])}]
+  if {$index < 4} {
+    set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+  } else {
+    set south_top [expr {max($south_top, [microns [$box yMax]])}]
+  }
+}
+set spine_y [expr {($south_top + $north_bottom) / 2.0}]
+
+set fifo_east 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_128x64"} {
+    set fifo_east [expr {max($fifo_east, [microns [[$inst getBBox] xMax]])}]
+  }
+}
+set feed_x [expr {($fifo_east + $column_west) / 2.0}]
+
+set taps {}
+for {set column 0} {$column < 4} {incr column} {
+  lappend taps [lindex [dict get $slice_pins $column] 0]
+}
+set branch_west [expr {([lindex $taps 0] + [lindex $taps 1]) / 2.0}]
+set branch_east [expr {([lindex $taps 2] + [lindex $taps 3]) / 2.0}]
+set midpoint [expr {($branch_west + $branch_east) / 2.0}]
+
+set root_mux [$block findInst u_clock_root.u_eng_mux.u_mux]
+set root_net [[$root_mux findITerm Y] getNet]
+lassign [pin_xy [$root_mux findITerm Y]] root_x root_y
+note [format "spine y %.2f um, feed x %.2f um, root at %.2f %.2f um" $spine_y $feed_x $root_x $root_y]
+note [format "taps at x %s um, H-tree branches at %.2f and %.2f, midpoint %.2f" \
+  [join [lmap x $taps {format %.2f $x}] " "] $branch_west $branch_east $midpoint]
+
+# Cells and nets by hand
+set trunk_cells {}
+set trunk_nets {}
+
+proc new_net {name} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc new_buffer {name master_name x y input output} {
+  set master [$::db findMaster $master_name]
+  set inst [odb::dbInst_create $::block $master $name]
+  set width [$master getWidth]
+  $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  lappend ::trunk_cells $inst
+  return $inst
+}
+
+proc move_to {inst x y} {
+  set width [[$inst getMaster] getWidth]
+  $inst setLocation [expr {round($x * $::dbu) - $width / 2}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Sinks of the root net
+# The divider stays on the root net. Everything else comes off it and is sorted below.
+# The divider flop drives the buffer through its output inverter.
+set divider [$block findInst u_clock_root.u_cfg_buffer]
+while {![string match DFF* [[$divider getMaster] getName]]} {
+  set divider [[driver_of [[$divider findITerm A] getNet]] getInst]
+}
+set sinks {}
+foreach term [$root_net getITerms] {
+  if {[$term isOutputSignal] || [$term getInst] eq $divider} continue
+  lappend sinks $term
+  $term disconnect
+}
+note "root net [$root_net getName]: [llength $sinks] sinks taken off, divider [$divider getName] kept"
+
+# Feed north and the spine east
+# Double-width M6 and M7 cost about 5 ps per 100 um, so a strong buffer drives some 200 um and
+# the trunk gets few stages. The root buffer drives the feed up to the spine corner, and the
+# spine run to the midpoint is split evenly.
+set trunk_master BUFx24_ASAP7_75t_SL
+set branch_master BUFx16f_ASAP7_75t_SL
+set tap_master BUFx12f_ASAP7_75t_SL
+set feed_net [new_net clk_trunk_feed]
+lappend trunk_nets $feed_net
+new_buffer clk_trunk_root $trunk_master [expr {$root_x + 4.0}] $root_y $root_net $feed_net
+set corner_net [new_net clk_trunk_corner]
+lappend trunk_nets $corner_net
+new_buffer clk_trunk_corner $trunk_master $feed_x $spine_y $feed_net $corner_net
+
+set spine_steps [expr {max(1, round(($midpoint - $feed_x) / 200.0))}]
+set step [expr {($midpoint - $feed_x) / $spine_steps}]
+set previous $corner_net
+for {set stop 1} {$stop < $spine_steps} {incr stop} {
+  set net [new_net clk_trunk_spine$stop]
+  lappend trunk_nets $net
+  new_buffer clk_trunk_spine$stop $trunk_master [expr {$feed_x + $stop * $step}] $spine_y $previous $net
+  set previous $net
+}
+
+# H-tree
+set branch_nets {}
+foreach side {west east} branch_x [list $branch_west $branch_east] offset {-1.0 1.0} {
+  set net [new_net clk_trunk_$side]
+  lappend trunk_nets $net
+  new_buffer clk_trunk_mid_$side $trunk_master [expr {$midpoint + $offset}] $spine_y $previous $net
+  set level2 [new_net clk_trunk_${side}_taps]
+  lappend trunk_nets $level2
+  new_buffer clk_trunk_$side $branch_master $branch_x $spine_y $net $level2
+  lappend branch_nets $level2 $level2
+}
+
+set tap_nets {}
+for {set column 0} {$column < 4} {incr column} {
+  set net [new_net clk_tap$column]
+  lappend trunk_nets $net
+  lappend tap_nets $net
+  new_buffer clk_tap$column $tap_master [lindex $taps $column] $spine_y [lindex $branch_nets $column] $net
+}
+
+# Regional gates at their taps
+# The north gate stands just north of the spine's centre line and the south gate just south, each
+# below its slice's clk_eng pin. The enable flop and its inverter stand beside the gate.
+set row_height [microns [[[lindex [$block getRows] 0] getSite] getHeight]]
+set enable_flops {}
+for {set slice 0} {$slice < 8} {incr slice} {
+  set column [expr {$slice % 4}]
+  set gate [$block findInst u_gate$slice.u_icg]
+  set side [expr {$slice < 4 ? 1.0 : -2.0}]
+  set gate_y [expr {$spine_y + $side * $row_height}]
+  set tap_x [lindex $taps $column]
+  move_to $gate $tap_x $gate_y
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect [lindex $tap_nets $column]
+  lappend trunk_cells $gate
+
+  set inverter [[driver_of [[$gate findITerm ENA] getNet]] getInst]
+  set flop [[driver_of [[$inverter findITerm A] getNet]] getInst]
+  move_to $inverter [expr {$tap_x + 2.0}] $gate_y
+  move_to $flop [expr {$tap_x + 5.0}] $gate_y
+  lappend enable_flops $flop
+  note "gate u_gate$slice at [format %.2f $tap_x] [format %.2f $gate_y], enable flop [$flop getName]"
+}
+
+# Local roots
+# Each column's local tree hangs from a buffer beside its tap. The west region's hangs from the
+# trunk at the spine corner. The tree builder builds below these nets alone.
+set local_nets {}
+set local_roots {}
+for {set column 0} {$column < 4} {incr column} {
+  set net [new_net clk_local$column]
+  lappend local_nets $net
+  lappend local_roots [new_buffer clk_local$column $tap_master [expr {[lindex $taps $column] - 4.0}] \
+    $spine_y [lindex $tap_nets $column] $net]
+}
+set west_net [new_net clk_local_west]
+set west_root [new_buffer clk_local_west $tap_master [expr {$feed_x - 4.0}] $spine_y $corner_net $west_net]
+
+# clk_cfg gets a root buffer of its own after its scan mux, so that its tree can be delayed to
+# the clk_eng sinks that it exchanges data with.
+set cfg_mux_net [[[$block findInst u_clock_root.u_cfg_mux.u_mux] findITerm Y] getNet]
+set cfg_net [new_net clk_local_cfg]
+set cfg_loads [lsearch -all -inline -not [$cfg_mux_net getITerms] [driver_of $cfg_mux_net]]
+foreach term $cfg_loads {
+  $term disconnect
+  $term connect $cfg_net
+}
+set cfg_driver [driver_of $cfg_mux_net]
+lassign [pin_xy $cfg_driver] cfg_x cfg_y
+set cfg_root [new_buffer clk_local_cfg $tap_master [expr {$cfg_x + 3.0}] $cfg_y $cfg_mux_net $cfg_net]
+
+# Sinks by place
+# West of the first column a sink joins the west tree, elsewhere the tree of the nearest tap.
+# The FIFO macros come off their clocks, as the tree builder would give them a branch of their
+# own, and go on the register tree once it stands.
+set macro_clocks {}
+foreach term $sinks {
+  set inst [$term getInst]
+  if {[[$inst getMaster] isBlock]} {
+    dict set macro_clocks [$inst getName]/[[$term getMTerm] getName] [list [$term getMTerm] clk_local_west]
+    continue
+  }
+  if {[string match u_gate* [$inst getName]]} continue
+  lassign [pin_xy $term] x y
+  if {$x < $column_west} {
+    $term connect $west_net
+    continue
+  }
+  set best 0
+  for {set column 1} {$column < 4} {incr column} {
+    if {abs($x - [lindex $taps $column]) < abs($x - [lindex $taps $best])} {
+      set best $column
+    }
+  }
+  $term connect [lindex $local_nets $best]
+}
+
+# clk_cxl and clk_cfg roots, and the macro clock pins on them
+set cxl_net [[[$block findInst u_clock_root.u_cxl_mux.u_mux] findITerm Y] getNet]
+foreach net [list $cxl_net $cfg_net] {
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || ![[$inst getMaster] isBlock]} continue
+    dict set macro_clocks [$inst getName]/[[$term getMTerm] getName] [list [$term getMTerm] [$net getName]]
+  }
+}
+set macro_pins {}
+dict for {key entry} $macro_clocks {
+  lassign $entry mterm net_name
+  set macro [file dirname $key]
+  set term [[$block findInst $macro] findITerm [$mterm getName]]
+  if {[$term getNet] ne "NULL"} {
+    $term disconnect
+  }
+  lappend macro_pins [list $macro [$mterm getName] $net_name]
+}
+note "[llength $macro_pins] macro clock pins off their nets until the trees stand"
+
+# Legal places for the hand-placed cells, which stay put from here on
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+detailed_placement
+foreach inst [concat $trunk_cells $enable_flops] {
+  $inst setPlacementStatus FIRM
+}
+foreach inst $trunk_cells {
+  set box [$inst getBBox]
+  note [format "%-20s %-24s %8.2f %8.2f" [$inst getName] [[$inst getMaster] getName] \
+    [microns [$box xMin]] [microns [$box yMin]]]
+}
+
+# Double width and spacing on the trunk
+create_ndr -name clock_trunk -width *2 -spacing *2
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+if {[info exists ::env(TRUNK_HOOK)]} {
+  source $::env(TRUNK_HOOK)
+}
+
+# Trees below the taps
+# Besides the local nets, the tree builder gets the roots of clk_cxl and clk_cfg and the nets
+# behind the inferred clock gates, which get no tree unless named. The regional gates drive a
+# slice pin alone.
+set tree_nets [concat $local_nets [list $west_net $cxl_net $cfg_net]]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net ne "NULL"} {
+    lappend tree_nets $net
+  }
+}
+note "tree builder on [llength $tree_nets] nets"
+set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL}
+clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# Each macro joins the leaf net of its clock whose driver stands nearest its clock pin. Only
+# buffers are followed from the root, so that the leaf keeps the clock's polarity.
+proc clock_leaves {root_net} {
+  set leaves {}
+  set pending [list $root_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set drives_flops 0
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        set next [[$inst findITerm Y] getNet]
+        if {$next ne "NULL"} {
+          lappend pending $next
+        }
+      } elseif {[regexp {^(SDF|DFF)} $master]} {
+        set drives_flops 1
+      }
+    }
+    if {$drives_flops} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+foreach entry $macro_pins {
+  lassign $entry macro pin net_name
+  set term [[$block findInst $macro] findITerm $pin]
+  lassign [pin_xy $term] pin_x pin_y
+  set best ""
+  set best_distance 1e12
+  foreach leaf [clock_leaves [$block findNet $net_name]] {
+    lassign [pin_xy [driver_of $leaf]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no leaf of $net_name for $macro/$pin"
+  }
+  $term connect $best
+  note [format "macro clock: %s/%s on %s, driver %.1f um away" $macro $pin [$best getName] $best_distance]
+}
+
+# Port budgets follow the tree
+set ::clock_tree_built 1
+read_sdc $constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Latency of the slices from their timing view
+# The view's clk_eng pin carries the slice's own tree as min and max clock tree paths against
+# the pin's slew. We aim the top's sinks at the middle of the two.
+proc view_latency {lib_file slew} {
+  set file [open $lib_file]
+  set text [read $file]
+  close $file
+  set section [string range $text [string first {pin("clk_eng")} $text] end]
+  set index {0 5 10 20 40 80 160 317.718}
+  set result {}
+  foreach kind {min_clock_tree_path max_clock_tree_path} {
+    set start [string first "values(\"" $section [string first "timing_type : $kind;" $section]]
+    set end [string first "\")" $section $start]
+    set values [split [string range $section [expr {$start + 8}] [expr {$end - 1}]] ,]
+    set value [lindex $values end]
+    for {set i 1} {$i < [llength $index]} {incr i} {
+      if {$slew <= [lindex $index $i]} {
+        set low [lindex $index [expr {$i - 1}]]
+        set share [expr {double($slew - $low) / ([lindex $index $i] - $low)}]
+        set value [expr {[lindex $values [expr {$i - 1}]] * (1 - $share) + [lindex $values $i] * $share}]
+        break
+      }
+    }
+    lappend result $value
+  }
+  return $result
+}
+
+proc arrival {pin_name} {
+  get_property [get_pins $pin_name] arrival_max_rise
+}
+
+proc mean_arrival {net} {
+  set total 0.0
+  set count 0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set pin "[$inst getName]/[[$term getMTerm] getName]"
+    if {[string match BUF* $master]} {
+      lassign [mean_arrival [[$inst findITerm Y] getNet]] sum number
+      set total [expr {$total + $sum}]
+      incr count $number
+    } elseif {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} {
+      set total [expr {$total + [arrival $pin]}]
+      incr count
+    }
+  }
+  list $total $count
+}
+
+proc branch_latency {net} {
+  lassign [mean_arrival $net] total count
+  expr {$count ? $total / $count : 0.0}
+}
+
+proc slice_target {slices} {
+  set total 0.0
+  foreach slice $slices {
+    set pin u_slice$slice/clk_eng
+    set slew [get_property [get_pins $pin] slew_max_rise]
+    lassign [view_latency $::slice_views/kva_slice_SS.lib $slew] early late
+    set total [expr {$total + [arrival $pin] + ($early + $late) / 2.0}]
+  }
+  expr {$total / [llength $slices]}
+}
+
+# Delay on a local root's input
+# A chain of plain buffers goes between the tap and the local root. The first round puts one
+# buffer on each late branch and measures it, the next rounds add or take off whole buffers.
+set delay_master BUFx4_ASAP7_75t_R
+set pad_serial 0
+set pad_chains [dict create]
+
+proc pad_branch {root} {
+  set input [$root findITerm A]
+  set source [$input getNet]
+  lassign [pin_xy $input] x y
+  set name [$root getName]_delay$::pad_serial
+  incr ::pad_serial
+  set net [new_net $name]
+  set cell [new_buffer $name $::delay_master $x $y $source $net]
+  $input disconnect
+  $input connect $net
+  dict lappend ::pad_chains [$root getName] $cell
+}
+
+proc unpad_branch {root} {
+  set chain [dict get $::pad_chains [$root getName]]
+  set cell [lindex $chain end]
+  set input [$root findITerm A]
+  set net [$input getNet]
+  set source [[$cell findITerm A] getNet]
+  $input disconnect
+  [$cell findITerm A] disconnect
+  [$cell findITerm Y] disconnect
+  $input connect $source
+  set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $cell]
+  odb::dbInst_destroy $cell
+  odb::dbNet_destroy $net
+  dict set ::pad_chains [$root getName] [lrange $chain 0 end-1]
+}
+
+proc balance_local {round} {
+  set targets {}
+  for {set column 0} {$column < 4} {incr column} {
+    lappend targets [slice_target [list $column [expr {$column + 4}]]]
+  }
+  set roots [concat $::local_roots [list $::west_root $::cfg_root]]
+  set nets [concat $::local_nets [list $::west_net $::cfg_net]]
+  set west [expr {([tcl::mathop::+ {*}$targets]) / 4.0}]
+  set wanted [concat $targets [list $west $west]]
+  set changed 0
+  foreach root $roots net $nets target $wanted {
+    set latency [branch_latency $net]
+    set chain {}
+    if {[dict exists $::pad_chains [$root getName]]} {
+      set chain [dict get $::pad_chains [$root getName]]
+    }
+    if {[llength $chain]} {
+      set cell [lindex $chain end]
+      set step [expr {max(5.0, [arrival [$cell getName]/Y] - [arrival [$cell getName]/A])}]
+      set count [expr {int(round(($target - $latency) / $step))}]
+      set count [expr {max($count, -[llength $chain])}]
+    } else {
+      set step 0.0
+      set count [expr {$target - $latency > 15.0 ? 1 : 0}]
+    }
+    note [format "round %d: %-16s sinks at %.1f ps, slices at %.1f ps, %d buffers of %.1f ps, %+d" \
+      $round [$net getName] $latency $target [llength $chain] $step $count]
+    for {set index 0} {$index < $count} {incr index} {
+      pad_branch $root
+    }
+    for {set index 0} {$index < -$count} {incr index} {
+      unpad_branch $root
+    }
+    if {$count != 0} {
+      incr changed
+    }
+  }
+  return $changed
+}
+
+for {set round 1} {$round <= 4} {incr round} {
+  if {![balance_local $round]} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+# Arrival along the trunk
+foreach inst $trunk_cells {
+  if {[string match *_delay* [$inst getName]]} continue
+  set output [expr {[string match u_gate* [$inst getName]] ? "GCLK" : "Y"}]
+  note [format "%-20s out at %.1f ps" [$inst getName] [arrival [$inst getName]/$output]]
+}
+
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+foreach net $trunk_nets {
+  set_dont_touch [get_nets [$net getName]]
+}
+set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+
+# Insertion per slice and per tap
+foreach slice {0 1 2 3 4 5 6 7} {
+  set pin u_slice$slice/clk_eng
+  set slew [get_property [get_pins $pin] slew_max_rise]
+  lassign [view_latency $slice_views/kva_slice_SS.lib $slew] early late
+  note [format "slice %d: pin at %.1f ps (slew %.1f), slice flops at %.1f to %.1f ps" $slice \
+    [arrival $pin] $slew [expr {[arrival $pin] + $early}] [expr {[arrival $pin] + $late}]]
+}
+for {set column 0} {$column < 4} {incr column} {
+  note [format "tap %d: %.1f ps" $column [arrival clk_tap$column/Y]]
+}
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+
+# Repair
+source [file dirname [info script]]/repair_scope.tcl
+# The scan enable is freed again, so that repair buffers its net (see the placement stage).
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 15
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_clock_latency -digits 1
+report_clock_skew -digits 1
+report_clock_skew -hold -digits 1
+close $trunk_report
+report_stage cts
+save_stage cts
