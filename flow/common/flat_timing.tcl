@@ -1,0 +1,92 @@
+# Flat timing of the top and its eight slices in one mode
+
+set flow_root $::env(FLOW_ROOT)
+set reports $::env(FLAT_REPORTS)
+source $flow_root/flow/common/check_procs.tcl
+set flat_corners {slow SS fast FF}
+source $flow_root/flow/common/flat_setup.tcl
+
+file mkdir $reports
+set prefix $reports/flat_$mode
+
+# Worst slack of a set of paths; an empty list means that no path was found
+proc worst {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+    [get_full_name [get_property $path endpoint]]]
+}
+
+proc judge {name found} {
+  if {![llength $found]} {
+    verdict $name 0 "no path found"
+    return
+  }
+  lassign $found slack from to
+  verdict $name [expr {$slack >= 0}] [format "%.1f ps, %s -> %s" $slack $from $to]
+}
+
+# Worst paths of each clock
+set checks {setup slow max hold slow min hold fast min}
+foreach clock [all_clocks] {
+  set clock_name [get_name $clock]
+  set sinks [llength [all_registers -clock $clock_name -edge_triggered]]
+  if {$sinks == 0} {
+    puts "NOTE $mode $clock_name: clocks no register"
+    continue
+  }
+  foreach {check corner delay} $checks {
+    judge "$mode $clock_name $check $corner" [worst -path_group $clock_name -path_delay $delay -scenes $corner]
+  }
+  report_checks -path_group $clock_name -path_delay max -scenes slow -group_path_count 5 \
+    -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_setup.txt
+  report_checks -path_group $clock_name -path_delay min -group_path_count 5 \
+    -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_hold.txt
+}
+
+# Worst register-to-register paths across each slice's boundary, by the slice's data pins. Paths
+# from the top's ports through to a slice are judged with their clocks above.
+set top_clock_pins {}
+set top_data_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {![string match u_slice* [get_full_name $pin]]} {
+    lappend top_clock_pins $pin
+  }
+}
+foreach pin [all_registers -data_pins] {
+  if {![string match u_slice* [get_full_name $pin]]} {
+    lappend top_data_pins $pin
+  }
+}
+set slice_clocks {clk_eng clk_mc}
+foreach slice $slices {
+  set into {}
+  set out_of {}
+  foreach pin [get_pins $slice/*] {
+    if {[regsub {\[.*} [get_property $pin name] {}] in $slice_clocks} continue
+    if {[get_property $pin direction] eq "input"} {
+      lappend into $pin
+    } else {
+      lappend out_of $pin
+    }
+  }
+  if {![llength $into] || ![llength $out_of] || ![llength $top_clock_pins]} {
+    verdict "$mode $slice boundary" 0 "[llength $into] input and [llength $out_of] output pins, [llength $top_clock_pins] top registers found"
+    continue
+  }
+  foreach {check corner delay} $checks {
+    judge "$mode $slice top-to-slice $check $corner" \
+      [worst -from $top_clock_pins -through $into -path_delay $delay -scenes $corner]
+    judge "$mode $slice slice-to-top $check $corner" \
+      [worst -through $out_of -to $top_data_pins -path_delay $delay -scenes $corner]
+  }
+  report_checks -from $top_clock_pins -through $into -path_delay max -scenes slow -digits 1 \
+    > ${prefix}_${slice}_in_setup.txt
+  report_checks -through $out_of -to $top_data_pins -path_delay max -scenes slow -digits 1 \
+    > ${prefix}_${slice}_out_setup.txt
+}
+
+finish
