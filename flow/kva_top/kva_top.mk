@@ -51,3 +51,49 @@ picture-top: place-top
 	LEF_FILES="$(SLICE_VIEWS)/kva_slice.lef" DEF_FILE=$(TOP)/placed.def IMAGE=$(TOP)/placed_full.png \
 	  $(PICTURE) flow/kva_top/picture.tcl
 	python3 flow/common/shrink_png.py $(TOP)/placed_full.png $(TOP)/placed.png
+
+# Layout after placement
+# A placement made with other slice views comes in as its DEF over this build's slice abstract
+# (PLACED_DEF), and the scan chains are stitched into it before the trees.
+TOP_ROUTE_TCL := flow/kva_top/setup.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
+TOP_ROUTE_ENV := $(TOP_ENV) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
+PLACED_DEF ?= $(TOP)/placed.def
+
+.PHONY: import-top cts-top route-top final-top gds-top picture-final-top
+
+import-top:
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+	  $(TOP_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
+
+cts-top:
+	$(MAKE) import-top stitch-top STITCH_TOP_DB=$(TOP)/imported.odb STITCH_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(call stage,$(TOP)/cts.sha256,$(TOP)/stitched.sha256 $(TOP_SDC) flow/kva_top/cts.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
+	  $(TOP_ROUTE_ENV) CTS_FROM=stitched.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1)
+
+route-top: cts-top
+	$(call stage,$(TOP)/routed.sha256,$(TOP)/cts.sha256 $(TOP_SDC) flow/kva_top/route.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/routed.odb $(TOP)/routed.def,\
+	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/route.tcl > $(TOP)/route.log 2>&1)
+
+final-top: route-top
+	$(call stage,$(TOP)/final.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
+	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/final.tcl > $(TOP)/final.log 2>&1)
+
+# GDS of the routed top: the kit's cells, the routed slice's GDS and layouts of the FIFO macros
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_MACRO_LEFS := $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef
+TOP_CELL_LEFS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
+TOP_CELL_GDS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+TOP_MACRO_GDS := $(TOP)/macros/fakeregfile_128x64.gds
+SLICE_GDS ?= build/kva_slice/final.gds
+
+gds-top: final-top
+	$(call stage,$(TOP)/gds.sha256,$(TOP)/final.sha256 $(SLICE_GDS) flow/common/stream_gds.py,$(TOP_CELL_GDS) $(TOP_MACRO_LEFS),$(TOP)/final.gds $(TOP_MACRO_GDS),\
+	  $(PYTHON_EXE) flow/common/stream_gds.py macros $(TOP)/macros $(TOP_MACRO_LEFS) > $(TOP)/gds.log 2>&1 && \
+	  $(PYTHON_EXE) flow/common/stream_gds.py merge $(TOP)/final.def $(TOP)/final.gds $(TOP_CELL_GDS) $(TOP_MACRO_GDS) $(SLICE_GDS) \
+	    -- $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/kva_slice.lef >> $(TOP)/gds.log 2>&1)
+
+# Picture of the routed top, small enough for a run record
+picture-final-top: final-top
+	LEF_FILES="$(SLICE_VIEWS)/kva_slice.lef" DEF_FILE=$(TOP)/final.def IMAGE=$(TOP)/final_full.png \
+	  $(PICTURE) flow/kva_top/picture.tcl
+	python3 flow/common/shrink_png.py $(TOP)/final_full.png $(TOP)/final.png
