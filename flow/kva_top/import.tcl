@@ -19,6 +19,44 @@ if {$slices != 8} {
   error "expected eight slices in the DEF, found $slices"
 }
 
+# Blocks and macros with their pins on tracks
+# The floorplan placed the slices and the FIFO macros on the site grid, which leaves their pins
+# between the top's routing tracks, and the router finds no way into them. Each moves by less
+# than a track pitch, across its pins' direction, so that its first pin sits on a track.
+set tech [ord::get_db_tech]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach term [$inst getITerms] {
+    set mterm [$term getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    set layer [[lindex [[lindex [$mterm getMPins] 0] getGeometry] 0] getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    break
+  }
+  lassign [$term getAvgXY] found pin_x pin_y
+  set grid [$block findTrackGrid $layer]
+  set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+  set tracks [expr {$vertical ? [$grid getGridX] : [$grid getGridY]}]
+  set position [expr {$vertical ? $pin_x : $pin_y}]
+  set shift [expr {[lindex $tracks 0] - $position}]
+  foreach track $tracks {
+    if {abs($track - $position) < abs($shift)} {
+      set shift [expr {$track - $position}]
+    }
+    if {$track > $position} break
+  }
+  lassign [$inst getLocation] x y
+  $inst setPlacementStatus PLACED
+  if {$vertical} {
+    $inst setLocation [expr {$x + $shift}] $y
+  } else {
+    $inst setLocation $x [expr {$y + $shift}]
+  }
+  $inst setPlacementStatus FIRM
+  puts [format "block %s moved by %.3f um along %s onto the %s tracks" [$inst getName] \
+    [ord::dbu_to_microns $shift] [expr {$vertical ? "x" : "y"}] [$layer getName]]
+}
+
 # Channel ports over their slice pins
 # The ports were placed against the pins of the abstract that the placement had. A port that
 # joins one slice pin alone now stands on the die edge right across from that pin, so that its

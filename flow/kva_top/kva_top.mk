@@ -55,18 +55,26 @@ picture-top: place-top
 # Layout after placement
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
 # (PLACED_DEF), and the scan chains are stitched into it before the trees.
-TOP_ROUTE_TCL := flow/kva_top/setup.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
-TOP_ROUTE_ENV := $(TOP_ENV) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
+# The slice abstract's obstructions cover its channel pins, so the top's stages after placement
+# read a copy that leaves them open, beside links to the timing views.
+TOP_SLICE_VIEWS := $(TOP)/slice_views
+TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
+TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
 PLACED_DEF ?= $(TOP)/placed.def
 
-.PHONY: import-top cts-top route-top final-top gds-top picture-final-top
+.PHONY: slice-views-top import-top cts-top route-top final-top gds-top picture-final-top
 
-import-top:
-	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
-	  $(TOP_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
+slice-views-top:
+	@mkdir -p $(TOP_SLICE_VIEWS)
+	python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice.lef $(TOP_SLICE_VIEWS)/kva_slice.lef
+	for corner in SS TT FF; do ln -sf $(abspath $(SLICE_VIEWS))/kva_slice_$$corner.lib $(TOP_SLICE_VIEWS)/; done
+
+import-top: slice-views-top
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+	  $(TOP_ROUTE_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
 cts-top:
-	$(MAKE) import-top stitch-top STITCH_TOP_DB=$(TOP)/imported.odb STITCH_SLICE_VIEWS=$(SLICE_VIEWS)
+	$(MAKE) import-top stitch-top STITCH_TOP_DB=$(TOP)/imported.odb STITCH_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
 	$(call stage,$(TOP)/cts.sha256,$(TOP)/stitched.sha256 $(TOP_SDC) flow/kva_top/cts.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
 	  $(TOP_ROUTE_ENV) CTS_FROM=stitched.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1)
 
