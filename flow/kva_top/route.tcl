@@ -31,6 +31,50 @@ if {[catch {global_route -congestion_report_file $build_dir/reports/congestion.r
 estimate_parasitics -global_routing
 report_stage global_route
 
+# Local trees against the slices on global routes
+# The delay chains were set on placement estimates, and the trees routed through the crowded
+# spine come out slower than that. Each chain is set again on the global routes before repair.
+source [file dirname [info script]]/trunk.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set trunk_report [open $build_dir/reports/route_trunk.txt w]
+set trunk_cells {}
+set local_roots [lmap name {clk_local0 clk_local1 clk_local2 clk_local3} {$block findInst $name}]
+set local_nets [lmap root $local_roots {[$root findITerm Y] getNet}]
+set west_root [$block findInst clk_local_west]
+set west_net [[$west_root findITerm Y] getNet]
+set cfg_root [$block findInst clk_local_cfg]
+set cfg_net [[$cfg_root findITerm Y] getNet]
+foreach root [concat $local_roots [list $west_root $cfg_root]] {
+  set chain {}
+  set cell [[driver_of [[$root findITerm A] getNet]] getInst]
+  while {[string match "[$root getName]_delay*" [$cell getName]]} {
+    set chain [linsert $chain 0 $cell]
+    set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
+  }
+  dict set pad_chains [$root getName] $chain
+}
+set pad_serial 1000
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+for {set round 1} {$round <= 3} {incr round} {
+  global_route -start_incremental
+  set changed [balance_local $round]
+  global_connect
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$changed} break
+}
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+if {[llength $trunk_cells]} {
+  set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]
+}
+close $trunk_report
+
 # Repair on global routes
 source [file dirname [info script]]/repair_scope.tcl
 unset_case_analysis [get_ports scan_en]
