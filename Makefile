@@ -33,9 +33,9 @@ place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
 # Landing checks: lock, design and testbench at both levels, the flow at full
-# size as far as it goes, the floorplan check, equivalence of each placed level
-# and the early sign-off
-check: bench place check-slice equiv early
+# size as far as it goes, the floorplan checks, equivalence of each placed
+# level and the early sign-off
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) equiv early
 
 .PHONY: equiv
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)

@@ -169,8 +169,13 @@ module kva_top
   localparam int SLICES = 8;
   localparam int COLUMNS = 4;
 
-  // Response queue depth of a column stop, one credit per entry
-  localparam int RESPONSE_QUEUE_DEPTH = 16;
+  // Responses a column stop can hold, one credit each
+  // The response registers at the stop lengthen the credit loop by one cycle, so the
+  // column gets one credit more than the 16 that its two slices could hold unanswered.
+  localparam int RESPONSE_QUEUE_DEPTH = 17;
+
+  // Copies of a stop's select registers, one for each quarter of the response bits
+  localparam int STOP_COPIES = 4;
 
   // Clocks and resets
   logic clk_eng_root;
@@ -178,6 +183,7 @@ module kva_top
   logic clk_cfg;
   logic rst_eng_sync_n;
   logic rst_cxl_sync_n;
+  logic [COLUMNS-1:0] column_reset_n;
 
   // CXL reset handshake
   logic clear_request;
@@ -228,6 +234,7 @@ module kva_top
 
   // Merge chain, index COLUMNS is the empty east end
   logic [COLUMNS:0][1:0] chain_valid;
+  logic [COLUMNS:0][STOP_COPIES-1:0][1:0] chain_select;
   logic [COLUMNS:0][1:0][RSP_W-1:0] chain_data;
   logic [COLUMNS-1:0] column_flush;
 
@@ -402,17 +409,39 @@ module kva_top
 
   // Column stops, column c holds slices c and c + 4
   assign chain_valid[COLUMNS] = '0;
+  assign chain_select[COLUMNS] = '0;
   assign chain_data[COLUMNS] = '0;
 
+  // Each column releases the engine reset through a synchronizer of its own, placed at
+  // its stop and slices. Assertion stays asynchronous everywhere, so only the release can
+  // differ, by an edge or two, from the west region's. Nothing crosses into a column in
+  // those edges: every credit and chain slot is idle, and the first request can reach a
+  // stop only after the CXL clear handshake and the five dispatch stages, well over a
+  // dozen cycles after the west region's release.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
+    kva_reset_sync u_reset_sync (
+      .clk       (clk_eng_root),
+      .rst_in_n  (rst_eng_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (column_reset_n[c])
+    );
+
+    column_quiet_in_reset : assert property (@(posedge clk_eng_root) disable iff (!rst_eng_sync_n)
+                                             !column_reset_n[c] |-> req_valid[c] == 2'b00 && req_valid[c + 4] == 2'b00 &&
+                                             !lane_wake[0][c] && !lane_wake[0][c + 4] &&
+                                             !lane_wake[1][c] && !lane_wake[1][c + 4]);
+
     kva_column_stop #(
-      .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH)
+      .QUEUE_DEPTH (RESPONSE_QUEUE_DEPTH),
+      .COPIES      (STOP_COPIES)
     ) u_stop (
       .clk                (clk_eng_root),
-      .rst_n              (rst_eng_sync_n),
+      .rst_n              (column_reset_n[c]),
       .east_valid         (chain_valid[c + 1]),
+      .east_select        (chain_select[c + 1]),
       .east_data          (chain_data[c + 1]),
       .west_valid         (chain_valid[c]),
+      .west_select        (chain_select[c]),
       .west_data          (chain_data[c]),
       .rsp_valid          ({rsp_valid[c + 4], rsp_valid[c]}),
       .rsp_data           ({rsp_data[c + 4], rsp_data[c]}),
@@ -431,6 +460,8 @@ module kva_top
   end
 
   // Idle monitors and regional gates
+  // The monitors stand in the west region beside the hash and take its reset. Their
+  // gates stay open for 16 cycles after the release, which covers the columns' later one.
   for (genvar s = 0; s < SLICES; s++) begin : g_idle
     kva_idle_monitor u_idle (
       .clk         (clk_eng_root),
@@ -504,13 +535,15 @@ module kva_top
 
   // West end of the merge chain
   kva_merge_west #(
-    .ERROR_DEPTH (4)
+    .ERROR_DEPTH (4),
+    .SLOT_COPIES (STOP_COPIES)
   ) u_merge_west (
     .clk           (clk_eng_root),
     .rst_n         (rst_eng_sync_n),
     .cxl_blocked   (cxl_blocked),
     .pointer_clear (pointer_clear),
     .slot_valid    (chain_valid[0]),
+    .slot_select   (chain_select[0]),
     .slot_data     (chain_data[0]),
     .error_push    (error_push),
     .error_ticket  (error_ticket),
@@ -581,7 +614,7 @@ module kva_top
   // Slices
   kva_slice u_slice0 (
     .clk_eng         (slice_clk[0]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[0]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -610,7 +643,7 @@ module kva_top
 
   kva_slice u_slice1 (
     .clk_eng         (slice_clk[1]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[1]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -639,7 +672,7 @@ module kva_top
 
   kva_slice u_slice2 (
     .clk_eng         (slice_clk[2]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[2]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -668,7 +701,7 @@ module kva_top
 
   kva_slice u_slice3 (
     .clk_eng         (slice_clk[3]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[3]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -697,7 +730,7 @@ module kva_top
 
   kva_slice u_slice4 (
     .clk_eng         (slice_clk[4]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[4]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -726,7 +759,7 @@ module kva_top
 
   kva_slice u_slice5 (
     .clk_eng         (slice_clk[5]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[5]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -755,7 +788,7 @@ module kva_top
 
   kva_slice u_slice6 (
     .clk_eng         (slice_clk[6]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[6]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
@@ -784,7 +817,7 @@ module kva_top
 
   kva_slice u_slice7 (
     .clk_eng         (slice_clk[7]),
-    .rst_eng_n       (rst_eng_sync_n),
+    .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[7]),
     .req_data0       (req_data0),
     .req_data1       (req_data1),
