@@ -235,8 +235,10 @@ foreach inst $trunk_cells {
     [microns [$box xMin]] [microns [$box yMin]]]
 }
 
-# Double width and spacing on the trunk
-create_ndr -name clock_trunk -width *2 -spacing *2
+# Wide wire and double spacing on the trunk
+# The kit allows only 0.032, 0.16, 0.288 um and wider on M6 and M7, and at twice the least width
+# the router drew the whole trunk at the least width as a taper. The trunk takes 0.16 um there.
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

@@ -128,6 +128,7 @@ set pad_serial 0
 set pad_chains [dict create]
 
 proc pad_branch {root} {
+  $root setDoNotTouch 0
   set input [$root findITerm A]
   set source [$input getNet]
   lassign [pin_xy $input] x y
@@ -143,6 +144,8 @@ proc pad_branch {root} {
 proc unpad_branch {root} {
   set chain [dict get $::pad_chains [$root getName]]
   set cell [lindex $chain end]
+  $root setDoNotTouch 0
+  $cell setDoNotTouch 0
   set input [$root findITerm A]
   set net [$input getNet]
   set source [[$cell findITerm A] getNet]
@@ -156,7 +159,7 @@ proc unpad_branch {root} {
   dict set ::pad_chains [$root getName] [lrange $chain 0 end-1]
 }
 
-proc balance_local {round} {
+proc balance_local {round {apply 1}} {
   set targets {}
   for {set column 0} {$column < 4} {incr column} {
     lappend targets [slice_target [list $column [expr {$column + 4}]]]
@@ -183,6 +186,7 @@ proc balance_local {round} {
     }
     note [format "round %d: %-16s sinks at %.1f ps, slices at %.1f ps, %d buffers of %.1f ps, %+d" \
       $round [$net getName] $latency $target [llength $chain] $step $count]
+    if {!$apply} continue
     for {set index 0} {$index < $count} {incr index} {
       pad_branch $root
     }
