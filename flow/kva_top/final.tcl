@@ -8,6 +8,82 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 source $flow_root/flow/common/parasitics.tcl
 
+# Local trees on extracted wires
+# The delay chains were last set on global routes, which price the trunk's wide wire and its
+# way through the spine differently from the routed wire. The chains are set once more on the
+# extracted design, and the nets of each changed chain are routed again.
+source [file dirname [info script]]/trunk.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+file mkdir $build_dir/reports
+set trunk_report [open $build_dir/reports/final_trunk.txt w]
+set trunk_cells {}
+set local_roots [lmap name {clk_local0 clk_local1 clk_local2 clk_local3} {$block findInst $name}]
+set local_nets [lmap root $local_roots {[$root findITerm Y] getNet}]
+set west_root [$block findInst clk_local_west]
+set west_net [[$west_root findITerm Y] getNet]
+set cfg_root [$block findInst clk_local_cfg]
+set cfg_net [[$cfg_root findITerm Y] getNet]
+proc chain_of {root} {
+  set chain {}
+  set cell [[driver_of [[$root findITerm A] getNet]] getInst]
+  while {[string match "[$root getName]_delay*" [$cell getName]]} {
+    set chain [linsert $chain 0 $cell]
+    set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
+  }
+  return $chain
+}
+proc chain_nets {root} {
+  set nets [list [[$root findITerm A] getNet]]
+  foreach cell [chain_of $root] {
+    lappend nets [[$cell findITerm A] getNet]
+  }
+  return $nets
+}
+foreach root [concat $local_roots [list $west_root $cfg_root]] {
+  dict set pad_chains [$root getName] [chain_of $root]
+}
+set pad_serial 2000
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+set_extraction_rules_file $kit_dir/rcx_patterns.rules
+extract_parasitics -for_timing
+set before [dict create]
+foreach root [concat $local_roots [list $west_root $cfg_root]] {
+  dict set before [$root getName] [llength [dict get $pad_chains [$root getName]]]
+}
+global_route -start_incremental
+set touched {}
+if {[balance_local 1]} {
+  foreach root [concat $local_roots [list $west_root $cfg_root]] {
+    if {[llength [dict get $pad_chains [$root getName]]] != [dict get $before [$root getName]]} {
+      set touched [concat $touched [chain_nets $root]]
+    }
+  }
+}
+global_connect
+detailed_placement
+foreach net [lsort -unique $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental
+if {[llength $touched]} {
+  detailed_route -output_drc $build_dir/reports/balance_drc.rpt -verbose 1
+}
+foreach inst [$block getInsts] {
+  if {[string match clk_local* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+set_dont_touch [get_cells clk_local*]
+extract_parasitics -for_timing
+balance_local 2 0
+close $trunk_report
+
 # Fillers
 set fillers {}
 foreach flavour $kit_flavours {
