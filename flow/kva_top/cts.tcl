@@ -80,9 +80,9 @@ foreach term [$root_net getITerms] {
 note "root net [$root_net getName]: [llength $sinks] sinks taken off, divider [$divider getName] kept"
 
 # Feed north and the spine east
-# Double-width M6 and M7 cost about 5 ps per 100 um, so a strong buffer drives some 200 um and
-# the trunk gets few stages. The root buffer drives the feed up to the spine corner, and the
-# spine run to the midpoint is split evenly.
+# The trunk's wide M6 and M7 let a strong buffer drive some 200 um, so the trunk gets few
+# stages. The root buffer drives the feed up to the spine corner, and the spine run to the
+# midpoint is split evenly.
 set trunk_master BUFx24_ASAP7_75t_SL
 set branch_master BUFx16f_ASAP7_75t_SL
 set tap_master BUFx12f_ASAP7_75t_SL
