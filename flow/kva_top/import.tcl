@@ -1,10 +1,9 @@
 # Placed top read again from its DEF with the slice abstract of this build
-# The placement may come from slice views older than the routed slice. The DEF names the slices
-# by master, so reading it over the routed slice's LEF gives the top that abstract's pins and
-# obstructions, which routing must see.
 
 source [file dirname [info script]]/setup.tcl
 
+# The placement may come from older slice views. The DEF names the slices by master, so read
+# over this build's abstract the top gets the routed slice's pins and obstructions.
 read_def $::env(PLACED_DEF)
 read_sdc $constraints
 
@@ -23,7 +22,6 @@ if {$slices != 8} {
 # The floorplan placed the slices and the FIFO macros on the site grid, which leaves their pins
 # between the top's routing tracks, and the router finds no way into them. Each moves by less
 # than a track pitch, across its pins' direction, so that its first pin sits on a track.
-set tech [ord::get_db_tech]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach term [$inst getITerms] {
