@@ -28,8 +28,9 @@ proc pin_xy {term} {
   list [microns $x] [microns $y]
 }
 # Cells and nets by hand
+# A net takes its driver's name with _net, since Verilog keeps cells and wires in one name space.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
