@@ -143,6 +143,16 @@ Setup fails at 2,564 ends and hold at 2,330 in the 0.16 um design. The worst
 setup path is a scan input into the far slice, which the merged constraints
 now bound as a crossing. Behind it come the request and response buses.
 
+A layout subset of the sign-off (placement, macros, grid, antenna, ir,
+parasitics, corners, routing, clocks and the constraint checks, four cores) ran
+on the 0.16 um design. Placement, macros, grid and corners passed, and antenna
+does not apply. Two failures came from the trunk's own names: the stage named
+each hand-made net after its driver, so the routed netlist held a cell and a
+wire of one name (``clk_local0``). The ir check's netlist read stopped there,
+and 44 such nets read no parasitics. The tree stage now names those nets with
+``_net``. The routing, clocks, constraint and levels checks had not finished
+after 40 minutes and were stopped.
+
 Results
 -------
 
