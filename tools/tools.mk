@@ -26,6 +26,9 @@ PICTURE := QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 # Equivalence of a level's layout netlist against its RTL
 equiv_run = tools/equiv.sh
 
+# laypnr settings of the top's clock trunk
+TOP_TRUNK_HOOK := tools/trunk_top.tcl
+
 # Checks read other engineers' databases beside their runs, so they keep to two threads
 CHECK_THREADS := 2
 pnr_check = $(PNR) -no_splash -exit -threads $(CHECK_THREADS)
