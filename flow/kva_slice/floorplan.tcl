@@ -10,14 +10,13 @@ source $flow_root/flow/common/parasitics.tcl
 
 # Outline
 # The core is 3664 sites wide (197.856 um), so the slice with its margins is 200.016 um wide
-# and fits the top's columns. The first synthesis at one lane gave 8,779 um2 of standard
-# cells, and the swap of 14,885 flops for scan flops adds 1,085 um2. With 16% on top for the
-# tree, repair and hold buffers, 11,442 um2 of cells must fill 62% of the free core, which is
-# 18,455 um2. The macros take another 5,979 um2, so the core needs 24,434 um2, or 458 rows.
+# and fits the top's columns. The height follows from the routed slice of run kva_slice 06,
+# which holds 9,175 um2 of cells with taps and buffers. At 62% that needs 14,798 um2 of free
+# core, and the five macros take 5,979 um2, so the core needs 20,777 um2, or 389 rows.
 set site_width 0.054
 set row_height 0.270
 set core_sites 3664
-set core_rows 458
+set core_rows 389
 set core_margin 1.08
 
 set core_width [expr {$core_sites * $site_width}]
