@@ -34,6 +34,14 @@ proc kit_cell_libs {corner} {
 # Memories, typical view only
 set kit_macros {fakeram_256x128 fakeram7_128x64 fakeregfile_128x64}
 set kit_macro_lefs [lmap macro $kit_macros { string cat $kit_dir/lef/$macro.lef }]
+
+# A level can draw its memories from run-time copies of their LEF in MACRO_LEF_DIR.
+if {[info exists ::env(MACRO_LEF_DIR)]} {
+  set kit_macro_lefs [lmap lef $kit_macro_lefs {
+    set copy [file join $::env(MACRO_LEF_DIR) [file tail $lef]]
+    expr {[file exists $copy] ? $copy : $lef}
+  }]
+}
 set kit_macro_libs [lmap macro $kit_macros { string cat $kit_lib_dir/$macro.lib }]
 
 # Cells kept out of synthesis and repair

@@ -7,7 +7,7 @@ SLICE_TCL := $(addprefix flow/kva_slice/,setup.tcl floorplan.tcl pdn.tcl place.t
 SLICE_SCAN := $(wildcard flow/common/scan_stitch.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
-.PHONY: synth-slice counts-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice \
+.PHONY: synth-slice counts-slice lefs-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice \
   cts-slice route-slice final-slice gds-slice
 
 synth-slice:
@@ -15,8 +15,23 @@ synth-slice:
 	  printf '%s\n' $(SLICE_RTL) > $(SLICE)/sources.f && \
 	  $(synth_run) kva_slice $(SLICE)/sources.f constraints/kva_slice.func.sdc $(SLICE) > $(SLICE)/synth.log 2>&1)
 
-floorplan-slice: synth-slice
-	$(call stage,$(SLICE)/floorplan.sha256,$(SLICE)/synth.sha256 $(SLICE_SDC) $(SLICE_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/floorplan.odb $(SLICE)/floorplan.def,\
+# Memory LEFs for the layout
+# The kit's abstracts start the M4 supply bars 24 nm from the signal pins, under the 40 nm
+# spacing of M4, so every stage of the slice reads copies with the bars' ends drawn back.
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+SLICE_KIT_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
+SLICE_LEF_DIR := $(SLICE)/lef
+SLICE_MACRO_LEFS := $(SLICE_LEF_DIR)/fakeram_256x128.lef $(SLICE_LEF_DIR)/fakeram7_128x64.lef
+
+lefs-slice:
+	$(call stage,$(SLICE)/lefs.sha256,flow/common/trim_macro_lef.py $(SLICE_KIT_MACRO_LEFS),,$(SLICE_MACRO_LEFS),\
+	  $(PYTHON_EXE) flow/common/trim_macro_lef.py 0.040 $(SLICE_LEF_DIR) $(SLICE_KIT_MACRO_LEFS) > $(SLICE)/lefs.log 2>&1)
+
+floorplan-slice place-slice cts-slice route-slice final-slice check-slice picture-slice views-slice: \
+  export MACRO_LEF_DIR := $(CURDIR)/$(SLICE_LEF_DIR)
+
+floorplan-slice: synth-slice lefs-slice
+	$(call stage,$(SLICE)/floorplan.sha256,$(SLICE)/synth.sha256 $(SLICE)/lefs.sha256 $(SLICE_SDC) $(SLICE_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/floorplan.odb $(SLICE)/floorplan.def,\
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/floorplan.tcl > $(SLICE)/floorplan.log 2>&1)
 
 place-slice: floorplan-slice
@@ -37,8 +52,6 @@ final-slice: route-slice
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/final.tcl > $(SLICE)/final.log 2>&1)
 
 # GDS of the routed slice: the kit's cells and layouts of the memories from their LEF
-KIT_DIR := $(FLOW_HOME)/platforms/asap7
-SLICE_MACRO_LEFS := $(KIT_DIR)/lef/fakeram_256x128.lef $(KIT_DIR)/lef/fakeram7_128x64.lef
 SLICE_CELL_LEFS := $(foreach flavour,L SL R,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 SLICE_CELL_GDS := $(foreach flavour,L SL R,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 SLICE_MACRO_GDS := $(SLICE)/macros/fakeram_256x128.gds $(SLICE)/macros/fakeram7_128x64.gds
