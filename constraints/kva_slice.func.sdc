@@ -29,13 +29,25 @@ set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
-set inner_inputs [get_ports {req_valid* req_data0* req_data1* req_flush scan_in*}]
-set inner_outputs [get_ports {rsp_valid rsp_data* idle_state idle_flush_done scan_out*}]
+set inner_inputs [get_ports {req_valid* req_data0* req_data1* req_flush}]
+set inner_outputs [get_ports {rsp_valid rsp_data* idle_state idle_flush_done}]
 set engine [at_mean_arrival clk_eng]
 set_input_delay {*}$engine -max $inner_budget $inner_inputs
 set_input_delay {*}$engine -min 0 $inner_inputs
 set_output_delay {*}$engine -max $inner_budget $inner_outputs
 set_output_delay {*}$engine -min 0 $inner_outputs
+
+# Scan ports
+# In functional mode scan_en is 0, so no scan flop loads its SI input and the ports carry
+# nothing. They are wired straight to the top's scan ports, which get the test controller's
+# 40% of the period, and the slice takes the same budget instead of the inner edge's 60%,
+# leaving out the top's wire because no functional path uses them. At 500 ps the one-period
+# crossing bound into the clk_mc chains left about 12 ps for the port's buffer and wire.
+set scan_budget [expr {round(0.4 * $clock_period)}]
+set_input_delay {*}$engine -max $scan_budget [get_ports scan_in*]
+set_input_delay {*}$engine -min 0 [get_ports scan_in*]
+set_output_delay {*}$engine -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$engine -min 0 [get_ports scan_out*]
 
 set channel_inputs [get_ports {mc_req_ready mc_rsp_valid mc_rsp_data* mc_rsp_last}]
 set channel_outputs [get_ports {mc_req_valid mc_req_write mc_req_last mc_req_addr* mc_req_data* mc_rsp_ready}]
