@@ -30,21 +30,33 @@ reason = "scan flops are swapped in after the floorplan and stitched into chains
 registers = ["gen_lane[0].u_lane.u_line_state.*"]
 reason = "the rtl check reports the LRU bits as differing from matching start states, and eqcheck proves the placed netlist equal to the RTL"
 
+# The layout reads copies of the memories' LEF with the supply bars' ends 40 nm from the
+# signal pins, written by flow/common/trim_macro_lef.py (make lefs-slice).
 [[macro]]
 name = "fakeram_256x128"
 model = ["macros/fakeram_256x128.sv"]
+lef = "build/kva_slice/lef/fakeram_256x128.lef"
 
 [[macro]]
 name = "fakeram7_128x64"
 model = ["macros/fakeram7_128x64.sv"]
+lef = "build/kva_slice/lef/fakeram7_128x64.lef"
 
 # Port budgets from the top's timing (see the constraints): inner-edge ports get
 # 60% of the clk_eng period, the channel ports the top's DRAM budget on clk_mc
 [[timing.port]]
-name = ["req_*", "rsp_*", "idle_*", "scan_in*", "scan_out*"]
+name = ["req_*", "rsp_*", "idle_*"]
 modes = ["func"]
 input_ns = [0.0, 0.500]
 output_ns = [0.0, 0.500]
+
+# The scan ports come straight from the top's, which keep the test controller's 40% of the
+# clk_eng period. In functional mode they carry nothing, since scan_en holds every SI input off.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = ["mc_*"]
@@ -62,3 +74,49 @@ output_ns = [0.0, 4.0]
 name = ["*"]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5.0
+
+# The top's hash stage answers reserved opcodes itself and sends a slice only increment (0)
+# or insert-or-update (1), so the opcode's upper bit is always 0 at the slice.
+[[allow]]
+what = "unread_input"
+names = ["req_data0[149]", "req_data1[149]"]
+reason = "upper opcode bit of the slice request, which the top always sends as 0 because it answers reserved opcodes itself"
+
+# Crossings of the line port
+# The scan chains of clk_mc end on fill FIFO words, whose outputs go straight to scan_out.
+# That wire carries nothing in functional mode, since no scan flop takes SI there.
+[[crossing]]
+scheme = "other"
+from = ["u_fill_fifo.storage"]
+to = ["scan_out"]
+reason = "chain end wired to scan_out, which carries nothing while scan_en is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_fill_fifo.read_pointer_gray", "u_fill_fifo.write_pointer_gray", "u_request_fifo.read_pointer_gray", "u_request_fifo.write_pointer_gray", "u_mc_side.wb_count_gray"]
+reason = "Gray-coded FIFO pointers and write-back count, one bit changing per step"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_line_port.link_request", "u_mc_side.link_ack", "u_mc_side.link_fresh", "idle_state"]
+reason = "handshake levels of the line port and the idle level, each held until the far side answers"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_fill_fifo.storage", "u_request_fifo.storage"]
+reason = "FIFO words read only after the write pointer has crossed, and held until the read pointer returns"
+
+# Each reset releases through its own synchronizer. Shift mode bypasses them by scan_mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_eng_n"]
+to = ["u_eng_reset_sync.reset_stage1", "u_eng_reset_sync.reset_stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk_eng reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_mc_n"]
+to = ["u_mc_reset_sync.reset_stage1", "u_mc_reset_sync.reset_stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through the clk_mc reset synchronizer"
