@@ -884,13 +884,20 @@ An outline for 62% would need about 11,000 x 1.16 / 0.62 = 20,600 um2 of free
 area, or about 32,500 um2 with the macros, some 20% more than 200 x 136. The
 first synthesis sets the outline, and the die size follows from it.
 
-At one lane the first synthesis (run kva_slice 03) gives 8,779 um2 of cells.
-Scan flops add 14,885 x 0.0729 = 1,085 um2 and the tree, repair and hold
-buffers about 16% (1,578 um2), so the routed slice holds about 11,442 um2. At
-62% that needs 18,455 um2 of free core, and with the five macros (5,979 um2)
-a core of 24,434 um2. At a core width of 197.856 um (3,664 sites) that is 458
-rows, a core of 123.66 um, and with 1.08 um margins the outline is 200.016 by
-125.82 um.
+At one lane the first synthesis (run kva_slice 03) gave 8,779 um2 of cells.
+With 1,085 um2 for the scan flops and 16% for the tree, repair and hold buffers
+that made about 11,442 um2, and the first outline had 458 rows. The clock gates
+that synthesis infers since run kva_slice 05 took the slice down to 38,477
+cells, and the routed slice of run kva_slice 06 filled only 49.6% of that core.
+
+The outline is now sized from that routed slice, which holds 9,175 um2 of cells
+with taps and buffers. At 62% it needs 14,798 um2 of free core, and with the
+five macros (5,979 um2) a core of 20,777 um2. At a core width of 197.856 um
+(3,664 sites) that is 389 rows, a core of 105.03 um, and with 1.08 um margins
+the outline is 200.016 by 107.19 um. The data macros (84 um) leave about 10 um
+of rows above and below them. On this outline the routed slice of run
+kva_slice 07 holds 9,281 um2, which is 62.7% of 14,802 um2, because the denser
+rows took about 100 um2 more of repair and hold buffers.
 
 Power
 -----
@@ -1127,8 +1134,8 @@ cells per slice, synthesized             56,700 (1 lane) 56,667 (kva_slice 03)
 cells at the top, synthesized            30,000 planned not yet measured
 flops per slice                          16,000         15,781 (kva_slice 03)
 flops at the top                         16,000         not yet measured
-slice outline (um)                       about 200x136  200.016 x 125.82 (kva_slice 03)
-routed slice utilization                 62%            not yet measured
+slice outline (um)                       about 200x136  200.016 x 107.19 (kva_slice 07)
+routed slice utilization                 62%            62.7% (kva_slice 07)
 SLVT share, slice and top                32%            not yet measured
 clk_eng insertion, worst slice, SS       650 ps         not yet measured
 clk_eng skew within a slice              60 ps          not yet measured
