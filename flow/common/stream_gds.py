@@ -20,8 +20,8 @@ def load_options(lefs):
     technology.load(TECH_FILE)
     options = technology.load_layout_options
     config = options.lefdef_config
-    # The LEF paths of the technology file count from its own folder, so they are given whole.
-    config.lef_files = [TECH_LEF] + list(lefs)
+    # LEF paths count from the folder of the file being read, so they are given whole.
+    config.lef_files = [TECH_LEF] + [os.path.abspath(lef) for lef in lefs]
     config.read_lef_with_def = False
     return options
 
@@ -76,6 +76,10 @@ def merge(def_file, out_file, cell_files, lefs):
     options.lefdef_config.macro_resolution_mode = 2
     layout.read(def_file, options)
     top = layout.top_cell()
+    # A LEF that the reader did not find leaves its macros as dummies of the wrong size.
+    for lef in lefs:
+        if not os.path.isfile(lef):
+            sys.exit(f"stream_gds: no LEF {lef}")
 
     for cell_file in cell_files:
         layout.read(cell_file)
