@@ -21,6 +21,10 @@ S06   kva_slice    global     +1       0       --        0          --    9,175 
 S06   kva_slice    routed     +14      0       --        --         0     9,175        kva_slice-06-route.rst
 S06   kva_slice    sign-off   -40      -75     -40       --         110   9,149        kva_slice-06-route.rst (whole run)
 S06   kva_slice    sign-off   -135     -396    +13       --         110   9,074        kva_slice-06-route.rst (final layout)
+S07   kva_slice    placement  +19      --      --        --         --    8,767        kva_slice-07-outline.rst
+S07   kva_slice    global     +7       0       --        1          --    9,281        kva_slice-07-outline.rst
+S07   kva_slice    routed     +15      0       --        --         0     9,281        kva_slice-07-outline.rst
+S07   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-07-outline.rst (whole run, DRC on the mended GDS)
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
