@@ -1127,25 +1127,25 @@ Figures from the implementation
 These figures come from the first synthesis, placement and routing and will be
 filled in as the runs land.
 
-======================================== ============== ==================
-Figure                                   Limit          Measured
-======================================== ============== ==================
+======================================== =============== ===============================
+Figure                                   Limit           Measured
+======================================== =============== ===============================
 cells per slice, synthesized             56,700 (1 lane) 56,667 (kva_slice 03)
-cells at the top, synthesized            30,000 planned not yet measured
-flops per slice                          16,000         15,781 (kva_slice 03)
-flops at the top                         16,000         not yet measured
-slice outline (um)                       about 200x136  200.016 x 107.19 (kva_slice 07)
-routed slice utilization                 62%            62.7% (kva_slice 07)
-SLVT share, slice and top                32%            not yet measured
-clk_eng insertion, worst slice, SS       650 ps         not yet measured
-clk_eng skew within a slice              60 ps          not yet measured
-clk_eng skew across the hierarchy        120 ps         not yet measured
-clk_cfg insertion                        770 ps         not yet measured
-clk_mc insertion and skew                380 / 60 ps    not yet measured
-worst setup slack, flat, SS              0 ps           not yet measured
-worst hold slack, flat, SS and FF        0 ps           not yet measured
-static IR drop, slice                    0.5%           not yet measured
-static IR drop, top                      2.5%           not yet measured
-idle power over full load                15%            not yet measured
-CXL requests per clk_cxl cycle           2.0            not yet measured
-======================================== ============== ==================
+cells at the top, synthesized            30,000 planned  not yet measured
+flops per slice                          16,000          15,781 (kva_slice 03)
+flops at the top                         16,000          not yet measured
+slice outline (um)                       about 200x136   200.016 x 107.19 (kva_slice 07)
+routed slice utilization                 62%             62.7% (kva_slice 07)
+SLVT share, slice and top                32%             not yet measured
+clk_eng insertion, worst slice, SS       650 ps          not yet measured
+clk_eng skew within a slice              60 ps           not yet measured
+clk_eng skew across the hierarchy        120 ps          not yet measured
+clk_cfg insertion                        770 ps          not yet measured
+clk_mc insertion and skew                380 / 60 ps     not yet measured
+worst setup slack, flat, SS              0 ps            not yet measured
+worst hold slack, flat, SS and FF        0 ps            not yet measured
+static IR drop, slice                    0.5%            not yet measured
+static IR drop, top                      2.5%            not yet measured
+idle power over full load                15%             not yet measured
+CXL requests per clk_cxl cycle           2.0             not yet measured
+======================================== =============== ===============================
