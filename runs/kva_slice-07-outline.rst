@@ -139,6 +139,10 @@ M4.S.2 markers                110              0
 unlisted crossings            13               1
 ============================= ================ ================
 
+With the pending list cut to the testbench's rows and the record,
+``--only structure,crossings,slack`` (``build/signoff-slice-2-check``) passes
+all three (7, 10 and 48 items).
+
 The top's floorplan still stands slices of 125.82 um in its rows. With
 107.19 um slices its die and the spine band's place must follow, and the
 views of this run (``views/kva_slice.lef``) carry the new outline.
