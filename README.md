@@ -9,34 +9,53 @@ response. The top (`kva_top`) holds the CXL FIFOs, hash, dispatch, merge chain,
 AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 1.2 GHz, in modes `func` and `shift`.
 
-![Top placement](runs/kva_top-03.png)
+![Routed top](runs/kva_top-08.png)
 
-**Status: not signed off.** Both levels are synthesized and placed at full
-size; routing, clock trees, scan stitching and the whole sign-off runs are not
-done yet. RTL freeze is not declared.
+**Status: not signed off.** The slice (`kva_slice`) is routed to GDS at full
+size and passes its whole sign-off apart from the testbench's gate-level runs
+and mutant score (runs/kva_slice-07-outline.rst). The top (`kva_top`) is
+placed within its clk_eng target and has a first routed layout with a designed
+clock trunk, but that layout is far from closed: 21,564 router violations,
+-706 ps of flat setup slack and clk_eng insertion over its limit
+(runs/kva_top-08-route.rst). No whole sign-off of the top has run. RTL freeze
+is not declared.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lane cycles per update (hits) | at most 2.0 | 2.001 | testbench workload at 91e3790 |
-| Extra cycles per probe | at most 2.0 | 1.999 | testbench workload |
-| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload |
-| clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -32 ps | runs/kva_slice-03-one-lane.rst |
-| clk_eng setup at placement, top | about -42 ps | -360 ps (open) | runs/kva_top-03-placement.rst |
-| Slice utilization | 62% routed | 56% placed | runs/kva_slice-03-one-lane.rst |
-| Cells, total | plan 334,000, corrected to about 491,000 at LANES = 1 | 8 x 56,667 + 37,445 (synthesis, estimate before scan and repair) | runs/kva_slice-03-one-lane.rst |
-| Clock insertion, skew, IR drop, idle power, Vt mix | see doc/plan.rst | not yet measured | |
+| Lane cycles per update (hits) | at most 2.0 | 2.001 | testbench workload, CI of 4cf7ffc |
+| Extra cycles per probe | at most 2.0 | 2.001 | testbench workload, CI of 4cf7ffc |
+| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, CI of 4cf7ffc |
+| Mutants caught (all / control) | 85% / 70% | slice 25 of 30, top 25 of 30 (open) | runs/bench-02-mutants.rst, CI of 4cf7ffc |
+| Line and branch coverage | 90% | 100% and 100% at both levels (RTL before the stop rework) | runs/bench-02-mutants.rst |
+| clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -10 ps | runs/kva_slice-05-clock-gating.rst |
+| clk_eng setup at placement, top | about -42 ps | +18 ps without scan chains, -34 ps with them | runs/kva_top-06-placed-paths.rst; early run of 8af5f32 |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +12.8 ps, clk_mc +56.4 / +11.4 ps | runs/kva_slice-07-outline.rst |
+| Routed slice utilization | 62% | 62.7% | runs/kva_slice-07-outline.rst |
+| Slice static IR drop | 0.5% | passes | runs/kva_slice-07-outline.rst |
+| clk_eng insertion, worst slice, SS | 650 ps | 748 ps (open) | runs/kva_top-08-route.rst |
+| clk_eng skew within a slice / across the hierarchy | 60 / 120 ps | 29 ps alone, 76.5 ps flat / 705 ps (open) | runs/kva_slice-06-route.rst, runs/kva_top-08-route.rst |
+| clk_cfg insertion | 770 ps | 711 ps | runs/kva_top-08-route.rst |
+| clk_mc insertion / skew | 380 / 60 ps | 232 / 29 ps | runs/kva_top-08-route.rst |
+| Flat setup, top with slices (SS) | 0 ps | -706 ps (open) | runs/kva_top-08-route.rst |
+| SLVT share | 32% | slice 4.0%, top 19.6% | runs/kva_slice-06-route.rst, runs/kva_top-08-route.rst |
+| Idle power over full load | 15% | 1.8% (estimate: placed, no clock trees, typical-only SRAM models) | runs/checks-01.rst |
+| Top static IR drop | 2.5% | not measured | |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,429 (synthesis, estimate before scan and repair) | runs/kva_slice-05-clock-gating.rst |
 
 ## Test command
 
     make check
 
-It runs `signoff run --only lock,design,bench` at both levels, the flow at full
-size through placement, the slice's floorplan check, the equivalence checker
-on each placed level against its RTL, and `signoff run --early` on each placed
-level. Open items stand in `signoff/pending`. `make model` runs the
-protocol models (outside CI).
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+flow at full size (the slice through routing, GDS and timing views, the top
+through placement), the floorplan checks of both levels, the equivalence
+checker on each placed level against its RTL, and `signoff run --early` on
+each placed level. It takes about 40 minutes on four threads. Open items stand
+in `signoff/pending`. `make model` runs the protocol models, and the targets
+of `flow/common/checks.mk` (Vt mix, flat timing, trunk report, idle power) and
+`flow/common/scan.mk` (scan shift test) run outside CI.
 
 ## What the project needs
 
@@ -57,7 +76,17 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
-- The top misses clk_eng at placement by about 360 ps in the column stops and
-  the dispatch to the far column; RTL and floorplan fixes are in progress.
-- Mutants, coverage, clock trees, scan stitching, routing and every layout,
-  power and timing check of the whole sign-off are not run yet.
+- The top's routed layout does not close: routing overflows in the spine and
+  channels 0 and 1, where the column stops gather; clk_eng insertion and skew
+  across the hierarchy are over their limits; flat setup misses by 706 ps.
+  The top was routed against the 125.82 um slice; the slice is now 107.19 um
+  tall, and the top has not been laid out again since.
+- No whole sign-off of the top has run. The slice's whole sign-off fails only
+  on its pending rows (gate-level runs, mutants, the record run).
+- Gate-level simulation fails before the first reset, because the testbench
+  checks the random power-up state; the mutant score is under 85% at both
+  levels.
+- The slice's timing views are functional-mode views, so the top's shift mode
+  does not time the slices' clk_mc chain ends.
+- `make signoff` is not written, CI does not route the top, and RTL freeze is
+  not declared.
