@@ -778,46 +778,53 @@ the share should stay well below the limit.
 Floorplan
 ---------
 
-The die is 894.078 by 275.94 um, a little over 3 to 1. The one-lane slices are
-200.016 by 125.82 um and stand in two rows of four, with 12 um channels between
+The die is 894.078 by 238.68 um, about 3.7 to 1. The one-lane slices are
+200.016 by 107.19 um and stand in two rows of four, with 12 um channels between
 the columns and a 12 um spine between the rows. A slice has its spine pins on
 the north edge of its own outline, so the south row stands R0 and the north row
-is mirrored about the x axis (MX). Across, a 52 um west region, four slices and
-three channels take 52 + 4 x 200 + 3 x 12 = 888 um, and a 3 um margin on each
-side makes 894 um. Up, two slices and the spine take 2 x 125.82 + 11.88 =
-263.5 um (the spine is cut to whole rows), and a 6 um strip along the north and
-south edges, rounded to rows, makes 275.94 um.
+is mirrored about the x axis (MX). The channels are cut down to whole sites of
+0.054 um and the spine to whole rows of 0.27 um, while the edge strips and the
+die are rounded up.
 
-Planned regions, from the southwest corner (x east, y north, in um):
+Across, a 52 um west region, four slices and three channels of 11.988 um take
+52 + 4 x 200.016 + 3 x 11.988 = 888.03 um. With a 3 um margin on each side, the
+first column starts at 55.026 um, the last ends at 891.054 um, and the die edge,
+rounded up to whole sites, lies at 894.078 um. Up, two slices and the spine of
+11.88 um take 2 x 107.19 + 11.88 = 226.26 um, and a strip of 6 um along the
+south and north edges, 6.21 um at whole rows, makes 6.21 + 226.26 + 6.21 =
+238.68 um. These are the figures of the top's floorplan stage on the slice
+abstract of run kva_slice 07.
+
+Regions, from the southwest corner (x east, y north, in um):
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 20 18 44
+   :widths: 18 24 18 40
 
    * - Region
      - x
      - y
      - Holds
    * - west region
-     - 3 to 55
-     - 6 to 270
+     - 3 to 55.03
+     - 6.21 to 232.47
      - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
        the register block (south) and the trunk root (southwest corner)
    * - slice column k (0 to 3)
-     - 55 + 212k to 255 + 212k
-     - 6.2 to 132 and 143.9 to 269.7
+     - 55.026 + 212.004k to 255.042 + 212.004k
+     - 6.21 to 113.40 and 125.28 to 232.47
      - slice 4+k in the south row and slice k in the north row (mirrored)
    * - channels (k = 0 to 2)
-     - 255 + 212k to 267 + 212k
-     - 6 to 270
+     - 255.042 + 212.004k to 267.030 + 212.004k
+     - 6.21 to 232.47
      - spacing between columns, trunk branches
    * - spine
-     - 55 to 891
-     - 132 to 143.9
+     - 55.03 to 891.05
+     - 113.40 to 125.28
      - column stops, request and response buses, clock taps
    * - edge strips
-     - 55 to 891
-     - 0 to 6.2 and 269.7 to 275.9
+     - 55.03 to 891.05
+     - 0 to 6.21 and 232.47 to 238.68
      - buffers of the channel ports above and below each slice
 
 The CXL ports are on the west edge, where the controller abuts. The channel
@@ -828,8 +835,10 @@ Each slice has its channel pins on its outer edge and its spine pins on its
 inner edge, on M5 along those horizontal edges.
 
 The ten FIFO macros (8.36 by 33.6 um) stand in two columns of five in the west
-region, 168 um tall, mirrored so that their pins face east toward the engine
-logic and centred on the spine.
+region, at x 9.018 and 27.378 um, mirrored so that their pins face east toward
+the engine logic. At a pitch of 34.83 um (the macro and a 1.08 um gap, rounded
+up to whole rows) each column is 172.92 um tall, from y 32.94 to 205.86 um, and
+centred on the spine.
 
 Spine wiring
 ~~~~~~~~~~~~
@@ -922,8 +931,9 @@ its current runs only from the nearest M7 drop through the slice's straps and
 rails. The top carries the whole die's current sideways from the bumps.
 
 The top is fed as a flip-chip block would be. Each rail has a bump array at
-about 50 um pitch, the two rails offset by half a pitch, which is about 18 by 6,
-or about 100 bumps per rail. Each bump is modelled as feed points along the M9
+50 um pitch, the two rails offset by half a pitch. On the 894.078 by 238.68 um
+die that is 18 by 5 bumps (90) for VDD and 17 by 4 (68) for VSS, as the top's
+floorplan stage places them. Each bump is modelled as feed points along the M9
 straps of its rail that pass under its 16 um pad, and the M9 straps are pitched
 so that at least two of each rail pass under each pad. One feed point per bump
 would overstate the drop around the bumps.
