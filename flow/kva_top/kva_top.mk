@@ -12,14 +12,25 @@ TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE
 
 .PHONY: views-slice synth-top floorplan-top place-top check-top early-top picture-top equiv-top
 
-# Slice views from the routed slice, one session for each corner
+# Slice views from the routed slice, one session for each corner and mode
+# Only the functional views feed the top's flow, so a change to the shift SDC leaves the top's
+# stages as they are. The sign-off of the top times its shift mode on the shift views.
+SLICE_SHIFT_VIEW_FILES := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_shift_$(corner).lib)
+SLICE_VIEW_INPUTS := build/kva_slice/final.sha256 flow/kva_slice/abstract.tcl $(COMMON_TCL)
+
+define slice_views
+for corner in SS TT FF; do \
+	  SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.$(1).sdc \
+	  VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) VIEWS_MODE=$(1) CORNER=$$corner \
+	  $(pnr_run) flow/kva_slice/abstract.tcl > $(SLICE_VIEWS)/abstract_$(1)_$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
 views-slice: final-slice
-	$(call stage,$(SLICE_VIEWS)/views.sha256,build/kva_slice/final.sha256 constraints/kva_slice.func.sdc flow/kva_slice/abstract.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
-	  for corner in SS TT FF; do \
-	    SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.func.sdc \
-	    VIEWS_DIR=$(CURDIR)/$(SLICE_VIEWS) CORNER=$$corner \
-	    $(pnr_run) flow/kva_slice/abstract.tcl > $(SLICE_VIEWS)/abstract_$$corner.log 2>&1 || exit 1; \
-	  done)
+	$(call stage,$(SLICE_VIEWS)/views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.func.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
+	  $(call slice_views,func))
+	$(call stage,$(SLICE_VIEWS)/shift_views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.shift.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_SHIFT_VIEW_FILES),\
+	  $(call slice_views,shift))
 
 # The slice comes in as its timing view, which takes the place of its RTL. A synthesis script that
 # does not read the views would build the slices flat into the top, so that stops the stage.
