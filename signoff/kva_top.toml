@@ -7,13 +7,44 @@ synth = "build/kva_top/synth.v"
 def = "build/kva_top/final.def"
 gds = "build/kva_top/final.gds"
 
+# Corners by mode
+# The slice has a timing view for each mode, and a block's Liberty is chosen by corner, so shift
+# mode is timed at the kit's other names for the same three corners (WC, TC and BC are SS, TT
+# and FF), where the slice comes in as its shift view. In that view the clk_mc chains shift on
+# the clk_eng pin, as the slice's clock mux puts them.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/kva_top.func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/kva_top.shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -31,7 +62,14 @@ model = ["macros/fakeram7_128x64.sv"]
 name = "kva_slice"
 lef = "build/kva_slice/views/kva_slice.lef"
 gds = "build/kva_slice/final.gds"
-lib = { slow = "build/kva_slice/views/kva_slice_SS.lib", typical = "build/kva_slice/views/kva_slice_TT.lib", fast = "build/kva_slice/views/kva_slice_FF.lib" }
+
+[macro.lib]
+SS = "build/kva_slice/views/kva_slice_SS.lib"
+TT = "build/kva_slice/views/kva_slice_TT.lib"
+FF = "build/kva_slice/views/kva_slice_FF.lib"
+WC = "build/kva_slice/views/kva_slice_shift_SS.lib"
+TC = "build/kva_slice/views/kva_slice_shift_TT.lib"
+BC = "build/kva_slice/views/kva_slice_shift_FF.lib"
 
 # Scan ports are static in functional mode, but every port needs a budget, so
 # they get 40% of the clk_eng period there
