@@ -32,13 +32,19 @@ synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
-# Landing checks: lock, design and testbench at both levels, the flow at full
-# size as far as it goes, the floorplan checks, equivalence of each placed
-# level and the early sign-off
-check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) equiv early
+# Landing checks: lock, design and testbench at both levels, the flow at full size through
+# detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
+# layout and timing checks on the routed levels and equivalence of each routed level
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed equiv-routed
 
-.PHONY: equiv
+# Unconstrained endpoints, constraints that match nothing, macros, supplies, routing with the
+# router's rules, and slack
+ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+
+.PHONY: equiv check-routed equiv-routed
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
+check-routed: check-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-routed-top)
+equiv-routed: equiv-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-routed-top)
 
 # Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:

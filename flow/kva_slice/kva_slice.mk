@@ -8,7 +8,7 @@ SLICE_SCAN := $(wildcard flow/common/scan_stitch.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
 .PHONY: synth-slice counts-slice lefs-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice \
-  cts-slice route-slice final-slice gds-slice
+  cts-slice route-slice final-slice gds-slice check-routed-slice equiv-routed-slice
 
 synth-slice:
 	$(call stage,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth.v,\
@@ -73,6 +73,14 @@ early-slice: place-slice
 # Placed netlist against the RTL
 equiv-slice: place-slice
 	$(equiv_run) $(SLICE) kva_slice $(SLICE)/placed.odb "clk_eng clk_mc"
+
+# Sign-off's own checks of the routed layout, with the pending rows
+check-routed-slice: final-slice
+	$(SIGNOFF) run $(SLICE_TOML) --only $(ROUTED_CHECKS) --out $(SLICE)/signoff_routed -j $(THREADS)
+
+# Routed netlist against the RTL
+equiv-routed-slice: final-slice
+	$(equiv_run) $(SLICE) kva_slice $(SLICE)/final.v "clk_eng clk_mc"
 
 # Picture of the placed slice, small enough for a run record
 picture-slice: place-slice

@@ -120,3 +120,19 @@ picture-final-top: final-top
 	LEF_FILES="$(SLICE_VIEWS)/kva_slice.lef" DEF_FILE=$(TOP)/final.def IMAGE=$(TOP)/final_full.png \
 	  $(PICTURE) flow/kva_top/picture.tcl
 	python3 flow/common/shrink_png.py $(TOP)/final_full.png $(TOP)/final.png
+
+# Routed top for the landing checks
+# The stages after placement start from a placed DEF and have no prerequisite of their own, so
+# the placement and both modes' slice views are made first.
+.PHONY: routed-top check-routed-top equiv-routed-top
+
+routed-top: place-top views-slice
+	$(MAKE) final-top
+
+# Sign-off's own checks of the routed layout, with the pending rows
+check-routed-top: routed-top
+	$(SIGNOFF) run $(TOP_TOML) --only $(ROUTED_CHECKS) --out $(TOP)/signoff_routed -j $(THREADS)
+
+# Routed netlist against the RTL, with the slices as black boxes
+equiv-routed-top: routed-top
+	$(equiv_run) $(TOP) kva_top $(TOP)/final.v "clk_eng clk_cxl $(foreach slice,0 1 2 3 4 5 6 7,clk_mc$(slice)) clk_scan" $(SLICE_VIEWS)/kva_slice_SS.lib
