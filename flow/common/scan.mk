@@ -17,12 +17,25 @@ stitch-top: $(if $(filter $(TOP)/placed.odb,$(STITCH_TOP_DB)),place-top)
 	  LEVEL=kva_top STITCH_DB=$(abspath $(STITCH_TOP_DB)) SLICE_VIEWS=$(abspath $(STITCH_SLICE_VIEWS)) BUILD_DIR=$(CURDIR)/$(TOP) \
 	  $(pnr_run) flow/common/stitch_placed.tcl > $(TOP)/stitch.log 2>&1)
 
-# The slice shifts on its clk_eng pin, the top on clk_scan through its root's clock muxes
+# The slice shifts on its clk_eng pin, the top on clk_scan through its root's clock muxes.
+# The place stages stitch the chains themselves, so the routed netlists go with the chain lists
+# of those stages, while the stitch targets above are for trying a stitch on a saved placement.
+scan_slice_run = python3 flow/common/scan_shift.py --chains $(SLICE)/scan_chains.txt --netlist $(1) \
+  --clock clk_eng --work $(SLICE)/scan --simulator $(scan_sim_run)
+scan_top_run = python3 flow/common/scan_shift.py --chains $(TOP)/scan_chains.txt --netlist $(1) \
+  --block-chains $(SLICE)/scan_chains.txt --block-netlist $(2) --probe-blocks \
+  --clock clk_scan --work $(TOP)/scan --simulator $(scan_sim_run)
+
+.PHONY: scan-routed-slice scan-routed-top
+
 scan-slice: stitch-slice
-	python3 flow/common/scan_shift.py --chains $(SLICE)/scan_chains.txt --netlist $(SLICE)/stitched.v \
-	  --clock clk_eng --work $(SLICE)/scan --simulator $(scan_sim_run)
+	$(call scan_slice_run,$(SLICE)/stitched.v)
 
 scan-top: stitch-top stitch-slice
-	python3 flow/common/scan_shift.py --chains $(TOP)/scan_chains.txt --netlist $(TOP)/stitched.v \
-	  --block-chains $(SLICE)/scan_chains.txt --block-netlist $(SLICE)/stitched.v --probe-blocks \
-	  --clock clk_scan --work $(TOP)/scan --simulator $(scan_sim_run)
+	$(call scan_top_run,$(TOP)/stitched.v,$(SLICE)/stitched.v)
+
+scan-routed-slice: final-slice
+	$(call scan_slice_run,$(SLICE)/final.v)
+
+scan-routed-top: routed-top
+	$(call scan_top_run,$(TOP)/final.v,$(SLICE)/final.v)
