@@ -53,3 +53,28 @@ bench:
 
 include model/model.mk
 include flow/common/checks.mk
+
+# Whole sign-off, outside CI
+# Every level is built to GDS, the sign-off command runs whole on the slice and then on the top,
+# one at a time, and the project's own checks and the protocol models follow. Flat timing and the
+# trunk report read each level's netlist and SPEF from its sign-off run, so they come after it.
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_SLICE_OUT := build/signoff/kva_slice
+SIGNOFF_TOP_OUT := build/signoff/kva_top
+SIGNOFF_CHECKS := vt-slice vt-top channels-top flat-timing trunk-report power-dump idle-power \
+  scan-routed-slice scan-routed-top model
+SIGNOFF_CHECK_VARS := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb \
+  FLAT=build/flat_signoff FLAT_CLOCK_TREES=1 \
+  FLAT_SLICE_V=$(SIGNOFF_SLICE_OUT)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP_OUT)/layout/final.v \
+  FLAT_SLICE_SPEF_SLOW=$(SIGNOFF_SLICE_OUT)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(SIGNOFF_SLICE_OUT)/parasitics/FF.spef \
+  FLAT_TOP_SPEF_SLOW=$(SIGNOFF_TOP_OUT)/parasitics/SS.spef FLAT_TOP_SPEF_FAST=$(SIGNOFF_TOP_OUT)/parasitics/FF.spef
+
+.PHONY: signoff
+signoff: gds-slice routed-top
+	$(MAKE) gds-top
+	@status=0; \
+	$(SIGNOFF) run $(SLICE_TOML) -j $(THREADS) --out $(SIGNOFF_SLICE_OUT) || status=1; \
+	$(SIGNOFF) run $(TOP_TOML) -j $(THREADS) --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_VARS) || status=1; \
+	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
