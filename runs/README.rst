@@ -32,4 +32,7 @@ B02   both         bench      --       --      --        --         --    --    
 T07   kva_top      trees      -63      -24084  5         --         --    9,789        kva_top-07-clock-trunk.rst
 T08   kva_top      route      -492     -371243 --        1,416      19074 11,874       kva_top-08-route.rst (0.064 um trunk)
 T08   kva_top      final      -707     -745641 7         2,672      21564 12,411       kva_top-08-route.rst (0.16 um trunk, flat)
+S08   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-08-record.rst (whole run, --record)
+T09   kva_top      early      --       --      --        --         --    --           kva_top-09-shift-views.rst (shift-mode slice views)
+C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
