@@ -32,13 +32,19 @@ synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
-# Landing checks: lock, design and testbench at both levels, the flow at full
-# size as far as it goes, the floorplan checks, equivalence of each placed
-# level and the early sign-off
-check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) equiv early
+# Landing checks: lock, design and testbench at both levels, the flow at full size through
+# detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
+# layout and timing checks on the routed levels and equivalence of each routed level
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed equiv-routed
 
-.PHONY: equiv
+# Unconstrained endpoints, constraints that match nothing, macros, supplies, routing with the
+# router's rules, and slack
+ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+
+.PHONY: equiv check-routed equiv-routed
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
+check-routed: check-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-routed-top)
+equiv-routed: equiv-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-routed-top)
 
 # Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:
@@ -47,3 +53,28 @@ bench:
 
 include model/model.mk
 include flow/common/checks.mk
+
+# Whole sign-off, outside CI
+# Every level is built to GDS, the sign-off command runs whole on the slice and then on the top,
+# one at a time, and the project's own checks and the protocol models follow. Flat timing and the
+# trunk report read each level's netlist and SPEF from its sign-off run, so they come after it.
+# Every step runs even when one before it fails, and the target fails if any did.
+SIGNOFF_SLICE_OUT := build/signoff/kva_slice
+SIGNOFF_TOP_OUT := build/signoff/kva_top
+SIGNOFF_CHECKS := vt-slice vt-top channels-top flat-timing trunk-report power-dump idle-power \
+  scan-routed-slice scan-routed-top model
+SIGNOFF_CHECK_VARS := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb \
+  FLAT=build/flat_signoff FLAT_CLOCK_TREES=1 \
+  FLAT_SLICE_V=$(SIGNOFF_SLICE_OUT)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP_OUT)/layout/final.v \
+  FLAT_SLICE_SPEF_SLOW=$(SIGNOFF_SLICE_OUT)/parasitics/SS.spef FLAT_SLICE_SPEF_FAST=$(SIGNOFF_SLICE_OUT)/parasitics/FF.spef \
+  FLAT_TOP_SPEF_SLOW=$(SIGNOFF_TOP_OUT)/parasitics/SS.spef FLAT_TOP_SPEF_FAST=$(SIGNOFF_TOP_OUT)/parasitics/FF.spef
+
+.PHONY: signoff
+signoff: gds-slice routed-top
+	$(MAKE) gds-top
+	@status=0; \
+	$(SIGNOFF) run $(SLICE_TOML) -j $(THREADS) --out $(SIGNOFF_SLICE_OUT) || status=1; \
+	$(SIGNOFF) run $(TOP_TOML) -j $(THREADS) --out $(SIGNOFF_TOP_OUT) || status=1; \
+	$(MAKE) -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_VARS) || status=1; \
+	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
+	exit $$status
