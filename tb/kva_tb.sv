@@ -4,14 +4,16 @@ module kva_tb;
   import kva_tb_tests::*;
 
   // Ports of the design
-  logic         clk_eng;
-  logic         clk_cxl;
-  logic         clk_mc [8];
-  logic         clk_scan;
+  // The inputs that the testbench drives itself hold idle levels from time zero: clocks
+  // low, resets released until the start-up pulse, scan off
+  logic         clk_eng = 1'b0;
+  logic         clk_cxl = 1'b0;
+  logic         clk_mc [8] = '{default: 1'b0};
+  logic         clk_scan = 1'b0;
   logic         clk_cfg_out;
-  logic         rst_eng_n;
-  logic         rst_cxl_n;
-  logic [7:0]   rst_mc_n;
+  logic         rst_eng_n = 1'b1;
+  logic         rst_cxl_n = 1'b1;
+  logic [7:0]   rst_mc_n = '1;
   logic         cxl_req_ready;
   logic         cxl_req0_valid;
   logic [151:0] cxl_req0_data;
@@ -50,9 +52,9 @@ module kva_tb;
   logic         axi_rready;
   logic [31:0]  axi_rdata;
   logic [1:0]   axi_rresp;
-  logic         scan_mode;
-  logic         scan_en;
-  logic [103:0] scan_in;
+  logic         scan_mode = 1'b0;
+  logic         scan_en = 1'b0;
+  logic [103:0] scan_in = '0;
   logic [103:0] scan_out;
 
   kva_top dut (
@@ -260,7 +262,6 @@ module kva_tb;
 
   // Clocks, started once the test has chosen the periods
   initial begin
-    clk_eng = 1'b0;
     wait (clocks_configured);
     forever begin
       #(eng_half_ps / 1000.0) clk_eng = 1'b1;
@@ -269,7 +270,6 @@ module kva_tb;
   end
 
   initial begin
-    clk_cxl = 1'b0;
     wait (clocks_configured);
     #0.25;
     forever begin
@@ -279,7 +279,6 @@ module kva_tb;
   end
 
   initial begin
-    clk_scan = 1'b0;
     wait (clocks_configured);
     #1.0;
     forever begin
@@ -290,7 +289,6 @@ module kva_tb;
 
   for (genvar channel = 0; channel < 8; channel++) begin : g_clock
     initial begin
-      clk_mc[channel] = 1'b0;
       wait (clocks_configured);
       #(mc_phase_ps[channel] / 1000.0);
       forever begin
@@ -301,40 +299,14 @@ module kva_tb;
   end
 
   // Levels from the test tasks to the ports, and outputs back to them
-  bit powered = 1'b0;
-
-  initial begin
-    reset_engine_n = 1'b0;
-    reset_cxl_n = 1'b0;
-    reset_channel_n = '0;
-    rst_eng_n = 1'b1;
-    rst_cxl_n = 1'b1;
-    rst_mc_n = '1;
-    scan_mode = 1'b0;
-    scan_en = 1'b0;
-    scan_in = '0;
-
-    // The simulator has no level-sensitive reset: a flop on a clock that is
-    // stopped in reset (clk_cfg, a closed clk_mc gate) clears only on a falling
-    // edge of its reset. So every reset starts high and falls once the
-    // synchronizers have had a few cycles to rise.
-    #6.0;
-    powered = 1'b1;
-    rst_eng_n = reset_engine_n;
-    rst_cxl_n = reset_cxl_n;
-    rst_mc_n = reset_channel_n;
-  end
-
   logic check_outputs = 1'b0;
 
   // The test tasks announce every change of these levels with an event, because the
   // simulator does not wake a process on a variable written from a class
   always @(levels_changed) begin
-    if (powered) begin
-      rst_eng_n = reset_engine_n;
-      rst_cxl_n = reset_cxl_n;
-      rst_mc_n = reset_channel_n;
-    end
+    rst_eng_n = reset_engine_n;
+    rst_cxl_n = reset_cxl_n;
+    rst_mc_n = reset_channel_n;
     check_outputs = xcheck;
   end
 
@@ -358,12 +330,14 @@ module kva_tb;
 
   // clk_cfg_out: low in reset, first rise at the third clk_eng edge after release, then
   // a toggle at every clk_eng edge; the AXI readies low in reset
-  int unsigned edges_since_release;
-  bit engine_reset_seen;
+  int unsigned edges_since_release = 0;
+  bit engine_reset_seen = 1'b0;
 
   always @(negedge rst_eng_n) begin
-    engine_reset_seen = 1'b1;
-    edges_since_release = 0;
+    if (models_live) begin
+      engine_reset_seen = 1'b1;
+      edges_since_release = 0;
+    end
   end
 
   always @(posedge clk_eng) begin

@@ -24,20 +24,20 @@ module kva_tb_axi
   input  logic [1:0]  rresp
 );
 
-  bit busy;
-  bit started;
-  bit write;
-  bit address_taken;
-  bit data_taken;
-  int unsigned cycles;
-  logic [11:0] address;
-  logic [31:0] data;
+  bit busy = 1'b0;
+  bit started = 1'b0;
+  bit write = 1'b0;
+  bit address_taken = 1'b0;
+  bit data_taken = 1'b0;
+  int unsigned cycles = 0;
+  logic [11:0] address = '0;
+  logic [31:0] data = '0;
 
   // Response stalled at the last edge
-  bit write_stalled;
-  bit read_stalled;
-  logic [1:0] stalled_bresp;
-  logic [33:0] stalled_read;
+  bit write_stalled = 1'b0;
+  bit read_stalled = 1'b0;
+  logic [1:0] stalled_bresp = '0;
+  logic [33:0] stalled_read = '0;
 
   initial begin
     awvalid = 1'b0;
@@ -62,19 +62,21 @@ module kva_tb_axi
 
   // An engine reset ends the access in flight without a response
   always @(negedge engine_reset_n) begin
-    started = 1'b1;
-    write_stalled = 1'b0;
-    read_stalled = 1'b0;
-    if (busy)
-      finish_access(-1, '0);
-    awvalid <= 1'b0;
-    wvalid <= 1'b0;
-    arvalid <= 1'b0;
-    bready <= 1'b0;
-    rready <= 1'b0;
+    if (models_live) begin
+      started = 1'b1;
+      write_stalled = 1'b0;
+      read_stalled = 1'b0;
+      if (busy)
+        finish_access(-1, '0);
+      awvalid <= 1'b0;
+      wvalid <= 1'b0;
+      arvalid <= 1'b0;
+      bready <= 1'b0;
+      rready <= 1'b0;
+    end
   end
 
-  // Nothing is taken or judged before the first reset has acted
+  // Nothing is taken or judged before the power-up reset has acted
   always @(posedge clock iff started) begin
     if (check_unknown && engine_reset_n && $isunknown({awready, wready, arready, bvalid, rvalid, bresp, rresp}))
       fail($sformatf("AXI output unknown: awready %b wready %b arready %b bvalid %b rvalid %b bresp %b rresp %b",

@@ -20,72 +20,75 @@ module kva_tb_channel
   output logic         rsp_last
 );
 
-  longint unsigned cycle;
+  longint unsigned cycle = 0;
 
   // Fills in request order, with their data taken when the read arrived
   line_t fill_line [$];
   logic [511:0] fill_data [$];
   longint unsigned fill_due [$];
-  longint unsigned last_due;
-  bit second_beat;
+  longint unsigned last_due = 0;
+  bit second_beat = 1'b0;
 
   // Write-back in progress
-  bit writeback_open;
-  line_t writeback_line;
-  logic [255:0] writeback_low;
+  bit writeback_open = 1'b0;
+  line_t writeback_line = '0;
+  logic [255:0] writeback_low = '0;
 
   // Request seen stalled at the last edge
-  bit stalled;
-  logic stalled_write;
-  logic stalled_last;
-  logic [33:0] stalled_addr;
-  logic [255:0] stalled_data;
-  bit channel_reset_seen;
+  bit stalled = 1'b0;
+  logic stalled_write = 1'b0;
+  logic stalled_last = 1'b0;
+  logic [33:0] stalled_addr = '0;
+  logic [255:0] stalled_data = '0;
+  bit channel_reset_seen = 1'b0;
 
-  // Nothing is taken or judged before the first reset has acted
-  bit started;
+  // Nothing is taken or judged before the power-up reset has acted
+  bit started = 1'b0;
 
   // Write-back held whole across an engine reset, and one to be resent after a channel reset
-  bit held_pending;
-  line_t held_line;
-  logic [255:0] held_low;
-  bit resend_pending;
-  line_t resend_line;
+  bit held_pending = 1'b0;
+  line_t held_line = '0;
+  logic [255:0] held_low = '0;
+  bit resend_pending = 1'b0;
+  line_t resend_line = '0;
 
   // A controller holding writes refuses write beats and still takes reads, so a
   // write-back can be held offered behind the fill reads that precede it
-  logic ready_draw;
-  bit hold_writes;
+  logic ready_draw = 1'b0;
+  bit hold_writes = 1'b0;
   assign req_ready = ready_draw && !(hold_writes && req_write === 1'b1);
 
   initial begin
-    ready_draw = 1'b0;
     rsp_valid = 1'b0;
     rsp_data = '0;
     rsp_last = 1'b0;
   end
 
   always @(negedge channel_reset_n) begin
-    started = 1'b1;
-    channel_reset_seen = 1'b1;
-    held_pending = 1'b0;
-    channel_held_pending[INDEX] = 1'b0;
-    if (engine_reset_n && (writeback_open || req_valid === 1'b1 && req_write === 1'b1)) begin
-      resend_pending = 1'b1;
-      resend_line = writeback_open ? writeback_line : req_addr;
-      channel_resend_pending[INDEX] = 1'b1;
+    if (models_live) begin
+      started = 1'b1;
+      channel_reset_seen = 1'b1;
+      held_pending = 1'b0;
+      channel_held_pending[INDEX] = 1'b0;
+      if (engine_reset_n && (writeback_open || req_valid === 1'b1 && req_write === 1'b1)) begin
+        resend_pending = 1'b1;
+        resend_line = writeback_open ? writeback_line : req_addr;
+        channel_resend_pending[INDEX] = 1'b1;
+      end
+      writeback_open = 1'b0;
     end
-    writeback_open = 1'b0;
   end
 
   always @(negedge engine_reset_n) begin
-    resend_pending = 1'b0;
-    channel_resend_pending[INDEX] = 1'b0;
-    if (channel_reset_n && !writeback_open && req_valid === 1'b1 && req_write === 1'b1) begin
-      held_pending = 1'b1;
-      held_line = req_addr;
-      held_low = req_data;
-      channel_held_pending[INDEX] = 1'b1;
+    if (models_live) begin
+      resend_pending = 1'b0;
+      channel_resend_pending[INDEX] = 1'b0;
+      if (channel_reset_n && !writeback_open && req_valid === 1'b1 && req_write === 1'b1) begin
+        held_pending = 1'b1;
+        held_line = req_addr;
+        held_low = req_data;
+        channel_held_pending[INDEX] = 1'b1;
+      end
     end
   end
 
@@ -97,7 +100,7 @@ module kva_tb_channel
                      req_valid, req_write, req_last, rsp_ready));
 
     if (!channel_reset_n || !started) begin
-      if (!channel_reset_n && rsp_ready)
+      if (started && !channel_reset_n && rsp_ready)
         fail($sformatf("mc%0d_rsp_ready high while rst_mc%0d_n is asserted", INDEX, INDEX));
       fill_line.delete();
       fill_data.delete();

@@ -19,14 +19,14 @@ module kva_tb_cxl
   input  logic [87:0]  rsp1_data
 );
 
-  bit reset_seen;
-  bit started;
-  bit stalled [2];
-  logic [87:0] stalled_data [2];
+  bit reset_seen = 1'b0;
+  bit started = 1'b0;
+  bit stalled [2] = '{default: 1'b0};
+  logic [87:0] stalled_data [2] = '{default: '0};
 
   // Last response taken on each lane since the last reset
-  bit taken_known [2];
-  logic [87:0] taken_data [2];
+  bit taken_known [2] = '{default: 1'b0};
+  logic [87:0] taken_data [2] = '{default: '0};
 
   initial begin
     req0_valid = 1'b0;
@@ -38,8 +38,10 @@ module kva_tb_cxl
   end
 
   always @(negedge cxl_reset_n or negedge engine_reset_n) begin
-    started = 1'b1;
-    reset_seen = 1'b1;
+    if (models_live) begin
+      started = 1'b1;
+      reset_seen = 1'b1;
+    end
   end
 
   function automatic void check_response_lane(int lane, logic valid, logic ready, logic [87:0] data);
@@ -68,7 +70,7 @@ module kva_tb_cxl
     end
   endfunction
 
-  // Nothing is taken or judged before the first reset has acted
+  // Nothing is taken or judged before the power-up reset has acted
   always @(posedge clock iff started) begin
     bit take0;
     bit take1;

@@ -17,30 +17,34 @@ package kva_tb_pkg;
 
   // Levels that the test tasks drive and design outputs that they watch, copied to and
   // from the design's ports by the testbench module
-  logic reset_engine_n;
-  logic reset_cxl_n;
-  logic [7:0] reset_channel_n;
-  logic xcheck;
-  logic engine_clock;
-  logic cxl_clock;
-  logic config_clock;
-  logic request_ready;
-  logic [7:0] channel_request_valid;
-  bit clocks_configured;
+  logic reset_engine_n = 1'b1;
+  logic reset_cxl_n = 1'b1;
+  logic [7:0] reset_channel_n = '1;
+  logic xcheck = 1'b0;
+  logic engine_clock = 1'b0;
+  logic cxl_clock = 1'b0;
+  logic config_clock = 1'b0;
+  logic request_ready = 1'b0;
+  logic [7:0] channel_request_valid = '0;
+  bit clocks_configured = 1'b0;
   event levels_changed;
+
+  // Set as the power-up reset is asserted, after the start-up pulse; the port models and
+  // the port checks act on no reset edge before it
+  bit models_live = 1'b0;
 
   // AXI accesses: {write, address, data} in, response (-1 when cut off) and data out by ticket
   logic [44:0] axi_commands [$];
-  int unsigned axi_issued;
-  int unsigned axi_completed;
+  int unsigned axi_issued = 0;
+  int unsigned axi_completed = 0;
   int axi_responses [int unsigned];
   logic [31:0] axi_read_data [int unsigned];
 
   // Run control
 
-  int unsigned failures;
-  int unsigned checks;
-  bit quiet_failures;
+  int unsigned failures = 0;
+  int unsigned checks = 0;
+  bit quiet_failures = 1'b0;
 
   function automatic void fail(string message);
     failures++;
@@ -90,17 +94,17 @@ package kva_tb_pkg;
 
   // Register mirror, updated from each write's response
 
-  word_t seed;
+  word_t seed = '0;
   int unsigned probe_limit = 8;
   int unsigned idle_delay = 16;
-  logic [39:0] host_base [16];
-  int unsigned host_size [16];
-  bit host_enable [16];
+  logic [39:0] host_base [16] = '{default: '0};
+  int unsigned host_size [16] = '{default: 0};
+  bit host_enable [16] = '{default: 1'b0};
 
   // Tables that the run has placed in memory, kept across an engine reset
-  bit table_used [16];
-  logic [39:0] table_base [16];
-  int unsigned table_size [16];
+  bit table_used [16] = '{default: 1'b0};
+  logic [39:0] table_base [16] = '{default: '0};
+  int unsigned table_size [16] = '{default: 0};
 
   // Mirror of one register write that the block answered with OKAY
   function automatic void mirror_write(logic [11:0] address, logic [31:0] data);
@@ -200,21 +204,21 @@ package kva_tb_pkg;
 
   // Channel model controls and counters
 
-  int unsigned channel_ready_percent [8];
-  bit channel_hold_ready [8];
-  bit channel_hold_writes [8];
-  bit channel_hold_fill [8];
+  int unsigned channel_ready_percent [8] = '{default: 0};
+  bit channel_hold_ready [8] = '{default: 1'b0};
+  bit channel_hold_writes [8] = '{default: 1'b0};
+  bit channel_hold_fill [8] = '{default: 1'b0};
   int unsigned fill_latency_min = 20;
   int unsigned fill_latency_max = 60;
   int unsigned fill_gap_percent = 0;
-  int unsigned channel_reads [8];
-  int unsigned channel_writes [8];
-  int unsigned channel_fills_open [8];
-  bit channel_writeback_offered [8];
-  bit channel_resend_pending [8];
-  bit channel_held_pending [8];
-  int unsigned writes_total;
-  int unsigned reads_total;
+  int unsigned channel_reads [8] = '{default: 0};
+  int unsigned channel_writes [8] = '{default: 0};
+  int unsigned channel_fills_open [8] = '{default: 0};
+  bit channel_writeback_offered [8] = '{default: 1'b0};
+  bit channel_resend_pending [8] = '{default: 1'b0};
+  bit channel_held_pending [8] = '{default: 1'b0};
+  int unsigned writes_total = 0;
+  int unsigned reads_total = 0;
 
   function automatic void channels_default();
     for (int channel = 0; channel < 8; channel++) begin
@@ -241,36 +245,36 @@ package kva_tb_pkg;
   bit request_paired [$];
   int unsigned request_valid_percent = 100;
   int unsigned response_ready_percent = 100;
-  bit response_hold [2];
-  int unsigned accepted_total;
-  int unsigned responses_total;
-  int unsigned outstanding;
-  int unsigned lanes_loaded;
-  int unsigned cxl_cycles;
-  int unsigned cxl_ready_low_cycles;
+  bit response_hold [2] = '{default: 1'b0};
+  int unsigned accepted_total = 0;
+  int unsigned responses_total = 0;
+  int unsigned outstanding = 0;
+  int unsigned lanes_loaded = 0;
+  int unsigned cxl_cycles = 0;
+  int unsigned cxl_ready_low_cycles = 0;
   real response_times [$];
-  bit record_response_times;
-  logic [15:0] next_tag;
+  bit record_response_times = 1'b0;
+  logic [15:0] next_tag = '0;
 
   // Operation records by tag
 
-  bit op_busy [TAGS];
-  bit op_accepted [TAGS];
-  bit op_table [TAGS];
-  logic [3:0] op_host [TAGS];
-  logic [1:0] op_opcode [TAGS];
-  word_t op_key [TAGS];
-  word_t op_operand [TAGS];
-  line_t op_start [TAGS];
-  int op_limit [TAGS];
-  int op_first_open [TAGS];
-  bit op_registered [TAGS];
-  bit op_answered [TAGS];
-  bit op_lost [TAGS];
-  bit op_error_allowed [TAGS];
-  logic [3:0] op_status [TAGS];
-  word_t op_value [TAGS];
-  real op_accept_ns [TAGS];
+  bit op_busy [TAGS] = '{default: 1'b0};
+  bit op_accepted [TAGS] = '{default: 1'b0};
+  bit op_table [TAGS] = '{default: 1'b0};
+  logic [3:0] op_host [TAGS] = '{default: '0};
+  logic [1:0] op_opcode [TAGS] = '{default: '0};
+  word_t op_key [TAGS] = '{default: '0};
+  word_t op_operand [TAGS] = '{default: '0};
+  line_t op_start [TAGS] = '{default: '0};
+  int op_limit [TAGS] = '{default: 0};
+  int op_first_open [TAGS] = '{default: 0};
+  bit op_registered [TAGS] = '{default: 1'b0};
+  bit op_answered [TAGS] = '{default: 1'b0};
+  bit op_lost [TAGS] = '{default: 1'b0};
+  bit op_error_allowed [TAGS] = '{default: 1'b0};
+  logic [3:0] op_status [TAGS] = '{default: '0};
+  word_t op_value [TAGS] = '{default: '0};
+  real op_accept_ns [TAGS] = '{default: 0.0};
 
   // Key states and pending operations in request order
   kstate_t key_states [kid_t][$];
@@ -288,10 +292,10 @@ package kva_tb_pkg;
   bit history [word_t];
 
   // Channel reset windows: operations accepted before this time may end in error
-  real error_until [8];
+  real error_until [8] = '{default: 0.0};
 
-  int unsigned ambiguous_outcomes;
-  int unsigned resynchronized_keys;
+  int unsigned ambiguous_outcomes = 0;
+  int unsigned resynchronized_keys = 0;
 
   function automatic kid_t kid_of(logic [3:0] host, word_t key);
     return {host, key};

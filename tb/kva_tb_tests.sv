@@ -4,17 +4,17 @@ package kva_tb_tests;
 
   // Run settings
   string test_name;
-  int unsigned run_seed;
-  real period_ns;
-  real watchdog_ns;
+  int unsigned run_seed = 0;
+  real period_ns = 0.0;
+  real watchdog_ns = 0.0;
 
   // Clock periods, in picoseconds with even halves, so that every clock edge falls on an
   // even picosecond and asynchronous resets, placed on odd ones, never meet an edge
-  int unsigned eng_half_ps;
-  int unsigned cxl_half_ps;
-  int unsigned scan_half_ps;
-  int unsigned mc_half_ps [8];
-  int unsigned mc_phase_ps [8];
+  int unsigned eng_half_ps = 0;
+  int unsigned cxl_half_ps = 0;
+  int unsigned scan_half_ps = 0;
+  int unsigned mc_half_ps [8] = '{default: 0};
+  int unsigned mc_phase_ps [8] = '{default: 0};
 
   function automatic int unsigned even_half(real period);
     return 2 * $rtoi(period * 1000.0 / 4.0 + 0.5);
@@ -26,9 +26,9 @@ package kva_tb_tests;
 
   // Resets
 
-  int unsigned engine_resets;
-  real reset_asserted_ns;
-  real reset_start_ns;
+  int unsigned engine_resets = 0;
+  real reset_asserted_ns = 0.0;
+  real reset_start_ns = 0.0;
 
   function automatic void assert_resets(bit engine, bit cxl, logic [7:0] channels);
     if (engine)
@@ -80,8 +80,8 @@ package kva_tb_tests;
     return 40'(host + 1) << 32;
   endfunction
 
-  word_t run_hash_seed;
-  bit programmed [16];
+  word_t run_hash_seed = '0;
+  bit programmed [16] = '{default: 1'b0};
 
   // Keys
 
@@ -230,7 +230,7 @@ package kva_tb_tests;
   endfunction
 
   // One bucket index in the tables of hosts 8 to 11: four lines of one cache set
-  word_t set_keys [4];
+  word_t set_keys [4] = '{default: '0};
 
   function automatic void pick_set_keys(word_t bucket);
     for (int index = 0; index < 4; index++)
@@ -433,6 +433,8 @@ package kva_tb_tests;
 
     static task check_hash_vectors();
       int unsigned count = 0;
+      foreach (hash_vectors[index])
+        hash_vectors[index] = '0;
       $readmemh("tests/cases/hash_vectors.hex", hash_vectors);
       for (int index = 0; index < 256; index++) begin
         logic [319:0] vector;
@@ -457,6 +459,8 @@ package kva_tb_tests;
       bit more;
       count = 0;
       more = 1'b1;
+      foreach (sequence_words[index])
+        sequence_words[index] = '0;
       $readmemh(path, sequence_words);
       while (more && count < 1024) begin
         logic [255:0] entry;
@@ -499,11 +503,39 @@ package kva_tb_tests;
       note($sformatf("%s: %0d entries", path, count));
     endtask
 
-  // Bring-up: every reset asserted from time zero, released in a random order
+  // Bring-up: a start-up pulse on every reset, then the power-up reset, released in a random order
 
     static task bring_up();
       logic [7:0] order;
-      #(40.0 + random_below(8000) / 1000.0);
+      real release_ns;
+      real power_up_ns;
+      release_ns = 40.0 + random_below(8000) / 1000.0;
+
+      // The start-up pulse falls 1 ps in, before the first clock edge, so it clears the reset
+      // synchronizers from any start state before a register or assertion acts. The simulator
+      // clears a flop whose clock is stopped in reset (clk_cfg, a closed channel gate) only on a
+      // falling edge of its reset, and a synchronizer that started low gives none. So the resets
+      // are released long enough for every synchronizer to rise, and asserted again.
+      #0.001;
+      reset_engine_n = 1'b0;
+      reset_cxl_n = 1'b0;
+      reset_channel_n = '0;
+      -> levels_changed;
+      #16.0;
+      reset_engine_n = 1'b1;
+      reset_cxl_n = 1'b1;
+      reset_channel_n = '1;
+      -> levels_changed;
+      #7.0;
+
+      // Power-up reset, the first that the port models and checks see
+      models_live = 1'b1;
+      reset_engine_n = 1'b0;
+      reset_cxl_n = 1'b0;
+      reset_channel_n = '0;
+      -> levels_changed;
+      power_up_ns = $realtime;
+      #(release_ns - $realtime);
       odd_picosecond();
       fork
         begin
@@ -528,7 +560,7 @@ package kva_tb_tests;
         end
       join
       #7.0;
-      reset_asserted_ns += $realtime;
+      reset_asserted_ns += 16.0 + $realtime - power_up_ns;
       wait_ready(64, "bring-up");
       eng_cycles_wait(8);
       xcheck = 1'b1;
