@@ -872,6 +872,48 @@ package kva_tb_tests;
 
   // Probe limits and full buckets
 
+  // Tables at the bottom and the top of the address space hold lines whose cache tags are all
+  // zeros or all ones, as the tag memories are likeliest to start. The first access to each of
+  // those lines, one in every set of every slice, must miss although a way's tag matches.
+    static task corner_tag_lines();
+      word_t key;
+      programmed[12] = 1'b1;
+      program_host(12, 40'h00_0000_0000, 11);
+      programmed[13] = 1'b1;
+      program_host(13, 40'hFF_FFFE_0000, 11);
+      for (int bucket = 0; bucket < 2048; bucket++) begin
+        key = key_in_bucket(bucket, 7);
+        if (key != 0)
+          send(bucket[6] ? 13 : 12, 0, key, 1);
+      end
+      wait_responses();
+    endtask
+
+  // Both slices of every column answer in the same cycle, for hosts 5 and 10, whose host
+  // fields differ in every bit, so a response that takes a field from its neighbour shows
+    static task column_pairs();
+      word_t north [4][8];
+      word_t south [4][8];
+      use_table(5, 10);
+      use_table(10, 10);
+      for (int column = 0; column < 4; column++) begin
+        for (int index = 0; index < 8; index++) begin
+          north[column][index] = key_where(5, column, -1);
+          south[column][index] = key_where(10, column + 4, -1);
+          send(5, 1, north[column][index], random64());
+          send(10, 1, south[column][index], random64());
+        end
+      end
+      wait_responses();
+      for (int round = 0; round < 64; round++) begin
+        for (int column = 0; column < 4; column++) begin
+          send(5, 1, north[column][round % 8], random64(), 1'b1);
+          send(10, 1, south[column][round % 8], random64());
+        end
+      end
+      wait_responses();
+    endtask
+
     static task test_probes();
       word_t keys [$];
       int unsigned limits [7] = '{8, 3, 1, 5, 2, 8, 4};
@@ -903,6 +945,8 @@ package kva_tb_tests;
       for (int count = 0; count < 200; count++)
         send_random(14, keys);
       wait_responses();
+      corner_tag_lines();
+      column_pairs();
       settle_and_compare();
     endtask
 
