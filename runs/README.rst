@@ -29,6 +29,7 @@ T06   kva_top      placement  -192     -13,871 --        --         --    9,442 
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
+B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 T07   kva_top      trees      -63      -24084  5         --         --    9,789        kva_top-07-clock-trunk.rst
 T08   kva_top      route      -492     -371243 --        1,416      19074 11,874       kva_top-08-route.rst (0.064 um trunk)
 T08   kva_top      final      -707     -745641 7         2,672      21564 12,411       kva_top-08-route.rst (0.16 um trunk, flat)
