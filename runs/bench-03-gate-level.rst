@@ -53,26 +53,27 @@ Gate-level run, kva_slice                  Before                After
 Synthesized netlist, 11 runs x 4 starts    0 of 11               11 of 11
 Routed netlist, 11 runs x 4 starts         0 of 11               11 of 11
 First failure                              0 ns, assertion       none
-Check time                                 599 s                 2,875 s
+Check time                                 599 s                 2,023 s
 ========================================== ===================== =====================
 
-These runs used the testbench with the start-up pulse and without the two
-checks added below. The gate-level check now fails only on its pending row,
-which no longer covers a failure::
+The after column is the run on the final testbench, with the two checks added
+below. A first run with the start-up pulse alone also passed every run
+(2,875 s on a busier machine). The gate-level check now fails only on its
+pending row, which no longer covers a failure::
 
-    FAIL  gatesim      22 of 23 items passed, 2875 s
+    FAIL  gatesim      22 of 23 items passed, 2023 s
             fail pending/*: nothing fails under the pending row kva_slice:gatesim:*: remove the row
 
-A routed run takes 58 s (errors) to 294 s (backpressure) of wall time, at about
-180 ns of simulated time a second. The top has no routed netlist in this build,
+A routed run took 58 s (errors) to 294 s (backpressure) of wall time in the
+first run, at about 180 ns of simulated time a second. The top has no routed netlist in this build,
 so its gate-level check was not run.
 
 In RTL runs from a random start the lane's three assertions still stop a run:
 they have no ``disable iff`` on the reset, so the first clock edge in reset
 judges the lane's start state. The sign-off runs the RTL only from zeros and
 from all ones, where they hold, and the netlists carry no assertions. We ran
-the eleven runs from random starts with those three assertions taken out of a
-copy of the RTL, and all passed.
+the eleven runs from nine random starts with those three assertions taken out
+of a copy of the RTL, and all passed.
 
 Mutants
 -------
