@@ -787,11 +787,11 @@ module kva_lane
                 && !fill_req_valid_q && !wb_busy_q && !walk_active;
 
   // Checks on the miss path
-  assert property (@(posedge clk) evict |-> !hit);
+  assert property (@(posedge clk) disable iff (!rst_n) evict |-> !hit);
 
   // Installs and write-backs rebuild the line from set, tag and slice bits, which must lose nothing
-  assert property (@(posedge clk) evict |-> {tr_tag[CACHE_TAG_W-1:1], tr_set[6:3], tr_tag[0], slice_bits_q,
-                                             tr_set[2:0]} == tr_line_q);
-  assert property (@(posedge clk) decide && pick == PICK_INSTALL |-> fill_head_valid);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   evict |-> {tr_tag[CACHE_TAG_W-1:1], tr_set[6:3], tr_tag[0], slice_bits_q, tr_set[2:0]} == tr_line_q);
+  assert property (@(posedge clk) disable iff (!rst_n) decide && pick == PICK_INSTALL |-> fill_head_valid);
 
 endmodule
