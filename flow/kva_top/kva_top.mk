@@ -58,7 +58,7 @@ picture-top: place-top
 
 # Layout after placement
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
-# (PLACED_DEF), and the scan chains are stitched into it before the trees.
+# (PLACED_DEF), with the scan chains that the placement stage stitched.
 # The slice abstract's obstructions cover its channel pins, so the top's stages after placement
 # read a copy that leaves them open, beside links to the timing views.
 TOP_SLICE_VIEWS := $(TOP)/slice_views
@@ -77,10 +77,9 @@ import-top: slice-views-top
 	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
 	  $(TOP_ROUTE_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
-cts-top:
-	$(MAKE) import-top stitch-top STITCH_TOP_DB=$(TOP)/imported.odb STITCH_SLICE_VIEWS=$(TOP_SLICE_VIEWS)
-	$(call stage,$(TOP)/cts.sha256,$(TOP)/stitched.sha256 $(TOP_SDC) flow/kva_top/cts.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
-	  $(TOP_ROUTE_ENV) CTS_FROM=stitched.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1)
+cts-top: import-top
+	$(call stage,$(TOP)/cts.sha256,$(TOP)/imported.sha256 $(TOP_SDC) flow/kva_top/cts.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
+	  $(TOP_ROUTE_ENV) CTS_FROM=imported.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1)
 
 route-top: cts-top
 	$(call stage,$(TOP)/routed.sha256,$(TOP)/cts.sha256 $(TOP_SDC) flow/kva_top/route.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/routed.odb $(TOP)/routed.def,\
