@@ -139,10 +139,16 @@ for {set slice 0} {$slice < 8} {incr slice} {
   [$gate findITerm CLK] connect [lindex $tap_nets $column]
   lappend trunk_cells $gate
 
-  set inverter [[driver_of [[$gate findITerm ENA] getNet]] getInst]
-  set flop [[driver_of [[$inverter findITerm A] getNet]] getInst]
-  move_to $inverter [expr {$tap_x + 2.0}] $gate_y
-  move_to $flop [expr {$tap_x + 5.0}] $gate_y
+  # Repair may have put buffers between the flop and its inverter, and they move with it.
+  set cell [[driver_of [[$gate findITerm ENA] getNet]] getInst]
+  set offset 2.0
+  while {![regexp {^(SDF|DFF)} [[$cell getMaster] getName]]} {
+    move_to $cell [expr {$tap_x + $offset}] $gate_y
+    set offset [expr {$offset + 2.0}]
+    set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
+  }
+  set flop $cell
+  move_to $flop [expr {$tap_x + $offset + 1.0}] $gate_y
   lappend enable_flops $flop
   note "gate u_gate$slice at [format %.2f $tap_x] [format %.2f $gate_y], enable flop [$flop getName]"
 }
@@ -182,7 +188,7 @@ set macro_clocks {}
 foreach term $sinks {
   set inst [$term getInst]
   if {[[$inst getMaster] isBlock]} {
-    dict set macro_clocks [$inst getName]/[[$term getMTerm] getName] [list [$term getMTerm] clk_local_west]
+    dict set macro_clocks [$inst getName]/[[$term getMTerm] getName] [list [$term getMTerm] [$west_net getName]]
     continue
   }
   if {[string match u_gate* [$inst getName]]} continue
