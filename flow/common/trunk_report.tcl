@@ -108,19 +108,19 @@ if {$largest > 64} {
 proc spread {entries} {
   set first [lindex [lsort -real -index 0 $entries] 0]
   set last [lindex [lsort -real -index 1 $entries] end]
-  return [list [lindex $first 0] [lindex $last 1] [lindex $last 2]]
+  return [list [lindex $first 0] [lindex $last 1] [lindex $last 2] [lindex $first 2]]
 }
 
 proc judge_tree {name entries insertion_limit skew_limit} {
-  lassign [spread $entries] earliest latest latest_pin
+  lassign [spread $entries] earliest latest latest_pin earliest_pin
   set skew [expr {$latest - $earliest}]
   set passed [expr {$latest <= $insertion_limit && ($skew_limit eq "" || $skew <= $skew_limit)}]
   set limits [format "limit %.0f ps" $insertion_limit]
   if {$skew_limit ne ""} {
     append limits [format ", skew %.0f ps" $skew_limit]
   }
-  verdict $name $passed [format "%d sinks, insertion %.1f to %.1f ps, skew %.1f ps (%s); latest %s" \
-    [llength $entries] $earliest $latest $skew $limits $latest_pin]
+  verdict $name $passed [format "%d sinks, insertion %.1f to %.1f ps, skew %.1f ps (%s); earliest %s, latest %s" \
+    [llength $entries] $earliest $latest $skew $limits $earliest_pin $latest_pin]
 }
 
 proc sinks_of {clock level} {
@@ -181,34 +181,61 @@ if {$mode eq "func"} {
   }
 }
 
-# Clock slew against the limit that the mode's constraints set on clock paths, if any
-set slew_limit ""
-set channel [open $sdc_file]
-foreach line [split [read $channel] \n] {
-  if {[regexp {^\s*set_max_transition\M} $line] && [string match *-clock_path* $line]} {
-    regexp {set_max_transition\s+(?:-\S+\s+)*?([0-9.]+)} $line -> slew_limit
+# Clock slew against the limits that the mode's constraints set on clock paths
+# A set_max_transition limits clock paths where it names -clock_path, clocks without -data_path,
+# or the whole design. The top's limit holds for the top's pins and the slice's for the pins in
+# the slices. A limit that is not a plain number cannot be read here, and fails the item.
+set limit_files [list [expr {$source eq "flat" ? "top" : "slice"}] $sdc_file]
+if {$source eq "flat"} {
+  lappend limit_files slice $flow_root/constraints/kva_slice.$mode.sdc
+}
+set slew_limits [dict create]
+set unread {}
+foreach {level file} $limit_files {
+  set channel [open $file]
+  set lines [split [read $channel] \n]
+  close $channel
+  foreach line $lines {
+    if {![regexp {^\s*set_max_transition\M(.*)$} $line -> arguments]} continue
+    if {[string match *-data_path* $arguments]} continue
+    if {![regexp -- {-clock_path|get_clocks|all_clocks|current_design} $arguments]} continue
+    if {![regexp {^\s*(?:-\S+\s+)*([0-9]+(?:\.[0-9]*)?)\s} "$arguments " -> value]} {
+      lappend unread "[file tail $file]: [string trim $line]"
+      continue
+    }
+    if {![dict exists $slew_limits $level] || $value < [dict get $slew_limits $level]} {
+      dict set slew_limits $level $value
+    }
   }
 }
-close $channel
-if {$slew_limit eq ""} {
+if {[llength $unread]} {
+  verdict "$kit_corner $mode clock slew" 0 "limit not read from [join $unread {; }]"
+} elseif {![dict size $slew_limits]} {
   puts "NOTE $kit_corner $mode slew: the mode's constraints set no clock-path slew limit, so clock slew is not judged here"
 } else {
   set over {}
   set worst 0.0
+  set worst_pin ""
   set count 0
   foreach pin [get_pins -hierarchical *] {
-    if {![llength [get_property $pin clocks]] || [get_property $pin is_hierarchical]} continue
+    if {[get_property $pin is_hierarchical] || ![llength [get_property $pin clocks]]} continue
+    set name [get_full_name $pin]
+    set level [expr {$source eq "slice" || [regexp {^u_slice[0-7]/} $name] ? "slice" : "top"}]
+    if {![dict exists $slew_limits $level]} continue
     incr count
-    set slew [get_property $pin slew_max]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
     if {$slew > $worst} {
       set worst $slew
+      set worst_pin $name
     }
-    if {$slew > $slew_limit} {
-      lappend over [format "%s %.1f" [get_full_name $pin] $slew]
+    if {$slew > [dict get $slew_limits $level]} {
+      lappend over [format "%s %.1f" $name $slew]
     }
   }
+  set limits [join [lmap {level value} $slew_limits {string cat "$level $value ps"}] ", "]
   verdict "$kit_corner $mode clock slew" [expr {$count > 0 && [llength $over] == 0}] \
-    [format "%d clock pins, worst %.1f ps (limit %s ps), %d over %s" $count $worst $slew_limit [llength $over] [lrange $over 0 4]]
+    [format "%d clock pins, worst %.1f ps at %s (limits %s), %d over: %s" $count $worst $worst_pin \
+      $limits [llength $over] [lrange $over 0 4]]
 }
 
 finish
