@@ -63,32 +63,64 @@ note [format "taps at x %s um, H-tree branches at %.2f and %.2f, midpoint %.2f" 
 set trunk_cells {}
 set trunk_nets {}
 
-
-# Sinks of the root net
-# The divider stays on the root net. Everything else comes off it and is sorted below.
-# The divider flop drives the buffer through its output inverter.
+# Root cells in SLVT
+# The scan muxes, the divider and its buffer come from the RTL in RVT. Their SLVT twins take
+# about 20 ps off the mux and 40 ps off the divider at SS, and every clk_eng and clk_cfg sink
+# gains that.
+proc swap_flavour {inst flavour} {
+  set name [[$inst getMaster] getName]
+  regsub {_ASAP7_75t_[A-Z]+$} $name _ASAP7_75t_$flavour twin
+  set master [$::db findMaster $twin]
+  if {$master eq "NULL"} {
+    error "no $twin for [$inst getName]"
+  }
+  $inst swapMaster $master
+}
 set divider [$block findInst u_clock_root.u_cfg_buffer]
+set divider_path [list $divider]
 while {![string match DFF* [[$divider getMaster] getName]]} {
   set divider [[driver_of [[$divider findITerm A] getNet]] getInst]
+  lappend divider_path $divider
 }
+foreach inst [concat [list $root_mux [$block findInst u_clock_root.u_cfg_mux.u_mux]] $divider_path] {
+  swap_flavour $inst SL
+}
+
+# The divider's inverter and buffer drive clk_cfg_out and the clk_cfg tree, and are sized up.
+foreach inst $divider_path {
+  switch -glob [[$inst getMaster] getName] {
+    INV* { $inst swapMaster [$db findMaster INVx3_ASAP7_75t_SL] }
+    BUF* { $inst swapMaster [$db findMaster BUFx12f_ASAP7_75t_SL] }
+  }
+}
+
+# Sinks of the root net
+# Every sink comes off the root net and is sorted below. The divider gets a branch of its own,
+# delayed into the clk_eng skew window but no further than clk_cfg's limit allows.
 set sinks {}
 foreach term [$root_net getITerms] {
   if {[$term isOutputSignal] || [$term getInst] eq $divider} continue
   lappend sinks $term
   $term disconnect
 }
-note "root net [$root_net getName]: [llength $sinks] sinks taken off, divider [$divider getName] kept"
+set divider_clock [$divider findITerm CLK]
+$divider_clock disconnect
+note "root net [$root_net getName]: [llength $sinks] sinks and the divider [$divider getName] taken off"
+
+# Trunk masters and wire
+# The trunk is drawn 0.16 um wide on M6 and M7, and a BUFx24 drives each stage of about 200 um.
+# At 0.288 um the extracted stages came out no faster, as the wire's capacitance rose as much as
+# its resistance fell, and the wider wire took more of the spine's tracks. The taps have no
+# buffer of their own: the last H-tree buffers drive the gates and local roots.
+set trunk_master BUFx24_ASAP7_75t_SL
+set local_master BUFx12f_ASAP7_75t_SL
+set gate_master ICGx8DC_ASAP7_75t_SL
+set trunk_width 0.16
 
 # Feed north and the spine east
-# The trunk's wide M6 and M7 let a strong buffer drive some 200 um, so the trunk gets few
-# stages. The root buffer drives the feed up to the spine corner, and the spine run to the
-# midpoint is split evenly.
-set trunk_master BUFx24_ASAP7_75t_SL
-set branch_master BUFx16f_ASAP7_75t_SL
-set tap_master BUFx12f_ASAP7_75t_SL
 set feed_net [new_net clk_trunk_feed]
 lappend trunk_nets $feed_net
-new_buffer clk_trunk_root $trunk_master [expr {$root_x + 4.0}] $root_y $root_net $feed_net
+new_buffer clk_trunk_root $trunk_master [expr {$root_x + 2.0}] $root_y $root_net $feed_net
 set corner_net [new_net clk_trunk_corner]
 lappend trunk_nets $corner_net
 new_buffer clk_trunk_corner $trunk_master $feed_x $spine_y $feed_net $corner_net
@@ -104,23 +136,19 @@ for {set stop 1} {$stop < $spine_steps} {incr stop} {
 }
 
 # H-tree
-set branch_nets {}
-foreach side {west east} branch_x [list $branch_west $branch_east] offset {-1.0 1.0} {
+# Each half has its buffer at the midpoint, and at its branch point one buffer for each of its two
+# taps, which halves the load of the last level.
+set tap_nets {}
+foreach side {west east} branch_x [list $branch_west $branch_east] offset {-1.0 1.0} columns {{0 1} {2 3}} {
   set net [new_net clk_trunk_$side]
   lappend trunk_nets $net
   new_buffer clk_trunk_mid_$side $trunk_master [expr {$midpoint + $offset}] $spine_y $previous $net
-  set level2 [new_net clk_trunk_${side}_taps]
-  lappend trunk_nets $level2
-  new_buffer clk_trunk_$side $branch_master $branch_x $spine_y $net $level2
-  lappend branch_nets $level2 $level2
-}
-
-set tap_nets {}
-for {set column 0} {$column < 4} {incr column} {
-  set net [new_net clk_tap$column]
-  lappend trunk_nets $net
-  lappend tap_nets $net
-  new_buffer clk_tap$column $tap_master [lindex $taps $column] $spine_y [lindex $branch_nets $column] $net
+  foreach column $columns away {-1.5 1.5} {
+    set tap_net [new_net clk_trunk_tap$column]
+    lappend trunk_nets $tap_net
+    lappend tap_nets $tap_net
+    new_buffer clk_trunk_branch$column $trunk_master [expr {$branch_x + $away}] $spine_y $net $tap_net
+  }
 }
 
 # Regional gates at their taps
@@ -131,6 +159,7 @@ set enable_flops {}
 for {set slice 0} {$slice < 8} {incr slice} {
   set column [expr {$slice % 4}]
   set gate [$block findInst u_gate$slice.u_icg]
+  $gate swapMaster [$db findMaster $gate_master]
   set side [expr {$slice < 4 ? 1.0 : -2.0}]
   set gate_y [expr {$spine_y + $side * $row_height}]
   set tap_x [lindex $taps $column]
@@ -141,7 +170,7 @@ for {set slice 0} {$slice < 8} {incr slice} {
 
   # Repair may have put buffers between the flop and its inverter, and they move with it.
   set cell [[driver_of [[$gate findITerm ENA] getNet]] getInst]
-  set offset 2.0
+  set offset 3.0
   while {![regexp {^(SDF|DFF)} [[$cell getMaster] getName]]} {
     move_to $cell [expr {$tap_x + $offset}] $gate_y
     set offset [expr {$offset + 2.0}]
@@ -154,21 +183,28 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 # Local roots
-# Each column's local tree hangs from a buffer beside its tap. The west region's hangs from the
-# trunk at the spine corner. The tree builder builds below these nets alone.
+# Each column's local tree hangs from a buffer beside its tap. The west region's tree and the
+# FIFO macros' clk_eng pins hang from the trunk at the spine corner, the divider from the root
+# net. The tree builder builds below the tree nets alone.
 set local_nets {}
 set local_roots {}
 for {set column 0} {$column < 4} {incr column} {
   set net [new_net clk_local$column]
   lappend local_nets $net
-  lappend local_roots [new_buffer clk_local$column $tap_master [expr {[lindex $taps $column] - 4.0}] \
+  lappend local_roots [new_buffer clk_local$column $local_master [expr {[lindex $taps $column] - 4.0}] \
     $spine_y [lindex $tap_nets $column] $net]
 }
 set west_net [new_net clk_local_west]
-set west_root [new_buffer clk_local_west $tap_master [expr {$feed_x - 4.0}] $spine_y $corner_net $west_net]
+set west_root [new_buffer clk_local_west $local_master [expr {$feed_x - 4.0}] $spine_y $corner_net $west_net]
+set fifo_net [new_net clk_local_fifo]
+set fifo_root [new_buffer clk_local_fifo $local_master [expr {$feed_x - 8.0}] $spine_y $corner_net $fifo_net]
+set divider_net [new_net clk_local_divider]
+lassign [pin_xy $divider_clock] divider_x divider_y
+set divider_root [new_buffer clk_local_divider BUFx4_ASAP7_75t_SL [expr {$divider_x + 3.0}] $divider_y \
+  $root_net $divider_net]
+$divider_clock connect $divider_net
 
-# clk_cfg gets a root buffer of its own after its scan mux, so that its tree can be delayed to
-# the clk_eng sinks that it exchanges data with.
+# clk_cfg gets a root buffer of its own after its scan mux.
 set cfg_mux_net [[[$block findInst u_clock_root.u_cfg_mux.u_mux] findITerm Y] getNet]
 set cfg_net [new_net clk_local_cfg]
 set cfg_loads [lsearch -all -inline -not [$cfg_mux_net getITerms] [driver_of $cfg_mux_net]]
@@ -178,17 +214,17 @@ foreach term $cfg_loads {
 }
 set cfg_driver [driver_of $cfg_mux_net]
 lassign [pin_xy $cfg_driver] cfg_x cfg_y
-set cfg_root [new_buffer clk_local_cfg $tap_master [expr {$cfg_x + 3.0}] $cfg_y $cfg_mux_net $cfg_net]
+set cfg_root [new_buffer clk_local_cfg $trunk_master [expr {$cfg_x + 3.0}] $cfg_y $cfg_mux_net $cfg_net]
 
 # Sinks by place
 # West of the first column a sink joins the west tree, elsewhere the tree of the nearest tap.
-# The FIFO macros come off their clocks, as the tree builder would give them a branch of their
-# own, and go on the register tree once it stands.
+# The FIFO macros' clk_eng pins get a tree of their own, which is delayed to the common latency
+# like the registers' trees.
 set macro_clocks {}
 foreach term $sinks {
   set inst [$term getInst]
   if {[[$inst getMaster] isBlock]} {
-    dict set macro_clocks [$inst getName]/[[$term getMTerm] getName] [list [$term getMTerm] [$west_net getName]]
+    $term connect $fifo_net
     continue
   }
   if {[string match u_gate* [$inst getName]]} continue
@@ -207,6 +243,8 @@ foreach term $sinks {
 }
 
 # clk_cxl and clk_cfg roots, and the macro clock pins on them
+# These macros come off their clocks, as the tree builder would give them a branch of their own,
+# and go on the register tree once it stands.
 set cxl_net [[[$block findInst u_clock_root.u_cxl_mux.u_mux] findITerm Y] getNet]
 foreach net [list $cxl_net $cfg_net] {
   foreach term [$net getITerms] {
@@ -242,9 +280,9 @@ foreach inst $trunk_cells {
 }
 
 # Wide wire and double spacing on the trunk
-# The kit allows only 0.032, 0.16, 0.288 um and wider on M6 and M7, and at twice the least width
-# the router drew the whole trunk at the least width as a taper. The trunk takes 0.16 um there.
-create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing *2
+# The kit allows only 0.032, 0.16, 0.288 um and wider on M6 and M7, and a width between these
+# is drawn at the least width as a taper.
+create_ndr -name clock_trunk -width "M6:M7 $trunk_width" -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
@@ -256,7 +294,7 @@ if {[info exists ::env(TRUNK_HOOK)]} {
 # Besides the local nets, the tree builder gets the roots of clk_cxl and clk_cfg and the nets
 # behind the inferred clock gates, which get no tree unless named. The regional gates drive a
 # slice pin alone.
-set tree_nets [concat $local_nets [list $west_net $cxl_net $cfg_net]]
+set tree_nets [concat $local_nets [list $west_net $fifo_net $cxl_net $cfg_net]]
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
@@ -355,7 +393,7 @@ foreach slice {0 1 2 3 4 5 6 7} {
     [arrival $pin] $slew [expr {[arrival $pin] + $early}] [expr {[arrival $pin] + $late}]]
 }
 for {set column 0} {$column < 4} {incr column} {
-  note [format "tap %d: %.1f ps" $column [arrival clk_tap$column/Y]]
+  note [format "tap %d: %.1f ps" $column [arrival u_gate$column.u_icg/CLK]]
 }
 
 report_clock_latency -digits 1

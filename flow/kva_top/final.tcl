@@ -39,9 +39,9 @@ proc chain_nets {root} {
   foreach cell [chain_of $root] {
     lappend nets [[$cell findITerm A] getNet]
   }
-  return $nets
+  return [lsearch -all -inline -not -glob [lmap net $nets {$net getName}] clk_trunk_*]
 }
-foreach root [concat $local_roots [list $west_root $cfg_root]] {
+foreach root [trunk_local_roots] {
   dict set pad_chains [$root getName] [chain_of $root]
 }
 set pad_serial 2000
@@ -49,39 +49,43 @@ add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 extract_parasitics -for_timing
-set before [dict create]
-foreach root [concat $local_roots [list $west_root $cfg_root]] {
-  dict set before [$root getName] [llength [dict get $pad_chains [$root getName]]]
-}
-global_route -start_incremental
-set touched {}
-if {[balance_local 1]} {
-  foreach root [concat $local_roots [list $west_root $cfg_root]] {
-    if {[llength [dict get $pad_chains [$root getName]]] != [dict get $before [$root getName]]} {
-      set touched [concat $touched [chain_nets $root]]
+# The chains set on global routes can be off by many buffers, so the rounds go on, each routed
+# and extracted again, until no chain changes or three rounds are done.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [dict create]
+  foreach root [trunk_local_roots] {
+    dict set before [$root getName] [llength [dict get $pad_chains [$root getName]]]
+  }
+  global_route -start_incremental
+  set touched {}
+  if {[balance_local $round]} {
+    foreach root [trunk_local_roots] {
+      if {[llength [dict get $pad_chains [$root getName]]] != [dict get $before [$root getName]]} {
+        set touched [concat $touched [chain_nets $root]]
+      }
     }
   }
-}
-global_connect
-detailed_placement
-foreach net [lsort -unique $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  global_connect
+  detailed_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
-}
-global_route -end_incremental
-if {[llength $touched]} {
+  global_route -end_incremental
+  foreach inst [$block getInsts] {
+    if {[string match clk_local* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  if {![llength $touched]} break
   detailed_route -output_drc $build_dir/reports/balance_drc.rpt -verbose 1
-}
-foreach inst [$block getInsts] {
-  if {[string match clk_local* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-  }
+  extract_parasitics -for_timing
 }
 set_dont_touch [get_cells clk_local*]
-extract_parasitics -for_timing
-balance_local 2 0
+balance_local [expr {$round + 1}] 0
 close $trunk_report
 
 # Fillers

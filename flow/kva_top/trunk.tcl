@@ -55,7 +55,8 @@ proc move_to {inst x y} {
 
 # Latency of the slices from their timing view
 # The view's clk_eng pin carries the slice's own tree as min and max clock tree paths against
-# the pin's slew. We aim the top's sinks at the middle of the two.
+# the pin's slew, without the derates. The sessions time with the 5% late derate, so the view's
+# figures are taken 5% up to compare with their arrivals.
 proc view_latency {lib_file slew} {
   set file [open $lib_file]
   set text [read $file]
@@ -76,7 +77,7 @@ proc view_latency {lib_file slew} {
         break
       }
     }
-    lappend result $value
+    lappend result [expr {1.05 * $value}]
   }
   return $result
 }
@@ -93,11 +94,13 @@ proc mean_arrival {net} {
     set inst [$term getInst]
     set master [[$inst getMaster] getName]
     set pin "[$inst getName]/[[$term getMTerm] getName]"
-    if {[string match BUF* $master]} {
-      lassign [mean_arrival [[$inst findITerm Y] getNet]] sum number
+    # Clock gates count by the sinks behind them.
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {[regexp {^(BUF|ICG)} $master] && [[$inst findITerm $output] getNet] ne "NULL"} {
+      lassign [mean_arrival [[$inst findITerm $output] getNet]] sum number
       set total [expr {$total + $sum}]
       incr count $number
-    } elseif {[regexp {^(SDF|DFF|ICG)} $master] || [[$inst getMaster] isBlock]} {
+    } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
       set total [expr {$total + [arrival $pin]}]
       incr count
     }
@@ -105,40 +108,88 @@ proc mean_arrival {net} {
   list $total $count
 }
 
+proc latest_arrival {net} {
+  set latest 0.0
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} continue
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    set output [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+    if {[regexp {^(BUF|ICG)} $master] && [[$inst findITerm $output] getNet] ne "NULL"} {
+      set latest [expr {max($latest, [latest_arrival [[$inst findITerm $output] getNet]])}]
+    } elseif {[regexp {^(SDF|DFF)} $master] || [[$inst getMaster] isBlock]} {
+      set latest [expr {max($latest, [arrival "[$inst getName]/[[$term getMTerm] getName]"])}]
+    }
+  }
+  return $latest
+}
+
 proc branch_latency {net} {
   lassign [mean_arrival $net] total count
   expr {$count ? $total / $count : 0.0}
 }
 
-proc slice_target {slices} {
+proc slice_target {slices {share 0.5}} {
   set total 0.0
   foreach slice $slices {
     set pin u_slice$slice/clk_eng
     set slew [get_property [get_pins $pin] slew_max_rise]
     lassign [view_latency $::slice_views/kva_slice_SS.lib $slew] early late
-    set total [expr {$total + [arrival $pin] + ($early + $late) / 2.0}]
+    set total [expr {$total + [arrival $pin] + $early + $share * ($late - $early)}]
   }
   expr {$total / [llength $slices]}
+}
+
+# Local roots and their delay chains
+# The columns' roots, the west region's, the FIFO macros', the divider's and clk_cfg's, by name.
+proc trunk_local_roots {} {
+  set roots {}
+  foreach name {clk_local0 clk_local1 clk_local2 clk_local3 clk_local_west clk_local_fifo
+                clk_local_cfg clk_local_divider} {
+    set inst [$::block findInst $name]
+    if {$inst ne "NULL"} {
+      lappend roots $inst
+    }
+  }
+  return $roots
+}
+
+proc delay_chain {root} {
+  set chain {}
+  set cell [[driver_of [[$root findITerm A] getNet]] getInst]
+  while {[string match "[$root getName]_delay*" [$cell getName]]} {
+    set chain [linsert $chain 0 $cell]
+    set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
+  }
+  return $chain
 }
 
 # Delay on a local root's input
 # A chain of plain buffers goes between the tap and the local root. The first round puts one
 # buffer on each late branch and measures it, the next rounds add or take off whole buffers.
 set delay_master BUFx4_ASAP7_75t_R
+# The first buffer of a chain on the trunk stays for good, and a fast one keeps that cheap.
+set anchor_master BUFx6f_ASAP7_75t_SL
 set pad_serial 0
 set pad_chains [dict create]
 
+# The tree stage holds the trunk nets with dont_touch, which also bars new loads on them, so
+# the hold is lifted for each change and put back after it.
 proc pad_branch {root} {
   $root setDoNotTouch 0
   set input [$root findITerm A]
   set source [$input getNet]
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
   lassign [pin_xy $input] x y
   set name [$root getName]_delay$::pad_serial
   incr ::pad_serial
   set net [new_net $name]
-  set cell [new_buffer $name $::delay_master $x $y $source $net]
+  set master [expr {[string match clk_trunk_* [$source getName]] ? $::anchor_master : $::delay_master}]
+  set cell [new_buffer $name $master $x $y $source $net]
   $input disconnect
   $input connect $net
+  $source setDoNotTouch $held
   dict lappend ::pad_chains [$root getName] $cell
 }
 
@@ -150,14 +201,40 @@ proc unpad_branch {root} {
   set input [$root findITerm A]
   set net [$input getNet]
   set source [[$cell findITerm A] getNet]
+  set held [$source isDoNotTouch]
+  $source setDoNotTouch 0
+  $net setDoNotTouch 0
   $input disconnect
   [$cell findITerm A] disconnect
   [$cell findITerm Y] disconnect
   $input connect $source
+  $source setDoNotTouch $held
   set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $cell]
   odb::dbInst_destroy $cell
   odb::dbNet_destroy $net
   dict set ::pad_chains [$root getName] [lrange $chain 0 end-1]
+}
+
+# Each column's top sinks aim at the middle of its two slices, the west region and the FIFO
+# macros at the mean of all four columns. The divider is a clk_eng sink too, so it must stay
+# within 120 ps of the slices' latest flops, while clk_cfg, which starts at the divider, must
+# reach its latest register within 770 ps. The divider aims at the middle of the room between
+# the two. Both limits are taken 5% up, as the sessions time with the late derate. clk_cfg
+# itself comes out later than the others and loses any chain, before the divider is set.
+proc divider_target {} {
+  set late 0.0
+  foreach slice {0 1 2 3 4 5 6 7} {
+    set pin u_slice$slice/clk_eng
+    lassign [view_latency $::slice_views/kva_slice_SS.lib [get_property [get_pins $pin] slew_max_rise]] early slice_late
+    set late [expr {max($late, [arrival $pin] + $slice_late)}]
+  }
+  set divider_clock [arrival clk_local_divider/Y]
+  set config_path [expr {[latest_arrival [[[$::block findInst clk_local_cfg] findITerm Y] getNet]] - $divider_clock}]
+  set lower [expr {$late - 1.05 * 120.0}]
+  set upper [expr {1.05 * 770.0 - $config_path}]
+  note [format "divider: clk_eng window from %.1f ps, clk_cfg room to %.1f ps (divider to clk_cfg registers %.1f ps)" \
+    $lower $upper $config_path]
+  expr {($lower + $upper) / 2.0}
 }
 
 proc balance_local {round {apply 1}} {
@@ -165,27 +242,39 @@ proc balance_local {round {apply 1}} {
   for {set column 0} {$column < 4} {incr column} {
     lappend targets [slice_target [list $column [expr {$column + 4}]]]
   }
-  set roots [concat $::local_roots [list $::west_root $::cfg_root]]
-  set nets [concat $::local_nets [list $::west_net $::cfg_net]]
-  set west [expr {([tcl::mathop::+ {*}$targets]) / 4.0}]
-  set wanted [concat $targets [list $west $west]]
+  set common [expr {([tcl::mathop::+ {*}$targets]) / 4.0}]
   set changed 0
-  foreach root $roots net $nets target $wanted {
-    set latency [branch_latency $net]
-    set chain {}
-    if {[dict exists $::pad_chains [$root getName]]} {
-      set chain [dict get $::pad_chains [$root getName]]
+  foreach root [trunk_local_roots] {
+    set name [$root getName]
+    set net [[$root findITerm Y] getNet]
+    if {[regexp {^clk_local(\d)$} $name -> column]} {
+      set target [lindex $targets $column]
+    } elseif {$name eq "clk_local_cfg"} {
+      set target 0.0
+    } elseif {$name eq "clk_local_divider"} {
+      set target [divider_target]
+    } else {
+      set target $common
     }
+    if {![dict exists $::pad_chains $name]} {
+      dict set ::pad_chains $name [delay_chain $root]
+    }
+    set latency [branch_latency $net]
+    set chain [dict get $::pad_chains $name]
+    # A root fed from the trunk keeps at least one delay buffer, so that the trunk nets keep
+    # their pins once the tree stage is done and the last stage never routes them again.
+    set first [expr {[llength $chain] ? [lindex $chain 0] : $root}]
+    set least [string match clk_trunk_* [[[$first findITerm A] getNet] getName]]
     if {[llength $chain]} {
       set cell [lindex $chain end]
       set step [expr {max(5.0, [arrival [$cell getName]/Y] - [arrival [$cell getName]/A])}]
       set count [expr {int(round(($target - $latency) / $step))}]
-      set count [expr {max($count, -[llength $chain])}]
+      set count [expr {max($count, $least - [llength $chain])}]
     } else {
       set step 0.0
-      set count [expr {$target - $latency > 15.0 ? 1 : 0}]
+      set count [expr {$least || $target - $latency > 15.0 ? 1 : 0}]
     }
-    note [format "round %d: %-16s sinks at %.1f ps, slices at %.1f ps, %d buffers of %.1f ps, %+d" \
+    note [format "round %d: %-22s sinks at %.1f ps, target %.1f ps, %d buffers of %.1f ps, %+d" \
       $round [$net getName] $latency $target [llength $chain] $step $count]
     if {!$apply} continue
     for {set index 0} {$index < $count} {incr index} {
