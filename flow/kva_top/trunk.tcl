@@ -167,7 +167,8 @@ proc delay_chain {root} {
 # Delay on a local root's input
 # A chain of plain buffers goes between the tap and the local root. The first round puts one
 # buffer on each late branch and measures it, the next rounds add or take off whole buffers.
-set delay_master BUFx4_ASAP7_75t_R
+# SLVT like the trunk and the trees, so that the chains keep step with them from SS to FF.
+set delay_master BUFx4_ASAP7_75t_SL
 # The first buffer of a chain on the trunk stays for good, and a fast one keeps that cheap.
 set anchor_master BUFx6f_ASAP7_75t_SL
 set pad_serial 0
@@ -215,8 +216,9 @@ proc unpad_branch {root} {
   dict set ::pad_chains [$root getName] [lrange $chain 0 end-1]
 }
 
-# Each column's top sinks aim at the middle of its two slices, the west region and the FIFO
-# macros at the mean of all four columns. The divider is a clk_eng sink too, so it must stay
+# Each column's top sinks aim a little ahead of the middle of its two slices' flops, since the
+# top's own trees spread wider than the slices' and their latest sinks must also stay under
+# 650 ps. The west region and the FIFO macros aim at the mean of all four columns. The divider is a clk_eng sink too, so it must stay
 # within 120 ps of the slices' latest flops, while clk_cfg, which starts at the divider, must
 # reach its latest register within 770 ps. The divider aims at the middle of the room between
 # the two. Both limits are taken 5% up, as the sessions time with the late derate. clk_cfg
@@ -231,16 +233,18 @@ proc divider_target {} {
   set divider_clock [arrival clk_local_divider/Y]
   set config_path [expr {[latest_arrival [[[$::block findInst clk_local_cfg] findITerm Y] getNet]] - $divider_clock}]
   set lower [expr {$late - 1.05 * 120.0}]
-  set upper [expr {1.05 * 770.0 - $config_path}]
+  set upper [expr {1.05 * (770.0 - $config_path)}]
   note [format "divider: clk_eng window from %.1f ps, clk_cfg room to %.1f ps (divider to clk_cfg registers %.1f ps)" \
     $lower $upper $config_path]
   expr {($lower + $upper) / 2.0}
 }
 
+set top_share 0.4
+
 proc balance_local {round {apply 1}} {
   set targets {}
   for {set column 0} {$column < 4} {incr column} {
-    lappend targets [slice_target [list $column [expr {$column + 4}]]]
+    lappend targets [slice_target [list $column [expr {$column + 4}]] $::top_share]
   }
   set common [expr {([tcl::mathop::+ {*}$targets]) / 4.0}]
   set changed 0
