@@ -218,11 +218,13 @@ proc unpad_branch {root} {
 
 # Each column's top sinks aim a little ahead of the middle of its two slices' flops, since the
 # top's own trees spread wider than the slices' and their latest sinks must also stay under
-# 650 ps. The west region and the FIFO macros aim at the mean of all four columns. The divider is a clk_eng sink too, so it must stay
-# within 120 ps of the slices' latest flops, while clk_cfg, which starts at the divider, must
-# reach its latest register within 770 ps. The divider aims at the middle of the room between
-# the two. Both limits are taken 5% up, as the sessions time with the late derate. clk_cfg
-# itself comes out later than the others and loses any chain, before the divider is set.
+# 650 ps. The west region and the FIFO macros aim at the mean of all four columns.
+# The divider is a clk_eng sink too, so it must stay within 120 ps of the slices' latest flops,
+# while clk_cfg, which starts at the divider, must reach its latest register within 770 ps. The
+# divider aims at the middle of the room between the two. The sessions time with the 5% late
+# derate, which the path from the divider to clk_cfg's registers does not show, so the limits
+# are scaled to the sessions' timing. clk_cfg itself comes out later than the others and loses
+# any chain, before the divider is set.
 proc divider_target {} {
   set late 0.0
   foreach slice {0 1 2 3 4 5 6 7} {
