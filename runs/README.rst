@@ -36,4 +36,5 @@ T08   kva_top      final      -707     -745641 7         2,672      21564 12,411
 S08   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-08-record.rst (whole run, --record)
 T09   kva_top      early      --       --      --        --         --    --           kva_top-09-shift-views.rst (shift-mode slice views)
 C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
+T10   kva_top      final      -1,401   --      --        --         --    12,961       kva_top-10-trunk.rst (trunk to 643 ps, skew 125 ps)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
