@@ -460,12 +460,14 @@ module kva_top
   end
 
   // Idle monitors and regional gates
-  // The monitors stand in the west region beside the hash and take its reset. Their
-  // gates stay open for 16 cycles after the release, which covers the columns' later one.
+  // Each monitor stands with its column's stop, beside the gate and its enable flop, and
+  // takes the column's reset like the stop whose responses it counts. No wake reaches it
+  // while that reset is held (column_quiet_in_reset), and the forced opening and the
+  // reset value keep the gate open across the edges by which the releases differ.
   for (genvar s = 0; s < SLICES; s++) begin : g_idle
     kva_idle_monitor u_idle (
       .clk         (clk_eng_root),
-      .rst_n       (rst_eng_sync_n),
+      .rst_n       (column_reset_n[s % COLUMNS]),
       .wake        ({lane_wake[1][s], lane_wake[0][s]}),
       .response    (response_arrived[s]),
       .idle_state  (idle_state_seen[s]),
