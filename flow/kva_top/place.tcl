@@ -15,8 +15,195 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # request buses, stand with the tool's other files and come in through PLACE_HOOK.
 source $::env(PLACE_HOOK)
 
+# Column regions
+# Left free, the placer drew all four column stops toward channels 0 and 1 and filled the spine
+# and those channels from edge to edge. Each stop, with the idle monitors of its two slices, is
+# therefore held to its own column for global placement: the spine from the slices' request pins
+# east to the channel, and the channel beside it. Column 3 has no channel to its east, so
+# columns 2 and 3 share channel 2, north and south of the spine. Four rows at each side of the
+# spine, and the spine between each channel and the next column's request pins, stay outside
+# the regions for the trunk, the gates and the request bus repeaters, which the legaliser had
+# pushed into the edge strips when the stops filled the spine.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
+set slice_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kva_slice"} continue
+  regexp {(\d+)$} [$inst getName] -> index
+  set box [$inst getBBox]
+  dict set slice_boxes $index [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+    {expr {double($value) / $dbu}}]
+}
+set spine_low [expr {[lindex [dict get $slice_boxes 4] 3] + 0.5 + 4 * $row_height}]
+set spine_high [expr {[lindex [dict get $slice_boxes 0] 1] - 0.5 - 4 * $row_height}]
+set request_reach 40.0
+set channel_reach 80.0
+
+proc region_boxes {column} {
+  global slice_boxes spine_low spine_high request_reach channel_reach
+  lassign [dict get $slice_boxes $column] west - east -
+  set boxes {}
+  if {$column < 3} {
+    set channel_west [expr {$east + 0.5}]
+    set channel_east [expr {[lindex [dict get $slice_boxes [expr {$column + 1}]] 0] - 0.5}]
+    lappend boxes [list [expr {$west + $request_reach}] $spine_low $east $spine_high]
+    set north [expr {$spine_high + $channel_reach}]
+    set south [expr {$spine_low - $channel_reach}]
+    if {$column == 2} {
+      set south $spine_high
+    }
+    lappend boxes [list $channel_west $south $channel_east $north]
+  } else {
+    set channel_west [expr {[lindex [dict get $slice_boxes 2] 2] + 0.5}]
+    set channel_east [expr {$west - 0.5}]
+    lappend boxes [list $west $spine_low $east $spine_high]
+    lappend boxes [list $channel_west [expr {$spine_low - $channel_reach}] $channel_east $spine_low]
+  }
+  return $boxes
+}
+
+# The stops' logic carries no module names after synthesis, only their registers do. A nameless
+# cell joins a column when every named or already assigned cell that it shares a net with
+# belongs to that column, so that logic between a stop and anything else stays free. A cell
+# that drives an idle monitor joins the monitor, so that the wakes, the programmed delay and the
+# forced opening cross the spine as plain wires and meet their logic at the gate.
+proc column_of {name} {
+  set name [string map {\\ {}} $name]
+  if {[regexp {^g_column\[(\d)\]\.u_stop\.} $name -> column]} {
+    return $column
+  }
+  if {[regexp {^g_idle\[(\d)\]\.} $name -> slice]} {
+    return monitor[expr {$slice % 4}]
+  }
+  if {[string match u_dispatch.* $name]} {
+    return dispatch
+  }
+  if {[regexp {^u_(hash\d|merge_west|engine_control|axi_regs|ingress|egress|cxl_control)\.} $name]} {
+    return west
+  }
+  return free
+}
+
+set owner [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] || [[$inst getMaster] isBlock]} continue
+  if {![string match _* [$inst getName]]} {
+    dict set owner $inst [column_of [$inst getName]]
+  }
+}
+# Cells that carry no name are assigned in rounds, the monitors' input logic first.
+proc assign_round {monitors_only} {
+  global block owner
+  set joined {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $owner $inst] || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+    set seen {}
+    set driven {}
+    foreach term [$inst getITerms] {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set terms [$net getITerms]
+      if {[llength $terms] > 40} continue
+      foreach other $terms {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ![dict exists $owner $other_inst]} continue
+        lappend seen [dict get $owner $other_inst]
+        if {[$term isOutputSignal]} {
+          lappend driven [dict get $owner $other_inst]
+        }
+      }
+    }
+    set seen [lsort -unique $seen]
+    set monitors [lsort -unique [lsearch -all -inline $driven monitor*]]
+    if {$monitors_only} {
+      if {[llength $monitors] == 1} {
+        lappend joined $inst $monitors
+      }
+    } elseif {[llength $seen] == 1 && $seen ne "free"} {
+      lappend joined $inst $seen
+    }
+  }
+  set owner [dict merge $owner $joined]
+  expr {[llength $joined] / 2}
+}
+while {[assign_round 1]} {}
+for {set round 1} {$round <= 8} {incr round} {
+  if {![assign_round 0]} break
+}
+
+# The west region's logic gets a region of its own as well. With the stops at their columns, the
+# placer otherwise drew dispatch's credit counters after the stops' response valids and stretched
+# the hash's path into them along the spine.
+set core [$block getCoreArea]
+proc west_boxes {} {
+  global core dbu slice_boxes request_reach
+  list [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
+    [expr {[lindex [dict get $slice_boxes 0] 0] + $request_reach}] [expr {double([$core yMax]) / $dbu}]]
+}
+
+# Dispatch drives the request buses along the spine, and its request registers had drifted to
+# the die's north edge. It keeps to the west region's middle, within 60 um of the spine.
+proc dispatch_boxes {} {
+  global core dbu slice_boxes request_reach spine_low spine_high
+  set middle [expr {($spine_low + $spine_high) / 2.0}]
+  list [list [expr {double([$core xMin]) / $dbu}] [expr {$middle - 60.0}] \
+    [expr {[lindex [dict get $slice_boxes 0] 0] + $request_reach}] [expr {$middle + 60.0}]]
+}
+
+# The idle monitors stand in the spine beside their column's gates, between the slices' clk_eng
+# pins and their response pins, so that the responses, the enable flop and the gate are near.
+proc monitor_boxes {column} {
+  global slice_boxes spine_low spine_high
+  set west [lindex [dict get $slice_boxes $column] 0]
+  list [list [expr {$west + 60.0}] $spine_low [expr {$west + 120.0}] $spine_high]
+}
+
+set column_regions {}
+foreach column {0 1 2 3 west dispatch monitor0 monitor1 monitor2 monitor3} {
+  set region [odb::dbRegion_create $block region_$column]
+  $region setRegionType INCLUSIVE
+  set box_area 0.0
+  switch -glob $column {
+    west { set boxes [west_boxes] }
+    dispatch { set boxes [dispatch_boxes] }
+    monitor* { set boxes [monitor_boxes [string index $column end]] }
+    default { set boxes [region_boxes $column] }
+  }
+  foreach box $boxes {
+    lassign $box x_low y_low x_high y_high
+    odb::dbBox_create $region [expr {round($x_low * $dbu)}] [expr {round($y_low * $dbu)}] \
+      [expr {round($x_high * $dbu)}] [expr {round($y_high * $dbu)}]
+    set box_area [expr {$box_area + ($x_high - $x_low) * ($y_high - $y_low)}]
+  }
+  set group [odb::dbGroup_create $region group_$column]
+  set cell_area 0.0
+  set members 0
+  dict for {inst assigned} $owner {
+    if {$assigned ne $column} continue
+    $group addInst $inst
+    set master [$inst getMaster]
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    incr members
+  }
+  lappend column_regions $region $group
+  puts [format "region %s: %d cells, %.0f um2 in %.0f um2 (%.0f%%)" $column $members $cell_area \
+    $box_area [expr {100.0 * $cell_area / $box_area}]]
+}
+
 # Global placement
 global_placement -timing_driven -density $place_density
+
+# The regions serve global placement alone. The legaliser keeps every cell outside a group out of
+# its boxes, which sent the repair buffers of the stops' own nets to the edge strips, so the
+# groups and regions go before repair and the stops stay where global placement put them.
+foreach {region group} $column_regions {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+  odb::dbRegion_destroy $region
+}
 
 # Scan chains
 # The top's own flops take chains 96 to 103, one clock to a chain, while bits 0 to 95 pass
