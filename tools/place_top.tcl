@@ -18,3 +18,10 @@ if {[llength $column_resets] != 4} {
   error "expected four column reset nets, found [llength $column_resets]"
 }
 set_net_routing -layers M6-M7 $column_resets
+
+# No noise cures
+# Without set_signoff_aim, repair still sharpens the edges of nets into the slices and over them
+# against switching neighbours, which no limit of the sign-off asks for. On the global routes that
+# took 27,433 buffers on 14,611 nets, most of them request bus bits, and left the far bus 1.8 ns
+# short. The setting is kept in the database, so it holds for every later stage.
+set_signoff_parts -noise_cures 0
