@@ -97,7 +97,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # inputs are bounded to a period like the other crossings, and the chain ends' paths to
 # scan_out are false. The equivalence check proves each netlist equal to its RTL with scan_en
 # at 0, and shift mode times all of these paths. SI pins exist once layout swaps the flops.
-set scan_data_pins [get_pins -quiet -hierarchical */SI]
+# The slices' scan inputs lead to their first chain flops in the same way. The slice's own
+# constraints give those pins the 40% port budget as well, so that the budgets of both levels
+# add up to the whole period with nothing left for the top's wire; they are bounded with the rest.
+set scan_data_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_slice*/scan_in*]]
 if {[llength $scan_data_pins] > 0} {
   set_max_delay -ignore_clock_latency $engine_period -from [get_ports scan_in*] -to $scan_data_pins
   set_false_path -hold -from [get_ports scan_in*] -to $scan_data_pins
