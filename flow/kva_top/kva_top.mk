@@ -77,9 +77,11 @@ import-top: slice-views-top
 	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
 	  $(TOP_ROUTE_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
+# Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
 cts-top: import-top
-	$(call stage,$(TOP)/cts.sha256,$(TOP)/imported.sha256 $(TOP_SDC) flow/kva_top/cts.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
-	  $(TOP_ROUTE_ENV) CTS_FROM=imported.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1)
+	$(call stage,$(TOP)/cts.sha256,$(TOP)/imported.sha256 $(TOP_SDC) flow/kva_top/cts.tcl flow/kva_top/shift_hold.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
+	  $(TOP_ROUTE_ENV) CTS_FROM=imported.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1 && \
+	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/shift_hold.tcl > $(TOP)/shift_hold.log 2>&1)
 
 route-top: cts-top
 	$(call stage,$(TOP)/routed.sha256,$(TOP)/cts.sha256 $(TOP_SDC) flow/kva_top/route.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/routed.odb $(TOP)/routed.def,\
