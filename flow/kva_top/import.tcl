@@ -7,6 +7,9 @@ source [file dirname [info script]]/setup.tcl
 read_def $::env(PLACED_DEF)
 read_sdc $constraints
 
+# Tool settings of the placement, such as the layers of the request buses, which the DEF drops
+source $::env(PLACE_HOOK)
+
 set block [ord::get_db_block]
 set slices 0
 foreach inst [$block getInsts] {

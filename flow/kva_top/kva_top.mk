@@ -74,8 +74,8 @@ slice-views-top:
 	for corner in SS TT FF; do ln -sf $(abspath $(SLICE_VIEWS))/kva_slice_$$corner.lib $(TOP_SLICE_VIEWS)/; done
 
 import-top: slice-views-top
-	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
-	  $(TOP_ROUTE_ENV) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+	  $(TOP_ROUTE_ENV) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
 # Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
 cts-top: import-top
