@@ -38,7 +38,7 @@ foreach inst [$block getInsts] {
 set spine_low [expr {[lindex [dict get $slice_boxes 4] 3] + 0.5 + 4 * $row_height}]
 set spine_high [expr {[lindex [dict get $slice_boxes 0] 1] - 0.5 - 4 * $row_height}]
 set request_reach 40.0
-set channel_reach 80.0
+set channel_reach 100.0
 
 proc region_boxes {column} {
   global slice_boxes spine_low spine_high request_reach channel_reach
@@ -134,12 +134,14 @@ for {set round 1} {$round <= 8} {incr round} {
 
 # The west region's logic gets a region of its own as well. With the stops at their columns, the
 # placer otherwise drew dispatch's credit counters after the stops' response valids and stretched
-# the hash's path into them along the spine.
+# the hash's path into them along the spine. The region ends at the first column, because the
+# clock tree stage hangs every flop east of it on column 0's tree, and flops of one unit on two
+# trees took some 5,000 hold buffers into the west region and the spine's entrance.
 set core [$block getCoreArea]
 proc west_boxes {} {
   global core dbu slice_boxes request_reach
   list [list [expr {double([$core xMin]) / $dbu}] [expr {double([$core yMin]) / $dbu}] \
-    [expr {[lindex [dict get $slice_boxes 0] 0] + $request_reach}] [expr {double([$core yMax]) / $dbu}]]
+    [expr {[lindex [dict get $slice_boxes 0] 0] - 0.5}] [expr {double([$core yMax]) / $dbu}]]
 }
 
 # Dispatch drives the request buses along the spine, and its request registers had drifted to
@@ -148,7 +150,7 @@ proc dispatch_boxes {} {
   global core dbu slice_boxes request_reach spine_low spine_high
   set middle [expr {($spine_low + $spine_high) / 2.0}]
   list [list [expr {double([$core xMin]) / $dbu}] [expr {$middle - 60.0}] \
-    [expr {[lindex [dict get $slice_boxes 0] 0] + $request_reach}] [expr {$middle + 60.0}]]
+    [expr {[lindex [dict get $slice_boxes 0] 0] - 0.5}] [expr {$middle + 60.0}]]
 }
 
 # The idle monitors stand in the spine beside their column's gates, between the slices' clk_eng
@@ -192,7 +194,14 @@ foreach column {0 1 2 3 west dispatch monitor0 monitor1 monitor2 monitor3} {
 }
 
 # Global placement
+# The scan ports and the slices' scan pins keep their nets unbuffered through global placement,
+# because the stitch below follows each scan input through the slices to a scan output and stops
+# at a buffer that timing-driven placement may put there.
+set scan_nets [get_nets -of_objects [concat [get_ports {scan_in* scan_out*}] \
+  [get_pins -of_objects [get_cells u_slice*] -filter "name =~ scan_in* || name =~ scan_out*"]]]
+set_dont_touch $scan_nets
 global_placement -timing_driven -density $place_density
+unset_dont_touch $scan_nets
 
 # The regions serve global placement alone. The legaliser keeps every cell outside a group out of
 # its boxes, which sent the repair buffers of the stops' own nets to the edge strips, so the
