@@ -13,6 +13,9 @@ source $flow_root/flow/common/parasitics.tcl
 # Signals and trees route on M2 to M7, and M8 and M9 carry the grid alone. The trunk keeps to
 # M6 and M7 by the hook, at double width and spacing by its rule from the tree stage.
 set_routing_layers -signal M2-M7 -clock M4-M7
+# The platform's adjustments (0.5 on M2, 0.3 on M3, 0.2 above) count the spine's crossing at the
+# west end about a third short of the wires that must pass it, and left 36,000 tracks of overflow.
+# These keep M2 and M3 back for the pins of the dense spine rows and give M4 to M7 nearly whole.
 set_global_routing_layer_adjustment M2 0.3
 set_global_routing_layer_adjustment M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.05
@@ -90,7 +93,9 @@ report_stage global_repaired
 save_stage global_route
 
 # Detailed route
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
+# The route is bounded to 24 iterations, so that a route that does not close still ends in
+# time to be finished and timed, and shows what is left.
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 check_antennas -report_file $build_dir/reports/antennas.rpt
 
 # Extraction drops the router's patches, so the database is saved first.
