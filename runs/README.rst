@@ -32,4 +32,7 @@ B02   both         bench      --       --      --        --         --    --    
 T07   kva_top      trees      -63      -24084  5         --         --    9,789        kva_top-07-clock-trunk.rst
 T08   kva_top      route      -492     -371243 --        1,416      19074 11,874       kva_top-08-route.rst (0.064 um trunk)
 T08   kva_top      final      -707     -745641 7         2,672      21564 12,411       kva_top-08-route.rst (0.16 um trunk, flat)
+T09   kva_top      placement  -53      --      --        --         --    8,905        kva_top-09-regions.rst (column regions)
+T09   kva_top      global     -596     --      --        234        --    11,331       kva_top-09-regions.rst (run B)
+T09   kva_top      final      -933     --      9         --         9717  --           kva_top-09-regions.rst (run B, flat)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
