@@ -18,6 +18,21 @@ estimate_parasitics -placement
 # outputs and clk_cfg_out leave about 470 ps too early. Their functional budgets have no room for
 # that delay, so this repair leaves them alone, and their shift-mode hold stays open.
 set_false_path -hold -to [get_ports {cxl_* clk_cfg_out}]
+
+# The trees' shift-mode skew also reaches the capture paths between the clk_cfg tree, the west
+# tree and the column trees, several hundred ps. Padding those data inputs for shift mode put
+# chains of up to 40 hold buffers on paths that have one functional period, and left the top
+# 930 ps short in functional mode. The repair therefore keeps to the scan inputs of the flops and
+# the synchronizers' first stages, which carry no functional timing, and the capture paths'
+# shift-mode hold stays open.
+set first_stages [get_pins -hierarchical *sync_stage1*/D]
+set capture_pins {}
+foreach pin [get_pins -hierarchical */D] {
+  if {[lsearch -exact $first_stages $pin] < 0} {
+    lappend capture_pins $pin
+  }
+}
+set_false_path -hold -to $capture_pins
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
