@@ -35,4 +35,6 @@ T08   kva_top      final      -707     -745641 7         2,672      21564 12,411
 T09   kva_top      placement  -53      --      --        --         --    8,905        kva_top-09-regions.rst (column regions)
 T09   kva_top      global     -596     --      --        234        --    11,331       kva_top-09-regions.rst (run B)
 T09   kva_top      final      -933     --      9         --         9717  --           kva_top-09-regions.rst (run B, flat)
+T09   kva_top      global     -580     --      --        855        --    11,302       kva_top-09-regions.rst (run C)
+T09   kva_top      final      -637     --      -10       --         11666 --           kva_top-09-regions.rst (run C, flat)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

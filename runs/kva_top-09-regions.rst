@@ -59,7 +59,7 @@ Three layouts were made from the final placement, each from the import through
 routing, with the make stages and four threads. Run A used the trunk of run 08.
 Its global route after repair had 2,384 gcell edges over capacity and the
 detailed route grew to 149,932 violations by its third iteration, so it was
-stopped. Run B took the rebuilt trunk of the clock tree branch (taps at about
+stopped. Run B took the rebuilt trunk of the tree stage (taps at about
 454 ps, slice pins at 473 ps, placement estimate) and was routed, finished and
 timed. Run C is run B with the shift-mode repair kept to scan inputs and
 synchronizers (see Shift mode).
@@ -70,16 +70,16 @@ Figure                         run 08        run B         run C
 placement, clk_eng WNS (ps)    +18 (run 06)  -53           -53
 global route, over capacity    1,169 edges   82 edges      56 edges
   after repair                 2,672         234           855
-detailed route violations      21,564        12,359        RESULT_C_DRT
-after the final stage          --            9,717         RESULT_C_FINAL
-cells, routed, no fill         102,022       90,917        RESULT_C_CELLS
-  hold buffers                 4,610 (GR)    21,899        RESULT_C_HOLD
-flat setup clk_eng (ps)        -706.5        -933.4        RESULT_C_SETUP
-flat top-to-slice setup (ps)   -498.8        -826.7        RESULT_C_T2S
-flat hold clk_eng, SS / FF     +18.2 / +7.1  +37.7 / +8.9  RESULT_C_HOLDF
-flat hold clk_cfg, SS / FF     +55.0 / +21.0 -70.8 / +5.0  RESULT_C_CFG
-flat clk_mc setup / hold FF    +39 / +13.7   +50 / +14     RESULT_C_MC
-flat shift hold, SS / FF       -593.5/-385.8 -352.6/-297.1 RESULT_C_SHIFT
+detailed route violations      21,564        12,359        14,127
+after the final stage          --            9,717         11,666
+cells, routed, no fill         102,022       90,917        90,013
+  hold buffers                 4,610 (GR)    21,899        21,081
+flat setup clk_eng (ps)        -706.5        -933.4        -637.3
+flat top-to-slice setup (ps)   -498.8        -826.7        -570.1
+flat hold clk_eng, SS / FF     +18.2 / +7.1  +37.7 / +8.9  +24.4 / -10.2
+flat hold clk_cfg, SS / FF     +55.0 / +21.0 -70.8 / +5.0  +7.6 / +19.0
+flat clk_mc setup / hold FF    +39 / +13.7   +50 / +14     +50 / +14
+flat shift hold, SS / FF       -593.5/-385.8 -352.6/-297.1 -389.4/-334.7
 ============================== ============= ============= =============
 
 The flat figures come from ``make flat-timing`` with the routed netlists of both
@@ -88,21 +88,24 @@ final database, since its build keeps no SPEF). The worst shift-mode hold is now
 at the CXL output ports, which the repair leaves alone.
 
 The quick sign-off (``signoff run signoff/kva_top.toml --only slack,electrical``)
-on run B fails both checks, in 9 minutes:
+fails both checks on runs B and C, in about 9 minutes each:
 
-======================= ============ ============================================
-Item                    Run B (ns)   Worst path
-======================= ============ ============================================
-setup, func SS          -1.848       scan_in[42] to u_slice3/scan_in[6]
-hold, func SS           -0.176       mc4_rsp_valid to u_slice4 (channel inputs)
-recovery, func SS       -0.092       rst_eng_n to column 3's reset synchronizer
-output setup, func SS   -0.143       u_slice4/mc_rsp_ready to mc4_rsp_ready
-hold, shift SS          -0.190       u_axi_regs.seed to u_hash1.seed_copy
-output hold, shift SS   -0.288       CXL response outputs (207 of 301)
-electrical              4,424 ports  channel ports without a buffer, 6 slews
-======================= ============ ============================================
+======================= ============ ============ ==========================================
+Item                    Run B (ns)   Run C (ns)   Worst path in run C
+======================= ============ ============ ==========================================
+setup, func SS          -1.848       -1.854       scan_in[85] to u_slice7/scan_in[1]
+hold, func SS           -0.176       -0.176       mc5_rsp_valid to u_slice5 (channel inputs)
+recovery, func SS       -0.092       -0.417       column 1's reset to its stop's queue
+output setup, func SS   -0.143       -0.144       u_slice5/mc_rsp_ready to mc5_rsp_ready
+hold, shift SS          -0.190       -0.339       u_axi_regs.host_base to u_hash1.s1_base
+output hold, shift SS   -0.288       -0.308       CXL response outputs (221 of 301)
+electrical              4,424 ports  4,424 ports  channel ports without a buffer; 6 and 65
+                                                  pins over the slew limit
+======================= ============ ============ ==========================================
 
-Recovery at the enable flops is gone from the list. The scan input paths still
+Recovery at the gates' enable flops is gone from the list, but in run C the
+release from column 1's synchronizer misses at its own stop's queue pointers,
+which stretch over the spine and the channel. The scan input paths still
 lead it: the sign-off counts their input delay from the reference register's
 clock arrival (about 780 ps) even under the one-period bound, and repair never
 buffers them, since the repair scope of the tree and route stages leaves the
@@ -121,14 +124,16 @@ trees and the slice pins, whose delay is mostly trunk wire. Every path from the
 west region into the columns and slices then needs padding at FF that it cannot
 afford at SS. Run B's routed top carries 21,899 hold buffers, against 4,610 in
 run 08, and the far request buses and the monitors' programmed delay carry
-chains of up to 40 of them::
+chains of 7 to 16 of them, several in a row::
 
     u_dispatch.req_data1[65] -> u_slice2/req_data1[65]   three chains, 23 hold buffers, -826.7 ps
     u_axi_regs.idle_delay[0] -> g_idle[7] delay[0]        two chains of 16 and more, -933.4 ps
 
-The skew across corners has to come out of the trees (delay cells in the
-column branches, or wire in the west branch), which belong to the trunk's
-owner. A hold margin alone does not mend it.
+Keeping the shift-mode repair to the scan inputs (run C) took 800 of those
+buffers out and flat setup to -637 ps, and the request buses still carry their
+chains. The skew across corners has to come out of the trees, with delay cells
+in the column branches or wire in the west branch, in the tree stage. A hold
+margin alone does not mend it.
 
 Shift mode
 ----------
@@ -172,17 +177,24 @@ buffers, about 13,300 repair buffers, 800 clock cells and 803 port buffers.
 What failed or was not checked
 ------------------------------
 
-* The route does not close: 9,717 violations and 25 wiring faults in run B.
-* Functional setup misses by 933 ps (flat) and 1.85 ns (sign-off); the cause
-  above is not mended here.
+* The route does not close: 11,666 violations and 41 wiring faults in run C,
+  9,717 and 25 in run B. Of run C's, 6,776 are on M5 at the slices' outer edges,
+  1,936 in the spine and 1,236 over the slices' bands.
+* Functional setup misses by 637 ps flat in run C (933 ps in run B, 1.85 ns at
+  the sign-off); the cause above is not mended here. Hold at FF misses by 10 ps
+  on one scan input inside column 2's stop.
+* Shift-mode hold on the capture paths between trees is not repaired in run C.
+  The sign-off finds 269 such endpoints, missing by up to 339 ps (register
+  block into the hash), besides 221 CXL outputs by up to 308 ps.
 * Routability-driven global placement was tried once. It put a buffer on a scan
   input before the chain stitch, which then stopped, and it was not tried again
   after the scan nets were protected.
 * No whole sign-off was run, and DRC, LVS, equivalence and the bench on the
   routed netlist were not run on these layouts. The bench passed on the RTL
   changes (``--only lock,design,bench``).
-* The GDS of run B was streamed after the slice's GDS was streamed again in this
-  build; it was not checked.
+* The GDS of runs B and C was streamed (build/kva_top/final.gds, 894.078 by
+  238.68 um) after the slice's GDS was streamed again in this build; it was
+  not checked.
 
-Picture: kva_top-09.png (run B), with each stop in its column's spine and
-channel.
+Run C is the state of the flow as committed. Picture: kva_top-09.png (run C),
+with each stop in its column's spine and channel.
