@@ -37,4 +37,9 @@ S08   kva_slice    sign-off   +11      0       +6        --         0     9,190 
 T09   kva_top      early      --       --      --        --         --    --           kva_top-09-shift-views.rst (shift-mode slice views)
 C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 T10   kva_top      final      -1,401   --      --        --         --    12,961       kva_top-10-trunk.rst (trunk to 643 ps, skew 125 ps)
+T11   kva_top      placement  -53      --      --        --         --    8,905        kva_top-11-regions.rst (column regions)
+T11   kva_top      global     -596     --      --        234        --    11,331       kva_top-11-regions.rst (run B)
+T11   kva_top      final      -933     --      9         --         9717  --           kva_top-11-regions.rst (run B, flat)
+T11   kva_top      global     -580     --      --        855        --    11,302       kva_top-11-regions.rst (run C)
+T11   kva_top      final      -637     --      -10       --         11666 --           kva_top-11-regions.rst (run C, flat)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
