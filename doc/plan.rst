@@ -523,6 +523,13 @@ stop), or the idle delay still running. A wake is sent once per request, when th
 enters the stage-2 register, even if dispatch then holds it for credits, and
 the count stays above zero while it waits.
 
+The monitor stands beside its slice's gate and the gate's enable flop, and
+takes its column's reset like the stop whose responses it counts. The wake sets
+the enable flop directly, because it has a whole cycle to cross the spine. The
+count and the delay take the wake one cycle later from a register beside them,
+and that register holds the gate open in the cycle between, so the adder stays
+out of the spine crossing.
+
 IDLE_DELAY is at least four because the slice's ``idle_state`` reaches the
 stop two registers late, and because no slice output may be frozen high by a
 closing gate. After four quiet cycles the last rsp_valid has fallen and been
@@ -595,11 +602,12 @@ releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
 The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
 
-On clk_eng the west region, the register block and the idle monitors take the
-engine reset from the synchronizer at the trunk root. Each column has a
+On clk_eng the west region and the register block take the engine reset from
+the synchronizer at the trunk root. Each column has a
 synchronizer of its own, which takes the raw rst_eng_n and is fixed in the
-spine at its slices' reset pins. It resets the column's stop and its two
-slices, which synchronize it again on their own gated clock. A synchronizer at
+spine at its slices' reset pins. It resets the column's stop, the idle
+monitors of its two slices and the slices themselves, which synchronize it
+again on their own gated clock. A synchronizer at
 the root would have to carry the release to the far column and to both of its
 slices' reset pins within one period, about 840 um away, and the placed top
 missed that by up to 370 ps. The raw reset instead has a whole period to reach
