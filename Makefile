@@ -35,16 +35,23 @@ early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 # Landing checks: lock, design and testbench at both levels, the flow at full size through
 # detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
 # layout and timing checks on the routed levels and equivalence of each routed level
-check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed equiv-routed
+check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Unconstrained endpoints, constraints that match nothing, macros, supplies, routing with the
 # router's rules, and slack
 ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
 
-.PHONY: equiv check-routed equiv-routed
+.PHONY: equiv check-routed equiv-routed router-drc router-drc-slice router-drc-top
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
 check-routed: check-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-routed-top)
 equiv-routed: equiv-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-routed-top)
+
+# Router violations left in each routed level, unless the pending list names them
+router-drc: router-drc-slice $(if $(wildcard flow/kva_top/kva_top.mk),router-drc-top)
+router-drc-slice: final-slice
+	python3 flow/common/router_drc.py kva_slice build/kva_slice/reports/final_drc.rpt signoff/pending
+router-drc-top: routed-top
+	python3 flow/common/router_drc.py kva_top build/kva_top/reports/final_drc.rpt signoff/pending
 
 # Testbench and its mutants at each level, about ten minutes a level on four cores
 bench:
