@@ -37,9 +37,11 @@ early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 # layout and timing checks on the routed levels and equivalence of each routed level
 check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
-# Unconstrained endpoints, constraints that match nothing, macros, supplies, routing with the
-# router's rules, and slack
-ROUTED_CHECKS := sdc,constrained,exceptions,macros,grid,routing,slack
+# Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
+# constraints that match nothing are judged by the early runs on the placed levels, which read
+# the same SDC over the same registers and ports; on the routed top those checks took over 30
+# minutes of the landing run.
+ROUTED_CHECKS := macros,grid,routing,slack
 
 .PHONY: equiv check-routed equiv-routed router-drc router-drc-slice router-drc-top
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)

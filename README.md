@@ -9,53 +9,67 @@ response. The top (`kva_top`) holds the CXL FIFOs, hash, dispatch, merge chain,
 AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 1.2 GHz, in modes `func` and `shift`.
 
-![Routed top](runs/kva_top-08.png)
+![Routed top](runs/kva_top-11.png)
 
 **Status: not signed off.** The slice (`kva_slice`) is routed to GDS at full
-size and passes its whole sign-off apart from the testbench's gate-level runs
-and mutant score (runs/kva_slice-07-outline.rst). The top (`kva_top`) is
-placed within its clk_eng target and has a first routed layout with a designed
-clock trunk, but that layout is far from closed: 21,564 router violations,
--706 ps of flat setup slack and clk_eng insertion over its limit
-(runs/kva_top-08-route.rst). No whole sign-off of the top has run. RTL freeze
-is not declared.
+size. Its whole sign-off passed every check but the testbench's rows in run
+kva_slice 08, and the testbench now passes those rows (runs/bench-03-gate-level.rst).
+The top (`kva_top`) has a second routed layout against the 107.19 um slice,
+with the column stops held to their columns and a rebuilt clk_eng trunk, but it
+does not close: 11,666 router violations and -637 ps of flat setup slack
+(runs/kva_top-11-regions.rst). No whole sign-off of the top has run. RTL
+freeze is not declared.
 
 ## Targets against measured results
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lane cycles per update (hits) | at most 2.0 | 2.001 | testbench workload, CI of 4cf7ffc |
-| Extra cycles per probe | at most 2.0 | 2.001 | testbench workload, CI of 4cf7ffc |
-| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, CI of 4cf7ffc |
-| Mutants caught (all / control) | 85% / 70% | slice 25 of 30, top 25 of 30 (open) | runs/bench-02-mutants.rst, CI of 4cf7ffc |
-| Line and branch coverage | 90% | 100% and 100% at both levels (RTL before the stop rework) | runs/bench-02-mutants.rst |
+| Lane cycles per update (hits) | at most 2.0 | 1.999 | testbench workload, runs/bench-03-gate-level.rst |
+| Extra cycles per probe | at most 2.0 | 2.001 (open, 0.05% over) | testbench workload, runs/bench-03-gate-level.rst |
+| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst |
+| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | runs/bench-03-gate-level.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | runs/bench-03-gate-level.rst |
+| Gate-level runs, slice | all pass | 22 of 22 (synthesized and routed netlists) | runs/bench-03-gate-level.rst |
 | clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -10 ps | runs/kva_slice-05-clock-gating.rst |
-| clk_eng setup at placement, top | about -42 ps | +18 ps without scan chains, -34 ps with them | runs/kva_top-06-placed-paths.rst; early run of 8af5f32 |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +12.8 ps, clk_mc +56.4 / +11.4 ps | runs/kva_slice-07-outline.rst |
+| clk_eng setup at placement, top | about -42 ps | -53 ps with column regions and chains | runs/kva_top-11-regions.rst |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +6.4 ps | runs/kva_slice-08-record.rst |
 | Routed slice utilization | 62% | 62.7% | runs/kva_slice-07-outline.rst |
-| Slice static IR drop | 0.5% | passes | runs/kva_slice-07-outline.rst |
-| clk_eng insertion, worst slice, SS | 650 ps | 748 ps (open) | runs/kva_top-08-route.rst |
-| clk_eng skew within a slice / across the hierarchy | 60 / 120 ps | 29 ps alone, 76.5 ps flat / 705 ps (open) | runs/kva_slice-06-route.rst, runs/kva_top-08-route.rst |
-| clk_cfg insertion | 770 ps | 711 ps | runs/kva_top-08-route.rst |
+| Slice static IR drop | 0.5% | 0.44% | runs/kva_slice-08-record.rst |
+| clk_eng insertion, latest slice flop, SS | 650 ps | 643 ps | runs/kva_top-10-trunk.rst |
+| clk_eng skew within a slice / across the hierarchy | 60 / 120 ps | 64.5 / 124.7 ps (open) | runs/kva_top-10-trunk.rst |
+| clk_cfg insertion | 770 ps | 770.8 ps (open) | runs/kva_top-10-trunk.rst |
 | clk_mc insertion / skew | 380 / 60 ps | 232 / 29 ps | runs/kva_top-08-route.rst |
-| Flat setup, top with slices (SS) | 0 ps | -706 ps (open) | runs/kva_top-08-route.rst |
-| SLVT share | 32% | slice 4.0%, top 19.6% | runs/kva_slice-06-route.rst, runs/kva_top-08-route.rst |
+| Flat setup, top with slices (SS) | 0 ps | -637 ps (open) | runs/kva_top-11-regions.rst |
+| Top router violations | 0 | 11,666 (open) | runs/kva_top-11-regions.rst |
+| SLVT share | 32% | slice 4.1%, top 19.6% | runs/checks-02-routed-ci.rst, runs/kva_top-08-route.rst |
 | Idle power over full load | 15% | 1.8% (estimate: placed, no clock trees, typical-only SRAM models) | runs/checks-01.rst |
 | Top static IR drop | 2.5% | not measured | |
-| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,429 (synthesis, estimate before scan and repair) | runs/kva_slice-05-clock-gating.rst |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair) | runs/kva_slice-05-clock-gating.rst, runs/kva_top-11-regions.rst |
+
+Figures marked open are misses. The commit of every figure is the one that
+added its run record.
 
 ## Test command
 
-    make check
+    make -j3 check
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-flow at full size (the slice through routing, GDS and timing views, the top
-through placement), the floorplan checks of both levels, the equivalence
-checker on each placed level against its RTL, and `signoff run --early` on
-each placed level. It takes about 40 minutes on four threads. Open items stand
-in `signoff/pending`. `make model` runs the protocol models, and the targets
-of `flow/common/checks.mk` (Vt mix, flat timing, trunk report, idle power) and
-`flow/common/scan.mk` (scan shift test) run outside CI.
+It runs `signoff run --only lock,design,bench,mutants` at both levels beside
+the layout flow at full size: both levels through detailed routing and the
+final database, with the slice's timing views in both modes. It then runs the
+floorplan checks, `signoff run --early` on each placed level (constraints,
+endpoints and taps), the sign-off's own checks on each routed level
+(`--only macros,grid,routing,slack`, under the pending list), a count of the
+router's violations against the pending list (`flow/common/router_drc.py`) and
+the equivalence checker on each routed netlist against its RTL. It takes about CI_MINUTES minutes. Open items stand in
+`signoff/pending`.
+
+`make signoff` runs outside CI. It builds both levels to GDS, runs the whole
+sign-off of the slice and then of the top, one at a time, and then the
+project's own checks on the routed levels: the Vt mix of each level and the
+top's channels, flat timing and the trunk report, the activity dump and idle
+power, the scan shift test of each routed netlist and the protocol models
+(`make model`, which needs rumur). Every step runs even when one before it
+fails, and the target fails if any did.
 
 ## What the project needs
 
@@ -76,17 +90,18 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
-- The top's routed layout does not close: routing overflows in the spine and
-  channels 0 and 1, where the column stops gather; clk_eng insertion and skew
-  across the hierarchy are over their limits; flat setup misses by 706 ps.
-  The top was routed against the 125.82 um slice; the slice is now 107.19 um
-  tall, and the top has not been laid out again since.
-- No whole sign-off of the top has run. The slice's whole sign-off fails only
-  on its pending rows (gate-level runs, mutants, the record run).
-- Gate-level simulation fails before the first reset, because the testbench
-  checks the random power-up state; the mutant score is under 85% at both
-  levels.
-- The slice's timing views are functional-mode views, so the top's shift mode
-  does not time the slices' clk_mc chain ends.
-- `make signoff` is not written, CI does not route the top, and RTL freeze is
-  not declared.
+- The top's routed layout does not close. About 21,000 hold buffers, set by
+  the west tree running some 150 ps ahead of the column trees at FF, cost the
+  far request buses and the monitors' programmed delay their setup; 6,776 of
+  the router violations sit where the channel port wires meet the slice
+  abstract's obstructions at the slices' outer edges.
+- Skew across the hierarchy (124.7 ps) and clk_cfg insertion (770.8 ps) miss by
+  a few ps, because the divider's branch has almost no room between them; the
+  slice's own tree gives 64.5 ps of skew inside a slice in flat timing.
+- In shift mode the CXL outputs and clk_cfg_out miss hold, since clk_cxl and
+  clk_cfg do not take clk_scan from the trunk.
+- The sign-off counts the channel ports' budgets from the clk_mc ports, because
+  clk_mc reaches no register of the top; flat timing, which sees the slices'
+  clk_mc registers, meets every clk_mc.
+- No whole sign-off of the top has run, nor the top's gate-level runs.
+- RTL freeze is not declared.
