@@ -43,6 +43,11 @@ check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-to
 # minutes of the landing run.
 ROUTED_CHECKS := macros,grid,routing,slack
 
+# The routing check reads the top's layout in tiles and had not ended after 40 minutes on the
+# routed top, whose router violations are listed as pending; the router's own count of them
+# (router-drc) stands in for it in the landing run, and make signoff runs it whole.
+ROUTED_CHECKS_TOP := macros,grid,slack
+
 .PHONY: equiv check-routed equiv-routed router-drc router-drc-slice router-drc-top
 equiv: equiv-slice $(if $(wildcard flow/kva_top/kva_top.mk),equiv-top)
 check-routed: check-routed-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-routed-top)

@@ -132,7 +132,7 @@ routed-top: place-top views-slice
 
 # Sign-off's own checks of the routed layout, with the pending rows
 check-routed-top: routed-top
-	$(SIGNOFF) run $(TOP_TOML) --only $(ROUTED_CHECKS) --out $(TOP)/signoff_routed -j $(THREADS)
+	$(SIGNOFF) run $(TOP_TOML) --only $(ROUTED_CHECKS_TOP) --out $(TOP)/signoff_routed -j $(THREADS)
 
 # Routed netlist against the RTL, with the slices as black boxes
 equiv-routed-top: routed-top

@@ -58,8 +58,9 @@ the layout flow at full size: both levels through detailed routing and the
 final database, with the slice's timing views in both modes. It then runs the
 floorplan checks, `signoff run --early` on each placed level (constraints,
 endpoints and taps), the sign-off's own checks on each routed level
-(`--only macros,grid,routing,slack`, under the pending list), a count of the
-router's violations against the pending list (`flow/common/router_drc.py`) and
+(`--only macros,grid,routing,slack` at the slice, and without the routing
+check at the top, where it takes over 40 minutes), a count of the router's
+violations against the pending list (`flow/common/router_drc.py`) and
 the equivalence checker on each routed netlist against its RTL. It takes about CI_MINUTES minutes. Open items stand in
 `signoff/pending`.
 
