@@ -9,14 +9,15 @@ response. The top (`kva_top`) holds the CXL FIFOs, hash, dispatch, merge chain,
 AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 1.2 GHz, in modes `func` and `shift`.
 
-![Routed top](runs/kva_top-11.png)
+![Routed top](runs/kva_top-12.png)
 
 **Status: not signed off.** The slice (`kva_slice`) is routed to GDS at full
 size. Its whole sign-off passed every check but the testbench's rows in run
 kva_slice 08, and the testbench now passes those rows (runs/bench-03-gate-level.rst).
 The top (`kva_top`) has a second routed layout against the 107.19 um slice,
 with the column stops held to their columns and a rebuilt clk_eng trunk, but it
-does not close: 11,666 router violations and -637 ps of flat setup slack
+does not close: 9,449 router violations as main builds it
+(runs/kva_top-12-integrated.rst) and -637 ps of flat setup slack
 (runs/kva_top-11-regions.rst). No whole sign-off of the top has run. RTL
 freeze is not declared.
 
@@ -40,7 +41,8 @@ freeze is not declared.
 | clk_cfg insertion | 770 ps | 770.8 ps (open) | runs/kva_top-10-trunk.rst |
 | clk_mc insertion / skew | 380 / 60 ps | 232 / 29 ps | runs/kva_top-08-route.rst |
 | Flat setup, top with slices (SS) | 0 ps | -637 ps (open) | runs/kva_top-11-regions.rst |
-| Top router violations | 0 | 11,666 (open) | runs/kva_top-11-regions.rst |
+| Top router violations | 0 | 9,449 (open) | runs/kva_top-12-integrated.rst |
+| Top setup and hold at sign-off (func SS / FF) | 0 ps | -1,769 / -116 ps (open) | runs/kva_top-12-integrated.rst |
 | SLVT share | 32% | slice 4.1%, top 19.6% | runs/checks-02-routed-ci.rst, runs/kva_top-08-route.rst |
 | Idle power over full load | 15% | 1.8% (estimate: placed, no clock trees, typical-only SRAM models) | runs/checks-01.rst |
 | Top static IR drop | 2.5% | not measured | |
