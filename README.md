@@ -25,31 +25,32 @@ freeze is not declared.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Lane cycles per update (hits) | at most 2.0 | 1.999 | testbench workload, runs/bench-03-gate-level.rst |
-| Extra cycles per probe | at most 2.0 | 2.001 (open, 0.05% over) | testbench workload, runs/bench-03-gate-level.rst |
-| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst |
-| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | runs/bench-03-gate-level.rst |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | runs/bench-03-gate-level.rst |
-| Gate-level runs, slice | all pass | 22 of 22 (synthesized and routed netlists) | runs/bench-03-gate-level.rst |
-| clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -10 ps | runs/kva_slice-05-clock-gating.rst |
-| clk_eng setup at placement, top | about -42 ps | -53 ps with column regions and chains | runs/kva_top-11-regions.rst |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +6.4 ps | runs/kva_slice-08-record.rst |
-| Routed slice utilization | 62% | 62.7% | runs/kva_slice-07-outline.rst |
-| Slice static IR drop | 0.5% | 0.44% | runs/kva_slice-08-record.rst |
-| clk_eng insertion, latest slice flop, SS | 650 ps | 643 ps | runs/kva_top-10-trunk.rst |
-| clk_eng skew within a slice / across the hierarchy | 60 / 120 ps | 64.5 / 124.7 ps (open) | runs/kva_top-10-trunk.rst |
-| clk_cfg insertion | 770 ps | 770.8 ps (open) | runs/kva_top-10-trunk.rst |
-| clk_mc insertion / skew | 380 / 60 ps | 232 / 29 ps | runs/kva_top-08-route.rst |
-| Flat setup, top with slices (SS) | 0 ps | -637 ps (open) | runs/kva_top-11-regions.rst |
-| Top router violations | 0 | 9,449 (open) | runs/kva_top-12-integrated.rst |
-| Top setup and hold at sign-off (func SS / FF) | 0 ps | -1,769 / -116 ps (open) | runs/kva_top-12-integrated.rst |
-| SLVT share | 32% | slice 4.1%, top 19.6% | runs/checks-02-routed-ci.rst, runs/kva_top-08-route.rst |
-| Idle power over full load | 15% | 1.8% (estimate: placed, no clock trees, typical-only SRAM models) | runs/checks-01.rst |
+| Lane cycles per update (hits) | at most 2.0 | 1.999 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
+| Extra cycles per probe | at most 2.0 | 2.001 (open, 0.05% over) | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
+| CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
+| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | runs/bench-03-gate-level.rst (db35cdf) |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | runs/bench-03-gate-level.rst (db35cdf) |
+| Gate-level runs, slice | all pass | 22 of 22 (synthesized and routed netlists) | runs/bench-03-gate-level.rst (db35cdf) |
+| clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -10 ps | runs/kva_slice-05-clock-gating.rst (9d1820a) |
+| clk_eng setup at placement, top | about -42 ps | -53 ps with column regions and chains | runs/kva_top-11-regions.rst (72ccc3e) |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +6.4 ps | runs/kva_slice-08-record.rst (fcfafb2) |
+| Routed slice utilization | 62% | 62.7% | runs/kva_slice-07-outline.rst (423204e) |
+| Slice static IR drop | 0.5% | 0.44% | runs/kva_slice-08-record.rst (fcfafb2) |
+| clk_eng insertion, latest slice flop, SS | 650 ps | 643 ps | runs/kva_top-10-trunk.rst (e7d8a37) |
+| clk_eng skew within a slice / across the hierarchy | 60 / 120 ps | 64.5 / 124.7 ps (open) | runs/kva_top-10-trunk.rst (e7d8a37) |
+| clk_cfg insertion | 770 ps | 770.8 ps (open) | runs/kva_top-10-trunk.rst (e7d8a37) |
+| clk_mc insertion / skew | 380 / 60 ps | 232 / 29 ps | runs/kva_top-08-route.rst (aa718c2) |
+| Flat setup, top with slices (SS) | 0 ps | -637 ps (open) | runs/kva_top-11-regions.rst (72ccc3e) |
+| Top router violations | 0 | 9,449 (open) | runs/kva_top-12-integrated.rst (b741b6b) |
+| Top setup and hold at sign-off (func SS / FF) | 0 ps | -1,769 / -116 ps (open) | runs/kva_top-12-integrated.rst (b741b6b) |
+| SLVT share | 32% | slice 4.1%, top 11.2% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-12-integrated.rst (b741b6b) |
+| Idle power over full load | 15% | 1.8% (estimate: placed, no clock trees, typical-only SRAM models) | runs/checks-01.rst (f8b5a1e) |
 | Top static IR drop | 2.5% | not measured | |
-| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair) | runs/kva_slice-05-clock-gating.rst, runs/kva_top-11-regions.rst |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair) | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-11-regions.rst (72ccc3e) |
 
-Figures marked open are misses. The commit of every figure is the one that
-added its run record.
+
+Figures marked open are misses. Each run is named by its record, with the
+commit on main that added it.
 
 ## Test command
 
