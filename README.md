@@ -107,5 +107,8 @@ review table, `runs/` run records and pictures.
 - The sign-off counts the channel ports' budgets from the clk_mc ports, because
   clk_mc reaches no register of the top; flat timing, which sees the slices'
   clk_mc registers, meets every clk_mc.
-- No whole sign-off of the top has run, nor the top's gate-level runs.
-- RTL freeze is not declared.
+- No whole sign-off of the top has run, nor the top's gate-level runs, nor
+  DRC and LVS of the top's GDS. The top's static IR drop is not measured, and
+  idle power was measured only on the placed top without clock trees.
+- `make signoff` has not been run whole.
+- RTL freeze is not declared, so coverage is not yet part of the landing run.
