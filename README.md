@@ -12,8 +12,7 @@ AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 ![Routed top](runs/kva_top-12.png)
 
 **Status: not signed off.** The slice (`kva_slice`) is routed to GDS at full
-size. Its whole sign-off passed every check but the testbench's rows in run
-kva_slice 08, and the testbench now passes those rows (runs/bench-03-gate-level.rst).
+size and its whole sign-off gives SIGNOFF PASS (runs/kva_slice-09-signoff-pass.rst).
 The top (`kva_top`) has a second routed layout against the 107.19 um slice,
 with the column stops held to their columns and a rebuilt clk_eng trunk, but it
 does not close: 9,449 router violations as main builds it
