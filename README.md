@@ -32,7 +32,7 @@ freeze is not declared.
 | Gate-level runs, slice | all pass | 22 of 22 (synthesized and routed netlists) | runs/bench-03-gate-level.rst (db35cdf) |
 | clk_eng setup at placement, slice (SS, 5% OCV) | about -42 ps | -10 ps | runs/kva_slice-05-clock-gating.rst (9d1820a) |
 | clk_eng setup at placement, top | about -42 ps | -53 ps with column regions and chains | runs/kva_top-11-regions.rst (72ccc3e) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +6.4 ps | runs/kva_slice-08-record.rst (fcfafb2) |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +11.3 / +6.4 ps, whole run SIGNOFF PASS | runs/kva_slice-09-signoff-pass.rst (f5b665f) |
 | Routed slice utilization | 62% | 62.7% | runs/kva_slice-07-outline.rst (423204e) |
 | Slice static IR drop | 0.5% | 0.44% | runs/kva_slice-08-record.rst (fcfafb2) |
 | clk_eng insertion, latest slice flop, SS | 650 ps | 643 ps | runs/kva_top-10-trunk.rst (e7d8a37) |
