@@ -63,7 +63,8 @@ endpoints and taps), the sign-off's own checks on each routed level
 (`--only macros,grid,routing,slack` at the slice, and without the routing
 check at the top, where it takes over 40 minutes), a count of the router's
 violations against the pending list (`flow/common/router_drc.py`) and
-the equivalence checker on each routed netlist against its RTL. It takes about 30 minutes on this machine. Open items stand in
+the equivalence checker on each routed netlist against its RTL. It takes about
+30 minutes on this machine. Open items stand in
 `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
