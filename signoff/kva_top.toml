@@ -78,3 +78,9 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_ns = [0.0, 0.333]
 output_ns = [0.0, 0.333]
+
+# Register block inputs that the interface leaves unused
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]", "axi_wstrb[0]", "axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]"]
+reason = "every register access is to the whole 32-bit word, so address bits 1:0 and the write strobes are ignored (Interface, AXI4-Lite register block)"
