@@ -32,10 +32,10 @@ synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
-# Landing checks: lock, design and testbench at both levels, the flow at full size through
+# Landing checks: lock, design, testbench and coverage at both levels, the flow at full size through
 # detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
 # layout and timing checks on the routed levels and equivalence of each routed level
-check: bench place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
+check: bench coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
 # constraints that match nothing are judged by the early runs on the placed levels, which read
@@ -64,6 +64,12 @@ router-drc-top: routed-top
 bench:
 	$(SIGNOFF) run signoff/kva_slice.toml -j $(THREADS) --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only lock,design,bench,mutants
+
+# Line and branch coverage of the testbench at each level, part of the landing run since RTL freeze
+.PHONY: coverage
+coverage:
+	$(SIGNOFF) run signoff/kva_slice.toml -j $(THREADS) --only coverage --out build/coverage/kva_slice
+	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only coverage --out build/coverage/kva_top
 
 include model/model.mk
 include flow/common/checks.mk
