@@ -2,7 +2,9 @@
 
 # clk_scan
 # The root's clock muxes put clk_scan on the clk_eng, clk_cfg and clk_cxl trees, and each
-# slice puts its clk_mc domain on its clk_eng pin, so every flop shifts on this one clock.
+# slice's clock mux puts its clk_mc chains on its clk_eng pin, so every flop shifts on this one
+# clock. The clk_cxl and clk_cfg muxes take it through delay chains from the tree stage, which
+# bring their registers level with the clk_eng registers at the end of the trunk.
 create_clock -name clk_scan -period 10000 [get_ports clk_scan]
 set_clock_uncertainty -setup 50 [get_clocks clk_scan]
 set_clock_uncertainty -hold 8 [get_clocks clk_scan]
@@ -10,8 +12,8 @@ set_clock_uncertainty -hold 8 [get_clocks clk_scan]
 # Mode
 # Shift mode: the clock muxes select clk_scan and the reset synchronizers pass their inputs.
 set_case_analysis 1 [get_ports scan_mode]
-# The tester holds the channel clocks low in shift mode. Each slice shifts its clk_mc flops on its
-# clk_eng pin, while its timing view still shows clk_mc as a clock pin, which would stay unclocked.
+# The tester holds the channel clocks low in shift mode. The slices' shift views time their clk_mc
+# flops on clk_eng and have clk_mc as a plain input without arcs, so these ports carry nothing.
 set_case_analysis 0 [get_ports clk_mc*]
 
 # On-chip variation
