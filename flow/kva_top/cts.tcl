@@ -401,6 +401,8 @@ for {set column 0} {$column < 4} {incr column} {
 report_clock_latency -digits 1
 report_clock_skew -digits 1
 
+source [file dirname [info script]]/shift_clocks.tcl
+
 # Repair
 source [file dirname [info script]]/repair_scope.tcl
 # The scan enable is freed again, so that repair buffers its net (see the placement stage).

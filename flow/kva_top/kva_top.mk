@@ -90,7 +90,7 @@ import-top: slice-views-top
 
 # Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
 cts-top: import-top
-	$(call stage,$(TOP)/cts.sha256,$(TOP)/imported.sha256 $(TOP_SDC) flow/kva_top/cts.tcl flow/kva_top/shift_hold.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
+	$(call stage,$(TOP)/cts.sha256,$(TOP)/imported.sha256 $(TOP_SDC) flow/kva_top/cts.tcl flow/kva_top/shift_clocks.tcl flow/kva_top/shift_hold.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/cts.odb $(TOP)/cts.def,\
 	  $(TOP_ROUTE_ENV) CTS_FROM=imported.odb $(pnr_run) flow/kva_top/cts.tcl > $(TOP)/cts.log 2>&1 && \
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/shift_hold.tcl > $(TOP)/shift_hold.log 2>&1)
 

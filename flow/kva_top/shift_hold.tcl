@@ -10,29 +10,53 @@ set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 estimate_parasitics -placement
 
-# In shift mode every flop takes clk_scan, the clk_cxl flops through their own short tree of
-# about 150 ps and the clk_eng flops at the end of the trunk, some 700 ps later. The clk_cxl side
-# of each crossing then needs some 550 ps of delay into the clk_eng synchronizers, which their
-# functional bound of one period leaves room for.
-# The output ports count from the mean clk_scan arrival, which the clk_eng flops set, so the CXL
-# outputs and clk_cfg_out leave about 470 ps too early. Their functional budgets have no room for
-# that delay, so this repair leaves them alone, and their shift-mode hold stays open.
-set_false_path -hold -to [get_ports {cxl_* clk_cfg_out}]
+# In shift mode every flop takes clk_scan. The clk_cxl and clk_cfg trees take it through the delay
+# chains of the tree stage, which put them level with the clk_eng flops at FF and a few tens of
+# ps late at SS, so the crossings' first stages, the scan inputs and the ports need only small
+# pads here.
+# clk_cfg_out is the divider's output, which the functional constraints time as a forwarded clock.
+# A pad on it would move that clock against the AXI pins, so its shift-mode hold is left open.
+set_false_path -hold -to [get_ports clk_cfg_out]
 
-# The trees' shift-mode skew also reaches the capture paths between the clk_cfg tree, the west
-# tree and the column trees, several hundred ps. Padding those data inputs for shift mode put
-# chains of up to 40 hold buffers on paths that have one functional period, and left the top
-# 930 ps short in functional mode. The repair therefore keeps to the scan inputs of the flops and
-# the synchronizers' first stages, which carry no functional timing, and the capture paths'
-# shift-mode hold stays open.
-set first_stages [get_pins -hierarchical *sync_stage1*/D]
-set capture_pins {}
-foreach pin [get_pins -hierarchical */D] {
-  if {[lsearch -exact $first_stages $pin] < 0} {
-    lappend capture_pins $pin
+# Flops of the clk_cxl and clk_cfg trees, found from their muxes through buffers and gates
+set block [ord::get_db_block]
+set late_flops {}
+foreach mux {u_cxl_mux u_cfg_mux} {
+  set pending [list [[[$block findInst u_clock_root.$mux.u_mux] findITerm Y] getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} continue
+      set inst [$term getInst]
+      if {[[$inst getMaster] isBlock]} continue
+      if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        # The database keeps the brackets of a flat name escaped, the timer does not.
+        lappend late_flops [string map {"\\\[" "\[" "\\\]" "\]"} [$inst getName]]
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
   }
 }
-set_false_path -hold -to $capture_pins
+
+# Paths between registers into the clk_eng flops' data pins carry functional timing, some of it
+# from the register block on clk_cfg with little setup slack. They meet shift-mode hold once the
+# chains stand, and pads there would cost functional setup, so the repair leaves them alone. It
+# pads the scan inputs, the synchronizers' first stages, the paths from and to the ports and the
+# paths into the clk_cxl and clk_cfg flops, which come late at SS and have functional slack.
+set first_stages [get_pins -hierarchical *sync_stage1*/D]
+set late_flops [lsort -unique $late_flops]
+set capture_pins {}
+foreach pin [get_pins -hierarchical */D] {
+  if {[lsearch -exact $first_stages $pin] >= 0} continue
+  if {[lsearch -sorted -exact $late_flops [get_full_name [get_property $pin instance]]] >= 0} continue
+  lappend capture_pins $pin
+}
+set_false_path -hold -from [all_registers] -to $capture_pins
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement -verbose
