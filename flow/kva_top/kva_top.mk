@@ -71,7 +71,8 @@ picture-top: place-top
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
 # (PLACED_DEF), with the scan chains that the placement stage stitched.
 # The slice abstract's obstructions cover its channel pins, so the top's stages after placement
-# read a copy that leaves them open, beside links to the timing views.
+# read a copy that leaves them open, beside links to the timing views. The slice's metal in the
+# opened windows comes back from an abstract of the routed slice written without merging.
 TOP_SLICE_VIEWS := $(TOP)/slice_views
 TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
 TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
@@ -81,7 +82,10 @@ PLACED_DEF ?= $(TOP)/placed.def
 
 slice-views-top:
 	@mkdir -p $(TOP_SLICE_VIEWS)
-	python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice.lef $(TOP_SLICE_VIEWS)/kva_slice.lef
+	SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SHAPES_LEF=$(CURDIR)/$(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
+	  $(pnr_run) flow/kva_top/slice_shapes.tcl > $(TOP_SLICE_VIEWS)/shapes.log 2>&1
+	python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice.lef $(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
+	  $(TOP_SLICE_VIEWS)/kva_slice.lef
 	for corner in SS TT FF; do ln -sf $(abspath $(SLICE_VIEWS))/kva_slice_$$corner.lib $(TOP_SLICE_VIEWS)/; done
 
 import-top: slice-views-top

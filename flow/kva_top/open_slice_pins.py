@@ -1,22 +1,33 @@
 #!/usr/bin/env python3
 """Copy of a block abstract whose obstructions leave its pins open.
 
-Usage: open_slice_pins.py IN.lef OUT.lef
+Usage: open_slice_pins.py IN.lef SHAPES.lef OUT.lef
 
 The slice's abstract merges the wires along its outer edge into obstructions that cover its
 channel pins on the same layer, so the router finds no way into them. The copy cuts each
-obstruction back from every pin of its layer by one minimum spacing. What stays covers the
-slice's own metal, so the top still keeps clear of it.
+obstruction back from every pin of its layer and puts the slice's drawn metal of other nets
+back into the cut. SHAPES.lef is an abstract of the same slice written without merging.
 """
 import sys
 
-SPACING = 0.024
+# The router takes an obstruction at its drawn size, and the merged strips along the edge are
+# wider than 0.025 um, so a wire beside one needs the wide spacing of M5 (0.072 um), not the
+# minimum (0.024 um). The cut-back gives a wire on the pin and its end that room.
+SPACING = 0.072
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def touches(a, b):
+    return a[0] <= b[2] and b[0] <= a[2] and a[1] <= b[3] and b[1] <= a[3]
 
 
 def subtract(rect, cut):
     x0, y0, x1, y1 = rect
     c0, d0, c1, d1 = cut
-    if c0 >= x1 or c1 <= x0 or d0 >= y1 or d1 <= y0:
+    if not overlaps(rect, cut):
         return [rect]
     pieces = []
     if c0 > x0:
@@ -31,49 +42,105 @@ def subtract(rect, cut):
     return pieces
 
 
+class Buckets:
+    """Rectangles binned by x, for overlap queries."""
+
+    def __init__(self, rects, size=1.0):
+        self.size = size
+        self.bins = {}
+        for rect in rects:
+            for column in range(int(rect[0] // size), int(rect[2] // size) + 1):
+                self.bins.setdefault(column, []).append(rect)
+
+    def near(self, rect):
+        found = set()
+        for column in range(int(rect[0] // self.size), int(rect[2] // self.size) + 1):
+            found.update(self.bins.get(column, ()))
+        return found
+
+
+def read_shapes(path, layers=None):
+    """Pin and obstruction rectangles of a one-macro LEF, by layer."""
+    pins, obstructions = {}, {}
+    pin = layer = None
+    inside = False
+    with open(path) as lef:
+        for line in lef:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "PIN":
+                pin = words[1]
+            elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
+                pin = None
+            elif words[0] == "OBS":
+                inside = True
+            elif words[0] == "LAYER":
+                layer = words[1]
+            elif words[0] == "RECT" and (pin is not None or inside):
+                if layers is not None and layer not in layers:
+                    continue
+                rect = tuple(float(value) for value in words[1:5])
+                (pins if pin is not None else obstructions).setdefault(layer, []).append(rect)
+    return pins, obstructions
+
+
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) != 4:
         sys.exit(__doc__)
     lines = open(argv[1]).read().splitlines()
+    pins, _ = read_shapes(argv[1])
+    windows = {
+        layer: [(x0 - SPACING, y0 - SPACING, x1 + SPACING, y1 + SPACING) for x0, y0, x1, y1 in rects]
+        for layer, rects in pins.items()}
 
-    # Pin shapes by layer
-    pins = {}
-    pin = None
-    layer = None
-    for line in lines:
-        words = line.split()
-        if not words:
-            continue
-        if words[0] == "PIN":
-            pin = words[1]
-        elif words[0] == "END" and pin is not None and len(words) > 1 and words[1] == pin:
-            pin = None
-        elif words[0] == "LAYER":
-            layer = words[1]
-        elif words[0] == "RECT" and pin is not None:
-            x0, y0, x1, y1 = (float(value) for value in words[1:5])
-            pins.setdefault(layer, []).append(
-                (x0 - SPACING, y0 - SPACING, x1 + SPACING, y1 + SPACING))
+    # Drawn metal in the windows that belongs to no pin
+    # Metal that touches a pin, directly or through other metal in the windows, is that pin's
+    # own wire. Everything else is another net's and goes back in as an obstruction.
+    _, drawn = read_shapes(argv[2], set(pins))
+    restored = {}
+    for layer, rects in drawn.items():
+        window_bins = Buckets(windows[layer])
+        pin_bins = Buckets(pins[layer])
+        candidates = sorted(set(rect for rect in rects
+                                if any(overlaps(rect, window) for window in window_bins.near(rect))))
+        owned = set()
+        frontier = [index for index, rect in enumerate(candidates)
+                    if any(touches(rect, pin) for pin in pin_bins.near(rect))]
+        owned.update(frontier)
+        while frontier:
+            rect = candidates[frontier.pop()]
+            for index, other in enumerate(candidates):
+                if index not in owned and touches(rect, other):
+                    owned.add(index)
+                    frontier.append(index)
+        restored[layer] = sorted(set(rect for index, rect in enumerate(candidates) if index not in owned))
 
     # Obstructions cut back from the pins
     output = []
     inside = False
+    layer = None
     cut_count = 0
+    window_bins = {layer: Buckets(rects) for layer, rects in windows.items()}
     for line in lines:
         words = line.split()
         if words[:1] == ["OBS"]:
             inside = True
         elif inside and words[:1] == ["END"]:
             inside = False
+            for restored_layer, rects in restored.items():
+                if rects:
+                    output.append(f"    LAYER {restored_layer} ;")
+                for rect in rects:
+                    output.append(f"      RECT  {rect[0]:.3f} {rect[1]:.3f} {rect[2]:.3f} {rect[3]:.3f} ;")
         elif inside and words[:1] == ["LAYER"]:
             layer = words[1]
-        elif inside and words[:1] == ["RECT"] and layer in pins:
+        elif inside and words[:1] == ["RECT"] and layer in windows:
             rect = tuple(float(value) for value in words[1:5])
             pieces = [rect]
-            for cut in pins[layer]:
-                if cut[0] >= rect[2] or cut[2] <= rect[0] or cut[1] >= rect[3] or cut[3] <= rect[1]:
-                    continue
-                pieces = [piece for part in pieces for piece in subtract(part, cut)]
+            for cut in sorted(window_bins[layer].near(rect)):
+                if overlaps(cut, rect):
+                    pieces = [piece for part in pieces for piece in subtract(part, cut)]
             if pieces != [rect]:
                 cut_count += 1
             indent = line[:len(line) - len(line.lstrip())]
@@ -82,9 +149,10 @@ def main(argv):
             continue
         output.append(line)
 
-    open(argv[2], "w").write("\n".join(output) + "\n")
+    open(argv[3], "w").write("\n".join(output) + "\n")
     print(f"open_slice_pins: {cut_count} obstructions cut back from "
-          f"{sum(len(shapes) for shapes in pins.values())} pin shapes")
+          f"{sum(len(shapes) for shapes in pins.values())} pin shapes, "
+          f"{sum(len(rects) for rects in restored.values())} shapes of other nets put back")
 
 
 if __name__ == "__main__":
