@@ -12,8 +12,11 @@ import sys
 
 # The router takes an obstruction at its drawn size, and the merged strips along the edge are
 # wider than 0.025 um, so a wire beside one needs the wide spacing of M5 (0.072 um), not the
-# minimum (0.024 um). The cut-back gives a wire on the pin and its end that room.
-SPACING = 0.072
+# minimum (0.024 um). Along the pin's track the cut also leaves room for a via down from M6 at
+# the pin's inner end, whose M5 cover and patch reach 0.04 um past the pin.
+ACROSS = 0.072
+ALONG = 0.12
+VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
 
 
 def overlaps(a, b):
@@ -90,9 +93,10 @@ def main(argv):
         sys.exit(__doc__)
     lines = open(argv[1]).read().splitlines()
     pins, _ = read_shapes(argv[1])
-    windows = {
-        layer: [(x0 - SPACING, y0 - SPACING, x1 + SPACING, y1 + SPACING) for x0, y0, x1, y1 in rects]
-        for layer, rects in pins.items()}
+    windows = {}
+    for layer, rects in pins.items():
+        x_cut, y_cut = (ACROSS, ALONG) if layer in VERTICAL else (ALONG, ACROSS)
+        windows[layer] = [(x0 - x_cut, y0 - y_cut, x1 + x_cut, y1 + y_cut) for x0, y0, x1, y1 in rects]
 
     # Drawn metal in the windows that belongs to no pin
     # Metal that touches a pin, directly or through other metal in the windows, is that pin's
