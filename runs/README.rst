@@ -44,4 +44,6 @@ T11   kva_top      global     -580     --      --        855        --    11,302
 T11   kva_top      final      -637     --      -10       --         11666 --           kva_top-11-regions.rst (run C, flat)
 T12   kva_top      final      -232     --      --        --         9449  10,626       kva_top-12-integrated.rst (main's build; sign-off SS -1,769)
 S09   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-09-signoff-pass.rst (whole run, SIGNOFF PASS)
+T14   kva_top      global     -363     -150565 --        128        --    10,425       kva_top-14-router.rst (run B)
+T14   kva_top      final      -264     -232128 --        --         42    10,425       kva_top-14-router.rst (run B; run A left 61)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
