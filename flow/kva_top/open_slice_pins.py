@@ -102,6 +102,9 @@ def main(argv):
     # Metal that touches a pin, directly or through other metal in the windows, is that pin's
     # own wire. Everything else is another net's and goes back in as an obstruction.
     _, drawn = read_shapes(argv[2], set(pins))
+    for layer in pins:
+        if not drawn.get(layer):
+            sys.exit(f"open_slice_pins: {argv[2]} has no drawn {layer} shapes to put back")
     restored = {}
     for layer, rects in drawn.items():
         window_bins = Buckets(windows[layer])
