@@ -144,13 +144,41 @@ worse. Run A showed the opposite mix on the same edge fix, so we read these
 moves as route-to-route spread rather than a cost of the change, but that was
 not shown with more runs.
 
+Sign-off's routing check
+------------------------
+
+``signoff run signoff/kva_top.toml --only routing`` on run B's final DEF ended
+after 18 minutes (SIGNOFF PARTIAL, routing open) with 1,287 findings::
+
+    fail rules/Short/M5: 803 in .../routing/violations.txt: _009376_ and inst:u_slice0 at 199.260 125.281 um, ...
+    fail rules/Lef58EolKeepOut/M5: 243 in .../routing/violations.txt: ...
+    fail rules/Metal_Spacing/M5: 149 in .../routing/violations.txt: ...
+    fail rules/Rect_Only/M6: 77 in .../routing/violations.txt: clk_trunk_corner_net at 112.300 119.504 um, ...
+    fail shorts: 2 shorts: net23526 to net8553 on M6 at 428.880 120.080 um, net1660 to net23448 on M6 at 428.656 117.392 um
+
+Of these, 88 are the router's own: the trunk's faults on M6 and M7 (85) and
+the two M6 shorts (3 markers). The other 1,199 lie between top wires and the
+slices at their edges (673 at y = 113.4 um, 264 at 125.3 um, 189 at 232.4 um,
+69 at 6.2 um, and 4 M6 spacing faults over the slices). The check reads the
+slice's own abstract (the views LEF), whose merged strips cover the pins, so
+every wire that lands on a pin overlaps them. The router reads the opened copy,
+so the two do not judge the same slice. About 280 of the findings name a top
+net that has no pin on that slice. Such wires reach into a cut between two pins,
+where the copy holds them clear of every slice shape of another net, but the
+copy leaves out each pin's own stub past the pin. Neither the router nor this
+check therefore holds a foreign wire to the end-of-line rules against a stub.
+The routing check can pass only once the abstract it reads leaves the pins
+open as the router's copy does (the slice's abstract step writing the opened
+abstract, which re-makes the views and the top from synthesis on), and that
+abstract should carry each pin's stub as part of the pin.
+
 Not run
 -------
 
-The sign-off's routing check was started on run B's final DEF; its result is
-given below if it ended. No hold figures at final, no flat timing or trunk
-report, no whole sign-off, and no DRC or LVS of the top's GDS were run on
-these layouts. The detailed route took 17 to 27 minutes per run against 4.5 in
-main's build, on a shared machine.
+No hold figures at final, no flat timing or trunk report, no whole sign-off,
+and no DRC or LVS of the top's GDS were run on these layouts. The check that
+compared the opened copy with the routed slice's DEF is a one-off script, not
+part of the flow. The detailed route took 17 to 27 minutes per run against 4.5
+in main's build, on a shared machine.
 
 Picture: kva_top-14.png (run B, final stage).
