@@ -151,6 +151,17 @@ foreach side {west east} branch_x [list $branch_west $branch_east] offset {-1.0 
   }
 }
 
+# Feed back west
+# The west region, the FIFO macros and the divider take their clock from a fifth buffer at the
+# west branch point, which drives trunk wire back to the spine corner and down to the root. Fed
+# from the spine corner instead, they needed chains of 20 and more small buffers to reach the
+# columns' latency at SS, and at FF those chains ran some 150 ps ahead of the trunk's wire, so
+# hold repair padded every path from the west region into the columns.
+set west_feed_net [new_net clk_trunk_west_feed]
+lappend trunk_nets $west_feed_net
+new_buffer clk_trunk_branch_west $trunk_master [expr {$branch_west - 4.5}] $spine_y \
+  [$block findNet clk_trunk_west_net] $west_feed_net
+
 # Regional gates at their taps
 # The north gate stands just north of the spine's centre line and the south gate just south, each
 # below its slice's clk_eng pin. The enable flop and its inverter stand beside the gate.
@@ -183,9 +194,9 @@ for {set slice 0} {$slice < 8} {incr slice} {
 }
 
 # Local roots
-# Each column's local tree hangs from a buffer beside its tap. The west region's tree and the
-# FIFO macros' clk_eng pins hang from the trunk at the spine corner, the divider from the root
-# net. The tree builder builds below the tree nets alone.
+# Each column's local tree hangs from a buffer beside its tap. The west region's tree, the FIFO
+# macros' clk_eng pins and the divider hang from the west feed. The tree builder builds below the
+# tree nets alone.
 set local_nets {}
 set local_roots {}
 for {set column 0} {$column < 4} {incr column} {
@@ -195,13 +206,13 @@ for {set column 0} {$column < 4} {incr column} {
     $spine_y [lindex $tap_nets $column] $net]
 }
 set west_net [new_net clk_local_west]
-set west_root [new_buffer clk_local_west $local_master [expr {$feed_x - 4.0}] $spine_y $corner_net $west_net]
+set west_root [new_buffer clk_local_west $local_master [expr {$feed_x - 4.0}] $spine_y $west_feed_net $west_net]
 set fifo_net [new_net clk_local_fifo]
-set fifo_root [new_buffer clk_local_fifo $local_master [expr {$feed_x - 8.0}] $spine_y $corner_net $fifo_net]
+set fifo_root [new_buffer clk_local_fifo $local_master [expr {$feed_x - 8.0}] $spine_y $west_feed_net $fifo_net]
 set divider_net [new_net clk_local_divider]
 lassign [pin_xy $divider_clock] divider_x divider_y
 set divider_root [new_buffer clk_local_divider BUFx4_ASAP7_75t_SL [expr {$divider_x + 3.0}] $divider_y \
-  $root_net $divider_net]
+  $west_feed_net $divider_net]
 $divider_clock connect $divider_net
 
 # clk_cfg gets a root buffer of its own after its scan mux.
