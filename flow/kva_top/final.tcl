@@ -25,24 +25,15 @@ set west_root [$block findInst clk_local_west]
 set west_net [[$west_root findITerm Y] getNet]
 set cfg_root [$block findInst clk_local_cfg]
 set cfg_net [[$cfg_root findITerm Y] getNet]
-proc chain_of {root} {
-  set chain {}
-  set cell [[driver_of [[$root findITerm A] getNet]] getInst]
-  while {[string match "[$root getName]_delay*" [$cell getName]]} {
-    set chain [linsert $chain 0 $cell]
-    set cell [[driver_of [[$cell findITerm A] getNet]] getInst]
-  }
-  return $chain
-}
 proc chain_nets {root} {
   set nets [list [[$root findITerm A] getNet]]
-  foreach cell [chain_of $root] {
+  foreach cell [delay_chain $root] {
     lappend nets [[$cell findITerm A] getNet]
   }
   return [lsearch -all -inline -not -glob [lmap net $nets {$net getName}] clk_trunk_*]
 }
 foreach root [trunk_local_roots] {
-  dict set pad_chains [$root getName] [chain_of $root]
+  dict set pad_chains [$root getName] [delay_chain $root]
 }
 set pad_serial 2000
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
