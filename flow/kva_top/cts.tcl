@@ -227,10 +227,13 @@ set cfg_driver [driver_of $cfg_mux_net]
 lassign [pin_xy $cfg_driver] cfg_x cfg_y
 set cfg_root [new_buffer clk_local_cfg $trunk_master [expr {$cfg_x + 3.0}] $cfg_y $cfg_mux_net $cfg_net]
 
-# Sinks by place
-# West of the first column a sink joins the west tree, elsewhere the tree of the nearest tap.
-# The FIFO macros' clk_eng pins get a tree of their own, which is delayed to the common latency
-# like the registers' trees.
+# Sinks by module and place
+# A column's stop, reset synchronizer and idle monitors join their column's tree wherever they
+# stand. The stop reaches into the channel east of its column, nearer the next tap, and split
+# between two trees its queue took hold buffers on paths that then missed setup by 240 ps.
+# Otherwise a sink west of the first column joins the west tree, and any other the tree of the
+# nearest tap. The FIFO macros' clk_eng pins get a tree of their own, which is delayed to the
+# common latency like the registers' trees.
 set macro_clocks {}
 foreach term $sinks {
   set inst [$term getInst]
@@ -239,6 +242,15 @@ foreach term $sinks {
     continue
   }
   if {[string match u_gate* [$inst getName]]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_column\[(\d)\]\.} $name -> column]} {
+    $term connect [lindex $local_nets $column]
+    continue
+  }
+  if {[regexp {^g_idle\[(\d)\]\.} $name -> slice]} {
+    $term connect [lindex $local_nets [expr {$slice % 4}]]
+    continue
+  }
   lassign [pin_xy $term] x y
   if {$x < $column_west} {
     $term connect $west_net
