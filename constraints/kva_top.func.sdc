@@ -100,6 +100,10 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # The slices' scan inputs lead to their first chain flops in the same way. The slice's own
 # constraints give those pins the 40% port budget as well, so that the budgets of both levels
 # add up to the whole period with nothing left for the top's wire; they are bounded with the rest.
+# Once the trees stand, the input delay counts from the clk_eng registers' mean arrival, about
+# 720 ps at SS, and the bound does not take that arrival off. Each path then misses the bound by
+# some 240 ps before any wire, however it is buffered, and the miss is listed as pending. Layout
+# repair buffers these wires against the port alone.
 set scan_data_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_slice*/scan_in*]]
 if {[llength $scan_data_pins] > 0} {
   set_max_delay -ignore_clock_latency $engine_period -from [get_ports scan_in*] -to $scan_data_pins

@@ -1,12 +1,18 @@
 # Paths that repair leaves alone, for this session only
 
-# Scan ports in functional mode
-# The functional constraints time every scan port against the mean clk_eng arrival, some 700 ps
-# into the cycle once the trees stand, and the chains of clk_cxl and the clk_mc clocks start and
-# end at those ports too. Those paths carry nothing in functional mode, and the far slices' ports
-# lie 800 um from the scan pins, so repair would spend thousands of buffers on them. The sign-off
-# constraints still time them.
-set_false_path -from [get_ports scan_in*]
+# Scan inputs
+# The functional constraints count each scan input from the registers' mean clk_eng arrival,
+# some 720 ps into the cycle once the trees stand, and the far slices' scan pins lie 850 um from
+# the ports in the southwest corner. Repair times these wires from the port alone, against the
+# room that the port budget, the slice pin's setup and the trees leave them, so that they get
+# repeaters instead of the inverter chains of slew repair.
+set_input_delay 0 -clock clk_eng [get_ports scan_in*]
+set scan_data_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_slice*/scan_in*]]
+set_max_delay -ignore_clock_latency 200 -from [get_ports scan_in*] -to $scan_data_pins
+
+# Scan outputs in functional mode
+# The chains of clk_cxl and the clk_mc clocks end at these ports too, and carry nothing in
+# functional mode.
 set_false_path -to [get_ports scan_out*]
 
 # Channel inputs into the slices
