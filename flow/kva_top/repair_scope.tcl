@@ -1,4 +1,4 @@
-# Paths that repair leaves alone, for this session only
+# Paths that repair leaves alone or times on its own terms, for this session only
 
 # Scan inputs
 # The functional constraints count each scan input from the registers' mean clk_eng arrival,
