@@ -229,25 +229,20 @@ source $flow_root/flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 
-# The channel ports wire straight to their slice's outer edge, 6 um away, and the slice takes
-# the whole channel budget for its own logic. A port buffer would only add its delay there.
-set channel_nets [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]]
-set channel_buffers {}
-foreach net $channel_nets {
+# The channel ports wire to their slice's outer edge 6 um away. Each keeps its port buffer, and
+# the nets are then left alone, so that repair adds nothing on the slice's channel budget.
+set channel_nets {}
+foreach net [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]] {
+  lappend channel_nets $net
   foreach pin [get_pins -of_objects $net] {
     set cell [get_cells -of_objects $pin]
     if {[string match BUF* [get_property [get_lib_cells -of_objects $cell] name]]} {
-      lappend channel_buffers $cell
+      lappend channel_nets {*}[get_nets -of_objects [get_pins -of_objects $cell]]
     }
   }
 }
-# An empty list would take every buffer out.
-if {[llength $channel_buffers] > 0} {
-  remove_buffers {*}$channel_buffers
-}
-set channel_nets [get_nets -of_objects [get_ports {mc*_req_* mc*_rsp_*}]]
 set_dont_touch $channel_nets
-puts "channel ports: [llength $channel_buffers] port buffers removed"
+puts "channel ports: [llength $channel_nets] nets held with their port buffers"
 # Case analysis holds scan_mode and scan_en low, which hides their nets from repair. Lift it for
 # the repair so that both get their buffer trees across the die.
 set scan_controls [get_ports {scan_mode scan_en}]
