@@ -1,5 +1,6 @@
 # gatesyn: one level from RTL to a flat netlist at the slow corner
 # Words: top, file list, constraints, output folder, and "by_module" for a count by module only
+# or "apart" for a module that tools/synth.sh builds apart for the top
 
 lassign $argv top file_list constraints out_dir count_only
 
@@ -51,8 +52,25 @@ set sources [split [string trim [read [open $file_list]]] \n]
 foreach block $blocks {
   read_rtl -blackbox $block
 }
+if {$count_only eq "apart"} {
+  foreach parameter $::env(SYNTH_APART_PARAMETERS) {
+    read_rtl -parameter $parameter
+  }
+}
 read_rtl -top $top {*}$sources
 read_sdc -read_dir /opt/signoff $constraints
+
+# Module built apart
+# It reads the top's constraints for the period of its clock and for the derates; their
+# port commands find nothing here. Its ports get the 40% budget of the top's own ports.
+if {$count_only eq "apart"} {
+  lassign $::env(SYNTH_APART_CLOCK) clock_port clock
+  set period [get_property [get_clocks $clock] period]
+  create_clock -name $clock -period $period [get_ports $clock_port]
+  set budget [expr {round(0.4 * $period)}]
+  set_input_delay $budget -clock $clock [delete_from_list [all_inputs] [get_ports $clock_port]]
+  set_output_delay $budget -clock $clock [all_outputs]
+}
 
 # Timed resets
 # The reset synchronizers' scan bypass puts scan_mode and the reset ports on the clear of
@@ -75,6 +93,31 @@ foreach port [get_ports -quiet {rst_* scan_mode}] {
 if {$count_only eq "by_module"} {
   synthesize
   report_cell_usage > $out_dir/synth_modules.txt
+  exit 0
+}
+
+# The netlist declares the parameters that it was built for, which the top's instances give.
+if {$count_only eq "apart"} {
+  synthesize
+  report_results > $out_dir/synth_results.txt
+  report_cell_usage > $out_dir/synth_cells.txt
+  write_netlist $out_dir/built.v
+  set declared [join [lmap parameter $::env(SYNTH_APART_PARAMETERS) {
+    lassign [split $parameter =] name value
+    string cat "parameter " $name " = " $value
+  }] ", "]
+  set channel [open $out_dir/built.v]
+  set text [read $channel]
+  close $channel
+  set header "\nmodule $top\("
+  set at [string first $header $text]
+  if {$at < 0} {
+    error "synth: no header of module $top in $out_dir/built.v"
+  }
+  set text [string replace $text $at [expr {$at + [string length $header] - 1}] "\nmodule $top #($declared) ("]
+  set channel [open $out_dir/$top.v w]
+  puts -nonewline $channel $text
+  close $channel
   exit 0
 }
 

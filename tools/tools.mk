@@ -2,9 +2,9 @@
 
 # Synthesis
 SYNTH := gatesyn
-SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SCRIPT := tools/synth.tcl tools/synth.sh
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>/dev/null)
-synth_run = $(SYNTH) $(SYNTH_SCRIPT)
+synth_run = tools/synth.sh
 
 # Place and route; runs repeat exactly only at a fixed thread count
 PNR := laypnr
