@@ -144,7 +144,15 @@ repair path, dispatch into ``u_slice6/req_data0``, fell from -324 ps to
 flops left out of the column trees' targets, would be the first thing to try
 in ``cts.tcl``. That was not tried here.
 
-Not run: the equivalence check of the new netlist (``make equiv-routed-top``),
-the scan shift test, the whole sign-off and the routed sign-off checks other
-than slack. The 978 enabled bits that the top's own synthesis still reports with a late or
+``make equiv-routed-top`` failed. eqcheck gave no answer (exit 2) after 15
+minutes, because it finds no partner for the stops' 656 gates: they come from
+the stop's own build, which writes no stages, and the top's stages hold no
+hints for them. It found no trace in which an output differs either::
+
+    diagnosis: registers without partner (clock gates): candidate g_column[0].u_stop.clockgate$_1, ...
+    Verdict: INCONCLUSIVE (exit 2): no-proof no relation between the registers was found
+
+So the new netlist is not yet proved equal to the RTL. The stop's build would
+have to hand its stages to the check as well. Not run: the scan shift test,
+the whole sign-off and the routed sign-off checks other than slack. The 978 enabled bits that the top's own synthesis still reports with a late or
 untimed enable were left as they are.
