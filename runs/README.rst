@@ -48,4 +48,5 @@ T13   kva_top      sign-off   -711     -179740 -116      --         9172  --    
 T14   kva_top      global     -363     -150565 --        128        --    10,425       kva_top-14-router.rst (run B)
 T14   kva_top      final      -264     -232128 --        --         42    10,425       kva_top-14-router.rst (run B; run A left 61)
 T15   kva_top      sign-off   -1,830   --      -116      --         9759  11,328       kva_top-15-shift-clocks.rst (run C; shift hold WC -74, was -393)
+T16   kva_top      final      -958     --      -116      --         9911  11,116       kva_top-16-clock-gates.rst (stops built apart, not in the flow; idle 10.1%)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
