@@ -301,6 +301,20 @@ module kva_tb;
   // Levels from the test tasks to the ports, and outputs back to them
   logic check_outputs = 1'b0;
 
+  // Design assertions
+  // The design's assertions are held off until the power-up reset has been asserted, like the
+  // testbench's own checks. In the top's netlist the slices' clock comes out of clock gate and mux
+  // cells in their random start state and can give an edge at time zero, while the slices'
+  // synchronized resets also start released, so the assertions would judge a random state. The
+  // control stays here because the simulator takes it in modules only, not in the test class.
+  initial begin
+    $assertoff;
+    do
+      @(levels_changed);
+    while (!models_live);
+    $asserton;
+  end
+
   // The test tasks announce every change of these levels with an event, because the
   // simulator does not wake a process on a variable written from a class
   always @(levels_changed) begin

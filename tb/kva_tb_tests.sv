@@ -511,8 +511,9 @@ package kva_tb_tests;
       real power_up_ns;
       release_ns = 40.0 + random_below(8000) / 1000.0;
 
-      // The start-up pulse falls 1 ps in, before the first clock edge, so it clears the reset
-      // synchronizers from any start state before a register or assertion acts. The simulator
+      // The start-up pulse falls 1 ps in, before the first clock edge from the testbench, so it
+      // clears the reset synchronizers from any start state before a register acts. The design's
+      // assertions stay off until the power-up reset below (kva_tb). The simulator
       // clears a flop whose clock is stopped in reset (clk_cfg, a closed channel gate) only on a
       // falling edge of its reset, and a synchronizer that started low gives none. So the resets
       // are released long enough for every synchronizer to rise, and asserted again.
