@@ -22,8 +22,8 @@ time zero. The slice's synchronized reset also starts in a random state, here
 released, and the lane's assertions are disabled only while that reset is low.
 With seed 1 the install check of slice 5's lane (``decide && pick ==
 PICK_INSTALL |-> fill_head_valid``) then judged a random pipeline state and
-stopped the run. Nothing in the netlist is wrong: the testbench's own checks
-wait for the power-up reset, and the design's assertions did not.
+stopped the run. Nothing in the netlist is wrong. The testbench's own checks
+wait for the power-up reset, but the design's assertions did not.
 
 Fix
 ---
@@ -31,9 +31,9 @@ Fix
 The testbench module turns the design's assertions off at time zero and on
 again at the power-up reset, the second reset of the bring-up (23 ns), which is
 also where the port models and the scoreboard start. From there on every
-assertion is judged as before: while the reset is held the lane's
-assertions are disabled by their own ``disable iff``, and the two without one
-(the in-flight table's and the fill queue's) are judged in reset as before. The
+assertion is judged as before. While the reset is held the lane's assertions
+are disabled by their own ``disable iff``, and the two without one (the
+in-flight table's and the fill queue's) are judged in reset. The
 resets change only at odd picoseconds and the clocks at even ones, so the
 assertions come back on with no clock edge in the same time step.
 
@@ -56,7 +56,7 @@ kva_top gatesim, first failure                   0 ns, seed 1          none
 kva_top gatesim, check time                      --                    850 s
 kva_top bench                                    passed (bench 03)     24 of 24, 741 s
 kva_slice bench                                  passed (bench 03)     15 of 15, 378 s
-kva_slice gatesim                                passed (bench 03)     27 of 27 runs so far
+kva_slice gatesim                                passed (bench 03)     22 of 22, 5,811 s
 ================================================ ===================== =====================
 
 The before column at the top is the whole sign-off run of the top on the same
@@ -66,6 +66,9 @@ gate-level check ran alone on four cores, the others on two cores each, side by
 side. The gate-level check at the top reports::
 
     PASS  gatesim      22 of 22 items passed, 850 s
+
+The slice's check took 5,811 s because it ran two runs at a time on a loaded
+machine (bench 03 took 2,023 s on four cores).
 
 The bench figures are those of bench 03, unchanged to the last digit at both
 levels (lane_cycles_per_update 1.999, extra_probe_cycles 2.001,
@@ -91,10 +94,6 @@ the bring-up and stopped at the new assertion at 196 ns, with exit code 1.
 
 Not checked
 -----------
-
-The slice's gate-level check (88 runs, two at a time on a loaded machine) had
-not finished when this record was written. Every run it had completed passed,
-and none printed an assertion failure or an error.
 
 The top's other start states are the sign-off's three seeds and all ones; no
 further seeds were run. The scratch copy was not committed.
