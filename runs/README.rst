@@ -50,4 +50,6 @@ T14   kva_top      final      -264     -232128 --        --         42    10,425
 T15   kva_top      sign-off   -1,830   --      -116      --         9759  11,328       kva_top-15-shift-clocks.rst (run C; shift hold WC -74, was -393)
 T16   kva_top      final      -958     --      -116      --         9911  11,116       kva_top-16-clock-gates.rst (stops built apart, not in the flow; idle 10.1%)
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
+T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
+T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
