@@ -175,5 +175,17 @@ routing          OPEN     4 of 9: 1,117 findings, 1,114 of them the top's wires 
                           slice abstract's covered pins (M5, and 8 on M6), 3 the trunk's
                           M7 shape (pending rows)
 mutants          PASS     2 of 2, the same survivors as bench 03
-RESULTS_LEFT
+electrical       OPEN     11 of 13: 3 pins over the slew limit (pending row)
+exceptions       PASS     3 of 3
+drc              FAIL     3 of 6, on 432 of the die's 2,160 windows: 516 M4.S.2 and 130
+                          M4.W.5 markers near x = 35.7 um in the west region (cause not yet
+                          found) and 2 M7.AUX.3 at the trunk's M7 shape; now pending rows
+levels           FAIL     the slice's passing run (kva_slice 09) was written to a folder of
+                          its own, so no run of the slice is found for its GDS
+goals            OPEN     2 of 3: extra_probe_cycles 2.001 (pending row)
+record           ERROR    runs/signoff.csv has no row for kva_top yet
 ================ ======== ===============================================================
+
+The run took 147.7 minutes with four jobs and ended ``SIGNOFF FAIL kva_top (not
+signed off): 23 passed; failed: drc, levels, record; open: routing, slack,
+electrical, goals``. Every failure now stands in the pending list.

@@ -14,9 +14,11 @@ AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 **Status: not signed off.** The slice (`kva_slice`) is routed to GDS at full
 size and its whole sign-off gives SIGNOFF PASS (runs/kva_slice-09-signoff-pass.rst).
 The top (`kva_top`) is routed to GDS at full size with one router violation
-left, and its sign-off misses setup at SS by 233 ps on the request buses, the
-idle-power limit and a few items of the shift mode and the channel ports
-(runs/kva_top-17-integrated.rst, whole sign-off there). RTL freeze is declared
+left. Its whole sign-off on 9fc150c passes 23 checks and fails or leaves open
+drc, levels, record, routing, slack, electrical and goals, each a pending row:
+setup at SS misses by 233 ps on the request buses, and the rest are the shift
+mode, the channel ports, the slice abstract's covered pins and M4 markers in
+the west region (runs/kva_top-17-integrated.rst). Idle power misses its limit. RTL freeze is declared
 below.
 
 ## RTL freeze
