@@ -131,6 +131,10 @@ review table, `runs/` run records and pictures.
 - The sign-off's routing check reads the slice's merged abstract, which covers
   its channel pins, so it reports the top's wires at every pin; the router works
   on an opened copy, which still leaves out each pin's stub beyond the pin.
+- The whole sign-off's DRC finds 516 M4 spacing and 130 M4 width markers near
+  x = 35.7 um in the west region, whose cause is not yet found. Its levels and
+  record checks fail until the slice's passing run stands where the top looks
+  for it and the top's figures are recorded.
 - The testbench gives 2.001 extra cycles per probe against 2.0.
 - `make signoff` has not been run whole from a clean checkout. Its steps have
   run one by one on main's build: the whole sign-off of each level, the Vt
