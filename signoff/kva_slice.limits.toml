@@ -32,3 +32,8 @@ name = ["clk_scan"]            # reaches the slice on its clk_eng pin in shift m
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.050]
+
+# Outline at RTL freeze: the one-lane slice at 62% routed utilization, shaped so that the top is about 3 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 21700.0

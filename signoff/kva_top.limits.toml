@@ -88,3 +88,8 @@ max = 2.0
 [[goal]]
 figure = "bench_cxl_requests_per_cycle"    # requests accepted per clk_cxl cycle, both lanes offered every cycle
 min = 2.0
+
+# Outline at RTL freeze: eight slices at 62%, 12 um channels and spine, the west region, about 3 to 1
+[[goal]]
+figure = "die_area_um2"
+max = 216000.0
