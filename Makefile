@@ -73,6 +73,16 @@ coverage:
 
 include model/model.mk
 include flow/common/checks.mk
+include flow/common/views.mk
+
+# Hand-off views of both levels in build/views, and a check that none is missing, empty or of
+# the wrong kind
+.PHONY: views
+views: views-slice-set views-top-set
+	@status=0; \
+	python3 flow/common/check_views.py kva_slice $(call view_files,kva_slice) || status=1; \
+	python3 flow/common/check_views.py kva_top $(call view_files,kva_top) || status=1; \
+	exit $$status
 
 # Whole sign-off, outside CI
 # Every level is built to GDS, the sign-off command runs whole on the slice and then on the top,
