@@ -1,0 +1,677 @@
+Paragonite-KVA integration notes
+================================
+
+``kva_top`` is the key-value atomic engine as the chip places it: one hard
+block with the CXL.mem controller abutting its west edge, the eight DDR5
+channel controllers beyond its north and south edges, and the AXI4-Lite
+configuration fabric at the south edge of its west end. Inside it the eight
+``kva_slice`` instances stand in two rows of four, slices 0 to 3 in the north
+row and 4 to 7 in the south row, with the spine between them. The block routes
+signals on M1 to M7 and carries power on M8 and M9, and it runs at 1.2 GHz on
+clk_eng.
+
+What the ports do is specified in *Paragonite-KVA interface*, and why the block
+is built as it is in *Paragonite-KVA specification*. These notes collect what
+the chip needs in order to place, connect, power, time and test the block, and
+they list what is still open. The layout is not final. The slice is being
+reshaped to about 177 by 121 um, which makes the block about 802 by 267 um, and
+the dispatch, the engine reset, the clock gates and the trunk are being
+reworked. Every figure below names the run it comes from, and those marked
+with a run will change with the final layout. The views of ``make views`` are
+always built from the final database of each level, so they follow the layout
+without any change to the scripts.
+
+Outline and pins
+----------------
+
+The routed block of run kva_top 17 is 894.078 by 238.68 um, and each slice of
+run kva_slice 09 is 200.016 by 107.19 um. The signal pins sit on the die edge,
+on M5 and M7 along the north and south edges and on M4 and M6 along the west
+edge. The supply pins are the M9 straps, where the bumps land (see Power). The
+chip routes to each pin from outside the outline, so the block's abstract
+leaves every pin open and keeps the block's own metal near the pin as an
+obstruction.
+
+Pin groups of run kva_top 17, from the southwest corner (x east, y north, in um):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 14 10 38
+
+   * - Ports
+     - Edge
+     - Layers
+     - Pins
+     - Place
+   * - ``cxl_*`` (both request and both response lanes)
+     - west
+     - M4, M6
+     - 487
+     - y 42.5 to 191.0
+   * - ``clk_cxl``, ``rst_cxl_n``
+     - west
+     - M4, M6
+     - 2
+     - y 41.29 and 82.32
+   * - ``axi_*``
+     - south
+     - M5, M7
+     - 106
+     - x 25.1 to 54.0
+   * - ``clk_cfg_out``
+     - south
+     - M5
+     - 1
+     - x 25.068, at the west end of the AXI pins
+   * - ``clk_eng``, ``clk_scan``, ``rst_eng_n``
+     - south
+     - M5, M7
+     - 3
+     - x 16.620, 16.812 and 15.760
+   * - ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``
+     - south
+     - M5, M7
+     - 210
+     - x 1.0 to 24.0
+   * - ``mcN_*``, ``clk_mcN``, ``rst_mcN_n`` for N = 0 to 3
+     - north
+     - M5, M7
+     - 555 a channel
+     - above slice N, x 55.03 + 212.004N to 255.04 + 212.004N
+   * - ``mcN_*``, ``clk_mcN``, ``rst_mcN_n`` for N = 4 to 7
+     - south
+     - M5, M7
+     - 555 a channel
+     - below slice N, x 55.03 + 212.004(N-4) to 255.04 + 212.004(N-4)
+   * - ``VDD``, ``VSS``
+     - top face
+     - M9
+     - 223 straps
+     - 1.6 um straps, each rail every 8 um, over the whole die
+
+Each channel's clock pin is at x 109.452 + 212.016k for column k (k = 0 to
+3), on the north edge for slice k and on the south edge for slice 4 + k. The channel ports pass straight through
+buffers in the 6.21 um strip between the slice and the die edge, so the chip
+sees them where the slice's outer edge has them.
+
+Clocks
+------
+
+All clocks are rising-edge and enter at their own pins. Insertion delays count
+from the pin. The block's trunk, local trees and delay chains are balanced with
+the clk_eng edge at the pin at time zero, driven by a ``BUFx2_ASAP7_75t_R`` (the
+constraints' driving cell on every input). The chip must deliver clk_eng with
+that edge rate or a sharper one. A slower edge adds to every insertion below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 11 26 24 26
+
+   * - Clock
+     - Frequency
+     - Entry
+     - Clocks
+     - Mean register arrival, SS / TT / FF
+   * - clk_eng
+     - 1.2 GHz
+     - south edge, x 16.620 (southwest corner)
+     - lanes, dispatch, hash, merge chain
+     - 708.0 / 610.5 / 560.6 ps at the top's own registers
+   * - clk_cfg
+     - 600 MHz
+     - made on the block, clk_eng divided by two at the trunk root
+     - register block and AXI4-Lite
+     - 828.3 / 707.5 / 644.4 ps
+   * - clk_cxl
+     - 1.0 GHz
+     - west edge, y 41.292
+     - CXL ports and the CXL side of the FIFOs
+     - 202.1 / 156.4 / 131.8 ps
+   * - clk_mc0 to clk_mc7
+     - 1.2 GHz
+     - north (0 to 3) and south (4 to 7) edges, above or below slice N
+     - line port of slice N
+     - none at the top, and 209 to 234 ps at SS at the slices' registers
+   * - clk_scan
+     - 100 MHz
+     - south edge, x 16.812, beside clk_eng
+     - every flop in shift mode
+     - 754.2 / 634.2 / 571.6 ps
+
+The mean arrivals are those of run views-01 on the sign-off's parasitics of
+kva_top 17, and the clk_mc insertion comes from the flat timing of run
+kva_top 17. On those parasitics the trunk reaches the slices' latest flops at
+703 to 803 ps at SS against the 650 ps target, with 172 ps of skew across the
+hierarchy against 120 ps (kva_top 17). The rework of the trunk aims at about
+430 ps to the slice pins.
+
+clk_cfg is clk_eng divided by two at the trunk root. Because a divide-by-two
+can start on either clk_eng edge, the block forwards it on ``clk_cfg_out``
+beside the AXI pins, and the fabric must launch and capture AXI4-Lite on that
+clock, not on its own copy of clk_eng/2. The forwarded clock is taken at the
+divider's buffer, ahead of the clk_cfg tree, so the edge at ``clk_cfg_out``
+leads the register block's flops. In run views-01 the rising edge reaches the
+``clk_cfg_out`` pin at 667 to 763 ps (early and late) at SS against the
+registers' mean of 828 ps, and at 530 to 604 ps at FF against 644 ps, so the pin
+leads the registers by about 65 to 160 ps at SS and 40 to 115 ps at FF. The
+fabric must allow for that lead in its AXI4-Lite budgets. The divider is held
+low while the engine reset is asserted. Its first rising edge
+follows the third clk_eng edge after the release of rst_eng_n (*Paragonite-KVA
+interface*, Clocks and resets).
+
+clk_cxl and the channel clocks are asynchronous to clk_eng and to each other.
+Every crossing is synchronized inside the block, so the chip needs no relation
+between their phases.
+
+Resets
+------
+
+Every reset is active low and may be asserted and released at any time,
+asynchronously to every clock. Each one clears its own domains at once and
+releases through a two-stage synchronizer in each. Each must be held for at
+least 16 ns, which is 13 cycles of clk_eng and clk_mc, 16 of clk_cxl and 9 of
+clk_cfg, enough for the synchronizers and handshakes of every domain it
+reaches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Pin
+     - Effect when asserted alone
+   * - rst_eng_n
+     - south edge, x 15.760
+     - Clears everything on clk_eng and clk_cfg, the caches and their dirty
+       lines included, and resets the CXL side through its synchronizer, so
+       the host sees a CXL reset and no response for any request taken
+       before it. The slices' clk_mc sides are not reset. They drop the late
+       beats of their outstanding reads and still send a write-back that they
+       hold whole. The registers must be written again afterwards.
+   * - rst_cxl_n
+     - west edge, y 82.320
+     - Empties the ingress and egress FIFOs. Operations already in the engine
+       complete and their responses are dropped, and cxl_req_ready stays low
+       until the last of them has completed. Tables, caches and registers are
+       kept.
+   * - rst_mcN_n
+     - beside the channel's ports
+     - Clears slice N's clk_mc side. Its outstanding fills are abandoned and
+       the operations waiting on them end with status error, ERROR bit N is
+       set, and write-backs whose acceptance the engine had not yet seen are
+       sent again after the reset, in order and ahead of new requests.
+       Everything else is kept.
+
+No port takes a transfer while the logic behind it is in reset:
+cxl_req_ready is low while rst_cxl_n or rst_eng_n is asserted,
+``mcN_rsp_ready`` while rst_mcN_n is, and the AXI4-Lite ready outputs while
+rst_eng_n is. An access in the first cycle after a reset ends is allowed and is
+taken once the port's ready rises. At power-up the resets may end in any order.
+*Paragonite-KVA interface*, Resets, gives the rules for overlapping resets and
+for the repeated write-back.
+
+Port timing
+-----------
+
+Every port budget counts from the mean arrival of its clock at the block's own
+registers, not from the clock pin. An input delay of 400 ps on a CXL input
+means that the data reaches the pin at most 400 ps after the clk_cxl edge
+reaches the block's clk_cxl registers on average, which is 202 ps after the edge
+at the pin at SS (run views-01). The chip's clock network must therefore clock
+the registers on the other side of each port at the block's mean arrival, or
+take the difference out of the budget. The sign-off's clocks check holds the
+port registers near that mean, and it passed in kva_top 17.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 16 16 32
+
+   * - Ports
+     - Clock
+     - Input, max / min
+     - Output, max / min
+     - Counted from
+   * - ``cxl_*``
+     - clk_cxl
+     - 400 / 0 ps
+     - 400 / 0 ps
+     - mean clk_cxl arrival (202.1 ps at SS)
+   * - ``mcN_*``
+     - clk_mcN
+     - 420 / 0 ps
+     - 420 / 0 ps
+     - the clk_mcN pin at the top, and the mean clk_mc arrival in the slice
+       (see below)
+   * - ``axi_*``
+     - clk_cfg
+     - 900 / 0 ps
+     - 900 / 0 ps
+     - mean clk_cfg arrival (828.3 ps at SS), which ``clk_cfg_out`` leads
+   * - ``scan_in``, ``scan_out``, functional mode
+     - clk_eng
+     - 333 / 0 ps
+     - 333 / 0 ps
+     - mean clk_eng arrival (708.0 ps at SS). The ports carry nothing in
+       this mode.
+   * - every port, shift mode
+     - clk_scan
+     - 4.0 / 0 ns
+     - 4.0 / 0 ns
+     - mean clk_scan arrival (754.2 ps at SS)
+
+An input's maximum is the outside's clock-to-output and wire, its minimum the
+least of them. An output's maximum is what the outside needs for wire and
+setup, its minimum its hold requirement. Each input is driven in timing by a
+``BUFx2_ASAP7_75t_R`` and each output loaded with 5 fF, and every port that
+switches has a buffer of its own inside the block.
+
+Channel ports
+~~~~~~~~~~~~~
+
+The line ports run on each channel's own clk_mcN, which the block passes to the
+slice without a register of its own. The slice's clk_mc tree puts its port
+registers 209 to 234 ps after the clk_mcN pin at SS, with 23.4 ps of skew
+(flat timing of kva_top 17). The controller must clock its own line port
+registers at that arrival, give the block its inputs at most 420 ps after that
+edge and hold them until the edge, and take the block's outputs with a setup
+and wire of at most 420 ps and a hold requirement of at most 0 ps.
+
+The sign-off times the channel ports from the clk_mcN pins instead, because
+its budgets count from the mean arrival at the top's registers and clk_mc
+reaches none of them. It then reads hold misses of 0.152 ns on the channel
+inputs at SS and output setup misses of 0.150 ns that are not real (kva_top 17).
+The pending list carries this as a 'tool:' row, tried again with signoff 1.6d.
+Flat timing, which reads the slices' netlists and sees their clk_mc registers,
+stands in for it and meets every channel (setup +22.3 ps at SS, hold +14.5 ps at
+FF, kva_top 17).
+
+The controller must keep the ordering rules of the line port. It returns each
+fill as two beats, slots 0 and 1 first, returns fills in the order of their
+reads, and completes a write before any later read of the same line, so that a
+read behind a write-back of that line returns the written data. It must also
+accept a write-back a second time with the same data, which happens when a
+channel reset falls between its acceptance and the engine's sight of it
+(*Paragonite-KVA interface*, Channel line ports and Resets).
+
+Power
+-----
+
+The block is fed as a flip-chip die. Its grid has M1 and M2 rails, M5 and M6
+straps for the top's own cells, M7 straps of 0.544 um at 10.8 um pitch, M8
+straps of 1.6 um at 10.8 um pitch and M9 straps of 1.6 um at 8 um pitch over the
+whole die. The M9 straps are the supply pins. The slices' own grids end in M6
+straps, which the top joins through M7 vias only.
+
+The bump model of the sign-off has one bump array for each rail at 50 um pitch,
+the two arrays offset by half a pitch, with 16 um pads: 90 VDD and 68 VSS bumps
+on the die of run kva_top 17. Each bump is modelled as feed points every 2 um
+along the M9 straps of its rail that pass under its pad, at least two straps
+per pad, because M9 is thin enough that the pad's width changes the drop. The
+chip's bump plan must give every rail at least this density, or the drop must
+be analysed again.
+
+The static drop is limited to 3% per rail over both levels, shared as 0.5% in a
+slice and 2.5% at the top, because the drops of the two levels add.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Level
+     - Share
+     - Measured static drop
+     - Run
+   * - kva_slice
+     - 0.5%
+     - 0.44% (3.05 mV)
+     - kva_slice 08, whole sign-off
+   * - kva_top
+     - 2.5%
+     - VDD 2.08%, VSS 1.84%, from the bump feed points
+     - kva_top 17, whole sign-off on 9fc150c
+
+Both drops rest on the SRAMs' power for IR analysis (3.5 mW per
+``fakeram_256x128``, 1.5 mW per ``fakeram7_128x64`` and 2.0 mW per
+``fakeregfile_128x64``), and the block's power of 116.9 mW on the sign-off's
+workload rests on typical-only SRAM models, so all of them are estimates.
+
+Test
+----
+
+Shift mode is entered with ``scan_mode`` high, which puts clk_scan on every
+tree through the clock muxes at the trunk root and in each slice, opens every
+clock gate through its test enable and bypasses the reset synchronizers.
+``scan_en`` high shifts, and low captures. The tester holds every clk_mcN low
+while it shifts. Because the reset pins then reach the flops directly, it must
+also hold every reset deasserted. In functional mode both ``scan_mode`` and
+``scan_en`` must be held low.
+
+There are 104 chains. Bits 0 to 95 run through the slices, bit 12s + i through
+chain i of slice s, and bits 96 to 103 are the top's own. Each chain stays in one
+clock domain, so no chain has a lockup latch. The kit's scan flop has only an
+inverted output, so every link of a chain inverts, and a chain's output shows
+its input inverted once per flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 20 20
+
+   * - Bits
+     - Level
+     - Domain before shift mode
+     - Chains
+     - Flops a chain
+   * - 12s to 12s + 8
+     - slice s
+     - clk_eng
+     - 9 a slice
+     - 1,333 or 1,334
+   * - 12s + 9 to 12s + 11
+     - slice s
+     - clk_mc
+     - 3 a slice
+     - 961 or 962
+   * - 96
+     - top
+     - clk_cfg
+     - 1
+     - 52
+   * - 97
+     - top
+     - clk_cxl
+     - 1
+     - 176
+   * - 98 to 103
+     - top
+     - clk_eng
+     - 6
+     - 1,568 or 1,569
+
+The chain counts are those of the stitched layouts of kva_slice 09 and kva_top
+17. Flops with an asynchronous reset are left out of the chains (896 in each
+slice, 2,294 at the top), as are the synchronizers' stages. The longest chain
+needs 1,569 shift cycles. Shift mode is timed at 10 ns with 4.0 ns budgets on
+every port. The scan shift test of the routed netlists passes on all 104
+chains (kva_top 17).
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 14 10 24 28
+
+   * - Macro
+     - Level
+     - Count
+     - Use
+     - Abstract the layout reads
+   * - ``fakeram_256x128``
+     - kva_slice
+     - 4 a slice
+     - bucket cache data
+     - a changed copy, bar ends drawn back
+   * - ``fakeram7_128x64``
+     - kva_slice
+     - 1 a slice
+     - bucket cache tags
+     - a changed copy, bar ends drawn back
+   * - ``fakeregfile_128x64``
+     - kva_top
+     - 10
+     - CXL ingress (6) and egress (4) FIFOs
+     - the kit's own
+
+The kit's memory abstracts start their M4 supply bars 24 nm from the signal pins,
+under the 40 nm spacing of M4, so a layout built on them breaks the spacing
+rule inside each macro. The slice therefore reads copies in which every such bar
+end is drawn back to 40 nm from the pins, written at build time by
+``flow/common/trim_macro_lef.py`` (``make lefs-slice``: 134 bar ends in
+``fakeram_256x128`` and 52 in ``fakeram7_128x64``). The pins themselves are
+unchanged, and the GDS of each memory is drawn from the same copy. The sign-off
+reads the copies as the memories' LEF. Any chip-level check of the block must
+take these copies, not the kit's files, which the block's GDS does not match.
+
+The top still reads the kit's own ``fakeregfile_128x64`` abstract, in which the
+same script finds 79 such bar ends. The M4.S.2 and M4.W.5 markers of the top's
+whole sign-off (kva_top 17) lie along x = 17.3 and 35.7 um, within the height of
+the two FIFO columns, and these are the pin edges of the two columns of FIFO
+macros (x 9.018 + 8.36 and 27.378 + 8.36 um). A copy drawn back in the same
+way is the likely cure, and is not yet tried.
+
+Every memory has a typical view only. Its timing takes a derate of 10% each way
+in place of the 5% of the cells, at every corner.
+
+Views
+-----
+
+``make views`` builds every view of both levels from each level's final
+database into ``build/views/kva_slice`` and ``build/views/kva_top``. None of it
+is committed. The target ends with a check that every file is there, is not
+empty, is of its format and names its level, and that no abstract pin lies under
+an obstruction of its own layer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File (LEVEL is kva_slice or kva_top)
+     - Content
+   * - ``LEVEL.gds``
+     - The level's GDS as the flow merges it: the slice with its memories'
+       layouts, the top with the slices' GDS and the FIFO macros' layouts
+   * - ``LEVEL.lef``
+     - The slice abstract that the top's flow and sign-off read, and the
+       top's abstract for the chip with its pins opened
+   * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - Timing views in functional mode, one corner each
+   * - ``LEVEL_shift_SS.lib`` and the same for TT and FF
+     - Timing views in shift mode, where every flop runs on clk_scan at the
+       clk_eng pin
+   * - ``LEVEL.v``, ``LEVEL.pg.v``
+     - The final netlist without and with supply connections, without taps
+       and fillers
+   * - ``LEVEL_SS.spef`` and the same for TT and FF
+     - Parasitics from the sign-off's own extraction of the final layout
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of each mode as the final layout resolves them, with
+       the port references found at SS
+
+Corners of the views:
+
+========= ======= =========== ============================================
+Corner    Supply  Temperature Used for
+========= ======= =========== ============================================
+SS        0.63 V  100 C       setup, and hold in functional mode
+TT        0.70 V  25 C        power and typical timing
+FF        0.77 V  0 C         hold
+========= ======= =========== ============================================
+
+In shift mode the top's sign-off names the same three corners WC, TC and BC,
+and the shift views are those corners.
+
+Each Liberty file is written in a session that loads only its own corner,
+because with several corners loaded the fast view takes the slow
+clock-to-output and hides hold misses above it. Each is written from a copy of
+the level's SDC without ``set_driving_cell``, because the model writer counts a
+port's driver into every arc and the level above adds its own. The writer leaves
+out path exceptions with ``-through`` or ``-to``, so a model can be tighter than
+the block. The slice's views come from the flow's own extraction of the routed
+slice, as the top's flow and sign-off read them, and the top's views from the
+sign-off's extraction. Written from the sign-off's extraction, the slice's
+arcs differ from the delivered ones by at most 11 ps at SS and 7 ps at FF at
+the first point of each table (run views-01).
+
+Each view gives the smallest clock period that the level meets at its corner.
+In run views-01 the top's functional views give 1,065 ps for clk_eng at SS
+(833 ps required, the setup miss of the open items), 840 ps at TT and 732 ps
+at FF, and 866 ps for clk_cxl at SS (1,000 ps required).
+
+The kit has one set of RC rules, so the sign-off extracts once and the three
+SPEF files of a level are the same file under three names. Their corners differ
+only in the Liberty that reads them. The written SDC keeps the reference pin that
+the level's SDC found at SS for each port budget. The committed constraints find
+it again at every corner, and the chip should read those where it times the
+block at another corner.
+
+Exceptions in the constraints
+-----------------------------
+
+Every exception of ``constraints/*.sdc``, with the reason that stands beside
+it there. The sign-off's exceptions check found a comment at each of them in
+kva_top 17 and kva_slice 09.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - File
+     - Exception
+     - Reason
+   * - kva_top.func
+     - ``set_case_analysis 0`` on ``scan_mode``
+     - In functional mode the clock muxes pass the functional clocks and the
+       reset synchronizers their outputs.
+   * - kva_top.func
+     - ``set_case_analysis 0`` on ``scan_en``
+     - Shift is off in functional mode, so every scan flop loads its data
+       input.
+   * - kva_top.func
+     - generated clock ``clk_cfg`` on the divider's buffer, and
+       ``clk_cfg_out`` on its port
+     - clk_cfg is clk_eng divided by two on the block, forwarded beside the
+       AXI pins so that the fabric uses the same edges.
+   * - kva_top.func
+     - ``set_max_delay -ignore_clock_latency`` of two clk_eng periods and
+       ``set_false_path -hold`` from ``scan_in*`` to every SI pin and the
+       slices' ``scan_in`` pins
+     - With scan_en at 0 no scan flop loads SI, so these paths carry nothing.
+       Their input delay counts from the registers' mean arrival (708 ps at
+       SS), which the bound keeps, so one period would leave the wire
+       nothing. Shift mode times them, and the equivalence check proves each
+       netlist equal to its RTL with scan_en at 0.
+   * - kva_top.func
+     - ``set_false_path -to scan_out*``
+     - The chain ends carry nothing while scan_en is 0. Shift mode times
+       them, and the equivalence check covers scan_en at 0.
+   * - kva_top.func
+     - ``set_max_delay -ignore_clock_latency`` of one clk_eng period and
+       ``set_false_path -hold`` from clk_cxl and from clk_eng to the first
+       stages of the synchronizers
+     - Every path between the two clocks ends on a two-stage synchronizer
+       (Gray pointers and the CXL reset handshake). The bound keeps a
+       pointer's bits within one clk_eng period, and hold has no meaning
+       between unrelated edges.
+   * - kva_top.func
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold`` from the reset pins to the reset
+       synchronizers and the first stages
+     - Resets assert asynchronously and release through a synchronizer in
+       each domain, which samples the release again.
+   * - kva_top.func
+     - ``set_max_delay -ignore_clock_latency`` of one period from clk_eng to
+       ``u_slice*/rst_eng_n``, and to ``u_slice*/rst_mc_n``
+     - Each slice releases both resets through its own synchronizers, so the
+       wires to its reset pins are bounded instead of timed to an edge. The
+       engine reset keeps its hold check.
+   * - kva_top.func
+     - derate of 10% on ``fakeregfile_128x64``
+     - The FIFO macros have a typical view only.
+   * - kva_top.shift
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - In shift mode the clock muxes select clk_scan and the reset
+       synchronizers pass their inputs.
+   * - kva_top.shift
+     - ``set_case_analysis 0`` on ``clk_mc*``
+     - The tester holds the channel clocks low, and the slices' shift views
+       time their clk_mc flops on clk_eng.
+   * - kva_top.shift
+     - ``set_false_path -hold`` from ``rst_eng_n`` and ``rst_cxl_n`` to the
+       reset synchronizers
+     - In shift mode the synchronizers' outputs are bypassed and their flops
+       are in no chain, so the release they see has no effect.
+   * - kva_slice.func
+     - ``set_case_analysis 0`` on ``scan_mode`` and on ``scan_en``
+     - In functional mode the clock muxes pass the functional clocks and
+       every scan flop holds its data input.
+   * - kva_slice.func
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold`` from ``rst_eng_n`` and ``rst_mc_n``
+     - Both resets assert asynchronously and release through a synchronizer
+       in each domain.
+   * - kva_slice.func
+     - ``set_max_delay -ignore_clock_latency`` of one period and
+       ``set_false_path -hold`` between clk_eng and clk_mc, both ways
+     - The line port's FIFOs pass Gray pointers through two-stage
+       synchronizers and read storage only after the pointer has crossed.
+       The bound keeps the pointer bits within one cycle, and the clocks are
+       asynchronous.
+   * - kva_slice.func, kva_slice.shift
+     - derate of 10% on ``fakeram_256x128`` and ``fakeram7_128x64``
+     - The SRAM macros have a typical view only.
+   * - kva_slice.shift
+     - ``set_case_analysis 1`` on ``scan_mode``
+     - In shift mode the clock mux puts the clk_mc flops on clk_scan at the
+       clk_eng pin and the reset synchronizers pass the reset pins through.
+
+Open items
+----------
+
+The block is not signed off. The slice passes its whole sign-off (kva_slice
+09). The top's whole sign-off on 9fc150c (kva_top 17) fails or leaves open the
+items below, each of which is a row of the pending list.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 44 20
+
+   * - Item
+     - Figure
+     - Run
+   * - Setup at SS on the request buses from dispatch into slices 3 and 7
+       (and 2 and 6), whose repeated wires cross the spine
+     - -233 ps on 1,297 endpoints at SS, -6 ps at TT, and a minimum clk_eng period
+       in the SS view 1,065 ps
+     - kva_top 17 and views-01
+   * - Trunk and slice tree on the sign-off's parasitics
+     - slice flops at 703 to 803 ps (650), skew 172 ps across the hierarchy
+       (120), clk_cfg at 847 to 883 ps (770) at SS
+     - kva_top 17
+   * - Recovery from ``rst_eng_n`` to column 3's reset synchronizer
+     - -102 ps at SS, two endpoints
+     - kva_top 17
+   * - Shift-mode hold on the scan inputs and from the clk_cfg tree
+     - -68 ps at WC on 18 endpoints, -50 ps at TC, -108 ps at BC
+     - kva_top 17
+   * - Shift-mode output hold on ``clk_cfg_out``
+     - -6 ps at WC
+     - kva_top 17
+   * - Channel ports timed from the clk_mc pins ('tool:' row)
+     - hold -152 ps, output setup -150 ps at SS, which flat timing meets
+     - kva_top 17
+   * - Slew after routing
+     - 3 pins over 0.32 ns (0.380 ns at SS)
+     - kva_top 17
+   * - Router violation on the trunk's M7
+     - 1 (non-rectangular shape at 240.0, 121.2 um)
+     - kva_top 17
+   * - The slice abstract covers its pins, so the sign-off's routing check
+       finds the top's wires at them
+     - 1,114 of 1,117 findings, and 1,051 of 1,053 pins covered in the abstract
+     - kva_top 17 and views-01
+   * - DRC markers on M4 at the FIFO macros' pin edges
+     - 516 M4.S.2 and 130 M4.W.5 on 432 of 2,160 windows, and 2 M7.AUX.3 at the
+       trunk's shape
+     - kva_top 17
+   * - Idle power over full load
+     - 18.3% against 15% (estimate: typical-only SRAM models)
+     - kva_top 17
+   * - Extra cycles per probe on the sustained workload
+     - 2.001 against 2.0
+     - kva_top 17
+   * - The top's levels and record checks
+     - no passing slice run where the top looks for it, no recorded row
+     - kva_top 17
+
+The reshaped outline, the new dispatch, engine reset, clock gates and trunk,
+and the new slice abstract address the first five rows and the abstract row.
