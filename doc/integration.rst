@@ -433,11 +433,12 @@ reads the copies as the memories' LEF. Any chip-level check of the block must
 take these copies, not the kit's files, which the block's GDS does not match.
 
 The top still reads the kit's own ``fakeregfile_128x64`` abstract, in which the
-same script finds 79 such bar ends. The M4.S.2 and M4.W.5 markers of the top's
-whole sign-off (kva_top 17) lie along x = 17.3 and 35.7 um, within the height of
-the two FIFO columns, and these are the pin edges of the two columns of FIFO
-macros (x 9.018 + 8.36 and 27.378 + 8.36 um). A copy drawn back in the same
-way is the likely cure, and is not yet tried.
+same script finds 79 such bar ends. The M4 markers of the top's whole sign-off
+(kva_top 17) all lie at the pin edges of the two columns of FIFO macros (x =
+17.3 and 35.7 um). Each of the 516 M4.S.2 markers touches both a supply bar and
+a signal pin of a placed FIFO macro, so a copy drawn back in the same way should
+cure them, and each of the 130 M4.W.5 markers touches a signal pin of one (run
+views-01). Neither has been tried on the top.
 
 Every memory has a typical view only. Its timing takes a derate of 10% each way
 in place of the 5% of the cells, at every corner.
@@ -659,10 +660,11 @@ items below, each of which is a row of the pending list.
        finds the top's wires at them
      - 1,114 of 1,117 findings, and 1,051 of 1,053 pins covered in the abstract
      - kva_top 17 and views-01
-   * - DRC markers on M4 at the FIFO macros' pin edges
+   * - DRC markers on M4 at the FIFO macros' pin edges, where the kit's
+       abstract brings the supply bars within 24 nm of the signal pins
      - 516 M4.S.2 and 130 M4.W.5 on 432 of 2,160 windows, and 2 M7.AUX.3 at the
        trunk's shape
-     - kva_top 17
+     - kva_top 17 and views-01
    * - Idle power over full load
      - 18.3% against 15% (estimate: typical-only SRAM models)
      - kva_top 17

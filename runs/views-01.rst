@@ -68,8 +68,22 @@ markers lie at x = 17.3 and 35.6 to 35.7 um, within y 30 to 205 um, which are
 the pin edges of the two columns of FIFO macros (9.018 + 8.36 and 27.378 +
 8.36 um). The top reads the kit's own ``fakeregfile_128x64`` abstract, in which
 ``flow/common/trim_macro_lef.py`` finds 79 M4 supply bar ends closer than
-40 nm to a signal pin, the fault that the slice's memory copies were made to
-cure. We have not built the top with a trimmed copy.
+40 nm to a signal pin (105 pairs, 24 and 34 nm apart), the fault that the
+slice's memory copies were made to cure. Laid over the ten placed macros (FN),
+the abstract's M4 shapes meet the markers as below:
+
+============ ======= =============================================
+Rule         Markers Touching, within 30 nm
+============ ======= =============================================
+M4.S.2       248     a VDD bar and a signal pin
+M4.S.2       268     a VSS bar and a signal pin
+M4.W.5       99      a signal pin only
+M4.W.5       31      a signal pin and a supply bar
+============ ======= =============================================
+
+A trimmed copy should cure the spacing markers. The width markers sit on the
+signal pins, where the top's wires join them, and may need more. We have not
+built the top with a trimmed copy.
 
 Times
 -----
