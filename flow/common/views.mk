@@ -1,5 +1,23 @@
 # Hand-off views of both levels, each from its level's final database
 
+# Final database of each level, with the stamp and target that make it, its GDS and the sign-off
+# configuration that extracts it. An ECO stage after the final stage sets these in its level's
+# fragment, which make reads first.
+SLICE_FINAL_DB ?= $(SLICE)/final.odb
+SLICE_FINAL_STAMP ?= $(SLICE)/final.sha256
+SLICE_FINAL_TARGET ?= final-slice
+SLICE_FINAL_GDS ?= $(SLICE)/final.gds
+SLICE_GDS_STAMP ?= $(SLICE)/gds.sha256
+SLICE_GDS_TARGET ?= gds-slice
+SLICE_FINAL_TOML ?= $(SLICE_TOML)
+TOP_FINAL_DB ?= $(TOP)/final.odb
+TOP_FINAL_STAMP ?= $(TOP)/final.sha256
+TOP_FINAL_TARGET ?= routed-top
+TOP_FINAL_GDS ?= $(TOP)/final.gds
+TOP_GDS_STAMP ?= $(TOP)/gds.sha256
+TOP_GDS_TARGET ?= gds-top
+TOP_FINAL_TOML ?= $(TOP_TOML)
+
 VIEWS := build/views
 VIEWS_WORK := build/views_work
 VIEWS_SIGNOFF := build/views_signoff
@@ -25,9 +43,9 @@ views-slice-set: views-gds-slice views-abstract-slice views-netlist-slice views-
 views-top-set: views-gds-top views-netlist-top views-spef-top views-timing-top
 
 # Slice GDS, merged with the memories' layouts by the flow
-views-gds-slice: gds-slice
-	$(call stage,$(VIEWS_SLICE)/views_gds.sha256,$(SLICE)/gds.sha256,,$(VIEWS_SLICE)/kva_slice.gds,\
-	  cp $(SLICE)/final.gds $(VIEWS_SLICE)/kva_slice.gds)
+views-gds-slice: $(SLICE_GDS_TARGET)
+	$(call stage,$(VIEWS_SLICE)/views_gds.sha256,$(SLICE_GDS_STAMP),,$(VIEWS_SLICE)/kva_slice.gds,\
+	  cp $(SLICE_FINAL_GDS) $(VIEWS_SLICE)/kva_slice.gds)
 
 # Slice abstract and timing views, as the top's flow and its sign-off read them
 views-abstract-slice: views-slice
@@ -49,8 +67,8 @@ endef
 
 views-netlist-slice: views-spef-slice
 	@mkdir -p $(VIEWS_WORK)/kva_slice
-	$(call stage,$(VIEWS_SLICE)/views_netlist.sha256,$(SLICE)/final.sha256 $(VIEWS_SLICE)/views_spef.sha256 $(SLICE_SDC) flow/common/final_views.tcl flow/common/kit.tcl,$(PNR_VERSION),$(VIEWS_SLICE)/kva_slice.v $(VIEWS_SLICE)/kva_slice.pg.v $(VIEWS_SLICE)/kva_slice.func.sdc $(VIEWS_SLICE)/kva_slice.shift.sdc,\
-	  $(call final_views,kva_slice,$(SLICE)/final.odb))
+	$(call stage,$(VIEWS_SLICE)/views_netlist.sha256,$(SLICE_FINAL_STAMP) $(VIEWS_SLICE)/views_spef.sha256 $(SLICE_SDC) flow/common/final_views.tcl flow/common/kit.tcl,$(PNR_VERSION),$(VIEWS_SLICE)/kva_slice.v $(VIEWS_SLICE)/kva_slice.pg.v $(VIEWS_SLICE)/kva_slice.func.sdc $(VIEWS_SLICE)/kva_slice.shift.sdc,\
+	  $(call final_views,kva_slice,$(SLICE_FINAL_DB)))
 
 # Parasitics from the sign-off's own extraction of the final layout, one SPEF for each corner
 # The run also times each mode and corner to see that every loaded net is annotated.
@@ -60,16 +78,16 @@ $(SIGNOFF) run $(2) -j $(CHECK_THREADS) --only parasitics --out $(VIEWS_SIGNOFF)
 	for corner in $(VIEW_CORNERS); do cp $(VIEWS_SIGNOFF)/$(1)/parasitics/$$corner.spef $(VIEWS)/$(1)/$(1)_$$corner.spef || exit 1; done
 endef
 
-views-spef-slice: final-slice
+views-spef-slice: $(SLICE_FINAL_TARGET)
 	@mkdir -p $(VIEWS_WORK)/kva_slice $(VIEWS_SLICE)
-	$(call stage,$(VIEWS_SLICE)/views_spef.sha256,$(SLICE)/final.sha256 $(SLICE_TOML) $(SLICE_SDC),$(SIGNOFF_VERSION),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_SLICE)/kva_slice_$(corner).spef),\
-	  $(call signoff_spef,kva_slice,$(SLICE_TOML)))
+	$(call stage,$(VIEWS_SLICE)/views_spef.sha256,$(SLICE_FINAL_STAMP) $(SLICE_FINAL_TOML) $(SLICE_SDC),$(SIGNOFF_VERSION),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_SLICE)/kva_slice_$(corner).spef),\
+	  $(call signoff_spef,kva_slice,$(SLICE_FINAL_TOML)))
 
 # Top GDS, merged with the slices' GDS and the FIFO macros' layouts by the flow
-views-gds-top: gds-slice routed-top
-	$(MAKE) gds-top
-	$(call stage,$(VIEWS_TOP)/views_gds.sha256,$(TOP)/gds.sha256,,$(VIEWS_TOP)/kva_top.gds,\
-	  cp $(TOP)/final.gds $(VIEWS_TOP)/kva_top.gds)
+views-gds-top: $(SLICE_GDS_TARGET) $(TOP_FINAL_TARGET)
+	$(MAKE) $(TOP_GDS_TARGET)
+	$(call stage,$(VIEWS_TOP)/views_gds.sha256,$(TOP_GDS_STAMP),,$(VIEWS_TOP)/kva_top.gds,\
+	  cp $(TOP_FINAL_GDS) $(VIEWS_TOP)/kva_top.gds)
 
 # Top netlists, constraints and its abstract for the chip
 # The abstract's pins are opened by the same copy that opens the slice abstract for the top's
@@ -79,24 +97,24 @@ VIEWS_SLICE_SHIFT_SS := $(SLICE_VIEWS)/kva_slice_shift_SS.lib
 
 views-netlist-top: views-spef-top
 	@mkdir -p $(VIEWS_WORK)/kva_top
-	$(call stage,$(VIEWS_TOP)/views_netlist.sha256,$(TOP)/final.sha256 $(VIEWS_TOP)/views_spef.sha256 $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_SDC) flow/common/final_views.tcl flow/common/kit.tcl flow/kva_top/open_slice_pins.py,$(PNR_VERSION),$(VIEWS_TOP)/kva_top.v $(VIEWS_TOP)/kva_top.pg.v $(VIEWS_TOP)/kva_top.func.sdc $(VIEWS_TOP)/kva_top.shift.sdc $(VIEWS_TOP)/kva_top.lef,\
-	  $(call final_views,kva_top,$(TOP)/final.odb,$(VIEWS_SLICE_FUNC_SS),$(VIEWS_SLICE_SHIFT_SS),lef))
+	$(call stage,$(VIEWS_TOP)/views_netlist.sha256,$(TOP_FINAL_STAMP) $(VIEWS_TOP)/views_spef.sha256 $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_SDC) flow/common/final_views.tcl flow/common/kit.tcl flow/kva_top/open_slice_pins.py,$(PNR_VERSION),$(VIEWS_TOP)/kva_top.v $(VIEWS_TOP)/kva_top.pg.v $(VIEWS_TOP)/kva_top.func.sdc $(VIEWS_TOP)/kva_top.shift.sdc $(VIEWS_TOP)/kva_top.lef,\
+	  $(call final_views,kva_top,$(TOP_FINAL_DB),$(VIEWS_SLICE_FUNC_SS),$(VIEWS_SLICE_SHIFT_SS),lef))
 
-views-spef-top: routed-top
+views-spef-top: $(TOP_FINAL_TARGET)
 	@mkdir -p $(VIEWS_WORK)/kva_top $(VIEWS_TOP)
-	$(call stage,$(VIEWS_TOP)/views_spef.sha256,$(TOP)/final.sha256 $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_TOML) $(TOP_SDC),$(SIGNOFF_VERSION),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/kva_top_$(corner).spef),\
-	  $(call signoff_spef,kva_top,$(TOP_TOML)))
+	$(call stage,$(VIEWS_TOP)/views_spef.sha256,$(TOP_FINAL_STAMP) $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_FINAL_TOML) $(TOP_SDC),$(SIGNOFF_VERSION),$(foreach corner,$(VIEW_CORNERS),$(VIEWS_TOP)/kva_top_$(corner).spef),\
+	  $(call signoff_spef,kva_top,$(TOP_FINAL_TOML)))
 
 # Top Liberty, one session for each corner and mode, on the sign-off's parasitics
 define top_timing_views
 for mode in func shift; do for corner in $(VIEW_CORNERS); do \
 	  block=$(SLICE_VIEWS)/kva_slice_$$corner.lib; [ $$mode = func ] || block=$(SLICE_VIEWS)/kva_slice_$${mode}_$$corner.lib; \
-	  VIEWS_LEVEL=kva_top VIEWS_MODE=$$mode CORNER=$$corner VIEWS_DB=$(TOP)/final.odb VIEWS_BLOCK_LIBS=$$block \
+	  VIEWS_LEVEL=kva_top VIEWS_MODE=$$mode CORNER=$$corner VIEWS_DB=$(TOP_FINAL_DB) VIEWS_BLOCK_LIBS=$$block \
 	  VIEWS_SPEF=$(VIEWS_TOP)/kva_top_$$corner.spef VIEWS_DIR=$(VIEWS_TOP) VIEWS_WORK=$(VIEWS_WORK)/kva_top \
 	  $(pnr_check) flow/common/timing_view.tcl > $(VIEWS_WORK)/kva_top/timing_$${mode}_$$corner.log 2>&1 || exit 1; \
 	done; done
 endef
 
 views-timing-top: views-spef-top
-	$(call stage,$(VIEWS_TOP)/views_timing.sha256,$(TOP)/final.sha256 $(VIEWS_TOP)/views_spef.sha256 $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_SDC) flow/common/timing_view.tcl flow/common/kit.tcl,$(PNR_VERSION),$(VIEWS_TOP_LIBS),\
+	$(call stage,$(VIEWS_TOP)/views_timing.sha256,$(TOP_FINAL_STAMP) $(VIEWS_TOP)/views_spef.sha256 $(SLICE_VIEWS)/views.sha256 $(SLICE_VIEWS)/shift_views.sha256 $(TOP_SDC) flow/common/timing_view.tcl flow/common/kit.tcl,$(PNR_VERSION),$(VIEWS_TOP_LIBS),\
 	  $(top_timing_views))
