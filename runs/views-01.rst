@@ -126,6 +126,19 @@ left every stage as it was and failed on that file, because a stage counts an
 empty output as present. Called without files, the check prints its usage and
 exits 1.
 
+Each written SDC was read back at SS on the sign-off's SPEF, beside the
+committed SDC of the same mode, in one session each. Both give the same worst
+slack, and at the top the same figures as the sign-off's run of kva_top 17:
+
+================ ========================= =========================
+Level and mode   written SDC, setup / hold committed SDC, setup / hold
+================ ========================= =========================
+kva_top, func    -232.2 / -151.7 ps        -232.2 / -151.7 ps
+kva_top, shift   +2,664.8 / -67.3 ps       +2,664.8 / -67.3 ps
+kva_slice, func  +10.9 / +23.8 ps          +10.9 / +23.8 ps
+kva_slice, shift +4,571.3 / +13.5 ps       +4,571.3 / +13.5 ps
+================ ========================= =========================
+
 The first build ran as two make calls. We then removed every view and ran
 ``make views`` once more from nothing. All 30 files came out byte for byte as
 before but for the date line of the SPEF files. The netlists without supplies
@@ -136,6 +149,6 @@ What was not checked
 
 The top's abstract has not been read by a router or compared with the GDS, and
 its Liberty has not been timed in a chip-level session against the sign-off's
-own figures. The written SDC was not read back by the sign-off. The GDS files
+own figures. The written SDC was read back only at SS. The GDS files
 are the flow's, unchanged, and were not checked again. The top has not been
 built with a trimmed copy of the FIFO macros' abstract.
