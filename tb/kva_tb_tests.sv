@@ -161,9 +161,28 @@ package kva_tb_tests;
     $display("FIGURE %s %0.3f", name, value);
   endfunction
 
-  // Clock-domain steady-state rate: clk_eng cycles per response over a stream
+  // Steady rate of a stream in clk_eng cycles per response, the least-squares slope of the
+  // response times against their order. Each time is stamped on a clk_cxl edge, so the span
+  // between two single responses is rounded to a whole clk_cxl period (0.5 ns in 532 ns gave
+  // 1.998 for a rate of exactly 2). The fit averages that rounding over every response.
   function automatic real cycles_per_response(int unsigned first, int unsigned last);
-    return (response_times[last] - response_times[first]) / eng_period() / real'(last - first);
+    real count;
+    real mean_index;
+    real mean_time;
+    real covariance;
+    real variance;
+    count = real'(last - first + 1);
+    mean_index = (real'(first) + real'(last)) / 2.0;
+    mean_time = 0.0;
+    for (int unsigned index = first; index <= last; index++)
+      mean_time += response_times[index] / count;
+    covariance = 0.0;
+    variance = 0.0;
+    for (int unsigned index = first; index <= last; index++) begin
+      covariance += (real'(index) - mean_index) * (response_times[index] - mean_time);
+      variance += (real'(index) - mean_index) * (real'(index) - mean_index);
+    end
+    return covariance / variance / eng_period();
   endfunction
 
   // Misses on a table far larger than the caches, and eviction hazards
@@ -700,7 +719,7 @@ package kva_tb_tests;
       wait_responses();
       cycles_four = cycles_per_response(96, 416);
       record_response_times = 1'b0;
-      note($sformatf("one probe %0.3f, four probes %0.3f clk_eng cycles per update", cycles_one, cycles_four));
+      note($sformatf("one probe %0.4f, four probes %0.4f clk_eng cycles per update", cycles_one, cycles_four));
       figure("extra_probe_cycles", (cycles_four - cycles_one) / 3.0);
 
       // Full load on a warmed table that fits the caches
