@@ -40,6 +40,62 @@ package kva_tb_pkg;
   int axi_responses [int unsigned];
   logic [31:0] axi_read_data [int unsigned];
 
+  // Probes of the dispatch and column reset checks (kva_tb_probes)
+  typedef struct packed {
+    logic [63:0] edge_number;
+    logic [7:0]  lane;
+    logic [6:0]  address;
+    logic [24:0] word;
+  } ingress_read_t;
+
+  typedef struct packed {
+    logic [63:0]  edge_number;
+    logic [7:0]   slice;
+    logic [186:0] request;
+  } request_load_t;
+
+  longint unsigned engine_edges = 0;
+  ingress_read_t ingress_reads [$];
+  request_load_t request_loads [$];
+  int unsigned ingress_probes = 0;
+  int unsigned request_probes = 0;
+  int unsigned slice_probes = 0;
+  logic [7:0] slice_reset_n = 'x;
+  int unsigned column_release_edges = 0;
+  int unsigned column_releases = 0;
+  bit dispatch_following = 1'b0;
+  bit dispatch_waiting [logic [19:0]];
+  int unsigned dispatch_followed = 0;
+  int unsigned dispatch_judged = 0;
+  int unsigned answers_of_slice [8] = '{default: 0};
+  int unsigned answers_total = 0;
+
+  function automatic int name_index(string path, string part);
+    for (int start = 0; start + part.len() <= path.len(); start++)
+      if (path.substr(start, start + part.len() - 1) == part)
+        return start + part.len();
+    return -1;
+  endfunction
+
+  // Ingress lane whose top word (tag, host, opcode, valid) the macro at this path holds
+  function automatic int probe_lane(string path);
+    if (name_index(path, "ingress.g_lane0_ram[2]") >= 0)
+      return 0;
+    if (name_index(path, "ingress.g_lane1_ram[2]") >= 0)
+      return 1;
+    return -1;
+  endfunction
+
+  function automatic int probe_slice(string path);
+    int position;
+    position = name_index(path, "u_slice");
+    if (position < 0 || position >= path.len())
+      return -1;
+    if (path[position] < "0" || path[position] > "7")
+      return -1;
+    return path[position] - "0";
+  endfunction
+
   // Run control
 
   int unsigned failures = 0;
@@ -652,6 +708,7 @@ package kva_tb_pkg;
     status = response[67:64];
     value = response[63:0];
     responses_total++;
+    answers_total++;
     if (record_response_times)
       response_times.push_back($realtime);
     if (!op_accepted[tag] || op_answered[tag] || op_lost[tag]) begin
@@ -666,6 +723,11 @@ package kva_tb_pkg;
     outstanding--;
     op_status[tag] = status;
     op_value[tag] = value;
+    if (op_table[tag]) begin
+      answers_of_slice[slice_of(op_start[tag])]++;
+      if (dispatch_following && dispatch_waiting.exists({host, tag[15:0]}))
+        fail($sformatf("%s answered without reaching a slice's request register", describe(tag)));
+    end
     if (!op_table[tag]) begin
       checks++;
       if (status != ERROR || value != 0)
