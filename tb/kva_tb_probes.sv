@@ -383,13 +383,15 @@ module kva_tb_dispatch_check (
     end else if (!judging && request_ready === 1'b1) begin
       restart_counts();
       judging = 1'b1;
-      if (!following) begin
+      // A slice netlist keeps no request queue, so there the check is off
+      if (!following && !noted) begin
+        noted = 1'b1;
         following = request_probes == 8 && ingress_probes == 2;
-        if (!following && !noted) begin
-          note($sformatf("dispatch check off: %0d of 8 request registers and %0d of 2 ingress ports in this build",
+        if (ingress_probes != 2 || request_probes != 0 && request_probes != 8)
+          fail($sformatf("dispatch check: %0d of 8 request registers and %0d of 2 ingress ports found",
                          request_probes, ingress_probes));
-          noted = 1'b1;
-        end
+        else if (!following)
+          note("dispatch check off: the slices' request registers are not in this build");
       end
     end
     dispatch_following = following;
