@@ -35,7 +35,7 @@ early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 # Landing checks: lock, design, testbench and coverage at both levels, the flow at full size through
 # detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
 # layout and timing checks on the routed levels and equivalence of each routed level
-check: bench coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
+check: bench bench-probes coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
 # constraints that match nothing are judged by the early runs on the placed levels, which read
@@ -64,6 +64,12 @@ router-drc-top: routed-top
 bench:
 	$(SIGNOFF) run signoff/kva_slice.toml -j $(THREADS) --only lock,design,bench,mutants
 	$(SIGNOFF) run signoff/kva_top.toml -j $(THREADS) --only lock,design,bench,mutants
+
+# The dispatch latency and column reset checks of tb/kva_tb_probes.sv, which reach inside the
+# design and so run outside the sign-off's bench, on the RTL
+.PHONY: bench-probes
+bench-probes:
+	flow/common/bench_probes.sh build/bench_probes
 
 # Line and branch coverage of the testbench at each level, part of the landing run since RTL freeze
 .PHONY: coverage

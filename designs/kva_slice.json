@@ -73,7 +73,6 @@
    "tb/kva_tb_channel.sv",
    "tb/kva_tb_cxl.sv",
    "tb/kva_tb_tests.sv",
-   "tb/kva_tb_probes.sv",
    "tb/kva_tb.sv"
   ],
   "inc": [],

@@ -301,16 +301,6 @@ module kva_tb;
   // Levels from the test tasks to the ports, and outputs back to them
   logic check_outputs = 1'b0;
 
-  // Dispatch latency and column reset checks
-  kva_tb_dispatch_check u_dispatch_check (
-    .clock (clk_eng)
-  );
-
-  kva_tb_reset_check u_reset_check (
-    .clock          (clk_eng),
-    .engine_reset_n (rst_eng_n)
-  );
-
   // Design assertions
   // The design's assertions are held off until the power-up reset has been asserted, like the
   // testbench's own checks. In the top's netlist the slices' clock comes out of clock gate and mux
@@ -337,9 +327,6 @@ module kva_tb;
   // Copies for the test tasks, procedural so that they wake the tasks
   always @(clk_eng)
     engine_clock = clk_eng;
-
-  always @(posedge clk_eng)
-    engine_edges++;
 
   always @(clk_cxl)
     cxl_clock = clk_cxl;

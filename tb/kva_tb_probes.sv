@@ -2,8 +2,10 @@
 //
 // The probes are bound into modules that keep their names and ports in every build the bench
 // runs on: the FIFO macro model, the slice and, wherever a slice is simulated from its RTL, its
-// request queue. They only report what they see. The checks run in the testbench module on the
-// clk_eng port, one cycle behind the probes.
+// request queue. They only report what they see. The checks are bound into the testbench module
+// and run on its clk_eng, one cycle behind the probes. The sign-off's bench may not reach inside
+// the design, so this file stays out of its file lists and flow/common/bench_probes.sh builds the
+// bench with it.
 
 // Ingress FIFO read port, from the macro that holds the top word of a request lane
 module kva_tb_ingress_probe (
@@ -442,3 +444,28 @@ module kva_tb_dispatch_check (
     end
   end
 endmodule
+
+// Checks in the testbench, counting clk_eng edges for the probes
+module kva_tb_checks (
+  input logic clock,
+  input logic engine_reset_n
+);
+  import kva_tb_pkg::*;
+
+  always @(posedge clock)
+    engine_edges++;
+
+  kva_tb_dispatch_check u_dispatch_check (
+    .clock (clock)
+  );
+
+  kva_tb_reset_check u_reset_check (
+    .clock          (clock),
+    .engine_reset_n (engine_reset_n)
+  );
+endmodule
+
+bind kva_tb kva_tb_checks u_checks (
+  .clock          (clk_eng),
+  .engine_reset_n (rst_eng_n)
+);

@@ -608,10 +608,12 @@ package kva_tb_tests;
                      accepted_total, responses_total, checks, ambiguous_outcomes, resynchronized_keys,
                      reads_total, writes_total));
       note($sformatf("resets held %0.1f of %0.1f ns", reset_asserted_ns, $realtime));
-      note($sformatf("dispatch: %0d requests followed to their slices' request registers, %0d judged on latency",
-                     dispatch_followed, dispatch_judged));
-      note($sformatf("column resets: %0d releases, all columns together, the last %0d clk_eng edges after rst_eng_n",
-                     column_releases, column_release_edges));
+      if (slice_probes > 0) begin
+        note($sformatf("dispatch: %0d requests followed to their slices' request registers, %0d judged on latency",
+                       dispatch_followed, dispatch_judged));
+        note($sformatf("column resets: %0d releases, all columns together, the last %0d clk_eng edges after rst_eng_n",
+                       column_releases, column_release_edges));
+      end
       if (failures > 0)
         $display("BENCH FAIL: %0d failures", failures);
       else
