@@ -52,4 +52,5 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+B05   both         bench      --       --      --        --         --    --           bench-05-probe-cycles.rst (extra_probe_cycles 2.000; dispatch and column reset checks)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
