@@ -128,7 +128,9 @@ runs passed. They passed the same from all ones and from a random start (seed
 gate-level check does (its flattened netlist of main's build, slices from
 their RTL), and all eleven runs passed from all ones and from a random start
 (seed 1), with the same counts as in the RTL. That build took 8 minutes on two
-cores, and each run 3 to 7 seconds. Around the
+cores, and each run 3 to 7 seconds. ``flow/common/bench_probes.sh`` given the same
+flattened netlist and cell models (the sign-off's gatesim/final folder) passed
+all eleven runs from a random start too, after a build of 22 minutes. Around the
 slice's routed netlist (main's build, the top from its RTL) all eleven runs
 passed from a random start (seed 1) in 19 to 162 seconds each. There the
 dispatch check prints that it is off, since the netlist has no request queue,
