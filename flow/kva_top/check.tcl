@@ -4,8 +4,13 @@
 
 # The plan gives the top no utilization of its own, so the slice's 62% is its ceiling.
 set targets [dict create \
-  width_um 894.0 \
+  side_margin_um 3.0 \
+  west_width_um 52.0 \
+  channel_um 11.988 \
   width_tolerance_um 2.0 \
+  aspect_min 2.8 \
+  aspect_max 3.2 \
+  die_area_max_um2 216000.0 \
   utilization_max_pct 62.0 \
   slice_keepout_um 0.5 \
   slice_master kva_slice \
@@ -79,12 +84,30 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
+# The width follows the slice: the west region, four slices and three channels between the side
+# margins. The die must stand at 3 to 1 within the plan's range, inside the locked area goal.
 run_check outline {
+  if {![llength $slices]} {
+    error "no slice placed"
+  }
   set width [microns [$die dx]]
-  set wanted [dict get $targets width_um]
+  set height [microns [$die dy]]
+  set slice_width [microns [[[lindex $slices 0] getMaster] getWidth]]
+  set wanted [expr {2 * [dict get $targets side_margin_um] + [dict get $targets west_width_um] \
+    + 4 * $slice_width + 3 * [dict get $targets channel_um]}]
   set slack [dict get $targets width_tolerance_um]
   verdict outline [expr {abs($width - $wanted) <= $slack}] \
-    [format "die %.3f x %.3f um, width %.1f +- %.1f um wanted" $width [microns [$die dy]] $wanted $slack]
+    [format "die %.3f x %.3f um, width %.1f +- %.1f um wanted for %.3f um slices" $width $height $wanted $slack $slice_width]
+
+  set aspect [expr {$width / $height}]
+  set low [dict get $targets aspect_min]
+  set high [dict get $targets aspect_max]
+  verdict aspect_ratio [expr {$aspect >= $low && $aspect <= $high}] \
+    [format "%.2f to 1 (%.3f / %.3f um), %.1f to %.1f wanted" $aspect $width $height $low $high]
+
+  set area [expr {$width * $height}]
+  set limit [dict get $targets die_area_max_um2]
+  verdict die_area [expr {$area <= $limit}] [format "%.0f um2 (limit %.0f um2)" $area $limit]
 }
 
 # Utilization of the core that the slices and FIFO macros leave free
