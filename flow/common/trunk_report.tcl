@@ -44,7 +44,7 @@ switch $source {
     } else {
       source $flow_root/flow/common/parasitics.tcl
       estimate_parasitics -placement
-      puts "NOTE parasitics: estimated from placement, not extracted; every figure below is an estimate until the slice is routed"
+      verdict "$kit_corner parasitics" 0 "estimated from placement, not extracted, so no figure below is judged on the routed slice"
     }
   }
   default {
@@ -52,6 +52,72 @@ switch $source {
     finish
   }
 }
+if {$source eq "flat" && $parasitics ne "extracted"} {
+  verdict "$kit_corner parasitics" 0 "estimated from placement, not extracted, so no figure below is judged on the routed levels"
+}
+
+# Worst slack of the paths through a set of pins or between two clocks, with the derates, as
+# {slack endpoint}; an empty list when no path is timed
+proc worst_path {kind args} {
+  set paths [find_timing_paths {*}$args -path_delay $kind -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $paths]} {
+    return {}
+  }
+  set path [lindex $paths 0]
+  list [get_property $path slack] [get_full_name [get_property $path endpoint]]
+}
+
+# Regional gate enables, against 0 ps of setup and hold at both corners
+# The enable flops stand at the taps on the column trees, and each gate's clock pin on the trunk.
+if {$mode eq "func" && $source eq "flat"} {
+  for {set slice 0} {$slice < 8} {incr slice} {
+    set pins [get_pins -quiet u_gate$slice.u_icg/ENA]
+    if {![llength $pins]} {
+      verdict "$kit_corner gate enable u_gate$slice" 0 "no pin u_gate$slice.u_icg/ENA"
+      continue
+    }
+    set figures {}
+    set passed 1
+    foreach kind {max min} check {setup hold} {
+      set worst [worst_path $kind -to $pins]
+      if {![llength $worst]} {
+        set passed 0
+        lappend figures "$check not timed"
+        continue
+      }
+      set slack [lindex $worst 0]
+      if {$slack < 0.0} {
+        set passed 0
+      }
+      lappend figures [format "%s %+.1f ps" $check $slack]
+    }
+    verdict "$kit_corner gate enable u_gate$slice" $passed "[join $figures {, }] (limit 0 ps each)"
+  }
+}
+
+# clk_cfg against the clk_eng registers it talks to
+# Setup and hold both ways between the two clocks, with the derates; each direction must be timed.
+if {$mode eq "func" && $source eq "flat"} {
+  foreach {from to} {clk_cfg clk_eng clk_eng clk_cfg} {
+    set figures {}
+    set passed 1
+    foreach kind {max min} check {setup hold} {
+      set worst [worst_path $kind -from [get_clocks $from] -to [get_clocks $to]]
+      if {![llength $worst]} {
+        set passed 0
+        lappend figures "$check not timed"
+        continue
+      }
+      lassign $worst slack endpoint
+      if {$slack < 0.0} {
+        set passed 0
+      }
+      lappend figures [format "%s %+.1f ps at %s" $check $slack $endpoint]
+    }
+    verdict "$kit_corner $from to $to" $passed "[join $figures {, }] (limit 0 ps each)"
+  }
+}
+
 unset_timing_derate
 puts "NOTE $kit_corner $mode: latencies without the on-chip variation derates"
 
@@ -169,6 +235,20 @@ if {$mode eq "func"} {
       verdict "$kit_corner clk_cfg" 0 "no sinks found"
     } else {
       judge_tree "$kit_corner clk_cfg" $entries $config_insertion ""
+    }
+
+    # The divider is a clk_eng register, and its clock pin must lie within the clk_eng skew
+    # window of the latest clk_eng sink, at either level.
+    set divider [lsearch -all -inline -index 2 [sinks_of clk_eng top] {*u_clock_root.cfg_divider*}]
+    if {[llength $divider] != 1} {
+      verdict "$kit_corner divider" 0 "[llength $divider] clk_eng sinks named u_clock_root.cfg_divider, not one"
+    } else {
+      lassign [lindex $divider 0] divider_early
+      lassign [spread [sinks_of clk_eng ""]] earliest latest latest_pin
+      set lead [expr {$latest - $divider_early}]
+      verdict "$kit_corner divider" [expr {$lead <= $engine_skew_flat}] \
+        [format "clock pin at %.1f ps, %.1f ps ahead of the latest clk_eng sink %s (limit %.0f ps)" \
+          $divider_early $lead $latest_pin $engine_skew_flat]
     }
     set entries [sinks_of clk_cxl top]
     if {[llength $entries]} {
