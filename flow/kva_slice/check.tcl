@@ -1,7 +1,7 @@
 # kva_slice floorplan and scan targets
 
 set targets [dict create \
-  width_um 200.0 \
+  width_um 177.0 \
   width_tolerance_um 2.0 \
   utilization_max_pct 62.0 \
   macro_keepout_um 1.0 \

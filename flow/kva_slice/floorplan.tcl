@@ -9,14 +9,14 @@ set_dont_use $kit_dont_use
 source $flow_root/flow/common/parasitics.tcl
 
 # Outline
-# The core is 3664 sites wide (197.856 um), so the slice with its margins is 200.016 um wide
-# and fits the top's columns. The height follows from the routed slice of run kva_slice 06,
-# which holds 9,175 um2 of cells with taps and buffers. At 62% that needs 14,798 um2 of free
-# core, and the five macros take 5,979 um2, so the core needs 20,777 um2, or 389 rows.
+# The core is 3238 sites by 443 rows (174.852 by 119.61 um), so the slice with its margins is
+# 177.012 by 121.77 um and the top of four columns comes to about 3 to 1. The routed slice of
+# run kva_slice 07 holds 9,281 um2 of cells with taps and buffers, which is 62.1% of the
+# 14,935 um2 that the five macros (5,979 um2) leave free in this core.
 set site_width 0.054
 set row_height 0.270
-set core_sites 3664
-set core_rows 389
+set core_sites 3238
+set core_rows 443
 set core_margin 1.08
 
 set core_width [expr {$core_sites * $site_width}]
@@ -128,6 +128,11 @@ odb::dbObstruction_create $block [$tech findLayer M6] \
 set_io_pin_constraint -region top:* -pin_names {clk_eng rst_eng_n req_valid* req_data0* req_data1* req_flush
   rsp_valid rsp_data* idle_state idle_flush_done scan_mode scan_en scan_in* scan_out*}
 set_io_pin_constraint -region bottom:* -pin_names {clk_mc rst_mc_n mc_*}
+# clk_eng stands on the M5 track nearest the middle of the inner edge, where the slice tree
+# starts, and the pin placer spreads the rest around it.
+set clock_pin_x [expr {0.012 + round((($core_left + $core_right) / 2.0 - 0.012) / 0.048) * 0.048}]
+place_pin -pin_name clk_eng -layer M5 -location [list $clock_pin_x $die_top] -pin_size {0.024 0.084} \
+  -force_to_die_boundary
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2
 
 source [file dirname [info script]]/pdn.tcl
