@@ -108,24 +108,38 @@ $divider_clock disconnect
 note "root net [$root_net getName]: [llength $sinks] sinks and the divider [$divider getName] taken off"
 
 # Trunk masters and wire
-# The trunk is drawn 0.16 um wide on M6 and M7, and a BUFx24 drives each stage of about 200 um.
-# At 0.288 um the extracted stages came out no faster, as the wire's capacitance rose as much as
-# its resistance fell, and the wider wire took more of the spine's tracks. The taps have no
-# buffer of their own: the last H-tree buffers drive the gates and local roots.
+# The sign-off's extraction prices every trunk wire at the least width's resistance, about
+# 12 ohm/um on M6 and M7, whatever width is drawn, so a stage of 200 um reached slews of 200 to
+# 290 ps there and its BUFx24 took 43 to 47 ps. Stages of about 100 um keep the slews at 50 to
+# 90 ps and the buffers at 30 to 35 ps, for the same delay in the wire.
+# The trunk is drawn 0.16 um wide on M6 alone, along the spine. M7 carries the feed and the
+# router's steps at the least width, since M7 takes rectangles only and the wide rule left a
+# non-rectangular M7 shape where three buffers stand close together.
 set trunk_master BUFx24_ASAP7_75t_SL
 set local_master BUFx12f_ASAP7_75t_SL
 set gate_master ICGx8DC_ASAP7_75t_SL
 set trunk_width 0.16
+set stage_length 100.0
 
 # Feed north and the spine east
 set feed_net [new_net clk_trunk_feed]
 lappend trunk_nets $feed_net
 new_buffer clk_trunk_root $trunk_master [expr {$root_x + 2.0}] $root_y $root_net $feed_net
+set feed_length [expr {abs($feed_x - $root_x) + abs($spine_y - $root_y)}]
+set feed_steps [expr {max(1, round($feed_length / $stage_length))}]
+set previous $feed_net
+for {set stop 1} {$stop < $feed_steps} {incr stop} {
+  set net [new_net clk_trunk_feed$stop]
+  lappend trunk_nets $net
+  new_buffer clk_trunk_feed$stop $trunk_master $feed_x \
+    [expr {$root_y + ($spine_y - $root_y) * $stop / double($feed_steps)}] $previous $net
+  set previous $net
+}
 set corner_net [new_net clk_trunk_corner]
 lappend trunk_nets $corner_net
-new_buffer clk_trunk_corner $trunk_master $feed_x $spine_y $feed_net $corner_net
+new_buffer clk_trunk_corner $trunk_master $feed_x $spine_y $previous $corner_net
 
-set spine_steps [expr {max(1, round(($midpoint - $feed_x) / 200.0))}]
+set spine_steps [expr {max(1, round(($midpoint - $feed_x) / $stage_length))}]
 set step [expr {($midpoint - $feed_x) / $spine_steps}]
 set previous $corner_net
 for {set stop 1} {$stop < $spine_steps} {incr stop} {
@@ -136,13 +150,16 @@ for {set stop 1} {$stop < $spine_steps} {incr stop} {
 }
 
 # H-tree
-# Each half has its buffer at the midpoint, and at its branch point one buffer for each of its two
-# taps, which halves the load of the last level.
+# Each half has its buffer at the midpoint and one halfway to its branch point, and at the branch
+# point one buffer for each of its two taps, which halves the load of the last level.
 set tap_nets {}
 foreach side {west east} branch_x [list $branch_west $branch_east] offset {-1.0 1.0} columns {{0 1} {2 3}} {
+  set half_net [new_net clk_trunk_${side}_half]
+  lappend trunk_nets $half_net
+  new_buffer clk_trunk_mid_$side $trunk_master [expr {$midpoint + $offset}] $spine_y $previous $half_net
   set net [new_net clk_trunk_$side]
   lappend trunk_nets $net
-  new_buffer clk_trunk_mid_$side $trunk_master [expr {$midpoint + $offset}] $spine_y $previous $net
+  new_buffer clk_trunk_half_$side $trunk_master [expr {($midpoint + $branch_x) / 2.0}] $spine_y $half_net $net
   foreach column $columns away {-1.5 1.5} {
     set tap_net [new_net clk_trunk_tap$column]
     lappend trunk_nets $tap_net
@@ -303,9 +320,9 @@ foreach inst $trunk_cells {
 }
 
 # Wide wire and double spacing on the trunk
-# The kit allows only 0.032, 0.16, 0.288 um and wider on M6 and M7, and a width between these
-# is drawn at the least width as a taper.
-create_ndr -name clock_trunk -width "M6:M7 $trunk_width" -spacing *2
+# The kit allows only 0.032, 0.16, 0.288 um and wider on M6, and a width between these is drawn
+# at the least width as a taper.
+create_ndr -name clock_trunk -width "M6 $trunk_width" -spacing *2
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

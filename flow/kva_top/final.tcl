@@ -8,10 +8,10 @@ read_sdc $constraints
 set_propagated_clock [all_clocks]
 source $flow_root/flow/common/parasitics.tcl
 
-# Local trees on extracted wires
+# Local trees on the sign-off's extraction
 # The delay chains were last set on global routes, which price the trunk's wide wire and its
 # way through the spine differently from the routed wire. The chains are set once more on the
-# extracted design, and the nets of each changed chain are routed again.
+# routed design as the sign-off extracts it, and the nets of each changed chain are routed again.
 source [file dirname [info script]]/trunk.tcl
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -38,8 +38,7 @@ foreach root [trunk_local_roots] {
 set pad_serial 2000
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-set_extraction_rules_file $kit_dir/rcx_patterns.rules
-extract_parasitics -for_timing
+trunk_parasitics
 # The chains set on global routes can be off by many buffers, so the rounds go on, each routed
 # and extracted again, until no chain changes or three rounds are done.
 for {set round 1} {$round <= 3} {incr round} {
@@ -73,7 +72,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   if {![llength $touched]} break
   detailed_route -output_drc $build_dir/reports/balance_drc.rpt -verbose 1
-  extract_parasitics -for_timing
+  trunk_parasitics
 }
 set_dont_touch [get_cells clk_local*]
 balance_local [expr {$round + 1}] 0

@@ -74,8 +74,10 @@ picture-top: place-top
 # read a copy that leaves them open, beside links to the timing views. The slice's metal in the
 # opened windows comes back from an abstract of the routed slice written without merging.
 TOP_SLICE_VIEWS := $(TOP)/slice_views
-TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
-TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
+TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl flow/common/extract_rc.tcl \
+  $(COMMON_TCL) $(TOP_TRUNK_HOOK)
+TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK) \
+  EXTRACT_SLICE_LEF=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef
 PLACED_DEF ?= $(TOP)/placed.def
 
 .PHONY: slice-views-top import-top cts-top route-top final-top gds-top picture-final-top

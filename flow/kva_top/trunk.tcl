@@ -295,3 +295,19 @@ proc balance_local {round {apply 1}} {
   }
   return $changed
 }
+
+# Parasitics as the sign-off extracts them
+# The layout tool's own extraction scales each wire's resistance with its width, and read the
+# 0.16 um trunk 60 ps faster to the slice pins than the sign-off's, which takes the rules' least
+# width. The balance therefore reads an extraction of the routed layout by OpenROAD with the
+# kit's rules and cut resistances, from a DEF, since OpenROAD cannot read this tool's database.
+proc trunk_parasitics {} {
+  set folder $::build_dir/extract
+  file mkdir $folder
+  write_def $folder/routed.def
+  exec env FLOW_ROOT=$::flow_root EXTRACT_LEFS=$::env(EXTRACT_SLICE_LEF) \
+    EXTRACT_DEF=$folder/routed.def EXTRACT_SPEF=$folder/routed.spef \
+    openroad -no_splash -no_init -exit -threads 1 $::flow_root/flow/common/extract_rc.tcl \
+    > $folder/extract.log 2>@1
+  read_spef $folder/routed.spef
+}
