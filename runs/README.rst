@@ -52,4 +52,6 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+T21   kva_top      final      -243     -126220 --        --         0     10,317       kva_top-21-trunk-extraction.rst (run A; slice pins 470 to 491 ps on the sign-off's extraction)
+T21   kva_top      final      -165     -88279  --        --         232   10,267       kva_top-21-trunk-extraction.rst (run B, spine on M6 alone; not kept)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
