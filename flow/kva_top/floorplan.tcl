@@ -223,11 +223,13 @@ set_io_pin_constraint -region "bottom:[expr {$corner_span + 1}]-[expr {$west_end
   -pin_names [port_names {axi_* clk_cfg_out}]
 set_io_pin_constraint -region "left:[expr {$south_y}]-[expr {$die_height - $edge_strip}]" \
   -pin_names [port_names {cxl_* clk_cxl rst_cxl_n}]
+# A pin at the very end of its region overhangs the slice's edge by half its width, so each
+# region stops half a micron inside the slice.
 foreach inst $slices {
   regexp {(\d+)$} [$inst getName] -> index
   set x [lindex $column_x [expr {$index % 4}]]
   set edge [expr {$index < 4 ? "top" : "bottom"}]
-  set_io_pin_constraint -region "$edge:$x-[expr {$x + $slice_width}]" \
+  set_io_pin_constraint -region "$edge:[expr {$x + 0.5}]-[expr {$x + $slice_width - 0.5}]" \
     -pin_names [port_names "mc${index}_* clk_mc$index rst_mc${index}_n"]
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 0.5
