@@ -700,26 +700,40 @@ clk_eng enters at the southwest corner. The root holds the scan mux and the
 clk_cfg divider. A planned trunk runs north through the west region to the
 spine, east along the spine to its midpoint, and then splits as a two-level
 H-tree to the four column taps. Each tap drives the two regional gates of its
-column and the column stop's local tree. Horizontal runs use M6 and vertical
-runs M7, at double width and spacing. The west region's tree taps the trunk
-where its delay matches the taps.
+column and the column stop's local tree. The west region, the FIFO macros and
+the divider take their branch at the west branch point and run back along the
+spine, so that they share the trunk with the columns up to there. Horizontal
+runs use M6 at 0.16 um and vertical runs M7 at the least width, both at double
+spacing, and a BUFx24 drives each stage of about 100 um.
+
+The sign-off extracts with the kit's rules, which hold one width per layer, the
+least. Every trunk wire is therefore priced at about 12 ohm/um on M6 and M7
+whatever its width, and each cut at 8.2 ohm, so a wider wire gains nothing at
+sign-off. A stage of 200 um on this wire ends with a slew of 200 to 290 ps, and
+the next BUFx24 then takes 43 to 47 ps. At about 100 um the slews stay at 50 to
+90 ps and the buffers take 30 to 35 ps, for the same delay in the wire (run
+kva_top 21). The final stage sets the local trees' delay chains on this same
+extraction.
 
 ===================================================== =======
 Budget at SS                                          ps
 ===================================================== =======
-root, feed and H-tree to the farthest tap             300
-regional gate                                         40
-slice tree, a short H-tree from the clk_eng pin       250
-total, against the 650 ps limit                       590
+root, feed, H-tree and regional gate to the slice pin 430
+slice tree from the clk_eng pin                       200
+total, against the 650 ps limit                       630
 ===================================================== =======
 
-Each tap is about 940 um of trunk from the corner (148 um north to the spine,
-473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
-so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
-covers at most 100 + 126 = 226 um from the pin at the middle of the inner edge
-to a far corner. A stock tree of this size on this kit comes out at 260 to 300
-ps, which would take the total past 650 ps. The slice tree is therefore designed
-and not left to defaults.
+On the 3 to 1 outline the farthest tap is about 810 um of trunk from the root
+(143 um north to the spine, 382 um east to its midpoint, then 189 um and 95 um
+for the two H-tree levels), against 850 um on the earlier outline. On the
+sign-off's extraction the trunk of run kva_top 21 took about 0.47 ps/um with its
+buffers, plus some 75 ps for the root's mux and buffer and 20 ps for the gate,
+which puts the slice pins at about 470 ps. The 430 ps asks for 40 ps more. The
+router steps the trunk between M6 and M7 round other wires, and each step costs
+two cuts. The same stages on a straight wire would take about 0.40 ps/um, some
+50 ps less over the path, so the trunk has to be drawn before the other nets
+and kept whole by the router. The slice tree's 200 ps is set from a trial tree
+on the new slice outline.
 
 Skew is held to 60 ps inside a slice and 120 ps across the hierarchy. The top's
 local trees are built to the slices' measured latency, not to their own
@@ -727,16 +741,25 @@ minimum, because most top flops talk to slices. The 60 ps left under the 650 ps
 limit is the margin for extraction and on-chip variation.
 
 clk_cfg sinks sit in the west region and are built to the latency of the
-clk_eng sinks they talk to, about 590 ps, against their 770 ps limit. The 180 ps
-between covers the divider and its buffer.
+clk_eng sinks they talk to, against their 770 ps limit. The divider is itself a
+clk_eng register, so its clock pin must lie within the 120 ps skew window of the
+latest clk_eng sink. From that pin clk_cfg takes 233 ps at SS to its latest
+register: 59 ps in the divider's flop, 52 ps through the inverter, buffer and
+scan mux, 24 ps in the root buffer and up to 98 ps of tree. Both bounds hold
+only while the latest clk_eng sink comes by about 655 ps, and the stages aim the
+divider at the middle of the two.
 
 Each slice builds its clk_mc tree from clk_mc at its outer edge, with at most
 380 ps insertion and 60 ps skew. The channel outputs bind it more tightly (see
 Timing), and the tree aims at about 300 ps. clk_cxl clocks only the CXL ports
 and the CXL side of the FIFOs in the west region and stays short.
 
-The trunk report gives each slice's insertion delay and the clk_eng skew within
-and across the levels, from extracted parasitics at SS and FF.
+The trunk report reads both levels with extracted parasitics at SS and FF and
+gives each slice's clk_eng insertion and skew, the skew across the hierarchy,
+clk_cfg and clk_mc insertion and skew, the divider against the latest clk_eng
+sink, setup and hold between clk_cfg and clk_eng both ways, and the setup and
+hold slack of the eight gate enables, which must be met at both corners. It
+fails on any figure over its limit and on any section that it cannot measure.
 
 Timing
 ------
@@ -786,22 +809,28 @@ the share should stay well below the limit.
 Floorplan
 ---------
 
-The die is 894.078 by 238.68 um, about 3.7 to 1. The one-lane slices are
-200.016 by 107.19 um and stand in two rows of four, with 12 um channels between
-the columns and a 12 um spine between the rows. A slice has its spine pins on
-the north edge of its own outline, so the south row stands R0 and the north row
-is mirrored about the x axis (MX). The channels are cut down to whole sites of
-0.054 um and the spine to whole rows of 0.27 um, while the edge strips and the
-die are rounded up.
+The die is 802.062 by 267.84 um, 2.99 to 1, against the 3 to 1 of the
+statement of work (2.8 to 3.2 is accepted) and within the 216,000 um2 goal at
+214,824 um2. The one-lane slices are 177.012 by 121.77 um and stand in two rows
+of four, with 12 um channels between the columns and a 12 um spine between the
+rows. A slice has its spine pins on the north edge of its own outline, so the
+south row stands R0 and the north row is mirrored about the x axis (MX). The
+channels are cut down to whole sites of 0.054 um and the spine to whole rows of
+0.27 um, while the edge strips and the die are rounded up.
 
 Across, a 52 um west region, four slices and three channels of 11.988 um take
-52 + 4 x 200.016 + 3 x 11.988 = 888.03 um. With a 3 um margin on each side, the
-first column starts at 55.026 um, the last ends at 891.054 um, and the die edge,
-rounded up to whole sites, lies at 894.078 um. Up, two slices and the spine of
-11.88 um take 2 x 107.19 + 11.88 = 226.26 um, and a strip of 6 um along the
-south and north edges, 6.21 um at whole rows, makes 6.21 + 226.26 + 6.21 =
-238.68 um. These are the figures of the top's floorplan stage on the slice
-abstract of run kva_slice 07.
+52 + 4 x 177.012 + 3 x 11.988 = 796.01 um. With a 3 um margin on each side, the
+first column starts at 55.026 um, the last ends at 799.038 um, and the die edge,
+rounded up to whole sites, lies at 802.062 um. Up, two slices and the spine of
+11.88 um take 2 x 121.77 + 11.88 = 255.42 um, and a strip of 6 um along the
+south and north edges, 6.21 um at whole rows, makes 6.21 + 255.42 + 6.21 =
+267.84 um. These are the figures of the top's floorplan stage on the reshaped
+slice's early abstract (run kva_top 22). The floorplan check holds the die to
+this width within 2 um, to 2.8 to 3.2 to 1 and to the area goal.
+
+The earlier slice of 200.016 by 107.19 um made a die of 894.078 by 238.68 um,
+3.75 to 1, which the check now fails. The reshaped slice has the same area, so
+the spine and the trunk along it are 92 um shorter.
 
 Regions, from the southwest corner (x east, y north, in um):
 
@@ -815,24 +844,24 @@ Regions, from the southwest corner (x east, y north, in um):
      - Holds
    * - west region
      - 3 to 55.03
-     - 6.21 to 232.47
+     - 6.21 to 261.63
      - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
        the register block (south) and the trunk root (southwest corner)
    * - slice column k (0 to 3)
-     - 55.026 + 212.004k to 255.042 + 212.004k
-     - 6.21 to 113.40 and 125.28 to 232.47
+     - 55.026 + 189k to 232.038 + 189k
+     - 6.21 to 127.98 and 139.86 to 261.63
      - slice 4+k in the south row and slice k in the north row (mirrored)
    * - channels (k = 0 to 2)
-     - 255.042 + 212.004k to 267.030 + 212.004k
-     - 6.21 to 232.47
+     - 232.038 + 189k to 244.026 + 189k
+     - 6.21 to 261.63
      - spacing between columns, trunk branches
    * - spine
-     - 55.03 to 891.05
-     - 113.40 to 125.28
+     - 55.03 to 799.04
+     - 127.98 to 139.86
      - column stops, request and response buses, clock taps
    * - edge strips
-     - 55.03 to 891.05
-     - 0 to 6.21 and 232.47 to 238.68
+     - 55.03 to 799.04
+     - 0 to 6.21 and 261.63 to 267.84
      - buffers of the channel ports above and below each slice
 
 The CXL ports are on the west edge, where the controller abuts. The channel
@@ -845,7 +874,7 @@ inner edge, on M5 along those horizontal edges.
 The ten FIFO macros (8.36 by 33.6 um) stand in two columns of five in the west
 region, at x 9.018 and 27.378 um, mirrored so that their pins face east toward
 the engine logic. At a pitch of 34.83 um (the macro and a 1.08 um gap, rounded
-up to whole rows) each column is 172.92 um tall, from y 32.94 to 205.86 um, and
+up to whole rows) each column is 172.92 um tall, from y 47.52 to 220.44 um, and
 centred on the spine.
 
 Spine wiring
