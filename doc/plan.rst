@@ -829,8 +829,8 @@ slice's early abstract (run kva_top 22). The floorplan check holds the die to
 this width within 2 um, to 2.8 to 3.2 to 1 and to the area goal.
 
 The earlier slice of 200.016 by 107.19 um made a die of 894.078 by 238.68 um,
-3.75 to 1, which the check now fails. The reshaped slice has the same area, so
-the spine and the trunk along it are 92 um shorter.
+3.75 to 1, which the check now fails. The reshaped slice has the same area, and
+the spine is 92 um shorter.
 
 Regions, from the southwest corner (x east, y north, in um):
 
