@@ -53,6 +53,7 @@ B04   both         gate-level --       --      --        --         --    --    
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
 T21   kva_top      final      -243     -126220 --        --         0     10,317       kva_top-21-trunk-extraction.rst (run A; slice pins 470 to 491 ps on the sign-off's extraction)
+T21   kva_top      sign-off   -295     -165400 -105      --         --    10,317       kva_top-21-trunk-extraction.rst (run A, slack only; recovery met)
 T21   kva_top      final      -165     -88279  --        --         232   10,267       kva_top-21-trunk-extraction.rst (run B, spine on M6 alone; not kept)
 T22   kva_top      check      --       --      --        --         --    --           kva_top-22-outline-3to1.rst (802 x 268 um, 2.99 to 1; the 894 um die fails at 3.75)
 T22   kva_top      placement  -87      -335    --        --         --    9,187        kva_top-22-outline-3to1.rst (early slice abstract; main's outline -220 / -628)

@@ -106,6 +106,31 @@ about 655 ps or earlier. The balance puts the divider in the middle of the two b
 skew across the hierarchy and clk_cfg both miss, at SS and now by 4.5 ps at
 FF as well.
 
+Sign-off slack
+--------------
+
+``signoff run signoff/kva_top.toml --only slack --out build/so-21a -j 2`` on run
+A. Its SPEF is the one the final stage's extraction gives, byte for byte.
+
+=============================== ============================ ============================
+Item                            kva_top 17                   run A
+=============================== ============================ ============================
+setup, func, SS                 -0.233 ns, 1,297 endpoints   -0.295 ns, 1,428
+setup, func, TT                 -0.006 ns, 9                 -0.034 ns, 33
+hold, func, SS / TT / FF        -0.152 / -- / -0.105 ns      -0.152 / -0.119 / -0.105 ns
+                                (channel inputs only)        (channel inputs only)
+recovery, func, SS              -0.102 ns, 2                 met
+hold, shift, WC / TC / BC       -0.068 / -0.050 / -0.108 ns  -0.081 / -0.040 / -0.060 ns
+output hold, shift, WC          -0.006 ns, clk_cfg_out       -0.022 ns, clk_cfg_out
+=============================== ============================ ============================
+
+The worst setup path is still a request bus from dispatch into slice 7. Its
+clock skew is 13 ps better than on run 17's worst path (the dispatch flop at
+747 ps, slice 7's pin at 428 ps of the next cycle, with the derates), and its
+wire is 94 ps longer (773 against 679 ps from the flop to the slice pin), which
+is the route's spread on these buses that run 13 found. Recovery from
+``rst_eng_n`` now meets, so the sign-off asks for its pending row to go.
+
 Run B: the spine on M6 alone
 ----------------------------
 
@@ -136,5 +161,5 @@ What failed or was not checked
   buffers did not fall (5,185 against 5,131).
 * The tree and route stages still balance on estimates, which read the trunk
   well off the extraction; only the final stage balances on it.
-* No sign-off run on these layouts, neither slack nor DRC; the trunk report,
-  flat timing of the trunk and the router's own check are all that ran.
+* Only the sign-off's slack check ran, on run A. No DRC, so the two M7.AUX.3
+  markers are not shown gone, and no flat timing beyond the trunk report.
