@@ -8,7 +8,7 @@ SLICE_SCAN := $(wildcard flow/common/scan_stitch.tcl)
 SLICE_TOML := signoff/kva_slice.toml
 
 .PHONY: synth-slice counts-slice lefs-slice floorplan-slice place-slice check-slice early-slice picture-slice equiv-slice \
-  cts-slice route-slice final-slice gds-slice check-routed-slice equiv-routed-slice
+  cts-slice route-slice eco-slice final-slice gds-slice check-routed-slice equiv-routed-slice
 
 synth-slice:
 	$(call stage,$(SLICE)/synth.sha256,$(SLICE_RTL) $(SLICE_SDC) $(SYNTH_SCRIPT) flow/common/kit.tcl,$(SYNTH_VERSION) $(SLICE_RTL),$(SLICE)/synth.v,\
@@ -27,7 +27,7 @@ lefs-slice:
 	$(call stage,$(SLICE)/lefs.sha256,flow/common/trim_macro_lef.py $(SLICE_KIT_MACRO_LEFS),,$(SLICE_MACRO_LEFS),\
 	  $(PYTHON_EXE) flow/common/trim_macro_lef.py 0.040 $(SLICE_LEF_DIR) $(SLICE_KIT_MACRO_LEFS) > $(SLICE)/lefs.log 2>&1)
 
-floorplan-slice place-slice cts-slice route-slice final-slice check-slice picture-slice views-slice: \
+floorplan-slice place-slice cts-slice route-slice eco-slice final-slice check-slice picture-slice views-slice: \
   export MACRO_LEF_DIR := $(CURDIR)/$(SLICE_LEF_DIR)
 
 floorplan-slice: synth-slice lefs-slice
@@ -47,8 +47,15 @@ route-slice: cts-slice
 	$(call stage,$(SLICE)/routed.sha256,$(SLICE)/cts.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/route.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/routed.odb $(SLICE)/routed.def,\
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/route.tcl > $(SLICE)/route.log 2>&1)
 
-final-slice: route-slice
-	$(call stage,$(SLICE)/final.sha256,$(SLICE)/routed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/final.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v,\
+# Slew, hold and setup misses on extracted wires, in functional and then in shift mode; a
+# database without misses passes unchanged
+eco-slice: route-slice
+	$(call stage,$(SLICE)/eco.sha256,$(SLICE)/routed.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/eco.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/eco.odb $(SLICE)/eco.def,\
+	  BUILD_DIR=$(CURDIR)/$(SLICE) ECO_MODE=func $(pnr_run) flow/kva_slice/eco.tcl > $(SLICE)/eco.log 2>&1 && \
+	  BUILD_DIR=$(CURDIR)/$(SLICE) ECO_MODE=shift $(pnr_run) flow/kva_slice/eco.tcl >> $(SLICE)/eco.log 2>&1)
+
+final-slice: eco-slice
+	$(call stage,$(SLICE)/final.sha256,$(SLICE)/eco.sha256 $(SLICE_SDC) $(SLICE_TCL) flow/kva_slice/final.tcl $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(SLICE)/final.odb $(SLICE)/final.def $(SLICE)/final.v,\
 	  BUILD_DIR=$(CURDIR)/$(SLICE) $(pnr_run) flow/kva_slice/final.tcl > $(SLICE)/final.log 2>&1)
 
 # GDS of the routed slice: the kit's cells and layouts of the memories from their LEF
