@@ -707,23 +707,37 @@ where its delay matches the taps.
 ===================================================== =======
 Budget at SS                                          ps
 ===================================================== =======
-root, feed and H-tree to the farthest tap             300
-regional gate                                         40
-slice tree, a short H-tree from the clk_eng pin       250
-total, against the 650 ps limit                       590
+trunk and regional gate to the slice's clk_eng pin    430
+slice tree, from the clk_eng pin to every register    200
+and macro clock pin
+total, against the 650 ps limit                       630
 ===================================================== =======
 
 Each tap is about 940 um of trunk from the corner (148 um north to the spine,
 473 um east to its midpoint, then 212 um and 106 um for the two H-tree levels),
-so the 300 ps asks for about 30 ps per 100 um including the root. The slice tree
-covers at most 100 + 126 = 226 um from the pin at the middle of the inner edge
-to a far corner. A stock tree of this size on this kit comes out at 260 to 300
-ps, which would take the total past 650 ps. The slice tree is therefore designed
-and not left to defaults.
+so the 300 ps asks for about 30 ps per 100 um including the root. The split
+between trunk and slice was first 340 and 250 ps. On the sign-off's
+parasitics the trunk and gate reach the slice pins at 486 to 491 ps, and the
+3 to 1 outline brings them to about 445 ps, so the trunk aims at 430 ps and
+the slice tree at 200 ps.
+
+The slice tree spans about 88 + 122 = 210 um from the pin at the middle of
+the inner edge to a far corner. Measured on the sign-off's extraction of the
+177.012 by 121.77 um slice (run kva_slice 10), the tree builder's tree comes
+to 245 to 287 ps at SS with 41 ps of skew, macros included, and a tree drawn
+by hand from the one pin (root, centre, four mids, 64 taps over the clock
+gates) to 197 to 252 ps, about 200 ps at the median. The drawn tree also
+spread the registers wider in the flow's estimates, and the hold padding of
+the scan chains took the routed slice to 67%. The pin, its root and the
+long wires to the mids take about 65 ps before the first mid. One clk_eng pin
+therefore cannot give 200 ps, and the slice reaches it only with clk_eng pins
+along the inner edge, each fed from the column's gate and driving its own
+part of the tree. Until then the slice takes 287 ps, and with the trunk at
+its 430 ps the total comes to about 720 ps.
 
 Skew is held to 60 ps inside a slice and 120 ps across the hierarchy. The top's
 local trees are built to the slices' measured latency, not to their own
-minimum, because most top flops talk to slices. The 60 ps left under the 650 ps
+minimum, because most top flops talk to slices. The 20 ps left under the 650 ps
 limit is the margin for extraction and on-chip variation.
 
 clk_cfg sinks sit in the west region and are built to the latency of the
@@ -732,7 +746,8 @@ between covers the divider and its buffer.
 
 Each slice builds its clk_mc tree from clk_mc at its outer edge, with at most
 380 ps insertion and 60 ps skew. The channel outputs bind it more tightly (see
-Timing), and the tree aims at about 300 ps. clk_cxl clocks only the CXL ports
+Timing), and the tree aims at about 300 ps. On the new outline it measures 200
+to 228 ps at SS with 28 ps of skew (run kva_slice 10). clk_cxl clocks only the CXL ports
 and the CXL side of the FIFOs in the west region and stays short.
 
 The trunk report gives each slice's insertion delay and the clk_eng skew within
@@ -867,12 +882,15 @@ The slices' M6 power straps stop at the band's edge.
 Inside a slice
 ~~~~~~~~~~~~~~
 
-With one lane, the lane owns the whole width of the slice. Its four data
-macros (16.72 by 84 um, pins on one long side) stand at the west and east edges
-as two facing pairs (MY on the west, R0 on the east), with their pin edges
-toward the compare and merge logic in the column between them. The band of data
-macros is centred in height. The tag macro (16.72 by 21.6 um) sits at the top
-of the column, nearest the request entry at the inner edge. The request and
+With one lane, the lane owns the whole width of the slice (177.012 by
+121.77 um). Its four data macros (16.72 by 84 um, pins on one long side) stand
+upright at the west and east edges as two facing pairs (MY on the west, R0 on
+the east), with their pin edges toward the compare and merge logic in the
+column between them, which is about 99 um wide. The band of data macros is
+centred in height, with about 17.8 um of rows above and below it. The tag macro
+(16.72 by 21.6 um) sits at the top of the column, nearest the request entry at
+the inner edge. clk_eng enters at the middle of the inner edge, above the tag
+macro, and clk_mc at the outer edge. The request and
 response registers and the request queue lie along the inner edge, and the line
 port and its crossings along the outer edge. With two lanes (``LANES`` = 2),
 lane 0 would take the west half and lane 1 the east half.
@@ -909,14 +927,50 @@ that made about 11,442 um2, and the first outline had 458 rows. The clock gates
 that synthesis infers since run kva_slice 05 took the slice down to 38,477
 cells, and the routed slice of run kva_slice 06 filled only 49.6% of that core.
 
-The outline is now sized from that routed slice, which holds 9,175 um2 of cells
-with taps and buffers. At 62% it needs 14,798 um2 of free core, and with the
-five macros (5,979 um2) a core of 20,777 um2. At a core width of 197.856 um
-(3,664 sites) that is 389 rows, a core of 105.03 um, and with 1.08 um margins
-the outline is 200.016 by 107.19 um. The data macros (84 um) leave about 10 um
-of rows above and below them. On this outline the routed slice of run
-kva_slice 07 holds 9,281 um2, which is 62.7% of 14,802 um2, because the denser
-rows took about 100 um2 more of repair and hold buffers.
+The outline was then sized from that routed slice, which holds 9,175 um2 of
+cells with taps and buffers. At 62% it needs 14,798 um2 of free core, and with
+the five macros (5,979 um2) a core of 20,777 um2. At a core width of 197.856 um
+(3,664 sites) that made 389 rows and an outline of 200.016 by 107.19 um, on
+which the routed slice of run kva_slice 07 holds 9,281 um2. The top of four such
+columns is 894 by 239 um, 3.7 to 1, against the 3 to 1 of the statement of work.
+
+The slice is therefore reshaped to about the same area. The top's width is the
+52 um west region, four slices, three channels of 11.988 um and two 3 um
+margins, and its height two slices, the 11.88 um spine and two edge strips of
+6.21 um (see Floorplan). For a top of 3 to 1,
+
+    (55.026 + 4w + 35.964 + 3) / (24.09 + 2h) = 3, with w x h fixed,
+
+which with the area of run kva_slice 07 gives w of about 177 um and h of about
+121 um. Rows and sites stay whole, so the core is 3,238 sites (174.852 um) by
+443 rows (119.61 um), and with the 1.08 um margins the outline is 177.012 by
+121.77 um (21,555 um2, under the 21,700 um2 of the outline goal). The free
+core is 20,914 - 5,979 = 14,935 um2, and the 9,281 um2 of run kva_slice 07
+would fill 62.1% of it. We took 443 rows rather than 441, which would have kept
+the area exactly, because 441 rows leave the same cells at 62.5%. On this
+outline the routed slice of run kva_slice 10 holds 9,275 um2, 62.1%.
+
+The top then comes to
+
+=============== =========================================== ============
+Figure          Arithmetic                                  um
+=============== =========================================== ============
+width           55.026 + 4 x 177.012 + 3 x 11.988 + 3,      802.062
+                rounded up to whole sites
+height          6.21 + 2 x 121.77 + 11.88 + 6.0, rounded up 267.84
+                to whole rows
+area            802.062 x 267.84                            214,824 um2
+aspect ratio    802.062 / 267.84                            2.99 to 1
+=============== =========================================== ============
+
+which is inside the 216,000 um2 of the top's outline goal and the 2.8 to 3.2
+band around the required 3 to 1. These are the top floorplan stage's own rules
+(columns from x = 55.026 um at a pitch of the slice width plus 11.988 um, rows
+from y = 6.21 um with an 11.88 um spine), applied to the new abstract.
+
+The data macros keep their band of 84 um in the middle of the height, which now
+leaves about 17.8 um of rows above and below it, and the lane's column between
+the two macro pairs is about 99 um wide instead of 122 um.
 
 Power
 -----
@@ -1027,7 +1081,9 @@ synthesis turned the enabled registers into clock gates (1,018 gates for
 kva_top 06. That is about 349,000 cells in all, 4.6% over the planned
 334,000, and 50 SRAM macros instead of 90: four data macros and one tag macro
 in each slice, and the six ingress and four egress FIFO macros at the top.
-These are the corrected sizes of the plan.
+These are the corrected sizes of the plan. At 62% routed utilization the
+one-lane slice is 177.012 by 121.77 um and the top 802.062 by 267.84 um (see
+Utilization and outline).
 The slice logic outside the lanes has grown most, because its request and
 response queues, crossing FIFOs and write-back ring are flops with wide read
 multiplexers.

@@ -52,4 +52,8 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+S10   kva_slice    placement  +42      --      --        --         --    8,769        kva_slice-10-trial-tree.rst (177 x 122 um outline)
+S10   kva_slice    routed     +13      --      --        --         0     10,087       kva_slice-10-trial-tree.rst (clk_eng tree drawn by hand, 67.5%)
+S10   kva_slice    routed     +13      --      --        --         0     9,275        kva_slice-10-trial-tree.rst (tree builder, macros buffered, 62.1%)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,275        kva_slice-10-trial-tree.rst (slack, electrical, macros, grid, routing)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
