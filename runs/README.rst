@@ -63,4 +63,6 @@ T22   kva_top      check      --       --      --        --         --    --    
 T22   kva_top      placement  -87      -335    --        --         --    9,187        kva_top-22-outline-3to1.rst (early slice abstract; main's outline -220 / -628)
 T22   kva_top      placement  -221     -4,252  --        --         --    9,199        kva_top-22-outline-3to1.rst (channel pins inset; floorplan check passes)
 T22   kva_top      global     -241     --      --        7          --    --           kva_top-22-outline-3to1.rst (detailed route stopped, not converging on the early abstract)
+T22   kva_top      placement  -150     -414    --        --         --    9,183        kva_top-22-outline-3to1.rst (slice views of kva_slice 10)
+T22   kva_top      final      -116     -29,637 --        --         0     10,107       kva_top-22-outline-3to1.rst (slice views of kva_slice 10; slice pins 473 to 485 ps)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -7,8 +7,9 @@ The slice is reshaped to 177.012 by 121.77 um, and its early abstract, written
 from the placed slice, gives the top its new outline. This run takes the top
 through synthesis, floorplan, placement, the tree and global route on that
 abstract, with the routed slice's timing views of run kva_slice 09 standing in
-for the new slice's, and the trunk of run kva_top 21. Every figure below rests
-on that abstract and those views and is an estimate.
+for the new slice's, and the trunk of run kva_top 21. Those figures rest on that
+abstract and those views and are estimates. The last section takes the top
+through the final stage on the reshaped slice's own routed views.
 
 Floorplan
 ---------
@@ -66,13 +67,55 @@ shapes and no opened pin windows, since no routed slice stands behind it. The
 route was stopped, and no trunk figure on the sign-off's extraction exists yet
 for this outline.
 
+On the reshaped slice's routed views
+------------------------------------
+
+Once the reshaped slice was routed (run kva_slice 10, tree builder with the
+macros buffered), its build was copied into this one and the top was taken
+from synthesis through the final stage (``make place-top`` and ``make
+final-top`` with four threads), on the abstract opened at the slice's pins as
+the flow opens it. The floorplan check passes every item. The route stage left
+2,218 violations and the final stage none. The top was then extracted as the
+sign-off extracts it, and so was the slice.
+
+====================================== ================ ================
+Figure                                 run A of 21      this run
+                                       (894 x 239 um)   (802 x 268 um)
+====================================== ================ ================
+clk_eng setup WNS, placement (ps)      -219.5 (main)    -150.2
+setup WNS / TNS, final stage (ps)      -243 / -126,220  -116 / -29,637
+router violations, final               0                0
+functional / shift hold buffers        5,185 / --       4,414 / 3,425
+slice pins, SS (ps)                    470.3 to 491.4   473.2 to 484.9
+slice flops, SS (ps)                   660.8 to 755.2   683.6 to 754.1
+skew within a slice, SS (ps)           72.8 to 75.5     58.7 to 60.0
+skew across the hierarchy, SS (ps)     193.3            195.9
+clk_cfg insertion, SS (ps)             777.8 to 811.7   778.6 to 811.9
+clk_cfg to clk_eng setup, SS (ps)      -18.6            -36.4
+gate enables, worst setup / hold (ps)  +265.0 / +314.7  +263.3 / +346.4
+clk_mc insertion, skew, SS (ps)        210 to 234, 23   202 to 231, 28
+FF skew across the hierarchy (ps)      124.5            117.4
+====================================== ================ ================
+
+The trunk is no faster on the new outline. Its farthest path is 44 um
+shorter, but the spine from the corner to the midpoint took 169 ps for 382 um
+against 166 ps for 406 um in run A: the route of the trunk varies by some 30
+ps from build to build, as run 10 found, and that hides the gain. The slices'
+tree of run kva_slice 10 (210 to 270 ps after the pin) puts their flops at 684
+to 754 ps. Every figure at FF is met, and every gate enable meets setup and
+hold at both corners. At SS the slices' flops, the skew across the hierarchy
+(through the divider), clk_cfg and the clk_cfg to clk_eng setup into the idle
+monitors' programmed delay still miss.
+
 What is open
 ------------
 
-* The trunk on the new outline is an estimate until the slice's full views
-  exist and the top is routed on the opened abstract.
+* The trunk reaches the slice pins at 473 to 485 ps on the new outline against
+  the 430 ps it aims at. A trunk that the router keeps straight is the
+  remaining lever (run kva_top 21); it was not tried.
+* No sign-off check ran on the routed top of the new outline.
 * With the channel pin fix every item of the floorplan check passes on the new
   outline (``PASS: 0 checks failed``); the tree and global route were not run
   again on that placement.
 * The top's data paths still miss at placement by 87 to 221 ps, on the
-  request buses into slice 3.
+  request buses into slice 3, and by 116 ps at the final stage.
