@@ -729,7 +729,8 @@ On the 3 to 1 outline the farthest tap is about 810 um of trunk from the root
 for the two H-tree levels), against 850 um on the earlier outline. On the
 sign-off's extraction the trunk of run kva_top 21 took about 0.47 ps/um with its
 buffers, plus some 75 ps for the root's mux and buffer and 20 ps for the gate,
-which puts the slice pins at about 470 ps. The 430 ps asks for 40 ps more. The
+which puts the slice pins at about 470 ps; the routed top of run kva_top 22
+reached them at 473 to 485 ps. The 430 ps asks for 40 to 55 ps more. The
 router steps the trunk between M6 and M7 round other wires, and each step costs
 two cuts. The same stages on a straight wire would take about 0.40 ps/um, some
 50 ps less over the path, so the trunk has to be drawn before the other nets
