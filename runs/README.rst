@@ -54,4 +54,17 @@ T17   kva_top      final      -226     --      --        --         1     10,310
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
 V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
 B05   both         bench      --       --      --        --         --    --           bench-05-probe-cycles.rst (extra_probe_cycles 2.000; dispatch and column reset checks)
+S10   kva_slice    placement  +42      --      --        --         --    8,769        kva_slice-10-trial-tree.rst (177 x 122 um outline)
+S10   kva_slice    routed     +13      --      --        --         0     10,087       kva_slice-10-trial-tree.rst (clk_eng tree drawn by hand, 67.5%)
+S10   kva_slice    routed     +13      --      --        --         0     9,275        kva_slice-10-trial-tree.rst (tree builder, macros buffered, 62.1%)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,275        kva_slice-10-trial-tree.rst (slack, electrical, macros, grid, routing)
+T21   kva_top      final      -243     -126220 --        --         0     10,317       kva_top-21-trunk-extraction.rst (run A; slice pins 470 to 491 ps on the sign-off's extraction)
+T21   kva_top      sign-off   -295     -165400 -105      --         --    10,317       kva_top-21-trunk-extraction.rst (run A, slack only; recovery met)
+T21   kva_top      final      -165     -88279  --        --         232   10,267       kva_top-21-trunk-extraction.rst (run B, spine on M6 alone; not kept)
+T22   kva_top      check      --       --      --        --         --    --           kva_top-22-outline-3to1.rst (802 x 268 um, 2.99 to 1; the 894 um die fails at 3.75)
+T22   kva_top      placement  -87      -335    --        --         --    9,187        kva_top-22-outline-3to1.rst (early slice abstract; main's outline -220 / -628)
+T22   kva_top      placement  -221     -4,252  --        --         --    9,199        kva_top-22-outline-3to1.rst (channel pins inset; floorplan check passes)
+T22   kva_top      global     -241     --      --        7          --    --           kva_top-22-outline-3to1.rst (detailed route stopped, not converging on the early abstract)
+T22   kva_top      placement  -150     -414    --        --         --    9,183        kva_top-22-outline-3to1.rst (slice views of kva_slice 10)
+T22   kva_top      final      -116     -29,637 --        --         0     10,107       kva_top-22-outline-3to1.rst (slice views of kva_slice 10; slice pins 473 to 485 ps)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

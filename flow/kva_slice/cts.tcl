@@ -60,6 +60,14 @@ proc clock_leaves {root_net} {
   return $leaves
 }
 
+# A macro's clock pin loads its leaf like 25 registers. Most leaves feed clock gates, and on
+# such a leaf the macros came out 40 to 55 ps ahead of the registers behind the gates, so a
+# macro there gets a buffer of its own at its pin, which takes about a gate's delay. A leaf
+# that drives registers directly is already balanced to the gates' outputs and takes the
+# macro as it is.
+set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set macro_buffers {}
+set macro_index 0
 dict for {macro net_name} $macro_clocks {
   set inst [$block findInst $macro]
   set pin [$inst findITerm clk]
@@ -80,9 +88,35 @@ dict for {macro net_name} $macro_clocks {
   if {$best eq ""} {
     error "no leaf of $net_name for $macro"
   }
-  $pin connect $best
-  puts [format "macro clock: %s on %s, driver %.1f um away" $macro [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  set feeds_gates 0
+  foreach term [$best getITerms] {
+    if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+      set feeds_gates 1
+    }
+  }
+  if {!$feeds_gates} {
+    $pin connect $best
+    puts [format "macro clock: %s on %s, driver %.1f um away" $macro [$best getName] \
+      [ord::dbu_to_microns $best_distance]]
+    continue
+  }
+  set buffer [odb::dbInst_create $block $macro_buffer_master macro_clock_$macro_index]
+  $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $best
+  set macro_net [odb::dbNet_create $block macro_clock_${macro_index}_net]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  lappend macro_buffers macro_clock_$macro_index
+  puts [format "macro clock: %s behind macro_clock_%d on %s, driver %.1f um away" $macro $macro_index \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr macro_index
+}
+if {[llength $macro_buffers]} {
+  global_connect
+  detailed_placement
+  set_dont_touch [get_cells $macro_buffers]
 }
 
 # Port budgets follow the tree
