@@ -585,14 +585,39 @@ channel gate's enable flop sits at the common latency of the clk_mc tree.
 Wide registers
 ~~~~~~~~~~~~~~
 
-FIFO storage and the other wide registers, the stop queues included, are
-written under enables in the RTL. Synthesis is set to turn enabled groups of
-eight bits or more into clock gates. Where it does not, they stay enable
-multiplexers, which costs area and keeps their clock pins running while the
-block idles (see Idle power). The west registers of the stops and the merge and
-west registers of the west region are the exception. They load every cycle,
-because an enable would have to reach all 176 flops in the cycle that the slot
-valids arrive, and a slot that goes west empty carries data that nobody reads.
+FIFO storage and the other wide registers are written under enables in the
+RTL. In the slices, synthesis is set to turn enabled groups of eight bits or
+more into clock gates. Where it does not, they stay enable multiplexers, which
+costs area and keeps their clock pins running while the block idles (see Idle
+power).
+
+At the top, synthesis builds no clock gate at all, because every clock there
+comes through the scan clock mux and every reset through a scan bypass
+(kva_top 16). The top's wide registers are therefore gated in the RTL, each
+group through a ``kva_clock_gate`` of its own with ``scan_mode`` on its test
+enable, as the regional gates have, so that every gate is open in scan mode.
+
+========================================= ====== ========== =====================================
+Register group                            Bits   Gates      Gate enable
+========================================= ====== ========== =====================================
+stop queue: storage, head and pointers    1,650  one a stop a registered response or a valid head
+stop response registers                   88     two a stop that slice's rsp_valid
+stop west data                            176    one a stop a slot going west
+merge data, west region                   176    one        a slot from column 0 or a waiting
+                                                            error answer
+west data, west region                    176    one        a merged response
+ingress pair data                         300    one        a pending read of the ingress FIFO
+========================================= ====== ========== =====================================
+
+That gates 8,660 of the top's 11,940 flops. Each enable comes from registers
+near its gate, or for the west data of a stop from its east neighbour's slot
+valids, so it settles well ahead of the gate's latch. Nothing in a stop's queue
+changes unless a response is pushed or the head is taken, and a take needs a
+fill, whose source is a registered response or the head. The west and merge
+data have no enable multiplexer, because an enable would have to reach all 176
+flops in the cycle that the slot valids arrive. Behind a clock gate they need
+the valids only at its enable pin, and they load in each cycle that moves a
+slot. A slot that goes west empty carries data that nobody reads.
 
 Resets and crossings
 --------------------
@@ -602,28 +627,57 @@ releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
 The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
 
-On clk_eng the west region and the register block take the engine reset from
-the synchronizer at the trunk root. Each column has a
-synchronizer of its own, which takes the raw rst_eng_n and is fixed in the
-spine at its slices' reset pins. It resets the column's stop, the idle
-monitors of its two slices and the slices themselves, which synchronize it
-again on their own gated clock. A synchronizer at
-the root would have to carry the release to the far column and to both of its
-slices' reset pins within one period, about 840 um away, and the placed top
-missed that by up to 370 ps. The raw reset instead has a whole period to reach
-each column's synchronizer, and each release then travels only across its own
-column.
+On clk_eng the engine reset is synchronized once, by the synchronizer at the
+trunk root, and only that synchronizer's first stage samples the raw release.
+The release then reaches the west region, the register block and every column
+through exactly four more clk_eng stages, so that the whole engine leaves reset
+in the same cycle. The stages run east along the spine. Each column holds one
+spine stage, which passes the release on to the next column, and pads its own
+release with one stage for each column east of it. The west region pads its
+release with four stages beside the root.
 
-Assertion is asynchronous everywhere, so the columns differ from the west
-region only in when they release, by an edge or two either way. Nothing
-crosses into a column in that time. Every request and response credit and every
-chain slot is idle while the engine is in reset, and the first request can reach
-a stop only after the CXL clear handshake and the five dispatch stages, well
-over a dozen cycles after the west region's release. The regional gates stay
+============= =========================================== ==================================
+Release       Stages after the root synchronizer          Place
+============= =========================================== ==================================
+west region   4 (``west_release_stage``)                  beside the root
+column 0      spine stage and 3 more                      spine, at column 0's reset pins
+column 1      spine stages of columns 0 and 1, and 2 more spine, at column 1's reset pins
+column 2      spine stages of columns 0 to 2, and 1 more  spine, at column 2's reset pins
+column 3      spine stages of columns 0 to 3              spine, at column 3's reset pins
+============= =========================================== ==================================
+
+No leg is longer than the 212 um between two columns, or about 160 um from the
+root to column 0, so each stage-to-stage path has a whole period. A synchronizer
+at the root feeding the far column directly would have to carry the release
+about 840 um in one period, which the placed top missed by up to 370 ps, and a
+synchronizer in each column taking the raw port missed recovery by 102 ps at SS
+(kva_top 17), because the raw wire of about 900 um had only one period.
+
+Every release stage is cleared asynchronously by the raw rst_eng_n, so
+assertion reaches every register at once. A stage's data input is the stage
+before it, which still holds 0 for at least two edges after the root's first
+stage samples the release. The raw release therefore only ends a clear whose
+value the stage would load anyway, and its wires to the release stages are
+bounded to two periods, against one period to the root synchronizer. Each
+column's stages are fixed in the spine at its slices' reset pins. The column's
+release resets its stop, the idle monitors of its two slices and the slices
+themselves, which synchronize it again on their own gated clock.
+
+The release stages belong to the reset synchronizer. They have an asynchronous
+clear, so they stay plain flops and no scan chain holds them, and in scan mode
+the west region's and every column's reset come from the port through a scan
+bypass like the root synchronizer's, so that no reset can assert during shift.
+
+The clk_cfg divider releases from the root synchronizer itself, four clk_eng
+edges ahead of the register block and the engine control. Four edges are two
+whole clk_cfg periods, so the engine control's ``cfg_phase`` still follows the
+divider. The number of release stages must stay even for that reason.
+
+Assertion is asynchronous everywhere, and every column releases in the same
+cycle as the west region, which the testbench asserts. The regional gates stay
 open for at least 16 cycles after the release (see Idle monitor), which covers
-the columns' release and the slices' own synchronizers. An assertion in the
-top RTL checks that no request or wake goes to a column while its reset is
-still held.
+the slices' own synchronizers. An assertion in the top RTL checks that no
+request or wake goes to a column while its reset is still held.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own
@@ -969,18 +1023,21 @@ at most 15%.
 With the gates closed these still toggle:
 
 * the trunk and the taps up to the regional gates, and the top's local trees,
-* the top's control flops on clk_eng, clk_cfg and clk_cxl (pointers,
-  synchronizers, credits, idle monitors, enable flops), about 2,000,
+* the top's flops outside its gated wide registers, on clk_eng, clk_cfg and
+  clk_cxl (the hash and dispatch pipelines, pointers, synchronizers, credits,
+  idle monitors, enable flops), about 3,300,
 * in each slice the free-running clk_mc logic, a few dozen flops (the
   pointer, link and idle synchronizers and the gate's enable flop),
 * leakage everywhere.
 
-That is about 2,300 clocked flops out of about 169,000, a few percent of the
-flop clock power, provided that synthesis gates the clocks of the wide
-registers (see Wide registers). The top's wide registers run on the ungated
-trunk, and without those gates the four stop queues alone would add 5,600
-clocked flops. Leakage is the largest unknown, because it does not fall when
-the gates close, and the idle-power script is to report it apart.
+That is about 3,600 clocked flops out of about 169,000, a few percent of the
+flop clock power, provided that the wide registers are gated (see Wide
+registers). Without the top's gates in the RTL all 11,940 of its flops were
+clocked, and the routed top drew 18.3% of full load (kva_top 17). With them the
+top's cells draw 8.6 mW idle against 28.0 mW, and both levels 6.6% of full load
+(kva_top 20, an estimate on typical-only SRAM models). Leakage is the largest
+unknown, because it does not fall when the gates close, and the idle-power
+script reports it apart (1.07 mW, 10% of the idle figure, in kva_top 20).
 
 Sizes
 -----
