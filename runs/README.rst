@@ -52,4 +52,8 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+T19   kva_top      final      -228     --      --        --         12444 10,566       kva_top-19-reset.rst (reset alone, layout A; the route did not close)
+T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566       kva_top-19-reset.rst (layout A, slack only; recovery met)
+T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
+T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
