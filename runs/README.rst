@@ -56,4 +56,5 @@ T19   kva_top      final      -228     --      --        --         12444 10,566
 T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566       kva_top-19-reset.rst (layout A, slack only; recovery met)
 T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
 T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
+T20   kva_top      final      -288     --      --        --         101   10,715       kva_top-20-gates.rst (two-call trees, scratch copy of the tree stage)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

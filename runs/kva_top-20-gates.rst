@@ -102,7 +102,7 @@ The gates cost timing. The tree builder builds each gated net as a tree of its
 own, from 67 to 124 ps deep, below a gate that is itself a leaf of its column's
 tree, and it does not balance that depth against the column's other sinks: a
 column net now holds 67 to 95 sinks at 82 to 118 ps, and the flops behind its
-gates arrive some 100 to 170 ps later. The route stage's hold repair then pads
+gates arrive some 100 to 170 ps later. The hold repair then pads
 every path from the column's own flops into the gated ones (5,524 hold buffers
 at the tree stage against 3,371 in kva_top 17), and those padded paths miss
 setup at SS, worst from the east stop's slot selects into a stop's west data::
@@ -113,10 +113,27 @@ setup at SS, worst from the east stop's slot selects into a stop's west data::
 
 Listing the gated nets ahead of the column nets in the tree builder's call, in
 a scratch copy of the tree stage outside the repository, gave the same column
-latencies, so the order does not help. The cure lies in the tree stage: the
-gates want their clock from ahead of the column tree, as the regional gates
-take theirs at the tap, or a tree that counts the depth behind each gate. That
-stage is not part of this change.
+latencies, so the order does not help. Building in two calls does: first the
+19 gated nets, then the column, west and other local nets, which the builder
+then follows through the gates (``Clock net "clk_local0_net" has 2093 sinks``,
+against 95) and balances the depth behind them (``Latency 162.5 - 176.1 ps, skew
+13.6 ps``). The rest of the stages ran unchanged on that tree, in the same
+scratch folder and on the same placement:
+
+=========================================== ============== ============== ==============
+Figure, flow's own timing at final          kva_top 17     kva_top 20     two-call trees
+=========================================== ============== ============== ==============
+clk_eng setup, SS                           -225.8 ps      -577.5 ps      -288.0 ps
+hold buffers, all stages                    9,205          15,350         11,171
+endpoints missing recovery                  --             242            0
+router violations, final                    1              55             101
+=========================================== ============== ============== ==============
+
+With the two-call trees the worst paths are the request buses into slices 3
+and 7 again (``u_slice3/req_data1``, -288 ps), followed by 25 bits of the stops'
+west data (-122 ps) and the idle monitors' delay counters (-115 ps). That
+change belongs to the tree stage, which this change leaves as it is, and its
+layout was not put through sign-off.
 
 What failed or was not checked
 ------------------------------
