@@ -138,9 +138,10 @@ layout was not put through sign-off.
 What failed or was not checked
 ------------------------------
 
-Setup, hold and recovery at sign-off miss as the table shows, for the reason
-above. The whole sign-off, coverage, mutants and the routing, DRC and LVS
-checks were not run on this layout. ``signoff run signoff/kva_top.toml --only gatesim --out build/so-rg-4 -j 4``
-passed 22 of 22 (the synthesized and the routed netlist, each run from three
-random starts and from all ones, 20 minutes). The 55 router violations are not
-in the pending list, so ``make router-drc`` would fail on this layout.
+Setup, recovery and shift-mode hold at sign-off miss as the timing table
+shows, for the reason above. The whole sign-off, coverage, mutants and the
+routing, DRC and LVS checks were not run on this layout. ``signoff run
+signoff/kva_top.toml --only gatesim --out build/so-rg-4 -j 4`` passed 22 of 22
+(the synthesized and the routed netlist, each run from three random starts and
+from all ones, 20 minutes). The 55 router violations are not in the pending
+list, so ``make router-drc`` would fail on this layout.
