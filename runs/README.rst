@@ -67,4 +67,9 @@ T22   kva_top      placement  -221     -4,252  --        --         --    9,199 
 T22   kva_top      global     -241     --      --        7          --    --           kva_top-22-outline-3to1.rst (detailed route stopped, not converging on the early abstract)
 T22   kva_top      placement  -150     -414    --        --         --    9,183        kva_top-22-outline-3to1.rst (slice views of kva_slice 10)
 T22   kva_top      final      -116     -29,637 --        --         0     10,107       kva_top-22-outline-3to1.rst (slice views of kva_slice 10; slice pins 473 to 485 ps)
+T19   kva_top      final      -228     --      --        --         12444 10,566       kva_top-19-reset.rst (reset alone, layout A; the route did not close)
+T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566       kva_top-19-reset.rst (layout A, slack only; recovery met)
+T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
+T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
+T20   kva_top      final      -288     --      --        --         101   10,715       kva_top-20-gates.rst (two-call trees, scratch copy of the tree stage)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
