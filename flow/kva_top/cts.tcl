@@ -335,17 +335,23 @@ if {[info exists ::env(TRUNK_HOOK)]} {
 # behind the inferred clock gates, which get no tree unless named. The regional gates drive a
 # slice pin alone.
 set tree_nets [concat $local_nets [list $west_net $fifo_net $cxl_net $cfg_net]]
+set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
   if {$net ne "NULL"} {
-    lappend tree_nets $net
+    lappend gated_nets $net
   }
 }
-note "tree builder on [llength $tree_nets] nets"
+note "tree builder on [llength $gated_nets] gated nets, then [llength $tree_nets] nets"
 # Only strong buffers in the local trees. With them the layout of this record met 650 ps at
 # every slice flop and 623 ps at the top's latest sink.
 set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# The gated nets get their trees first. Built in one call with the local nets, their depth was
+# not balanced against the column's other flops, which then came 100 to 170 ps earlier.
+clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $tree_buffers \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 
