@@ -26,6 +26,7 @@ module kva_dispatch
   input  logic [1:0]                    lane_error,
   input  logic [1:0][SLICES-1:0]        lane_target,
   input  logic [1:0][SREQ_W-1:0]        lane_request,
+  input  logic [1:0][COLUMNS-1:0]       lane_copy_column,
   output logic [1:0]                    grant,
   output logic                          advance,
 
@@ -125,15 +126,15 @@ module kva_dispatch
 
   assign advance = !(lane_valid[0] && !grant[0]) && !(lane_valid[1] && !grant[1]);
 
-  // Dispatch register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        req_valid[s][0] <= grant[0] && !lane_error[0] && lane_target[0][s];
-        req_valid[s][1] <= grant[1] && !lane_error[1] && lane_target[1][s];
-      end
+  // Valids, one register a column on the way to its slices
+  // They take no reset, because they stand far from the west region's reset synchronizer and
+  // its release would have to reach them within a cycle. With the hash's valids cleared, the
+  // grants are low, so every clock edge of the engine reset loads zeros, and the slices are
+  // held in their own reset until well after the first.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      req_valid[s][0] <= grant[0] && !lane_error[0] && lane_target[0][s];
+      req_valid[s][1] <= grant[1] && !lane_error[1] && lane_target[1][s];
     end
   end
 
@@ -141,8 +142,9 @@ module kva_dispatch
   // A copy loads its lane's stage-2 request on every edge at which that request is live
   // and bound for one of its columns, granted or not. The slice reads the bus only when
   // its valid is set, and a valid set at an edge always finds the copy loaded from the
-  // same stage-2 request at that edge. The enable comes from registers of the stage-2
-  // pair and not from the late grant, so that it has the whole cycle to reach the copy.
+  // same stage-2 request at that edge. The enable comes from the hash's own column
+  // register and not from the arbitration, so that it has the whole cycle to reach the
+  // copy and the arbitration keeps to the west region.
   logic [COPIES-1:0][1:0]             copy_load;
   logic [COPIES-1:0][1:0]             copy_clk;
   logic [COPIES-1:0][1:0][SREQ_W-1:0] copy_data;
@@ -151,7 +153,7 @@ module kva_dispatch
     copy_load = '0;
     for (int l = 0; l < 2; l++) begin
       for (int c = 0; c < COLUMNS; c++) begin
-        if (lane_valid[l] && !lane_error[l] && lane_column[l][c]) begin
+        if (lane_copy_column[l][c]) begin
           copy_load[copy_of(c)][l] = 1'b1;
         end
       end

@@ -210,6 +210,7 @@ module kva_top
   logic [1:0] lane_error;
   logic [1:0][SLICES-1:0] lane_target;
   logic [1:0][SREQ_W-1:0] lane_request;
+  logic [1:0][COLUMNS-1:0] lane_copy_column;
   logic [1:0][SLICES-1:0] lane_wake;
   logic [1:0] grant;
 
@@ -349,6 +350,7 @@ module kva_top
     .out_error   (lane_error[0]),
     .out_target  (lane_target[0]),
     .out_request (lane_request[0]),
+    .out_column  (lane_copy_column[0]),
     .wake        (lane_wake[0]),
     .busy        (hash_busy[0])
   );
@@ -371,6 +373,7 @@ module kva_top
     .out_error   (lane_error[1]),
     .out_target  (lane_target[1]),
     .out_request (lane_request[1]),
+    .out_column  (lane_copy_column[1]),
     .wake        (lane_wake[1]),
     .busy        (hash_busy[1])
   );
@@ -391,6 +394,7 @@ module kva_top
     .lane_error        (lane_error),
     .lane_target       (lane_target),
     .lane_request      (lane_request),
+    .lane_copy_column  (lane_copy_column),
     .grant             (grant),
     .advance           (advance),
     .request_return    (response_arrived),
