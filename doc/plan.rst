@@ -190,27 +190,75 @@ Dispatch
 Dispatch meets the five-cycle limit as below. Edge n is the clk_eng edge that
 loads the register named beside it, counted from the read of the ingress FIFO.
 
-===== ==================== ================================================================
-Edge  Place                Register
-===== ==================== ================================================================
-0     west region          read address of one entry pair into the ingress FIFO macros
-1     west region          pair register, from the macro outputs
-2     west region          hash stage 1, with the host's base, size and enable
-3     west region          hash stage 2, with bucket, line, target slice and lane (the
-                           wake for the target slice leaves this register)
-4     west region and tap  dispatch register after 2-by-8 arbitration against credits,
-                           and the gate enable flop at the target's tap
-5     slice                request register at the slice's inner edge
-===== ==================== ================================================================
+===== ========================== ==========================================================
+Edge  Place                      Register
+===== ========================== ==========================================================
+0     west region                read address of one entry pair into the ingress FIFO macros
+1     west region                pair register, from the macro outputs
+2     west region                hash stage 1, with the host's base, size and enable, and the
+                                 request's opcode, ticket, key, operand and probe limit
+3     west region, east edge     hash stage 2, the whole 187-bit slice request with its line,
+                                 and the target slice and lane (the wake for the target slice
+                                 leaves this register)
+4     spine, on the route        request copies and the valids of each column (table below),
+                                 and the gate enable flop at the target's tap
+5     slice                      request register at the slice's inner edge
+===== ========================== ==========================================================
 
-Edge 4 to edge 5 is the longest single-cycle path of the design. The two
-broadcast request buses leave the dispatch register at the east edge of the west
-region and run the length of the spine, about 840 um to the far end of slice 3.
-Of the 833 ps period, 25 ps go to uncertainty, up to 120 ps to skew between the
-levels, about 55 ps to on-chip variation on the clock paths, which split near
-the root, and about 90 ps to clock-to-output and setup. That leaves about 540
-ps. The buses need repeated wire at about 65 ps per 100 um or better, with the
-eight slice loads on the way.
+Until run kva_top 17, edge 4 was one broadcast dispatch register in the west
+region, and its two 187-bit buses ran the length of the spine to all eight
+slices. That run missed setup at SS by 233 ps into slices 3 and 7 and by about
+107 ps into slices 2 and 6. The launching flops sat on the west tree at about
+800 ps, the slice pins' clock came at about 468 ps a period later, and the 600
+to 700 um of repeated wire took 480 ps of the 447 ps left after the launch.
+
+The request now leaves the hash stage-2 register as one bus and is registered
+again at edge 4 in three copies along the spine, which no request crosses in one
+leg. Columns 0 and 1 each take a copy placed under their own request pins, fed
+by the bus as it passes. Columns 2 and 3 share a copy at channel 1, which
+drives the second half of the spine. The arbitration and every credit counter
+stay in the west region. Only the valids come from the arbitration, four per
+column (two slices and two lanes), each column's in its own register beside its
+copy.
+
+============================ ===================== ==========================================
+Register (in ``u_dispatch``) Place                 Loaded
+============================ ===================== ==========================================
+``g_copy[0]`` lane 0 and 1   column 0, under the   from the stage-2 request of its lane at
+                             request pins          every edge where that request is live and
+                                                   bound for column 0
+``g_copy[1]`` lane 0 and 1   column 1, likewise    likewise, for column 1
+``g_copy[2]`` lane 0 and 1   channel 1             likewise, for columns 2 and 3
+``req_valid[s]``             beside its column's   at every edge, grant and target slice s
+                             copy                  of each lane, without a reset
+============================ ===================== ==========================================
+
+A copy loads whenever its lane's stage-2 request is valid, not an error and
+bound for the copy's columns, whether or not the request is granted in that
+cycle. A stalled request loads the same value again, and the valid set at an
+edge always finds its copy loaded from the request granted at that edge, so the
+slices, which read the bus only when a valid is set, see exactly what the
+single register gave them. The enable comes from a column register of its own
+in hash stage 2 (``out_column``, loaded with the request and cleared when the
+stage empties), so it has the whole cycle to reach the copy, and the
+arbitration, whose late grant goes only into the valids, keeps to the west
+region. Each lane of each copy has its own clock gate (``kva_clock_gate`` with
+the scan mode as test enable), so an idle engine clocks none of the 1,122 copy
+flops.
+
+The valids have no reset. While the engine reset is asserted the hash valids
+are clear, so every clock edge loads zeros, and the slices are held in their
+own reset until well after the first edge. A reset on the valids would have to
+be released from the west region's synchronizer across 400 um within a cycle.
+
+Each leg is about 370 um on the 802 um outline: from the stage-2 register to the
+far end of column 1's pins and to channel 1, and from the shared copy to the
+far end of column 3's pins. On today's 894 um outline the same legs are 415 to
+420 um. Run kva_top 17 measured about 60 ps per 100 um on the repeated M6 and M7
+wire, so a leg needs about 250 ps of wire against the 447 ps that the worst
+pair of trees leaves. The valid of column 3 crosses the arbitration and about
+420 um to channel 1 in one cycle between top flops, and the remaining 340 um to
+the slice's valid pins in the next.
 
 Lane 0 of a pair goes first, and when both requests go to one slice, lane 1
 follows a cycle later. Whenever any part of the pair must wait, for a credit or
@@ -593,6 +641,9 @@ block idles (see Idle power). The west registers of the stops and the merge and
 west registers of the west region are the exception. They load every cycle,
 because an enable would have to reach all 176 flops in the cycle that the slot
 valids arrive, and a slot that goes west empty carries data that nobody reads.
+The request copies along the spine have their clock gates written into the RTL,
+one for each lane of each copy, so that the 1,122 flops stop with the engine
+idle whatever synthesis infers (see Dispatch).
 
 Resets and crossings
 --------------------
@@ -851,18 +902,53 @@ centred on the spine.
 Spine wiring
 ~~~~~~~~~~~~
 
-The spine has to carry the two broadcast request buses (374 wires and two valid
-bits per slice), the two response slots (2 x 89 = 178 wires), about 50 control
-wires (wakes, credits, flush and gate status) and, at its west end, the 128 scan
-wires of the slices. That is about 740 wires at the west end.
+The spine carries one request bus (two lanes of 187 bits, 374 wires), the
+valids (four per column), the two response slots (2 x 89 = 178 wires), about
+50 control wires (wakes, credits, flush, gate status and the six enables of the
+request copies) and, at its west end, the 128 scan wires of the slices.
 
-In 12 um the spine has about 266 M2 tracks (six per 0.27 um row), 250 on M4 and
-187 on M6, about 700 in all, of which about 500 are usable after rails, straps
-and the pin access of the stops. That is not enough. Each slice therefore keeps
-M6 free in a 16 um band along its inner edge, and the top routes the spine buses
-on M6 over the bands as well. Each band adds 250 M6 tracks, and two bands give
-about 400 usable. The corridor then has about 900 usable tracks for 740 wires.
-The slices' M6 power straps stop at the band's edge.
+Its capacity follows from the floorplan and the grid. In 11.88 um the spine has
+264 M2 tracks (six per 0.27 um row, one of them under the rail), 247 on M4
+(0.048 um pitch) and 185 on M6 (0.064 um pitch). The top's M6 straps (two of
+0.288 um at a pitch of 5.4 um) take about 26 of the M6 tracks, and M2 is mostly
+the cells' own pin layer. Of about 700 tracks, about 500 are usable after rails,
+straps and the pin access of the stops. Each slice keeps M6 free in a 16 um band
+along its inner edge, where its own M6 straps stop and the top's grid does not
+reach, and the top routes the spine buses on M6 over the bands as well. Each
+band adds 250 M6 tracks, and the two give about 400 usable. The corridor
+therefore has about 900 usable tracks. Neither outline changes this, because
+the spine stays 11.88 um and the bands 16 um, and only the spine's length
+differs (836 um today, 744 um on the 802 um outline).
+
+The request bus leaves the hash stage-2 register at the west region's east edge
+and runs east to the copy at channel 1. The copies of columns 0 and 1 stand in
+the spine under their own request pins, which lie at the same x in both rows. Each copy flop takes its bit from the bus as it passes and
+drops to the two pins above and below it, so it adds no horizontal run. At the
+shared copy each incoming bit ends at its flop and the outgoing bit starts
+there, so a cut through the copy still meets one wire per bit. Every stretch
+therefore carries exactly one request bus. On the 802 um outline, with the
+request pins spread over the inner edge as in today's slice:
+
+========================== =============== ======= ====== ========= ======= ==== ===== =======
+Stretch                    x (um)          request valids responses control scan total of 900
+========================== =============== ======= ====== ========= ======= ==== ===== =======
+west end to column 0 pins  55 to 82        374     16     178       50      128  746   83%
+column 0                   82 to 232       374     12     178       50      --   614   68%
+column 1 to channel 1      244 to 427      374     8      178       50      --   610   68%
+columns 2 and 3            427 to 799      374     8      178       44      --   604   67%
+========================== =============== ======= ====== ========= ======= ==== ===== =======
+
+The valids of each column leave at its copy, and the copy enables end at the
+copies, which the control figures count. Past the last stop the response slots
+are still the chain between stops 2 and 3, so they are counted to the east end.
+
+Two alternatives were rejected by the same count. Copies of the whole request
+register per column, each fed from the west region, would put four request
+buses into the first stretch (1,496 wires and about 1,870 in all). One copy for
+columns 0 and 1 at channel 0 would run its output back over column 0 and on
+over column 1 beside the bus to channel 1, which makes 988 wires (110%) over
+both columns. Stage placement that keeps one bus per stretch is therefore part
+of the design, and the top's placement stage holds each copy to its stretch.
 
 Inside a slice
 ~~~~~~~~~~~~~~
