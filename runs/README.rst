@@ -52,4 +52,6 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
+T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
