@@ -122,12 +122,13 @@ recovery from the engine reset      -102.1           -121.7           186 (2 bef
 =================================== ================ ================ ================
 
 The kva_top 17 figures are read from its whole sign-off on 9fc150c with the
-same grouping. The request paths now miss by 28 ps, on 22 bits of each of slices 3 and 7 from the shared
-copy (``u_dispatch.copy_data[790]`` to ``u_slice3/req_data0[42]``), against
-233 ps. The west region got worse: hold repair put 13 buffers on the advance
-net, because flops of hash stage 1 at the west region's east edge
-(``u_hash0.s1_sum[29]`` at x = 54.7 um) joined column 0's tree, and the reset
-release into the same region misses recovery by 122 ps.
+same grouping. The request paths now miss by 28 ps, on 22 bits of each of
+slices 3 and 7 from the shared copy (``u_dispatch.copy_data[790]`` to
+``u_slice3/req_data0[42]``), against 233 ps. The west region got worse: hold
+repair put 13 buffers on the advance net, because flops of hash stage 1 at the
+west region's east edge (``u_hash0.s1_sum[29]`` at x = 54.7 um) joined column
+0's tree, and the reset release into the same region misses recovery by
+122 ps.
 
 Open
 ----
