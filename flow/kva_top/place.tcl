@@ -332,6 +332,27 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# West flops off column 0's tree
+# The tree stage hangs a flop on column 0's tree when its clock pin lies east of the column's
+# edge. Legalisation pushed a few flops of hash stage 1 and the pair register there, and hold
+# repair then buffered the advance net that they share with the rest of the west region, which
+# missed setup by 479 ps. Such flops go back 4 um west and are legalised again.
+set column_west [lindex [dict get $slice_boxes 0] 0]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_(hash\d|ingress|merge_west|engine_control|axi_regs|egress|cxl_control|dispatch)\.} $name]} continue
+  if {[regexp {^u_dispatch\.(copy_data|req_valid|g_copy)} $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < round(($column_west - 0.5) * $dbu)} continue
+  $inst setLocation [expr {[$box xMin] - round(4.0 * $dbu)}] [$box yMin]
+  incr moved
+}
+puts "west flops moved off column 0's edge: $moved"
+if {$moved} {
+  detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement
