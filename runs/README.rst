@@ -54,4 +54,5 @@ T17   kva_top      final      -226     --      --        --         1     10,310
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
 T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
 T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
+T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -142,8 +142,19 @@ Open
   of hash stage 1 landed on column 0's tree. Run 8 ended the west region's box
   4 um short of column 0 to keep them off it, and overflowed by 2,496 tracks in
   column 0's spine on global routes (hold repair inserted 3,009 buffers). It
-  was stopped at global routing and is not committed. The committed placement
-  is run 7's.
+  was stopped at global routing and not kept. Run 9, which is committed, moves
+  the 48 west flops that legalisation leaves at column 0's edge 4 um west and
+  legalises again. On global routes the advance path went from -398.6 to
+  -12.1 ps, the credit returns from -220.6 to -92.1 ps and the recovery from
+  the root synchronizer from -78.9 to +6.7 ps, with an overflow of 185 tracks.
+  Run 9 was not routed or signed off.
+- Hold repair at FF buffers the stage-2 bus before it branches, because the
+  short branch into column 0's copy crosses from the west tree to column 0's.
+  In run 9 twelve hold buffers on one bit took the leg into the shared copy to
+  -310 ps on global routes, and the request into slices 3 and 7 stands at
+  -101 ps there. Run 7's routed top met every leg into the copies at sign-off
+  with the same mechanism present, so global routes overstate these legs, but
+  the hold buffers belong on the column 0 branch alone.
 - Overflow on global routes is 129 tracks against kva_top 17's 102, not zero,
   at each column's response pins.
 - The router leaves 18 violations in the final stage against kva_top 17's one.
