@@ -159,5 +159,5 @@ Open
   at each column's response pins.
 - The router leaves 18 violations in the final stage against kva_top 17's one.
 - Not run on this layout: the whole sign-off, flat timing, the trunk report,
-  idle power and the scan shift test. The build folder's placement and later
-  stages are run 8's, and its final layout run 7's.
+  idle power and the scan shift test. The build folder holds run 9's stages up
+  to global routing and run 7's routed and final layouts.
