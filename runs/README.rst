@@ -72,4 +72,7 @@ T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566
 T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
 T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
 T20   kva_top      final      -288     --      --        --         101   10,715       kva_top-20-gates.rst (two-call trees, scratch copy of the tree stage)
+T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
+T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
+T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
