@@ -645,7 +645,32 @@ comes through the scan clock mux and every reset through a scan bypass
 group through a ``kva_clock_gate`` of its own with ``scan_mode`` on its test
 enable, as the regional gates have, so that every gate is open in scan mode.
 
-========================================= ====== ========== ==============================
+========================================= ====== ========== =====================================
+Register group                            Bits   Gates      Gate enable
+========================================= ====== ========== =====================================
+stop queue: storage, head and pointers    1,650  one a stop a registered response or a valid head
+stop response registers                   88     two a stop that slice's rsp_valid
+stop west data                            176    one a stop a slot going west
+merge data, west region                   176    one        a slot from column 0 or a waiting
+                                                            error answer
+west data, west region                    176    one        a merged response
+ingress pair data                         300    one        a pending read of the ingress FIFO
+========================================= ====== ========== =====================================
+
+That gates 8,660 of the top's 11,940 flops. Each enable comes from registers
+near its gate, or for the west data of a stop from its east neighbour's slot
+valids, so it settles well ahead of the gate's latch. Nothing in a stop's queue
+changes unless a response is pushed or the head is taken, and a take needs a
+fill, whose source is a registered response or the head. The west and merge
+data have no enable multiplexer, because an enable would have to reach all 176
+flops in the cycle that the slot valids arrive. Behind a clock gate they need
+the valids only at its enable pin, and they load in each cycle that moves a
+slot. A slot that goes west empty carries data that nobody reads.
+
+The request copies along the spine have their clock gates written into the RTL,
+one for each lane of each copy, so that their 1,122 flops stop with the engine
+idle (see Dispatch).
+
 Resets and crossings
 --------------------
 
