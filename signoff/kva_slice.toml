@@ -83,12 +83,13 @@ names = ["req_data0[149]", "req_data1[149]"]
 reason = "upper opcode bit of the slice request, which the top always sends as 0 because it answers reserved opcodes itself"
 
 # Crossings of the line port
-# The scan chains of clk_mc end on fill FIFO words or on the fill data register of the line
-# port, whichever the stitcher put last, and their outputs go straight to scan_out. That wire
-# carries nothing in functional mode, since no scan flop takes SI there.
+# The scan chains of clk_mc end on fill FIFO words or on a register of the line port's clk_mc
+# side, whichever the stitcher put last, and their outputs go straight to scan_out. That wire
+# carries nothing in functional mode, since no scan flop takes SI there. On the 177 um outline
+# the third chain ends on the next-data register instead of the fill data register.
 [[crossing]]
 scheme = "other"
-from = ["u_fill_fifo.storage", "u_mc_side.fill_data"]
+from = ["u_fill_fifo.storage", "u_mc_side.next_data"]
 to = ["scan_out"]
 reason = "chain end wired to scan_out, which carries nothing while scan_en is 0"
 
