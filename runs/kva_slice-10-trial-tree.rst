@@ -137,6 +137,28 @@ inserted buffers, routed them with no violation and left nothing::
     [INFO DRT-0199]   Number of violations = 0.
     eco func: left nothing
 
+Whole sign-off
+--------------
+
+``signoff run signoff/kva_slice.toml -j 4`` ran on this layout with the
+default folder, beside other engineers' runs. By 11:45, 80 minutes in, 22 checks had passed
+(lock, placement, size, structure, design, grid, lvs, equiv, parasitics,
+electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, bench,
+coverage, macros, power and routing, and ir with 0.46% on VDD and 0.47% on VSS
+against 0.5%), crossings had failed as below, and drc, gatesim and mutants were
+still running. Their verdict is not in this record.
+
+Its crossings check failed on one item. The scan stitcher orders the flops by
+place, and on the new outline the third clk_mc chain ends on
+``u_mc_side.next_data[27]`` instead of the fill data register, which the
+configuration named among the chain ends wired to ``scan_out``::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_mc_side.next_data[27] (clk_mc) to scan_out[11] (clk_eng)
+    fail other/u_fill_fifo.storage: u_mc_side.fill_data: matches no crossing that an earlier entry has not taken
+
+The entry now names ``u_mc_side.next_data`` in place of ``u_mc_side.fill_data``,
+and ``--only crossings --out build/so-slice-cross`` passes (10 of 10 items).
+
 Before and after
 ----------------
 
@@ -168,4 +190,8 @@ delays, the pin, the root and the long wires to the mids cost about 65 ps
 before the first mid, and clk_eng pins along the inner edge, each fed from the
 column's gate at the top and driving its own mids, would take most of that
 out. That is an estimate from the trial and was not built. The whole sign-off
-was not run on this layout (see the figures above for the checks that were).
+had not finished drc, gatesim and mutants when this record was written, and
+the crossings fix was checked with ``--only crossings`` alone. The drawn tree's
+extra hold padding on the scan chains was not traced further. The top was not
+floorplanned on the new abstract here, so its size is the arithmetic of its
+floorplan stage, not a run.
