@@ -55,5 +55,5 @@ T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310
 S10   kva_slice    placement  +42      --      --        --         --    8,769        kva_slice-10-trial-tree.rst (177 x 122 um outline)
 S10   kva_slice    routed     +13      --      --        --         0     10,087       kva_slice-10-trial-tree.rst (clk_eng tree drawn by hand, 67.5%)
 S10   kva_slice    routed     +13      --      --        --         0     9,275        kva_slice-10-trial-tree.rst (tree builder, macros buffered, 62.1%)
-S10   kva_slice    sign-off   +6       0       +10       --         0     9,275        kva_slice-10-trial-tree.rst (slack, electrical, macros, grid, routing)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

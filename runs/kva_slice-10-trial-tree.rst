@@ -141,12 +141,20 @@ Whole sign-off
 --------------
 
 ``signoff run signoff/kva_slice.toml -j 4`` ran on this layout with the
-default folder, beside other engineers' runs. By 11:45, 80 minutes in, 22 checks had passed
-(lock, placement, size, structure, design, grid, lvs, equiv, parasitics,
-electrical, slack, corners, exceptions, constrained, clocks, sdc, rtl, bench,
-coverage, macros, power and routing, and ir with 0.46% on VDD and 0.47% on VSS
-against 0.5%), crossings had failed as below, and drc, gatesim and mutants were
-still running. Their verdict is not in this record.
+default folder, beside other engineers' runs. It took 91 minutes and ended::
+
+    FAIL  record       23 of 24 items passed, 0 s
+            fail wire_length_um: 3.3915e+05, recorded as 3.4696e+05 (within 6.94e+03)
+    SIGNOFF FAIL kva_slice (not signed off): 27 passed; failed: crossings, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every layout, timing, testbench and goal check passed, among them drc, lvs,
+equiv, gatesim (22 of 22), mutants, slack, clocks and goals
+(``die_area_um2`` 21,555 against 21,700). The static drop is 0.46% on VDD and
+0.47% on VSS against 0.5%, and power 28.9 mW (estimate: typical-only SRAM
+models). The record check fails because the new outline shortens the wire by
+2.3%, more than the 2% that runs/signoff.csv allows against the figures of
+kva_slice 09. It passes once a whole run with ``--record`` writes the new
+figures.
 
 Its crossings check failed on one item. The scan stitcher orders the flops by
 place, and on the new outline the third clk_mc chain ends on
@@ -189,9 +197,9 @@ The slice tree stays above 200 ps with one clk_eng pin. From the trial's
 delays, the pin, the root and the long wires to the mids cost about 65 ps
 before the first mid, and clk_eng pins along the inner edge, each fed from the
 column's gate at the top and driving its own mids, would take most of that
-out. That is an estimate from the trial and was not built. The whole sign-off
-had not finished drc, gatesim and mutants when this record was written, and
-the crossings fix was checked with ``--only crossings`` alone. The drawn tree's
+out. That is an estimate from the trial and was not built. The crossings fix
+was checked with ``--only crossings`` alone, after the whole run, and the
+figures are not yet recorded with ``--record``. The drawn tree's
 extra hold padding on the scan chains was not traced further. The top was not
 floorplanned on the new abstract here, so its size is the arithmetic of its
 floorplan stage, not a run.
