@@ -75,4 +75,5 @@ T20   kva_top      final      -288     --      --        --         101   10,715
 T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
 T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
 T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -137,6 +137,36 @@ inserted buffers, routed them with no violation and left nothing::
     [INFO DRT-0199]   Number of violations = 0.
     eco func: left nothing
 
+Whole sign-off
+--------------
+
+``signoff run signoff/kva_slice.toml -j 4`` ran on this layout with the
+default folder, beside other engineers' runs. It took 91 minutes and ended::
+
+    FAIL  record       23 of 24 items passed, 0 s
+            fail wire_length_um: 3.3915e+05, recorded as 3.4696e+05 (within 6.94e+03)
+    SIGNOFF FAIL kva_slice (not signed off): 27 passed; failed: crossings, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every layout, timing, testbench and goal check passed, among them drc, lvs,
+equiv, gatesim (22 of 22), mutants, slack, clocks and goals
+(``die_area_um2`` 21,555 against 21,700). The static drop is 0.46% on VDD and
+0.47% on VSS against 0.5%, and power 28.9 mW (estimate: typical-only SRAM
+models). The record check fails because the new outline shortens the wire by
+2.3%, more than the 2% that runs/signoff.csv allows against the figures of
+kva_slice 09. It passes once a whole run with ``--record`` writes the new
+figures.
+
+Its crossings check failed on one item. The scan stitcher orders the flops by
+place, and on the new outline the third clk_mc chain ends on
+``u_mc_side.next_data[27]`` instead of the fill data register, which the
+configuration named among the chain ends wired to ``scan_out``::
+
+    fail unlisted/func: 1 crossings with no [[crossing]] entry: u_mc_side.next_data[27] (clk_mc) to scan_out[11] (clk_eng)
+    fail other/u_fill_fifo.storage: u_mc_side.fill_data: matches no crossing that an earlier entry has not taken
+
+The entry now names ``u_mc_side.next_data`` in place of ``u_mc_side.fill_data``,
+and ``--only crossings --out build/so-slice-cross`` passes (10 of 10 items).
+
 Before and after
 ----------------
 
@@ -167,5 +197,9 @@ The slice tree stays above 200 ps with one clk_eng pin. From the trial's
 delays, the pin, the root and the long wires to the mids cost about 65 ps
 before the first mid, and clk_eng pins along the inner edge, each fed from the
 column's gate at the top and driving its own mids, would take most of that
-out. That is an estimate from the trial and was not built. The whole sign-off
-was not run on this layout (see the figures above for the checks that were).
+out. That is an estimate from the trial and was not built. The crossings fix
+was checked with ``--only crossings`` alone, after the whole run, and the
+figures are not yet recorded with ``--record``. The drawn tree's
+extra hold padding on the scan chains was not traced further. The top was not
+floorplanned on the new abstract here, so its size is the arithmetic of its
+floorplan stage, not a run.
