@@ -48,7 +48,10 @@ write_timing_model -library_name $library -cell_name kva_slice $views_dir/$libra
 # The outline, pins and obstructions are the same at every corner.
 # The slice keeps its own wires off M6 over the spine band by a routing obstruction, which the
 # abstract must not pass on: the top routes its spine buses there. It is dropped in this session
-# only, before the LEF is written.
+# only, before the LEFs are written.
+# The merged abstract covers the pins with the wires along the slice's edge, so it is written
+# beside the slice's metal as drawn, from which the views stage cuts the pins free
+# (flow/kva_top/open_slice_pins.py) to give kva_slice.lef.
 if {$mode eq "func" && $corner eq "SS"} {
   set block [ord::get_db_block]
   foreach obstruction [$block getObstructions] {
@@ -56,5 +59,6 @@ if {$mode eq "func" && $corner eq "SS"} {
       odb::dbObstruction_destroy $obstruction
     }
   }
-  write_abstract_lef $views_dir/kva_slice.lef
+  write_abstract_lef $views_dir/kva_slice_merged.lef
+  write_abstract_lef -bloat_factor 0 $views_dir/kva_slice_shapes.lef
 }

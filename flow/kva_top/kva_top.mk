@@ -18,6 +18,14 @@ TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE
 SLICE_SHIFT_VIEW_FILES := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_shift_$(corner).lib)
 SLICE_VIEW_INPUTS := build/kva_slice/final.sha256 flow/kva_slice/abstract.tcl $(COMMON_TCL)
 
+# The abstract's merged obstructions cover the slice's own pins, so the one abstract that the top's
+# stages, the sign-off and the hand-off read is cut back from every pin, with the slice's metal of
+# other nets put back in the cuts.
+define slice_abstract
+python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice_merged.lef $(SLICE_VIEWS)/kva_slice_shapes.lef \
+	  $(SLICE_VIEWS)/kva_slice.lef > $(SLICE_VIEWS)/abstract.log 2>&1
+endef
+
 define slice_views
 for corner in SS TT FF; do \
 	  SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SLICE_SDC=$(CURDIR)/constraints/kva_slice.$(1).sdc \
@@ -27,8 +35,8 @@ for corner in SS TT FF; do \
 endef
 
 views-slice: final-slice
-	$(call stage,$(SLICE_VIEWS)/views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.func.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
-	  $(call slice_views,func))
+	$(call stage,$(SLICE_VIEWS)/views.sha256,$(SLICE_VIEW_INPUTS) flow/kva_top/open_slice_pins.py constraints/kva_slice.func.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
+	  $(call slice_views,func) && $(slice_abstract))
 	$(call stage,$(SLICE_VIEWS)/shift_views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.shift.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_SHIFT_VIEW_FILES),\
 	  $(call slice_views,shift))
 
@@ -70,26 +78,14 @@ picture-top: place-top
 # Layout after placement
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
 # (PLACED_DEF), with the scan chains that the placement stage stitched.
-# The slice abstract's obstructions cover its channel pins, so the top's stages after placement
-# read a copy that leaves them open, beside links to the timing views. The slice's metal in the
-# opened windows comes back from an abstract of the routed slice written without merging.
-TOP_SLICE_VIEWS := $(TOP)/slice_views
 TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
-TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
+TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
 PLACED_DEF ?= $(TOP)/placed.def
 
-.PHONY: slice-views-top import-top cts-top route-top final-top gds-top picture-final-top
+.PHONY: import-top cts-top route-top final-top gds-top picture-final-top
 
-slice-views-top:
-	@mkdir -p $(TOP_SLICE_VIEWS)
-	SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SHAPES_LEF=$(CURDIR)/$(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
-	  $(pnr_run) flow/kva_top/slice_shapes.tcl > $(TOP_SLICE_VIEWS)/shapes.log 2>&1
-	python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice.lef $(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
-	  $(TOP_SLICE_VIEWS)/kva_slice.lef
-	for corner in SS TT FF; do ln -sf $(abspath $(SLICE_VIEWS))/kva_slice_$$corner.lib $(TOP_SLICE_VIEWS)/; done
-
-import-top: slice-views-top
-	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+import-top: views-slice
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
 	  $(TOP_ROUTE_ENV) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
 # Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
