@@ -54,9 +54,12 @@ name = "shift"
 sdc = ["constraints/kva_top.shift.sdc"]
 corners = ["WC", "TC", "BC"]
 
+# The layout reads a copy of the FIFO macro's LEF with its signal pins drawn 48 nm into the
+# macro and the supply bars' ends 40 nm beyond them (make lefs-top).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lef = "build/kva_top/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram_256x128"

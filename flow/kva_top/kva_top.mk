@@ -8,7 +8,25 @@ TOP_TOML := signoff/kva_top.toml
 
 SLICE_VIEWS := build/kva_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/kva_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_$(corner).lib)
-TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
+
+# FIFO macro LEF for the layout
+# The kit's abstract starts the M4 supply bars 24 nm from the signal pins, under the 40 nm spacing
+# of M4, and draws each signal pin 24 nm long, under the 44 nm width of M4, which an output that
+# no wire joins keeps in the GDS. Every stage of the top reads a copy with the pins drawn 48 nm
+# into the macro and the bars' ends 40 nm beyond them, and the GDS draws the macro from it.
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_LEF_DIR := $(TOP)/lef
+TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: lefs-top
+lefs-top:
+	$(call stage,$(TOP)/lefs.sha256,flow/common/lengthen_macro_pins.py flow/common/trim_macro_lef.py $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef,,$(TOP_MACRO_LEFS),\
+	  $(PYTHON_EXE) flow/common/lengthen_macro_pins.py 0.048 $(TOP_LEF_DIR)/pins \
+	    $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef > $(TOP)/lefs.log 2>&1 && \
+	  $(PYTHON_EXE) flow/common/trim_macro_lef.py 0.040 $(TOP_LEF_DIR) $(TOP_LEF_DIR)/pins/fakeregfile_128x64.lef >> $(TOP)/lefs.log 2>&1)
+
+TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) \
+  MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR)
 
 .PHONY: views-slice synth-top floorplan-top place-top check-top early-top picture-top equiv-top
 
@@ -49,8 +67,8 @@ synth-top: views-slice
 	  SYNTH_BLOCK_LIBS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice_SS.lib SYNTH_BLOCK_LEFS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef \
 	  $(synth_run) kva_top $(TOP)/sources.f constraints/kva_top.func.sdc $(TOP) > $(TOP)/synth.log 2>&1)
 
-floorplan-top: synth-top
-	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/power_sources.toml,\
+floorplan-top: synth-top lefs-top
+	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP)/lefs.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/power_sources.toml,\
 	  $(TOP_ENV) $(pnr_run) flow/kva_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
 place-top: floorplan-top
@@ -59,7 +77,8 @@ place-top: floorplan-top
 
 # Floorplan and scan targets on the placed top
 check-top: place-top
-	CHECK_DB=$(TOP)/placed.odb SLICE_LEF=$(SLICE_VIEWS)/kva_slice.lef $(pnr_run) flow/kva_top/check.tcl
+	CHECK_DB=$(TOP)/placed.odb SLICE_LEF=$(SLICE_VIEWS)/kva_slice.lef MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR) \
+	  $(pnr_run) flow/kva_top/check.tcl
 
 # Constraints and taps before routing
 early-top: place-top
@@ -79,13 +98,14 @@ picture-top: place-top
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
 # (PLACED_DEF), with the scan chains that the placement stage stitched.
 TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl $(COMMON_TCL) $(TOP_TRUNK_HOOK)
-TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK)
+TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK) \
+  MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR)
 PLACED_DEF ?= $(TOP)/placed.def
 
 .PHONY: import-top cts-top route-top final-top gds-top picture-final-top
 
-import-top: views-slice
-	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+import-top: views-slice lefs-top
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef $(TOP)/lefs.sha256 flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
 	  $(TOP_ROUTE_ENV) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
 # Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
@@ -103,15 +123,13 @@ final-top: route-top
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/final.tcl > $(TOP)/final.log 2>&1)
 
 # GDS of the routed top: the kit's cells, the routed slice's GDS and layouts of the FIFO macros
-TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
-TOP_MACRO_LEFS := $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef
 TOP_CELL_LEFS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TOP_CELL_GDS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 TOP_MACRO_GDS := $(TOP)/macros/fakeregfile_128x64.gds
 SLICE_GDS ?= build/kva_slice/final.gds
 
 gds-top: final-top
-	$(call stage,$(TOP)/gds.sha256,$(TOP)/final.sha256 $(SLICE_GDS) flow/common/stream_gds.py,$(TOP_CELL_GDS) $(TOP_MACRO_LEFS),$(TOP)/final.gds $(TOP_MACRO_GDS),\
+	$(call stage,$(TOP)/gds.sha256,$(TOP)/final.sha256 $(TOP)/lefs.sha256 $(SLICE_GDS) flow/common/stream_gds.py,$(TOP_CELL_GDS) $(TOP_MACRO_LEFS),$(TOP)/final.gds $(TOP_MACRO_GDS),\
 	  $(PYTHON_EXE) flow/common/stream_gds.py macros $(TOP)/macros $(TOP_MACRO_LEFS) > $(TOP)/gds.log 2>&1 && \
 	  $(PYTHON_EXE) flow/common/stream_gds.py merge $(TOP)/final.def $(TOP)/final.gds $(TOP_CELL_GDS) $(TOP_MACRO_GDS) $(SLICE_GDS) \
 	    -- $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/kva_slice.lef >> $(TOP)/gds.log 2>&1)
