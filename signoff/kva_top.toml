@@ -2,9 +2,14 @@ include = "signoff/kva_top.limits.toml"
 design = "designs/kva_top.json"
 patience = 4
 
+# The ECO stage reads the sign-off's extraction of the routed layout, which
+# -D layout=routed with --only parasitics gives (make parasitics-routed-top).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/kva_top/synth.v"
-def = "build/kva_top/final.def"
+def = "build/kva_top/$layout.def"
 gds = "build/kva_top/final.gds"
 
 # Scan flops replace the plain flops after the floorplan, and the chains are stitched by

@@ -102,7 +102,13 @@ TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS)
   MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR)
 PLACED_DEF ?= $(TOP)/placed.def
 
-.PHONY: import-top cts-top route-top final-top gds-top picture-final-top
+# The ECO stage times its repair on the sign-off's extraction of the routed layout, which matches
+# the sign-off's slack better than the router's own (kva_top 22). TOP_ECO_SPEF= (empty) has it
+# extract with the router instead.
+TOP_ROUTED_PARASITICS := $(TOP)/signoff_parasitics
+TOP_ECO_SPEF ?= $(TOP_ROUTED_PARASITICS)/parasitics/SS.spef
+
+.PHONY: import-top cts-top route-top parasitics-routed-top eco-top final-top gds-top picture-final-top
 
 import-top: views-slice lefs-top
 	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef $(TOP)/lefs.sha256 flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
@@ -118,8 +124,19 @@ route-top: cts-top
 	$(call stage,$(TOP)/routed.sha256,$(TOP)/cts.sha256 $(TOP_SDC) flow/kva_top/route.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/routed.odb $(TOP)/routed.def,\
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/route.tcl > $(TOP)/route.log 2>&1)
 
-final-top: route-top
-	$(call stage,$(TOP)/final.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
+# Sign-off's extraction of the routed layout, one SPEF for every corner
+parasitics-routed-top: route-top
+	$(call stage,$(TOP)/parasitics.sha256,$(TOP)/routed.sha256 $(TOP_TOML),$(shell $(SIGNOFF) --version 2>/dev/null),$(TOP_ROUTED_PARASITICS)/parasitics/SS.spef,\
+	  $(SIGNOFF) run $(TOP_TOML) -D layout=routed --only parasitics --out $(TOP_ROUTED_PARASITICS) -j $(THREADS) \
+	    > $(TOP)/parasitics.log 2>&1)
+
+# Slew after the route and shift-mode hold, repaired with both modes timed
+eco-top: route-top $(if $(filter $(TOP_ROUTED_PARASITICS)/%,$(TOP_ECO_SPEF)),parasitics-routed-top)
+	$(call stage,$(TOP)/eco.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/eco.tcl $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF),$(PNR_VERSION) $(THREADS) $(TOP_ECO_SPEF),$(TOP)/eco.odb $(TOP)/eco.def,\
+	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco.tcl > $(TOP)/eco.log 2>&1)
+
+final-top: eco-top
+	$(call stage,$(TOP)/final.sha256,$(TOP)/eco.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/final.tcl > $(TOP)/final.log 2>&1)
 
 # GDS of the routed top: the kit's cells, the routed slice's GDS and layouts of the FIFO macros

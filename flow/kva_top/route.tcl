@@ -98,8 +98,71 @@ save_stage global_route
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1 -droute_end_iter 24
 check_antennas -report_file $build_dir/reports/antennas.rpt
 
-# Extraction drops the router's patches, so the database is saved first.
-save_stage routed
 set_extraction_rules_file $kit_dir/rcx_patterns.rules
 extract_parasitics -for_timing
+
+# Local trees on extracted wires
+# The delay chains were last set on global routes, which price the trunk's wide wire and its
+# way through the spine differently from the routed wire. The chains are set once more on the
+# extracted design, and the nets of each changed chain are routed again. This comes ahead of
+# the ECO stage, whose hold repair needs the trees as they will stand.
+set trunk_report [open $build_dir/reports/routed_trunk.txt w]
+set trunk_cells {}
+set local_roots [lmap name {clk_local0 clk_local1 clk_local2 clk_local3} {$block findInst $name}]
+set local_nets [lmap root $local_roots {[$root findITerm Y] getNet}]
+set west_root [$block findInst clk_local_west]
+set west_net [[$west_root findITerm Y] getNet]
+set cfg_root [$block findInst clk_local_cfg]
+set cfg_net [[$cfg_root findITerm Y] getNet]
+proc chain_nets {root} {
+  set nets [list [[$root findITerm A] getNet]]
+  foreach cell [delay_chain $root] {
+    lappend nets [[$cell findITerm A] getNet]
+  }
+  return [lsearch -all -inline -not -glob [lmap net $nets {$net getName}] clk_trunk_*]
+}
+foreach root [trunk_local_roots] {
+  dict set pad_chains [$root getName] [delay_chain $root]
+}
+set pad_serial 2000
+# The chains set on global routes can be off by many buffers, so the rounds go on, each routed
+# and extracted again, until no chain changes or three rounds are done.
+for {set round 1} {$round <= 3} {incr round} {
+  set before [dict create]
+  foreach root [trunk_local_roots] {
+    dict set before [$root getName] [llength [dict get $pad_chains [$root getName]]]
+  }
+  global_route -start_incremental
+  set touched {}
+  if {[balance_local $round]} {
+    foreach root [trunk_local_roots] {
+      if {[llength [dict get $pad_chains [$root getName]]] != [dict get $before [$root getName]]} {
+        set touched [concat $touched [chain_nets $root]]
+      }
+    }
+  }
+  global_connect
+  detailed_placement
+  foreach name [lsort -unique $touched] {
+    set net [$block findNet $name]
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  foreach inst [$block getInsts] {
+    if {[string match clk_local* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+  if {![llength $touched]} break
+  detailed_route -output_drc $build_dir/reports/balance_drc.rpt -verbose 1
+  extract_parasitics -for_timing
+}
+set_dont_touch [get_cells clk_local*]
+balance_local [expr {$round + 1}] 0
+close $trunk_report
+
+save_stage routed
 report_stage routed
