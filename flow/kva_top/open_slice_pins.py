@@ -1,12 +1,13 @@
 #!/usr/bin/env python3
-"""Copy of a block abstract whose obstructions leave its pins open.
+"""Block abstract whose obstructions leave its pins open.
 
 Usage: open_slice_pins.py IN.lef SHAPES.lef OUT.lef
 
-The slice's abstract merges the wires along its outer edge into obstructions that cover its
-channel pins on the same layer, so the router finds no way into them. The copy cuts each
-obstruction back from every pin of its layer and puts the slice's drawn metal of other nets
-back into the cut. SHAPES.lef is an abstract of the same slice written without merging.
+The slice's merged abstract (IN.lef) joins the wires along its outer edge into obstructions that
+cover its channel pins on the same layer, so the router finds no way into them. The output cuts
+each obstruction back from every pin of its layer and puts the slice's drawn metal back into the
+cut, the metal of other nets as obstructions and each pin's own wire as more of that pin.
+SHAPES.lef is an abstract of the same slice written without merging.
 """
 import sys
 
@@ -63,8 +64,8 @@ class Buckets:
 
 
 def read_shapes(path, layers=None):
-    """Pin and obstruction rectangles of a one-macro LEF, by layer."""
-    pins, obstructions = {}, {}
+    """Pin and obstruction rectangles of a one-macro LEF, by layer, and the pin of each pin rectangle."""
+    pins, obstructions, owners = {}, {}, {}
     pin = layer = None
     inside = False
     with open(path) as lef:
@@ -85,53 +86,85 @@ def read_shapes(path, layers=None):
                     continue
                 rect = tuple(float(value) for value in words[1:5])
                 (pins if pin is not None else obstructions).setdefault(layer, []).append(rect)
-    return pins, obstructions
+                if pin is not None:
+                    owners.setdefault((layer, rect), []).append(pin)
+    return pins, obstructions, owners
+
+
+def clip(rect, window):
+    return (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
 
 
 def main(argv):
     if len(argv) != 4:
         sys.exit(__doc__)
     lines = open(argv[1]).read().splitlines()
-    pins, _ = read_shapes(argv[1])
+    pins, _, owners = read_shapes(argv[1])
     windows = {}
     for layer, rects in pins.items():
         x_cut, y_cut = (ACROSS, ALONG) if layer in VERTICAL else (ALONG, ACROSS)
         windows[layer] = [(x0 - x_cut, y0 - y_cut, x1 + x_cut, y1 + y_cut) for x0, y0, x1, y1 in rects]
 
-    # Drawn metal in the windows that belongs to no pin
+    # Drawn metal in the windows
     # Metal that touches a pin, directly or through other metal in the windows, is that pin's
-    # own wire. Everything else is another net's and goes back in as an obstruction.
-    _, drawn = read_shapes(argv[2], set(pins))
+    # own wire and goes back in as more of the pin, cut to its windows. Everything else is
+    # another net's and goes back in as an obstruction.
+    _, drawn, _ = read_shapes(argv[2], set(pins))
     for layer in pins:
         if not drawn.get(layer):
             sys.exit(f"open_slice_pins: {argv[2]} has no drawn {layer} shapes to put back")
     restored = {}
+    stubs = {}
     for layer, rects in drawn.items():
         window_bins = Buckets(windows[layer])
         pin_bins = Buckets(pins[layer])
         candidates = sorted(set(rect for rect in rects
                                 if any(overlaps(rect, window) for window in window_bins.near(rect))))
-        owned = set()
-        frontier = [index for index, rect in enumerate(candidates)
-                    if any(touches(rect, pin) for pin in pin_bins.near(rect))]
-        owned.update(frontier)
+        owned = {}
+        frontier = []
+        for index, rect in enumerate(candidates):
+            names = set(name for pin in pin_bins.near(rect) if touches(rect, pin)
+                        for name in owners[(layer, pin)])
+            if names:
+                owned[index] = names
+                frontier.append(index)
         while frontier:
-            rect = candidates[frontier.pop()]
+            current = frontier.pop()
+            rect = candidates[current]
             for index, other in enumerate(candidates):
-                if index not in owned and touches(rect, other):
-                    owned.add(index)
+                if touches(rect, other) and not owned[current] <= owned.get(index, set()):
+                    owned[index] = owned.get(index, set()) | owned[current]
                     frontier.append(index)
         restored[layer] = sorted(set(rect for index, rect in enumerate(candidates) if index not in owned))
+        for index, names in owned.items():
+            rect = candidates[index]
+            for window in window_bins.near(rect):
+                piece = clip(rect, window)
+                if piece[0] < piece[2] and piece[1] < piece[3]:
+                    for name in names:
+                        stubs.setdefault((name, layer), set()).add(piece)
 
-    # Obstructions cut back from the pins
+    # Obstructions cut back from the pins, and each pin's own wire added to its port
     output = []
     inside = False
     layer = None
+    pin = None
     cut_count = 0
     window_bins = {layer: Buckets(rects) for layer, rects in windows.items()}
     for line in lines:
         words = line.split()
-        if words[:1] == ["OBS"]:
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif pin is not None and words[:1] == ["END"] and len(words) == 1:
+            indent = line[:len(line) - len(line.lstrip())] + "  "
+            for (name, stub_layer), pieces in sorted(stubs.items()):
+                if name != pin:
+                    continue
+                output.append(f"{indent}LAYER {stub_layer} ;")
+                for piece in sorted(pieces):
+                    output.append(f"{indent}  RECT  {piece[0]:.3f} {piece[1]:.3f} {piece[2]:.3f} {piece[3]:.3f} ;")
+            pin = None
+        elif words[:1] == ["OBS"]:
             inside = True
         elif inside and words[:1] == ["END"]:
             inside = False
@@ -159,7 +192,9 @@ def main(argv):
     open(argv[3], "w").write("\n".join(output) + "\n")
     print(f"open_slice_pins: {cut_count} obstructions cut back from "
           f"{sum(len(shapes) for shapes in pins.values())} pin shapes, "
-          f"{sum(len(rects) for rects in restored.values())} shapes of other nets put back")
+          f"{sum(len(rects) for rects in restored.values())} shapes of other nets put back, "
+          f"{sum(len(pieces) for pieces in stubs.values())} pieces of the pins' own wire added to "
+          f"{len(set(name for name, _ in stubs))} pins")
 
 
 if __name__ == "__main__":
