@@ -52,4 +52,7 @@ T16   kva_top      final      -958     --      -116      --         9911  11,116
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
+T22   kva_top      check      --       --      --        --         --    --           kva_top-22-eco.rst (routing of run 17 against the opened abstract: 3 trunk findings)
+T22   kva_top      final      -253     --      --        --         0     10,761       kva_top-22-eco.rst (ECO stage, round 3; ECO's own timing)
+T22   kva_top      sign-off   -277     -199700 -105      --         0     10,761       kva_top-22-eco.rst (slack, electrical; shift hold -34/-34/-50 ps; electrical met)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
