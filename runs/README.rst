@@ -76,4 +76,7 @@ T18   kva_top      global     -419     --      --        129        --    11,254
 T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
 T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
 S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
+T23   kva_top      check      --       --      --        --         --    --           kva_top-23-eco.rst (routing of run 17 against the opened abstract: 3 trunk findings)
+T23   kva_top      final      -253     --      --        --         0     10,761       kva_top-23-eco.rst (ECO stage, round 3; ECO's own timing)
+T23   kva_top      sign-off   -277     -199700 -105      --         0     10,761       kva_top-23-eco.rst (slack, electrical; shift hold -34/-34/-50 ps; electrical met)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

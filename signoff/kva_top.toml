@@ -2,9 +2,14 @@ include = "signoff/kva_top.limits.toml"
 design = "designs/kva_top.json"
 patience = 4
 
+# The ECO stage reads the sign-off's extraction of the routed layout, which
+# -D layout=routed with --only parasitics gives (make parasitics-routed-top).
+[vars]
+layout = "final"
+
 [files]
 synth = "build/kva_top/synth.v"
-def = "build/kva_top/final.def"
+def = "build/kva_top/$layout.def"
 gds = "build/kva_top/final.gds"
 
 # Scan flops replace the plain flops after the floorplan, and the chains are stitched by
@@ -54,9 +59,12 @@ name = "shift"
 sdc = ["constraints/kva_top.shift.sdc"]
 corners = ["WC", "TC", "BC"]
 
+# The layout reads a copy of the FIFO macro's LEF with its signal pins drawn 48 nm into the
+# macro and the supply bars' ends 40 nm beyond them (make lefs-top).
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["macros/fakeregfile_128x64.sv"]
+lef = "build/kva_top/lef/fakeregfile_128x64.lef"
 
 [[macro]]
 name = "fakeram_256x128"

@@ -8,7 +8,25 @@ TOP_TOML := signoff/kva_top.toml
 
 SLICE_VIEWS := build/kva_slice/views
 SLICE_VIEW_FILES := $(SLICE_VIEWS)/kva_slice.lef $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_$(corner).lib)
-TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
+
+# FIFO macro LEF for the layout
+# The kit's abstract starts the M4 supply bars 24 nm from the signal pins, under the 40 nm spacing
+# of M4, and draws each signal pin 24 nm long, under the 44 nm width of M4, which an output that
+# no wire joins keeps in the GDS. Every stage of the top reads a copy with the pins drawn 48 nm
+# into the macro and the bars' ends 40 nm beyond them, and the GDS draws the macro from it.
+TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
+TOP_LEF_DIR := $(TOP)/lef
+TOP_MACRO_LEFS := $(TOP_LEF_DIR)/fakeregfile_128x64.lef
+
+.PHONY: lefs-top
+lefs-top:
+	$(call stage,$(TOP)/lefs.sha256,flow/common/lengthen_macro_pins.py flow/common/trim_macro_lef.py $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef,,$(TOP_MACRO_LEFS),\
+	  $(PYTHON_EXE) flow/common/lengthen_macro_pins.py 0.048 $(TOP_LEF_DIR)/pins \
+	    $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef > $(TOP)/lefs.log 2>&1 && \
+	  $(PYTHON_EXE) flow/common/trim_macro_lef.py 0.040 $(TOP_LEF_DIR) $(TOP_LEF_DIR)/pins/fakeregfile_128x64.lef >> $(TOP)/lefs.log 2>&1)
+
+TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) \
+  MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR)
 
 .PHONY: views-slice synth-top floorplan-top place-top check-top early-top picture-top equiv-top
 
@@ -17,6 +35,14 @@ TOP_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) PLACE
 # stages as they are. The sign-off of the top times its shift mode on the shift views.
 SLICE_SHIFT_VIEW_FILES := $(foreach corner,SS TT FF,$(SLICE_VIEWS)/kva_slice_shift_$(corner).lib)
 SLICE_VIEW_INPUTS := build/kva_slice/final.sha256 flow/kva_slice/abstract.tcl $(COMMON_TCL)
+
+# The abstract's merged obstructions cover the slice's own pins, so the one abstract that the top's
+# stages, the sign-off and the hand-off read is cut back from every pin, with the slice's metal of
+# other nets put back in the cuts.
+define slice_abstract
+python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice_merged.lef $(SLICE_VIEWS)/kva_slice_shapes.lef \
+	  $(SLICE_VIEWS)/kva_slice.lef > $(SLICE_VIEWS)/abstract.log 2>&1
+endef
 
 define slice_views
 for corner in SS TT FF; do \
@@ -27,8 +53,8 @@ for corner in SS TT FF; do \
 endef
 
 views-slice: final-slice
-	$(call stage,$(SLICE_VIEWS)/views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.func.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
-	  $(call slice_views,func))
+	$(call stage,$(SLICE_VIEWS)/views.sha256,$(SLICE_VIEW_INPUTS) flow/kva_top/open_slice_pins.py constraints/kva_slice.func.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_VIEW_FILES),\
+	  $(call slice_views,func) && $(slice_abstract))
 	$(call stage,$(SLICE_VIEWS)/shift_views.sha256,$(SLICE_VIEW_INPUTS) constraints/kva_slice.shift.sdc,$(PNR_VERSION) $(THREADS),$(SLICE_SHIFT_VIEW_FILES),\
 	  $(call slice_views,shift))
 
@@ -41,8 +67,8 @@ synth-top: views-slice
 	  SYNTH_BLOCK_LIBS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice_SS.lib SYNTH_BLOCK_LEFS=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef \
 	  $(synth_run) kva_top $(TOP)/sources.f constraints/kva_top.func.sdc $(TOP) > $(TOP)/synth.log 2>&1)
 
-floorplan-top: synth-top
-	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/power_sources.toml,\
+floorplan-top: synth-top lefs-top
+	$(call stage,$(TOP)/floorplan.sha256,$(TOP)/synth.sha256 $(SLICE_VIEWS)/views.sha256 $(TOP)/lefs.sha256 $(TOP_SDC) $(TOP_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/floorplan.odb $(TOP)/floorplan.def $(TOP)/power_sources.toml,\
 	  $(TOP_ENV) $(pnr_run) flow/kva_top/floorplan.tcl > $(TOP)/floorplan.log 2>&1)
 
 place-top: floorplan-top
@@ -51,7 +77,8 @@ place-top: floorplan-top
 
 # Floorplan and scan targets on the placed top
 check-top: place-top
-	CHECK_DB=$(TOP)/placed.odb SLICE_LEF=$(SLICE_VIEWS)/kva_slice.lef $(pnr_run) flow/kva_top/check.tcl
+	CHECK_DB=$(TOP)/placed.odb SLICE_LEF=$(SLICE_VIEWS)/kva_slice.lef MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR) \
+	  $(pnr_run) flow/kva_top/check.tcl
 
 # Constraints and taps before routing
 early-top: place-top
@@ -70,28 +97,22 @@ picture-top: place-top
 # Layout after placement
 # A placement made with other slice views comes in as its DEF over this build's slice abstract
 # (PLACED_DEF), with the scan chains that the placement stage stitched.
-# The slice abstract's obstructions cover its channel pins, so the top's stages after placement
-# read a copy that leaves them open, beside links to the timing views. The slice's metal in the
-# opened windows comes back from an abstract of the routed slice written without merging.
-TOP_SLICE_VIEWS := $(TOP)/slice_views
 TOP_ROUTE_TCL := flow/kva_top/setup.tcl flow/kva_top/trunk.tcl flow/kva_top/repair_scope.tcl flow/common/extract_rc.tcl \
   $(COMMON_TCL) $(TOP_TRUNK_HOOK)
-TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(TOP_SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK) \
-  EXTRACT_SLICE_LEF=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef
+TOP_ROUTE_ENV := BUILD_DIR=$(CURDIR)/$(TOP) SLICE_VIEWS=$(CURDIR)/$(SLICE_VIEWS) TRUNK_HOOK=$(CURDIR)/$(TOP_TRUNK_HOOK) \
+  MACRO_LEF_DIR=$(CURDIR)/$(TOP_LEF_DIR) EXTRACT_SLICE_LEF=$(CURDIR)/$(SLICE_VIEWS)/kva_slice.lef
 PLACED_DEF ?= $(TOP)/placed.def
 
-.PHONY: slice-views-top import-top cts-top route-top final-top gds-top picture-final-top
+# The ECO stage times its repair on the sign-off's extraction of the routed layout, which matches
+# the sign-off's slack better than the router's own (kva_top 23). TOP_ECO_SPEF= (empty) has it
+# extract with the router instead.
+TOP_ROUTED_PARASITICS := $(TOP)/signoff_parasitics
+TOP_ECO_SPEF ?= $(TOP_ROUTED_PARASITICS)/parasitics/SS.spef
 
-slice-views-top:
-	@mkdir -p $(TOP_SLICE_VIEWS)
-	SLICE_DB=$(CURDIR)/build/kva_slice/final.odb SHAPES_LEF=$(CURDIR)/$(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
-	  $(pnr_run) flow/kva_top/slice_shapes.tcl > $(TOP_SLICE_VIEWS)/shapes.log 2>&1
-	python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice.lef $(TOP_SLICE_VIEWS)/kva_slice_shapes.lef \
-	  $(TOP_SLICE_VIEWS)/kva_slice.lef
-	for corner in SS TT FF; do ln -sf $(abspath $(SLICE_VIEWS))/kva_slice_$$corner.lib $(TOP_SLICE_VIEWS)/; done
+.PHONY: import-top cts-top route-top parasitics-routed-top eco-top final-top gds-top picture-final-top
 
-import-top: slice-views-top
-	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(TOP_SLICE_VIEWS)/kva_slice.lef flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
+import-top: views-slice lefs-top
+	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef $(TOP)/lefs.sha256 flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
 	  $(TOP_ROUTE_ENV) PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK) PLACED_DEF=$(abspath $(PLACED_DEF)) $(pnr_run) flow/kva_top/import.tcl > $(TOP)/import.log 2>&1)
 
 # Shift-mode hold is repaired on the trees, in a session of its own with the shift constraints.
@@ -104,20 +125,29 @@ route-top: cts-top
 	$(call stage,$(TOP)/routed.sha256,$(TOP)/cts.sha256 $(TOP_SDC) flow/kva_top/route.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/routed.odb $(TOP)/routed.def,\
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/route.tcl > $(TOP)/route.log 2>&1)
 
-final-top: route-top
-	$(call stage,$(TOP)/final.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
+# Sign-off's extraction of the routed layout, one SPEF for every corner
+parasitics-routed-top: route-top
+	$(call stage,$(TOP)/parasitics.sha256,$(TOP)/routed.sha256 $(TOP_TOML),$(shell $(SIGNOFF) --version 2>/dev/null),$(TOP_ROUTED_PARASITICS)/parasitics/SS.spef,\
+	  $(SIGNOFF) run $(TOP_TOML) -D layout=routed --only parasitics --out $(TOP_ROUTED_PARASITICS) -j $(THREADS) \
+	    > $(TOP)/parasitics.log 2>&1)
+
+# Slew after the route and shift-mode hold, repaired with both modes timed
+eco-top: route-top $(if $(filter $(TOP_ROUTED_PARASITICS)/%,$(TOP_ECO_SPEF)),parasitics-routed-top)
+	$(call stage,$(TOP)/eco.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/eco.tcl $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF),$(PNR_VERSION) $(THREADS) $(TOP_ECO_SPEF),$(TOP)/eco.odb $(TOP)/eco.def,\
+	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco.tcl > $(TOP)/eco.log 2>&1)
+
+final-top: eco-top
+	$(call stage,$(TOP)/final.sha256,$(TOP)/eco.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/final.tcl > $(TOP)/final.log 2>&1)
 
 # GDS of the routed top: the kit's cells, the routed slice's GDS and layouts of the FIFO macros
-TOP_KIT_DIR := $(FLOW_HOME)/platforms/asap7
-TOP_MACRO_LEFS := $(TOP_KIT_DIR)/lef/fakeregfile_128x64.lef
 TOP_CELL_LEFS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef)
 TOP_CELL_GDS := $(foreach flavour,L SL R,$(TOP_KIT_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
 TOP_MACRO_GDS := $(TOP)/macros/fakeregfile_128x64.gds
 SLICE_GDS ?= build/kva_slice/final.gds
 
 gds-top: final-top
-	$(call stage,$(TOP)/gds.sha256,$(TOP)/final.sha256 $(SLICE_GDS) flow/common/stream_gds.py,$(TOP_CELL_GDS) $(TOP_MACRO_LEFS),$(TOP)/final.gds $(TOP_MACRO_GDS),\
+	$(call stage,$(TOP)/gds.sha256,$(TOP)/final.sha256 $(TOP)/lefs.sha256 $(SLICE_GDS) flow/common/stream_gds.py,$(TOP_CELL_GDS) $(TOP_MACRO_LEFS),$(TOP)/final.gds $(TOP_MACRO_GDS),\
 	  $(PYTHON_EXE) flow/common/stream_gds.py macros $(TOP)/macros $(TOP_MACRO_LEFS) > $(TOP)/gds.log 2>&1 && \
 	  $(PYTHON_EXE) flow/common/stream_gds.py merge $(TOP)/final.def $(TOP)/final.gds $(TOP_CELL_GDS) $(TOP_MACRO_GDS) $(SLICE_GDS) \
 	    -- $(TOP_CELL_LEFS) $(TOP_MACRO_LEFS) $(SLICE_VIEWS)/kva_slice.lef >> $(TOP)/gds.log 2>&1)
