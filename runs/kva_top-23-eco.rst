@@ -152,7 +152,7 @@ The build was then made again from the views stage with the last commit's
 abstract (``make routed-top``, 37 minutes). Its placement differs once more
 (71,660 components), the route and the ECO's detailed route leave no router
 violation, and the ECO stage read setup at SS at -425 ps before its repair and
--427 ps after it, on the sign-off's extraction, against -274 and -253 ps in
-run 22. Shift hold there read -52, -55 and -55 ps at SS, TT and FF after the
-repair. That layout has had no sign-off check, and the setup loss of its
+-427 ps after it, on the sign-off's extraction, against -274 and -253 ps on
+the first layout of this record. Shift hold there read -52, -55 and -55 ps at
+SS, TT and FF after the repair. That layout has had no sign-off check, and the setup loss of its
 placement is not yet understood.
