@@ -1003,9 +1003,15 @@ Spine wiring
 ~~~~~~~~~~~~
 
 The spine carries one request bus (two lanes of 187 bits, 374 wires), the
-valids (four per column), the two response slots (2 x 89 = 178 wires), about
-50 control wires (wakes, credits, flush, gate status and the six enables of the
-request copies) and, at its west end, the 128 scan wires of the slices.
+valids (four per column), the two response slots (2 x 89 = 178 wires), about 64
+control wires, the scan wires of the slices and of the top, the engine reset
+and the scan enables, and the runs of the clock trunk. Each slice has twelve
+chains through its inner edge, so it has twelve scan_in and twelve scan_out
+pins, and the eight slices need 192 wires from the scan ports beside the
+clk_eng corner. A slice's scan inputs sit at the west end of its inner edge (2
+to 3 um from its corner) and its outputs at 76 um (two) and 143 to 145 um
+(ten), so the wires of columns 1 to 3 run east along the spine to their pins
+and back.
 
 Its capacity follows from the floorplan and the grid. In 11.88 um the spine has
 264 M2 tracks (six per 0.27 um row, one of them under the rail), 247 on M4
@@ -1022,33 +1028,107 @@ differs (836 um today, 744 um on the 802 um outline).
 
 The request bus leaves the hash stage-2 register at the west region's east edge
 and runs east to the copy at channel 1. The copies of columns 0 and 1 stand in
-the spine under their own request pins, which lie at the same x in both rows. Each copy flop takes its bit from the bus as it passes and
-drops to the two pins above and below it, so it adds no horizontal run. At the
-shared copy each incoming bit ends at its flop and the outgoing bit starts
-there, so a cut through the copy still meets one wire per bit. Every stretch
-therefore carries exactly one request bus. On the 802 um outline, with the
-request pins spread over the inner edge as in today's slice:
+the spine under their own request pins, which lie at the same x in both rows.
+Each copy flop takes its bit from the bus as it passes and drops to the two
+pins above and below it, so it adds no horizontal run. At the shared copy each
+incoming bit ends at its flop and the outgoing bit starts there, so a cut
+through the copy still meets one wire per bit. Every stretch therefore carries
+exactly one request bus.
 
-========================== =============== ======= ====== ========= ======= ==== ===== =======
-Stretch                    x (um)          request valids responses control scan total of 900
-========================== =============== ======= ====== ========= ======= ==== ===== =======
-west end to column 0 pins  55 to 82        374     16     178       50      128  746   83%
-column 0                   82 to 232       374     12     178       50      --   614   68%
-column 1 to channel 1      244 to 427      374     8      178       50      --   610   68%
-columns 2 and 3            427 to 799      374     8      178       44      --   604   67%
-========================== =============== ======= ====== ========= ======= ==== ===== =======
+The other groups are counted as follows. The valids of columns 0 and 1 end at
+their copies, and those of columns 2 and 3 are registered at channel 1 and run
+on to their pins. Each column takes twelve control wires to its stop and idle
+monitors (four wakes, two request credits, a response credit, a flush, two idle
+states and two flush-done flags), and two copy enables end at each copy. Ten
+more, the idle delay's eight bits, the gate forcing and the flush request, run
+to column 3. The top's own eight chains are stitched by location, and the
+stitch of the integrated top's placement crosses each cut of the spine 5 to 11
+times, which is counted as 10. The engine reset takes two wires (the release
+chain from stage to stage and the port reset that clears each stage), and
+scan_mode and scan_en one each, as far as column 3's reset pins. The trunk is
+drawn 0.16 um wide on M6 at twice the least spacing, so each run blocks five M6
+tracks (its own and two each side on the 0.064 um pitch). The tree stage of the
+integrated top runs the spine feed east from the corner to the midpoint, the
+west region's feed back from the H-tree branch at channel 0, the west half of
+the H-tree back from the midpoint to channel 0, and each branch out to its tap.
+The spine therefore carries two runs from the west end to column 0's tap, three
+from there to column 1's tap, two on to the midpoint and over the east half of
+column 2, and one elsewhere.
 
-The valids of each column leave at its copy, and the copy enables end at the
-copies, which the control figures count. Past the last stop the response slots
-are still the chain between stops 2 and 3, so they are counted to the east end.
+Each row below gives the worst cut of its stretch on the 802 um outline, with
+the pins of the 177 by 122 um slice (run kva_slice 10). A stretch runs from one
+column's scan inputs to the next column's.
+
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
+Stretch    x (um)     request valids responses control slice top   resets trunk total of 900
+                                                       scan  scan
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
+west end   55 to 57   374     16     178       64      192   10    4      10    848   94%
+column 0   58 to 246  374     16     178       64      168   10    4      10    824   92%
+column 1   247 to 435 374     12     178       50      120   10    4      15    763   85%
+column 2   436 to 624 374     8      178       34      72    10    4      5     685   76%
+column 3   625 to 799 374     4      178       22      24    10    4      5     621   69%
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
+
+The resets column holds the engine reset's two wires and the two scan enables.
+Past the last stop the response slots are still the chain between stops 2 and
+3, so they are counted to the east end. The figures are our count of the RTL's
+ports and the slice abstract's pins, with the trunk's runs from the tree
+stage's log and the top's chains from the placement's stitch. They are counts
+of wires, not of routed tracks.
+
+The west end therefore carries 94% of its usable tracks and column 0 92%,
+against the 83% that the first count gave without most of the scan wires. The
+first global route of the integrated top on the 802 um outline (main's own
+build, which has no run record yet) agrees. After repair it leaves 2,084 tracks
+of overflow, 602 of them on 241 gcells of the spine and its bands between x 40
+and 60 um, where the west region meets the spine. That is with the scan inputs
+of columns 1 to 3 already on the south edge strip, where repair happened to put
+their repeaters, while the 96 scan outputs still run in the spine. The worst
+spot, 866 tracks on 558 gcells between x 560 and 580 um, lies at column 2's
+response pins. That stretch carries fewer through wires than the west end, so
+the cause lies in wiring local to column 2, which this count does not cover,
+and is still open.
+
+A corridor above 90% leaves too little for the stops' pin access and the repair
+buffers, so the slices' scan wires of columns 1 to 3 will leave the spine. This
+is the plan and is not yet built. Their inputs run from the scan ports east
+along the south edge strip and up the channel west of their column, which
+brings them into the spine 2 to 15 um from their pins. Their outputs run west
+along the spine over their own column to the same channel, down it and back
+along the strip. Column 0's 48 wires stay in the spine at the west end. The
+placement stage will hold these repeaters in the strip and the channels, so the
+route does not depend on where repair puts them. Shift runs at 10 ns, so the
+longer wires cost no setup margin.
+
+========== ========== ===== ===== ===== =======
+Stretch    x (um)     slice total strip strip
+                      scan        wires of 200
+========== ========== ===== ===== ===== =======
+west end   55 to 57   48    704   144   72%
+column 0   58 to 246  24    680   144   72%
+column 1   247 to 435 24    667   96    48%
+column 2   436 to 624 24    637   48    24%
+column 3   625 to 799 24    621   --    --
+========== ========== ===== ===== ===== =======
+
+The spine then stays below 80% everywhere (704 of 900 at the west end). The
+south strip is 6.21 um high and has 129 horizontal tracks on M4 and 97 on M6,
+less one M6 strap, of which we take 200 as usable. The channel ports' wires
+cross it on the vertical layers. The strip can therefore take the 144 scan
+wires only if other top nets keep out of it. In the placement of the
+integrated top about 50 wires of the request bus cross columns 0 and 1 in each
+edge strip, and these must return to the spine. The channels take at most 48
+vertical wires each, against about 250 M5 tracks.
 
 Two alternatives were rejected by the same count. Copies of the whole request
 register per column, each fed from the west region, would put four request
-buses into the first stretch (1,496 wires and about 1,870 in all). One copy for
+buses into the first stretch (1,496 wires and about 1,970 in all). One copy for
 columns 0 and 1 at channel 0 would run its output back over column 0 and on
-over column 1 beside the bus to channel 1, which makes 988 wires (110%) over
-both columns. Stage placement that keeps one bus per stretch is therefore part
-of the design, and the top's placement stage holds each copy to its stretch.
+over column 1 beside the bus to channel 1, which makes about 1,200 wires (133%)
+over column 0 and 1,140 (126%) over column 1. Stage placement that keeps one
+bus per stretch is therefore part of the design, and the top's placement stage
+holds each copy to its stretch.
 
 Inside a slice
 ~~~~~~~~~~~~~~
