@@ -212,6 +212,14 @@ slices. That run missed setup at SS by 233 ps into slices 3 and 7 and by about
 800 ps, the slice pins' clock came at about 468 ps a period later, and the 600
 to 700 um of repeated wire took 480 ps of the 447 ps left after the launch.
 
+The RTL does not yet follow this section. At edge 4 it still holds the single
+broadcast dispatch register in the west region. The copies below were built and
+timed on the 894 um outline (run kva_top 18, request paths from -233 to -28 ps at
+SS), but with the 3 to 1 outline, the top's clock gates and the reset release
+the top's global route overflowed by 1,707 tracks at column 2's pins and the
+west end, and detailed routing did not converge (run kva_top 24). They come
+back once the scan wires of columns 1 to 3 leave the spine (see Spine wiring).
+
 The request now leaves the hash stage-2 register as one bus and is registered
 again at edge 4 in three copies along the spine, which no request crosses in one
 leg. Columns 0 and 1 each take a copy placed under their own request pins, fed
