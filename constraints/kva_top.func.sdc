@@ -134,16 +134,6 @@ set reset_stages [concat [get_cells -hierarchical *reset_stage*] $first_stages]
 set_max_delay -ignore_clock_latency $engine_period -from $reset_ports -to $reset_stages
 set_false_path -hold -from $reset_ports -to $reset_stages
 
-# Engine reset release stages
-# Each release stage after the root synchronizer is cleared by the raw rst_eng_n, but takes its
-# data from the stage before it, which still holds 0 for at least the two clk_eng edges after the
-# root's first stage samples the release. The raw release there only ends a clear whose value the
-# stage loads anyway, so its wire to every stage, the far column's included, is bounded to two
-# periods. The testbench asserts that every column leaves reset in the same cycle.
-set release_stages [get_cells -hierarchical *release_stage*]
-set_max_delay -ignore_clock_latency [expr {2 * $engine_period}] -from [get_ports rst_eng_n] -to $release_stages
-set_false_path -hold -from [get_ports rst_eng_n] -to $release_stages
-
 # Slice reset pins
 set slice_engine_resets [get_pins -hierarchical u_slice*/rst_eng_n]
 set slice_channel_resets [get_pins -hierarchical u_slice*/rst_mc_n]

@@ -43,9 +43,7 @@ set_output_delay {*}$outside -max 4000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # Reset synchronizers
-# In shift mode the synchronizers' outputs and the engine reset's release stages are bypassed, and
-# their flops are in no chain, so the release seen at them has no effect. Their own removal check
-# is dropped, as in the functional constraints, and the reset ports keep their shift budget
-# everywhere else.
+# In shift mode the synchronizers' outputs are bypassed and their flops are in no chain, so the
+# release seen at them has no effect. Their own removal check is dropped, as in the functional
+# constraints, and the reset ports keep their shift budget everywhere else.
 set_false_path -hold -from [get_ports {rst_eng_n rst_cxl_n}] -to [get_cells -hierarchical *reset_stage*]
-set_false_path -hold -from [get_ports rst_eng_n] -to [get_cells -hierarchical *release_stage*]

@@ -181,15 +181,9 @@ module kva_top
   logic clk_eng_root;
   logic clk_cxl_root;
   logic clk_cfg;
-  logic rst_eng_root_n;
   logic rst_eng_sync_n;
   logic rst_cxl_sync_n;
   logic [COLUMNS-1:0] column_reset_n;
-
-  // Engine reset release
-  logic [COLUMNS-1:0] west_release_stage;
-  logic west_scan_mode_n;
-  logic [COLUMNS-1:0] spine_release;
 
   // CXL reset handshake
   logic clear_request;
@@ -279,7 +273,7 @@ module kva_top
     .clk_cxl_root   (clk_cxl_root),
     .clk_cfg        (clk_cfg),
     .clk_cfg_out    (clk_cfg_out),
-    .rst_eng_sync_n (rst_eng_root_n),
+    .rst_eng_sync_n (rst_eng_sync_n),
     .rst_cxl_sync_n (rst_cxl_sync_n)
   );
 
@@ -328,7 +322,6 @@ module kva_top
     .cxl_req1_data  (cxl_req1_data),
     .clk_eng        (clk_eng_root),
     .rst_eng_n      (rst_eng_sync_n),
-    .scan_mode      (scan_mode),
     .cxl_blocked    (cxl_blocked),
     .pointer_clear  (pointer_clear),
     .advance        (advance),
@@ -419,70 +412,19 @@ module kva_top
   assign chain_select[COLUMNS] = '0;
   assign chain_data[COLUMNS] = '0;
 
-  // Engine reset release
-  // rst_eng_n is synchronized once, in the clock root. Its release then runs east along the
-  // spine through one stage at each column, and each column and the west region pad it to
-  // the same depth of COLUMNS stages, so the whole engine leaves reset in one cycle. Every
-  // stage is cleared by the raw port, whose release reaches a stage while the stage before
-  // it still holds 0. In scan mode the port passes through each bypass, as at the root.
-  always_ff @(posedge clk_eng_root or negedge rst_eng_n) begin
-    if (!rst_eng_n) begin
-      west_release_stage <= '0;
-    end else begin
-      west_release_stage <= {west_release_stage[COLUMNS-2:0], rst_eng_root_n};
-    end
-  end
-
-  INVx1_ASAP7_75t_R u_west_bypass_inv (
-    .A  (scan_mode),
-    .Y  (west_scan_mode_n)
-  );
-
-  AO22x1_ASAP7_75t_R u_west_bypass_mux (
-    .A1 (west_release_stage[COLUMNS-1]),
-    .A2 (west_scan_mode_n),
-    .B1 (rst_eng_n),
-    .B2 (scan_mode),
-    .Y  (rst_eng_sync_n)
-  );
-
-  assign spine_release[0] = rst_eng_root_n;
-
+  // Each column releases the engine reset through a synchronizer of its own, placed at
+  // its stop and slices. Assertion stays asynchronous everywhere, so only the release can
+  // differ, by an edge or two, from the west region's. Nothing crosses into a column in
+  // those edges: every credit and chain slot is idle, and the first request can reach a
+  // stop only after the CXL clear handshake and the five dispatch stages, well over a
+  // dozen cycles after the west region's release.
   for (genvar c = 0; c < COLUMNS; c++) begin : g_column
-    // Release stages of column c at depths c + 1 to COLUMNS, the first of them on the spine.
-    // The scope keeps the name that the floorplan fixes at the slices' reset pins.
-    if (1) begin : u_reset_sync
-      logic [COLUMNS-1:c] release_stage;
-      logic scan_mode_n;
-
-      always_ff @(posedge clk_eng_root or negedge rst_eng_n) begin
-        if (!rst_eng_n) begin
-          release_stage <= '0;
-        end else begin
-          release_stage[c] <= spine_release[c];
-          for (int d = c + 1; d < COLUMNS; d++) begin
-            release_stage[d] <= release_stage[d - 1];
-          end
-        end
-      end
-
-      if (c < COLUMNS - 1) begin : g_spine
-        assign spine_release[c + 1] = release_stage[c];
-      end
-
-      INVx1_ASAP7_75t_R u_bypass_inv (
-        .A  (scan_mode),
-        .Y  (scan_mode_n)
-      );
-
-      AO22x1_ASAP7_75t_R u_bypass_mux (
-        .A1 (release_stage[COLUMNS-1]),
-        .A2 (scan_mode_n),
-        .B1 (rst_eng_n),
-        .B2 (scan_mode),
-        .Y  (column_reset_n[c])
-      );
-    end
+    kva_reset_sync u_reset_sync (
+      .clk       (clk_eng_root),
+      .rst_in_n  (rst_eng_n),
+      .scan_mode (scan_mode),
+      .rst_out_n (column_reset_n[c])
+    );
 
     column_quiet_in_reset : assert property (@(posedge clk_eng_root) disable iff (!rst_eng_sync_n)
                                              !column_reset_n[c] |-> req_valid[c] == 2'b00 && req_valid[c + 4] == 2'b00 &&
@@ -495,7 +437,6 @@ module kva_top
     ) u_stop (
       .clk                (clk_eng_root),
       .rst_n              (column_reset_n[c]),
-      .scan_mode          (scan_mode),
       .east_valid         (chain_valid[c + 1]),
       .east_select        (chain_select[c + 1]),
       .east_data          (chain_data[c + 1]),
@@ -521,7 +462,8 @@ module kva_top
   // Idle monitors and regional gates
   // Each monitor stands with its column's stop, beside the gate and its enable flop, and
   // takes the column's reset like the stop whose responses it counts. No wake reaches it
-  // while that reset is held (column_quiet_in_reset).
+  // while that reset is held (column_quiet_in_reset), and the forced opening and the
+  // reset value keep the gate open across the edges by which the releases differ.
   for (genvar s = 0; s < SLICES; s++) begin : g_idle
     kva_idle_monitor u_idle (
       .clk         (clk_eng_root),
@@ -600,7 +542,6 @@ module kva_top
   ) u_merge_west (
     .clk           (clk_eng_root),
     .rst_n         (rst_eng_sync_n),
-    .scan_mode     (scan_mode),
     .cxl_blocked   (cxl_blocked),
     .pointer_clear (pointer_clear),
     .slot_valid    (chain_valid[0]),

@@ -132,9 +132,9 @@ reason = "channel reset wired to the slice's rst_mc_n pin, which releases throug
 [[crossing]]
 scheme = "reset"
 from = ["rst_eng_n"]
-to = ["u_clock_root.u_eng_reset_sync.reset_stage*", "u_clock_root.u_cxl_reset_sync.reset_stage*", "west_release_stage*", "g_column[*].u_reset_sync.release_stage*"]
+to = ["u_clock_root.u_eng_reset_sync.reset_stage*", "u_clock_root.u_cxl_reset_sync.reset_stage*", "g_column[*].u_reset_sync.reset_stage*"]
 modes = ["func"]
-reason = "asynchronous assertion, release through the clk_eng root synchronizer and then the release stages that carry it to the west region and along the spine to every column, each cleared by the port, and through the clk_cxl synchronizer, since an engine reset also resets the CXL side"
+reason = "asynchronous assertion, release through the clk_eng root and column reset synchronizers, and through the clk_cxl one, since an engine reset also resets the CXL side"
 
 [[crossing]]
 scheme = "reset"
