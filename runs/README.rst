@@ -79,4 +79,9 @@ S10   kva_slice    sign-off   +6       0       +10       --         0     9,181 
 T23   kva_top      check      --       --      --        --         --    --           kva_top-23-eco.rst (routing of run 17 against the opened abstract: 3 trunk findings)
 T23   kva_top      final      -253     --      --        --         0     10,761       kva_top-23-eco.rst (ECO stage, round 3; ECO's own timing)
 T23   kva_top      sign-off   -277     -199700 -105      --         0     10,761       kva_top-23-eco.rst (slack, electrical; shift hold -34/-34/-50 ps; electrical met)
+T24   kva_top      global     -300     --      --        1707       --    11,007       kva_top-24-integration.rst (run A: copies, reset stages, gates; detailed route stopped at 6,543)
+T24   kva_top      global     -262     --      --        460        --    10,911       kva_top-24-integration.rst (run B: reset stages, gates; detailed route stopped at 5,361)
+T24   kva_top      global     -486     --      --        609        --    10,745       kva_top-24-integration.rst (run C: reset stages alone)
+T24   kva_top      final      -87      --      --        50         736   10,635       kva_top-24-integration.rst (run D: RTL of kva_top 17 on the 3 to 1 outline; flow's own timing)
+T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
