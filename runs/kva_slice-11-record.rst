@@ -35,8 +35,8 @@ The sign-off's clk_eng latency counts only the slice's registers, not the
 macros' clock pins, so its 24 ps of skew is below the 41 ps that run
 kva_slice 10 measured over every flop and macro pin. The first attempt at this
 run, earlier the same day, failed its coverage check on one run of the
-workload test (a line on the wrong channel at 203 ns from a random start
-state), while the same check run alone passed 3 of 3. It was stopped and run
-again, and the second whole run passed coverage. The cause of the failed run
-was not found and stays listed here as a weakness of the start-up from a
-random state.
+workload test (``BENCH FAIL at 202.942 ns: line 000000000 on channel 2``,
+then answers to tags with no request outstanding), while the same check run
+alone passed 3 of 3. It was stopped and run again, and the second whole run
+passed coverage. The cause of the failed run was not found, so it stays
+listed here as an open weakness of the testbench or of the slice's start-up.
