@@ -13,26 +13,35 @@ clk_eng.
 What the ports do is specified in *Paragonite-KVA interface*, and why the block
 is built as it is in *Paragonite-KVA specification*. These notes collect what
 the chip needs in order to place, connect, power, time and test the block, and
-they list what is still open. The layout is not final. The slice is being
-reshaped to about 177 by 121 um, which makes the block about 802 by 267 um, and
-the dispatch, the engine reset, the clock gates and the trunk are being
-reworked. Every figure below names the run it comes from, and those marked
-with a run will change with the final layout. The views of ``make views`` are
-always built from the final database of each level, so they follow the layout
-without any change to the scripts.
+they list what is still open. They follow the integrated top of run kva_top
+24, which places the slice of run kva_slice 10 on the 3 to 1 outline with the
+top's ECO stage, the slice abstract with every pin open and the FIFO macros
+drawn from a LEF copy (run kva_top 23). Its RTL is that of 72ccc3e, because
+the request copies, the engine reset's release stages and the top's clock gates
+did not route together on this outline and are held back (run kva_top 24).
+Every figure below names the run it comes from. The views of ``make views`` are
+built from the final database of each level, but the views of run views-01
+were built on kva_slice 09 and kva_top 17 and have not been rebuilt since, so a
+figure taken from them is of the old layouts and is marked so.
 
 Outline and pins
 ----------------
 
-The routed block of run kva_top 17 is 894.078 by 238.68 um, and each slice of
-run kva_slice 09 is 200.016 by 107.19 um. The signal pins sit on the die edge,
-on M5 and M7 along the north and south edges and on M4 and M6 along the west
-edge. The supply pins are the M9 straps, where the bumps land (see Power). The
-chip routes to each pin from outside the outline, so the block's abstract
-leaves every pin open and keeps the block's own metal near the pin as an
-obstruction.
+The routed block of run kva_top 24 is 802.062 by 267.84 um (2.99 to 1), and
+each slice of run kva_slice 10 is 177.012 by 121.77 um. The slices' west edges
+are at x = 55.008, 244.032, 433.008 and 622.032 um for columns 0 to 3, and
+their south edges at y = 139.86 um in the north row and 6.21 um in the south
+row. The spine between the rows is 11.88 um high, the channels between the
+columns are 12.012, 11.964 and 12.012 um wide, and a strip of 6.21 um runs
+along the north and south edges. The east strip is 3.018 um wide and holds no
+pin. The signal pins sit on the die edge, on M5 and M7 along the north and
+south edges and on M4 and M6 along the west edge. The supply pins are the M9
+straps, where the bumps land (see Power). The chip routes to each pin from
+outside the outline, so the block's abstract leaves every pin open and keeps
+the block's own metal near the pin as an obstruction.
 
-Pin groups of run kva_top 17, from the southwest corner (x east, y north, in um):
+Pin groups of run kva_top 24 as its final DEF places them, from the southwest
+corner (x east, y north, in um, each pin's centre):
 
 .. list-table::
    :header-rows: 1
@@ -47,52 +56,59 @@ Pin groups of run kva_top 17, from the southwest corner (x east, y north, in um)
      - west
      - M4, M6
      - 487
-     - y 42.5 to 191.0
+     - y 57.104 to 205.548 (301 on M4, 186 on M6)
    * - ``clk_cxl``, ``rst_cxl_n``
      - west
      - M4, M6
      - 2
-     - y 41.29 and 82.32
+     - y 49.644 (M4) and 85.648 (M6)
    * - ``axi_*``
      - south
      - M5, M7
      - 106
-     - x 25.1 to 54.0
+     - x 25.068 to 53.004
    * - ``clk_cfg_out``
      - south
-     - M5
+     - M7
      - 1
-     - x 25.068, at the west end of the AXI pins
+     - x 28.560, among the AXI pins
    * - ``clk_eng``, ``clk_scan``, ``rst_eng_n``
      - south
-     - M5, M7
+     - M7, M5, M7
      - 3
-     - x 16.620, 16.812 and 15.760
+     - x 16.528, 16.812 and 14.608
    * - ``scan_in``, ``scan_out``, ``scan_mode``, ``scan_en``
      - south
      - M5, M7
      - 210
-     - x 1.0 to 24.0
+     - x 1.040 to 23.952
    * - ``mcN_*``, ``clk_mcN``, ``rst_mcN_n`` for N = 0 to 3
      - north
      - M5, M7
      - 555 a channel
-     - above slice N, x 55.03 + 212.004N to 255.04 + 212.004N
+     - above slice N, x 81.228 to 219.180, 270.252 to 408.204, 433.548 to
+       597.228 and 648.208 to 786.192
    * - ``mcN_*``, ``clk_mcN``, ``rst_mcN_n`` for N = 4 to 7
      - south
      - M5, M7
      - 555 a channel
-     - below slice N, x 55.03 + 212.004(N-4) to 255.04 + 212.004(N-4)
+     - below slice N, the same spans as slice N - 4
    * - ``VDD``, ``VSS``
      - top face
      - M9
-     - 223 straps
+     - 200 straps
      - 1.6 um straps, each rail every 8 um, over the whole die
 
-Each channel's clock pin is at x 109.452 + 212.016k for column k (k = 0 to
-3), on the north edge for slice k and on the south edge for slice 4 + k. The channel ports pass straight through
-buffers in the 6.21 um strip between the slice and the die edge, so the chip
-sees them where the slice's outer edge has them.
+The layers of a channel's pins differ by column. Of each column's 555 pins, 147,
+1, 242 and 419 are on M7 in columns 0 to 3, the rest on M5, and the south
+channel of a column matches the north one. Each channel's clock pin is on M5 at
+x 91.692, 280.716, 469.692 and 658.716 for columns 0 to 3, on the north edge for
+slice k and on the south edge for slice 4 + k. The channel ports pass straight
+through buffers in the 6.21 um strip between the slice and the die edge, so
+every data and clock pin of a channel lies within 48 nm of the slice pin behind
+it. The reset pins are the exception. They stand at x 87.440 and 277.008 on M7
+and at 433.548 and 654.444 on M5, between 3.3 and 35.8 um west of the slice's
+``rst_mc_n`` pin.
 
 Clocks
 ------
@@ -111,50 +127,59 @@ that edge rate or a sharper one. A slower edge adds to every insertion below.
      - Frequency
      - Entry
      - Clocks
-     - Mean register arrival, SS / TT / FF
+     - Register arrival, SS / FF
    * - clk_eng
      - 1.2 GHz
-     - south edge, x 16.620 (southwest corner)
+     - south edge, x 16.528 (southwest corner)
      - lanes, dispatch, hash, merge chain
-     - 708.0 / 610.5 / 560.6 ps at the top's own registers
+     - 543.6 to 727.8 / 425.0 to 542.9 ps at the top's own registers,
+       672.9 to 740.2 / 493.9 to 541.6 ps in the slices
    * - clk_cfg
      - 600 MHz
      - made on the block, clk_eng divided by two at the trunk root
      - register block and AXI4-Lite
-     - 828.3 / 707.5 / 644.4 ps
+     - 768.2 to 806.3 / 566.5 to 592.6 ps
    * - clk_cxl
      - 1.0 GHz
-     - west edge, y 41.292
+     - west edge, y 49.644
      - CXL ports and the CXL side of the FIFOs
-     - 202.1 / 156.4 / 131.8 ps
+     - 170.4 to 218.5 / 111.7 to 146.2 ps
    * - clk_mc0 to clk_mc7
      - 1.2 GHz
      - north (0 to 3) and south (4 to 7) edges, above or below slice N
      - line port of slice N
-     - none at the top, and 209 to 234 ps at SS at the slices' registers
+     - none at the top, and 214.4 to 246.0 / 143.0 to 162.6 ps at the
+       slices' registers
    * - clk_scan
      - 100 MHz
      - south edge, x 16.812, beside clk_eng
      - every flop in shift mode
-     - 754.2 / 634.2 / 571.6 ps
+     - not in the trunk report (see Port timing)
 
-The mean arrivals are those of run views-01 on the sign-off's parasitics of
-kva_top 17, and the clk_mc insertion comes from the flat timing of run
-kva_top 17. On those parasitics the trunk reaches the slices' latest flops at
-703 to 803 ps at SS against the 650 ps target, with 172 ps of skew across the
-hierarchy against 120 ps (kva_top 17). The rework of the trunk aims at about
-430 ps to the slice pins.
+The arrivals are those of the trunk report of run kva_top 24, which reads the
+sign-off's extraction of both levels (the top of kva_top 24 and the slice's
+whole run of kva_slice 11) without the 5% on-chip variation derate. On those
+parasitics the trunk reaches the slices' latest flops at 673 to 740 ps at SS
+against the 650 ps target, with 61.2 to 62.1 ps of skew inside a slice (60 ps)
+and 196.6 ps across the hierarchy (120 ps). The divider's clock pin is the
+earliest clk_eng sink at 543.6 ps, 197 ps ahead of the latest slice macro, and
+it sets the skew across the hierarchy. clk_cfg reaches its registers at up to
+806 ps (770 ps), and its paths into clk_eng registers miss setup by 28.9 ps at
+SS. Every FF figure is met (kva_top 24).
 
 clk_cfg is clk_eng divided by two at the trunk root. Because a divide-by-two
 can start on either clk_eng edge, the block forwards it on ``clk_cfg_out``
 beside the AXI pins, and the fabric must launch and capture AXI4-Lite on that
 clock, not on its own copy of clk_eng/2. The forwarded clock is taken at the
 divider's buffer, ahead of the clk_cfg tree, so the edge at ``clk_cfg_out``
-leads the register block's flops. In run views-01 the rising edge reaches the
-``clk_cfg_out`` pin at 667 to 763 ps (early and late) at SS against the
-registers' mean of 828 ps, and at 530 to 604 ps at FF against 644 ps, so the pin
-leads the registers by about 65 to 160 ps at SS and 40 to 115 ps at FF. The
-fabric must allow for that lead in its AXI4-Lite budgets. The divider is held
+leads the register block's flops. In run views-01, on the layout of kva_top
+17, the rising edge reaches the ``clk_cfg_out`` pin at 667 to 763 ps (early and
+late) at SS against the registers' mean of 828 ps, and at 530 to 604 ps at FF
+against 644 ps, so the pin leads the registers by about 65 to 160 ps at SS and
+40 to 115 ps at FF. The ECO stage has since put one buffer ahead of the port
+(kva_top 23), so the lead on kva_top 24 should be somewhat smaller. It has not
+been measured there, because the views were not rebuilt. The fabric must allow
+for that lead in its AXI4-Lite budgets. The divider is held
 low while the engine reset is asserted. Its first rising edge
 follows the third clk_eng edge after the release of rst_eng_n (*Paragonite-KVA
 interface*, Clocks and resets).
@@ -181,7 +206,7 @@ reaches.
      - Pin
      - Effect when asserted alone
    * - rst_eng_n
-     - south edge, x 15.760
+     - south edge, x 14.608
      - Clears everything on clk_eng and clk_cfg, the caches and their dirty
        lines included, and resets the CXL side through its synchronizer, so
        the host sees a CXL reset and no response for any request taken
@@ -189,7 +214,7 @@ reaches.
        beats of their outstanding reads and still send a write-back that they
        hold whole. The registers must be written again afterwards.
    * - rst_cxl_n
-     - west edge, y 82.320
+     - west edge, y 85.648
      - Empties the ingress and egress FIFOs. Operations already in the engine
        complete and their responses are dropped, and cxl_req_ready stays low
        until the last of them has completed. Tables, caches and registers are
@@ -216,11 +241,15 @@ Port timing
 Every port budget counts from the mean arrival of its clock at the block's own
 registers, not from the clock pin. An input delay of 400 ps on a CXL input
 means that the data reaches the pin at most 400 ps after the clk_cxl edge
-reaches the block's clk_cxl registers on average, which is 202 ps after the edge
-at the pin at SS (run views-01). The chip's clock network must therefore clock
-the registers on the other side of each port at the block's mean arrival, or
-take the difference out of the budget. The sign-off's clocks check holds the
-port registers near that mean, and it passed in kva_top 17.
+reaches the block's clk_cxl registers on average. The constraints name one
+register near the mean as each budget's reference. In the sign-off's setup
+reports of kva_top 24 the clk_cxl reference register is reached 195.0 ps after
+the edge at the pin at SS, the sign-off's 5% late derate included. The chip's
+clock network must therefore clock the registers on the other side of each port
+at the block's mean arrival, or take the difference out of the budget. The
+sign-off's clocks check holds the port registers near that mean. It passed in
+kva_top 17 and was not run on kva_top 24. The reference arrivals in the table
+are read from the same reports and include the same derate.
 
 .. list-table::
    :header-rows: 1
@@ -235,7 +264,7 @@ port registers near that mean, and it passed in kva_top 17.
      - clk_cxl
      - 400 / 0 ps
      - 400 / 0 ps
-     - mean clk_cxl arrival (202.1 ps at SS)
+     - mean clk_cxl arrival (reference register at 195.0 ps at SS)
    * - ``mcN_*``
      - clk_mcN
      - 420 / 0 ps
@@ -246,18 +275,19 @@ port registers near that mean, and it passed in kva_top 17.
      - clk_cfg
      - 900 / 0 ps
      - 900 / 0 ps
-     - mean clk_cfg arrival (828.3 ps at SS), which ``clk_cfg_out`` leads
+     - mean clk_cfg arrival (registers at 768.2 to 806.3 ps at SS), which
+       ``clk_cfg_out`` leads
    * - ``scan_in``, ``scan_out``, functional mode
      - clk_eng
      - 333 / 0 ps
      - 333 / 0 ps
-     - mean clk_eng arrival (708.0 ps at SS). The ports carry nothing in
-       this mode.
+     - mean clk_eng arrival (reference register at 751.9 ps at SS). The
+       ports carry nothing in this mode.
    * - every port, shift mode
      - clk_scan
      - 4.0 / 0 ns
      - 4.0 / 0 ns
-     - mean clk_scan arrival (754.2 ps at SS)
+     - mean clk_scan arrival (reference register at 796.8 ps at WC)
 
 An input's maximum is the outside's clock-to-output and wire, its minimum the
 least of them. An output's maximum is what the outside needs for wire and
@@ -269,21 +299,24 @@ Channel ports
 ~~~~~~~~~~~~~
 
 The line ports run on each channel's own clk_mcN, which the block passes to the
-slice without a register of its own. The slice's clk_mc tree puts its port
-registers 209 to 234 ps after the clk_mcN pin at SS, with 23.4 ps of skew
-(flat timing of kva_top 17). The controller must clock its own line port
-registers at that arrival, give the block its inputs at most 420 ps after that
-edge and hold them until the edge, and take the block's outputs with a setup
-and wire of at most 420 ps and a hold requirement of at most 0 ps.
+slice without a register of its own. The slice's clk_mc tree puts its registers
+214.4 to 246.0 ps after the clk_mcN pin at SS, with 28.6 ps of skew, and 143.0
+to 162.6 ps after it at FF (trunk report of kva_top 24). The controller must
+clock its own line port registers at that arrival, give the block its inputs at
+most 420 ps after that edge and hold them until the edge, and take the block's
+outputs with a setup and wire of at most 420 ps and a hold requirement of at
+most 0 ps.
 
 The sign-off times the channel ports from the clk_mcN pins instead, because
 its budgets count from the mean arrival at the top's registers and clk_mc
-reaches none of them. It then reads hold misses of 0.152 ns on the channel
-inputs at SS and output setup misses of 0.150 ns that are not real (kva_top 17).
-The pending list carries this as a 'tool:' row, tried again with signoff 1.6d.
-Flat timing, which reads the slices' netlists and sees their clk_mc registers,
-stands in for it and meets every channel (setup +22.3 ps at SS, hold +14.5 ps at
-FF, kva_top 17).
+reaches none of them. On kva_top 24 it then reads hold misses of 0.140 ns at
+SS and 0.111 ns at FF on the 2,072 channel inputs and output setup misses of
+0.123 ns at SS on 2,352 of the 2,572 outputs, which are not real. The pending
+list carries the outputs as a 'tool:' row, tried again with signoff 1.6d, and
+the inputs in its hold row. Flat timing, which reads the slices' netlists and
+sees their clk_mc registers, stands in for it. It met every channel on kva_top
+17 (setup +22.3 ps at SS, hold +14.5 ps at FF) and has not been run on kva_top
+24.
 
 The controller must keep the ordering rules of the line port. It returns each
 fill as two beats, slots 0 and 1 first, returns fills in the order of their
@@ -303,8 +336,9 @@ whole die. The M9 straps are the supply pins. The slices' own grids end in M6
 straps, which the top joins through M7 vias only.
 
 The bump model of the sign-off has one bump array for each rail at 50 um pitch,
-the two arrays offset by half a pitch, with 16 um pads: 90 VDD and 68 VSS bumps
-on the die of run kva_top 17. Each bump is modelled as feed points every 2 um
+the two arrays offset by half a pitch, with 16 um pads: 80 VDD and 75 VSS bumps
+on the die of run kva_top 24, written by its floorplan stage (90 and 68 on the
+894 um die of kva_top 17). Each bump is modelled as feed points every 2 um
 along the M9 straps of its rail that pass under its pad, at least two straps
 per pad, because M9 is thin enough that the pad's width changes the drop. The
 chip's bump plan must give every rail at least this density, or the drop must
@@ -323,17 +357,23 @@ slice and 2.5% at the top, because the drops of the two levels add.
      - Run
    * - kva_slice
      - 0.5%
-     - 0.44% (3.05 mV)
-     - kva_slice 08, whole sign-off
+     - VDD 0.46%, VSS 0.47%
+     - kva_slice 10, whole sign-off
    * - kva_top
      - 2.5%
-     - VDD 2.08%, VSS 1.84%, from the bump feed points
+     - VDD 2.08%, VSS 1.84%, from the bump feed points (estimate, layout of
+       kva_top 17)
      - kva_top 17, whole sign-off on 9fc150c
 
-Both drops rest on the SRAMs' power for IR analysis (3.5 mW per
-``fakeram_256x128``, 1.5 mW per ``fakeram7_128x64`` and 2.0 mW per
-``fakeregfile_128x64``), and the block's power of 116.9 mW on the sign-off's
-workload rests on typical-only SRAM models, so all of them are estimates.
+The top's IR drop was not rerun on kva_top 24. Its figure is that of the 894 um
+layout of kva_top 17 with the old slice and 158 bumps, and it does not
+describe the present outline, its grid or its 155 bumps. Both drops rest on the
+SRAMs' power for IR analysis (3.5 mW per ``fakeram_256x128``, 1.5 mW per
+``fakeram7_128x64`` and 2.0 mW per ``fakeregfile_128x64``), which comes from
+typical-only SRAM models, so both are estimates. The slice's power in its whole
+run of kva_slice 10 is 28.9 mW, and the top's idle-power check of kva_top 24
+puts the block at 160.2 mW at full load and 30.2 mW idle (18.9%), all on the
+same SRAM models and so estimates as well.
 
 Test
 ----
@@ -387,12 +427,13 @@ its input inverted once per flop.
      - 6
      - 1,568 or 1,569
 
-The chain counts are those of the stitched layouts of kva_slice 09 and kva_top
-17. Flops with an asynchronous reset are left out of the chains (896 in each
-slice, 2,294 at the top), as are the synchronizers' stages. The longest chain
-needs 1,569 shift cycles. Shift mode is timed at 10 ns with 4.0 ns budgets on
-every port. The scan shift test of the routed netlists passes on all 104
-chains (kva_top 17).
+The chain counts are those of the stitched layouts of kva_slice 10 and kva_top
+24, the same as on kva_slice 09 and kva_top 17. Flops with an asynchronous
+reset are left out of the chains (896 in each slice, 2,294 at the top), as are
+the synchronizers' stages. The longest chain needs 1,569 shift cycles. Shift
+mode is timed at 10 ns with 4.0 ns budgets on every port. The scan shift test
+of the final netlists of kva_top 24 passes on all 104 chains, with 128,720
+flops probed.
 
 Memories
 --------
@@ -420,7 +461,7 @@ Memories
      - kva_top
      - 10
      - CXL ingress (6) and egress (4) FIFOs
-     - the kit's own
+     - a changed copy, signal pins drawn 48 nm in and bar ends drawn back
 
 The kit's memory abstracts start their M4 supply bars 24 nm from the signal pins,
 under the 40 nm spacing of M4, so a layout built on them breaks the spacing
@@ -432,13 +473,19 @@ unchanged, and the GDS of each memory is drawn from the same copy. The sign-off
 reads the copies as the memories' LEF. Any chip-level check of the block must
 take these copies, not the kit's files, which the block's GDS does not match.
 
-The top still reads the kit's own ``fakeregfile_128x64`` abstract, in which the
-same script finds 79 such bar ends. The M4 markers of the top's whole sign-off
-(kva_top 17) all lie at the pin edges of the two columns of FIFO macros (x =
-17.3 and 35.7 um). Each of the 516 M4.S.2 markers touches both a supply bar and
-a signal pin of a placed FIFO macro, so a copy drawn back in the same way should
-cure them, and each of the 130 M4.W.5 markers touches a signal pin of one (run
-views-01). Neither has been tried on the top.
+The FIFO macros at the top showed the same fault and a second one. Each
+signal pin of the kit's ``fakeregfile_128x64`` is 24 nm long, and an unloaded
+read-data output keeps that stub alone, under the 44 nm width of M4. The 516
+M4.S.2 and 130 M4.W.5 markers of the top's whole sign-off of kva_top 17 all lay
+at the pin edges of the two columns of FIFO macros. Since run kva_top 23 every
+stage of the top, its GDS and its sign-off read one copy of the macro's LEF in
+which ``flow/common/lengthen_macro_pins.py`` draws each signal pin 48 nm into
+the macro and ``trim_macro_lef.py`` draws the bar ends back to 40 nm beyond it
+(``make lefs-top``). Read with KLayout at every marker of kva_top 17 and along
+every pin track of the ten macros, the GDS of kva_top 23 has no M4 gap under
+40 nm and no M4 under 44 nm wide there. The sign-off's drc check has not been
+run on kva_top 23 or kva_top 24, so this is not yet signed off. In kva_top 24
+the macros stand in two columns at x = 9.018 and 27.378 um.
 
 Every memory has a typical view only. Its timing takes a derate of 10% each way
 in place of the 5% of the cells, at every corner.
@@ -450,7 +497,10 @@ Views
 database into ``build/views/kva_slice`` and ``build/views/kva_top``. None of it
 is committed. The target ends with a check that every file is there, is not
 empty, is of its format and names its level, and that no abstract pin lies under
-an obstruction of its own layer.
+an obstruction of its own layer. The last views measured whole are those of run
+views-01, built on the final databases of kva_slice 09 and kva_top 17. They
+were not rebuilt on kva_slice 10 and kva_top 24, so the views-01 figures below
+are of the old layouts.
 
 .. list-table::
    :header-rows: 1
@@ -462,8 +512,10 @@ an obstruction of its own layer.
      - The level's GDS as the flow merges it: the slice with its memories'
        layouts, the top with the slices' GDS and the FIFO macros' layouts
    * - ``LEVEL.lef``
-     - The slice abstract that the top's flow and sign-off read, and the
-       top's abstract for the chip with its pins opened
+     - The slice abstract that the top's flow, GDS merge and sign-off read,
+       with its obstructions cut back from every pin and each pin's own wire
+       drawn as part of the pin (kva_top 23), and the top's abstract for the
+       chip with its pins opened
    * - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
      - Timing views in functional mode, one corner each
    * - ``LEVEL_shift_SS.lib`` and the same for TT and FF
@@ -501,12 +553,14 @@ the block. The slice's views come from the flow's own extraction of the routed
 slice, as the top's flow and sign-off read them, and the top's views from the
 sign-off's extraction. Written from the sign-off's extraction, the slice's
 arcs differ from the delivered ones by at most 11 ps at SS and 7 ps at FF at
-the first point of each table (run views-01).
+the first point of each table (run views-01, slice of kva_slice 09).
 
 Each view gives the smallest clock period that the level meets at its corner.
-In run views-01 the top's functional views give 1,065 ps for clk_eng at SS
-(833 ps required, the setup miss of the open items), 840 ps at TT and 732 ps
-at FF, and 866 ps for clk_cxl at SS (1,000 ps required).
+In run views-01 the top's functional views of kva_top 17 give 1,065 ps for
+clk_eng at SS (833 ps required, the setup miss of kva_top 17), 840 ps at TT and
+732 ps at FF, and 866 ps for clk_cxl at SS (1,000 ps required). The views of
+kva_top 24 have not been written, and its sign-off gives the slack instead
+(Open items).
 
 The kit has one set of RC rules, so the sign-off extracts once and the three
 SPEF files of a level are the same file under three names. Their corners differ
@@ -520,7 +574,8 @@ Exceptions in the constraints
 
 Every exception of ``constraints/*.sdc``, with the reason that stands beside
 it there. The sign-off's exceptions check found a comment at each of them in
-kva_top 17 and kva_slice 09.
+kva_top 17 and kva_slice 09. The constraints have not changed since, and the
+top's exceptions check was not run on kva_top 24.
 
 .. list-table::
    :header-rows: 1
@@ -547,8 +602,8 @@ kva_top 17 and kva_slice 09.
        ``set_false_path -hold`` from ``scan_in*`` to every SI pin and the
        slices' ``scan_in`` pins
      - With scan_en at 0 no scan flop loads SI, so these paths carry nothing.
-       Their input delay counts from the registers' mean arrival (708 ps at
-       SS), which the bound keeps, so one period would leave the wire
+       Their input delay counts from the registers' mean arrival (751.9 ps
+       at SS in kva_top 24), which the bound keeps, so one period would leave the wire
        nothing. Shift mode times them, and the equivalence check proves each
        netlist equal to its RTL with scan_en at 0.
    * - kva_top.func
@@ -618,9 +673,14 @@ kva_top 17 and kva_slice 09.
 Open items
 ----------
 
-The block is not signed off. The slice passes its whole sign-off (kva_slice
-09). The top's whole sign-off on 9fc150c (kva_top 17) fails or leaves open the
-items below, each of which is a row of the pending list.
+The block is not signed off. The whole sign-off of the slice of kva_slice 10
+passes 27 checks and fails crossings, mended since and passed alone, and
+record, which passes once the new figures are recorded. The slice's whole run
+in the folder where the top looks for it is kva_slice 11. The top of kva_top 24
+has had the sign-off's macros, grid, slack and electrical checks, of which
+slack fails and the rest pass. Its whole sign-off has not been run. Each item
+below is a row of the pending list, except the channel widths, which are the
+project's own check, and the top's IR drop, which was not run.
 
 .. list-table::
    :header-rows: 1
@@ -629,51 +689,66 @@ items below, each of which is a row of the pending list.
    * - Item
      - Figure
      - Run
-   * - Setup at SS on the request buses from dispatch into slices 3 and 7
-       (and 2 and 6), whose repeated wires cross the spine
-     - -233 ps on 1,297 endpoints at SS, -6 ps at TT, and a minimum clk_eng period
-       in the SS view 1,065 ps
-     - kva_top 17 and views-01
+   * - Setup at SS on the request buses from the one dispatch register in the
+       west region into the slices of columns 2 and 3, whose repeated wires
+       run along the spine
+     - -132 ps on 799 of 27,309 endpoints at SS (``u_dispatch.req_data0[1]``
+       to ``u_slice3``), TT and FF met. The request copies that met these
+       paths on the old outline are held back
+     - kva_top 24, kva_top 18
    * - Trunk and slice tree on the sign-off's parasitics
-     - slice flops at 703 to 803 ps (650), skew 172 ps across the hierarchy
-       (120), clk_cfg at 847 to 883 ps (770) at SS
-     - kva_top 17
-   * - Recovery from ``rst_eng_n`` to column 3's reset synchronizer
-     - -102 ps at SS, two endpoints
-     - kva_top 17
-   * - Shift-mode hold on the scan inputs and from the clk_cfg tree
-     - -68 ps at WC on 18 endpoints, -50 ps at TC, -108 ps at BC
-     - kva_top 17
+     - slice flops at 673 to 740 ps (650), skew 61.2 to 62.1 ps inside a slice
+       (60) and 196.6 ps across the hierarchy (120), clk_cfg at 768 to 806 ps
+       (770), clk_cfg to clk_eng setup -28.9 ps, all at SS. FF meets every
+       figure
+     - kva_top 24, trunk report
+   * - Shift-mode hold on the channel inputs into the slices' shift views
+     - -5 ps at TC on 20 endpoints and -31 ps at BC on 2,078
+       (``mc0_rsp_valid``, ``mc0_rsp_data`` to ``u_slice0``), WC met
+     - kva_top 24
    * - Shift-mode output hold on ``clk_cfg_out``
-     - -6 ps at WC
-     - kva_top 17
-   * - Channel ports timed from the clk_mc pins ('tool:' row)
-     - hold -152 ps, output setup -150 ps at SS, which flat timing meets
-     - kva_top 17
-   * - Slew after routing
-     - 3 pins over 0.32 ns (0.380 ns at SS)
-     - kva_top 17
-   * - Router violation on the trunk's M7
-     - 1 (non-rectangular shape at 240.0, 121.2 um)
-     - kva_top 17
-   * - The slice abstract covers its pins, so the sign-off's routing check
-       finds the top's wires at them
-     - 1,114 of 1,117 findings, and 1,051 of 1,053 pins covered in the abstract
-     - kva_top 17 and views-01
-   * - DRC markers on M4 at the FIFO macros' pin edges, where the kit's
-       abstract brings the supply bars within 24 nm of the signal pins
-     - 516 M4.S.2 and 130 M4.W.5 on 432 of 2,160 windows, and 2 M7.AUX.3 at the
-       trunk's shape
-     - kva_top 17 and views-01
+     - -4.7 ps at TC, met at WC and BC
+     - kva_top 24
+   * - Channel ports timed from the clk_mc pins ('tool:' row for the outputs)
+     - input hold -140 ps at SS and -111 ps at FF on 2,072 inputs, output
+       setup -123 ps at SS on 2,352 outputs, which flat timing met on the old
+       layout
+     - kva_top 24, flat timing kva_top 17
+   * - Router violations
+     - 736 in the final database (852 after the route stage), shorts,
+       end-of-line keep-outs and cut spacing, most on M6 and over
+       ``u_slice2``, where the router reports wires over the slices' pins
+     - kva_top 24
+   * - The sign-off's routing check against the slice abstract with every pin
+       open
+     - 2 shorts of top wires over slice pin metal (``u_slice0/scan_out[8]``,
+       ``u_slice2/mc_req_data[174]``) on the layout of kva_top 23, not run on
+       kva_top 24
+     - kva_top 23
+   * - The sign-off's drc check
+     - the 516 M4.S.2 and 130 M4.W.5 markers of kva_top 17 are cleared by the
+       FIFO macros' LEF copy as read with KLayout, and the trunk's M7 is drawn
+       at least width. The check has not been run on a layout with both
+     - kva_top 17, 21 and 23
    * - Idle power over full load
-     - 18.3% against 15% (estimate: typical-only SRAM models)
-     - kva_top 17
-   * - Extra cycles per probe on the sustained workload
-     - 2.001 against 2.0
+     - 18.9% against 15% (estimate: typical-only SRAM models). The top's RTL
+       clock gates that cured it are held back
+     - kva_top 24, kva_top 20
+   * - Channel widths (the project's channel check)
+     - 12.012 um across, 12 nm over, because the import step moves each slice
+       onto the tracks by up to a track pitch
+     - kva_top 24
+   * - Static IR drop of the top
+     - not rerun on kva_top 24. The figure of the Power section is of kva_top
+       17's layout
      - kva_top 17
    * - The top's levels and record checks
-     - no passing slice run where the top looks for it, no recorded row
-     - kva_top 17
+     - levels needs the slice's whole run where the top looks for it, to be
+       followed by a whole run of the top, and the record has no row for the
+       top
+     - kva_slice 11
 
-The reshaped outline, the new dispatch, engine reset, clock gates and trunk,
-and the new slice abstract address the first five rows and the abstract row.
+Setup at TT, recovery from ``rst_eng_n``, the slew limit and shift-mode hold
+at WC, open on kva_top 17, are met on kva_top 24. The extra cycles per probe
+are 2.000 against 2.0 since the testbench counts them on every response time
+(bench 05).
