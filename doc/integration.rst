@@ -177,12 +177,11 @@ leads the register block's flops. In run views-01, on the layout of kva_top
 late) at SS against the registers' mean of 828 ps, and at 530 to 604 ps at FF
 against 644 ps, so the pin leads the registers by about 65 to 160 ps at SS and
 40 to 115 ps at FF. The ECO stage has since put one buffer ahead of the port
-(kva_top 23), so the lead on kva_top 24 should be somewhat smaller. It has not
-been measured there, because the views were not rebuilt. The fabric must allow
-for that lead in its AXI4-Lite budgets. The divider is held
-low while the engine reset is asserted. Its first rising edge
-follows the third clk_eng edge after the release of rst_eng_n (*Paragonite-KVA
-interface*, Clocks and resets).
+(kva_top 23), which delays the pin's edge. The lead on kva_top 24 has not been
+measured, because its views were not written. The fabric must allow for that
+lead in its AXI4-Lite budgets. The divider is held low while the engine reset
+is asserted. Its first rising edge follows the third clk_eng edge after the
+release of rst_eng_n (*Paragonite-KVA interface*, Clocks and resets).
 
 clk_cxl and the channel clocks are asynchronous to clk_eng and to each other.
 Every crossing is synchronized inside the block, so the chip needs no relation
@@ -367,7 +366,7 @@ slice and 2.5% at the top, because the drops of the two levels add.
 
 The top's IR drop was not rerun on kva_top 24. Its figure is that of the 894 um
 layout of kva_top 17 with the old slice and 158 bumps, and it does not
-describe the present outline, its grid or its 155 bumps. Both drops rest on the
+describe the present outline or its 155 bumps. Both drops rest on the
 SRAMs' power for IR analysis (3.5 mW per ``fakeram_256x128``, 1.5 mW per
 ``fakeram7_128x64`` and 2.0 mW per ``fakeregfile_128x64``), which comes from
 typical-only SRAM models, so both are estimates. The slice's power in its whole
