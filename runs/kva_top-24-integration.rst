@@ -111,6 +111,17 @@ The divider's clock pin is the earliest clk_eng sink at 543.6 ps, 197 ps
 ahead of the latest slice macro, which sets the skew across the hierarchy at
 SS. Every FF figure is met.
 
+Flat timing (``make flat-timing`` on the same netlists and SPEF, both modes
+at SS and FF) agrees with the sign-off on clk_eng (setup -130.8 ps at SS into
+slice 3, hold +12.1 ps at FF) and gives the channel ports, which the sign-off
+times from the clk_mc port. Every clk_mc hold is met (+14.3 ps at FF), but
+clk_mc setup at SS misses by 0.9 to 2.5 ps on the mc*_req_ready inputs into
+u_mc_side.mc_req_data of each slice, and clk_cxl setup by 1.4 ps on a CXL
+input into an ingress FIFO macro. In shift mode it reads clk_cfg_out's hold at
+-50.4 ps (SS) and -40.6 ps (FF), against the sign-off's -5 ps at TC, because
+it times the port against the clock as it arrives at the registers rather
+than against their mean.
+
 The other own checks on the final database: Vt mix 13.7% SLVT (PASS), the
 scan shift test through all 104 chains with 128,720 flops probed (PASS), and
 the channels at 12.012 um across, 12 nm over the limit (FAIL), because the
