@@ -118,9 +118,9 @@ times from the clk_mc port. Every clk_mc hold is met (+14.3 ps at FF), but
 clk_mc setup at SS misses by 0.9 to 2.5 ps on the mc*_req_ready inputs into
 u_mc_side.mc_req_data of each slice, and clk_cxl setup by 1.4 ps on a CXL
 input into an ingress FIFO macro. In shift mode it reads clk_cfg_out's hold at
--50.4 ps (SS) and -40.6 ps (FF), against the sign-off's -5 ps at TC, because
-it times the port against the clock as it arrives at the registers rather
-than against their mean.
+-50.4 ps (SS) and -40.6 ps (FF), against the sign-off's -5 ps at TC. The two
+count the port's budget from different clock references, and the gap was not
+settled in this run.
 
 The other own checks on the final database: Vt mix 13.7% SLVT (PASS), the
 scan shift test through all 104 chains with 128,720 flops probed (PASS), and

@@ -12,17 +12,18 @@ AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 ![Routed top on the 3 to 1 outline](runs/kva_top-24.png)
 
 **Status: not signed off.** The slice (`kva_slice`) is reshaped to 177.012 by
-121.77 um and routed to GDS at full size; its whole sign-off is recorded in
-runs/kva_slice-11-record.rst. The top (`kva_top`) is routed to GDS at full size
-on the 3 to 1 outline, 802.062 by 267.84 um (runs/kva_top-24-integration.rst).
-On the sign-off's slack check, setup at SS misses by 132 ps on the request
-buses into columns 2 and 3 (TT and FF met), recovery and slew are met, and the
-final top leaves 736 router violations. Three RTL changes of the plan's
-revision (request copies along the spine, the engine reset's release stages
-and the top's clock gates) were built and each routed on the old outline, but
-together with the new outline they overflowed the top's global route, so they
-are held back, and idle power still misses its limit. Every miss stands in
-`signoff/pending` and in the Open list below.
+121.77 um and routed to GDS at full size, and its whole sign-off gives SIGNOFF
+PASS (runs/kva_slice-11-record.rst). The top (`kva_top`) is routed to GDS at
+full size on the 3 to 1 outline, 802.062 by 267.84 um
+(runs/kva_top-24-integration.rst). On the sign-off's slack check, setup at SS
+misses by 132 ps on the request buses into columns 2 and 3 (TT and FF met),
+recovery and slew are met, and the final top leaves 736 router violations.
+Three RTL changes of the plan's revision (request copies along the spine, the
+engine reset's release stages and the top's clock gates) were built and timed
+on the old outline, but on the new outline the top's global route overflowed
+with the reset change, alone or with the others, so all three are held back,
+and idle power still misses its limit. Every miss stands in `signoff/pending`
+and in the Open list below.
 
 ## RTL freeze
 
@@ -47,12 +48,12 @@ revision (runs kva_top 18 to 20) were made on their reasons and taken back out
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-24-integration.rst (89abd7a) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | SLICE_SLACK | runs/kva_slice-11-record.rst (89abd7a) |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_slice-11-record.rst (89abd7a) |
 | Top setup at sign-off (func SS / TT / FF) | 0 ps | -132 ps on 799 endpoints / met / met (open) | runs/kva_top-24-integration.rst (89abd7a) |
 | Top hold at sign-off (func) | 0 ps | -140 ps at SS on the channel inputs only (open, see the pending list) | runs/kva_top-24-integration.rst (89abd7a) |
 | Top hold in shift mode | 0 ps | -5 ps at TC, -31 ps at BC on the channel inputs, clk_cfg_out -5 ps (open) | runs/kva_top-24-integration.rst (89abd7a) |
 | Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-24-integration.rst (89abd7a) |
-| Slice static IR drop | 0.5% | SLICE_IR | runs/kva_slice-11-record.rst (89abd7a) |
+| Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
 | Top static IR drop, bump feed points | 2.5% | VDD 2.08%, VSS 1.84% on kva_top 17, not run on the 3 to 1 top (estimate: typical-only SRAM power) | runs/kva_top-17-integrated.rst (67ada36's layout) |
 | clk_eng insertion, slice flops, SS / FF | 650 ps | 673 to 740 ps (open) / 494 to 542 ps | runs/kva_top-24-integration.rst (89abd7a) |
 | clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 61 to 62 / 197 ps (open; FF 43 / 118 ps) | runs/kva_top-24-integration.rst (89abd7a) |
