@@ -86,8 +86,8 @@ sign-off's own checks on each routed level (`--only macros,grid,routing,slack`
 at the slice, and without the routing check at the top, which took over 40
 minutes there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took CI_MINUTES minutes on this machine, against
-about 30 aimed.
+netlist against its RTL. It took 43 minutes on a clean clone with an empty HOME,
+against about 30 aimed.
 Open items stand in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
@@ -107,7 +107,8 @@ at SS, TT and FF in both modes (each corner written in a session of its own,
 from an SDC without set_driving_cell), netlists with and without supplies,
 SPEF from the sign-off's extraction and the SDC of each mode. It fails when a
 view is missing, empty or an abstract covers a pin. doc/integration.rst says
-which corner and mode each view is for (runs/views-01.rst).
+which corner and mode each view is for. On kva_slice 11 and kva_top 24 it
+built and passed 15 views a level in 21 minutes (runs/views-02.rst).
 
 ## Memory views
 
@@ -182,6 +183,6 @@ review table, `runs/` run records and pictures.
   M4 markers of kva_top 17 as read with KLayout (run kva_top 23).
 - The top's whole sign-off, its levels and record checks and `make signoff`
   from a clean checkout were not run on kva_top 24. The landing run takes
-  CI_MINUTES minutes against about 30 aimed.
+  43 minutes against about 30 aimed.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
