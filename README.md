@@ -186,3 +186,7 @@ review table, `runs/` run records and pictures.
   43 minutes against about 30 aimed.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
+- Release 1.0 is not declared. Neither the top's whole sign-off nor `make
+  signoff` from a clean checkout has run on the final layouts, and the
+  specification's clocking and power sections do not yet carry the trunk
+  report's and idle power's tables from such a run.
