@@ -135,5 +135,13 @@ tree; only the figure on the final databases counts.
 Not run
 -------
 
-Runs A to C were not signed off. Run D's whole sign-off, the sign-off's
-routing and drc checks, flat timing and IR drop were not run on it.
+The sign-off's routing check of run D (``--only routing``, 12 minutes)
+against the slice abstract with every pin open::
+
+    OPEN  routing      3 of 40 items passed, 711 s
+
+It lists 1,147 faults (end-of-line spacing on M6, cut spacing on V3 to V6,
+corner spacing and cut shorts), 550 of them against the slices' own shapes.
+
+Runs A to C were not signed off. Run D's whole sign-off, its drc and IR drop
+were not run.
