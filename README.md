@@ -178,9 +178,10 @@ review table, `runs/` run records and pictures.
   kva_top 17 (setup +22 ps, hold +14.5 ps at FF); it was not run on kva_top 24.
   In shift mode the channel inputs miss hold by 5 ps at TC and 31 ps at BC,
   and clk_cfg_out by 5 ps at TC.
-- The sign-off's routing check and drc have not been run on kva_top 24. The
-  slice abstract now opens every pin, and the FIFO macros' LEF copy clears the
-  M4 markers of kva_top 17 as read with KLayout (run kva_top 23).
+- The sign-off's routing check of kva_top 24, against the slice abstract that
+  now opens every pin, finds 1,147 faults, 550 of them at the slices' own
+  shapes. Its drc was not run; the FIFO macros' LEF copy clears the M4 markers
+  of kva_top 17 as read with KLayout (run kva_top 23).
 - The top's whole sign-off, its levels and record checks and `make signoff`
   from a clean checkout were not run on kva_top 24. The landing run takes
   43 minutes against about 30 aimed.
