@@ -891,6 +891,25 @@ sink, setup and hold between clk_cfg and clk_eng both ways, and the setup and
 hold slack of the eight gate enables, which must be met at both corners. It
 fails on any figure over its limit and on any section that it cannot measure.
 
+On the final layouts of runs kva_slice 11 and kva_top 24 (run D), with the
+sign-off's extraction of both levels, the report gives:
+
+==================================== ============ ============ ==========
+Figure                               SS           FF           Limit
+==================================== ============ ============ ==========
+Slice flops, clk_eng insertion (ps)  673 to 740   494 to 542   650
+Skew inside a slice (ps)             61.2 to 62.1 42.1 to 42.7 60
+Skew across the hierarchy (ps)       196.6        118.0        120
+clk_cfg insertion (ps)               768 to 806   met          770
+clk_cfg to clk_eng setup (ps)        -28.9        +185.3       0
+clk_mc insertion (ps)                246          163          380
+clk_mc skew (ps)                     28.6         18.0         60
+Gate enables, setup / hold (ps)      +264 / +341  met          0
+==================================== ============ ============ ==========
+
+Every FF figure is met. At SS the slice's one-pin tree (245 to 287 ps) and the
+divider's clock pin, the earliest clk_eng sink at 543.6 ps, set the misses.
+
 Timing
 ------
 
@@ -1297,6 +1316,19 @@ top's cells draw 8.6 mW idle against 28.0 mW, and both levels 6.6% of full load
 (kva_top 20, an estimate on typical-only SRAM models). Leakage is the largest
 unknown, because it does not fall when the gates close, and the idle-power
 script reports it apart (1.07 mW, 10% of the idle figure, in kva_top 20).
+
+The figure on the final databases of the signed-off slice and of the
+integrated top, whose RTL has no gates on the top's wide registers, is:
+
+=================================== =========== =========== ======
+Layouts                             Idle (mW)   Full (mW)   Share
+=================================== =========== =========== ======
+kva_slice 11 and kva_top 24 (run D) 30.203      160.169     18.9%
+=================================== =========== =========== ======
+
+Both figures are at TT with the workload's activity and are estimates, since
+the SRAM models are typical only. The figure misses the 15% limit until the
+top's clock gates are in the RTL.
 
 Sizes
 -----
