@@ -40,27 +40,7 @@ read_db $::env(CHECK_DB)
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set failures 0
-
-proc verdict {name passed detail} {
-  global failures
-  if {$passed} {
-    puts "PASS $name: $detail"
-  } else {
-    puts "FAIL $name: $detail"
-    incr failures
-  }
-}
-
-proc run_check {name body} {
-  if {[catch {uplevel 1 $body} message]} {
-    verdict $name 0 "could not run: $message"
-  }
-}
-
-proc microns {dbu} {
-  return [ord::dbu_to_microns $dbu]
-}
+source $::env(FLOW_ROOT)/flow/common/floorplan_procs.tcl
 
 proc slice_index {inst} {
   regexp {(\d+)$} [$inst getName] -> index
@@ -313,53 +293,7 @@ run_check routing_layers {
 
 # Scan: every flop outside the synchronizers is a scan flop on the scan enable
 run_check scan_flops {
-  set plain {}
-  set scan 0
-  set off_enable {}
-  set enable_port [dict get $targets scan_enable]
-  foreach inst $cells {
-    set master [[$inst getMaster] getName]
-    set name [$inst getName]
-    if {[regexp [dict get $targets plain_flop_masters] $master]} {
-      if {![regexp [dict get $targets plain_flop_names] $name]} {
-        lappend plain $name
-      }
-      continue
-    }
-    if {![regexp [dict get $targets scan_flop_masters] $master]} continue
-    incr scan
-    # Back through the enable's buffers and inverter pairs to the port
-    set net [[$inst findITerm SE] getNet]
-    set reached 0
-    set inverted 0
-    for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-      if {$enable_port in [lmap term [$net getBTerms] { $term getName }]} {
-        set reached [expr {!$inverted}]
-        break
-      }
-      set driver NULL
-      foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} {
-          set driver $term
-        }
-      }
-      if {$driver eq "NULL"} break
-      set source [$driver getInst]
-      set source_master [[$source getMaster] getName]
-      if {[string match INV* $source_master]} {
-        set inverted [expr {!$inverted}]
-      } elseif {![string match BUF* $source_master]} {
-        break
-      }
-      set net [[$source findITerm A] getNet]
-    }
-    if {!$reached} {
-      lappend off_enable $name
-    }
-  }
-  verdict scan_flops [expr {[llength $plain] == 0 && [llength $off_enable] == 0 && $scan > 0}] \
-    "$scan scan flops, [llength $plain] plain flops outside the synchronizers [lrange $plain 0 4],\
-     [llength $off_enable] not on $enable_port [lrange $off_enable 0 4]"
+  scan_flop_census $cells
 }
 
 puts "[expr {$failures ? {FAIL} : {PASS}}]: $failures checks failed"
