@@ -5,6 +5,7 @@ set build_dir $::env(BUILD_DIR)
 set slice_views $::env(SLICE_VIEWS)
 source $flow_root/flow/common/kit.tcl
 source $flow_root/flow/common/procs.tcl
+source $flow_root/flow/kva_top/eco_route.tcl
 
 # Libraries
 # The slice comes in as its functional view in the functional scenes and as its shift view in the
@@ -97,10 +98,7 @@ file mkdir $build_dir/reports
 report_scenes before
 
 # Cells as routed
-set placed [dict create]
-foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
-}
+set placed [record_cells $block]
 
 # Repair
 # The slew repair lifts the case analysis of scan_en and scan_mode in every mode, because the
@@ -129,69 +127,35 @@ repair_timing -hold -hold_margin 10
 
 # clk_cfg_out in shift mode
 # The port is a forwarded clock in the functional mode, so hold repair leaves its net alone. In
-# shift mode the divider drives it as data, 6 ps early at WC in kva_top 17, and one RVT buffer
-# ahead of the port buffer gives it about 17 ps. The timer here sets the port budget against
-# another reference register than the sign-off does and reads the port some 80 ps worse
-# (kva_top 23), so the pad goes in once whenever the port misses here, not sized by that slack.
-set port_paths [find_timing_paths -to [get_ports clk_cfg_out] -path_delay min -scenes {shift_slow shift_typical shift_fast}]
-if {[llength $port_paths] && [get_property [lindex $port_paths 0] slack] < 0} {
+# shift mode the divider drives it as data against a budget that counts from the registers' mean
+# clk_scan arrival. Neither timer reads that mean on an output: the sign-off's takes the early
+# arrival of one register near it, 36 to 53 ps ahead, and this one the late arrival less the
+# common path, up to 31 ps after it (kva_top 31). RVT buffers therefore go in ahead of the port
+# until its earliest edge follows the mean by the hold uncertainty and a margin at every corner.
+set scan_hold_uncertainty 8
+set port_margin 5
+set port_means [lmap scene $shift_modes { mean_clock_arrival clk_scan $scene }]
+set port_pads 0
+while {1} {
+  set gaps {}
+  foreach scene $shift_modes mean $port_means {
+    set path [lindex [find_timing_paths -to [get_ports clk_cfg_out] -path_delay min -scenes $scene] 0]
+    lappend gaps [expr {[get_property $path arrival] - $mean - $scan_hold_uncertainty - $port_margin}]
+  }
+  puts "clk_cfg_out after $port_pads pads, earliest edge against mean, uncertainty and margin (ps): $gaps"
+  if {[tcl::mathfunc::min {*}$gaps] >= 0} break
+  if {$port_pads == 6} {
+    puts "clk_cfg_out: still short after $port_pads pads"
+    break
+  }
   set port_net [[$block findBTerm clk_cfg_out] getNet]
   insert_buffer -net [$port_net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name cfg_out_hold \
     -net_name cfg_out_hold_net
+  incr port_pads
 }
 report_checks -to [get_ports clk_cfg_out] -path_delay min -scenes {shift_slow shift_typical shift_fast} -format end
 
-# New and resized cells are legalized around the cells that stay, whose wires are kept.
-set changed {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    lappend changed $inst
-  } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-    lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus [lindex [dict get $placed $name] 2]
-  }
-}
-check_placement -verbose
-
-# Wires of every net on a new, resized or moved cell are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $placed $name] && [lindex [dict get $placed $name] 1] eq [$inst getLocation] &&
-      [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} continue
-  foreach term [$inst getITerms] {
-    set net [$term getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [llength $changed] cells new or resized, [dict size $touched] nets routed again"
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-global_route -end_incremental
-
-# Detailed route
-# Nothing is routed again when the repair changed nothing.
-if {[dict size $touched]} {
-  detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1 -droute_end_iter 24
-}
+legalize_and_route $block $placed $build_dir/reports/eco_drc.rpt
 save_stage eco
 
 # Timing after the ECO on the router's extraction of the new wires

@@ -131,10 +131,14 @@ parasitics-routed-top: route-top
 	  $(SIGNOFF) run $(TOP_TOML) -D layout=routed --only parasitics --out $(TOP_ROUTED_PARASITICS) -j $(THREADS) \
 	    > $(TOP)/parasitics.log 2>&1)
 
-# Slew after the route and shift-mode hold, repaired with both modes timed
+# Slew after the route and shift-mode hold, repaired with both modes timed, then shift-mode hold
+# at the slices' pins in a session of its own on the slices' shift views
+TOP_ECO_TCL := $(addprefix flow/kva_top/,eco.tcl eco_shift.tcl eco_route.tcl)
+
 eco-top: route-top $(if $(filter $(TOP_ROUTED_PARASITICS)/%,$(TOP_ECO_SPEF)),parasitics-routed-top)
-	$(call stage,$(TOP)/eco.sha256,$(TOP)/routed.sha256 $(TOP_SDC) flow/kva_top/eco.tcl $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF),$(PNR_VERSION) $(THREADS) $(TOP_ECO_SPEF),$(TOP)/eco.odb $(TOP)/eco.def,\
-	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco.tcl > $(TOP)/eco.log 2>&1)
+	$(call stage,$(TOP)/eco.sha256,$(TOP)/routed.sha256 $(TOP_SDC) $(TOP_ECO_TCL) $(TOP_ROUTE_TCL) $(TOP_ECO_SPEF),$(PNR_VERSION) $(THREADS) $(TOP_ECO_SPEF),$(TOP)/eco.odb $(TOP)/eco.def,\
+	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco.tcl > $(TOP)/eco.log 2>&1 && \
+	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco_shift.tcl > $(TOP)/eco_shift.log 2>&1)
 
 final-top: eco-top
 	$(call stage,$(TOP)/final.sha256,$(TOP)/eco.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
