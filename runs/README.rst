@@ -86,4 +86,5 @@ T24   kva_top      final      -87      --      --        50         736   10,635
 T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
+T31   kva_top      sign-off   -132     -44,050 -54       --         593   11,833       kva_top-31-shift-hold.rst (ECO with a session on the shift views; shift hold met, clk_cfg_out +45 ps at BC)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
