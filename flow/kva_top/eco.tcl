@@ -134,14 +134,23 @@ repair_timing -hold -hold_margin 10
 # until its earliest edge follows the mean by the hold uncertainty and a margin at every corner.
 set scan_hold_uncertainty 8
 set port_margin 5
-set port_means [lmap scene $shift_modes { mean_clock_arrival clk_scan $scene }]
+set port_means {}
+foreach scene $shift_modes {
+  set_mode $scene
+  lappend port_means [mean_clock_arrival clk_scan $scene]
+}
 set port_pads 0
 while {1} {
   set gaps {}
   foreach scene $shift_modes mean $port_means {
-    set path [lindex [find_timing_paths -to [get_ports clk_cfg_out] -path_delay min -scenes $scene] 0]
-    lappend gaps [expr {[get_property $path arrival] - $mean - $scan_hold_uncertainty - $port_margin}]
+    set_mode $scene
+    set paths [find_timing_paths -to [get_ports clk_cfg_out] -path_delay min -scenes $scene]
+    if {![llength $paths]} {
+      error "no shift-mode path to clk_cfg_out in $scene"
+    }
+    lappend gaps [expr {[get_property [lindex $paths 0] arrival] - $mean - $scan_hold_uncertainty - $port_margin}]
   }
+  set_mode func_slow
   puts "clk_cfg_out after $port_pads pads, earliest edge against mean, uncertainty and margin (ps): $gaps"
   if {[tcl::mathfunc::min {*}$gaps] >= 0} break
   if {$port_pads == 6} {
