@@ -61,7 +61,7 @@ VIEWS_LEVEL=$(1) VIEWS_MODE=func VIEWS_DB=$(2) VIEWS_DIR=$(VIEWS)/$(1) VIEWS_SPE
 	  $(pnr_check) flow/common/final_views.tcl > $(VIEWS_WORK)/$(1)/final_func.log 2>&1 && \
 	VIEWS_LEVEL=$(1) VIEWS_MODE=shift VIEWS_DB=$(2) VIEWS_DIR=$(VIEWS)/$(1) VIEWS_SPEF=$(VIEWS)/$(1)/$(1)_SS.spef $(if $(4),VIEWS_BLOCK_LIBS="$(4)") \
 	  $(pnr_check) flow/common/final_views.tcl > $(VIEWS_WORK)/$(1)/final_shift.log 2>&1 \
-	$(if $(5),&& python3 flow/kva_top/open_slice_pins.py $(VIEWS_WORK)/$(1)/$(1)_merged.lef $(VIEWS_WORK)/$(1)/$(1)_shapes.lef \
+	$(if $(5),&& $(PYTHON_EXE) flow/kva_top/open_slice_pins.py $(VIEWS_WORK)/$(1)/$(1)_merged.lef $(VIEWS_WORK)/$(1)/$(1)_shapes.lef \
 	  $(VIEWS)/$(1)/$(1).lef > $(VIEWS_WORK)/$(1)/open_pins.log)
 endef
 

@@ -38,9 +38,9 @@ SLICE_VIEW_INPUTS := build/kva_slice/final.sha256 flow/kva_slice/abstract.tcl $(
 
 # The abstract's merged obstructions cover the slice's own pins, so the one abstract that the top's
 # stages, the sign-off and the hand-off read is cut back from every pin, with the slice's metal of
-# other nets put back in the cuts.
+# other nets put back in the cuts, and its holes that no wire from the top can reach are filled.
 define slice_abstract
-python3 flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice_merged.lef $(SLICE_VIEWS)/kva_slice_shapes.lef \
+$(PYTHON_EXE) flow/kva_top/open_slice_pins.py $(SLICE_VIEWS)/kva_slice_merged.lef $(SLICE_VIEWS)/kva_slice_shapes.lef \
 	  $(SLICE_VIEWS)/kva_slice.lef > $(SLICE_VIEWS)/abstract.log 2>&1
 endef
 
