@@ -86,4 +86,6 @@ T24   kva_top      final      -87      --      --        50         736   10,635
 T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
+T25   kva_top      global     -219     -190517 --        224        --    10,914       kva_top-25-abstract-holes.rst (slice abstract with its closed holes filled; run D's placement)
+T25   kva_top      final      -116     -99076  --        --         0     10,916       kva_top-25-abstract-holes.rst (flow's own timing; the sign-off's routing check finds 16 faults at one pin a slice)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
