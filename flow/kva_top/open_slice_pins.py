@@ -21,7 +21,6 @@ import klayout.db as db
 ACROSS = 72
 ALONG = 120
 VERTICAL = {"M1", "M3", "M5", "M7", "M9"}
-EOL_WIDTH = 25
 
 # Wire width and spacing to a wide shape on the signal layers of the kit. A hole in the
 # obstructions narrower than a wire with that spacing on both sides carries no wire.
@@ -39,15 +38,6 @@ def touches(a, b):
 def abuts(a, b):
     """Touching along an edge, not only at a corner."""
     return touches(a, b) and (min(a[2], b[2]) > max(a[0], b[0]) or min(a[3], b[3]) > max(a[1], b[1]))
-
-
-def ends_on(shape, rect, vertical):
-    """The rectangle lies on the end of a shape narrower than the end-of-line width."""
-    if vertical:
-        return shape[2] - shape[0] < EOL_WIDTH and (rect[1] == shape[3] or rect[3] == shape[1]) \
-            and min(rect[2], shape[2]) > max(rect[0], shape[0])
-    return shape[3] - shape[1] < EOL_WIDTH and (rect[0] == shape[2] or rect[2] == shape[0]) \
-        and min(rect[3], shape[3]) > max(rect[1], shape[1])
 
 
 def subtract(rect, cut):
@@ -228,22 +218,8 @@ def main(argv):
     # Where a pin's wire runs on past its window, the cut leaves the rest of it as an obstruction
     # that ends exactly on the pin, and a check that reads the two as different nets finds an
     # end-of-line fault between them. An obstruction that touches the pin and is wholly drawn
-    # metal is that same wire, so it joins the pin, and so on along the wire. A merged obstruction
-    # on the end of a narrow pin shape and no wider than the pin's window goes back in as the
-    # drawn metal under it, its part of the pin's wire joining the pin.
-    pin_windows = {}
-    for layer, rects in pins.items():
-        for rect, window in zip(rects, windows[layer]):
-            for name in owners[(layer, rect)]:
-                pin_windows.setdefault((name, layer), []).append(window)
-
-    def within_window(rect, name, layer):
-        across = (0, 2) if layer in VERTICAL else (1, 3)
-        return any(window[across[0]] <= rect[across[0]] and rect[across[1]] <= window[across[1]]
-                   for window in pin_windows.get((name, layer), ()))
-
+    # metal is that same wire, so it joins the pin, and so on along the wire.
     joined = {}
-    split = {layer: set() for layer in pins}
     for layer in pins:
         drawn_bins = Buckets(drawn[layer])
         obstruction_bins = Buckets(kept[layer])
@@ -258,32 +234,16 @@ def main(argv):
                 for rect in obstruction_bins.near(shape):
                     if rect in seen or not abuts(rect, shape) or overlaps(rect, shape):
                         continue
+                    seen.add(rect)
                     if covered(rect, drawn_bins):
-                        seen.add(rect)
-                        claims.setdefault(rect, {}).setdefault(name, {rect})
+                        claims.setdefault(rect, set()).add(name)
                         frontier.append(rect)
-                    elif ends_on(shape, rect, layer in VERTICAL) and within_window(rect, name, layer):
-                        seen.add(rect)
-                        parts = set(clip(metal, rect) for metal in drawn_bins.near(rect) if overlaps(metal, rect))
-                        mine = set(part for part in parts if abuts(part, shape))
-                        grown = True
-                        while grown:
-                            more = set(part for part in parts - mine if any(touches(part, other) for other in mine))
-                            grown = bool(more)
-                            mine |= more
-                        claims.setdefault(rect, {})[name] = mine
-                        frontier.extend(mine)
         for rect, names in claims.items():
             # Metal that two pins reach is left alone.
-            if len(names) != 1:
-                continue
-            name, mine = names.popitem()
-            joined.setdefault((name, layer), set()).update(mine)
-            split[layer].add(rect)
-            if mine != {rect}:
-                parts = set(clip(metal, rect) for metal in drawn_bins.near(rect) if overlaps(metal, rect))
-                restored.setdefault(layer, []).extend(sorted(parts - mine))
-        kept[layer] = [rect for rect in kept[layer] if rect not in split[layer]]
+            if len(names) == 1:
+                joined.setdefault((names.pop(), layer), set()).add(rect)
+        taken = set(rect for (name, joined_layer), rects in joined.items() if joined_layer == layer for rect in rects)
+        kept[layer] = [rect for rect in kept[layer] if rect not in taken]
     for key, rects in joined.items():
         own.setdefault(key, set()).update(rects)
 
@@ -291,8 +251,7 @@ def main(argv):
     # The merged abstract leaves gaps between its obstructions deep inside the block, which the
     # global router counts as tracks but a wire can only reach through the obstructions around
     # them. A hole is kept where a wire with its spacing fits and either the hole opens at the
-    # block's edge or nothing above covers it. The rest is filled, outside the pins' windows and
-    # a spacing away from every pin shape.
+    # block's edge or nothing above covers it. The rest is filled, outside the pins' windows.
     outline = region([(0, 0, size[0], size[1])])
     edge = region([(-1, -1, size[0] + 1, size[1] + 1)]) - outline
     filled = {}
@@ -309,8 +268,7 @@ def main(argv):
         usable = holes.sized(-reach).sized(reach) & holes
         if kept.get(above):
             usable = usable.interacting(edge)
-        clear = region(pin_shapes).sized(spacing)
-        fill = holes - usable - region(windows.get(layer, [])) - clear
+        fill = holes - usable - region(windows.get(layer, []))
         filled[layer] = rectangles(fill)
 
     # Output
@@ -352,8 +310,7 @@ def main(argv):
           f"{sum(len(rects) for rects in restored.values())} shapes of other nets put back, "
           f"{sum(len(pieces) for pieces in own.values())} pieces of the pins' own wire added to "
           f"{len(set(name for name, _ in own))} pins, of which "
-          f"{sum(len(rects) for rects in joined.values())} beyond the windows, "
-          f"{sum(len(rects) for rects in split.values())} merged obstructions on pin ends put back as drawn; holes filled: "
+          f"{sum(len(rects) for rects in joined.values())} beyond the windows; holes filled: "
           + ", ".join(f"{layer} {sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects) / 1e6:.1f} um2"
                       for layer, rects in sorted(filled.items())))
 
