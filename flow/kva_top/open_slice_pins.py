@@ -6,8 +6,9 @@ Usage: open_slice_pins.py IN.lef SHAPES.lef OUT.lef
 The block's merged abstract (IN.lef) joins the wires along its outer edge into obstructions that
 cover its pins on the same layer, so the router finds no way into them. The output cuts each
 obstruction back from every pin of its layer and puts the block's drawn metal back into the cut,
-the metal of other nets as obstructions and each pin's own wire as more of that pin. SHAPES.lef
-is an abstract of the same block written without merging.
+the metal of other nets as obstructions and each pin's own wire as more of that pin. Holes in the
+obstructions that no wire from outside the block can reach are filled. SHAPES.lef is an abstract
+of the same block written without merging.
 """
 import sys
 
