@@ -4,7 +4,8 @@
 // first. The fill comes from the head of the stop's queue, which both slices share, or
 // straight from the response registers when the queue is empty, which shortens the
 // credit loop. The stop also registers the slices' status outputs and drives their
-// flush request.
+// flush request. The queue, the response registers and the west data run on clock gates
+// of their own, which stay closed while the stop has nothing to move.
 module kva_column_stop
   import kva_pkg::*;
 #(
@@ -13,6 +14,7 @@ module kva_column_stop
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_mode,
 
   // Slots from the east, with copies of their valids for the data selects
   input  logic [1:0]             east_valid,
@@ -53,6 +55,9 @@ module kva_column_stop
   logic [RSP_W-1:0]       fill_data;
   logic                   take;
   logic [1:0]             out_valid;
+  logic [1:0]             response_clk;
+  logic                   queue_clk;
+  logic                   west_clk;
 
   // Slice responses, registered beside the slices
   // A response counts as arrived for the request credit and the idle monitor here.
@@ -70,11 +75,16 @@ module kva_column_stop
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 2; i++) begin
-      if (rsp_valid[i]) begin
-        response_data[i] <= rsp_data[i];
-      end
+  for (genvar i = 0; i < 2; i++) begin : g_response
+    kva_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (rsp_valid[i]),
+      .test_enable (scan_mode),
+      .gated_clk   (response_clk[i])
+    );
+
+    always_ff @(posedge response_clk[i]) begin
+      response_data[i] <= rsp_data[i];
     end
   end
 
@@ -85,11 +95,20 @@ module kva_column_stop
   // passes straight through, else a south one, and whatever does not pass is queued.
   // The response credits of the column cover the registered responses, the head and
   // the storage together, so the storage needs one entry fewer than there are credits.
+  // Nothing in the queue changes unless a response is pushed or taken, and a take needs a
+  // fill, so the queue's clock runs only while fill_valid is set.
+  kva_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (scan_mode),
+    .gated_clk   (queue_clk)
+  );
+
   kva_response_queue #(
     .DEPTH  (QUEUE_DEPTH - 1),
     .COPIES (COPIES)
   ) u_queue (
-    .clk         (clk),
+    .clk         (queue_clk),
     .rst_n       (rst_n),
     .push        (response_valid),
     .push_select (push_select),
@@ -140,10 +159,18 @@ module kva_column_stop
     end
   end
 
-  // West data loads every cycle, so that no enable fans out over its 176 flops. A slot
-  // that goes west empty carries whatever was selected, and nobody reads it. The east
-  // stop sends its valids in one copy for each group of bits, for these selects alone.
-  always_ff @(posedge clk) begin
+  // West data loads on every cycle that sends a slot west, through a clock gate, so that
+  // no enable fans out over its 176 flops. A slot that goes west empty carries whatever
+  // was selected, and nobody reads it. The east stop sends its valids in one copy for
+  // each group of bits, for these selects alone.
+  kva_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (out_valid != 2'b00),
+    .test_enable (scan_mode),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     for (int b = 0; b < RSP_W; b++) begin
       west_data[0][b] <= east_select[b / GROUP][0] ? east_data[0][b] : fill_data[b];
       west_data[1][b] <= (east_select[b / GROUP][0] && !east_select[b / GROUP][1]) ? fill_data[b] : east_data[1][b];

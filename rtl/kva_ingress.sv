@@ -3,7 +3,8 @@
 // request) into six register-file macros on clk_cxl. The engine side reads the head
 // pair on clk_eng and loads the pair register one edge later. The read is issued
 // before the pipeline knows whether it will advance, so a stalled read is simply
-// issued again for the same entry on the next edge.
+// issued again for the same entry on the next edge. The pair data runs on a clock gate
+// that opens only behind a read.
 module kva_ingress (
   // CXL side
   input  logic         clk_cxl,
@@ -18,6 +19,7 @@ module kva_ingress (
   // Engine side
   input  logic         clk_eng,
   input  logic         rst_eng_n,
+  input  logic         scan_mode,
   input  logic         cxl_blocked,
   input  logic         pointer_clear,
   input  logic         advance,
@@ -55,6 +57,7 @@ module kva_ingress (
   logic [6:0]   read_address;
   logic [191:0] read_word0;
   logic [191:0] read_word1;
+  logic         pair_clk;
 
   // Request write
   assign accept = cxl_req_ready && (cxl_req0_valid || cxl_req1_valid);
@@ -191,7 +194,15 @@ module kva_ingress (
     end
   end
 
-  always_ff @(posedge clk_eng) begin
+  // A capture needs a pending read, whose register opens the gate well ahead of the edge
+  kva_clock_gate u_pair_gate (
+    .clk         (clk_eng),
+    .enable      (read_pending),
+    .test_enable (scan_mode),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
     if (capture && read_word0[152]) begin
       pair_data0 <= read_word0[149:0];
     end

@@ -3,7 +3,8 @@
 // first column stop, into the merge register. From there the pair is steered onto the
 // two egress lanes, a lone response going to the emptier lane, and is written from the
 // west register into the egress macros. While a CXL clear runs the responses are
-// counted and dropped.
+// counted and dropped. The merge and west data registers run on clock gates that open
+// only for a cycle with a response to move.
 module kva_merge_west
   import kva_pkg::*;
 #(
@@ -13,6 +14,7 @@ module kva_merge_west
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_mode,
   input  logic                        cxl_blocked,
   input  logic                        pointer_clear,
 
@@ -61,6 +63,8 @@ module kva_merge_west
   logic                                 prefer_lane1;
   logic [1:0]                           west_valid;
   logic [1:0][RSP_W-1:0]                west_data;
+  logic                                 merge_clk;
+  logic                                 west_clk;
 
   // Egress pointers
   logic [1:0][7:0]                      write_pointer;
@@ -141,9 +145,17 @@ module kva_merge_west
     end
   end
 
-  // Merge data loads every cycle. An error answer takes the first empty slot, so the
-  // second slot carries the second answer only when the first slot is empty too.
-  always_ff @(posedge clk) begin
+  // Merge data loads in every cycle that may merge a response, a slot from the first stop
+  // or a waiting error answer. An error answer takes the first empty slot, so the second
+  // slot carries the second answer only when the first slot is empty too.
+  kva_clock_gate u_merge_gate (
+    .clk         (clk),
+    .enable      (slot_valid != 2'b00 || error_one),
+    .test_enable (scan_mode),
+    .gated_clk   (merge_clk)
+  );
+
+  always_ff @(posedge merge_clk) begin
     for (int b = 0; b < RSP_W; b++) begin
       merge_data[0][b] <= slot_select[b / SLOT_GROUP][0] ? slot_data[0][b] : error_response0[b];
       if (slot_select[b / SLOT_GROUP][1]) begin
@@ -157,8 +169,8 @@ module kva_merge_west
   end
 
   // West register
-  // A lone response goes to the emptier lane. Both lanes load their data every cycle,
-  // and the lane that stays empty is not written into its FIFO.
+  // A lone response goes to the emptier lane. Both lanes load their data in every cycle
+  // with a merged response, and the lane that stays empty is not written into its FIFO.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       west_valid <= '0;
@@ -173,7 +185,14 @@ module kva_merge_west
     end
   end
 
-  always_ff @(posedge clk) begin
+  kva_clock_gate u_west_gate (
+    .clk         (clk),
+    .enable      (merge_valid != 2'b00),
+    .test_enable (scan_mode),
+    .gated_clk   (west_clk)
+  );
+
+  always_ff @(posedge west_clk) begin
     for (int l = 0; l < 2; l++) begin
       for (int b = 0; b < RSP_W; b++) begin
         west_data[l][b] <= first_select[l][b / GROUP] ? merge_data[0][b] : merge_data[1][b];

@@ -322,6 +322,7 @@ module kva_top
     .cxl_req1_data  (cxl_req1_data),
     .clk_eng        (clk_eng_root),
     .rst_eng_n      (rst_eng_sync_n),
+    .scan_mode      (scan_mode),
     .cxl_blocked    (cxl_blocked),
     .pointer_clear  (pointer_clear),
     .advance        (advance),
@@ -437,6 +438,7 @@ module kva_top
     ) u_stop (
       .clk                (clk_eng_root),
       .rst_n              (column_reset_n[c]),
+      .scan_mode          (scan_mode),
       .east_valid         (chain_valid[c + 1]),
       .east_select        (chain_select[c + 1]),
       .east_data          (chain_data[c + 1]),
@@ -542,6 +544,7 @@ module kva_top
   ) u_merge_west (
     .clk           (clk_eng_root),
     .rst_n         (rst_eng_sync_n),
+    .scan_mode     (scan_mode),
     .cxl_blocked   (cxl_blocked),
     .pointer_clear (pointer_clear),
     .slot_valid    (chain_valid[0]),
