@@ -20,10 +20,17 @@ source $::env(PLACE_HOOK)
 # and those channels from edge to edge. Each stop, with the idle monitors of its two slices, is
 # therefore held to its own column for global placement: the spine from the slices' request pins
 # east to the channel, and the channel beside it. Column 3 has no channel to its east, so
-# columns 2 and 3 share channel 2, north and south of the spine. Four rows at each side of the
-# spine, and the spine between each channel and the next column's request pins, stay outside
-# the regions for the trunk, the gates and the request bus repeaters, which the legaliser had
-# pushed into the edge strips when the stops filled the spine.
+# columns 2 and 3 share channel 2. Four rows at each side of the spine, and the spine between
+# each channel and the next column's request pins, stay outside the regions for the trunk, the
+# gates and the request bus repeaters, which the legaliser had pushed into the edge strips when
+# the stops filled the spine.
+#
+# Column 2 takes the whole north side of channel 2 and the first 50 um of its south side, and
+# column 3 the rest of the south side. With one side each, column 2's region was a third smaller
+# than those of columns 0 and 1, and its stop put about a hundred more flops into the spine at
+# its own response pins, where the request bus to column 3 and the response chain from stop 3
+# pass as well. That stretch overflowed at global route with every RTL change tried on the
+# 3 to 1 outline (kva_top 29). Column 3's stretch carries no through wires.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height [expr {double([[[lindex [$block getRows] 0] getSite] getHeight]) / $dbu}]
@@ -39,9 +46,10 @@ set spine_low [expr {[lindex [dict get $slice_boxes 4] 3] + 0.5 + 4 * $row_heigh
 set spine_high [expr {[lindex [dict get $slice_boxes 0] 1] - 0.5 - 4 * $row_height}]
 set request_reach 40.0
 set channel_reach 100.0
+set shared_reach 50.0
 
 proc region_boxes {column} {
-  global slice_boxes spine_low spine_high request_reach channel_reach
+  global slice_boxes spine_low spine_high request_reach channel_reach shared_reach
   lassign [dict get $slice_boxes $column] west - east -
   set boxes {}
   if {$column < 3} {
@@ -51,14 +59,16 @@ proc region_boxes {column} {
     set north [expr {$spine_high + $channel_reach}]
     set south [expr {$spine_low - $channel_reach}]
     if {$column == 2} {
-      set south $spine_high
+      set north [lindex [dict get $slice_boxes 2] 3]
+      set south [expr {$spine_low - $shared_reach}]
     }
     lappend boxes [list $channel_west $south $channel_east $north]
   } else {
     set channel_west [expr {[lindex [dict get $slice_boxes 2] 2] + 0.5}]
     set channel_east [expr {$west - 0.5}]
     lappend boxes [list $west $spine_low $east $spine_high]
-    lappend boxes [list $channel_west [expr {$spine_low - $channel_reach}] $channel_east $spine_low]
+    lappend boxes [list $channel_west [lindex [dict get $slice_boxes 6] 1] $channel_east \
+      [expr {$spine_low - $shared_reach}]]
   }
   return $boxes
 }
