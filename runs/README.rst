@@ -85,5 +85,10 @@ T24   kva_top      global     -486     --      --        609        --    10,745
 T24   kva_top      final      -87      --      --        50         736   10,635       kva_top-24-integration.rst (run D: RTL of kva_top 17 on the 3 to 1 outline; flow's own timing)
 T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
+T29   kva_top      global     -248     --      --        572        --    10,729       kva_top-29-gates-alone.rst (run E: clock gates alone; column 2's hot spot returns)
+T29   kva_top      global     -270     --      --        128        --    10,687       kva_top-29-gates-alone.rst (run F: clock gates alone, column 2's larger region)
+T29   kva_top      final      -104     --      --        --         1     10,688       kva_top-29-gates-alone.rst (run F; flow's own timing)
+T29   kva_top      sign-off   -138     --      -100      --         1     10,688       kva_top-29-gates-alone.rst (run F, macros, grid, slack, electrical; idle power 7.2%, estimate)
+T30   kva_top      global     -313     --      --        12         --    10,432       kva_top-30-reset-hotspot.rst (run G: reset stages alone, column 2's larger region)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
