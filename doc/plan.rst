@@ -1114,8 +1114,17 @@ of columns 1 to 3 already on the south edge strip, where repair happened to put
 their repeaters, while the 96 scan outputs still run in the spine. The worst
 spot, 866 tracks on 558 gcells between x 560 and 580 um, lies at column 2's
 response pins. That stretch carries fewer through wires than the west end, so
-the cause lies in wiring local to column 2, which this count does not cover,
-and is still open.
+the cause lies in wiring local to column 2, which this count does not cover.
+Runs kva_top 29 and 30 found it. Columns 2 and 3 share channel 2, and with one
+side of it each, column 2's placement region had a third less room than those
+of columns 0 and 1. Its stop then filled the spine at its own pins, where its
+west data runs 90 um west from the multiplexers to their flops and the
+responses of slices 2 and 6 run east to the response registers, beside the
+request bus to column 3. Run D of kva_top 24 fell just under the limit there,
+while the clock gates or the reset release stages tipped it over. The placement stage
+now gives column 2 the whole north side of channel 2 and the first 50 um of its
+south side, and column 3 the rest. Each of the two RTL changes alone then
+passes global route without the hot spot.
 
 A corridor above 90% leaves too little for the stops' pin access and the repair
 buffers, so the slices' scan wires of columns 1 to 3 will leave the spine. This
@@ -1317,18 +1326,20 @@ top's cells draw 8.6 mW idle against 28.0 mW, and both levels 6.6% of full load
 unknown, because it does not fall when the gates close, and the idle-power
 script reports it apart (1.07 mW, 10% of the idle figure, in kva_top 20).
 
-The figure on the final databases of the signed-off slice and of the
-integrated top, whose RTL has no gates on the top's wide registers, is:
+The figures on the final databases of the signed-off slice and of the
+integrated top are:
 
 =================================== =========== =========== ======
 Layouts                             Idle (mW)   Full (mW)   Share
 =================================== =========== =========== ======
 kva_slice 11 and kva_top 24 (run D) 30.203      160.169     18.9%
+kva_slice 11 and kva_top 29 (run F) 11.011      153.677     7.2%
 =================================== =========== =========== ======
 
 Both figures are at TT with the workload's activity and are estimates, since
-the SRAM models are typical only. The figure misses the 15% limit until the
-top's clock gates are in the RTL.
+the SRAM models are typical only. Run D has no gates on the top's wide
+registers and misses the 15% limit. Run F has them, without the reset release
+stages, and meets it.
 
 Sizes
 -----
