@@ -1121,10 +1121,10 @@ of columns 0 and 1. Its stop then filled the spine at its own pins, where its
 west data runs 90 um west from the multiplexers to their flops and the
 responses of slices 2 and 6 run east to the response registers, beside the
 request bus to column 3. Run D of kva_top 24 fell just under the limit there,
-while the clock gates or the reset release stages tipped it over. The placement stage
-now gives column 2 the whole north side of channel 2 and the first 50 um of its
-south side, and column 3 the rest. Each of the two RTL changes alone then
-passes global route without the hot spot.
+while the clock gates or the reset release stages tipped it over. The
+placement stage now gives column 2 the whole north side of channel 2 and the
+first 50 um of its south side, and column 3 the rest. Each of the two RTL
+changes alone then passes global route without the hot spot.
 
 A corridor above 90% leaves too little for the stops' pin access and the repair
 buffers, so the slices' scan wires of columns 1 to 3 will leave the spine. This
