@@ -61,11 +61,16 @@ taken back (14 buffers), and the overflow left is at the pins of columns 0 and
     1263     -313.2    u_dispatch -> (top)
                        u_dispatch.req_data0[146]$_DFFE_PP_/QN -> u_slice3/req_data0[146]
 
+Its route stage was let run, and detailed routing converged to no violation
+in eleven passes (96,610, 42,250, 15,574, 8,207, 5,316, 1,588, 299, 137, 49, 33
+and 0), where run C's RTL had not been routed before.
+
 
 What was not checked
 --------------------
 
-Run G was judged at global route only. Its RTL is not on this branch, and the
+Run G was not taken past the route stage, so neither its sign-off nor its
+recovery from rst_eng_n was measured. Its RTL is not on this branch, and the
 reset change with the clock gates together (run B) was not routed with the new
 region. Apart from the region, runs C and G differ only in main's commits since
 run D, which change the floorplan checks and no stage of the flow.
