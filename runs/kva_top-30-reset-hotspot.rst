@@ -63,7 +63,7 @@ taken back (14 buffers), and the overflow left is at the pins of columns 0 and
 
 Its route stage was let run, and detailed routing converged to no violation
 in eleven passes (96,610, 42,250, 15,574, 8,207, 5,316, 1,588, 299, 137, 49, 33
-and 0), where run C's RTL had not been routed before.
+and 0). Run C itself was not routed in kva_top 24.
 
 
 What was not checked
