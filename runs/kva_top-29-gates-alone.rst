@@ -154,8 +154,10 @@ the RTL (``tools/equiv.sh`` with the arguments of ``make equiv-routed-top``)::
 
     Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
 
-The sign-off's gate-level runs (``--only gatesim``) on this layout were still
-running when this record was written.
+The sign-off's gate-level runs passed on the synthesized and the final netlist,
+each from three random starts and from all ones::
+
+    PASS  gatesim      22 of 22 items passed, 1111 s
 
 What failed or was not checked
 ------------------------------
