@@ -142,6 +142,11 @@ worse at every corner, which is the pending row's cause (the ECO stage pads
 them only as far as their functional setup allows). clk_cfg_out's shift hold,
 which run D missed by 5 ps at TC, is met, so its pending row can go.
 
+The other own checks on the final database give what they gave on run D: Vt
+mix 16.1% SLVT (PASS), the scan shift test through all 104 chains with 128,720
+flops probed (PASS), and the channels at 12.012 um across (FAIL, the import
+step's move onto the tracks).
+
 Function and equivalence
 ------------------------
 
@@ -166,8 +171,8 @@ Run F still overflows at global route by 128 tracks against run D's 50, at the
 pins of columns 0 and 1, though its detailed route closed. Setup at SS misses
 by 138 ps on the request buses, shift-mode hold on the channel inputs misses at
 every corner, and the slew and port-buffer items above fail. The sign-off's
-routing, drc, lvs and ir checks, flat timing, the trunk report, the scan shift
-test and coverage were not run on this layout. Run E was stopped in its first
+routing, drc, lvs and ir checks, flat timing, the trunk report and coverage
+were not run on this layout. Run E was stopped in its first
 pass of detailed routing. The figures of run D's global route come from its
 build's ``route.log`` and reports, which give 38 tracks by the router's final
 count where kva_top 24 quotes 50 from its last pass, as this record does.
