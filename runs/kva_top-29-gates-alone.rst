@@ -63,9 +63,10 @@ the pins and 386 at them in run D, against about 330 and 300 for columns 0 and 1
 Column 3's stretch carries no through wires, so column 3 can take the denser
 share.
 
-The repair adds to it. In runs C and E its buffering pass was kept, 4,149 and
-5,056 buffers of which 356 sit in the hot stretch on the request buses alone,
-while in runs D and F it was taken back (38 and 60 buffers)::
+The repair adds to it. In runs C and E its buffering pass was kept (4,149 and
+5,056 buffers), and the request buses then carried 356 buffers in the hot
+stretch against 77 in run D, whose pass was taken back, as was run F's (38 and
+60 buffers)::
 
     run E:  4b | 1010 | 22476 | 5030 | 0 | 54 | +0.3% | -399.476 | -386261.5 | 4024 | u_slice3/req_data0[31]
     run F: 2bx |    0 | 12210 |    0 | 0 | 49 | +0.4% | -397.240 | -334999.2 | 3970 | u_dispatch.req_data0\[150\]$_DFFE_PP_/D
@@ -131,11 +132,11 @@ endpoints, and the flow's own timing at global route was 63 ps better. The
 trees behind the gates are built first, as the tree stage has done since
 kva_top 20, and recovery from rst_eng_n is met at every corner.
 
-Two electrical items fail that run D met. The tree stage's setup repair
-removed the port buffer that placement had put on rst_eng_n (``rebuffer9565``
-in ``placed.def``), so the port drives the clock root's synchronizer and two
-gates directly. Run D lost its port buffer in the same repair, but its hold
-repair put ``hold10298`` back in that place. The slew miss is at the input of
+Two electrical items fail that run D met. The tree stage's repair removed the
+port buffer that placement had put on rst_eng_n (``rebuffer9565`` in
+``placed.def``), so the port drives the clock root's synchronizer, its bypass
+multiplexer, an AND gate and an inverter directly. Run D lost its port buffer
+at the same stage, but its hold repair put ``hold10298`` back in that place. The slew miss is at the input of
 ``rebuffer20988``, behind ``load_slew20836``, a BUFx2 that the ECO stage added,
 on the sign-off's SS extraction. Shift-mode hold on the channel inputs is
 worse at every corner, which is the pending row's cause (the ECO stage pads
@@ -172,7 +173,7 @@ pins of columns 0 and 1, though its detailed route closed. Setup at SS misses
 by 138 ps on the request buses, shift-mode hold on the channel inputs misses at
 every corner, and the slew and port-buffer items above fail. The sign-off's
 routing, drc, lvs and ir checks, flat timing, the trunk report and coverage
-were not run on this layout. Run E was stopped in its first
-pass of detailed routing. The figures of run D's global route come from its
+were not run on this layout. Run E was stopped in its first pass of detailed
+routing. The figures of run D's global route come from its
 build's ``route.log`` and reports, which give 38 tracks by the router's final
 count where kva_top 24 quotes 50 from its last pass, as this record does.
