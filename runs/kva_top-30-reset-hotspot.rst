@@ -30,9 +30,9 @@ The reset change therefore does not bring the hot spot by its own wires. It
 changes the netlist, so global placement lands a little differently, and column
 2's region, a third smaller than those of columns 0 and 1, had no room to give:
 about 470 tracks overflowed before any repair (run D: 19). The repair then made
-it worse. Its buffering pass was kept in run C and added 4,149 buffers, 4,753
-more of them on the request data than in run D, 357 of those in the hot
-stretch, where run D's pass was taken back::
+it worse. Its buffering pass was kept in run C and added 4,149 buffers, and
+the request data then carried 4,753 more buffers than in run D, 357 of them in
+the hot stretch against 77, where run D's pass was taken back::
 
     run C:  4b | 358 | 14810 | 4132 | 0 | 16 | +0.3% | -405.449 | -280879.8 | 3745 | u_slice7/scan_in[7]
     run D: 4bx |   0 | 14785 |    0 | 0 | 36 | +0.3% | -436.414 | -325943.0 | 3927 | u_slice0/req_data1[72]
