@@ -15,7 +15,7 @@ that carries the reset change and that stage alone.
 Cause
 -----
 
-The release stages add four flops, an inverter and a multiplexer at each
+The release stages add one to four flops, an inverter and a multiplexer at each
 column's synchronizer, all fixed in the spine at the slices' reset pins (x =
 471 to 473 um for column 2), and two wires along the spine. None of that lies
 in the hot stretch at x = 563 to 576 um. We traced every net of the overflowing
