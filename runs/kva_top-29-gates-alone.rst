@@ -85,7 +85,11 @@ violation (96,430, 20,485, 7,530, 4,289, 2,673, 1,065 and then 92, 47, 24 and
 Final database
 --------------
 
-Run F went on through the rest of the flow (``make final-top``, placement
+.. image:: kva_top-29.png
+
+The picture is run F's final layout (``make picture-final-top``), with column
+2's stop in both halves of channel 2. Run F went on through the rest of the
+flow (``make final-top``, placement
 to final database in about 40 minutes on four threads, with the sign-off's
 extraction for the ECO stage). Its router left one violation, a rectangle on
 M6, where run D left 736. Both are taken against the sign-off's check
