@@ -90,5 +90,6 @@ T29   kva_top      global     -270     --      --        128        --    10,687
 T29   kva_top      final      -104     --      --        --         1     10,688       kva_top-29-gates-alone.rst (run F; flow's own timing)
 T29   kva_top      sign-off   -138     --      -100      --         1     10,688       kva_top-29-gates-alone.rst (run F, macros, grid, slack, electrical; idle power 7.2%, estimate)
 T30   kva_top      global     -313     --      --        12         --    10,432       kva_top-30-reset-hotspot.rst (run G: reset stages alone, column 2's larger region)
+T30   kva_top      global     -423     --      --        806        --    10,826       kva_top-30-reset-hotspot.rst (run H: reset stages and clock gates, column 2's larger region; column 0's pins overflow)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

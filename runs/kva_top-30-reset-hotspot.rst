@@ -51,6 +51,7 @@ Run                                             Overflow Overflow At x 560 WNS (
 D: no RTL change (kva_top 24)                   19       50       21       -333.1    81,411
 C: reset stages alone (kva_top 24)              470      609      510      -486.3    85,757
 G: reset stages alone, column 2's new region    15       12       0        -313.2    80,077
+H: reset stages and gates, column 2's new region 201      806      1        -423.4    87,188
 =============================================== ======== ======== ======== ========= ======
 
 Run G is run C's RTL and constraints (commit f575f7b) with the placement
@@ -65,6 +66,28 @@ Its route stage was let run, and detailed routing converged to no violation
 in eleven passes (96,610, 42,250, 15,574, 8,207, 5,316, 1,588, 299, 137, 49, 33
 and 0). Run C itself was not routed in kva_top 24.
 
+
+Both changes together
+---------------------
+
+.. image:: kva_top-30-both.png
+
+Run H puts the clock gates of kva_top 29 beside the reset stages, again with the
+new region, on the same scratch branch. Column 2 stays clear, but column 0's
+pins overflow instead (614 of 806 tracks between x = 160 and 200 um, 428 of
+them on M2 and M6 together with column 1's) and the repair's buffering pass was
+kept (5,985 buffers)::
+
+    4b | 1232 | 25564 | 5971 | 0 | 42 | +0.3% | -372.403 | -333342.9 | 4008 | u_slice3/req_data0[45]
+
+The nets there are the same four groups as at column 2 in runs C and E, now
+column 0's: the request buses (426 of their buffers in column 0's stretch,
+against 101 in run D), stop 0's west data and response data, and the scan
+outputs. Column 0's stretch is the fullest of the spine by the specification's
+count (Spine wiring, 92%), so once the repair's buffering pass stays, the spine
+at a column's response pins overflows wherever it is fullest. The region fix
+takes column 2 out of that, but the two RTL changes together still do not
+route. Detailed routing of run H was stopped in its first pass.
 
 What was not checked
 --------------------
