@@ -74,8 +74,8 @@ Both changes together
 
 Run H puts the clock gates of kva_top 29 beside the reset stages, again with the
 new region, on the same scratch branch. Column 2 stays clear, but column 0's
-pins overflow instead (614 of 806 tracks between x = 160 and 200 um, 428 of
-them on M2 and M6 together with column 1's) and the repair's buffering pass was
+pins overflow instead (614 of 806 tracks between x = 160 and 200 um, most of
+the whole on M2 with 427 and M6 with 303), and the repair's buffering pass was
 kept (5,985 buffers)::
 
     4b | 1232 | 25564 | 5971 | 0 | 42 | +0.3% | -372.403 | -333342.9 | 4008 | u_slice3/req_data0[45]
@@ -93,7 +93,6 @@ What was not checked
 --------------------
 
 Run G was not taken past the route stage, so neither its sign-off nor its
-recovery from rst_eng_n was measured. Its RTL is not on this branch, and the
-reset change with the clock gates together (run B) was not routed with the new
-region. Apart from the region, runs C and G differ only in main's commits since
+recovery from rst_eng_n was measured. The RTL of runs G and H is not on this
+branch but on the scratch branch. Apart from the region, runs C and G differ only in main's commits since
 run D, which change the floorplan checks and no stage of the flow.
