@@ -93,6 +93,7 @@ What was not checked
 --------------------
 
 Run G was not taken past the route stage, so neither its sign-off nor its
-recovery from rst_eng_n was measured. The RTL of runs G and H is not on this
-branch but on the scratch branch. Apart from the region, runs C and G differ only in main's commits since
-run D, which change the floorplan checks and no stage of the flow.
+recovery from rst_eng_n was measured. The RTL of runs G and H stands on the
+scratch branch, not on this one. Apart from the region, runs C and G differ
+only in main's commits since run D, which change the floorplan checks and no
+stage of the flow.
