@@ -51,7 +51,7 @@ Run                                             Overflow Overflow At x 560 WNS (
 D: no RTL change (kva_top 24)                   19       50       21       -333.1    81,411
 C: reset stages alone (kva_top 24)              470      609      510      -486.3    85,757
 G: reset stages alone, column 2's new region    15       12       0        -313.2    80,077
-H: reset stages and gates, column 2's new region 201      806      1        -423.4    87,188
+H: reset stages, gates, column 2's new region   201      806      1        -423.4    87,188
 =============================================== ======== ======== ======== ========= ======
 
 Run G is run C's RTL and constraints (commit f575f7b) with the placement
