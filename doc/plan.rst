@@ -1124,7 +1124,9 @@ request bus to column 3. Run D of kva_top 24 fell just under the limit there,
 while the clock gates or the reset release stages tipped it over. The
 placement stage now gives column 2 the whole north side of channel 2 and the
 first 50 um of its south side, and column 3 the rest. Each of the two RTL
-changes alone then passes global route without the hot spot.
+changes alone then passes global route without the hot spot. Together they
+still overflow, at column 0's pins, where the spine is fullest, once the
+repair buffers the request bus there (kva_top 30).
 
 A corridor above 90% leaves too little for the stops' pin access and the repair
 buffers, so the slices' scan wires of columns 1 to 3 will leave the spine. This
