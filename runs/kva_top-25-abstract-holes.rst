@@ -143,9 +143,38 @@ slice 3 (u_slice3/req_data0[18]), where the slice pin's required time came 66
 ps earlier. The share of the loss due to the tree rather than to the filled
 holes was not measured.
 
+The sign-off's slack check of this layout (``signoff run
+signoff/kva_top.toml -D layout=run25 --only slack --out build/so-slack25 -j
+4``, 8 minutes, on a copy of the final DEF) against run D's:
+
+==================================== ================== ==================
+Sign-off, slack                      kva_top 24 (run D) kva_top 25
+==================================== ================== ==================
+Setup, func, SS (ns, endpoints)      -0.132 (799)       -0.152 (870)
+Recovery, func, SS (ns)              met                -0.040 (28)
+Hold, func, SS / TT / FF (ns)        -0.140 / -0.115 /  -0.140 / -0.115 /
+                                     -0.111             -0.111
+Hold, shift, TC / BC (ns)            -0.005 / -0.031    -0.015 / -0.033
+Output hold, shift (clk_cfg_out)     -0.005 at TC       met
+Output setup, func, SS (ns)          -0.123             -0.131
+==================================== ================== ==================
+
+::
+
+    fail recovery/func/SS: -0.040046 ns (at least 0), u_clock_root.u_eng_reset_sync.reset_stage2$_DFF_PN0_/QN
+      to u_axi_regs.host_size[46]$_DFFE_PN1P_/SETN; 28 of 2294 endpoints miss
+    fail setup/func/SS: -0.15182 ns (at least 0), u_dispatch.req_data0[18]$_DFFE_PP_/QN to u_slice3/req_data0[18];
+      870 of 27309 endpoints miss
+
+So this layout trades the router's 736 violations for 20 ps of setup and a
+recovery miss of 40 ps from the engine reset into the register block, and
+clk_cfg_out's shift hold, which run D missed by 5 ps, passes.
+
 Not checked
 -----------
 
-The sign-off's slack, electrical and other checks did not run on this layout,
-so no sign-off timing figure stands for it. The top's own abstract, which
-``make views`` writes with the same script, was not rebuilt.
+The sign-off's electrical, clocks, drc and the other checks did not run on
+this layout. The top's own abstract, which ``make views`` writes with the same
+script, was not rebuilt. The top was not placed again on the new abstract: the
+top's synthesis stamp reads the slice views' stamp, so a build of main with
+this commit redoes the top from synthesis and places it anew.
