@@ -88,5 +88,6 @@ S11   kva_slice    sign-off   +6       0       +10       --         0     9,181 
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 T25   kva_top      global     -219     -190517 --        224        --    10,914       kva_top-25-abstract-holes.rst (slice abstract with its closed holes filled; run D's placement)
 T25   kva_top      final      -116     -99076  --        --         0     10,916       kva_top-25-abstract-holes.rst (flow's own timing; the sign-off's routing check finds 16 faults at one pin a slice)
+T25   kva_top      sign-off   -152     -52430  -111      --         0     10,916       kva_top-25-abstract-holes.rst (routing and slack only: 16 routing faults at one pin a slice, recovery -40)
 T26   kva_top      final      -269     -347352 --        49         1     10,768       kva_top-26-pin-ends.rst (pin ends rebuilt as drawn metal; routing check 35 faults, taken back)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

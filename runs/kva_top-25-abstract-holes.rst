@@ -106,7 +106,7 @@ of M5's), so its overflow rises.
 ====================================== ================== ==================
 Figure                                 kva_top 24 (run D) kva_top 25
 ====================================== ================== ==================
-Global route overflow, first / repaired 18 / 38           170 / 224
+Overflow, first / repaired (tracks)    18 / 38            170 / 224
 Detailed route, first call             3,141 after 2      41 after 9 rounds
                                        rounds, stopped
 Router violations, route stage         852                0

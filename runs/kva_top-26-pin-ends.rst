@@ -30,8 +30,7 @@ to the side, stands within the end's keep-out::
 ================================== ============== ============== ==============
 Figure                             kva_top 24 (D) kva_top 25     kva_top 26
 ================================== ============== ============== ==============
-Global route overflow, first /     18 / 38        170 / 224      161 / 49
-repaired
+Overflow, first / repaired         18 / 38        170 / 224      161 / 49
 Router violations, route stage     852            0              1
 Router violations, final           736            0              1
 Sign-off routing check, faults     1,147          16             35
