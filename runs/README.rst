@@ -87,4 +87,6 @@ T24   kva_top      sign-off   -132     --      -111      --         736   10,635
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 T31   kva_top      sign-off   -132     -44,050 -54       --         593   11,833       kva_top-31-shift-hold.rst (ECO with a session on the shift views; shift hold met, clk_cfg_out +45 ps at BC)
+T32   kva_top      routed     -204     -153258 --        214        1282  10,715       kva_top-32-channels.rst (columns on whole M5 tracks, placed again; flow's own timing)
+T32   kva_top      sign-off   -206     -95,060 -60       --         868   11,937       kva_top-32-channels.rst (channels 11.964 um across; shift hold met; setup worse with the new placement)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

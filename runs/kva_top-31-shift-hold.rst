@@ -164,7 +164,7 @@ keep-outs, cut spacing), mostly on M6 over the slices.
 Not run
 -------
 
-The ECO with its two sessions took 10 minutes, the final stage one more. The
+The ECO with its two sessions took 6 minutes, the final stage one more. The
 second session overshoots its margin (+31.8 ps at FF where 15 ps was asked),
 since it pads each pin with about four buffers of 11 to 15 ps at FF. The
 electrical, routing and drc checks, flat timing, the trunk report and the scan
