@@ -64,8 +64,8 @@ set block [ord::get_db_block]
 # Repair scope
 # Only hold at the slices' pins is repaired here. The first session repairs every other end with
 # the functional modes timed beside it, so that its pads stop short of functional setup. These
-# pads go on the channel inputs, whose functional setup at SS had 249 ps or more to spare
-# (kva_top 31), several times what they take.
+# pads go on the channel inputs, whose functional setup at SS had 248 ps to spare and keeps
+# 54 ps or more after them (kva_top 31 and 32).
 set other_macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
