@@ -88,7 +88,7 @@ Flat timing (kva_top 24 record)                  -50.4    --       -40.6
 The means are 743.9, 603.4 and 528.8 ps. All five readings take the same data
 arrival (701.3, 570.6 and 500.4 ps), so they differ only in the clock edge
 that the port is held against. The sign-off's timer holds an output against
-the early arrival of the register that the helper picks near the mean, which
+the early arrival of the register that ``at_mean_arrival`` picks near the mean, which
 lies 53, 36 and 38 ps ahead of it (690.6 ps at
 ``g_column[2].u_stop.u_queue.entry[44]``, 567.1 ps at
 ``u_axi_regs.host_base[176]`` and 490.3 ps at
