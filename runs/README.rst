@@ -97,4 +97,6 @@ T25   kva_top      global     -219     -190517 --        224        --    10,914
 T25   kva_top      final      -116     -99076  --        --         0     10,916       kva_top-25-abstract-holes.rst (flow's own timing; the sign-off's routing check finds 16 faults at one pin a slice)
 T25   kva_top      sign-off   -152     -52430  -111      --         0     10,916       kva_top-25-abstract-holes.rst (routing and slack only: 16 routing faults at one pin a slice, recovery -40)
 T26   kva_top      final      -269     -347352 --        49         1     10,768       kva_top-26-pin-ends.rst (pin ends rebuilt as drawn metal; routing check 35 faults, taken back)
+T32   kva_top      routed     -204     -153258 --        214        1282  10,715       kva_top-32-channels.rst (columns on whole M5 tracks, placed again; flow's own timing)
+T32   kva_top      sign-off   -206     -95,060 -60       --         868   11,937       kva_top-32-channels.rst (channels 11.964 um across; shift hold met; setup worse with the new placement)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
