@@ -60,3 +60,13 @@ set_net_routing -layers M6-M7 $column_reset_nets
 # took 27,433 buffers on 14,611 nets, most of them request bus bits, and left the far bus 1.8 ns
 # short. The setting is kept in the database from the import on.
 set_signoff_parts -noise_cures 0
+
+# Scan routes
+# The placement stage holds the repeaters of the slices' scan wires of columns 1 to 3 and their
+# nets with dont_touch, which the placed DEF does not carry, so they are held again here.
+set scan_route_cells [get_cells -quiet scan_route_*]
+if {[llength $scan_route_cells]} {
+  set_dont_touch $scan_route_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_route_cells]]
+  puts "scan routes: [llength $scan_route_cells] repeaters held"
+}
