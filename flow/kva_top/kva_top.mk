@@ -3,7 +3,7 @@
 TOP := build/kva_top
 TOP_RTL ?= $(shell tclsh flow/common/rtl_files.tcl kva_top)
 TOP_SDC := constraints/kva_top.func.sdc constraints/kva_top.shift.sdc
-TOP_TCL := $(addprefix flow/kva_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl place.tcl)
+TOP_TCL := $(addprefix flow/kva_top/,setup.tcl floorplan.tcl pdn.tcl bumps.tcl place.tcl scan_routes.tcl)
 TOP_TOML := signoff/kva_top.toml
 
 SLICE_VIEWS := build/kva_slice/views
@@ -157,6 +157,14 @@ picture-final-top: final-top
 	LEF_FILES="$(SLICE_VIEWS)/kva_slice.lef" DEF_FILE=$(TOP)/final.def IMAGE=$(TOP)/final_full.png \
 	  $(PICTURE) flow/kva_top/picture.tcl
 	python3 flow/common/shrink_png.py $(TOP)/final_full.png $(TOP)/final.png
+
+# Wires across the spine by stretch, the south edge strip and the channels, and the overflow by
+# place, on the repaired global route that the route stage saves before detailed routing
+.PHONY: spine-tracks-top
+spine-tracks-top:
+	@test -f $(TOP)/global_route.odb || { echo "spine-tracks-top: $(TOP)/global_route.odb is missing, run route-top"; exit 1; }
+	BUILD_DIR=$(CURDIR)/$(TOP) $(pnr_check) flow/kva_top/spine_tracks.tcl > $(TOP)/spine_tracks.log 2>&1
+	@cat $(TOP)/reports/spine_tracks.txt
 
 # Routed top for the landing checks
 # The stages after placement start from a placed DEF and have no prerequisite of their own, so

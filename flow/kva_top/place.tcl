@@ -229,6 +229,9 @@ source $flow_root/flow/common/scan_stitch.tcl
 estimate_parasitics -placement
 buffer_ports
 
+# Scan wires of columns 1 to 3 out of the spine
+source [file dirname [info script]]/scan_routes.tcl
+
 # The channel ports wire to their slice's outer edge 6 um away. Each keeps its port buffer, and
 # the nets are then left alone, so that repair adds nothing on the slice's channel budget.
 set channel_nets {}

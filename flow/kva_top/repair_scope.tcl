@@ -10,6 +10,18 @@ set_input_delay 0 -clock clk_eng [get_ports scan_in*]
 set scan_data_pins [concat [get_pins -quiet -hierarchical */SI] [get_pins -quiet u_slice*/scan_in*]]
 set_max_delay -ignore_clock_latency 200 -from [get_ports scan_in*] -to $scan_data_pins
 
+# Held scan wires
+# The scan wires of columns 1 to 3 run on the repeaters that the placement stage fixes and holds,
+# so repair can change nothing on them. Against the 200 ps above they miss by some 900 ps, and
+# setup repair, which goes by the worst end, then took the whole design for out of reach and
+# stopped early (request buses -378 ps after the tree stage, against -88 ps without the held
+# wires). Repair leaves them alone; the sign-off times them against the two periods of the
+# functional constraints and in shift mode.
+set held_scan_pins [get_pins -quiet scan_route_*/A]
+if {[llength $held_scan_pins]} {
+  set_false_path -setup -through $held_scan_pins
+}
+
 # Scan outputs in functional mode
 # The chains of clk_cxl and the clk_mc clocks end at these ports too, and carry nothing in
 # functional mode.
