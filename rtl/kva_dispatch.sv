@@ -3,7 +3,10 @@
 // of its column stop's response queue, and an egress FIFO entry. Error requests take
 // an error queue entry instead of the first two. Lane 0 goes first, and a pair whose
 // two requests target one slice takes two cycles. Whenever part of the pair must
-// wait, the whole pipeline behind it holds.
+// wait, the whole pipeline behind it holds. The request itself reaches the slices
+// through copies of the stage-2 register placed along the spine, one at column 0,
+// one at column 1 and one shared by columns 2 and 3, and only the valids come from
+// the arbitration.
 module kva_dispatch
   import kva_pkg::*;
 #(
@@ -16,12 +19,14 @@ module kva_dispatch
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          test_enable,
 
   // Hash stage-2 register of both lanes
   input  logic [1:0]                    lane_valid,
   input  logic [1:0]                    lane_error,
   input  logic [1:0][SLICES-1:0]        lane_target,
   input  logic [1:0][SREQ_W-1:0]        lane_request,
+  input  logic [1:0][COLUMNS-1:0]       lane_copy_column,
   output logic [1:0]                    grant,
   output logic                          advance,
 
@@ -33,10 +38,9 @@ module kva_dispatch
   input  logic [7:0]                    egress_occupancy,
   input  logic                          cxl_blocked,
 
-  // Dispatch register
+  // Dispatch register, valids by slice and request copies by column
   output logic [SLICES-1:0][1:0]        req_valid,
-  output logic [SREQ_W-1:0]             req_data0,
-  output logic [SREQ_W-1:0]             req_data1,
+  output logic [COLUMNS-1:0][1:0][SREQ_W-1:0] column_data,
 
   // Error queue push
   output logic [1:0]                    error_push,
@@ -48,6 +52,13 @@ module kva_dispatch
   localparam int RQ_W = $clog2(REQUEST_CREDITS + 1);
   localparam int RS_W = $clog2(RESPONSE_CREDITS + 1);
   localparam int ER_W = $clog2(ERROR_CREDITS + 1);
+
+  // Columns 2 and 3 share the last copy
+  localparam int COPIES = (COLUMNS < 3) ? COLUMNS : 3;
+
+  function automatic int copy_of(int column);
+    return (column < COPIES - 1) ? column : COPIES - 1;
+  endfunction
 
   // Credit state
   logic [SLICES-1:0][RQ_W-1:0] request_credit;
@@ -115,24 +126,58 @@ module kva_dispatch
 
   assign advance = !(lane_valid[0] && !grant[0]) && !(lane_valid[1] && !grant[1]);
 
-  // Dispatch register
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      req_valid <= '0;
-    end else begin
-      for (int s = 0; s < SLICES; s++) begin
-        req_valid[s][0] <= grant[0] && !lane_error[0] && lane_target[0][s];
-        req_valid[s][1] <= grant[1] && !lane_error[1] && lane_target[1][s];
+  // Valids, one register a column on the way to its slices
+  // They take no reset, because they stand far from the west region's reset synchronizer and
+  // its release would have to reach them within a cycle. With the hash's valids cleared, the
+  // grants are low, so every clock edge of the engine reset loads zeros, and the slices are
+  // held in their own reset until well after the first.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      req_valid[s][0] <= grant[0] && !lane_error[0] && lane_target[0][s];
+      req_valid[s][1] <= grant[1] && !lane_error[1] && lane_target[1][s];
+    end
+  end
+
+  // Request copies
+  // A copy loads its lane's stage-2 request on every edge at which that request is live
+  // and bound for one of its columns, granted or not. The slice reads the bus only when
+  // its valid is set, and a valid set at an edge always finds the copy loaded from the
+  // same stage-2 request at that edge. The enable comes from the hash's own column
+  // register and not from the arbitration, so that it has the whole cycle to reach the
+  // copy and the arbitration keeps to the west region.
+  logic [COPIES-1:0][1:0]             copy_load;
+  logic [COPIES-1:0][1:0]             copy_clk;
+  logic [COPIES-1:0][1:0][SREQ_W-1:0] copy_data;
+
+  always_comb begin
+    copy_load = '0;
+    for (int l = 0; l < 2; l++) begin
+      for (int c = 0; c < COLUMNS; c++) begin
+        if (lane_copy_column[l][c]) begin
+          copy_load[copy_of(c)][l] = 1'b1;
+        end
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grant[0] && !lane_error[0]) begin
-      req_data0 <= lane_request[0];
+  for (genvar g = 0; g < COPIES; g++) begin : g_copy
+    for (genvar l = 0; l < 2; l++) begin : g_lane
+      kva_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (copy_load[g][l]),
+        .test_enable (test_enable),
+        .gated_clk   (copy_clk[g][l])
+      );
+
+      always_ff @(posedge copy_clk[g][l]) begin
+        copy_data[g][l] <= lane_request[l];
+      end
     end
-    if (grant[1] && !lane_error[1]) begin
-      req_data1 <= lane_request[1];
+  end
+
+  always_comb begin
+    for (int c = 0; c < COLUMNS; c++) begin
+      column_data[c] = copy_data[copy_of(c)];
     end
   end
 

@@ -7,7 +7,8 @@
 module kva_hash
   import kva_pkg::*;
 #(
-  parameter int SLICES = 8
+  parameter int SLICES = 8,
+  parameter int COLUMNS = 4
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -30,6 +31,7 @@ module kva_hash
   output logic                  out_error,
   output logic [SLICES-1:0]     out_target,
   output logic [SREQ_W-1:0]     out_request,
+  output logic [COLUMNS-1:0]    out_column,
   output logic [SLICES-1:0]     wake,
   output logic                  busy
 );
@@ -173,6 +175,17 @@ module kva_hash
       out_error <= s1_error;
       out_target <= target;
       out_request <= request;
+    end
+  end
+
+  // Column of the live stage-2 request, for the enables of dispatch's request copies
+  // It stays set while the request waits for its grant, so that the copies need nothing
+  // from the arbitration.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_column <= '0;
+    end else if (advance) begin
+      out_column <= (s1_valid && !s1_error) ? (target[COLUMNS-1:0] | target[SLICES-1:COLUMNS]) : '0;
     end
   end
 

@@ -210,13 +210,13 @@ module kva_top
   logic [1:0] lane_error;
   logic [1:0][SLICES-1:0] lane_target;
   logic [1:0][SREQ_W-1:0] lane_request;
+  logic [1:0][COLUMNS-1:0] lane_copy_column;
   logic [1:0][SLICES-1:0] lane_wake;
   logic [1:0] grant;
 
   // Dispatch
   logic [SLICES-1:0][1:0] req_valid;
-  logic [SREQ_W-1:0] req_data0;
-  logic [SREQ_W-1:0] req_data1;
+  logic [COLUMNS-1:0][1:0][SREQ_W-1:0] column_data;
   logic [1:0] error_push;
   logic [1:0][TICKET_W-1:0] error_ticket;
   logic [1:0] error_pop;
@@ -350,6 +350,7 @@ module kva_top
     .out_error   (lane_error[0]),
     .out_target  (lane_target[0]),
     .out_request (lane_request[0]),
+    .out_column  (lane_copy_column[0]),
     .wake        (lane_wake[0]),
     .busy        (hash_busy[0])
   );
@@ -372,6 +373,7 @@ module kva_top
     .out_error   (lane_error[1]),
     .out_target  (lane_target[1]),
     .out_request (lane_request[1]),
+    .out_column  (lane_copy_column[1]),
     .wake        (lane_wake[1]),
     .busy        (hash_busy[1])
   );
@@ -387,10 +389,12 @@ module kva_top
   ) u_dispatch (
     .clk               (clk_eng_root),
     .rst_n             (rst_eng_sync_n),
+    .test_enable       (scan_mode),
     .lane_valid        (lane_valid),
     .lane_error        (lane_error),
     .lane_target       (lane_target),
     .lane_request      (lane_request),
+    .lane_copy_column  (lane_copy_column),
     .grant             (grant),
     .advance           (advance),
     .request_return    (response_arrived),
@@ -400,8 +404,7 @@ module kva_top
     .egress_occupancy  (egress_occupancy),
     .cxl_blocked       (cxl_blocked),
     .req_valid         (req_valid),
-    .req_data0         (req_data0),
-    .req_data1         (req_data1),
+    .column_data       (column_data),
     .error_push        (error_push),
     .error_ticket      (error_ticket),
     .inflight_zero     (inflight_zero)
@@ -618,8 +621,8 @@ module kva_top
     .clk_eng         (slice_clk[0]),
     .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[0]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[0][0]),
+    .req_data1       (column_data[0][1]),
     .req_flush       (req_flush[0]),
     .rsp_valid       (rsp_valid[0]),
     .rsp_data        (rsp_data[0]),
@@ -647,8 +650,8 @@ module kva_top
     .clk_eng         (slice_clk[1]),
     .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[1]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[1][0]),
+    .req_data1       (column_data[1][1]),
     .req_flush       (req_flush[1]),
     .rsp_valid       (rsp_valid[1]),
     .rsp_data        (rsp_data[1]),
@@ -676,8 +679,8 @@ module kva_top
     .clk_eng         (slice_clk[2]),
     .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[2]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[2][0]),
+    .req_data1       (column_data[2][1]),
     .req_flush       (req_flush[2]),
     .rsp_valid       (rsp_valid[2]),
     .rsp_data        (rsp_data[2]),
@@ -705,8 +708,8 @@ module kva_top
     .clk_eng         (slice_clk[3]),
     .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[3]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[3][0]),
+    .req_data1       (column_data[3][1]),
     .req_flush       (req_flush[3]),
     .rsp_valid       (rsp_valid[3]),
     .rsp_data        (rsp_data[3]),
@@ -734,8 +737,8 @@ module kva_top
     .clk_eng         (slice_clk[4]),
     .rst_eng_n       (column_reset_n[0]),
     .req_valid       (req_valid[4]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[0][0]),
+    .req_data1       (column_data[0][1]),
     .req_flush       (req_flush[4]),
     .rsp_valid       (rsp_valid[4]),
     .rsp_data        (rsp_data[4]),
@@ -763,8 +766,8 @@ module kva_top
     .clk_eng         (slice_clk[5]),
     .rst_eng_n       (column_reset_n[1]),
     .req_valid       (req_valid[5]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[1][0]),
+    .req_data1       (column_data[1][1]),
     .req_flush       (req_flush[5]),
     .rsp_valid       (rsp_valid[5]),
     .rsp_data        (rsp_data[5]),
@@ -792,8 +795,8 @@ module kva_top
     .clk_eng         (slice_clk[6]),
     .rst_eng_n       (column_reset_n[2]),
     .req_valid       (req_valid[6]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[2][0]),
+    .req_data1       (column_data[2][1]),
     .req_flush       (req_flush[6]),
     .rsp_valid       (rsp_valid[6]),
     .rsp_data        (rsp_data[6]),
@@ -821,8 +824,8 @@ module kva_top
     .clk_eng         (slice_clk[7]),
     .rst_eng_n       (column_reset_n[3]),
     .req_valid       (req_valid[7]),
-    .req_data0       (req_data0),
-    .req_data1       (req_data1),
+    .req_data0       (column_data[3][0]),
+    .req_data1       (column_data[3][1]),
     .req_flush       (req_flush[7]),
     .rsp_valid       (rsp_valid[7]),
     .rsp_data        (rsp_data[7]),
