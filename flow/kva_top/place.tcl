@@ -40,6 +40,26 @@ set spine_high [expr {[lindex [dict get $slice_boxes 0] 1] - 0.5 - 4 * $row_heig
 set request_reach 40.0
 set channel_reach 100.0
 
+# Request pins of a slice, their span along the inner edge and the bits of one lane's request
+set request_pins_west 1e9
+set request_pins_east -1e9
+set request_bits 0
+set slice_master NULL
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "kva_slice"} {
+    set slice_master [$inst getMaster]
+    break
+  }
+}
+foreach term [$slice_master getMTerms] {
+  if {![string match req_data* [$term getName]]} continue
+  set box [$term getBBox]
+  set request_pins_west [expr {min($request_pins_west, double([$box xMin]) / $dbu)}]
+  set request_pins_east [expr {max($request_pins_east, double([$box xMax]) / $dbu)}]
+  if {[string match {req_data0\[*} [$term getName]]} {
+    incr request_bits
+  }
+}
 proc region_boxes {column} {
   global slice_boxes spine_low spine_high request_reach channel_reach
   lassign [dict get $slice_boxes $column] west - east -
@@ -76,8 +96,20 @@ proc column_of {name} {
   if {[regexp {^g_idle\[(\d)\]\.} $name -> slice]} {
     return monitor[expr {$slice % 4}]
   }
+  if {[regexp {^u_dispatch\.copy_data\[(\d+)\]} $name -> bit]} {
+    return copy[expr {$bit / (2 * $::request_bits)}]
+  }
+  if {[regexp {^u_dispatch\.g_copy\[(\d)\]\.} $name -> copy]} {
+    return copy$copy
+  }
+  if {[regexp {^u_dispatch\.req_valid\[(\d+)\]} $name -> bit]} {
+    return copy[expr {min(($bit / 2) % 4, 2)}]
+  }
   if {[string match u_dispatch.* $name]} {
     return dispatch
+  }
+  if {[regexp {^u_hash\d\.out_(request|column)\[} $name]} {
+    return stage2
   }
   if {[regexp {^u_(hash\d|merge_west|engine_control|axi_regs|ingress|egress|cxl_control)\.} $name]} {
     return west
@@ -92,7 +124,10 @@ foreach inst [$block getInsts] {
     dict set owner $inst [column_of [$inst getName]]
   }
 }
-# Cells that carry no name are assigned in rounds, the monitors' input logic first.
+# Cells that carry no name are assigned in rounds, the monitors' input logic first. Logic that
+# drives nothing but the hash stage-2 request joins it in the same rounds, so that its enable
+# multiplexers stand by their flops. Left free, they stayed with the hash logic and drove
+# 25 fF of wire to the flops at 400 ps slew, which cost the advance path 160 ps.
 proc assign_round {monitors_only} {
   global block owner
   set joined {}
@@ -119,6 +154,8 @@ proc assign_round {monitors_only} {
     if {$monitors_only} {
       if {[llength $monitors] == 1} {
         lappend joined $inst $monitors
+      } elseif {[lsort -unique $driven] eq "stage2"} {
+        lappend joined $inst stage2
       }
     } elseif {[llength $seen] == 1 && $seen ne "free"} {
       lappend joined $inst $seen
@@ -145,12 +182,13 @@ proc west_boxes {} {
 }
 
 # Dispatch drives the request buses along the spine, and its request registers had drifted to
-# the die's north edge. It keeps to the west region's middle, within 60 um of the spine.
+# the die's north edge. It keeps to the west region's middle, within 60 um of the spine, and
+# 4 um short of column 0, whose tree takes every flop that legalisation moves past its edge.
 proc dispatch_boxes {} {
   global core dbu slice_boxes request_reach spine_low spine_high
   set middle [expr {($spine_low + $spine_high) / 2.0}]
   list [list [expr {double([$core xMin]) / $dbu}] [expr {$middle - 60.0}] \
-    [expr {[lindex [dict get $slice_boxes 0] 0] - 0.5}] [expr {$middle + 60.0}]]
+    [expr {[lindex [dict get $slice_boxes 0] 0] - 4.0}] [expr {$middle + 60.0}]]
 }
 
 # The idle monitors stand in the spine beside their column's gates, between the slices' clk_eng
@@ -161,8 +199,41 @@ proc monitor_boxes {column} {
   list [list [expr {$west + 60.0}] $spine_low [expr {$west + 120.0}] $spine_high]
 }
 
+# The hash stage-2 request, where the request bus starts, and the copies' column enables stand
+# at the west region's east edge beside the spine. Left in the west region, the request drifted
+# to the die's south edge, 115 um from the spine, and the bus to the shared copy missed setup by
+# 249 ps on global routes. The box ends 4 um short of column 0, because flops that legalisation
+# moves past the column's edge join column 0's tree, some 120 ps ahead of the west tree.
+proc stage2_boxes {} {
+  global slice_boxes spine_low spine_high
+  set east [expr {[lindex [dict get $slice_boxes 0] 0] - 4.0}]
+  set middle [expr {($spine_low + $spine_high) / 2.0}]
+  list [list [expr {$east - 18.0}] [expr {$middle - 30.0}] $east [expr {$middle + 30.0}]]
+}
+
+# The request copies of columns 0 and 1 stand under their column's request pins, and the copy
+# that columns 2 and 3 share stands at channel 1, each with its columns' valids. Each may use the
+# whole height of the spine along its pins. Held to the four rows along each slice edge, the
+# copies of columns 0 and 1 filled those rows to 43% and global routing overflowed at their
+# columns' response pins, and kept off the response pins they crowded the rows beside them.
+set spine_south [expr {[lindex [dict get $slice_boxes 4] 3] + 0.5}]
+set spine_north [expr {[lindex [dict get $slice_boxes 0] 1] - 0.5}]
+set copy_west_reach 10.0
+set copy_east_reach 40.0
+
+proc copy_boxes {copy} {
+  global slice_boxes spine_south spine_north request_pins_west request_pins_east copy_west_reach copy_east_reach
+  if {$copy < 2} {
+    set origin [lindex [dict get $slice_boxes $copy] 0]
+    return [list [list [expr {$origin + $request_pins_west}] $spine_south [expr {$origin + $request_pins_east}] $spine_north]]
+  }
+  set west [expr {[lindex [dict get $slice_boxes 1] 2] - $copy_west_reach}]
+  set east [expr {[lindex [dict get $slice_boxes 2] 0] + $copy_east_reach}]
+  list [list $west $spine_south $east $spine_north]
+}
+
 set column_regions {}
-foreach column {0 1 2 3 west dispatch monitor0 monitor1 monitor2 monitor3} {
+foreach column {0 1 2 3 west dispatch monitor0 monitor1 monitor2 monitor3 stage2 copy0 copy1 copy2} {
   set region [odb::dbRegion_create $block region_$column]
   $region setRegionType INCLUSIVE
   set box_area 0.0
@@ -170,6 +241,8 @@ foreach column {0 1 2 3 west dispatch monitor0 monitor1 monitor2 monitor3} {
     west { set boxes [west_boxes] }
     dispatch { set boxes [dispatch_boxes] }
     monitor* { set boxes [monitor_boxes [string index $column end]] }
+    stage2 { set boxes [stage2_boxes] }
+    copy* { set boxes [copy_boxes [string index $column end]] }
     default { set boxes [region_boxes $column] }
   }
   foreach box $boxes {
@@ -262,6 +335,27 @@ improve_placement
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# West flops off column 0's tree
+# The tree stage hangs a flop on column 0's tree when its clock pin lies east of the column's
+# edge. Legalisation pushed a few flops of hash stage 1 and the pair register there, and hold
+# repair then buffered the advance net that they share with the rest of the west region, which
+# missed setup by 479 ps. Such flops go back 4 um west and are legalised again.
+set column_west [lindex [dict get $slice_boxes 0] 0]
+set moved 0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![regexp {^u_(hash\d|ingress|merge_west|engine_control|axi_regs|egress|cxl_control|dispatch)\.} $name]} continue
+  if {[regexp {^u_dispatch\.(copy_data|req_valid|g_copy)} $name] || [$inst findITerm CLK] eq "NULL"} continue
+  set box [$inst getBBox]
+  if {[$box xMax] < round(($column_west - 0.5) * $dbu)} continue
+  $inst setLocation [expr {[$box xMin] - round(4.0 * $dbu)}] [$box yMin]
+  incr moved
+}
+puts "west flops moved off column 0's edge: $moved"
+if {$moved} {
+  detailed_placement
+}
 check_placement -verbose
 
 estimate_parasitics -placement
