@@ -28,11 +28,22 @@ proc repeater_nets {seeds upstream} {
 # The request buses and flush lines run along the spine to the far slices, and the raw engine
 # reset crosses the die to each column's synchronizer. They go on M6 and M7, whose resistance
 # is about a third of the average that the estimate otherwise takes, and the repeaters that
-# repair puts on them inherit the layers.
+# repair puts on them inherit the layers. The request bus from hash stage 2 to dispatch's
+# copies along the spine is one of them, seeded at the copies' data pins. Columns 0 and 1 take
+# their requests from copies under their pins, so their request pins are left out: forced up
+# to M6 and M7, those few microns of wire took a via stack each way beside the slice pins, and
+# detailed routing started from twice the violations.
 set top_block [ord::get_db_block]
 set bus_seeds {}
 foreach inst [$top_block getInsts] {
-  if {[[$inst getMaster] getName] ne "kva_slice"} continue
+  if {[string match u_dispatch.copy_data* [$inst getName]]} {
+    set term [$inst findITerm D]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend bus_seeds [$term getNet]
+    }
+    continue
+  }
+  if {[[$inst getMaster] getName] ne "kva_slice" || [regexp {[0145]$} [$inst getName]]} continue
   foreach term [$inst getITerms] {
     if {[string match req_* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
       lappend bus_seeds [$term getNet]
