@@ -86,4 +86,7 @@ T24   kva_top      final      -87      --      --        50         736   10,635
 T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
+T27   kva_top      global     -508     --      --        3          --    10,481       kva_top-27-scan-routes.rst (run A: scan wires of columns 1 to 3 held off the spine; repair stopped early)
+T27   kva_top      global     -160     --      --        2          --    10,606       kva_top-27-scan-routes.rst (run B: repair leaves the held wires alone; main's RTL)
+T27   kva_top      routed     -145     --      --        --         0     10,607       kva_top-27-scan-routes.rst (run B, route stage; router's own timing)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
