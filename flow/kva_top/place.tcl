@@ -127,7 +127,10 @@ foreach inst [$block getInsts] {
 # Cells that carry no name are assigned in rounds, the monitors' input logic first. Logic that
 # drives nothing but the hash stage-2 request joins it in the same rounds, so that its enable
 # multiplexers stand by their flops. Left free, they stayed with the hash logic and drove
-# 25 fF of wire to the flops at 400 ps slew, which cost the advance path 160 ps.
+# 25 fF of wire to the flops at 400 ps slew, which cost the advance path 160 ps. The hash logic
+# that meets both the west region and the stage-2 request joins the west region. Left free,
+# some 650 of its cells went past column 0's edge into the spine's west end, and their wires
+# overflowed the global route there by 817 tracks.
 proc assign_round {monitors_only} {
   global block owner
   set joined {}
@@ -159,6 +162,8 @@ proc assign_round {monitors_only} {
       }
     } elseif {[llength $seen] == 1 && $seen ne "free"} {
       lappend joined $inst $seen
+    } elseif {[lsort -unique [string map {stage2 west} $seen]] eq "west"} {
+      lappend joined $inst west
     }
   }
   set owner [dict merge $owner $joined]
