@@ -212,15 +212,15 @@ slices. That run missed setup at SS by 233 ps into slices 3 and 7 and by about
 800 ps, the slice pins' clock came at about 468 ps a period later, and the 600
 to 700 um of repeated wire took 480 ps of the 447 ps left after the launch.
 
-The RTL does not yet follow this section. At edge 4 it still holds the single
-broadcast dispatch register in the west region. The copies below were built and
-timed on the 894 um outline (run kva_top 18, request paths from -233 to -28 ps at
-SS), but with the 3 to 1 outline, the top's clock gates and the reset release
-the top's global route overflowed by 1,707 tracks at column 2's pins and the
-west end, and detailed routing did not converge (run kva_top 24). They come
-back once the scan wires of columns 1 to 3 leave the spine (see Spine wiring).
+The copies were first built and timed on the 894 um outline (run kva_top 18,
+request paths from -233 to -28 ps at SS). On the 3 to 1 outline, together with
+the top's clock gates and the reset release and with the slices' scan wires
+still in the spine, the top's global route overflowed by 1,707 tracks, and the
+copies were held back (run kva_top 24). With the scan wires of columns 1 to 3
+out of the spine (see Spine wiring) they are back in the RTL (run kva_top 28),
+and the repaired global route overflows by 9 tracks.
 
-The request now leaves the hash stage-2 register as one bus and is registered
+The request leaves the hash stage-2 register as one bus and is registered
 again at edge 4 in three copies along the spine, which no request crosses in one
 leg. Columns 0 and 1 each take a copy placed under their own request pins, fed
 by the bus as it passes. Columns 2 and 3 share a copy at channel 1, which
@@ -261,8 +261,8 @@ be released from the west region's synchronizer across 400 um within a cycle.
 
 Each leg is about 370 um on the 802 um outline: from the stage-2 register to the
 far end of column 1's pins and to channel 1, and from the shared copy to the
-far end of column 3's pins. On today's 894 um outline the same legs are 415 to
-420 um. Run kva_top 17 measured about 60 ps per 100 um on the repeated M6 and M7
+far end of column 3's pins. On the earlier 894 um outline the same legs were
+415 to 420 um. Run kva_top 17 measured about 60 ps per 100 um on the repeated M6 and M7
 wire, so a leg needs about 250 ps of wire against the 447 ps that the worst
 pair of trees leaves. The valid of column 3 crosses the arbitration and about
 420 um to channel 1 in one cycle between top flops, and the remaining 340 um to
@@ -1012,14 +1012,14 @@ Spine wiring
 
 The spine carries one request bus (two lanes of 187 bits, 374 wires), the
 valids (four per column), the two response slots (2 x 89 = 178 wires), about 64
-control wires, the scan wires of the slices and of the top, the engine reset
-and the scan enables, and the runs of the clock trunk. Each slice has twelve
-chains through its inner edge, so it has twelve scan_in and twelve scan_out
-pins, and the eight slices need 192 wires from the scan ports beside the
-clk_eng corner. A slice's scan inputs sit at the west end of its inner edge (2
-to 3 um from its corner) and its outputs at 76 um (two) and 143 to 145 um
-(ten), so the wires of columns 1 to 3 run east along the spine to their pins
-and back.
+control wires, the scan wires of column 0's slices and of the top, the engine
+reset and the scan enables, and the runs of the clock trunk. Each slice has
+twelve chains through its inner edge, so it has twelve scan_in and twelve
+scan_out pins, and the eight slices need 192 wires from the scan ports beside
+the clk_eng corner. A slice's scan inputs sit at the west end of its inner edge
+(2 to 3 um from its corner) and its outputs at 76 um (two) and 143 to 145 um
+(ten). Column 0's 48 wires run in the spine. Those of columns 1 to 3 leave it,
+as described below.
 
 Its capacity follows from the floorplan and the grid. In 11.88 um the spine has
 264 M2 tracks (six per 0.27 um row, one of them under the rail), 247 on M4
@@ -1063,20 +1063,46 @@ The spine therefore carries two runs from the west end to column 0's tap, three
 from there to column 1's tap, two on to the midpoint and over the east half of
 column 2, and one elsewhere.
 
-Each row below gives the worst cut of its stretch on the 802 um outline, with
-the pins of the 177 by 122 um slice (run kva_slice 10). A stretch runs from one
-column's scan inputs to the next column's.
+Slices' scan wires of columns 1 to 3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
-Stretch    x (um)     request valids responses control slice top   resets trunk total of 900
+With all 192 slice scan wires in it, the spine carried 848 of its 900 usable
+tracks (94%) at its west end and 824 (92%) over column 0 by our count, which
+leaves too little for the stops' pin access and the repair buffers. The 144
+wires of columns 1 to 3 therefore take another way, which the placement stage
+builds (run kva_top 27). Each input runs from its port buffer east along the
+south edge strip, up the channel west of its column and into the spine 2 to
+15 um from its pins. Each output starts beside its pin in the spine rows along
+its slice, runs west over its own column to the same channel, down it and back
+west along the strip. Shift runs at 10 ns, so the longer wires cost no setup
+margin that matters.
+
+The placement stage splits each of these nets into BUFx4 repeaters at every
+corner and at most 60 um apart, 1,661 in all. The wires are dealt out over the
+strip's 17 rows and ten positions across each channel, each repeater is put on
+free sites and fixed, and the repeaters and their nets are dont_touch, so the
+tree, route and ECO stages leave them as placed and the route does not depend
+on where repair would put them. Repair also leaves their setup alone, because
+against its own 200 ps bound on a scan input they miss by about 900 ps and
+setup repair, which goes by the worst end, then stopped early for the whole
+design (run kva_top 27, run A). The sign-off times them against the two
+periods of the functional constraints and in shift mode.
+
+The table gives the planned count of each stretch's worst cut on the 802 um
+outline, with the pins of the 177 by 122 um slice (run kva_slice 10). A
+stretch runs from one column's scan inputs to the next column's. The strip
+column counts the scan wires along the south edge strip beside each stretch.
+
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== ======= =====
+Stretch    x (um)     request valids responses control slice top   resets trunk total of 900   strip
                                                        scan  scan
-========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
-west end   55 to 57   374     16     178       64      192   10    4      10    848   94%
-column 0   58 to 246  374     16     178       64      168   10    4      10    824   92%
-column 1   247 to 435 374     12     178       50      120   10    4      15    763   85%
-column 2   436 to 624 374     8      178       34      72    10    4      5     685   76%
-column 3   625 to 799 374     4      178       22      24    10    4      5     621   69%
-========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== =======
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== ======= =====
+west end   55 to 57   374     16     178       64      48    10    4      10    704   78%     144
+column 0   58 to 246  374     16     178       64      24    10    4      10    680   76%     144
+column 1   247 to 435 374     12     178       50      24    10    4      15    667   74%     96
+column 2   436 to 624 374     8      178       34      24    10    4      5     637   71%     48
+column 3   625 to 799 374     4      178       22      24    10    4      5     621   69%     --
+========== ========== ======= ====== ========= ======= ===== ===== ====== ===== ===== ======= =====
 
 The resets column holds the engine reset's two wires and the two scan enables.
 Past the last stop the response slots are still the chain between stops 2 and
@@ -1085,49 +1111,40 @@ ports and the slice abstract's pins, with the trunk's runs from the tree
 stage's log and the top's chains from the placement's stitch. They are counts
 of wires, not of routed tracks.
 
-The west end therefore carries 94% of its usable tracks and column 0 92%,
-against the 83% that the first count gave without most of the scan wires. The
-first global route of the integrated top on the 802 um outline (main's own
-build, which has no run record yet) agrees. After repair it leaves 2,084 tracks
-of overflow, 602 of them on 241 gcells of the spine and its bands between x 40
-and 60 um, where the west region meets the spine. That is with the scan inputs
-of columns 1 to 3 already on the south edge strip, where repair happened to put
-their repeaters, while the 96 scan outputs still run in the spine. The worst
-spot, 866 tracks on 558 gcells between x 560 and 580 um, lies at column 2's
-response pins. That stretch carries fewer through wires than the west end, so
-the cause lies in wiring local to column 2, which this count does not cover,
-and is still open.
+The repaired global route gives the measured counts (``make
+spine-tracks-top``). It counts the wires of the top's nets across each
+boundary of the router's grid from the route guides, over the spine and the
+16 um bands, and takes each stretch's worst cut over the slices, since the
+channels hold the stops' own wiring across the whole corridor.
 
-A corridor above 90% leaves too little for the stops' pin access and the repair
-buffers, so the slices' scan wires of columns 1 to 3 will leave the spine. This
-is the plan and is not yet built. Their inputs run from the scan ports east
-along the south edge strip and up the channel west of their column, which
-brings them into the spine 2 to 15 um from their pins. Their outputs run west
-along the spine over their own column to the same channel, down it and back
-along the strip. Column 0's 48 wires stay in the spine at the west end. The
-placement stage will hold these repeaters in the strip and the channels, so the
-route does not depend on where repair puts them. Shift runs at 10 ns, so the
-longer wires cost no setup margin.
+========== ============ ============ ============ ============
+Stretch    kva_top 24 D kva_top 27 B kva_top 28 B of 900 (28 B)
+========== ============ ============ ============ ============
+west end   706          705          782          87%
+column 0   858          784          769          85%
+column 1   866          826          787          87%
+column 2   859          854          851          95%
+column 3   719          712          721          80%
+========== ============ ============ ============ ============
 
-========== ========== ===== ===== ===== =======
-Stretch    x (um)     slice total strip strip
-                      scan        wires of 200
-========== ========== ===== ===== ===== =======
-west end   55 to 57   48    704   144   72%
-column 0   58 to 246  24    680   144   72%
-column 1   247 to 435 24    667   96    48%
-column 2   436 to 624 24    637   48    24%
-column 3   625 to 799 24    621   --    --
-========== ========== ===== ===== ===== =======
+Run D of kva_top 24 has main's RTL of that time with every scan wire in the
+spine, run B of kva_top 27 the same RTL with the scan wires of columns 1 to 3
+moved, and run B of kva_top 28 adds the request copies (see Dispatch). The
+measured counts include the local wiring of the stops and the copies, which
+our count leaves out, and they take the worst boundary, so they lie above it.
+Moving the scan wires took the slices' scan wires across the cut over column 0
+from 88 to 20 and the repaired route's overflow from 50 tracks to 2. With the
+copies the overflow is 9 tracks, in the spine over columns 1 and 2, against
+1,707 when the copies last came in with the scan wires still in the spine
+(kva_top 24, run A).
 
-The spine then stays below 80% everywhere (704 of 900 at the west end). The
-south strip is 6.21 um high and has 129 horizontal tracks on M4 and 97 on M6,
-less one M6 strap, of which we take 200 as usable. The channel ports' wires
-cross it on the vertical layers. The strip can therefore take the 144 scan
-wires only if other top nets keep out of it. In the placement of the
-integrated top about 50 wires of the request bus cross columns 0 and 1 in each
-edge strip, and these must return to the spine. The channels take at most 48
-vertical wires each, against about 250 M5 tracks.
+The south edge strip is 6.21 um high and has 129 horizontal tracks on M4 and
+97 on M6, less one M6 strap, of which we take 200 as usable. The channel ports'
+wires cross it on the vertical layers. In run B of kva_top 28 its worst cut
+carries 211 wires in the west region and 174 under column 0, 139 and 144 of
+them scan, so other top nets must keep out of it. The channels take 48 to 57
+scan wires each in their south halves against about 250 M5 tracks, and 240 to
+314 wires in all at their worst cut.
 
 Two alternatives were rejected by the same count. Copies of the whole request
 register per column, each fed from the west region, would put four request

@@ -89,4 +89,6 @@ V02   both         views      --       --      --        --         --    --    
 T27   kva_top      global     -508     --      --        3          --    10,481       kva_top-27-scan-routes.rst (run A: scan wires of columns 1 to 3 held off the spine; repair stopped early)
 T27   kva_top      global     -160     --      --        2          --    10,606       kva_top-27-scan-routes.rst (run B: repair leaves the held wires alone; main's RTL)
 T27   kva_top      routed     -145     --      --        --         0     10,607       kva_top-27-scan-routes.rst (run B, route stage; router's own timing)
+T28   kva_top      global     -521     --      --        583        --    10,785       kva_top-28-copies.rst (run A: request copies back on kva_top 27 B; hash logic in the spine's mouth)
+T28   kva_top      global     -181     --      --        9          --    10,791       kva_top-28-copies.rst (run B: hash logic held to the west region)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -1,0 +1,101 @@
+kva_top 28: the request copies back, with the scan wires off the spine
+======================================================================
+
+.. image:: kva_top-28.png
+
+The picture is run B's repaired global route, drawn as in kva_top 27: the
+fuller direction's wires over its tracks per gcell, dark for free, green at
+half, yellow at 80%, red at 100%, with the held scan repeaters in cyan.
+
+The routed top of kva_top 24 (run D) misses setup at SS by 132 ps on 799
+endpoints, the request buses from the one dispatch register in the west region
+into columns 2 and 3. The request copies along the spine (kva_top 18) had met
+them on the old outline, but on the 3 to 1 outline with the reset and gate
+changes the global route overflowed by 1,707 tracks, 803 of them at the spine's
+west end. With the slices' scan wires of columns 1 to 3 out of the spine (run
+kva_top 27, run B), this run brings the copies back: the RTL of commits 3e24dd8
+and f206612 and the placement holds of 8f878fe and ae3178c, without the reset
+and gate changes.
+
+Checks
+------
+
+``make bench-probes`` passes 11 of 11 runs with the dispatch and column reset
+checks, every request followed to its slice's request register::
+
+    PASS  +test=workload: dispatch: 8688 requests followed to their slices' request registers, 2686 judged on latency
+    bench probes: 11 passed, 0 failed
+
+``make equiv-top`` proves the placed netlist of run A equal to the RTL with the
+copies::
+
+    Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0
+
+Global route
+------------
+
+Run A took the copies and their holds as they stood in kva_top 18. Its
+repaired global route overflowed by 1,348 tracks, 817 of them at the spine's
+west end (x = 40 to 60 um) and 451 over column 0, and the west end's cut
+carried 1,260 wires against 705 in run B of kva_top 27. Some 650 cells of the
+hash logic stood past column 0's edge, in the spine's mouth, each with wires
+back to hash stage 1 in the west region. The placement stage had left them
+free: their neighbours were the west region and the stage-2 request, which now
+has a box of its own, and a nameless cell joined a group only when all its
+neighbours were of that group. Run B gives such cells to the west region, which
+took the cells at the mouth from 651 to 233 after global placement (main's
+RTL leaves a like number there) and the overflow to 9 tracks.
+
+The overflow is the router's last iteration after repair, and the slacks are
+the flow's clk_eng setup at SS on global routes after repair, grouped by
+endpoint (``find_timing_paths`` on each saved database with the repair scope).
+
+=================================== ============ ============ ============
+Figure (ps, tracks)                 kva_top 27 B run A        run B
+=================================== ============ ============ ============
+overflow after repair               2            583          9
+clk_eng WNS at placement            -317         -187         +8
+clk_eng WNS, global routes          -160.3       -521.1       -181.2
+request into slices 0 and 4         +168.5       --           +310.2
+request into slices 1 and 5         +118.8       --           +352.4
+request into slices 2 and 6         -50.1        --           +218.9
+request into slices 3 and 7         -142.3       --           -24.7
+valids into slices                  -160.3       --           -11.3
+stage 2 into copy 0                 --           --           +117.7
+stage 2 into copy 1                 --           --           -123.9
+stage 2 into copy 2                 --           --           -181.2
+hash stage 1 and pair (advance)     +35.3        --           +30.5
+credit returns into dispatch        -92.2        --           -66.9
+cells / area after repair (um2)     83,555 /     85,036 /     84,992 /
+                                    10,606       10,785       10,791
+=================================== ============ ============ ============
+
+Run B's nine overflowing gcells carry one track too many each, seven in the
+spine over column 1 at x = 347 and 357 um beside column 1's copy and two over
+column 2. Wires across the worst cut of each stretch (``make
+spine-tracks-top``)::
+
+    stretch    x (um)        cut at          spine  bands    total of 900   scan
+    west end     55 to 57      55.3   407 of 712      375      782    87%     35
+    column 0     58 to 246    232.0   359 of 712      410      769    85%      0
+    column 1    247 to 435    380.8   445 of 712      342      787    87%     19
+    column 2    436 to 624    575.1   458 of 712      393      851    95%     22
+    column 3    625 to 799    683.4   391 of 712      330      721    80%     24
+
+The request paths into the slices now meet, except 25 ps into slices 3 and 7,
+and the legs from the stage-2 request into the copies of columns 1 to 3 are
+the worst paths::
+
+    Startpoint: u_hash0.out_request[99]$_DFFE_PP_
+    Endpoint: u_dispatch.copy_data[847]$_DFF_P_
+      934.7 ^ u_hash0.out_request[99]$_DFFE_PP_/CLK (SDFHx1_ASAP7_75t_R)
+      143.7 1219.0 ^ rebuffer2100/Y (INVx1_ASAP7_75t_SL)     slew 273.6
+      172.0 1391.0 ^ load_slew16040/Y (BUFx2_ASAP7_75t_R)    slew 207.0
+      817.9 1650.9   clock network delay (propagated)
+     -181.2   slack (VIOLATED)
+
+The launching flop sits on the west tree at 935 ps and the copy flop's gated
+clock comes at 818 ps, so the leg loses 117 ps to the trees before its wire,
+which repair left on weak inverters and buffers at 170 to 270 ps of slew.
+After the tree stage, on placement estimates, the same legs stood at -118 ps,
+and before repair on global routes at -492 ps.
