@@ -120,6 +120,8 @@ proc path_points {corners} {
 }
 
 # One net split by a chain of held repeaters at the points, from its driver's side
+# The nets take names of their own, apart from the repeaters' names: the sign-off's extraction
+# found no parasitics on nets named as an instance.
 proc hold_chain {name net sink points bands} {
   global block scan_route_master held_cells held_nets
   lappend held_nets [$net getName]
@@ -128,7 +130,7 @@ proc hold_chain {name net sink points bands} {
   foreach point $points band $bands {
     set inst [odb::dbInst_create $block $scan_route_master ${name}_$index]
     [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_$index]
+    set net [odb::dbNet_create $block ${name}_wire$index]
     [$inst findITerm Y] connect $net
     hold_at $inst {*}$point $band
     lappend held_cells [$inst getName]
