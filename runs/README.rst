@@ -91,4 +91,5 @@ T27   kva_top      global     -160     --      --        2          --    10,606
 T27   kva_top      routed     -145     --      --        --         0     10,607       kva_top-27-scan-routes.rst (run B, route stage; router's own timing)
 T28   kva_top      global     -521     --      --        583        --    10,785       kva_top-28-copies.rst (run A: request copies back on kva_top 27 B; hash logic in the spine's mouth)
 T28   kva_top      global     -181     --      --        9          --    10,791       kva_top-28-copies.rst (run B: hash logic held to the west region)
+T28   kva_top      routed     -110     --      --        --         0     10,792       kva_top-28-copies.rst (run B, route stage; router's own timing; sign-off extraction failed on the held nets' names)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -99,3 +99,26 @@ clock comes at 818 ps, so the leg loses 117 ps to the trees before its wire,
 which repair left on weak inverters and buffers at 170 to 270 ps of slew.
 After the tree stage, on placement estimates, the same legs stood at -118 ps,
 and before repair on global routes at -492 ps.
+
+Routed top
+----------
+
+Run B went on through the route stage. The router started at 218,653
+violations and reached none at its 7th optimization pass and after every round
+of the trunk's balance, in 19 minutes from the import to the routed database.
+On the router's own extraction clk_eng setup at SS is -110.0 ps, again on the
+legs into the copies of columns 1 to 3 (``u_dispatch.copy_data[1027]``),
+against -131.6 ps for run D of kva_top 24 and -145.3 ps for run B of
+kva_top 27.
+
+The sign-off's extraction of the routed layout, which the ECO stage reads
+(``make parasitics-routed-top``), failed::
+
+    FAIL  parasitics   0 of 6 items passed, 414 s
+    fail SS: 1661 of 78010 loaded nets have no or partial parasitics (unrouted or open?): scan_route_1_in0_0, ...
+
+The 1,661 nets are the outputs of the held scan repeaters, each of which had
+the name of the repeater that drives it. The routed DEF has their wires, but
+the SPEF's name map lists each name twice, once for the instance and once for
+the net, and the nets' parasitics were not found. Run C names the nets apart
+(``..._wire<n>``) and is otherwise run B.
