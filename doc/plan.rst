@@ -1030,9 +1030,10 @@ straps and the pin access of the stops. Each slice keeps M6 free in a 16 um band
 along its inner edge, where its own M6 straps stop and the top's grid does not
 reach, and the top routes the spine buses on M6 over the bands as well. Each
 band adds 250 M6 tracks, and the two give about 400 usable. The corridor
-therefore has about 900 usable tracks. Neither outline changes this, because
-the spine stays 11.88 um and the bands 16 um, and only the spine's length
-differs (836 um today, 744 um on the 802 um outline).
+therefore has about 900 usable tracks. The outline does not change this,
+because the spine stays 11.88 um and the bands 16 um, and only the spine's
+length differs (744 um on the 802 um outline, 836 um on the earlier 894 um
+one).
 
 The request bus leaves the hash stage-2 register at the west region's east edge
 and runs east to the copy at channel 1. The copies of columns 0 and 1 stand in
