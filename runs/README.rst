@@ -99,4 +99,10 @@ T25   kva_top      sign-off   -152     -52430  -111      --         0     10,916
 T26   kva_top      final      -269     -347352 --        49         1     10,768       kva_top-26-pin-ends.rst (pin ends rebuilt as drawn metal; routing check 35 faults, taken back)
 T32   kva_top      routed     -204     -153258 --        214        1282  10,715       kva_top-32-channels.rst (columns on whole M5 tracks, placed again; flow's own timing)
 T32   kva_top      sign-off   -206     -95,060 -60       --         868   11,937       kva_top-32-channels.rst (channels 11.964 um across; shift hold met; setup worse with the new placement)
+T27   kva_top      global     -508     --      --        3          --    10,481       kva_top-27-scan-routes.rst (run A: scan wires of columns 1 to 3 held off the spine; repair stopped early)
+T27   kva_top      global     -160     --      --        2          --    10,606       kva_top-27-scan-routes.rst (run B: repair leaves the held wires alone; main's RTL)
+T27   kva_top      routed     -145     --      --        --         0     10,607       kva_top-27-scan-routes.rst (run B, route stage; router's own timing)
+T28   kva_top      global     -521     --      --        583        --    10,785       kva_top-28-copies.rst (run A: request copies back on kva_top 27 B; hash logic in the spine's mouth)
+T28   kva_top      global     -181     --      --        9          --    10,791       kva_top-28-copies.rst (run B: hash logic held to the west region)
+T28   kva_top      routed     -110     --      --        --         0     10,792       kva_top-28-copies.rst (run B, route stage; router's own timing; sign-off extraction failed on the held nets' names)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

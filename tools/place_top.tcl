@@ -28,11 +28,22 @@ proc repeater_nets {seeds upstream} {
 # The request buses and flush lines run along the spine to the far slices, and the raw engine
 # reset crosses the die to each column's synchronizer. They go on M6 and M7, whose resistance
 # is about a third of the average that the estimate otherwise takes, and the repeaters that
-# repair puts on them inherit the layers.
+# repair puts on them inherit the layers. The request bus from hash stage 2 to dispatch's
+# copies along the spine is one of them, seeded at the copies' data pins. Columns 0 and 1 take
+# their requests from copies under their pins, so their request pins are left out: forced up
+# to M6 and M7, those few microns of wire took a via stack each way beside the slice pins, and
+# detailed routing started from twice the violations.
 set top_block [ord::get_db_block]
 set bus_seeds {}
 foreach inst [$top_block getInsts] {
-  if {[[$inst getMaster] getName] ne "kva_slice"} continue
+  if {[string match u_dispatch.copy_data* [$inst getName]]} {
+    set term [$inst findITerm D]
+    if {$term ne "NULL" && [$term getNet] ne "NULL"} {
+      lappend bus_seeds [$term getNet]
+    }
+    continue
+  }
+  if {[[$inst getMaster] getName] ne "kva_slice" || [regexp {[0145]$} [$inst getName]]} continue
   foreach term [$inst getITerms] {
     if {[string match req_* [[$term getMTerm] getName]] && [$term getNet] ne "NULL"} {
       lappend bus_seeds [$term getNet]
@@ -60,3 +71,13 @@ set_net_routing -layers M6-M7 $column_reset_nets
 # took 27,433 buffers on 14,611 nets, most of them request bus bits, and left the far bus 1.8 ns
 # short. The setting is kept in the database from the import on.
 set_signoff_parts -noise_cures 0
+
+# Scan routes
+# The placement stage holds the repeaters of the slices' scan wires of columns 1 to 3 and their
+# nets with dont_touch, which the placed DEF does not carry, so they are held again here.
+set scan_route_cells [get_cells -quiet scan_route_*]
+if {[llength $scan_route_cells]} {
+  set_dont_touch $scan_route_cells
+  set_dont_touch [get_nets -of_objects [get_pins -of_objects $scan_route_cells]]
+  puts "scan routes: [llength $scan_route_cells] repeaters held"
+}
