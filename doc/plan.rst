@@ -217,8 +217,19 @@ request paths from -233 to -28 ps at SS). On the 3 to 1 outline, together with
 the top's clock gates and the reset release and with the slices' scan wires
 still in the spine, the top's global route overflowed by 1,707 tracks, and the
 copies were held back (run kva_top 24). With the scan wires of columns 1 to 3
-out of the spine (see Spine wiring) they are back in the RTL (run kva_top 28),
-and the repaired global route overflows by 9 tracks.
+out of the spine (see Spine wiring) they are back in the RTL (run kva_top 28).
+The repaired global route overflows by 9 tracks, and the final top keeps no
+router violations. At the sign-off's SS corner the request paths into the
+slices meet, and the legs from the stage-2 request into the copies of columns 1
+to 3 miss by up to 110 ps (against 132 ps on the broadcast buses of kva_top 24).
+In those legs the launching flop's clock on the west tree comes about 117 ps
+after the copy flops' gated clock, and repair left weak repeaters on the wire.
+
+The placement stage holds the stage-2 request, with the logic that only feeds
+it, to an 18 by 60 um box at the west region's east edge, 4 um short of column
+0, and the hash logic that meets both stage 1 and the stage-2 request to the
+west region. Left free, some 650 cells of that logic went into the spine's west
+end, where the global route overflowed by 817 tracks (kva_top 28, run A).
 
 The request leaves the hash stage-2 register as one bus and is registered
 again at edge 4 in three copies along the spine, which no request crosses in one
@@ -1075,8 +1086,8 @@ builds (run kva_top 27). Each input runs from its port buffer east along the
 south edge strip, up the channel west of its column and into the spine 2 to
 15 um from its pins. Each output starts beside its pin in the spine rows along
 its slice, runs west over its own column to the same channel, down it and back
-west along the strip. Shift runs at 10 ns, so the longer wires cost no setup
-margin that matters.
+west along the strip. Shift runs at 10 ns, so the longer wires cost no margin
+in shift mode.
 
 The placement stage splits each of these nets into BUFx4 repeaters at every
 corner and at most 60 um apart, 1,661 in all. The wires are dealt out over the
@@ -1087,7 +1098,11 @@ on where repair would put them. Repair also leaves their setup alone, because
 against its own 200 ps bound on a scan input they miss by about 900 ps and
 setup repair, which goes by the worst end, then stopped early for the whole
 design (run kva_top 27, run A). The sign-off times them against the two
-periods of the functional constraints and in shift mode.
+periods of the functional constraints and in shift mode. In functional mode
+at SS column 3's inputs take 1.09 ns through 13 BUFx4 (RVT) stages against the
+0.585 ns that this bound leaves after the port budget, so the sign-off's setup
+check fails on them by up to 549 ps (kva_top 28, run C). The chains need
+repeaters of about 45 ps for each 60 um, which are not yet built.
 
 The table gives the planned count of each stretch's worst cut on the 802 um
 outline, with the pins of the 177 by 122 um slice (run kva_slice 10). A

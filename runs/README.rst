@@ -92,4 +92,6 @@ T27   kva_top      routed     -145     --      --        --         0     10,607
 T28   kva_top      global     -521     --      --        583        --    10,785       kva_top-28-copies.rst (run A: request copies back on kva_top 27 B; hash logic in the spine's mouth)
 T28   kva_top      global     -181     --      --        9          --    10,791       kva_top-28-copies.rst (run B: hash logic held to the west region)
 T28   kva_top      routed     -110     --      --        --         0     10,792       kva_top-28-copies.rst (run B, route stage; router's own timing; sign-off extraction failed on the held nets' names)
+T28   kva_top      final      -72      --      --        --         0     10,792       kva_top-28-copies.rst (run C: held nets named apart; flow's own timing)
+T28   kva_top      sign-off   -549     --      -99       --         0     10,792       kva_top-28-copies.rst (run C, macros, grid, slack, electrical; clk_eng -110, the rest held scan inputs)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -122,3 +122,76 @@ the name of the repeater that drives it. The routed DEF has their wires, but
 the SPEF's name map lists each name twice, once for the instance and once for
 the net, and the nets' parasitics were not found. Run C names the nets apart
 (``..._wire<n>``) and is otherwise run B.
+
+Run C: final database and sign-off
+----------------------------------
+
+Run C is run B with the held nets named apart. Its placement, global route and
+route stage repeat run B's figures exactly. The sign-off's extraction passes
+(6 of 6 items), the ECO stage puts in 5,016 hold buffers (run D 5,478), and the
+final database keeps no router violations, so ``make router-drc-top`` fails on
+the pending row that still names 736::
+
+    FAIL kva_top-router-drc: no violations, remove the pending row
+
+``make equiv-routed-top`` proves the final netlist equal to the RTL with the
+copies (``Verdict: EQUIVALENT (exit 0)``). The sign-off's check on the final
+database (``signoff run signoff/kva_top.toml --only macros,grid,slack,electrical
+--out build/so-28 -j 4``, 8 minutes)::
+
+    PASS  grid         7 of 7 items passed, 112 s
+    PASS  macros       11 of 11 items passed, 444 s
+    PASS  electrical   13 of 13 items passed, 484 s
+    FAIL  slack        40 of 49 items passed, 484 s
+    fail setup/func/SS: -0.54923 ns (at least 0), scan_in[41] to u_slice3/scan_in[5]; 83 of 28835 endpoints miss
+    fail setup/func/TT: -0.022119 ns (at least 0), scan_in[41] to u_slice3/scan_in[5]; 4 of 28835 endpoints miss
+    fail pending/output_hold/shift/*: nothing fails under the pending row kva_top:slack:output_hold/shift/*: remove the row
+
+=================================== ================== ==================
+Figure                              kva_top 24 (run D) kva_top 28 (run C)
+=================================== ================== ==================
+Cells after route                   81,417             85,000
+Hold buffers from the ECO stage     5,478              5,016
+Router violations, route / final    852 / 736          0 / 0
+Setup at SS, sign-off (ns)          -0.132 (799)       -0.549 (83)
+  clk_eng paths alone (ns)          -0.132             -0.110
+  held scan inputs (ns)             --                 -0.549
+Setup at TT, sign-off (ns)          met                -0.022 (4)
+Hold at SS, channel inputs (ns)     -0.140             -0.124
+Shift hold TC / BC (ns)             -0.005 / -0.031    -0.015 / -0.034
+clk_cfg_out shift hold (ns)         -0.005 TC          met
+Output setup at SS, channels (ns)   -0.123             -0.104
+Recovery, slew, electrical          met                met
+=================================== ================== ==================
+
+On clk_eng the request paths into the slices now meet at SS, and the worst
+paths are legs from the stage-2 request into the copies of columns 1 to 3 (the
+report's five worst -59 to -110 ps, ``u_hash1.out_request[92]`` to
+``u_dispatch.copy_data[1027]``). How many of the 83 endpoints are such legs and
+how many held scan inputs was not counted.
+The worst endpoints of the check are the held scan inputs. The functional
+constraints bound a scan input by two periods (1.666 ns) from the clock's mean
+arrival at the registers plus the port budget (0.748 + 0.333 ns), which leaves
+0.585 ns from the port to the slice pin. Column 3's inputs take 1.09 ns, 85 ps
+for each of 13 BUFx4 (RVT) stages at SS::
+
+    1.0812 ^ input external delay
+    1.1694 ^ input13161/Y (BUFx2_ASAP7_75t_R)
+    1.2580 ^ scan_route_3_in5_0/Y (BUFx4_ASAP7_75t_R)
+    ...
+    2.1861 ^ scan_route_3_in5_12/Y (BUFx4_ASAP7_75t_R)
+    2.1882   data arrival time
+   -0.5492   slack (VIOLATED)
+
+The repair-built chains of run D had reached the same pins in 0.46 ns on SLVT
+inverters 37 um apart. The held chains need repeaters of about 45 ps for each
+60 um (stronger or SLVT buffers, or inverter pairs), which was not tried in this
+run. The scan wires are idle in functional mode (scan_en is held low), but the
+sign-off times them, and shift mode, at 10 ns, has no miss on them.
+
+Not run
+-------
+
+The sign-off's routing, drc, IR drop and whole run, the trunk report, flat
+timing, idle power and the scan shift test were not run on run C. Runs A and B
+were not signed off.
