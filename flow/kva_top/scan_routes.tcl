@@ -7,8 +7,8 @@
 # scan_route_step apart, fixed where they are placed, and they and their nets are dont_touch,
 # so that repair neither moves nor rebuffers them. Column 0's wires stay in the spine and are
 # left to repair.
-set scan_route_step 60.0
-set scan_route_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set scan_route_step 40.0
+set scan_route_master [[ord::get_db] findMaster INVx6_ASAP7_75t_SL]
 set scan_route_columns {1 2 3}
 
 set block [ord::get_db_block]
@@ -217,6 +217,12 @@ foreach column $scan_route_columns {
           if {abs([lindex $point 0] - $buffer_x) + abs([lindex $point 1] - $buffer_y) < 10.0} continue
           set point
         }]
+        # The repeaters are inverters, so each chain takes an even number of them.
+        if {[llength $points] % 2} {
+          lassign [lindex $points 0] x0 y0
+          lassign [lindex $points 1] x1 y1
+          set points [linsert $points 1 [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]]
+        }
         set bands [lmap point $points {band_of $point}]
         incr repeater_count [hold_chain scan_route_${slice}_${direction}$bit $net $sink $points $bands]
         incr chain_count
