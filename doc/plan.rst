@@ -1089,20 +1089,23 @@ its slice, runs west over its own column to the same channel, down it and back
 west along the strip. Shift runs at 10 ns, so the longer wires cost no margin
 in shift mode.
 
-The placement stage splits each of these nets into BUFx4 repeaters at every
-corner and at most 60 um apart, 1,661 in all. The wires are dealt out over the
-strip's 17 rows and ten positions across each channel, each repeater is put on
-free sites and fixed, and the repeaters and their nets are dont_touch, so the
-tree, route and ECO stages leave them as placed and the route does not depend
-on where repair would put them. Repair also leaves their setup alone, because
-against its own 200 ps bound on a scan input they miss by about 900 ps and
-setup repair, which goes by the worst end, then stopped early for the whole
-design (run kva_top 27, run A). The sign-off times them against the two
-periods of the functional constraints and in shift mode. In functional mode
-at SS column 3's inputs take 1.09 ns through 13 BUFx4 (RVT) stages against the
-0.585 ns that this bound leaves after the port budget, so the sign-off's setup
-check fails on them by up to 549 ps (kva_top 28, run C). The chains need
-repeaters of about 45 ps for each 60 um, which are not yet built.
+The placement stage splits each of these nets into INVx6 (SLVT) repeaters at
+every corner and at most 40 um apart, an even number on each wire, 2,478 in
+all. The wires are dealt out over the strip's 17 rows and ten positions across
+each channel, each repeater is put on free sites and fixed, and the repeaters
+and their nets are dont_touch, so the tree, route and ECO stages leave them as
+placed and the route does not depend on where repair would put them. Repair
+also leaves their setup alone. Against its own 200 ps bound on a scan input
+they cannot meet, and setup repair, which goes by the worst end, then stopped
+early for the whole design (run kva_top 27, run A).
+
+The sign-off times these wires against the two periods of the functional
+constraints and in shift mode. In functional mode at SS the bound leaves
+0.585 ns from the port to the slice pin after the port budget. The first
+build, BUFx4 (RVT) repeaters 60 um apart, took 1.09 ns to column 3's inputs and
+failed the sign-off's setup check by up to 549 ps (kva_top 28, run C). The
+inverters take 526 ps on global routes (run D), which has not yet been signed
+off.
 
 The table gives the planned count of each stretch's worst cut on the 802 um
 outline, with the pins of the 177 by 122 um slice (run kva_slice 10). A

@@ -189,6 +189,27 @@ inverters 37 um apart. The held chains need repeaters of about 45 ps for each
 run. The scan wires are idle in functional mode (scan_en is held low), but the
 sign-off times them, and shift mode, at 10 ns, has no miss on them.
 
+Run D: faster repeaters on the held scan wires
+----------------------------------------------
+
+Run D repeats the held scan wires with INVx6 (SLVT) inverters at most 40 um
+apart, an even number on each wire (2,478 repeaters against 1,661), and is
+otherwise run C. Port-to-pin delay of the held scan inputs, from the flow's own
+timing with the functional constraints::
+
+    run C, placement:       scan_in[41] -> u_slice3/scan_in[5]: port to pin 1061.3 ps
+    run C, sign-off:                                             port to pin 1107.0 ps
+    run D, placement:       scan_in[41] -> u_slice3/scan_in[5]: port to pin 469.4 ps
+    run D, global routes:   scan_in[41] -> u_slice3/scan_in[5]: port to pin 525.8 ps
+
+The placement estimate of run C came within 4% of the sign-off's, so run D's
+inputs should take about 0.49 to 0.53 ns against the 0.585 ns bound. On global
+routes run D overflows by 5 tracks after repair, clk_eng setup at SS is
+-184.0 ps, again on the legs into the copies (-137.4 ps into copy 1, -184.0 ps
+into copy 2), the request into slices 3 and 7 is at -31.1 ps and the credit
+returns meet (+25.3 ps). Run D was not taken to the final database or signed
+off in this run.
+
 Not run
 -------
 
