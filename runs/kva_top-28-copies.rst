@@ -207,8 +207,10 @@ inputs should take about 0.49 to 0.53 ns against the 0.585 ns bound. On global
 routes run D overflows by 5 tracks after repair, clk_eng setup at SS is
 -184.0 ps, again on the legs into the copies (-137.4 ps into copy 1, -184.0 ps
 into copy 2), the request into slices 3 and 7 is at -31.1 ps and the credit
-returns meet (+25.3 ps). Run D was not taken to the final database or signed
-off in this run.
+returns meet (+25.3 ps). Its route stage ends with no router violations, and
+clk_eng setup at SS on the router's extraction is -92.9 ps (run C -110.0 ps).
+Run D was not taken through the ECO and final stages or signed off in this
+run.
 
 Not run
 -------
