@@ -95,5 +95,5 @@ T28   kva_top      routed     -110     --      --        --         0     10,792
 T28   kva_top      final      -72      --      --        --         0     10,792       kva_top-28-copies.rst (run C: held nets named apart; flow's own timing)
 T28   kva_top      sign-off   -549     --      -99       --         0     10,792       kva_top-28-copies.rst (run C, macros, grid, slack, electrical; clk_eng -110, the rest held scan inputs)
 T28   kva_top      global     -184     --      --        5          --    10,891       kva_top-28-copies.rst (run D: held scan wires on SLVT inverters 40 um apart; not signed off)
-T28   kva_top      routed     -93      --      --        --         0     10,891       kva_top-28-copies.rst (run D, route stage; router's own timing)
+T28   kva_top      routed     -93      --      --        --         0     10,892       kva_top-28-copies.rst (run D, route stage; router's own timing)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
