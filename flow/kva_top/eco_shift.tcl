@@ -73,6 +73,18 @@ foreach inst [$block getInsts] {
     lappend other_macros [$inst getName]
   }
 }
+# Of the slices' pins, only the channel inputs are repaired here. The others have their shift
+# arcs in the first session too, and pads on their nets, which the top's own registers share,
+# cost functional setup that this session does not see: on the engine reset they took
+# recovery at SS to -160 ps.
+set other_slice_pins {}
+foreach pin [get_pins -of_objects [get_cells u_slice*]] {
+  regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
+  if {[get_property $pin direction] eq "input" && ![string match mc_* $pin_name] &&
+      ![string match clk_* $pin_name]} {
+    lappend other_slice_pins $pin
+  }
+}
 foreach mode $shift_modes {
   set_mode $mode
   set top_registers {}
@@ -84,6 +96,7 @@ foreach mode $shift_modes {
   set_false_path -hold -to [all_outputs]
   set_false_path -hold -to $top_registers
   set_false_path -hold -to [get_cells $other_macros]
+  set_false_path -hold -to $other_slice_pins
 }
 
 proc report_slice_pins {label} {

@@ -187,6 +187,16 @@ proc pad_branch {root} {
   incr ::pad_serial
   set net [new_net $name]
   set master [expr {[string match clk_trunk_* [$source getName]] ? $::anchor_master : $::delay_master}]
+  # A root far across from its trunk tap (the divider, beside the clock root at the south edge,
+  # fed from the west region's feed along the spine) takes its anchor at the corner of the
+  # L between them, so that the trunk's own net stays along the spine and the anchor drives the
+  # long leg. At the root, the 130 um leg left the anchor's input at 0.33 ns of slew.
+  if {$master eq $::anchor_master} {
+    lassign [pin_xy [driver_of $source]] source_x source_y
+    if {abs($source_y - $y) > 50.0} {
+      set y $source_y
+    }
+  }
   set cell [new_buffer $name $master $x $y $source $net]
   $input disconnect
   $input connect $net
