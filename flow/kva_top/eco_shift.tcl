@@ -73,15 +73,15 @@ foreach inst [$block getInsts] {
     lappend other_macros [$inst getName]
   }
 }
-# Of the slices' pins, only the channel inputs are repaired here. The others have their shift
-# arcs in the first session too, and pads on their nets, which the top's own registers share,
-# cost functional setup that this session does not see: on the engine reset they took
-# recovery at SS to -160 ps.
+# Of the slices' pins, only the channel inputs and the channel reset are repaired here, whose
+# functional views relate them to clk_mc, so that the first session sees no shift arc on them.
+# The others have their shift arcs in the first session too, and pads on their nets, which the
+# top's own registers share, cost functional setup that this session does not see: on the
+# engine reset they took recovery at SS to -160 ps.
 set other_slice_pins {}
 foreach pin [get_pins -of_objects [get_cells u_slice*]] {
   regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
-  if {[get_property $pin direction] eq "input" && ![string match mc_* $pin_name] &&
-      ![string match clk_* $pin_name]} {
+  if {[get_property $pin direction] eq "input" && ![regexp {^(mc_|rst_mc_n$|clk_)} $pin_name]} {
     lappend other_slice_pins $pin
   }
 }
