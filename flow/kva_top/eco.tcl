@@ -122,7 +122,18 @@ foreach mode $shift_modes {
   set_mode $mode
   set_case_analysis 1 [get_ports scan_mode]
 }
+
+# Setup at SS
+# The legs from the hash stage-2 request into the request copies come out of the route stage a
+# few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
+# here, ahead of the hold pads. The channel outputs stay out: their budget counts from the clk_mc
+# port, which no top register shares, and flat timing meets them.
+foreach mode $func_modes {
+  set_mode $mode
+  set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_data* mc*_req_last mc*_rsp_ready}]
+}
 set_mode func_slow
+repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 
 # clk_cfg_out in shift mode
