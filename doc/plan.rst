@@ -698,57 +698,54 @@ releases after two edges. The clk_cxl synchronizer takes rst_cxl_n and
 rst_eng_n together, so an engine reset looks like a CXL reset on the CXL side.
 The minimum reset lengths are given in *Paragonite-KVA interface*, Resets.
 
-On clk_eng the engine reset is synchronized once, by the synchronizer at the
-trunk root, and only that synchronizer's first stage samples the raw release.
-The release then reaches the west region, the register block and every column
-through exactly four more clk_eng stages, so that the whole engine leaves reset
-in the same cycle. The stages run east along the spine. Each column holds one
-spine stage, which passes the release on to the next column, and pads its own
-release with one stage for each column east of it. The west region pads its
-release with four stages beside the root.
+On clk_eng the engine reset has five synchronizers. The one at the trunk root
+(``u_clock_root.u_eng_reset_sync``) releases the west region, the register
+block, the engine control and the clk_cfg divider. Each column has its own
+(``g_column[c].u_reset_sync``) beside its stop, which samples the raw
+rst_eng_n and releases the stop, the idle monitors of its two slices and the
+slices themselves, which synchronize it again on their own gated clock. The
+divider and the engine control leave reset on the same edge, so the engine
+control's ``cfg_phase`` follows the divider.
 
-============= =========================================== ==================================
-Release       Stages after the root synchronizer          Place
-============= =========================================== ==================================
-west region   4 (``west_release_stage``)                  beside the root
-column 0      spine stage and 3 more                      spine, at column 0's reset pins
-column 1      spine stages of columns 0 and 1, and 2 more spine, at column 1's reset pins
-column 2      spine stages of columns 0 to 2, and 1 more  spine, at column 2's reset pins
-column 3      spine stages of columns 0 to 3              spine, at column 3's reset pins
-============= =========================================== ==================================
+==================== ================================ =====================================
+Synchronizer         Samples                          Releases
+==================== ================================ =====================================
+trunk root           rst_eng_n at the southwest       west region, register block, engine
+                     corner                           control, clk_cfg divider
+column c             rst_eng_n at the end of up to    stop c, idle monitors of slices c and
+                     about 840 um of wire             c + 4, slices c and c + 4
+==================== ================================ =====================================
 
-No leg is longer than the 212 um between two columns, or about 160 um from the
-root to column 0, so each stage-to-stage path has a whole period. A synchronizer
-at the root feeding the far column directly would have to carry the release
-about 840 um in one period, which the placed top missed by up to 370 ps, and a
-synchronizer in each column taking the raw port missed recovery by 102 ps at SS
-(kva_top 17), because the raw wire of about 900 um had only one period.
+The raw release reaches the columns at different times, so a column can leave
+reset one edge after the west region, and column 3 one edge after column 0.
+Nothing depends on the same cycle. After its release the west region first
+runs the CXL side's clear handshake, and a request then takes the five
+dispatch stages before it reaches a column, so no column is asked for anything
+in those edges. The regional gates stay forced open for at least 16 cycles
+after the release (see Idle monitor), which covers the slices' own
+synchronizers. The assertion ``column_quiet_in_reset`` in the top RTL checks
+that no request or wake goes to a column while its reset is still held, and
+the bench's reset runs (each reset alone in mid-traffic, the minimum length
+alone and together from a random start) exercise it.
 
-Every release stage is cleared asynchronously by the raw rst_eng_n, so
-assertion reaches every register at once. A stage's data input is the stage
-before it, which still holds 0 for at least two edges after the root's first
-stage samples the release. The raw release therefore only ends a clear whose
-value the stage would load anyway, and its wires to the release stages are
-bounded to two periods, against one period to the root synchronizer. Each
-column's stages are fixed in the spine at its slices' reset pins. The column's
-release resets its stop, the idle monitors of its two slices and the slices
-themselves, which synchronize it again on their own gated clock.
+The raw wire to each column's synchronizer has one clk_eng period for
+recovery at SS. On the 894 um outline it missed by 102 ps (kva_top 17). On the
+3 to 1 outline the spine is 92 um shorter, and the integrated tops of kva_top
+24 and 33 meet it. The root synchronizer's second stage clears about 2,290
+flops of the west region and the register block within one period, through a
+buffered tree behind the scan bypass. Hold pads on that net cost its recovery,
+so the ECO stage pads it only in the session that also times the functional
+modes (review table, row 32).
 
-The release stages belong to the reset synchronizer. They have an asynchronous
-clear, so they stay plain flops and no scan chain holds them, and in scan mode
-the west region's and every column's reset come from the port through a scan
-bypass like the root synchronizer's, so that no reset can assert during shift.
+In scan mode every synchronizer's output comes from the port through a scan
+bypass, so that no reset can assert during shift. The synchronizers' flops have
+an asynchronous clear, stay plain flops and are in no scan chain.
 
-The clk_cfg divider releases from the root synchronizer itself, four clk_eng
-edges ahead of the register block and the engine control. Four edges are two
-whole clk_cfg periods, so the engine control's ``cfg_phase`` still follows the
-divider. The number of release stages must stay even for that reason.
-
-Assertion is asynchronous everywhere, and every column releases in the same
-cycle as the west region, which the testbench asserts. The regional gates stay
-open for at least 16 cycles after the release (see Idle monitor), which covers
-the slices' own synchronizers. An assertion in the top RTL checks that no
-request or wake goes to a column while its reset is still held.
+The plan's revision put a single root synchronizer with four release stages
+along the spine in place of the column synchronizers, so that every column
+would leave reset in the same cycle (kva_top 19). On the 3 to 1 outline that
+change tipped column 2's hot spot in the global route (kva_top 24 and 30), and
+recovery was met without it, so it is not built.
 
 Each reset clears only its own domain asynchronously. The other domains learn
 of it through a synchronizer and clear what they share with it on their own

@@ -127,10 +127,13 @@ foreach mode $shift_modes {
 # The legs from the hash stage-2 request into the request copies come out of the route stage a
 # few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
 # here, ahead of the hold pads. The channel outputs stay out: their budget counts from the clk_mc
-# port, which no top register shares, and flat timing meets them.
+# port, which no top register shares, and flat timing meets them. So do the scan inputs, which the
+# repair scope holds to 200 ps from their ports and the repair, which goes by the worst end,
+# cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
 foreach mode $func_modes {
   set_mode $mode
   set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_data* mc*_req_last mc*_rsp_ready}]
+  set_false_path -setup -from [get_ports scan_in*]
 }
 set_mode func_slow
 repair_timing -setup -setup_margin 5
