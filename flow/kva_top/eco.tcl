@@ -132,7 +132,7 @@ foreach mode $shift_modes {
 # cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
 foreach mode $func_modes {
   set_mode $mode
-  set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_data* mc*_req_last mc*_rsp_ready}]
+  set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_write mc*_req_last mc*_req_addr* mc*_req_data* mc*_rsp_ready}]
   set_false_path -setup -from [get_ports scan_in*]
 }
 set_mode func_slow
