@@ -62,10 +62,8 @@ foreach mode $shift_modes {
 set block [ord::get_db_block]
 
 # Repair scope
-# Only hold at the slices' pins is repaired here. The first session repairs every other end with
-# the functional modes timed beside it, so that its pads stop short of functional setup. These
-# pads go on the channel inputs, whose functional setup at SS had 248 ps to spare and keeps
-# 54 ps or more after them (kva_top 31 and 32).
+# Only hold at the slices' channel reset is repaired here. The first session repairs every other
+# end with the functional modes timed beside it, so that its pads stop short of functional setup.
 set other_macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -73,15 +71,17 @@ foreach inst [$block getInsts] {
     lappend other_macros [$inst getName]
   }
 }
-# Of the slices' pins, only the channel inputs and the channel reset are repaired here, whose
-# functional views relate them to clk_mc, so that the first session sees no shift arc on them.
-# The others have their shift arcs in the first session too, and pads on their nets, which the
-# top's own registers share, cost functional setup that this session does not see: on the
-# engine reset they took recovery at SS to -160 ps.
+# Of the slices' pins, only the channel reset is repaired here. Its functional view relates it to
+# clk_mc, so the first session sees no shift arc on it. The channel inputs are related to clk_mc
+# too, but the 8,232 pads that their shift hold took cost their functional setup 150 to 180 ps at
+# SS in flat timing with the slices' netlists, which the sign-off, timing them from the clk_mc
+# port, does not show (kva_top 33, run C). The other pins have their shift arcs in the first
+# session, and pads on their nets, which the top's own registers share, cost functional setup
+# that this session does not see: on the engine reset they took recovery at SS to -160 ps.
 set other_slice_pins {}
 foreach pin [get_pins -of_objects [get_cells u_slice*]] {
   regexp {/([^/]+)$} [get_full_name $pin] -> pin_name
-  if {[get_property $pin direction] eq "input" && ![regexp {^(mc_|rst_mc_n$|clk_)} $pin_name]} {
+  if {[get_property $pin direction] eq "input" && ![regexp {^(rst_mc_n$|clk_)} $pin_name]} {
     lappend other_slice_pins $pin
   }
 }
