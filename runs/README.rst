@@ -25,17 +25,21 @@ S07   kva_slice    placement  +19      --      --        --         --    8,767 
 S07   kva_slice    global     +7       0       --        1          --    9,281        kva_slice-07-outline.rst
 S07   kva_slice    routed     +15      0       --        --         0     9,281        kva_slice-07-outline.rst
 S07   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-07-outline.rst (whole run, DRC on the mended GDS)
+S08   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-08-record.rst (whole run, --record)
+S09   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-09-signoff-pass.rst (whole run, SIGNOFF PASS)
+S10   kva_slice    placement  +42      --      --        --         --    8,769        kva_slice-10-trial-tree.rst (177 x 122 um outline)
+S10   kva_slice    routed     +13      --      --        --         0     10,087       kva_slice-10-trial-tree.rst (clk_eng tree drawn by hand, 67.5%)
+S10   kva_slice    routed     +13      --      --        --         0     9,275        kva_slice-10-trial-tree.rst (tree builder, macros buffered, 62.1%)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,275        kva_slice-10-trial-tree.rst (slack, electrical, macros, grid, routing)
+S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
+S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
-B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
-B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 T07   kva_top      trees      -63      -24084  5         --         --    9,789        kva_top-07-clock-trunk.rst
 T08   kva_top      route      -492     -371243 --        1,416      19074 11,874       kva_top-08-route.rst (0.064 um trunk)
 T08   kva_top      final      -707     -745641 7         2,672      21564 12,411       kva_top-08-route.rst (0.16 um trunk, flat)
-S08   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-08-record.rst (whole run, --record)
 T09   kva_top      early      --       --      --        --         --    --           kva_top-09-shift-views.rst (shift-mode slice views)
-C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 T10   kva_top      final      -1,401   --      --        --         --    12,961       kva_top-10-trunk.rst (trunk to 643 ps, skew 125 ps)
 T11   kva_top      placement  -53      --      --        --         --    8,905        kva_top-11-regions.rst (column regions)
 T11   kva_top      global     -596     --      --        234        --    11,331       kva_top-11-regions.rst (run B)
@@ -43,21 +47,21 @@ T11   kva_top      final      -933     --      9         --         9717  --    
 T11   kva_top      global     -580     --      --        855        --    11,302       kva_top-11-regions.rst (run C)
 T11   kva_top      final      -637     --      -10       --         11666 --           kva_top-11-regions.rst (run C, flat)
 T12   kva_top      final      -232     --      --        --         9449  10,626       kva_top-12-integrated.rst (main's build; sign-off SS -1,769)
-S09   kva_slice    sign-off   +11      0       +6        --         0     9,190        kva_slice-09-signoff-pass.rst (whole run, SIGNOFF PASS)
 T13   kva_top      sign-off   -711     -179740 -116      --         9172  --           kva_top-13-closure.rst (run C, slack only; -201 without the scan inputs)
 T14   kva_top      global     -363     -150565 --        128        --    10,425       kva_top-14-router.rst (run B)
 T14   kva_top      final      -264     -232128 --        --         42    10,425       kva_top-14-router.rst (run B; run A left 61)
 T15   kva_top      sign-off   -1,830   --      -116      --         9759  11,328       kva_top-15-shift-clocks.rst (run C; shift hold WC -74, was -393)
 T16   kva_top      final      -958     --      -116      --         9911  11,116       kva_top-16-clock-gates.rst (stops built apart, not in the flow; idle 10.1%)
-B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 T17   kva_top      final      -226     --      --        --         1     10,310       kva_top-17-integrated.rst (runs 13 to 15 with port buffers; flow's own timing)
 T17   kva_top      sign-off   -233     -126100 -105      --         1     10,310       kva_top-17-integrated.rst (whole run on 9fc150c; hold is the channel inputs)
-V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
-B05   both         bench      --       --      --        --         --    --           bench-05-probe-cycles.rst (extra_probe_cycles 2.000; dispatch and column reset checks)
-S10   kva_slice    placement  +42      --      --        --         --    8,769        kva_slice-10-trial-tree.rst (177 x 122 um outline)
-S10   kva_slice    routed     +13      --      --        --         0     10,087       kva_slice-10-trial-tree.rst (clk_eng tree drawn by hand, 67.5%)
-S10   kva_slice    routed     +13      --      --        --         0     9,275        kva_slice-10-trial-tree.rst (tree builder, macros buffered, 62.1%)
-S10   kva_slice    sign-off   +6       0       +10       --         0     9,275        kva_slice-10-trial-tree.rst (slack, electrical, macros, grid, routing)
+T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
+T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
+T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
+T19   kva_top      final      -228     --      --        --         12444 10,566       kva_top-19-reset.rst (reset alone, layout A; the route did not close)
+T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566       kva_top-19-reset.rst (layout A, slack only; recovery met)
+T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
+T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
+T20   kva_top      final      -288     --      --        --         101   10,715       kva_top-20-gates.rst (two-call trees, scratch copy of the tree stage)
 T21   kva_top      final      -243     -126220 --        --         0     10,317       kva_top-21-trunk-extraction.rst (run A; slice pins 470 to 491 ps on the sign-off's extraction)
 T21   kva_top      sign-off   -295     -165400 -105      --         --    10,317       kva_top-21-trunk-extraction.rst (run A, slack only; recovery met)
 T21   kva_top      final      -165     -88279  --        --         232   10,267       kva_top-21-trunk-extraction.rst (run B, spine on M6 alone; not kept)
@@ -67,15 +71,6 @@ T22   kva_top      placement  -221     -4,252  --        --         --    9,199 
 T22   kva_top      global     -241     --      --        7          --    --           kva_top-22-outline-3to1.rst (detailed route stopped, not converging on the early abstract)
 T22   kva_top      placement  -150     -414    --        --         --    9,183        kva_top-22-outline-3to1.rst (slice views of kva_slice 10)
 T22   kva_top      final      -116     -29,637 --        --         0     10,107       kva_top-22-outline-3to1.rst (slice views of kva_slice 10; slice pins 473 to 485 ps)
-T19   kva_top      final      -228     --      --        --         12444 10,566       kva_top-19-reset.rst (reset alone, layout A; the route did not close)
-T19   kva_top      sign-off   -276     -201900 -105      --         12444 10,566       kva_top-19-reset.rst (layout A, slack only; recovery met)
-T20   kva_top      final      -578     --      --        --         55    10,820       kva_top-20-gates.rst (gates and reset; flow's own timing)
-T20   kva_top      sign-off   -590     -173800 -105      --         55    10,820       kva_top-20-gates.rst (slack only; idle power 6.6%)
-T20   kva_top      final      -288     --      --        --         101   10,715       kva_top-20-gates.rst (two-call trees, scratch copy of the tree stage)
-T18   kva_top      global     -419     --      --        129        --    11,254       kva_top-18-dispatch.rst (run 7, request copies; request paths -72)
-T18   kva_top      sign-off   -479     --      -105      --         18    11,254       kva_top-18-dispatch.rst (run 7, slack only; request paths -28, stall paths -479)
-T18   kva_top      global     -310     --      --        185        --    11,604       kva_top-18-dispatch.rst (run 9, west flops off column 0's tree; not routed)
-S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
 T23   kva_top      check      --       --      --        --         --    --           kva_top-23-eco.rst (routing of run 17 against the opened abstract: 3 trunk findings)
 T23   kva_top      final      -253     --      --        --         0     10,761       kva_top-23-eco.rst (ECO stage, round 3; ECO's own timing)
 T23   kva_top      sign-off   -277     -199700 -105      --         0     10,761       kva_top-23-eco.rst (slack, electrical; shift hold -34/-34/-50 ps; electrical met)
@@ -84,21 +79,10 @@ T24   kva_top      global     -262     --      --        460        --    10,911
 T24   kva_top      global     -486     --      --        609        --    10,745       kva_top-24-integration.rst (run C: reset stages alone)
 T24   kva_top      final      -87      --      --        50         736   10,635       kva_top-24-integration.rst (run D: RTL of kva_top 17 on the 3 to 1 outline; flow's own timing)
 T24   kva_top      sign-off   -132     --      -111      --         736   10,635       kva_top-24-integration.rst (run D, macros, grid, slack, electrical; hold is the channel inputs)
-S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
-T29   kva_top      global     -248     --      --        572        --    10,729       kva_top-29-gates-alone.rst (run E: clock gates alone; column 2's hot spot returns)
-T29   kva_top      global     -270     --      --        128        --    10,687       kva_top-29-gates-alone.rst (run F: clock gates alone, column 2's larger region)
-T29   kva_top      final      -104     --      --        --         1     10,688       kva_top-29-gates-alone.rst (run F; flow's own timing)
-T29   kva_top      sign-off   -138     --      -100      --         1     10,688       kva_top-29-gates-alone.rst (run F, macros, grid, slack, electrical; idle power 7.2%, estimate)
-T30   kva_top      global     -313     --      --        12         --    10,432       kva_top-30-reset-hotspot.rst (run G: reset stages alone, column 2's larger region)
-T30   kva_top      global     -423     --      --        806        --    10,826       kva_top-30-reset-hotspot.rst (run H: reset stages and clock gates, column 2's larger region; column 0's pins overflow)
-V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
-T31   kva_top      sign-off   -132     -44,050 -54       --         593   11,833       kva_top-31-shift-hold.rst (ECO with a session on the shift views; shift hold met, clk_cfg_out +45 ps at BC)
 T25   kva_top      global     -219     -190517 --        224        --    10,914       kva_top-25-abstract-holes.rst (slice abstract with its closed holes filled; run D's placement)
 T25   kva_top      final      -116     -99076  --        --         0     10,916       kva_top-25-abstract-holes.rst (flow's own timing; the sign-off's routing check finds 16 faults at one pin a slice)
 T25   kva_top      sign-off   -152     -52430  -111      --         0     10,916       kva_top-25-abstract-holes.rst (routing and slack only: 16 routing faults at one pin a slice, recovery -40)
 T26   kva_top      final      -269     -347352 --        49         1     10,768       kva_top-26-pin-ends.rst (pin ends rebuilt as drawn metal; routing check 35 faults, taken back)
-T32   kva_top      routed     -204     -153258 --        214        1282  10,715       kva_top-32-channels.rst (columns on whole M5 tracks, placed again; flow's own timing)
-T32   kva_top      sign-off   -206     -95,060 -60       --         868   11,937       kva_top-32-channels.rst (channels 11.964 um across; shift hold met; setup worse with the new placement)
 T27   kva_top      global     -508     --      --        3          --    10,481       kva_top-27-scan-routes.rst (run A: scan wires of columns 1 to 3 held off the spine; repair stopped early)
 T27   kva_top      global     -160     --      --        2          --    10,606       kva_top-27-scan-routes.rst (run B: repair leaves the held wires alone; main's RTL)
 T27   kva_top      routed     -145     --      --        --         0     10,607       kva_top-27-scan-routes.rst (run B, route stage; router's own timing)
@@ -109,4 +93,25 @@ T28   kva_top      final      -72      --      --        --         0     10,792
 T28   kva_top      sign-off   -549     --      -99       --         0     10,792       kva_top-28-copies.rst (run C, macros, grid, slack, electrical; clk_eng -110, the rest held scan inputs)
 T28   kva_top      global     -184     --      --        5          --    10,891       kva_top-28-copies.rst (run D: held scan wires on SLVT inverters 40 um apart; not signed off)
 T28   kva_top      routed     -93      --      --        --         0     10,892       kva_top-28-copies.rst (run D, route stage; router's own timing)
+T29   kva_top      global     -248     --      --        572        --    10,729       kva_top-29-gates-alone.rst (run E: clock gates alone; column 2's hot spot returns)
+T29   kva_top      global     -270     --      --        128        --    10,687       kva_top-29-gates-alone.rst (run F: clock gates alone, column 2's larger region)
+T29   kva_top      final      -104     --      --        --         1     10,688       kva_top-29-gates-alone.rst (run F; flow's own timing)
+T29   kva_top      sign-off   -138     --      -100      --         1     10,688       kva_top-29-gates-alone.rst (run F, macros, grid, slack, electrical; idle power 7.2%, estimate)
+T30   kva_top      global     -313     --      --        12         --    10,432       kva_top-30-reset-hotspot.rst (run G: reset stages alone, column 2's larger region)
+T30   kva_top      global     -423     --      --        806        --    10,826       kva_top-30-reset-hotspot.rst (run H: reset stages and clock gates, column 2's larger region; column 0's pins overflow)
+T31   kva_top      sign-off   -132     -44,050 -54       --         593   11,833       kva_top-31-shift-hold.rst (ECO with a session on the shift views; shift hold met, clk_cfg_out +45 ps at BC)
+T32   kva_top      routed     -204     -153258 --        214        1282  10,715       kva_top-32-channels.rst (columns on whole M5 tracks, placed again; flow's own timing)
+T32   kva_top      sign-off   -206     -95,060 -60       --         868   11,937       kva_top-32-channels.rst (channels 11.964 um across; shift hold met; setup worse with the new placement)
+T33   kva_top      global     -173     --      --        30         --    11,186       kva_top-33-integration.rst (run B: every change of runs 25 to 31 but the channel pitch; held scan wires on SLVT inverters)
+T33   kva_top      sign-off   -517     --      -49       --         0     11,186       kva_top-33-integration.rst (run A: held scan wires on RVT buffers; recovery -160 ps from the shift-view session's pads)
+T33   kva_top      sign-off   -58      --      -48       --         0     11,186       kva_top-33-integration.rst (run B: recovery and slew met; the legs into the copies)
+T33   kva_top      sign-off   -105     --      -48       --         0     11,186       kva_top-33-integration.rst (run C: ECO setup repair, setup met; -105 is the channel outputs' 'tool:' row; flat clk_mc setup -183)
+T33   kva_top      sign-off   RUNDWNS  --      RUNDHOLD  --         0     11,186       kva_top-33-integration.rst (run D: channel inputs out of the shift-view session)
+B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
+B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
+B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
+B05   both         bench      --       --      --        --         --    --           bench-05-probe-cycles.rst (extra_probe_cycles 2.000; dispatch and column reset checks)
+C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
+V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
+V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

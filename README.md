@@ -9,30 +9,34 @@ response. The top (`kva_top`) holds the CXL FIFOs, hash, dispatch, merge chain,
 AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 1.2 GHz, in modes `func` and `shift`.
 
-![Routed top on the 3 to 1 outline](runs/kva_top-24.png)
+![Routed top on the 3 to 1 outline](runs/kva_top-33.png)
 
-**Status: not signed off.** The slice (`kva_slice`) is reshaped to 177.012 by
-121.77 um and routed to GDS at full size, and its whole sign-off gives SIGNOFF
-PASS (runs/kva_slice-11-record.rst). The top (`kva_top`) is routed to GDS at
-full size on the 3 to 1 outline, 802.062 by 267.84 um
-(runs/kva_top-24-integration.rst). On the sign-off's slack check, setup at SS
-misses by 132 ps on the request buses into columns 2 and 3 (TT and FF met),
-recovery and slew are met, and the final top leaves 736 router violations.
-Three RTL changes of the plan's revision (request copies along the spine, the
-engine reset's release stages and the top's clock gates) were built and timed
-on the old outline, but on the new outline the top's global route overflowed
-with the reset change, alone or with the others, so all three are held back,
-and idle power still misses its limit. Every miss stands in `signoff/pending`
-and in the Open list below.
+**Status: not signed off.** The slice (`kva_slice`) is 177.012 by 121.77 um,
+routed to GDS at full size, and its whole sign-off gives SIGNOFF PASS
+(runs/kva_slice-11-record.rst). The top (`kva_top`) is routed to GDS at full
+size on the 3 to 1 outline, 802.062 by 267.84 um, with the request copies
+along the spine, the clock gates on its wide registers and the slices' scan
+wires of columns 1 to 3 held off the spine (runs/kva_top-33-integration.rst,
+run D). On the sign-off's check of macros, grid, slack and electrical rules,
+setup and recovery are met at every corner, slew is met, and the router leaves
+no violation. What fails is at the channel ports alone: their output setup and
+input hold, which the sign-off times from the clk_mc ports (a 'tool:' row),
+and their inputs' hold in shift mode, whose pads would cost their functional
+setup. The routing check finds 16 faults at one pin end of each slice. Idle
+power is 6.9% (an estimate). The top's whole sign-off, with drc, IR drop and
+the levels and record checks, has not been run on this layout. Every miss
+stands in `signoff/pending` and in the Open list below.
 
 ## RTL freeze
 
-The RTL is frozen as of commit 72ccc3e, the last commit that changed `rtl/`.
-A later RTL change needs a reason from a report, a review or a failing test,
-given in runs/. From the freeze on, the landing run measures line and branch
-coverage at both levels (`make coverage`). The RTL changes of the plan's
-revision (runs kva_top 18 to 20) were made on their reasons and taken back out
-(run kva_top 24), so `rtl/` is again as at 72ccc3e.
+The RTL was frozen at commit 72ccc3e. Two changes of the plan's revision have
+since gone in, each on a reason from its run record: the clock gates on the
+top's wide registers (2186ba7), for idle power (runs kva_top 20 and 29), and
+the request copies along the spine (cd76c34), for setup on the request buses
+(runs kva_top 18, 24 and 28). The engine reset's release stages (f575f7b) stay
+out (runs kva_top 24 and 30, review table rows 31 and 32). From the freeze
+on, the landing run measures line and branch coverage at both levels (`make
+coverage`).
 
 ## Targets against measured results
 
@@ -41,18 +45,18 @@ revision (runs kva_top 18 to 20) were made on their reasons and taken back out
 | Lane cycles per update (hits) | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
-| Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL and on the routed netlist of kva_top 17 | runs/bench-05-probe-cycles.rst (dc5ee84) |
+| Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
 | Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | runs/bench-03-gate-level.rst (db35cdf) |
 | Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | runs/bench-03-gate-level.rst (db35cdf) |
 | Gate-level runs, slice / top | all pass | 22 of 22 / 22 of 22 (synthesized and routed netlists) | runs/bench-04-start-up.rst (fa195ac) |
-| Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-24-integration.rst (89abd7a) |
+| Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_slice-11-record.rst (89abd7a) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | -132 ps on 799 endpoints / met / met (open) | runs/kva_top-24-integration.rst (89abd7a) |
-| Top hold at sign-off (func) | 0 ps | -140 ps at SS on the channel inputs only (open, see the pending list) | runs/kva_top-24-integration.rst (89abd7a) |
-| Top hold in shift mode | 0 ps | -5 ps at TC, -31 ps at BC on the channel inputs, clk_cfg_out -5 ps (open) | runs/kva_top-24-integration.rst (89abd7a) |
-| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-24-integration.rst (89abd7a) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met | runs/kva_top-33-integration.rst (run D, e385270) |
+| Top hold at sign-off (func) | 0 ps | -124 / -102 / -99 ps at SS / TT / FF on the channel inputs only (open, see the pending list) | runs/kva_top-33-integration.rst (run D, e385270) |
+| Top hold in shift mode | 0 ps | -1.5 / -15 / -31 ps at WC / TC / BC on the channel inputs only (open); clk_cfg_out met | runs/kva_top-33-integration.rst (run D, e385270) |
+| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
 | Top static IR drop, bump feed points | 2.5% | VDD 2.08%, VSS 1.84% on kva_top 17, not run on the 3 to 1 top (estimate: typical-only SRAM power) | runs/kva_top-17-integrated.rst (67ada36's layout) |
 | clk_eng insertion, slice flops, SS / FF | 650 ps | 673 to 740 ps (open) / 494 to 542 ps | runs/kva_top-24-integration.rst (89abd7a) |
@@ -60,12 +64,12 @@ revision (runs kva_top 18 to 20) were made on their reasons and taken back out
 | clk_cfg insertion, SS | 770 ps | 768 to 806 ps (open) | runs/kva_top-24-integration.rst (89abd7a) |
 | clk_mc insertion / skew, SS | 380 / 60 ps | 246 / 28.6 ps | runs/kva_top-24-integration.rst (89abd7a) |
 | Gate enables, setup and hold at SS and FF | 0 ps | met, +264 ps or more at SS | runs/kva_top-24-integration.rst (89abd7a) |
-| Top router violations | 0 | 736 (open) | runs/kva_top-24-integration.rst (89abd7a) |
-| SLVT share | 32% | slice 4.1%, top 13.7% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-24-integration.rst (89abd7a) |
-| Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-24-integration.rst (89abd7a) |
-| Idle power over full load | 15% | 18.9% (open; estimate: typical-only SRAM models) | runs/kva_top-24-integration.rst (89abd7a) |
-| Scan shift test, top | every chain | 104 chains, 128,720 flops probed, no mismatch | runs/kva_top-24-integration.rst (89abd7a) |
-| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 81,417 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-24-integration.rst (89abd7a) |
+| Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-33-integration.rst (run D, e385270) |
+| SLVT share | 32% | slice 4.1%, top 18.3% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-33-integration.rst (run D, e385270) |
+| Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-33-integration.rst (run D, e385270) |
+| Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-33-integration.rst (run D, e385270) |
+| Scan shift test, top | every chain | 104 chains, no mismatch | runs/kva_top-33-integration.rst (run D, e385270) |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 87,667 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-33-integration.rst (run D, e385270) |
 
 
 Figures marked open are misses. Each run is named by its record, with the
@@ -144,50 +148,46 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
-- Setup at SS misses by 132 ps on the request buses from the one dispatch
-  register in the west region into the slices of columns 2 and 3 (TT and FF
-  met). The request copies along the spine met them on the old outline (run
-  kva_top 18: -28 ps) but overflowed the global route on the 3 to 1 outline
-  together with the other RTL changes (run kva_top 24). The spine's west end
-  carries about 94% of its tracks, most of the surplus being slice scan wires,
-  which the specification plans to take along the south edge strip (Spine
-  wiring, review table row 29); the valids' late path (row 26) is also open.
-- The engine reset's root synchronizer with equal release stages met recovery
-  (run kva_top 19) and the top's RTL clock gates gave 6.6% idle power (run
-  kva_top 20, estimate), but with either of them the top's global route
-  overflowed at column 2's pins on the 3 to 1 outline, for a cause in the
-  release stages not yet found (run kva_top 24). Recovery is met on the
-  integrated top without them; idle power stays over its limit.
-- Clocks on the sign-off's parasitics at SS: slice flops at 673 to 740 ps
-  (650), skew inside a slice 62 ps (60) and across the hierarchy 197 ps (120),
-  clk_cfg at 768 to 806 ps (770), and clk_cfg to clk_eng setup -29 ps. The
-  slice tree takes 245 to 287 ps from one pin against the 200 ps of the plan's
-  split, and a slice with several clk_eng pins is not yet built (review table
-  row 28). FF meets every clock figure.
-- The final top leaves 736 router violations, most on M6 and over slice 2,
-  which the router reports at the slices' pins and metal that do not move. The
-  top of kva_top 22 on the same outline, routed with the earlier opened
-  abstract, left none.
+- The channel ports: the sign-off times their budgets from the clk_mc ports,
+  because clk_mc reaches no register of the top (a 'tool:' row, tried again
+  with signoff 1.6d), and reads output setup at -105 ps and input hold at -124
+  ps at SS. Flat timing with the slices' netlists on kva_top 33 meets every
+  clk_mc output and hold (+14.3 ps at FF) and stands in for those.
+- Shift-mode hold at the channel inputs misses by 31 ps at BC (kva_top 33,
+  run D). The slice's clock
+  mux puts its clk_mc registers on the clk_eng pin in shift mode, 187 ps after
+  it at FF, so capture hold there wants some 30 ps of pads, and the pads that
+  met it (run C) cost the same inputs' functional setup 150 to 180 ps at SS in
+  flat timing. Without them flat timing missed clk_mc setup by 0.9 to 2.5 ps
+  on the mc*_req_ready inputs (kva_top 24). The fix belongs in the slice, whose
+  shift view or input registers have to give these pins their clk_mc arrival.
+- Clocks on the sign-off's parasitics at SS (kva_top 24, not measured again on
+  kva_top 33): slice flops at 673 to 740 ps (650), skew inside a slice 62 ps
+  (60) and across the hierarchy 197 ps (120), clk_cfg at 768 to 806 ps (770).
+  The slice tree takes 245 to 287 ps from one pin against the 200 ps of the
+  plan's split, and a slice with several clk_eng pins is not built (review
+  table row 28). FF meets every clock figure.
+- The sign-off's routing check of kva_top 33 finds 16 end-of-line faults on
+  M5, two at one pin end of each slice, where the slice abstract's merged
+  obstruction joins the pin's own wire to nearby metal. The router leaves no
+  violation (kva_top 25 and 33).
 - The columns' channels come out 12.012 um wide, 12 nm over the limit, because
-  the import step moves each slice by up to a track pitch to put its pins on
-  tracks, and neighbouring slices move in opposite directions. The column pitch
-  is to be set to a multiple of the track pitch.
-- The sign-off counts the channel ports' budgets from the clk_mc ports, because
-  clk_mc reaches no register of the top (a 'tool:' row, tried again with
-  signoff 1.6d). Flat timing with the slices' netlists met every clk_mc on
-  kva_top 17 (setup +22 ps, hold +14.5 ps at FF); it was not run on kva_top 24.
-  In shift mode the channel inputs miss hold by 5 ps at TC and 31 ps at BC,
-  and clk_cfg_out by 5 ps at TC.
-- The sign-off's routing check of kva_top 24, against the slice abstract that
-  now opens every pin, finds 1,147 faults, 550 of them at the slices' own
-  shapes. Its drc was not run; the FIFO macros' LEF copy clears the M4 markers
-  of kva_top 17 as read with KLayout (run kva_top 23).
-- The top's whole sign-off, its levels and record checks and `make signoff`
-  from a clean checkout were not run on kva_top 24. The landing run takes
-  43 minutes against about 30 aimed.
+  the import step moves each slice by up to a track pitch onto the tracks. A
+  column pitch of whole M5 tracks gives 11.964 um, but its placement lost 74 ps
+  of setup (kva_top 32), so it is not in the flow.
+- The engine reset: the plan's root synchronizer with release stages is not
+  built, so the columns can leave reset an edge apart, which nothing depends
+  on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
+  root synchronizer's release met on kva_top 33 only after the shift-view
+  session stopped padding it (row 32).
+- The top's whole sign-off, its drc, IR drop, levels and record checks, the
+  trunk report and `make signoff` from a clean checkout were not run on
+  kva_top 33. A drc run on kva_top 24 was stopped when the sign-off took 32 GB
+  beside the flows. The landing run takes about 43 minutes against about 30
+  aimed.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
-- Release 1.0 is not declared. Neither the top's whole sign-off nor `make
-  signoff` from a clean checkout has run on the final layouts, and the
-  specification's clocking and power sections do not yet carry the trunk
-  report's and idle power's tables from such a run.
+- A mutant that holds a stop gate's test enable at 0 survives the testbench,
+  since no run sets scan_mode (kva_top 29).
+- Release 1.0 is not declared, since neither the top's whole sign-off nor
+  `make signoff` from a clean checkout has run on the final layouts.
