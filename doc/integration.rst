@@ -13,12 +13,15 @@ clk_eng.
 What the ports do is specified in *Paragonite-KVA interface*, and why the block
 is built as it is in *Paragonite-KVA specification*. These notes collect what
 the chip needs in order to place, connect, power, time and test the block, and
-they list what is still open. They follow the integrated top of run kva_top
-24, which places the slice of run kva_slice 10 on the 3 to 1 outline with the
-top's ECO stage, the slice abstract with every pin open and the FIFO macros
-drawn from a LEF copy (run kva_top 23). Its RTL is that of 72ccc3e, because
-the request copies, the engine reset's release stages and the top's clock gates
-did not route together on this outline and are held back (run kva_top 24).
+they list what is still open. The open items, the timing and the clocks
+follow the integrated top of run kva_top 33 (run D), which places the slice of
+run kva_slice 10 on the 3 to 1 outline with the request copies along the
+spine, the top's clock gates, the slices' scan wires of columns 1 to 3 on held
+repeaters along the south edge strip, the slice abstract with its closed holes
+filled and the ECO stage's session on the slices' shift views. The pins, the
+power feed and the views are described as on kva_top 24, which has the same
+outline and pins, and are marked so. The engine reset's release stages are
+not built (see Resets).
 Every figure below names the run it comes from. The views of ``make views`` are
 built from the final database of each level, but the views of run views-01
 were built on kva_slice 09 and kva_top 17 and have not been rebuilt since, so a
@@ -672,14 +675,13 @@ top's exceptions check was not run on kva_top 24.
 Open items
 ----------
 
-The block is not signed off. The whole sign-off of the slice of kva_slice 10
-passes 27 checks and fails crossings, mended since and passed alone, and
-record, which passes once the new figures are recorded. The slice's whole run
-in the folder where the top looks for it is kva_slice 11. The top of kva_top 24
-has had the sign-off's macros, grid, slack and electrical checks, of which
-slack fails and the rest pass. Its whole sign-off has not been run. Each item
-below is a row of the pending list, except the channel widths, which are the
-project's own check, and the top's IR drop, which was not run.
+The block is not signed off. The slice's whole run in the folder where the top
+looks for it is kva_slice 11, which passes. The top of kva_top 33 (run D) has
+had the sign-off's macros, grid, slack, electrical and routing checks: macros,
+grid and electrical pass, slack is open only under pending rows, and routing
+finds 16 faults. Its whole sign-off has not been run. Each item below is a row
+of the pending list, except the channel widths, the clocks and flat timing,
+which are the project's own checks, and the top's IR drop, which was not run.
 
 .. list-table::
    :header-rows: 1
@@ -688,66 +690,49 @@ project's own check, and the top's IR drop, which was not run.
    * - Item
      - Figure
      - Run
-   * - Setup at SS on the request buses from the one dispatch register in the
-       west region into the slices of columns 2 and 3, whose repeated wires
-       run along the spine
-     - -132 ps on 799 of 27,309 endpoints at SS (``u_dispatch.req_data0[1]``
-       to ``u_slice3``), TT and FF met. The request copies that met these
-       paths on the old outline are held back
-     - kva_top 24, kva_top 18
-   * - Trunk and slice tree on the sign-off's parasitics
-     - slice flops at 673 to 740 ps (650), skew 61.2 to 62.1 ps inside a slice
-       (60) and 196.6 ps across the hierarchy (120), clk_cfg at 768 to 806 ps
-       (770), clk_cfg to clk_eng setup -28.9 ps, all at SS. FF meets every
-       figure
-     - kva_top 24, trunk report
-   * - Shift-mode hold on the channel inputs into the slices' shift views
-     - -5 ps at TC on 20 endpoints and -31 ps at BC on 2,078
-       (``mc0_rsp_valid``, ``mc0_rsp_data`` to ``u_slice0``), WC met
-     - kva_top 24
-   * - Shift-mode output hold on ``clk_cfg_out``
-     - -4.7 ps at TC, met at WC and BC
-     - kva_top 24
    * - Channel ports timed from the clk_mc pins ('tool:' row for the outputs)
-     - input hold -140 ps at SS and -111 ps at FF on 2,072 inputs, output
-       setup -123 ps at SS on 2,352 outputs, which flat timing met on the old
-       layout
-     - kva_top 24, flat timing kva_top 17
-   * - Router violations
-     - 736 in the final database (852 after the route stage), shorts,
-       end-of-line keep-outs and cut spacing, most on M6 and over
-       ``u_slice2``, where the router reports wires over the slices' pins
-     - kva_top 24
-   * - The sign-off's routing check against the slice abstract with every pin
-       open
-     - 2 shorts of top wires over slice pin metal (``u_slice0/scan_out[8]``,
-       ``u_slice2/mc_req_data[174]``) on the layout of kva_top 23, not run on
-       kva_top 24
-     - kva_top 23
+     - input hold -124 ps at SS and -99 ps at FF on 2,072 inputs, output
+       setup -105 ps at SS on 2,277 outputs; flat timing meets every clk_mc
+       output and hold (+14.3 ps at FF) and misses clk_mc setup by 0.1 and
+       0.8 ps on ``mc0_req_ready`` and ``mc4_req_ready``
+     - kva_top 33, run D
+   * - Shift-mode hold on the channel inputs into the slices' shift views
+     - -1.5 ps at WC, -15 ps at TC and -31 ps at BC on up to 2,072 endpoints
+       (``mc0_rsp_data`` to ``u_slice0``). Pads that met it cost the same
+       inputs' functional setup 150 to 180 ps at SS in flat timing
+     - kva_top 33, runs C and D
+   * - Trunk and slice tree on the sign-off's parasitics
+     - slice flops at 665 to 734 ps (650), skew 193 ps across the hierarchy
+       (120), clk_cfg at 763 to 798 ps (770), all at SS; skew inside a slice
+       meets (57 to 59 ps). FF misses only the skew across the hierarchy
+       (124 ps)
+     - kva_top 33, run D, trunk report
+   * - The sign-off's routing check against the slice abstract
+     - 16 end-of-line faults on M5, two at ``mc_req_data[90]`` of each slice,
+       where the merged obstruction joins the pin's own wire to nearby metal.
+       The router leaves no violation
+     - kva_top 25 and 33
    * - The sign-off's drc check
-     - the 516 M4.S.2 and 130 M4.W.5 markers of kva_top 17 are cleared by the
-       FIFO macros' LEF copy as read with KLayout, and the trunk's M7 is drawn
-       at least width. The check has not been run on a layout with both
+     - not run on kva_top 33. The 516 M4.S.2 and 130 M4.W.5 markers of
+       kva_top 17 are cleared by the FIFO macros' LEF copy as read with
+       KLayout, and the trunk's M7 is drawn at least width
      - kva_top 17, 21 and 23
-   * - Idle power over full load
-     - 18.9% against 15% (estimate: typical-only SRAM models). The top's RTL
-       clock gates that cured it are held back
-     - kva_top 24, kva_top 20
    * - Channel widths (the project's channel check)
      - 12.012 um across, 12 nm over, because the import step moves each slice
        onto the tracks by up to a track pitch
-     - kva_top 24
+     - kva_top 33
    * - Static IR drop of the top
-     - not rerun on kva_top 24. The figure of the Power section is of kva_top
-       17's layout
+     - not rerun since kva_top 17. The figure of the Power section is of
+       kva_top 17's layout
      - kva_top 17
    * - The top's levels and record checks
-     - levels needs the slice's whole run where the top looks for it, to be
-       followed by a whole run of the top, and the record has no row for the
+     - levels needs a whole run of the top, and the record has no row for the
        top
      - kva_slice 11
 
-Setup at TT, recovery from ``rst_eng_n``, the slew limit and shift-mode hold
-at WC, open on kva_top 17, are met on kva_top 24. The extra cycles per probe
+Setup at every corner, recovery from ``rst_eng_n``, the slew limit, shift-mode
+hold but at the channel inputs, ``clk_cfg_out``'s shift hold and the router's
+count, open on kva_top 24, are met on kva_top 33. Idle power is 6.9% of full
+load (an estimate on typical-only SRAM models). The extra cycles per probe
 are 2.000 against 2.0 since the testbench counts them on every response time
 (bench 05).

@@ -40,14 +40,15 @@ Shift-view ECO session pads         every slice channel     channel     channel
 ECO setup repair at SS              none        none        yes         yes
 Overflow after repair (tracks)      2,021       30          as B        as B
 Router violations, final            0           0           0           0
-Setup at SS, sign-off (ps)          -517 (80)   -58 (13)    met         RUND_SETUP
-Recovery at SS (ps)                 -160 (847)  met         met         RUND_REC
-Slew, sign-off                      1 pin over  met         met         RUND_SLEW
-Shift hold, worst (ps)              met         -1.9 at BC  met         RUND_SHIFT
-Channel-input hold, SS / TT / FF    -25 / -36 / -13 / -30 / -13 / -30 / RUND_HOLD
-(ps)                                -49         -48         -48
-Flat timing, clk_mc setup at SS     --          --          -148 to     RUND_FLAT
-(ps)                                                        -183
+Setup at SS, sign-off (ps)          -517 (80)   -58 (13)    met         met
+Recovery at SS (ps)                 -160 (847)  met         met         met
+Slew, sign-off                      1 pin over  met         met         met
+Shift hold, worst (ps)              met         -1.9 at BC  met         -31.5 at BC
+                                                (1 end)                 (2,072)
+Channel-input hold, SS / TT / FF    -25 / -36 / -13 / -30 / -13 / -30 / -124 / -102 /
+(ps)                                -49         -48         -48         -99
+Flat timing, clk_mc setup at SS     --          --          -148 to     -0.1 to
+(ps)                                                        -183        -0.8
 =================================== =========== =========== =========== ===========
 
 Run A still had the held scan wires on RVT buffers 60 um apart, which miss
@@ -105,17 +106,54 @@ pin, 187 ps after it at FF. Run D takes the channel inputs out of the
 shift-view session again, so that it pads only the slices' channel reset, and
 leaves the channel inputs' shift hold in the pending list.
 
-RUND_TEXT
+Run D is the layout on main. The sign-off's check finds only what the pending
+list names: the channel ports' output setup ('tool:' row), their inputs' hold
+in the functional modes, which flat timing meets, and their inputs' hold in
+shift mode::
+
+    PASS  electrical   13 of 13 items passed, 474 s
+    OPEN  slack        41 of 48 items passed, 475 s
+    fail output_setup/func/SS: -0.10506 ns (at least 0), u_slice4/mc_req_last to mc4_req_last; 2277 of 2572 endpoints miss
+    fail hold/func/SS: -0.12402 ns (at least 0), mc4_rsp_valid to u_slice4/mc_rsp_valid; 2072 of 28676 endpoints miss
+    fail hold/shift/BC: -0.031484 ns (at least 0), mc0_rsp_data[191] to u_slice0/mc_rsp_data[191]; 2072 of 39266 endpoints miss
+
+Flat timing on run D meets clk_eng (setup +4.4 ps at SS, hold +12.1 ps at
+FF), clk_cfg, clk_cxl (+0.7 ps) and every clk_mc hold (+14.3 ps at FF), and
+misses clk_mc setup at SS by 0.1 and 0.8 ps on mc0_req_ready and
+mc4_req_ready into the slices' request registers, as on kva_top 24. In shift
+mode it reads the channel inputs' hold at -29.7 ps at FF, as the sign-off
+does.
+
+The trunk report on run D, from the sign-off's SPEF of both levels:
+
+==================================== ============ ============ ==========
+Figure                               SS           FF           Limit
+==================================== ============ ============ ==========
+Slice flops, clk_eng insertion (ps)  665 to 734   478 to 529   650
+Skew inside a slice (ps)             57.3 to 58.9 39.5 to 40.9 60
+Skew across the hierarchy (ps)       193.4        123.5        120
+clk_cfg insertion (ps)               763 to 798   549 to 573   770
+clk_cfg to clk_eng setup / hold (ps) +17.8 /      +310 / +131  0
+                                     +252
+clk_mc insertion / skew (ps)         232 / 28.0   152 / 17.6   380 / 60
+Gate enables, setup / hold (ps)      +280 / +346  +477 / +212  0
+==================================== ============ ============ ==========
+
+The divider's clock pin is again the earliest clk_eng sink, at 540 ps at SS,
+193 ps ahead of the latest slice macro. Skew inside each slice now meets, and
+the slice flops and clk_cfg stay over by up to 84 and 28 ps.
 
 Own checks
 ----------
 
+On run D:
+
 =================================== ==================================== =======
 Check                               Result                               Limit
 =================================== ==================================== =======
-Idle power, final databases, TT     10.427 over 152.139 mW, 6.9%         15%
+Idle power, final databases, TT     10.426 over 152.145 mW, 6.9%         15%
                                     (estimate, typical-only SRAM models)
-Vt mix                              SLVT 16,011 of 87,217 cells, 18.4%   32%
+Vt mix                              SLVT 16,007 of 79,438 cells, 20.2%   32%
 Channels                            12.012 um across, 11.880 um up       12 um
 Scan shift test, routed netlists    104 chains, 129,484 flops probed,    pass
                                     no mismatch
@@ -123,10 +161,14 @@ Router violations (final)           0                                    0
 =================================== ==================================== =======
 
 The channels stay 12 nm over, since the channel pitch of kva_top 32 was left
-out. Idle power falls from 18.9% (kva_top 24) with the top's clock gates.
+out. Idle power falls from 18.9% (kva_top 24) with the top's clock gates. The
+sign-off's routing check (``--only routing``) finds the 16 end-of-line faults
+on M5 at mc_req_data[90] of each slice that run kva_top 25 found, and no
+other.
 
 Not run
 -------
 
-The trunk report, flat timing, drc, IR drop and the top's whole sign-off were
-not run on runs A to C.
+The drc, IR drop, the levels and record checks and the top's whole sign-off
+were not run on runs A to D. Flat timing ran on runs C and D, the trunk report
+on run D.

@@ -59,17 +59,17 @@ coverage`).
 | Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
 | Top static IR drop, bump feed points | 2.5% | VDD 2.08%, VSS 1.84% on kva_top 17, not run on the 3 to 1 top (estimate: typical-only SRAM power) | runs/kva_top-17-integrated.rst (67ada36's layout) |
-| clk_eng insertion, slice flops, SS / FF | 650 ps | 673 to 740 ps (open) / 494 to 542 ps | runs/kva_top-24-integration.rst (89abd7a) |
-| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 61 to 62 / 197 ps (open; FF 43 / 118 ps) | runs/kva_top-24-integration.rst (89abd7a) |
-| clk_cfg insertion, SS | 770 ps | 768 to 806 ps (open) | runs/kva_top-24-integration.rst (89abd7a) |
-| clk_mc insertion / skew, SS | 380 / 60 ps | 246 / 28.6 ps | runs/kva_top-24-integration.rst (89abd7a) |
-| Gate enables, setup and hold at SS and FF | 0 ps | met, +264 ps or more at SS | runs/kva_top-24-integration.rst (89abd7a) |
+| clk_eng insertion, slice flops, SS / FF | 650 ps | 665 to 734 ps (open) / 478 to 529 ps | runs/kva_top-33-integration.rst (run D, e385270) |
+| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 57 to 59 / 193 ps (open across; FF 41 / 124 ps) | runs/kva_top-33-integration.rst (run D, e385270) |
+| clk_cfg insertion, SS | 770 ps | 763 to 798 ps (open) | runs/kva_top-33-integration.rst (run D, e385270) |
+| clk_mc insertion / skew, SS | 380 / 60 ps | 232 / 28.0 ps | runs/kva_top-33-integration.rst (run D, e385270) |
+| Gate enables, setup and hold at SS and FF | 0 ps | met, +212 ps or more | runs/kva_top-33-integration.rst (run D, e385270) |
 | Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-33-integration.rst (run D, e385270) |
-| SLVT share | 32% | slice 4.1%, top 18.3% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-33-integration.rst (run D, e385270) |
+| SLVT share | 32% | slice 4.1%, top 20.2% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-33-integration.rst (run D, e385270) |
 | Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-33-integration.rst (run D, e385270) |
 | Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-33-integration.rst (run D, e385270) |
 | Scan shift test, top | every chain | 104 chains, no mismatch | runs/kva_top-33-integration.rst (run D, e385270) |
-| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 87,667 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-33-integration.rst (run D, e385270) |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-33-integration.rst (run D, e385270) |
 
 
 Figures marked open are misses. Each run is named by its record, with the
@@ -158,15 +158,17 @@ review table, `runs/` run records and pictures.
   mux puts its clk_mc registers on the clk_eng pin in shift mode, 187 ps after
   it at FF, so capture hold there wants some 30 ps of pads, and the pads that
   met it (run C) cost the same inputs' functional setup 150 to 180 ps at SS in
-  flat timing. Without them flat timing missed clk_mc setup by 0.9 to 2.5 ps
-  on the mc*_req_ready inputs (kva_top 24). The fix belongs in the slice, whose
+  flat timing. Without them flat timing misses clk_mc setup by 0.1 and 0.8 ps
+  on the mc0_req_ready and mc4_req_ready inputs (run D). The fix belongs in the slice, whose
   shift view or input registers have to give these pins their clk_mc arrival.
-- Clocks on the sign-off's parasitics at SS (kva_top 24, not measured again on
-  kva_top 33): slice flops at 673 to 740 ps (650), skew inside a slice 62 ps
-  (60) and across the hierarchy 197 ps (120), clk_cfg at 768 to 806 ps (770).
-  The slice tree takes 245 to 287 ps from one pin against the 200 ps of the
-  plan's split, and a slice with several clk_eng pins is not built (review
-  table row 28). FF meets every clock figure.
+- Clocks on the sign-off's parasitics at SS (kva_top 33, run D): slice flops
+  at 665 to 734 ps (650), skew across the hierarchy 193 ps (120), clk_cfg at
+  763 to 798 ps (770); skew inside each slice meets at 57 to 59 ps. The
+  divider's clock pin, the earliest clk_eng sink at 540 ps, sets the skew
+  across the hierarchy. The slice tree takes 245 to 287 ps from one pin
+  against the 200 ps of the plan's split, and a slice with several clk_eng
+  pins is not built (review table row 28). FF meets every clock figure but
+  the skew across the hierarchy (124 ps).
 - The sign-off's routing check of kva_top 33 finds 16 end-of-line faults on
   M5, two at one pin end of each slice, where the slice abstract's merged
   obstruction joins the pin's own wire to nearby metal. The router leaves no
@@ -180,11 +182,10 @@ review table, `runs/` run records and pictures.
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- The top's whole sign-off, its drc, IR drop, levels and record checks, the
-  trunk report and `make signoff` from a clean checkout were not run on
-  kva_top 33. A drc run on kva_top 24 was stopped when the sign-off took 32 GB
-  beside the flows. The landing run takes about 43 minutes against about 30
-  aimed.
+- The top's whole sign-off, its drc, IR drop, levels and record checks and
+  `make signoff` from a clean checkout were not run on kva_top 33. A drc run
+  on kva_top 24 was stopped when the sign-off took 32 GB beside the flows. The
+  landing run takes about 43 minutes against about 30 aimed.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
 - A mutant that holds a stop gate's test enable at 0 survives the testbench,
