@@ -175,10 +175,10 @@ module kva_dispatch
     end
   end
 
-  always_comb begin
-    for (int c = 0; c < COLUMNS; c++) begin
-      column_data[c] = copy_data[copy_of(c)];
-    end
+  // Each column's bus is a constant pick of one copy. Written as a loop over copy_of in an
+  // always_comb, the simulator's coverage build never updated it from the gated copies.
+  for (genvar c = 0; c < COLUMNS; c++) begin : g_column_data
+    assign column_data[c] = copy_data[copy_of(c)];
   end
 
   assign error_taken[0] = grant[0] && lane_error[0];

@@ -166,6 +166,27 @@ sign-off's routing check (``--only routing``) finds the 16 end-of-line faults
 on M5 at mc_req_data[90] of each slice that run kva_top 25 found, and no
 other.
 
+Coverage run
+------------
+
+The landing run on this RTL failed the slice's coverage check, on the
+workload test of the coverage build alone::
+
+    BENCH FAIL at 211.262 ns: line 000000000 on channel 2
+    BENCH FAIL at 265.750 ns: response 0/0000000000000000 to tag 00000000 host 0 key 0000000000001078 ...
+
+The same test passed in the bench's own build, and the coverage build failed
+it with every seed, so it came from that build and not from a start state.
+Monitors on the dispatch showed copy 2 loading the right requests while
+``column_data[2]``, the bus to columns 2 and 3, stayed at zero. It was an
+``always_comb`` loop that picked each column's copy through the function
+``copy_of``, which the coverage build never evaluated again after the gated
+copies changed. The pick is now a continuous assignment for each column in a
+generate loop, after which the coverage build passes the test. Synthesis
+gives a byte-identical netlist, so the layouts of this record stand. The
+kva_slice 11 record lists a failure of the same test at 202.942 ns on the RTL
+before the copies, which this does not explain.
+
 Not run
 -------
 
