@@ -46,8 +46,8 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | runs/bench-03-gate-level.rst (db35cdf) |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | runs/bench-03-gate-level.rst (db35cdf) |
+| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | landing run on cf92ee4 (test command) |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | landing run on cf92ee4 (test command) |
 | Gate-level runs, slice / top | all pass | 22 of 22 / 22 of 22 (synthesized and routed netlists) | runs/bench-04-start-up.rst (fa195ac) |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
@@ -79,19 +79,19 @@ commit on main that added it or whose build it measured.
 
     make -j3 check
 
-It runs `signoff run --only lock,design,bench,mutants` and `--only coverage`
-at both levels, and the testbench's dispatch-latency and column-reset checks
+It runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at
+both levels, and the testbench's dispatch-latency and column-reset checks
 (`make bench-probes`, which reach inside the design and so stay outside the
 sign-off's bench), beside the layout flow at full size: both levels through
 detailed routing, the top's ECO stage and the final database, with the slice's
 timing views in both modes. It then runs the floorplan checks, `signoff run
---early` on each placed level (constraints, endpoints and taps), the
-sign-off's own checks on each routed level (`--only macros,grid,routing,slack`
-at the slice, and without the routing check at the top, which took over 40
-minutes there), a count of the router's violations against the pending list
+--early` on each placed level (constraints, endpoints and taps), the sign-off's
+own checks on each routed level (`--only macros,grid,routing,slack` at the
+slice, and without the routing check at the top, which took over 40 minutes
+there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 43 minutes on a clean clone with an empty HOME,
-against about 30 aimed.
+netlist against its RTL. It took 47 minutes on a clean clone of cf92ee4 with an
+empty HOME, against about 30 aimed.
 Open items stand in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
@@ -185,7 +185,7 @@ review table, `runs/` run records and pictures.
 - The top's whole sign-off, its drc, IR drop, levels and record checks and
   `make signoff` from a clean checkout were not run on kva_top 33. A drc run
   on kva_top 24 was stopped when the sign-off took 32 GB beside the flows. The
-  landing run takes about 43 minutes against about 30 aimed.
+  landing run takes about 47 minutes against about 30 aimed.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
 - A mutant that holds a stop gate's test enable at 0 survives the testbench,
