@@ -681,7 +681,9 @@ had the sign-off's macros, grid, slack, electrical and routing checks: macros,
 grid and electrical pass, slack is open only under pending rows, and routing
 finds 16 faults. Its whole sign-off has not been run. Each item below is a row
 of the pending list, except the channel widths, the clocks and flat timing,
-which are the project's own checks, and the top's IR drop, which was not run.
+which are the project's own checks. The top's static drop on kva_top 33 is
+2.07% on VDD and 1.84% on VSS against 2.5% (an estimate), where the Power
+section's figures are of kva_top 17.
 
 .. list-table::
    :header-rows: 1
@@ -721,10 +723,6 @@ which are the project's own checks, and the top's IR drop, which was not run.
      - 12.012 um across, 12 nm over, because the import step moves each slice
        onto the tracks by up to a track pitch
      - kva_top 33
-   * - Static IR drop of the top
-     - not rerun since kva_top 17. The figure of the Power section is of
-       kva_top 17's layout
-     - kva_top 17
    * - The top's levels and record checks
      - levels needs a whole run of the top, and the record has no row for the
        top

@@ -106,7 +106,7 @@ T33   kva_top      global     -173     --      --        30         --    11,186
 T33   kva_top      sign-off   -517     --      -49       --         0     11,186       kva_top-33-integration.rst (run A: held scan wires on RVT buffers; recovery -160 ps from the shift-view session's pads)
 T33   kva_top      sign-off   -58      --      -48       --         0     11,186       kva_top-33-integration.rst (run B: recovery and slew met; the legs into the copies)
 T33   kva_top      sign-off   -105     --      -48       --         0     11,186       kva_top-33-integration.rst (run C: ECO setup repair, setup met; -105 is the channel outputs' 'tool:' row; flat clk_mc setup -183)
-T33   kva_top      sign-off   -105     --      -99       --         0     11,186       kva_top-33-integration.rst (run D: channel inputs out of the shift-view session)
+T33   kva_top      sign-off   -105     --      -99       --         0     11,186       kva_top-33-integration.rst (run D: channel inputs out of the shift-view session; power and IR pass, VDD 2.07%)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst

@@ -187,9 +187,19 @@ gives a byte-identical netlist, so the layouts of this record stand. The
 kva_slice 11 record lists a failure of the same test at 202.942 ns on the RTL
 before the copies, which this does not explain.
 
+IR drop
+-------
+
+The sign-off's power and IR checks on run D (``--only power,ir``, 20 minutes)
+pass. The workload draws 331.6 mW at TT, with each slice counted at the
+28.84 mW of its own run, and the static drop from the bump feed points is
+2.07% on VDD and 1.84% on VSS, both worst at the FIFO macro
+``u_ingress.g_lane1_ram[0]``, against 2.5%. Both are estimates, since the FIFO
+macros' power is only what their typical Liberty gives.
+
 Not run
 -------
 
-The drc, IR drop, the levels and record checks and the top's whole sign-off
-were not run on runs A to D. Flat timing ran on runs C and D, the trunk report
+The drc, the levels and record checks and the top's whole sign-off were not
+run on runs A to D. Flat timing ran on runs C and D, the trunk report
 on run D.

@@ -23,9 +23,9 @@ no violation. What fails is at the channel ports alone: their output setup and
 input hold, which the sign-off times from the clk_mc ports (a 'tool:' row),
 and their inputs' hold in shift mode, whose pads would cost their functional
 setup. The routing check finds 16 faults at one pin end of each slice. Idle
-power is 6.9% (an estimate). The top's whole sign-off, with drc, IR drop and
-the levels and record checks, has not been run on this layout. Every miss
-stands in `signoff/pending` and in the Open list below.
+power is 6.9% and the static IR drop 2.07% (both estimates). The top's whole
+sign-off, with drc and the levels and record checks, has not been run on this
+layout. Every miss stands in `signoff/pending` and in the Open list below.
 
 ## RTL freeze
 
@@ -58,7 +58,7 @@ coverage`).
 | Top hold in shift mode | 0 ps | -1.5 / -15 / -31 ps at WC / TC / BC on the channel inputs only (open); clk_cfg_out met | runs/kva_top-33-integration.rst (run D, e385270) |
 | Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
-| Top static IR drop, bump feed points | 2.5% | VDD 2.08%, VSS 1.84% on kva_top 17, not run on the 3 to 1 top (estimate: typical-only SRAM power) | runs/kva_top-17-integrated.rst (67ada36's layout) |
+| Top static IR drop, bump feed points | 2.5% | VDD 2.07%, VSS 1.84% at 331.6 mW (estimate: typical-only SRAM power) | runs/kva_top-33-integration.rst (run D, e385270) |
 | clk_eng insertion, slice flops, SS / FF | 650 ps | 665 to 734 ps (open) / 478 to 529 ps | runs/kva_top-33-integration.rst (run D, e385270) |
 | clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 57 to 59 / 193 ps (open across; FF 41 / 124 ps) | runs/kva_top-33-integration.rst (run D, e385270) |
 | clk_cfg insertion, SS | 770 ps | 763 to 798 ps (open) | runs/kva_top-33-integration.rst (run D, e385270) |
@@ -182,7 +182,7 @@ review table, `runs/` run records and pictures.
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- The top's whole sign-off, its drc, IR drop, levels and record checks and
+- The top's whole sign-off, its drc, levels and record checks and
   `make signoff` from a clean checkout were not run on kva_top 33. A drc run
   on kva_top 24 was stopped when the sign-off took 32 GB beside the flows. The
   landing run takes about 47 minutes against about 30 aimed.
