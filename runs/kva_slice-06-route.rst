@@ -159,7 +159,7 @@ lvs, routing pass                             pass
 Outside the scan ports the worst setup path reported at SS meets by 13.7 ps
 (``req_valid[1]`` into the request queue), and setup meets at FF. The rtl
 check reports the line state's 128 LRU bits as differing from matching start
-states, while eqcheck proves the placed netlist equal to the RTL, so the line
+states, while the equivalence checker proves the placed netlist equal to the RTL, so the line
 state is listed under ``[[retimed]]`` until the cause is found.
 
 The M4 spacing markers stay. Sign-off draws the kit's memories from their

@@ -19,7 +19,7 @@ Three things had to change after the first run:
 * Plain OpenROAD's check_power_grid failed on VSS (37 taps of the bottom row
   unconnected) because the core reached the die edge, and on VDD because the
   grid had no terminals. The core now stops 1.08 um inside the die and the M9
-  straps are the top's supply pins. Both grids pass in laypnr and OpenROAD.
+  straps are the top's supply pins. Both grids pass in the layout tool and OpenROAD.
 
 The slice abstract has its spine pins on its north edge, while the plan puts
 the inner edge at the south of the slice's outline (north row R0, south row

@@ -177,7 +177,7 @@ What failed or was not checked
 
 * The functional scan bound cannot be met as constrained, by any buffering.
   The scan paths' miss falls from -1.769 to -0.711 ns at SS. With a plain
-  synchronous check in place of the bound, the laypnr estimate of run B was
+  synchronous check in place of the bound, the layout tool's estimate of run B was
   -209 ps to the far slices, and the clk_cxl chains' inputs would then need a
   crossing bound of their own. That change was not made.
 * A second hold pass on the reset synchronizers' reset pins in shift mode

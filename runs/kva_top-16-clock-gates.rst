@@ -146,7 +146,7 @@ repair path, dispatch into ``u_slice6/req_data0``, fell from -324 ps to
 flops left out of the column trees' targets, would be the first thing to try
 in ``cts.tcl``. That was not tried here.
 
-``make equiv-routed-top`` failed. eqcheck gave no answer (exit 2) after 15
+``make equiv-routed-top`` failed. The equivalence checker gave no answer (exit 2) after 15
 minutes, because it finds no partner for the stops' 656 gates: they come from
 the stop's own build, which writes no stages, and the top's stages hold no
 hints for them. It found no trace in which an output differs either::

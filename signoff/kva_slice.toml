@@ -24,11 +24,11 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
 # The rtl check pairs registers one by one from matching start states and reports the line
-# state's LRU bits as differing, while eqcheck proves the whole placed netlist equal to the
+# state's LRU bits as differing, while the equivalence checker proves the whole placed netlist equal to the
 # RTL (make equiv-slice). Which synthesis step it trips on is not known yet.
 [[retimed]]
 registers = ["gen_lane[0].u_lane.u_line_state.*"]
-reason = "the rtl check reports the LRU bits as differing from matching start states, and eqcheck proves the placed netlist equal to the RTL"
+reason = "the rtl check reports the LRU bits as differing from matching start states, and the equivalence checker proves the placed netlist equal to the RTL"
 
 # The layout reads copies of the memories' LEF with the supply bars' ends 40 nm from the
 # signal pins, written by flow/common/trim_macro_lef.py (make lefs-slice).
