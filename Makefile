@@ -95,8 +95,10 @@ views: views-slice-set views-top-set
 # one at a time, and the project's own checks and the protocol models follow. Flat timing and the
 # trunk report read each level's netlist and SPEF from its sign-off run, so they come after it.
 # Every step runs even when one before it fails, and the target fails if any did.
-# SIGNOFF_RECORD=--record writes each level's figures into runs/signoff.csv, to be committed.
-SIGNOFF_RECORD ?=
+# SIGNOFF_FLAGS is given to both whole runs: --record writes each level's figures into
+# runs/signoff.csv, to be committed, and --release applies the release bars, under which
+# nothing may stay open.
+SIGNOFF_FLAGS ?=
 SIGNOFF_SLICE_OUT := build/signoff/kva_slice
 SIGNOFF_TOP_OUT := build/signoff/kva_top
 SIGNOFF_CHECKS := vt-slice vt-top channels-top flat-timing trunk-report power-dump idle-power \
@@ -111,8 +113,8 @@ SIGNOFF_CHECK_VARS := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/fina
 signoff: gds-slice routed-top
 	$(MAKE) gds-top
 	@status=0; \
-	$(SIGNOFF) run $(SLICE_TOML) -j $(THREADS) --out $(SIGNOFF_SLICE_OUT) $(SIGNOFF_RECORD) || status=1; \
-	$(SIGNOFF) run $(TOP_TOML) -j $(THREADS) --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_RECORD) || status=1; \
+	$(SIGNOFF) run $(SLICE_TOML) -j $(THREADS) --out $(SIGNOFF_SLICE_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run $(TOP_TOML) -j $(THREADS) --out $(SIGNOFF_TOP_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) $(SIGNOFF_CHECK_VARS) || status=1; \
 	echo "signoff: $$( [ $$status = 0 ] && echo every step passed || echo a step failed, see above)"; \
 	exit $$status
