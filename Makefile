@@ -96,8 +96,8 @@ views: views-slice-set views-top-set
 # trunk report read each level's netlist and SPEF from its sign-off run, so they come after it.
 # Every step runs even when one before it fails, and the target fails if any did.
 # SIGNOFF_FLAGS is given to both whole runs: --record writes each level's figures into
-# runs/signoff.csv, to be committed, and --release applies the release bars, under which
-# nothing may stay open.
+# runs/signoff.csv, to be committed. The release bars (--release) compare the figures with
+# that record, so they run afterwards, in runs of their own.
 SIGNOFF_FLAGS ?=
 SIGNOFF_SLICE_OUT := build/signoff/kva_slice
 SIGNOFF_TOP_OUT := build/signoff/kva_top
