@@ -123,6 +123,21 @@ foreach mode $shift_modes {
   set_case_analysis 1 [get_ports scan_mode]
 }
 
+# Ready inputs
+# Each mc*_req_ready loads the enables of its slice's 200-bit request register, which leaves the
+# pin no margin inside the slice, so flat timing missed clk_mc setup there by 0.1 and 0.8 ps at
+# SS (kva_top 33 run D). The port buffer keeps its footprint and goes to SLVT.
+foreach bterm [$block getBTerms] {
+  if {![string match {mc[0-7]_req_ready} [$bterm getName]]} continue
+  foreach term [[$bterm getNet] getITerms] {
+    set inst [$term getInst]
+    set master [[$inst getMaster] getName]
+    if {[regsub {_R$} $master _SL fast] == 0} continue
+    $inst swapMaster [[ord::get_db] findMaster $fast]
+    puts "ready input [$bterm getName]: [$inst getName] $master -> $fast"
+  }
+}
+
 # Setup at SS
 # The legs from the hash stage-2 request into the request copies come out of the route stage a
 # few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
