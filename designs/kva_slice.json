@@ -92,7 +92,8 @@
    "+test=reset_eng",
    "+test=reset_mc",
    "+test=resets_min",
-   "+test=gating"
+   "+test=gating",
+   "+test=scan_mode"
   ]
  },
  "spec": "doc/interface.rst",

@@ -5,7 +5,7 @@ module kva_tb;
 
   // Ports of the design
   // The inputs that the testbench drives itself hold idle levels from time zero: clocks
-  // low, resets released until the start-up pulse, scan off
+  // low, resets released until the start-up pulse, scan off unless the test sets shift mode
   logic         clk_eng = 1'b0;
   logic         clk_cxl = 1'b0;
   logic         clk_mc [8] = '{default: 1'b0};
@@ -195,10 +195,26 @@ module kva_tb;
 
   );
 
+  // Clocks of the port models
+  // In shift mode every flop of the design runs on clk_scan, so the models run on it too,
+  // while the functional clock ports keep toggling and must reach no flop
+  logic model_clk_eng;
+  logic model_clk_cxl;
+  logic model_clk_cfg;
+  logic model_clk_mc [8];
+
+  assign model_clk_eng = scan_mode ? clk_scan : clk_eng;
+  assign model_clk_cxl = scan_mode ? clk_scan : clk_cxl;
+  assign model_clk_cfg = scan_mode ? clk_scan : clk_cfg_out;
+
+  for (genvar channel = 0; channel < 8; channel++) begin : g_model_clock
+    assign model_clk_mc[channel] = scan_mode ? clk_scan : clk_mc[channel];
+  end
+
   // Models around the design
 
   kva_tb_cxl u_cxl (
-    .clock          (clk_cxl),
+    .clock          (model_clk_cxl),
     .cxl_reset_n    (rst_cxl_n),
     .engine_reset_n (rst_eng_n),
     .check_unknown  (check_outputs),
@@ -219,7 +235,7 @@ module kva_tb;
     kva_tb_channel #(
       .INDEX (channel)
     ) u_channel (
-      .clock           (clk_mc[channel]),
+      .clock           (model_clk_mc[channel]),
       .channel_reset_n (rst_mc_n[channel]),
       .engine_reset_n  (rst_eng_n),
       .check_unknown   (check_outputs),
@@ -238,7 +254,7 @@ module kva_tb;
 
   // AXI4-Lite master
   kva_tb_axi u_axi (
-    .clock          (clk_cfg_out),
+    .clock          (model_clk_cfg),
     .engine_reset_n (rst_eng_n),
     .check_unknown  (check_outputs),
     .awvalid        (axi_awvalid),
@@ -322,17 +338,18 @@ module kva_tb;
     rst_cxl_n = reset_cxl_n;
     rst_mc_n = reset_channel_n;
     check_outputs = xcheck;
+    scan_mode = shift_mode;
   end
 
   // Copies for the test tasks, procedural so that they wake the tasks
-  always @(clk_eng)
-    engine_clock = clk_eng;
+  always @(model_clk_eng)
+    engine_clock = model_clk_eng;
 
-  always @(clk_cxl)
-    cxl_clock = clk_cxl;
+  always @(model_clk_cxl)
+    cxl_clock = model_clk_cxl;
 
-  always @(clk_cfg_out)
-    config_clock = clk_cfg_out;
+  always @(model_clk_cfg)
+    config_clock = model_clk_cfg;
 
   always @(cxl_req_ready)
     request_ready = cxl_req_ready;
@@ -343,8 +360,11 @@ module kva_tb;
   end
 
   // clk_cfg_out: low in reset, first rise at the third clk_eng edge after release, then
-  // a toggle at every clk_eng edge; the AXI readies low in reset
+  // a toggle at every clk_eng edge; the AXI readies low in reset. In shift mode the divider
+  // runs on clk_scan and the reset synchronizer passes rst_eng_n straight through, so the
+  // first rise comes at the first clk_scan edge.
   int unsigned edges_since_release = 0;
+  int unsigned first_rise_edge;
   bit engine_reset_seen = 1'b0;
 
   always @(negedge rst_eng_n) begin
@@ -354,10 +374,11 @@ module kva_tb;
     end
   end
 
-  always @(posedge clk_eng) begin
+  always @(posedge model_clk_eng) begin
     logic level_before;
     logic level_after;
     level_before = clk_cfg_out;
+    first_rise_edge = scan_mode ? 1 : 3;
     #0.001;
     level_after = clk_cfg_out;
     if (engine_reset_seen && !rst_eng_n) begin
@@ -371,12 +392,22 @@ module kva_tb;
         fail("clk_cfg_out unknown");
       if (check_outputs && $isunknown(scan_out))
         fail($sformatf("scan_out unknown: %h", scan_out));
-      if (edges_since_release < 3 && level_after !== 1'b0)
-        fail($sformatf("clk_cfg_out high at clk_eng edge %0d after the reset release", edges_since_release));
-      else if (edges_since_release == 3 && level_after !== 1'b1)
-        fail("clk_cfg_out did not rise at the third clk_eng edge after the reset release");
-      else if (edges_since_release > 3 && level_after === level_before)
-        fail("clk_cfg_out did not toggle at a clk_eng edge");
+      if (edges_since_release < first_rise_edge && level_after !== 1'b0)
+        fail($sformatf("clk_cfg_out high at clock edge %0d after the reset release", edges_since_release));
+      else if (edges_since_release == first_rise_edge && level_after !== 1'b1)
+        fail($sformatf("clk_cfg_out did not rise at clock edge %0d after the reset release", first_rise_edge));
+      else if (edges_since_release > first_rise_edge && level_after === level_before)
+        fail("clk_cfg_out did not toggle at a clock edge");
+    end
+  end
+
+  // Shift mode: the channel ports come from flops on clk_scan, so they move only at its rising
+  // edges, or when a reset is asserted
+  for (genvar channel = 0; channel < 8; channel++) begin : g_scan_check
+    always @(mc_req_valid[channel], mc_req_write[channel], mc_req_last[channel], mc_req_addr[channel],
+             mc_req_data[channel], mc_rsp_ready[channel]) begin
+      if (scan_mode && models_live && rst_eng_n && rst_mc_n[channel] && clk_scan !== 1'b1)
+        fail($sformatf("mc%0d port changed with clk_scan low in shift mode", channel));
     end
   end
 

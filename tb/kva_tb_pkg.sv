@@ -21,6 +21,7 @@ package kva_tb_pkg;
   logic reset_cxl_n = 1'b1;
   logic [7:0] reset_channel_n = '1;
   logic xcheck = 1'b0;
+  logic shift_mode = 1'b0;
   logic engine_clock = 1'b0;
   logic cxl_clock = 1'b0;
   logic config_clock = 1'b0;

@@ -466,6 +466,6 @@ module kva_tb_checks (
 endmodule
 
 bind kva_tb kva_tb_checks u_checks (
-  .clock          (clk_eng),
+  .clock          (model_clk_eng),
   .engine_reset_n (rst_eng_n)
 );

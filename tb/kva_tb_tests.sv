@@ -528,7 +528,9 @@ package kva_tb_tests;
       logic [7:0] order;
       real release_ns;
       real power_up_ns;
-      release_ns = 40.0 + random_below(8000) / 1000.0;
+      // In shift mode the power-up reset lasts 13 cycles of clk_scan, as many as the minimum
+      // length gives clk_eng
+      release_ns = (shift_mode ? 23.0 + 13.0 * 2.0 * scan_half_ps / 1000.0 : 40.0) + random_below(8000) / 1000.0;
 
       // The start-up pulse falls 1 ps in, before the first clock edge from the testbench, so it
       // clears the reset synchronizers from any start state before a register acts. The design's
@@ -1759,6 +1761,38 @@ package kva_tb_tests;
       settle_and_compare();
     endtask
 
+  // Shift mode with scan_en low: every flop on clk_scan, the functional clocks still toggling
+  // and reaching none, the gates forced open and the resets straight from the ports
+    static task test_scan_mode();
+      word_t keys [$];
+      logic [31:0] data;
+
+      program_seed(run_hash_seed);
+      use_table(0, 10);
+      use_table(1, 12);
+      for (int index = 0; index < 300; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 600; index++)
+        send_random(random_below(2), keys);
+      wait_responses();
+
+      // A channel reset in mid-traffic, passed straight to the slice and held for the 13
+      // cycles that the minimum length gives clk_mc
+      for (int index = 0; index < 200; index++)
+        send_random(0, keys);
+      wait_accepted(accepted_total + 60);
+      reset_pulse(1'b0, 1'b0, 8'h04, 13.0 * 2.0 * scan_half_ps / 1000.0);
+      wait_responses();
+      check_error_bits(8'h04);
+
+      // Idle for far longer than IDLE_DELAY, and every gate still reads open
+      eng_cycles_wait(100);
+      read_register(GATE, data);
+      if (data[7:0] != 8'hFF)
+        fail($sformatf("GATE reads %h in shift mode with the engine idle", data[7:0]));
+      settle_and_compare();
+    endtask
+
   // Short run for the four-state check
     static task test_xcheck();
       word_t keys [$];
@@ -1784,6 +1818,8 @@ package kva_tb_tests;
       if (!$value$plusargs("period_ns=%f", period_ns))
         period_ns = 0.833;
       random_seed(run_seed);
+      shift_mode = test_name == "scan_mode";
+      -> levels_changed;
       reset_registers();
       channels_default();
       run_hash_seed = random64();
@@ -1828,6 +1864,7 @@ package kva_tb_tests;
         "reset_mc": test_reset_mc();
         "resets_min": test_resets_min();
         "gating": test_gating();
+        "scan_mode": test_scan_mode();
         "xcheck": test_xcheck();
         default: fail($sformatf("no test named %s", test_name));
       endcase
