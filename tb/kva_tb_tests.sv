@@ -845,6 +845,55 @@ package kva_tb_tests;
       end
     endtask
 
+  // Operations parked on one line behind its fill replay two cycles apart once it is in,
+  // since each waits only until the one ahead of it is back in the pipeline. Eight of them
+  // fill the in-flight table, and they arrive apart, so that each finds the one ahead of it
+  // parked and is tied to it.
+    static task replays_behind_one_fill(int unsigned slice);
+      word_t key;
+      int unsigned reads_start;
+      real start;
+      real spacing;
+      real widest;
+
+      use_table(15, 10);
+      key = key_where(15, slice, -1);
+      channel_hold_fill[slice] = 1'b1;
+      reads_start = channel_reads[slice];
+      for (int index = 0; index < 8; index++) begin
+        send(15, 0, key, 1);
+        wait_taken(next_tag - 16'd1);
+        eng_cycles_wait(12);
+      end
+      start = $realtime;
+      while (channel_reads[slice] == reads_start && $realtime - start < 2000.0)
+        eng_cycles_wait(4);
+      if (channel_reads[slice] == reads_start)
+        fail($sformatf("no fill reached channel %0d", slice));
+      eng_cycles_wait(30);
+      response_times.delete();
+      record_response_times = 1'b1;
+      channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      record_response_times = 1'b0;
+      if (response_times.size() != 8) begin
+        fail($sformatf("%0d of 8 operations parked on one line answered after its fill", response_times.size()));
+      end else begin
+        spacing = (response_times[7] - response_times[0]) / 7.0 / eng_period();
+        widest = 0.0;
+        for (int index = 1; index < 8; index++)
+          if (response_times[index] - response_times[index - 1] > widest)
+            widest = response_times[index] - response_times[index - 1];
+        widest = widest / eng_period();
+        note($sformatf("slice %0d: operations parked on one line answered %0.2f clk_eng cycles apart, %0.2f at most",
+                       slice, spacing, widest));
+        // Each answer time is rounded to a clk_cxl edge, so a gap of 2 cycles can read as 2.4
+        if (widest > 3.0)
+          fail($sformatf("slice %0d: operations parked on one line replay up to %0.2f clk_eng cycles apart, not 2",
+                         slice, widest));
+      end
+    endtask
+
     static task test_misses();
       word_t keys [$];
       int unsigned accepted_start;
@@ -894,6 +943,8 @@ package kva_tb_tests;
         hazard_victim(beats);
       end
       least_recently_used();
+      for (int slice = 0; slice < 8; slice++)
+        replays_behind_one_fill(slice);
 
       settle_and_compare();
     endtask
