@@ -173,6 +173,9 @@ module kva_tb_channel
           channel_reads[INDEX]++;
           reads_total++;
           channel_fills_open[INDEX]++;
+          if (channel_fills_open[INDEX] > 48)
+            fail($sformatf("channel %0d: read of line %h taken with %0d reads outstanding, above 48", INDEX,
+                           req_addr, channel_fills_open[INDEX] - 1));
         end
       end else if (writeback_open && req_valid !== 1'b1) begin
         fail($sformatf("channel %0d: second beat of the write-back of line %h not offered at once",

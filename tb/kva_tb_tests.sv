@@ -1458,7 +1458,79 @@ package kva_tb_tests;
         recover_engine();
       end
       channels_default();
+      writebacks_lost_at_engine_reset(5);
+      reads_left_by_engine_resets(1);
       settle_and_compare();
+    endtask
+
+  // Engine resets while a channel holds back every fill leave reads outstanding, which the
+  // slice drops once their beats come. They count against its limit of 48, and the channel
+  // model fails on a 49th.
+    static task reads_left_by_engine_resets(int unsigned slice);
+      int unsigned reads_start;
+      real start;
+
+      channel_hold_fill[slice] = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        reads_start = channel_reads[slice];
+        for (int index = 0; index < 7; index++)
+          send(8, 0, key_in_bucket(word_t'(index * 128 + slice * 8 + 3), round + 1), 1);
+        start = $realtime;
+        while (channel_reads[slice] < reads_start + 7 && $realtime - start < 400.0)
+          eng_cycles_wait(4);
+        reset_pulse(1'b1, 1'b0, 8'h00, 16.0);
+        wait_ready(64, "an engine reset with fills held");
+        program_tables();
+      end
+      note($sformatf("channel %0d: %0d reads outstanding after eight engine resets", slice,
+                     channel_fills_open[slice]));
+      if (channel_fills_open[slice] < 48)
+        fail($sformatf("channel %0d: only %0d reads outstanding after eight engine resets", slice,
+                       channel_fills_open[slice]));
+      channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      recover_engine();
+    endtask
+
+  // Dirty lines evicted from three sets while the channel refuses write beats: two fill the
+  // write-back ring and the third waits in the lane. An engine reset loses all but the
+  // write-back that the channel side holds whole, so that one at most goes out before any
+  // new request. Each set gets one miss, since a second would wait for the first's fill.
+    static task writebacks_lost_at_engine_reset(int unsigned slice);
+      word_t keys [3][3];
+      int unsigned writes_start;
+      int unsigned allowed;
+      real start;
+
+      for (int set = 0; set < 3; set++) begin
+        pick_set_keys(word_t'(512 + set * 128 + slice * 8 + 2));
+        for (int index = 0; index < 3; index++)
+          keys[set][index] = set_keys[index];
+        send(8, 0, keys[set][0], 10);
+        send(9, 0, keys[set][1], 10);
+      end
+      wait_responses();
+      channel_hold_writes[slice] = 1'b1;
+      for (int set = 0; set < 3; set++)
+        send(10, 0, keys[set][2], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      if (!channel_writeback_offered[slice])
+        fail($sformatf("no write-back offered on channel %0d", slice));
+      eng_cycles_wait(100);
+      writes_start = channel_writes[slice];
+      reset_pulse(1'b1, 1'b0, 8'h00, 20.0);
+      allowed = channel_held_pending[slice] ? 1 : 0;
+      #50.0;
+      channel_hold_writes[slice] = 1'b0;
+      #500.0;
+      note($sformatf("channel %0d: %0d write-backs after the engine reset, %0d held whole", slice,
+                     channel_writes[slice] - writes_start, allowed));
+      if (channel_writes[slice] - writes_start > allowed)
+        fail($sformatf("channel %0d: %0d write-backs after the engine reset, %0d held whole by the channel side",
+                       slice, channel_writes[slice] - writes_start, allowed));
+      recover_engine();
     endtask
 
   // X and Y of one set made dirty, X least recently used, then a miss evicts X while the
