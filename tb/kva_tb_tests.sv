@@ -1579,6 +1579,7 @@ package kva_tb_tests;
   // through every record of each lane's fill queue.
     static task abandoned_fills();
       int unsigned tags [8][3];
+      int unsigned own_fill [8][7];
       int unsigned reads_start [8];
       bit started;
       real start;
@@ -1626,6 +1627,72 @@ package kva_tb_tests;
         end
         check_error_bits(8'hFF);
       end
+
+      // Seven misses in seven sets of each slice, each the first on its line, so that every
+      // entry but the last holds an operation whose own fill is abandoned
+      for (int slice = 0; slice < 8; slice++) begin
+        channel_hold_fill[slice] = 1'b1;
+        reads_start[slice] = channel_reads[slice];
+        for (int index = 0; index < 7; index++)
+          own_fill[slice][index] = queue_request(12, 0, key_in_bucket(word_t'(1024 + index * 128 + slice * 8 + 5), 1), 1);
+      end
+      start = $realtime;
+      do begin
+        eng_cycles_wait(4);
+        started = 1'b1;
+        for (int slice = 0; slice < 8; slice++)
+          if (channel_reads[slice] < reads_start[slice] + 7)
+            started = 1'b0;
+      end while (!started && $realtime - start < 3000.0);
+      if (!started)
+        fail("not every slice started seven fills");
+      eng_cycles_wait(30);
+      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
+      for (int slice = 0; slice < 8; slice++)
+        channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      for (int slice = 0; slice < 8; slice++)
+        for (int index = 0; index < 7; index++)
+          if (op_status[own_fill[slice][index]] != ERROR)
+            fail($sformatf("slice %0d: operation %0d of seven, whose own fill was abandoned, answered %0d (%s)",
+                           slice, index, op_status[own_fill[slice][index]], describe(own_fill[slice][index])));
+      check_error_bits(8'hFF);
+
+      // Two misses on two lines of one set, back to back, so that the second is still waiting
+      // for a victim step of its own when the first one's fill starts and joins it. Only the
+      // first ends in error, and the second fetches its line once the channel is back.
+      for (int slice = 0; slice < 8; slice++) begin
+        word_t bucket;
+        bucket = word_t'(1024 + 7 * 128 + slice * 8 + 1);
+        channel_hold_fill[slice] = 1'b1;
+        reads_start[slice] = channel_reads[slice];
+        tags[slice][0] = queue_request(12, 0, key_in_bucket(bucket, 1), 1);
+        tags[slice][1] = queue_request(13, 0, key_in_bucket(bucket, 1), 1);
+      end
+      start = $realtime;
+      do begin
+        eng_cycles_wait(4);
+        started = 1'b1;
+        for (int slice = 0; slice < 8; slice++)
+          if (channel_reads[slice] == reads_start[slice])
+            started = 1'b0;
+      end while (!started && $realtime - start < 3000.0);
+      if (!started)
+        fail("not every slice started the fill for the first of two misses in a set");
+      eng_cycles_wait(30);
+      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
+      for (int slice = 0; slice < 8; slice++)
+        channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      for (int slice = 0; slice < 8; slice++) begin
+        if (op_status[tags[slice][0]] != ERROR)
+          fail($sformatf("slice %0d: operation whose fill was abandoned answered %0d (%s)", slice,
+                         op_status[tags[slice][0]], describe(tags[slice][0])));
+        if (op_status[tags[slice][1]] == ERROR)
+          fail($sformatf("slice %0d: operation on another line of the set, which joined the abandoned fill, answered error (%s)",
+                         slice, describe(tags[slice][1])));
+      end
+      check_error_bits(8'hFF);
     endtask
 
     static task test_reset_mc();
