@@ -127,6 +127,8 @@ module kva_tb_channel
 
       // Request beat
       if (req_valid && req_ready) begin
+        if (record_channel_order && !writeback_open)
+          channel_order[INDEX].push_back({req_write, req_addr});
         if (req_addr[5:3] != INDEX[2:0])
           fail($sformatf("line %h on channel %0d", req_addr, INDEX));
         if (held_pending) begin

@@ -274,6 +274,9 @@ package kva_tb_pkg;
   bit channel_writeback_offered [8] = '{default: 1'b0};
   bit channel_resend_pending [8] = '{default: 1'b0};
   bit channel_held_pending [8] = '{default: 1'b0};
+  // Order of the reads and write-backs each channel takes, {write, line}, while recording
+  bit record_channel_order = 1'b0;
+  logic [34:0] channel_order [8][$];
   int unsigned writes_total = 0;
   int unsigned reads_total = 0;
 

@@ -1208,6 +1208,79 @@ package kva_tb_tests;
       settle_and_compare();
     endtask
 
+  // Flush reads and victim steps take turns. A flush starts while the lane's write-back
+  // buffer is held by a third dirty eviction behind a channel that refuses writes, with a
+  // dirty line in set 0, where the walk begins, and four misses waiting for their victim
+  // steps. Once the channel takes writes again, both wait at every issue slot. With turns
+  // the flush read of set 0 comes first or second, and the victim step right after it can
+  // raise its fill request before the write-back has passed R and C1 into the ring, so at
+  // most two of the four fills go out ahead of that write-back.
+    static task flush_reads_take_turns(int unsigned slice);
+      word_t first_key;
+      word_t evict_keys [3];
+      line_t fetch_lines [4];
+      line_t first_line;
+      logic [31:0] data;
+      int unsigned fills_ahead;
+      int found;
+      real start;
+
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      first_key = key_at(8, bucket_line(8, word_t'(slice * 8)));
+      first_line = home_line(8, first_key);
+      send(8, 0, first_key, 1);
+      for (int set = 0; set < 3; set++) begin
+        pick_set_keys(word_t'(512 + set * 128 + slice * 8 + 2));
+        send(8, 0, set_keys[0], 10);
+        send(9, 0, set_keys[1], 10);
+        evict_keys[set] = set_keys[2];
+      end
+      wait_responses();
+
+      channel_hold_writes[slice] = 1'b1;
+      foreach (evict_keys[set])
+        send(10, 0, evict_keys[set], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      eng_cycles_wait(100);
+      foreach (fetch_lines[index]) begin
+        word_t key;
+        key = key_at(11, bucket_line(11, word_t'((index + 1) * 128 + slice * 8 + 4)));
+        fetch_lines[index] = home_line(11, key);
+        send(11, 0, key, 1);
+      end
+      eng_cycles_wait(100);
+      write_register(FLUSH, 1);
+      eng_cycles_wait(40);
+
+      channel_order[slice].delete();
+      record_channel_order = 1'b1;
+      channel_hold_writes[slice] = 1'b0;
+      do
+        read_register(FLUSH, data);
+      while (data[0]);
+      wait_responses();
+      record_channel_order = 1'b0;
+
+      found = -1;
+      fills_ahead = 0;
+      foreach (channel_order[slice][index]) begin
+        if (found < 0 && channel_order[slice][index] == {1'b1, first_line})
+          found = index;
+        if (found < 0 && !channel_order[slice][index][34] && channel_order[slice][index][33:0] inside {fetch_lines})
+          fills_ahead++;
+      end
+      note($sformatf("slice %0d: flush write-back of set 0 went out with %0d of four waiting fills ahead of it",
+                     slice, fills_ahead));
+      if (found < 0)
+        fail($sformatf("slice %0d: the flush wrote no line %h back", slice, first_line));
+      else if (fills_ahead > 2)
+        fail($sformatf("slice %0d: %0d victim fills went out ahead of the flush write-back waiting with them",
+                       slice, fills_ahead));
+    endtask
+
   // Flush
 
     static task test_flush();
@@ -1256,6 +1329,7 @@ package kva_tb_tests;
       wait_responses();
       if (reads_total != reads_start)
         fail($sformatf("%0d fills after a flush for lines that were cached", reads_total - reads_start));
+      flush_reads_take_turns(5);
 
       // Lines dirtied in the last set that the walk visited stay dirty once the flush has
       // ended: every lane's set 127 gets one, and nothing is written back while all is quiet
