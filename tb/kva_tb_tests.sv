@@ -1647,6 +1647,31 @@ package kva_tb_tests;
       check_error_bits(8'(1 << slice));
     endtask
 
+  // Every slice's channel has taken the given number of fill reads since the counts given
+    static task wait_fills_started(int unsigned reads_start [8], int unsigned count, string what);
+      real start;
+      bit started;
+      start = $realtime;
+      do begin
+        eng_cycles_wait(4);
+        started = 1'b1;
+        for (int slice = 0; slice < 8; slice++)
+          if (channel_reads[slice] < reads_start[slice] + count)
+            started = 1'b0;
+      end while (!started && $realtime - start < 3000.0);
+      if (!started)
+        fail($sformatf("not every slice started %s", what));
+    endtask
+
+  // A reset of every channel abandons the fills they hold back, which then go free
+    static task abandon_held_fills(int unsigned settle_cycles);
+      eng_cycles_wait(settle_cycles);
+      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
+      for (int slice = 0; slice < 8; slice++)
+        channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+    endtask
+
   // A fill that a channel reset abandons: the operation that asked for the line and one
   // that parked on the same line end in error, and one parked on another line of the set
   // fetches its own line later. Every slice takes part, and the rounds move the held fill
@@ -1655,8 +1680,6 @@ package kva_tb_tests;
       int unsigned tags [8][3];
       int unsigned own_fill [8][7];
       int unsigned reads_start [8];
-      bit started;
-      real start;
 
       use_table(12, 11);
       use_table(13, 11);
@@ -1667,16 +1690,7 @@ package kva_tb_tests;
           tags[slice][0] = queue_request(12, 0, key_in_bucket(word_t'(round * 128 + slice * 8 + 7), 1), 1);
         end
 
-        start = $realtime;
-        do begin
-          eng_cycles_wait(4);
-          started = 1'b1;
-          for (int slice = 0; slice < 8; slice++)
-            if (channel_reads[slice] == reads_start[slice])
-              started = 1'b0;
-        end while (!started && $realtime - start < 3000.0);
-        if (!started)
-          fail("not every slice started the fill for its first operation");
+        wait_fills_started(reads_start, 1, "the fill for its first operation");
 
         for (int slice = 0; slice < 8; slice++) begin
           word_t bucket;
@@ -1685,11 +1699,7 @@ package kva_tb_tests;
           if (round == 8)
             tags[slice][2] = queue_request(13, 0, key_in_bucket(bucket, 3), 1);
         end
-        eng_cycles_wait(60);
-        reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
-        for (int slice = 0; slice < 8; slice++)
-          channel_hold_fill[slice] = 1'b0;
-        wait_responses();
+        abandon_held_fills(60);
         for (int slice = 0; slice < 8; slice++) begin
           if (op_status[tags[slice][0]] != ERROR || op_status[tags[slice][1]] != ERROR)
             fail($sformatf("round %0d: operations on a line whose fill was abandoned answered %0d and %0d (%s)",
@@ -1710,21 +1720,8 @@ package kva_tb_tests;
         for (int index = 0; index < 7; index++)
           own_fill[slice][index] = queue_request(12, 0, key_in_bucket(word_t'(1024 + index * 128 + slice * 8 + 5), 1), 1);
       end
-      start = $realtime;
-      do begin
-        eng_cycles_wait(4);
-        started = 1'b1;
-        for (int slice = 0; slice < 8; slice++)
-          if (channel_reads[slice] < reads_start[slice] + 7)
-            started = 1'b0;
-      end while (!started && $realtime - start < 3000.0);
-      if (!started)
-        fail("not every slice started seven fills");
-      eng_cycles_wait(30);
-      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
-      for (int slice = 0; slice < 8; slice++)
-        channel_hold_fill[slice] = 1'b0;
-      wait_responses();
+      wait_fills_started(reads_start, 7, "seven fills");
+      abandon_held_fills(30);
       for (int slice = 0; slice < 8; slice++)
         for (int index = 0; index < 7; index++)
           if (op_status[own_fill[slice][index]] != ERROR)
@@ -1743,21 +1740,8 @@ package kva_tb_tests;
         tags[slice][0] = queue_request(12, 0, key_in_bucket(bucket, 1), 1);
         tags[slice][1] = queue_request(13, 0, key_in_bucket(bucket, 1), 1);
       end
-      start = $realtime;
-      do begin
-        eng_cycles_wait(4);
-        started = 1'b1;
-        for (int slice = 0; slice < 8; slice++)
-          if (channel_reads[slice] == reads_start[slice])
-            started = 1'b0;
-      end while (!started && $realtime - start < 3000.0);
-      if (!started)
-        fail("not every slice started the fill for the first of two misses in a set");
-      eng_cycles_wait(30);
-      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
-      for (int slice = 0; slice < 8; slice++)
-        channel_hold_fill[slice] = 1'b0;
-      wait_responses();
+      wait_fills_started(reads_start, 1, "the fill for the first of two misses in a set");
+      abandon_held_fills(30);
       for (int slice = 0; slice < 8; slice++) begin
         if (op_status[tags[slice][0]] != ERROR)
           fail($sformatf("slice %0d: operation whose fill was abandoned answered %0d (%s)", slice,
