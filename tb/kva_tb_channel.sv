@@ -127,6 +127,8 @@ module kva_tb_channel
 
       // Request beat
       if (req_valid && req_ready) begin
+        if (record_channel_order && !writeback_open)
+          channel_order[INDEX].push_back({req_write, req_addr});
         if (req_addr[5:3] != INDEX[2:0])
           fail($sformatf("line %h on channel %0d", req_addr, INDEX));
         if (held_pending) begin
@@ -173,6 +175,9 @@ module kva_tb_channel
           channel_reads[INDEX]++;
           reads_total++;
           channel_fills_open[INDEX]++;
+          if (channel_fills_open[INDEX] > 48)
+            fail($sformatf("channel %0d: read of line %h taken with %0d reads outstanding, above 48", INDEX,
+                           req_addr, channel_fills_open[INDEX] - 1));
         end
       end else if (writeback_open && req_valid !== 1'b1) begin
         fail($sformatf("channel %0d: second beat of the write-back of line %h not offered at once",

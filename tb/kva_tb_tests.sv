@@ -528,7 +528,9 @@ package kva_tb_tests;
       logic [7:0] order;
       real release_ns;
       real power_up_ns;
-      release_ns = 40.0 + random_below(8000) / 1000.0;
+      // In shift mode the power-up reset lasts 13 cycles of clk_scan, as many as the minimum
+      // length gives clk_eng
+      release_ns = (shift_mode ? 23.0 + 13.0 * 2.0 * scan_half_ps / 1000.0 : 40.0) + random_below(8000) / 1000.0;
 
       // The start-up pulse falls 1 ps in, before the first clock edge from the testbench, so it
       // clears the reset synchronizers from any start state before a register acts. The design's
@@ -843,6 +845,55 @@ package kva_tb_tests;
       end
     endtask
 
+  // Operations parked on one line behind its fill replay two cycles apart once it is in,
+  // since each waits only until the one ahead of it is back in the pipeline. Eight of them
+  // fill the in-flight table, and they arrive apart, so that each finds the one ahead of it
+  // parked and is tied to it.
+    static task replays_behind_one_fill(int unsigned slice);
+      word_t key;
+      int unsigned reads_start;
+      real start;
+      real spacing;
+      real widest;
+
+      use_table(15, 10);
+      key = key_where(15, slice, -1);
+      channel_hold_fill[slice] = 1'b1;
+      reads_start = channel_reads[slice];
+      for (int index = 0; index < 8; index++) begin
+        send(15, 0, key, 1);
+        wait_taken(next_tag - 16'd1);
+        eng_cycles_wait(12);
+      end
+      start = $realtime;
+      while (channel_reads[slice] == reads_start && $realtime - start < 2000.0)
+        eng_cycles_wait(4);
+      if (channel_reads[slice] == reads_start)
+        fail($sformatf("no fill reached channel %0d", slice));
+      eng_cycles_wait(30);
+      response_times.delete();
+      record_response_times = 1'b1;
+      channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      record_response_times = 1'b0;
+      if (response_times.size() != 8) begin
+        fail($sformatf("%0d of 8 operations parked on one line answered after its fill", response_times.size()));
+      end else begin
+        spacing = (response_times[7] - response_times[0]) / 7.0 / eng_period();
+        widest = 0.0;
+        for (int index = 1; index < 8; index++)
+          if (response_times[index] - response_times[index - 1] > widest)
+            widest = response_times[index] - response_times[index - 1];
+        widest = widest / eng_period();
+        note($sformatf("slice %0d: operations parked on one line answered %0.2f clk_eng cycles apart, %0.2f at most",
+                       slice, spacing, widest));
+        // Each answer time is rounded to a clk_cxl edge, so a gap of 2 cycles can read as 2.4
+        if (widest > 3.0)
+          fail($sformatf("slice %0d: operations parked on one line replay up to %0.2f clk_eng cycles apart, not 2",
+                         slice, widest));
+      end
+    endtask
+
     static task test_misses();
       word_t keys [$];
       int unsigned accepted_start;
@@ -892,6 +943,8 @@ package kva_tb_tests;
         hazard_victim(beats);
       end
       least_recently_used();
+      for (int slice = 0; slice < 8; slice++)
+        replays_behind_one_fill(slice);
 
       settle_and_compare();
     endtask
@@ -1155,6 +1208,79 @@ package kva_tb_tests;
       settle_and_compare();
     endtask
 
+  // Flush reads and victim steps take turns. A flush starts while the lane's write-back
+  // buffer is held by a third dirty eviction behind a channel that refuses writes, with a
+  // dirty line in set 0, where the walk begins, and four misses waiting for their victim
+  // steps. Once the channel takes writes again, both wait at every issue slot. With turns
+  // the flush read of set 0 comes first or second, and the victim step right after it can
+  // raise its fill request before the write-back has passed R and C1 into the ring, so at
+  // most two of the four fills go out ahead of that write-back.
+    static task flush_reads_take_turns(int unsigned slice);
+      word_t first_key;
+      word_t evict_keys [3];
+      line_t fetch_lines [4];
+      line_t first_line;
+      logic [31:0] data;
+      int unsigned fills_ahead;
+      int found;
+      real start;
+
+      for (int host = 8; host < 12; host++)
+        use_table(host, 10);
+      first_key = key_at(8, bucket_line(8, word_t'(slice * 8)));
+      first_line = home_line(8, first_key);
+      send(8, 0, first_key, 1);
+      for (int set = 0; set < 3; set++) begin
+        pick_set_keys(word_t'(512 + set * 128 + slice * 8 + 2));
+        send(8, 0, set_keys[0], 10);
+        send(9, 0, set_keys[1], 10);
+        evict_keys[set] = set_keys[2];
+      end
+      wait_responses();
+
+      channel_hold_writes[slice] = 1'b1;
+      foreach (evict_keys[set])
+        send(10, 0, evict_keys[set], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      eng_cycles_wait(100);
+      foreach (fetch_lines[index]) begin
+        word_t key;
+        key = key_at(11, bucket_line(11, word_t'((index + 1) * 128 + slice * 8 + 4)));
+        fetch_lines[index] = home_line(11, key);
+        send(11, 0, key, 1);
+      end
+      eng_cycles_wait(100);
+      write_register(FLUSH, 1);
+      eng_cycles_wait(40);
+
+      channel_order[slice].delete();
+      record_channel_order = 1'b1;
+      channel_hold_writes[slice] = 1'b0;
+      do
+        read_register(FLUSH, data);
+      while (data[0]);
+      wait_responses();
+      record_channel_order = 1'b0;
+
+      found = -1;
+      fills_ahead = 0;
+      foreach (channel_order[slice][index]) begin
+        if (found < 0 && channel_order[slice][index] == {1'b1, first_line})
+          found = index;
+        if (found < 0 && !channel_order[slice][index][34] && channel_order[slice][index][33:0] inside {fetch_lines})
+          fills_ahead++;
+      end
+      note($sformatf("slice %0d: flush write-back of set 0 went out with %0d of four waiting fills ahead of it",
+                     slice, fills_ahead));
+      if (found < 0)
+        fail($sformatf("slice %0d: the flush wrote no line %h back", slice, first_line));
+      else if (fills_ahead > 2)
+        fail($sformatf("slice %0d: %0d victim fills went out ahead of the flush write-back waiting with them",
+                       slice, fills_ahead));
+    endtask
+
   // Flush
 
     static task test_flush();
@@ -1203,6 +1329,7 @@ package kva_tb_tests;
       wait_responses();
       if (reads_total != reads_start)
         fail($sformatf("%0d fills after a flush for lines that were cached", reads_total - reads_start));
+      flush_reads_take_turns(5);
 
       // Lines dirtied in the last set that the walk visited stay dirty once the flush has
       // ended: every lane's set 127 gets one, and nothing is written back while all is quiet
@@ -1405,7 +1532,79 @@ package kva_tb_tests;
         recover_engine();
       end
       channels_default();
+      writebacks_lost_at_engine_reset(5);
+      reads_left_by_engine_resets(1);
       settle_and_compare();
+    endtask
+
+  // Engine resets while a channel holds back every fill leave reads outstanding, which the
+  // slice drops once their beats come. They count against its limit of 48, and the channel
+  // model fails on a 49th.
+    static task reads_left_by_engine_resets(int unsigned slice);
+      int unsigned reads_start;
+      real start;
+
+      channel_hold_fill[slice] = 1'b1;
+      for (int round = 0; round < 8; round++) begin
+        reads_start = channel_reads[slice];
+        for (int index = 0; index < 7; index++)
+          send(8, 0, key_in_bucket(word_t'(index * 128 + slice * 8 + 3), round + 1), 1);
+        start = $realtime;
+        while (channel_reads[slice] < reads_start + 7 && $realtime - start < 400.0)
+          eng_cycles_wait(4);
+        reset_pulse(1'b1, 1'b0, 8'h00, 16.0);
+        wait_ready(64, "an engine reset with fills held");
+        program_tables();
+      end
+      note($sformatf("channel %0d: %0d reads outstanding after eight engine resets", slice,
+                     channel_fills_open[slice]));
+      if (channel_fills_open[slice] < 48)
+        fail($sformatf("channel %0d: only %0d reads outstanding after eight engine resets", slice,
+                       channel_fills_open[slice]));
+      channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      recover_engine();
+    endtask
+
+  // Dirty lines evicted from three sets while the channel refuses write beats: two fill the
+  // write-back ring and the third waits in the lane. An engine reset loses all but the
+  // write-back that the channel side holds whole, so that one at most goes out before any
+  // new request. Each set gets one miss, since a second would wait for the first's fill.
+    static task writebacks_lost_at_engine_reset(int unsigned slice);
+      word_t keys [3][3];
+      int unsigned writes_start;
+      int unsigned allowed;
+      real start;
+
+      for (int set = 0; set < 3; set++) begin
+        pick_set_keys(word_t'(512 + set * 128 + slice * 8 + 2));
+        for (int index = 0; index < 3; index++)
+          keys[set][index] = set_keys[index];
+        send(8, 0, keys[set][0], 10);
+        send(9, 0, keys[set][1], 10);
+      end
+      wait_responses();
+      channel_hold_writes[slice] = 1'b1;
+      for (int set = 0; set < 3; set++)
+        send(10, 0, keys[set][2], 1);
+      start = $realtime;
+      while (!channel_writeback_offered[slice] && $realtime - start < 3000.0)
+        eng_cycles_wait(1);
+      if (!channel_writeback_offered[slice])
+        fail($sformatf("no write-back offered on channel %0d", slice));
+      eng_cycles_wait(100);
+      writes_start = channel_writes[slice];
+      reset_pulse(1'b1, 1'b0, 8'h00, 20.0);
+      allowed = channel_held_pending[slice] ? 1 : 0;
+      #50.0;
+      channel_hold_writes[slice] = 1'b0;
+      #500.0;
+      note($sformatf("channel %0d: %0d write-backs after the engine reset, %0d held whole", slice,
+                     channel_writes[slice] - writes_start, allowed));
+      if (channel_writes[slice] - writes_start > allowed)
+        fail($sformatf("channel %0d: %0d write-backs after the engine reset, %0d held whole by the channel side",
+                       slice, channel_writes[slice] - writes_start, allowed));
+      recover_engine();
     endtask
 
   // X and Y of one set made dirty, X least recently used, then a miss evicts X while the
@@ -1448,15 +1647,39 @@ package kva_tb_tests;
       check_error_bits(8'(1 << slice));
     endtask
 
+  // Every slice's channel has taken the given number of fill reads since the counts given
+    static task wait_fills_started(int unsigned reads_start [8], int unsigned count, string what);
+      real start;
+      bit started;
+      start = $realtime;
+      do begin
+        eng_cycles_wait(4);
+        started = 1'b1;
+        for (int slice = 0; slice < 8; slice++)
+          if (channel_reads[slice] < reads_start[slice] + count)
+            started = 1'b0;
+      end while (!started && $realtime - start < 3000.0);
+      if (!started)
+        fail($sformatf("not every slice started %s", what));
+    endtask
+
+  // A reset of every channel abandons the fills they hold back, which then go free
+    static task abandon_held_fills(int unsigned settle_cycles);
+      eng_cycles_wait(settle_cycles);
+      reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
+      for (int slice = 0; slice < 8; slice++)
+        channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+    endtask
+
   // A fill that a channel reset abandons: the operation that asked for the line and one
   // that parked on the same line end in error, and one parked on another line of the set
   // fetches its own line later. Every slice takes part, and the rounds move the held fill
   // through every record of each lane's fill queue.
     static task abandoned_fills();
       int unsigned tags [8][3];
+      int unsigned own_fill [8][7];
       int unsigned reads_start [8];
-      bit started;
-      real start;
 
       use_table(12, 11);
       use_table(13, 11);
@@ -1467,16 +1690,7 @@ package kva_tb_tests;
           tags[slice][0] = queue_request(12, 0, key_in_bucket(word_t'(round * 128 + slice * 8 + 7), 1), 1);
         end
 
-        start = $realtime;
-        do begin
-          eng_cycles_wait(4);
-          started = 1'b1;
-          for (int slice = 0; slice < 8; slice++)
-            if (channel_reads[slice] == reads_start[slice])
-              started = 1'b0;
-        end while (!started && $realtime - start < 3000.0);
-        if (!started)
-          fail("not every slice started the fill for its first operation");
+        wait_fills_started(reads_start, 1, "the fill for its first operation");
 
         for (int slice = 0; slice < 8; slice++) begin
           word_t bucket;
@@ -1485,11 +1699,7 @@ package kva_tb_tests;
           if (round == 8)
             tags[slice][2] = queue_request(13, 0, key_in_bucket(bucket, 3), 1);
         end
-        eng_cycles_wait(60);
-        reset_pulse(1'b0, 1'b0, 8'hFF, 16.0);
-        for (int slice = 0; slice < 8; slice++)
-          channel_hold_fill[slice] = 1'b0;
-        wait_responses();
+        abandon_held_fills(60);
         for (int slice = 0; slice < 8; slice++) begin
           if (op_status[tags[slice][0]] != ERROR || op_status[tags[slice][1]] != ERROR)
             fail($sformatf("round %0d: operations on a line whose fill was abandoned answered %0d and %0d (%s)",
@@ -1501,6 +1711,46 @@ package kva_tb_tests;
         end
         check_error_bits(8'hFF);
       end
+
+      // Seven misses in seven sets of each slice, each the first on its line, so that every
+      // entry but the last holds an operation whose own fill is abandoned
+      for (int slice = 0; slice < 8; slice++) begin
+        channel_hold_fill[slice] = 1'b1;
+        reads_start[slice] = channel_reads[slice];
+        for (int index = 0; index < 7; index++)
+          own_fill[slice][index] = queue_request(12, 0, key_in_bucket(word_t'(1024 + index * 128 + slice * 8 + 5), 1), 1);
+      end
+      wait_fills_started(reads_start, 7, "seven fills");
+      abandon_held_fills(30);
+      for (int slice = 0; slice < 8; slice++)
+        for (int index = 0; index < 7; index++)
+          if (op_status[own_fill[slice][index]] != ERROR)
+            fail($sformatf("slice %0d: operation %0d of seven, whose own fill was abandoned, answered %0d (%s)",
+                           slice, index, op_status[own_fill[slice][index]], describe(own_fill[slice][index])));
+      check_error_bits(8'hFF);
+
+      // Two misses on two lines of one set, back to back, so that the second is still waiting
+      // for a victim step of its own when the first one's fill starts and joins it. Only the
+      // first ends in error, and the second fetches its line once the channel is back.
+      for (int slice = 0; slice < 8; slice++) begin
+        word_t bucket;
+        bucket = word_t'(1024 + 7 * 128 + slice * 8 + 1);
+        channel_hold_fill[slice] = 1'b1;
+        reads_start[slice] = channel_reads[slice];
+        tags[slice][0] = queue_request(12, 0, key_in_bucket(bucket, 1), 1);
+        tags[slice][1] = queue_request(13, 0, key_in_bucket(bucket, 1), 1);
+      end
+      wait_fills_started(reads_start, 1, "the fill for the first of two misses in a set");
+      abandon_held_fills(30);
+      for (int slice = 0; slice < 8; slice++) begin
+        if (op_status[tags[slice][0]] != ERROR)
+          fail($sformatf("slice %0d: operation whose fill was abandoned answered %0d (%s)", slice,
+                         op_status[tags[slice][0]], describe(tags[slice][0])));
+        if (op_status[tags[slice][1]] == ERROR)
+          fail($sformatf("slice %0d: operation on another line of the set, which joined the abandoned fill, answered error (%s)",
+                         slice, describe(tags[slice][1])));
+      end
+      check_error_bits(8'hFF);
     endtask
 
     static task test_reset_mc();
@@ -1759,6 +2009,38 @@ package kva_tb_tests;
       settle_and_compare();
     endtask
 
+  // Shift mode with scan_en low: every flop on clk_scan, the functional clocks still toggling
+  // and reaching none, the gates forced open and the resets straight from the ports
+    static task test_scan_mode();
+      word_t keys [$];
+      logic [31:0] data;
+
+      program_seed(run_hash_seed);
+      use_table(0, 10);
+      use_table(1, 12);
+      for (int index = 0; index < 300; index++)
+        keys.push_back(random_key());
+      for (int index = 0; index < 600; index++)
+        send_random(random_below(2), keys);
+      wait_responses();
+
+      // A channel reset in mid-traffic, passed straight to the slice and held for the 13
+      // cycles that the minimum length gives clk_mc
+      for (int index = 0; index < 200; index++)
+        send_random(0, keys);
+      wait_accepted(accepted_total + 60);
+      reset_pulse(1'b0, 1'b0, 8'h04, 13.0 * 2.0 * scan_half_ps / 1000.0);
+      wait_responses();
+      check_error_bits(8'h04);
+
+      // Idle for far longer than IDLE_DELAY, and every gate still reads open
+      eng_cycles_wait(100);
+      read_register(GATE, data);
+      if (data[7:0] != 8'hFF)
+        fail($sformatf("GATE reads %h in shift mode with the engine idle", data[7:0]));
+      settle_and_compare();
+    endtask
+
   // Short run for the four-state check
     static task test_xcheck();
       word_t keys [$];
@@ -1784,6 +2066,8 @@ package kva_tb_tests;
       if (!$value$plusargs("period_ns=%f", period_ns))
         period_ns = 0.833;
       random_seed(run_seed);
+      shift_mode = test_name == "scan_mode";
+      -> levels_changed;
       reset_registers();
       channels_default();
       run_hash_seed = random64();
@@ -1828,6 +2112,7 @@ package kva_tb_tests;
         "reset_mc": test_reset_mc();
         "resets_min": test_resets_min();
         "gating": test_gating();
+        "scan_mode": test_scan_mode();
         "xcheck": test_xcheck();
         default: fail($sformatf("no test named %s", test_name));
       endcase
