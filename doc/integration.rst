@@ -14,7 +14,8 @@ What the ports do is specified in *Paragonite-KVA interface*, and why the block
 is built as it is in *Paragonite-KVA specification*. These notes collect what
 the chip needs in order to place, connect, power, time and test the block, and
 they list what is still open. The open items, the timing and the clocks
-follow the integrated top of run kva_top 33 (run D), which places the slice of
+follow the release layout, kva_top 34: the integrated top of run kva_top 33
+(run D) with the channel ready inputs' port buffers on SLVT. It places the slice of
 run kva_slice 10 on the 3 to 1 outline with the request copies along the
 spine, the top's clock gates, the slices' scan wires of columns 1 to 3 on held
 repeaters along the south edge strip, the slice abstract with its closed holes
@@ -23,9 +24,9 @@ power feed and the views are described as on kva_top 24, which has the same
 outline and pins, and are marked so. The engine reset's release stages are
 not built (see Resets).
 Every figure below names the run it comes from. The views of ``make views`` are
-built from the final database of each level, but the views of run views-01
-were built on kva_slice 09 and kva_top 17 and have not been rebuilt since, so a
-figure taken from them is of the old layouts and is marked so.
+built from the final database of each level, and run views-03 built them on the
+release layouts. A figure taken from the views of run views-01, on kva_slice 09
+and kva_top 17, is of the old layouts and is marked so.
 
 Outline and pins
 ----------------
@@ -159,16 +160,17 @@ that edge rate or a sharper one. A slower edge adds to every insertion below.
      - every flop in shift mode
      - not in the trunk report (see Port timing)
 
-The arrivals are those of the trunk report of run kva_top 24, which reads the
-sign-off's extraction of both levels (the top of kva_top 24 and the slice's
-whole run of kva_slice 11) without the 5% on-chip variation derate. On those
-parasitics the trunk reaches the slices' latest flops at 673 to 740 ps at SS
-against the 650 ps target, with 61.2 to 62.1 ps of skew inside a slice (60 ps)
-and 196.6 ps across the hierarchy (120 ps). The divider's clock pin is the
-earliest clk_eng sink at 543.6 ps, 197 ps ahead of the latest slice macro, and
-it sets the skew across the hierarchy. clk_cfg reaches its registers at up to
-806 ps (770 ps), and its paths into clk_eng registers miss setup by 28.9 ps at
-SS. Every FF figure is met (kva_top 24).
+The arrivals are those of the trunk report of the release run, which reads
+the sign-off's extraction of both levels (the top of kva_top 34 and the slice's
+whole run of the same release run) without the 5% on-chip variation derate. On
+those parasitics the trunk reaches the slices' latest flops at 667 to 737 ps at
+SS against the 650 ps target, with 57.3 to 58.9 ps of skew inside a slice
+(60 ps) and 195.8 ps across the hierarchy (120 ps). The divider's clock pin is
+the earliest clk_eng sink at 540.8 ps, 196 ps ahead of the latest slice macro,
+and it sets the skew across the hierarchy. clk_cfg reaches its registers at up
+to 798 ps (770 ps), and its paths into clk_eng registers meet setup by 17.9 ps
+at SS. At FF every figure is met but the skew across the hierarchy, 125.6 ps
+(kva_top 34).
 
 clk_cfg is clk_eng divided by two at the trunk root. Because a divide-by-two
 can start on either clk_eng edge, the block forwards it on ``clk_cfg_out``
@@ -179,9 +181,11 @@ leads the register block's flops. In run views-01, on the layout of kva_top
 17, the rising edge reaches the ``clk_cfg_out`` pin at 667 to 763 ps (early and
 late) at SS against the registers' mean of 828 ps, and at 530 to 604 ps at FF
 against 644 ps, so the pin leads the registers by about 65 to 160 ps at SS and
-40 to 115 ps at FF. The ECO stage has since put one buffer ahead of the port
-(kva_top 23), which delays the pin's edge. The lead on kva_top 24 has not been
-measured, because its views were not written. The fabric must allow for that
+40 to 115 ps at FF. The ECO stage has since put buffers ahead of the port, one
+in kva_top 23 and six in kva_top 34, which bring the pin's earliest shift-mode
+edge behind the registers' mean clk_scan arrival and delay the functional edge
+too. The lead in the functional mode has not been measured on kva_top 24 or
+34. The fabric must allow for that
 lead in its AXI4-Lite budgets. The divider is held low while the engine reset
 is asserted. Its first rising edge follows the third clk_eng edge after the
 release of rst_eng_n (*Paragonite-KVA interface*, Clocks and resets).
@@ -245,12 +249,13 @@ registers, not from the clock pin. An input delay of 400 ps on a CXL input
 means that the data reaches the pin at most 400 ps after the clk_cxl edge
 reaches the block's clk_cxl registers on average. The constraints name one
 register near the mean as each budget's reference. In the sign-off's setup
-reports of kva_top 24 the clk_cxl reference register is reached 195.0 ps after
-the edge at the pin at SS, the sign-off's 5% late derate included. The chip's
+reports of the release run (kva_top 34) the clk_cxl reference register is
+reached 304.1 ps after the edge at the pin at SS, the sign-off's 5% late
+derate included. The chip's
 clock network must therefore clock the registers on the other side of each port
 at the block's mean arrival, or take the difference out of the budget. The
 sign-off's clocks check holds the port registers near that mean. It passed in
-kva_top 17 and was not run on kva_top 24. The reference arrivals in the table
+the release run. The reference arrivals in the table
 are read from the same reports and include the same derate.
 
 .. list-table::
@@ -266,7 +271,7 @@ are read from the same reports and include the same derate.
      - clk_cxl
      - 400 / 0 ps
      - 400 / 0 ps
-     - mean clk_cxl arrival (reference register at 195.0 ps at SS)
+     - mean clk_cxl arrival (reference register at 304.1 ps at SS)
    * - ``mcN_*``
      - clk_mcN
      - 420 / 0 ps
@@ -277,19 +282,19 @@ are read from the same reports and include the same derate.
      - clk_cfg
      - 900 / 0 ps
      - 900 / 0 ps
-     - mean clk_cfg arrival (registers at 768.2 to 806.3 ps at SS), which
+     - mean clk_cfg arrival (registers at 763.4 to 798.3 ps at SS), which
        ``clk_cfg_out`` leads
    * - ``scan_in``, ``scan_out``, functional mode
      - clk_eng
      - 333 / 0 ps
      - 333 / 0 ps
-     - mean clk_eng arrival (reference register at 751.9 ps at SS). The
+     - mean clk_eng arrival (reference register at 743.1 ps at SS). The
        ports carry nothing in this mode.
    * - every port, shift mode
      - clk_scan
      - 4.0 / 0 ns
      - 4.0 / 0 ns
-     - mean clk_scan arrival (reference register at 796.8 ps at WC)
+     - mean clk_scan arrival (reference register at 791.6 ps at WC)
 
 An input's maximum is the outside's clock-to-output and wire, its minimum the
 least of them. An output's maximum is what the outside needs for wire and
@@ -302,8 +307,8 @@ Channel ports
 
 The line ports run on each channel's own clk_mcN, which the block passes to the
 slice without a register of its own. The slice's clk_mc tree puts its registers
-214.4 to 246.0 ps after the clk_mcN pin at SS, with 28.6 ps of skew, and 143.0
-to 162.6 ps after it at FF (trunk report of kva_top 24). The controller must
+202.3 to 231.8 ps after the clk_mcN pin at SS, with 28.0 ps of skew, and 133.7
+to 151.9 ps after it at FF (trunk report of kva_top 34). The controller must
 clock its own line port registers at that arrival, give the block its inputs at
 most 420 ps after that edge and hold them until the edge, and take the block's
 outputs with a setup and wire of at most 420 ps and a hold requirement of at
@@ -311,14 +316,14 @@ most 0 ps.
 
 The sign-off times the channel ports from the clk_mcN pins instead, because
 its budgets count from the mean arrival at the top's registers and clk_mc
-reaches none of them. On kva_top 24 it then reads hold misses of 0.140 ns at
-SS and 0.111 ns at FF on the 2,072 channel inputs and output setup misses of
-0.123 ns at SS on 2,352 of the 2,572 outputs, which are not real. The pending
-list carries the outputs as a 'tool:' row, tried again with signoff 1.6d, and
-the inputs in its hold row. Flat timing, which reads the slices' netlists and
-sees their clk_mc registers, stands in for it. It met every channel on kva_top
-17 (setup +22.3 ps at SS, hold +14.5 ps at FF) and has not been run on kva_top
-24.
+reaches none of them. In the release run (kva_top 34) it then reads hold
+misses of 0.132 ns at SS and 0.100 ns at FF on the 2,072 channel inputs and
+output setup misses of 0.105 ns at SS on 2,277 of the 2,572 outputs, which are
+not real. The pending list carries both as 'tool:' rows, tried again with
+signoff 1.6d. Flat timing, which reads the slices' netlists and sees their
+clk_mc registers, stands in for them. On kva_top 34 it meets every channel
+(setup +4.3 ps at SS, hold +14.3 ps at FF). In shift mode the same inputs miss
+hold (see Open items).
 
 The controller must keep the ordering rules of the line port. It returns each
 fill as two beats, slots 0 and 1 first, returns fills in the order of their
@@ -675,15 +680,16 @@ top's exceptions check was not run on kva_top 24.
 Open items
 ----------
 
-The block is not signed off. The slice's whole run in the folder where the top
-looks for it is kva_slice 11, which passes. The top of kva_top 33 (run D) has
-had the sign-off's macros, grid, slack, electrical and routing checks: macros,
-grid and electrical pass, slack is open only under pending rows, and routing
-finds 16 faults. Its whole sign-off has not been run. Each item below is a row
-of the pending list, except the channel widths, the clocks and flat timing,
-which are the project's own checks. The top's static drop on kva_top 33 is
-2.07% on VDD and 1.84% on VSS against 2.5% (an estimate), where the Power
-section's figures are of kva_top 17.
+The block is not signed off at the top. The release run, ``make signoff`` on a
+clean clone of 9e46268 (runs/kva_top-34-release.rst), signs off the slice
+(SIGNOFF PASS). The top's whole run passes every check but slack, which is
+open only under pending rows, and routing, drc and mutants, which stopped on a
+full disk and were run again on the same build: drc and mutants pass, and
+routing finds the 16 faults of its pending row. Each item below is a row of
+the pending list, except the channel widths, the clocks and flat timing, which
+are the project's own checks. The top's static drop in the release run is
+2.07% on VDD and 1.84% on VSS against 2.5% at 331.3 mW (an estimate), where
+the Power section's figures are of kva_top 17.
 
 .. list-table::
    :header-rows: 1
@@ -692,45 +698,38 @@ section's figures are of kva_top 17.
    * - Item
      - Figure
      - Run
-   * - Channel ports timed from the clk_mc pins ('tool:' row for the outputs)
-     - input hold -124 ps at SS and -99 ps at FF on 2,072 inputs, output
+   * - Channel ports timed from the clk_mc pins (two 'tool:' rows)
+     - input hold -132 ps at SS and -100 ps at FF on 2,072 inputs, output
        setup -105 ps at SS on 2,277 outputs; flat timing meets every clk_mc
-       output and hold (+14.3 ps at FF) and misses clk_mc setup by 0.1 and
-       0.8 ps on ``mc0_req_ready`` and ``mc4_req_ready``
-     - kva_top 33, run D
+       setup (+4.3 ps at SS) and hold (+14.3 ps at FF)
+     - kva_top 34
    * - Shift-mode hold on the channel inputs into the slices' shift views
-     - -1.5 ps at WC, -15 ps at TC and -31 ps at BC on up to 2,072 endpoints
-       (``mc0_rsp_data`` to ``u_slice0``). Pads that met it cost the same
-       inputs' functional setup 150 to 180 ps at SS in flat timing
-     - kva_top 33, runs C and D
+     - -10 ps at WC, -22 ps at TC and -33 ps at BC on up to 2,072 endpoints
+       (``mc0_req_ready`` to ``u_slice0``). The budget counts from a top
+       register at 483 ps at BC, and the slices' clk_mc flops take their edge
+       about 90 ps later in shift mode, so the miss is the skew across the
+       hierarchy. Pads that met it cost the same inputs' functional setup 150
+       to 180 ps at SS in flat timing
+     - kva_top 33 run C, kva_top 34
    * - Trunk and slice tree on the sign-off's parasitics
-     - slice flops at 665 to 734 ps (650), skew 193 ps across the hierarchy
+     - slice flops at 667 to 737 ps (650), skew 196 ps across the hierarchy
        (120), clk_cfg at 763 to 798 ps (770), all at SS; skew inside a slice
        meets (57 to 59 ps). FF misses only the skew across the hierarchy
-       (124 ps)
-     - kva_top 33, run D, trunk report
+       (126 ps)
+     - kva_top 34, trunk report
    * - The sign-off's routing check against the slice abstract
      - 16 end-of-line faults on M5, two at ``mc_req_data[90]`` of each slice,
        where the merged obstruction joins the pin's own wire to nearby metal.
        The router leaves no violation
-     - kva_top 25 and 33
-   * - The sign-off's drc check
-     - not run on kva_top 33. The 516 M4.S.2 and 130 M4.W.5 markers of
-       kva_top 17 are cleared by the FIFO macros' LEF copy as read with
-       KLayout, and the trunk's M7 is drawn at least width
-     - kva_top 17, 21 and 23
+     - kva_top 25, 33 and 34
    * - Channel widths (the project's channel check)
      - 12.012 um across, 12 nm over, because the import step moves each slice
        onto the tracks by up to a track pitch
-     - kva_top 33
-   * - The top's levels and record checks
-     - levels needs a whole run of the top, and the record has no row for the
-       top
-     - kva_slice 11
+     - kva_top 34
 
 Setup at every corner, recovery from ``rst_eng_n``, the slew limit, shift-mode
-hold but at the channel inputs, ``clk_cfg_out``'s shift hold and the router's
-count, open on kva_top 24, are met on kva_top 33. Idle power is 6.9% of full
-load (an estimate on typical-only SRAM models). The extra cycles per probe
-are 2.000 against 2.0 since the testbench counts them on every response time
-(bench 05).
+hold but at the channel inputs, ``clk_cfg_out``'s shift hold, the router's
+count and the top's levels and record checks are met in the release run. Idle
+power is 6.9% of full load (an estimate on typical-only SRAM models). The
+extra cycles per probe are 2.000 against 2.0 since the testbench counts them
+on every response time (bench 05).

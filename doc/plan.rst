@@ -899,28 +899,28 @@ sink, setup and hold between clk_cfg and clk_eng both ways, and the setup and
 hold slack of the eight gate enables, which must be met at both corners. It
 fails on any figure over its limit and on any section that it cannot measure.
 
-On the final layouts of runs kva_slice 11 and kva_top 33 (run D), with the
-sign-off's extraction of both levels, the report gives:
+On the final layouts of the release run (kva_slice 11 and kva_top 34), with
+the sign-off's extraction of both levels, the report gives:
 
 ==================================== ============ ============ ==========
 Figure                               SS           FF           Limit
 ==================================== ============ ============ ==========
-Slice flops, clk_eng insertion (ps)  665 to 734   478 to 529   650
-Skew inside a slice (ps)             57.3 to 58.9 39.5 to 40.9 60
-Skew across the hierarchy (ps)       193.4        123.5        120
+Slice flops, clk_eng insertion (ps)  667 to 737   480 to 531   650
+Skew inside a slice (ps)             57.3 to 58.9 39.4 to 40.8 60
+Skew across the hierarchy (ps)       195.8        125.6        120
 clk_cfg insertion (ps)               763 to 798   549 to 573   770
-clk_cfg to clk_eng setup (ps)        +17.8        +310.1       0
-clk_cfg to clk_eng hold (ps)         +251.9       +131.1       0
+clk_cfg to clk_eng setup (ps)        +17.9        +312.0       0
+clk_cfg to clk_eng hold (ps)         +252.1       +130.8       0
 clk_mc insertion (ps)                232          152          380
 clk_mc skew (ps)                     28.0         17.6         60
 Gate enables, setup / hold (ps)      +280 / +346  +477 / +212  0
 ==================================== ============ ============ ==========
 
 At SS the slice's one-pin tree (245 to 287 ps) and the divider's clock pin,
-the earliest clk_eng sink at 540 ps, set the misses. At FF only the skew
-across the hierarchy misses, by 3.5 ps, again from the divider. On kva_top 24
-the same report gave 673 to 740 ps, 197 ps across the hierarchy and clk_cfg
-at 768 to 806 ps.
+the earliest clk_eng sink at 541 ps, set the misses. At FF only the skew
+across the hierarchy misses, by 5.6 ps, again from the divider. On kva_top 33
+(run D) the same report gave 665 to 734 ps and 193 ps across the hierarchy,
+and on kva_top 24 673 to 740 ps, 197 ps and clk_cfg at 768 to 806 ps.
 
 Timing
 ------
@@ -1377,13 +1377,15 @@ Layouts                             Idle (mW)   Full (mW)   Share
 kva_slice 11 and kva_top 24 (run D) 30.203      160.169     18.9%
 kva_slice 11 and kva_top 29 (run F) 11.011      153.677     7.2%
 kva_slice 11 and kva_top 33 (run D) 10.426      152.145     6.9%
+kva_slice 11 and kva_top 34         10.426      152.145     6.9%
 =================================== =========== =========== ======
 
 Both figures are at TT with the workload's activity and are estimates, since
 the SRAM models are typical only. Run D has no gates on the top's wide
 registers and misses the 15% limit. Runs F and D have them, without the reset
 release stages, and meet it. Run D is the integrated top with the request
-copies.
+copies. The script reads the placed netlists, which the release run's ECO
+change does not touch, so kva_top 34 gives the same figures.
 
 Sizes
 -----

@@ -107,6 +107,7 @@ T33   kva_top      sign-off   -517     --      -49       --         0     11,186
 T33   kva_top      sign-off   -58      --      -48       --         0     11,186       kva_top-33-integration.rst (run B: recovery and slew met; the legs into the copies)
 T33   kva_top      sign-off   -105     --      -48       --         0     11,186       kva_top-33-integration.rst (run C: ECO setup repair, setup met; -105 is the channel outputs' 'tool:' row; flat clk_mc setup -183)
 T33   kva_top      sign-off   -105     --      -99       --         0     11,186       kva_top-33-integration.rst (run D: channel inputs out of the shift-view session; power and IR pass, VDD 2.07%)
+T34   kva_top      sign-off   -105     --      -100      --         0     11,229       kva_top-34-release.rst (release run on 9e46268: ready buffers on SLVT, flat clk_mc setup +4.3; whole runs, drc, routing and mutants rerun after a full disk)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
@@ -115,4 +116,5 @@ B06   both         bench      --       --      --        --         --    --    
 C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
+V03   both         views      --       --      --        --         --    --           views-03.rst (make views on the release layouts; 15 views a level pass)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================
