@@ -35,21 +35,23 @@ Release run
 ``make signoff SIGNOFF_FLAGS=--record`` ran once on a clean clone of 9e46268
 with its build folder outside the checkout. Every stage of both levels was up
 to date but the top's ECO, final and GDS stages, which the new ECO script
-reran. It took 160 minutes on four threads:
+reran. It took 160 minutes on four threads: about 12 for those stages, 56 for
+the slice's whole sign-off, 85 for the top's and 8 for the project's own
+checks.
 
-============================= ============ ===================================
-Step                          Time         Verdict
-============================= ============ ===================================
-kva_slice, whole sign-off     55 min       SIGNOFF PASS, 28 passed
-kva_top, whole sign-off       85 min       SIGNOFF FAIL (see below)
-Vt mix                        1 min        PASS, slice 3.9%, top 20.2% SLVT
-Channels                      1 min        FAIL, 12.012 um across (12 um)
-Flat timing                   8 min        FAIL, shift hold only (table above)
-Trunk report                  6 min        FAIL at SS, see doc/plan.rst
-Activity dump and idle power  6 min        PASS, 6.9% (estimate)
-Scan shift, slice and top     2 min        PASS, 12 and 104 chains
-Protocol models               1 min        PASS
-============================= ============ ===================================
+============================= ===================================
+Step                          Verdict
+============================= ===================================
+kva_slice, whole sign-off     SIGNOFF PASS, 28 passed
+kva_top, whole sign-off       SIGNOFF FAIL (see below)
+Vt mix                        PASS, slice 3.9%, top 20.2% SLVT
+Channels                      FAIL, 12.012 um across (12 um)
+Flat timing                   FAIL, shift hold only (table above)
+Trunk report                  FAIL at SS, see doc/plan.rst
+Activity dump and idle power  PASS, 6.9% (estimate)
+Scan shift, slice and top     PASS, 12 and 104 chains
+Protocol models               PASS
+============================= ===================================
 
 The top's whole run gave::
 
