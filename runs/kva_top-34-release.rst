@@ -134,11 +134,18 @@ sign-off draws them.
 Release bars
 ------------
 
-``signoff run --release`` was not run on either level. The release bars
-compare a run's figures with the record, so they cannot run in the recording
-run, and a second whole run of the top takes about two and a half hours. At the
-top it would fail under the three slack rows and the routing row of the pending
-list, which the release bars do not allow.
+The release bars compare a run's figures with the record, so they cannot run
+in the recording run. ``signoff run --release`` on the slice ran afterwards on
+the same clone, with the figures that the release run recorded, and took 59
+minutes::
+
+    PASS  mutants      2 of 2 items passed, 3508 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS kva_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+It was not run on the top, where a second whole run takes about two and a half
+hours and would fail under the three slack rows and the routing row of the
+pending list, which the release bars do not allow.
 
 Not run or open
 ---------------

@@ -11,21 +11,43 @@ AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 
 ![Routed top on the 3 to 1 outline](runs/kva_top-33.png)
 
-**Status: not signed off.** The slice (`kva_slice`) is 177.012 by 121.77 um,
-routed to GDS at full size, and its whole sign-off gives SIGNOFF PASS
-(runs/kva_slice-11-record.rst). The top (`kva_top`) is routed to GDS at full
-size on the 3 to 1 outline, 802.062 by 267.84 um, with the request copies
-along the spine, the clock gates on its wide registers and the slices' scan
-wires of columns 1 to 3 held off the spine (runs/kva_top-33-integration.rst,
-run D). On the sign-off's check of macros, grid, slack and electrical rules,
-setup and recovery are met at every corner, slew is met, and the router leaves
-no violation. What fails is at the channel ports alone: their output setup and
-input hold, which the sign-off times from the clk_mc ports (a 'tool:' row),
-and their inputs' hold in shift mode, whose pads would cost their functional
-setup. The routing check finds 16 faults at one pin end of each slice. Idle
-power is 6.9% and the static IR drop 2.07% (both estimates). The top's whole
-sign-off, with drc and the levels and record checks, has not been run on this
-layout. Every miss stands in `signoff/pending` and in the Open list below.
+**Release 1.0, at commit 9e46268: the slice is signed off, the top is not.**
+The slice (`kva_slice`) is 177.012 by 121.77 um, routed to GDS at full size,
+and its whole sign-off in the release run gives SIGNOFF PASS. The top
+(`kva_top`) is routed to GDS at full size on the 3 to 1 outline, 802.062 by
+267.84 um, with the request copies along the spine, the clock gates on its
+wide registers and the slices' scan wires of columns 1 to 3 held off the
+spine. Its whole sign-off in the release run passes everything but slack,
+which is open only at the channel ports, and the routing check's 16 faults at
+one pin end of each slice. The drc, routing and mutants checks, which the
+machine's full disk stopped, were run again on the same build, and drc and
+mutants pass (runs/kva_top-34-release.rst). Setup and recovery are met at
+every corner, flat timing with the slices' netlists meets every functional
+clock, the router leaves no violation, idle power is 6.9% and the static IR drop 2.07%
+(both estimates). What stays open is the shift-mode hold of the channel
+inputs, the clocks at SS, the channels' 12 nm and the routing check's 16
+faults at one pin end of each slice. Every miss stands in `signoff/pending`
+and in the Open list below.
+
+## Release 1.0
+
+Release 1.0 is commit 9e46268 (tag `release-1.0`). `make signoff
+SIGNOFF_FLAGS=--record` ran once on a clean clone of it and took 160 minutes
+(runs/kva_top-34-release.rst). It signs off the slice: SIGNOFF PASS with 28
+checks passed. The top is not signed off. Its whole run failed the drc,
+routing and mutants checks on a full disk, and these were run again on the
+same build (same record): drc and mutants pass, and routing finds the 16
+faults of its pending row. Its slack is open under three pending rows at the
+channel ports, two of them 'tool:' rows that flat timing stands in for, and
+the project's own checks miss the clocks at SS, the channel widths and the
+shift-mode hold in flat timing. `signoff run --release` on the slice, on the
+same clone with its recorded figures, gives SIGNOFF PASS with 29 checks
+passed, the record among them. It was not run on the top, whose pending rows
+the release bars do not allow. The hand-off views of this layout build by
+`make views` (runs/views-03.rst). The commits after the tag add the testbench's
+shift-mode run and mutant tests (bench 06), the release records and the
+pending list as the release run left it. They change no RTL, constraint or
+flow script.
 
 ## RTL freeze
 
@@ -46,30 +68,31 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 26 of 30 / 16 of 20, top 26 of 30 / 16 of 20 | landing run on cf92ee4 (test command) |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | landing run on cf92ee4 (test command) |
-| Gate-level runs, slice / top | all pass | 22 of 22 / 22 of 22 (synthesized and routed netlists) | runs/bench-04-start-up.rst (fa195ac) |
+| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | landing run on 35c60e8 (test command), runs/bench-06-mutant-tests.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | landing run on 35c60e8 (test command) |
+| Gate-level runs, slice / top | all pass | 22 of 22 / 22 of 22 on the integrated netlists; 24 of 24 / 24 of 24 with the shift-mode run | runs/kva_top-34-release.rst (release run, 9e46268), runs/bench-06-mutant-tests.rst (c2beb59) |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_slice-11-record.rst (89abd7a) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met | runs/kva_top-33-integration.rst (run D, e385270) |
-| Top hold at sign-off (func) | 0 ps | -124 / -102 / -99 ps at SS / TT / FF on the channel inputs only (open, see the pending list) | runs/kva_top-33-integration.rst (run D, e385270) |
-| Top hold in shift mode | 0 ps | -1.5 / -15 / -31 ps at WC / TC / BC on the channel inputs only (open); clk_cfg_out met | runs/kva_top-33-integration.rst (run D, e385270) |
-| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-33-integration.rst (run D, e385270) |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met but the channel outputs, -105 ps at SS ('tool:' row) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top hold at sign-off (func) | 0 ps | -132 / -108 / -100 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Flat timing, functional clocks (SS / FF) | 0 ps | met: clk_mc setup +4.3 ps, hold +14.3 ps, clk_eng setup +7.3 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top hold in shift mode | 0 ps | -10 / -22 / -33 ps at WC / TC / BC on the channel inputs only (open); clk_cfg_out met | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
-| Top static IR drop, bump feed points | 2.5% | VDD 2.07%, VSS 1.84% at 331.6 mW (estimate: typical-only SRAM power) | runs/kva_top-33-integration.rst (run D, e385270) |
-| clk_eng insertion, slice flops, SS / FF | 650 ps | 665 to 734 ps (open) / 478 to 529 ps | runs/kva_top-33-integration.rst (run D, e385270) |
-| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 57 to 59 / 193 ps (open across; FF 41 / 124 ps) | runs/kva_top-33-integration.rst (run D, e385270) |
-| clk_cfg insertion, SS | 770 ps | 763 to 798 ps (open) | runs/kva_top-33-integration.rst (run D, e385270) |
-| clk_mc insertion / skew, SS | 380 / 60 ps | 232 / 28.0 ps | runs/kva_top-33-integration.rst (run D, e385270) |
-| Gate enables, setup and hold at SS and FF | 0 ps | met, +212 ps or more | runs/kva_top-33-integration.rst (run D, e385270) |
-| Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-33-integration.rst (run D, e385270) |
-| SLVT share | 32% | slice 4.1%, top 20.2% (routed) | runs/checks-02-routed-ci.rst (fcfafb2), runs/kva_top-33-integration.rst (run D, e385270) |
-| Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-33-integration.rst (run D, e385270) |
-| Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-33-integration.rst (run D, e385270) |
-| Scan shift test, top | every chain | 104 chains, no mismatch | runs/kva_top-33-integration.rst (run D, e385270) |
-| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-33-integration.rst (run D, e385270) |
+| Top static IR drop, bump feed points | 2.5% | VDD 2.07%, VSS 1.84% at 331.3 mW (estimate: typical-only SRAM power) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| clk_eng insertion, slice flops, SS / FF | 650 ps | 667 to 737 ps (open) / 480 to 531 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
+| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 57 to 59 / 196 ps (open across; FF 41 / 126 ps) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| clk_cfg insertion, SS | 770 ps | 763 to 798 ps (open) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| clk_mc insertion / skew, SS | 380 / 60 ps | 232 / 28.0 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Gate enables, setup and hold at SS and FF | 0 ps | met, +212 ps or more | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| SLVT share | 32% | slice 3.9%, top 20.2% (routed) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-34-release.rst (release run, 9e46268) |
 
 
 Figures marked open are misses. Each run is named by its record, with the
@@ -90,7 +113,7 @@ own checks on each routed level (`--only macros,grid,routing,slack` at the
 slice, and without the routing check at the top, which took over 40 minutes
 there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 47 minutes on a clean clone of cf92ee4 with an
+netlist against its RTL. It took 48 minutes on a clean clone of 35c60e8 with an
 empty HOME, against about 30 aimed.
 Open items stand in `signoff/pending`.
 
@@ -111,8 +134,8 @@ at SS, TT and FF in both modes (each corner written in a session of its own,
 from an SDC without set_driving_cell), netlists with and without supplies,
 SPEF from the sign-off's extraction and the SDC of each mode. It fails when a
 view is missing, empty or an abstract covers a pin. doc/integration.rst says
-which corner and mode each view is for. On kva_slice 11 and kva_top 24 it
-built and passed 15 views a level in 21 minutes (runs/views-02.rst).
+which corner and mode each view is for. On the release build it built and
+passed 15 views a level in 15 minutes (runs/views-03.rst).
 
 ## Memory views
 
@@ -149,30 +172,31 @@ review table, `runs/` run records and pictures.
 ## Open
 
 - The channel ports: the sign-off times their budgets from the clk_mc ports,
-  because clk_mc reaches no register of the top (a 'tool:' row, tried again
-  with signoff 1.6d), and reads output setup at -105 ps and input hold at -124
-  ps at SS. Flat timing with the slices' netlists on kva_top 33 meets every
-  clk_mc output and hold (+14.3 ps at FF) and stands in for those.
-- Shift-mode hold at the channel inputs misses by 31 ps at BC (kva_top 33,
-  run D). The slice's clock
-  mux puts its clk_mc registers on the clk_eng pin in shift mode, 187 ps after
-  it at FF, so capture hold there wants some 30 ps of pads, and the pads that
-  met it (run C) cost the same inputs' functional setup 150 to 180 ps at SS in
-  flat timing. Without them flat timing misses clk_mc setup by 0.1 and 0.8 ps
-  on the mc0_req_ready and mc4_req_ready inputs (run D). The fix belongs in the slice, whose
-  shift view or input registers have to give these pins their clk_mc arrival.
-- Clocks on the sign-off's parasitics at SS (kva_top 33, run D): slice flops
-  at 665 to 734 ps (650), skew across the hierarchy 193 ps (120), clk_cfg at
-  763 to 798 ps (770); skew inside each slice meets at 57 to 59 ps. The
-  divider's clock pin, the earliest clk_eng sink at 540 ps, sets the skew
-  across the hierarchy. The slice tree takes 245 to 287 ps from one pin
-  against the 200 ps of the plan's split, and a slice with several clk_eng
-  pins is not built (review table row 28). FF meets every clock figure but
-  the skew across the hierarchy (124 ps).
-- The sign-off's routing check of kva_top 33 finds 16 end-of-line faults on
-  M5, two at one pin end of each slice, where the slice abstract's merged
-  obstruction joins the pin's own wire to nearby metal. The router leaves no
-  violation (kva_top 25 and 33).
+  because clk_mc reaches no register of the top, and reads output setup at
+  -105 ps and input hold at -132 ps at SS (two 'tool:' rows, tried again with
+  signoff 1.6d in the release run). Flat timing with the slices' netlists on
+  the same layout meets every clk_mc setup (+4.3 ps) and hold (+14.3 ps at FF)
+  and stands in for both (kva_top 34).
+- Shift-mode hold at the channel inputs misses by 10, 22 and 33 ps at WC, TC
+  and BC (kva_top 34). The budget counts from a top register's clk_scan
+  arrival, while the slices' clk_mc flops, on the clk_eng pin through the
+  slice's clock mux in shift mode, take their edge some 90 ps later, so the
+  miss is the skew across the hierarchy in shift mode. Pads on the inputs
+  cost the same paths' functional setup 150 to 180 ps at SS in flat timing
+  (kva_top 33, run C), so the fix belongs to the trunk. The SLVT ready
+  buffers that met flat setup moved WC from -1.5 to -10 ps.
+- Clocks on the sign-off's parasitics at SS (kva_top 34): slice flops at 667
+  to 737 ps (650), skew across the hierarchy 196 ps (120), clk_cfg at 763 to
+  798 ps (770); skew inside each slice meets at 57 to 59 ps. The divider's
+  clock pin, the earliest clk_eng sink at 541 ps, sets the skew across the
+  hierarchy. The slice tree takes 245 to 287 ps from one pin against the
+  200 ps of the plan's split, and a slice with several clk_eng pins is not
+  built (review table row 28). FF meets every clock figure but the skew
+  across the hierarchy (126 ps).
+- The sign-off's routing check finds 16 end-of-line faults on M5, two at one
+  pin end of each slice, where the slice abstract's merged obstruction joins
+  the pin's own wire to nearby metal (kva_top 34, as on kva_top 33). The
+  router leaves no violation.
 - The columns' channels come out 12.012 um wide, 12 nm over the limit, because
   the import step moves each slice by up to a track pitch onto the tracks. A
   column pitch of whole M5 tracks gives 11.964 um, but its placement lost 74 ps
@@ -182,13 +206,19 @@ review table, `runs/` run records and pictures.
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- The top's whole sign-off, its drc, levels and record checks and
-  `make signoff` from a clean checkout were not run on kva_top 33. A drc run
-  on kva_top 24 was stopped when the sign-off took 32 GB beside the flows. The
-  landing run takes about 47 minutes against about 30 aimed.
+- The release run's whole sign-off of the top lost its drc, routing and
+  mutants checks to a full disk. They were run again on the same build in a
+  folder of their own, where drc and mutants pass (runs/kva_top-34-release.rst).
+  `signoff run --release` was not run on the top, where it would fail under
+  the pending rows and take another two and a half hours.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
-- A mutant that holds a stop gate's test enable at 0 survives the testbench,
-  since no run sets scan_mode (kva_top 29).
-- Release 1.0 is not declared, since neither the top's whole sign-off nor
-  `make signoff` from a clean checkout has run on the final layouts.
+- Nine mutants survive the testbench with bench 06's tests (runs/
+  bench-06-mutant-tests.rst). A stop gate's test enable held at 0 (top mutant
+  23) cannot show at any output in the shift-mode run, only in a shift
+  through the stitched chains of the routed netlist. Slice mutant 100 changes
+  only which step of a later flush goes first, and no test checks that order.
+  Slice mutant 102 has no input found that shows it. The other six are
+  equivalent in use, by reasoning that no tool has proved.
+- The landing run takes about 48 minutes against about 30 aimed. Most of it is
+  the two levels' layout flow at full size, which the landing checks need.
