@@ -51,11 +51,11 @@ flat-estimates:
 	  $(pnr_check) flow/common/estimate_spef.tcl > $(FLAT)/spef_top.log 2>&1
 
 flat-timing: flat-netlists $(if $(filter estimated,$(FLAT_PARASITICS)),flat-estimates)
-	@status=0; for mode in func shift; do \
-	  FLAT_MODE=$$mode $(FLAT_ENV) $(pnr_check) flow/common/flat_timing.tcl > $(FLAT)/$$mode.log 2>&1 || status=1; \
-	  grep -E '^(PASS|FAIL|NOTE)' $(FLAT)/$$mode.log; \
-	  grep -Eq '^(PASS|FAIL): ' $(FLAT)/$$mode.log || { echo "FAIL $$mode: stopped before its verdict"; tail -1 $(FLAT)/$$mode.log; }; \
-	done; exit $$status
+	@status=0; for mode in func shift; do for corner in SS FF; do \
+	  FLAT_MODE=$$mode FLAT_CORNER=$$corner $(FLAT_ENV) $(pnr_check) flow/common/flat_timing.tcl > $(FLAT)/$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(PASS|FAIL|NOTE)' $(FLAT)/$${mode}_$$corner.log; \
+	  grep -Eq '^(PASS|FAIL): ' $(FLAT)/$${mode}_$$corner.log || { echo "FAIL $$mode $$corner: stopped before its verdict"; tail -1 $(FLAT)/$${mode}_$$corner.log; }; \
+	done; done; exit $$status
 
 # Clock insertion and skew against the plan, at SS and FF, with clock slew in both modes. trunk-report
 # reads the flat design of flat-timing and needs the clock trees of both levels; trunk-slice reads

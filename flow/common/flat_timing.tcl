@@ -3,11 +3,21 @@
 set flow_root $::env(FLOW_ROOT)
 set reports $::env(FLAT_REPORTS)
 source $flow_root/flow/common/check_procs.tcl
-set flat_corners {slow SS fast FF}
+
+# One corner a session
+# With both corners loaded, a divided or generated clock takes the slow corner's latency at the
+# fast one too, so each corner is timed in a session of its own, as the sign-off times it.
+set kit_corner $::env(FLAT_CORNER)
+if {![dict exists {SS slow FF fast} $kit_corner]} {
+  verdict inputs 0 "corner $kit_corner is neither SS nor FF"
+  finish
+}
+set corner [dict get {SS slow FF fast} $kit_corner]
+set flat_corners [list $corner $kit_corner]
 source $flow_root/flow/common/flat_setup.tcl
 
 file mkdir $reports
-set prefix $reports/flat_$mode
+set prefix $reports/flat_${mode}_$kit_corner
 
 # Worst slack of a set of paths; an empty list means that no path was found
 proc worst {args} {
@@ -30,7 +40,7 @@ proc judge {name found} {
 }
 
 # Worst paths of each clock
-set checks {setup slow max hold slow min hold fast min}
+set checks [dict get {SS {setup slow max hold slow min} FF {hold fast min}} $kit_corner]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set sinks [llength [all_registers -clock $clock_name -edge_triggered]]
@@ -41,8 +51,10 @@ foreach clock [all_clocks] {
   foreach {check corner delay} $checks {
     judge "$mode $clock_name $check $corner" [worst -path_group $clock_name -path_delay $delay -scenes $corner]
   }
-  report_checks -path_group $clock_name -path_delay max -scenes slow -group_path_count 5 \
-    -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_setup.txt
+  if {$corner eq "slow"} {
+    report_checks -path_group $clock_name -path_delay max -group_path_count 5 \
+      -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_setup.txt
+  }
   report_checks -path_group $clock_name -path_delay min -group_path_count 5 \
     -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_hold.txt
 }
@@ -83,10 +95,12 @@ foreach slice $slices {
     judge "$mode $slice slice-to-top $check $corner" \
       [worst -through $out_of -to $top_data_pins -path_delay $delay -scenes $corner]
   }
-  report_checks -from $top_clock_pins -through $into -path_delay max -scenes slow -digits 1 \
-    > ${prefix}_${slice}_in_setup.txt
-  report_checks -through $out_of -to $top_data_pins -path_delay max -scenes slow -digits 1 \
-    > ${prefix}_${slice}_out_setup.txt
+  if {$corner eq "slow"} {
+    report_checks -from $top_clock_pins -through $into -path_delay max -digits 1 \
+      > ${prefix}_${slice}_in_setup.txt
+    report_checks -through $out_of -to $top_data_pins -path_delay max -digits 1 \
+      > ${prefix}_${slice}_out_setup.txt
+  }
 }
 
 finish
