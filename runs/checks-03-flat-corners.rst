@@ -16,7 +16,7 @@ input (``FAIL inputs: corner XX is neither SS nor FF``).
 
 The new check ran on the release build of 9e46268 (kva_top 34), with the
 netlists and the sign-off's SPEF of both levels from the release run, in
-3 minutes for the four sessions against 8 for the old two:
+3 minutes for the four sessions:
 
 ================================== ================ ================
 Flat timing (ps)                   Both corners     One corner a
