@@ -321,9 +321,10 @@ misses of 0.132 ns at SS and 0.100 ns at FF on the 2,072 channel inputs and
 output setup misses of 0.105 ns at SS on 2,277 of the 2,572 outputs, which are
 not real. The pending list carries both as 'tool:' rows, tried again with
 signoff 1.6d. Flat timing, which reads the slices' netlists and sees their
-clk_mc registers, stands in for them. On kva_top 34 it meets every channel
-(setup +4.3 ps at SS, hold +14.3 ps at FF). In shift mode the same inputs miss
-hold (see Open items).
+clk_mc registers, stands in for them. It times each corner in a session of
+its own, as the sign-off does. On kva_top 34 it meets every channel (setup
++4.3 ps at SS, hold +14.3 ps at FF, runs/checks-03-flat-corners.rst). In shift
+mode the same inputs miss hold (see Open items).
 
 The controller must keep the ordering rules of the line port. It returns each
 fill as two beats, slots 0 and 1 first, returns fills in the order of their

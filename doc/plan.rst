@@ -928,7 +928,8 @@ Timing
 Setup is checked at SS (0.63 V, 100 C) and hold at SS and FF (0.77 V, 0 C),
 with 5% on-chip variation and the uncertainties of the targets. Flat timing
 across the hierarchy, with the slices' parasitics read in, checks the paths
-that cross the slice boundary.
+that cross the slice boundary, one corner a session as the sign-off reads
+them.
 
 The port delays leave this much of each period inside the design:
 
