@@ -113,6 +113,7 @@ B03   both         gate-level --       --      --        --         --    --    
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst
 B05   both         bench      --       --      --        --         --    --           bench-05-probe-cycles.rst (extra_probe_cycles 2.000; dispatch and column reset checks)
 B06   both         bench      --       --      --        --         --    --           bench-06-mutant-tests.rst (shift-mode run; tests for the surviving mutants)
+B07   both         bench      --       --      --        --         --    --           bench-07-mutant-tests.rst (slice mutants 102 and 100 and top mutant 100 looked at again; all three stay, no test added)
 C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
