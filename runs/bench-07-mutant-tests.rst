@@ -72,11 +72,18 @@ Entry   Cycles active  With the entry waiting With a different fill      Joins l
 2 to 7  253,362        0                      0                          0
 ======= ============== ====================== ========================== ===========
 
-The entry 0 mutant was not drawn, and we have not run it. The runs never park a
-replay of entry 1 again as waiting, so the second case above rests on the
-reasoning alone. A scratch property check of the lane with free macro outputs
-(sby with abc pdr) gave no answer for entry 0 within ten minutes, where a
-failure needs a full table, so we did not take that route further.
+The entry 0 mutant was not drawn. We put the same fault into entry 0 of a
+scratch copy of the table, and the reset_mc run catches it with an operation
+that is never answered, as an entry tied to a fill that does not come would
+be::
+
+    BENCH FAIL at 28688.750 ns: 1 responses missing and 0 requests not taken after 20000 ns
+
+The other eleven runs pass on that copy. The runs never park a replay of entry 1
+again as waiting, so the second case above rests on the reasoning alone. A
+scratch property check of the lane with free macro outputs (sby with abc pdr)
+gave no answer for entry 0 within ten minutes, where a failure needs a full
+table, so we did not take that route further.
 
 Slice mutant 100
 ----------------
