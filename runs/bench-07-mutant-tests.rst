@@ -90,8 +90,9 @@ Slice mutant 100
 
 ``active`` is read in two places: by the lane's ``idle``, and by a victim step
 setting the flush read's turn (``flush_first_q``). The drain ends at the first
-cycle in which the lane owes no write-back, so the mutant differs only in that
-last drain cycle. It has two effects there.
+cycle in which the lane owes no write-back. Before that the lane's idle is low
+and no victim step can issue anyway, so the mutant acts only in that last drain
+cycle. It has two effects there.
 
 The lane reports idle one cycle early when it is otherwise empty, and the
 slice's ``idle_state`` then rises a cycle before its flush done. At the top that
