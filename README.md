@@ -213,12 +213,14 @@ review table, `runs/` run records and pictures.
   the pending rows and take another two and a half hours.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
-- Nine mutants survive the testbench with bench 06's tests (runs/
-  bench-06-mutant-tests.rst). A stop gate's test enable held at 0 (top mutant
-  23) cannot show at any output in the shift-mode run, only in a shift
+- Nine mutants survive the testbench (runs/bench-06-mutant-tests.rst,
+  runs/bench-07-mutant-tests.rst). A stop gate's test enable held at 0 (top
+  mutant 23) cannot show at any output in the shift-mode run, only in a shift
   through the stitched chains of the routed netlist. Slice mutant 100 changes
-  only which step of a later flush goes first, and no test checks that order.
-  Slice mutant 102 has no input found that shows it. The other six are
-  equivalent in use, by reasoning that no tool has proved.
+  only which of a flush read and a victim step goes first when a later flush
+  begins, an order the specification leaves open. Slice mutant 102 acts in
+  in-flight entry 1 only, where it rewrites a waiting entry's fill with the
+  value it already holds. These two, top mutant 100 and the other four are
+  equivalent in use by reasoning that no tool has proved.
 - The landing run takes about 48 minutes against about 30 aimed. Most of it is
   the two levels' layout flow at full size, which the landing checks need.
