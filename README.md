@@ -220,7 +220,8 @@ review table, `runs/` run records and pictures.
   only which of a flush read and a victim step goes first when a later flush
   begins, an order the specification leaves open, so no test checks it.
   Slice mutant 102 acts in in-flight entry 1 only, where it rewrites a waiting
-  entry's fill with the value it already holds. It, top mutant 100 and the
-  other four are equivalent in use, by reasoning that no tool has proved.
+  entry's fill with the value it already holds. It and the other six, top
+  mutant 100 among them, are equivalent in use, by reasoning that no tool has
+  proved.
 - The landing run takes about 48 minutes against about 30 aimed. Most of it is
   the two levels' layout flow at full size, which the landing checks need.
