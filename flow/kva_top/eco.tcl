@@ -10,21 +10,7 @@ source $flow_root/flow/kva_top/eco_route.tcl
 # Libraries
 # The slice comes in as its functional view in the functional scenes and as its shift view in the
 # shift scenes, as the sign-off times it.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs [list $slice_views/kva_slice.lef]] {
-  read_lef $lef
-}
-foreach corner {SS TT FF} {
-  foreach lib [kit_cell_libs $corner] {
-    read_liberty $lib
-  }
-}
-foreach lib $kit_macro_libs {
-  read_liberty $lib
-}
-foreach view {SS TT FF shift_SS shift_TT shift_FF} {
-  read_liberty $slice_views/kva_slice_$view.lib
-}
+read_eco_libraries $slice_views {SS TT FF shift_SS shift_TT shift_FF}
 
 read_db $build_dir/routed.odb
 set ::clock_tree_built 1

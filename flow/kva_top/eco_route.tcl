@@ -61,3 +61,23 @@ proc legalize_and_route {block placed drc_report} {
     detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 24
   }
 }
+
+# Kit, memory and slice views of an ECO session, the slice's by the names in views
+proc read_eco_libraries {slice_views views} {
+  global kit_tech_lef kit_cell_lefs kit_macro_lefs kit_macro_libs
+  read_lef $kit_tech_lef
+  foreach lef [concat $kit_cell_lefs $kit_macro_lefs [list $slice_views/kva_slice.lef]] {
+    read_lef $lef
+  }
+  foreach corner {SS TT FF} {
+    foreach lib [kit_cell_libs $corner] {
+      read_liberty $lib
+    }
+  }
+  foreach lib $kit_macro_libs {
+    read_liberty $lib
+  }
+  foreach view $views {
+    read_liberty $slice_views/kva_slice_$view.lib
+  }
+}

@@ -13,21 +13,7 @@ source $flow_root/flow/kva_top/eco_route.tcl
 # shift mode holds at 0, and the shift view relates them to clk_eng, so the first session, which
 # links the functional view, finds no shift-mode path into a channel pin at all (kva_top 31).
 # This session reads the shift views alone.
-read_lef $kit_tech_lef
-foreach lef [concat $kit_cell_lefs $kit_macro_lefs [list $slice_views/kva_slice.lef]] {
-  read_lef $lef
-}
-foreach corner {SS TT FF} {
-  foreach lib [kit_cell_libs $corner] {
-    read_liberty $lib
-  }
-}
-foreach lib $kit_macro_libs {
-  read_liberty $lib
-}
-foreach corner {SS TT FF} {
-  read_liberty $slice_views/kva_slice_shift_$corner.lib
-}
+read_eco_libraries $slice_views {shift_SS shift_TT shift_FF}
 
 read_db $build_dir/eco.odb
 set ::clock_tree_built 1
