@@ -199,12 +199,13 @@ review table, `runs/` run records and pictures.
   router leaves no violation.
 - The columns' channels come out 12.012 um wide, 12 nm over the limit, because
   the import step moves each slice by up to a track pitch onto the tracks. A
-  column pitch of whole M5 tracks gives 11.964 um in both placements tried,
-  but the first lost 74 ps of setup at SS (kva_top 32), and in the second the
-  placer put the clock root 54 um east, which made the trunk 92 ps later at
-  BC, shift hold at the channel inputs 19 ps worse and one scan input 2.7 ps
-  short of setup (kva_top 35). The flow does not hold the root's place, so the
-  whole-track pitch is not in the flow.
+  column pitch of whole M5 tracks gives 11.964 um, and three placements with
+  it (kva_top 32 and runs A and B of kva_top 35) each met the channels but lost
+  setup at SS on other paths, which move by tens of ps with every new
+  placement of the top: the request buses into column 3 (-74 ps against the
+  layout of the time), a scan input (-2.7 ps) and the legs into the request
+  copies (-21 ps). The release layout meets those paths, so the whole-track
+  pitch is not in the flow.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
