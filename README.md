@@ -202,9 +202,9 @@ review table, `runs/` run records and pictures.
   column pitch of whole M5 tracks gives 11.964 um, and three placements with
   it (kva_top 32 and runs A and B of kva_top 35) each met the channels but lost
   setup at SS on other paths, which move by tens of ps with every new
-  placement of the top: the request buses into column 3 (-74 ps against the
-  layout of the time), a scan input (-2.7 ps) and the legs into the request
-  copies (-21 ps). The release layout meets those paths, so the whole-track
+  placement of the top: the request buses into column 3 (-206 ps, 74 ps
+  worse than the layout of the time), a scan input (-2.7 ps) and the legs
+  into the request copies (-21 ps). The release layout meets those paths, so the whole-track
   pitch is not in the flow.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
