@@ -725,8 +725,10 @@ the Power section's figures are of kva_top 17.
      - kva_top 25, 33 and 34
    * - Channel widths (the project's channel check)
      - 12.012 um across, 12 nm over, because the import step moves each slice
-       onto the tracks by up to a track pitch
-     - kva_top 34
+       onto the tracks by up to a track pitch. Columns on whole M5 tracks give
+       11.964 um, but each of three placements with them lost setup at SS on
+       other paths
+     - kva_top 32, 34 and 35
 
 Setup at every corner, recovery from ``rst_eng_n``, the slew limit, shift-mode
 hold but at the channel inputs, ``clk_cfg_out``'s shift hold, the router's
