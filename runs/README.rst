@@ -107,7 +107,7 @@ T33   kva_top      sign-off   -517     --      -49       --         0     11,186
 T33   kva_top      sign-off   -58      --      -48       --         0     11,186       kva_top-33-integration.rst (run B: recovery and slew met; the legs into the copies)
 T33   kva_top      sign-off   -105     --      -48       --         0     11,186       kva_top-33-integration.rst (run C: ECO setup repair, setup met; -105 is the channel outputs' 'tool:' row; flat clk_mc setup -183)
 T33   kva_top      sign-off   -105     --      -99       --         0     11,186       kva_top-33-integration.rst (run D: channel inputs out of the shift-view session; power and IR pass, VDD 2.07%)
-T34   kva_top      sign-off   -105     --      -100      --         0     11,229       kva_top-34-release.rst (release run on 9e46268: ready buffers on SLVT, flat clk_mc setup +4.3; whole runs, drc, routing and mutants rerun after a full disk)
+T34   kva_top      sign-off   -105     --      -100      --         0     11,229       kva_top-34-release.rst (release run on 9e46268: ready buffers on SLVT, flat clk_mc setup +4.3; whole runs, drc, routing and mutants rerun after a full disk; --release on the top fails on the pending rows)
 T35   kva_top      sign-off   -105     --      -100      43         0     --           kva_top-35-columns.rst (run A: columns on whole M5 tracks again, channels 11.964 um; setup -2.7 ps on one scan input, shift hold -52 ps at BC from a clock root placed 54 um east; not adopted)
 T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run B: the same with the root mux fixed, trunk 17 ps shorter, shift hold -29 ps at BC; setup -21 ps on the copy legs; not adopted)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst

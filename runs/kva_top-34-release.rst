@@ -143,9 +143,32 @@ minutes::
     PASS  record       24 of 24 items passed, 0 s
     SIGNOFF PASS kva_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-It was not run on the top, where a second whole run takes about two and a half
-hours and would fail under the three slack rows and the routing row of the
-pending list, which the release bars do not allow.
+``signoff run --release`` on the top ran later on the same clone and build,
+into a folder of its own, and took 146 minutes::
+
+    FAIL  slack        41 of 48 items passed, 1423 s
+    FAIL  routing      4 of 5 items passed, 5704 s
+    PASS  mutants      2 of 2 items passed, 6136 s
+    FAIL  drc          3 of 4 items passed, 8737 s
+            fail pending/*: nothing fails under the pending row kva_top:drc:*: remove the row
+    FAIL  levels       1 of 2 items passed, 0 s
+            fail pending/*: nothing fails under the pending row kva_top:levels:*: remove the row
+    FAIL  record       24 of 25 items passed, 0 s
+            fail pending/*: nothing fails under the pending row kva_top:record:*: remove the row
+    SIGNOFF FAIL kva_top (not signed off): 25 passed; failed: routing, drc, slack,
+      levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+The top fails the release bars, as expected. Slack fails on the three pending
+rows of the channel ports and routing on its row of 16 end-of-line faults,
+with the same figures as the release run (channel outputs' setup -105 ps at
+SS, channel inputs' hold -132 / -108 / -100 ps, shift hold -10 / -22 / -33 ps
+at WC / TC / BC), since the release bars allow no pending row. Drc, levels and
+record fail only on rows of the release commit's pending list that the release
+run had shown to pass and that were taken out after the tag: drc passes its
+deck on 438 windows, levels finds the slice's passing run, and the record
+check finds 24 of the top's figures within their release bars. Every other
+check passes, gate-level runs (22 of 22), mutants, coverage, power, IR, LVS
+and clocks among them.
 
 Not run or open
 ---------------

@@ -42,8 +42,11 @@ channel ports, two of them 'tool:' rows that flat timing stands in for, and
 the project's own checks miss the clocks at SS, the channel widths and the
 shift-mode hold in flat timing. `signoff run --release` on the slice, on the
 same clone with its recorded figures, gives SIGNOFF PASS with 29 checks
-passed, the record among them. It was not run on the top, whose pending rows
-the release bars do not allow. The hand-off views of this layout build by
+passed, the record among them. On the top it gives SIGNOFF FAIL with 25
+checks passed: slack and routing fail on their pending rows, which the
+release bars do not allow, and drc, levels and record on rows of the release
+commit's pending list that the release run had shown to pass. The hand-off
+views of this layout build by
 `make views` (runs/views-03.rst). The commits after the tag add the testbench's
 shift-mode run and mutant tests (bench 06), the release records and the
 pending list as the release run left it. They change no RTL, constraint or
@@ -213,9 +216,9 @@ review table, `runs/` run records and pictures.
   session stopped padding it (row 32).
 - The release run's whole sign-off of the top lost its drc, routing and
   mutants checks to a full disk. They were run again on the same build in a
-  folder of their own, where drc and mutants pass (runs/kva_top-34-release.rst).
-  `signoff run --release` was not run on the top, where it would fail under
-  the pending rows and take another two and a half hours.
+  folder of their own, where drc and mutants pass, and `signoff run
+  --release` on the top fails on the pending rows as described above
+  (runs/kva_top-34-release.rst).
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check (review table row 30).
 - Nine mutants survive the testbench (runs/bench-06-mutant-tests.rst,
