@@ -720,8 +720,9 @@ the Power section's figures are of kva_top 17.
      - kva_top 34, trunk report
    * - The sign-off's routing check against the slice abstract
      - 16 end-of-line faults on M5, two at ``mc_req_data[90]`` of each slice,
-       where the merged obstruction joins the pin's own wire to nearby metal.
-       The router leaves no violation
+       where the slice's wire from the pin ends in a via whose M5 pad the
+       merged obstruction joins to metal 0.072 um away. The router leaves no
+       violation
      - kva_top 25, 33 and 34
    * - Channel widths (the project's channel check)
      - 12.012 um across, 12 nm over, because the import step moves each slice

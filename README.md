@@ -195,11 +195,13 @@ review table, `runs/` run records and pictures.
   hierarchy. The slice tree takes 245 to 287 ps from one pin against the
   200 ps of the plan's split, and a slice with several clk_eng pins is not
   built (review table row 28). FF meets every clock figure but the skew
-  across the hierarchy (126 ps).
+  across the hierarchy (126 ps). Fixing the clk_eng root mux beside the clock
+  pins takes about 17 ps off the trunk at SS (kva_top 35, run B), but it comes
+  only with a new placement of the top, which lost setup elsewhere.
 - The sign-off's routing check finds 16 end-of-line faults on M5, two at one
-  pin end of each slice, where the slice abstract's merged obstruction joins
-  the pin's own wire to nearby metal (kva_top 34, as on kva_top 33). The
-  router leaves no violation.
+  pin end of each slice, where the slice's wire from the pin ends in a via
+  whose M5 pad the slice abstract's merged obstruction joins to metal 0.072 um
+  away (kva_top 34, as on kva_top 33). The router leaves no violation.
 - The columns' channels come out 12.012 um wide, 12 nm over the limit, because
   the import step moves each slice by up to a track pitch onto the tracks. A
   column pitch of whole M5 tracks gives 11.964 um, and three placements with
