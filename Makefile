@@ -2,6 +2,8 @@
 
 export FLOW_ROOT := $(CURDIR)
 export FLOW_HOME ?= /opt/orfs/flow
+# The layout scripts in Python need klayout's module, which the machine's python3 has too
+export PYTHON_EXE ?= python3
 export THREADS := 4
 
 include tools/tools.mk
