@@ -78,6 +78,33 @@ initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height]
   -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] [expr {$die_height - $core_margin}]]
 source $kit_dir/openRoad/make_tracks.tcl
 
+# Columns on the tracks of the slices' pins
+# The slices' first pins lie on M5, and the import moves each slice onto its nearest M5 track. The
+# planned column pitch (189.000 um) is 3937.5 tracks, so moved one by one the columns came half a
+# track apart and every other channel was 12.012 um wide (kva_top 24). The columns therefore stand
+# on a pitch of whole tracks, the planned one rounded down, from a first column whose pins are on a
+# track. The die keeps its planned width, and the import finds every slice on its tracks.
+foreach mterm [$slice_master getMTerms] {
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
+  if {[[$pin_box getTechLayer] getType] eq "ROUTING"} break
+}
+set pin_layer [$pin_box getTechLayer]
+if {[$pin_layer getDirection] ne "VERTICAL"} {
+  error "the slice's first pin is on [$pin_layer getName], which does not run upright"
+}
+set tracks [[$block findTrackGrid $pin_layer] getGridX]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set planned_x [expr {round([lindex $column_x 0] * $dbu)}]
+set off_track [expr {($planned_x + $pin_x - [lindex $tracks 0]) % $track_pitch}]
+set first_x [expr {$planned_x - $off_track + ($off_track > $track_pitch / 2 ? $track_pitch : 0)}]
+set pitch_tracks [expr {round($column_pitch * $dbu) / $track_pitch}]
+set column_x [lmap column {0 1 2 3} {
+  expr {double($first_x + $column * $pitch_tracks * $track_pitch) / $dbu}
+}]
+puts "columns at [lmap x $column_x {format %.3f $x}] um, $pitch_tracks [$pin_layer getName] tracks apart"
+
 # Slices
 # Slices 0 to 3 stand in the north row and 4 to 7 in the south row, mirrored about the x axis,
 # so that every inner edge faces the spine and every outer edge its channel's pins. The plan
