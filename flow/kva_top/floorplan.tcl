@@ -238,11 +238,28 @@ for {set column 0} {$column < 4} {incr column} {
   puts "column $column: [llength $cells] reset synchronizer cells fixed at x [format %.2f [expr {[lindex $column_x $column] + $reset_pin_x}]] um"
 }
 
+# Clock root
+# The clk_eng trunk starts at the root mux, and the placer put it anywhere from 38 to 92 um east
+# of the clock pins, which made the trunk to the slices 92 ps later at BC (kva_top 35).
+# The mux is fixed in the south row at the end of the clock pins' span, between them and the
+# trunk's feed up the west region.
+set corner_span 24.0
+set south_row_y 1e9
+foreach row [$block getRows] {
+  set south_row_y [expr {min($south_row_y, double([[$row getBBox] yMin]) / $dbu)}]
+}
+set root_cells [column_cells {^u_clock_root\.u_eng_mux\.u_mux$}]
+if {[llength $root_cells] != 1} {
+  error "expected one clock root mux, found [llength $root_cells]"
+}
+fix_in_row $root_cells $corner_span $south_row_y
+puts [format "clock root mux fixed at x %.3f y %.3f um" \
+  [expr {double([lindex [[lindex $root_cells 0] getLocation] 0]) / $dbu}] $south_row_y]
+
 # Pins
 # CXL goes on the west edge. The engine and scan clocks and the scan ports sit on the south edge
 # beside the southwest corner, with AXI and the forwarded clk_cfg on the rest of the west region's
 # south edge. Each channel's port lies on the die edge right outside its slice's outer edge.
-set corner_span 24.0
 set west_end [lindex $column_x 0]
 set_io_pin_constraint -region "bottom:1-$corner_span" \
   -pin_names [port_names {clk_eng clk_scan rst_eng_n scan_*}]
