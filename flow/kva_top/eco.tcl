@@ -124,6 +124,20 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# Launch flops of the copy legs
+# The legs from the hash stage-2 request into the request copies run about 700 ps of buffered
+# wire into the spine and move by tens of ps with each placement (kva_top 35). Their launch
+# flops go to SLVT, same footprint, which takes about 40 ps of clock-to-output off each leg at SS.
+set launch_swaps 0
+foreach inst [$block getInsts] {
+  if {![regexp {^u_hash[01]\.out_request\[} [string map {\\ {}} [$inst getName]]]} continue
+  set master [[$inst getMaster] getName]
+  if {[regsub {_R$} $master _SL fast] == 0} continue
+  $inst swapMaster [[ord::get_db] findMaster $fast]
+  incr launch_swaps
+}
+puts "copy legs: $launch_swaps launch flops to SLVT"
+
 # Setup at SS
 # The legs from the hash stage-2 request into the request copies come out of the route stage a
 # few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
@@ -131,13 +145,15 @@ foreach bterm [$block getBTerms] {
 # port, which no top register shares, and flat timing meets them. So do the scan inputs, which the
 # repair scope holds to 200 ps from their ports and the repair, which goes by the worst end,
 # cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
+# The repair aims 20 ps past zero, since the hold pads and the route after it took 15 ps back
+# on the copy legs (kva_top 35, run C).
 foreach mode $func_modes {
   set_mode $mode
   set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_write mc*_req_last mc*_req_addr* mc*_req_data* mc*_rsp_ready}]
   set_false_path -setup -from [get_ports scan_in*]
 }
 set_mode func_slow
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 
 # clk_cfg_out in shift mode
