@@ -22,7 +22,10 @@ repeaters along the south edge strip, the slice abstract with its closed holes
 filled and the ECO stage's session on the slices' shift views. The pins, the
 power feed and the views are described as on kva_top 24, which has the same
 outline and pins, and are marked so. The engine reset's release stages are
-not built (see Resets).
+not built (see Resets). Since kva_top 35 main builds a layout with the columns
+on whole M5 tracks, the clock root fixed beside the clock pins and the copy
+legs' launch flops on SLVT. Only its sign-off slack and electrical checks have
+run, so its clock arrivals, views and other figures are not yet in these notes.
 Every figure below names the run it comes from. The views of ``make views`` are
 built from the final database of each level, and run views-03 built them on the
 release layouts. A figure taken from the views of run views-01, on kva_slice 09
@@ -31,14 +34,16 @@ and kva_top 17, is of the old layouts and is marked so.
 Outline and pins
 ----------------
 
-The routed block of run kva_top 24 is 802.062 by 267.84 um (2.99 to 1), and
-each slice of run kva_slice 10 is 177.012 by 121.77 um. The slices' west edges
-are at x = 55.008, 244.032, 433.008 and 622.032 um for columns 0 to 3, and
-their south edges at y = 139.86 um in the north row and 6.21 um in the south
-row. The spine between the rows is 11.88 um high, the channels between the
-columns are 12.012, 11.964 and 12.012 um wide, and a strip of 6.21 um runs
-along the north and south edges. The east strip is 3.018 um wide and holds no
-pin. The signal pins sit on the die edge, on M5 and M7 along the north and
+The routed block is 802.062 by 267.84 um (2.99 to 1), and each slice of run
+kva_slice 10 is 177.012 by 121.77 um. In the layout that main builds (kva_top
+35, run D) the slices' west edges are at x = 55.008, 243.984, 432.960 and
+621.936 um for columns 0 to 3, the channels between the columns are 11.964 um
+wide and the east strip is 3.114 um wide. In the release layout (kva_top 34)
+they were at 55.008, 244.032, 433.008 and 622.032 um, with channels of 12.012,
+11.964 and 12.012 um and an east strip of 3.018 um. The slices' south edges
+are at y = 139.86 um in the north row and 6.21 um in the south row. The spine
+between the rows is 11.88 um high, and a strip of 6.21 um runs along the north
+and south edges. The east strip holds no pin. The signal pins sit on the die edge, on M5 and M7 along the north and
 south edges and on M4 and M6 along the west edge. The supply pins are the M9
 straps, where the bumps land (see Power). The chip routes to each pin from
 outside the outline, so the block's abstract leaves every pin open and keeps
@@ -724,12 +729,11 @@ the Power section's figures are of kva_top 17.
        merged obstruction joins to metal 0.072 um away. The router leaves no
        violation
      - kva_top 25, 33 and 34
-   * - Channel widths (the project's channel check)
-     - 12.012 um across, 12 nm over, because the import step moves each slice
-       onto the tracks by up to a track pitch. Columns on whole M5 tracks give
-       11.964 um, but each of three placements with them lost setup at SS on
-       other paths
-     - kva_top 32, 34 and 35
+   * - Channel widths (the project's channel check), release layout only
+     - 12.012 um across, 12 nm over, because the import step moved each slice
+       onto the tracks by up to a track pitch. The layout that main builds
+       puts the columns on whole M5 tracks, at 11.964 um
+     - kva_top 34 and 35
 
 Setup at every corner, recovery from ``rst_eng_n``, the slew limit, shift-mode
 hold but at the channel inputs, ``clk_cfg_out``'s shift hold, the router's

@@ -990,6 +990,13 @@ south and north edges, 6.21 um at whole rows, makes 6.21 + 255.42 + 6.21 =
 slice's early abstract (run kva_top 22). The floorplan check holds the die to
 this width within 2 um, to 2.8 to 3.2 to 1 and to the area goal.
 
+The slices' pins lie on M5 tracks of 0.048 um, and 189 um is 3937.5 of them, so
+the import had to move every other column half a track and left channels of
+12.012 and 11.964 um. The floorplan therefore sets the columns 3937 tracks
+apart (188.976 um) from a first column whose pins lie on a track. The columns
+start at 55.008, 243.984, 432.960 and 621.936 um, every channel is 11.964 um,
+the east margin is 3.114 um and the die keeps its width (run kva_top 35).
+
 The earlier slice of 200.016 by 107.19 um made a die of 894.078 by 238.68 um,
 3.75 to 1, which the check now fails. The reshaped slice has the same area, and
 the spine is 92 um shorter.
@@ -1005,16 +1012,16 @@ Regions, from the southwest corner (x east, y north, in um):
      - y
      - Holds
    * - west region
-     - 3 to 55.03
+     - 3 to 55.01
      - 6.21 to 261.63
      - CXL ports (west edge), the ten FIFO macros, ingress, hash, dispatch,
        the register block (south) and the trunk root (southwest corner)
    * - slice column k (0 to 3)
-     - 55.026 + 189k to 232.038 + 189k
+     - 55.008 + 188.976k to 232.020 + 188.976k
      - 6.21 to 127.98 and 139.86 to 261.63
      - slice 4+k in the south row and slice k in the north row (mirrored)
    * - channels (k = 0 to 2)
-     - 232.038 + 189k to 244.026 + 189k
+     - 232.020 + 188.976k to 243.984 + 188.976k
      - 6.21 to 261.63
      - spacing between columns, trunk branches
    * - spine

@@ -29,6 +29,14 @@ inputs, the clocks at SS, the channels' 12 nm and the routing check's 16
 faults at one pin end of each slice. Every miss stands in `signoff/pending`
 and in the Open list below.
 
+Since the release, main builds the top of run kva_top 35 (run D): the slice
+columns on whole M5 tracks, which meets the channels at 11.964 um, the clk_eng
+root mux fixed beside the clock pins, which takes about 17 ps off the trunk,
+and the copy legs' launch flops on SLVT. Its sign-off slack check meets every
+item that the release layout meets and reads the pending rows the same or a
+few ps better. Its whole sign-off and the project's layout checks other than
+the channels and the Vt mix have not been run on it yet.
+
 ## Release 1.0
 
 Release 1.0 is commit 9e46268 (tag `release-1.0`). `make signoff
@@ -81,10 +89,10 @@ coverage`).
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met but the channel outputs, -105 ps at SS ('tool:' row) | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met but the channel outputs, -105 ps at SS ('tool:' row); the same on main's layout (+7.4 ps at SS elsewhere) | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
 | Top hold at sign-off (func) | 0 ps | -132 / -108 / -100 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Flat timing, functional clocks (SS / FF) | 0 ps | met: clk_mc setup +4.3 ps, hold +14.3 ps, clk_eng setup +7.3 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top hold in shift mode | 0 ps | -10 / -22 / -33 ps at WC / TC / BC on the channel inputs only (open); clk_cfg_out met | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Top hold in shift mode | 0 ps | -10 / -22 / -33 ps at WC / TC / BC on the channel inputs only (open); -7.5 / -19.3 / -31.9 ps on main's layout; clk_cfg_out met | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
 | Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
 | Top static IR drop, bump feed points | 2.5% | VDD 2.07%, VSS 1.84% at 331.3 mW (estimate: typical-only SRAM power) | runs/kva_top-34-release.rst (release run, 9e46268) |
@@ -94,8 +102,8 @@ coverage`).
 | clk_mc insertion / skew, SS | 380 / 60 ps | 232 / 28.0 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Gate enables, setup and hold at SS and FF | 0 ps | met, +212 ps or more | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| SLVT share | 32% | slice 3.9%, top 20.2% (routed) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top channel widths | 12 um | 12.012 um across (open, 12 nm over), 11.880 um up | runs/kva_top-34-release.rst (release run, 9e46268) |
+| SLVT share | 32% | slice 3.9%, top 20.2% (routed); top 19.5% on main's layout | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
+| Top channel widths | 12 um | 11.964 um across, 11.880 um up on main's layout; 12.012 um across in the release layout (12 nm over) | runs/kva_top-35-columns.rst (run D, 78d2b75), runs/kva_top-34-release.rst (release run, 9e46268) |
 | Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-34-release.rst (release run, 9e46268) |
 | Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-34-release.rst (release run, 9e46268) |
@@ -198,22 +206,22 @@ review table, `runs/` run records and pictures.
   hierarchy. The slice tree takes 245 to 287 ps from one pin against the
   200 ps of the plan's split, and a slice with several clk_eng pins is not
   built (review table row 28). FF meets every clock figure but the skew
-  across the hierarchy (126 ps). Fixing the clk_eng root mux beside the clock
-  pins takes about 17 ps off the trunk at SS (kva_top 35, run B), but it comes
-  only with a new placement of the top, which lost setup elsewhere.
+  across the hierarchy (126 ps). Main's layout fixes the clk_eng root mux
+  beside the clock pins, which takes about 17 ps off the trunk at SS by the
+  tree stage's estimate (kva_top 35); the trunk report has not been run on it.
 - The sign-off's routing check finds 16 end-of-line faults on M5, two at one
   pin end of each slice, where the slice's wire from the pin ends in a via
   whose M5 pad the slice abstract's merged obstruction joins to metal 0.072 um
   away (kva_top 34, as on kva_top 33). The router leaves no violation.
-- The columns' channels come out 12.012 um wide, 12 nm over the limit, because
-  the import step moves each slice by up to a track pitch onto the tracks. A
-  column pitch of whole M5 tracks gives 11.964 um, and three placements with
-  it (kva_top 32 and runs A and B of kva_top 35) each met the channels but lost
-  setup at SS on other paths, which move by tens of ps with every new
-  placement of the top: the request buses into column 3 (-206 ps, 74 ps
-  worse than the layout of the time), a scan input (-2.7 ps) and the legs
-  into the request copies (-21 ps). The release layout meets those paths, so the whole-track
-  pitch is not in the flow.
+- The release layout's channels are 12.012 um wide, 12 nm over the limit,
+  because the import step moved each slice by up to a track pitch onto the
+  tracks. Main's layout puts the columns on whole M5 tracks and meets them at
+  11.964 um (kva_top 35, run D). The two placements before it with the same
+  pitch lost setup at SS on paths that move by tens of ps with every new
+  placement of the top (kva_top 32 and run B of kva_top 35), and run D meets
+  them with the copy legs' launch flops on SLVT and the ECO's setup repair
+  aimed 20 ps past zero. Main's layout has had only the sign-off's slack,
+  electrical, clocks and routing checks and the channel and Vt checks.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
