@@ -110,6 +110,8 @@ T33   kva_top      sign-off   -105     --      -99       --         0     11,186
 T34   kva_top      sign-off   -105     --      -100      --         0     11,229       kva_top-34-release.rst (release run on 9e46268: ready buffers on SLVT, flat clk_mc setup +4.3; whole runs, drc, routing and mutants rerun after a full disk; --release on the top fails on the pending rows)
 T35   kva_top      sign-off   -105     --      -100      43         0     --           kva_top-35-columns.rst (run A: columns on whole M5 tracks again, channels 11.964 um; setup -2.7 ps on one scan input, shift hold -52 ps at BC from a clock root placed 54 um east; not adopted)
 T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run B: the same with the root mux fixed, trunk 17 ps shorter, shift hold -29 ps at BC; setup -21 ps on the copy legs; not adopted)
+T35   kva_top      sign-off   -4       --      -100      14         0     --           kva_top-35-columns.rst (run C: run B's ECO with the copy legs' launch flops on SLVT; setup -4.2 ps on three legs)
+T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run D: the ECO's setup repair aimed 20 ps past zero; setup met, +7.4 ps at SS, shift hold -32 ps at BC; main's layout)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst

@@ -57,11 +57,12 @@ commit's pending list that the release run had shown to pass. The hand-off
 views of this layout build by `make views` (runs/views-03.rst).
 
 The commits after the tag add the testbench's shift-mode run and mutant tests
-(bench 06 and 07), the release records, the pending list as the release run
-left it and the trial placements of kva_top 35, which are not merged. They
-change no RTL or constraint. Flat timing now reads one corner a session
-(checks 03), and the ECO sessions read their libraries through one procedure,
-with which the ECO and final stages rebuild the release layout byte for byte.
+(bench 06 and 07), the release records and the pending list as the release
+run left it. They change no RTL or constraint. Flat timing now reads one
+corner a session (checks 03), and the ECO sessions read their libraries
+through one procedure, with which the ECO and final stages rebuild the release
+layout byte for byte. The top's floorplan and ECO stage then changed to the
+layout of kva_top 35 (run D), described above.
 
 ## RTL freeze
 
