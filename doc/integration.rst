@@ -24,8 +24,9 @@ power feed and the views are described as on kva_top 24, which has the same
 outline and pins, and are marked so. The engine reset's release stages are
 not built (see Resets). Since kva_top 35 main builds a layout with the columns
 on whole M5 tracks, the clock root fixed beside the clock pins and the copy
-legs' launch flops on SLVT. Only its sign-off slack and electrical checks have
-run, so its clock arrivals, views and other figures are not yet in these notes.
+legs' launch flops on SLVT. Only its sign-off slack check, flat timing and the
+trunk report have run, so its clock arrivals, views and other figures are not
+yet in these notes.
 Every figure below names the run it comes from. The views of ``make views`` are
 built from the final database of each level, and run views-03 built them on the
 release layouts. A figure taken from the views of run views-01, on kva_slice 09

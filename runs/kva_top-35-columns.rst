@@ -89,12 +89,34 @@ copy legs' launch flops on SLVT and aims its setup repair 20 ps past zero
 kva_top 34. The release stays kva_top 34 at 9e46268, and no whole sign-off
 run has been made on run D yet.
 
+Flat timing and the trunk report ran on run D with the sign-off's extraction
+of its routed top (a run of the parasitics check of its own) and the release
+run's slice:
+
+==================================== ================= =================
+Figure                               kva_top 34        run D
+==================================== ================= =================
+Flat clk_mc setup, SS, worst of 8    +4.3 ps           +4.3 ps
+Flat clk_mc hold, FF                 +14.3 ps          +14.3 ps
+Flat clk_eng setup, SS               +7.3 ps           +7.4 ps
+Flat clk_scan hold, SS / FF          -10.8 / -30.0 ps  -10.4 / -30.6 ps
+Slice flops, clk_eng, SS             667 to 737 ps     656 to 721 ps
+Skew across the hierarchy, SS / FF   195.8 / 125.6 ps  182.0 / 132.5 ps
+clk_cfg insertion, SS                763 to 798 ps     762 to 795 ps
+Gate enables, setup / hold, SS       met               +249 / +342 ps
+==================================== ================= =================
+
+The shorter trunk brings the slices' flops 11 to 16 ps earlier at SS, and the
+skew across the hierarchy at SS 14 ps down, still over both limits. At FF the
+top's latest flop (a column 0 stop register) came 7 ps later, so the skew
+across the hierarchy there rose to 132.5 ps against 120.
+
 Not run
 -------
 
-On run D the sign-off's slack and electrical checks ran, with the project's
-channel and Vt checks. Its whole sign-off, the drc check, flat timing, the
-trunk report, idle power, the scan shift test and the views were not run, so
-the release run's figures (kva_top 34) stand for those. Runs A to C had only
+On run D the sign-off's slack check ran, with flat timing, the trunk report
+and the project's channel and Vt checks. Its whole sign-off, the drc and
+routing checks, idle power, the scan shift test and the views were not run,
+so the release run's figures (kva_top 34) stand for those. Runs A to C had only
 the slack check (and electrical on A and B). Run A's sign-off run also had the
 clocks check, which was stopped unfinished when run B started.

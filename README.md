@@ -34,8 +34,9 @@ columns on whole M5 tracks, which meets the channels at 11.964 um, the clk_eng
 root mux fixed beside the clock pins, which takes about 17 ps off the trunk,
 and the copy legs' launch flops on SLVT. Its sign-off slack check meets every
 item that the release layout meets and reads the pending rows the same or a
-few ps better. Its whole sign-off and the project's layout checks other than
-the channels and the Vt mix have not been run on it yet.
+few ps better, and flat timing meets every functional clock. Its whole
+sign-off, drc, routing, idle power, the scan shift test and the views have not
+been run on it yet.
 
 ## Release 1.0
 
@@ -208,8 +209,9 @@ review table, `runs/` run records and pictures.
   200 ps of the plan's split, and a slice with several clk_eng pins is not
   built (review table row 28). FF meets every clock figure but the skew
   across the hierarchy (126 ps). Main's layout fixes the clk_eng root mux
-  beside the clock pins, which takes about 17 ps off the trunk at SS by the
-  tree stage's estimate (kva_top 35); the trunk report has not been run on it.
+  beside the clock pins, which brings the slices' flops to 656 to 721 ps and
+  the skew across the hierarchy to 182 ps at SS, but 132.5 ps at FF (kva_top
+  35, run D).
 - The sign-off's routing check finds 16 end-of-line faults on M5, two at one
   pin end of each slice, where the slice's wire from the pin ends in a via
   whose M5 pad the slice abstract's merged obstruction joins to metal 0.072 um
@@ -221,8 +223,8 @@ review table, `runs/` run records and pictures.
   pitch lost setup at SS on paths that move by tens of ps with every new
   placement of the top (kva_top 32 and run B of kva_top 35), and run D meets
   them with the copy legs' launch flops on SLVT and the ECO's setup repair
-  aimed 20 ps past zero. Main's layout has had only the sign-off's slack,
-  electrical, clocks and routing checks and the channel and Vt checks.
+  aimed 20 ps past zero. Main's layout has had only the sign-off's slack
+  check, flat timing, the trunk report and the channel and Vt checks.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
