@@ -103,7 +103,7 @@ Flat clk_scan hold, SS / FF          -10.8 / -30.0 ps  -10.4 / -30.6 ps
 Slice flops, clk_eng, SS             667 to 737 ps     656 to 721 ps
 Skew across the hierarchy, SS / FF   195.8 / 125.6 ps  182.0 / 132.5 ps
 clk_cfg insertion, SS                763 to 798 ps     762 to 795 ps
-Gate enables, setup / hold, SS       met               +249 / +342 ps
+Gate enables, setup / hold, SS       +280 / +346 ps    +249 / +342 ps
 ==================================== ================= =================
 
 The shorter trunk brings the slices' flops 11 to 16 ps earlier at SS, and the
