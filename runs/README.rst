@@ -112,6 +112,11 @@ T35   kva_top      sign-off   -105     --      -100      43         0     --    
 T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run B: the same with the root mux fixed, trunk 17 ps shorter, shift hold -29 ps at BC; setup -21 ps on the copy legs; not adopted)
 T35   kva_top      sign-off   -4       --      -100      14         0     --           kva_top-35-columns.rst (run C: run B's ECO with the copy legs' launch flops on SLVT; setup -4.2 ps on three legs)
 T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run D: the ECO's setup repair aimed 20 ps past zero; setup met, +7.4 ps at SS, shift hold -32 ps at BC; main's layout)
+T36   kva_top      final      -14      --      --        --         0     --           kva_top-36-trees.rst (trial 1: slice tree without the detour to the shift clock mux; the columns' trees cannot follow the slices' earlier targets; ECO's reading)
+T36   kva_top      final      -6       --      --        --         0     --           kva_top-36-trees.rst (trial 3: clock gates among their registers, fed from the local roots; ECO's reading)
+T36   kva_top      sign-off   -92      --      -94       --         0     --           kva_top-36-trees.rst (trial 4: launch flops of the short paths on SLVT; functional setup met; flat clk_mc setup -10.6 ps)
+T36   kva_top      sign-off   -94      --      -94       --         0     --           kva_top-36-trees.rst (trial 5: slice ECO repairs the channel inputs 30 ps past budget; flat clk_mc +8.3 ps, clk_cfg 755 ps; not adopted: a clone of the shift clock mux left with an open clk_eng input, so its shift-mode figures are void)
+T36   kva_top      final      -6       --      --        --         0     --           kva_top-36-trees.rst (trial 6: inferred gates on ICGx8DC SLVT; ECO's reading; not adopted)
 B02   both         bench      --       --      --        --         --    --           bench-02-mutants.rst
 B03   both         gate-level --       --      --        --         --    --           bench-03-gate-level.rst
 B04   both         gate-level --       --      --        --         --    --           bench-04-start-up.rst

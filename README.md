@@ -129,7 +129,7 @@ own checks on each routed level (`--only macros,grid,routing,slack` at the
 slice, and without the routing check at the top, which took over 40 minutes
 there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 48 minutes on a clean clone of 35c60e8 with an
+netlist against its RTL. It took 53 minutes on a clean clone of ad1383d with an
 empty HOME, against about 30 aimed.
 Open items stand in `signoff/pending`.
 
@@ -206,7 +206,15 @@ review table, `runs/` run records and pictures.
   798 ps (770); skew inside each slice meets at 57 to 59 ps. The divider's
   clock pin, the earliest clk_eng sink at 541 ps, sets the skew across the
   hierarchy. The slice tree takes 245 to 287 ps from one pin against the
-  200 ps of the plan's split, and a slice with several clk_eng pins is not
+  200 ps of the plan's split, because it also reaches the clk_mc flops through
+  the shift-mode clock mux at the outer edge and runs 85 um toward them first
+  (kva_top 36). Trials that take the mux off the tree and put the top's gates
+  among their registers brought the slice tree to 187 to 233 ps and clk_cfg to
+  722 to 755 ps, but raised the skew inside a slice to 62 to 64 ps and across
+  the hierarchy to 197 ps, and the one that met functional timing left a
+  clone of the mux with an open clk_eng input, which the landing checks'
+  equivalence run refused; it is not on main. The slice tree's total of 245 to
+  287 ps stands on main, and a slice with several clk_eng pins is not
   built (review table row 28). FF meets every clock figure but the skew
   across the hierarchy (126 ps). Main's layout fixes the clk_eng root mux
   beside the clock pins, which brings the slices' flops to 656 to 721 ps and
@@ -247,5 +255,5 @@ review table, `runs/` run records and pictures.
   entry's fill with the value it already holds. It and the other six, top
   mutant 100 among them, are equivalent in use, by reasoning that no tool has
   proved.
-- The landing run takes about 48 minutes against about 30 aimed. Most of it is
+- The landing run takes about 53 minutes against about 30 aimed. Most of it is
   the two levels' layout flow at full size, which the landing checks need.
