@@ -753,8 +753,15 @@ clock. The crossings keep these rules:
 
 * FIFO storage, flops and macros alike, has no reset. It is written only under
   its write enable and read only through the pointers.
-* Each side's pointers and control flops reset with that side's domain, and
-  each side also holds its pointers clear on its own clock while the link
+* The write pointer, which addresses the storage, has no asynchronous clear. It
+  clears on its own clock while its side's reset is asserted or the link is
+  down. A reset's clear can reach the write enable a little before or after a
+  write edge, so that edge may still write, but only the word at the write
+  pointer, which the reader cannot see yet. No word that the reader may still
+  take changes. This holds for both line port FIFOs, the ingress FIFO and the
+  egress FIFO.
+* The read pointer and each side's control flops reset with that side's domain,
+  and each side also holds its pointers clear on its own clock while the link
   between the sides is down.
 * Pointer synchronizers have two stages. Where the other side's pointer can
   jump in a reset, one more register follows, so that the reset's handshake

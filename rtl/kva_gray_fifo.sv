@@ -58,14 +58,13 @@ module kva_gray_fifo #(
   assign write_taken = write_enable && !write_clear;
   assign write_pointer_next = write_clear ? '0 : write_pointer + PTR_W'(write_taken);
 
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_pointer <= '0;
-      write_pointer_gray <= '0;
-    end else begin
-      write_pointer <= write_pointer_next;
-      write_pointer_gray <= to_gray(write_pointer_next);
-    end
+  // The write pointer addresses the storage, so it has no asynchronous clear. A reset
+  // that reaches the write enable late can then only write the word at the pointer,
+  // which the reader cannot see yet. The pointer clears on the write clock, because
+  // the reset drops the link and so raises write_clear.
+  always_ff @(posedge write_clk) begin
+    write_pointer <= write_pointer_next;
+    write_pointer_gray <= to_gray(write_pointer_next);
   end
 
   always_ff @(posedge write_clk) begin

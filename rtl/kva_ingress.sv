@@ -89,17 +89,25 @@ module kva_ingress (
 
   assign write_count = write_pointer - read_seen_cxl;
 
-  // Ready and write pointer
-  always_ff @(posedge clk_cxl or negedge rst_cxl_n) begin
+  // Write pointer
+  // The pointer addresses the macros, so the reset clears it on the clock and never
+  // between edges. A reset that reaches the write enable late can then only write the
+  // entry at the pointer, which the engine cannot see yet.
+  always_ff @(posedge clk_cxl) begin
     if (!rst_cxl_n) begin
       write_pointer <= '0;
       write_gray <= '0;
+    end else if (accept) begin
+      write_pointer <= write_pointer + 8'd1;
+      write_gray <= (write_pointer + 8'd1) ^ ((write_pointer + 8'd1) >> 1);
+    end
+  end
+
+  // Ready
+  always_ff @(posedge clk_cxl or negedge rst_cxl_n) begin
+    if (!rst_cxl_n) begin
       cxl_req_ready <= 1'b0;
     end else begin
-      if (accept) begin
-        write_pointer <= write_pointer + 8'd1;
-        write_gray <= (write_pointer + 8'd1) ^ ((write_pointer + 8'd1) >> 1);
-      end
       if (accept) begin
         cxl_req_ready <= cxl_run && (write_count < 8'd127);
       end else begin

@@ -230,7 +230,7 @@ module kva_merge_west
     assign write_data[l] = west_data[l];
 
     always_comb begin
-      if (pointer_clear) begin
+      if (pointer_clear || !rst_n) begin
         write_pointer_next[l] = '0;
       end else begin
         write_pointer_next[l] = write_pointer[l] + {7'd0, write_enable[l]};
@@ -239,14 +239,11 @@ module kva_merge_west
 
     assign lane_occupancy[l] = write_pointer[l] - read_seen[l];
 
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        write_pointer[l] <= '0;
-        write_gray[l] <= '0;
-      end else begin
-        write_pointer[l] <= write_pointer_next[l];
-        write_gray[l] <= write_pointer_next[l] ^ (write_pointer_next[l] >> 1);
-      end
+    // The pointer addresses the egress macros, so the reset clears it on the clock, as in
+    // the ingress FIFO
+    always_ff @(posedge clk) begin
+      write_pointer[l] <= write_pointer_next[l];
+      write_gray[l] <= write_pointer_next[l] ^ (write_pointer_next[l] >> 1);
     end
   end
 
