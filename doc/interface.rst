@@ -36,9 +36,9 @@ rst_mc0_n..7   in    1     Channel reset of slice 0 to 7, active low
 clk_cfg is made on the block by a divide-by-two of clk_eng and clocks the
 AXI4-Lite interface. It is forwarded on ``clk_cfg_out`` so that the fabric
 launches and captures on the same edges as the block. The divider is held in
-reset while rst_eng_n is asserted, so ``clk_cfg_out`` stays low. After the
-release its first rising edge follows the third rising edge of clk_eng, and it
-then toggles on every rising edge of clk_eng.
+reset while rst_eng_n is asserted, so ``clk_cfg_out`` stays low. Its first
+rising edge comes with the third rising edge of clk_eng after the release, and
+it then toggles on every rising edge of clk_eng.
 
 CXL request port (west edge, clk_cxl)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,9 +72,12 @@ cxl_rsp1_ready  in    1     Controller takes lane 1
 cxl_rsp1_data   out   88    Lane 1 response
 =============== ===== ===== ==========================================
 
-The two response lanes are independent. Which lane carries a response, and the
-order of responses, is free. Every accepted request gets exactly one response,
-unless a reset intervenes as described below.
+Each lane has its own handshake and FIFO, and the two share 128 entries of
+egress space. While one lane is held, the other keeps answering, at full rate
+until the held lane holds 127 responses and then with one request in flight at
+a time. Which lane carries a response, and the order of responses, is free.
+Every accepted request gets exactly one response, unless a reset intervenes as
+described below.
 
 Channel line ports (north edge for slices 0 to 3, south edge for 4 to 7, clk_mcN)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -116,7 +119,9 @@ Field        Bits      Meaning
 ============ ========= =============================================
 operand      63:0      Increment amount or new value
 key          127:64    Key; zero is not a valid key
-tag          143:128   Returned unchanged in the response
+tag          143:128   Returned unchanged in the response. The engine
+                       never reads it, so a tag reused while
+                       outstanding comes back with each response.
 host         147:144   Host number, selects the host's table
 opcode       149:148   0 increment, 1 insert-or-update, 2 and 3 reserved
 reserved     151:150   Ignored
@@ -215,7 +220,8 @@ own bits only, and bits outside them are ignored. A write of an illegal value
 returns SLVERR and changes nothing. A write to GATE, which is read only,
 returns OKAY and changes nothing. An address outside the map returns DECERR,
 and a read there returns zero. The block takes one write and one read at a
-time.
+time. A read that overlaps a write of the same register returns the old or the
+new value.
 
 =========== ============= ===== ======= ===============================================
 Address     Name          Bits  Reset   Description
@@ -223,8 +229,11 @@ Address     Name          Bits  Reset   Description
 0x000       SEED_LO       31:0  0       Hash seed bits 31:0
 0x004       SEED_HI       31:0  0       Hash seed bits 63:32
 0x008       PROBE_LIMIT   3:0   8       Probe limit L, 1 to 8, else SLVERR
-0x00C       IDLE_DELAY    7:0   16      Cycles of clk_eng without a wake or response before a gate may close, 4 to 255, else SLVERR
-0x010       FLUSH         0     0       Write 1 to start a flush; reads 1 while it runs
+0x00C       IDLE_DELAY    7:0   16      Cycles of clk_eng after the slice's last wake or response, as its
+                                        column stop sees them, after which the gate of a slice that reports
+                                        idle and has no request outstanding closes, 4 to 255, else SLVERR
+0x010       FLUSH         0     0       Write 1 to start a flush; reads 1 from the write's response until
+                                        the flush has ended
 0x014       ERROR         7:0   0       Sticky channel-reset error of each slice; write 1 to clear
 0x018       GATE          7:0   0       Regional clock gate of each slice, 1 = open (read only)
 0x100+16h   BASE_LO[h]    31:13 0       Table base of host h, byte address bits 31:13
@@ -234,16 +243,20 @@ Address     Name          Bits  Reset   Description
 =========== ============= ===== ======= ===============================================
 
 Unused register bits read as zero. An ERROR bit is set by a channel reset that
-is asserted while the engine runs. A channel reset that is still asserted when
-rst_eng_n ends (as at power-up, where the resets may end in any order) sets no
-bit, because the engine reset has already ended every operation. A flush writes back every dirty line of
-every slice and leaves the lines valid and clean. FLUSH reads 0 again once
-every such write-back has been accepted by its channel controller. Every update
+is asserted while the engine runs. ERROR bit N stays set while rst_mcN_n is
+asserted, so a write of 1 clears it only after the reset has ended. A channel
+reset that is still asserted when rst_eng_n ends (as at power-up, where the
+resets may end in any order) sets no bit, because the engine reset has already
+ended every operation. A flush writes back every dirty line of every slice and
+leaves the lines valid and clean. FLUSH reads 0 again once every such
+write-back has been accepted by its channel controller. Every update
 whose response left the CXL port before the FLUSH write is then in memory. A
 write of 1 while a flush runs is ignored. Lines dirtied by later operations may
 or may not be written back by that flush.
 
-GATE reads 0 for a slice whose regional clock gate is closed. All gates are
+GATE reads 0 for a slice whose regional clock gate is closed. The idle delay
+counts from the column stop's response register, which a response passes up to
+13 clk_eng cycles before it can leave the CXL port. All gates are
 open while rst_eng_n is asserted, then for at least 16 cycles of clk_eng after
 its release and until every slice has left reset, while a flush runs, and while
 scan_mode is high.
@@ -260,9 +273,11 @@ is low while either rst_cxl_n or rst_eng_n is asserted, mcN_rsp_ready is low
 while rst_mcN_n is asserted, and axi_awready, axi_wready and axi_arready are low
 while rst_eng_n is asserted.
 
-Each reset must be held for at least 16 ns. That is 13 cycles of clk_eng and
-clk_mc, 16 of clk_cxl and 9 of clk_cfg, which covers the two synchronizer
-stages and the handshake of every domain the reset must reach.
+Each reset must be held for at least 16 ns. That is 20 cycles of clk_eng and
+clk_mc, 16 of clk_cxl and 10 of clk_cfg, which covers the two synchronizer
+stages and the handshake of every domain the reset must reach. A release
+shorter than 16 ns may not be seen, and the two assertions then act as one
+reset.
 
 ================ ===============================================================================
 Reset            Effect when asserted alone
@@ -278,7 +293,8 @@ rst_eng_n        Everything on clk_eng and clk_cfg is cleared: the caches, dirty
                  and no response is given for any request accepted before it. Each slice's
                  clk_mc side is not reset. It keeps counting its outstanding fill reads and
                  drops their late beats, and sends a write-back that it already holds
-                 whole.
+                 whole. It is also the reset of the AXI4-Lite port. The fabric must reset
+                 its master with it, and a transfer in progress gets no response.
 rst_mcN_n        Slice N's clk_mc side is cleared. Fills outstanding on channel N are
                  abandoned, and every operation waiting on the data of an abandoned fill
                  ends with status error. Operations parked behind it on another line of
@@ -287,7 +303,17 @@ rst_mcN_n        Slice N's clk_mc side is cleared. Fills outstanding on channel 
                  again, in order and before any new request, once the reset ends. A
                  write-back the channel took just before the reset can therefore arrive
                  twice with the same data, and the controller must accept the repeat.
-                 The caches and all other slices are kept.
+                 The reset also clears channel N's controller, which returns no beat of a
+                 read taken before it and drops a write-back of which it had taken only
+                 the first beat. An operation that reaches slice N within 58 clk_eng
+                 cycles after the assertion, while the slice still ends the abandoned
+                 fills, and waits on one of them ends with status error too. The 58
+                 cycles hold for the eight fills a slice can owe, which it ends one
+                 every 8 cycles, and each re-probe that takes the lane's issue slot from
+                 an ending fill adds 2. The caches and the other slices keep their
+                 state. Dispatch keeps request order, so once slice N holds 16 operations
+                 that wait on its channel, no slice receives a request until the reset
+                 ends.
 ================ ===============================================================================
 
 When several resets overlap, each has its own effect, and the port stays
@@ -297,8 +323,9 @@ the registers before traffic resumes.
 
 An access in the first cycle after a reset ends is allowed on every port. It is
 taken once the port's ready rises. cxl_req_ready rises within 64 clk_cxl
-cycles after the last reset ends, provided no operation from before a CXL reset
-is still waiting on memory.
+cycles after the last reset ends, or after the last operation from before a CXL
+reset has completed if that is later. Those operations complete at the lane
+rates, with their probes and fills.
 
 Slice ports
 -----------
@@ -310,14 +337,17 @@ Inner edge, toward the spine (clk_eng, gated at the top)
 Port             Dir   Width Description
 ================ ===== ===== ====================================================================
 clk_eng          in    1     Regionally gated clk_eng; clk_scan in shift mode
-rst_eng_n        in    1     Engine reset, active low, from its column's synchronizer at the top
+rst_eng_n        in    1     Engine reset, active low, from its column's synchronizer at the top.
+                             req_valid stays low at the first two clk_eng edges after rst_eng_n
+                             rises.
 req_valid        in    2     Request on broadcast bus 0 or 1 is for this slice (at most one high)
 req_data0        in    187   Broadcast request bus 0
 req_data1        in    187   Broadcast request bus 1
 req_flush        in    1     Flush request, held high until idle_flush_done rises
 rsp_valid        out   1     A response is offered; the top always takes it
 rsp_data         out   88    Response, in the CXL response format
-idle_state       out   1     The slice holds no operation and owes no write-back
+idle_state       out   1     The slice holds no operation, and the channel controller has taken
+                             every write-back it made
 idle_flush_done  out   1     The flush has finished; low again once req_flush falls
 scan_mode        in    1     Shift mode: clocks and resets under test control
 scan_en          in    1     Scan shift enable

@@ -528,8 +528,8 @@ package kva_tb_tests;
       logic [7:0] order;
       real release_ns;
       real power_up_ns;
-      // In shift mode the power-up reset lasts 13 cycles of clk_scan, as many as the minimum
-      // length gives clk_eng
+      // In shift mode the power-up reset lasts 13 cycles of clk_scan, fewer than the 20 cycles
+      // of clk_eng that the 16 ns minimum spans at speed
       release_ns = (shift_mode ? 23.0 + 13.0 * 2.0 * scan_half_ps / 1000.0 : 40.0) + random_below(8000) / 1000.0;
 
       // The start-up pulse falls 1 ps in, before the first clock edge from the testbench, so it
@@ -2024,8 +2024,8 @@ package kva_tb_tests;
         send_random(random_below(2), keys);
       wait_responses();
 
-      // A channel reset in mid-traffic, passed straight to the slice and held for the 13
-      // cycles that the minimum length gives clk_mc
+      // A channel reset in mid-traffic, passed straight to the slice and held for 13 cycles of
+      // clk_scan, fewer than the 20 cycles of clk_mc that the 16 ns minimum spans at speed
       for (int index = 0; index < 200; index++)
         send_random(0, keys);
       wait_accepted(accepted_total + 60);
