@@ -136,7 +136,7 @@ clk_cfg is therefore forwarded on ``clk_cfg_out`` beside the AXI4-Lite pins, the
 fabric launches and captures on its edges, and the AXI4-Lite port delays are set
 against it. The divider is held low by the synchronized engine reset, which
 fixes its phase. Because that synchronizer releases after two edges, the first
-rising edge of clk_cfg_out follows the third clk_eng edge after rst_eng_n is
+rising edge of clk_cfg_out comes with the third clk_eng edge after rst_eng_n is
 released.
 
 The forwarded clock is taken at the buffer output, ahead of the scan mux and
@@ -498,8 +498,10 @@ registers, and mc_req_ready only selects between them. Fill beats pass an input
 register into the fill FIFO. mc_rsp_ready is high only while a read is
 outstanding and the FIFO has room for two more beats, because a beat taken now
 is written a cycle later. The count of outstanding reads is six bits wide, and
-no new read is taken at 48 outstanding, which leaves room for the reads that
-engine resets leave behind (see Resets and crossings).
+no new read is taken from the request FIFO once 48 are counted. The count lags
+the port by up to two reads, so at most 50 are outstanding, and the six bits
+leave room for the reads that engine resets leave behind (see Resets and
+crossings).
 
 By our count a ring slot is held for about 13 cycles with an always-ready
 controller, from the hand-over through both crossings to the acknowledgement.
@@ -560,8 +562,10 @@ go one to each lane, and a lone response goes to the lane whose FIFO is emptier,
 by a registered compare of their occupancies. Each lane has its own FIFO of two
 ``fakeregfile_128x64`` macros (128 entries, 128 bits for an 88-bit response) with
 its own pointers. Its clk_cxl side reads one entry per cycle into the response
-port through an output register and a skid register. The lanes are independent,
-so one stalled lane does not stop the other.
+port through an output register and a skid register. Each lane has its own
+handshake and FIFO, and the two share the 128 egress credits below. While one
+lane is held, the other keeps answering, at full rate until the held lane holds
+127 responses and then with one request in flight at a time.
 
 Dispatch holds 128 egress credits for both FIFOs together, so neither can
 overflow. It counts the requests dispatched but not yet at the west register
@@ -586,9 +590,12 @@ gate. A request counts as outstanding from its wake until the stop registers
 the slice's rsp_valid for it, and each wake or response restarts the idle delay.
 The enable flop is set by any of these: a forced opening, a wake, an
 outstanding request, the slice reporting busy (``idle_state`` low as seen at the
-stop), or the idle delay still running. A wake is sent once per request, when the request
-enters the stage-2 register, even if dispatch then holds it for credits, and
-the count stays above zero while it waits.
+stop), or the idle delay still running. Otherwise it is cleared, and the gate
+closes. The delay counts from the stop's response register, ahead of the CXL
+port (*Paragonite-KVA interface*, AXI4-Lite register block). A wake is sent
+once per request, when the request enters the stage-2 register, even if
+dispatch then holds it for credits, and the count stays above zero while it
+waits.
 
 The monitor stands beside its slice's gate and the gate's enable flop, and
 takes its column's reset like the stop whose responses it counts. The wake sets
@@ -600,7 +607,8 @@ out of the spine crossing.
 IDLE_DELAY is at least four because the slice's ``idle_state`` reaches the
 stop two registers late, and because no slice output may be frozen high by a
 closing gate. After four quiet cycles the last rsp_valid has fallen and been
-seen. The slice keeps ``idle_state`` low while it owes a write-back.
+seen. The slice keeps ``idle_state`` low until the channel controller has
+taken every write-back it made.
 
 All gates are forced open in these cases:
 
