@@ -193,7 +193,7 @@ edge behind the registers' mean clk_scan arrival and delay the functional edge
 too. The lead in the functional mode has not been measured on kva_top 24 or
 34. The fabric must allow for that
 lead in its AXI4-Lite budgets. The divider is held low while the engine reset
-is asserted. Its first rising edge follows the third clk_eng edge after the
+is asserted. Its first rising edge comes with the third clk_eng edge after the
 release of rst_eng_n (*Paragonite-KVA interface*, Clocks and resets).
 
 clk_cxl and the channel clocks are asynchronous to clk_eng and to each other.
@@ -206,7 +206,7 @@ Resets
 Every reset is active low and may be asserted and released at any time,
 asynchronously to every clock. Each one clears its own domains at once and
 releases through a two-stage synchronizer in each. Each must be held for at
-least 16 ns, which is 13 cycles of clk_eng and clk_mc, 16 of clk_cxl and 9 of
+least 16 ns, which is 20 cycles of clk_eng and clk_mc, 16 of clk_cxl and 10 of
 clk_cfg, enough for the synchronizers and handshakes of every domain it
 reaches.
 
@@ -224,7 +224,9 @@ reaches.
        the host sees a CXL reset and no response for any request taken
        before it. The slices' clk_mc sides are not reset. They drop the late
        beats of their outstanding reads and still send a write-back that they
-       hold whole. The registers must be written again afterwards.
+       hold whole. The registers must be written again afterwards. It is also
+       the reset of the AXI4-Lite port. The fabric must reset its master with
+       it, and a transfer in progress gets no response.
    * - rst_cxl_n
      - west edge, y 85.648
      - Empties the ingress and egress FIFOs. Operations already in the engine
@@ -244,8 +246,8 @@ cxl_req_ready is low while rst_cxl_n or rst_eng_n is asserted,
 ``mcN_rsp_ready`` while rst_mcN_n is, and the AXI4-Lite ready outputs while
 rst_eng_n is. An access in the first cycle after a reset ends is allowed and is
 taken once the port's ready rises. At power-up the resets may end in any order.
-*Paragonite-KVA interface*, Resets, gives the rules for overlapping resets and
-for the repeated write-back.
+*Paragonite-KVA interface*, Resets, gives the rules for overlapping resets, for
+the repeated write-back and for the channel controller's own reset.
 
 Port timing
 -----------
