@@ -72,8 +72,10 @@ for {set channel 0} {$channel < 8} {incr channel} {
   set_output_delay {*}$outside -min 0 $mc_outputs
 }
 
-# AXI4-Lite, south edge, on clk_cfg
-set outside [at_mean_arrival clk_cfg]
+# AXI4-Lite, south edge, on clk_cfg_out
+# The fabric launches and captures on the forwarded clock, so the budgets count from its edge at
+# the clk_cfg_out pin, which leads the register block's flops.
+set outside [at_mean_arrival clk_cfg_out]
 set axi_inputs [get_ports -filter "direction == input" axi_*]
 set axi_outputs [get_ports -filter "direction == output" axi_*]
 set_input_delay {*}$outside -max 900 $axi_inputs

@@ -87,6 +87,14 @@ WC = "build/kva_slice/views/kva_slice_shift_SS.lib"
 TC = "build/kva_slice/views/kva_slice_shift_TT.lib"
 BC = "build/kva_slice/views/kva_slice_shift_FF.lib"
 
+# clk_cfg as it leaves on its port. The AXI4-Lite budgets count from it, so it is held to the
+# period and uncertainty of clk_cfg, whose copy it is.
+[[timing.clock]]
+name = ["clk_cfg_out"]
+modes = ["func"]
+period_ns = 1.667
+uncertainty_ns = [0.008, 0.050]
+
 # Scan ports are static in functional mode, but every port needs a budget, so
 # they get 40% of the clk_eng period there
 [[timing.port]]

@@ -59,6 +59,28 @@ foreach clock [all_clocks] {
     -fields {fanout cap slew} -digits 1 > ${prefix}_${clock_name}_hold.txt
 }
 
+# AXI4-Lite ports against the forwarded clock
+# The output delays name clk_cfg_out, which clocks no register, so the outputs are judged here
+# by their ports rather than with a clock above.
+if {$mode eq "func"} {
+  set axi_inputs [get_ports -quiet -filter "direction == input" axi_*]
+  set axi_outputs [get_ports -quiet -filter "direction == output" axi_*]
+  if {![llength $axi_inputs] || ![llength $axi_outputs]} {
+    verdict "$mode axi ports" 0 "[llength $axi_inputs] input and [llength $axi_outputs] output ports found"
+  } else {
+    foreach {check corner delay} $checks {
+      judge "$mode axi inputs $check $corner" [worst -from $axi_inputs -path_delay $delay -scenes $corner]
+      judge "$mode axi outputs $check $corner" [worst -to $axi_outputs -path_delay $delay -scenes $corner]
+    }
+    foreach delay {max min} {
+      report_checks -from $axi_inputs -path_delay $delay -format full_clock_expanded -digits 1 \
+        > ${prefix}_axi_in_$delay.txt
+      report_checks -to $axi_outputs -path_delay $delay -format full_clock_expanded -digits 1 \
+        > ${prefix}_axi_out_$delay.txt
+    }
+  }
+}
+
 # Worst register-to-register paths across each slice's boundary, by the slice's data pins. Paths
 # from the top's ports through to a slice are judged with their clocks above.
 set top_clock_pins {}
