@@ -17,6 +17,9 @@ SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 scan_sim_run = tools/scan_sim.sh
 
+# Four-state runs of the testbench on the RTL
+xcheck_sim_run = tools/xcheck_sim.sh
+
 # Sign-off
 SIGNOFF := signoff
 
