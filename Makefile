@@ -34,10 +34,11 @@ synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
-# Landing checks: lock, design, testbench and coverage at both levels, the flow at full size through
-# detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
-# layout and timing checks on the routed levels and equivalence of each routed level
-check: bench bench-probes coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
+# Landing checks: lock, design, testbench and coverage at both levels, the testbench in four states,
+# the flow at full size through detailed routing, the floorplan checks, the early sign-off on the
+# placed levels, sign-off's layout and timing checks on the routed levels and equivalence of each
+# routed level
+check: bench bench-probes xcheck coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
 # constraints that match nothing are judged by the early runs on the placed levels, which read
@@ -73,6 +74,12 @@ bench:
 bench-probes:
 	flow/common/bench_probes.sh build/bench_probes
 
+# The top's testbench in four states on the RTL, where the unknown-value checks on the control
+# outputs can fail; the sign-off's bench runs in two states
+.PHONY: xcheck
+xcheck:
+	flow/common/xcheck.sh build/xcheck $(xcheck_sim_run)
+
 # Line and branch coverage of the testbench at each level, part of the landing run since RTL freeze
 .PHONY: coverage
 coverage:
@@ -104,7 +111,7 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_SLICE_OUT := build/signoff/kva_slice
 SIGNOFF_TOP_OUT := build/signoff/kva_top
 SIGNOFF_CHECKS := vt-slice vt-top channels-top flat-timing trunk-report power-dump idle-power \
-  scan-routed-slice scan-routed-top model
+  scan-routed-slice scan-routed-top xcheck model
 SIGNOFF_CHECK_VARS := CHECK_SLICE_DB=$(SLICE)/final.odb CHECK_TOP_DB=$(TOP)/final.odb \
   FLAT=build/flat_signoff FLAT_CLOCK_TREES=1 \
   FLAT_SLICE_V=$(SIGNOFF_SLICE_OUT)/layout/final.v FLAT_TOP_V=$(SIGNOFF_TOP_OUT)/layout/final.v \
