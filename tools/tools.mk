@@ -17,6 +17,9 @@ SIM := poppy
 SIM_VERSION := $(shell $(SIM) --version 2>/dev/null)
 scan_sim_run = tools/scan_sim.sh
 
+# Unit testbenches in four states; the top module comes first, then sources and plusargs
+unit_sim_run = tools/unit_sim.sh
+
 # Sign-off
 SIGNOFF := signoff
 
