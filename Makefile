@@ -34,10 +34,10 @@ synth: synth-slice $(if $(wildcard flow/kva_top/kva_top.mk),synth-top)
 place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
-# Landing checks: lock, design, testbench and coverage at both levels, the flow at full size through
-# detailed routing, the floorplan checks, the early sign-off on the placed levels, sign-off's
-# layout and timing checks on the routed levels and equivalence of each routed level
-check: bench bench-probes coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
+# Landing checks: lock, design, testbench and coverage at both levels, the FIFO reset benches, the
+# flow at full size through detailed routing, the floorplan checks, the early sign-off on the placed
+# levels, sign-off's layout and timing checks on the routed levels and equivalence of each routed level
+check: bench bench-probes fifo-reset coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
 # constraints that match nothing are judged by the early runs on the placed levels, which read
@@ -72,6 +72,15 @@ bench:
 .PHONY: bench-probes
 bench-probes:
 	flow/common/bench_probes.sh build/bench_probes
+
+# Write-side resets of the crossing FIFOs close to a write edge, with the reader still holding words
+# it can see, in the four-state simulator. FIFO_RESET_SOURCE names a folder whose rtl/ stands in
+# for this checkout's.
+FIFO_RESET_SOURCE ?= .
+FIFO_RESET_SEED ?= 1
+.PHONY: fifo-reset
+fifo-reset:
+	UNIT_SIM=$(unit_sim_run) flow/common/fifo_reset.sh build/fifo_reset $(FIFO_RESET_SOURCE) $(FIFO_RESET_SEED)
 
 # Line and branch coverage of the testbench at each level, part of the landing run since RTL freeze
 .PHONY: coverage
