@@ -29,9 +29,15 @@ rtl_files() {
 
 gray=$(rtl_files kva_gray_fifo) || exit 1
 ingress=$(rtl_files kva_ingress) || exit 1
+west=$(rtl_files kva_merge_west) || exit 1
+egress=$(rtl_files kva_egress) || exit 1
 [ -f "$source/rtl/kva_pkg.sv" ] || { echo "fifo reset: no rtl/kva_pkg.sv in $source"; exit 1; }
 gray="$source/rtl/kva_pkg.sv $gray tb/fifo_reset/kva_gray_fifo_reset_tb.sv"
 ingress="$ingress macros/fakeregfile_128x64.sv tb/power/ICGx2_ASAP7_75t_R.sv tb/fifo_reset/kva_ingress_reset_tb.sv"
+
+# The merge's and the egress's lists share the package and the synchronizer
+egress=$(printf '%s\n' $west $egress | awk '!seen[$0]++' | tr '\n' ' ')
+egress="$egress macros/fakeregfile_128x64.sv tb/power/ICGx2_ASAP7_75t_R.sv tb/fifo_reset/kva_egress_reset_tb.sv"
 
 # A run passes when the simulator exits with 0 and the bench's last line is its pass line
 passed=0
@@ -63,6 +69,7 @@ run() {
 run request kva_fifo_reset_request_tb $gray
 run fill kva_fifo_reset_fill_tb $gray
 run ingress kva_ingress_reset_tb $ingress
+run egress kva_egress_reset_tb $egress
 
 echo "fifo reset: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
