@@ -35,10 +35,10 @@ place: place-slice $(if $(wildcard flow/kva_top/kva_top.mk),place-top)
 early: early-slice $(if $(wildcard flow/kva_top/kva_top.mk),early-top)
 
 # Landing checks: lock, design, testbench and coverage at both levels, the testbench in four states,
-# the flow at full size through detailed routing, the floorplan checks, the early sign-off on the
-# placed levels, sign-off's layout and timing checks on the routed levels and equivalence of each
-# routed level
-check: bench bench-probes xcheck coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
+# the FIFO reset benches, the flow at full size through detailed routing, the floorplan checks, the
+# early sign-off on the placed levels, sign-off's layout and timing checks on the routed levels and
+# equivalence of each routed level
+check: bench bench-probes xcheck fifo-reset coverage place check-slice $(if $(wildcard flow/kva_top/kva_top.mk),check-top) early check-routed router-drc equiv-routed
 
 # Macros, supplies, routing with the router's rules, and slack. Unconstrained endpoints and
 # constraints that match nothing are judged by the early runs on the placed levels, which read
@@ -79,6 +79,15 @@ bench-probes:
 .PHONY: xcheck
 xcheck:
 	flow/common/xcheck.sh build/xcheck $(xcheck_sim_run)
+
+# Write-side resets of the crossing FIFOs close to a write edge, with the reader still holding words
+# it can see, in the four-state simulator. FIFO_RESET_SOURCE names a folder whose rtl/ stands in
+# for this checkout's.
+FIFO_RESET_SOURCE ?= .
+FIFO_RESET_SEED ?= 1
+.PHONY: fifo-reset
+fifo-reset:
+	UNIT_SIM=$(unit_sim_run) flow/common/fifo_reset.sh build/fifo_reset $(FIFO_RESET_SOURCE) $(FIFO_RESET_SEED)
 
 # Line and branch coverage of the testbench at each level, part of the landing run since RTL freeze
 .PHONY: coverage

@@ -20,6 +20,9 @@ scan_sim_run = tools/scan_sim.sh
 # Four-state runs of the testbench on the RTL
 xcheck_sim_run = tools/xcheck_sim.sh
 
+# Unit testbenches in four states; the top module comes first, then sources and plusargs
+unit_sim_run = tools/unit_sim.sh
+
 # Sign-off
 SIGNOFF := signoff
 
