@@ -244,8 +244,9 @@ module kva_ingress_reset_tb #(
       end
 
       // Past the edge every clear has arrived. A released register keeps the forced value
-      // until its next assignment, which in reset comes only at the next edge, so ready and the
-      // pointer are first forced to their cleared values.
+      // until its next assignment, which in reset comes only at the next edge, so ready is first
+      // forced to its cleared value. A mixed pointer stays until that edge clears it, which is
+      // harmless because ready is already low.
       #(-c.offset - 1 + SETTLE);
       drive(held, 1'b0);
       if (c.enable_late) begin
