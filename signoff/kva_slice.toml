@@ -23,12 +23,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
 
-# The rtl check pairs registers one by one from matching start states and reports the line
-# state's LRU bits as differing, while the equivalence checker proves the whole placed netlist equal to the
-# RTL (make equiv-slice). Which synthesis step it trips on is not known yet.
+# Synthesis moves no LRU bit, but it names the bit of set s lru_q[s], while the rtl check reads
+# the unpacked array as one 128-bit vector that holds set s in bit 127 - s. Paired by name, each
+# set meets its mirror and all 128 bits differ. Listed here, they leave the pairing by name, and
+# the check proves every register. A packed vector in the RTL would make the entry unnecessary.
 [[retimed]]
-registers = ["gen_lane[0].u_lane.u_line_state.*"]
-reason = "the rtl check reports the LRU bits as differing from matching start states, and the equivalence checker proves the placed netlist equal to the RTL"
+registers = ["gen_lane[0].u_lane.u_line_state.lru_q"]
+reason = "synthesis moves no LRU bit but names the bit of set s lru_q[s], where the rtl check reads set 127 - s, so pairing by name crosses the sets"
 
 # The layout reads copies of the memories' LEF with the supply bars' ends 40 nm from the
 # signal pins, written by flow/common/trim_macro_lef.py (make lefs-slice).
