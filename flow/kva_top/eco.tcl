@@ -138,24 +138,6 @@ foreach inst [$block getInsts] {
 }
 puts "copy legs: $launch_swaps launch flops to SLVT"
 
-# Setup at SS
-# The legs from the hash stage-2 request into the request copies come out of the route stage a
-# few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
-# here, ahead of the hold pads. The channel outputs stay out: their budget counts from the clk_mc
-# port, which no top register shares, and flat timing meets them. So do the scan inputs, which the
-# repair scope holds to 200 ps from their ports and the repair, which goes by the worst end,
-# cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
-# The repair aims 20 ps past zero, since the hold pads and the route after it took 15 ps back
-# on the copy legs (kva_top 35, run C).
-foreach mode $func_modes {
-  set_mode $mode
-  set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_write mc*_req_last mc*_req_addr* mc*_req_data* mc*_rsp_ready}]
-  set_false_path -setup -from [get_ports scan_in*]
-}
-set_mode func_slow
-repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 10
-
 # clk_cfg_out in shift mode
 # The port is a forwarded clock in the functional mode, so hold repair leaves its net alone. In
 # shift mode the divider drives it as data against a budget that counts from the registers' mean
@@ -163,6 +145,8 @@ repair_timing -hold -hold_margin 10
 # arrival of one register near it, 36 to 53 ps ahead, and this one the late arrival less the
 # common path, up to 31 ps after it (kva_top 31). RVT buffers therefore go in ahead of the port
 # until its earliest edge follows the mean by the hold uncertainty and a margin at every corner.
+# The pads delay the functional edge too, against which the AXI4-Lite budgets count, so they go
+# in ahead of the repairs below.
 set scan_hold_uncertainty 8
 set port_margin 5
 set port_means {}
@@ -194,6 +178,46 @@ while {1} {
   incr port_pads
 }
 report_checks -to [get_ports clk_cfg_out] -path_delay min -scenes {shift_slow shift_typical shift_fast} -format end
+
+# Hold pads of the AXI4-Lite inputs
+# The AXI4-Lite budgets count from clk_cfg_out, and the stages before this one padded the inputs
+# for hold against its edge without the port's pads above, up to 190 ps ahead of the register
+# block. With the pads the edge comes after the registers, so those hold buffers only cost setup
+# (axi_arvalid to u_axi_regs.read_word missed by 101 ps at SS with 14 of them). The hold buffers on
+# the inputs' paths come out here, and the hold repair below puts back what the padded edge needs.
+set axi_holds {}
+foreach port [get_ports -filter "direction == input" axi_*] {
+  foreach path [find_timing_paths -from $port -path_delay max -scenes func_slow -group_path_count 100 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [[get_property $point pin] instance]
+      if {$inst eq "NULL" || ![string match hold* [get_name $inst]]} continue
+      if {![string match BUF* [get_property [get_property $inst liberty_cell] name]]} continue
+      dict set axi_holds [get_full_name $inst] 1
+    }
+  }
+}
+puts "AXI4-Lite inputs: [dict size $axi_holds] hold buffers removed"
+if {[dict size $axi_holds]} {
+  remove_buffers {*}[get_cells [dict keys $axi_holds]]
+}
+
+# Setup at SS
+# The legs from the hash stage-2 request into the request copies come out of the route stage a
+# few tens of ps short on the sign-off's extraction (kva_top 33), so they are sized and buffered
+# here, ahead of the hold pads. The channel outputs stay out: their budget counts from the clk_mc
+# port, which no top register shares, and flat timing meets them. So do the scan inputs, which the
+# repair scope holds to 200 ps from their ports and the repair, which goes by the worst end,
+# cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
+# The repair aims 20 ps past zero, since the hold pads and the route after it took 15 ps back
+# on the copy legs (kva_top 35, run C).
+foreach mode $func_modes {
+  set_mode $mode
+  set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_write mc*_req_last mc*_req_addr* mc*_req_data* mc*_rsp_ready}]
+  set_false_path -setup -from [get_ports scan_in*]
+}
+set_mode func_slow
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 10
 
 legalize_and_route $block $placed $build_dir/reports/eco_drc.rpt
 save_stage eco

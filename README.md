@@ -119,9 +119,16 @@ commit on main that added it or whose build it measured.
     make -j3 check
 
 It runs `signoff run --only lock,design,bench,mutants` and `--only coverage` at
-both levels, and the testbench's dispatch-latency and column-reset checks
+both levels, the testbench's dispatch-latency and column-reset checks
 (`make bench-probes`, which reach inside the design and so stay outside the
-sign-off's bench), beside the layout flow at full size: both levels through
+sign-off's bench), the testbench in four states on the RTL (`make xcheck`, the
+xcheck run on eight seeds and every bench run once, about 30 seconds), where
+its checks for unknown control outputs can fail (runs/bench-08-four-state.rst),
+and the FIFO reset benches (`make fifo-reset`, a few seconds), which assert the
+write side's reset of each crossing FIFO 20 ps before a write edge with the
+write enable's clear arriving after it and fail if a word the reader could
+already see changes (runs/bench-09-fifo-reset.rst). Beside these runs the
+layout flow at full size: both levels through
 detailed routing, the top's ECO stage and the final database, with the slice's
 timing views in both modes. It then runs the floorplan checks, `signoff run
 --early` on each placed level (constraints, endpoints and taps), the sign-off's
@@ -137,8 +144,9 @@ Open items stand in `signoff/pending`.
 sign-off of the slice and then of the top, one at a time, and then the
 project's own checks on the routed levels: the Vt mix of each level and the
 top's channels, flat timing and the trunk report, the activity dump and idle
-power, the scan shift test of each routed netlist and the protocol models
-(`make model`, which needs rumur). Every step runs even when one before it
+power, the scan shift test of each routed netlist, the four-state runs of the
+testbench (`make xcheck`) and the protocol models (`make model`, which needs
+rumur). Every step runs even when one before it
 fails, and the target fails if any did.
 
 ## Views
