@@ -90,9 +90,9 @@ reason = "upper opcode bit of the slice request, which the top always sends as 0
 # the third chain ends on the next-data register instead of the fill data register.
 [[crossing]]
 scheme = "other"
-from = ["u_fill_fifo.storage", "u_mc_side.next_data"]
+from = ["u_fill_fifo.storage"]
 to = ["scan_out"]
-reason = "chain end wired to scan_out, which carries nothing while scan_en is 0"
+reason = "chain ends wired to scan_out, which carries nothing while scan_en is 0; the chains are stitched by location, so the last flops of the clk_mc chains follow the placement"
 
 [[crossing]]
 scheme = "synchroniser"
