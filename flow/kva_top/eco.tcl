@@ -219,6 +219,26 @@ set_mode func_slow
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 
+# Launch flops of the paths left short
+# The repair goes by the worst end, and the hold pads take a few ps back from paths it left just
+# met (the merge chain's west_data missed by 6.6 ps at SS on the sign-off's extraction, with the
+# worst end elsewhere). The launch flop of each path within 5 ps of zero at SS goes to SLVT, same
+# footprint, and hold is repaired again for the faster clock-to-output.
+set short_flops {}
+foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 5] {
+  set start [get_property $path startpoint]
+  set inst [$block findInst [get_full_name [$start instance]]]
+  if {$inst eq "NULL"} continue
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(DFF|SDF)} $master] || [regsub {_R$} $master _SL fast] == 0} continue
+  dict set short_flops [$inst getName] $fast
+}
+dict for {name fast} $short_flops {
+  [$block findInst $name] swapMaster [[ord::get_db] findMaster $fast]
+}
+puts "short paths: [dict size $short_flops] launch flops to SLVT"
+repair_timing -hold -hold_margin 10
+
 legalize_and_route $block $placed $build_dir/reports/eco_drc.rpt
 save_stage eco
 
