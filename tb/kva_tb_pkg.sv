@@ -71,6 +71,15 @@ package kva_tb_pkg;
   int unsigned answers_of_slice [8] = '{default: 0};
   int unsigned answers_total = 0;
 
+  // Probes of the channel reset window: the clk_eng edge at which each tag last reached a
+  // slice's request register, and for each slice the fills its line port owes, the edges at
+  // which it ended one with an error and those at which a re-probe took a waiting install's slot
+  longint unsigned arrival_edge [TAGS] = '{default: 0};
+  int unsigned line_port_probes = 0;
+  int unsigned fills_owed [8] = '{default: 0};
+  longint unsigned failed_fills [8][$];
+  longint unsigned installs_put_off [8][$];
+
   function automatic int name_index(string path, string part);
     for (int start = 0; start + part.len() <= path.len(); start++)
       if (path.substr(start, start + part.len() - 1) == part)

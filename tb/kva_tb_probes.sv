@@ -1,8 +1,11 @@
-// Dispatch latency and column reset checks, with the probes that feed them
+// Dispatch latency and column reset checks, with the probes that feed them, and the probes that
+// time the channel reset window
 //
 // The probes are bound into modules that keep their names and ports in every build the bench
 // runs on: the FIFO macro model, the slice and, wherever a slice is simulated from its RTL, its
-// request queue. They only report what they see. The checks are bound into the testbench module
+// request queue, line port and lane. They only report what they see. The window's probes feed
+// the reset_window test and the run that ends reset_mc, which judge by them only where all eight
+// slices are probed. The checks are bound into the testbench module
 // and run on its clk_eng, one cycle behind the probes. The sign-off's bench may not reach inside
 // the design, so this file stays out of its file lists and flow/common/bench_probes.sh builds the
 // bench with it.
@@ -56,8 +59,37 @@ module kva_tb_request_probe (
   end
 
   always @(negedge clock) begin
-    if (slice >= 0 && valid === 1'b1 && models_live)
+    if (slice >= 0 && valid === 1'b1 && models_live) begin
       request_loads.push_back({engine_edges, 8'(slice), data});
+      arrival_edge[data[143:128]] = engine_edges;
+    end
+  end
+endmodule
+
+// Line port of a slice: the fills it owes, and the edges at which it ends one with an error.
+// The end strobe is sampled before the edge that acts on it.
+module kva_tb_line_port_probe (
+  input logic       clock,
+  input logic [4:0] owed,
+  input logic       ended,
+  input logic       failed
+);
+  import kva_tb_pkg::*;
+
+  int slice = -1;
+
+  initial begin
+    slice = probe_slice($sformatf("%m"));
+    if (slice >= 0)
+      line_port_probes++;
+  end
+
+  always @(negedge clock) begin
+    if (slice >= 0 && models_live) begin
+      fills_owed[slice] = owed;
+      if (ended === 1'b1 && failed === 1'b1)
+        failed_fills[slice].push_back(engine_edges + 1);
+    end
   end
 endmodule
 
@@ -81,6 +113,26 @@ module kva_tb_slice_probe (
   end
 endmodule
 
+// Lane of a slice: issue slots in which a re-probe took the place of a waiting install
+module kva_tb_lane_probe (
+  input logic clock,
+  input logic decide,
+  input logic reprobe,
+  input logic install_wanted
+);
+  import kva_tb_pkg::*;
+
+  int slice = -1;
+
+  initial
+    slice = probe_slice($sformatf("%m"));
+
+  always @(negedge clock) begin
+    if (slice >= 0 && models_live && decide === 1'b1 && reprobe === 1'b1 && install_wanted === 1'b1)
+      installs_put_off[slice].push_back(engine_edges + 1);
+  end
+endmodule
+
 bind fakeregfile_128x64 kva_tb_ingress_probe u_ingress_probe (
   .clock        (rclk),
   .read_enable  (ren_in),
@@ -96,6 +148,20 @@ bind kva_slice_request_queue kva_tb_request_probe u_request_probe (
 
 bind kva_slice kva_tb_slice_probe u_slice_probe (
   .reset_n (rst_eng_n)
+);
+
+bind kva_lane kva_tb_lane_probe u_lane_probe (
+  .clock          (clk),
+  .decide         (decide),
+  .reprobe        (reprobe),
+  .install_wanted (install_want)
+);
+
+bind kva_line_port kva_tb_line_port_probe u_line_port_probe (
+  .clock  (clk),
+  .owed   (order_count),
+  .ended  (order_pop),
+  .failed (load_error)
 );
 
 // Every column leaves reset in the same clk_eng cycle. The eight slice reset pins are compared at

@@ -256,6 +256,108 @@ package kva_tb_tests;
       set_keys[index] = key_at(8 + index, bucket_line(8 + index, bucket));
   endfunction
 
+  // Channel reset window. Each pass holds back eight fills of one slice, one in each of eight
+  // sets, queues more operations behind them, and keeps sending to that slice while its channel
+  // reset is asserted. Hosts 4 and 5 hold two lines of each of those sets, host 6 lines that
+  // stay cached and host 7 groups of eight full buckets, so that a missing key re-probes seven
+  // times through cached lines.
+  localparam int unsigned WINDOW_FILLS = 8;
+
+  typedef enum int unsigned {
+    WINDOW_OWN,
+    WINDOW_SAME_LINE,
+    WINDOW_OTHER_LINE,
+    WINDOW_HIT,
+    WINDOW_CHAIN,
+    WINDOW_LATE
+  } window_kind_t;
+
+  typedef struct {
+    int unsigned slice;
+    int unsigned pass;
+    real length_ns;
+    real late_ns;
+    int unsigned queued;
+    int unsigned stream;
+    int unsigned hit_percent;
+    int unsigned chain_percent;
+    int unsigned gap_cycles;
+    bit chain_pairs;
+  } window_case_t;
+
+  typedef struct {
+    longint latest;
+    longint latest_after_release;
+    longint last_failed_fill;
+    longint late_arrival;
+    int unsigned installs_put_off;
+    int unsigned channel_reads;
+    int unsigned owed;
+    int unsigned failed;
+    bit late_error;
+  } window_result_t;
+
+  function automatic word_t window_bucket(int unsigned pass, int unsigned group, int unsigned slice,
+                                          int unsigned low);
+    return word_t'(pass) << 11 | word_t'(group) << 7 | word_t'(slice) << 3 | word_t'(low % 8);
+  endfunction
+
+  function automatic word_t window_fill_bucket(window_case_t setting, int unsigned fill);
+    return window_bucket(setting.pass, 8 + fill, setting.slice, setting.pass);
+  endfunction
+
+  // The counts are arguments, so that the simulator's compiler does not unroll the loops into
+  // one very long routine
+  function automatic void window_preload(int unsigned slice, int unsigned lines, int unsigned keys);
+    for (int index = 0; index < lines; index++)
+      void'(preload(6, key_in_bucket(window_bucket(0, index / 8, slice, index), 1), random_below(1000)));
+    for (int index = 0; index < keys; index++)
+      void'(preload(7, key_in_bucket(window_bucket(0, 4 + index / 32, slice, index / 4), 1 + index % 4),
+                    random_below(1000)));
+  endfunction
+
+  int unsigned window_tags [$];
+  window_kind_t window_kinds [$];
+
+  function automatic void window_send(window_kind_t kind, int unsigned host, word_t key, word_t operand,
+                                     bit paired = 1'b0);
+    int unsigned tag;
+    tag = queue_request(host, 0, key, operand, paired);
+    arrival_edge[tag] = 0;
+    window_tags.push_back(tag);
+    window_kinds.push_back(kind);
+  endfunction
+
+  function automatic word_t window_chain_key(int unsigned slice);
+    return key_in_bucket(window_bucket(0, 4 + random_below(2), slice, random_below(8)), 100 + random_below(1000));
+  endfunction
+
+  // An operation on one of the eight sets, queued behind the misses
+  function automatic void window_queue_one(window_case_t setting);
+    int unsigned fill;
+    fill = random_below(WINDOW_FILLS);
+    if (chance(25))
+      window_send(WINDOW_OTHER_LINE, 5, key_in_bucket(window_fill_bucket(setting, fill), 2 + random_below(2)), 1);
+    else
+      window_send(WINDOW_SAME_LINE, 4, key_in_bucket(window_fill_bucket(setting, fill), 2 + random_below(2)), 1);
+  endfunction
+
+  // One operation of the stream that follows the assertion
+  function automatic void window_stream_one(window_case_t setting);
+    int unsigned draw;
+    draw = random_below(100);
+    if (setting.chain_pairs) begin
+      window_send(WINDOW_CHAIN, 7, window_chain_key(setting.slice), 1, 1'b1);
+      window_send(WINDOW_CHAIN, 7, window_chain_key(setting.slice), 1);
+    end else if (draw < setting.chain_percent)
+      window_send(WINDOW_CHAIN, 7, window_chain_key(setting.slice), 1);
+    else if (draw < setting.chain_percent + setting.hit_percent)
+      window_send(WINDOW_HIT, 6,
+                  key_in_bucket(window_bucket(0, random_below(4), setting.slice, random_below(8)), 1), 1);
+    else
+      window_queue_one(setting);
+  endfunction
+
   // Tasks live in a class so that the simulator keeps each as one routine
   class kva_tb_test;
 
@@ -1805,6 +1907,279 @@ package kva_tb_tests;
         wait_responses();
         check_error_bits(8'(1 << channel));
       end
+
+      // Eight fills held back on a slice, and traffic to it across its channel reset
+      window_run(8);
+      settle_and_compare();
+    endtask
+
+  // Channel reset window
+
+  // Lines of one slice that stay cached: a key in each line of host 6's set groups 0 to 3,
+  // and host 7's groups 4 and 5 with every bucket full
+    static task window_setup(int unsigned slice);
+      window_preload(slice, 32, 64);
+      for (int index = 0; index < 32; index++)
+        send(6, 0, key_in_bucket(window_bucket(0, index / 8, slice, index), 1), 1);
+      for (int group = 4; group < 6; group++)
+        send(7, 0, key_in_bucket(window_bucket(0, group, slice, 0), 99), 1);
+      wait_responses();
+    endtask
+
+    static task window_pass(window_case_t setting, output window_result_t result);
+      int unsigned slice;
+      int unsigned reads_start;
+      int unsigned failed_start;
+      longint unsigned assert_edge;
+      longint unsigned release_edge;
+      real start;
+
+      slice = setting.slice;
+      window_tags.delete();
+      window_kinds.delete();
+      result.latest = -1000000;
+      result.latest_after_release = -1000000;
+      result.last_failed_fill = -1000000;
+      result.failed = 0;
+      result.late_error = 1'b0;
+
+      // Eight misses, one in each set, whose fills the channel holds back
+      channel_hold_fill[slice] = 1'b1;
+      reads_start = channel_reads[slice];
+      for (int fill = 0; fill < WINDOW_FILLS; fill++)
+        window_send(WINDOW_OWN, 4, key_in_bucket(window_fill_bucket(setting, fill), 1), 1);
+      start = $realtime;
+      while (channel_reads[slice] < reads_start + WINDOW_FILLS && $realtime - start < 3000.0)
+        eng_cycles_wait(4);
+      if (channel_reads[slice] < reads_start + WINDOW_FILLS)
+        fail($sformatf("slice %0d: %0d of %0d fills reached the channel", slice,
+                       channel_reads[slice] - reads_start, WINDOW_FILLS));
+
+      // Operations behind them wait in the slice's request queue, since the eight misses
+      // hold every entry of the in-flight table
+      for (int index = 0; index < setting.queued; index++)
+        window_queue_one(setting);
+      eng_cycles_wait(40);
+
+      failed_start = failed_fills[slice].size();
+      installs_put_off[slice].delete();
+      fork
+        begin
+          if (setting.chain_pairs)
+            eng_cycles_wait(random_below(setting.gap_cycles));
+          for (int index = 0; index < setting.stream; index++) begin
+            window_stream_one(setting);
+            eng_cycles_wait(setting.chain_pairs ? setting.gap_cycles : random_below(setting.gap_cycles + 1));
+          end
+        end
+        begin
+          #(setting.late_ns);
+          window_send(WINDOW_LATE, 4, key_in_bucket(window_fill_bucket(setting, WINDOW_FILLS - 1), 4), 1);
+        end
+        begin
+          odd_picosecond();
+          assert_resets(1'b0, 1'b0, 8'(1 << slice));
+          assert_edge = engine_edges;
+          result.owed = fills_owed[slice];
+          result.channel_reads = channel_fills_open[slice];
+          #(setting.length_ns);
+          release_resets(1'b0, 1'b0, 8'(1 << slice));
+          release_edge = engine_edges;
+          // Re-probes can put the end of the abandoned fills off past the usual allowance after
+          // a release, so errors are allowed until the pass is over and judged below by line
+          error_until[slice] = 1.0e12;
+        end
+      join
+      channel_hold_fill[slice] = 1'b0;
+      wait_responses();
+      error_until[slice] = 0.0;
+
+      for (int index = failed_start; index < failed_fills[slice].size(); index++) begin
+        result.failed++;
+        result.last_failed_fill = longint'(failed_fills[slice][index]) - longint'(assert_edge);
+      end
+
+      // Only operations waiting on an abandoned fill may end in error, and every operation
+      // whose own fill was abandoned must. Where the line port is probed, an operation in error
+      // must have reached the slice before the last abandoned fill ended.
+      foreach (window_tags[index]) begin
+        int unsigned tag;
+        longint relative;
+        tag = window_tags[index];
+        relative = longint'(arrival_edge[tag]) - longint'(assert_edge);
+        if (op_status[tag] == ERROR) begin
+          if (window_kinds[index] inside {WINDOW_OTHER_LINE, WINDOW_HIT, WINDOW_CHAIN})
+            fail($sformatf("slice %0d: operation on a line with no abandoned fill answered error (%s)", slice,
+                           describe(tag)));
+          if (arrival_edge[tag] != 0 && result.failed > 0 && relative >= result.last_failed_fill)
+            fail($sformatf("slice %0d: operation that reached the slice %0d clk_eng cycles after rst_mc%0d_n, after the last abandoned fill ended (%0d), answered error (%s)",
+                           slice, relative, slice, result.last_failed_fill, describe(tag)));
+          if (arrival_edge[tag] != 0 && relative > result.latest) begin
+            result.latest = relative;
+            result.latest_after_release = longint'(arrival_edge[tag]) - longint'(release_edge);
+          end
+        end else begin
+          if (window_kinds[index] == WINDOW_OWN)
+            fail($sformatf("slice %0d: operation whose own fill was abandoned answered %0d (%s)", slice,
+                           op_status[tag], describe(tag)));
+        end
+        if (window_kinds[index] == WINDOW_LATE) begin
+          result.late_error = op_status[tag] == ERROR;
+          result.late_arrival = relative;
+        end
+      end
+      result.installs_put_off = 0;
+      for (int index = 0; index < installs_put_off[slice].size(); index++)
+        if (installs_put_off[slice][index] > assert_edge &&
+            longint'(installs_put_off[slice][index]) <= longint'(assert_edge) + result.latest)
+          result.installs_put_off++;
+      installs_put_off[slice].delete();
+      check_error_bits(8'(1 << slice));
+    endtask
+
+  // An engine reset while the channel holds back eight fills leaves their reads open there,
+  // so the pass that follows starts with sixteen reads open on the channel. The engine reset
+  // empties the caches, and the channel still holds back every fill, so this pass sends only
+  // misses on the eight sets.
+    static task window_after_engine_reset(window_case_t setting, output window_result_t result);
+      window_case_t earlier;
+      int unsigned reads_start;
+      real start;
+      setting.stream = 0;
+      setting.chain_pairs = 1'b0;
+      earlier = setting;
+      earlier.pass = setting.pass + 1;
+      flush_engine();
+      wait_channels_quiet();
+      channel_hold_fill[setting.slice] = 1'b1;
+      reads_start = channel_reads[setting.slice];
+      for (int fill = 0; fill < WINDOW_FILLS; fill++)
+        send(4, 0, key_in_bucket(window_fill_bucket(earlier, fill), 1), 1);
+      start = $realtime;
+      while (channel_reads[setting.slice] < reads_start + WINDOW_FILLS && $realtime - start < 3000.0)
+        eng_cycles_wait(4);
+      reset_pulse(1'b1, 1'b0, 8'h00, 16.0);
+      wait_ready(64, "the engine reset");
+      program_tables();
+      resynchronize();
+      window_pass(setting, result);
+    endtask
+
+    static task window_note(string what, window_case_t setting, window_result_t result);
+      note($sformatf("%s slice %0d, reset %0.1f ns: %0d fills owed, %0d ended in error, the last %0d cycles after rst_mc%0d_n, %0d reads open on the channel; latest error arrival %0d cycles after the assertion (%0d after the release), late operation at %0d %s, %0d installs put off",
+                     what, setting.slice, setting.length_ns, result.owed, result.failed, result.last_failed_fill,
+                     setting.slice, result.channel_reads, result.latest, result.latest_after_release,
+                     result.late_arrival, result.late_error ? "in error" : "spared", result.installs_put_off));
+    endtask
+
+    static task window_run(int unsigned passes);
+      window_case_t setting;
+      window_result_t result;
+      window_result_t most;
+      longint most_after_release;
+      longint most_without_reprobes;
+      int unsigned most_owed;
+      int unsigned most_channel_reads;
+      int unsigned mix;
+      int forced_mix;
+      real late_from;
+      real late_to;
+      bit late_given;
+      int unsigned gap_from;
+      int unsigned gap_to;
+      bit measured;
+
+      use_table(4, 24);
+      use_table(5, 24);
+      use_table(6, 12);
+      use_table(7, 12);
+      for (int slice = 0; slice < 8; slice++)
+        window_setup(slice);
+      fill_latency_min = 20;
+      fill_latency_max = 40;
+
+      // Settings for longer searches
+      if (!$value$plusargs("window_mix=%d", forced_mix))
+        forced_mix = -1;
+      late_given = $value$plusargs("window_late_from=%f", late_from) && $value$plusargs("window_late_to=%f", late_to);
+      if (!$value$plusargs("window_gap_from=%d", gap_from))
+        gap_from = 30;
+      if (!$value$plusargs("window_gap_to=%d", gap_to))
+        gap_to = 40;
+      measured = request_probes == 8 && line_port_probes == 8;
+
+      // Mixes after the assertion: 0 nothing, 1 hits and misses, 2 re-probes and misses,
+      // 3 all three, 4 pairs of re-probing operations at a steady pace
+      most.latest = -1000000;
+      most.installs_put_off = 0;
+      most_after_release = -1000000;
+      most_without_reprobes = -1000000;
+      most_owed = 0;
+      most_channel_reads = 0;
+      for (int pass = 0; pass <= passes; pass++) begin
+        mix = forced_mix >= 0 ? forced_mix : random_below(5);
+        setting.slice = random_below(8);
+        // Lines of its own for every pass, and for the fills before an engine reset
+        setting.pass = 2 * pass + 1;
+        setting.length_ns = chance(50) ? 16.0 : 16.0 + random_below(200000) / 1000.0;
+        // A request reaches the slice some 12 cycles after it is sent. The late operation is
+        // aimed at the end of the window, 57 cycles after the assertion without re-probes and
+        // up to 112 cycles later with pairs of them.
+        if (!late_given) begin
+          late_from = mix == 4 ? 60.0 : 28.0;
+          late_to = mix == 4 ? 140.0 : 40.0;
+        end
+        setting.late_ns = late_from + random_below($rtoi((late_to - late_from) * 1000.0) + 1) / 1000.0;
+        setting.queued = random_below(9);
+        setting.stream = mix == 0 ? 0 : 10 + random_below(40);
+        setting.hit_percent = mix == 1 ? 50 : mix == 3 ? random_below(50) : 0;
+        setting.chain_percent = mix == 2 ? 60 : mix == 3 ? random_below(50) : 0;
+        setting.gap_cycles = 2 + random_below(10);
+        setting.chain_pairs = mix == 4;
+        if (mix == 4) begin
+          setting.stream = 2 + random_below(9);
+          setting.gap_cycles = gap_from + random_below(gap_to - gap_from + 1);
+        end
+        if (pass == passes) begin
+          window_after_engine_reset(setting, result);
+          if (measured)
+            window_note("after an engine reset:", setting, result);
+        end else begin
+          window_pass(setting, result);
+          if (measured)
+            window_note($sformatf("pass %0d mix %0d:", pass, mix), setting, result);
+        end
+        if (result.latest > most.latest)
+          most = result;
+        if (result.latest_after_release > most_after_release)
+          most_after_release = result.latest_after_release;
+        if (result.installs_put_off == 0 && result.latest > most_without_reprobes)
+          most_without_reprobes = result.latest;
+        if (result.owed > most_owed)
+          most_owed = result.owed;
+        if (result.channel_reads > most_channel_reads)
+          most_channel_reads = result.channel_reads;
+      end
+
+      if (measured) begin
+        figure("reset_window_cycles", most.latest);
+        figure("reset_window_installs_put_off", most.installs_put_off);
+        figure("reset_window_cycles_without_reprobes", most_without_reprobes);
+        figure("reset_window_after_release", most_after_release);
+        figure("reset_window_fills_owed", most_owed);
+        figure("reset_window_channel_reads", most_channel_reads);
+      end else begin
+        note("channel reset window not measured: the slices' request registers and line ports are not probed in this build");
+      end
+      channels_default();
+    endtask
+
+    static task test_reset_window();
+      int unsigned passes;
+      program_seed(run_hash_seed);
+      if (!$value$plusargs("window_passes=%d", passes))
+        passes = 32;
+      window_run(passes);
       settle_and_compare();
     endtask
 
@@ -2079,7 +2454,7 @@ package kva_tb_tests;
         mc_half_ps[channel] = even_half(0.833);
         mc_phase_ps[channel] = 2 * random_below(400);
       end
-      if (test_name inside {"misses", "reset_mc", "resets_min", "gating", "reset_eng", "reset_cxl"}) begin
+      if (test_name inside {"misses", "reset_mc", "resets_min", "reset_window", "gating", "reset_eng", "reset_cxl"}) begin
         // Channel clocks a little off the engine clock, each its own
         for (int channel = 0; channel < 8; channel++)
           mc_half_ps[channel] = 2 * (200 + random_range(0, 16));
@@ -2111,6 +2486,7 @@ package kva_tb_tests;
         "reset_eng": test_reset_eng();
         "reset_mc": test_reset_mc();
         "resets_min": test_resets_min();
+        "reset_window": test_reset_window();
         "gating": test_gating();
         "scan_mode": test_scan_mode();
         "xcheck": test_xcheck();
