@@ -1,7 +1,8 @@
 #!/bin/sh
-# The top's bench with the dispatch and column reset checks of tb/kva_tb_probes.sv, every run of
-# designs/kva_top.json on the RTL, or on a flattened netlist given with its cell models
-# (the sign-off's gate-level check leaves both in its gatesim/final folder).
+# The top's bench with the dispatch and column reset checks and the channel reset window's probes
+# of tb/kva_tb_probes.sv, every run of designs/kva_top.json on the RTL, or on a flattened netlist
+# given with its cell models (the sign-off's gate-level check leaves both in its gatesim/final
+# folder).
 # Usage: bench_probes.sh BUILD [NETLIST MODELS [PLUSARGS...]]
 set -eu
 
@@ -47,6 +48,7 @@ for test in $tests; do
      ! grep -qE 'BENCH FAIL|%Error|Assertion failed' "$log"; then
     passed=$((passed + 1))
     echo "PASS  $test: $(grep -o 'dispatch: .*' "$log")"
+    grep '^FIGURE reset_window' "$log" | sed 's/^FIGURE /        /' || true
   else
     failed=$((failed + 1))
     echo "FAIL  $test: $(grep -m1 -E 'BENCH FAIL|%Error|Assertion failed' "$log" || echo 'no BENCH PASS')"
