@@ -126,6 +126,7 @@ B06   both         bench      --       --      --        --         --    --    
 B07   both         bench      --       --      --        --         --    --           bench-07-mutant-tests.rst (slice mutants 102 and 100 and top mutant 100 looked at again; all three stay, no test added)
 B08   kva_top      bench      --       --      --        --         --    --           bench-08-four-state.rst (make xcheck: the bench in four states on the RTL, 20 of 20 runs in 29 s; a reset taken off axi_bresp fails every run)
 B09   both         bench      --       --      --        --         --    --           bench-09-fifo-reset.rst (FIFO write-side resets near a write edge, four FIFOs with the egress; fails on 8671b04, passes on the RTL of 98c16ea; the egress fails only with its reader's reset held off, which the top does not do)
+B10   kva_top      bench      --       --      --        --         --    --           bench-10-reset-window.rst (channel reset's error window: 57 cycles without re-probes, 168 with them; 8 fills owed at most)
 C02   both         check      +11      0       +6        --         0     --           checks-02-routed-ci.rst (routed slice only; the top did not route)
 C03   both         check      +4       --      +14       --         --    --           checks-03-flat-corners.rst (flat timing one corner a session on the release build; WNS and hold are clk_mc's)
 V01   both         views      --       --      --        --         --    --           views-01.rst (make views on kva_slice 09 and kva_top 17; fails on the slice abstract's covered pins)
