@@ -222,15 +222,17 @@ repair_timing -hold -hold_margin 10
 # Launch flops of the paths left short
 # The repair goes by the worst end, and the hold pads take a few ps back from paths it left just
 # met (the merge chain's west_data missed by 6.6 ps at SS on the sign-off's extraction, with the
-# worst end elsewhere). The launch flop of each path within 5 ps of zero at SS goes to SLVT, same
-# footprint, and hold is repaired again for the faster clock-to-output.
+# worst end elsewhere). The launch flop of each path within 25 ps of zero at SS goes to SLVT, same
+# footprint, and hold is repaired again for the faster clock-to-output. The margin is wide because
+# this session reads such paths 10 to 30 ps better than the sign-off does: with 5 ps it took only
+# 5 flops, and west_select to west_data still missed by 5.0 ps.
 set short_flops {}
-foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 5] {
+foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 25] {
   set start [get_property $path startpoint]
   set inst [$block findInst [get_full_name [$start instance]]]
   if {$inst eq "NULL"} continue
   set master [[$inst getMaster] getName]
-  if {![regexp {^(DFF|SDF)} $master] || [regsub {_R$} $master _SL fast] == 0} continue
+  if {![regexp {^(DFF|SDF)} $master] || [regsub {_(R|L)$} $master _SL fast] == 0} continue
   dict set short_flops [$inst getName] $fast
 }
 dict for {name fast} $short_flops {
