@@ -208,37 +208,39 @@ if {[dict size $axi_holds]} {
 # port, which no top register shares, and flat timing meets them. So do the scan inputs, which the
 # repair scope holds to 200 ps from their ports and the repair, which goes by the worst end,
 # cannot reach on the routed layout: with them in, it changed nothing (kva_top 33, run C).
-# The repair aims 20 ps past zero, since the hold pads and the route after it took 15 ps back
-# on the copy legs (kva_top 35, run C).
+# The repair aims 35 ps past zero, since the hold pads and the route after it took 15 ps back
+# on the copy legs (kva_top 35, run C) and up to 26 ps on the new placement of kva_top 37.
 foreach mode $func_modes {
   set_mode $mode
   set_false_path -setup -to [get_ports {mc*_req_valid mc*_req_write mc*_req_last mc*_req_addr* mc*_req_data* mc*_rsp_ready}]
   set_false_path -setup -from [get_ports scan_in*]
 }
 set_mode func_slow
-repair_timing -setup -setup_margin 20
+repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 10
 
 # Launch flops of the paths left short
 # The repair goes by the worst end, and the hold pads take a few ps back from paths it left just
 # met (the merge chain's west_data missed by 6.6 ps at SS on the sign-off's extraction, with the
-# worst end elsewhere). The launch flop of each path within 25 ps of zero at SS goes to SLVT, same
-# footprint, and hold is repaired again for the faster clock-to-output. The margin is wide because
-# this session reads such paths 10 to 30 ps better than the sign-off does: with 5 ps it took only
-# 5 flops, and west_select to west_data still missed by 5.0 ps.
+# worst end elsewhere). The launch and capture flops of each path within 40 ps of zero at SS go
+# to SLVT, same footprint, for a faster clock-to-output and a shorter setup time, and hold is
+# repaired again. The margin is wide because this session reads such paths 10 to 30 ps better
+# than the sign-off does: with 5 ps it took only 5 flops, and west_select to west_data still
+# missed by 5.0 ps; with 25 ps and launch flops alone a copy leg missed by 6.0 ps.
 set short_flops {}
-foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 25] {
-  set start [get_property $path startpoint]
-  set inst [$block findInst [get_full_name [$start instance]]]
-  if {$inst eq "NULL"} continue
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(DFF|SDF)} $master] || [regsub {_(R|L)$} $master _SL fast] == 0} continue
-  dict set short_flops [$inst getName] $fast
+foreach path [find_timing_paths -path_delay max -scenes func_slow -group_path_count 10000 -endpoint_path_count 1 -slack_max 40] {
+  foreach end [list [get_property $path startpoint] [get_property $path endpoint]] {
+    set inst [$block findInst [get_full_name [$end instance]]]
+    if {$inst eq "NULL"} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF|SDF)} $master] || [regsub {_(R|L)$} $master _SL fast] == 0} continue
+    dict set short_flops [$inst getName] $fast
+  }
 }
 dict for {name fast} $short_flops {
   [$block findInst $name] swapMaster [[ord::get_db] findMaster $fast]
 }
-puts "short paths: [dict size $short_flops] launch flops to SLVT"
+puts "short paths: [dict size $short_flops] launch and capture flops to SLVT"
 repair_timing -hold -hold_margin 10
 
 legalize_and_route $block $placed $build_dir/reports/eco_drc.rpt
