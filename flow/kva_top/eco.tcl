@@ -216,12 +216,6 @@ foreach mode $func_modes {
   set_false_path -setup -from [get_ports scan_in*]
 }
 set_mode func_slow
-
-# The repair goes by the worst end, and this session reads the register block's idle delays into
-# the idle monitors (clk_cfg to clk_eng) 12.5 ps short where the sign-off meets them, so without
-# this it stopped there and left ends such as cxl_rsp0_ready into the egress lanes 2.8 ps short
-# on the sign-off's extraction.
-set_opt_config -close_reachable 1
 repair_timing -setup -setup_margin 35
 repair_timing -hold -hold_margin 10
 
