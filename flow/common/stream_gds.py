@@ -81,8 +81,12 @@ def merge(def_file, out_file, cell_files, lefs):
         if not os.path.isfile(lef):
             sys.exit(f"stream_gds: no LEF {lef}")
 
+    # A cell that an earlier file has drawn keeps that drawing. The slice's GDS carries the kit's
+    # cells as well, and read on top of the kit's own they would be drawn twice.
+    cell_options = db.LoadLayoutOptions()
+    cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for cell_file in cell_files:
-        layout.read(cell_file)
+        layout.read(cell_file, cell_options)
 
     # Cells whose layout no file gave
     empty = []
