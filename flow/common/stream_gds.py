@@ -81,12 +81,23 @@ def merge(def_file, out_file, cell_files, lefs):
         if not os.path.isfile(lef):
             sys.exit(f"stream_gds: no LEF {lef}")
 
-    # A cell that an earlier file has drawn keeps that drawing. The slice's GDS carries the kit's
-    # cells as well, and read on top of the kit's own they would be drawn twice.
+    # A hardened block's GDS is copied in whole, under new names for its inner cells. Read into
+    # the same layout, its kit cells were drawn a second time over the kit's own, and its vias
+    # took the top's via cells of the same name, whose M6 edges lie 0.25 nm apart, so the
+    # sign-off found the slice not drawn as in its library. Library files only fill the cells
+    # that no file has drawn yet.
     cell_options = db.LoadLayoutOptions()
     cell_options.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for cell_file in cell_files:
-        layout.read(cell_file, cell_options)
+        source = db.Layout()
+        source.read(cell_file)
+        tops = list(source.top_cells())
+        if len(tops) == 1 and not tops[0].is_leaf() and layout.has_cell(tops[0].name):
+            target = layout.cell(tops[0].name)
+            target.copy_tree(tops[0])
+            target.ghost_cell = False
+        else:
+            layout.read(cell_file, cell_options)
 
     # Cells whose layout no file gave
     empty = []
