@@ -182,19 +182,24 @@ clk_cfg is clk_eng divided by two at the trunk root. Because a divide-by-two
 can start on either clk_eng edge, the block forwards it on ``clk_cfg_out``
 beside the AXI pins, and the fabric must launch and capture AXI4-Lite on that
 clock, not on its own copy of clk_eng/2. The forwarded clock is taken at the
-divider's buffer, ahead of the clk_cfg tree, so the edge at ``clk_cfg_out``
-leads the register block's flops. In run views-01, on the layout of kva_top
-17, the rising edge reaches the ``clk_cfg_out`` pin at 667 to 763 ps (early and
-late) at SS against the registers' mean of 828 ps, and at 530 to 604 ps at FF
-against 644 ps, so the pin leads the registers by about 65 to 160 ps at SS and
-40 to 115 ps at FF. The ECO stage has since put buffers ahead of the port, one
-in kva_top 23 and six in kva_top 34, which bring the pin's earliest shift-mode
-edge behind the registers' mean clk_scan arrival and delay the functional edge
-too. The lead in the functional mode has not been measured on kva_top 24 or
-34. The fabric must allow for that
-lead in its AXI4-Lite budgets. The divider is held low while the engine reset
-is asserted. Its first rising edge comes with the third clk_eng edge after the
-release of rst_eng_n (*Paragonite-KVA interface*, Clocks and resets).
+divider's buffer, ahead of the clk_cfg tree, and the ECO stage puts six buffers
+between it and the port for shift-mode hold, where the port is data against
+clk_scan. The block's AXI4-Lite budgets (900 ps in and out) count from the edge
+at the ``clk_cfg_out`` pin, as the fabric sees it. On kva_top 37 that edge
+reaches the pin at 760 to 869 ps (early and late) at SS and 525 to 598 ps at FF,
+against the register block's flops at 754 to 788 ps and 552 to 575 ps, and flat
+timing on the sign-off's extraction gives these margins:
+
+=============== ============ ============ ============ ============
+AXI4-Lite ports Setup, SS    Setup, FF    Hold, SS     Hold, FF
+=============== ============ ============ ============ ============
+Inputs          +13.1 ps     +408.8 ps    +242.9 ps    +85.2 ps
+Outputs         +268.4 ps    +478.9 ps    +166.1 ps    +100.9 ps
+=============== ============ ============ ============ ============
+
+The divider is held low while the engine reset is asserted. Its first rising
+edge comes with the third clk_eng edge after the release of rst_eng_n
+(*Paragonite-KVA interface*, Clocks and resets).
 
 clk_cxl and the channel clocks are asynchronous to clk_eng and to each other.
 Every crossing is synchronized inside the block, so the chip needs no relation
@@ -287,11 +292,11 @@ are read from the same reports and include the same derate.
      - the clk_mcN pin at the top, and the mean clk_mc arrival in the slice
        (see below)
    * - ``axi_*``
-     - clk_cfg
+     - clk_cfg_out
      - 900 / 0 ps
      - 900 / 0 ps
-     - mean clk_cfg arrival (registers at 763.4 to 798.3 ps at SS), which
-       ``clk_cfg_out`` leads
+     - the edge at the ``clk_cfg_out`` pin (760 to 869 ps at SS on kva_top
+       37)
    * - ``scan_in``, ``scan_out``, functional mode
      - clk_eng
      - 333 / 0 ps
@@ -612,7 +617,8 @@ top's exceptions check was not run on kva_top 24.
      - generated clock ``clk_cfg`` on the divider's buffer, and
        ``clk_cfg_out`` on its port
      - clk_cfg is clk_eng divided by two on the block, forwarded beside the
-       AXI pins so that the fabric uses the same edges.
+       AXI pins so that the fabric uses the same edges. The AXI4-Lite port
+       delays name clk_cfg_out, so they count from its edge at the pin.
    * - kva_top.func
      - ``set_max_delay -ignore_clock_latency`` of two clk_eng periods and
        ``set_false_path -hold`` from ``scan_in*`` to every SI pin and the

@@ -140,9 +140,10 @@ rising edge of clk_cfg_out comes with the third clk_eng edge after rst_eng_n is
 released.
 
 The forwarded clock is taken at the buffer output, ahead of the scan mux and
-the clk_cfg tree. The pin therefore leads the register block's flops by the
-insertion delay of that tree. AXI4-Lite inputs gain this delay and outputs lose
-it (see Timing).
+the clk_cfg tree. The ECO stage adds six buffers before the port for its
+shift-mode hold, so the pin's edge comes near the register block's flops, from
+30 ps ahead to 115 ps after them at SS on kva_top 37. The top's constraints
+count the AXI4-Lite budgets from that pin (see Timing).
 
 There are two modes, ``func`` and ``shift``. In shift mode (``scan_mode`` high)
 all flops run on clk_scan. clk_scan enters beside clk_eng, and a clock mux at
@@ -963,11 +964,11 @@ gain the clock latency and are easy. The CXL outputs leave room for a clk_cxl
 tree of several hundred ps.
 
 The register block sits at the AXI4-Lite pins, so those paths are short, but
-clk_cfg_out leaves at the divider's buffer. The AXI4-Lite outputs therefore lose
-the insertion delay of the clk_cfg tree beyond the buffer, which is most of the
-planned 590 ps, out of their 717 ps. The top's constraints must time them with
-that delay, and the clk_cfg tree may have to stay shorter than the clk_eng sinks
-it talks to.
+clk_cfg_out leaves at the divider's buffer, not at the register block's flops.
+The top's constraints therefore time the AXI4-Lite ports against clk_cfg_out,
+the generated clock on the port, whose latency the timer follows to the pin.
+An output loses whatever the flops' edge trails the pin's, out of its 717 ps,
+and an input gains it.
 
 Cross-level paths are registered at both ends. Besides the request buses (see
 Dispatch), the merge chain hops about 212 um per cycle between stops and the

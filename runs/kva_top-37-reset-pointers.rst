@@ -1,0 +1,74 @@
+kva_top 37: both levels laid out again for the FIFO write pointers and the AXI4-Lite budgets
+==========================================================================================
+
+.. image:: kva_top-37.png
+
+The FIFOs between clocks now clear their write pointers on their own clock
+(98c16ea), so a reset's clear that reaches the storage address ahead of the
+write enable can no longer rewrite a word the reader still takes (bench 09).
+The change touches the slice (both line port FIFOs) and the top (the ingress
+and egress FIFOs), so both levels were synthesized, placed and routed again
+from the RTL with the flow of main, on four threads. The top's constraints now
+count the AXI4-Lite budgets from clk_cfg_out, the forwarded clock the fabric
+launches and captures on, instead of the register block's mean clk_cfg
+arrival. This is kva_slice 13 at the slice and kva_top 37 at the top.
+
+The slice came out as before: the landing run's sign-off slack check met every
+item, and its whole run gives SIGNOFF PASS (below). Its only change outside the
+layout is the crossing entry for the chain ends at scan_out. The chains are
+stitched by location, and on this placement the clk_mc chains end only on fill
+FIFO words, so the entry no longer names ``u_mc_side.next_data``, which the
+crossings check failed as matching nothing.
+
+The top's ECO stage
+-------------------
+
+The first build (the landing run on 41754ea, with main's ECO stage) missed
+setup at SS by 101 ps, from ``axi_arvalid`` to ``u_axi_regs.read_word[5]``.
+The ECO pads clk_cfg_out with six BUFx2 for its shift-mode hold, where the
+divider drives the port as data against clk_scan, and the pads delay the
+functional edge too, to 870 ps at SS against the register block's flops at
+about 720 ps. The stages before the ECO had padded the AXI4-Lite inputs for
+hold against the unpadded edge, which led the registers by up to 190 ps, so
+the path carried 14 hold buffers. The ECO now puts in the port pads before its
+repairs and takes out the hold buffers on the AXI4-Lite inputs' paths (528 of
+them), and its hold repair puts back what the padded edge needs.
+
+The new placement then left a few paths just short after the hold repair, each
+run a different few. The ECO's own timing session reads these ends 10 to 35 ps
+better than the sign-off's extraction, and its setup repair stops at the idle
+monitors' delay registers (clk_cfg to clk_eng), which it reads 12.5 ps short and
+the sign-off meets. After the hold repair the ECO now puts the flops of every
+path it reads close to zero on the SLVT flop of the same footprint and repairs
+hold again.
+
+======================================= ======================== ============== ==========================================
+ECO stage (commit)                      Change                   Setup at SS    Worst end (sign-off slack check)
+======================================= ======================== ============== ==========================================
+main's (41754ea, landing run)           --                       -101.2 ps, 70  axi_arvalid to u_axi_regs.read_word[5]
+ad2c460                                 pads first, AXI holds    -6.6 ps, 16    g_column[2].u_stop.west_select[6] to
+                                        out                                     g_column[1].u_stop.west_data[174]
+ee98fbd                                 launch flops within      -5.0 ps, 17    the same
+                                        5 ps to SLVT (5 flops)
+3b31a0b                                 within 25 ps, LVT too    -6.0 ps, 16    u_hash0.out_request[138] to
+                                        (13 flops)                              u_dispatch.copy_data[886]
+26ab446                                 launch and capture       -2.8 ps, 7     cxl_rsp0_ready to
+                                        within 40 ps, repair                    u_egress.g_lane[0].u_lane.rsp_data[36]
+                                        aimed 35 ps past zero
+                                        (267 flops)
+======================================= ======================== ============== ==========================================
+
+A sixth run let the setup repair close every end it could reach
+(``set_opt_config -close_reachable 1``) and built the same layout, byte for
+byte in the final DEF, because the ends the sign-off reads short are met in the
+ECO's reading. It was taken back out (e1af056), which again built the same
+layout. The 2.8 ps on seven ends stand in ``signoff/pending``. These five runs
+are the attempts on it; a repair that reads the sign-off's extraction of the
+final layout, rather than of the routed one, is what is left to try.
+
+SIGNOFF_RESULTS
+
+Not run
+-------
+
+SIGNOFF_NOTRUN
