@@ -34,6 +34,7 @@ S10   kva_slice    sign-off   +6       0       +10       --         0     9,275 
 S10   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-10-trial-tree.rst (whole run: crossings, mended after, and record fail)
 S11   kva_slice    sign-off   +6       0       +10       --         0     9,181        kva_slice-11-record.rst (whole run, --record, SIGNOFF PASS)
 S12   kva_slice    check      --       --      --        --         --    --           kva_slice-12-lru-names.rst (rtl check on the synthesized, placed and final netlists; LRU bits named from opposite ends, [[retimed]] narrowed to lru_q)
+S13   kva_slice    sign-off   +9       0       +9        --         0     9,176        kva_top-37-reset-pointers.rst (kva_slice 13: FIFO write pointers on their clock; whole run, --record, SIGNOFF PASS)
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
@@ -114,6 +115,9 @@ T35   kva_top      sign-off   -105     --      -100      14         0     --    
 T35   kva_top      sign-off   -4       --      -100      14         0     --           kva_top-35-columns.rst (run C: run B's ECO with the copy legs' launch flops on SLVT; setup -4.2 ps on three legs)
 T35   kva_top      sign-off   -105     --      -100      14         0     --           kva_top-35-columns.rst (run D: the ECO's setup repair aimed 20 ps past zero; setup met, +7.4 ps at SS, shift hold -32 ps at BC; main's layout)
 T36   kva_top      final      -14      --      --        --         0     --           kva_top-36-trees.rst (trial 1: slice tree without the detour to the shift clock mux; the columns' trees cannot follow the slices' earlier targets; ECO's reading)
+T37   kva_top      final      -101     --      --        --         0     --           kva_top-37-reset-pointers.rst (main's ECO stage; sign-off slack check; AXI4-Lite inputs)
+T37   kva_top      final      -3       -6      -85       --         0     --           kva_top-37-reset-pointers.rst (fifth ECO run, main's layout; hold is the channel inputs)
+T37   kva_top      sign-off   -3       -6      -85       --         0     --           kva_top-37-reset-pointers.rst («T37WHOLE»)
 T36   kva_top      final      -6       --      --        --         0     --           kva_top-36-trees.rst (trial 3: clock gates among their registers, fed from the local roots; ECO's reading)
 T36   kva_top      sign-off   -92      --      -94       --         0     --           kva_top-36-trees.rst (trial 4: launch flops of the short paths on SLVT; functional setup met; flat clk_mc setup -10.6 ps)
 T36   kva_top      sign-off   -94      --      -94       --         0     --           kva_top-36-trees.rst (trial 5: slice ECO repairs the channel inputs 30 ps past budget; flat clk_mc +8.3 ps, clk_cfg 755 ps; not adopted: a clone of the shift clock mux left with an open clk_eng input, so its shift-mode figures are void)

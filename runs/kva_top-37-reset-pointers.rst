@@ -66,9 +66,57 @@ layout. The 2.8 ps on seven ends stand in ``signoff/pending``. These five runs
 are the attempts on it; a repair that reads the sign-off's extraction of the
 final layout, rather than of the routed one, is what is left to try.
 
-SIGNOFF_RESULTS
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS=--record`` was run step by step on one build (a
+copy of the landing run's, with the ECO stage above), each whole run from a
+clone that nothing changed while it ran: the slice's whole run on 3b31a0b, the
+top's on 51d2ba2, and then make signoff's own checks. The slice gives SIGNOFF
+PASS with 27 checks passed (lock, frozen, antenna, rebuilt, levels, faults and
+record are not applicable)::
+
+    SIGNOFF PASS kva_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+«TOPWHOLE»
+
+The top's whole run read a GDS that the merge had drawn wrongly, and its lvs
+check failed with ``kva_slice is not drawn as in its library``. The merge read
+the slice's GDS into the same layout as the kit's cells and the top's vias, so
+every kit cell that the slice uses was drawn twice, and the slice's vias took
+the top's via cells of the same name, whose M6 edges lie 0.25 nm off (2 shapes
+on layer 60 differed). The merge now copies a hardened block's GDS in whole
+under new names for its inner cells (c132e59). On the GDS streamed again from
+the same final database, ``signoff run --only lvs,drc`` passed lvs (7 of 7
+items); its drc was stopped for memory before it ended. The slice's own GDS,
+streamed again with the new merge, has the same cells and the same shapes on
+every layer as the one its whole run read.
+
+make signoff's own checks (on the whole runs' netlists and extraction):
+
+================================= ====================================================
+Check                             Result
+================================= ====================================================
+Vt mix                            slice 4.7% SLVT, top 17.3% (limit 32%)
+Channels                          11.964 um across, 11.880 um up (12 um)
+Flat timing, func SS              clk_cxl setup -1.2 ps (the pending ends), clk_eng
+                                  +2.2 ps, clk_mc +14.3 ps, AXI4-Lite inputs +13.1 ps,
+                                  outputs +268.4 ps
+Flat timing, func FF              met: hold clk_eng +9.7 ps, clk_mc +14.2 ps, AXI4-Lite
+                                  inputs +85.2 ps, outputs +100.9 ps
+Flat timing, shift SS / FF        hold -25.1 / -33.3 ps on the channel inputs
+Trunk report, SS                  slice flops 634 to 706 ps (650), skew in a slice 54
+                                  to 57 ps, across the hierarchy 235.5 ps (120), clk_cfg
+                                  754 to 788 ps (770), clk_mc 182 to 212 ps, skew 29.4 ps
+Trunk report, FF                  across the hierarchy 165 ps (120), the rest met
+Idle power over full load         6.8% (10.477 of 155.185 mW, estimate)
+Scan shift, slice / top           12 / 104 chains, no mismatch
+Four-state runs                   20 of 20
+Protocol models                   all checks passed
+================================= ====================================================
+
 
 Not run
 -------
 
-SIGNOFF_NOTRUN
+«NOTRUN»

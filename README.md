@@ -9,7 +9,7 @@ response. The top (`kva_top`) holds the CXL FIFOs, hash, dispatch, merge chain,
 AXI4-Lite registers, idle monitors and the clock root. The target is ASAP7 at
 1.2 GHz, in modes `func` and `shift`.
 
-![Routed top on the 3 to 1 outline](runs/kva_top-33.png)
+![Routed top on the 3 to 1 outline](runs/kva_top-37.png)
 
 **Release 1.0, at commit 9e46268: the slice is signed off, the top is not.**
 The slice (`kva_slice`) is 177.012 by 121.77 um, routed to GDS at full size,
@@ -29,14 +29,18 @@ inputs, the clocks at SS, the channels' 12 nm and the routing check's 16
 faults at one pin end of each slice. Every miss stands in `signoff/pending`
 and in the Open list below.
 
-Since the release, main builds the top of run kva_top 35 (run D): the slice
-columns on whole M5 tracks, which meets the channels at 11.964 um, the clk_eng
-root mux fixed beside the clock pins, which takes about 17 ps off the trunk,
-and the copy legs' launch flops on SLVT. Its sign-off slack check meets every
-item that the release layout meets and reads the pending rows the same or a
-few ps better, and flat timing meets every functional clock. Its whole
-sign-off, drc, routing, idle power, the scan shift test and the views have not
-been run on it yet.
+Since the release, the FIFOs between clocks clear their write pointers on
+their own clock, so that a reset can no longer rewrite a word the reader may
+still take, and the top's constraints time the AXI4-Lite ports against
+clk_cfg_out. Both levels were laid out again for it (kva_slice 13 and kva_top
+37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run D),
+whose columns on whole M5 tracks meet the channels at 11.964 um. `make signoff
+SIGNOFF_FLAGS=--record` was run on this layout step by step. The slice's whole
+sign-off gives SIGNOFF PASS with 27 checks passed. «TOPVERDICT» The top's
+setup at SS misses by 2.8 ps on 7 ends after five ECO runs, which stands in
+`signoff/pending` with the channel ports' rows and the shift-mode hold, now met
+at WC and TC and 11.3 ps short at BC. The AXI4-Lite ports meet setup and hold
+at SS and FF against clk_cfg_out.
 
 ## Release 1.0
 
@@ -84,30 +88,31 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | landing run on 35c60e8 (test command), runs/bench-06-mutant-tests.rst |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | landing run on 35c60e8 (test command) |
-| Gate-level runs, slice / top | all pass | 22 of 22 / 22 of 22 on the integrated netlists; 24 of 24 / 24 of 24 with the shift-mode run | runs/kva_top-34-release.rst (release run, 9e46268), runs/bench-06-mutant-tests.rst (c2beb59) |
+| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top «TOPMUT» | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst, runs/bench-06-mutant-tests.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top «TOPCOV» | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst |
+| Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +5.7 / +10.3 ps, whole run SIGNOFF PASS | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | met / met / met but the channel outputs, -105 ps at SS ('tool:' row); the same on main's layout (+7.4 ps at SS elsewhere) | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
-| Top hold at sign-off (func) | 0 ps | -132 / -108 / -100 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Flat timing, functional clocks (SS / FF) | 0 ps | met: clk_mc setup +4.3 ps, hold +14.3 ps, clk_eng setup +7.3 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top hold in shift mode | 0 ps | -10 / -22 / -33 ps at WC / TC / BC on the channel inputs only (open); -7.5 / -19.3 / -31.9 ps on main's layout; clk_cfg_out met | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
-| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Slice static IR drop | 0.5% | 0.47% | runs/kva_slice-11-record.rst (89abd7a) |
-| Top static IR drop, bump feed points | 2.5% | VDD 2.07%, VSS 1.84% at 331.3 mW (estimate: typical-only SRAM power) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| clk_eng insertion, slice flops, SS / FF | 650 ps | 667 to 737 ps (open) / 480 to 531 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
-| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 57 to 59 / 196 ps (open across; FF 41 / 126 ps) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| clk_cfg insertion, SS | 770 ps | 763 to 798 ps (open) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| clk_mc insertion / skew, SS | 380 / 60 ps | 232 / 28.0 ps | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Gate enables, setup and hold at SS and FF | 0 ps | met, +212 ps or more | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Top router violations | 0 | 0; the sign-off's routing check finds 16 faults at one pin end of each slice (open) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| SLVT share | 32% | slice 3.9%, top 20.2% (routed); top 19.5% on main's layout | runs/kva_top-34-release.rst (release run, 9e46268), runs/kva_top-35-columns.rst (run D, 78d2b75) |
-| Top channel widths | 12 um | 11.964 um across, 11.880 um up on main's layout; 12.012 um across in the release layout (12 nm over) | runs/kva_top-35-columns.rst (run D, 78d2b75), runs/kva_top-34-release.rst (release run, 9e46268) |
-| Idle power over full load | 15% | 6.9% (estimate: typical-only SRAM models) | runs/kva_top-34-release.rst (release run, 9e46268) |
-| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-34-release.rst (release run, 9e46268) |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +9.2 / +9.4 ps, whole run SIGNOFF PASS | runs/kva_top-37-reset-pointers.rst (kva_slice 13, 3b31a0b) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | -2.8 ps at SS on 7 of 28,902 ends (open, pending), TT and FF met; the channel outputs -91 ps at SS ('tool:' row) | runs/kva_top-37-reset-pointers.rst |
+| Top hold at sign-off (func) | 0 ps | -127 / -99 / -85 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-37-reset-pointers.rst |
+| Flat timing, functional clocks (SS / FF) | 0 ps | clk_cxl setup -1.2 ps at SS on the ends of the pending setup row (open); clk_eng setup +2.2 ps, clk_mc setup +14.3 ps, hold +14.2 ps at FF | runs/kva_top-37-reset-pointers.rst |
+| Top hold in shift mode | 0 ps | met at WC and TC, -11.3 ps at BC on the channel inputs only (open); flat timing -25.1 / -33.3 ps at SS / FF | runs/kva_top-37-reset-pointers.rst |
+| AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +13.1 / +85.2 ps, outputs +268.4 / +100.9 ps (flat timing) | runs/kva_top-37-reset-pointers.rst |
+| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-37-reset-pointers.rst |
+| Slice static IR drop | 0.5% | 0.37% | runs/kva_top-37-reset-pointers.rst (kva_slice 13) |
+| Top static IR drop, bump feed points | 2.5% | «TOPIR» (estimate: typical-only SRAM power) | runs/kva_top-37-reset-pointers.rst |
+| clk_eng insertion, slice flops, SS / FF | 650 ps | 634 to 706 ps (open) / 464 to 522 ps | runs/kva_top-37-reset-pointers.rst |
+| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 54 to 57 / 235.5 ps (open across; FF 44 / 165 ps) | runs/kva_top-37-reset-pointers.rst |
+| clk_cfg insertion, SS | 770 ps | 754 to 788 ps (open) | runs/kva_top-37-reset-pointers.rst |
+| clk_mc insertion / skew, SS | 380 / 60 ps | 212 / 29.4 ps | runs/kva_top-37-reset-pointers.rst |
+| Gate enables, setup and hold at SS and FF | 0 ps | met, +177.8 ps or more | runs/kva_top-37-reset-pointers.rst |
+| Top router violations | 0 | 0; «TOPROUTING» | runs/kva_top-37-reset-pointers.rst |
+| SLVT share | 32% | slice 4.7%, top 17.3% (routed) | runs/kva_top-37-reset-pointers.rst |
+| Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-37-reset-pointers.rst |
+| Idle power over full load | 15% | 6.8% (estimate: typical-only SRAM models) | runs/kva_top-37-reset-pointers.rst |
+| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-37-reset-pointers.rst |
 | Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-34-release.rst (release run, 9e46268) |
 
 
@@ -195,64 +200,50 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
+- The top's setup at SS misses by 2.8 ps on 7 of 28,902 ends (cxl_rsp0_ready
+  into the egress lanes), 1.2 ps in flat timing. The ECO stage's timing
+  session reads the ends that its hold pads and route leave short 10 to 35 ps
+  better than the sign-off's extraction does, so five ECO runs on this
+  placement only moved the worst end between the AXI4-Lite inputs, the merge
+  chain, a copy leg and the CXL inputs (kva_top 37). A repair that reads the
+  sign-off's extraction of the final layout is not built.
 - The channel ports: the sign-off times their budgets from the clk_mc ports,
   because clk_mc reaches no register of the top, and reads output setup at
-  -105 ps and input hold at -132 ps at SS (two 'tool:' rows, tried again with
-  signoff 1.6d in the release run). Flat timing with the slices' netlists on
-  the same layout meets every clk_mc setup (+4.3 ps) and hold (+14.3 ps at FF)
-  and stands in for both (kva_top 34).
-- Shift-mode hold at the channel inputs misses by 10, 22 and 33 ps at WC, TC
-  and BC (kva_top 34). The budget counts from a top register's clk_scan
+  -91 ps and input hold at -127 ps at SS (two 'tool:' rows, tried again with
+  signoff 1.6d on kva_top 37). Flat timing with the slices' netlists on the
+  same layout meets every clk_mc setup (+14.3 ps) and hold (+14.2 ps at FF)
+  and stands in for both (kva_top 37).
+- Shift-mode hold at the channel inputs meets at WC and TC and misses by 11.3
+  ps at BC in the sign-off, and by 25.1 and 33.3 ps at SS and FF in flat
+  timing (kva_top 37). The budget counts from a top register's clk_scan
   arrival, while the slices' clk_mc flops, on the clk_eng pin through the
-  slice's clock mux in shift mode, take their edge some 90 ps later, so the
-  miss is the skew across the hierarchy in shift mode. Pads on the inputs
-  cost the same paths' functional setup 150 to 180 ps at SS in flat timing
-  (kva_top 33, run C), so the fix belongs to the trunk. The SLVT ready
-  buffers that met flat setup moved WC from -1.5 to -10 ps.
-- Clocks on the sign-off's parasitics at SS (kva_top 34): slice flops at 667
-  to 737 ps (650), skew across the hierarchy 196 ps (120), clk_cfg at 763 to
-  798 ps (770); skew inside each slice meets at 57 to 59 ps. The divider's
-  clock pin, the earliest clk_eng sink at 541 ps, sets the skew across the
-  hierarchy. The slice tree takes 245 to 287 ps from one pin against the
-  200 ps of the plan's split, because it also reaches the clk_mc flops through
-  the shift-mode clock mux at the outer edge and runs 85 um toward them first
-  (kva_top 36). Trials that take the mux off the tree and put the top's gates
-  among their registers brought the slice tree to 187 to 233 ps and clk_cfg to
-  722 to 755 ps, but raised the skew inside a slice to 62 to 64 ps and across
-  the hierarchy to 197 ps, and the one that met functional timing left a
-  clone of the mux with an open clk_eng input, which the landing checks'
-  equivalence run refused; it is not on main. The slice tree's total of 245 to
-  287 ps stands on main, and a slice with several clk_eng pins is not
-  built (review table row 28). FF meets every clock figure but the skew
-  across the hierarchy (126 ps). Main's layout fixes the clk_eng root mux
-  beside the clock pins, which brings the slices' flops to 656 to 721 ps and
-  the skew across the hierarchy to 182 ps at SS, but 132.5 ps at FF (kva_top
-  35, run D).
-- The sign-off's routing check finds 16 end-of-line faults on M5, two at one
-  pin end of each slice, where the slice's wire from the pin ends in a via
-  whose M5 pad the slice abstract's merged obstruction joins to metal 0.072 um
-  away (kva_top 34, as on kva_top 33). The router leaves no violation.
-- The release layout's channels are 12.012 um wide, 12 nm over the limit,
-  because the import step moved each slice by up to a track pitch onto the
-  tracks. Main's layout puts the columns on whole M5 tracks and meets them at
-  11.964 um (kva_top 35, run D). The two placements before it with the same
-  pitch lost setup at SS on paths that move by tens of ps with every new
-  placement of the top (kva_top 32 and run B of kva_top 35), and run D meets
-  them with the copy legs' launch flops on SLVT and the ECO's setup repair
-  aimed 20 ps past zero. Main's layout has had only the sign-off's slack
-  check, flat timing, the trunk report and the channel and Vt checks.
+  slice's clock mux in shift mode, take their edge later, so the miss is the
+  skew across the hierarchy in shift mode. Pads on the inputs cost the same
+  paths' functional setup 150 to 180 ps at SS in flat timing (kva_top 33, run
+  C), so the fix belongs to the trunk.
+- Clocks on the sign-off's parasitics at SS (kva_top 37): slice flops at 634
+  to 706 ps (650), skew across the hierarchy 235.5 ps (120), clk_cfg at 754 to
+  788 ps (770); skew inside each slice meets at 54 to 57 ps. The divider's
+  clock pin, the earliest clk_eng sink at 536 ps, and the request copies'
+  registers at up to 772 ps set the skew across the hierarchy, which was 182 ps
+  on kva_top 35 and grew with this placement of the top. The slice tree takes
+  about 240 ps from one pin against the 200 ps of the plan's split, because it
+  also reaches the clk_mc flops through the shift-mode clock mux at the outer
+  edge (kva_top 36). Trials that take the mux off the tree and put the top's
+  gates among their registers brought the slice tree to 187 to 233 ps and
+  clk_cfg to 722 to 755 ps, but raised the skew inside a slice to 62 to 64 ps
+  and across the hierarchy to 197 ps; they are not on main, and a slice with
+  several clk_eng pins is not built (review table row 28). FF meets every
+  clock figure but the skew across the hierarchy (165 ps).
+- «ROUTINGITEM»
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- The release run's whole sign-off of the top lost its drc, routing and
-  mutants checks to a full disk. They were run again on the same build in a
-  folder of their own, where drc and mutants pass, and `signoff run
-  --release` on the top fails on the pending rows as described above
-  (runs/kva_top-34-release.rst).
+- «WHOLERUNITEM»
 - The routed slice fills 62.1% of its free core against the 62% of the
-  floorplan check (review table row 30).
+  floorplan check, on kva_slice 13 as before (review table row 30).
 - Nine mutants survive the testbench (runs/bench-06-mutant-tests.rst,
   runs/bench-07-mutant-tests.rst). A stop gate's test enable held at 0 (top
   mutant 23) cannot show at any output in the shift-mode run, only in a shift
@@ -263,5 +254,15 @@ review table, `runs/` run records and pictures.
   entry's fill with the value it already holds. It and the other six, top
   mutant 100 among them, are equivalent in use, by reasoning that no tool has
   proved.
+- Gaps in the testbench's own checks. The four-state runs check the control
+  outputs for unknown values, but not bits 64 to 87 of the responses (status,
+  host and tag), and an error answer's status and host are compared with an
+  operator that lets an unknown value pass (runs/bench-08-four-state.rst). The
+  FIFO reset benches model only the clears of the write pointer and the write
+  enable (runs/bench-09-fifo-reset.rst). The bench's reset runs allow errors
+  for 100 ns after a release, while with re-probes an operation taken up to
+  about 113 ns after a 16 ns channel reset can still end in error, so those runs
+  could fail under re-probe traffic that they do not send today
+  (runs/bench-10-reset-window.rst).
 - The landing run takes about 53 minutes against about 30 aimed. Most of it is
   the two levels' layout flow at full size, which the landing checks need.
