@@ -78,7 +78,31 @@ record are not applicable)::
 
     SIGNOFF PASS kva_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
 
-«TOPWHOLE»
+The top's whole run has lvs failed, slack and routing open on their pending
+rows, and every other check that it reached passed::
+
+    PASS  equiv        6 of 6 items passed
+    PASS  crossings    12 of 12 items passed
+    PASS  rtl          6 of 6 items passed
+    FAIL  lvs          1 of 3 items passed
+            fail gds/cells: 1 cells differ between the GDS and the database: kva_slice is not drawn as in its library
+    OPEN  slack        42 of 48 items passed
+            fail setup/func/SS: -0.00281 ns (at least 0), cxl_rsp0_ready to u_egress.g_lane[0].u_lane.rsp_data[36]$_DFFE_PN0P_/D; 7 of 28902 endpoints miss
+            fail hold/shift/BC: -0.011269 ns (at least 0), mc4_rsp_valid to u_slice4/mc_rsp_valid; 301 of 39362 endpoints miss
+    PASS  ir           2 of 2 items passed       (VDD 2.07%)
+    PASS  gatesim      24 of 24 items passed
+    PASS  clocks       13 of 13 items passed
+    OPEN  routing      4 of 5 items passed
+            fail rules/Lef58EolKeepOut/M5: 32 in routing/violations.txt: inst:u_slice0 and net14719 at 77.184 261.426 um, ...
+    PASS  mutants      2 of 2 items passed       (top 28 of 30, 18 of 20 of the control set)
+
+The other slack items that fail are the channel ports' 'tool:' rows (output
+setup -90.9 ps at SS, input hold -127.4 / -99.2 / -85.4 ps at SS / TT / FF).
+The routing check finds 32 end-of-line faults on M5, four at each slice's outer
+edge, each between the slice abstract and a top net, where the release layout
+had 16 at one pin end of each slice. They have not been looked into. «DRCLINE»
+The lock check is not applicable in a clone without the locked files beside
+it; ``signoff lock`` in the working tree gives LOCK PASS.
 
 The top's whole run read a GDS that the merge had drawn wrongly, and its lvs
 check failed with ``kva_slice is not drawn as in its library``. The merge read
@@ -88,9 +112,9 @@ the top's via cells of the same name, whose M6 edges lie 0.25 nm off (2 shapes
 on layer 60 differed). The merge now copies a hardened block's GDS in whole
 under new names for its inner cells (c132e59). On the GDS streamed again from
 the same final database, ``signoff run --only lvs,drc`` passed lvs (7 of 7
-items); its drc was stopped for memory before it ended. The slice's own GDS,
-streamed again with the new merge, has the same cells and the same shapes on
-every layer as the one its whole run read.
+items); its drc was stopped to leave memory to the landing run before it ended.
+The slice's own GDS, streamed again with the new merge, has the same cells and
+the same shapes on every layer as the one its whole run read.
 
 make signoff's own checks (on the whole runs' netlists and extraction):
 
@@ -119,4 +143,12 @@ Protocol models                   all checks passed
 Not run
 -------
 
-«NOTRUN»
+- ``make views`` was not run on this layout, so the hand-off views in
+  runs/views-03.rst are those of the release layout.
+- drc on the GDS streamed again after the merge fix was stopped to leave memory
+  to the landing run before it ended; lvs passed on it.
+- ``signoff run --release`` was not run.
+- The sixth ECO run's layout (``-close_reachable``) went through no sign-off
+  check of its own, since its final DEF equals the fifth's byte for byte.
+- The 32 routing faults and the mutants that survive (slice 18, 24, 91 and
+  100, top 18, 23, 98 and 101) were not looked into on this run.

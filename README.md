@@ -36,7 +36,9 @@ clk_cfg_out. Both levels were laid out again for it (kva_slice 13 and kva_top
 37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run D),
 whose columns on whole M5 tracks meet the channels at 11.964 um. `make signoff
 SIGNOFF_FLAGS=--record` was run on this layout step by step. The slice's whole
-sign-off gives SIGNOFF PASS with 27 checks passed. «TOPVERDICT» The top's
+sign-off gives SIGNOFF PASS with 27 checks passed. The top's whole run ends in SIGNOFF FAIL: its lvs check failed on a GDS that
+the merge had drawn wrongly, which is now mended (lvs passes in a run of its own
+on the new GDS), and slack and routing are open on their pending rows. The top's
 setup at SS misses by 2.8 ps on 7 ends after five ECO runs, which stands in
 `signoff/pending` with the channel ports' rows and the shift-mode hold, now met
 at WC and TC and 11.3 ps short at BC. The AXI4-Lite ports meet setup and hold
@@ -88,8 +90,8 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top «TOPMUT» | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst, runs/bench-06-mutant-tests.rst |
-| Line and branch coverage | 90% | slice 100% / 100%, top «TOPCOV» | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst |
+| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst, runs/bench-06-mutant-tests.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | whole runs of kva_top 37 and the landing run on 5b6338a (test command), runs/kva_top-37-reset-pointers.rst |
 | Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
@@ -102,13 +104,13 @@ coverage`).
 | AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +13.1 / +85.2 ps, outputs +268.4 / +100.9 ps (flat timing) | runs/kva_top-37-reset-pointers.rst |
 | Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-37-reset-pointers.rst |
 | Slice static IR drop | 0.5% | 0.37% | runs/kva_top-37-reset-pointers.rst (kva_slice 13) |
-| Top static IR drop, bump feed points | 2.5% | «TOPIR» (estimate: typical-only SRAM power) | runs/kva_top-37-reset-pointers.rst |
+| Top static IR drop, bump feed points | 2.5% | VDD 2.07% (estimate: typical-only SRAM power) | runs/kva_top-37-reset-pointers.rst |
 | clk_eng insertion, slice flops, SS / FF | 650 ps | 634 to 706 ps (open) / 464 to 522 ps | runs/kva_top-37-reset-pointers.rst |
 | clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 54 to 57 / 235.5 ps (open across; FF 44 / 165 ps) | runs/kva_top-37-reset-pointers.rst |
 | clk_cfg insertion, SS | 770 ps | 754 to 788 ps (open) | runs/kva_top-37-reset-pointers.rst |
 | clk_mc insertion / skew, SS | 380 / 60 ps | 212 / 29.4 ps | runs/kva_top-37-reset-pointers.rst |
 | Gate enables, setup and hold at SS and FF | 0 ps | met, +177.8 ps or more | runs/kva_top-37-reset-pointers.rst |
-| Top router violations | 0 | 0; «TOPROUTING» | runs/kva_top-37-reset-pointers.rst |
+| Top router violations | 0 | 0; the sign-off's routing check finds 32 end-of-line faults at the slices' outer edges (open) | runs/kva_top-37-reset-pointers.rst |
 | SLVT share | 32% | slice 4.7%, top 17.3% (routed) | runs/kva_top-37-reset-pointers.rst |
 | Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-37-reset-pointers.rst |
 | Idle power over full load | 15% | 6.8% (estimate: typical-only SRAM models) | runs/kva_top-37-reset-pointers.rst |
@@ -141,8 +143,8 @@ own checks on each routed level (`--only macros,grid,routing,slack` at the
 slice, and without the routing check at the top, which took over 40 minutes
 there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 53 minutes on a clean clone of ad1383d with an
-empty HOME, against about 30 aimed.
+netlist against its RTL. It took 62 minutes on a clean clone of 5b6338a with an
+empty HOME, beside the whole sign-off of the top, against about 30 aimed.
 Open items stand in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
@@ -235,25 +237,34 @@ review table, `runs/` run records and pictures.
   and across the hierarchy to 197 ps; they are not on main, and a slice with
   several clk_eng pins is not built (review table row 28). FF meets every
   clock figure but the skew across the hierarchy (165 ps).
-- «ROUTINGITEM»
+- The sign-off's routing check finds 32 end-of-line keep-out faults on M5
+  on kva_top 37, four at each slice's outer edge, each between the slice
+  abstract and a top net (the first at 77.184, 261.426 um, u_slice0 and
+  net14719). They have not been looked into. The release layout's 16 faults
+  were two at one pin end of each slice, where the slice's wire from the pin
+  ends in a via whose M5 pad the abstract's merged obstruction joins to metal
+  0.072 um away (kva_top 34). The router leaves no violation.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- «WHOLERUNITEM»
+- The top's whole run on kva_top 37 failed its lvs check, because the GDS
+  merge drew the kit's cells in the slice twice and gave the slice's vias the
+  top's via cells of the same name. With the merge mended (c132e59), lvs
+  passes in a run of its own on the GDS streamed again from the same final
+  database; drc on that GDS was not run to its end. «DRCSTATUS»
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check, on kva_slice 13 as before (review table row 30).
-- Nine mutants survive the testbench (runs/bench-06-mutant-tests.rst,
-  runs/bench-07-mutant-tests.rst). A stop gate's test enable held at 0 (top
-  mutant 23) cannot show at any output in the shift-mode run, only in a shift
-  through the stitched chains of the routed netlist. Slice mutant 100 changes
-  only which of a flush read and a victim step goes first when a later flush
-  begins, an order the specification leaves open, so no test checks it.
-  Slice mutant 102 acts in in-flight entry 1 only, where it rewrites a waiting
-  entry's fill with the value it already holds. It and the other six, top
-  mutant 100 among them, are equivalent in use, by reasoning that no tool has
-  proved.
+- Mutants that survive the testbench in the whole runs of kva_top 37: slice
+  18 and 24 of the whole set and 91 and 100 of the control set, top 18 and 23
+  of the whole set and 98 and 101 of the control set. Top mutant 23 holds a
+  stop gate's test enable at 0, which cannot show at any output in the
+  shift-mode run, only in a shift through the stitched chains of the routed
+  netlist. Slice mutant 100 changes only which of a flush read and a victim
+  step goes first when a later flush begins, an order the specification
+  leaves open, so no test checks it (runs/bench-07-mutant-tests.rst). The
+  others have not been looked at on this run, and no test was added for them.
 - Gaps in the testbench's own checks. The four-state runs check the control
   outputs for unknown values, but not bits 64 to 87 of the responses (status,
   host and tag), and an error answer's status and host are compared with an
@@ -264,5 +275,5 @@ review table, `runs/` run records and pictures.
   about 113 ns after a 16 ns channel reset can still end in error, so those runs
   could fail under re-probe traffic that they do not send today
   (runs/bench-10-reset-window.rst).
-- The landing run takes about 53 minutes against about 30 aimed. Most of it is
+- The landing run takes about 53 to 62 minutes against about 30 aimed. Most of it is
   the two levels' layout flow at full size, which the landing checks need.
