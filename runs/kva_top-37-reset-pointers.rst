@@ -100,7 +100,10 @@ The other slack items that fail are the channel ports' 'tool:' rows (output
 setup -90.9 ps at SS, input hold -127.4 / -99.2 / -85.4 ps at SS / TT / FF).
 The routing check finds 32 end-of-line faults on M5, four at each slice's outer
 edge, each between the slice abstract and a top net, where the release layout
-had 16 at one pin end of each slice. They have not been looked into. «DRCLINE»
+had 16 at one pin end of each slice. They have not been looked into.
+The whole run's drc, on the GDS as first streamed, had checked about 300 of its
+windows and not ended when this record was written, so the levels, goals,
+faults and record checks that follow it had not run either.
 The lock check is not applicable in a clone without the locked files beside
 it; ``signoff lock`` in the working tree gives LOCK PASS.
 

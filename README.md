@@ -33,16 +33,17 @@ Since the release, the FIFOs between clocks clear their write pointers on
 their own clock, so that a reset can no longer rewrite a word the reader may
 still take, and the top's constraints time the AXI4-Lite ports against
 clk_cfg_out. Both levels were laid out again for it (kva_slice 13 and kva_top
-37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run D),
-whose columns on whole M5 tracks meet the channels at 11.964 um. `make signoff
-SIGNOFF_FLAGS=--record` was run on this layout step by step. The slice's whole
-sign-off gives SIGNOFF PASS with 27 checks passed. The top's whole run ends in SIGNOFF FAIL: its lvs check failed on a GDS that
-the merge had drawn wrongly, which is now mended (lvs passes in a run of its own
-on the new GDS), and slack and routing are open on their pending rows. The top's
-setup at SS misses by 2.8 ps on 7 ends after five ECO runs, which stands in
-`signoff/pending` with the channel ports' rows and the shift-mode hold, now met
-at WC and TC and 11.3 ps short at BC. The AXI4-Lite ports meet setup and hold
-at SS and FF against clk_cfg_out.
+37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run
+D), whose columns on whole M5 tracks meet the channels at 11.964 um. `make
+signoff SIGNOFF_FLAGS=--record` was run on this layout step by step. The
+slice's whole sign-off gives SIGNOFF PASS with 27 checks passed. The top's
+whole run fails: its lvs check failed on a GDS that the merge had drawn
+wrongly, which is now mended (lvs passes in a run of its own on the new GDS),
+slack and routing are open on their pending rows, and its drc had not ended
+when this layout went to main. The top's setup at SS misses by 2.8 ps on 7
+ends after five ECO runs, which stands in `signoff/pending` with the channel
+ports' rows and the shift-mode hold, now met at WC and TC and 11.3 ps short at
+BC. The AXI4-Lite ports meet setup and hold at SS and FF against clk_cfg_out.
 
 ## Release 1.0
 
@@ -253,7 +254,10 @@ review table, `runs/` run records and pictures.
   merge drew the kit's cells in the slice twice and gave the slice's vias the
   top's via cells of the same name. With the merge mended (c132e59), lvs
   passes in a run of its own on the GDS streamed again from the same final
-  database; drc on that GDS was not run to its end. «DRCSTATUS»
+  database; drc on that GDS was not run to its end. The whole run's own drc,
+  on the GDS as first streamed, had checked about 300 of its windows and not
+  ended when this layout went to main, so the top has no drc result on kva_top
+  37.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check, on kva_slice 13 as before (review table row 30).
 - Mutants that survive the testbench in the whole runs of kva_top 37: slice
@@ -275,5 +279,6 @@ review table, `runs/` run records and pictures.
   about 113 ns after a 16 ns channel reset can still end in error, so those runs
   could fail under re-probe traffic that they do not send today
   (runs/bench-10-reset-window.rst).
-- The landing run takes about 53 to 62 minutes against about 30 aimed. Most of it is
-  the two levels' layout flow at full size, which the landing checks need.
+- The landing run takes about 53 to 62 minutes against about 30 aimed. Most of
+  it is the two levels' layout flow at full size, which the landing checks
+  need.
