@@ -150,7 +150,9 @@ Not run
   runs/views-03.rst are those of the release layout.
 - drc on the GDS streamed again after the merge fix was stopped to leave memory
   to the landing run before it ended; lvs passed on it.
-- ``signoff run --release`` was not run.
+- ``signoff run --release`` was not run, and runs/signoff.csv holds the
+  slice's figures of this run but still the top's of the release run, since
+  the top's whole run had not ended.
 - The sixth ECO run's layout (``-close_reachable``) went through no sign-off
   check of its own, since its final DEF equals the fifth's byte for byte.
 - The 32 routing faults and the mutants that survive (slice 18, 24, 91 and
