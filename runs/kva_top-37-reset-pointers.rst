@@ -1,5 +1,5 @@
 kva_top 37: both levels laid out again for the FIFO write pointers and the AXI4-Lite budgets
-==========================================================================================
+============================================================================================
 
 .. image:: kva_top-37.png
 
