@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/setup.tcl
 
-read_db $build_dir/eco.odb
+read_db $build_dir/swap.odb
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]

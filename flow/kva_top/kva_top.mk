@@ -109,7 +109,8 @@ PLACED_DEF ?= $(TOP)/placed.def
 TOP_ROUTED_PARASITICS := $(TOP)/signoff_parasitics
 TOP_ECO_SPEF ?= $(TOP_ROUTED_PARASITICS)/parasitics/SS.spef
 
-.PHONY: import-top cts-top route-top parasitics-routed-top eco-top final-top gds-top picture-final-top
+.PHONY: import-top cts-top route-top parasitics-routed-top eco-top parasitics-eco-top swap-top final-top gds-top \
+  picture-final-top
 
 import-top: views-slice lefs-top
 	$(call stage,$(TOP)/imported.sha256,$(PLACED_DEF) $(SLICE_VIEWS)/kva_slice.lef $(TOP)/lefs.sha256 flow/kva_top/import.tcl $(TOP_PLACE_HOOK) $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/imported.odb,\
@@ -140,8 +141,22 @@ eco-top: route-top $(if $(filter $(TOP_ROUTED_PARASITICS)/%,$(TOP_ECO_SPEF)),par
 	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco.tcl > $(TOP)/eco.log 2>&1 && \
 	  $(TOP_ROUTE_ENV) ECO_SPEF=$(if $(TOP_ECO_SPEF),$(abspath $(TOP_ECO_SPEF))) $(pnr_run) flow/kva_top/eco_shift.tcl > $(TOP)/eco_shift.log 2>&1)
 
-final-top: eco-top
-	$(call stage,$(TOP)/final.sha256,$(TOP)/eco.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
+# Sign-off's extraction of the ECO's layout, and the threshold swap on the paths that it still
+# reads short at SS, which keeps every wire
+TOP_ECO_PARASITICS := $(TOP)/signoff_parasitics_eco
+TOP_SWAP_SPEF := $(TOP_ECO_PARASITICS)/parasitics/SS.spef
+
+parasitics-eco-top: eco-top
+	$(call stage,$(TOP)/parasitics_eco.sha256,$(TOP)/eco.sha256 $(TOP_TOML),$(shell $(SIGNOFF) --version 2>/dev/null),$(TOP_SWAP_SPEF),\
+	  $(SIGNOFF) run $(TOP_TOML) -D layout=eco --only parasitics --out $(TOP_ECO_PARASITICS) -j $(THREADS) \
+	    > $(TOP)/parasitics_eco.log 2>&1)
+
+swap-top: parasitics-eco-top
+	$(call stage,$(TOP)/swap.sha256,$(TOP)/eco.sha256 $(TOP)/parasitics_eco.sha256 $(TOP_SDC) flow/kva_top/swap.tcl $(TOP_ECO_TCL) $(COMMON_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/swap.odb $(TOP)/swap.def,\
+	  $(TOP_ROUTE_ENV) SWAP_SPEF=$(abspath $(TOP_SWAP_SPEF)) $(pnr_run) flow/kva_top/swap.tcl > $(TOP)/swap.log 2>&1)
+
+final-top: swap-top
+	$(call stage,$(TOP)/final.sha256,$(TOP)/swap.sha256 $(TOP_SDC) flow/kva_top/final.tcl $(TOP_ROUTE_TCL),$(PNR_VERSION) $(THREADS),$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v,\
 	  $(TOP_ROUTE_ENV) $(pnr_run) flow/kva_top/final.tcl > $(TOP)/final.log 2>&1)
 
 # GDS of the routed top: the kit's cells, the routed slice's GDS and layouts of the FIFO macros
