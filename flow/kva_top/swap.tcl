@@ -57,7 +57,7 @@ set setup_margin 5
 set hold_margin 5
 
 proc worst_slack {kind scene args} {
-  set paths [find_timing_paths -path_delay $kind -scenes $scene {*}$args]
+  set paths [find_timing_paths -path_delay $kind -scenes $scene -sort_by_slack {*}$args]
   if {![llength $paths]} {
     return 1e9
   }
