@@ -63,32 +63,6 @@ def clip(rect, window):
     return (max(rect[0], window[0]), max(rect[1], window[1]), min(rect[2], window[2]), min(rect[3], window[3]))
 
 
-def continuation(rect, shape, across):
-    """The part of rect that goes on from the end of shape along its direction, within its width
-    across (0 for a vertical wire, 1 for a horizontal one), or None."""
-    along = 1 - across
-    if rect[across] > shape[across] or rect[across + 2] < shape[across + 2]:
-        return None
-    if rect[along] != shape[along + 2] and rect[along + 2] != shape[along]:
-        return None
-    piece = list(rect)
-    piece[across], piece[across + 2] = shape[across], shape[across + 2]
-    return tuple(piece)
-
-
-def wire_end(piece, shape, across, drawn_bins):
-    """True where no drawn metal goes on past the far end of piece, which continues shape."""
-    along = 1 - across
-    beyond = list(piece)
-    if piece[along] == shape[along + 2]:
-        beyond[along] = beyond[along + 2] = piece[along + 2] + 1
-    else:
-        beyond[along] = beyond[along + 2] = piece[along] - 1
-    beyond[across] += 1
-    beyond[across + 2] -= 1
-    return not any(touches(other, tuple(beyond)) for other in drawn_bins.near(tuple(beyond)))
-
-
 def nm(value):
     return int(round(float(value) * 1000))
 
@@ -245,19 +219,12 @@ def main(argv):
     # Where a pin's wire runs on past its window, the cut leaves the rest of it as an obstruction
     # that ends exactly on the pin, and a check that reads the two as different nets finds an
     # end-of-line fault between them. An obstruction that touches the pin and is wholly drawn
-    # metal is that same wire, so it joins the pin, and so on along the wire. Where the merge has
-    # joined the wire's end to the metal beside it in one obstruction (the cover of a via at the
-    # end of mc_req_data[105] and [88], kva_top 37), the drawn piece from there to the wire's end
-    # joins the pin, and the obstruction is cut back from it as a window is, with other nets'
-    # drawn metal in the cut put back.
+    # metal is that same wire, so it joins the pin, and so on along the wire.
     joined = {}
-    clearances = {}
     for layer in pins:
-        across = 0 if layer in VERTICAL else 1
         drawn_bins = Buckets(drawn[layer])
         obstruction_bins = Buckets(kept[layer])
         claims = {}
-        splits = {}
         for (name, stub_layer), pieces in own.items():
             if stub_layer != layer:
                 continue
@@ -268,40 +235,16 @@ def main(argv):
                 for rect in obstruction_bins.near(shape):
                     if rect in seen or not abuts(rect, shape) or overlaps(rect, shape):
                         continue
+                    seen.add(rect)
                     if covered(rect, drawn_bins):
-                        seen.add(rect)
                         claims.setdefault(rect, set()).add(name)
                         frontier.append(rect)
-                        continue
-                    piece = continuation(rect, shape, across)
-                    if piece is not None and covered(piece, drawn_bins) and wire_end(piece, shape, across, drawn_bins):
-                        seen.add(rect)
-                        splits.setdefault(rect, {}).setdefault(name, set()).add(piece)
         for rect, names in claims.items():
             # Metal that two pins reach is left alone.
             if len(names) == 1:
                 joined.setdefault((names.pop(), layer), set()).add(rect)
         taken = set(rect for (name, joined_layer), rects in joined.items() if joined_layer == layer for rect in rects)
-        replaced = {}
-        for rect, by_name in splits.items():
-            if len(by_name) != 1 or rect in taken:
-                continue
-            name, pieces = by_name.popitem()
-            rest = [rect]
-            for piece in pieces:
-                cut = list(piece)
-                cut[across] -= ACROSS
-                cut[across + 2] += ACROSS
-                cut = clip(tuple(cut), rect)
-                rest = [part for whole in rest for part in subtract(whole, cut)]
-                clearances.setdefault(layer, []).append(cut)
-                for shape in drawn_bins.near(cut):
-                    if overlaps(shape, cut) and not touches(shape, piece):
-                        restored.setdefault(layer, []).append(clip(shape, cut))
-                joined.setdefault((name, layer), set()).add(piece)
-            replaced[rect] = rest
-        kept[layer] = [part for rect in kept[layer] if rect not in taken
-                       for part in replaced.get(rect, [rect])]
+        kept[layer] = [rect for rect in kept[layer] if rect not in taken]
     for key, rects in joined.items():
         own.setdefault(key, set()).update(rects)
 
@@ -326,7 +269,7 @@ def main(argv):
         usable = holes.sized(-reach).sized(reach) & holes
         if kept.get(above):
             usable = usable.interacting(edge)
-        fill = holes - usable - region(windows.get(layer, []) + clearances.get(layer, []))
+        fill = holes - usable - region(windows.get(layer, []))
         filled[layer] = rectangles(fill)
 
     # Output
@@ -368,8 +311,7 @@ def main(argv):
           f"{sum(len(rects) for rects in restored.values())} shapes of other nets put back, "
           f"{sum(len(pieces) for pieces in own.values())} pieces of the pins' own wire added to "
           f"{len(set(name for name, _ in own))} pins, of which "
-          f"{sum(len(rects) for rects in joined.values())} beyond the windows, "
-          f"{sum(len(rects) for rects in clearances.values())} of them split from merged obstructions; holes filled: "
+          f"{sum(len(rects) for rects in joined.values())} beyond the windows; holes filled: "
           + ", ".join(f"{layer} {sum((r[2] - r[0]) * (r[3] - r[1]) for r in rects) / 1e6:.1f} um2"
                       for layer, rects in sorted(filled.items())))
 
