@@ -34,16 +34,23 @@ their own clock, so that a reset can no longer rewrite a word the reader may
 still take, and the top's constraints time the AXI4-Lite ports against
 clk_cfg_out. Both levels were laid out again for it (kva_slice 13 and kva_top
 37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run
-D), whose columns on whole M5 tracks meet the channels at 11.964 um. `make
-signoff SIGNOFF_FLAGS=--record` was run on this layout step by step. The
-slice's whole sign-off gives SIGNOFF PASS with 27 checks passed. The top's
-whole run fails: its lvs check failed on a GDS that the merge had drawn
-wrongly, which is now mended (lvs passes in a run of its own on the new GDS),
-slack and routing are open on their pending rows, and its drc had not ended
-when this layout went to main. The top's setup at SS misses by 2.8 ps on 7
-ends after five ECO runs, which stands in `signoff/pending` with the channel
-ports' rows and the shift-mode hold, now met at WC and TC and 11.3 ps short at
-BC. The AXI4-Lite ports meet setup and hold at SS and FF against clk_cfg_out.
+D), whose columns on whole M5 tracks meet the channels at 11.964 um. The top's
+flow then gained a threshold swap after the ECO, timed on the sign-off's
+extraction of the ECO's layout, which put 53 cells of the paths still short at
+SS on SLVT without touching a wire (kva_top 38,
+runs/kva_top-38-threshold-swap.rst). `make signoff SIGNOFF_FLAGS=--record` was
+run on this layout step by step, each whole run from a clone that nothing
+changed while it ran. The slice's whole sign-off gives SIGNOFF PASS with 27
+checks passed. The top's gives SIGNOFF OPEN with 26 checks passed, drc, lvs,
+levels and goals among them: only slack and routing are open, each on its
+pending rows. Setup meets at every corner (+3.6 ps at SS); slack is open on
+the channel ports' two 'tool:' rows, which flat timing stands in for, and on
+the shift-mode hold of the channel inputs, met at WC and TC and 11.3 ps short
+at BC. Routing is open on 32 end-of-line faults that the slice abstract's
+merged obstructions make at two pin ends of each slice; an abstract without
+them routed clean but moved the top's placement, and that layout missed the
+shift-mode hold by more, so it is not used. The AXI4-Lite ports meet setup and
+hold at SS and FF against clk_cfg_out.
 
 ## Release 1.0
 
@@ -91,31 +98,31 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst, runs/bench-06-mutant-tests.rst |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | whole runs of kva_top 37 and the landing run on 5b6338a (test command), runs/kva_top-37-reset-pointers.rst |
-| Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_top 37, runs/kva_top-37-reset-pointers.rst |
+| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst, runs/bench-06-mutant-tests.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst |
+| Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +9.2 / +9.4 ps, whole run SIGNOFF PASS | runs/kva_top-37-reset-pointers.rst (kva_slice 13, 3b31a0b) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | -2.8 ps at SS on 7 of 28,902 ends (open, pending), TT and FF met; the channel outputs -91 ps at SS ('tool:' row) | runs/kva_top-37-reset-pointers.rst |
-| Top hold at sign-off (func) | 0 ps | -127 / -99 / -85 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-37-reset-pointers.rst |
-| Flat timing, functional clocks (SS / FF) | 0 ps | clk_cxl setup -1.2 ps at SS on the ends of the pending setup row (open); clk_eng setup +2.2 ps, clk_mc setup +14.3 ps, hold +14.2 ps at FF | runs/kva_top-37-reset-pointers.rst |
-| Top hold in shift mode | 0 ps | met at WC and TC, -11.3 ps at BC on the channel inputs only (open); flat timing -25.1 / -33.3 ps at SS / FF | runs/kva_top-37-reset-pointers.rst |
-| AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +13.1 / +85.2 ps, outputs +268.4 / +100.9 ps (flat timing) | runs/kva_top-37-reset-pointers.rst |
-| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-37-reset-pointers.rst |
-| Slice static IR drop | 0.5% | 0.37% | runs/kva_top-37-reset-pointers.rst (kva_slice 13) |
-| Top static IR drop, bump feed points | 2.5% | VDD 2.07% (estimate: typical-only SRAM power) | runs/kva_top-37-reset-pointers.rst |
-| clk_eng insertion, slice flops, SS / FF | 650 ps | 634 to 706 ps (open) / 464 to 522 ps | runs/kva_top-37-reset-pointers.rst |
-| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 54 to 57 / 235.5 ps (open across; FF 44 / 165 ps) | runs/kva_top-37-reset-pointers.rst |
-| clk_cfg insertion, SS | 770 ps | 754 to 788 ps (open) | runs/kva_top-37-reset-pointers.rst |
-| clk_mc insertion / skew, SS | 380 / 60 ps | 212 / 29.4 ps | runs/kva_top-37-reset-pointers.rst |
-| Gate enables, setup and hold at SS and FF | 0 ps | met, +177.8 ps or more | runs/kva_top-37-reset-pointers.rst |
-| Top router violations | 0 | 0; the sign-off's routing check finds 32 end-of-line faults at the slices' outer edges (open) | runs/kva_top-37-reset-pointers.rst |
-| SLVT share | 32% | slice 4.7%, top 17.3% (routed) | runs/kva_top-37-reset-pointers.rst |
-| Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-37-reset-pointers.rst |
-| Idle power over full load | 15% | 6.8% (estimate: typical-only SRAM models) | runs/kva_top-37-reset-pointers.rst |
-| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-37-reset-pointers.rst |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +9.2 / +9.4 ps, whole run SIGNOFF PASS | runs/kva_top-38-threshold-swap.rst (kva_slice 13, GDS streamed again) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | +3.6 ps at SS (cxl_req1_data[125] into the ingress FIFO), +50 / +127 ps at TT / FF; the channel outputs -91 ps at SS ('tool:' row) | runs/kva_top-38-threshold-swap.rst |
+| Top hold at sign-off (func) | 0 ps | -127 / -99 / -85 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-38-threshold-swap.rst |
+| Flat timing, functional clocks (SS / FF) | 0 ps | clk_cxl setup +5.1 ps, clk_eng +8.5 ps, clk_mc +14.3 ps at SS; hold clk_eng +9.7 ps, clk_mc +14.2 ps at FF | runs/kva_top-38-threshold-swap.rst |
+| Top hold in shift mode | 0 ps | met at WC and TC, -11.3 ps at BC on the channel inputs only (open); flat timing -25.1 / -33.3 ps at SS / FF | runs/kva_top-38-threshold-swap.rst |
+| AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +13.1 / +85.2 ps, outputs +268.4 / +100.9 ps (flat timing) | runs/kva_top-38-threshold-swap.rst |
+| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-38-threshold-swap.rst |
+| Slice static IR drop | 0.5% | 0.37% | runs/kva_top-38-threshold-swap.rst (kva_slice 13) |
+| Top static IR drop, bump feed points | 2.5% | VDD 2.07% (estimate: typical-only SRAM power) | runs/kva_top-38-threshold-swap.rst |
+| clk_eng insertion, slice flops, SS / FF | 650 ps | 634 to 706 ps (open) / 464 to 522 ps | runs/kva_top-38-threshold-swap.rst |
+| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 54 to 57 / 235.5 ps (open across; FF 44 / 165 ps) | runs/kva_top-38-threshold-swap.rst |
+| clk_cfg insertion, SS | 770 ps | 754 to 788 ps (open) | runs/kva_top-38-threshold-swap.rst |
+| clk_mc insertion / skew, SS | 380 / 60 ps | 212 / 29.4 ps | runs/kva_top-38-threshold-swap.rst |
+| Gate enables, setup and hold at SS and FF | 0 ps | met, +177.8 ps or more | runs/kva_top-38-threshold-swap.rst |
+| Top router violations | 0 | 0; the sign-off's routing check finds 32 end-of-line faults in the slice abstract at two pin ends of each slice (open) | runs/kva_top-38-threshold-swap.rst |
+| SLVT share | 32% | slice 4.7%, top 17.3% (routed) | runs/kva_top-38-threshold-swap.rst |
+| Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-38-threshold-swap.rst |
+| Idle power over full load | 15% | 6.8% (estimate: typical-only SRAM models) | runs/kva_top-38-threshold-swap.rst |
+| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-38-threshold-swap.rst |
 | Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-34-release.rst (release run, 9e46268) |
 
 
@@ -137,15 +144,17 @@ write side's reset of each crossing FIFO 20 ps before a write edge with the
 write enable's clear arriving after it and fail if a word the reader could
 already see changes (runs/bench-09-fifo-reset.rst). Beside these runs the
 layout flow at full size: both levels through
-detailed routing, the top's ECO stage and the final database, with the slice's
+detailed routing, the top's ECO stage, the sign-off's extraction of the ECO's
+layout and the threshold swap on it, and the final database, with the slice's
 timing views in both modes. It then runs the floorplan checks, `signoff run
 --early` on each placed level (constraints, endpoints and taps), the sign-off's
 own checks on each routed level (`--only macros,grid,routing,slack` at the
 slice, and without the routing check at the top, which took over 40 minutes
 there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 62 minutes on a clean clone of 5b6338a with an
-empty HOME, beside the whole sign-off of the top, against about 30 aimed.
+netlist against its RTL. It took 78 minutes on a clean clone of 6c91c6c with an
+empty HOME, beside the whole sign-off of the top, against about 30 aimed, and
+built both levels' final DEF byte for byte as the sign-off's build had.
 Open items stand in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
@@ -167,7 +176,8 @@ from an SDC without set_driving_cell), netlists with and without supplies,
 SPEF from the sign-off's extraction and the SDC of each mode. It fails when a
 view is missing, empty or an abstract covers a pin. doc/integration.rst says
 which corner and mode each view is for. On the release build it built and
-passed 15 views a level in 15 minutes (runs/views-03.rst).
+passed 15 views a level in 15 minutes (runs/views-03.rst), and on the
+build of kva_slice 13 and kva_top 38 in 24 minutes (runs/views-04.rst).
 
 ## Memory views
 
@@ -203,28 +213,23 @@ review table, `runs/` run records and pictures.
 
 ## Open
 
-- The top's setup at SS misses by 2.8 ps on 7 of 28,902 ends (cxl_rsp0_ready
-  into the egress lanes), 1.2 ps in flat timing. The ECO stage's timing
-  session reads the ends that its hold pads and route leave short 10 to 35 ps
-  better than the sign-off's extraction does, so five ECO runs on this
-  placement only moved the worst end between the AXI4-Lite inputs, the merge
-  chain, a copy leg and the CXL inputs (kva_top 37). A repair that reads the
-  sign-off's extraction of the final layout is not built.
 - The channel ports: the sign-off times their budgets from the clk_mc ports,
   because clk_mc reaches no register of the top, and reads output setup at
   -91 ps and input hold at -127 ps at SS (two 'tool:' rows, tried again with
-  signoff 1.6d on kva_top 37). Flat timing with the slices' netlists on the
+  signoff 1.6d on kva_top 38). Flat timing with the slices' netlists on the
   same layout meets every clk_mc setup (+14.3 ps) and hold (+14.2 ps at FF)
-  and stands in for both (kva_top 37).
+  and stands in for both (kva_top 38).
 - Shift-mode hold at the channel inputs meets at WC and TC and misses by 11.3
   ps at BC in the sign-off, and by 25.1 and 33.3 ps at SS and FF in flat
-  timing (kva_top 37). The budget counts from a top register's clk_scan
+  timing (kva_top 38). The budget counts from a top register's clk_scan
   arrival, while the slices' clk_mc flops, on the clk_eng pin through the
   slice's clock mux in shift mode, take their edge later, so the miss is the
   skew across the hierarchy in shift mode. Pads on the inputs cost the same
   paths' functional setup 150 to 180 ps at SS in flat timing (kva_top 33, run
-  C), so the fix belongs to the trunk.
-- Clocks on the sign-off's parasitics at SS (kva_top 37): slice flops at 634
+  C), so the fix belongs to the trunk. The top laid out again on the
+  abstract below (kva_top 38, run B) missed by 12.7, 9.6 and 20.8 ps at WC,
+  TC and BC.
+- Clocks on the sign-off's parasitics at SS (kva_top 38): slice flops at 634
   to 706 ps (650), skew across the hierarchy 235.5 ps (120), clk_cfg at 754 to
   788 ps (770); skew inside each slice meets at 54 to 57 ps. The divider's
   clock pin, the earliest clk_eng sink at 536 ps, and the request copies'
@@ -239,36 +244,34 @@ review table, `runs/` run records and pictures.
   several clk_eng pins is not built (review table row 28). FF meets every
   clock figure but the skew across the hierarchy (165 ps).
 - The sign-off's routing check finds 32 end-of-line keep-out faults on M5
-  on kva_top 37, four at each slice's outer edge, each between the slice
-  abstract and a top net (the first at 77.184, 261.426 um, u_slice0 and
-  net14719). They have not been looked into. The release layout's 16 faults
-  were two at one pin end of each slice, where the slice's wire from the pin
-  ends in a via whose M5 pad the abstract's merged obstruction joins to metal
-  0.072 um away (kva_top 34). The router leaves no violation.
+  on kva_top 38, two at the inner end of each of mc_req_data[105] and
+  mc_req_data[88] of every slice (the first at 77.184, 261.426 um, u_slice0
+  and net14719). The slice's wire from each of these pins runs 0.023 um past
+  the opened pin into a via, and the merged abstract joins the via's M5 cover
+  and fill beside it, where nothing is drawn, into one obstruction that ends on
+  the pin; the release layout's 16 faults at mc_req_data[90] had the same
+  cause. An abstract that joins such wire ends to their pins (00b989f) routed
+  with no fault (kva_top 38, run B), but it moves 34 pins' extents and with
+  them the top's placement, and that layout missed the shift-mode hold by
+  more, so the change is taken back. The router leaves no violation.
 - The engine reset: the plan's root synchronizer with release stages is not
   built, so the columns can leave reset an edge apart, which nothing depends
   on (doc/plan.rst, Resets and crossings; review table row 31). Recovery of the
   root synchronizer's release met on kva_top 33 only after the shift-view
   session stopped padding it (row 32).
-- The top's whole run on kva_top 37 failed its lvs check, because the GDS
-  merge drew the kit's cells in the slice twice and gave the slice's vias the
-  top's via cells of the same name. With the merge mended (c132e59), lvs
-  passes in a run of its own on the GDS streamed again from the same final
-  database; drc on that GDS was not run to its end. The whole run's own drc,
-  on the GDS as first streamed, had checked about 300 of its windows and not
-  ended when this layout went to main, so the top has no drc result on kva_top
-  37.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check, on kva_slice 13 as before (review table row 30).
-- Mutants that survive the testbench in the whole runs of kva_top 37: slice
-  18 and 24 of the whole set and 91 and 100 of the control set, top 18 and 23
+- Mutants that survive the testbench in the whole runs of kva_slice 13 and
+  kva_top 38: slice 18 and 24 of the whole set and 91, 100 and 102 of the
+  control set, top 18 and 23
   of the whole set and 98 and 101 of the control set. Top mutant 23 holds a
   stop gate's test enable at 0, which cannot show at any output in the
   shift-mode run, only in a shift through the stitched chains of the routed
   netlist. Slice mutant 100 changes only which of a flush read and a victim
   step goes first when a later flush begins, an order the specification
-  leaves open, so no test checks it (runs/bench-07-mutant-tests.rst). The
-  others have not been looked at on this run, and no test was added for them.
+  leaves open, so no test checks it, and slice mutant 102 was looked at
+  again and stays (runs/bench-07-mutant-tests.rst). The others have not been
+  looked at on these runs, and no test was added for them.
 - Gaps in the testbench's own checks. The four-state runs check the control
   outputs for unknown values, but not bits 64 to 87 of the responses (status,
   host and tag), and an error answer's status and host are compared with an
@@ -279,6 +282,7 @@ review table, `runs/` run records and pictures.
   about 113 ns after a 16 ns channel reset can still end in error, so those runs
   could fail under re-probe traffic that they do not send today
   (runs/bench-10-reset-window.rst).
-- The landing run takes about 53 to 62 minutes against about 30 aimed. Most of
+- The landing run takes about 62 to 78 minutes against about 30 aimed. Most of
   it is the two levels' layout flow at full size, which the landing checks
-  need.
+  need; the sign-off's extraction of the top's ECO layout for the threshold
+  swap added about 12 minutes.
