@@ -72,10 +72,10 @@ sign-off's checks of it, each in a run of its own, gave:
   u_slice4/mc_rsp_valid), against 11.3 ps at BC alone on 301 ends on kva_top
   37's placement.
 
-A scan-shift hold miss at the fast corner fails the chains on silicon, while
-the routing faults lie in the abstract alone (the slice's drawn metal there
-has no other net within 0.072 um), so run B is not used and the abstract change
-is taken back (4a6a917). The routing row in ``signoff/pending`` now gives the
+A hold miss in shift mode at the fast corner would corrupt the data shifted
+through the chains, while the routing faults lie in the abstract alone (the
+slice's drawn metal there has no other net within 0.072 um), so run B is not
+used and the abstract change is taken back (4a6a917). The routing row in ``signoff/pending`` now gives the
 cause, and the change stands at 00b989f for a layout that also closes the
 shift-mode hold.
 
