@@ -125,7 +125,8 @@ files beside it; ``signoff lock`` in the working tree gives LOCK PASS.
 The landing run (.ci/run on a clean clone of 6c91c6c with an empty HOME, 78
 minutes beside the top's whole run) built both levels' final DEF byte for byte
 as this build had, and its sign-off slack check of the routed top was open on
-the same rows.
+the same rows. The landing run on 33803f4, alone on the machine, passed in 60
+minutes with the same final DEF.
 
 make signoff's own checks (on the whole runs' netlists and extraction):
 
