@@ -308,12 +308,13 @@ rst_mcN_n        Slice N's clk_mc side is cleared. Fills outstanding on channel 
                  the first beat. An operation that reaches slice N within M clk_eng
                  cycles after the assertion, while the slice still ends the abandoned
                  fills, and waits on one of them ends with status error too. M is 58
-                 for the eight fills a slice can owe, which it ends one every 8
-                 cycles, plus 2 for each re-probe that takes the lane's issue slot
-                 from an ending fill, so at most 170 at a probe limit of 8. The caches
-                 and the other slices keep their state. Dispatch keeps request order, so
-                 once slice N holds 16 operations that wait on its channel, no slice
-                 receives a request until the reset ends.
+                 for the eight fills of a one-lane slice and 122 for the sixteen of a
+                 two-lane slice, which it ends one every 8 cycles, plus 2 for each
+                 re-probe that takes a lane's issue slot from an ending fill, so at
+                 most 170 and 346 at a probe limit of 8. The caches and the other
+                 slices keep their state. Dispatch keeps request order, so once slice N
+                 holds 16 operations that wait on its channel, no slice receives a
+                 request until the reset ends.
 ================ ===============================================================================
 
 When several resets overlap, each has its own effect, and the port stays
