@@ -20,7 +20,9 @@ source [file dirname [info script]]/trunk.tcl
 # The trunk follows the slices, the FIFO columns and the root mux as they stand in the database.
 set slice_pins {}
 set south_top 0.0
+set south_bottom 1e9
 set north_bottom 1e9
+set north_top 0.0
 set column_west 1e9
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "kva_slice"} continue
@@ -30,8 +32,10 @@ foreach inst [$block getInsts] {
   set column_west [expr {min($column_west, [microns [$box xMin]])}]
   if {$index < 4} {
     set north_bottom [expr {min($north_bottom, [microns [$box yMin]])}]
+    set north_top [expr {max($north_top, [microns [$box yMax]])}]
   } else {
     set south_top [expr {max($south_top, [microns [$box yMax]])}]
+    set south_bottom [expr {min($south_bottom, [microns [$box yMin]])}]
   }
 }
 set spine_y [expr {($south_top + $north_bottom) / 2.0}]
@@ -244,6 +248,116 @@ set cfg_driver [driver_of $cfg_mux_net]
 lassign [pin_xy $cfg_driver] cfg_x cfg_y
 set cfg_root [new_buffer clk_local_cfg $trunk_master [expr {$cfg_x + 3.0}] $cfg_y $cfg_mux_net $cfg_net]
 
+# Inferred clock gates among their registers
+# The placer puts a clock gate beside the logic of its enable, which can be 80 to 170 um from its
+# registers. The tree below the gate then runs back across that distance, and the tree builder
+# brings the column's other sinks to the same depth. Each gate stands at the median of its
+# registers before it is sorted onto a tree, and repair buffers its enable where it needs it.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set xs {}
+  set ys {}
+  foreach term [$gated getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [pin_xy $term] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [pin_xy [$inst findITerm CLK]] old_x old_y
+  set middle [expr {[llength $xs] / 2}]
+  set x [lindex [lsort -real $xs] $middle]
+  set y [lindex [lsort -real $ys] $middle]
+  move_to $inst $x $y
+  note [format "clock gate %s: %d registers, from %.1f %.1f to %.1f %.1f um" [$inst getName] [llength $xs] \
+    $old_x $old_y $x $y]
+}
+
+# Bands of a gate's registers
+# Outside the slices the top's cells stand in bands: the spine, the strips along the north and
+# south edges of the die, the halves of each channel north and south of the spine, and the
+# regions west and east of the columns. The column stops' west registers stand in up to five
+# such bands, 130 um apart, and the tree builder's H-tree over a gate's registers in all of them
+# took up to seven levels. A gate with eight registers or more in an edge strip drives a buffer
+# for each band beside the gate; the tree builder builds a tree of its own below each band
+# buffer, and the bands are brought to one latency by delay buffers once their trees stand.
+set column_spans {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "kva_slice"} continue
+  set box [$inst getBBox]
+  set span [list [microns [$box xMin]] [microns [$box xMax]]]
+  if {[lsearch -exact $column_spans $span] < 0} {
+    lappend column_spans $span
+  }
+}
+set column_spans [lsort -real -index 0 $column_spans]
+
+proc band_of {x y} {
+  if {$y > $::north_top} {
+    return north
+  }
+  if {$y < $::south_bottom} {
+    return south
+  }
+  if {$y >= $::south_top && $y <= $::north_bottom} {
+    return spine
+  }
+  set half [expr {$y > $::spine_y ? "north" : "south"}]
+  set index 0
+  foreach span $::column_spans {
+    if {$x < [lindex $span 0]} {
+      return "channel$index $half"
+    }
+    incr index
+  }
+  return "channel$index $half"
+}
+
+set band_nets {}
+set band_gates [dict create]
+set band_serial 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated eq "NULL"} continue
+  set bands [dict create]
+  foreach term [$gated getITerms] {
+    if {[$term isOutputSignal]} continue
+    lassign [pin_xy $term] x y
+    dict lappend bands [band_of $x $y] [list $term $x $y]
+  }
+  set strips 0
+  foreach band {north south} {
+    if {[dict exists $bands $band]} {
+      set strips [expr {max($strips, [llength [dict get $bands $band]])}]
+    }
+  }
+  if {$strips < 8} continue
+  set buffers {}
+  lassign [pin_xy [$inst findITerm GCLK]] gate_x gate_y
+  set offset 2.0
+  dict for {band entries} $bands {
+    set x [expr {$gate_x + $offset}]
+    set y $gate_y
+    set offset [expr {$offset + 2.0}]
+    set name clk_band$band_serial
+    incr band_serial
+    set net [new_net $name]
+    foreach entry $entries {
+      set term [lindex $entry 0]
+      $term disconnect
+      $term connect $net
+    }
+    lappend buffers [new_buffer $name $local_master $x $y $gated $net]
+    lappend band_nets $net
+    note [format "band %s of %s: %d registers, buffer %s at %.1f %.1f um" $band [$inst getName] \
+      [llength $entries] $name $x $y]
+  }
+  dict set band_gates $inst $buffers
+}
+
 # Sinks by module and place
 # A column's stop, reset synchronizer and idle monitors join their column's tree wherever they
 # stand. The stop reaches into the channel east of its column, nearer the next tap, and split
@@ -339,10 +453,11 @@ set gated_nets {}
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]] || [string match u_gate* [$inst getName]]} continue
   set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL"} {
+  if {$net ne "NULL" && ![dict exists $band_gates $inst]} {
     lappend gated_nets $net
   }
 }
+set gated_nets [concat $gated_nets $band_nets]
 note "tree builder on [llength $gated_nets] gated nets, then [llength $tree_nets] nets"
 # Only strong buffers in the local trees. With them the layout of this record met 650 ps at
 # every slice flop and 623 ps at the top's latest sink.
@@ -352,6 +467,39 @@ set tree_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # not balanced against the column's other flops, which then came 100 to 170 ps earlier.
 clock_tree_synthesis -clk_nets [lmap net $gated_nets {$net getName}] -buf_list $tree_buffers \
   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
+
+# Bands of one gate at one latency
+# Each band is timed from its gate through its own tree, and an earlier band takes delay buffers
+# ahead of its band buffer, one a round, while it is more than half a buffer ahead of the gate's
+# latest band.
+if {[dict size $band_gates]} {
+  set_propagated_clock [all_clocks]
+  for {set round 1} {$round <= 4} {incr round} {
+    estimate_parasitics -placement
+    set changed 0
+    dict for {gate buffers} $band_gates {
+      set latencies [lmap buffer $buffers {branch_latency [[$buffer findITerm Y] getNet]}]
+      set latest [tcl::mathfunc::max {*}$latencies]
+      foreach buffer $buffers latency $latencies {
+        set name [$buffer getName]
+        set chain [expr {[dict exists $pad_chains $name] ? [dict get $pad_chains $name] : {}}]
+        set step [expr {[llength $chain] ? [arrival [[lindex $chain end] getName]/Y] - \
+          [arrival [[lindex $chain end] getName]/A] : 20.0}]
+        set add [expr {$latest - $latency > 0.5 * $step}]
+        note [format "band round %d: %-12s %4d chain, sinks %.1f ps behind the gate's latest band, %+d" $round \
+          $name [llength $chain] [expr {$latest - $latency}] $add]
+        if {$add} {
+          pad_branch $buffer
+          incr changed
+        }
+      }
+    }
+    if {!$changed} break
+    global_connect
+    detailed_placement
+  }
+}
+
 clock_tree_synthesis -clk_nets [lmap net $tree_nets {$net getName}] -buf_list $tree_buffers \
   -root_buf BUFx16f_ASAP7_75t_SL -max_skew 40 -sink_clustering_size 24 -sink_clustering_max_diameter 30
 
