@@ -36,6 +36,7 @@ S11   kva_slice    sign-off   +6       0       +10       --         0     9,181 
 S12   kva_slice    check      --       --      --        --         --    --           kva_slice-12-lru-names.rst (rtl check on the synthesized, placed and final netlists; LRU bits named from opposite ends, [[retimed]] narrowed to lru_q)
 S13   kva_slice    sign-off   +9       0       +9        --         0     9,176        kva_top-37-reset-pointers.rst (kva_slice 13: FIFO write pointers on their clock; whole run, --record, SIGNOFF PASS)
 S13   kva_slice    sign-off   +9       0       +9        --         0     9,176        kva_top-38-threshold-swap.rst (kva_slice 13's GDS streamed again by the mended merge; whole run, --record, SIGNOFF PASS)
+S13   kva_slice    sign-off   +9       0       +9        --         0     9,176        kva_top-39-clock-gates.rst (kva_slice 13 signed off again beside kva_top 39; whole run on 24853d2, --record, SIGNOFF PASS)
 T06   kva_top      placement  -192     -13,871 --        --         --    9,442        kva_top-06-placed-paths.rst (before)
 T06   kva_top      placement  18       0       --        0.100      --    9,103        kva_top-06-placed-paths.rst (after)
 T06   kva_top      check      --       --      --        --         --    --           kva_top-06-placed-paths.rst (check-top)
@@ -121,6 +122,7 @@ T37   kva_top      final      -3       -6      -85       --         0     --    
 T37   kva_top      sign-off   -3       -6      -85       --         0     --           kva_top-37-reset-pointers.rst (whole run on 51d2ba2: lvs failed on the GDS merge, mended in c132e59; slack and routing open on their pending rows; drc not ended)
 T38   kva_top      sign-off   -91      --      -85       --         0     11,372       kva_top-38-threshold-swap.rst (threshold swap after the ECO, 53 cells to SLVT; setup +3.6 ps at SS where -91 is the channel outputs' 'tool:' row; whole run SIGNOFF OPEN on slack and routing, --record)
 T38   kva_top      sign-off   -91      --      -85       --         0     --           kva_top-38-threshold-swap.rst (run B: slice pins' wire ends joined in the abstract, new placement; routing check clean; shift hold -20.8 ps at BC; not adopted)
+T39   kva_top      sign-off   -95      --      -85       --         0     10,881       kva_top-39-clock-gates.rst (clock gates among their registers, bands of the edge-strip gates on trees of their own; latest clk_eng sink 699.3 ps, across the hierarchy 163.6 / 109.8 ps at SS / FF; setup +3.6 ps at SS where -95 is the channel outputs' 'tool:' row; shift hold -33.8 ps at BC; whole run SIGNOFF OPEN on slack and routing, --record)
 T36   kva_top      final      -6       --      --        --         0     --           kva_top-36-trees.rst (trial 3: clock gates among their registers, fed from the local roots; ECO's reading)
 T36   kva_top      sign-off   -92      --      -94       --         0     --           kva_top-36-trees.rst (trial 4: launch flops of the short paths on SLVT; functional setup met; flat clk_mc setup -10.6 ps)
 T36   kva_top      sign-off   -94      --      -94       --         0     --           kva_top-36-trees.rst (trial 5: slice ECO repairs the channel inputs 30 ps past budget; flat clk_mc +8.3 ps, clk_cfg 755 ps; not adopted: a clone of the shift clock mux left with an open clk_eng input, so its shift-mode figures are void)
@@ -140,4 +142,5 @@ V01   both         views      --       --      --        --         --    --    
 V02   both         views      --       --      --        --         --    --           views-02.rst (make views on kva_slice 11 and kva_top 24; 15 views a level pass)
 V03   both         views      --       --      --        --         --    --           views-03.rst (make views on the release layouts; 15 views a level pass)
 V04   both         views      --       --      --        --         --    --           views-04.rst (make views on kva_slice 13 and kva_top 38; 15 views a level pass)
+V05   both         views      --       --      --        --         --    --           views-05.rst (make views on kva_slice 13 and kva_top 39; 15 views a level pass)
 ===== ============ ========== ======== ======= ========= ========== ===== ============ ===================================

@@ -30,16 +30,16 @@ kva_top,bench_lane_cycles_per_update,2
 kva_top,bench_load_end_ns,10408.8
 kva_top,bench_load_start_ns,8008.75
 kva_top,bench_miss_ops_per_cycle,0.383
-kva_top,cell_area_um2,11372
+kva_top,cell_area_um2,10881.1
 kva_top,core_area_um2,212518
 kva_top,die_area_um2,214824
 kva_top,excepted_endpoints,480
 kva_top,exceptions,16
-kva_top,hold_slack_ns,-0.127345
+kva_top,hold_slack_ns,-0.127483
 kva_top,max_delays_ns,2.499
 kva_top,period_ns,0.833
-kva_top,power_mw,332.1
-kva_top,setup_slack_ns,-0.090895
+kva_top,power_mw,331.39
+kva_top,setup_slack_ns,-0.094565
 kva_top,synth_cells,41525
 kva_top,timed_endpoints,77989
-kva_top,wire_length_um,1.21515e+06
+kva_top,wire_length_um,1.20239e+06
