@@ -29,28 +29,32 @@ inputs, the clocks at SS, the channels' 12 nm and the routing check's 16
 faults at one pin end of each slice. Every miss stands in `signoff/pending`
 and in the Open list below.
 
-Since the release, the FIFOs between clocks clear their write pointers on
-their own clock, so that a reset can no longer rewrite a word the reader may
-still take, and the top's constraints time the AXI4-Lite ports against
-clk_cfg_out. Both levels were laid out again for it (kva_slice 13 and kva_top
-37, runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run
-D), whose columns on whole M5 tracks meet the channels at 11.964 um. The top's
-flow then gained a threshold swap after the ECO, timed on the sign-off's
-extraction of the ECO's layout, which put 53 cells of the paths still short at
-SS on SLVT without touching a wire (kva_top 38,
-runs/kva_top-38-threshold-swap.rst). `make signoff SIGNOFF_FLAGS=--record` was
-run on this layout step by step, each whole run from a clone that nothing
-changed while it ran. The slice's whole sign-off gives SIGNOFF PASS with 27
-checks passed. The top's gives SIGNOFF OPEN with 26 checks passed, drc, lvs,
-levels and goals among them: only slack and routing are open, each on its
-pending rows. Setup meets at every corner (+3.6 ps at SS); slack is open on
-the channel ports' two 'tool:' rows, which flat timing stands in for, and on
-the shift-mode hold of the channel inputs, met at WC and TC and 11.3 ps short
-at BC. Routing is open on 32 end-of-line faults that the slice abstract's
-merged obstructions make at two pin ends of each slice; an abstract without
-them routed clean but moved the top's placement, and that layout missed the
-shift-mode hold by more, so it is not used. The AXI4-Lite ports meet setup and
-hold at SS and FF against clk_cfg_out.
+Since the release, the FIFOs between clocks clear their write pointers on their
+own clock, so that a reset can no longer rewrite a word the reader may still
+take, and the top's constraints time the AXI4-Lite ports against clk_cfg_out.
+Both levels were laid out again for it (kva_slice 13 and kva_top 37,
+runs/kva_top-37-reset-pointers.rst), on the floorplan of kva_top 35 (run D),
+whose columns on whole M5 tracks meet the channels at 11.964 um. The top's flow
+then gained a threshold swap after the ECO, timed on the sign-off's extraction
+of the ECO's layout, which put 53 cells of the paths still short at SS on SLVT
+without touching a wire (kva_top 38, runs/kva_top-38-threshold-swap.rst). The
+top's tree stage now puts each clock gate that synthesis inferred at the median
+of its registers, and gives a gate whose registers reach the edge strips one
+tree for each band of them, which brings the trees of columns 0 and 1 to their
+targets (kva_top 39, runs/kva_top-39-clock-gates.rst). `make signoff
+SIGNOFF_FLAGS=--record` was run on this layout step by step, each whole run
+from a clone that nothing changed while it ran. The slice's whole sign-off
+gives SIGNOFF PASS with 27 checks passed. The top's gives SIGNOFF OPEN with 26
+checks passed, drc, lvs, levels and goals among them: only slack and routing
+are open, each on its pending rows. Setup meets at every corner (+3.6 ps at
+SS); slack is open on the channel ports' two 'tool:' rows, which flat timing
+stands in for, and on the shift-mode hold of the channel inputs, 30 to 34 ps
+short at every corner. Routing is open on the 32 end-of-line faults that the
+slice abstract's merged obstructions make at two pin ends of each slice, as on
+kva_top 38. The AXI4-Lite ports meet setup and hold at SS and FF against
+clk_cfg_out. The clocks still miss at SS: the latest clk_eng sink at 699.3 ps
+against 650, skew across the hierarchy 163.6 ps against 120, clk_cfg at up to
+788.4 ps against 770; FF meets every clock figure.
 
 ## Release 1.0
 
@@ -98,31 +102,31 @@ coverage`).
 | Extra cycles per probe | at most 2.0 | 2.000 | testbench workload, runs/bench-05-probe-cycles.rst (d7b2e22) |
 | CXL requests per clk_cxl cycle | at least 2.0 | 2.0 | testbench workload, runs/bench-03-gate-level.rst (db35cdf) |
 | Dispatch within five clk_eng cycles, columns released together | every request, every reset | met in 11 of 11 runs on the RTL with the request copies | runs/kva_top-28-copies.rst (cd76c34) |
-| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst, runs/bench-06-mutant-tests.rst |
-| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst |
-| Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_slice 13 and kva_top 38, runs/kva_top-38-threshold-swap.rst |
+| Mutants caught (all / control) | 85% / 70% | slice 28 of 30 / 17 of 20, top 28 of 30 / 18 of 20 | whole runs of kva_slice 13 and kva_top 39, runs/kva_top-39-clock-gates.rst, runs/bench-06-mutant-tests.rst |
+| Line and branch coverage | 90% | slice 100% / 100%, top 99.9% / 99.8% | whole runs of kva_slice 13 and kva_top 39, runs/kva_top-39-clock-gates.rst |
+| Gate-level runs, slice / top | all pass | 24 of 24 / 24 of 24 on the routed netlists, with the shift-mode run | whole runs of kva_slice 13 and kva_top 39, runs/kva_top-39-clock-gates.rst |
 | Top outline | about 3 to 1, at most 216,000 um2 | 802.062 x 267.84 um, 2.99 to 1, 214,824 um2 | runs/kva_top-33-integration.rst (run D, e385270) |
 | Slice outline | at most 21,700 um2 | 177.012 x 121.77 um, 21,555 um2 | runs/kva_slice-10-trial-tree.rst (3bbc098) |
 | Routed slice utilization | 62% | 62.1% (review table, row 30) | runs/kva_slice-10-trial-tree.rst (3bbc098) |
-| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +9.2 / +9.4 ps, whole run SIGNOFF PASS | runs/kva_top-38-threshold-swap.rst (kva_slice 13, GDS streamed again) |
-| Top setup at sign-off (func SS / TT / FF) | 0 ps | +3.6 ps at SS (cxl_req1_data[125] into the ingress FIFO), +50 / +127 ps at TT / FF; the channel outputs -91 ps at SS ('tool:' row) | runs/kva_top-38-threshold-swap.rst |
-| Top hold at sign-off (func) | 0 ps | -127 / -99 / -85 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-38-threshold-swap.rst |
-| Flat timing, functional clocks (SS / FF) | 0 ps | clk_cxl setup +5.1 ps, clk_eng +8.5 ps, clk_mc +14.3 ps at SS; hold clk_eng +9.7 ps, clk_mc +14.2 ps at FF | runs/kva_top-38-threshold-swap.rst |
-| Top hold in shift mode | 0 ps | met at WC and TC, -11.3 ps at BC on the channel inputs only (open); flat timing -25.1 / -33.3 ps at SS / FF | runs/kva_top-38-threshold-swap.rst |
-| AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +13.1 / +85.2 ps, outputs +268.4 / +100.9 ps (flat timing) | runs/kva_top-38-threshold-swap.rst |
-| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-38-threshold-swap.rst |
-| Slice static IR drop | 0.5% | 0.37% | runs/kva_top-38-threshold-swap.rst (kva_slice 13) |
-| Top static IR drop, bump feed points | 2.5% | VDD 2.07% (estimate: typical-only SRAM power) | runs/kva_top-38-threshold-swap.rst |
-| clk_eng insertion, slice flops, SS / FF | 650 ps | 634 to 706 ps (open) / 464 to 522 ps | runs/kva_top-38-threshold-swap.rst |
-| clk_eng skew within a slice / across the hierarchy, SS | 60 / 120 ps | 54 to 57 / 235.5 ps (open across; FF 44 / 165 ps) | runs/kva_top-38-threshold-swap.rst |
-| clk_cfg insertion, SS | 770 ps | 754 to 788 ps (open) | runs/kva_top-38-threshold-swap.rst |
-| clk_mc insertion / skew, SS | 380 / 60 ps | 212 / 29.4 ps | runs/kva_top-38-threshold-swap.rst |
-| Gate enables, setup and hold at SS and FF | 0 ps | met, +177.8 ps or more | runs/kva_top-38-threshold-swap.rst |
-| Top router violations | 0 | 0; the sign-off's routing check finds 32 end-of-line faults in the slice abstract at two pin ends of each slice (open) | runs/kva_top-38-threshold-swap.rst |
-| SLVT share | 32% | slice 4.7%, top 17.3% (routed) | runs/kva_top-38-threshold-swap.rst |
-| Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-38-threshold-swap.rst |
-| Idle power over full load | 15% | 6.8% (estimate: typical-only SRAM models) | runs/kva_top-38-threshold-swap.rst |
-| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-38-threshold-swap.rst |
+| Slice setup and hold at sign-off (SS / FF) | 0 ps | clk_eng +9.2 / +9.4 ps, whole run SIGNOFF PASS | runs/kva_top-39-clock-gates.rst (kva_slice 13) |
+| Top setup at sign-off (func SS / TT / FF) | 0 ps | +3.6 ps at SS (cxl_req0_data[107] into the ingress FIFO), +160 / +248 ps at TT / FF; the channel outputs -95 ps at SS ('tool:' row) | runs/kva_top-39-clock-gates.rst |
+| Top hold at sign-off (func) | 0 ps | -127 / -99 / -85 ps at SS / TT / FF on the channel inputs only ('tool:' row) | runs/kva_top-39-clock-gates.rst |
+| Flat timing, functional clocks (SS / FF) | 0 ps | clk_cxl setup +5.1 ps, clk_eng +8.4 ps, clk_mc +14.3 ps at SS; hold clk_eng +9.8 ps, clk_mc +14.2 ps at FF | runs/kva_top-39-clock-gates.rst |
+| Top hold in shift mode | 0 ps | -30.4 / -30.5 / -33.8 ps at WC / TC / BC on the channel inputs only (open); flat timing -26.1 / -33.4 ps at SS / FF | runs/kva_top-39-clock-gates.rst |
+| AXI4-Lite ports against clk_cfg_out (setup SS / hold FF) | 0 ps | inputs +21.8 / +56.8 ps, outputs +251.9 / +118.9 ps (flat timing) | runs/kva_top-39-clock-gates.rst |
+| Top recovery and slew | 0 ps, 0.32 ns | met | runs/kva_top-39-clock-gates.rst |
+| Slice static IR drop | 0.5% | 0.37% | runs/kva_top-39-clock-gates.rst (kva_slice 13) |
+| Top static IR drop, bump feed points | 2.5% | VDD 2.07% (estimate: typical-only SRAM power) | runs/kva_top-39-clock-gates.rst |
+| clk_eng insertion to every flop and macro, SS / FF | 650 ps | slice flops 631.6 to 699.3 ps, top registers and macros 535.8 to 698.4 ps (open); slice flops 460.4 to 515.7 ps, top 413.4 to 523.2 ps at FF | runs/kva_top-39-clock-gates.rst |
+| clk_eng skew within a slice / across the hierarchy, SS / FF | 60 / 120 ps | 54.1 to 56.4 / 163.6 ps at SS (open across); 41.2 to 43.4 / 109.8 ps at FF | runs/kva_top-39-clock-gates.rst |
+| clk_cfg insertion, SS | 770 ps | 754.2 to 788.4 ps (open) | runs/kva_top-39-clock-gates.rst |
+| clk_mc insertion / skew, SS | 380 / 60 ps | 212.4 / 29.4 ps | runs/kva_top-39-clock-gates.rst |
+| Gate enables, setup and hold at SS and FF | 0 ps | met, +181.0 ps or more | runs/kva_top-39-clock-gates.rst |
+| Top router violations | 0 | 0; the sign-off's routing check finds 32 end-of-line faults in the slice abstract at two pin ends of each slice (open) | runs/kva_top-39-clock-gates.rst |
+| SLVT share | 32% | slice 4.7%, top 17.5% (routed) | runs/kva_top-39-clock-gates.rst |
+| Top channel widths | 12 um | 11.964 um across, 11.880 um up | runs/kva_top-39-clock-gates.rst |
+| Idle power over full load | 15% | 6.6% (estimate: typical-only SRAM models) | runs/kva_top-39-clock-gates.rst |
+| Scan shift test, slice / top | every chain | 12 / 104 chains, no mismatch | runs/kva_top-39-clock-gates.rst |
 | Cells, total | plan 334,000, corrected to about 349,000 | 8 x 38,477 + 41,493 (synthesis, before scan and repair); routed top 79,438 | runs/kva_slice-05-clock-gating.rst (9d1820a), runs/kva_top-34-release.rst (release run, 9e46268) |
 
 
@@ -178,7 +182,8 @@ SPEF from the sign-off's extraction and the SDC of each mode. It fails when a
 view is missing, empty or an abstract covers a pin. doc/integration.rst says
 which corner and mode each view is for. On the release build it built and
 passed 15 views a level in 15 minutes (runs/views-03.rst), and on the
-build of kva_slice 13 and kva_top 38 in 24 minutes (runs/views-04.rst).
+build of kva_slice 13 and kva_top 38 in 24 minutes (runs/views-04.rst), and
+on kva_top 39 (runs/views-05.rst).
 
 ## Memory views
 
@@ -215,37 +220,40 @@ review table, `runs/` run records and pictures.
 ## Open
 
 - The channel ports: the sign-off times their budgets from the clk_mc ports,
-  because clk_mc reaches no register of the top, and reads output setup at
-  -91 ps and input hold at -127 ps at SS (two 'tool:' rows, tried again with
-  signoff 1.6d on kva_top 38). Flat timing with the slices' netlists on the
+  because clk_mc reaches no register of the top, and reads output setup at -95
+  ps and input hold at -127 ps at SS (two 'tool:' rows, tried again with
+  signoff 1.6d on kva_top 39). Flat timing with the slices' netlists on the
   same layout meets every clk_mc setup (+14.3 ps) and hold (+14.2 ps at FF)
-  and stands in for both (kva_top 38).
-- Shift-mode hold at the channel inputs meets at WC and TC and misses by 11.3
-  ps at BC in the sign-off, and by 25.1 and 33.3 ps at SS and FF in flat
-  timing (kva_top 38). The budget counts from a top register's clk_scan
-  arrival, while the slices' clk_mc flops, on the clk_eng pin through the
-  slice's clock mux in shift mode, take their edge later, so the miss is the
-  skew across the hierarchy in shift mode. Pads on the inputs cost the same
-  paths' functional setup 150 to 180 ps at SS in flat timing (kva_top 33, run
-  C), so the fix belongs to the trunk. The top laid out again on the
-  abstract below (kva_top 38, run B) missed by 12.7, 9.6 and 20.8 ps at WC,
-  TC and BC.
-- Clocks on the sign-off's parasitics at SS (kva_top 38): slice flops at 634
-  to 706 ps (650), skew across the hierarchy 235.5 ps (120), clk_cfg at 754 to
-  788 ps (770); skew inside each slice meets at 54 to 57 ps. The divider's
-  clock pin, the earliest clk_eng sink at 536 ps, and the request copies'
-  registers at up to 772 ps set the skew across the hierarchy, which was 182 ps
-  on kva_top 35 and grew with this placement of the top. The slice tree takes
-  about 240 ps from one pin against the 200 ps of the plan's split, because it
-  also reaches the clk_mc flops through the shift-mode clock mux at the outer
-  edge (kva_top 36). Trials that take the mux off the tree and put the top's
-  gates among their registers brought the slice tree to 187 to 233 ps and
-  clk_cfg to 722 to 755 ps, but raised the skew inside a slice to 62 to 64 ps
-  and across the hierarchy to 197 ps; they are not on main, and a slice with
-  several clk_eng pins is not built (review table row 28). FF meets every
-  clock figure but the skew across the hierarchy (165 ps).
+  and stands in for both (kva_top 39).
+- Shift-mode hold at the channel inputs misses by 30.4, 30.5 and 33.8 ps at
+  WC, TC and BC in the sign-off, and by 26.1 and 33.4 ps at SS and FF in flat
+  timing (kva_top 39). The budget counts from the mean clk_scan arrival at the
+  top's registers, while the slices' clk_mc flops, on the clk_eng pin through
+  the slice's clock mux in shift mode, take their edge later, so the miss is
+  the skew across the hierarchy in shift mode. Pads on the inputs cost the
+  same paths' functional setup 150 to 180 ps at SS in flat timing (kva_top 33,
+  run C), so the fix belongs to the trunk. kva_top 38 met WC and TC and missed
+  by 11.3 ps at BC only because its columns 0 and 1 came 50 to 65 ps past
+  their targets, which put that mean about 27 ps later; flat timing, whose
+  figures hardly moved (-25.1 and -33.3 ps), shows the same miss on both
+  layouts.
+- Clocks on the sign-off's parasitics at SS (kva_top 39): the slices' flops at
+  631.6 to 699.3 ps and the top's registers and macros at 535.8 to 698.4 ps
+  against 650, skew across the hierarchy 163.6 ps against 120, clk_cfg at
+  754.2 to 788.4 ps against 770; skew inside each slice meets at 54.1 to 56.4
+  ps, and FF meets every clock figure (across the hierarchy 109.8 ps). The
+  three SS misses stand in signoff/pending as rows of the trunk report
+  (kva_top_trunk), which the sign-off does not judge. The divider's clock pin,
+  the earliest clk_eng sink at 535.8 ps, stands as late as clk_cfg's limit
+  lets it, and the slices' latest flops set the other end. The slice tree
+  takes about 240 ps from one pin against the 200 ps of the plan's split,
+  because it also reaches the clk_mc flops through the shift-mode clock mux at
+  the outer edge (kva_top 36). Trials that take the mux off the tree brought
+  the slice tree to 187 to 233 ps and clk_cfg to 722 to 755 ps, but raised the
+  skew inside a slice to 62 to 64 ps; they are not on main, and a slice with
+  several clk_eng pins is not built (review table row 28).
 - The sign-off's routing check finds 32 end-of-line keep-out faults on M5
-  on kva_top 38, two at the inner end of each of mc_req_data[105] and
+  on kva_top 38 and 39, two at the inner end of each of mc_req_data[105] and
   mc_req_data[88] of every slice (the first at 77.184, 261.426 um, u_slice0
   and net14719). The slice's wire from each of these pins runs 0.023 um past
   the opened pin into a via, and the merged abstract joins the via's M5 cover
@@ -263,7 +271,7 @@ review table, `runs/` run records and pictures.
 - The routed slice fills 62.1% of its free core against the 62% of the
   floorplan check, on kva_slice 13 as before (review table row 30).
 - Mutants that survive the testbench in the whole runs of kva_slice 13 and
-  kva_top 38: slice 18 and 24 of the whole set and 91, 100 and 102 of the
+  kva_top 39: slice 18 and 24 of the whole set and 91, 100 and 102 of the
   control set, top 18 and 23
   of the whole set and 98 and 101 of the control set. Top mutant 23 holds a
   stop gate's test enable at 0, which cannot show at any output in the
