@@ -1,5 +1,5 @@
 kva_top 39: the top's clock gates among their registers
-======================================================
+=======================================================
 
 .. image:: kva_top-39.png
 
@@ -9,9 +9,9 @@ past the 737 ps listed before for the slices' flops, and the skew across the
 hierarchy at 235.5 ps at SS and 165.0 ps at FF, against 182.0 and 132.5 ps on
 kva_top 35. The tree stage's own report showed why: the local trees of columns
 0 and 1 came 64 and 54 ps past their targets (733.5 and 722.2 ps against 669.4
-and 668.0 ps on the router's estimate at SS), while columns 2 and 3 came within
-26 ps of theirs, and the delay chains that balance the columns can only add
-delay.
+and 668.0 ps on the tree stage's placement estimate at SS), while columns 2 and
+3 came within 26 ps of theirs, and the delay chains that balance the columns
+can only add delay.
 
 A session on kva_top 38's tree-stage database followed the clock paths of the
 latest sinks and measured, for each of the 25 clock gates that synthesis
@@ -29,7 +29,7 @@ column 3 stop, queue                        117.7 um       180.8 ps
 request copies, column 0, lanes 0 and 1     82.5, 99.5 um  120.8, 131.1 ps
 request copies, column 1, lanes 0 and 1     77.8, 84.2 um  118.8, 121.3 ps
 column 1 stop, west registers               15.1 um        243.4 ps
-the other 15 gates                          0.3 to 43.9 um 70.9 to 126.1 ps
+the other 17 gates                          3.0 to 43.9 um 73.8 to 163.8 ps
 =========================================== ============== ===================
 
 The placer puts a gate beside the logic of its enable, and several stood far
@@ -38,7 +38,7 @@ request copies' gates at the west ends of their rows along the spine. The tree
 below such a gate runs back across that distance, and the tree builder, which
 builds the column's tree after the gates' trees, brings the column's other
 sinks to the depth of the deepest gate. That put the request copies' registers
-at up to 740 ps on the router's estimate and 772 ps in the sign-off's
+at up to 740 ps on the tree stage's estimate and 772 ps in the sign-off's
 extraction. Column 1's west gate stood at its registers' median, but its 176
 registers lie in five bands up to 130 um apart (the spine, the strips along
 the north and south edges of the die and both halves of the channel east of
@@ -60,7 +60,7 @@ The top was built again from its placement (``make final-top gds-top``, four
 threads, 32 minutes) with the slice of kva_slice 13 unchanged.
 
 =================================== ======================= =======================
-Tree stage at SS (router's          kva_top 38              kva_top 39
+Tree stage at SS (placement         kva_top 38              kva_top 39
 estimate), mean sink and target
 =================================== ======================= =======================
 Column 0                            733.5 / 669.4 ps        680.3 / 668.9 ps
@@ -135,13 +135,13 @@ kva_top 38's 32, at the same places. The whole run wrote its figures to
 
 Shift-mode hold at the channel inputs is worse in the sign-off than on kva_top
 38 (met at WC and TC, -11.3 ps at BC on 301 ends). Its budget counts from the
-mean clk_scan arrival at the top's registers, and the tree stage's estimate of
-that mean at SS fell from 696 to 669 ps with columns 0 and 1 at their targets,
-while the slices' clk_mc flops, which capture these inputs, kept their edge.
-Flat timing, which times the same ends through both levels' trees, reads
--26.1 and -33.4 ps at SS and FF against -25.1 and -33.3 ps on kva_top 38: the
-miss itself hardly moved, and kva_top 38's better sign-off figure rested on
-the late columns. The pending row gives the new figures.
+mean clk_scan arrival at the top's registers, and the mean of the local trees'
+sinks on the tree stage's estimate at SS fell from 696 to 669 ps with columns 0
+and 1 at their targets, while the slices' clk_mc flops, which capture these
+inputs, kept their edge. Flat timing, which times the same ends through both
+levels' trees, reads -26.1 and -33.4 ps at SS and FF against -25.1 and -33.3 ps
+on kva_top 38: the miss itself hardly moved, and kva_top 38's better sign-off
+figure rested on the late columns. The pending row gives the new figures.
 
 make signoff's own checks (on the whole runs' netlists and extraction):
 
