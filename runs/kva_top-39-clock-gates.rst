@@ -182,7 +182,8 @@ README's targets table, with clk_cfg's insertion.
 Not run
 -------
 
-The landing run is given in the README. No other corner mix, placement or
-slice was tried with the new tree stage, and kva_top 36's trials, which had
-moved the gates too, were on another slice and are not comparable figure for
-figure.
+The landing run (.ci/run on a clean clone of 7c7c0cb with an empty HOME) passed
+in 50 minutes and built both levels' final DEF byte for byte as the build that
+the whole runs read. No other corner mix, placement or slice was tried with the
+new tree stage, and kva_top 36's trials, which had moved the gates too, were on
+another slice and are not comparable figure for figure.

@@ -156,10 +156,9 @@ own checks on each routed level (`--only macros,grid,routing,slack` at the
 slice, and without the routing check at the top, which took over 40 minutes
 there), a count of the router's violations against the pending list
 (`flow/common/router_drc.py`) and the equivalence checker on each routed
-netlist against its RTL. It took 60 minutes on a clean clone of 33803f4 with an
-empty HOME, against about 30 aimed, and 78 minutes on 6c91c6c beside the whole
-sign-off of the top; both runs built both levels' final DEF byte for byte as
-the sign-off's build had.
+netlist against its RTL. It took 50 minutes on a clean clone of 7c7c0cb with an
+empty HOME, against about 30 aimed, and built both levels' final DEF byte for
+byte as the build that kva_top 39's whole sign-off read.
 Open items stand in `signoff/pending`.
 
 `make signoff` runs outside CI. It builds both levels to GDS, runs the whole
@@ -291,7 +290,7 @@ review table, `runs/` run records and pictures.
   about 113 ns after a 16 ns channel reset can still end in error, so those runs
   could fail under re-probe traffic that they do not send today
   (runs/bench-10-reset-window.rst).
-- The landing run takes about 60 to 78 minutes against about 30 aimed. Most of
+- The landing run takes about 50 to 78 minutes against about 30 aimed. Most of
   it is the two levels' layout flow at full size, which the landing checks
   need; the sign-off's extraction of the top's ECO layout for the threshold
   swap added about 12 minutes.
